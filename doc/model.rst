@@ -1,0 +1,265 @@
+..
+   ===========================================================================
+   model.rst : bit-exact model and generated tables
+   ===========================================================================
+
+###########################################
+parmacety-mbs Bit-Exact Model
+###########################################
+
+1. Design
+=========
+
+The bit-exact model is the Python package ``parmacety`` in ``model/``. It uses
+NumPy only and computes every value that the receive image sends, from the
+frames that the front end sent. It covers the lane frame and its CRC, the fs/4
+mix, the decimating filter, the trims, the output-period rule, ping flagging,
+the beam sums of both variants, the magnitude, the time-varied gain, the beam
+packets and their Ethernet, IPv4 and UDP framing with the register reset
+values. The model also designs the filter taps, the weights, the zone edges and
+the gain table, and writes them as the memory files in ``rtl/mem``.
+
+The package modules are listed below.
+
+=================  =============================================================
+Module             Content
+=================  =============================================================
+``tables``         filter, weight, zone-edge and gain design, focus-loss rule
+``link``           CRC-16/CCITT-FALSE, lane frame encode and decode
+``datapath``       mix, filter, rnd16, trims, beam sums, magnitude, gain
+``timing``         output-period rule, ping descriptors, flagging
+``packets``        beam and ping status payloads, Ethernet frames, FCS
+``stimulus``       ``plan.txt`` and ``echo.bin`` for the top-level testbench
+``check``          comparison of ``packets.bin`` with the model
+``emulate``        jitter-free front end and image, used by the checker tests
+=================  =============================================================
+
+The commands below regenerate the memory files, check them against the
+committed ones and run the model tests. All run from the repository root.
+
+=====================  ===================================================================
+Command                Action
+=====================  ===================================================================
+``make mem``           ``python3 model/generate_mem.py --out rtl/mem``
+``make mem-check``     regenerates into ``build/model/mem`` and fails on any difference
+``make model-test``    ``pytest -q model/tests``
+=====================  ===================================================================
+
+2. Array and Weights
+====================
+
+The array radius of 76.4 mm is an assumption of the specification. Element
+``i`` lies at angle ``(i + 0.5) x pi/256`` and the beam of step phase ``p``
+whose arc starts at element 0 looks at ``(64 + p/2) x pi/256``. Because the
+arc slides around the circle, one weight set per zone and step phase serves
+every beam.
+
+The weights focus by phase only, for a narrowband signal at 800 kHz and a
+sound speed of 1,500 m/s. For a focus range ``F`` the weight of arc element
+``k`` is
+
+``w[k] = round(32766 x a[k] x exp(j k0 (d[k](F) - F)))``
+
+where ``d[k](F)`` is the distance from element ``k`` to the focus on the beam
+axis and ``k0`` the wavenumber. The far-field set uses ``-R cos(psi - theta[k])``
+in place of ``d[k] - F``. The amplitude taper is a cosine on a pedestal,
+``a[k] = 0.7 + 0.3 cos(2 pi (k - 63.5) / 128)``, which falls to 0.40 (-8.0 dB)
+at the arc ends. Every weight satisfies ``|w| <= 32,767``. Unused zones hold a
+copy of the far-field set, and both banks hold the same tables.
+
+3. Decimating Filter
+====================
+
+The 32 taps come from a weighted least-squares fit of a linear-phase
+(symmetric) response, with a stopband weight of 10 against the passband. The
+half taps are rounded to 18 bits and the ones with the largest rounding error
+are nudged by one LSB, so the sum is exactly 131,072. The achieved figures,
+evaluated on the quantized taps at 8,193 points from 0 to 64 kHz, are listed
+below.
+
+=============================  ==============  ==============
+Figure                         Achieved        Required
+=============================  ==============  ==============
+Passband ripple, 0-20 kHz      0.0006 dB       0.1 dB
+Stopband, 44-64 kHz            91.2 dB         70 dB
+Tap sum                        131,072         131,072
+Largest tap                    58,068          131,071
+=============================  ==============  ==============
+
+The first half of the taps is listed below. The second half mirrors it.
+
+======  ======  ======  ======  ======  ======  ======  ======
+h[0]    h[1]    h[2]    h[3]    h[4]    h[5]    h[6]    h[7]
+-12     -10     75      66      -273    -255    754     743
+h[8]    h[9]    h[10]   h[11]   h[12]   h[13]   h[14]   h[15]
+-1741   -1828   3619    4142    -7424   -9996   19608   58068
+======  ======  ======  ======  ======  ======  ======  ======
+
+4. Zone Edges
+=============
+
+4.1 Loss Rule
+-------------
+
+The loss of a zone at a range is the peak response to a point target on the
+beam axis, with the quantized weights of the zone, against the response with
+exact focus at that range and the same taper. Output ``c`` sees targets from
+``c - 0.5`` to ``c + 0.5`` samples, whose range follows
+``(c - 7.75) x 11.72 mm`` and so includes the filter delay. The rule holds when
+the loss stays at or below 1 dB at five points across every such window beyond
+0.5 m, at both step phases, for every output up to ``c`` = 8,191.
+
+4.2 Design
+----------
+
+The edges are found from the far field inward. The far-field zone starts at
+the first output from which it meets the design limit. Each nearer zone takes
+the focus that reaches lowest while still covering up to the next edge. The
+number of zones is the smallest that meets a design limit of 0.75 dB, which
+leaves a margin of 0.25 dB for effects that the narrowband model leaves out
+(pulse bandwidth, element directivity). The limit is then lowered, by
+bisection, to the lowest value that keeps that number of zones, which spreads
+the margin over all zones.
+
+The resulting table is listed below. Zone 0 also holds every output short of
+0.5 m. Beyond 0.5 m the zones widen outward.
+
+======  ============  ==============  ==========  ===============
+Zone    First ``c``   Range (m)       Focus (m)   Worst loss (dB)
+======  ============  ==============  ==========  ===============
+0       0             below 0.624     0.556       0.52
+1       61            0.624-0.847     0.712       0.53
+2       80            0.847-1.362     1.036       0.53
+3       124           1.362-3.940     2.007       0.54
+4       344           above 3.940     far field   0.54
+======  ============  ==============  ==========  ===============
+
+The worst loss beyond 0.5 m is 0.54 dB. A coarse table with one near zone
+(edges 0 and 124, with the 2.007 m and far-field sets) loses 7.9 dB and is
+rejected by the model tests.
+
+5. Time-Varied Gain
+===================
+
+The default gain compensates one-way spreading and two-way absorption from
+1 m outward. Entry ``i`` is evaluated at the range ``r`` of output
+``16 i + 7.5``:
+
+``g[i] = min(65535, round(1024 x 10^((20 log10(r) + 0.4 (r - 1)) / 20)))``
+
+with ``r`` taken as 1 m below 1 m (absorption 0.2 dB/m). Sample entries are
+listed below. Entry 124 (23.3 m) and all later entries are saturated at
+65,535. With ``g`` = 1,024 the detected value is the magnitude divided by 64,
+so an element amplitude of 18,000 at 0.55 m gives about 21,000, well below
+saturation.
+
+=======  ============  ==========  ======
+Entry    First ``c``   Range (m)   Gain
+=======  ============  ==========  ======
+0        0             0.0         1,024
+6        96            1.12        1,155
+10       160           1.87        1,996
+20       320           3.75        4,354
+50       800           9.37        14,112
+100      1,600         18.75       43,469
+=======  ============  ==========  ======
+
+6. Magnitude
+============
+
+For ``m = max(a, a - (a >> 3) + (b >> 1))`` the ratio to the exact value lies
+between 0.970 and 1.008 before truncation. The shifts move ``m`` by at most
+0.875 LSB up (from ``a >> 3``) and 0.5 LSB down (from ``b >> 1``), so the model
+checks
+
+``0.970 r - 0.5 <= m <= 1.008 r + 0.875``
+
+over 200,001 angles at three radii, and exhaustively for every
+``(B_I, B_Q)`` in -512..512. Note that the truncation of ``a >> 3`` can raise
+``m`` above ``1.008 r``, which the specification's wording (at most 1 LSB
+below) does not cover.
+
+7. Top-Level Test Flow
+======================
+
+7.1 Stimulus
+------------
+
+``python3 -m parmacety.stimulus CASE --beams B --out DIR`` writes ``plan.txt``
+and ``echo.bin``. Each target reflects a Hann-shaped pulse of 50 us at
+800 kHz. The transmit path runs from the array centre to the target and the
+receive path from the target to each element, so a target is reported about
+``R/2`` (38 mm) short of its nominal range. Gaussian noise of the stated RMS is
+added, and the samples are rounded and clipped to 16 bits.
+
+7.2 Checker
+-----------
+
+``python3 -m parmacety.check --beams B --case CASE --dir DIR`` rebuilds every
+ping from ``sent.bin`` and compares every Ethernet frame of ``packets.bin``
+bit-exactly: headers, payload and FCS, with sequence numbers and IP
+identification counted from 0. Every beam packet must leave within 1 ms of the
+newest frame of its last sample. The checker prints one line per ping and a
+closing line ``N passed, N failed``. It fails on a missing, empty or truncated
+file, a frame flagged by the testbench, an unexpected packet and a run in which
+no packet was checked.
+
+Case files count sync and event frames in frame slots. The checker recovers
+the slot of every sent frame from the send times, because frames due during a
+clock stop are not logged.
+
+Which frames the image delivers is not fully known from ``sent.bin``, so each
+loss source is given a window of sent frames in which its loss event registers
+and in which frames may be lost. The windows are listed below.
+
+======================  ===============================  ===========================
+Loss source             Event registers                  Frames possibly lost
+======================  ===============================  ===========================
+Start of the run        frames 0-24                      frames 0-24
+CRC, sync, counter      frame ``E - 1`` to ``E + 3``     ``E`` to ``E + 3``
+Clock stop before E     frame ``E - 1`` to ``E + 8``     ``E`` to ``E + 8``
+Link PLL unlock         from ``E - 1`` for the unlock    same
+                        plus 8 frames
+Marker missing          sync frame + 62 to + 68          none
+======================  ===============================  ===========================
+
+A ping with marker ``M`` and last frame ``L`` is clean when every window ends
+before ``M - 70``. It is flagged when a window lies within ``M - 62`` to
+``L - 3``, and the first flagged range index must then follow from the window.
+Any other overlap, and a marker frame that may be lost, makes the ping
+ambiguous, which fails the run unless the case sets ``allow_ambiguous``.
+Every ping after an ambiguous one is ambiguous too, because its ping number is
+not known.
+
+When a trigger gets no marker, the ping in progress may either be flagged (a
+ping status packet with a range index inside the window) or end early and
+clean (its last packet short). Both are accepted, because the specification
+does not order the loss event against the start of the empty ping. The empty
+ping itself must send exactly one ping status packet. A ping is open, and not
+checked, when the run ends less than 1 ms after its last frame.
+
+7.3 Cases
+---------
+
+The committed cases are listed below. Each runs in both variants.
+
+=====================  =======================================================================
+Case                   Content
+=====================  =======================================================================
+``clean``              four checked pings of 90, 81, 64 and 59 outputs (every residue modulo
+                       2 and 4), markers on both frame parities, three targets
+``drift``              every clock drifted by 100 ppm, lane skew up to 64 bits, two checked
+                       pings of 147 outputs reaching zone 3
+``crc_clock_stop``     a CRC error in one ping and a 50 us clock stop in the next, then a
+                       clean ping with no register write
+``trigger_open``       one ignored trigger, so the marker is missing, then clean pings
+``sync_counter``       a sync word error and a frame counter skip in separate pings
+=====================  =======================================================================
+
+8. Limits
+=========
+
+The model does not cover register access, capture and replay, resets of
+``clk_proc`` or ``clk_eth_tx``, and bank swaps. A case with a ``pll_unlock``
+event of the ``proc`` or ``eth`` domain is rejected by the checker. Trims are
+taken at their reset values.

@@ -1,0 +1,75 @@
+# =============================================================================
+# case.py : test case files
+# =============================================================================
+
+import json
+
+CLOCKS = ("osc24", "osc25", "link", "phy_rx")
+EVENT_FIELDS = {
+    "crc_error": ("lane",),
+    "sync_error": ("lane",),
+    "counter_skip": (),
+    "clock_stop": ("us",),
+    "trigger_open": ("frames",),
+    "pll_unlock": ("domain", "us"),
+}
+DOMAINS = ("proc", "eth", "link")
+
+
+class CaseError(Exception):
+    pass
+
+
+def _require(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+def load(path):
+    with open(path) as handle:
+        case = json.load(handle)
+    _require(isinstance(case, dict), "%s: not a JSON object" % path)
+    known = {"description", "variants", "run_frames", "drain_us", "clocks_ppm",
+             "lane_skew_bits", "sync_frames", "echo", "events", "allow_ambiguous"}
+    unknown = set(case) - known
+    _require(not unknown, "%s: unknown keys %s" % (path, sorted(unknown)))
+    for key in ("description", "variants", "run_frames", "drain_us", "echo"):
+        _require(key in case, "%s: missing key %s" % (path, key))
+
+    _require(set(case["variants"]) <= {128, 256} and case["variants"], "variants must be 128 and/or 256")
+    _require(int(case["run_frames"]) > 0, "run_frames must be positive")
+    _require(int(case["drain_us"]) >= 0, "drain_us must not be negative")
+
+    ppm = case.setdefault("clocks_ppm", {})
+    _require(set(ppm) <= set(CLOCKS), "clocks_ppm keys must be %s" % (CLOCKS,))
+    for name in CLOCKS:
+        ppm[name] = float(ppm.get(name, 0.0))
+        _require(abs(ppm[name]) <= 200, "clock %s drift above 200 ppm" % name)
+
+    skew = case.setdefault("lane_skew_bits", [0] * 5)
+    _require(len(skew) == 5 and all(0 <= int(s) <= 64 for s in skew), "lane_skew_bits: five values 0..64")
+
+    syncs = case.setdefault("sync_frames", [])
+    _require(all(int(a) < int(b) for a, b in zip(syncs, syncs[1:])), "sync_frames must rise")
+
+    echo = case["echo"]
+    for key in ("frames", "seed", "noise_rms", "targets"):
+        _require(key in echo, "echo: missing key %s" % key)
+    _require(int(echo["frames"]) >= 0, "echo frames must not be negative")
+    for target in echo["targets"]:
+        for key in ("range_m", "angle_deg", "amplitude"):
+            _require(key in target, "echo target: missing key %s" % key)
+
+    events = case.setdefault("events", [])
+    for event in events:
+        kind = event.get("kind")
+        _require(kind in EVENT_FIELDS, "unknown event kind %r" % kind)
+        _require("frame" in event, "event without frame")
+        for field in EVENT_FIELDS[kind]:
+            _require(field in event, "event %s: missing %s" % (kind, field))
+        if "lane" in event:
+            _require(0 <= int(event["lane"]) <= 4, "event lane must be 0..4")
+        if kind == "pll_unlock":
+            _require(event["domain"] in DOMAINS, "pll_unlock domain must be one of %s" % (DOMAINS,))
+    case["allow_ambiguous"] = bool(case.get("allow_ambiguous", False))
+    return case
