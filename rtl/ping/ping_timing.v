@@ -1,0 +1,231 @@
+// =============================================================================
+// ping_timing.v : trigger, output periods, ping state and loss checks
+// =============================================================================
+
+module ping_timing (
+    input  wire        clk,
+    input  wire        rst,
+
+    // conditioning: period_form pulses in the cycle after header_valid
+    input  wire        header_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0] header,         // marker, loss and replay bits only
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg         period_form,
+    output reg  [47:0] period_desc,
+
+    // trigger
+    input  wire        ext_sync,
+    output reg         fe_trigger,
+
+    // registers
+    input  wire        imaging_enable,
+    input  wire        internal_trigger,
+    input  wire [31:0] ping_period,
+    input  wire [15:0] range_samples,
+
+    // loss events
+    input  wire        link_loss_event,
+    input  wire [5:0]  link_loss_cause,
+    output reg         loss_event,
+    output reg  [7:0]  loss_cause,
+    output reg  [31:0] ping_count
+);
+
+    localparam [6:0]  TRIGGER_CYCLES = 7'd74;        // 1 us
+    localparam [5:0]  MARKER_FRAMES  = 6'd63;        // 64th header after a trigger
+    localparam [6:0]  CLEAN_FRAMES   = 7'd65;        // marker frame and 64 before it
+    localparam [17:0] INTERVAL_LOW   = 18'd147306;   // 256 frames, 147,456 - 150
+    localparam [17:0] INTERVAL_HIGH  = 18'd147606;   // 256 frames, 147,456 + 150
+
+    wire marker      = header[23];
+    wire header_loss = header[15];
+    wire replay      = header[14];
+
+    // =========================================================================
+    // Trigger
+    // =========================================================================
+
+    // The synchronizer resets high, so a sync input held high through reset
+    // gives no trigger.
+    wire sync_level;
+    reg  sync_last;
+
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) ext_sync_sync (
+        .clk (clk),
+        .rst (rst),
+        .d   (ext_sync),
+        .q   (sync_level)
+    );
+
+    reg  [31:0] period_frames;
+    reg  [6:0]  pulse_count;
+
+    wire [32:0] period_next     = {1'b0, period_frames} + 33'd1;
+    wire        period_due      = header_valid & (period_next >= {1'b0, ping_period});
+    wire        sync_rise       = sync_level & ~sync_last;
+    wire        trigger_request = imaging_enable & (internal_trigger ? period_due : sync_rise);
+    wire        trigger_fire    = trigger_request & ~fe_trigger;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            sync_last     <= 1'b1;
+            period_frames <= 32'd0;
+            fe_trigger    <= 1'b0;
+            pulse_count   <= 7'd0;
+        end else begin
+            sync_last <= sync_level;
+
+            if (~internal_trigger | ~imaging_enable)
+                period_frames <= 32'd0;
+            else if (header_valid)
+                period_frames <= period_due ? 32'd0 : period_next[31:0];
+
+            if (trigger_fire) begin
+                fe_trigger  <= 1'b1;
+                pulse_count <= TRIGGER_CYCLES - 7'd1;
+            end else if (pulse_count != 7'd0) begin
+                pulse_count <= pulse_count - 7'd1;
+            end else begin
+                fe_trigger <= 1'b0;
+            end
+        end
+    end
+
+    // ---------------------------------------------------------------- marker
+    reg       waiting;
+    reg [5:0] wait_frames;
+
+    wire marker_missing = header_valid & waiting & ~marker & (wait_frames == MARKER_FRAMES);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            waiting <= 1'b0;
+        end else if (trigger_fire) begin
+            waiting     <= 1'b1;
+            wait_frames <= 6'd0;
+        end else if (header_valid & waiting) begin
+            if (marker | (wait_frames == MARKER_FRAMES))
+                waiting <= 1'b0;
+            wait_frames <= wait_frames + 6'd1;
+        end
+    end
+
+    // =========================================================================
+    // Frame interval
+    // =========================================================================
+
+    // A window runs from a header to the 256th header after it. A loss event
+    // ends the window and the next header starts a new one.
+    reg        armed;
+    reg [7:0]  window_frames;
+    reg [17:0] window_cycles;
+
+    wire window_end     = header_valid & armed & (window_frames == 8'd255);
+    wire window_overrun = armed & (window_cycles > INTERVAL_HIGH);
+    wire interval_event = window_overrun | (window_end & (window_cycles < INTERVAL_LOW));
+    wire loss_now       = link_loss_event | interval_event
+                        | (header_valid & (header_loss | marker_missing));
+
+    always @(posedge clk) begin
+        if (rst | loss_now) begin
+            armed <= 1'b0;
+        end else if (header_valid) begin
+            armed <= 1'b1;
+            if (~armed | window_end) begin
+                window_frames <= 8'd0;
+                window_cycles <= 18'd1;
+            end else begin
+                window_frames <= window_frames + 8'd1;
+                window_cycles <= window_cycles + 18'd1;
+            end
+        end else if (armed) begin
+            window_cycles <= window_cycles + 18'd1;
+        end
+    end
+
+    // =========================================================================
+    // Output periods and ping state
+    // =========================================================================
+
+    // At the header of frame n the period of frame n-1 is decided from the
+    // state of frame n-1, and the state then moves on to frame n. Events
+    // between two headers count against the later frame.
+    reg        have_frame;
+    reg        frame_odd;
+    reg        frame_replay;
+    reg        started;
+    reg        flagged;
+    reg        loss_pending;
+    reg [15:0] ping_number;
+    reg [15:0] range_next;
+    reg [6:0]  good_frames;
+
+    wire       frame_bad  = header_loss | loss_pending | link_loss_event | marker_missing;
+    wire [6:0] good_after = frame_bad ? 7'd0
+                          : (good_frames == CLEAN_FRAMES) ? CLEAN_FRAMES : good_frames + 7'd1;
+    wire       form       = have_frame & ~marker & ~frame_odd;
+    wire       ping_begin = marker | marker_missing;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            period_form  <= 1'b0;
+            period_desc  <= 48'd0;
+            have_frame   <= 1'b0;
+            frame_odd    <= 1'b0;
+            frame_replay <= 1'b0;
+            started      <= 1'b0;
+            flagged      <= 1'b0;
+            loss_pending <= 1'b0;
+            ping_number  <= 16'd0;
+            range_next   <= 16'd0;
+            good_frames  <= 7'd0;
+            ping_count   <= 32'd0;
+        end else begin
+            period_form <= header_valid & form;
+
+            if (header_valid) begin
+                period_desc <= {12'd0,
+                                frame_replay,
+                                started & flagged,
+                                started & (range_next == 16'd0),
+                                started & imaging_enable & (range_next < range_samples),
+                                ping_number,
+                                range_next};
+
+                if (ping_begin) begin
+                    started     <= 1'b1;
+                    ping_number <= started ? ping_number + 16'd1 : 16'd0;
+                    range_next  <= 16'd0;
+                    flagged     <= marker_missing | (good_after != CLEAN_FRAMES);
+                    ping_count  <= ping_count + 32'd1;
+                end else begin
+                    if (form & started & (range_next != 16'hFFFF))
+                        range_next <= range_next + 16'd1;
+                    flagged <= flagged | frame_bad;
+                end
+
+                have_frame   <= 1'b1;
+                frame_odd    <= ~marker & have_frame & ~frame_odd;
+                frame_replay <= replay;
+                good_frames  <= good_after;
+            end
+
+            if (header_valid)
+                loss_pending <= interval_event;
+            else if (link_loss_event | interval_event)
+                loss_pending <= 1'b1;
+        end
+    end
+
+    // =========================================================================
+    // Loss events
+    // =========================================================================
+
+    always @(posedge clk) begin
+        loss_event <= ~rst & (link_loss_event | marker_missing | interval_event);
+        loss_cause <= {interval_event, marker_missing,
+                       link_loss_event ? link_loss_cause : 6'd0};
+    end
+
+endmodule
