@@ -1,0 +1,411 @@
+// =============================================================================
+// eth_transmit.v : UDP beam frames onto the RGMII transmit nibbles
+// =============================================================================
+
+module eth_transmit #(
+    parameter SLOT_BITS = 4,
+    parameter WORD_BITS = 9
+) (
+    input  wire                               clk,
+    input  wire                               rst,
+    input  wire                               hold,
+
+    input  wire                               queue_valid,
+    input  wire [SLOT_BITS+WORD_BITS+42:0]    queue_descriptor,
+    output wire                               queue_pop,
+    output wire [SLOT_BITS+WORD_BITS-1:0]     read_address,
+    input  wire [15:0]                        read_data,
+    output reg                                slot_done,
+    output reg  [SLOT_BITS-1:0]               slot_done_index,
+
+    output wire                               config_allowed,
+    input  wire                               config_valid,
+    input  wire [201:0]                       config_eth,
+
+    output wire [3:0]                         txd_rise,
+    output wire [3:0]                         txd_fall,
+    output wire                               tx_ctl_rise,
+    output wire                               tx_ctl_fall
+);
+
+    localparam WB = WORD_BITS + 1;
+
+    // Wire byte positions, counted from the first preamble byte
+    localparam [10:0] HEADER_END  = 11'd66;
+    localparam [10:0] MINIMUM_END = 11'd68;
+    localparam [3:0]  GAP_LAST    = 4'd11;
+
+    function [31:0] crc32_byte;
+        input [31:0] crc;
+        input [7:0]  data;
+        integer i;
+        reg [31:0] value;
+        begin
+            value = crc;
+            for (i = 0; i < 8; i = i + 1)
+                value = (value[0] ^ data[i]) ? ((value >> 1) ^ 32'hEDB88320) : (value >> 1);
+            crc32_byte = value;
+        end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Settings
+    // -------------------------------------------------------------------------
+
+    wire [47:0] source_mac  = config_eth[47:0];
+    wire [47:0] host_mac    = config_eth[95:48];
+    wire [31:0] source_ip   = config_eth[127:96];
+    wire [31:0] host_ip     = config_eth[159:128];
+    wire [15:0] source_port = config_eth[175:160];
+    wire [15:0] dest_port   = config_eth[191:176];
+    wire [9:0]  records     = config_eth[201:192];
+
+    // -------------------------------------------------------------------------
+    // Head descriptor
+    // -------------------------------------------------------------------------
+
+    // The next descriptor is taken from the queue and its lengths are worked
+    // out over two cycles during the previous frame or the gap.
+
+    reg [1:0]            head_stage;
+    reg [SLOT_BITS-1:0]  head_slot;
+    reg [1:0]            head_type;
+    reg [15:0]           head_ping;
+    reg [15:0]           head_range;
+    reg [3:0]            head_samples;
+    reg [3:0]            head_flags;
+    reg [WB-1:0]         head_words;
+    reg                  head_short;
+    reg [10:0]           head_payload_end;
+    reg [10:0]           head_frame_end;
+    reg [10:0]           head_before_last;
+    reg [15:0]           head_udp_length;
+    reg [15:0]           head_ip_length;
+
+    wire [10:0] head_bytes = {head_words, 1'b0};
+
+    reg  active;
+    reg  [3:0] gap;
+    wire start = !active && (gap == GAP_LAST) && (head_stage == 2'd3) && config_valid && !hold;
+
+    assign queue_pop = (head_stage == 2'd0) && queue_valid && !rst;
+
+    always @(posedge clk) begin
+        if (rst || hold) begin
+            head_stage <= 2'd0;
+        end else begin
+            case (head_stage)
+                2'd0: if (queue_valid) begin
+                    head_slot    <= queue_descriptor[SLOT_BITS+WORD_BITS+42 -: SLOT_BITS];
+                    head_type    <= queue_descriptor[WB+41 -: 2];
+                    head_ping    <= queue_descriptor[WB+39 -: 16];
+                    head_range   <= queue_descriptor[WB+23 -: 16];
+                    head_samples <= queue_descriptor[WB+7 -: 4];
+                    head_flags   <= queue_descriptor[WB+3 -: 4];
+                    head_words   <= queue_descriptor[WB-1:0];
+                    head_stage   <= 2'd1;
+                end
+                2'd1: begin
+                    head_short       <= head_words == {WB{1'b0}};
+                    head_payload_end <= HEADER_END + head_bytes;
+                    head_udp_length  <= 16'd24 + {5'd0, head_bytes};
+                    head_ip_length   <= 16'd44 + {5'd0, head_bytes};
+                    head_stage       <= 2'd2;
+                end
+                2'd2: begin
+                    head_frame_end   <= head_short ? MINIMUM_END : head_payload_end;
+                    head_before_last <= (head_short ? MINIMUM_END : head_payload_end) + 11'd2;
+                    head_stage       <= 2'd3;
+                end
+                default: if (start)
+                    head_stage <= 2'd0;
+            endcase
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Frame sequencer
+    // -------------------------------------------------------------------------
+
+    reg [10:0]           index;
+    reg [WORD_BITS-1:0]  word;
+
+    reg [SLOT_BITS-1:0]  frame_slot;
+    reg [1:0]            frame_type;
+    reg [15:0]           frame_ping;
+    reg [15:0]           frame_range;
+    reg [3:0]            frame_samples;
+    reg [3:0]            frame_flags;
+    reg [10:0]           payload_end;
+    reg [10:0]           frame_end;
+    reg [10:0]           before_last;
+    reg                  at_last;
+    reg [15:0]           ip_length;
+    reg [15:0]           udp_length;
+
+    reg [15:0]           identification;
+    reg [31:0]           sequence_number;
+
+    // The word address runs one byte ahead of index, because the slot read
+    // takes two cycles (block RAM array and output register).
+    assign config_allowed = !active;
+    assign read_address   = {frame_slot, word};
+
+    always @(posedge clk) begin
+        slot_done <= 1'b0;
+
+        if (rst || hold) begin
+            active <= 1'b0;
+            gap    <= 4'd0;
+        end else if (start) begin
+            active        <= 1'b1;
+            index         <= 11'd0;
+            word          <= {WORD_BITS{1'b0}};
+            frame_slot    <= head_slot;
+            frame_type    <= head_type;
+            frame_ping    <= head_ping;
+            frame_range   <= head_range;
+            frame_samples <= head_samples;
+            frame_flags   <= head_flags;
+            payload_end   <= head_payload_end;
+            frame_end     <= head_frame_end;
+            before_last   <= head_before_last;
+            at_last       <= 1'b0;
+            udp_length    <= head_udp_length;
+            ip_length     <= head_ip_length;
+        end else if (active) begin
+            index   <= index + 11'd1;
+            at_last <= index == before_last;
+            if (index >= HEADER_END && !index[0])
+                word <= word + {{(WORD_BITS-1){1'b0}}, 1'b1};
+            if (at_last) begin
+                active    <= 1'b0;
+                gap       <= 4'd0;
+                slot_done <= 1'b1;
+            end
+        end else if (gap != GAP_LAST) begin
+            gap <= gap + 4'd1;
+        end
+
+        slot_done_index <= frame_slot;
+    end
+
+    always @(posedge clk) begin
+        if (rst || hold) begin
+            identification  <= 16'd0;
+            sequence_number <= 32'd0;
+        end else if (active && at_last) begin
+            identification  <= identification + 16'd1;
+            sequence_number <= sequence_number + 32'd1;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // IPv4 header checksum
+    // -------------------------------------------------------------------------
+
+    // Version, flags, TTL and protocol words sum to 0xC511. The pipeline runs
+    // freely and settles within five cycles of the frame start, well before
+    // the checksum bytes.
+    reg [16:0] sum_source;
+    reg [16:0] sum_host;
+    reg [16:0] sum_frame;
+    reg [17:0] sum_address;
+    reg [17:0] sum_fixed;
+    reg [18:0] sum_total;
+    reg [16:0] sum_folded;
+    reg [15:0] checksum;
+
+    always @(posedge clk) begin
+        sum_source  <= {1'b0, source_ip[31:16]} + {1'b0, source_ip[15:0]};
+        sum_host    <= {1'b0, host_ip[31:16]} + {1'b0, host_ip[15:0]};
+        sum_frame   <= {1'b0, ip_length} + {1'b0, identification};
+        sum_address <= {1'b0, sum_source} + {1'b0, sum_host};
+        sum_fixed   <= {1'b0, sum_frame} + 18'h0C511;
+        sum_total   <= {1'b0, sum_address} + {1'b0, sum_fixed};
+        sum_folded  <= {1'b0, sum_total[15:0]} + {14'd0, sum_total[18:16]};
+        checksum    <= ~(sum_folded[15:0] + {15'd0, sum_folded[16]});
+    end
+
+    // -------------------------------------------------------------------------
+    // Header bytes
+    // -------------------------------------------------------------------------
+
+    function [7:0] header_byte;
+        input [6:0] position;
+        begin
+            case (position)
+                7'd0, 7'd1, 7'd2, 7'd3,
+                7'd4, 7'd5, 7'd6:  header_byte = 8'h55;
+                7'd7:              header_byte = 8'hD5;
+                // Ethernet II
+                7'd8:              header_byte = host_mac[47:40];
+                7'd9:              header_byte = host_mac[39:32];
+                7'd10:             header_byte = host_mac[31:24];
+                7'd11:             header_byte = host_mac[23:16];
+                7'd12:             header_byte = host_mac[15:8];
+                7'd13:             header_byte = host_mac[7:0];
+                7'd14:             header_byte = source_mac[47:40];
+                7'd15:             header_byte = source_mac[39:32];
+                7'd16:             header_byte = source_mac[31:24];
+                7'd17:             header_byte = source_mac[23:16];
+                7'd18:             header_byte = source_mac[15:8];
+                7'd19:             header_byte = source_mac[7:0];
+                7'd20:             header_byte = 8'h08;
+                7'd21:             header_byte = 8'h00;
+                // IPv4
+                7'd22:             header_byte = 8'h45;
+                7'd23:             header_byte = 8'h00;
+                7'd24:             header_byte = ip_length[15:8];
+                7'd25:             header_byte = ip_length[7:0];
+                7'd26:             header_byte = identification[15:8];
+                7'd27:             header_byte = identification[7:0];
+                7'd28:             header_byte = 8'h40;
+                7'd29:             header_byte = 8'h00;
+                7'd30:             header_byte = 8'h40;
+                7'd31:             header_byte = 8'h11;
+                7'd32:             header_byte = checksum[15:8];
+                7'd33:             header_byte = checksum[7:0];
+                7'd34:             header_byte = source_ip[31:24];
+                7'd35:             header_byte = source_ip[23:16];
+                7'd36:             header_byte = source_ip[15:8];
+                7'd37:             header_byte = source_ip[7:0];
+                7'd38:             header_byte = host_ip[31:24];
+                7'd39:             header_byte = host_ip[23:16];
+                7'd40:             header_byte = host_ip[15:8];
+                7'd41:             header_byte = host_ip[7:0];
+                // UDP
+                7'd42:             header_byte = source_port[15:8];
+                7'd43:             header_byte = source_port[7:0];
+                7'd44:             header_byte = dest_port[15:8];
+                7'd45:             header_byte = dest_port[7:0];
+                7'd46:             header_byte = udp_length[15:8];
+                7'd47:             header_byte = udp_length[7:0];
+                // beam packet header
+                7'd50:             header_byte = 8'h01;
+                7'd51:             header_byte = {6'd0, frame_type};
+                7'd52:             header_byte = {6'd0, records[9:8]};
+                7'd53:             header_byte = records[7:0];
+                7'd54:             header_byte = frame_ping[15:8];
+                7'd55:             header_byte = frame_ping[7:0];
+                7'd56:             header_byte = frame_range[15:8];
+                7'd57:             header_byte = frame_range[7:0];
+                7'd58:             header_byte = {4'd0, frame_samples};
+                7'd59:             header_byte = {4'd0, frame_flags};
+                7'd61:             header_byte = 8'h10;
+                7'd62:             header_byte = sequence_number[31:24];
+                7'd63:             header_byte = sequence_number[23:16];
+                7'd64:             header_byte = sequence_number[15:8];
+                7'd65:             header_byte = sequence_number[7:0];
+                default:           header_byte = 8'h00;
+            endcase
+        end
+    endfunction
+
+    // The header multiplexer is split over two cycles. Eight candidate bytes
+    // per group of eight positions are chosen one cycle ahead from a lookahead
+    // index (zero while idle, so the first group is ready at the start), and
+    // the group is chosen in the next cycle.
+    reg [2:0]  ahead;
+    reg [71:0] candidate;
+    integer    group;
+
+    always @(posedge clk) begin
+        if (active)
+            ahead <= index[2:0] + 3'd2;
+        else if (start)
+            ahead <= 3'd1;
+        else
+            ahead <= 3'd0;
+
+        for (group = 0; group < 9; group = group + 1)
+            candidate[8*group +: 8] <= header_byte({group[3:0], ahead});
+    end
+
+    wire [7:0] group_byte = (index[6:3] < 4'd9) ? candidate[8*index[6:3] +: 8] : 8'h00;
+
+    // -------------------------------------------------------------------------
+    // Byte pipeline
+    // -------------------------------------------------------------------------
+
+    localparam [1:0] KIND_HEADER = 2'd0;
+    localparam [1:0] KIND_RECORD = 2'd1;
+    localparam [1:0] KIND_PAD    = 2'd2;
+    localparam [1:0] KIND_FCS    = 2'd3;
+
+    reg        b_valid;
+    reg [1:0]  b_kind;
+    reg        b_low;
+    reg        b_crc;
+    reg [7:0]  b_header;
+    reg [1:0]  b_lane;
+
+    reg        c_valid;
+    reg        c_crc;
+    reg        c_fcs;
+    reg [1:0]  c_lane;
+    reg [7:0]  c_byte;
+
+    reg        d_enable;
+    reg        d_cut;
+    reg [7:0]  d_byte;
+    reg [31:0] crc;
+
+    wire [1:0] fcs_lane = index[1:0] - frame_end[1:0];
+
+    always @(posedge clk) begin
+        b_header <= group_byte;
+        b_low    <= index[0];
+        b_crc    <= (index >= 11'd8) && (index < frame_end);
+        b_lane   <= fcs_lane;
+        if (index < HEADER_END)
+            b_kind <= KIND_HEADER;
+        else if (index < payload_end)
+            b_kind <= KIND_RECORD;
+        else if (index < frame_end)
+            b_kind <= KIND_PAD;
+        else
+            b_kind <= KIND_FCS;
+
+        c_crc  <= b_crc;
+        c_fcs  <= b_kind == KIND_FCS;
+        c_lane <= b_lane;
+        case (b_kind)
+            KIND_HEADER: c_byte <= b_header;
+            KIND_RECORD: c_byte <= b_low ? read_data[7:0] : read_data[15:8];
+            default:     c_byte <= 8'h00;
+        endcase
+
+        if (!c_valid)
+            d_byte <= 8'h00;
+        else
+            d_byte <= c_fcs ? ~crc[8*c_lane +: 8] : c_byte;
+
+        if (!c_valid)
+            crc <= 32'hFFFFFFFF;
+        else if (c_crc)
+            crc <= crc32_byte(crc, c_byte);
+    end
+
+    // A frame cut by a reset ends with one error cycle, so the PHY sends an
+    // error symbol instead of a runt that the host has to find by its FCS.
+    always @(posedge clk) begin
+        if (rst || hold) begin
+            b_valid  <= 1'b0;
+            c_valid  <= 1'b0;
+            d_enable <= 1'b0;
+            d_cut    <= d_enable;
+        end else begin
+            b_valid  <= active;
+            c_valid  <= b_valid;
+            d_enable <= c_valid;
+            d_cut    <= 1'b0;
+        end
+    end
+
+    assign txd_rise    = d_byte[3:0];
+    assign txd_fall    = d_byte[7:4];
+    assign tx_ctl_rise = d_enable | d_cut;
+    assign tx_ctl_fall = d_enable;
+
+endmodule

@@ -1,0 +1,230 @@
+// =============================================================================
+// output_buffer.v : dual-clock packet slots, queue and configuration
+// =============================================================================
+
+module output_buffer #(
+    parameter SLOT_BITS   = 4,
+    parameter WORD_BITS   = 9,
+    parameter CONFIG_BITS = 202
+) (
+    input  wire                               clk_proc,
+    input  wire                               rst_proc,
+    output wire                               proc_hold,
+    output reg                                proc_flush,
+    input  wire                               write_enable,
+    input  wire [SLOT_BITS+WORD_BITS-1:0]     write_address,
+    input  wire [15:0]                        write_data,
+    input  wire                               commit_valid,
+    input  wire [SLOT_BITS+WORD_BITS+42:0]    commit_descriptor,
+    output reg  [(1<<SLOT_BITS)-1:0]          slot_returned,
+    input  wire [CONFIG_BITS-1:0]             config_proc,
+
+    input  wire                               clk_eth_tx,
+    input  wire                               rst_eth_tx,
+    output wire                               eth_hold,
+    output wire                               queue_valid,
+    output wire [SLOT_BITS+WORD_BITS+42:0]    queue_descriptor,
+    input  wire                               queue_pop,
+    input  wire [SLOT_BITS+WORD_BITS-1:0]     read_address,
+    output wire [15:0]                        read_data,
+    input  wire                               slot_done,
+    input  wire [SLOT_BITS-1:0]               slot_done_index,
+    input  wire                               config_allowed,
+    output reg                                config_valid,
+    output reg  [CONFIG_BITS-1:0]             config_eth
+);
+
+    localparam SLOTS     = 1 << SLOT_BITS;
+    localparam PW        = SLOT_BITS + 1;
+    localparam DESC_BITS = SLOT_BITS + WORD_BITS + 43;
+
+    function [PW-1:0] binary_to_gray;
+        input [PW-1:0] value;
+        begin
+            binary_to_gray = value ^ (value >> 1);
+        end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Reset handshake
+    // -------------------------------------------------------------------------
+
+    // One handshake covers the slots, the queue, the slot returns and the
+    // configuration, because a slot freed on one side must never be seen as
+    // busy or free out of step with the queue on the other.
+
+    wire proc_clear;
+    wire eth_clear;
+
+    reset_handshake #(.STAGES(2)) u_reset (
+        .a_clk   (clk_proc),
+        .a_rst   (rst_proc),
+        .a_hold  (proc_hold),
+        .a_clear (proc_clear),
+        .b_clk   (clk_eth_tx),
+        .b_rst   (rst_eth_tx),
+        .b_hold  (eth_hold),
+        .b_clear (eth_clear)
+    );
+
+    // A hold that starts while clk_proc is out of reset comes from the
+    // transmit side, so the packets queued at that moment are lost.
+    reg proc_hold_previous;
+
+    always @(posedge clk_proc) begin
+        proc_hold_previous <= proc_hold;
+        proc_flush         <= proc_hold && !proc_hold_previous && !rst_proc;
+    end
+
+    // -------------------------------------------------------------------------
+    // Slot memory
+    // -------------------------------------------------------------------------
+
+    slot_memory u_slots (
+        .clk_write     (clk_proc),
+        .write_enable  (write_enable),
+        .write_address (write_address),
+        .write_data    (write_data),
+        .clk_read      (clk_eth_tx),
+        .read_address  (read_address),
+        .read_data     (read_data)
+    );
+
+    // -------------------------------------------------------------------------
+    // Packet queue
+    // -------------------------------------------------------------------------
+
+    // Every queued descriptor owns a slot, so the queue never holds more than
+    // SLOTS entries and the write side needs no full check.
+
+    reg [DESC_BITS-1:0] descriptor_memory [0:SLOTS-1];
+    reg [PW-1:0]        write_pointer;
+    reg [PW-1:0]        write_gray;
+    reg [PW-1:0]        read_pointer;
+    reg [PW-1:0]        read_gray;
+
+    (* async_reg = "true" *) reg [PW-1:0] write_gray_meta;
+    (* async_reg = "true" *) reg [PW-1:0] write_gray_sync;
+
+    wire            push = commit_valid && !proc_hold;
+    wire [PW-1:0]   write_next = write_pointer + {{SLOT_BITS{1'b0}}, 1'b1};
+
+    always @(posedge clk_proc) begin
+        if (push)
+            descriptor_memory[write_pointer[SLOT_BITS-1:0]] <= commit_descriptor;
+
+        if (proc_clear) begin
+            write_pointer <= {PW{1'b0}};
+            write_gray    <= {PW{1'b0}};
+        end else if (push) begin
+            write_pointer <= write_next;
+            write_gray    <= binary_to_gray(write_next);
+        end
+    end
+
+    wire [PW-1:0] read_next = read_pointer + {{SLOT_BITS{1'b0}}, 1'b1};
+
+    assign queue_valid      = !eth_hold && (read_gray != write_gray_sync);
+    assign queue_descriptor = descriptor_memory[read_pointer[SLOT_BITS-1:0]];
+
+    always @(posedge clk_eth_tx) begin
+        if (eth_hold) begin
+            write_gray_meta <= {PW{1'b0}};
+            write_gray_sync <= {PW{1'b0}};
+        end else begin
+            write_gray_meta <= write_gray;
+            write_gray_sync <= write_gray_meta;
+        end
+
+        if (eth_clear) begin
+            read_pointer <= {PW{1'b0}};
+            read_gray    <= {PW{1'b0}};
+        end else if (queue_pop && queue_valid) begin
+            read_pointer <= read_next;
+            read_gray    <= binary_to_gray(read_next);
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Slot returns
+    // -------------------------------------------------------------------------
+
+    // Each slot has its own toggle. A slot is handed back at most once
+    // between two allocations, so the bits cross independently.
+
+    reg [SLOTS-1:0] returned_toggle;
+    reg [SLOTS-1:0] returned_seen;
+
+    (* async_reg = "true" *) reg [SLOTS-1:0] returned_meta;
+    (* async_reg = "true" *) reg [SLOTS-1:0] returned_sync;
+
+    always @(posedge clk_eth_tx) begin
+        if (eth_clear)
+            returned_toggle <= {SLOTS{1'b0}};
+        else if (slot_done && !eth_hold)
+            returned_toggle[slot_done_index] <= ~returned_toggle[slot_done_index];
+    end
+
+    wire [SLOTS-1:0] returned_change = returned_sync ^ returned_seen;
+    wire [SLOTS-1:0] returned_first  = returned_change & (~returned_change + {{(SLOTS-1){1'b0}}, 1'b1});
+
+    always @(posedge clk_proc) begin
+        if (proc_hold) begin
+            returned_meta <= {SLOTS{1'b0}};
+            returned_sync <= {SLOTS{1'b0}};
+            slot_returned <= {SLOTS{1'b0}};
+            if (proc_clear)
+                returned_seen <= {SLOTS{1'b0}};
+        end else begin
+            returned_meta <= returned_toggle;
+            returned_sync <= returned_meta;
+            returned_seen <= returned_seen ^ returned_first;
+            slot_returned <= returned_first;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Configuration crossing
+    // -------------------------------------------------------------------------
+
+    // The settings are sent again after every acknowledge, and the transmit
+    // side takes them only between frames, so a frame never mixes two sets.
+
+    reg                   config_request;
+    reg                   config_acknowledge;
+    reg [CONFIG_BITS-1:0] config_held;
+
+    (* async_reg = "true" *) reg [1:0] acknowledge_chain;
+    (* async_reg = "true" *) reg [1:0] request_chain;
+
+    always @(posedge clk_proc) begin
+        if (proc_hold)
+            acknowledge_chain <= 2'b00;
+        else
+            acknowledge_chain <= {acknowledge_chain[0], config_acknowledge};
+
+        if (proc_clear) begin
+            config_request <= 1'b0;
+        end else if (!proc_hold && config_request == acknowledge_chain[1]) begin
+            config_request <= ~config_request;
+            config_held    <= config_proc;
+        end
+    end
+
+    always @(posedge clk_eth_tx) begin
+        if (eth_hold)
+            request_chain <= 2'b00;
+        else
+            request_chain <= {request_chain[0], config_request};
+
+        if (eth_clear) begin
+            config_acknowledge <= 1'b0;
+            config_valid       <= 1'b0;
+        end else if (!eth_hold && config_allowed && request_chain[1] != config_acknowledge) begin
+            config_acknowledge <= request_chain[1];
+            config_valid       <= 1'b1;
+            config_eth         <= config_held;
+        end
+    end
+
+endmodule

@@ -1,0 +1,530 @@
+#!/usr/bin/env python3
+# =============================================================================
+# eth_unit.py : beam_output unit stimulus and frame checker
+# =============================================================================
+
+import argparse
+import json
+import random
+import sys
+import zlib
+
+DEFAULT_CONFIG = {
+    "source_mac": "020000000001",
+    "host_mac": "ffffffffffff",
+    "source_ip": "c0a80a02",
+    "host_ip": "c0a80a01",
+    "source_port": 30000,
+    "dest_port": 30000,
+}
+
+PREAMBLE = bytes([0x55] * 7 + [0xD5])
+MINIMUM_GAP = 12
+ABORT_WINDOW_PS = 2_000_000
+EPOCH_SLACK_PS = 200_000
+
+
+class CheckError(Exception):
+    pass
+
+
+# -----------------------------------------------------------------------------
+# Stimulus
+# -----------------------------------------------------------------------------
+
+def descriptor(range_index, ping, in_ping, ping_start, flagged, replay, bank):
+    return ((range_index & 0xFFFF) | (ping & 0xFFFF) << 16 | in_ping << 32 | ping_start << 33
+            | flagged << 34 | replay << 35 | bank << 36)
+
+
+def period_list(case):
+    periods = []
+    ping = case.get("ping_first", 0) & 0xFFFF
+    previous = (ping - 1) & 0xFFFF
+    for index in range(case.get("idle_before", 2)):
+        periods.append(descriptor(index, previous, 0, 0, 0, 0, 0))
+    for entry in case["pings"]:
+        length = entry["length"]
+        limit = entry.get("limit", length)
+        flag_from = entry.get("flag_from")
+        for c in range(length):
+            flagged = int(flag_from is not None and c >= flag_from)
+            periods.append(descriptor(c, ping, int(c < limit), int(c == 0), flagged,
+                                      entry.get("replay", 0), entry.get("bank", 0)))
+        previous = ping
+        ping = (ping + 1) & 0xFFFF
+    last_length = case["pings"][-1]["length"] if case["pings"] else 0
+    for index in range(case.get("idle_after", 2)):
+        periods.append(descriptor(last_length + index, previous, 0, 0, 0, 0, 0))
+    return periods
+
+
+def generate(case, path):
+    rng = random.Random(case.get("seed", 1))
+    records = case["records"]
+    types = case.get("types", 1)
+    period_cycles = case.get("period_cycles", 1152)
+    dense = case.get("dense", False)
+    config = dict(DEFAULT_CONFIG, **case.get("config", {}))
+    resets = sorted(case.get("resets", []), key=lambda r: (r["period"], r["offset"]))
+
+    lines = ["C %s %s %s %s %x %x %d %d %d" % (
+        config["source_mac"], config["host_mac"], config["source_ip"], config["host_ip"],
+        config["source_port"], config["dest_port"], records, case["samples"], types)]
+
+    cycle = case.get("start_cycle", 300)
+    count = types * records
+    first_at_start = False
+    for number, desc in enumerate(period_list(case)):
+        period_start = cycle
+        if dense:
+            offsets = list(range(count))
+        else:
+            offsets = sorted(rng.sample(range(period_cycles - 80), count))
+            if first_at_start:
+                offsets[0] = 0
+        first_at_start = False
+        events = []
+        for position, offset in enumerate(offsets):
+            last = int(position % records == records - 1)
+            events.append((period_start + 20 + offset, "R", "%d %04x %d %012x" % (
+                position // records, rng.getrandbits(16), last, desc)))
+        next_start = period_start + period_cycles
+        for reset in resets:
+            if reset["period"] != number:
+                continue
+            at = period_start + reset["offset"]
+            if reset["domain"] == "proc":
+                # The beam core restarts with clk_proc, so the rest of this
+                # period is never delivered, and the next period begins with a
+                # record in the first cycle after the reset.
+                events = [e for e in events if e[0] < at]
+                events.append((at, "P", "%d" % reset["cycles"]))
+                next_start = at + reset["cycles"] - 20
+                first_at_start = True
+            else:
+                events.append((at, "E", "%d" % reset["cycles"]))
+        events.sort(key=lambda e: e[0])
+        for at, kind, rest in events:
+            lines.append("%s %d %s" % (kind, at, rest))
+        cycle = max(next_start, events[-1][0] + 1) if events else next_start
+    lines.append("X %d %d" % (cycle, case.get("drain_cycles", 20000)))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# -----------------------------------------------------------------------------
+# Reference packet builder
+# -----------------------------------------------------------------------------
+
+class Packet:
+    def __init__(self, kind, ping, range_index, bank, replay, flagged):
+        self.kind = kind
+        self.ping = ping
+        self.range = range_index
+        self.bank = bank
+        self.replay = replay
+        self.flagged = flagged
+        self.samples = 0
+        self.data = []
+        self.close_cycle = None
+        self.epoch = 0
+
+    def key(self):
+        return (self.kind, self.ping, self.range, self.samples,
+                self.bank | self.flagged << 1 | self.replay << 3, tuple(self.data))
+
+
+def read_stimulus(path):
+    config = None
+    events = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            parts = line.split()
+            if not parts:
+                continue
+            kind = parts[0]
+            try:
+                if kind == "C":
+                    config = {
+                        "source_mac": bytes.fromhex(parts[1].rjust(12, "0")),
+                        "host_mac": bytes.fromhex(parts[2].rjust(12, "0")),
+                        "source_ip": bytes.fromhex(parts[3].rjust(8, "0")),
+                        "host_ip": bytes.fromhex(parts[4].rjust(8, "0")),
+                        "source_port": int(parts[5], 16),
+                        "dest_port": int(parts[6], 16),
+                        "records": int(parts[7]),
+                        "samples": int(parts[8]),
+                        "types": int(parts[9]),
+                    }
+                elif kind == "R":
+                    events.append(("R", int(parts[1]), int(parts[2]), int(parts[3], 16),
+                                   int(parts[4]), int(parts[5], 16)))
+                elif kind in ("P", "E", "X"):
+                    events.append((kind, int(parts[1]), int(parts[2])))
+                else:
+                    raise ValueError(kind)
+            except (ValueError, IndexError):
+                raise CheckError("stimulus line %d not understood: %s" % (number, line.strip()))
+    if config is None:
+        raise CheckError("stimulus has no C line")
+    return config, events
+
+
+def reference_packets(config, events):
+    """Packets in commit order, following the packet rules of the specification."""
+    limit = max(config["samples"], 1)
+    types = min(config["types"], 2)
+    packets = []
+    epoch = 0
+
+    def reset_state():
+        return {"open": [None, None], "in_sample": [False, False], "taking": [False, False],
+                "known": False, "ping": 0, "suppressed": False}
+
+    state = reset_state()
+
+    def close(packet, cycle):
+        packet.close_cycle = cycle
+        packet.epoch = epoch
+        packets.append(packet)
+
+    for event in events:
+        if event[0] == "P":
+            epoch += 1
+            state = reset_state()
+            continue
+        if event[0] != "R":
+            continue
+        _, cycle, record_type, data, last, desc = event
+        if record_type >= types:
+            continue
+        t = record_type
+        if not state["in_sample"][t]:
+            range_index = desc & 0xFFFF
+            ping = (desc >> 16) & 0xFFFF
+            in_ping = (desc >> 32) & 1
+            ping_start = (desc >> 33) & 1
+            flagged = (desc >> 34) & 1
+            replay = (desc >> 35) & 1
+            bank = (desc >> 36) & 1
+
+            same = state["known"] and ping == state["ping"]
+            dropped_ping = same and state["suppressed"]
+            packet = state["open"][t]
+            new_packet = packet is not None and (
+                not in_ping or ping_start or ping != packet.ping or packet.samples >= limit)
+            flag_start = bool(in_ping and flagged and not dropped_ping)
+            take = bool(in_ping and not flagged and not dropped_ping)
+
+            if in_ping and not same:
+                state["known"], state["ping"], state["suppressed"] = True, ping, bool(flagged)
+            elif flag_start:
+                state["suppressed"] = True
+
+            if new_packet:
+                close(packet, cycle)
+                state["open"][t] = None
+            elif packet is not None and not take:
+                state["open"][t] = None
+
+            if flag_start:
+                other = 1 - t
+                if state["open"][other] is not None and state["open"][other].ping == ping:
+                    state["open"][other] = None
+                    state["taking"][other] = False
+                close(Packet(2, ping, range_index, bank, replay, 1), cycle)
+
+            if take and state["open"][t] is None:
+                state["open"][t] = Packet(t, ping, range_index, bank, replay, 0)
+            state["taking"][t] = take
+
+        if state["taking"][t]:
+            packet = state["open"][t]
+            packet.data.append(data)
+            if last:
+                packet.samples += 1
+                if packet.samples >= limit:
+                    close(packet, cycle)
+                    state["open"][t] = None
+        state["in_sample"][t] = not last
+    return packets, epoch
+
+
+# -----------------------------------------------------------------------------
+# Frame checks
+# -----------------------------------------------------------------------------
+
+def ones_complement_sum(data):
+    total = 0
+    for index in range(0, len(data), 2):
+        total += data[index] << 8 | data[index + 1]
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return total
+
+
+def parse_frame(config, wire):
+    """Checks one frame field by field and returns its beam packet header and records."""
+    if wire[:8] != PREAMBLE:
+        raise CheckError("preamble or SFD wrong: %s" % wire[:8].hex())
+    frame = wire[8:]
+    if len(frame) < 64:
+        raise CheckError("frame of %d bytes is below 64" % len(frame))
+    body, fcs = frame[:-4], frame[-4:]
+    if zlib.crc32(body).to_bytes(4, "little") != fcs:
+        raise CheckError("FCS wrong")
+    if body[0:6] != config["host_mac"] or body[6:12] != config["source_mac"]:
+        raise CheckError("MAC addresses wrong")
+    if body[12:14] != b"\x08\x00":
+        raise CheckError("EtherType wrong")
+    ip = body[14:34]
+    if ip[0] != 0x45 or ip[1] != 0x00:
+        raise CheckError("IPv4 version, IHL or DSCP wrong")
+    total_length = ip[2] << 8 | ip[3]
+    if total_length > 1500:
+        raise CheckError("IP total length %d above the MTU" % total_length)
+    if 14 + total_length > len(body):
+        raise CheckError("IP total length %d longer than the frame" % total_length)
+    if ip[6:8] != b"\x40\x00" or ip[8] != 64 or ip[9] != 17:
+        raise CheckError("IPv4 flags, TTL or protocol wrong")
+    if ones_complement_sum(ip) != 0xFFFF:
+        raise CheckError("IPv4 header checksum wrong")
+    if ip[12:16] != config["source_ip"] or ip[16:20] != config["host_ip"]:
+        raise CheckError("IP addresses wrong")
+    udp = body[34:14 + total_length]
+    if (udp[0] << 8 | udp[1]) != config["source_port"] or (udp[2] << 8 | udp[3]) != config["dest_port"]:
+        raise CheckError("UDP ports wrong")
+    if (udp[4] << 8 | udp[5]) != len(udp) or udp[6:8] != b"\x00\x00":
+        raise CheckError("UDP length or checksum wrong")
+    padding = body[14 + total_length:]
+    if any(padding) or (padding and len(body) != 60):
+        raise CheckError("padding wrong")
+    payload = udp[8:]
+    if len(payload) < 16:
+        raise CheckError("beam header truncated")
+    header = {
+        "identification": ip[4] << 8 | ip[5],
+        "version": payload[0],
+        "type": payload[1],
+        "records": payload[2] << 8 | payload[3],
+        "ping": payload[4] << 8 | payload[5],
+        "range": payload[6] << 8 | payload[7],
+        "samples": payload[8],
+        "flags": payload[9],
+        "width": payload[10] << 8 | payload[11],
+        "sequence": int.from_bytes(payload[12:16], "big"),
+    }
+    if header["version"] != 1 or header["width"] != 16 or header["records"] != config["records"]:
+        raise CheckError("beam header version, width or records wrong")
+    records = payload[16:]
+    if header["type"] == 2:
+        if header["samples"] != 0 or records:
+            raise CheckError("ping status packet carries records")
+    elif header["type"] < 2:
+        if not 1 <= header["samples"] <= config["samples"]:
+            raise CheckError("sample count %d out of range" % header["samples"])
+        if len(records) != 2 * header["samples"] * config["records"]:
+            raise CheckError("payload of %d bytes does not match the sample count" % len(records))
+    else:
+        raise CheckError("unknown packet type %d" % header["type"])
+    header["data"] = tuple(records[i] << 8 | records[i + 1] for i in range(0, len(records), 2))
+    return header
+
+
+def read_capture(path):
+    frames, resets, summary, periods = [], [], None, None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            parts = line.split()
+            if not parts:
+                continue
+            try:
+                if parts[0] == "T":
+                    periods = (int(parts[1]), int(parts[2]))
+                elif parts[0] == "F":
+                    frames.append({"time": int(parts[1]), "start": int(parts[2]), "end": int(parts[3]),
+                                   "error": int(parts[4]),
+                                   "wire": bytes.fromhex(parts[5]) if len(parts) > 5 else b""})
+                elif parts[0] in ("P", "E"):
+                    resets.append((parts[0], int(parts[1])))
+                elif parts[0] == "S":
+                    summary = (int(parts[1]), int(parts[2]), int(parts[3]))
+                else:
+                    raise ValueError(parts[0])
+            except (ValueError, IndexError):
+                raise CheckError("capture line %d not understood" % number)
+    if periods is None:
+        raise CheckError("capture has no T line")
+    if summary is None:
+        raise CheckError("capture has no S line, the simulation did not finish")
+    return periods, frames, resets, summary
+
+
+def check(case, stimulus_path, capture_path):
+    mode = case.get("mode", "exact")
+    config, events = read_stimulus(stimulus_path)
+    reference, last_epoch = reference_packets(config, events)
+    periods, frames, resets, (sent, dropped, harness_failures) = read_capture(capture_path)
+    if harness_failures:
+        raise CheckError("testbench reported %d errors" % harness_failures)
+    proc_period = periods[0]
+    reset_times = [time for _, time in resets]
+    proc_reset_times = [time for kind, time in resets if kind == "P"]
+
+    # frame checks and numbering
+    aborted = sum(1 for frame in frames if frame["error"])
+    if case.get("expect_abort") and not aborted:
+        raise CheckError("no frame was cut by a reset")
+    received = []
+    previous_end = None
+    epoch_count = 0
+    reset_index = 0
+    for frame in frames:
+        if previous_end is not None and frame["start"] - previous_end - 1 < MINIMUM_GAP:
+            raise CheckError("inter-frame gap of %d cycles at %d ps"
+                             % (frame["start"] - previous_end - 1, frame["time"]))
+        previous_end = frame["end"]
+        while reset_index < len(reset_times) and reset_times[reset_index] + EPOCH_SLACK_PS < frame["time"]:
+            reset_index += 1
+            epoch_count = 0
+        if frame["error"]:
+            if not any(0 <= frame["time"] - time <= ABORT_WINDOW_PS for time in reset_times):
+                raise CheckError("frame with an error symbol away from any reset at %d ps" % frame["time"])
+            continue
+        header = parse_frame(config, frame["wire"])
+        if header["sequence"] != epoch_count or header["identification"] != epoch_count & 0xFFFF:
+            raise CheckError("sequence %d or identification %d where %d was due at %d ps" % (
+                header["sequence"], header["identification"], epoch_count, frame["time"]))
+        epoch_count += 1
+        header["time"] = frame["time"]
+        header["epoch"] = sum(1 for time in proc_reset_times if time + EPOCH_SLACK_PS < frame["time"])
+        received.append(header)
+
+    # packets against the reference, in order, with whole packets left out
+    position = 0
+    gaps = []
+    previous_epoch = 0
+    for header in received:
+        if header["epoch"] != previous_epoch:
+            while position < len(reference) and reference[position].epoch < header["epoch"]:
+                position += 1
+            previous_epoch = header["epoch"]
+        key = (header["type"], header["ping"], header["range"], header["samples"],
+               header["flags"] & ~4, header["data"])
+        skipped = []
+        while position < len(reference) and reference[position].key() != key:
+            if reference[position].epoch != header["epoch"]:
+                raise CheckError("packet type %d ping %d range %d at %d ps matches no expected packet"
+                                 % (header["type"], header["ping"], header["range"], header["time"]))
+            skipped.append(reference[position])
+            position += 1
+        if position == len(reference):
+            raise CheckError("packet type %d ping %d range %d at %d ps matches no expected packet"
+                             % (header["type"], header["ping"], header["range"], header["time"]))
+        if bool(header["flags"] & 4) != bool(skipped):
+            raise CheckError("dropped flag %d after %d missing packets at %d ps"
+                             % (header["flags"] >> 2 & 1, len(skipped), header["time"]))
+        gaps.extend(skipped)
+        position += 1
+    tail = [p for p in reference[position:] if p.epoch == previous_epoch]
+    gaps.extend(tail)
+
+    final = [p for p in reference if p.epoch == last_epoch]
+    final_received = [h for h in received if h["epoch"] == last_epoch]
+    if sent != len(final_received):
+        raise CheckError("packets_sent %d, frames seen %d" % (sent, len(final_received)))
+    if sent + dropped != len(final):
+        raise CheckError("packets_sent %d + packets_dropped %d, expected packets %d" % (sent, dropped, len(final)))
+
+    if mode == "exact":
+        if gaps or dropped:
+            raise CheckError("%d packets missing, %d counted dropped" % (len(gaps), dropped))
+    elif mode == "overflow":
+        if not gaps:
+            raise CheckError("the overflow case dropped nothing")
+    elif mode == "reset":
+        window = case.get("reset_window_us", 300) * 1_000_000
+        for packet in gaps:
+            time = packet.close_cycle * proc_period
+            if not any(-window <= time - reset <= window for reset in reset_times):
+                raise CheckError("packet ping %d range %d lost away from any reset" % (packet.ping, packet.range))
+    else:
+        raise CheckError("unknown mode %s" % mode)
+
+    status = sum(1 for h in received if h["type"] == 2)
+    types = sorted({h["type"] for h in received})
+    return ("%d frames (%d cut), %d expected packets, %d missing, types %s, %d status, sent %d, dropped %d"
+            % (len(frames), aborted, len(reference), len(gaps), types, status, sent, dropped))
+
+
+# -----------------------------------------------------------------------------
+# Corrupted captures for the checker's own test
+# -----------------------------------------------------------------------------
+
+def corrupt(kind, source, target):
+    with open(source) as handle:
+        lines = handle.read().splitlines()
+    done = False
+    for index, line in enumerate(lines):
+        parts = line.split()
+        if kind == "summary" and parts[0] == "S":
+            del lines[index]
+            done = True
+            break
+        if kind in ("record", "fcs") and parts[0] == "F" and parts[4] == "0" and len(parts[5]) > 2 * 200:
+            wire = bytearray.fromhex(parts[5])
+            wire[8 + 100] ^= 0x01
+            if kind == "record":
+                wire[-4:] = zlib.crc32(bytes(wire[8:-4])).to_bytes(4, "little")
+            parts[5] = wire.hex()
+            lines[index] = " ".join(parts)
+            done = True
+            break
+    if not done:
+        raise SystemExit("no line to corrupt in %s" % source)
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# -----------------------------------------------------------------------------
+# Command line
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="beam_output unit stimulus and frame checker")
+    sub = parser.add_subparsers(dest="command", required=True)
+    stimulus = sub.add_parser("stimulus")
+    stimulus.add_argument("case")
+    stimulus.add_argument("output")
+    checker = sub.add_parser("check")
+    checker.add_argument("case")
+    checker.add_argument("stimulus")
+    checker.add_argument("capture")
+    damage = sub.add_parser("corrupt")
+    damage.add_argument("--kind", choices=("record", "fcs", "summary"), required=True)
+    damage.add_argument("capture")
+    damage.add_argument("output")
+    arguments = parser.parse_args()
+
+    if arguments.command == "corrupt":
+        corrupt(arguments.kind, arguments.capture, arguments.output)
+        return 0
+
+    with open(arguments.case) as handle:
+        case = json.load(handle)
+    name = arguments.case.rsplit("/", 1)[-1]
+    if arguments.command == "stimulus":
+        generate(case, arguments.output)
+        return 0
+    try:
+        result = check(case, arguments.stimulus, arguments.capture)
+    except (CheckError, OSError) as error:
+        print("FAIL %s: %s" % (name, error))
+        return 1
+    print("PASS %s: %s" % (name, result))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
