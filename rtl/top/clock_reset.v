@@ -1,0 +1,234 @@
+// =============================================================================
+// clock_reset.v : PLLs and per-domain reset synchronizers
+// =============================================================================
+
+module clock_reset (
+    input  wire osc_24m,
+    input  wire osc_25m,
+    input  wire fe_clk,
+    input  wire link_clock_present,
+
+    output wire clk_proc,
+    output wire clk_ref,
+    output wire clk_link,
+    output wire clk_eth_tx,
+    output wire clk_eth_tx90,
+    output wire clk_sdram,
+    output wire clk_sdram_pin,
+
+    output wire eth_pll_locked,
+    output wire link_pll_locked,
+
+    output wire rst_proc,
+    output wire rst_link,
+    output wire rst_eth_tx,
+    output wire rst_sdram
+);
+
+    wire proc_pll_locked;
+
+    // -------------------------------------------------------------------------
+    // Processing PLL, lower left
+    // -------------------------------------------------------------------------
+    // 24.576 MHz x 3 = 73.728 MHz at the feedback output, VCO 589.824 MHz.
+    // The secondary dividers keep the CLKOP phase offset so that every output
+    // is aligned at 0 degrees.
+
+    (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+    (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+    EHXPLLL #(
+        .PLLRST_ENA      ("DISABLED"),
+        .INTFB_WAKE      ("DISABLED"),
+        .STDBY_ENABLE    ("DISABLED"),
+        .DPHASE_SOURCE   ("DISABLED"),
+        .OUTDIVIDER_MUXA ("DIVA"),
+        .OUTDIVIDER_MUXB ("DIVB"),
+        .OUTDIVIDER_MUXC ("DIVC"),
+        .OUTDIVIDER_MUXD ("DIVD"),
+        .FEEDBK_PATH     ("CLKOP"),
+        .CLKI_DIV        (1),
+        .CLKFB_DIV       (3),
+        .CLKOP_ENABLE    ("ENABLED"),
+        .CLKOP_DIV       (8),
+        .CLKOP_CPHASE    (3),
+        .CLKOP_FPHASE    (0),
+        .CLKOS_ENABLE    ("ENABLED"),
+        .CLKOS_DIV       (36),
+        .CLKOS_CPHASE    (3),
+        .CLKOS_FPHASE    (0)
+    ) u_proc_pll (
+        .CLKI         (osc_24m),
+        .CLKFB        (clk_proc),
+        .PHASESEL1    (1'b0),
+        .PHASESEL0    (1'b0),
+        .PHASEDIR     (1'b0),
+        .PHASESTEP    (1'b0),
+        .PHASELOADREG (1'b0),
+        .STDBY        (1'b0),
+        .PLLWAKESYNC  (1'b0),
+        .RST          (1'b0),
+        .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .CLKOP        (clk_proc),
+        .CLKOS        (clk_ref),
+        .CLKOS2       (),
+        .CLKOS3       (),
+        .LOCK         (proc_pll_locked),
+        .INTLOCK      (),
+        .REFCLK       (),
+        .CLKINTFB     ()
+    );
+
+    // -------------------------------------------------------------------------
+    // Ethernet and SDRAM PLL, upper right
+    // -------------------------------------------------------------------------
+    // VCO 500 MHz. One VCO cycle is 90 degrees of the 125 MHz outputs, so TXC
+    // is one coarse step late. The SDRAM pin clock runs 270 degrees behind
+    // clk_sdram (3.75 VCO cycles, coarse 3 and fine 6 of 8).
+
+    (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+    (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+    EHXPLLL #(
+        .PLLRST_ENA      ("DISABLED"),
+        .INTFB_WAKE      ("DISABLED"),
+        .STDBY_ENABLE    ("DISABLED"),
+        .DPHASE_SOURCE   ("DISABLED"),
+        .OUTDIVIDER_MUXA ("DIVA"),
+        .OUTDIVIDER_MUXB ("DIVB"),
+        .OUTDIVIDER_MUXC ("DIVC"),
+        .OUTDIVIDER_MUXD ("DIVD"),
+        .FEEDBK_PATH     ("CLKOP"),
+        .CLKI_DIV        (1),
+        .CLKFB_DIV       (5),
+        .CLKOP_ENABLE    ("ENABLED"),
+        .CLKOP_DIV       (4),
+        .CLKOP_CPHASE    (1),
+        .CLKOP_FPHASE    (0),
+        .CLKOS_ENABLE    ("ENABLED"),
+        .CLKOS_DIV       (4),
+        .CLKOS_CPHASE    (2),
+        .CLKOS_FPHASE    (0),
+        .CLKOS2_ENABLE   ("ENABLED"),
+        .CLKOS2_DIV      (5),
+        .CLKOS2_CPHASE   (1),
+        .CLKOS2_FPHASE   (0),
+        .CLKOS3_ENABLE   ("ENABLED"),
+        .CLKOS3_DIV      (5),
+        .CLKOS3_CPHASE   (4),
+        .CLKOS3_FPHASE   (6)
+    ) u_eth_pll (
+        .CLKI         (osc_25m),
+        .CLKFB        (clk_eth_tx),
+        .PHASESEL1    (1'b0),
+        .PHASESEL0    (1'b0),
+        .PHASEDIR     (1'b0),
+        .PHASESTEP    (1'b0),
+        .PHASELOADREG (1'b0),
+        .STDBY        (1'b0),
+        .PLLWAKESYNC  (1'b0),
+        .RST          (1'b0),
+        .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .CLKOP        (clk_eth_tx),
+        .CLKOS        (clk_eth_tx90),
+        .CLKOS2       (clk_sdram),
+        .CLKOS3       (clk_sdram_pin),
+        .LOCK         (eth_pll_locked),
+        .INTLOCK      (),
+        .REFCLK       (),
+        .CLKINTFB     ()
+    );
+
+    // -------------------------------------------------------------------------
+    // Link PLL, upper left
+    // -------------------------------------------------------------------------
+    // Feedback is taken from the clk_link global net, so the capture clock at
+    // the input cells is aligned with the forwarded clock at the pin.
+
+    (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+    (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+    EHXPLLL #(
+        .PLLRST_ENA      ("DISABLED"),
+        .INTFB_WAKE      ("DISABLED"),
+        .STDBY_ENABLE    ("DISABLED"),
+        .DPHASE_SOURCE   ("DISABLED"),
+        .OUTDIVIDER_MUXA ("DIVA"),
+        .OUTDIVIDER_MUXB ("DIVB"),
+        .OUTDIVIDER_MUXC ("DIVC"),
+        .OUTDIVIDER_MUXD ("DIVD"),
+        .FEEDBK_PATH     ("CLKOP"),
+        .CLKI_DIV        (1),
+        .CLKFB_DIV       (1),
+        .CLKOP_ENABLE    ("ENABLED"),
+        .CLKOP_DIV       (8),
+        .CLKOP_CPHASE    (3),
+        .CLKOP_FPHASE    (0)
+    ) u_link_pll (
+        .CLKI         (fe_clk),
+        .CLKFB        (clk_link),
+        .PHASESEL1    (1'b0),
+        .PHASESEL0    (1'b0),
+        .PHASEDIR     (1'b0),
+        .PHASESTEP    (1'b0),
+        .PHASELOADREG (1'b0),
+        .STDBY        (1'b0),
+        .PLLWAKESYNC  (1'b0),
+        .RST          (1'b0),
+        .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .CLKOP        (clk_link),
+        .CLKOS        (),
+        .CLKOS2       (),
+        .CLKOS3       (),
+        .LOCK         (link_pll_locked),
+        .INTLOCK      (),
+        .REFCLK       (),
+        .CLKINTFB     ()
+    );
+
+    // -------------------------------------------------------------------------
+    // Reset synchronizers
+    // -------------------------------------------------------------------------
+
+    reset_sync u_rst_proc (
+        .clk  (clk_proc),
+        .arst (~proc_pll_locked),
+        .rst  (rst_proc)
+    );
+
+    // A missing forwarded clock holds the link domain in reset. No clk_link
+    // edge is needed to assert it, and release waits for the clock to run
+    // again. The presence flag is decoded from a counter, so it is registered
+    // before it reaches an asynchronous reset.
+    reg link_clock_missing;
+
+    initial link_clock_missing = 1'b1;
+
+    always @(posedge clk_proc)
+        link_clock_missing <= ~link_clock_present;
+
+    reset_sync u_rst_link (
+        .clk  (clk_link),
+        .arst (~link_pll_locked | link_clock_missing),
+        .rst  (rst_link)
+    );
+
+    reset_sync u_rst_eth_tx (
+        .clk  (clk_eth_tx),
+        .arst (~eth_pll_locked),
+        .rst  (rst_eth_tx)
+    );
+
+    reset_sync u_rst_sdram (
+        .clk  (clk_sdram),
+        .arst (~eth_pll_locked),
+        .rst  (rst_sdram)
+    );
+
+endmodule

@@ -1,0 +1,153 @@
+// =============================================================================
+// io_cells.v : DDR and delay cells at the pins
+// =============================================================================
+
+module io_cells (
+    // front-end link
+    input  wire        clk_link,
+    input  wire [4:0]  fe_data,
+    output wire [9:0]  lane_bits,
+
+    input  wire        clk_ref,
+    output wire        fe_ref,
+
+    // RGMII transmit
+    input  wire        clk_eth_tx,
+    input  wire        clk_eth_tx90,
+    input  wire [3:0]  txd_rise,
+    input  wire [3:0]  txd_fall,
+    input  wire        tx_ctl_rise,
+    input  wire        tx_ctl_fall,
+    output wire        rgmii_txc,
+    output wire [3:0]  rgmii_txd,
+    output wire        rgmii_tx_ctl,
+
+    // RGMII receive
+    input  wire        rgmii_rxc,
+    input  wire [3:0]  rgmii_rxd,
+    input  wire        rgmii_rx_ctl,
+
+    // SDRAM clock
+    input  wire        clk_sdram_pin,
+    output wire        sdram_clk
+);
+
+    genvar lane;
+    genvar bit_index;
+
+    // -------------------------------------------------------------------------
+    // Link lanes
+    // -------------------------------------------------------------------------
+    // Taps are fixed at zero until delay training is built. Q0 holds the bit
+    // of the rising edge, which is the older of the pair.
+
+    generate
+        for (lane = 0; lane < 5; lane = lane + 1) begin : g_lane
+            wire delayed;
+
+            DELAYF #(
+                .DEL_MODE  ("USER_DEFINED"),
+                .DEL_VALUE (0)
+            ) u_delay (
+                .A         (fe_data[lane]),
+                .LOADN     (1'b1),
+                .MOVE      (1'b0),
+                .DIRECTION (1'b0),
+                .Z         (delayed),
+                .CFLAG     ()
+            );
+
+            IDDRX1F u_capture (
+                .D    (delayed),
+                .SCLK (clk_link),
+                .RST  (1'b0),
+                .Q0   (lane_bits[2*lane+1]),
+                .Q1   (lane_bits[2*lane])
+            );
+        end
+    endgenerate
+
+    // -------------------------------------------------------------------------
+    // Sample reference
+    // -------------------------------------------------------------------------
+
+    ODDRX1F u_fe_ref (
+        .D0   (1'b1),
+        .D1   (1'b0),
+        .SCLK (clk_ref),
+        .RST  (1'b0),
+        .Q    (fe_ref)
+    );
+
+    // -------------------------------------------------------------------------
+    // RGMII transmit
+    // -------------------------------------------------------------------------
+
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_txd
+            ODDRX1F u_txd (
+                .D0   (txd_rise[bit_index]),
+                .D1   (txd_fall[bit_index]),
+                .SCLK (clk_eth_tx),
+                .RST  (1'b0),
+                .Q    (rgmii_txd[bit_index])
+            );
+        end
+    endgenerate
+
+    ODDRX1F u_tx_ctl (
+        .D0   (tx_ctl_rise),
+        .D1   (tx_ctl_fall),
+        .SCLK (clk_eth_tx),
+        .RST  (1'b0),
+        .Q    (rgmii_tx_ctl)
+    );
+
+    // TXC from the 90 degree copy centres its edges in the data eye, because
+    // the PHY adds no transmit delay.
+    ODDRX1F u_txc (
+        .D0   (1'b1),
+        .D1   (1'b0),
+        .SCLK (clk_eth_tx90),
+        .RST  (1'b0),
+        .Q    (rgmii_txc)
+    );
+
+    // -------------------------------------------------------------------------
+    // RGMII receive
+    // -------------------------------------------------------------------------
+    // The receive path is not built. The capture cells are kept so that the
+    // RXC clock net and the pin-to-cell delays are placed and routed.
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4:0] rx_rise;
+    wire [4:0] rx_fall;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [4:0] rx_pins = {rgmii_rx_ctl, rgmii_rxd};
+
+    generate
+        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : g_rx
+            (* keep *)
+            IDDRX1F u_rx (
+                .D    (rx_pins[bit_index]),
+                .SCLK (rgmii_rxc),
+                .RST  (1'b0),
+                .Q0   (rx_rise[bit_index]),
+                .Q1   (rx_fall[bit_index])
+            );
+        end
+    endgenerate
+
+    // -------------------------------------------------------------------------
+    // SDRAM clock
+    // -------------------------------------------------------------------------
+
+    ODDRX1F u_sdram_clk (
+        .D0   (1'b1),
+        .D1   (1'b0),
+        .SCLK (clk_sdram_pin),
+        .RST  (1'b0),
+        .Q    (sdram_clk)
+    );
+
+endmodule

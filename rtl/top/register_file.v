@@ -1,0 +1,370 @@
+// =============================================================================
+// register_file.v : shell registers and register window decode
+// =============================================================================
+
+module register_file (
+    input  wire        clk,
+    input  wire        rst,
+
+    // request from the register-access master
+    input  wire        bus_write,
+    input  wire        bus_read,
+    input  wire [15:0] bus_addr,
+    input  wire [31:0] bus_wdata,
+    output reg         bus_ack,
+    output reg  [1:0]  bus_status,
+    output reg  [31:0] bus_rdata,
+
+    // core window
+    output reg         core_write,
+    output reg         core_read,
+    output reg  [14:0] core_addr,
+    output reg  [31:0] core_wdata,
+    input  wire        core_ack,
+    input  wire        core_error,
+    input  wire [31:0] core_rdata,
+
+    // conditioning trims
+    output reg         trim_write,
+    output reg         trim_read,
+    output reg  [8:0]  trim_addr,
+    output reg  [31:0] trim_wdata,
+    input  wire        trim_ack,
+    input  wire [31:0] trim_rdata,
+
+    // configuration
+    output wire        imaging_enable,
+    output wire        internal_trigger,
+    output reg  [31:0] ping_period,
+    output reg  [15:0] range_samples,
+    output wire [47:0] source_mac,
+    output wire [47:0] host_mac,
+    output reg  [31:0] source_ip,
+    output reg  [31:0] host_ip,
+    output wire [15:0] beam_source_port,
+    output wire [15:0] beam_dest_port,
+
+    // status
+    input  wire [9:0]  layout_records,
+    input  wire [3:0]  layout_samples,
+    input  wire [1:0]  layout_types,
+    input  wire        link_locked,
+    input  wire        link_pll_locked,
+    input  wire        link_clock_present,
+    input  wire        beam_valid,
+    input  wire        beam_bank,
+    input  wire        loss_event,
+    input  wire [7:0]  loss_cause,
+    input  wire [31:0] packets_sent,
+    input  wire [31:0] packets_dropped,
+    input  wire [31:0] ping_count
+);
+
+    // -------------------------------------------------------------------------
+    // Map
+    // -------------------------------------------------------------------------
+
+    localparam [15:0] ADDR_ID              = 16'h0000;
+    localparam [15:0] ADDR_VERSION         = 16'h0001;
+    localparam [15:0] ADDR_LAYOUT          = 16'h0002;
+    localparam [15:0] ADDR_CONTROL         = 16'h0003;
+    localparam [15:0] ADDR_PING_PERIOD     = 16'h0004;
+    localparam [15:0] ADDR_RANGE_SAMPLES   = 16'h0005;
+    localparam [15:0] ADDR_STATUS          = 16'h0008;
+    localparam [15:0] ADDR_LOSS_CAUSE      = 16'h0009;
+    localparam [15:0] ADDR_LOSS_COUNT      = 16'h000A;
+    localparam [15:0] ADDR_PACKETS_SENT    = 16'h000B;
+    localparam [15:0] ADDR_PACKETS_DROPPED = 16'h000C;
+    localparam [15:0] ADDR_PING_COUNT      = 16'h000D;
+    localparam [15:0] ADDR_LINK_PHASE      = 16'h0015;
+    localparam [15:0] ADDR_SOURCE_MAC_HIGH = 16'h0020;
+    localparam [15:0] ADDR_SOURCE_MAC_LOW  = 16'h0021;
+    localparam [15:0] ADDR_SOURCE_IP       = 16'h0022;
+    localparam [15:0] ADDR_HOST_MAC_HIGH   = 16'h0023;
+    localparam [15:0] ADDR_HOST_MAC_LOW    = 16'h0024;
+    localparam [15:0] ADDR_HOST_IP         = 16'h0025;
+    localparam [15:0] ADDR_BEAM_PORTS      = 16'h0026;
+    localparam [15:0] ADDR_REGISTER_PORT   = 16'h0027;
+
+    localparam [14:0] CORE_BANK_CONTROL    = 15'h2800;
+
+    localparam [1:0] STATUS_DONE     = 2'd0;
+    localparam [1:0] STATUS_REJECTED = 2'd1;
+    localparam [1:0] STATUS_BAD      = 2'd2;
+
+    // -------------------------------------------------------------------------
+    // Decode
+    // -------------------------------------------------------------------------
+
+    wire request = bus_write | bus_read;
+
+    wire in_core = bus_addr[15] &&
+                   (bus_addr[14:13] == 2'b00 ||
+                    bus_addr[14:10] == 5'b01000 ||
+                    bus_addr[14:5]  == 10'b0100100000 ||
+                    bus_addr[14:1]  == 14'b01010000000000);
+
+    wire in_trim = bus_addr[15:9] == 7'b0000010;
+
+    wire in_lane_delay = bus_addr >= 16'h0010 && bus_addr <= 16'h0014;
+
+    reg local_known;
+    reg local_writable;
+
+    always @(*) begin
+        local_known    = 1'b1;
+        local_writable = 1'b0;
+        case (bus_addr)
+            ADDR_ID, ADDR_VERSION, ADDR_LAYOUT, ADDR_STATUS, ADDR_LOSS_COUNT,
+            ADDR_PACKETS_SENT, ADDR_PACKETS_DROPPED, ADDR_PING_COUNT:
+                local_writable = 1'b0;
+            ADDR_CONTROL, ADDR_PING_PERIOD, ADDR_RANGE_SAMPLES, ADDR_LOSS_CAUSE,
+            ADDR_LINK_PHASE, ADDR_SOURCE_MAC_HIGH, ADDR_SOURCE_MAC_LOW,
+            ADDR_SOURCE_IP, ADDR_HOST_MAC_HIGH, ADDR_HOST_MAC_LOW, ADDR_HOST_IP,
+            ADDR_BEAM_PORTS, ADDR_REGISTER_PORT:
+                local_writable = 1'b1;
+            default: begin
+                local_known    = in_lane_delay;
+                local_writable = in_lane_delay;
+            end
+        endcase
+    end
+
+    // -------------------------------------------------------------------------
+    // Status inputs
+    // -------------------------------------------------------------------------
+
+    wire link_pll_locked_sync;
+
+    sync_bit u_link_pll_locked (
+        .clk (clk),
+        .rst (rst),
+        .d   (link_pll_locked),
+        .q   (link_pll_locked_sync)
+    );
+
+    // The core has no commit-pending port. The flag is set by an accepted
+    // commit write and cleared when records arrive from the other bank.
+    reg active_bank;
+    reg commit_pending;
+    reg commit_write;
+
+    // -------------------------------------------------------------------------
+    // Registers
+    // -------------------------------------------------------------------------
+
+    reg [1:0]  control;
+    reg [7:0]  loss_sticky;
+    reg [31:0] loss_count;
+    reg [34:0] lane_delay;
+    reg [7:0]  link_phase;
+    reg [15:0] source_mac_high;
+    reg [31:0] source_mac_low;
+    reg [15:0] host_mac_high;
+    reg [31:0] host_mac_low;
+    reg [31:0] beam_ports;
+    reg [15:0] register_port;
+
+    assign imaging_enable   = control[0];
+    assign internal_trigger = control[1];
+    assign source_mac       = {source_mac_high, source_mac_low};
+    assign host_mac         = {host_mac_high, host_mac_low};
+    assign beam_dest_port   = beam_ports[31:16];
+    assign beam_source_port = beam_ports[15:0];
+
+    wire local_write = bus_write && !bus_addr[15] && !in_trim && local_writable;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            control         <= 2'b01;
+            ping_period     <= 32'd12800;
+            range_samples   <= 16'd4096;
+            link_phase      <= 8'd0;
+            source_mac_high <= 16'h0200;
+            source_mac_low  <= 32'h00000001;
+            source_ip       <= 32'hC0A80A02;
+            host_mac_high   <= 16'hFFFF;
+            host_mac_low    <= 32'hFFFFFFFF;
+            host_ip         <= 32'hC0A80A01;
+            beam_ports      <= 32'h75307530;
+            register_port   <= 16'd30001;
+            lane_delay      <= 35'd0;
+        end else if (local_write) begin
+            case (bus_addr)
+                ADDR_CONTROL:         control         <= bus_wdata[1:0];
+                ADDR_PING_PERIOD:     ping_period     <= bus_wdata;
+                ADDR_RANGE_SAMPLES:   range_samples   <= bus_wdata[15:0];
+                ADDR_LINK_PHASE:      link_phase      <= bus_wdata[7:0];
+                ADDR_SOURCE_MAC_HIGH: source_mac_high <= bus_wdata[15:0];
+                ADDR_SOURCE_MAC_LOW:  source_mac_low  <= bus_wdata;
+                ADDR_SOURCE_IP:       source_ip       <= bus_wdata;
+                ADDR_HOST_MAC_HIGH:   host_mac_high   <= bus_wdata[15:0];
+                ADDR_HOST_MAC_LOW:    host_mac_low    <= bus_wdata;
+                ADDR_HOST_IP:         host_ip         <= bus_wdata;
+                ADDR_BEAM_PORTS:      beam_ports      <= bus_wdata;
+                ADDR_REGISTER_PORT:   register_port   <= bus_wdata[15:0];
+                16'h0010:             lane_delay[6:0]   <= bus_wdata[6:0];
+                16'h0011:             lane_delay[13:7]  <= bus_wdata[6:0];
+                16'h0012:             lane_delay[20:14] <= bus_wdata[6:0];
+                16'h0013:             lane_delay[27:21] <= bus_wdata[6:0];
+                16'h0014:             lane_delay[34:28] <= bus_wdata[6:0];
+                default:              ;
+            endcase
+        end
+    end
+
+    // loss events, sticky with write-one-to-clear
+    wire [7:0] loss_clear = (local_write && bus_addr == ADDR_LOSS_CAUSE) ? bus_wdata[7:0] : 8'd0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            loss_sticky <= 8'd0;
+            loss_count  <= 32'd0;
+        end else begin
+            loss_sticky <= (loss_sticky & ~loss_clear) | (loss_event ? loss_cause : 8'd0);
+            if (loss_event)
+                loss_count <= loss_count + 32'd1;
+        end
+    end
+
+    // bank commit
+    always @(posedge clk) begin
+        if (rst) begin
+            active_bank    <= 1'b0;
+            commit_pending <= 1'b0;
+        end else begin
+            if (beam_valid)
+                active_bank <= beam_bank;
+            if (beam_valid && beam_bank != active_bank)
+                commit_pending <= 1'b0;
+            else if (core_ack && !core_error && commit_write)
+                commit_pending <= 1'b1;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Read mux
+    // -------------------------------------------------------------------------
+
+    reg [31:0] local_rdata;
+
+    always @(*) begin
+        case (bus_addr)
+            ADDR_ID:              local_rdata = 32'h504D4253;
+            ADDR_VERSION:         local_rdata = 32'h00010000;
+            ADDR_LAYOUT:          local_rdata = {16'd0, layout_types, layout_samples, layout_records};
+            ADDR_CONTROL:         local_rdata = {30'd0, control};
+            ADDR_PING_PERIOD:     local_rdata = ping_period;
+            ADDR_RANGE_SAMPLES:   local_rdata = {16'd0, range_samples};
+            ADDR_STATUS:          local_rdata = {28'd0, commit_pending, link_clock_present,
+                                                 link_pll_locked_sync, link_locked};
+            ADDR_LOSS_CAUSE:      local_rdata = {24'd0, loss_sticky};
+            ADDR_LOSS_COUNT:      local_rdata = loss_count;
+            ADDR_PACKETS_SENT:    local_rdata = packets_sent;
+            ADDR_PACKETS_DROPPED: local_rdata = packets_dropped;
+            ADDR_PING_COUNT:      local_rdata = ping_count;
+            ADDR_LINK_PHASE:      local_rdata = {24'd0, link_phase};
+            ADDR_SOURCE_MAC_HIGH: local_rdata = {16'd0, source_mac_high};
+            ADDR_SOURCE_MAC_LOW:  local_rdata = source_mac_low;
+            ADDR_SOURCE_IP:       local_rdata = source_ip;
+            ADDR_HOST_MAC_HIGH:   local_rdata = {16'd0, host_mac_high};
+            ADDR_HOST_MAC_LOW:    local_rdata = host_mac_low;
+            ADDR_HOST_IP:         local_rdata = host_ip;
+            ADDR_BEAM_PORTS:      local_rdata = beam_ports;
+            ADDR_REGISTER_PORT:   local_rdata = {16'd0, register_port};
+            16'h0010:             local_rdata = {25'd0, lane_delay[6:0]};
+            16'h0011:             local_rdata = {25'd0, lane_delay[13:7]};
+            16'h0012:             local_rdata = {25'd0, lane_delay[20:14]};
+            16'h0013:             local_rdata = {25'd0, lane_delay[27:21]};
+            16'h0014:             local_rdata = {25'd0, lane_delay[34:28]};
+            default:              local_rdata = 32'd0;
+        endcase
+    end
+
+    // -------------------------------------------------------------------------
+    // Request sequencing
+    // -------------------------------------------------------------------------
+    // One request is in flight at a time. Core and trim requests wait for the
+    // unit's acknowledge, local ones complete in the next cycle.
+
+    localparam [1:0] STATE_IDLE      = 2'd0;
+    localparam [1:0] STATE_WAIT_CORE = 2'd1;
+    localparam [1:0] STATE_WAIT_TRIM = 2'd2;
+
+    reg [1:0] state;
+    reg       write_pending;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state         <= STATE_IDLE;
+            bus_ack       <= 1'b0;
+            bus_status    <= STATUS_DONE;
+            bus_rdata     <= 32'd0;
+            core_write    <= 1'b0;
+            core_read     <= 1'b0;
+            core_addr     <= 15'd0;
+            core_wdata    <= 32'd0;
+            trim_write    <= 1'b0;
+            trim_read     <= 1'b0;
+            trim_addr     <= 9'd0;
+            trim_wdata    <= 32'd0;
+            commit_write  <= 1'b0;
+            write_pending <= 1'b0;
+        end else begin
+            bus_ack    <= 1'b0;
+            core_write <= 1'b0;
+            core_read  <= 1'b0;
+            trim_write <= 1'b0;
+            trim_read  <= 1'b0;
+
+            case (state)
+                STATE_IDLE:
+                    if (request) begin
+                        write_pending <= bus_write;
+                        if (in_core) begin
+                            core_write   <= bus_write;
+                            core_read    <= bus_read;
+                            core_addr    <= bus_addr[14:0];
+                            core_wdata   <= bus_wdata;
+                            commit_write <= bus_write && bus_addr[14:0] == CORE_BANK_CONTROL &&
+                                            bus_wdata[8];
+                            state        <= STATE_WAIT_CORE;
+                        end else if (in_trim) begin
+                            trim_write <= bus_write;
+                            trim_read  <= bus_read;
+                            trim_addr  <= bus_addr[8:0];
+                            trim_wdata <= bus_wdata;
+                            state      <= STATE_WAIT_TRIM;
+                        end else begin
+                            bus_ack    <= 1'b1;
+                            bus_rdata  <= bus_write ? bus_wdata : local_rdata;
+                            bus_status <= !local_known                ? STATUS_BAD :
+                                          bus_write && !local_writable ? STATUS_REJECTED :
+                                                                        STATUS_DONE;
+                        end
+                    end
+
+                STATE_WAIT_CORE:
+                    if (core_ack) begin
+                        bus_ack      <= 1'b1;
+                        bus_status   <= core_error ? STATUS_REJECTED : STATUS_DONE;
+                        bus_rdata    <= write_pending ? core_wdata : core_rdata;
+                        commit_write <= 1'b0;
+                        state        <= STATE_IDLE;
+                    end
+
+                STATE_WAIT_TRIM:
+                    if (trim_ack) begin
+                        bus_ack    <= 1'b1;
+                        bus_status <= STATUS_DONE;
+                        bus_rdata  <= write_pending ? trim_wdata : trim_rdata;
+                        state      <= STATE_IDLE;
+                    end
+
+                default:
+                    state <= STATE_IDLE;
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,418 @@
+// =============================================================================
+// shell.v : everything around the beam core
+// =============================================================================
+
+module shell (
+    // clocks
+    input  wire        osc_24m,
+    input  wire        osc_25m,
+
+    // front-end link
+    input  wire        fe_clk_p,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire        fe_clk_n,
+    input  wire [4:0]  fe_data_n,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [4:0]  fe_data_p,
+    output wire        fe_ref_p,
+    output wire        fe_ref_n,
+    output wire        fe_trigger,
+
+    // RGMII and PHY management
+    output wire        rgmii_txc,
+    output wire [3:0]  rgmii_txd,
+    output wire        rgmii_tx_ctl,
+    input  wire        rgmii_rxc,
+    input  wire [3:0]  rgmii_rxd,
+    input  wire        rgmii_rx_ctl,
+    output wire        phy_mdc,
+    inout  wire        phy_mdio,
+    output wire        phy_reset_n,
+    input  wire        ext_sync,
+
+    // SDRAM
+    inout  wire [31:0] sdram_dq,
+    output wire [3:0]  sdram_dqm,
+    output wire [12:0] sdram_a,
+    output wire [1:0]  sdram_ba,
+    output wire        sdram_cs_n,
+    output wire        sdram_ras_n,
+    output wire        sdram_cas_n,
+    output wire        sdram_we_n,
+    output wire        sdram_cke,
+    output wire        sdram_clk,
+
+    output reg  [3:0]  status,
+
+    // beam core
+    output wire        clk_proc,
+    output wire        rst_proc,
+    output wire        snap_valid,
+    output wire [7:0]  snap_element,
+    output wire [31:0] snap_data,
+    output wire        snap_commit,
+    output wire [47:0] snap_desc,
+    output wire        reg_write,
+    output wire        reg_read,
+    output wire [14:0] reg_addr,
+    output wire [31:0] reg_wdata,
+    input  wire        reg_ack,
+    input  wire        reg_error,
+    input  wire [31:0] reg_rdata,
+    input  wire        beam_valid,
+    input  wire [1:0]  beam_type,
+    input  wire [15:0] beam_data,
+    input  wire        beam_last,
+    input  wire [47:0] beam_desc,
+    input  wire [9:0]  layout_records,
+    input  wire [3:0]  layout_samples,
+    input  wire [1:0]  layout_types
+);
+
+    // -------------------------------------------------------------------------
+    // Clocks and resets
+    // -------------------------------------------------------------------------
+
+    wire clk_ref;
+    wire clk_link;
+    wire clk_eth_tx;
+    wire clk_eth_tx90;
+    wire clk_sdram_pin;
+    wire eth_pll_locked;
+    wire link_pll_locked;
+    wire rst_link;
+    wire rst_eth_tx;
+    wire link_clock_present;
+
+    // SDRAM controller not built
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire clk_sdram;
+    wire rst_sdram;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    clock_reset u_clock_reset (
+        .osc_24m            (osc_24m),
+        .osc_25m            (osc_25m),
+        .fe_clk             (fe_clk_p),
+        .link_clock_present (link_clock_present),
+        .clk_proc           (clk_proc),
+        .clk_ref            (clk_ref),
+        .clk_link           (clk_link),
+        .clk_eth_tx         (clk_eth_tx),
+        .clk_eth_tx90       (clk_eth_tx90),
+        .clk_sdram          (clk_sdram),
+        .clk_sdram_pin      (clk_sdram_pin),
+        .eth_pll_locked     (eth_pll_locked),
+        .link_pll_locked    (link_pll_locked),
+        .rst_proc           (rst_proc),
+        .rst_link           (rst_link),
+        .rst_eth_tx         (rst_eth_tx),
+        .rst_sdram          (rst_sdram)
+    );
+
+    // -------------------------------------------------------------------------
+    // Pin cells
+    // -------------------------------------------------------------------------
+
+    wire [9:0] lane_bits;
+    wire [3:0] txd_rise;
+    wire [3:0] txd_fall;
+    wire       tx_ctl_rise;
+    wire       tx_ctl_fall;
+
+    io_cells u_io_cells (
+        .clk_link      (clk_link),
+        .fe_data       (fe_data_p),
+        .lane_bits     (lane_bits),
+        .clk_ref       (clk_ref),
+        .fe_ref        (fe_ref_p),
+        .clk_eth_tx    (clk_eth_tx),
+        .clk_eth_tx90  (clk_eth_tx90),
+        .txd_rise      (txd_rise),
+        .txd_fall      (txd_fall),
+        .tx_ctl_rise   (tx_ctl_rise),
+        .tx_ctl_fall   (tx_ctl_fall),
+        .rgmii_txc     (rgmii_txc),
+        .rgmii_txd     (rgmii_txd),
+        .rgmii_tx_ctl  (rgmii_tx_ctl),
+        .rgmii_rxc     (rgmii_rxc),
+        .rgmii_rxd     (rgmii_rxd),
+        .rgmii_rx_ctl  (rgmii_rx_ctl),
+        .clk_sdram_pin (clk_sdram_pin),
+        .sdram_clk     (sdram_clk)
+    );
+
+    // The LVDS buffers on the true pins own the pairs. The complementary legs
+    // exist for simulation only and leave the netlist in synthesis.
+    assign fe_ref_n = ~fe_ref_p;
+
+    // -------------------------------------------------------------------------
+    // Front-end link receiver
+    // -------------------------------------------------------------------------
+
+    wire        frame_valid;
+    wire        frame_ready;
+    wire [31:0] frame_data;
+    wire        frame_last;
+    wire        link_locked;
+    wire        link_loss_event;
+    wire [5:0]  link_loss_cause;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [6:0]  fe_status;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    link_rx u_link_rx (
+        .clk_link           (clk_link),
+        .rst_link           (rst_link),
+        .lane_bits          (lane_bits),
+        .clk_proc           (clk_proc),
+        .rst_proc           (rst_proc),
+        .frame_valid        (frame_valid),
+        .frame_ready        (frame_ready),
+        .frame_data         (frame_data),
+        .frame_last         (frame_last),
+        .link_locked        (link_locked),
+        .loss_event         (link_loss_event),
+        .loss_cause         (link_loss_cause),
+        .fe_status          (fe_status),
+        .link_pll_locked    (link_pll_locked),
+        .link_clock_present (link_clock_present)
+    );
+
+    // -------------------------------------------------------------------------
+    // Conditioning and ping timing
+    // -------------------------------------------------------------------------
+
+    wire        header_valid;
+    wire [31:0] header;
+    wire        period_form;
+    wire [47:0] period_desc;
+
+    wire        trim_write;
+    wire        trim_read;
+    wire [8:0]  trim_addr;
+    wire [31:0] trim_wdata;
+    wire        trim_ack;
+    wire [31:0] trim_rdata;
+
+    wire        imaging_enable;
+    wire        internal_trigger;
+    wire [31:0] ping_period;
+    wire [15:0] range_samples;
+    wire        loss_event;
+    wire [7:0]  loss_cause;
+    wire [31:0] ping_count;
+
+    conditioning u_conditioning (
+        .clk          (clk_proc),
+        .rst          (rst_proc),
+        .frame_valid  (frame_valid),
+        .frame_ready  (frame_ready),
+        .frame_data   (frame_data),
+        .frame_last   (frame_last),
+        .header_valid (header_valid),
+        .header       (header),
+        .period_form  (period_form),
+        .period_desc  (period_desc),
+        .snap_valid   (snap_valid),
+        .snap_element (snap_element),
+        .snap_data    (snap_data),
+        .snap_commit  (snap_commit),
+        .snap_desc    (snap_desc),
+        .trim_write   (trim_write),
+        .trim_read    (trim_read),
+        .trim_addr    (trim_addr),
+        .trim_wdata   (trim_wdata),
+        .trim_ack     (trim_ack),
+        .trim_rdata   (trim_rdata)
+    );
+
+    ping_timing u_ping_timing (
+        .clk              (clk_proc),
+        .rst              (rst_proc),
+        .header_valid     (header_valid),
+        .header           (header),
+        .period_form      (period_form),
+        .period_desc      (period_desc),
+        .ext_sync         (ext_sync),
+        .fe_trigger       (fe_trigger),
+        .imaging_enable   (imaging_enable),
+        .internal_trigger (internal_trigger),
+        .ping_period      (ping_period),
+        .range_samples    (range_samples),
+        .link_loss_event  (link_loss_event),
+        .link_loss_cause  (link_loss_cause),
+        .loss_event       (loss_event),
+        .loss_cause       (loss_cause),
+        .ping_count       (ping_count)
+    );
+
+    // -------------------------------------------------------------------------
+    // Beam packets and Ethernet transmit
+    // -------------------------------------------------------------------------
+
+    wire [47:0] source_mac;
+    wire [47:0] host_mac;
+    wire [31:0] source_ip;
+    wire [31:0] host_ip;
+    wire [15:0] beam_source_port;
+    wire [15:0] beam_dest_port;
+    wire [31:0] packets_sent;
+    wire [31:0] packets_dropped;
+
+    beam_output u_beam_output (
+        .clk_proc         (clk_proc),
+        .rst_proc         (rst_proc),
+        .beam_valid       (beam_valid),
+        .beam_type        (beam_type),
+        .beam_data        (beam_data),
+        .beam_last        (beam_last),
+        .beam_desc        (beam_desc),
+        .layout_records   (layout_records),
+        .layout_samples   (layout_samples),
+        .layout_types     (layout_types),
+        .source_mac       (source_mac),
+        .host_mac         (host_mac),
+        .source_ip        (source_ip),
+        .host_ip          (host_ip),
+        .beam_source_port (beam_source_port),
+        .beam_dest_port   (beam_dest_port),
+        .packets_sent     (packets_sent),
+        .packets_dropped  (packets_dropped),
+        .clk_eth_tx       (clk_eth_tx),
+        .rst_eth_tx       (rst_eth_tx),
+        .txd_rise         (txd_rise),
+        .txd_fall         (txd_fall),
+        .tx_ctl_rise      (tx_ctl_rise),
+        .tx_ctl_fall      (tx_ctl_fall)
+    );
+
+    // -------------------------------------------------------------------------
+    // Register file
+    // -------------------------------------------------------------------------
+    // Register access is not built, so the request lines are tied idle and
+    // the reply is left open.
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        bus_ack;
+    wire [1:0]  bus_status;
+    wire [31:0] bus_rdata;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    register_file u_register_file (
+        .clk                (clk_proc),
+        .rst                (rst_proc),
+        .bus_write          (1'b0),
+        .bus_read           (1'b0),
+        .bus_addr           (16'd0),
+        .bus_wdata          (32'd0),
+        .bus_ack            (bus_ack),
+        .bus_status         (bus_status),
+        .bus_rdata          (bus_rdata),
+        .core_write         (reg_write),
+        .core_read          (reg_read),
+        .core_addr          (reg_addr),
+        .core_wdata         (reg_wdata),
+        .core_ack           (reg_ack),
+        .core_error         (reg_error),
+        .core_rdata         (reg_rdata),
+        .trim_write         (trim_write),
+        .trim_read          (trim_read),
+        .trim_addr          (trim_addr),
+        .trim_wdata         (trim_wdata),
+        .trim_ack           (trim_ack),
+        .trim_rdata         (trim_rdata),
+        .imaging_enable     (imaging_enable),
+        .internal_trigger   (internal_trigger),
+        .ping_period        (ping_period),
+        .range_samples      (range_samples),
+        .source_mac         (source_mac),
+        .host_mac           (host_mac),
+        .source_ip          (source_ip),
+        .host_ip            (host_ip),
+        .beam_source_port   (beam_source_port),
+        .beam_dest_port     (beam_dest_port),
+        .layout_records     (layout_records),
+        .layout_samples     (layout_samples),
+        .layout_types       (layout_types),
+        .link_locked        (link_locked),
+        .link_pll_locked    (link_pll_locked),
+        .link_clock_present (link_clock_present),
+        .beam_valid         (beam_valid),
+        .beam_bank          (beam_desc[36]),
+        .loss_event         (loss_event),
+        .loss_cause         (loss_cause),
+        .packets_sent       (packets_sent),
+        .packets_dropped    (packets_dropped),
+        .ping_count         (ping_count)
+    );
+
+    // -------------------------------------------------------------------------
+    // PHY reset
+    // -------------------------------------------------------------------------
+    // The PHY is held in reset for 2^21 cycles (16.8 ms) after the Ethernet
+    // PLL locks, which covers the usual 10 ms minimum pulse.
+
+    reg [21:0] phy_reset_count;
+
+    always @(posedge clk_eth_tx) begin
+        if (rst_eth_tx)
+            phy_reset_count <= 22'd0;
+        else if (!phy_reset_count[21])
+            phy_reset_count <= phy_reset_count + 22'd1;
+    end
+
+    assign phy_reset_n = phy_reset_count[21];
+
+    // -------------------------------------------------------------------------
+    // Idle pins
+    // -------------------------------------------------------------------------
+    // MDIO and the SDRAM controller are not built. The SDRAM stays deselected
+    // with its clock disabled and its data pins floating.
+
+    assign phy_mdc     = 1'b0;
+    assign phy_mdio    = 1'bz;
+
+    assign sdram_dq    = 32'bz;
+    assign sdram_dqm   = 4'hF;
+    assign sdram_a     = 13'd0;
+    assign sdram_ba    = 2'd0;
+    assign sdram_cs_n  = 1'b1;
+    assign sdram_ras_n = 1'b1;
+    assign sdram_cas_n = 1'b1;
+    assign sdram_we_n  = 1'b1;
+    assign sdram_cke   = 1'b0;
+
+    // -------------------------------------------------------------------------
+    // Status outputs
+    // -------------------------------------------------------------------------
+
+    wire eth_pll_locked_sync;
+
+    sync_bit u_eth_pll_locked (
+        .clk (clk_proc),
+        .rst (rst_proc),
+        .d   (eth_pll_locked),
+        .q   (eth_pll_locked_sync)
+    );
+
+    reg [25:0] heartbeat;
+    reg [22:0] loss_stretch;
+
+    always @(posedge clk_proc) begin
+        if (rst_proc) begin
+            heartbeat    <= 26'd0;
+            loss_stretch <= 23'd0;
+            status       <= 4'd0;
+        end else begin
+            heartbeat <= heartbeat + 26'd1;
+            if (loss_event)
+                loss_stretch <= {23{1'b1}};
+            else if (loss_stretch != 23'd0)
+                loss_stretch <= loss_stretch - 23'd1;
+            status <= {heartbeat[25], loss_stretch != 23'd0, link_locked, eth_pll_locked_sync};
+        end
+    end
+
+endmodule
