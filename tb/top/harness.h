@@ -1,0 +1,313 @@
+// =============================================================================
+// harness.h : top-level testbench declarations
+// =============================================================================
+
+#pragma once
+
+#include <cstdint>
+#include <cstdio>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "verilated.h"
+
+class Vparmacety_top;
+
+// ---------------------------------------------------------------------------
+// Time
+// ---------------------------------------------------------------------------
+
+// Simulation time in femtoseconds, so drifted periods keep their fractions
+typedef int64_t Time;
+
+constexpr Time kNever = INT64_MAX;
+
+inline Time time_from_us(double us) { return static_cast<Time>(us * 1e9 + 0.5); }
+inline double time_to_us(Time t) { return static_cast<double>(t) * 1e-9; }
+inline uint64_t time_to_ps(Time t) { return static_cast<uint64_t>((t + 500) / 1000); }
+
+// Period in femtoseconds of a clock at nominal_hz drifted by ppm
+inline double period_fs(double nominal_hz, double ppm) {
+    return 1e15 / (nominal_hz * (1.0 + ppm * 1e-6));
+}
+
+// ---------------------------------------------------------------------------
+// Errors
+// ---------------------------------------------------------------------------
+
+void tb_error(Time now, const char* format, ...) __attribute__((format(printf, 2, 3)));
+void tb_note(const char* format, ...) __attribute__((format(printf, 1, 2)));
+int tb_error_count();
+
+// ---------------------------------------------------------------------------
+// Plan
+// ---------------------------------------------------------------------------
+
+enum class EventKind { CrcError, SyncError, CounterSkip, ClockStop, TriggerOpen, PllUnlock };
+
+struct PlanEvent {
+    int64_t     frame  = 0;
+    EventKind   kind   = EventKind::CrcError;
+    int         lane   = 0;
+    double      us     = 0.0;
+    int64_t     frames = 0;
+    std::string domain;
+};
+
+struct Plan {
+    int                    beams       = -1;
+    int64_t                run_frames  = -1;
+    double                 drain_us    = -1.0;
+    double                 ppm_osc24   = 0.0;
+    double                 ppm_osc25   = 0.0;
+    double                 ppm_link    = 0.0;
+    double                 ppm_phy_rx  = 0.0;
+    int                    lane_skew[5] = {0, 0, 0, 0, 0};
+    int                    echo_frames = -1;
+    std::vector<int64_t>   sync_frames;
+    std::vector<PlanEvent> events;
+    std::vector<int16_t>   echo;
+
+    bool load(const std::string& directory, std::string& error);
+    int16_t echo_sample(int64_t age, int element) const;
+};
+
+// ---------------------------------------------------------------------------
+// Scheduler
+// ---------------------------------------------------------------------------
+
+class Source {
+  public:
+    virtual ~Source() = default;
+    virtual void fire(Time now) = 0;
+    Time next = kNever;
+};
+
+class Scheduler {
+  public:
+    void add(Source* source) { pending_.push_back(source); }
+    Time earliest();
+    void fire_due(Time now);
+
+  private:
+    std::vector<Source*> sources_;
+    std::vector<Source*> pending_;
+};
+
+// Reference inputs the harness drives, so a PLL can be tied to its source
+enum Reference { kReferenceOsc24 = 0, kReferenceOsc25 = 1, kReferenceLink = 2, kReferences = 3 };
+
+struct ReferenceClock {
+    const char* name       = "";
+    double      period     = 0.0;
+    double      last_rise  = -1.0;  // fs, exact
+    bool        running    = true;
+};
+
+// Free-running clock on one input pin
+class PinClock : public Source {
+  public:
+    PinClock(const char* name, uint8_t* pin, double nominal_hz, double ppm, double phase_fs);
+    void fire(Time now) override;
+    const char* name;
+    double      period;
+    double      origin;
+    int64_t     half_cycles = 0;
+    uint8_t*    pin;
+    ReferenceClock* reference = nullptr;
+};
+
+// One-shot pin changes
+class Timer : public Source {
+  public:
+    struct Action {
+        Time     at;
+        uint8_t* pin;
+        uint8_t  value;
+    };
+    void at(Time when, uint8_t* pin, uint8_t value);
+    void fire(Time now) override;
+
+  private:
+    std::vector<Action> actions_;
+};
+
+// ---------------------------------------------------------------------------
+// PLL models
+// ---------------------------------------------------------------------------
+
+class PllOutput : public Source {
+  public:
+    void fire(Time now) override;
+    void start(double from);
+    void park();
+    struct Pll* pll = nullptr;
+    int         index = 0;
+    double      period = 0.0;
+    double      origin = 0.0;
+    int64_t     half_cycles = 0;
+    bool        parked = true;
+    bool        stopping = false;
+};
+
+struct Pll {
+    int         handle = 0;
+    std::string scope;
+    uint8_t*    clock_drive = nullptr;
+    uint8_t*    lock_drive = nullptr;
+    uint8_t*    reference_seen = nullptr;
+    int         clki_div = 1;
+    int         clkfb_div = 1;
+    int         feedback = 0;
+    int         enables = 0;
+    int         divider[4] = {8, 8, 8, 8};
+    int         phase_eighths[4] = {0, 0, 0, 0};
+    int         reference = -1;
+    double      vco_period = 0.0;
+    bool        in_reset = false;
+    bool        running = false;
+    Time        lock_at = kNever;
+    Time        unlock_until = 0;
+    Time        unlocked_since = 0;
+    PllOutput   outputs[4];
+};
+
+class PllBank : public Source {
+  public:
+    void bind(Scheduler* scheduler, ReferenceClock* references, double lock_us);
+    int  attach(const char* scope, uint8_t* const* variables, int clki_div, int clkfb_div,
+                int feedback, int enables, const int* dividers, const int* phases);
+    void reference_edge(int handle, bool reset, Time now);
+    void reset(int handle, bool value, Time now);
+    void phase_step(int handle, int select, bool direction, Time now);
+    void reference_stopped(int reference, Time now);
+    void reference_resumed(int reference, Time now);
+    void unlock(int reference, Time now, double us);
+    void fire(Time now) override;
+    bool all_locked() const;
+    Time last_lock_time() const { return last_lock_; }
+    size_t count() const { return plls_.size(); }
+    void report() const;
+    Time current = 0;
+
+  private:
+    void start(Pll& pll, Time now);
+    void stop(Pll& pll);
+    void reschedule();
+    Scheduler*            scheduler_ = nullptr;
+    ReferenceClock*       references_ = nullptr;
+    Time                  lock_delay_ = 0;
+    Time                  last_lock_ = 0;
+    std::vector<std::unique_ptr<Pll>> plls_;
+};
+
+extern PllBank* g_plls;
+
+// ---------------------------------------------------------------------------
+// Front-end link model
+// ---------------------------------------------------------------------------
+
+class FrontEnd : public Source {
+  public:
+    FrontEnd(const Plan& plan, Vparmacety_top* top, Timer* timer, PllBank* plls,
+             ReferenceClock* reference);
+    bool open_log(const std::string& path);
+    void close_log();
+    void fire(Time now) override;
+    void trigger_rose(Time now);
+    Time end_time() const { return end_time_; }
+    int64_t frames_sent() const { return frames_sent_; }
+    int64_t markers_sent() const { return markers_sent_; }
+    int64_t triggers_seen() const { return triggers_seen_; }
+    int64_t triggers_ignored() const { return triggers_ignored_; }
+
+  private:
+    static constexpr int kLanes = 5;
+    static constexpr int kFrameBits = 1152;
+    static constexpr int kWords = kFrameBits / 16;
+
+    struct Frame {
+        int64_t  slot = -1;
+        bool     sent = false;
+        uint16_t words[kLanes][kWords];
+    };
+
+    double quarter_time(int64_t quarter) const { return origin_ + quarter * quarter_; }
+    void slot_start(int64_t slot, Time now);
+    void build_frame(int64_t slot, Time now, uint8_t crc_lanes, uint8_t sync_lanes, bool skip);
+    int  lane_bit(int lane, int64_t bit) const;
+
+    const Plan&      plan_;
+    Vparmacety_top*  top_;
+    Timer*           timer_;
+    PllBank*         plls_;
+    ReferenceClock*  reference_;
+    double           origin_ = 0.0;
+    double           quarter_ = 0.0;
+    int64_t          quarter_index_ = -1;
+    int64_t          current_slot_ = -1;
+    Frame            frames_[2];
+    int64_t          counter_offset_ = 0;
+    int64_t          last_marker_ = -1;
+    bool             marker_pending_ = false;
+    int64_t          trigger_open_from_ = -1;
+    int64_t          trigger_open_until_ = -1;
+    int64_t          stop_from_quarter_ = INT64_MAX;
+    int64_t          stop_until_quarter_ = INT64_MAX;
+    bool             stop_mark_ = false;
+    Time             end_time_ = 0;
+    int64_t          frames_sent_ = 0;
+    int64_t          markers_sent_ = 0;
+    int64_t          triggers_seen_ = 0;
+    int64_t          triggers_ignored_ = 0;
+    FILE*            log_ = nullptr;
+};
+
+uint16_t crc16_ccitt_false(const uint16_t* words, int count);
+
+// ---------------------------------------------------------------------------
+// RGMII PHY transmit model
+// ---------------------------------------------------------------------------
+
+class Phy {
+  public:
+    bool open_log(const std::string& path);
+    void close_log();
+    void observe(Time now, bool txc, uint8_t txd, bool tx_ctl);
+    int64_t frames() const { return frames_; }
+    int64_t bad_frames() const { return bad_frames_; }
+    int64_t violations() const { return violations_; }
+    double  min_setup_ns() const { return min_setup_ == kNever ? -1.0 : min_setup_ * 1e-6; }
+    double  min_hold_ns() const { return min_hold_ == kNever ? -1.0 : min_hold_ * 1e-6; }
+
+  private:
+    void byte_done(Time now, bool enable, bool error, uint8_t value);
+    void frame_done(Time now);
+
+    static constexpr Time kSetup = 1000000;  // 1.0 ns
+    static constexpr Time kHold  = 1000000;
+
+    bool     txc_ = false;
+    uint8_t  txd_ = 0;
+    bool     tx_ctl_ = false;
+    Time     data_changed_ = 0;
+    Time     txc_edge_ = 0;
+    Time     min_setup_ = kNever;
+    Time     min_hold_ = kNever;
+    int64_t  clock_edges_ = 0;
+    uint8_t  low_nibble_ = 0;
+    bool     rise_enable_ = false;
+    bool     in_frame_ = false;
+    bool     idle_error_seen_ = false;
+    uint32_t flags_ = 0;
+    int64_t  idle_bytes_ = 0;
+    int64_t  frame_violations_ = 0;
+    std::vector<uint8_t> bytes_;
+    int64_t  frames_ = 0;
+    int64_t  bad_frames_ = 0;
+    int64_t  violations_ = 0;
+    FILE*    log_ = nullptr;
+};
+
+uint32_t crc32_ethernet(const uint8_t* data, size_t length);

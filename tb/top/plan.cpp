@@ -1,0 +1,151 @@
+// =============================================================================
+// plan.cpp : stimulus plan and echo file reader
+// =============================================================================
+
+#include <cstring>
+#include <fstream>
+#include <sstream>
+
+#include "harness.h"
+
+namespace {
+
+bool fail(std::string& error, int line, const std::string& text) {
+    error = "plan.txt line " + std::to_string(line) + ": " + text;
+    return false;
+}
+
+// Every word of a line must be used, so a typo never passes silently
+bool finished(std::istringstream& words) {
+    std::string rest;
+    return !(words >> rest);
+}
+
+}  // namespace
+
+bool Plan::load(const std::string& directory, std::string& error) {
+    std::ifstream file(directory + "/plan.txt");
+    if (!file) {
+        error = "cannot open " + directory + "/plan.txt";
+        return false;
+    }
+
+    // Lines
+    std::string text;
+    int line = 0;
+    bool have_skew = false;
+    while (std::getline(file, text)) {
+        ++line;
+        size_t hash = text.find('#');
+        if (hash != std::string::npos)
+            text.resize(hash);
+        std::istringstream words(text);
+        std::string key;
+        if (!(words >> key))
+            continue;
+
+        bool ok = true;
+        if (key == "beams") {
+            ok = static_cast<bool>(words >> beams);
+        } else if (key == "run_frames") {
+            ok = static_cast<bool>(words >> run_frames);
+        } else if (key == "drain_us") {
+            ok = static_cast<bool>(words >> drain_us);
+        } else if (key == "ppm") {
+            std::string clock;
+            double value = 0.0;
+            ok = static_cast<bool>(words >> clock >> value);
+            if (clock == "osc24")
+                ppm_osc24 = value;
+            else if (clock == "osc25")
+                ppm_osc25 = value;
+            else if (clock == "link")
+                ppm_link = value;
+            else if (clock == "phy_rx")
+                ppm_phy_rx = value;
+            else
+                return fail(error, line, "unknown clock '" + clock + "'");
+        } else if (key == "lane_skew_bits") {
+            for (int lane = 0; lane < 5 && ok; ++lane)
+                ok = static_cast<bool>(words >> lane_skew[lane]);
+            have_skew = true;
+        } else if (key == "echo_frames") {
+            ok = static_cast<bool>(words >> echo_frames);
+        } else if (key == "sync") {
+            int64_t frame = 0;
+            ok = static_cast<bool>(words >> frame);
+            sync_frames.push_back(frame);
+        } else if (key == "event") {
+            PlanEvent event;
+            std::string kind;
+            ok = static_cast<bool>(words >> event.frame >> kind);
+            if (!ok)
+                return fail(error, line, "bad event");
+            if (kind == "crc_error" || kind == "sync_error") {
+                event.kind = kind == "crc_error" ? EventKind::CrcError : EventKind::SyncError;
+                ok = static_cast<bool>(words >> event.lane) && event.lane >= 0 && event.lane < 5;
+            } else if (kind == "counter_skip") {
+                event.kind = EventKind::CounterSkip;
+            } else if (kind == "clock_stop") {
+                event.kind = EventKind::ClockStop;
+                ok = static_cast<bool>(words >> event.us) && event.us > 0.0;
+            } else if (kind == "trigger_open") {
+                event.kind = EventKind::TriggerOpen;
+                ok = static_cast<bool>(words >> event.frames) && event.frames > 0;
+            } else if (kind == "pll_unlock") {
+                event.kind = EventKind::PllUnlock;
+                ok = static_cast<bool>(words >> event.domain >> event.us) && event.us > 0.0 &&
+                     (event.domain == "proc" || event.domain == "eth" || event.domain == "link");
+            } else {
+                return fail(error, line, "unknown event '" + kind + "'");
+            }
+            events.push_back(event);
+        } else {
+            return fail(error, line, "unknown item '" + key + "'");
+        }
+        if (!ok || !finished(words))
+            return fail(error, line, "cannot parse '" + text + "'");
+    }
+
+    // Completeness
+    if (beams != 128 && beams != 256)
+        return fail(error, line, "beams missing or not 128/256");
+    if (run_frames <= 0)
+        return fail(error, line, "run_frames missing");
+    if (drain_us < 0.0)
+        return fail(error, line, "drain_us missing");
+    if (echo_frames < 0)
+        return fail(error, line, "echo_frames missing");
+    if (!have_skew)
+        return fail(error, line, "lane_skew_bits missing");
+    for (int lane = 0; lane < 5; ++lane)
+        if (lane_skew[lane] < 0 || lane_skew[lane] > 64)
+            return fail(error, line, "lane skew outside 0..64 bits");
+
+    // Echo samples
+    std::string echo_path = directory + "/echo.bin";
+    std::ifstream echo_file(echo_path, std::ios::binary | std::ios::ate);
+    if (!echo_file) {
+        error = "cannot open " + echo_path;
+        return false;
+    }
+    size_t expected = static_cast<size_t>(echo_frames) * 256 * 2;
+    if (static_cast<size_t>(echo_file.tellg()) != expected) {
+        error = echo_path + " holds " + std::to_string(static_cast<long long>(echo_file.tellg())) +
+                " bytes, expected " + std::to_string(expected);
+        return false;
+    }
+    echo_file.seekg(0);
+    std::vector<uint8_t> raw(expected);
+    echo_file.read(reinterpret_cast<char*>(raw.data()), static_cast<std::streamsize>(expected));
+    echo.resize(expected / 2);
+    for (size_t i = 0; i < echo.size(); ++i)
+        echo[i] = static_cast<int16_t>(raw[2 * i] | (raw[2 * i + 1] << 8));
+    return true;
+}
+
+int16_t Plan::echo_sample(int64_t age, int element) const {
+    if (age < 0 || age >= echo_frames)
+        return 0;
+    return echo[static_cast<size_t>(age) * 256 + element];
+}

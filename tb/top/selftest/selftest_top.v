@@ -1,0 +1,316 @@
+// =============================================================================
+// selftest_top.v : loopback top for testbench self-test
+// =============================================================================
+
+// Stands in for parmacety_top with the same ports. It checks the lane frames
+// of the front-end model and sends fixed Ethernet frames, and +fault=N plants
+// one error for the harness to catch:
+//   1  bad FCS             2  TXC without its 90 degree shift
+//   3  uninitialized pin   4  link PLL held in reset
+// A testbench fixture, so initialized registers, blocking counters, unused
+// pins and a second module in the file are intended
+/* verilator lint_off PINCONNECTEMPTY */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off WIDTHEXPAND */
+module selftest_top #(
+    parameter integer BEAMS = 256
+) (
+    input         osc_24m,
+    input         osc_25m,
+    input         fe_clk_p,
+    input         fe_clk_n,
+    input  [4:0]  fe_data_p,
+    input  [4:0]  fe_data_n,
+    output        fe_ref_p,
+    output        fe_ref_n,
+    output        fe_trigger,
+    output        rgmii_txc,
+    output [3:0]  rgmii_txd,
+    output        rgmii_tx_ctl,
+    input         rgmii_rxc,
+    input  [3:0]  rgmii_rxd,
+    input         rgmii_rx_ctl,
+    output        phy_mdc,
+    inout         phy_mdio,
+    output        phy_reset_n,
+    input         ext_sync,
+    inout  [31:0] sdram_dq,
+    output [3:0]  sdram_dqm,
+    output [12:0] sdram_a,
+    output [1:0]  sdram_ba,
+    output        sdram_cs_n,
+    output        sdram_ras_n,
+    output        sdram_cas_n,
+    output        sdram_we_n,
+    output        sdram_cke,
+    output        sdram_clk,
+    output [3:0]  status
+);
+
+    integer fault;
+
+    initial
+        if (!$value$plusargs("fault=%d", fault))
+            fault = 0;
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+
+    wire clk_proc, clk_ref, proc_locked;
+    wire clk_eth_tx, clk_eth_tx90, clk_sdram, clk_sdram_pin, eth_locked;
+    wire clk_link, link_locked;
+
+    EHXPLLL #(
+        .CLKI_DIV(1), .CLKFB_DIV(3), .FEEDBK_PATH("CLKOP"),
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(8),  .CLKOP_CPHASE(7),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(36), .CLKOS_CPHASE(7)
+    ) proc_pll (
+        .CLKI(osc_24m), .CLKFB(clk_proc), .RST(1'b0), .STDBY(1'b0),
+        .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
+        .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+        .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b1), .ENCLKOS3(1'b1),
+        .CLKOP(clk_proc), .CLKOS(clk_ref), .CLKOS2(), .CLKOS3(),
+        .LOCK(proc_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
+    );
+
+    EHXPLLL #(
+        .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
+        .CLKOP_ENABLE("ENABLED"),  .CLKOP_DIV(4),  .CLKOP_CPHASE(3),
+        .CLKOS_ENABLE("ENABLED"),  .CLKOS_DIV(4),  .CLKOS_CPHASE(4),
+        .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(5), .CLKOS2_CPHASE(3),
+        .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(5), .CLKOS3_CPHASE(5)
+    ) eth_pll (
+        .CLKI(osc_25m), .CLKFB(clk_eth_tx), .RST(1'b0), .STDBY(1'b0),
+        .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
+        .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+        .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b1), .ENCLKOS3(1'b1),
+        .CLKOP(clk_eth_tx), .CLKOS(clk_eth_tx90), .CLKOS2(clk_sdram), .CLKOS3(clk_sdram_pin),
+        .LOCK(eth_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
+    );
+
+    EHXPLLL #(
+        .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(8), .CLKOP_CPHASE(7)
+    ) link_pll (
+        .CLKI(fe_clk_p), .CLKFB(clk_link), .RST(fault == 4), .STDBY(1'b0),
+        .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
+        .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+        .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b1), .ENCLKOS3(1'b1),
+        .CLKOP(clk_link), .CLKOS(), .CLKOS2(), .CLKOS3(),
+        .LOCK(link_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
+    );
+
+    // ------------------------------------------------------------------------
+    // Front-end link check
+    // ------------------------------------------------------------------------
+
+    wire [9:0] lane_bits;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 5; lane = lane + 1) begin : lanes
+            wire delayed;
+
+            DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
+                .A(fe_data_p[lane]), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0),
+                .Z(delayed), .CFLAG()
+            );
+
+            IDDRX1F capture (
+                .D(delayed), .SCLK(clk_link), .RST(1'b0),
+                .Q0(lane_bits[2 * lane + 1]), .Q1(lane_bits[2 * lane])
+            );
+
+            selftest_lane #(.LANE(lane)) check (
+                .clk(clk_link), .older(lane_bits[2 * lane + 1]), .newer(lane_bits[2 * lane])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Trigger and sample reference
+    // ------------------------------------------------------------------------
+
+    reg [2:0] sync_history = 3'b000;
+    reg [6:0] trigger_count = 7'd0;
+
+    always @(posedge clk_proc) begin
+        sync_history <= {sync_history[1:0], ext_sync};
+        if (sync_history[2:1] == 2'b01)
+            trigger_count <= 7'd74;
+        else if (trigger_count != 7'd0)
+            trigger_count <= trigger_count - 7'd1;
+    end
+
+    assign fe_trigger = trigger_count != 7'd0;
+
+    ODDRX1F ref_out (.SCLK(clk_ref), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(fe_ref_p));
+    assign fe_ref_n = ~fe_ref_p;
+
+    // ------------------------------------------------------------------------
+    // Ethernet frames
+    // ------------------------------------------------------------------------
+
+    // One 60-byte frame every 20 us: preamble, counting bytes, FCS
+    reg [11:0] period_count = 12'd0;
+    reg [6:0]  byte_index = 7'd127;
+    reg [31:0] crc = 32'hFFFFFFFF;
+    reg [7:0]  tx_byte = 8'd0;
+    reg        tx_enable = 1'b0;
+
+    function [31:0] crc_byte(input [31:0] value, input [7:0] data);
+        integer bit_index;
+        reg [31:0] next;
+        begin
+            next = value;
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                next = (next[0] ^ data[bit_index]) ? (next >> 1) ^ 32'hEDB88320 : next >> 1;
+            crc_byte = next;
+        end
+    endfunction
+
+    wire [31:0] fcs = ~crc ^ (fault == 1 ? 32'h00000100 : 32'h0);
+
+    always @(posedge clk_eth_tx) begin
+        period_count <= period_count == 12'd2499 ? 12'd0 : period_count + 12'd1;
+        if (period_count == 12'd0 && eth_locked)
+            byte_index <= 7'd0;
+        else if (byte_index != 7'd127)
+            byte_index <= byte_index == 7'd71 ? 7'd127 : byte_index + 7'd1;
+
+        tx_enable <= byte_index != 7'd127;
+        if (byte_index < 7'd7)
+            tx_byte <= 8'h55;
+        else if (byte_index == 7'd7)
+            tx_byte <= 8'hD5;
+        else if (byte_index < 7'd68)
+            tx_byte <= {1'b0, byte_index} - 8'd8;
+        else if (byte_index != 7'd127)
+            tx_byte <= fcs[8 * (byte_index - 7'd68) +: 8];
+
+        if (byte_index == 7'd7)
+            crc <= 32'hFFFFFFFF;
+        else if (byte_index >= 7'd8 && byte_index < 7'd68)
+            crc <= crc_byte(crc, {1'b0, byte_index} - 8'd8);
+    end
+
+    ODDRX1F txd_out [3:0] (
+        .SCLK(clk_eth_tx), .RST(1'b0), .D0(tx_byte[3:0]), .D1(tx_byte[7:4]), .Q(rgmii_txd)
+    );
+    ODDRX1F tx_ctl_out (
+        .SCLK(clk_eth_tx), .RST(1'b0), .D0(tx_enable), .D1(tx_enable), .Q(rgmii_tx_ctl)
+    );
+    ODDRX1F txc_out (
+        .SCLK(fault == 2 ? clk_eth_tx : clk_eth_tx90), .RST(1'b0), .D0(1'b1), .D1(1'b0),
+        .Q(rgmii_txc)
+    );
+
+    // ------------------------------------------------------------------------
+    // Idle pins
+    // ------------------------------------------------------------------------
+
+    reg unknown;
+
+    always @(posedge clk_proc)
+        unknown <= ~unknown;
+
+    assign phy_mdc     = 1'b0;
+    assign phy_mdio    = 1'bz;
+    assign phy_reset_n = eth_locked;
+    assign sdram_dq    = 32'bz;
+    assign sdram_dqm   = 4'hF;
+    assign sdram_a     = 13'd0;
+    assign sdram_ba    = 2'd0;
+    assign sdram_cs_n  = 1'b1;
+    assign sdram_ras_n = 1'b1;
+    assign sdram_cas_n = 1'b1;
+    assign sdram_we_n  = 1'b1;
+    assign sdram_cke   = 1'b0;
+    assign sdram_clk   = clk_sdram_pin;
+    assign status      = {link_locked, eth_locked, proc_locked, fault == 3 ? unknown : 1'b0};
+
+endmodule
+
+// =============================================================================
+// Lane frame check
+// =============================================================================
+
+module selftest_lane #(
+    parameter integer LANE = 0
+) (
+    input clk,
+    input older,
+    input newer
+);
+
+    localparam integer LAST_WORD = LANE == 4 ? 50 : 54;
+
+    reg [16:0] shift = 17'd0;
+    reg        hunting = 1'b1;
+    reg        odd = 1'b0;
+    reg [2:0]  pair_count = 3'd0;
+    reg [6:0]  word_index = 7'd0;
+    reg [15:0] crc = 16'hFFFF;
+    reg [7:0]  counter = 8'd0;
+    reg        marker = 1'b0;
+    integer    good_frames = 0;
+    integer    bad_frames = 0;
+
+    wire [16:0] shifted = {shift[14:0], older, newer};
+    wire [15:0] word = odd ? shifted[16:1] : shifted[15:0];
+
+    function [15:0] crc_word(input [15:0] value, input [15:0] data);
+        integer bit_index;
+        reg [15:0] next;
+        begin
+            next = value ^ data;
+            for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1)
+                next = next[15] ? {next[14:0], 1'b0} ^ 16'h1021 : {next[14:0], 1'b0};
+            crc_word = next;
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        shift <= shifted;
+        if (hunting) begin
+            if (shifted[15:0] == 16'hF628 || shifted[16:1] == 16'hF628) begin
+                hunting <= 1'b0;
+                odd <= shifted[15:0] != 16'hF628;
+                pair_count <= 3'd0;
+                word_index <= 7'd1;
+                crc <= 16'hFFFF;
+            end
+        end else begin
+            pair_count <= pair_count + 3'd1;
+            if (pair_count == 3'd7) begin
+                word_index <= word_index + 7'd1;
+                if (word_index == 7'd1) begin
+                    counter <= word[15:8];
+                    marker <= word[7];
+                end
+                if (word_index == LAST_WORD) begin
+                    hunting <= 1'b1;
+                    if (word == crc) begin
+                        good_frames = good_frames + 1;
+                        if (marker && LANE == 0)
+                            $display("selftest: marker counter %0d", counter);
+                    end else begin
+                        bad_frames = bad_frames + 1;
+                        $display("selftest: lane %0d crc error counter %0d", LANE, counter);
+                    end
+                end else begin
+                    crc <= crc_word(crc, word);
+                end
+            end
+        end
+    end
+
+    final
+        $display("selftest: lane %0d good %0d bad %0d", LANE, good_frames, bad_frames);
+
+endmodule
