@@ -7,6 +7,6 @@ BEAMS  ?= 256
 PYTHON ?= python3
 
 .PHONY: test
-test: lint model-test sim synth pack
+test: lint model-test sim synth pack mutants
 
 include $(sort $(wildcard mk/*.mk))

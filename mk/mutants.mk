@@ -1,0 +1,14 @@
+# =============================================================================
+# mutants.mk : planted faults that the checks must catch
+# =============================================================================
+
+MUTANT_DIR       := $(BUILD)/mutants
+MUTANT_RTL_CHECK := $(MAKE) --no-print-directory lint sim-one CASE=tests/cases/clean.json BEAMS=128
+MUTANT_LPF_CHECK := $(MAKE) --no-print-directory pins pack BEAMS=128
+
+.PHONY: mutants
+
+# Rows are drawn once with `tools/mutate.py draw` and only ever added to
+mutants:
+	$(PYTHON) tools/mutate.py run --work $(MUTANT_DIR) \
+		--rtl-check "$(MUTANT_RTL_CHECK)" --lpf-check "$(MUTANT_LPF_CHECK)"
