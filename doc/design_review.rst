@@ -1,0 +1,198 @@
+..
+   ===========================================================================
+   design_review.rst : architecture review findings and their fixes
+   ===========================================================================
+
+####################################
+parmacety-mbs Design Review Findings
+####################################
+
+1. Review
+=========
+
+The architecture was reviewed twice before design work, by working concrete
+cases through it: rates, buffer depths, clock crossings, resources and pins.
+Only faults shown with a failing case were kept. The first review gave
+DR-01 to DR-13, the second R2-1 to R2-5, and the architecture was fixed
+before the specification was written. Cases found later by the SDRAM protocol
+models are listed in the SDRAM specification, section 7.5.
+
+2. Findings
+===========
+
+The findings are listed below. A test named as a case belongs to the
+top-level testbench (``make sim``) unless another testbench is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-01
+     - high
+     - A weight load of 33 requests straddles a ping start. The banks swap
+       half-written, and the shared zone-edge and gain tables pair new values
+       with old weights, so focus is lost by more than 1 dB with no flag.
+     - Zone edges and gain table are banked with the weights. The swap waits
+       for the commit bit and happens when the next ping's first period
+       reaches the beam stage. Writes to the active bank are rejected, and
+       each packet header names its bank (specification 7.2, 8).
+     - Weight load spread over three ping starts at the shortest ping, not
+       built yet.
+   * - DR-02
+     - high
+     - The loss detector holds ``clk_link`` in reset, where the sync, CRC and
+       counter checks live. After a 50 us clock stop no good frame can be
+       seen, so the reset never releases without a register write.
+     - Only a missing clock or an unlocked link PLL resets ``clk_link``. Data
+       errors restart alignment and flag pings (specification 3.3, 11).
+     - Cases ``crc_clock_stop`` and ``link_unlock``.
+   * - DR-03
+     - high
+     - A ``clk_proc`` reset clears one side of a Gray FIFO whose pointers
+       stand at 300. Three hundred stale register requests execute, the reset
+       write among them, and the domain resets in a loop. A toggle handshake
+       applies a phase step twice.
+     - A reset on either side of a crossing resets both sides through a reset
+       handshake, and both ports stay not ready until both sides are out of
+       reset (specification 11).
+     - ``make model``, message model with the missing handshake as fault 1,
+       for the SDRAM crossing.
+       Ethernet unit case ``resets`` for ``clk_eth_tx`` and ``clk_proc``.
+       Each other domain alone in mid-traffic, not built yet.
+   * - DR-04
+     - high
+     - Readout or a flood of 128-read requests fills the output buffer during
+       imaging. Beam packets are dropped, a 78 KB buffer takes 627 us to
+       drain, and host retries run writes such as capture start twice.
+     - Beam packets have strict priority. Replies and readout have capped
+       buffer shares and are paced to the spare link capacity. A repeated
+       request gets the stored reply without execution (specification 10.1,
+       SDRAM specification 4.4).
+     - 256-beam imaging with full readout and a request flood, no beam packet
+       lost, a duplicated write executed once, not built yet.
+   * - DR-05
+     - high
+     - Split aperture adds up to 3,130 LUT4s. On a 256-beam base of the
+       estimated 49,800, the later variant needs 52,930, over the 50,000
+       limit, on a shell that cannot change.
+     - The 256-beam base is budgeted at 46,500 LUT4s, and the bearing phase
+       uses no multipliers (the core has 104 for the 97 it needs).
+     - nextpnr utilization of every full-size run against 46,500, not built
+       yet.
+   * - DR-06
+     - high
+     - A 16-bit phase beside each magnitude makes a 256-beam packet at K = 2
+       a 2,064-byte UDP payload, over the 1,472 of a 1,500-byte MTU, and the
+       fix would change the locked shell.
+     - The packet builder takes record width, records per sample and record
+       types as constant ports from the core. Phases go in packets of their
+       own with the same layout (specification 8, 9.2).
+     - IP total length of every packet against 1,500 in both variants, not
+       built yet.
+   * - DR-07
+     - medium
+     - An asynchronous 30 Hz sync gives pings of 2,133 or 2,134 periods. A
+       fixed stream of K-sample packets puts samples of the next ping under
+       the header of the last, at the wrong range.
+     - A packet starts at every ping start and carries its sample count, so
+       the last packet of a ping can be short (specification 8).
+     - Case ``clean`` (every residue modulo 2 and 4). Ethernet unit cases
+       ``beams128`` and ``beams256``.
+   * - DR-08
+     - medium
+     - A capture through a 300 us flex splices frames F and F + 38, and the
+       replayed ping is sent clean with its range 22 cm short. A switch
+       between live and replay mixes sources in mid-ping, and an SDRAM reset
+       stops the frames with no flag.
+     - Records hold a frame index and the loss flag. Replay raises a loss
+       event on an index gap, a stored flag, an abort and every change of
+       source (SDRAM specification 3, 4.3, 5.2).
+     - ``make model``, message model. SDRAM testbench cases T-6 to T-10, not
+       built yet.
+   * - DR-09
+     - medium
+     - TXC is already the 90 degree copy. A PHY strapped for internal TX delay
+       adds about 2 ns more, so TXD is sampled at its next transition and
+       every frame is corrupted.
+     - The PHY delays RXC only (RGMII-RXID), and the FPGA supplies the
+       90 degree TXC.
+     - PHY model checking TXD setup and hold against TXC with its configured
+       delay, and the TX budget, not built yet.
+   * - DR-10
+     - medium
+     - The spare lower-right PLL has its inputs in bank 3 at row 92. RXC from
+       a bank 0 clock pin would cross about 95 rows outside any feedback
+       loop, several nanoseconds against a 4 ns bit.
+     - RXC enters a bank 0 PCLK pin straight into IDDRX1F cells, with DELAYF
+       cells on RXD and RX_CTL. The fourth PLL stays spare.
+     - RX budget from the routed clock and data delays on all four seeds, not
+       built yet.
+   * - DR-11
+     - low
+     - Outputs fall on every second frame and the marker can land on either
+       parity, so one range index differs by 5.9 mm from ping to ping.
+     - The decimation phase is aligned to each marker. A parity change
+       stretches one period to three frames, and output ``c`` lies at
+       ``(c - 7.75) x 11.72 mm`` (specification 4.3).
+     - Case ``clean`` (markers on both parities).
+   * - DR-12
+     - low
+     - A frame strobe counted by ``clk_proc`` against a link 100 ppm off
+       gains or loses 12.8 frames/s, so a 17-frame FIFO overflows in about
+       1.3 s and raises false loss events.
+     - The frame strobe comes from frame arrival at the link FIFO, or from a
+       576-cycle timer during replay (specification 2.2, SDRAM specification
+       4.3).
+     - Case ``drift`` (800 frames at up to 100 ppm). The run of over 2 s,
+       not built yet.
+   * - DR-13
+     - low
+     - The plan gave a 126 x 95 die, a shell band holding every pad of banks
+       7 and 2 (which run to row 44), two oscillators feeding three PLLs and
+       one latency of 110 us for both variants (132 us at K = 4).
+     - Figures taken from the Trellis database. The shell region follows its
+       pads down the edges and holds no DSP site of rows 34 and 58. Latency
+       is 85 us + (K - 1) x 15.6 us.
+     - LPF sites checked against the bank table and the shell region, and
+       latency measured per variant in the full-length runs, not built yet.
+   * - R2-1
+     - high
+     - An open trigger line (no marker returns) or a lost sample reference
+       (the front-end PLL free-runs 1 % slow) passes as good imaging.
+     - Marker-missing and frame-interval loss events. Every unanswered
+       trigger is reported as a flagged ping (specification 3.3, 5.2).
+     - Case ``trigger_open``. A front end 1 % slow, not built yet.
+   * - R2-2
+     - high
+     - The locked shell cannot build or label separate packets for the
+       bearing phase.
+     - Record type and range index travel from the core with each sample in
+       the descriptor, and the packet builder keeps one open packet per type
+       (specification 6.1, 8, 9.2).
+     - Ethernet unit case ``two_types``.
+   * - R2-3
+     - medium
+     - A restarted host's register write is ignored as a repeat of its old
+       sequence number.
+     - Each client picks a random session number. A request is a repeat only
+       when source address, source port, session and sequence number all
+       match (specification 10.1).
+     - Register access not built yet.
+   * - R2-4
+     - high
+     - Writes between the commit and the bank swap corrupt the committed set.
+     - Both banks reject writes from the commit until the swap, and commit
+       pending is readable (specification 7.2, 10).
+     - A write between commit and swap, rejected and counted, not built yet.
+   * - R2-5
+     - medium
+     - A period stretched to three frames withholds the output of the frame
+       before the marker, which is formed before the marker frame arrives.
+     - Conditioning holds one frame ahead of the decimator, which adds
+       7.8 us of latency (specification 4.3).
+     - Case ``clean`` (markers on both parities).

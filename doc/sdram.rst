@@ -1,0 +1,513 @@
+..
+   ===========================================================================
+   sdram.rst : SDRAM capture, replay and controller specification
+   ===========================================================================
+
+##############################################
+parmacety-mbs SDRAM Capture and Replay
+##############################################
+
+1. Design
+=========
+
+Raw element frames can be captured to SDRAM for array calibration and played
+back through element conditioning in place of the link. The SDRAM subsystem
+has two parts. The store client runs in ``clk_proc``. It takes frames from the
+link receiver, feeds replayed frames to conditioning, and exchanges records
+with the host through the registers and the readout port. The SDRAM controller
+runs in ``clk_sdram``. It contains the job engine, which turns a job into word
+requests, the command pipeline and the refresh timer. The two parts talk
+through one dual-clock FIFO in each direction.
+
+One job runs at a time, so capture and replay never run together. The jobs are
+listed below.
+
+==========  ====  ==============================  ==============================
+Job         Code  Data path                       End
+==========  ====  ==============================  ==============================
+capture     1     link frames to SDRAM            ``count`` records written
+replay      2     SDRAM to conditioning, 128 kHz  ``count`` records delivered
+readout     3     SDRAM to the host by UDP        ``count`` records sent
+host write  4     host by UDP to SDRAM            ``count`` records written
+==========  ====  ==============================  ==============================
+
+Live imaging continues during capture, readout and host write. During replay
+the link frames are dropped and the replayed frames take their place.
+
+2. Memory
+=========
+
+2.1 Device
+----------
+
+The memory is a 32-bit SDR SDRAM of 64 MB (4 banks x 8,192 rows x 512 columns
+x 32 bits) clocked by ``clk_sdram`` at 100 MHz. The mode register selects a
+burst length of 1, sequential order and a CAS latency of 2 or 3, set by the
+parameter ``SDRAM_CAS_LATENCY`` (default 3). Every access is a single-word READ
+or WRITE to an open row, so a new column can be addressed in every cycle.
+
+The controller uses the timing figures below. They are assumed device figures,
+rounded up to whole 10 ns cycles, and must be checked against the part fitted.
+
+====================================  ==========  ======
+Parameter                             Assumed     Cycles
+====================================  ==========  ======
+ACTIVE to READ or WRITE (tRCD)        18 ns       2
+PRECHARGE to ACTIVE (tRP)             18 ns       2
+ACTIVE to PRECHARGE (tRAS)            42 ns       5
+ACTIVE to ACTIVE, one bank (tRC)      60 ns       6
+ACTIVE to ACTIVE, two banks (tRRD)    12 ns       2
+WRITE to PRECHARGE (tWR)              2 cycles    2
+REFRESH to any command (tRFC)         70 ns       7
+Mode register to command (tMRD)       2 cycles    2
+Refresh interval                      7.8 us      780
+====================================  ==========  ======
+
+After ``rst_sdram`` is released, the controller waits 200 us with NOP
+commands, precharges all banks, issues eight REFRESH commands and loads the
+mode register. The SDRAM side is ready only after this sequence.
+
+2.2 Address Map
+---------------
+
+Word address ``A[23:0]`` maps to column ``A[8:0]``, bank ``A[10:9]`` and row
+``A[23:11]``. A linear stream therefore moves to the next bank every 512
+words, and the row it leaves stays open until a refresh or another row of the
+same bank needs the bank.
+
+3. Records
+==========
+
+Capture writes each frame as a record of 130 words at consecutive addresses.
+The record layout is listed below.
+
+=======  ====================================================================
+Word     Content
+=======  ====================================================================
+0        frame index, 32 bits
+1        frame word 0 of the frame stream with bit 14 clear: [31:24] frame
+         counter, [23] transmit marker, [22:16] status, [15] loss event,
+         [13:0] zero
+2-129    frame words 1-128 (samples of elements 0-255)
+=======  ====================================================================
+
+The frame index counts every frame delivered by the link receiver since
+``rst_proc`` was released. It does not restart when a capture starts, so two
+records from different captures never carry consecutive indexes, and a
+replay that runs across the boundary between two captures raises a loss
+event. The index wraps after 2^32 frames (9.3 hours).
+
+A job covers ``130 x count`` words from its start address. The memory holds
+129,055 records, which is 1.008 s of frames.
+
+4. Jobs
+=======
+
+4.1 Registers
+-------------
+
+The host controls the jobs through the registers below, which extend the
+register map of the specification. Reset values not given are zero.
+
+======  ==============  ======  =====  ==================================================
+Addr.   Name            Access  Reset  Fields
+======  ==============  ======  =====  ==================================================
+0x0030  SDRAM_COMMAND   WO      -      [2:0] job code to start, or 7 to abort
+0x0031  SDRAM_START     RW      0      [23:0] start word address
+0x0032  SDRAM_COUNT     RW      0      [16:0] records
+0x0033  SDRAM_STATUS    RO      0      [2:0] running job code, [3] ready, [11:8] status
+0x0034  SDRAM_RECORDS   RO      0      records moved by the running or last job
+0x0035  SDRAM_MISSED    RO      0      frames skipped (capture), underruns (replay),
+                                       packets dropped (host write) in that job
+0x0036  READOUT_PORT    RW      30002  UDP port for readout and host write
+======  ==============  ======  =====  ==================================================
+
+The status codes are listed below.
+
+====  ===============================================================
+Code  Meaning
+====  ===============================================================
+0     no job since reset
+1     job running
+2     job done
+3     job aborted by the host
+4     job aborted by an SDRAM reset
+5     command rejected, a job is running
+6     command rejected, count 0 or ``start + 130 x count`` above 2^24
+7     command rejected, the SDRAM side is in reset or initializing
+====  ===============================================================
+
+A job runs from the command write that starts it until its end message
+arrives in ``clk_proc``. A start command in that window is rejected with code
+5 and the running job continues. An abort while no job runs is ignored and
+leaves the status unchanged. An abort that crosses the end of its job is too
+late, and the job reports code 2. A rejected command write gets reply status 1
+(rejected) in register access.
+
+4.2 Capture
+-----------
+
+Capture takes every frame delivered by the link receiver from the first frame
+after the command. A frame that finds less than 130 free words in the
+``clk_proc`` to ``clk_sdram`` FIFO is skipped and counted in SDRAM_MISSED. Its
+index is still used up, so replay raises a loss event at the gap. In normal
+operation no frame is skipped, because the controller drains 95 Mword/s or
+more and capture needs 16.64 Mword/s.
+
+4.3 Replay
+----------
+
+Replay selects SDRAM as the frame source from the command until the end
+message. A timer of 576 ``clk_proc`` cycles delivers one record per tick to
+conditioning as a frame of the frame stream. Word 0 of that frame is record
+word 1 with bit 14 (replay) set. Bit 15 (loss event) is set when any of the
+following holds:
+
+* the stored loss flag is set,
+* the frame index is not the previous replayed index plus one,
+* the frame is the first after a change of source, or
+* a tick found no complete record since the previous frame (underrun).
+
+Every change of source sets the loss bit of the next frame delivered, whether
+the change comes from a start, an end, an abort or a reset. The first live
+frame after a replay therefore always carries a loss event, and so does the
+first frame after ``rst_proc``.
+
+4.4 Readout and Host Write
+--------------------------
+
+Readout sends each record to ``HOST_IP`` as one UDP packet, with
+``READOUT_PORT`` as source and destination port. Host write takes packets of the same layout sent to
+``READOUT_PORT``. The UDP payload is listed below, big-endian.
+
+=====  ====  ==================================================
+Byte   Size  Field
+=====  ====  ==================================================
+0      4     record number within the job, from 0
+4      4     word address of the record
+8      520   record words 0-129
+=====  ====  ==================================================
+
+Readout packets wait while beam packets are queued and use their own share of
+the output buffer, so readout never delays a beam packet. While they wait, the
+full FIFO holds the job engine, so no record is lost inside the device. Host
+write accepts only the next record number of the job, at the matching
+address. Any other packet is dropped and counted in SDRAM_MISSED, and the host
+resends from SDRAM_RECORDS.
+
+5. Clock Crossing and Resets
+============================
+
+5.1 Messages
+------------
+
+Commands, record words and job ends travel in band, in one FIFO in each
+direction. A start or abort can then never overtake record words, and an end
+message always arrives behind the last record of its job. Each FIFO is one
+EBR of 512 words of 34 bits, with bits [33:32] giving the kind of word. The
+messages are listed below.
+
+=========  ==================  =============================================
+Message    Direction           Content
+=========  ==================  =============================================
+start      to ``clk_sdram``    two words: start address, then job and count
+abort      to ``clk_sdram``    one word
+word       to ``clk_sdram``    one record word (capture, host write)
+record     to ``clk_proc``     one record word (replay, readout)
+end        to ``clk_proc``     outcome: done or aborted
+=========  ==================  =============================================
+
+Each side expects only the messages below. Any other message is a protocol
+error, which the testbench reports.
+
+===========================  ==================  =============================================
+State                        Message             Action
+===========================  ==================  =============================================
+engine idle                  start               run the job
+engine idle                  abort               drop it (its job has already ended)
+engine running a write job   word                write it at the next address
+engine running               abort               stop and send end (aborted)
+client running a read job    record              deliver it (replay) or send it (readout)
+client aborting a read job   record              discard it
+client running or aborting   end                 job over, status 2 or 3
+===========================  ==================  =============================================
+
+To abort, the client stops sending words and sends abort as soon as the FIFO
+has room. It then discards records until the end message arrives. The engine
+sends end only when the ``clk_sdram`` to ``clk_proc`` FIFO has room for it, and
+before that it accepts nothing more.
+
+5.2 Resets
+----------
+
+A reset of either domain resets both sides of the crossing through the reset
+handshake. Both FIFOs empty, the job engine and the client go idle, and both
+ports stay not ready until both sides are out of reset and the SDRAM is
+initialized. The outcome of each reset is listed below.
+
+=============  ===========================================================================
+Reset          Outcome
+=============  ===========================================================================
+``rst_sdram``  a running job ends with status 4, replay returns the source to live, the
+               controller initializes the SDRAM again without writing the array
+``rst_proc``   the client resets with status 0, the job engine stops through the
+               handshake, the controller keeps refreshing, so captured records survive
+=============  ===========================================================================
+
+The requests already in the controller queue complete after a reset of the
+crossing, and their read data are discarded. Records survive ``rst_sdram``
+only while the refresh gap stays inside the retention time of the device.
+
+6. Controller Pipeline
+======================
+
+6.1 Stages
+----------
+
+The controller keeps one bank table, read in the lookup stage and written one
+stage later in the issue stage. The stages are listed below.
+
+===========  ====================================================================================
+Stage        Work
+===========  ====================================================================================
+queue        four requests (write, bank, row, column, write data) from the job engine
+lookup       holds the head request and compares it with its bank's entry in every cycle,
+             registering the class: hit (row open), miss (other row open) or idle (bank closed)
+issue        issues one command per cycle for its request or for refresh, holds the request
+             until its READ or WRITE, and writes the bank table on ACTIVE and PRECHARGE
+pins         command, address and write data in I/O registers
+return       read data captured in I/O registers, entering the return FIFO (8 words)
+             ``SDRAM_CAS_LATENCY + 2`` cycles after the READ
+===========  ====================================================================================
+
+Requests are never reordered, and read data return in request order at a
+fixed latency, so the job engine matches them to its requests by order alone.
+
+The bank table holds, per bank, the open flag and the open row. Timers give
+the cycles since each bank's last ACTIVE, PRECHARGE and WRITE, and since the
+last ACTIVE, REFRESH and READ of any bank.
+
+6.2 Command Choice
+------------------
+
+In every cycle the issue stage takes the first case below that applies.
+
+====================================  ===========================================================
+Case                                  Command
+====================================  ===========================================================
+refresh due, a bank open              PRECHARGE all when every open bank meets tRAS and tWR
+refresh due, all banks closed         REFRESH when tRP and tRC are met
+inside tRFC                           none
+request hit                           READ when the return FIFO has room for it and for every
+                                      read in flight, WRITE when ``SDRAM_CAS_LATENCY + 2``
+                                      cycles have passed since the last READ, both after tRCD
+request miss                          PRECHARGE of its bank when tRAS and tWR are met
+request idle                          ACTIVE when tRP, tRC and tRRD are met
+====================================  ===========================================================
+
+The refresh timer runs freely and is not restarted by REFRESH, so the mean
+interval is exactly 7.8 us.
+
+6.3 Stalls and Bypass
+---------------------
+
+The pipeline has exactly the stalls and the bypass below, and the model of
+section 7 contains no others.
+
+====  ===============================================================================
+Rule  Statement
+====  ===============================================================================
+S1    While a refresh is due, the issue stage issues no command for its request.
+S2    The issue stage takes a new request only in a cycle in which it does not write
+      the bank table.
+S3    A READ is issued only when the return FIFO has room for it and every read in
+      flight.
+S4    A WRITE is issued no earlier than ``SDRAM_CAS_LATENCY + 2`` cycles after a READ,
+      which leaves one idle cycle on DQ.
+B1    The lookup compares against the bank table as written at the end of the same
+      cycle, so the issue stage's write of that cycle is bypassed into it.
+====  ===============================================================================
+
+Rule S2 applies only to PRECHARGE all with an empty issue stage, because
+READ and WRITE, the commands that release a request, never write the table.
+Rules S1, S2 and B1 are each required. Without any one of them the model
+finds a command to a closed bank or a late refresh (section 7.4).
+
+6.4 Bounds
+----------
+
+The REFRESH is issued within 7 cycles of the refresh falling due. A request
+in the issue stage is released within 10 cycles, counted outside refresh,
+tRFC and a full return FIFO. Both bounds are the longest waits that the
+pipeline model reaches at CAS latency 3, and the model checks them. A refresh
+that falls due between a request's ACTIVE and its access closes the row
+again, so the request must open it once more.
+
+With a PRECHARGE and ACTIVE at each change of bank and up to 20 cycles per
+refresh, the controller sustains more than 95 Mword/s on a linear stream.
+Capture and replay each need 16.64 Mword/s.
+
+7. Model Checking
+=================
+
+The message rules of section 5 and the pipeline of section 6 are checked in
+two Murphi models in ``verif/murphi``. ``make model`` runs both, together with
+the planted faults, outside CI. It uses rumur with two threads, compiles the
+verifier with ``-O2 -mcx16`` and stops any run after five minutes, which
+counts as a failure.
+
+7.1 Message Model
+-----------------
+
+``sdram_messages.m`` contains the store client, the job engine, both FIFOs,
+both resets with the handshake, a live link whose flex drops a frame and
+flags the next, and a check on every frame that reaches conditioning. It runs
+at the smallest size at which jobs collide: two record slots, counts of 1 and
+2, FIFOs of two messages, and frame index and time modulo 2. The start states
+give budgets of zero or one host abort and zero to two resets. Once a run has
+spent its budget, no abort or reset can rescue it, so the deadlock check
+covers every state reached with up to one abort and two resets. The checks
+are listed below.
+
+===========  ================================================================================
+Check        Statement
+===========  ================================================================================
+messages     every message is one its receiver expects (section 5.1)
+ownership    the engine runs only the job the client started, never capture beside replay
+order        words reach the engine and records reach the client in job order
+data         a frame reaching conditioning without the loss bit comes from the same source
+             as the frame before it and follows it in time
+deadlock     from every state, client, engine and both FIFOs can all become idle
+===========  ================================================================================
+
+The model leaves out the words of a record (one message stands for a record),
+the content of readout records (only their order is checked), the replay
+timer and underruns, readout packet loss, status codes, the range check, SDRAM
+initialization, and the cycles of the reset handshake. A rejected command
+changes no state and is not modelled.
+
+7.2 Pipeline Model
+------------------
+
+``sdram_pipeline.m`` advances the lookup and issue stages, the bank table, the
+refresh logic and the return FIFO by one ``clk_sdram`` cycle per rule. A device
+model keeps its own bank state and checks every command against the timing of
+section 2.1, the open row and DQ contention. It runs with two banks of two
+rows, a return FIFO of two words and one watched location, chosen by the start
+state, whose one-bit data every read of it must return. Banks and rows are
+symmetric. Each cycle may offer any read or write, pop the return FIFO and
+raise a refresh.
+
+The checks are: no illegal command, the bank table equal to the device's
+banks, correct read data, every read returned once, the refresh bound and the
+request bound of section 6.4 (no deadlock). The model is run at CAS latency 2
+and 3.
+
+The model leaves out the request queue (the job engine offers requests
+straight to lookup), the read latency (data enter the return FIFO in the cycle
+of the READ, while S4 keeps the CAS latency), the 780-cycle refresh interval
+(a refresh may fall due in any cycle at least 12 cycles after the previous
+REFRESH), initialization, columns, and the controller's own timers, which are
+shared with the device model.
+
+7.3 Results
+-----------
+
+The run of ``make model`` recorded in ``runs/model/README.md`` gave the
+results below.
+
+==============  =========  =====  ======
+Model           States     Time   Result
+==============  =========  =====  ======
+messages        1,076,192  20 s   pass
+pipeline, CL 2  1,757,848  162 s  pass
+pipeline, CL 3  1,866,212  148 s  pass
+==============  =========  =====  ======
+
+7.4 Planted Faults
+------------------
+
+Each planted fault is selected by the constant ``FAULT`` of its model and must
+make the run fail with the error below.
+
+=====  =========  ====================================================  ==============================
+Fault  Model      Change                                                Error
+=====  =========  ====================================================  ==============================
+1      messages   ``rst_sdram`` not passed to the ``clk_proc`` side     unexpected word
+2      messages   start, abort and end beside the FIFOs, as a           end before every record arrived
+                  handshake, so they can overtake data
+3      messages   frame index restarted at each capture                 frame gap without loss
+1      pipeline   no refresh priority (S1)                              refresh late
+2      pipeline   no lookup bypass (B1)                                 access to an idle bank
+3      pipeline   no transfer stall on a table write (S2)               access to an idle bank
+=====  =========  ====================================================  ==============================
+
+7.5 Findings and Decisions
+--------------------------
+
+The models found the failing cases below, in an earlier form of the rules
+(M-1, M-2 and M-7) or in the alternative kept as a planted fault (M-3 to M-6).
+Each led to the rule now stated.
+
+====  =====================================================================  ===================
+ID    Failing case                                                           Decision
+====  =====================================================================  ===================
+M-1   A replay is started, and ``rst_sdram`` ends it before its first        loss on every
+      frame. The mux judged a source change by the source of the last        change of source
+      frame delivered, which was live, so the next live frame passed         (4.3)
+      without a loss bit across the frames dropped meanwhile.
+M-2   Capture 1 writes slots 0 and 1, capture 2 overwrites slot 0. With      index counts
+      continuity judged inside each capture, slot 1 still follows slot 0,    from ``rst_proc``
+      and a replay of both splices two captures unflagged.                   (3)
+M-3   With start, abort and end on a handshake beside the FIFOs, the end     commands and ends
+      of a one-record replay reaches the client before the record, which     in band (5.1)
+      is still in the FIFO.
+M-4   Without the reset handshake to ``clk_proc``, words of a capture cut    reset handshake
+      by ``rst_sdram`` stay in the FIFO and reach the idle engine.           (5.2)
+M-5   A read to an open row waits in lookup while the issue stage is         S2 and B1
+      empty. The refresh precharges all banks in that cycle, the request
+      moves to issue as a hit, and after tRFC it reads a closed bank.
+M-6   With request commands ahead of refresh, an ACTIVE issued while the     S1
+      refresh is due holds PRECHARGE all off for tRAS, and the REFRESH
+      comes later than the bound.
+M-7   A refresh due right after each ACTIVE closes the row before its        refresh interval
+      access, so with refreshes back to back a request never completes.      of 780 cycles
+                                                                             (6.4)
+====  =====================================================================  ===================
+
+Case M-7 cannot occur at a 780-cycle interval, and the pipeline model keeps
+12 cycles between a REFRESH and the next due time. Cases M-3 to M-6 are kept
+as the planted faults of section 7.4, and M-2 as message fault 3.
+
+The models were cut down to stay under five minutes. The first pipeline model
+(request queue of two entries, all four locations with data, read latency
+modelled) was stopped after 30 minutes at 87 million states. Rumur's
+liveness proof on 1.2 million states ran at about 1,500 states per second, so
+the pipeline model checks bounded progress by invariants instead.
+
+7.6 Testbench Cases
+-------------------
+
+Each counterexample becomes a case of the controller testbench, which is not
+built yet. The cases are listed below.
+
+=====  ===============================================================  =================================================
+Case   Stimulus                                                         Expected
+=====  ===============================================================  =================================================
+T-1    read to the open row offered with the issue stage empty, a       PRECHARGE all, REFRESH, ACTIVE, READ, right data
+       refresh falling due in the same cycle (M-5)
+T-2    refresh falling due while a request could issue ACTIVE (M-6)     no ACTIVE, READ or WRITE until REFRESH, REFRESH
+                                                                        within 7 cycles
+T-3    refresh falling due one cycle after an ACTIVE (M-7)              row opened again after tRFC, data right
+T-4    WRITE to the row just read, at CAS latency 2 and 3               WRITE ``SDRAM_CAS_LATENCY + 2`` cycles after READ
+T-5    readout with the host holding the return path                    no return FIFO overflow, no record lost
+T-6    replay of two records aborted with both in the FIFO (M-3)        no record after the abort reaches conditioning,
+                                                                        status 3, next live frame with loss
+T-7    ``rst_sdram`` during a capture with words queued, then a new     first record of the new capture holds its first
+       capture at the same address (M-4)                                frame, status 4 for the old one
+T-8    two captures, the second overwriting the first record of the     second replayed frame carries a loss event
+       first, then a replay of both (M-2)
+T-9    replay started, ``rst_sdram`` before the first replayed frame    next live frame carries a loss event
+       (M-1)
+T-10   capture through a 300 us link loss, then its replay              every ping that spans the loss is flagged
+=====  ===============================================================  =================================================

@@ -1,0 +1,30 @@
+# =============================================================================
+# murphi.mk : SDRAM protocol model checks, run outside CI
+# =============================================================================
+
+MURPHI_DIR   := verif/murphi
+MURPHI_BUILD := $(BUILD)/murphi
+MURPHI_RUN   := sh $(MURPHI_DIR)/run_model.sh
+
+MESSAGES := $(MURPHI_DIR)/sdram_messages.m
+PIPELINE := $(MURPHI_DIR)/sdram_pipeline.m
+
+.PHONY: model murphi-messages murphi-pipeline murphi-faults
+
+model: murphi-messages murphi-pipeline murphi-faults
+
+murphi-messages:
+	$(MURPHI_RUN) $(MESSAGES) $(MURPHI_BUILD) messages pass
+
+murphi-pipeline:
+	$(MURPHI_RUN) $(PIPELINE) $(MURPHI_BUILD) pipeline_cl2 pass CAS_LATENCY=2
+	$(MURPHI_RUN) $(PIPELINE) $(MURPHI_BUILD) pipeline_cl3 pass CAS_LATENCY=3
+
+# every planted fault must be caught with its own error
+murphi-faults:
+	$(MURPHI_RUN) $(MESSAGES) $(MURPHI_BUILD) messages_fault1 "unexpected word" FAULT=1
+	$(MURPHI_RUN) $(MESSAGES) $(MURPHI_BUILD) messages_fault2 "end before every record arrived" FAULT=2
+	$(MURPHI_RUN) $(MESSAGES) $(MURPHI_BUILD) messages_fault3 "frame gap without loss" FAULT=3
+	$(MURPHI_RUN) $(PIPELINE) $(MURPHI_BUILD) pipeline_fault1 "refresh late" FAULT=1 CAS_LATENCY=3
+	$(MURPHI_RUN) $(PIPELINE) $(MURPHI_BUILD) pipeline_fault2 "access to an idle bank" FAULT=2 CAS_LATENCY=3
+	$(MURPHI_RUN) $(PIPELINE) $(MURPHI_BUILD) pipeline_fault3 "access to an idle bank" FAULT=3 CAS_LATENCY=3
