@@ -35,6 +35,9 @@ products over sliding arcs. The detection unit forms a root-free magnitude,
 applies the gain for the current range and puts the beams in order. The
 packet builder sends a few range samples of every beam per UDP packet.
 
+What is seen at the ports, in the packets and in the registers is specified
+in the Interface Specification.
+
 2. Rates and Budgets
 ====================
 
@@ -65,10 +68,25 @@ Range per output sample        11.72 mm            1500 m/s / (2 x 64 kS/s)
 
 Frames are consumed from the link FIFO as they arrive, but never faster than
 one frame per 564 cycles of ``clk_proc``. An output period therefore lasts at
-least 1,128 cycles. The unit schedule needs 1,024 cycles, so at least 104
-cycles remain for pipeline fill and drain. A link clock 200 ppm fast delivers a
-frame every 575.9 cycles, so the FIFO never accumulates frames in steady
-state.
+least 1,128 cycles. A link clock 200 ppm fast delivers a frame every 575.9
+cycles, so the FIFO never accumulates frames in steady state.
+
+The work per period of the filter and of the beam core sequencer is listed
+below against this minimum.
+
+=======================  ======  ======  ===================================================
+Stage                    Cycles  Margin  Work
+=======================  ======  ======  ===================================================
+Filter                   1,056   72      32 groups of eight elements, 32 tap cycles and one
+                                         capture cycle each
+Beam core sequencer      1,052   76      20 cycles of zone scan, then 8 slots of 128
+                                         elements and one slot end each
+=======================  ======  ======  ===================================================
+
+Neither stage has an interlock against a period that comes early. Both rely
+on the 1,128-cycle minimum, and the beam core ignores a snapshot commit that
+arrives while its sequencer is running. Conditioning commits the snapshot of
+a period 1,095 cycles after ping timing decides to form it.
 
 3. Front-End Link
 =================
@@ -87,7 +105,7 @@ Bits       Width  Content
 0-15       16     Sync word 0xF628
 16-31      16     Header: [15:8] frame counter, [7] transmit marker, [6:0] status
 32-863     832    52 samples of 16 bits, two's complement (lane 4: 48 samples)
-864-879    16     CRC-16 (lanes 0-3); lane 4 sends its CRC at bits 800-815
+864-879    16     CRC-16 (lanes 0-3), lane 4 sends its CRC at bits 800-815
 rest       -      Idle, all zeros
 =========  =====  ==============================================================
 
@@ -104,11 +122,19 @@ Lane 4 carries elements 208 to 255.
 
 The receiver hunts each lane for the sync word at every bit position. A lane is
 locked after two frames in a row whose sync words are exactly 1,152 bits apart
-and whose CRCs are good. The lanes are aligned by frame counter, so any lane
+and whose CRCs are good. A locked lane that misses its sync word or fails its
+CRC returns to the hunt. The lanes are aligned by frame counter, so any lane
 skew below half a frame is absorbed. A frame is delivered only when all five
-lanes hold a good frame with the same counter. The input delay of each lane
-and the phase of the link PLL are set from registers. Automatic eye training
-by delay sweep is not part of this release.
+lanes hold a good frame with the same counter.
+
+Assembled frames cross to ``clk_proc`` through the link FIFO of 512 words,
+which holds three frames. A frame is written only when the FIFO has room for
+all of its 129 words.
+
+Automatic eye training by delay sweep is not part of this release. The
+LANE_DELAY and LINK_PHASE registers are stored, but the input delays are fixed
+at zero and the link PLL takes no phase steps, so capture relies on the
+zero-delay feedback of the link PLL.
 
 3.3 Loss Events
 ---------------
@@ -120,15 +146,29 @@ link PLL holds ``clk_link`` in reset.
 ==========================  ================================================================
 Event                       Detection
 ==========================  ================================================================
-Clock missing               no ``clk_link`` edge for 1 us, seen from ``clk_proc``
+Clock missing               no ``clk_link`` edge for 1 us (74 cycles of ``clk_proc``)
 Link PLL unlocked           lock output low, seen from ``clk_proc``
 Sync missing                a locked lane has no sync word at the expected position
 CRC error                   a locked lane's CRC does not match
-Counter gap                 a delivered frame's counter is not the previous one plus one
-FIFO overflow               the link FIFO has no room for an assembled frame
-Marker missing              no transmit marker within 64 frames of a trigger
-Frame interval              256 frames take more than 147,456 +/- 150 cycles of ``clk_proc``
+Counter gap                 a delivered frame's counter is not the last delivered counter
+                            plus one
+FIFO overflow or reset      the link FIFO has no room for an assembled frame, or
+                            ``rst_link`` empties it
+Marker missing              none of the 64 frames after a trigger carries a transmit marker
+Frame interval              256 frames take fewer than 147,306 or more than 147,606 cycles
+                            of ``clk_proc`` (147,456 +/- 150)
 ==========================  ================================================================
+
+Each event sets its own bit of LOSS_CAUSE (Interface Specification, section
+5.3). A frame dropped for lack of room in the link FIFO also shows as a
+counter gap at the next frame delivered. A reset of the link domain alone
+first reports clock missing or link PLL unlocked, and then FIFO overflow or
+reset when the reset handshake empties the FIFO.
+
+The frame interval is measured from a frame header to the 256th header after
+it. A measurement that runs longer than 147,606 cycles is reported at once,
+without waiting for the 256th header. Any loss event ends the measurement, and
+the next header without a loss event starts a new one.
 
 The frame interval check catches a front end whose sample reference is lost.
 Its PLL then free-runs, and the carrier no longer folds to 32 kHz. A missing
@@ -159,7 +199,12 @@ in exact integer arithmetic. Half of the products are zero, so each element
 needs 16 products on I and 16 on Q. The filter output is
 ``z = (rnd16(Re v), rnd16(Im v))``, where ``rnd16(a)`` is
 ``sat16((a + 2^15) >> 16)``, the shift is arithmetic, and ``sat16`` clamps to
--32,768..32,767. The taps are generated by the bit-exact model.
+-32,768..32,767.
+
+The taps are generated by the bit-exact model. The committed taps reach
+0.0006 dB passband ripple and 91.2 dB stopband attenuation (Bit-Exact Model,
+section 3). No tap may be -131,072, because conditioning applies the mix sign
+to the tap, and the negated value does not fit in 18 bits.
 
 4.2 Trims
 ---------
@@ -169,7 +214,9 @@ with 1.0 equal to 65,536. The trimmed sample is
 
 ``y = (sat16((zr tr - zi ti + 2^15) >> 16), sat16((zr ti + zi tr + 2^15) >> 16))``.
 
-The reset value of every trim is (65,536, 0).
+The reset value of every trim is (65,536, 0). The trims are held in a block
+RAM, which conditioning rewrites with the reset values during the 512 cycles
+after every ``rst_proc``.
 
 4.3 Output Periods and Decimation Phase
 ---------------------------------------
@@ -196,34 +243,60 @@ samples. The one-frame hold adds 7.8 us to the latency.
 5.1 Trigger and Marker
 ----------------------
 
-Ping timing issues the transmit trigger (``fe_trigger``, a 1 us high pulse)
-either from the external sync input (rising edge, the reset default) or from
-an internal period counted in frames. The front end sets the transmit marker in
-the frame sampled at transmission. Range counting starts from that marker, so
-link latency never shifts the range.
+Ping timing issues the transmit trigger (``fe_trigger``, high for 74 cycles
+of ``clk_proc``) either from the external sync input or from an internal
+period. The external input is the reset default and triggers on a rising
+edge. Its synchronizer starts high after reset, so an input held high through
+a reset gives no trigger until it has fallen and risen again. The internal
+period counts delivered frames and issues a trigger at the header of every
+PING_PERIOD-th frame. Triggers are issued only while imaging is enabled, and a
+trigger that falls due while ``fe_trigger`` is still high is ignored.
+
+The front end sets the transmit marker in the frame sampled at transmission.
+Range counting starts from that marker, so link latency never shifts the
+range.
 
 5.2 Pings
 ---------
 
-A ping starts at each transmit marker and ends at the next one. Outputs ``c``
-from 0 to ``RANGE_SAMPLES - 1`` are sent. Outputs before the first marker, and
-beyond the range limit, are formed but not sent. Every ping gets a 16-bit ping
-number, which increments by one per ping.
+A ping starts at each transmit marker and ends at the frame before the next
+ping starts. Outputs ``c`` from 0 to ``RANGE_SAMPLES - 1`` are sent while
+imaging is enabled. Outputs before the first marker, beyond the range limit or
+formed while imaging is disabled are formed but not sent. The range index
+stops at 0xFFFF. Every ping gets a 16-bit ping number, which is 0 for the
+first ping after ``rst_proc`` and increments by one per ping. PING_COUNT
+counts every ping started.
 
-If a trigger gets no marker within 64 frames, a marker-missing loss event is
-raised and a ping is started without data. It is reported as a flagged ping, so
-every unanswered trigger is visible to the host.
+If none of the 64 frames after a trigger carries a marker, a marker-missing
+loss event is raised at the header of the 64th, and a ping without data starts
+at that frame. It is flagged, so every unanswered trigger reaches the host as
+one ping status packet. The empty ping keeps the current decimation phase. The
+event counts against the first frame of the empty ping, so the ping in
+progress ends at the frame before it and is not flagged by it.
 
 5.3 Flagging and Resume
 -----------------------
 
-A ping is flagged when a loss event occurs anywhere from the first frame in the
-filter history of its output 0 (31 frames before the marker) to its last frame.
-In practice a ping starts flagged unless the 64 frames before its marker were
-free of loss events. The remaining packets of a flagged ping are not sent. One
-ping status packet (section 8) carries the flag instead. The next ping whose
-marker arrives after 64 good frames in a row is clean again. No register write
-is needed to resume.
+Every loss event counts against one frame, as follows:
+
+* bit 15 of a frame header counts against its own frame,
+* a link loss event raised between two headers counts against the later frame,
+* a marker-missing event counts against the frame at which it is raised, and
+* a frame-interval event counts against the next frame.
+
+Output ``c`` of a ping with marker frame ``M`` is flagged when a loss event
+counts against any frame from ``M - 64`` to ``M + 2c``. A ping is therefore
+clean only when its marker frame and the 64 frames before it (65 in all) have
+no loss event, which covers more than the 32-frame filter history of output
+0. Once an output is flagged, every later output of the ping is flagged. The
+remaining packets of a flagged ping are not sent, and one ping status packet
+(Interface Specification, section 3.3) carries the flag instead. The next ping
+whose 65 frames are clean is sent again. No register write is needed to
+resume.
+
+Bit 15 carries the events of the link to the frame they affect, so it is not
+counted again in LOSS_COUNT. The first frame after ``rst_proc`` carries bit 15
+with no event counted.
 
 6. Period Descriptor and Snapshot Bus
 =====================================
@@ -237,15 +310,18 @@ beam core to the packet builder. Its fields are listed below.
 ======  ==========  =================================================================
 Bits    Name        Meaning
 ======  ==========  =================================================================
-15:0    range       output index ``c`` within the ping
+15:0    range       output index ``c`` within the ping, stopping at 0xFFFF
 31:16   ping        ping number
-32      in_ping     1 when the output belongs to a ping and ``c < RANGE_SAMPLES``
-33      ping_start  1 when ``c`` = 0
-34      flagged     1 when the ping is flagged
+32      in_ping     1 when the output belongs to a ping, imaging is enabled and
+                    ``c < RANGE_SAMPLES``
+33      ping_start  1 when the output belongs to a ping and ``c`` = 0
+34      flagged     1 when the output is flagged (section 5.3)
 35      replay      1 when the frames came from SDRAM replay
 36      bank        weight bank that formed the beams (inserted by the beam core)
 47:37   -           zero
 ======  ==========  =================================================================
+
+Before the first ping after ``rst_proc``, every field except replay is zero.
 
 6.2 Snapshot Bus
 ----------------
@@ -295,15 +371,20 @@ the arc slides around a circle. The range zone of output ``c`` is the largest
 unused edges are 0xFFFF. The highest zone in use holds the far-field set. The
 zone is chosen once per period, so every beam sum uses one weight set.
 
+The committed tables use five zones, four focused sets and the far-field set,
+whose first outputs are 0, 61, 80, 124 and 344. The worst focus loss beyond
+0.5 m is 0.54 dB at both step phases with quantized weights, against the
+1 dB limit (Bit-Exact Model, section 4). Zone 0 also covers every output
+short of 0.5 m, so the zones widen outward only beyond 0.5 m.
+
 The weight store has two banks. Each bank holds 16 zones x 2 step phases x 128
 complex weights, 16 zone edges and a 512-entry gain table. The bank in use is
 the active bank. The host loads the other bank through registers and then sets
 the commit bit. The banks swap when the first period of the next ping
 (``ping_start``) reaches the beam stage, and the commit bit clears. Writes to
-the active bank are rejected. From a commit until the swap, writes to both
-banks are rejected. The rejected write is counted and its register reply
-carries an error. The generated memory files initialize both banks with the
-same set.
+the active bank are rejected, and from a commit until the swap writes to both
+banks are rejected (Interface Specification, section 6.1). The generated
+memory files initialize both banks with the same set.
 
 7.3 Beam Sum
 ------------
@@ -324,14 +405,21 @@ With ``a = max(|B_I|, |B_Q|)`` and ``b = min(|B_I|, |B_Q|)``, the magnitude is
 ``m = max(a, a - (a >> 3) + (b >> 1))``.
 
 ``m`` is below 2^24. Against the exact value ``r = sqrt(B_I^2 + B_Q^2)`` the
-approximation lies within -3.0 % and +0.8 % before truncation, and the shifts
-add at most 1 LSB below. The bit-exact model checks this bound.
+approximation lies between 0.970 r and 1.008 r before truncation. The
+truncation of ``a >> 3`` can raise ``m`` by up to 0.875 LSB, and that of
+``b >> 1`` can lower it by up to 0.5 LSB, so every output satisfies
+
+``0.970 r - 0.5 <= m <= 1.008 r + 0.875``.
+
+The bit-exact model checks this bound.
 
 7.5 Time-Varied Gain
 --------------------
 
 The gain ``g`` is entry ``min(c >> 4, 511)`` of the active bank's gain table,
-16 bits unsigned. The detected value is ``min(65535, (m x g) >> 16)``.
+16 bits unsigned. The detected value is ``min(65535, (m x g) >> 16)``. The
+committed table compensates spreading and absorption from 1 m outward
+(Bit-Exact Model, section 5).
 
 7.6 Output Order
 ----------------
@@ -343,38 +431,13 @@ beam order 0 to ``BEAMS - 1``. The split-aperture change adds records of type 1
 8. Beam Packets
 ===============
 
-Beam data leave as UDP over IPv4. A packet holds up to ``K`` range samples of
-one record type, where ``K`` is 2 for 256 beams and 4 for 128 beams. A new
-packet starts at every ping start, so the last packet of a ping can be short
-and never holds samples of the next ping. The packet builder keeps one open
-packet per record type. Records are 16 bits, big-endian, beam order within
-each sample and samples in range order. The UDP payload begins with the
-16-byte header below. All fields are big-endian.
-
-======  =====  ========================================================================
-Byte    Size   Field
-======  =====  ========================================================================
-0       1      version, 1
-1       1      type: 0 magnitude, 1 bearing phase, 2 ping status
-2       2      records per sample (``BEAMS``)
-4       2      ping number
-6       2      range index ``c`` of the first sample
-8       1      sample count (1 to ``K``, 0 in a ping status packet)
-9       1      flags: [0] weight bank, [1] ping flagged, [2] packets dropped since
-               the previous packet sent, [3] replay
-10      2      record width in bits (16)
-12      4      packet sequence number, one more for every packet sent
-======  =====  ========================================================================
-
-A 256-beam packet with ``K`` = 2 and a 128-beam packet with ``K`` = 4 both
-carry 1,024 bytes of records, so the UDP payload is 1,040 bytes and the IP
-total length 1,068, below the 1,500-byte MTU.
-
-A packet that would hold a flagged sample is dropped whole, and so is every
-later packet of that ping. A ping status packet has no records. It is sent once
-for every flagged ping, when the first flagged sample of the ping reaches the
-packet builder, and carries that sample's range index. Ping numbers, packet
-sequence numbers and the IP identification all start at 0 after reset.
+Beam data leave as UDP over IPv4, with a few range samples of every beam per
+packet. The packet builder takes the records per sample, the samples per
+packet ``K`` and the record types in use as constant ports from the core
+(section 9.2), so it does not change with the variant. Records of type 1 will
+travel in packets of their own with the same layout. The packet formats and
+the rules for opening, closing, withholding and dropping packets are given in
+the Interface Specification, sections 3.1 to 3.4.
 
 9. Unit Interfaces
 ==================
@@ -384,15 +447,17 @@ sequence numbers and the IP identification all start at 0 after reset.
 
 The link receiver delivers assembled frames to conditioning in ``clk_proc`` as
 a stream of 129 words of 32 bits with ``frame_valid``, ``frame_ready`` and
-``frame_last``. The frame words are listed below.
+``frame_last``, which marks word 128. The words are listed in the Interface
+Specification, section 4.1. Conditioning takes a frame header no earlier than
+564 cycles after the previous one (section 2.2). It holds ``frame_ready`` low
+while ``rst_proc`` is asserted and for the 512 cycles after it in which the
+trim store is rewritten.
 
-=======  ===================================================================================
-Word     Content
-=======  ===================================================================================
-0        [31:24] frame counter, [23] transmit marker, [22:16] status, [15] loss event since
-         the previous frame delivered, [14] replay, [13:0] zero
-1-128    ``{x[2i+1], x[2i]}`` for word ``i + 1``
-=======  ===================================================================================
+When the link FIFO is reset in the middle of a frame, the link receiver
+completes the frame with zero words and ``frame_last`` on word 128, so the
+stream keeps its framing. The loss event raised with the reset flags the
+ping. The header of that frame may have bit 15 clear, so consumers must rely
+on the loss event rather than the header bit.
 
 9.2 Beam Core Ports
 -------------------
@@ -421,76 +486,37 @@ layout_samples          out   4      range samples per packet (``K``)
 layout_types            out   2      number of record types in use (1)
 ======================  ====  =====  =================================================================
 
+The packet builder requires at least 2 records per sample and at most 512
+records per packet, the size of one output buffer slot. It discards records of
+type 2 or 3 and of any type not below ``layout_types``.
+
 10. Registers
 =============
 
-Registers are 32 bits wide at 16-bit word addresses. Addresses with bit 15 set
-form the core window. The map is listed below. Reset values not given are zero.
-
-============  ==================  ======  =============  ==========================================
-Address       Name                Access  Reset          Fields
-============  ==================  ======  =============  ==========================================
-0x0000        ID                  RO      0x504D4253     "PMBS"
-0x0001        VERSION             RO      0x00010000
-0x0002        LAYOUT              RO      -              [9:0] records, [13:10] K, [15:14] types
-0x0003        CONTROL             RW      0x00000001     [0] imaging enable, [1] internal trigger
-0x0004        PING_PERIOD         RW      12800          internal trigger period in frames
-0x0005        RANGE_SAMPLES       RW      4096           outputs sent per ping
-0x0008        STATUS              RO      -              [0] link locked, [1] link PLL locked,
-                                                         [2] link clock present, [3] bank commit pending
-0x0009        LOSS_CAUSE          RW1C    0              sticky, one bit per loss event of section 3.3
-0x000A        LOSS_COUNT          RO      0              loss events
-0x000B        PACKETS_SENT        RO      0
-0x000C        PACKETS_DROPPED     RO      0
-0x000D        PING_COUNT          RO      0
-0x0010-14     LANE_DELAY          RW      0              input delay taps of lanes 0-4
-0x0015        LINK_PHASE          RW      0              link PLL phase steps
-0x0020        SOURCE_MAC_HIGH     RW      0x00000200     MAC bytes 0-1
-0x0021        SOURCE_MAC_LOW      RW      0x00000001     MAC bytes 2-5
-0x0022        SOURCE_IP           RW      0xC0A80A02     192.168.10.2
-0x0023        HOST_MAC_HIGH       RW      0x0000FFFF
-0x0024        HOST_MAC_LOW        RW      0xFFFFFFFF
-0x0025        HOST_IP             RW      0xC0A80A01     192.168.10.1
-0x0026        BEAM_PORTS          RW      0x75307530     [31:16] destination, [15:0] source (30000)
-0x0027        REGISTER_PORT       RW      30001
-0x0400-05FF   TRIM                RW      see 4.2        element ``e``: ``0x0400 + 2e`` real, ``+1`` imaginary
-0x8000-9FFF   WEIGHT              RW      generated      ``{bank, zone[3:0], phase, k[6:0]}``, ``{Q, I}``
-0xA000-A3FF   GAIN                RW      generated      ``{bank, index[8:0]}``, [15:0]
-0xA400-A41F   ZONE_EDGE           RW      generated      ``{bank, zone[3:0]}``, [15:0]
-0xA800        BANK_CONTROL        RW      0              [0] active bank (RO), [1] commit pending (RO),
-                                                         write [8] = 1 to commit
-0xA801        BANK_REJECTS        RO      0              rejected weight-store writes
-============  ==================  ======  =============  ==========================================
+Registers are 32 bits wide at 16-bit word addresses, and all of them lie in
+``clk_proc``. The register file in the shell decodes the map. It answers the
+shell registers itself, passes the trims to conditioning, and passes the
+addresses with bit 15 set, the core window, to the beam core. One request is
+executed at a time. The register map, the fields and the outcomes of requests
+that meet on one register are given in the Interface Specification, sections
+5 and 6.
 
 10.1 Register Access
 --------------------
 
-Register access uses UDP port ``REGISTER_PORT``. A request carries a session
-number, a sequence number and up to 128 operations, which are executed in
-order. The reply returns the session and sequence numbers and one result per
-operation. All fields are big-endian. The request layout is listed below.
-
-========  =====  ==============================================================
-Byte      Size   Field
-========  =====  ==============================================================
-0         4      session number, chosen at random when a client starts
-4         4      sequence number
-8         2      operation count ``n`` (1 to 128)
-10        2      zero
-12 + 8i   1      operation: 1 read, 2 write
-13 + 8i   1      zero (request), status (reply: 0 done, 1 rejected, 2 bad address)
-14 + 8i   2      word address
-16 + 8i   4      write data (request), read data or written data (reply)
-========  =====  ==============================================================
-
-A request is a repeat only when its source address, source port, session
-number and sequence number all match the last request executed. A repeat
-gets the stored reply and is not executed again. Any other request is
-executed, so a restarted client with a new session number is never mistaken
-for a repeat. Register access is not part of this release.
+Register access is not built in this release, so the request port of the
+register file is tied idle and no register is reachable from outside the
+device. Register access will carry requests on UDP port ``REGISTER_PORT``,
+each with a session number, a sequence number and up to 128 operations
+executed in order, and will answer a repeated request from a stored reply.
+The request and reply formats are given in the Interface Specification,
+section 3.5, and the repeat rule in section 6.4.
 
 11. Clocks and Resets
 =====================
+
+11.1 Clock Domains
+------------------
 
 The clock domains are listed below.
 
@@ -502,24 +528,112 @@ clk_ref         16.384 MHz  same PLL, VCO divided by 36, driven to the front end
 clk_link        73.728 MHz  forwarded clock through the link PLL
 clk_eth_tx      125 MHz     PLL from the 25 MHz oscillator, with a 90 degree copy for TXC
 clk_eth_rx      125 MHz     PHY receive clock
-clk_sdram       100 MHz     same PLL as ``clk_eth_tx``, with a shifted copy to the SDRAM clock pin
+clk_sdram       100 MHz     same PLL as ``clk_eth_tx``, with a copy 270 degrees later for the
+                            SDRAM clock pin
 ==============  ==========  ========================================================================
 
-Each domain has its own synchronous, active-high reset (``rst_proc``,
-``rst_link`` and so on), released by its PLL lock through a reset
-synchronizer. ``rst_link`` is also asserted while the link clock is missing or
-the link PLL is unlocked, and by nothing else.
+``clk_link`` has the frequency of ``clk_proc`` but an unknown phase, and it is
+treated as asynchronous. ``clk_ref``, the 90 degree copy of ``clk_eth_tx`` and
+the SDRAM pin clock drive only output DDR cells.
+
+11.2 Clock Crossings
+--------------------
+
+Every crossing between two domains is listed below as built. Each FIFO,
+handshake and packet queue between two domains contains a reset handshake
+(section 11.3). Synchronizer flip-flops carry the ``async_reg`` attribute.
+
+=================  ==============  =======================  ==============================  =================
+From               To              Content                  Method                          Module
+=================  ==============  =======================  ==============================  =================
+``clk_link``       ``clk_proc``    assembled frames         dual-clock FIFO, 512 x 32       ``link_rx``
+                                                            bits, Gray pointers
+``clk_link``       ``clk_proc``    sync, CRC, counter and   toggle handshake of 4 bits,     ``link_rx``
+                                   overflow events          merged while one is in flight
+``clk_link``       ``clk_proc``    lane lock                two-stage synchronizer          ``link_rx``
+``clk_link``       ``clk_proc``    clock beat, the link     three-stage synchronizer,       ``link_rx``
+                                   clock divided by 8       74-cycle timeout
+link PLL lock      ``clk_proc``    lock                     two-stage synchronizer          ``link_rx``,
+                                                                                            ``register_file``
+Ethernet PLL lock  ``clk_proc``    lock                     two-stage synchronizer          ``shell``
+``clk_proc``       ``clk_link``    link clock missing       asynchronous reset assertion,   ``clock_reset``
+                                                            synchronous release
+PLL locks          every domain    domain reset             asynchronous assertion,         ``clock_reset``
+                                                            two-stage synchronous release
+``clk_proc``       ``clk_eth_tx``  packet records           dual-clock slot memory,         ``output_buffer``
+                                                            16 x 512 x 16 bits, owned
+                                                            through the queue
+``clk_proc``       ``clk_eth_tx``  packet descriptors       queue of 16, Gray pointers      ``output_buffer``
+``clk_eth_tx``     ``clk_proc``    slot returns             one toggle per slot, two-stage  ``output_buffer``
+                                                            synchronizers
+``clk_proc``       ``clk_eth_tx``  MAC, IP, ports, records  request and acknowledge         ``output_buffer``
+                                   per sample               handshake, repeated, taken
+                                                            between frames
+``ext_sync`` pin   ``clk_proc``    external sync            two-stage synchronizer,         ``ping_timing``
+                                                            reset high
+=================  ==============  =======================  ==============================  =================
+
+The crossings of the parts not built are listed below with their method.
+
+================  ================  ===========================================  =========================
+From              To                Content                                      Method
+================  ================  ===========================================  =========================
+``clk_proc``      ``clk_link``      delay taps, phase steps, lane resets         handshake
+``clk_eth_rx``    ``clk_proc``      register requests, host write records        dual-clock FIFO
+``clk_eth_rx``    ``clk_eth_tx``    ARP and echo requests                        dual-clock FIFO
+``clk_proc``      ``clk_eth_tx``    register replies, readout records            dual-clock slot memory
+``clk_proc``      ``clk_sdram``     commands, capture and host write records     dual-clock FIFO, in band
+``clk_sdram``     ``clk_proc``      replay and readout records, job ends         dual-clock FIFO, in band
+================  ================  ===========================================  =========================
+
+11.3 Resets
+-----------
+
+Each domain has its own active-high reset (``rst_proc``, ``rst_link`` and so
+on). It is asserted asynchronously, released by a two-stage synchronizer in
+its own domain, and used by the logic as a synchronous reset. The reset
+sources are listed below.
+
+==============  ==============================================================================
+Reset           Asserted while
+==============  ==============================================================================
+rst_proc        the processing PLL is unlocked, at power-up included
+rst_link        the link PLL is unlocked or the link clock is missing (section 3.3)
+rst_eth_tx      the Ethernet and SDRAM PLL is unlocked
+rst_sdram       the Ethernet and SDRAM PLL is unlocked
+==============  ==============================================================================
+
+No register bit resets a domain in this release. ``rst_eth_tx`` and
+``rst_sdram`` come from the same PLL, so they are always asserted together.
+``clk_eth_rx`` has no reset, because the receive path is not built.
 
 A reset on either side of a clock crossing resets both sides through a reset
-handshake. Both ports stay not ready until both sides are out of reset, so no
-transfer is accepted and no stale entry survives. The outcome of each reset
-alone is listed below.
+handshake. Each side clears its crossing state only while the other side is
+known to hold. Both ports stay not ready until both sides are out of reset, so
+no transfer is accepted and no stale entry survives. The outcome of each reset
+alone is listed below as built.
 
 ==============  ================================================================================
 Reset           Outcome
 ==============  ================================================================================
-rst_link        the link FIFO empties, a loss event flags the ping in progress
-rst_eth_tx      queued packets are dropped and counted in PACKETS_DROPPED
-rst_sdram       a running capture or replay is aborted with a status code
-rst_proc        ping timing restarts, the ping in progress is not sent, registers take reset values
+rst_link        The link FIFO is emptied and a frame being read is completed with zero words
+                (section 9.1). A loss event reports clock missing or link PLL unlocked, and
+                then FIFO overflow or reset. The ping in progress is flagged. The lanes hunt
+                again after release, and the next ping with 65 clean frames is sent with no
+                register write.
+rst_eth_tx      The frame on the wire ends with an error symbol. Queued packets are dropped and
+                counted in PACKETS_DROPPED, and the next packet queued carries flag bit 2.
+                Packet sequence numbers and the IP identification restart at 0.
+                ``phy_reset_n`` is driven low again for 16.8 ms, so the PHY restarts its link.
+rst_sdram       No effect in this release, because the SDRAM controller is not built. The
+                outcome to build is given in the SDRAM Capture and Replay specification,
+                section 5.2.
+rst_proc        Every register except the weight, gain and zone-edge tables takes its reset
+                value, so bank 0 becomes active and a pending commit is cleared. The trim store
+                is rewritten and no frame is taken for 512 cycles. Ping timing restarts with
+                ping number 0 at the next marker, and the first frame delivered carries the
+                loss bit. The link FIFO and the output buffer are emptied, the frame on the wire
+                ends with an error symbol, and the counters, packet sequence numbers and IP
+                identification restart at 0. ``clk_link`` is not reset. ``fe_trigger`` and the
+                status outputs are low while ``rst_proc`` is asserted.
 ==============  ================================================================================

@@ -1,0 +1,644 @@
+..
+   ===========================================================================
+   interface.rst : ports, packets and registers of parmacety_top
+   ===========================================================================
+
+####################################################
+parmacety-mbs Receive Image: Interface Specification
+####################################################
+
+1. Design
+=========
+
+``parmacety_top`` meets the outside world at three interfaces. The front end
+sends raw element frames over five LVDS lanes and receives the sample
+reference and the transmit trigger. The Ethernet PHY carries beam packets and
+ping status packets to the host over RGMII, and will carry register access,
+readout and host write. The SDRAM holds raw captures. The status outputs show
+the state of the clocks and the link.
+
+Both variants present the same ports, the same register map and the same
+packet formats. The variant is seen only in the LAYOUT register and in the
+records per sample and samples per packet of the beam packets.
+
+The Ethernet receive path, register access, the SDRAM controller, MDIO and
+delay training are not built in this release. Their pins are held idle, and
+the rules for them below are binding on the design that will build them. In
+particular, no register can be read or written from outside the device until
+register access over Ethernet is built. The device then runs with the reset
+values of section 5, and the weight, gain and zone-edge tables loaded at
+configuration.
+
+2. Ports
+========
+
+2.1 Port List
+-------------
+
+Every port of ``parmacety_top`` is listed below. The site of every pin is
+given in the Pin Plan, section 4, which is generated from the LPF. Clock names
+are those of the specification, section 11.
+
+==============  ===  =====  ========  ====  ================  ===============================================
+Port            Dir  Width  Standard  Bank  Clock             Meaning
+==============  ===  =====  ========  ====  ================  ===============================================
+osc_24m         in   1      LVCMOS25  6     -                 24.576 MHz reference of ``clk_proc`` and ``clk_ref``
+osc_25m         in   1      LVCMOS33  2     -                 25 MHz reference of ``clk_eth_tx`` and ``clk_sdram``
+fe_clk_p/_n     in   1      LVDS      7     -                 forwarded link clock, 73.728 MHz, 100 ohm termination
+fe_data_p/_n    in   5      LVDS      7     ``fe_clk``, DDR   lanes 0 to 4, 147.456 Mb/s each, 100 ohm termination
+fe_ref_p/_n     out  1      LVDS      7     ``clk_ref``       16.384 MHz sample reference
+fe_trigger      out  1      LVCMOS25  7     ``clk_proc``      transmit trigger, high for 74 cycles (1.0 us)
+rgmii_txc       out  1      LVCMOS33  0     ``clk_eth_tx``    125 MHz transmit clock, 90 degrees after the data
+rgmii_txd       out  4      LVCMOS33  0     ``clk_eth_tx``    transmit data, bits 3:0 on the rising edge
+rgmii_tx_ctl    out  1      LVCMOS33  0     ``clk_eth_tx``    TX_EN on the rising edge, TX_EN xor TX_ER on the falling
+rgmii_rxc       in   1      LVCMOS33  0     -                 125 MHz receive clock, delayed by the PHY
+rgmii_rxd       in   4      LVCMOS33  0     ``rgmii_rxc``     receive data, captured and unused
+rgmii_rx_ctl    in   1      LVCMOS33  0     ``rgmii_rxc``     receive control, captured and unused
+phy_mdc         out  1      LVCMOS33  0     -                 held low (MDIO not built)
+phy_mdio        io   1      LVCMOS33  0     -                 not driven
+phy_reset_n     out  1      LVCMOS33  0     ``clk_eth_tx``    PHY reset, low for 2^21 cycles (16.8 ms) after ``rst_eth_tx``
+ext_sync        in   1      LVCMOS33  0     asynchronous      external sync, a rising edge requests a trigger
+sdram_dq        io   32     LVCMOS33  1     ``clk_sdram``     data, not driven
+sdram_dqm       out  4      LVCMOS33  1     ``clk_sdram``     data masks, idle
+sdram_a         out  13     LVCMOS33  2     ``clk_sdram``     address, idle
+sdram_ba        out  2      LVCMOS33  2     ``clk_sdram``     bank, idle
+sdram_cs_n      out  1      LVCMOS33  2     ``clk_sdram``     chip select, idle
+sdram_ras_n     out  1      LVCMOS33  2     ``clk_sdram``     command, idle
+sdram_cas_n     out  1      LVCMOS33  2     ``clk_sdram``     command, idle
+sdram_we_n      out  1      LVCMOS33  2     ``clk_sdram``     command, idle
+sdram_cke       out  1      LVCMOS33  2     ``clk_sdram``     clock enable, idle
+sdram_clk       out  1      LVCMOS33  2     ``clk_sdram``     100 MHz, 270 degrees (7.5 ns) after ``clk_sdram``
+status          out  4      LVCMOS33  3     ``clk_proc``      status outputs (Pin Plan, section 6)
+==============  ===  =====  ========  ====  ================  ===============================================
+
+The idle states of the SDRAM, MDIO and RGMII receive pins are listed in the
+Pin Plan, section 5. ``fe_ref``, ``rgmii_txc`` and ``sdram_clk`` are driven by
+output DDR cells from their PLL outputs, so they run from PLL lock and are not
+stopped by any reset.
+
+2.2 Front-End Link
+------------------
+
+Each lane carries the lane frame of the specification, section 3.1. Each lane
+transfers two bits per ``fe_clk`` cycle, one at each edge, and the bit at the
+rising edge is the earlier. The sync word may begin at either edge. The link PLL
+uses zero-delay feedback from the ``clk_link`` network, so the capture cells
+sample at the edges of ``fe_clk`` as seen at the pins, and the data must be
+valid around both edges there. The input delays are fixed at zero in this
+release.
+
+``fe_ref`` is ``clk_ref`` driven out through an output DDR cell. The front end
+derives its sample clock and ``fe_clk`` from it.
+
+``fe_trigger`` is low while ``rst_proc`` is asserted. The front end sets the
+transmit marker in the frame that it samples at the trigger.
+
+2.3 Ethernet
+------------
+
+The PHY runs 1000BASE-T full duplex over RGMII. The transmit clock is the
+90 degree copy of ``clk_eth_tx``, so its edges fall 2 ns after the data edges
+and the PHY must add no transmit delay. On the receive side the PHY must delay
+RXC (RGMII-RXID).
+
+Every transmitted frame starts with seven bytes 0x55 and the start byte 0xD5,
+is padded to 60 bytes before its FCS, and is followed by at least 12 bytes of
+idle. A frame cut by a reset of its domain ends with one cycle of TX_EN and
+TX_ER both high, so the PHY sends an error symbol.
+
+The receive path is not built. The device answers no ARP or ICMP echo request
+and executes no register request, and every received frame is ignored.
+
+3. Packets
+==========
+
+3.1 Ethernet, IPv4 and UDP
+--------------------------
+
+Every packet leaves as one Ethernet II frame carrying IPv4 and UDP. The header
+fields that the device sets are listed below. Multi-byte fields are sent most
+significant byte first.
+
+====================  ===================================================================
+Field                 Value
+====================  ===================================================================
+Destination MAC       ``HOST_MAC_HIGH``, ``HOST_MAC_LOW``
+Source MAC            ``SOURCE_MAC_HIGH``, ``SOURCE_MAC_LOW``
+EtherType             0x0800
+IPv4 version, IHL     0x45, no options
+DSCP, ECN             0
+Total length          28 + UDP payload bytes
+Identification        count of frames sent, from 0 after ``rst_proc`` or ``rst_eth_tx``
+Flags, offset         0x4000 (do not fragment)
+Time to live          64
+Protocol              17
+Header checksum       computed
+Source address        ``SOURCE_IP``
+Destination address   ``HOST_IP``
+UDP source port       ``BEAM_PORTS`` [15:0] (beam and ping status packets)
+UDP destination port  ``BEAM_PORTS`` [31:16] (beam and ping status packets)
+UDP length            8 + UDP payload bytes
+UDP checksum          0 (not computed)
+====================  ===================================================================
+
+Register replies and readout packets differ in their ports and destination,
+as given in sections 3.5 and 3.6. The settings are taken by the transmitter
+only between frames, so a frame never mixes two sets. Section 6.3 gives the
+outcome of a change while packets are queued.
+
+3.2 Beam Packet
+---------------
+
+A beam packet holds up to ``K`` range samples of one record type, where ``K``
+is 2 for 256 beams and 4 for 128 beams. Records are 16 bits, in beam order
+within each sample and with samples in range order. A magnitude record is the
+detected value of the specification, section 7.5. The UDP payload begins with
+the 16-byte header below.
+
+======  =====  ========================================================================
+Byte    Size   Field
+======  =====  ========================================================================
+0       1      version, 1
+1       1      type: 0 magnitude, 1 bearing phase, 2 ping status
+2       2      records per sample (``BEAMS``)
+4       2      ping number
+6       2      range index ``c`` of the first sample
+8       1      sample count (1 to ``K``, 0 in a ping status packet)
+9       1      flags: [0] weight bank, [1] ping flagged, [2] packets dropped since
+               the previous packet was queued, [3] replay, [7:4] zero
+10      2      record width in bits (16)
+12      4      packet sequence number, one more for every packet sent
+======  =====  ========================================================================
+
+The records follow the header, ``sample count x BEAMS`` of them. A full
+256-beam packet with ``K`` = 2 and a full 128-beam packet with ``K`` = 4 both
+carry 1,024 bytes of records, so the UDP payload is 1,040 bytes and the IP
+total length 1,068, below the 1,500-byte MTU. Only type 0 is sent in this
+release.
+
+3.3 Ping Status Packet
+----------------------
+
+A ping status packet is sent once for every flagged ping. It has the header of
+section 3.2 with type 2, sample count 0 and flag bit 1 set, and no records.
+Bytes 4 to 7 carry the ping number and the range index of the first flagged
+output of the ping, and flag bits 0 and 3 are those of that output. Its UDP
+payload is 16 bytes, and its Ethernet frame is padded to the minimum length.
+
+3.4 Packet Stream
+-----------------
+
+The packet builder keeps one open packet per record type. A new packet starts
+at output 0 of every ping, so the last packet of a ping can be short and never
+holds samples of the next ping. A packet also closes short when its ping stops
+being sent, because the range limit is reached or imaging is disabled.
+
+A ping becomes flagged at the output given by the specification, section
+5.3. The open packet that would hold the first flagged output is discarded
+whole, in every record type, and no later packet of that ping is sent. The
+ping status packet is queued instead. Packets withheld from a flagged ping
+are not counted in ``PACKETS_DROPPED`` and do not set flag bit 2.
+
+A packet is dropped, counted in ``PACKETS_DROPPED`` and reported by flag bit 2
+of the next packet queued in each of these cases:
+
+* no slot of the output buffer is free at its first sample,
+* it opens or closes while the reset handshake of the output buffer holds, or
+* it is still queued when ``rst_eth_tx`` empties the output buffer.
+
+Packet sequence numbers and the IP identification count frames actually sent.
+Both restart at 0 after ``rst_proc`` or ``rst_eth_tx``. Ping numbers restart
+at 0 after ``rst_proc`` only.
+
+3.5 Register Access
+-------------------
+
+Register access is not built. It will use UDP port ``REGISTER_PORT`` at
+``SOURCE_IP``. A request carries a session number, a sequence number and up to
+128 operations. The reply is sent from ``REGISTER_PORT`` to the source MAC,
+address and port of the request, and it has the layout and length of the
+request. The layout is listed below, with all fields most significant byte
+first.
+
+========  =====  ==============================================================
+Byte      Size   Field
+========  =====  ==============================================================
+0         4      session number, chosen at random when a client starts
+4         4      sequence number
+8         2      operation count ``n`` (1 to 128)
+10        2      zero
+12 + 8i   1      operation: 1 read, 2 write
+13 + 8i   1      zero (request), status (reply)
+14 + 8i   2      word address
+16 + 8i   4      write data (request), read data or written data (reply)
+========  =====  ==============================================================
+
+The operation status codes are listed below.
+
+======  ==================================================================
+Status  Meaning
+======  ==================================================================
+0       done
+1       rejected: write to a read-only shell register, or to a weight bank
+        that is locked (section 6.1), or an SDRAM command that is refused
+2       bad address or operation code, no effect
+======  ==================================================================
+
+A request whose UDP length is not ``12 + 8n``, or whose count ``n`` is 0 or
+above 128, is dropped without a reply. The operations of a request are
+executed in order. A write reply returns the data written, whatever the
+status. A read of a bad address returns zero.
+
+3.6 Readout and Host Write
+--------------------------
+
+Readout and host write are not built. Readout will send the records of a
+readout job (section 4.2) to ``HOST_IP`` from UDP port ``READOUT_PORT``. Host
+write will take packets of the same layout sent to ``READOUT_PORT``. A packet
+holds whole records, and its payload is listed below.
+
+==========  ==========  ===============================================================
+Byte        Size        Field
+==========  ==========  ===============================================================
+0           4           record number of the first record, counted from 0 within the job
+4           4           SDRAM word address of the first record
+8           2           record count ``r`` (1 or 2)
+10          2           zero
+12          520 ``r``   records, 130 words of 32 bits each, most significant byte first
+==========  ==========  ===============================================================
+
+A payload with two records is 1,052 bytes. Readout sends one record per
+packet (532 bytes), because one slot of the output buffer holds 1,024 bytes.
+Host write accepts one or two records, and only when the first record number
+is the next of the job and the address matches it. Any other packet is
+dropped and counted in ``SDRAM_MISSED``.
+
+4. Records
+==========
+
+4.1 Frame Stream
+----------------
+
+The link receiver delivers each frame to conditioning as 129 words of 32
+bits, and SDRAM replay will deliver its frames in the same form. The same
+words are stored in a capture record. The frame words are listed below.
+
+=======  ===================================================================================
+Word     Content
+=======  ===================================================================================
+0        [31:24] frame counter, [23] transmit marker, [22:16] front-end status, [15] loss
+         event since the previous frame delivered, [14] replay, [13:0] zero
+1-128    ``{x[2i+1], x[2i]}`` for word ``i + 1``, element ``2i`` in bits [15:0]
+=======  ===================================================================================
+
+The link receiver always sends bit 14 as 0. A frame cut by a reset of the
+link FIFO is completed with zero words, and its bit 15 may be 0 (the
+specification, section 9.1).
+
+4.2 Capture Record
+------------------
+
+Capture will write each frame as a record of 130 words of 32 bits at
+consecutive SDRAM word addresses. The record is listed below.
+
+=======  ===================================================================
+Word     Content
+=======  ===================================================================
+0        frame index, counting every frame delivered since ``rst_proc``
+1        frame word 0 with bit 14 clear
+2-129    frame words 1 to 128
+=======  ===================================================================
+
+The frame index wraps after 2^32 frames (9.3 hours). The SDRAM holds 129,055
+records from word address 0.
+
+5. Registers
+============
+
+5.1 Access
+----------
+
+Registers are 32 bits wide at 16-bit word addresses. Addresses with bit 15
+set form the core window, which the shell passes to the beam core. All
+registers lie in ``clk_proc``, and requests are executed one at a time. Unused
+bits read as zero and are ignored on write. Every register except the WEIGHT,
+GAIN and ZONE_EDGE tables takes its reset value at ``rst_proc``.
+
+5.2 Shell Registers
+-------------------
+
+The shell registers are listed below. Reset values not given are zero.
+Addresses not listed answer status 2.
+
+=============  =================  ======  =============  ====================================================
+Address        Name               Access  Reset          Fields
+=============  =================  ======  =============  ====================================================
+0x0000         ID                 RO      0x504D4253     "PMBS"
+0x0001         VERSION            RO      0x00010000
+0x0002         LAYOUT             RO      0x4900 (256),  [9:0] records per sample, [13:10] samples per
+                                          0x5080 (128)   packet ``K``, [15:14] record types in use
+0x0003         CONTROL            RW      0x00000001     [0] imaging enable, [1] internal trigger
+0x0004         PING_PERIOD        RW      12800          [31:0] internal trigger period in delivered frames
+0x0005         RANGE_SAMPLES      RW      4096           [15:0] outputs sent per ping
+0x0008         STATUS             RO      -              section 5.3
+0x0009         LOSS_CAUSE         RW1C    0              section 5.3
+0x000A         LOSS_COUNT         RO      0              loss events reported
+0x000B         PACKETS_SENT       RO      0              frames fully sent
+0x000C         PACKETS_DROPPED    RO      0              packets dropped (section 3.4)
+0x000D         PING_COUNT         RO      0              pings started, empty pings included
+0x0010-0x0014  LANE_DELAY         RW      0              [6:0] input delay taps of lanes 0 to 4
+0x0015         LINK_PHASE         RW      0              [7:0] link PLL phase steps
+0x0020         SOURCE_MAC_HIGH    RW      0x00000200     [15:0] MAC bytes 0 and 1, byte 0 in [15:8]
+0x0021         SOURCE_MAC_LOW     RW      0x00000001     [31:0] MAC bytes 2 to 5, byte 2 in [31:24]
+0x0022         SOURCE_IP          RW      0xC0A80A02     192.168.10.2
+0x0023         HOST_MAC_HIGH      RW      0x0000FFFF     as ``SOURCE_MAC_HIGH``
+0x0024         HOST_MAC_LOW       RW      0xFFFFFFFF     as ``SOURCE_MAC_LOW``
+0x0025         HOST_IP            RW      0xC0A80A01     192.168.10.1
+0x0026         BEAM_PORTS         RW      0x75307530     [31:16] destination, [15:0] source (30000)
+0x0027         REGISTER_PORT      RW      30001          [15:0] UDP port of register access
+0x0030-0x0036  SDRAM registers    -       -              section 5.5, not built
+0x0400-0x05FF  TRIM               RW      see below      element ``e``: ``0x0400 + 2e`` real, ``+ 1`` imaginary
+=============  =================  ======  =============  ====================================================
+
+LANE_DELAY and LINK_PHASE are stored and read back, but in this release they
+reach neither the delay cells nor the link PLL. REGISTER_PORT is stored for
+register access. A write to a read-only shell register has no effect and
+answers status 1.
+
+Each TRIM word holds one part of the complex trim of the specification,
+section 4.2, as an 18-bit two's complement value in bits [17:0]. A read
+returns it sign-extended to 32 bits. The reset values are 65,536 (real) and 0
+(imaginary) for every element.
+
+5.3 Register Fields
+-------------------
+
+The bits of STATUS are listed below. STATUS is read in ``clk_proc`` through
+synchronizers.
+
+===  =======================  ====================================================================
+Bit  Name                     Meaning
+===  =======================  ====================================================================
+0    link locked              all five lanes locked, link PLL locked and link clock present
+1    link PLL locked          lock output of the link PLL
+2    link clock present       an edge of ``clk_link`` seen within the last 1 us
+3    commit pending           a copy of BANK_CONTROL bit 1, see below
+===  =======================  ====================================================================
+
+STATUS bit 3 is kept in the shell. It is set when a commit write is answered
+with status 0, and cleared when the first record formed by the other bank
+leaves the core, which is about 1,100 cycles after the swap. It therefore
+stays set for that time after the swap, and a commit written within that time
+is not shown. BANK_CONTROL bit 1 is the state that the core uses.
+
+LOSS_CAUSE holds one sticky bit per loss event of the specification, section
+3.3, listed below. Writing 1 to a bit clears it.
+
+===  ========================================================================
+Bit  Loss event
+===  ========================================================================
+0    clock missing
+1    link PLL unlocked
+2    sync missing
+3    CRC error
+4    counter gap
+5    FIFO overflow or link FIFO reset
+6    marker missing
+7    frame interval
+===  ========================================================================
+
+LOSS_COUNT counts loss event reports. Events that reach ping timing in the
+same cycle count once. The loss bit of a frame header (section 4.1) carries
+events already reported and is not counted again. The counters wrap at 2^32.
+
+5.4 Core Window
+---------------
+
+The core window registers are listed below. WEIGHT, GAIN and ZONE_EDGE are
+memories loaded at configuration from the generated memory files, and they
+keep their contents through ``rst_proc``.
+
+=============  =============  ======  =========  ==================================================
+Address        Name           Access  Reset      Fields
+=============  =============  ======  =========  ==================================================
+0x8000-0x9FFF  WEIGHT         RW      generated  address ``{bank, zone[3:0], phase, k[6:0]}``,
+                                                 [15:0] real, [31:16] imaginary, two's complement
+0xA000-0xA3FF  GAIN           RW      generated  address ``{bank, index[8:0]}``, [15:0] unsigned
+0xA400-0xA41F  ZONE_EDGE      RW      generated  address ``{bank, zone[3:0]}``, [15:0] first output
+                                                 ``c`` of the zone, 0xFFFF unused
+0xA800         BANK_CONTROL   RW      0          [0] active bank (RO), [1] commit pending (RO),
+                                                 write [8] = 1 to commit
+0xA801         BANK_REJECTS   RO      0          [31:0] rejected weight-store writes
+=============  =============  ======  =========  ==================================================
+
+Other addresses of the core window answer status 2. A write to BANK_REJECTS,
+or to BANK_CONTROL with bit 8 clear, has no effect and answers status 0.
+
+5.5 SDRAM Registers
+-------------------
+
+The SDRAM registers are not built, and their addresses answer status 2 in
+this release. They are listed below.
+
+======  ==============  ======  =====  ==================================================
+Addr.   Name            Access  Reset  Fields
+======  ==============  ======  =====  ==================================================
+0x0030  SDRAM_COMMAND   WO      -      [2:0] job code to start, or 7 to abort
+0x0031  SDRAM_START     RW      0      [23:0] start word address
+0x0032  SDRAM_COUNT     RW      0      [16:0] records
+0x0033  SDRAM_STATUS    RO      0      [2:0] running job code, [3] ready, [11:8] status
+0x0034  SDRAM_RECORDS   RO      0      records moved by the running or last job
+0x0035  SDRAM_MISSED    RO      0      frames skipped (capture), underruns (replay),
+                                       packets dropped (host write) in that job
+0x0036  READOUT_PORT    RW      30002  [15:0] UDP port for readout and host write
+======  ==============  ======  =====  ==================================================
+
+The job codes are 1 capture, 2 replay, 3 readout and 4 host write. The jobs
+are specified in the SDRAM Capture and Replay specification, section 4.
+
+6. Shared Resources and Ordering
+================================
+
+6.1 Weight Banks
+----------------
+
+Each bank holds weights, gains and zone edges, and the beam sums of one period
+use one bank. A commit write locks both banks until the swap. The swap takes
+effect when the snapshot of output 0 of the next ping is committed to the core,
+whether that ping is flagged or sent. A write is judged against the bank state
+of the cycle in which the core takes it, and its reply status says which
+outcome applied. The outcomes are listed below.
+
+==========================================  ============================================================
+Requests                                    Outcome
+==========================================  ============================================================
+write to the inactive bank, no commit       executed, status 0
+pending
+write to the active bank                    rejected, status 1, BANK_REJECTS counts it
+write to either bank between a commit and   rejected, status 1, BANK_REJECTS counts it
+the swap, or in the cycle of the swap
+commit while a commit is pending            status 0, merged with the pending commit
+commit after the swap                       a new commit, the banks swap back at the next ping
+read of either bank at any time             executed, status 0, returns the stored word
+==========================================  ============================================================
+
+No trigger is issued while imaging is disabled, so no ping starts, a pending
+commit waits and both banks stay locked. After ``rst_proc`` bank 0 is active
+and no commit is pending, whatever was active before.
+
+6.2 Trims
+---------
+
+Conditioning reads the real and the imaginary trim of an element in separate
+cycles. A trim write during a period therefore takes effect in that period
+either at once or from the next period, separately for each part, and the
+order is free. From the next period the new value is always used. During the
+512 cycles after ``rst_proc`` in which the trim store is rewritten with its
+reset values, trim requests wait and are then executed.
+
+6.3 Settings and Status Registers
+---------------------------------
+
+The outcomes where a register write meets the traffic that uses it are listed
+below.
+
+================================  ==================================================================
+Registers                         Outcome
+================================  ==================================================================
+LOSS_CAUSE clear and a new event  the bit stays set
+of the same cause in one cycle
+network settings while packets    the new value applies from the next frame started, including
+are queued                        packets already queued
+two network registers written     frames between the two writes carry the new value of one and the
+by separate operations            old value of the other, so settings must be changed with imaging
+                                  disabled and no packet queued
+CONTROL bit 0 cleared in a ping   the open packet closes short and no later output is sent
+RANGE_SAMPLES changed in a ping   applies from the next output formed
+PING_PERIOD changed               compared at every frame header, so a value below the current
+                                  count triggers at the next header
+CONTROL bit 0 or 1 changed        the frame count of the internal period is held at 0 until both
+                                  bits are set
+================================  ==================================================================
+
+6.4 Register Requests
+---------------------
+
+Requests are executed one at a time in order of arrival, and the operations of
+one request are never interleaved with those of another. A request is
+executed only once it has been received whole with a good FCS, so a reset or
+an error in mid-request never executes part of it.
+
+A request is a repeat only when its source address, source port, session
+number and sequence number all match the last request executed. A repeat gets
+the stored reply and is not executed again, even when it arrives while the
+original is still executing. Any other request is executed, so a restarted
+client with a new session number is never mistaken for a repeat. Only the
+last request is remembered.
+
+6.5 Capture, Replay and Readout
+-------------------------------
+
+One SDRAM job runs at a time, so capture and replay never run together. A job
+takes SDRAM_START and SDRAM_COUNT at its start command, so later writes to
+them apply to the next job. The job status codes of SDRAM_STATUS are listed
+below.
+
+====  ===============================================================
+Code  Meaning
+====  ===============================================================
+0     no job since reset
+1     job running
+2     job done
+3     job aborted by the host
+4     job aborted by an SDRAM reset
+5     command rejected, a job is running
+6     command rejected, count 0 or ``start + 130 x count`` above 2^24
+7     command rejected, the SDRAM side is in reset or initializing
+====  ===============================================================
+
+The outcomes where commands meet a running job or a reset are listed below.
+A command rejected with code 5, 6 or 7 answers register status 1.
+
+=====================================  ===============================================================
+Requests                               Outcome
+=====================================  ===============================================================
+start while any job runs               rejected, code 5, the running job continues
+start with a bad count or range        rejected, code 6
+start while ``rst_sdram`` is asserted  rejected, code 7
+or the SDRAM is initializing
+abort while a job runs                 the job ends, code 3, a replay returns to live frames
+abort while no job runs                ignored, the status is unchanged
+abort crossing the end of its job      too late, code 2
+``rst_sdram`` during a job             the job ends, code 4, a replay returns to live frames
+``rst_proc`` during a job              the job stops, the status returns to 0, captured records
+                                       survive
+readout while beam packets queue       readout packets wait, beam packets are never delayed by them
+=====================================  ===============================================================
+
+Every change between live and replayed frames sets the loss bit of the next
+frame delivered, so the ping in progress is flagged. During replay, live loss
+events are ignored.
+
+6.6 Output Buffer
+-----------------
+
+The output buffer holds 16 slots of 1,024 bytes and a queue of 16 packet
+descriptors. In this release it carries beam packets and ping status packets
+only, and sends them in the order in which they were queued. A ping status
+packet takes a slot with no records.
+
+Register replies and readout packets are not built. They must meet the rule
+below, which the slot structure allows:
+
+* a beam or ping status packet is never dropped because of a reply or readout
+  packet,
+* a reply or readout packet starts only when no beam or ping status packet is
+  queued, so it delays one by at most the frame already on the wire (1,538
+  bytes with preamble and gap, 12.3 us), and
+* replies and readout each use a capped number of slots, and a full share
+  holds the request or job that feeds it, so no reply or record is dropped
+  inside the device.
+
+A register reply of 128 operations (1,036 bytes) is longer than one slot.
+Its 12-byte header must therefore be formed by the transmitter, as the beam
+packet header is.
+
+6.7 Resets
+----------
+
+The outcome of each reset on the ports and packets is given in the
+specification, section 11.3. The rules for register requests are listed
+below.
+
+======================================  ==============================================================
+Event                                   Outcome
+======================================  ==============================================================
+``rst_proc`` with a request executing   every register takes its reset value, the request gets no
+                                        reply, the stored reply is cleared and a retry is executed
+                                        afresh
+``rst_proc`` with requests queued       the reset handshake empties the request FIFO, none is executed
+request in the first cycle after        executed normally, trim requests wait for the trim store
+``rst_proc``                            rewrite
+``rst_eth_tx`` with a reply queued      the reply is lost, a retry gets the stored reply and is not
+                                        executed again
+``rst_eth_rx`` with a request arriving  the request is lost without effect
+======================================  ==============================================================
+
+7. Parts Not Built
+==================
+
+The parts of the interface not built in this release are listed below with
+what is seen instead.
+
+=================================  ====================================================================
+Part                               Seen in this release
+=================================  ====================================================================
+Ethernet receive, ARP, ICMP echo   received frames ignored, RGMII receive pins captured and unused
+Register access                    no register reachable from outside, reset values in use
+SDRAM controller, capture, replay  SDRAM pins idle, SDRAM registers answer status 2
+Readout and host write             none
+Reply and readout buffer shares    beam and ping status packets only
+MDIO                               ``phy_mdc`` low, ``phy_mdio`` not driven
+Delay training                     LANE_DELAY and LINK_PHASE stored, delay taps fixed at zero
+Bearing phase records (type 1)     type 0 only
+=================================  ====================================================================
