@@ -141,20 +141,22 @@ module weight_store #(
     reg [15:0] gain_read;
     reg [15:0] edge_read;
 
+    // The write strobes are gated by reset again here, because their own
+    // registers hold no defined value before the first clock under reset
     always @(posedge clk)
-        if (weight_write)
+        if (weight_write & ~rst)
             weight_mem[access_address] <= access_data;
         else
             weight_read <= weight_mem[access_address];
 
     always @(posedge clk)
-        if (gain_write)
+        if (gain_write & ~rst)
             gain_mem[access_address[9:0]] <= access_data[15:0];
         else
             gain_read <= gain_mem[access_address[9:0]];
 
     always @(posedge clk)
-        if (edge_write)
+        if (edge_write & ~rst)
             edge_mem[access_address[4:0]] <= access_data[15:0];
 
     always @(posedge clk)
