@@ -81,11 +81,13 @@ PNR_DIR := $(FLOW)/$(BEAMS)/seed$(SEED)
 # leaves no report or configuration, and a later step fails.
 pnr: pins $(FLOW)/$(BEAMS)/parmacety_top.json
 	mkdir -p $(PNR_DIR)
-	rm -f $(PNR_DIR)/pnr.log $(PNR_DIR)/report.json $(PNR_DIR)/parmacety.config $(PNR_DIR)/parmacety.bit
+	rm -f $(PNR_DIR)/pnr.log $(PNR_DIR)/report.json $(PNR_DIR)/parmacety.config $(PNR_DIR)/parmacety.bit \
+	    $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	-$(NEXTPNR) --json $(FLOW)/$(BEAMS)/parmacety_top.json --lpf $(LPF) \
 	    --placer static --seed $(SEED) -q \
 	    --report $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log \
-	    --textcfg $(PNR_DIR)/parmacety.config
+	    --textcfg $(PNR_DIR)/parmacety.config --write $(PNR_DIR)/routed.json
+	$(PYTHON) tools/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	$(PYTHON) tools/pnr_summary.py $(LUT_LIMITS) $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log \
 	    > $(PNR_DIR)/summary.txt; status=$$?; cat $(PNR_DIR)/summary.txt; exit $$status
 	ecppack --compress $(PNR_DIR)/parmacety.config $(PNR_DIR)/parmacety.bit
