@@ -88,6 +88,43 @@ on the 1,128-cycle minimum, and the beam core ignores a snapshot commit that
 arrives while its sequencer is running. Conditioning commits the snapshot of
 a period 1,095 cycles after ping timing decides to form it.
 
+During replay, frames are paced by a timer instead, which delivers one
+replayed frame every 576 cycles of ``clk_proc``. Live frames are never paced
+by a free-running count, because against a link clock 100 ppm off such a
+count gains or loses 12.8 frames per second and would overflow or empty the
+link FIFO.
+Replay is not built in this release (section 3.4).
+
+2.3 Resource Budget
+-------------------
+
+The LUT4 limit of each variant must still hold after the split-aperture
+change, which keeps the shell unchanged and grows the beam and detection units
+by under a tenth. The estimated 256-beam core (weight store 1,200, 32 units
+28,800, detection 2,500) and shell (17,300) come to 49,800 LUT4s, so the change
+would reach 52,930. The 256-beam base variant is therefore budgeted at 46,500
+LUT4s, as derived below.
+
+===============================  ======  ===============================================
+Item                             LUT4    Derivation
+===============================  ======  ===============================================
+Limit, each variant              50,000  requirement, nextpnr count after packing
+Split-aperture growth, at most   3,130   a tenth of the units (28,800) and detection
+                                         (2,500)
+Base budget, 256 beams           46,500  50,000 - 3,130 = 46,870, rounded down
+Shell, estimate                  17,300  link, conditioning, SDRAM, Ethernet, timing and
+                                         registers
+Beam core, at most               29,200  46,500 - 17,300, which is 3,300 below its
+                                         estimate of 32,500
+After the split-aperture change  49,630  46,500 + 3,130, 370 below the limit
+===============================  ======  ===============================================
+
+The 128-beam variant has 16 units fewer and stays well inside the same
+budget. The bearing phase of the split-aperture change uses no multipliers,
+because the two DSP rows of the core hold 104 and the 32 units alone use 96.
+``make pack`` and ``make pnr`` print the margin of every build against
+46,500 and fail above 50,000.
+
 3. Front-End Link
 =================
 
@@ -168,12 +205,46 @@ reset when the reset handshake empties the FIFO.
 The frame interval is measured from a frame header to the 256th header after
 it. A measurement that runs longer than 147,606 cycles is reported at once,
 without waiting for the 256th header. Any loss event ends the measurement, and
-the next header without a loss event starts a new one.
+the next header without a loss event starts a new one. A header that follows
+the previous one by 566 cycles or less also starts a new measurement. Such a
+header left a backlog at the pacing limit of section 2.2, for example after a
+processing reset, so its timing says nothing about the front-end clock.
 
 The frame interval check catches a front end whose sample reference is lost.
 Its PLL then free-runs, and the carrier no longer folds to 32 kHz. A missing
 marker catches an open trigger line. Both events flag the ping like the
 others.
+
+3.4 Loss Events During Replay
+-----------------------------
+
+Replay feeds frames captured in SDRAM to conditioning in place of the link
+(SDRAM Capture and Replay specification, section 4.3). While it runs, the loss
+events of the link are ignored. A replayed frame carries a loss event in bit
+15 of its header in each of the cases below.
+
+=================  ================================================================
+Event              Detection
+=================  ================================================================
+Index gap          the frame index is not one more than that of the previous
+                   replayed frame
+Stored loss flag   the loss bit stored with the record is set
+Underrun           a tick of the replay timer (section 2.2) finds no complete
+                   record since the previous replayed frame
+Source change      the frame is the first delivered after the frame source changed
+                   between live and replay
+=================  ================================================================
+
+A source change is a loss event whatever causes it: a start, the end of the
+job, an abort by the host or ``rst_sdram``. It counts even when no frame of
+the other source was delivered in between, so a replay aborted before its
+first frame still flags the next live frame. The first live frame after a
+replay therefore always carries a loss event, and a capture that spans a link
+loss replays as flagged pings.
+
+Replay is not built in this release. Conditioning takes frames from the link
+receiver only, bit 14 of every frame header is 0, and the source change rule
+is not implemented.
 
 4. Element Conditioning
 =======================
@@ -439,6 +510,31 @@ travel in packets of their own with the same layout. The packet formats and
 the rules for opening, closing, withholding and dropping packets are given in
 the Interface Specification, sections 3.1 to 3.4.
 
+Every beam packet must leave the RGMII pins within 1 ms of the end of the
+newest frame that forms its last range sample, because the vehicle's obstacle
+avoidance runs on the beam data. The latency of the front end itself is not
+included. The top-level checker (Bit-Exact Model, section 7.2) applies this
+limit to every beam packet.
+
+8.1 Output Buffer
+-----------------
+
+The transmitter forms the Ethernet, IPv4 and UDP headers and the 16-byte
+packet header from the packet descriptor, so a slot of the output buffer holds
+records only. Register replies will be formed the same way. The transmitter
+will generate the 12-byte reply header from the request, and the slot will
+hold only the 8-byte operation entries. A reply of 128 operations is 1,036
+bytes, more than a 1,024-byte slot, but its entries fill exactly one slot.
+
+Beam and ping status packets have strict priority. Register replies and
+readout packets will each have a capped share of the slots and will be paced
+to the link time that beam packets leave spare. The outcomes at the ports are
+given in the Interface Specification, section 6.6.
+
+Register access and readout are not built in this release, so the output
+buffer carries beam and ping status packets only, and the shares and the
+pacing are not built.
+
 9. Unit Interfaces
 ==================
 
@@ -535,6 +631,9 @@ clk_sdram       100 MHz     same PLL as ``clk_eth_tx``, with a copy 270 degrees 
 ``clk_link`` has the frequency of ``clk_proc`` but an unknown phase, and it is
 treated as asynchronous. ``clk_ref``, the 90 degree copy of ``clk_eth_tx`` and
 the SDRAM pin clock drive only output DDR cells.
+
+Because the FPGA supplies TXC as the 90 degree copy, the PHY must run in the
+RGMII-RXID delay mode (Interface Specification, section 2.3).
 
 11.2 Clock Crossings
 --------------------

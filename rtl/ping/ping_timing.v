@@ -37,6 +37,7 @@ module ping_timing (
     localparam [6:0]  CLEAN_FRAMES   = 7'd65;        // marker frame and 64 before it
     localparam [17:0] INTERVAL_LOW   = 18'd147306;   // 256 frames, 147,456 - 150
     localparam [17:0] INTERVAL_HIGH  = 18'd147606;   // 256 frames, 147,456 + 150
+    localparam [9:0]  PACED_GAP      = 10'd566;      // pacing limit 564, steady state 576
 
     wire marker      = header[23];
     wire header_loss = header[15];
@@ -120,19 +121,30 @@ module ping_timing (
     reg        armed;
     reg [7:0]  window_frames;
     reg [17:0] window_cycles;
+    reg [9:0]  header_gap;
 
+    // Frames queued behind a reset or a stall leave at the pacing limit and
+    // say nothing about the front end's clock, so such a header restarts the
+    // window instead of closing it.
+    wire paced          = header_valid & (header_gap <= PACED_GAP);
     wire window_end     = header_valid & armed & (window_frames == 8'd255);
     wire window_overrun = armed & (window_cycles > INTERVAL_HIGH);
-    wire interval_event = window_overrun | (window_end & (window_cycles < INTERVAL_LOW));
+    wire interval_event = window_overrun | (window_end & ~paced & (window_cycles < INTERVAL_LOW));
     wire loss_now       = link_loss_event | interval_event
                         | (header_valid & (header_loss | marker_missing));
+
+    always @(posedge clk)
+        if (rst | header_valid)
+            header_gap <= 10'd1;
+        else if (~&header_gap)
+            header_gap <= header_gap + 10'd1;
 
     always @(posedge clk) begin
         if (rst | loss_now) begin
             armed <= 1'b0;
         end else if (header_valid) begin
             armed <= 1'b1;
-            if (~armed | window_end) begin
+            if (~armed | window_end | paced) begin
                 window_frames <= 8'd0;
                 window_cycles <= 18'd1;
             end else begin

@@ -11,6 +11,7 @@ import numpy as np
 
 FRAME_CYCLES = 576
 FRAME_SPACING = 564
+PACED_GAP = 566
 INIT_CYCLES = 512
 TRIGGER_CYCLES = 74
 SYNC_DELAY = 2
@@ -324,6 +325,7 @@ class PingModel:
         self.waiting = False
         self.wait_frames = 0
         self.armed = False
+        self.last_header = None
         self.window_start = 0
         self.window_frames = 0
         self.have_frame = False
@@ -356,10 +358,11 @@ class PingModel:
 
         missing = header_valid and self.waiting and not marker and self.wait_frames == MARKER_FRAMES - 1
 
+        paced = header_valid and self.last_header is not None and cycle - self.last_header <= PACED_GAP
         window_end = header_valid and self.armed and self.window_frames == INTERVAL_FRAMES - 1
         elapsed = cycle - self.window_start
         overrun = self.armed and elapsed > INTERVAL_HIGH
-        interval = overrun or (window_end and elapsed < INTERVAL_LOW)
+        interval = overrun or (window_end and not paced and elapsed < INTERVAL_LOW)
         loss_now = link_cause is not None or interval or (header_valid and (header_loss or missing))
 
         if link_cause is not None or missing or interval:
@@ -417,12 +420,14 @@ class PingModel:
         if loss_now:
             self.armed = False
         elif header_valid:
-            if not self.armed or window_end:
+            if not self.armed or window_end or paced:
                 self.window_start = cycle
                 self.window_frames = 0
             else:
                 self.window_frames += 1
             self.armed = True
+        if header_valid:
+            self.last_header = cycle
         return out
 
 
