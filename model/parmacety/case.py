@@ -5,6 +5,11 @@
 import json
 
 CLOCKS = ("osc24", "osc25", "link", "phy_rx")
+
+# A front end that has lost its sample reference free-runs far from the
+# nominal link rate, so the link clock may be set well beyond the drift budget.
+PPM_LIMITS = {"osc24": 200, "osc25": 200, "link": 20000, "phy_rx": 200}
+
 EVENT_FIELDS = {
     "crc_error": ("lane",),
     "sync_error": ("lane",),
@@ -44,7 +49,8 @@ def load(path):
     _require(set(ppm) <= set(CLOCKS), "clocks_ppm keys must be %s" % (CLOCKS,))
     for name in CLOCKS:
         ppm[name] = float(ppm.get(name, 0.0))
-        _require(abs(ppm[name]) <= 200, "clock %s drift above 200 ppm" % name)
+        _require(abs(ppm[name]) <= PPM_LIMITS[name],
+                 "clock %s drift above %d ppm" % (name, PPM_LIMITS[name]))
 
     skew = case.setdefault("lane_skew_bits", [0] * 5)
     _require(len(skew) == 5 and all(0 <= int(s) <= 64 for s in skew), "lane_skew_bits: five values 0..64")
@@ -71,5 +77,6 @@ def load(path):
             _require(0 <= int(event["lane"]) <= 4, "event lane must be 0..4")
         if kind == "pll_unlock":
             _require(event["domain"] in DOMAINS, "pll_unlock domain must be one of %s" % (DOMAINS,))
+            _require(float(event["us"]) > 0, "pll_unlock must last a positive time")
     case["allow_ambiguous"] = bool(case.get("allow_ambiguous", False))
     return case

@@ -21,6 +21,21 @@ RELOCK_FRAMES = 3
 CLOCK_RELOCK_FRAMES = 8
 OUTPUT_BLOCK = 24
 
+# front-end link and frame interval
+LINK_BIT_HZ = 147.456e6
+FRAME_BITS = 1152
+LAST_BIT = (879, 879, 879, 879, 815)
+FRAME_CYCLES = 576
+INTERVAL_FRAMES = 256
+INTERVAL_LOW = 147_306
+INTERVAL_HIGH = 147_606
+INTERVAL_MARGIN = 4
+
+# clk_proc and clk_eth_tx resets
+RESET_GUARD_PS = 1_000_000
+RESET_LEAD_FRAMES = 3
+PHY_TX_ERROR = 0x08
+
 
 class CheckError(Exception):
     pass
@@ -75,16 +90,73 @@ def frame_slots(frames):
     return slots
 
 
-class Loss:
-    """A loss event known only to lie within sent frames [low, high]."""
+def slot_start(frames, slots, slot, case):
+    """Time in ps at which the front end starts frame slot `slot`.
 
-    def __init__(self, low, high, lost_low, lost_high, cause):
+    A send time marks the last content bit of the most skewed lane, so the
+    slot started that many bit times earlier. A slot that was not sent is
+    counted on from the last frame sent before it.
+    """
+    bit = 1e12 / (LINK_BIT_HZ * (1 + case["clocks_ppm"]["link"] * 1e-6))
+    last_bit = max(b + int(s) for b, s in zip(LAST_BIT, case["lane_skew_bits"]))
+    index = max(0, int(np.searchsorted(slots, slot, side="right")) - 1)
+    sent = float(frames["time"][index]) + (slot - int(slots[index])) * FRAME_BITS * bit
+    return int(round(sent - (last_bit + 1) * bit))
+
+
+class Reset:
+    """A PLL unlock that resets clk_proc or clk_eth_tx alone."""
+
+    def __init__(self, domain, index, after, start, end):
+        self.domain = domain
+        self.index, self.after = index, after
+        self.start, self.end = start, end
+        self.label = "%s reset at frame %d" % ("clk_proc" if domain == "proc" else "clk_eth_tx", index)
+        self.cut = None
+        self.lost = 0
+        self.first_packet = None
+
+
+def reset_events(frames, case, slots=None):
+    """Resets of clk_proc and clk_eth_tx in start order.
+
+    index is the first frame sent in or after the unlock slot, after the first
+    frame sent once the PLL has locked again.
+    """
+    slots = frame_slots(frames) if slots is None else slots
+    times = frames["time"].astype(np.int64)
+    resets = []
+    for event in case["events"]:
+        if event["kind"] != "pll_unlock" or event["domain"] == "link":
+            continue
+        slot = int(event["frame"])
+        start = slot_start(frames, slots, slot, case)
+        end = start + int(round(float(event["us"]) * 1e6))
+        resets.append(Reset(event["domain"], int(np.searchsorted(slots, slot)),
+                            int(np.searchsorted(times, end, side="right")), start, end))
+    resets.sort(key=lambda reset: reset.start)
+    for first, second in zip(resets, resets[1:]):
+        if second.start <= first.end + LATENCY_LIMIT_PS:
+            raise CheckError("the %s and the %s are less than 1 ms apart" % (first.label, second.label))
+    return resets
+
+
+class Loss:
+    """A loss event known only to lie within sent frames [low, high].
+
+    An uncertain loss may not happen at all. A restart is the clk_proc reset
+    that begins a new ping epoch.
+    """
+
+    def __init__(self, low, high, lost_low, lost_high, cause, certain=True, restart=None):
         self.low, self.high = low, high
         self.lost_low, self.lost_high = lost_low, lost_high
         self.cause = cause
+        self.certain = certain
+        self.restart = restart
 
 
-def loss_sources(frames, case):
+def loss_sources(frames, case, resets=(), slots=None):
     count = len(frames)
     sources = [Loss(0, STARTUP_FRAMES, 0, STARTUP_FRAMES, "startup")]
     errors = frames["errors"]
@@ -94,80 +166,176 @@ def loss_sources(frames, case):
     for index in np.nonzero(errors & 0x08)[0]:
         sources.append(Loss(index - 1, index + CLOCK_RELOCK_FRAMES, index,
                             index + CLOCK_RELOCK_FRAMES, "clock stop before frame %d" % index))
-    slots = frame_slots(frames)
+    slots = frame_slots(frames) if slots is None else slots
     for event in case["events"]:
-        if event["kind"] != "pll_unlock":
+        if event["kind"] != "pll_unlock" or event["domain"] != "link":
             continue
-        if event["domain"] != "link":
-            raise CheckError("pll_unlock of domain %s is not modelled" % event["domain"])
         frame = int(np.searchsorted(slots, int(event["frame"])))
         length = int(math.ceil(float(event["us"]) / FRAME_TIME_US)) + CLOCK_RELOCK_FRAMES
         sources.append(Loss(frame - 1, frame + length, frame, frame + length,
                             "link PLL unlock at frame %d" % frame))
+
+    # A clk_proc reset restarts ping timing, which then counts its good
+    # frames from zero, and the link FIFO refills.
+    proc = [reset for reset in resets if reset.domain == "proc"]
+    for reset in proc:
+        low = reset.index - RESET_LEAD_FRAMES
+        high = reset.after + STARTUP_FRAMES
+        sources.append(Loss(low, high, low, high, reset.label, restart=reset))
+
+    # A clk_proc reset between a trigger and its 64th frame clears the wait
+    # for the marker, so such a trigger may never report a missing marker.
     markers = np.nonzero(frames["marker"])[0]
     missing = []
+    uncertain = []
     for sync in case["sync_frames"]:
         sync = int(np.searchsorted(slots, int(sync)))
         if sync + 4 >= count or np.any((markers >= sync - 1) & (markers <= sync + 4)):
             continue
+        if any(r.index - timing.MARKER_TIMEOUT - 6 <= sync <= r.after + 2 for r in proc):
+            uncertain.append(sync)
+            continue
         low = sync + timing.MARKER_TIMEOUT - 2
         sources.append(Loss(low, low + 6, -1, -2, "marker missing after sync %d" % sync))
         missing.append(low + 2)
-    return sources, missing
+
+    sources += interval_sources(case, sources, count)
+    return sources, missing, uncertain
+
+
+def interval_sources(case, sources, count):
+    """Frame-interval loss events of a link running off its nominal rate.
+
+    A measurement starts at the first frame after a loss event and covers 256
+    frame intervals. A slow link overruns it and charges the frame after the
+    overrun, a fast one is charged at the frame after the 256th. Either way
+    the charged frame starts the next measurement, so the events repeat every
+    `length` frames until another loss event restarts the chain.
+    """
+    ppm = case["clocks_ppm"]
+    period = FRAME_CYCLES * (1 + ppm["osc24"] * 1e-6) / (1 + ppm["link"] * 1e-6)
+    window = INTERVAL_FRAMES * period
+    if INTERVAL_LOW + INTERVAL_MARGIN < window < INTERVAL_HIGH - INTERVAL_MARGIN:
+        return []
+    if min(abs(window - INTERVAL_LOW), abs(window - INTERVAL_HIGH)) <= INTERVAL_MARGIN:
+        raise CheckError("256 frames take %.1f cycles, too close to a frame-interval limit" % window)
+    if window > INTERVAL_HIGH:
+        frames_to_overrun = INTERVAL_HIGH / period
+        fraction = frames_to_overrun - math.floor(frames_to_overrun)
+        if min(fraction, 1 - fraction) * period <= INTERVAL_MARGIN:
+            raise CheckError("frame-interval overrun too close to a frame arrival")
+        length = int(frames_to_overrun) + 1
+    else:
+        length = INTERVAL_FRAMES + 1
+
+    ordered = sorted(sources, key=lambda source: source.low)
+    result = []
+    for position, source in enumerate(ordered):
+        if not source.certain:
+            continue
+        following = next((s for s in ordered[position + 1:] if s.low > source.high), None)
+        low, high = source.low, source.high + 1
+        while True:
+            low += length
+            high += length
+            event_low, event_high = low - 1, high + 1
+            if event_low >= count:
+                break
+            cause = "frame interval after %s" % source.cause
+            if following is not None and event_high >= following.low:
+                if event_low <= following.high + 1:
+                    result.append(Loss(event_low, event_high, -1, -2, cause, certain=False))
+                break
+            result.append(Loss(event_low, event_high, -1, -2, cause))
+    return result
 
 
 class Ping:
-    def __init__(self, number, kind, start):
+    def __init__(self, number, kind, start, epoch=0):
         self.number = number
         self.kind = kind
         self.start = start
+        self.epoch = epoch
         self.end = None
         self.outputs = 0
         self.state = "clean"
         self.flag_window = None
         self.end_window = None
         self.reason = ""
+        self.interrupted = None
+        self.open = False
+        self.ended = True
+        self.finish_limit = -1
+
+    def label(self):
+        text = "ping %d %s %d" % (self.number, self.kind, self.start)
+        return text + (" epoch %d" % self.epoch if self.epoch else "")
 
 
-def plan_pings(frames, case, sources, missing):
+def plan_pings(frames, case, sources, missing, uncertain=()):
     count = len(frames)
-    end_time = int(frames["time"][-1]) + int(case["drain_us"]) * 1_000_000
+    times = frames["time"].astype(np.int64)
+    end_time = int(times[-1]) + int(case["drain_us"]) * 1_000_000
+    finish_limit = int(np.searchsorted(times + LATENCY_LIMIT_PS, end_time, side="right")) - 1
 
     def finished(frame):
-        return frame < count and int(frames["time"][frame]) + LATENCY_LIMIT_PS <= end_time
+        return frame <= finish_limit
 
     markers = [int(m) for m in np.nonzero(frames["marker"])[0]]
-    starts = sorted([(m, "marker") for m in markers] + [(m, "missing") for m in missing])
-    pings = [Ping(number, kind, start) for number, (start, kind) in enumerate(starts)]
+    starts = sorted([(m, "marker") for m in markers] + [(m, "missing") for m in missing]
+                    + [(m, "uncertain") for m in uncertain])
+    restarts = sorted((s for s in sources if s.restart is not None), key=lambda s: s.low)
+    pings = []
+    numbers = {}
+    for start, kind in starts:
+        epoch = sum(1 for restart in restarts if restart.low <= start)
+        pings.append(Ping(numbers.get(epoch, 0), kind, start, epoch))
+        numbers[epoch] = numbers.get(epoch, 0) + 1
     ambiguous_from = None
     range_samples = packets.RESET_REGISTERS["RANGE_SAMPLES"]
 
     for ping in pings:
+        ping.finish_limit = finish_limit
         if ambiguous_from is not None:
             ping.state = "ambiguous"
-            ping.reason = "follows ambiguous ping %d" % ambiguous_from
+            ping.reason = "follows ambiguous %s" % ambiguous_from
+            continue
+        if ping.kind == "uncertain":
+            ping.state = "ambiguous"
+            ping.reason = "trigger near a clk_proc reset"
+            ambiguous_from = ping.label()
             continue
         if ping.kind == "missing":
             ping.state = "flagged" if finished(ping.start + 6) else "open"
             continue
-        lost = [s for s in sources if s.lost_low <= ping.start <= s.lost_high]
+
+        # restarts of later epochs do not reach back into this ping
+        applicable = [s for s in sources if s.restart is None or s.low <= ping.start]
+        lost = [s for s in applicable if s.lost_low <= ping.start <= s.lost_high]
         if lost:
             ping.state = "ambiguous"
             ping.reason = "marker frame may be lost (%s)" % lost[0].cause
-            ambiguous_from = ping.number
+            ambiguous_from = ping.label()
             continue
         following = [m for m in markers if m > ping.start]
-        if not following:
-            ping.state = "open"
-            continue
-        ping.end = following[0] - 1
-        ping.outputs = min((following[0] - ping.start) // 2, range_samples)
+        later = [s for s in restarts if s.low > ping.start]
+        open_ping = False
+        if later and (not following or following[0] >= later[0].low):
+            ping.interrupted = later[0].restart
+            ping.end = ping.interrupted.index - 1
+        elif following:
+            ping.end = following[0] - 1
+        else:
+            ping.end = count - 1
+            ping.ended = False
+            open_ping = True
+        ping.outputs = min((ping.end + 1 - ping.start) // 2, range_samples)
         marker = ping.start
-        for source in sources:
+        for source in applicable:
             high = max(source.high, source.lost_high)
             if high < marker - 70 or source.low > ping.end + 3:
                 continue
-            if source.low >= marker - 62 and high <= ping.end - 3:
+            if source.certain and source.low >= marker - 62 and high <= ping.end - 3:
                 low_c = max(0, int(math.ceil((source.low - 2 - marker) / 2)))
                 high_c = max(0, (high + 2 - marker) // 2)
                 window = (low_c, high_c)
@@ -178,13 +346,20 @@ def plan_pings(frames, case, sources, missing):
                 ping.state = "flagged"
                 continue
             ping.state = "ambiguous"
-            ping.reason = "loss near the ping edges (%s)" % source.cause
+            ping.reason = "%s near the ping edges (%s)" % (
+                "loss" if source.certain else "possible loss", source.cause)
             break
-        if ping.state == "ambiguous":
-            ambiguous_from = ping.number
+
+        # An open ping is checked as far as its packets must have left, and
+        # only while nothing can have flagged it.
+        if open_ping or (ping.state != "ambiguous" and ping.interrupted is None
+                         and not finished(ping.end + 1)):
+            ping.open = True
+            if ping.state == "ambiguous":
+                ping.state = "open"
             continue
-        if not finished(ping.end + 1):
-            ping.state = "open"
+        if ping.state == "ambiguous":
+            ambiguous_from = ping.label()
     return pings
 
 
@@ -212,15 +387,30 @@ def check(case, beams, directory, out=None, memory=None):
         raise CheckError("sent.bin holds %d frames, more than run_frames" % len(frames))
     memory = memory or datapath.Memory()
     per_sample = datapath.packet_samples(beams)
-    sources, missing = loss_sources(frames, case)
-    pings = plan_pings(frames, case, sources, missing)
-    by_number = {p.number: p for p in pings}
+    slots = frame_slots(frames)
+    resets = reset_events(frames, case, slots)
+    sources, missing, uncertain = loss_sources(frames, case, resets, slots)
+    pings = plan_pings(frames, case, sources, missing, uncertain)
+    by_key = {(p.epoch, p.number): p for p in pings}
 
+    # A reset cuts the frame on the wire short with an error symbol, so one
+    # such frame is accepted per reset within the guard time after it starts.
     problems = []
     parsed = []
     for index, (time, flags, frame) in enumerate(received):
+        during = [r for r in resets if r.start <= time <= r.end]
         if flags:
+            reset = during[0] if during else None
+            if (flags & PHY_TX_ERROR and reset is not None and reset.cut is None
+                    and time <= reset.start + RESET_GUARD_PS):
+                reset.cut = index
+                print("stream: packet %d cut short by the %s" % (index, reset.label), file=out)
+                continue
             problems.append("packet %d: testbench flags 0x%x" % (index, flags))
+            continue
+        if during and time > during[0].start + RESET_GUARD_PS:
+            problems.append("packet %d ends %.1f us into the %s"
+                            % (index, (time - during[0].start) / 1e6, during[0].label))
             continue
         fields, error = packets.parse_frame(frame)
         if error:
@@ -229,10 +419,15 @@ def check(case, beams, directory, out=None, memory=None):
         fields["time"] = time
         fields["frame"] = frame
         fields["index"] = index
+        fields["run"] = sum(1 for r in resets if time > r.start + RESET_GUARD_PS)
+        fields["epoch"] = sum(1 for r in resets if r.domain == "proc" and time > r.start + RESET_GUARD_PS)
         parsed.append(fields)
 
-    # stream order, sequence numbers and IP identification
-    for position, fields in enumerate(parsed):
+    # sequence numbers and IP identification restart at 0 after every reset
+    positions = {}
+    for fields in parsed:
+        position = positions.get(fields["run"], 0)
+        positions[fields["run"]] = position + 1
         if fields["sequence"] != position:
             problems.append("packet %d: sequence %d, expected %d"
                             % (fields["index"], fields["sequence"], position))
@@ -241,48 +436,92 @@ def check(case, beams, directory, out=None, memory=None):
             problems.append("packet %d: IP identification %d, expected %d"
                             % (fields["index"], fields["identification"], position & 0xFFFF))
             break
-    last_ping = -1
+
+    # The first packet after a clk_eth_tx reset reports the packets it lost
+    # (flags bit 2). Its bit is judged once every ping has been aligned.
+    loose = set()
+    for run, reset in enumerate(resets, 1):
+        following = [f for f in parsed if f["run"] == run]
+        if following:
+            reset.first_packet = following[0]
+            if reset.domain == "eth":
+                loose.add(following[0]["index"])
+
+    last_ping = {}
     for fields in parsed:
-        if fields["ping"] < last_ping:
-            problems.append("packet %d: ping %d after ping %d" % (fields["index"], fields["ping"], last_ping))
+        if fields["ping"] < last_ping.get(fields["epoch"], -1):
+            problems.append("packet %d: ping %d after ping %d"
+                            % (fields["index"], fields["ping"], last_ping[fields["epoch"]]))
             break
-        last_ping = fields["ping"]
+        last_ping[fields["epoch"]] = fields["ping"]
 
     grouped = {}
     for fields in parsed:
-        grouped.setdefault(fields["ping"], []).append(fields)
-    for number in sorted(grouped):
-        if number not in by_number:
-            problems.append("packets for ping %d, which the sent frames do not hold" % number)
+        grouped.setdefault((fields["epoch"], fields["ping"]), []).append(fields)
+    for epoch, number in sorted(grouped):
+        if (epoch, number) not in by_key:
+            problems.append("packets for ping %d%s, which the sent frames do not hold"
+                            % (number, " epoch %d" % epoch if epoch else ""))
 
-    passed = failed = 0
+    passed = failed = in_window = 0
     checked_packets = 0
+    unchecked_windows = set()
     for ping in pings:
-        found = grouped.get(ping.number, [])
+        found = grouped.get((ping.epoch, ping.number), [])
         status = [f for f in found if f["type"] == packets.TYPE_STATUS]
         beam = [f for f in found if f["type"] != packets.TYPE_STATUS]
-        label = "ping %d %s %d" % (ping.number, ping.kind, ping.start)
-        if ping.state in ("open", "ambiguous"):
+        label = ping.label()
+        if ping.state in ("ambiguous", "open"):
             note = "not checked (%s%s)" % (ping.state, ", " + ping.reason if ping.reason else "")
             if ping.state == "ambiguous" and not case["allow_ambiguous"]:
                 failed += 1
                 print("%s: FAIL ambiguous, %s" % (label, ping.reason), file=out)
             else:
                 print("%s: %s, %d packets" % (label, note, len(found)), file=out)
+            for reset in resets:
+                if ping_meets_reset(ping, reset, frames):
+                    unchecked_windows.add(reset)
             continue
-        errors, checked = check_ping(ping, status, beam, frames, beams, per_sample, memory)
-        checked_packets += checked
-        if errors:
+        result = check_ping(ping, status, beam, frames, beams, per_sample, memory, resets, loose)
+        checked_packets += result.checked
+        if result.errors:
             failed += 1
-            print("%s: FAIL %s" % (label, "; ".join(errors[:4])), file=out)
+            print("%s: FAIL %s" % (label, "; ".join(result.errors[:4])), file=out)
+        elif result.lost or ping.interrupted is not None:
+            in_window += 1
+            print("%s: not checked (reset window, %s), %d packets exact, %d lost"
+                  % (label, ", ".join(r.label for r in result.windows), result.checked,
+                     result.lost), file=out)
+        elif ping.open and result.required == 0 and not status:
+            print("%s: not checked (open), %d packets" % (label, len(found)), file=out)
         else:
             passed += 1
             summary = ping.state
             if ping.state == "flagged":
                 summary += " at range %s" % (status[0]["first"] if status else "-")
+            if ping.open:
+                summary += ", open" + (", checked to range %d" % result.reach if beam else "")
+            if result.windows:
+                summary += ", none lost to the %s" % ", ".join(r.label for r in result.windows)
             print("%s: ok, %s, %d outputs, %d packets" % (label, summary, ping.outputs, len(found)),
                   file=out)
 
+    for reset in resets:
+        if reset.domain != "eth" or reset.first_packet is None:
+            continue
+        if reset in unchecked_windows:
+            print("stream: dropped flag after the %s not checked (unchecked ping in its window)"
+                  % reset.label, file=out)
+            continue
+        dropped = reset.lost > 0 or reset.cut is not None
+        flag = bool(reset.first_packet["flags"] & packets.FLAG_DROPPED)
+        if flag != dropped:
+            problems.append("packet %d: dropped flag %d after the %s, expected %d (%d packets lost%s)"
+                            % (reset.first_packet["index"], flag, reset.label, dropped, reset.lost,
+                               ", one cut" if reset.cut is not None else ""))
+
+    if resets:
+        print("reset window: %d pings not checked" % in_window, file=out)
     for problem in problems:
         print("stream: FAIL %s" % problem, file=out)
     failed += len(problems)
@@ -292,38 +531,100 @@ def check(case, beams, directory, out=None, memory=None):
     return passed, failed
 
 
-def check_ping(ping, status, beam, frames, beams, per_sample, memory):
-    errors = []
-    checked = 0
-    flags = 0
+def loss_window(resets, times, first, last):
+    """The reset that may have lost a packet formed from frames first..last.
+
+    A packet formed more than 1 ms before a reset has left before it, and one
+    whose first frame arrives after the reset has ended opens after it.
+    """
+    for reset in resets:
+        if (int(times[last]) + LATENCY_LIMIT_PS >= reset.start
+                and int(times[first]) <= reset.end + RESET_GUARD_PS):
+            return reset
+    return None
+
+
+def ping_meets_reset(ping, reset, frames):
+    times = frames["time"].astype(np.int64)
+    last = min(len(times) - 1, ping.end if ping.end is not None else ping.start + 6)
+    return loss_window([reset], times, min(ping.start, last), last) is not None
+
+
+class PingResult:
+    def __init__(self):
+        self.errors = []
+        self.checked = 0
+        self.windows = []
+        self.lost = 0
+        self.required = 0
+        self.reach = 0
+
+
+class Expected:
+    def __init__(self, first, count, required, reset):
+        self.first, self.count = first, count
+        self.required = required
+        self.reset = reset
+
+
+def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(), loose=frozenset()):
+    result = PingResult()
+    errors = result.errors
+    times = frames["time"].astype(np.int64)
+
+    def touch(reset):
+        if reset is not None and reset not in result.windows:
+            result.windows.append(reset)
+        return reset
+
+    def lose(reset):
+        reset.lost += 1
+        result.lost += 1
 
     if ping.kind == "missing":
-        if len(status) != 1:
+        last = min(len(times) - 1, ping.start + 6)
+        reset = touch(loss_window(resets, times, ping.start, last))
+        if len(status) > 1 or (not status and reset is None):
             errors.append("%d status packets for a missing marker" % len(status))
+        elif not status:
+            lose(reset)
         if beam:
             errors.append("%d beam packets for a missing marker" % len(beam))
         for fields in status:
-            errors += check_status(fields, ping, beams)
-            checked += 1
-        return errors, checked
+            errors += check_status(fields, ping, beams, loose)
+            result.checked += 1
+        return result
 
-    # sample count reached before the flag, or the early end of a ping cut by a missing marker
+    # Sample count reached before the flag, or the early end of a ping cut by
+    # a missing marker. A status packet lost to a reset leaves the flag
+    # somewhere in its window, so the packets beyond its start are optional.
     limit = ping.outputs
+    optional_from = limit
     if ping.state == "flagged":
+        low, high = ping.flag_window
         if status:
             first = status[0]["first"]
-            low, high = ping.flag_window
             if not low <= first <= high:
                 errors.append("status range %d outside %d..%d" % (first, low, high))
-            limit = first
+            limit = optional_from = first
+            touch(loss_window(resets, times, ping.start + 2 * min(first, ping.outputs - 1),
+                              ping.start + 2 * min(first, ping.outputs - 1)))
         elif ping.end_window is not None and beam:
-            limit = beam[-1]["first"] + beam[-1]["count"]
+            limit = optional_from = beam[-1]["first"] + beam[-1]["count"]
             low, high = ping.end_window
             if not low <= limit <= high + 1:
                 errors.append("unflagged end at range %d outside %d..%d" % (limit, low, high))
         else:
-            errors.append("no status packet for a flagged ping")
-            limit = 0
+            top = min(high, ping.outputs - 1)
+            reset = touch(loss_window(resets, times, ping.start + 2 * min(low, top), ping.start + 2 * top))
+            pending = ping.open and (high >= ping.outputs or ping.start + 2 * high > ping.finish_limit)
+            if reset is None and not pending:
+                errors.append("no status packet for a flagged ping")
+                limit = optional_from = 0
+            else:
+                if reset is not None:
+                    lose(reset)
+                limit, optional_from = min(high, ping.outputs), low
     elif status:
         errors.append("status packet for a clean ping")
     if len(status) > 1:
@@ -331,41 +632,90 @@ def check_ping(ping, status, beam, frames, beams, per_sample, memory):
     if status and beam and beam[-1]["index"] > status[0]["index"]:
         errors.append("beam packet after the status packet")
 
-    ranges = np.arange(ping.outputs)
-    groups = packets.group_samples(ranges, per_sample)
-    if ping.state == "flagged" and status:
-        groups = [g for g in groups if g[0] + g[1] <= limit]
-    elif ping.state == "flagged":
+    # expected packets, each required unless a reset or the end of the run
+    # may have kept it
+    groups = packets.group_samples(np.arange(ping.outputs), per_sample)
+    if ping.state == "flagged" and ping.end_window is not None and not status:
         groups = [g for g in groups if g[0] < limit]
         if groups:
             groups[-1] = (groups[-1][0], limit - groups[-1][0])
-    if len(beam) != len(groups):
-        errors.append("%d beam packets, expected %d" % (len(beam), len(groups)))
+    elif ping.state == "flagged":
+        groups = [g for g in groups if g[0] + g[1] <= limit]
+    # only full packets close before the ping ends
+    if ping.interrupted is not None or not ping.ended:
+        groups = [g for g in groups if g[1] == per_sample]
+    plan = []
+    for first, count in groups:
+        last = ping.start + 2 * (first + count - 1)
+        reset = touch(loss_window(resets, times, ping.start + 2 * first, last))
+        required = reset is None and first + count <= optional_from
+        if ping.open:
+            required = required and count == per_sample and last <= ping.finish_limit
+        plan.append(Expected(first, count, required, reset))
+    result.required = sum(1 for e in plan if e.required)
 
-    needed = max([g[0] + g[1] for g in groups[:len(beam)]] + [0])
+    # received packets against the plan, by range index
+    by_first = {e.first: e for e in plan}
+    matched = []
+    previous = -1
+    for fields in beam:
+        first = fields["first"]
+        if first not in by_first:
+            errors.append("packet at range %d not expected" % first)
+            continue
+        if first <= previous:
+            errors.append("packet at range %d out of order" % first)
+            continue
+        previous = first
+        matched.append((fields, by_first[first]))
+    received = {e.first for _, e in matched}
+    absent = [position for position, e in enumerate(plan) if e.first not in received]
+    for position in absent:
+        expected = plan[position]
+        if expected.required:
+            errors.append("packet at range %d missing" % expected.first)
+        elif expected.reset is not None and expected.first + expected.count <= optional_from:
+            lose(expected.reset)
+
+    # A clk_eth_tx reset loses one run of packets, a clk_proc reset the tail
+    # of the ping it interrupts.
+    for reset in result.windows:
+        run = [p for p in absent if plan[p].reset is reset and plan[p].first + plan[p].count <= optional_from]
+        if run and run[-1] - run[0] + 1 != len(run):
+            errors.append("packets lost around the %s are not one run" % reset.label)
+        if run and reset.domain == "proc" and any(e.first > plan[run[0]].first for _, e in matched):
+            errors.append("packet sent after one lost to the %s" % reset.label)
+
+    needed = max([e.first + e.count for _, e in matched] + [0])
     records = model_records(frames, ping, needed, beams, memory)
-    for fields, (first, count) in zip(beam, groups):
+    for fields, expected in matched:
+        first, count = expected.first, expected.count
+        flags = fields["flags"] & packets.FLAG_DROPPED if fields["index"] in loose else 0
         payload = packets.beam_payload(packets.TYPE_MAGNITUDE, beams, ping.number, first, count,
                                        flags, fields["sequence"], records[first:first + count])
-        expected = packets.ethernet_frame(payload, fields["identification"])
-        checked += 1
-        if fields["frame"] != expected:
+        frame = packets.ethernet_frame(payload, fields["identification"])
+        result.checked += 1
+        result.reach = max(result.reach, first + count - 1)
+        if fields["frame"] != frame:
             errors.append("packet at range %d differs from the model (%s)"
                           % (first, describe(fields, first, count)))
         newest = ping.start + 2 * (first + count - 1)
-        delay = int(fields["time"]) - int(frames["time"][newest])
+        delay = int(fields["time"]) - int(times[newest])
         if delay > LATENCY_LIMIT_PS or delay <= 0:
             errors.append("packet at range %d leaves %.1f us after its last frame"
                           % (first, delay / 1e6))
     for fields in status:
-        errors += check_status(fields, ping, beams)
-        checked += 1
-    return errors, checked
+        errors += check_status(fields, ping, beams, loose)
+        result.checked += 1
+    return result
 
 
-def check_status(fields, ping, beams):
+def check_status(fields, ping, beams, loose=frozenset()):
+    flags = packets.FLAG_FLAGGED
+    if fields["index"] in loose:
+        flags |= fields["flags"] & packets.FLAG_DROPPED
     payload = packets.beam_payload(packets.TYPE_STATUS, beams, ping.number, fields["first"], 0,
-                                   packets.FLAG_FLAGGED, fields["sequence"])
+                                   flags, fields["sequence"])
     expected = packets.ethernet_frame(payload, fields["identification"])
     if fields["frame"] != expected:
         return ["status packet differs from the model"]

@@ -88,7 +88,7 @@ def test_checker_passes_emulated_run(tmp_path, beams, memory, capsys):
     path = emulated_run(str(tmp_path), beams, memory)
     code, out = run_check(path, beams, str(tmp_path), capsys)
     assert code == 0, out
-    assert out.strip().endswith("2 passed, 0 failed")
+    assert out.strip().endswith("3 passed, 0 failed"), out
 
 
 def test_checker_passes_flagged_run(tmp_path, memory, capsys):
