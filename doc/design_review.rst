@@ -15,13 +15,15 @@ cases through it: rates, buffer depths, clock crossings, resources and pins.
 Only faults shown with a failing case were kept. The first review gave
 DR-01 to DR-13, the second R2-1 to R2-5, and the architecture was fixed
 before the specification was written. Cases found later by the SDRAM protocol
-models are listed in the SDRAM specification, section 7.5.
+models are listed in the SDRAM Capture and Replay specification, section 7.5.
 
 2. Findings
 ===========
 
 The findings are listed below. A test named as a case belongs to the
-top-level testbench (``make sim``) unless another testbench is named.
+top-level testbench (``make sim``) unless another testbench is named. The
+Ethernet unit cases run in ``make eth-unit`` and the beam core unit testbench
+in ``make core-unit``.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +42,11 @@ top-level testbench (``make sim``) unless another testbench is named.
      - Zone edges and gain table are banked with the weights. The swap waits
        for the commit bit and happens when the next ping's first period
        reaches the beam stage. Writes to the active bank are rejected, and
-       each packet header names its bank (specification 7.2, 8).
-     - Weight load spread over three ping starts at the shortest ping, not
+       each packet header names its bank (specification, section 7.2,
+       Interface Specification, sections 3.2 and 6.1).
+     - Beam core unit testbench, random weight, gain and zone-edge writes
+       and commits around ping starts, every period checked against its
+       bank. A weight load over three ping starts at the top level, not
        built yet.
    * - DR-02
      - high
@@ -49,7 +54,8 @@ top-level testbench (``make sim``) unless another testbench is named.
        counter checks live. After a 50 us clock stop no good frame can be
        seen, so the reset never releases without a register write.
      - Only a missing clock or an unlocked link PLL resets ``clk_link``. Data
-       errors restart alignment and flag pings (specification 3.3, 11).
+       errors restart alignment and flag pings (specification, sections 3.3
+       and 11.3).
      - Cases ``crc_clock_stop`` and ``link_unlock``.
    * - DR-03
      - high
@@ -59,11 +65,11 @@ top-level testbench (``make sim``) unless another testbench is named.
        applies a phase step twice.
      - A reset on either side of a crossing resets both sides through a reset
        handshake, and both ports stay not ready until both sides are out of
-       reset (specification 11).
-     - ``make model``, message model with the missing handshake as fault 1,
-       for the SDRAM crossing.
-       Ethernet unit case ``resets`` for ``clk_eth_tx`` and ``clk_proc``.
-       Each other domain alone in mid-traffic, not built yet.
+       reset (specification, section 11.3).
+     - Case ``link_unlock`` for ``clk_link``. Ethernet unit case ``resets``
+       for ``clk_eth_tx`` and ``clk_proc``. ``make model``, message model
+       with the missing handshake as fault 1, for the SDRAM crossing.
+       ``clk_sdram`` and ``clk_eth_rx`` logic, not built yet.
    * - DR-04
      - high
      - Readout or a flood of 128-read requests fills the output buffer during
@@ -71,8 +77,8 @@ top-level testbench (``make sim``) unless another testbench is named.
        drain, and host retries run writes such as capture start twice.
      - Beam packets have strict priority. Replies and readout have capped
        buffer shares and are paced to the spare link capacity. A repeated
-       request gets the stored reply without execution (specification 10.1,
-       SDRAM specification 4.4).
+       request gets the stored reply without execution (specification,
+       section 8.1, Interface Specification, sections 6.4 and 6.6).
      - 256-beam imaging with full readout and a request flood, no beam packet
        lost, a duplicated write executed once, not built yet.
    * - DR-05
@@ -81,9 +87,9 @@ top-level testbench (``make sim``) unless another testbench is named.
        estimated 49,800, the later variant needs 52,930, over the 50,000
        limit, on a shell that cannot change.
      - The 256-beam base is budgeted at 46,500 LUT4s, and the bearing phase
-       uses no multipliers (the core has 104 for the 97 it needs).
-     - nextpnr utilization of every full-size run against 46,500, not built
-       yet.
+       uses no multipliers (specification, section 2.3).
+     - ``make pack`` and ``make pnr`` print the LUT4 margin of every build
+       against 46,500 and fail above 50,000.
    * - DR-06
      - high
      - A 16-bit phase beside each magnitude makes a 256-beam packet at K = 2
@@ -91,16 +97,18 @@ top-level testbench (``make sim``) unless another testbench is named.
        fix would change the locked shell.
      - The packet builder takes record width, records per sample and record
        types as constant ports from the core. Phases go in packets of their
-       own with the same layout (specification 8, 9.2).
-     - IP total length of every packet against 1,500 in both variants, not
-       built yet.
+       own with the same layout (specification, section 9.2, Interface
+       Specification, sections 3.2 and 3.4).
+     - The top-level checker and the Ethernet unit testbench reject any IP
+       total length above 1,500, in every case of both variants.
    * - DR-07
      - medium
      - An asynchronous 30 Hz sync gives pings of 2,133 or 2,134 periods. A
        fixed stream of K-sample packets puts samples of the next ping under
        the header of the last, at the wrong range.
      - A packet starts at every ping start and carries its sample count, so
-       the last packet of a ping can be short (specification 8).
+       the last packet of a ping can be short (Interface Specification,
+       section 3.4).
      - Case ``clean`` (every residue modulo 2 and 4). Ethernet unit cases
        ``beams128`` and ``beams256``.
    * - DR-08
@@ -110,19 +118,21 @@ top-level testbench (``make sim``) unless another testbench is named.
        between live and replay mixes sources in mid-ping, and an SDRAM reset
        stops the frames with no flag.
      - Records hold a frame index and the loss flag. Replay raises a loss
-       event on an index gap, a stored flag, an abort and every change of
-       source (SDRAM specification 3, 4.3, 5.2).
-     - ``make model``, message model. SDRAM testbench cases T-6 to T-10, not
-       built yet.
+       event on an index gap, a stored flag, an underrun and every change of
+       source, an abort included (specification, section 3.4, SDRAM Capture
+       and Replay specification, sections 3 and 5.2).
+     - ``make model``, message model. SDRAM testbench cases T-6 to T-10 and
+       the source change at the top level, not built yet.
    * - DR-09
      - medium
      - TXC is already the 90 degree copy. A PHY strapped for internal TX delay
        adds about 2 ns more, so TXD is sampled at its next transition and
        every frame is corrupted.
      - The PHY delays RXC only (RGMII-RXID), and the FPGA supplies the
-       90 degree TXC.
-     - PHY model checking TXD setup and hold against TXC with its configured
-       delay, and the TX budget, not built yet.
+       90 degree TXC (Interface Specification, section 2.3).
+     - In every top-level case the PHY model, which adds no delay, checks
+       1 ns setup and hold of TXD and TX_CTL at TXC. The TX budget, not
+       built yet.
    * - DR-10
      - medium
      - The spare lower-right PLL has its inputs in bank 3 at row 92. RXC from
@@ -138,7 +148,7 @@ top-level testbench (``make sim``) unless another testbench is named.
        parity, so one range index differs by 5.9 mm from ping to ping.
      - The decimation phase is aligned to each marker. A parity change
        stretches one period to three frames, and output ``c`` lies at
-       ``(c - 7.75) x 11.72 mm`` (specification 4.3).
+       ``(c - 7.75) x 11.72 mm`` (specification, section 4.3).
      - Case ``clean`` (markers on both parities).
    * - DR-12
      - low
@@ -146,10 +156,9 @@ top-level testbench (``make sim``) unless another testbench is named.
        gains or loses 12.8 frames/s, so a 17-frame FIFO overflows in about
        1.3 s and raises false loss events.
      - The frame strobe comes from frame arrival at the link FIFO, or from a
-       576-cycle timer during replay (specification 2.2, SDRAM specification
-       4.3).
-     - Case ``drift`` (800 frames at up to 100 ppm). The run of over 2 s,
-       not built yet.
+       576-cycle timer during replay (specification, section 2.2).
+     - Case ``drift`` (800 frames at up to 100 ppm). ``make long-drift``,
+       256,000 frames with ``clk_link`` at +100 and -100 ppm.
    * - DR-13
      - low
      - The plan gave a 126 x 95 die, a shell band holding every pad of banks
@@ -158,14 +167,15 @@ top-level testbench (``make sim``) unless another testbench is named.
      - Figures taken from the Trellis database. The shell region follows its
        pads down the edges and holds no DSP site of rows 34 and 58. Latency
        is 85 us + (K - 1) x 15.6 us.
-     - LPF sites checked against the bank table and the shell region, and
-       latency measured per variant in the full-length runs, not built yet.
+     - ``make pins`` checks every LPF site against the bank plan. The shell
+       region check and the latency measured per variant, not built yet.
    * - R2-1
      - high
      - An open trigger line (no marker returns) or a lost sample reference
        (the front-end PLL free-runs 1 % slow) passes as good imaging.
      - Marker-missing and frame-interval loss events. Every unanswered
-       trigger is reported as a flagged ping (specification 3.3, 5.2).
+       trigger is reported as a flagged ping (specification,
+       sections 3.3 and 5.2).
      - Case ``trigger_open``. A front end 1 % slow, not built yet.
    * - R2-2
      - high
@@ -173,7 +183,8 @@ top-level testbench (``make sim``) unless another testbench is named.
        bearing phase.
      - Record type and range index travel from the core with each sample in
        the descriptor, and the packet builder keeps one open packet per type
-       (specification 6.1, 8, 9.2).
+       (specification, sections 6.1 and 9.2, Interface Specification,
+       section 3.4).
      - Ethernet unit case ``two_types``.
    * - R2-3
      - medium
@@ -181,18 +192,20 @@ top-level testbench (``make sim``) unless another testbench is named.
        sequence number.
      - Each client picks a random session number. A request is a repeat only
        when source address, source port, session and sequence number all
-       match (specification 10.1).
-     - Register access not built yet.
+       match (Interface Specification, sections 3.5 and 6.4).
+     - Register access, not built yet.
    * - R2-4
      - high
      - Writes between the commit and the bank swap corrupt the committed set.
      - Both banks reject writes from the commit until the swap, and commit
-       pending is readable (specification 7.2, 10).
-     - A write between commit and swap, rejected and counted, not built yet.
+       pending is readable (specification, section 7.2, Interface
+       Specification, sections 5.4 and 6.1).
+     - Beam core unit testbench, random writes to both banks around commits
+       and ping starts, each reply status and BANK_REJECTS read checked.
    * - R2-5
      - medium
      - A period stretched to three frames withholds the output of the frame
        before the marker, which is formed before the marker frame arrives.
      - Conditioning holds one frame ahead of the decimator, which adds
-       7.8 us of latency (specification 4.3).
+       7.8 us of latency (specification, section 4.3).
      - Case ``clean`` (markers on both parities).

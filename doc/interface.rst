@@ -97,9 +97,10 @@ transmit marker in the frame that it samples at the trigger.
 ------------
 
 The PHY runs 1000BASE-T full duplex over RGMII. The transmit clock is the
-90 degree copy of ``clk_eth_tx``, so its edges fall 2 ns after the data edges
-and the PHY must add no transmit delay. On the receive side the PHY must delay
-RXC (RGMII-RXID).
+90 degree copy of ``clk_eth_tx``, so its edges fall 2 ns after the data edges.
+The PHY must therefore be set to the RGMII-RXID delay mode, in which it delays
+RXC and adds no transmit delay. A PHY that also delays TXC samples TXD about
+2 ns later still, at its next transition.
 
 Every transmitted frame starts with seven bytes 0x55 and the start byte 0xD5,
 is padded to 60 bytes before its FCS, and is followed by at least 12 bytes of
@@ -253,9 +254,10 @@ status. A read of a bad address returns zero.
 --------------------------
 
 Readout and host write are not built. Readout will send the records of a
-readout job (section 4.2) to ``HOST_IP`` from UDP port ``READOUT_PORT``. Host
-write will take packets of the same layout sent to ``READOUT_PORT``. A packet
-holds whole records, and its payload is listed below.
+readout job (section 4.2) to ``HOST_IP``, with ``READOUT_PORT`` as UDP source
+and destination port. Host write will take packets of the same layout sent to
+``READOUT_PORT``. A packet holds whole records, and its payload is listed
+below.
 
 ==========  ==========  ===============================================================
 Byte        Size        Field
@@ -575,9 +577,8 @@ abort crossing the end of its job      too late, code 2
 readout while beam packets queue       readout packets wait, beam packets are never delayed by them
 =====================================  ===============================================================
 
-Every change between live and replayed frames sets the loss bit of the next
-frame delivered, so the ping in progress is flagged. During replay, live loss
-events are ignored.
+The loss events of replay, among them every change between live and
+replayed frames, are given in the specification, section 3.4.
 
 6.6 Output Buffer
 -----------------
@@ -599,9 +600,8 @@ below, which the slot structure allows:
   holds the request or job that feeds it, so no reply or record is dropped
   inside the device.
 
-A register reply of 128 operations (1,036 bytes) is longer than one slot.
-Its 12-byte header must therefore be formed by the transmitter, as the beam
-packet header is.
+How a register reply of 128 operations (1,036 bytes) fits one slot is given
+in the specification, section 8.1.
 
 6.7 Resets
 ----------

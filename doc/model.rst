@@ -167,17 +167,21 @@ Entry    First ``c``   Range (m)   Gain
 6. Magnitude
 ============
 
-For ``m = max(a, a - (a >> 3) + (b >> 1))`` the ratio to the exact value lies
-between 0.970 and 1.008 before truncation. The shifts move ``m`` by at most
-0.875 LSB up (from ``a >> 3``) and 0.5 LSB down (from ``b >> 1``), so the model
-checks
+The model tests check the magnitude bound of the specification, section 7.4,
+in three steps, listed below.
 
-``0.970 r - 0.5 <= m <= 1.008 r + 0.875``
+=============================  ==========================================================
+Test                           Check
+=============================  ==========================================================
+Ratio before truncation        ``max(a, a - a/8 + b/2)`` lies between 0.970 and 1.008 of
+                               the exact value at 200,001 angles from 0 to 45 degrees
+Bound over angles              ``0.970 r - 0.5 <= m <= 1.008 r + 0.875`` at 200,001
+                               angles on circles of radius 4,000, 650,000 and 8,000,000
+Bound near zero                the same bound for every ``(B_I, B_Q)`` in -512..512
+=============================  ==========================================================
 
-over 200,001 angles at three radii, and exhaustively for every
-``(B_I, B_Q)`` in -512..512. Note that the truncation of ``a >> 3`` can raise
-``m`` above ``1.008 r``, which the specification's wording (at most 1 LSB
-below) does not cover.
+A further test shows that the coarser ``a + (b >> 1)`` fails the bound, so
+the check is seen to fail on a wrong formula.
 
 7. Top-Level Test Flow
 ======================
@@ -198,11 +202,11 @@ added, and the samples are rounded and clipped to 16 bits.
 ``python3 -m parmacety.check --beams B --case CASE --dir DIR`` rebuilds every
 ping from ``sent.bin`` and compares every Ethernet frame of ``packets.bin``
 bit-exactly: headers, payload and FCS, with sequence numbers and IP
-identification counted from 0. Every beam packet must leave within 1 ms of the
-newest frame of its last sample. The checker prints one line per ping and a
-closing line ``N passed, N failed``. It fails on a missing, empty or truncated
-file, a frame flagged by the testbench, an unexpected packet and a run in which
-no packet was checked.
+identification counted from 0. Every beam packet must also meet the latency
+limit of the specification, section 8. The checker prints one line per ping
+and a closing line ``N passed, N failed``. It fails on a missing, empty or
+truncated file, a frame flagged by the testbench, an unexpected packet and a
+run in which no packet was checked.
 
 Case files count sync and event frames in frame slots. The checker recovers
 the slot of every sent frame from the send times, because frames due during a
@@ -231,12 +235,17 @@ ambiguous, which fails the run unless the case sets ``allow_ambiguous``.
 Every ping after an ambiguous one is ambiguous too, because its ping number is
 not known.
 
-When a trigger gets no marker, the ping in progress may either be flagged (a
-ping status packet with a range index inside the window) or end early and
-clean (its last packet short). Both are accepted, because the specification
-does not order the loss event against the start of the empty ping. The empty
-ping itself must send exactly one ping status packet. A ping is open, and not
-checked, when the run ends less than 1 ms after its last frame.
+When a trigger gets no marker, the specification, section 5.2, counts the
+marker-missing event against the first frame of the empty ping. The ping in
+progress therefore ends early and clean at the frame before it, with its last
+packet short. The checker requires that end to lie inside the marker-missing
+window. It still also accepts the ping in progress flagged, with a ping status
+packet whose range index lies inside the window, which the specification no
+longer allows, so a passing case does not by itself show the order. In the
+runs of case ``trigger_open`` the image ends the ping early with no status
+packet, which the checker reports as ``flagged at range -``. The empty ping
+itself must send exactly one ping status packet and no beam packet. A ping is
+open, and not checked, when the run ends less than 1 ms after its last frame.
 
 7.3 Cases
 ---------
@@ -254,6 +263,8 @@ Case                   Content
                        clean ping with no register write
 ``trigger_open``       one ignored trigger, so the marker is missing, then clean pings
 ``sync_counter``       a sync word error and a frame counter skip in separate pings
+``link_unlock``        the link PLL unlocked for 5 us in two pings, then clean pings with
+                       no register write
 =====================  =======================================================================
 
 8. Limits

@@ -20,16 +20,17 @@ requests, the command pipeline and the refresh timer. The two parts talk
 through one dual-clock FIFO in each direction.
 
 One job runs at a time, so capture and replay never run together. The jobs are
-listed below.
+listed below. Their codes are those of SDRAM_COMMAND (Interface Specification,
+section 5.5).
 
-==========  ====  ==============================  ==============================
-Job         Code  Data path                       End
-==========  ====  ==============================  ==============================
-capture     1     link frames to SDRAM            ``count`` records written
-replay      2     SDRAM to conditioning, 128 kHz  ``count`` records delivered
-readout     3     SDRAM to the host by UDP        ``count`` records sent
-host write  4     host by UDP to SDRAM            ``count`` records written
-==========  ====  ==============================  ==============================
+==========  ==============================  ==============================
+Job         Data path                       End
+==========  ==============================  ==============================
+capture     link frames to SDRAM            ``count`` records written
+replay      SDRAM to conditioning, 128 kHz  ``count`` records delivered
+readout     SDRAM to the host by UDP        ``count`` records sent
+host write  host by UDP to SDRAM            ``count`` records written
+==========  ==============================  ==============================
 
 Live imaging continues during capture, readout and host write. During replay
 the link frames are dropped and the replayed frames take their place.
@@ -46,22 +47,24 @@ burst length of 1, sequential order and a CAS latency of 2 or 3, set by the
 parameter ``SDRAM_CAS_LATENCY`` (default 3). Every access is a single-word READ
 or WRITE to an open row, so a new column can be addressed in every cycle.
 
-The controller uses the timing figures below. They are assumed device figures,
-rounded up to whole 10 ns cycles, and must be checked against the part fitted.
+The controller uses the timing figures below. They are assumed device
+figures and must be checked against the part fitted. Minimum times are
+rounded up to whole 10 ns cycles. tWR and tMRD are assumed in cycles, and the
+refresh interval is a maximum.
 
-====================================  ==========  ======
-Parameter                             Assumed     Cycles
-====================================  ==========  ======
-ACTIVE to READ or WRITE (tRCD)        18 ns       2
-PRECHARGE to ACTIVE (tRP)             18 ns       2
-ACTIVE to PRECHARGE (tRAS)            42 ns       5
-ACTIVE to ACTIVE, one bank (tRC)      60 ns       6
-ACTIVE to ACTIVE, two banks (tRRD)    12 ns       2
-WRITE to PRECHARGE (tWR)              2 cycles    2
-REFRESH to any command (tRFC)         70 ns       7
-Mode register to command (tMRD)       2 cycles    2
-Refresh interval                      7.8 us      780
-====================================  ==========  ======
+===============================  ======  =======  ======
+Parameter                        Symbol  Assumed  Cycles
+===============================  ======  =======  ======
+ACTIVE to READ or WRITE          tRCD    18 ns    2
+PRECHARGE to ACTIVE              tRP     18 ns    2
+ACTIVE to PRECHARGE              tRAS    42 ns    5
+ACTIVE to ACTIVE, one bank       tRC     60 ns    6
+ACTIVE to ACTIVE, two banks      tRRD    12 ns    2
+WRITE to PRECHARGE               tWR     -        2
+REFRESH to any command           tRFC    70 ns    7
+Mode register to command         tMRD    -        2
+Refresh interval, at most        tREFI   7.8 us   780
+===============================  ======  =======  ======
 
 After ``rst_sdram`` is released, the controller waits 200 us with NOP
 commands, precharges all banks, issues eight REFRESH commands and loads the
@@ -78,71 +81,27 @@ same bank needs the bank.
 3. Records
 ==========
 
-Capture writes each frame as a record of 130 words at consecutive addresses.
-The record layout is listed below.
+Capture writes each frame as a record of 130 words at consecutive addresses,
+in the layout of the Interface Specification, section 4.2. A job covers
+``130 x count`` words from its start address.
 
-=======  ====================================================================
-Word     Content
-=======  ====================================================================
-0        frame index, 32 bits
-1        frame word 0 of the frame stream with bit 14 clear: [31:24] frame
-         counter, [23] transmit marker, [22:16] status, [15] loss event,
-         [13:0] zero
-2-129    frame words 1-128 (samples of elements 0-255)
-=======  ====================================================================
-
-The frame index counts every frame delivered by the link receiver since
-``rst_proc`` was released. It does not restart when a capture starts, so two
-records from different captures never carry consecutive indexes, and a
-replay that runs across the boundary between two captures raises a loss
-event. The index wraps after 2^32 frames (9.3 hours).
-
-A job covers ``130 x count`` words from its start address. The memory holds
-129,055 records, which is 1.008 s of frames.
+The frame index of a record counts every frame delivered by the link receiver
+since ``rst_proc`` was released. It does not restart when a capture starts,
+so two records from different captures never carry consecutive indexes, and
+a replay that runs across the boundary between two captures raises a loss
+event.
 
 4. Jobs
 =======
 
-4.1 Registers
--------------
+4.1 Control
+-----------
 
-The host controls the jobs through the registers below, which extend the
-register map of the specification. Reset values not given are zero.
-
-======  ==============  ======  =====  ==================================================
-Addr.   Name            Access  Reset  Fields
-======  ==============  ======  =====  ==================================================
-0x0030  SDRAM_COMMAND   WO      -      [2:0] job code to start, or 7 to abort
-0x0031  SDRAM_START     RW      0      [23:0] start word address
-0x0032  SDRAM_COUNT     RW      0      [16:0] records
-0x0033  SDRAM_STATUS    RO      0      [2:0] running job code, [3] ready, [11:8] status
-0x0034  SDRAM_RECORDS   RO      0      records moved by the running or last job
-0x0035  SDRAM_MISSED    RO      0      frames skipped (capture), underruns (replay),
-                                       packets dropped (host write) in that job
-0x0036  READOUT_PORT    RW      30002  UDP port for readout and host write
-======  ==============  ======  =====  ==================================================
-
-The status codes are listed below.
-
-====  ===============================================================
-Code  Meaning
-====  ===============================================================
-0     no job since reset
-1     job running
-2     job done
-3     job aborted by the host
-4     job aborted by an SDRAM reset
-5     command rejected, a job is running
-6     command rejected, count 0 or ``start + 130 x count`` above 2^24
-7     command rejected, the SDRAM side is in reset or initializing
-====  ===============================================================
-
-A job runs from the command write that starts it until its end message
-arrives in ``clk_proc``. A start command in that window is rejected with code
-5 and the running job continues. An abort while no job runs is ignored and
-leaves the status unchanged. An abort that crosses the end of its job is too
-late, and the job reports code 2. A rejected command write gets reply status 1
-(rejected) in register access.
+The host controls the jobs through the SDRAM registers of the Interface
+Specification, section 5.5. The job status codes and the outcomes where
+commands meet a running job or a reset are given in its section 6.5. For
+those outcomes a job runs from the command write that starts it until its end
+message arrives in ``clk_proc``.
 
 4.2 Capture
 -----------
@@ -151,49 +110,33 @@ Capture takes every frame delivered by the link receiver from the first frame
 after the command. A frame that finds less than 130 free words in the
 ``clk_proc`` to ``clk_sdram`` FIFO is skipped and counted in SDRAM_MISSED. Its
 index is still used up, so replay raises a loss event at the gap. In normal
-operation no frame is skipped, because the controller drains 95 Mword/s or
-more and capture needs 16.64 Mword/s.
+operation no frame is skipped, because the controller drains far more than
+capture needs (section 6.4).
 
 4.3 Replay
 ----------
 
 Replay selects SDRAM as the frame source from the command until the end
-message. A timer of 576 ``clk_proc`` cycles delivers one record per tick to
-conditioning as a frame of the frame stream. Word 0 of that frame is record
-word 1 with bit 14 (replay) set. Bit 15 (loss event) is set when any of the
-following holds:
+message. The replay timer (specification, section 2.2) delivers one record per
+tick to conditioning as a frame of the frame stream. Word 0 of that frame is
+record word 1 with bit 14 (replay) set. Bit 15 (loss event) is set for the
+loss events of replay (specification, section 3.4), which the store client
+detects.
 
-* the stored loss flag is set,
-* the frame index is not the previous replayed index plus one,
-* the frame is the first after a change of source, or
-* a tick found no complete record since the previous frame (underrun).
-
-Every change of source sets the loss bit of the next frame delivered, whether
-the change comes from a start, an end, an abort or a reset. The first live
-frame after a replay therefore always carries a loss event, and so does the
-first frame after ``rst_proc``.
+The client raises the source change event when it switches the frame source,
+not by comparing the source of a frame with that of the frame before it,
+because a replay can end before its first frame while live frames are dropped
+(section 7.5, M-1).
 
 4.4 Readout and Host Write
 --------------------------
 
-Readout sends each record to ``HOST_IP`` as one UDP packet, with
-``READOUT_PORT`` as source and destination port. Host write takes packets of the same layout sent to
-``READOUT_PORT``. The UDP payload is listed below, big-endian.
-
-=====  ====  ==================================================
-Byte   Size  Field
-=====  ====  ==================================================
-0      4     record number within the job, from 0
-4      4     word address of the record
-8      520   record words 0-129
-=====  ====  ==================================================
-
-Readout packets wait while beam packets are queued and use their own share of
-the output buffer, so readout never delays a beam packet. While they wait, the
-full FIFO holds the job engine, so no record is lost inside the device. Host
-write accepts only the next record number of the job, at the matching
-address. Any other packet is dropped and counted in SDRAM_MISSED, and the host
-resends from SDRAM_RECORDS.
+Readout and host write packets have the layout of the Interface Specification,
+section 3.6. Readout packets wait while beam packets are queued and use their
+own share of the output buffer (Interface Specification, section 6.6). While
+they wait, the full FIFO holds the job engine, so no record is lost inside the
+device. The host resends dropped host write packets from the record number in
+SDRAM_RECORDS.
 
 5. Clock Crossing and Resets
 ============================
@@ -352,9 +295,9 @@ Capture and replay each need 16.64 Mword/s.
 
 The message rules of section 5 and the pipeline of section 6 are checked in
 two Murphi models in ``verif/murphi``. ``make model`` runs both, together with
-the planted faults, outside CI. It uses rumur with two threads, compiles the
-verifier with ``-O2 -mcx16`` and stops any run after five minutes, which
-counts as a failure.
+the planted faults, outside CI. It uses rumur with two threads for the checks
+and one for the planted faults, compiles the verifier with ``-O2 -mcx16`` and
+stops any run after five minutes, which counts as a failure.
 
 7.1 Message Model
 -----------------
@@ -481,7 +424,7 @@ as the planted faults of section 7.4, and M-2 as message fault 3.
 
 The models were cut down to stay under five minutes. The first pipeline model
 (request queue of two entries, all four locations with data, read latency
-modelled) was stopped after 30 minutes at 87 million states. Rumur's
+modelled) was stopped after 30 minutes at 87.6 million states. Rumur's
 liveness proof on 1.2 million states ran at about 1,500 states per second, so
 the pipeline model checks bounded progress by invariants instead.
 

@@ -75,7 +75,8 @@ counted. Once they were left out, it failed again (2,639,698 states, 187 s):
 a refresh falling due right after every ACTIVE closed the row each time, so
 the request never completed. This cannot happen at a 780-cycle refresh
 interval, and the model now keeps 12 cycles between a REFRESH and the next
-due time. The case is M-7 of the SDRAM specification.
+due time. This is case M-7 of the SDRAM Capture and Replay specification,
+section 7.5.
 
 **Bounds.** A run at CAS latency 3 with cover points on every wait and hold
 value showed refresh waits of up to 6 cycles and holds of up to 9 cycles,
@@ -101,8 +102,8 @@ start state, were added. The same fault then failed "everything settles"
 
 ## 3. Not Checked
 
-The models leave out what section 7 of the SDRAM specification lists, among
-them the request queue, the read latency, the record words, the replay timer
-and the cycles of the reset handshake. The controller RTL and its testbench
-(cases T-1 to T-10) are not built yet, so none of the findings has been
-checked against RTL.
+The models leave out what the SDRAM Capture and Replay specification,
+section 7, lists, among them the request queue, the read latency, the record
+words, the replay timer and the cycles of the reset handshake. The
+controller RTL and its testbench (cases T-1 to T-10) are not built yet, so
+none of the findings has been checked against RTL.
