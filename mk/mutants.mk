@@ -3,7 +3,9 @@
 # =============================================================================
 
 MUTANT_DIR       := $(BUILD)/mutants
-MUTANT_RTL_CHECK := $(MAKE) --no-print-directory lint sim-one CASE=tests/cases/clean.json BEAMS=128
+MUTANT_RTL_CHECK := $(MAKE) --no-print-directory lint {unit} sim-one CASE=tests/cases/clean.json BEAMS=128
+MUTANT_UNITS     := rtl/link=link-unit rtl/common=link-unit rtl/cond=cond-unit rtl/ping=cond-unit \
+                    rtl/eth=eth-unit rtl/core=core-unit
 MUTANT_LPF_CHECK := $(MAKE) --no-print-directory pins pack BEAMS=128
 
 .PHONY: mutants
@@ -11,4 +13,5 @@ MUTANT_LPF_CHECK := $(MAKE) --no-print-directory pins pack BEAMS=128
 # Rows are drawn once with `tools/mutate.py draw` and only ever added to
 mutants:
 	$(PYTHON) tools/mutate.py run --work $(MUTANT_DIR) \
-		--rtl-check "$(MUTANT_RTL_CHECK)" --lpf-check "$(MUTANT_LPF_CHECK)"
+		--rtl-check "$(MUTANT_RTL_CHECK)" --lpf-check "$(MUTANT_LPF_CHECK)" \
+		--unit $(MUTANT_UNITS)

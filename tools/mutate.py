@@ -184,7 +184,9 @@ def run(args):
         lines = open(target).read().split("\n")
         lines[index] = row["mutated"]
         open(target, "w").write("\n".join(lines))
-        command = args.rtl_check if row["check"] == "rtl" else args.lpf_check
+        units = dict(entry.split("=", 1) for entry in args.unit)
+        unit = units.get(os.path.dirname(row["file"]), "")
+        command = (args.rtl_check if row["check"] == "rtl" else args.lpf_check).format(unit=unit)
         log = os.path.join(args.work, row["id"] + ".log")
         with open(log, "w") as handle:
             result = subprocess.run(command, shell=True, cwd=root, stdout=handle, stderr=subprocess.STDOUT,
@@ -214,6 +216,8 @@ def main():
     parser_run.add_argument("--lpf-check", required=True)
     parser_run.add_argument("--timeout", type=int, default=1200)
     parser_run.add_argument("--only", nargs="*")
+    parser_run.add_argument("--unit", nargs="*", default=[],
+                            help="DIRECTORY=TARGET, the unit test run for a fault in that directory")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
