@@ -7,7 +7,7 @@ BEAMS  ?= 256
 PYTHON ?= python3
 
 .PHONY: test
-test: lint model-test units sim synth pack mutants
+test: lint model-test mem-check units sim synth pack mutants
 
 .PHONY: units
 units: link-unit cond-unit eth-unit core-unit
