@@ -63,12 +63,16 @@ def read_log(path, pack_only):
             continue
         match = CROSS_DOMAIN.match(line)
         if match:
+            if pending:
+                raise SummaryError("%s: cross-domain path %s -> %s has no delay line" % ((path,) + pending))
             pending = (match.group(1), match.group(2))
             continue
         match = TOTAL_DELAY.match(line)
         if match and pending:
             crossings.append((pending[0], pending[1], float(match.group(1)) + float(match.group(2))))
             pending = None
+    if pending:
+        raise SummaryError("%s: cross-domain path %s -> %s is cut off" % ((path,) + pending))
     if not pack_only and not frequencies:
         raise SummaryError("%s has no Max frequency lines" % path)
     return frequencies, hold_violations, crossings

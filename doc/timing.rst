@@ -1,0 +1,549 @@
+..
+   ===========================================================================
+   timing.rst : clock crossings and I/O timing budgets of parmacety_top
+   ===========================================================================
+
+############################################
+parmacety-mbs Receive Image: Timing Budgets
+############################################
+
+1. Design
+=========
+
+The receive image runs on the clocks of the specification, section 11.1.
+nextpnr times every path that starts and ends in one of them. The paths
+between two clocks and the paths at the pins are bounded here instead. Every
+clock crossing of the routed design ends in a synchronizer or in data held
+stable by its protocol, and its routed delay is held below a limit derived
+from that protocol. Every external interface has a timing budget that combines
+the routed delays with the figures of the board and of the devices at the
+pins.
+
+Every measured figure comes from the place-and-route runs of both variants on
+seeds 1 to 4 at commit cbf4ccc, and is the worst of the four seeds unless a
+single value is given for all of them. Three kinds of figure are used and are
+marked in every table.
+
+=========  ===================================================================
+Kind       Meaning
+=========  ===================================================================
+measured   routed delay of the run, from the SDF that nextpnr writes for the
+           routed netlist (the slow end of its delay model)
+device     fixed delay of a dedicated path in nextpnr's model of the device,
+           the same on every seed
+assumed    board, partner device or FPGA figure that nextpnr does not model,
+           to be checked against the parts fitted
+=========  ===================================================================
+
+nextpnr models the global clock networks of the LFE5U-85F with no delay. Every
+figure below that depends on the clock insertion delay from a PLL output or a
+clock pin to the cells is therefore assumed.
+
+1.1 Clocks
+----------
+
+The clocks of the specification, section 11.1, have the periods below.
+
+==================  ==========  ==========  ===================================
+Clock               Frequency   Period      Use at the pins
+==================  ==========  ==========  ===================================
+``clk_proc``        73.728 MHz  13.563 ns   ``fe_trigger``, status outputs
+``clk_link``        73.728 MHz  13.563 ns   link capture, 6.782 ns per bit
+``clk_eth_tx``      125 MHz     8.000 ns    RGMII transmit data, 4.000 ns per bit
+``clk_eth_tx90``    125 MHz     8.000 ns    ``rgmii_txc``, 2.000 ns after the data
+``rgmii_rxc``       125 MHz     8.000 ns    RGMII receive capture, not built
+``clk_sdram``       100 MHz     10.000 ns   SDRAM controller, not built
+SDRAM pin clock     100 MHz     10.000 ns   ``sdram_clk``, 7.500 ns after ``clk_sdram``
+``clk_ref``         16.384 MHz  61.035 ns   ``fe_ref``
+==================  ==========  ==========  ===================================
+
+2. Clock Crossings
+==================
+
+2.1 Method
+----------
+
+``tools/crossings.py`` reads the routed netlist that nextpnr writes
+(``--write``) and an SDF file that nextpnr writes for the same netlist. The
+SDF holds the routed delay of every net arc and the delay model of every cell,
+and it agrees with the cross-domain paths that nextpnr prints in its log to
+within 0.02 ns, which the tool checks on every run.
+
+The clock of a cell is the net at its clock pin. A crossing is any path from a
+cell output launched by one clock, through logic, to a cell input checked
+against another clock. The lock outputs of the PLLs and the input pins are
+launched by no clock and count as asynchronous sources. A LUT RAM is taken as
+launched by its write clock, because nextpnr times only its read address.
+
+Each crossing must end in one of the following, or the tool fails.
+
+* The first stage of a synchronizer, a flip-flop whose output net carries the
+  ``async_reg`` mark of ``sync_bit``, ``reset_sync`` or the Gray pointer
+  registers, with no logic between the source register and the synchronizer.
+* The asynchronous reset input of a ``reset_sync`` stage, which is asserted
+  asynchronously and released through the chain.
+* A register that samples data held stable by its protocol, listed by source
+  register in the tool.
+
+A block RAM clocked from two domains must also be listed in the tool. A
+synchronizer whose ``async_reg`` mark is lost in logic mapping is reported as
+unsynchronized and never passes on its name alone.
+
+2.2 Limits
+----------
+
+Each crossing is bounded by the limit below. ``T_dst`` and ``T_src`` are the
+periods of the destination and source clocks.
+
+======================  ======================  ==============================================
+Method                  Limit                   Reason
+======================  ======================  ==============================================
+synchronizer            ``T_dst``               The level or toggle then reaches the first
+                                                stage within one cycle, so the latency stays at
+                                                the stage count plus one cycle, which the reset
+                                                handshake and the 74-cycle clock timeout assume.
+Gray pointer, each bit  min(``T_src``,          A pointer moves at most once per source cycle.
+                        ``T_dst``)              When every bit arrives within one source period
+                                                the destination never samples bits of two
+                                                increments, and the skew between bits stays
+                                                below one period of either clock.
+reset assertion         ``T_dst``               The reset is asserted asynchronously and
+                                                reaches the chain within one cycle of its
+                                                cause.
+handshake data          2 ``T_dst``             The data change with the request toggle and are
+                                                sampled one cycle after the request leaves its
+                                                two-stage synchronizer, so they have settled
+                                                for two destination periods plus the request's
+                                                own delay.
+queue entry             ``T_dst``               The entry is written with the write pointer,
+                                                and the reader may register it in the cycle
+                                                that the pointer leaves its synchronizer, one
+                                                destination period plus the pointer's delay
+                                                after the write.
+dual-clock block RAM    no routed path          The array is inside the block. A word is first
+                                                read at least one destination period after its
+                                                write, by the FIFO pointer or by slot
+                                                ownership through the queue.
+======================  ======================  ==============================================
+
+The LUT RAM of the packet queue is timed only from its output, because
+nextpnr has no delay from the write clock to the stored word. The write time
+inside the slice is assumed below 2 ns, which leaves the queue entry within
+its 8.000 ns limit.
+
+2.3 Crossing Table
+------------------
+
+Every crossing of the specification, section 11.2, is listed below with the
+register that it enters (the first synchronizer stage where there is one) and
+its limit. The delay is the worst routed delay of the four seeds for 128 and
+for 256 beams, from the launching clock edge to the register input including
+setup. Register names are those of the routed netlist under ``u_shell``.
+
+========================  ============  ========================  ============================================  ====  =========  =========  =========
+Crossing                  From, to      Method                    Destination register                          Bits  Limit      128 beams  256 beams
+========================  ============  ========================  ============================================  ====  =========  =========  =========
+link FIFO write pointer   link, proc    Gray pointer              ``u_link_rx.u_fifo.wr_gray_meta``             10    13.563 ns  1.36 ns    1.43 ns
+link FIFO read pointer    proc, link    Gray pointer              ``u_link_rx.u_fifo.rd_gray_meta``             10    13.563 ns  1.59 ns    1.60 ns
+link FIFO array           link, proc    dual-clock block RAM      ``u_link_rx.u_fifo.memory``                   -     -          -          -
+link events request       link, proc    toggle handshake          ``u_link_rx.u_events.request_chain``          1     13.563 ns  1.31 ns    1.13 ns
+link events acknowledge   proc, link    toggle handshake          ``u_link_rx.u_events.acknowledge_chain``      1     13.563 ns  1.29 ns    1.41 ns
+link events data          link, proc    handshake data            ``u_link_rx.u_events.dst_data``               4     27.126 ns  removed    removed
+lane lock                 link, proc    two-stage synchronizer    ``u_link_rx.u_locked.chain``                  1     13.563 ns  1.33 ns    1.15 ns
+clock beat                link, proc    three-stage synchronizer  ``u_link_rx.u_beat.chain``                    1     13.563 ns  1.09 ns    1.09 ns
+link PLL lock             PLL, proc     two-stage synchronizer    ``u_link_rx.u_pll.chain``                     1     13.563 ns  4.53 ns    3.30 ns
+link PLL lock, registers  PLL, proc     two-stage synchronizer    ``u_register_file.u_link_pll_locked.chain``   1     13.563 ns  removed    removed
+Ethernet PLL lock         PLL, proc     two-stage synchronizer    ``u_eth_pll_locked.chain``                    1     13.563 ns  3.72 ns    4.53 ns
+link clock missing        proc, link    reset assertion           ``u_clock_reset.u_rst_link.chain``            1     13.563 ns  1.95 ns    1.80 ns
+processing reset          PLL, proc     reset assertion           ``u_clock_reset.u_rst_proc.chain``            1     13.563 ns  6.32 ns    4.97 ns
+link reset                PLL, link     reset assertion           ``u_clock_reset.u_rst_link.chain``            1     13.563 ns  5.41 ns    4.02 ns
+transmit reset            PLL, eth_tx   reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``          1     8.000 ns   5.66 ns    5.86 ns
+SDRAM reset               PLL, sdram    reset assertion           ``u_clock_reset.u_rst_sdram.chain``           1     10.000 ns  removed    removed
+packet slots              proc, eth_tx  dual-clock block RAM      ``u_beam_output.u_buffer.u_slots``            -     -          -          -
+packet queue pointer      proc, eth_tx  Gray pointer              ``u_beam_output.u_buffer.write_gray_meta``    5     8.000 ns   1.58 ns    1.62 ns
+packet queue entries      proc, eth_tx  queue entry (LUT RAM)     ``u_beam_output.u_transmit.head_*``           56    8.000 ns   0.12 ns    0.12 ns
+slot returns              eth_tx, proc  one toggle per slot       ``u_beam_output.u_buffer.returned_meta``      16    13.563 ns  1.64 ns    1.42 ns
+settings request          proc, eth_tx  request and acknowledge   ``u_beam_output.u_buffer.request_chain``      1     8.000 ns   1.34 ns    1.39 ns
+settings acknowledge      eth_tx, proc  request and acknowledge   ``u_beam_output.u_buffer.acknowledge_chain``  1     13.563 ns  1.60 ns    1.38 ns
+settings data             proc, eth_tx  handshake data            ``u_beam_output.u_buffer.config_eth``         202   16.000 ns  removed    removed
+external sync             pin, proc     two-stage synchronizer    ``u_ping_timing.ext_sync_sync.chain``         1     13.563 ns  2.87 ns    2.78 ns
+link FIFO reset           link, proc    reset handshake           ``u_link_rx.u_fifo.u_reset``                  4     13.563 ns  1.40 ns    1.32 ns
+link events reset         link, proc    reset handshake           ``u_link_rx.u_events.u_reset``                4     13.563 ns  1.33 ns    1.32 ns
+output buffer reset       proc, eth_tx  reset handshake           ``u_beam_output.u_buffer.u_reset``            4     8.000 ns   1.38 ns    1.95 ns
+========================  ============  ========================  ============================================  ====  =========  =========  =========
+
+The Gray pointers show a skew between bits of at most 0.63 ns (link FIFO read
+pointer, 128 beams) against their limit of 13.563 ns, and 0.50 ns for the
+packet queue against 8.000 ns. The bit skew of the slot returns is at most
+0.58 ns, which does not matter because each slot toggles alone.
+
+Each reset handshake holds four synchronizers, two in each direction. Its row
+gives the worst of the four against the limit of the faster clock.
+
+Four crossings of the specification are removed by synthesis in this build.
+Register access is not built, so the loss cause bits and the link PLL lock bit
+are never read, and the handshake data and the register file's lock
+synchronizer have no load. The Ethernet settings are reset constants, so the
+settings data never change. ``clk_sdram`` drives no register, so its reset
+synchronizer has no load either. These rows keep their method and limit for
+the build in which they appear.
+
+``clk_ref``, ``clk_eth_tx90`` and the SDRAM pin clock drive only output DDR
+cells with constant data, and ``rgmii_rxc`` drives only input DDR cells whose
+outputs are unused, so none of them has a crossing.
+
+The crossings of the parts not built are listed in the specification, section
+11.2, with their method. They are not analysed here.
+
+2.4 Results
+-----------
+
+Every run passes, as listed below. Each run was checked with the commands of
+section 2.5.
+
+=====  ====  ======  =========  ======  =================  =========
+BEAMS  Seed  Groups  Endpoints  Faults  Log paths matched  Self-test
+=====  ====  ======  =========  ======  =================  =========
+128    1     40      124        0       5 of 5             3 of 3
+128    2     40      124        0       5 of 5             3 of 3
+128    3     40      124        0       5 of 5             3 of 3
+128    4     40      124        0       5 of 5             3 of 3
+256    1     40      124        0       5 of 5             3 of 3
+256    2     40      124        0       5 of 5             3 of 3
+256    3     40      124        0       5 of 5             3 of 3
+256    4     40      124        0       5 of 5             3 of 3
+=====  ====  ======  =========  ======  =================  =========
+
+The self-test plants three faults and requires each to be caught. A register
+is moved to another clock so that it feeds a plain register, one Gray pointer
+bit is made 20 ns slower, and an SDF statement that the reader does not know
+is added. The tool also fails on an SDF that is cut off or lacks a clocked
+cell, on a report without clock constraints, on a log whose cross-domain report
+is cut off or disagrees with the SDF, and on a synchronizer that has lost its
+``async_reg`` mark.
+
+2.5 Commands
+------------
+
+The SDF is written from the routed netlist by a second nextpnr run, which
+reads back the placement and routing and changes neither.
+
+.. code-block:: sh
+
+   nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+       --json build/flow/256/seed1/routed.json --lpf constraints/parmacety.lpf \
+       --no-pack --no-place --no-route -q \
+       --sdf build/timing/256/seed1/routed.sdf --log build/timing/256/seed1/sdf.log
+   python3 tools/crossings.py --routed build/flow/256/seed1/routed.json \
+       --sdf build/timing/256/seed1/routed.sdf \
+       --report build/flow/256/seed1/report.json \
+       --log build/flow/256/seed1/pnr.log --pins --self-test
+
+``--pins`` adds the routed pin paths used in sections 3 to 8.
+
+3. Front-End Link
+=================
+
+3.1 Capture
+-----------
+
+Each lane is captured by an IDDRX1F cell behind a DELAYF cell at zero taps,
+clocked by ``clk_link`` from the link PLL. The Interface Specification,
+section 2.2, requires the front end to hold each bit valid around the
+``fe_clk`` edge at the pins, so the clock is centred in the 6.782 ns bit.
+
+The link PLL is meant to compensate the clock network through its feedback.
+In the routed netlist of every run, however, ``CLKFB`` is fed from the PLL
+output through fabric routing (0.64 to 0.79 ns at the fast and slow ends of
+the SDF, measured) and not from the
+``clk_link`` global network. The PLL therefore aligns its own output, not the
+clock at the capture cells, with the pin. The capture clock lags the pin edge
+by the clock insertion delay less the feedback route, and this lag is the
+largest term of the budget.
+
+3.2 Budget
+----------
+
+The budget below applies to each lane at each edge. Half a bit is taken as the
+eye on either side of the clock edge at the pins, less the skew of the front
+end and of the board.
+
+======================================================  ===============  ========
+Item                                                    Value            Kind
+======================================================  ===============  ========
+Half bit (6.782 ns / 2)                                 3.391 ns         -
+Front-end skew between data and clock at its pins       +/-0.400 ns      assumed
+Board skew between a lane and the clock                 +/-0.100 ns      assumed
+Clock skew between lane capture cells                   +/-0.100 ns      assumed
+Eye half-width at the capture cells                     2.791 ns         -
+Pin to PLL input, clock                                 0.250 ns         device
+Pin to capture cell, data                               0.150 ns         device
+PLL output to capture cells through the global network  1.0 to 2.0 ns    assumed
+Feedback route, PLL output to ``CLKFB``                 0.64 to 0.79 ns  measured
+Capture clock lag behind the pin edge                   0.31 to 1.46 ns  -
+PLL static phase error and jitter                       +/-0.200 ns      assumed
+IDDRX1F setup and hold, each                            0.500 ns         assumed
+Setup margin (2.791 + 0.31 - 0.200 - 0.500)             2.40 ns          -
+Hold margin (2.791 - 1.46 - 0.200 - 0.500)              0.63 ns          -
+======================================================  ===============  ========
+
+The hold margin reaches zero when the insertion delay reaches 2.6 ns. If the
+device figure proves larger, the lanes can be moved back into the eye with the
+DELAYF taps, or the PLL feedback can be taken from the global network.
+
+Lane skew at the pins does not need to be budgeted beyond this, because every
+lane finds its own bit and word alignment (specification, section 3.2) and
+the lanes are aligned by frame counter.
+
+3.3 Fabric Paths
+----------------
+
+The first registers behind the capture cells are timed by nextpnr in
+``clk_link``. Both bits of a cell leave on the rising edge, so each path has a
+full period. Their worst routed delays are listed below.
+
+======  ========================================  =========  =========  ========
+BEAMS   Worst path                                Delay      Slack      Kind
+======  ========================================  =========  =========  ========
+128     ``fe_data_p[0]`` Q0 to first register     4.17 ns    9.39 ns    measured
+256     ``fe_data_p[1]`` Q1 to first register     3.77 ns    9.80 ns    measured
+======  ========================================  =========  =========  ========
+
+4. RGMII Transmit
+=================
+
+4.1 Timing at the PHY
+---------------------
+
+TXD and TX_CTL leave ODDRX1F cells clocked by ``clk_eth_tx``, and TXC leaves an
+ODDRX1F cell clocked by ``clk_eth_tx90``. Both clocks come from one PLL whose
+outputs differ by one 2 ns VCO cycle, so TXC is centred in each 4 ns data bit.
+The PHY must run in the RGMII-RXID mode and add no transmit delay (Interface
+Specification, section 2.3). All six pins sit in bank 0 at 3.3 V with the same
+drive and slew setting.
+
+4.2 Budget
+----------
+
+The budget at the PHY pins is given below. The uncertainties are summed
+linearly.
+
+======================================================  ===========  =======
+Item                                                    Value        Kind
+======================================================  ===========  =======
+TXC edge after the data edge, one VCO cycle             2.000 ns     device
+Phase error between the two PLL outputs                 +/-0.100 ns  assumed
+Skew between the two global networks at bank 0          +/-0.150 ns  assumed
+Output cell and buffer mismatch between the six pins    +/-0.150 ns  assumed
+PLL output jitter                                       +/-0.100 ns  assumed
+Duty-cycle error of ``clk_eth_tx`` (falling-edge data)  +/-0.100 ns  assumed
+Board mismatch between TXC and the data lines           +/-0.050 ns  assumed
+Total uncertainty                                       +/-0.650 ns  -
+PHY setup and hold on TXD and TX_CTL, each              1.000 ns     assumed
+Setup margin (2.000 - 0.650 - 1.000)                    0.35 ns      -
+Hold margin (4.000 - 2.000 - 0.650 - 1.000)             0.35 ns      -
+Hold margin if the PHY adds a 2 ns transmit delay       -1.65 ns     assumed
+======================================================  ===========  =======
+
+The last row shows why the PHY's transmit delay must stay off. With it, TXC
+samples at the next data transition and every frame is corrupted.
+
+4.3 Fabric Paths
+----------------
+
+The registers that feed the output cells are timed by nextpnr in
+``clk_eth_tx``. Both data inputs of an ODDRX1F cell are taken on the rising
+edge, so each path has a full period. Their worst routed delays are listed
+below.
+
+======  ========================================  =========  =========  ========
+BEAMS   Worst path                                Delay      Slack      Kind
+======  ========================================  =========  =========  ========
+128     register to ``rgmii_tx_ctl`` D0           3.14 ns    4.87 ns    measured
+256     register to ``rgmii_tx_ctl`` D0           3.65 ns    4.35 ns    measured
+======  ========================================  =========  =========  ========
+
+5. RGMII Receive
+================
+
+5.1 Capture
+-----------
+
+The receive path is not built at cbf4ccc, but its capture cells are placed
+and routed. RXC enters the PCLK pin A12 and reaches five IDDRX1F cells through
+a global network without a PLL. The PHY in RGMII-RXID mode delays RXC, so that
+each RXC edge at the FPGA pins is centred in the data. The clock insertion
+delay in the FPGA then moves the sampling point late, and the data must be
+delayed by about as much to bring it back. In the runs at cbf4ccc the capture
+cells take the pins directly. A DELAYF cell on each of RXD and RX_CTL must add
+the delay found below, and at zero taps the receive path fails hold.
+
+5.2 Budget
+----------
+
+The budget at the capture cells is given below.
+
+===========================================================  ===============  =======
+Item                                                         Value            Kind
+===========================================================  ===============  =======
+Data valid before and after each RXC edge at the pins, each  1.200 ns         assumed
+Pin to global buffer, RXC                                    0.250 ns         device
+Global network to the capture cells                          1.0 to 2.0 ns    assumed
+Pin to capture cell, data                                    0.050 ns         device
+Capture clock lag behind the RXC edge at the pins            1.20 to 2.20 ns  -
+IDDRX1F setup and hold, each                                 0.500 ns         assumed
+Hold margin without data delay (1.200 - 2.20 - 0.500)        -1.50 ns         -
+Data delay needed for hold (2.20 + 0.500 - 1.200)            1.50 ns          -
+Data delay allowed by setup (1.200 + 1.20 - 0.500)           1.90 ns          -
+===========================================================  ===============  =======
+
+A data delay of 1.50 to 1.90 ns closes both sides, which leaves 0.40 ns of
+margin in total. That is too little to set from assumed figures alone, so the
+delay taps must be set from a measurement of the insertion delay on the
+board, or by training on received frames. Without a data delay the receive
+path fails hold.
+
+6. SDRAM
+========
+
+6.1 Timing at the Pins
+----------------------
+
+The SDRAM controller is not built. Its pins are placed, and ``sdram_clk``
+leaves an ODDRX1F cell clocked by the PLL output that runs 7.5 ns after
+``clk_sdram``. This section gives the budget that the controller and its I/O
+registers must meet. Commands, address, DQM and write data leave I/O
+registers clocked by ``clk_sdram`` at each edge, and read data enter I/O
+registers clocked by ``clk_sdram``.
+
+The figures below are assumed for the budget.
+
+=============================================================  =============  =======
+Item                                                           Value          Kind
+=============================================================  =============  =======
+FPGA clock-to-pin delay of an I/O register, from the PLL edge  3.0 to 5.0 ns  assumed
+Mismatch of that delay between any two SDRAM pins              +/-0.400 ns    assumed
+Board flight time, matched to +/-0.100 ns                      0.2 to 0.4 ns  assumed
+SDRAM input setup (tIS)                                        1.500 ns       assumed
+SDRAM input hold (tIH)                                         0.800 ns       assumed
+SDRAM access time from clock (tAC), CAS latency 3              5.400 ns       assumed
+SDRAM access time from clock (tAC), CAS latency 2              6.000 ns       assumed
+SDRAM output hold (tOH)                                        2.700 ns       assumed
+FPGA capture clock at the input register, after the PLL edge   0.5 to 2.5 ns  assumed
+FPGA input register setup and hold, each                       0.500 ns       assumed
+=============================================================  =============  =======
+
+6.2 Budget
+----------
+
+On the output side the SDRAM samples each command 7.5 ns after it leaves,
+less the mismatch between the pins. On the input side the read data are
+captured by the ``clk_sdram`` edge CL + 1 cycles after the edge that launched
+the READ command, one cycle later than the CAS latency alone would give,
+because the SDRAM clock leaves the FPGA 7.5 ns late. The resulting margins
+are listed below.
+
+========================================  ===============================  ========
+Path                                      Derivation (ns)                  Margin
+========================================  ===============================  ========
+Command, address, write data, setup       7.500 - 0.400 - 0.100 - 1.500    5.50 ns
+Command, address, write data, hold        2.500 - 0.400 - 0.100 - 0.800    1.20 ns
+Read data, CAS latency 3, setup           40.5 - 0.500 - 38.7              1.30 ns
+Read data, CAS latency 3, hold            43.6 - 42.5 - 0.500              0.60 ns
+Read data, CAS latency 2, setup           30.5 - 0.500 - 29.3              0.70 ns
+Read data, CAS latency 2, hold            33.6 - 32.5 - 0.500              0.60 ns
+========================================  ===============================  ========
+
+All read figures are times after the edge that launched the READ command.
+The latest read data (38.7 ns and 29.3 ns) follow from the SDRAM clock at its
+pin at 12.9 ns, CL - 1 further cycles, tAC and the flight back. The earliest
+change (43.6 ns and 33.6 ns) follows from the SDRAM clock at 10.7 ns, CL
+cycles, tOH and the flight back. The capture edge (40 ns or 30 ns) is taken
+0.5 to 2.5 ns late by the capture clock. If the parts fitted leave less
+margin, the SDRAM pin clock can be moved in 0.25 ns steps of its PLL output
+phase.
+
+7. Sample Reference
+===================
+
+``fe_ref`` is ``clk_ref`` driven through an ODDRX1F cell with constant data, so
+it carries no data timing. The front end locks its own PLL to it and derives
+``fe_clk`` from it, so ``clk_link`` has exactly the frequency of ``clk_proc``.
+Its budget is therefore one of clock quality, listed below.
+
+=====================  =================================================  =======
+Item                   Value                                              Kind
+=====================  =================================================  =======
+Frequency              24.576 MHz x 24 / 36 = 16.384 MHz                  -
+Frequency error        that of the 24.576 MHz oscillator                  assumed
+Duty cycle             50 % from the even output divider                  assumed
+Jitter                 below the front-end PLL's input tolerance          assumed
+Loss of the reference  frame interval check, +/-150 cycles in 256 frames  -
+=====================  =================================================  =======
+
+8. Trigger and External Sync
+============================
+
+8.1 Transmit Trigger
+--------------------
+
+``fe_trigger`` leaves a ``clk_proc`` register without an output cell and is high
+for 74 cycles (1.004 us). The front end samples it in its own clock domain and
+sets the transmit marker in the frame that it samples then. Range counting
+starts from the marker, so neither the routed delay nor the front end's
+sampling delay shifts the range. The budget is that of the pulse width,
+listed below.
+
+========================================  ================  ========
+Item                                      Value             Kind
+========================================  ================  ========
+Register to pin, 128 and 256 beams        3.61 ns, 3.77 ns  measured
+Pulse width, 74 cycles                    1,003.7 ns        -
+Front-end sampling period of the trigger  at most 122 ns    assumed
+Samples per pulse, at least               8                 -
+========================================  ================  ========
+
+8.2 External Sync
+-----------------
+
+``ext_sync`` is asynchronous. It enters a two-stage synchronizer in
+``clk_proc`` that resets high, and a rising edge requests a trigger. Its
+routed delay is bounded in section 2.3. The input requirements derived from
+the synchronizer are listed below.
+
+=======================================  ==================  ========
+Item                                     Value               Kind
+=======================================  ==================  ========
+Pin to first stage, 128 and 256 beams    2.87 ns, 2.78 ns    measured
+Low time before a rising edge, at least  27.2 ns (2 cycles)  -
+High time after a rising edge, at least  27.2 ns (2 cycles)  -
+Pin edge to ``fe_trigger`` high          2 to 3 cycles       -
+=======================================  ==================  ========
+
+Two cycles at each level make sure that at least one clean sample of each
+level reaches the edge detector. A first stage that resolves to the old level
+adds one cycle to the delay. This uncertainty does not shift the range,
+because range counts from the transmit marker.
+
+9. What Is Not Analysed
+=======================
+
+The following are not analysed, and each figure that depends on them is
+marked as assumed above.
+
+* The insertion delay and skew of the global clock networks, which nextpnr
+  models with no delay.
+* The setup and hold window of the input DDR cells and the delay of the
+  DELAYF cells, which nextpnr does not time.
+* The write time of the LUT RAM of the packet queue and the collision window
+  between the two ports of a block RAM.
+* PLL phase error and jitter, oscillator accuracy, signal integrity, board
+  flight times and the timing of the front end, the PHY and the SDRAM.
+* Hold at the pins, and any corner but the slow end of nextpnr's delay model.
+* Metastability failure rates of the synchronizers.
+* The crossings of the parts not built, and the four crossings removed by
+  synthesis in this build (section 2.3).
+* Commits after cbf4ccc, including the crossings of the Ethernet receive
+  path. The crossing table must be checked again on the routed netlists of
+  each release, and every new protocol-held path or dual-clock block RAM
+  must be added to the lists of ``tools/crossings.py`` with its limit.
