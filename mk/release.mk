@@ -1,0 +1,232 @@
+# =============================================================================
+# release.mk : release runs outside CI
+# =============================================================================
+
+RELEASE := $(BUILD)/release
+
+.PHONY: release release-pnr coverage fourstate netlist-smoke long-drift
+
+release: synth release-pnr coverage fourstate netlist-smoke long-drift
+
+# -----------------------------------------------------------------------------
+# Place and route, four seeds per variant
+# -----------------------------------------------------------------------------
+# Every variant and seed is its own job, so make -j8 release runs the eight
+# nextpnr processes at once. A job records the status of the flow's pnr target
+# and never stops the others. A variant passes when the committed seed and at
+# least one other seed meet every clock and pack.
+
+COMMITTED_SEED := 1
+RELEASE_PNR    := $(RELEASE)/pnr
+RELEASE_SEEDS  := $(foreach beams,128 256,$(foreach seed,$(SEEDS),release-pnr-$(beams)-$(seed)))
+
+.PHONY: $(RELEASE_SEEDS)
+
+$(RELEASE_SEEDS): release-pnr-%: synth pins
+	@mkdir -p $(RELEASE_PNR)
+	@beams=$(word 1,$(subst -, ,$*)); seed=$(word 2,$(subst -, ,$*)); \
+	$(MAKE) --no-print-directory pnr BEAMS=$$beams SEED=$$seed > $(RELEASE_PNR)/$*.log 2>&1; \
+	echo $$? > $(RELEASE_PNR)/$*.status; \
+	echo "release-pnr: BEAMS=$$beams seed $$seed exit status $$(cat $(RELEASE_PNR)/$*.status)"
+
+release-pnr: $(RELEASE_SEEDS)
+	@status=0; for beams in 128 256; do \
+		passed=""; \
+		for seed in $(SEEDS); do \
+			echo "== BEAMS=$$beams seed $$seed"; \
+			cat $(FLOW)/$$beams/seed$$seed/summary.txt 2>/dev/null || echo "no summary"; \
+			test "$$(cat $(RELEASE_PNR)/$$beams-$$seed.status 2>/dev/null)" = 0 \
+				&& test -s $(FLOW)/$$beams/seed$$seed/parmacety.bit && passed="$$passed $$seed"; \
+		done; \
+		echo "release-pnr: BEAMS=$$beams passing seeds:$${passed:- none}"; \
+		case " $$passed " in *" $(COMMITTED_SEED) "*) ;; *) status=1 ;; esac; \
+		test $$(echo $$passed | wc -w) -ge 2 || status=1; \
+	done; exit $$status
+
+# -----------------------------------------------------------------------------
+# Release simulators
+# -----------------------------------------------------------------------------
+# Own builds of the top-level testbench, so a long run never meets a rebuild
+# of the CI simulator.
+
+# sim.mk is read after this file, so the prerequisites are listed here.
+
+RELEASE_SIM     := $(RELEASE)/sim
+RELEASE_HARNESS := $(sort $(wildcard tb/top/*.cpp)) tb/top/harness.h
+RELEASE_MODELS  := $(sort $(wildcard tb/models/*.v))
+
+$(RELEASE_SIM)/%/obj/Vparmacety_top: $(RTL) $(MEM) $(RELEASE_HARNESS) $(RELEASE_MODELS)
+	@mkdir -p $(@D)
+	$(SIM_VERILATOR) --top-module parmacety_top -GBEAMS=$* \
+		-CFLAGS "-DTB_BEAMS=$*" --Mdir $(@D) \
+		$(RTL) $(SIM_HARNESS) > $(@D)/build.log 2>&1 \
+		|| { tail -40 $(@D)/build.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Long drift runs
+# -----------------------------------------------------------------------------
+# Two seconds of frames with the link clock off by 100 ppm each way. The run
+# must show no ping status packet, drop flag or packet gap, and every ping
+# must match the model.
+
+LONG_CASES  := $(sort $(wildcard tests/cases/long/*.json))
+LONG_RUNS   := $(patsubst tests/cases/long/%.json,long-%,$(LONG_CASES))
+LONG_FRAMES := 256000
+LONG_PINGS  := 62
+LONG_LIMIT  := 7200
+
+.PHONY: $(LONG_RUNS)
+
+long-drift: $(LONG_RUNS)
+	@test -n "$(LONG_RUNS)" || { echo "long-drift: no case in tests/cases/long"; exit 1; }
+
+$(LONG_RUNS): long-%: tests/cases/long/%.json $(RELEASE_SIM)/128/obj/Vparmacety_top
+	@mkdir -p $(RELEASE)/long/$*
+	rm -f $(RELEASE)/long/$*/*.log $(RELEASE)/long/$*/*.bin
+	$(SIM_PYTHON) -m parmacety.stimulus $< --beams 128 --out $(RELEASE)/long/$*
+	$(RELEASE_SIM)/128/obj/Vparmacety_top --dir $(RELEASE)/long/$* --seed $(SIM_SEED) \
+		--timeout-s $(LONG_LIMIT) > $(RELEASE)/long/$*/tb.log 2>&1 \
+		|| { tail -20 $(RELEASE)/long/$*/tb.log; exit 1; }
+	@sed -n 's/^tb: //p' $(RELEASE)/long/$*/tb.log
+	@awk '/^tb: front end sent/ { sent = $$5 } END { exit !(sent >= $(LONG_FRAMES)) }' \
+		$(RELEASE)/long/$*/tb.log || { echo "long-$*: fewer than $(LONG_FRAMES) frames sent"; exit 1; }
+	$(PYTHON) tools/release_drift.py --case $< --dir $(RELEASE)/long/$* --beams 128 \
+		--pings $(LONG_PINGS) --log $(RELEASE)/long/$*/check.log
+
+# -----------------------------------------------------------------------------
+# Line coverage
+# -----------------------------------------------------------------------------
+# Every committed case runs in each of its variants on a build with line
+# coverage. A run that fails its model check still adds its counts, but the
+# target fails.
+
+COVERAGE       := $(RELEASE)/coverage
+COVERAGE_LIMIT := 90
+
+$(COVERAGE)/%/obj/Vparmacety_top: $(RTL) $(MEM) $(RELEASE_HARNESS) $(RELEASE_MODELS) \
+		tb/coverage/coverage_writer.v
+	@mkdir -p $(@D)
+	$(SIM_VERILATOR) --coverage-line --top-module parmacety_top -GBEAMS=$* \
+		-CFLAGS "-DTB_BEAMS=$*" --Mdir $(@D) \
+		$(RTL) tb/coverage/coverage_writer.v $(SIM_HARNESS) > $(@D)/build.log 2>&1 \
+		|| { tail -40 $(@D)/build.log; exit 1; }
+
+coverage: $(COVERAGE)/128/obj/Vparmacety_top $(COVERAGE)/256/obj/Vparmacety_top
+	$(PYTHON) tools/release_coverage.py --self-test
+	@test -n "$(SIM_CASES)" || { echo "coverage: no case in tests/cases"; exit 1; }
+	@rm -rf $(COVERAGE)/runs; mkdir -p $(COVERAGE)/runs; failed=0; \
+	for file in $(SIM_CASES); do \
+		variants=$$($(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["variants"])' $$file) \
+			|| { echo "coverage: cannot read the variants of $$file"; failed=$$((failed + 1)); continue; }; \
+		for beams in $$variants; do \
+			run=$(COVERAGE)/runs/$$beams-$$(basename $$file .json); \
+			$(SIM_PYTHON) -m parmacety.stimulus $$file --beams $$beams --out $$run \
+				&& $(COVERAGE)/$$beams/obj/Vparmacety_top --dir $$run --seed $(SIM_SEED) \
+					+verilator+coverage+file+$$run/coverage.dat > $$run/tb.log 2>&1 \
+				&& $(SIM_PYTHON) -m parmacety.check --beams $$beams --case $$file --dir $$run \
+					> $$run/check.log 2>&1 \
+				&& grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $$run/check.log \
+				&& result=passed || { result=FAILED; failed=$$((failed + 1)); }; \
+			test -s $$run/coverage.dat || { result="FAILED, no coverage file"; failed=$$((failed + 1)); }; \
+			echo "coverage: $$file beams $$beams $$result"; \
+		done; \
+	done; \
+	verilator_coverage --write $(COVERAGE)/merged.dat $(COVERAGE)/runs/*/coverage.dat \
+		&& verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/merged.dat \
+		&& $(PYTHON) tools/release_coverage.py --info $(COVERAGE)/merged.info \
+			--limit $(COVERAGE_LIMIT) $(RTL) | tee $(COVERAGE)/summary.txt \
+		&& grep -q '^coverage: PASS' $(COVERAGE)/summary.txt \
+		&& test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Four-state run
+# -----------------------------------------------------------------------------
+# Icarus with the Verilog branch of the PLL model. The front end sends frames
+# and one sync pulse late enough for a clean ping, so beam packets leave.
+
+FOURSTATE      := $(RELEASE)/fourstate
+FOURSTATE_RUNS := $(addprefix fourstate-,128 256)
+FOURSTATE_US   := 900
+FOURSTATE_SYNC := 600
+
+.PHONY: $(FOURSTATE_RUNS)
+
+fourstate: $(FOURSTATE_RUNS)
+
+$(FOURSTATE_RUNS): fourstate-%: tb/fourstate/fourstate_tb.v $(RTL) $(MEM) $(RELEASE_MODELS)
+	@mkdir -p $(FOURSTATE)/$*
+	iverilog -g2005 -Wall -Wno-timescale -o $(FOURSTATE)/$*/sim.vvp \
+		-P fourstate_tb.BEAMS=$* -P fourstate_tb.CHECK_US=$(FOURSTATE_US) \
+		-P fourstate_tb.SYNC_US=$(FOURSTATE_SYNC) -y tb/models -Y .v \
+		tb/fourstate/fourstate_tb.v $(RTL) > $(FOURSTATE)/$*/build.log 2>&1 \
+		|| { cat $(FOURSTATE)/$*/build.log; exit 1; }
+	timeout 1800 vvp -n $(FOURSTATE)/$*/sim.vvp > $(FOURSTATE)/$*/sim.log 2>&1; \
+		status=$$?; grep '^fourstate:' $(FOURSTATE)/$*/sim.log; \
+		test $$status -eq 0 && grep -q '^fourstate: PASS' $(FOURSTATE)/$*/sim.log
+
+# -----------------------------------------------------------------------------
+# Netlist smoke test
+# -----------------------------------------------------------------------------
+# The synthesized netlist of each variant runs in the top-level testbench on
+# the shortest clean case. LUT, carry, flip-flop and distributed RAM cells
+# come from the Yosys library where it is installed. Its DP16KD is a black box
+# and it has no MULT18X18D, so both come from tb/netlist, and the cell check
+# first compares them with the RTL that Yosys maps onto them. The library
+# files are read directly, without cells_sim.v, whose DP16KD black box would
+# clash.
+
+NETLIST          := $(RELEASE)/netlist
+NETLIST_CASE     := tests/cases/clean.json
+NETLIST_VARIANTS ?= 128 256
+NETLIST_RUNS     := $(addprefix netlist-smoke-,$(NETLIST_VARIANTS))
+YOSYS_CELLS       = $(shell yosys-config --datdir)/ecp5
+CELL_LIBRARY      = $(YOSYS_CELLS)/common_sim.vh $(YOSYS_CELLS)/ccu2c_sim.vh
+CELL_MODELS      := tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v
+
+.PHONY: netlist-cells $(NETLIST_RUNS)
+.PRECIOUS: $(NETLIST)/%/netlist.v
+
+netlist-smoke: netlist-cells $(NETLIST_RUNS)
+
+netlist-cells: $(CELL_MODELS) tb/netlist/cell_check.v tb/netlist/cell_check_tb.v rtl/eth/slot_memory.v
+	@mkdir -p $(NETLIST)/cells
+	@for file in $(CELL_LIBRARY); do test -f $$file || { echo "netlist-cells: $$file missing"; exit 1; }; done
+	yosys -q -l $(NETLIST)/cells/synth.log -p " \
+		read_verilog -sv tb/netlist/cell_check.v rtl/eth/slot_memory.v; \
+		synth_ecp5 -top cell_check -nowidelut; \
+		rename cell_check cell_check_netlist; \
+		write_verilog -noattr $(NETLIST)/cells/cell_check_netlist.v"
+	iverilog -g2005 -Wno-timescale -DNO_INCLUDES -I$(YOSYS_CELLS) -o $(NETLIST)/cells/sim.vvp \
+		tb/netlist/cell_check_tb.v tb/netlist/cell_check.v rtl/eth/slot_memory.v \
+		$(NETLIST)/cells/cell_check_netlist.v $(CELL_MODELS) $(CELL_LIBRARY) \
+		> $(NETLIST)/cells/build.log 2>&1 || { cat $(NETLIST)/cells/build.log; exit 1; }
+	timeout 600 vvp -n $(NETLIST)/cells/sim.vvp > $(NETLIST)/cells/sim.log 2>&1; \
+		status=$$?; grep '^cell_check:' $(NETLIST)/cells/sim.log | head -20; \
+		test $$status -eq 0 && grep -q '^cell_check: PASS' $(NETLIST)/cells/sim.log
+
+$(NETLIST)/%/netlist.v: $(FLOW)/%/parmacety_top.json
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/write.log -p " \
+		read_json $<; \
+		rename parmacety_top parmacety_netlist; \
+		tee -q -o $(@D)/cells.txt stat; \
+		write_verilog -noattr $@"
+
+$(NETLIST)/%/obj/Vparmacety_top: $(NETLIST)/%/netlist.v tb/netlist/netlist_top.v $(CELL_MODELS) \
+		$(RELEASE_HARNESS) $(RELEASE_MODELS)
+	@mkdir -p $(@D)
+	$(SIM_VERILATOR) --top-module parmacety_top +define+NO_INCLUDES -I$(YOSYS_CELLS) \
+		-CFLAGS "-DTB_BEAMS=$*" --Mdir $(@D) \
+		tb/netlist/netlist_top.v $< $(CELL_MODELS) $(CELL_LIBRARY) $(SIM_HARNESS) \
+		> $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+$(NETLIST_RUNS): netlist-smoke-%: $(NETLIST)/%/obj/Vparmacety_top
+	@mkdir -p $(NETLIST)/$*/run
+	rm -f $(NETLIST)/$*/run/*.log $(NETLIST)/$*/run/*.bin
+	$(SIM_PYTHON) -m parmacety.stimulus $(NETLIST_CASE) --beams $* --out $(NETLIST)/$*/run
+	$< --dir $(NETLIST)/$*/run --seed $(SIM_SEED) > $(NETLIST)/$*/run/tb.log 2>&1 \
+		|| { tail -20 $(NETLIST)/$*/run/tb.log; exit 1; }
+	@sed -n 's/^tb: //p' $(NETLIST)/$*/run/tb.log
+	$(SIM_PYTHON) -m parmacety.check --beams $* --case $(NETLIST_CASE) --dir $(NETLIST)/$*/run \
+		> $(NETLIST)/$*/run/check.log 2>&1; status=$$?; cat $(NETLIST)/$*/run/check.log; \
+		test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(NETLIST)/$*/run/check.log
