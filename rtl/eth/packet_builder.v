@@ -20,6 +20,10 @@ module packet_builder #(
     input  wire [3:0]                         layout_samples,
     input  wire [1:0]                         layout_types,
 
+    // empty ping started by ping timing while no frames arrive
+    input  wire                               outage_valid,
+    input  wire [15:0]                        outage_ping,
+
     input  wire                               buffer_hold,
     input  wire                               buffer_flush,
     input  wire [(1<<SLOT_BITS)-1:0]          slot_returned,
@@ -57,22 +61,54 @@ module packet_builder #(
     reg        port_last;
     reg [36:0] port_desc;
 
+    reg        in_valid;
+    reg [1:0]  in_sample;
+
+    // An empty ping from ping timing enters as a flagged one-record sample
+    // of type 0 and then of type 1, each taken only between samples. Type 0
+    // queues the ping status packet, and each closes the open packet of its
+    // type, so nothing of the previous ping stays behind in the builder.
+    reg        outage_left_0;
+    reg        outage_left_1;
+    reg [15:0] outage_number;
+
+    wire input_idle  = !beam_valid && !port_valid && !in_valid && (in_sample == 2'b00);
+    wire inject      = (outage_left_0 || outage_left_1) && input_idle;
+    wire inject_type = !outage_left_0;
+
+    wire [1:0]  input_type = inject ? {1'b0, inject_type} : beam_type;
+    wire [36:0] input_desc = inject ? {2'b00, 3'b111, outage_number, 16'd0} : beam_desc[36:0];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            outage_left_0 <= 1'b0;
+            outage_left_1 <= 1'b0;
+        end else if (outage_valid) begin
+            outage_left_0 <= 1'b1;
+            outage_left_1 <= 1'b1;
+            outage_number <= outage_ping;
+        end else if (inject && outage_left_0) begin
+            outage_left_0 <= 1'b0;
+        end else if (inject) begin
+            outage_left_1 <= 1'b0;
+        end
+    end
+
     // Records of types 2 and 3 are not beam data and are discarded here.
-    wire type_used = (beam_type[1] == 1'b0) && ({1'b0, beam_type} < {1'b0, layout_types});
+    wire type_used = (input_type[1] == 1'b0) && ({1'b0, input_type} < {1'b0, layout_types});
 
     always @(posedge clk) begin
         if (rst)
             port_valid <= 1'b0;
         else
-            port_valid <= beam_valid & type_used;
+            port_valid <= (beam_valid || inject) && type_used;
 
-        port_type <= beam_type[0];
+        port_type <= input_type[0];
         port_data <= beam_data;
-        port_last <= beam_last;
-        port_desc <= beam_desc[36:0];
+        port_last <= beam_last || inject;
+        port_desc <= input_desc;
     end
 
-    reg        in_valid;
     reg        in_type;
     reg [15:0] in_data;
     reg        in_last;
@@ -106,7 +142,6 @@ module packet_builder #(
     // Packet state, one open packet per type
     // -------------------------------------------------------------------------
 
-    reg [1:0]             in_sample;
     reg [1:0]             sample_taken;
     reg [1:0]             packet_open;
     reg [1:0]             packet_lost;

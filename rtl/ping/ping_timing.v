@@ -29,7 +29,11 @@ module ping_timing (
     input  wire [5:0]  link_loss_cause,
     output reg         loss_event,
     output reg  [7:0]  loss_cause,
-    output reg  [31:0] ping_count
+    output reg  [31:0] ping_count,
+
+    // packet builder: status of an empty ping started without frames
+    output reg         outage_valid,
+    output reg  [15:0] outage_ping
 );
 
     localparam [6:0]  TRIGGER_CYCLES = 7'd74;        // 1 us
@@ -38,6 +42,7 @@ module ping_timing (
     localparam [17:0] INTERVAL_LOW   = 18'd147306;   // 256 frames, 147,456 - 150
     localparam [17:0] INTERVAL_HIGH  = 18'd147606;   // 256 frames, 147,456 + 150
     localparam [9:0]  PACED_GAP      = 10'd566;      // pacing limit 564, steady state 576
+    localparam [15:0] OUTAGE_CYCLES  = 16'd36864;    // 64 frame times without a header
 
     wire marker      = header[23];
     wire header_loss = header[15];
@@ -94,21 +99,32 @@ module ping_timing (
     end
 
     // ---------------------------------------------------------------- marker
-    reg       waiting;
-    reg [5:0] wait_frames;
+    reg        waiting;
+    reg [5:0]  wait_frames;
+    reg [15:0] quiet_cycles;
 
     wire marker_missing = header_valid & waiting & ~marker & (wait_frames == MARKER_FRAMES);
+
+    // A link that delivers no frames would hold the wait open for good, so
+    // the wait also ends after 64 frame times without a header.
+    wire outage = waiting & ~header_valid & (quiet_cycles == OUTAGE_CYCLES - 16'd1);
 
     always @(posedge clk) begin
         if (rst) begin
             waiting <= 1'b0;
         end else if (trigger_fire) begin
-            waiting     <= 1'b1;
-            wait_frames <= 6'd0;
+            waiting      <= 1'b1;
+            wait_frames  <= 6'd0;
+            quiet_cycles <= 16'd0;
         end else if (header_valid & waiting) begin
             if (marker | (wait_frames == MARKER_FRAMES))
                 waiting <= 1'b0;
-            wait_frames <= wait_frames + 6'd1;
+            wait_frames  <= wait_frames + 6'd1;
+            quiet_cycles <= 16'd0;
+        end else if (waiting) begin
+            if (outage)
+                waiting <= 1'b0;
+            quiet_cycles <= quiet_cycles + 16'd1;
         end
     end
 
@@ -130,7 +146,7 @@ module ping_timing (
     wire window_end     = header_valid & armed & (window_frames == 8'd255);
     wire window_overrun = armed & (window_cycles > INTERVAL_HIGH);
     wire interval_event = window_overrun | (window_end & ~paced & (window_cycles < INTERVAL_LOW));
-    wire loss_now       = link_loss_event | interval_event
+    wire loss_now       = link_loss_event | interval_event | outage
                         | (header_valid & (header_loss | marker_missing));
 
     always @(posedge clk)
@@ -177,7 +193,7 @@ module ping_timing (
     wire [6:0] good_after = frame_bad ? 7'd0
                           : (good_frames == CLEAN_FRAMES) ? CLEAN_FRAMES : good_frames + 7'd1;
     wire       form       = have_frame & ~marker & ~frame_odd;
-    wire       ping_begin = marker | marker_missing;
+    wire       ping_begin = header_valid ? (marker | marker_missing) : outage;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -205,27 +221,29 @@ module ping_timing (
                                 ping_number,
                                 range_next};
 
-                if (ping_begin) begin
-                    started     <= 1'b1;
-                    ping_number <= started ? ping_number + 16'd1 : 16'd0;
-                    range_next  <= 16'd0;
-                    flagged     <= marker_missing | (good_after != CLEAN_FRAMES);
-                    ping_count  <= ping_count + 32'd1;
-                end else begin
-                    if (form & started & (range_next != 16'hFFFF))
-                        range_next <= range_next + 16'd1;
-                    flagged <= flagged | frame_bad;
-                end
-
                 have_frame   <= 1'b1;
                 frame_odd    <= ~marker & have_frame & ~frame_odd;
                 frame_replay <= replay;
                 good_frames  <= good_after;
             end
 
+            // An empty ping begun by an outage keeps the decimation phase
+            // and owns the outputs decided once frames return.
+            if (ping_begin) begin
+                started     <= 1'b1;
+                ping_number <= started ? ping_number + 16'd1 : 16'd0;
+                range_next  <= 16'd0;
+                flagged     <= outage | marker_missing | (good_after != CLEAN_FRAMES);
+                ping_count  <= ping_count + 32'd1;
+            end else if (header_valid) begin
+                if (form & started & (range_next != 16'hFFFF))
+                    range_next <= range_next + 16'd1;
+                flagged <= flagged | frame_bad;
+            end
+
             if (header_valid)
                 loss_pending <= interval_event;
-            else if (link_loss_event | interval_event)
+            else if (link_loss_event | interval_event | outage)
                 loss_pending <= 1'b1;
         end
     end
@@ -235,9 +253,16 @@ module ping_timing (
     // =========================================================================
 
     always @(posedge clk) begin
-        loss_event <= ~rst & (link_loss_event | marker_missing | interval_event);
-        loss_cause <= {interval_event, marker_missing,
+        loss_event <= ~rst & (link_loss_event | marker_missing | outage | interval_event);
+        loss_cause <= {interval_event, marker_missing | outage,
                        link_loss_event ? link_loss_cause : 6'd0};
+    end
+
+    // The packet builder sends the status of the empty ping, because no
+    // output of it reaches the builder while the link is down.
+    always @(posedge clk) begin
+        outage_valid <= ~rst & outage & imaging_enable & (range_samples != 16'd0);
+        outage_ping  <= started ? ping_number + 16'd1 : 16'd0;
     end
 
 endmodule

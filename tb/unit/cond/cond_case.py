@@ -22,6 +22,7 @@ INTERVAL_LOW = 147306
 INTERVAL_HIGH = 147606
 TRIM_UNITY = 65536
 LONGEST_PERIOD = 1127
+OUTAGE_CYCLES = 64 * FRAME_CYCLES
 
 
 def sat16(value):
@@ -158,6 +159,9 @@ def generate(directory, seed, short=False):
         frames(80)
         case.frame(marker=True)
         frames(10)
+        case.event(case.time + 250, "S 20")
+        case.time += 40000
+        frames(10)
         case.event(case.time + 2000, "E")
         case.write(directory)
         return
@@ -266,6 +270,49 @@ def generate(directory, seed, short=False):
     frames(40)
     case.frame(marker=True)
     frames(80)
+
+    # link outage: a trigger with no frame after it, answered by time
+    case.event(case.time + 250, "S 20")
+    case.event(case.time + 300, "L 1")
+    case.time += 50000
+    frames(20)
+    case.frame(marker=True)                   # flagged, outage just before
+    frames(70)
+    case.frame(marker=True)                   # clean
+
+    # frames stop after 30 headers of the wait, and the outage counts
+    # against the first frame after it
+    start = case.frame()
+    case.event(start + 250, "S 20")
+    frames(30)
+    case.time += 45000
+    frames(40)
+    case.frame(marker=True)                   # flagged, 40 good frames
+    frames(20)
+
+    # four triggers in one outage: imaging off, then RANGE_SAMPLES 0, at
+    # the second and fourth timeouts
+    start = case.time
+    case.event(start + 250, "S 20")
+    case.event(start + 40000, "S 20")
+    case.event(start + 60000, "C 0 0 12800 4096")
+    case.event(start + 80000, "C 1 0 12800 4096")
+    case.event(start + 85000, "S 20")
+    case.event(start + 125000, "C 1 0 12800 0")
+    case.event(start + 126000, "S 20")
+    case.event(start + 170000, "C 1 0 12800 4096")
+    case.time += 175000
+    frames(70)
+    case.frame(marker=True)                   # clean
+
+    # a gap just short of the timeout: the wait counts headers on
+    start = case.frame()
+    case.event(start + 250, "S 20")
+    frames(10)
+    case.time += 35000
+    frames(70)
+    case.frame(marker=True)
+    frames(40)
     case.event(case.time + 2000, "E")
 
     case.write(directory)
@@ -303,7 +350,7 @@ def read_log(path):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if not fields or fields[0] not in "XPBDHGVMTUOAqaZ!" or len(fields) < 2:
+            if not fields or fields[0] not in "XPBDHGVMTUOYAqaZ!" or len(fields) < 2:
                 raise SystemExit(f"{path}:{number}: unparsed line: {line.rstrip()}")
             entries.append((int(fields[1]), fields[0], fields[2:]))
     return entries
@@ -324,6 +371,7 @@ class PingModel:
         self.sync_rises = set()
         self.waiting = False
         self.wait_frames = 0
+        self.quiet_start = 0
         self.armed = False
         self.last_header = None
         self.window_start = 0
@@ -357,18 +405,21 @@ class PingModel:
         fire = request and not self.trigger_active(cycle)
 
         missing = header_valid and self.waiting and not marker and self.wait_frames == MARKER_FRAMES - 1
+        outage = not header_valid and self.waiting and cycle == self.quiet_start + OUTAGE_CYCLES
 
         paced = header_valid and self.last_header is not None and cycle - self.last_header <= PACED_GAP
         window_end = header_valid and self.armed and self.window_frames == INTERVAL_FRAMES - 1
         elapsed = cycle - self.window_start
         overrun = self.armed and elapsed > INTERVAL_HIGH
         interval = overrun or (window_end and not paced and elapsed < INTERVAL_LOW)
-        loss_now = link_cause is not None or interval or (header_valid and (header_loss or missing))
+        loss_now = link_cause is not None or interval or outage or (header_valid and (header_loss or missing))
 
-        if link_cause is not None or missing or interval:
-            out["loss"] = ((int(interval) << 7) | (int(missing) << 6) | (link_cause or 0))
+        if link_cause is not None or missing or outage or interval:
+            out["loss"] = ((int(interval) << 7) | (int(missing or outage) << 6) | (link_cause or 0))
         if fire:
             out["fire"] = True
+        if outage and self.enable and self.range_samples != 0:
+            out["outage"] = (self.ping_number + 1) & 0xFFFF if self.started else 0
 
         # frame state
         if header_valid:
@@ -399,6 +450,13 @@ class PingModel:
             self.good_frames = good_after
             self.frame += 1
             self.loss_pending = interval
+        elif outage:
+            self.ping_number = (self.ping_number + 1) & 0xFFFF if self.started else 0
+            self.started = True
+            self.range_next = 0
+            self.flagged = True
+            self.ping_count += 1
+            self.loss_pending = True
         elif link_cause is not None or interval:
             self.loss_pending = True
 
@@ -411,10 +469,14 @@ class PingModel:
             self.fire_cycle = cycle
             self.waiting = True
             self.wait_frames = 0
+            self.quiet_start = cycle
         elif header_valid and self.waiting:
             if marker or self.wait_frames == MARKER_FRAMES - 1:
                 self.waiting = False
             self.wait_frames += 1
+            self.quiet_start = cycle
+        elif outage:
+            self.waiting = False
 
         # frame interval window
         if loss_now:
@@ -607,7 +669,7 @@ class Checker:
             if kind in "HX":
                 inputs.setdefault(cycle, []).append((kind, fields))
 
-        expected_forms, expected_loss, expected_fires = [], [], []
+        expected_forms, expected_loss, expected_fires, expected_outages = [], [], [], []
         epoch_frames = []
         epoch = -1
         sync_level_until = -1
@@ -617,13 +679,19 @@ class Checker:
         end_cycle = self.log[-1][0]
         while True:
             next_input = cycles[position] if position < len(cycles) else None
-            overrun = model.window_start + INTERVAL_HIGH + 1 if model.armed and not in_reset else None
-            if next_input is None and overrun is None:
+            # cycles at which the model acts on its own: interval overrun and outage
+            timed = []
+            if model.armed and not in_reset:
+                timed.append(model.window_start + INTERVAL_HIGH + 1)
+            if model.waiting and not in_reset:
+                timed.append(model.quiet_start + OUTAGE_CYCLES)
+            own = min(timed) if timed else None
+            if next_input is None and own is None:
                 break
-            if overrun is not None and (next_input is None or overrun < next_input):
-                if overrun > end_cycle:
+            if own is not None and (next_input is None or own < next_input):
+                if own > end_cycle:
                     break
-                cycle, items = overrun, []
+                cycle, items = own, []
             else:
                 cycle, items = next_input, inputs[next_input]
                 position += 1
@@ -662,13 +730,16 @@ class Checker:
                 expected_loss.append((cycle + 1, out["loss"]))
             if "fire" in out:
                 expected_fires.append(cycle + 1)
+            if "outage" in out:
+                expected_outages.append((cycle + 1, out["outage"]))
 
-        self.compare_ping(expected_forms, expected_loss, expected_fires, model)
+        self.compare_ping(expected_forms, expected_loss, expected_fires, expected_outages, model)
         self.check_snapshots(expected_forms, epoch_frames, resets)
 
-    def compare_ping(self, forms, losses, fires, model):
+    def compare_ping(self, forms, losses, fires, outages, model):
         seen_forms = [(c, int(f[0], 16)) for c, k, f in self.log if k == "G"]
         seen_loss = [(c, int(f[0])) for c, k, f in self.log if k == "O"]
+        seen_outages = [(c, int(f[0])) for c, k, f in self.log if k == "Y"]
         rises = [c for c, k, _ in self.log if k == "T"]
         falls = [c for c, k, _ in self.log if k == "U"]
         if [(c, d) for c, _, _, d in forms] != seen_forms:
@@ -678,6 +749,8 @@ class Checker:
             self.first_difference("loss event", losses, seen_loss)
         if fires != rises:
             self.first_difference("trigger", fires, rises)
+        if outages != seen_outages:
+            self.first_difference("outage status", outages, seen_outages)
         for rise, fall in zip(rises, falls):
             if fall - rise != TRIGGER_CYCLES:
                 self.error(f"cycle {rise}: trigger pulse of {fall - rise} cycles")
@@ -687,6 +760,7 @@ class Checker:
         self.figures["periods"] = len(forms)
         self.figures["loss events"] = len(losses)
         self.figures["triggers"] = len(fires)
+        self.figures["outage statuses"] = len(outages)
         self.figures["pings"] = model.ping_count
         flagged = sum(1 for _, _, _, d in forms if d >> 34 & 1 and d >> 32 & 1)
         self.figures["flagged outputs in ping"] = flagged

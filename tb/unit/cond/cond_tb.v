@@ -55,6 +55,8 @@ module cond_tb;
     wire        loss_event;
     wire [7:0]  loss_cause;
     wire [31:0] ping_count;
+    wire        outage_valid;
+    wire [15:0] outage_ping;
 
     conditioning #(.TAPS_FILE(TAPS_FILE)) conditioning (
         .clk          (clk),
@@ -97,7 +99,9 @@ module cond_tb;
         .link_loss_cause  (link_loss_cause),
         .loss_event       (loss_event),
         .loss_cause       (loss_cause),
-        .ping_count       (ping_count)
+        .ping_count       (ping_count),
+        .outage_valid     (outage_valid),
+        .outage_ping      (outage_ping)
     );
 
     // =========================================================================
@@ -329,6 +333,8 @@ module cond_tb;
         fe_trigger_last = fe_trigger;
         if (loss_event)
             $fdisplay(log_file, "O %0d %0d", cycle, loss_cause);
+        if (outage_valid)
+            $fdisplay(log_file, "Y %0d %0d", cycle, outage_ping);
         if (trim_ack) begin
             if (!register_busy)
                 $fdisplay(log_file, "! %0d unexpected trim_ack", cycle);
@@ -345,7 +351,7 @@ module cond_tb;
         offer_frame;
 
         if (!rst && ^{frame_ready, header_valid, period_form, snap_valid, snap_commit,
-                      trim_ack, fe_trigger, loss_event} === 1'bx)
+                      trim_ack, fe_trigger, loss_event, outage_valid} === 1'bx)
             $fdisplay(log_file, "! %0d unknown control output", cycle);
 
         #1;
