@@ -4,7 +4,7 @@
 
 ETH_DIR   := $(BUILD)/eth/unit
 ETH_RTL   := rtl/common/sync_bit.v rtl/common/reset_handshake.v \
-             rtl/eth/packet_builder.v rtl/eth/slot_memory.v rtl/eth/output_buffer.v \
+             rtl/eth/packet_builder.v rtl/eth/slot_memory.v rtl/eth/block_memory.v rtl/eth/output_buffer.v \
              rtl/eth/eth_transmit.v rtl/eth/beam_output.v
 ETH_TB    := tb/unit/eth/tb_beam_output.v
 ETH_TOOL  := tb/unit/eth/eth_unit.py

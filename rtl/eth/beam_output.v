@@ -1,5 +1,5 @@
 // =============================================================================
-// beam_output.v : beam packets from records to RGMII transmit
+// beam_output.v : beam packets, replies and answers to RGMII transmit
 // =============================================================================
 
 module beam_output (
@@ -13,6 +13,8 @@ module beam_output (
     input  wire [9:0]  layout_records,
     input  wire [3:0]  layout_samples,
     input  wire [1:0]  layout_types,
+    input  wire        outage_valid,
+    input  wire [15:0] outage_ping,
     input  wire [47:0] source_mac,
     input  wire [47:0] host_mac,
     input  wire [31:0] source_ip,
@@ -22,12 +24,36 @@ module beam_output (
     output wire [31:0] packets_sent,
     output wire [31:0] packets_dropped,
 
+    // register replies
+    input  wire [15:0] register_port,
+    input  wire        reply_write_enable,
+    input  wire [9:0]  reply_write_address,
+    input  wire [15:0] reply_write_data,
+    input  wire        reply_send,
+    output wire        reply_ready,
+    input  wire        reply_slot,
+    input  wire [47:0] reply_mac,
+    input  wire [31:0] reply_ip,
+    input  wire [15:0] reply_port,
+    input  wire [31:0] reply_session,
+    input  wire [31:0] reply_sequence,
+    input  wire [7:0]  reply_count,
+
     input  wire        clk_eth_tx,
     input  wire        rst_eth_tx,
     output wire [3:0]  txd_rise,
     output wire [3:0]  txd_fall,
     output wire        tx_ctl_rise,
-    output wire        tx_ctl_fall
+    output wire        tx_ctl_fall,
+
+    // ARP and echo answers
+    output wire        answer_busy,
+    input  wire        answer_available,
+    input  wire [10:0] answer_base,
+    output wire [10:0] answer_address,
+    input  wire [7:0]  answer_data,
+    output wire        answer_release,
+    output wire [11:0] answer_length
 );
 
     // 16 slots of 512 records, the size of the slot memory
@@ -35,7 +61,7 @@ module beam_output (
     localparam WORD_BITS    = 9;
     localparam ADDRESS_BITS = SLOT_BITS + WORD_BITS;
     localparam DESC_BITS    = SLOT_BITS + WORD_BITS + 43;
-    localparam CONFIG_BITS  = 202;
+    localparam CONFIG_BITS  = 218;
 
     wire                     proc_hold;
     wire                     proc_flush;
@@ -57,9 +83,13 @@ module beam_output (
     wire                     config_allowed;
     wire                     config_valid;
     wire [CONFIG_BITS-1:0]   config_eth;
+    wire                     reply_pending;
+    wire                     reply_done;
+    wire [9:0]               reply_read_address;
+    wire [15:0]              reply_read_data;
 
-    wire [CONFIG_BITS-1:0] config_proc = {layout_records, beam_dest_port, beam_source_port,
-                                          host_ip, source_ip, host_mac, source_mac};
+    wire [CONFIG_BITS-1:0] config_proc = {register_port, layout_records, beam_dest_port,
+                                          beam_source_port, host_ip, source_ip, host_mac, source_mac};
 
     packet_builder #(
         .SLOT_BITS (SLOT_BITS),
@@ -74,6 +104,8 @@ module beam_output (
         .beam_desc         (beam_desc),
         .layout_samples    (layout_samples),
         .layout_types      (layout_types),
+        .outage_valid      (outage_valid),
+        .outage_ping       (outage_ping),
         .buffer_hold       (proc_hold),
         .buffer_flush      (proc_flush),
         .slot_returned     (slot_returned),
@@ -91,53 +123,80 @@ module beam_output (
         .WORD_BITS   (WORD_BITS),
         .CONFIG_BITS (CONFIG_BITS)
     ) u_buffer (
-        .clk_proc          (clk_proc),
-        .rst_proc          (rst_proc),
-        .proc_hold         (proc_hold),
-        .proc_flush        (proc_flush),
-        .write_enable      (write_enable),
-        .write_address     (write_address),
-        .write_data        (write_data),
-        .commit_valid      (commit_valid),
-        .commit_descriptor (commit_descriptor),
-        .slot_returned     (slot_returned),
-        .config_proc       (config_proc),
-        .clk_eth_tx        (clk_eth_tx),
-        .rst_eth_tx        (rst_eth_tx),
-        .eth_hold          (eth_hold),
-        .queue_valid       (queue_valid),
-        .queue_descriptor  (queue_descriptor),
-        .queue_pop         (queue_pop),
-        .read_address      (read_address),
-        .read_data         (read_data),
-        .slot_done         (slot_done),
-        .slot_done_index   (slot_done_index),
-        .config_allowed    (config_allowed),
-        .config_valid      (config_valid),
-        .config_eth        (config_eth)
+        .clk_proc            (clk_proc),
+        .rst_proc            (rst_proc),
+        .proc_hold           (proc_hold),
+        .proc_flush          (proc_flush),
+        .write_enable        (write_enable),
+        .write_address       (write_address),
+        .write_data          (write_data),
+        .commit_valid        (commit_valid),
+        .commit_descriptor   (commit_descriptor),
+        .slot_returned       (slot_returned),
+        .config_proc         (config_proc),
+        .reply_write_enable  (reply_write_enable),
+        .reply_write_address (reply_write_address),
+        .reply_write_data    (reply_write_data),
+        .reply_send          (reply_send),
+        .reply_ready         (reply_ready),
+        .clk_eth_tx          (clk_eth_tx),
+        .rst_eth_tx          (rst_eth_tx),
+        .eth_hold            (eth_hold),
+        .queue_valid         (queue_valid),
+        .queue_descriptor    (queue_descriptor),
+        .queue_pop           (queue_pop),
+        .read_address        (read_address),
+        .read_data           (read_data),
+        .slot_done           (slot_done),
+        .slot_done_index     (slot_done_index),
+        .config_allowed      (config_allowed),
+        .config_valid        (config_valid),
+        .config_eth          (config_eth),
+        .reply_pending       (reply_pending),
+        .reply_done          (reply_done),
+        .reply_read_address  (reply_read_address),
+        .reply_read_data     (reply_read_data)
     );
 
     eth_transmit #(
         .SLOT_BITS (SLOT_BITS),
         .WORD_BITS (WORD_BITS)
     ) u_transmit (
-        .clk               (clk_eth_tx),
-        .rst               (rst_eth_tx),
-        .hold              (eth_hold),
-        .queue_valid       (queue_valid),
-        .queue_descriptor  (queue_descriptor),
-        .queue_pop         (queue_pop),
-        .read_address      (read_address),
-        .read_data         (read_data),
-        .slot_done         (slot_done),
-        .slot_done_index   (slot_done_index),
-        .config_allowed    (config_allowed),
-        .config_valid      (config_valid),
-        .config_eth        (config_eth),
-        .txd_rise          (txd_rise),
-        .txd_fall          (txd_fall),
-        .tx_ctl_rise       (tx_ctl_rise),
-        .tx_ctl_fall       (tx_ctl_fall)
+        .clk                 (clk_eth_tx),
+        .rst                 (rst_eth_tx),
+        .hold                (eth_hold),
+        .queue_valid         (queue_valid),
+        .queue_descriptor    (queue_descriptor),
+        .queue_pop           (queue_pop),
+        .read_address        (read_address),
+        .read_data           (read_data),
+        .slot_done           (slot_done),
+        .slot_done_index     (slot_done_index),
+        .config_allowed      (config_allowed),
+        .config_valid        (config_valid),
+        .config_eth          (config_eth),
+        .reply_pending       (reply_pending),
+        .reply_done          (reply_done),
+        .reply_read_address  (reply_read_address),
+        .reply_read_data     (reply_read_data),
+        .reply_slot          (reply_slot),
+        .reply_mac           (reply_mac),
+        .reply_ip            (reply_ip),
+        .reply_port          (reply_port),
+        .reply_session       (reply_session),
+        .reply_sequence      (reply_sequence),
+        .reply_count         (reply_count),
+        .answer_busy         (answer_busy),
+        .answer_available    (answer_available),
+        .answer_base         (answer_base),
+        .answer_address      (answer_address),
+        .answer_data         (answer_data),
+        .answer_release      (answer_release),
+        .answer_length       (answer_length),
+        .txd_rise            (txd_rise),
+        .txd_fall            (txd_fall),
+        .tx_ctl_rise         (tx_ctl_rise),
+        .tx_ctl_fall         (tx_ctl_fall)
     );
 
 endmodule

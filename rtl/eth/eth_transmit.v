@@ -1,5 +1,5 @@
 // =============================================================================
-// eth_transmit.v : UDP beam frames onto the RGMII transmit nibbles
+// eth_transmit.v : beam, reply and answer frames onto the RGMII nibbles
 // =============================================================================
 
 module eth_transmit #(
@@ -20,7 +20,29 @@ module eth_transmit #(
 
     output wire                               config_allowed,
     input  wire                               config_valid,
-    input  wire [201:0]                       config_eth,
+    input  wire [217:0]                       config_eth,
+
+    // register replies, header held in clk_proc while the reply is pending
+    input  wire                               reply_pending,
+    output reg                                reply_done,
+    output wire [9:0]                         reply_read_address,
+    input  wire [15:0]                        reply_read_data,
+    input  wire                               reply_slot,
+    input  wire [47:0]                        reply_mac,
+    input  wire [31:0]                        reply_ip,
+    input  wire [15:0]                        reply_port,
+    input  wire [31:0]                        reply_session,
+    input  wire [31:0]                        reply_sequence,
+    input  wire [7:0]                         reply_count,
+
+    // ARP and echo answers
+    output wire                               answer_busy,
+    input  wire                               answer_available,
+    input  wire [10:0]                        answer_base,
+    output reg  [10:0]                        answer_address,
+    input  wire [7:0]                         answer_data,
+    output reg                                answer_release,
+    output reg  [11:0]                        answer_length,
 
     output wire [3:0]                         txd_rise,
     output wire [3:0]                         txd_fall,
@@ -32,6 +54,8 @@ module eth_transmit #(
 
     // Wire byte positions, counted from the first preamble byte
     localparam [10:0] HEADER_END  = 11'd66;
+    localparam [10:0] REPLY_END   = 11'd62;
+    localparam [10:0] ANSWER_END  = 11'd8;
     localparam [10:0] MINIMUM_END = 11'd68;
     localparam [3:0]  GAP_LAST    = 4'd11;
 
@@ -59,6 +83,7 @@ module eth_transmit #(
     wire [15:0] source_port = config_eth[175:160];
     wire [15:0] dest_port   = config_eth[191:176];
     wire [9:0]  records     = config_eth[201:192];
+    wire [15:0] reply_from  = config_eth[217:202];
 
     // -------------------------------------------------------------------------
     // Head descriptor
@@ -86,7 +111,7 @@ module eth_transmit #(
 
     reg  active;
     reg  [3:0] gap;
-    wire start = !active && (gap == GAP_LAST) && (head_stage == 2'd3) && config_valid && !hold;
+    wire start_beam;
 
     assign queue_pop = (head_stage == 2'd0) && queue_valid && !rst;
 
@@ -117,8 +142,162 @@ module eth_transmit #(
                     head_before_last <= (head_short ? MINIMUM_END : head_payload_end) + 11'd2;
                     head_stage       <= 2'd3;
                 end
-                default: if (start)
+                default: if (start_beam)
                     head_stage <= 2'd0;
+            endcase
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Reply lengths
+    // -------------------------------------------------------------------------
+
+    // The reply header and count are held still while a reply is pending, so
+    // these follow them a cycle behind and are settled before it is seen.
+    wire [10:0] reply_bytes = {reply_count, 3'b000};
+
+    reg [10:0] reply_payload_end;
+    reg [10:0] reply_before_last;
+    reg [15:0] reply_udp_length;
+    reg [15:0] reply_ip_length;
+
+    always @(posedge clk) begin
+        reply_payload_end <= REPLY_END + reply_bytes;
+        reply_before_last <= REPLY_END + reply_bytes + 11'd2;
+        reply_udp_length  <= 16'd20 + {5'd0, reply_bytes};
+        reply_ip_length   <= 16'd40 + {5'd0, reply_bytes};
+    end
+
+    // -------------------------------------------------------------------------
+    // Answer head
+    // -------------------------------------------------------------------------
+
+    // The four-byte prefix of the next answer is read ahead: the IPv4 flag
+    // and length, then the header sum without identification. The ring is
+    // told the record is in use from the first read until the frame has been
+    // sent, so a reset on the receive side waits for it.
+    localparam [3:0] ANSWER_READY = 4'd8;
+
+    reg [3:0]  answer_stage;
+    reg        answer_ip;
+    reg [10:0] answer_size;
+    reg [15:0] answer_partial;
+    reg [10:0] answer_payload_end;
+    reg [10:0] answer_frame_end;
+    reg [10:0] answer_before_last;
+
+    reg        frame_beam;
+    reg        frame_reply;
+    reg        frame_answer;
+    reg        frame_answer_ip;
+
+    assign answer_busy = answer_stage != 4'd0;
+
+    // -------------------------------------------------------------------------
+    // Frame choice
+    // -------------------------------------------------------------------------
+
+    // Beam and ping status packets have strict priority. A reply or answer
+    // starts only when no beam packet is queued, and the two take turns.
+    // After one of them, the link carries no other for as many byte times as
+    // it lasted, so together they use at most half of the link. The choice is
+    // registered a cycle ahead of the start, because the start loads the
+    // whole frame state. A beam packet queued in that cycle waits for the
+    // frame, as one queued during it would.
+    reg        turn_answer;
+    reg [10:0] pace;
+    reg        go_beam;
+    reg        go_reply;
+    reg        go_answer;
+    reg        go_frame;
+
+    wire beam_waiting  = queue_valid || (head_stage != 2'd0);
+    wire answer_ready  = answer_stage == ANSWER_READY;
+    wire idle          = !active && (gap >= GAP_LAST - 4'd1) && config_valid;
+    wire other_allowed = idle && !beam_waiting && (pace == 11'd0);
+    assign start_beam  = go_beam && !hold;
+    wire start_reply   = go_reply && !hold;
+    wire start_answer  = go_answer && !hold;
+    wire start         = go_frame && !hold;
+
+    always @(posedge clk) begin
+        if (rst || hold || start) begin
+            go_beam   <= 1'b0;
+            go_reply  <= 1'b0;
+            go_answer <= 1'b0;
+            go_frame  <= 1'b0;
+        end else begin
+            go_beam   <= idle && (head_stage == 2'd3);
+            go_reply  <= other_allowed && reply_pending && (!answer_ready || !turn_answer);
+            go_answer <= other_allowed && answer_ready && (!reply_pending || turn_answer);
+            go_frame  <= (idle && (head_stage == 2'd3)) ||
+                         (other_allowed && (reply_pending || answer_ready));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            turn_answer <= 1'b0;
+            pace        <= 11'd0;
+        end else begin
+            if (start_reply)
+                turn_answer <= 1'b1;
+            else if (start_answer)
+                turn_answer <= 1'b0;
+
+            if (start_reply)
+                pace <= reply_before_last;
+            else if (start_answer)
+                pace <= answer_before_last;
+            else if (pace != 11'd0 && !(active && !frame_beam))
+                pace <= pace - 11'd1;
+        end
+    end
+
+    // Answer head reads
+    wire [10:0] answer_end_raw = ANSWER_END + answer_size;
+
+    always @(posedge clk) begin
+        if (rst || answer_release) begin
+            answer_stage <= 4'd0;
+        end else if (active && frame_answer) begin
+            answer_address <= answer_address + 11'd1;
+        end else begin
+            case (answer_stage)
+                4'd0: if (answer_available) begin
+                    answer_address <= answer_base;
+                    answer_stage   <= 4'd1;
+                end
+                4'd3: begin
+                    answer_ip          <= answer_data[7];
+                    answer_size[10:8]  <= answer_data[2:0];
+                    answer_address     <= answer_address + 11'd1;
+                    answer_stage       <= 4'd4;
+                end
+                4'd4: begin
+                    answer_size[7:0]   <= answer_data;
+                    answer_stage       <= 4'd5;
+                end
+                4'd5: begin
+                    answer_partial[15:8] <= answer_data;
+                    answer_stage         <= 4'd6;
+                end
+                4'd6: begin
+                    answer_partial[7:0]  <= answer_data;
+                    answer_payload_end   <= answer_end_raw;
+                    answer_stage         <= 4'd7;
+                end
+                4'd7: begin
+                    answer_frame_end   <= (answer_payload_end < MINIMUM_END) ? MINIMUM_END : answer_payload_end;
+                    answer_before_last <= ((answer_payload_end < MINIMUM_END) ? MINIMUM_END : answer_payload_end) + 11'd2;
+                    answer_stage       <= ANSWER_READY;
+                end
+                ANSWER_READY: if (start_answer)
+                    answer_address <= answer_base - 11'd3;
+                default: begin
+                    answer_address <= answer_address + 11'd1;
+                    answer_stage   <= answer_stage + 4'd1;
+                end
             endcase
         end
     end
@@ -136,67 +315,118 @@ module eth_transmit #(
     reg [15:0]           frame_range;
     reg [3:0]            frame_samples;
     reg [3:0]            frame_flags;
+    reg [10:0]           header_end;
     reg [10:0]           payload_end;
     reg [10:0]           frame_end;
     reg [10:0]           before_last;
     reg                  at_last;
     reg [15:0]           ip_length;
     reg [15:0]           udp_length;
+    reg                  frame_reply_slot;
+    reg [47:0]           frame_dest_mac;
+    reg [31:0]           frame_dest_ip;
+    reg [15:0]           frame_source_port;
+    reg [15:0]           frame_dest_port;
 
     reg [15:0]           identification;
     reg [31:0]           sequence_number;
 
     // The word address runs one byte ahead of index, because the slot read
     // takes two cycles (block RAM array and output register).
-    assign config_allowed = !active;
-    assign read_address   = {frame_slot, word};
+    assign config_allowed     = !active;
+    assign read_address       = {frame_slot, word};
+    assign reply_read_address = {frame_reply_slot, word};
+
+    // The frame parameters load with the registered choice, whether or not
+    // a hold stops the start, so no hold or start term sits in front of them.
+    // A choice is only made while no frame is active.
+    always @(posedge clk) begin
+        if (go_frame) begin
+            frame_beam      <= go_beam;
+            frame_reply     <= go_reply;
+            frame_answer    <= go_answer;
+            frame_answer_ip <= go_answer && answer_ip;
+            if (go_beam) begin
+                frame_slot    <= head_slot;
+                frame_type    <= head_type;
+                frame_ping    <= head_ping;
+                frame_range   <= head_range;
+                frame_samples <= head_samples;
+                frame_flags   <= head_flags;
+                header_end    <= HEADER_END;
+                payload_end   <= head_payload_end;
+                frame_end     <= head_frame_end;
+                before_last   <= head_before_last;
+                udp_length    <= head_udp_length;
+                ip_length     <= head_ip_length;
+            end else if (go_reply) begin
+                header_end    <= REPLY_END;
+                payload_end   <= reply_payload_end;
+                frame_end     <= reply_payload_end;
+                before_last   <= reply_before_last;
+                udp_length    <= reply_udp_length;
+                ip_length     <= reply_ip_length;
+            end else begin
+                header_end    <= ANSWER_END;
+                payload_end   <= answer_payload_end;
+                frame_end     <= answer_frame_end;
+                before_last   <= answer_before_last;
+            end
+            frame_reply_slot  <= reply_slot;
+            frame_dest_mac    <= go_beam ? host_mac    : reply_mac;
+            frame_dest_ip     <= go_beam ? host_ip     : reply_ip;
+            frame_source_port <= go_beam ? source_port : reply_from;
+            frame_dest_port   <= go_beam ? dest_port   : reply_port;
+        end
+    end
 
     always @(posedge clk) begin
-        slot_done <= 1'b0;
+        slot_done      <= 1'b0;
+        reply_done     <= 1'b0;
+        answer_release <= 1'b0;
 
         if (rst || hold) begin
-            active <= 1'b0;
-            gap    <= 4'd0;
+            // An answer cut by a hold of the output buffer alone is dropped,
+            // so the ring does not wait for it.
+            answer_release <= active && frame_answer && !rst;
+            active         <= 1'b0;
+            gap            <= 4'd0;
         end else if (start) begin
-            active        <= 1'b1;
-            index         <= 11'd0;
-            word          <= {WORD_BITS{1'b0}};
-            frame_slot    <= head_slot;
-            frame_type    <= head_type;
-            frame_ping    <= head_ping;
-            frame_range   <= head_range;
-            frame_samples <= head_samples;
-            frame_flags   <= head_flags;
-            payload_end   <= head_payload_end;
-            frame_end     <= head_frame_end;
-            before_last   <= head_before_last;
-            at_last       <= 1'b0;
-            udp_length    <= head_udp_length;
-            ip_length     <= head_ip_length;
+            active          <= 1'b1;
+            index           <= 11'd0;
+            word            <= {WORD_BITS{1'b0}};
+            at_last         <= 1'b0;
         end else if (active) begin
             index   <= index + 11'd1;
             at_last <= index == before_last;
-            if (index >= HEADER_END && !index[0])
+            if (index >= header_end && !index[0])
                 word <= word + {{(WORD_BITS-1){1'b0}}, 1'b1};
             if (at_last) begin
-                active    <= 1'b0;
-                gap       <= 4'd0;
-                slot_done <= 1'b1;
+                active         <= 1'b0;
+                gap            <= 4'd0;
+                slot_done      <= frame_beam;
+                reply_done     <= frame_reply;
+                answer_release <= frame_answer;
             end
         end else if (gap != GAP_LAST) begin
             gap <= gap + 4'd1;
         end
 
         slot_done_index <= frame_slot;
+        answer_length   <= {1'b0, answer_size} + 12'd4;
     end
 
+    // Every IPv4 frame counts in the identification, beam packets alone in
+    // the sequence number.
     always @(posedge clk) begin
         if (rst || hold) begin
             identification  <= 16'd0;
             sequence_number <= 32'd0;
         end else if (active && at_last) begin
-            identification  <= identification + 16'd1;
-            sequence_number <= sequence_number + 32'd1;
+            if (!frame_answer || frame_answer_ip)
+                identification <= identification + 16'd1;
+            if (frame_beam)
+                sequence_number <= sequence_number + 32'd1;
         end
     end
 
@@ -204,7 +434,8 @@ module eth_transmit #(
     // IPv4 header checksum
     // -------------------------------------------------------------------------
 
-    // Version, flags, TTL and protocol words sum to 0xC511. The pipeline runs
+    // Version, flags, TTL and protocol words sum to 0xC511. An echo answer
+    // brings its own sum without the identification. The pipeline runs
     // freely and settles within five cycles of the frame start, well before
     // the checksum bytes.
     reg [16:0] sum_source;
@@ -217,11 +448,13 @@ module eth_transmit #(
     reg [15:0] checksum;
 
     always @(posedge clk) begin
-        sum_source  <= {1'b0, source_ip[31:16]} + {1'b0, source_ip[15:0]};
-        sum_host    <= {1'b0, host_ip[31:16]} + {1'b0, host_ip[15:0]};
-        sum_frame   <= {1'b0, ip_length} + {1'b0, identification};
+        sum_source  <= frame_answer ? {1'b0, answer_partial} :
+                                      {1'b0, source_ip[31:16]} + {1'b0, source_ip[15:0]};
+        sum_host    <= frame_answer ? 17'd0 :
+                                      {1'b0, frame_dest_ip[31:16]} + {1'b0, frame_dest_ip[15:0]};
+        sum_frame   <= {1'b0, frame_answer ? 16'd0 : ip_length} + {1'b0, identification};
         sum_address <= {1'b0, sum_source} + {1'b0, sum_host};
-        sum_fixed   <= {1'b0, sum_frame} + 18'h0C511;
+        sum_fixed   <= {1'b0, sum_frame} + (frame_answer ? 18'h00000 : 18'h0C511);
         sum_total   <= {1'b0, sum_address} + {1'b0, sum_fixed};
         sum_folded  <= {1'b0, sum_total[15:0]} + {14'd0, sum_total[18:16]};
         checksum    <= ~(sum_folded[15:0] + {15'd0, sum_folded[16]});
@@ -239,12 +472,12 @@ module eth_transmit #(
                 7'd4, 7'd5, 7'd6:  header_byte = 8'h55;
                 7'd7:              header_byte = 8'hD5;
                 // Ethernet II
-                7'd8:              header_byte = host_mac[47:40];
-                7'd9:              header_byte = host_mac[39:32];
-                7'd10:             header_byte = host_mac[31:24];
-                7'd11:             header_byte = host_mac[23:16];
-                7'd12:             header_byte = host_mac[15:8];
-                7'd13:             header_byte = host_mac[7:0];
+                7'd8:              header_byte = frame_dest_mac[47:40];
+                7'd9:              header_byte = frame_dest_mac[39:32];
+                7'd10:             header_byte = frame_dest_mac[31:24];
+                7'd11:             header_byte = frame_dest_mac[23:16];
+                7'd12:             header_byte = frame_dest_mac[15:8];
+                7'd13:             header_byte = frame_dest_mac[7:0];
                 7'd14:             header_byte = source_mac[47:40];
                 7'd15:             header_byte = source_mac[39:32];
                 7'd16:             header_byte = source_mac[31:24];
@@ -270,29 +503,29 @@ module eth_transmit #(
                 7'd35:             header_byte = source_ip[23:16];
                 7'd36:             header_byte = source_ip[15:8];
                 7'd37:             header_byte = source_ip[7:0];
-                7'd38:             header_byte = host_ip[31:24];
-                7'd39:             header_byte = host_ip[23:16];
-                7'd40:             header_byte = host_ip[15:8];
-                7'd41:             header_byte = host_ip[7:0];
+                7'd38:             header_byte = frame_dest_ip[31:24];
+                7'd39:             header_byte = frame_dest_ip[23:16];
+                7'd40:             header_byte = frame_dest_ip[15:8];
+                7'd41:             header_byte = frame_dest_ip[7:0];
                 // UDP
-                7'd42:             header_byte = source_port[15:8];
-                7'd43:             header_byte = source_port[7:0];
-                7'd44:             header_byte = dest_port[15:8];
-                7'd45:             header_byte = dest_port[7:0];
+                7'd42:             header_byte = frame_source_port[15:8];
+                7'd43:             header_byte = frame_source_port[7:0];
+                7'd44:             header_byte = frame_dest_port[15:8];
+                7'd45:             header_byte = frame_dest_port[7:0];
                 7'd46:             header_byte = udp_length[15:8];
                 7'd47:             header_byte = udp_length[7:0];
-                // beam packet header
-                7'd50:             header_byte = 8'h01;
-                7'd51:             header_byte = {6'd0, frame_type};
-                7'd52:             header_byte = {6'd0, records[9:8]};
-                7'd53:             header_byte = records[7:0];
-                7'd54:             header_byte = frame_ping[15:8];
-                7'd55:             header_byte = frame_ping[7:0];
-                7'd56:             header_byte = frame_range[15:8];
-                7'd57:             header_byte = frame_range[7:0];
-                7'd58:             header_byte = {4'd0, frame_samples};
-                7'd59:             header_byte = {4'd0, frame_flags};
-                7'd61:             header_byte = 8'h10;
+                // beam packet header, or the reply header up to position 61
+                7'd50:             header_byte = frame_reply ? reply_session[31:24]  : 8'h01;
+                7'd51:             header_byte = frame_reply ? reply_session[23:16]  : {6'd0, frame_type};
+                7'd52:             header_byte = frame_reply ? reply_session[15:8]   : {6'd0, records[9:8]};
+                7'd53:             header_byte = frame_reply ? reply_session[7:0]    : records[7:0];
+                7'd54:             header_byte = frame_reply ? reply_sequence[31:24] : frame_ping[15:8];
+                7'd55:             header_byte = frame_reply ? reply_sequence[23:16] : frame_ping[7:0];
+                7'd56:             header_byte = frame_reply ? reply_sequence[15:8]  : frame_range[15:8];
+                7'd57:             header_byte = frame_reply ? reply_sequence[7:0]   : frame_range[7:0];
+                7'd58:             header_byte = frame_reply ? 8'h00                 : {4'd0, frame_samples};
+                7'd59:             header_byte = frame_reply ? reply_count           : {4'd0, frame_flags};
+                7'd61:             header_byte = frame_reply ? 8'h00                 : 8'h10;
                 7'd62:             header_byte = sequence_number[31:24];
                 7'd63:             header_byte = sequence_number[23:16];
                 7'd64:             header_byte = sequence_number[15:8];
@@ -353,12 +586,20 @@ module eth_transmit #(
 
     wire [1:0] fcs_lane = index[1:0] - frame_end[1:0];
 
+    // An echo answer takes its identification and header checksum from the
+    // header bytes, and the rest of the frame from the answer ring.
+    wire answer_field = frame_answer_ip && index[10:6] == 5'd0 &&
+                        (index[5:0] == 6'd26 || index[5:0] == 6'd27 ||
+                         index[5:0] == 6'd32 || index[5:0] == 6'd33);
+
+    wire [15:0] record_word = frame_reply ? reply_read_data : read_data;
+
     always @(posedge clk) begin
         b_header <= group_byte;
         b_low    <= index[0];
         b_crc    <= (index >= 11'd8) && (index < frame_end);
         b_lane   <= fcs_lane;
-        if (index < HEADER_END)
+        if (index < header_end || answer_field)
             b_kind <= KIND_HEADER;
         else if (index < payload_end)
             b_kind <= KIND_RECORD;
@@ -372,7 +613,8 @@ module eth_transmit #(
         c_lane <= b_lane;
         case (b_kind)
             KIND_HEADER: c_byte <= b_header;
-            KIND_RECORD: c_byte <= b_low ? read_data[7:0] : read_data[15:8];
+            KIND_RECORD: c_byte <= frame_answer ? answer_data :
+                                   b_low        ? record_word[7:0] : record_word[15:8];
             default:     c_byte <= 8'h00;
         endcase
 

@@ -1,5 +1,5 @@
 // =============================================================================
-// output_buffer.v : dual-clock packet slots, queue and configuration
+// output_buffer.v : dual-clock packet and reply slots, queue and configuration
 // =============================================================================
 
 module output_buffer #(
@@ -18,6 +18,11 @@ module output_buffer #(
     input  wire [SLOT_BITS+WORD_BITS+42:0]    commit_descriptor,
     output reg  [(1<<SLOT_BITS)-1:0]          slot_returned,
     input  wire [CONFIG_BITS-1:0]             config_proc,
+    input  wire                               reply_write_enable,
+    input  wire [9:0]                         reply_write_address,
+    input  wire [15:0]                        reply_write_data,
+    input  wire                               reply_send,
+    output wire                               reply_ready,
 
     input  wire                               clk_eth_tx,
     input  wire                               rst_eth_tx,
@@ -31,7 +36,11 @@ module output_buffer #(
     input  wire [SLOT_BITS-1:0]               slot_done_index,
     input  wire                               config_allowed,
     output reg                                config_valid,
-    output reg  [CONFIG_BITS-1:0]             config_eth
+    output reg  [CONFIG_BITS-1:0]             config_eth,
+    output wire                               reply_pending,
+    input  wire                               reply_done,
+    input  wire [9:0]                         reply_read_address,
+    output wire [15:0]                        reply_read_data
 );
 
     localparam SLOTS     = 1 << SLOT_BITS;
@@ -181,6 +190,61 @@ module output_buffer #(
             returned_seen <= returned_seen ^ returned_first;
             slot_returned <= returned_first;
         end
+    end
+
+    // -------------------------------------------------------------------------
+    // Register replies
+    // -------------------------------------------------------------------------
+
+    // Two reply slots of their own, 512 words each, so replies never take a
+    // beam slot. One reply is in flight at a time. Its header is held in
+    // clk_proc until the transmitter hands the reply back, and a reply lost
+    // to a reset is simply no longer in flight.
+
+    block_memory #(
+        .WIDTH        (16),
+        .ADDRESS_BITS (10)
+    ) u_reply_slots (
+        .clk_write     (clk_proc),
+        .write_enable  (reply_write_enable),
+        .write_address (reply_write_address),
+        .write_data    (reply_write_data),
+        .clk_read      (clk_eth_tx),
+        .read_address  (reply_read_address),
+        .read_data     (reply_read_data)
+    );
+
+    reg reply_toggle;
+    reg reply_returned;
+
+    (* async_reg = "true" *) reg [1:0] reply_request_chain;
+    (* async_reg = "true" *) reg [1:0] reply_return_chain;
+
+    assign reply_ready   = !proc_hold && reply_toggle == reply_return_chain[1];
+    assign reply_pending = !eth_hold && reply_request_chain[1] != reply_returned;
+
+    always @(posedge clk_proc) begin
+        if (proc_hold)
+            reply_return_chain <= 2'b00;
+        else
+            reply_return_chain <= {reply_return_chain[0], reply_returned};
+
+        if (proc_clear)
+            reply_toggle <= 1'b0;
+        else if (reply_send && reply_ready)
+            reply_toggle <= ~reply_toggle;
+    end
+
+    always @(posedge clk_eth_tx) begin
+        if (eth_hold)
+            reply_request_chain <= 2'b00;
+        else
+            reply_request_chain <= {reply_request_chain[0], reply_toggle};
+
+        if (eth_clear)
+            reply_returned <= 1'b0;
+        else if (reply_done && reply_pending)
+            reply_returned <= reply_request_chain[1];
     end
 
     // -------------------------------------------------------------------------

@@ -22,10 +22,12 @@ module io_cells (
     output wire [3:0]  rgmii_txd,
     output wire        rgmii_tx_ctl,
 
-    // RGMII receive
+    // RGMII receive, {RX_CTL, RXD} at each edge
     input  wire        rgmii_rxc,
     input  wire [3:0]  rgmii_rxd,
     input  wire        rgmii_rx_ctl,
+    output wire [4:0]  rx_rise,
+    output wire [4:0]  rx_fall,
 
     // SDRAM clock
     input  wire        clk_sdram_pin,
@@ -116,20 +118,30 @@ module io_cells (
     // -------------------------------------------------------------------------
     // RGMII receive
     // -------------------------------------------------------------------------
-    // The receive path is not built. The capture cells are kept so that the
-    // RXC clock net and the pin-to-cell delays are placed and routed.
+    // The PHY delays RXC (RGMII-RXID). The data delays are fixed at zero taps
+    // and are kept so that the receive budget can move the sampling point
+    // against the RXC insertion delay without a change of pins or cells.
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [4:0] rx_rise;
-    wire [4:0] rx_fall;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [4:0] rx_pins = {rgmii_rx_ctl, rgmii_rxd};
 
     generate
         for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : g_rx
-            (* keep *)
+            wire delayed;
+
+            DELAYF #(
+                .DEL_MODE  ("USER_DEFINED"),
+                .DEL_VALUE (0)
+            ) u_delay (
+                .A         (rx_pins[bit_index]),
+                .LOADN     (1'b1),
+                .MOVE      (1'b0),
+                .DIRECTION (1'b0),
+                .Z         (delayed),
+                .CFLAG     ()
+            );
+
             IDDRX1F u_rx (
-                .D    (rx_pins[bit_index]),
+                .D    (delayed),
                 .SCLK (rgmii_rxc),
                 .RST  (1'b0),
                 .Q0   (rx_rise[bit_index]),

@@ -115,6 +115,8 @@ module shell (
     // -------------------------------------------------------------------------
 
     wire [9:0] lane_bits;
+    wire [4:0] rx_rise;
+    wire [4:0] rx_fall;
     wire [3:0] txd_rise;
     wire [3:0] txd_fall;
     wire       tx_ctl_rise;
@@ -138,6 +140,8 @@ module shell (
         .rgmii_rxc     (rgmii_rxc),
         .rgmii_rxd     (rgmii_rxd),
         .rgmii_rx_ctl  (rgmii_rx_ctl),
+        .rx_rise       (rx_rise),
+        .rx_fall       (rx_fall),
         .clk_sdram_pin (clk_sdram_pin),
         .sdram_clk     (sdram_clk)
     );
@@ -203,6 +207,8 @@ module shell (
     wire        loss_event;
     wire [7:0]  loss_cause;
     wire [31:0] ping_count;
+    wire        outage_valid;
+    wire [15:0] outage_ping;
 
     conditioning u_conditioning (
         .clk          (clk_proc),
@@ -245,7 +251,9 @@ module shell (
         .link_loss_cause  (link_loss_cause),
         .loss_event       (loss_event),
         .loss_cause       (loss_cause),
-        .ping_count       (ping_count)
+        .ping_count       (ping_count),
+        .outage_valid     (outage_valid),
+        .outage_ping      (outage_ping)
     );
 
     // -------------------------------------------------------------------------
@@ -261,52 +269,187 @@ module shell (
     wire [31:0] packets_sent;
     wire [31:0] packets_dropped;
 
+    // register replies and ARP and echo answers
+    wire [15:0] register_port;
+    wire        reply_write_enable;
+    wire [9:0]  reply_write_address;
+    wire [15:0] reply_write_data;
+    wire        reply_ready;
+    wire        reply_send;
+    wire        reply_slot;
+    wire [47:0] reply_mac;
+    wire [31:0] reply_ip;
+    wire [15:0] reply_port;
+    wire [31:0] reply_session;
+    wire [31:0] reply_sequence;
+    wire [7:0]  reply_count;
+    wire        answer_busy;
+    wire        answer_available;
+    wire [10:0] answer_base;
+    wire [10:0] answer_address;
+    wire [7:0]  answer_data;
+    wire        answer_release;
+    wire [11:0] answer_length;
+
     beam_output u_beam_output (
-        .clk_proc         (clk_proc),
-        .rst_proc         (rst_proc),
-        .beam_valid       (beam_valid),
-        .beam_type        (beam_type),
-        .beam_data        (beam_data),
-        .beam_last        (beam_last),
-        .beam_desc        (beam_desc),
-        .layout_records   (layout_records),
-        .layout_samples   (layout_samples),
-        .layout_types     (layout_types),
-        .source_mac       (source_mac),
-        .host_mac         (host_mac),
-        .source_ip        (source_ip),
-        .host_ip          (host_ip),
-        .beam_source_port (beam_source_port),
-        .beam_dest_port   (beam_dest_port),
-        .packets_sent     (packets_sent),
-        .packets_dropped  (packets_dropped),
-        .clk_eth_tx       (clk_eth_tx),
-        .rst_eth_tx       (rst_eth_tx),
-        .txd_rise         (txd_rise),
-        .txd_fall         (txd_fall),
-        .tx_ctl_rise      (tx_ctl_rise),
-        .tx_ctl_fall      (tx_ctl_fall)
+        .clk_proc            (clk_proc),
+        .rst_proc            (rst_proc),
+        .beam_valid          (beam_valid),
+        .beam_type           (beam_type),
+        .beam_data           (beam_data),
+        .beam_last           (beam_last),
+        .beam_desc           (beam_desc),
+        .layout_records      (layout_records),
+        .layout_samples      (layout_samples),
+        .layout_types        (layout_types),
+        .outage_valid        (outage_valid),
+        .outage_ping         (outage_ping),
+        .source_mac          (source_mac),
+        .host_mac            (host_mac),
+        .source_ip           (source_ip),
+        .host_ip             (host_ip),
+        .beam_source_port    (beam_source_port),
+        .beam_dest_port      (beam_dest_port),
+        .packets_sent        (packets_sent),
+        .packets_dropped     (packets_dropped),
+        .register_port       (register_port),
+        .reply_write_enable  (reply_write_enable),
+        .reply_write_address (reply_write_address),
+        .reply_write_data    (reply_write_data),
+        .reply_send          (reply_send),
+        .reply_ready         (reply_ready),
+        .reply_slot          (reply_slot),
+        .reply_mac           (reply_mac),
+        .reply_ip            (reply_ip),
+        .reply_port          (reply_port),
+        .reply_session       (reply_session),
+        .reply_sequence      (reply_sequence),
+        .reply_count         (reply_count),
+        .clk_eth_tx          (clk_eth_tx),
+        .rst_eth_tx          (rst_eth_tx),
+        .txd_rise            (txd_rise),
+        .txd_fall            (txd_fall),
+        .tx_ctl_rise         (tx_ctl_rise),
+        .tx_ctl_fall         (tx_ctl_fall),
+        .answer_busy         (answer_busy),
+        .answer_available    (answer_available),
+        .answer_base         (answer_base),
+        .answer_address      (answer_address),
+        .answer_data         (answer_data),
+        .answer_release      (answer_release),
+        .answer_length       (answer_length)
+    );
+
+    // -------------------------------------------------------------------------
+    // Ethernet receive and register access
+    // -------------------------------------------------------------------------
+
+    // The receive domain runs on RXC straight from its pin. It is reset while
+    // the Ethernet PLL is unlocked, and its release waits for RXC to run.
+    wire clk_eth_rx = rgmii_rxc;
+    wire rst_eth_rx;
+
+    reset_sync u_rst_eth_rx (
+        .clk  (clk_eth_rx),
+        .arst (~eth_pll_locked),
+        .rst  (rst_eth_rx)
+    );
+
+    wire        request_busy;
+    wire        request_available;
+    wire [9:0]  request_base;
+    wire [9:0]  request_address;
+    wire [31:0] request_data;
+    wire        request_release;
+    wire [10:0] request_length;
+
+    // The register map has no receive counters yet
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] frames_bad;
+    wire [31:0] frames_dropped;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    eth_receive u_eth_receive (
+        .clk_eth_rx        (clk_eth_rx),
+        .rst_eth_rx        (rst_eth_rx),
+        .rx_rise           (rx_rise),
+        .rx_fall           (rx_fall),
+        .clk_proc          (clk_proc),
+        .rst_proc          (rst_proc),
+        .source_mac        (source_mac),
+        .source_ip         (source_ip),
+        .register_port     (register_port),
+        .frames_bad        (frames_bad),
+        .frames_dropped    (frames_dropped),
+        .request_busy      (request_busy),
+        .request_available (request_available),
+        .request_base      (request_base),
+        .request_address   (request_address),
+        .request_data      (request_data),
+        .request_release   (request_release),
+        .request_length    (request_length),
+        .clk_eth_tx        (clk_eth_tx),
+        .rst_eth_tx        (rst_eth_tx),
+        .answer_busy       (answer_busy),
+        .answer_available  (answer_available),
+        .answer_base       (answer_base),
+        .answer_address    (answer_address),
+        .answer_data       (answer_data),
+        .answer_release    (answer_release),
+        .answer_length     (answer_length)
+    );
+
+    wire        bus_write;
+    wire        bus_read;
+    wire [15:0] bus_addr;
+    wire [31:0] bus_wdata;
+    wire        bus_ack;
+    wire [1:0]  bus_status;
+    wire [31:0] bus_rdata;
+
+    register_access u_register_access (
+        .clk                 (clk_proc),
+        .rst                 (rst_proc),
+        .request_busy        (request_busy),
+        .request_available   (request_available),
+        .request_base        (request_base),
+        .request_address     (request_address),
+        .request_data        (request_data),
+        .request_release     (request_release),
+        .request_length      (request_length),
+        .bus_write           (bus_write),
+        .bus_read            (bus_read),
+        .bus_addr            (bus_addr),
+        .bus_wdata           (bus_wdata),
+        .bus_ack             (bus_ack),
+        .bus_status          (bus_status),
+        .bus_rdata           (bus_rdata),
+        .register_port       (register_port),
+        .reply_write_enable  (reply_write_enable),
+        .reply_write_address (reply_write_address),
+        .reply_write_data    (reply_write_data),
+        .reply_ready         (reply_ready),
+        .reply_send          (reply_send),
+        .reply_slot          (reply_slot),
+        .reply_mac           (reply_mac),
+        .reply_ip            (reply_ip),
+        .reply_port          (reply_port),
+        .reply_session       (reply_session),
+        .reply_sequence      (reply_sequence),
+        .reply_count         (reply_count)
     );
 
     // -------------------------------------------------------------------------
     // Register file
     // -------------------------------------------------------------------------
-    // Register access is not built, so the request lines are tied idle and
-    // the reply is left open.
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        bus_ack;
-    wire [1:0]  bus_status;
-    wire [31:0] bus_rdata;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     register_file u_register_file (
         .clk                (clk_proc),
         .rst                (rst_proc),
-        .bus_write          (1'b0),
-        .bus_read           (1'b0),
-        .bus_addr           (16'd0),
-        .bus_wdata          (32'd0),
+        .bus_write          (bus_write),
+        .bus_read           (bus_read),
+        .bus_addr           (bus_addr),
+        .bus_wdata          (bus_wdata),
         .bus_ack            (bus_ack),
         .bus_status         (bus_status),
         .bus_rdata          (bus_rdata),

@@ -38,24 +38,29 @@ def descriptor(range_index, ping, in_ping, ping_start, flagged, replay, bank):
 
 
 def period_list(case):
+    """Period descriptors in order, with ("outage", ping) where ping timing
+    starts an empty ping without frames. Every output of such a ping is
+    flagged, as ping timing forms them once frames return."""
     periods = []
     ping = case.get("ping_first", 0) & 0xFFFF
     previous = (ping - 1) & 0xFFFF
     for index in range(case.get("idle_before", 2)):
-        periods.append(descriptor(index, previous, 0, 0, 0, 0, 0))
+        periods.append(("period", descriptor(index, previous, 0, 0, 0, 0, 0)))
     for entry in case["pings"]:
         length = entry["length"]
         limit = entry.get("limit", length)
-        flag_from = entry.get("flag_from")
+        flag_from = 0 if entry.get("outage") else entry.get("flag_from")
+        if entry.get("outage"):
+            periods.append(("outage", ping))
         for c in range(length):
             flagged = int(flag_from is not None and c >= flag_from)
-            periods.append(descriptor(c, ping, int(c < limit), int(c == 0), flagged,
-                                      entry.get("replay", 0), entry.get("bank", 0)))
+            periods.append(("period", descriptor(c, ping, int(c < limit), int(c == 0), flagged,
+                                                 entry.get("replay", 0), entry.get("bank", 0))))
         previous = ping
         ping = (ping + 1) & 0xFFFF
     last_length = case["pings"][-1]["length"] if case["pings"] else 0
     for index in range(case.get("idle_after", 2)):
-        periods.append(descriptor(last_length + index, previous, 0, 0, 0, 0, 0))
+        periods.append(("period", descriptor(last_length + index, previous, 0, 0, 0, 0, 0)))
     return periods
 
 
@@ -75,7 +80,14 @@ def generate(case, path):
     cycle = case.get("start_cycle", 300)
     count = types * records
     first_at_start = False
-    for number, desc in enumerate(period_list(case)):
+    outage_cycles = case.get("outage_cycles", 3000)
+    number = -1
+    for kind, desc in period_list(case):
+        if kind == "outage":
+            lines.append("O %d %d" % (cycle + outage_cycles // 2, desc))
+            cycle += outage_cycles
+            continue
+        number += 1
         period_start = cycle
         if dense:
             offsets = list(range(count))
@@ -160,7 +172,7 @@ def read_stimulus(path):
                 elif kind == "R":
                     events.append(("R", int(parts[1]), int(parts[2]), int(parts[3], 16),
                                    int(parts[4]), int(parts[5], 16)))
-                elif kind in ("P", "E", "X"):
+                elif kind in ("P", "E", "X", "O"):
                     events.append((kind, int(parts[1]), int(parts[2])))
                 else:
                     raise ValueError(kind)
@@ -189,7 +201,15 @@ def reference_packets(config, events):
         packet.epoch = epoch
         packets.append(packet)
 
-    for event in events:
+    def expand(event):
+        # An outage status enters the builder as a flagged one-record sample
+        # starting the empty ping, first of type 0, then of type 1.
+        if event[0] == "O":
+            desc = descriptor(0, event[2], 1, 1, 1, 0, 0)
+            return [("R", event[1], 0, 0, 1, desc), ("R", event[1], 1, 0, 1, desc)]
+        return [event]
+
+    for event in [record for item in events for record in expand(item)]:
         if event[0] == "P":
             epoch += 1
             state = reset_state()

@@ -30,6 +30,8 @@ module tb_beam_output;
     reg  [15:0] beam_data  = 16'd0;
     reg         beam_last  = 1'b0;
     reg  [47:0] beam_desc  = 48'd0;
+    reg         outage_valid = 1'b0;
+    reg  [15:0] outage_ping  = 16'd0;
     reg  [9:0]  layout_records;
     reg  [3:0]  layout_samples;
     reg  [1:0]  layout_types;
@@ -58,6 +60,8 @@ module tb_beam_output;
         .layout_records   (layout_records),
         .layout_samples   (layout_samples),
         .layout_types     (layout_types),
+        .outage_valid     (outage_valid),
+        .outage_ping      (outage_ping),
         .source_mac       (source_mac),
         .host_mac         (host_mac),
         .source_ip        (source_ip),
@@ -71,7 +75,29 @@ module tb_beam_output;
         .txd_rise         (txd_rise),
         .txd_fall         (txd_fall),
         .tx_ctl_rise      (tx_ctl_rise),
-        .tx_ctl_fall      (tx_ctl_fall)
+        .tx_ctl_fall      (tx_ctl_fall),
+
+        // reply and answer paths idle
+        .register_port       (16'd30001),
+        .reply_write_enable  (1'b0),
+        .reply_write_address (10'd0),
+        .reply_write_data    (16'd0),
+        .reply_send          (1'b0),
+        .reply_ready         (),
+        .reply_slot          (1'b0),
+        .reply_mac           (48'd0),
+        .reply_ip            (32'd0),
+        .reply_port          (16'd0),
+        .reply_session       (32'd0),
+        .reply_sequence      (32'd0),
+        .reply_count         (8'd0),
+        .answer_busy         (),
+        .answer_available    (1'b0),
+        .answer_base         (11'd0),
+        .answer_address      (),
+        .answer_data         (8'd0),
+        .answer_release      (),
+        .answer_length       ()
     );
 
     // -------------------------------------------------------------------------
@@ -81,6 +107,7 @@ module tb_beam_output;
     // Lines of the stimulus file, one event each, in cycle order:
     //   C source_mac host_mac source_ip host_ip source_port dest_port records samples types
     //   R cycle type data last descriptor     record
+    //   O cycle ping                          empty ping started by an outage
     //   P cycle length                        clk_proc reset
     //   E cycle length                        clk_eth_tx reset, in clk_eth_tx cycles
     //   X cycle drain                         end of stimulus, then drain cycles
@@ -111,7 +138,7 @@ module tb_beam_output;
             if (scanned == 1) begin
                 case (kind)
                     "R": scanned = $fscanf(stimulus, "%d %d %h %d %h", event_cycle, field[0], field[1], field[2], field[3]);
-                    "P", "E", "X": scanned = $fscanf(stimulus, "%d %d", event_cycle, field[0]);
+                    "P", "E", "X", "O": scanned = $fscanf(stimulus, "%d %d", event_cycle, field[0]);
                     default: begin
                         $display("ERROR: unknown stimulus line kind '%c'", kind);
                         failures = failures + 1;
@@ -167,7 +194,8 @@ module tb_beam_output;
     end
 
     always @(posedge clk_proc) begin
-        beam_valid <= 1'b0;
+        beam_valid   <= 1'b0;
+        outage_valid <= 1'b0;
 
         if (proc_reset_count > 0) begin
             rst_proc         <= 1'b1;
@@ -191,6 +219,10 @@ module tb_beam_output;
                     beam_data  <= field[1][15:0];
                     beam_last  <= field[2][0];
                     beam_desc  <= field[3][47:0];
+                end
+                "O": begin
+                    outage_valid <= 1'b1;
+                    outage_ping  <= field[0][15:0];
                 end
                 "P": begin
                     rst_proc         <= 1'b1;
