@@ -4,6 +4,8 @@
 
 import json
 
+from . import host
+
 CLOCKS = ("osc24", "osc25", "link", "phy_rx")
 
 # A front end that has lost its sample reference free-runs far from the
@@ -35,7 +37,7 @@ def load(path):
         case = json.load(handle)
     _require(isinstance(case, dict), "%s: not a JSON object" % path)
     known = {"description", "variants", "run_frames", "drain_us", "clocks_ppm",
-             "lane_skew_bits", "sync_frames", "echo", "events", "allow_ambiguous"}
+             "lane_skew_bits", "sync_frames", "echo", "events", "allow_ambiguous", "host"}
     unknown = set(case) - known
     _require(not unknown, "%s: unknown keys %s" % (path, sorted(unknown)))
     for key in ("description", "variants", "run_frames", "drain_us", "echo"):
@@ -79,4 +81,16 @@ def load(path):
             _require(event["domain"] in DOMAINS, "pll_unlock domain must be one of %s" % (DOMAINS,))
             _require(float(event["us"]) > 0, "pll_unlock must last a positive time")
     case["allow_ambiguous"] = bool(case.get("allow_ambiguous", False))
+
+    entries = case.setdefault("host", [])
+    _require(isinstance(entries, list) and all(isinstance(e, dict) for e in entries),
+             "host must be a list of objects")
+    try:
+        items = host.build(case)
+    except (host.HostError, KeyError, TypeError) as error:
+        raise CaseError("%s: %s" % (path, error))
+    for item in items:
+        _require(0 <= item.at_frame < int(case["run_frames"]), "%s: at_frame outside the run" % item.label)
+        _require(len(item.frame) <= host.MAXIMUM_FRAME, "%s: frame above %d bytes"
+                 % (item.label, host.MAXIMUM_FRAME))
     return case

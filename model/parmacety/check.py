@@ -11,7 +11,7 @@ import sys
 import numpy as np
 
 from . import case as case_file
-from . import datapath, packets, timing
+from . import datapath, exchange, host, packets, timing
 
 SENT_RECORD = 8 + 4 + 4 + 512
 FRAME_TIME_US = 1e6 / 128e3
@@ -35,6 +35,14 @@ INTERVAL_MARGIN = 4
 RESET_GUARD_PS = 1_000_000
 RESET_LEAD_FRAMES = 3
 PHY_TX_ERROR = 0x08
+
+# When an output or a bank swap is decided, against the end of the frame
+# after its newest one: the link delivers a frame after its last bit, and
+# conditioning commits the snapshot about 15 us after the decision.
+FRAME_PS = int(FRAME_TIME_US * 1e6)
+DECISION_EARLY_PS = FRAME_PS
+DECISION_LATE_PS = 3 * FRAME_PS
+SWAP_LATE_PS = 4 * FRAME_PS
 
 
 class CheckError(Exception):
@@ -266,6 +274,9 @@ class Ping:
         self.open = False
         self.ended = True
         self.finish_limit = -1
+        self.limited = False
+        self.bank = 0
+        self.memory = None
 
     def label(self):
         text = "ping %d %s %d" % (self.number, self.kind, self.start)
@@ -363,7 +374,7 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
     return pings
 
 
-def model_records(frames, ping, outputs, beams, memory):
+def model_records(frames, ping, outputs, beams, memory, bank=0):
     """Type 0 records [outputs, beams] of the first outputs of a ping."""
     samples = frames["samples"].astype(np.int64)
     counters = frames["counter"].astype(np.int64)
@@ -371,7 +382,7 @@ def model_records(frames, ping, outputs, beams, memory):
     for first in range(0, outputs, OUTPUT_BLOCK):
         ranges = np.arange(first, min(outputs, first + OUTPUT_BLOCK), dtype=np.int64)
         newest = ping.start + 2 * ranges
-        blocks.append(datapath.beam_records(samples, counters, newest, ranges, beams, memory))
+        blocks.append(datapath.beam_records(samples, counters, newest, ranges, beams, memory, bank))
     if not blocks:
         return np.zeros((0, beams), dtype=np.int64)
     return np.concatenate(blocks)
@@ -392,11 +403,17 @@ def check(case, beams, directory, out=None, memory=None):
     sources, missing, uncertain = loss_sources(frames, case, resets, slots)
     pings = plan_pings(frames, case, sources, missing, uncertain)
     by_key = {(p.epoch, p.number): p for p in pings}
+    items, log, unsent = host_traffic(case, directory, frames, slots, resets)
+    clients = {(i.request["client_ip"], i.request["client_port"]) for i in items if i.request}
+    servers = {i.request["server_port"] for i in items if i.request}
 
     # A reset cuts the frame on the wire short with an error symbol, so one
     # such frame is accepted per reset within the guard time after it starts.
-    problems = []
+    problems = ["%s not sent by the testbench" % item.label for item in unsent]
     parsed = []
+    answers = {"register": [], "arp": [], "icmp": []}
+    ip_position = 0
+    ip_broken = False
     for index, (time, flags, frame) in enumerate(received):
         during = [r for r in resets if r.start <= time <= r.end]
         if flags:
@@ -412,6 +429,23 @@ def check(case, beams, directory, out=None, memory=None):
             problems.append("packet %d ends %.1f us into the %s"
                             % (index, (time - during[0].start) / 1e6, during[0].label))
             continue
+        # Answers to the host, and the IP identification of every IPv4 frame
+        if items:
+            kind = host.classify(frame)
+            if kind in ("udp", "icmp"):
+                if struct.unpack(">H", frame[18:20])[0] != ip_position & 0xFFFF and not ip_broken:
+                    ip_broken = True
+                    problems.append("packet %d: IP identification %d, expected %d (every IPv4 "
+                                    "frame sent counts)" % (index, struct.unpack(">H", frame[18:20])[0],
+                                                            ip_position & 0xFFFF))
+                ip_position += 1
+            if kind == "udp":
+                destination, port, source = host.udp_endpoints(frame)
+                if (destination, port) in clients and source in servers:
+                    kind = "register"
+            if kind in answers:
+                answers[kind].append((index, time, frame))
+                continue
         fields, error = packets.parse_frame(frame)
         if error:
             problems.append("packet %d: %s" % (index, error))
@@ -432,7 +466,7 @@ def check(case, beams, directory, out=None, memory=None):
             problems.append("packet %d: sequence %d, expected %d"
                             % (fields["index"], fields["sequence"], position))
             break
-        if fields["identification"] != position & 0xFFFF:
+        if not items and fields["identification"] != position & 0xFFFF:
             problems.append("packet %d: IP identification %d, expected %d"
                             % (fields["index"], fields["identification"], position & 0xFFFF))
             break
@@ -466,6 +500,29 @@ def check(case, beams, directory, out=None, memory=None):
     passed = failed = in_window = 0
     checked_packets = 0
     unchecked_windows = set()
+
+    # Host frames and their answers, then the bank and range limit of every ping
+    settings = None
+    if items:
+        end_time = int(frames["time"][-1]) + int(case["drain_us"]) * 1_000_000
+        swaps = [exchange.Swap(ping.label(), *swap_window(ping, frames)) for ping in pings]
+        traffic, host_problems, lines = exchange.check(items, log, answers, swaps, beams, memory,
+                                                       end_time, out)
+        problems += host_problems
+        for ok, line in lines:
+            print(line, file=out)
+            if ok is not None:
+                passed += ok
+                failed += not ok
+                checked_packets += 1
+        settings = traffic.timeline
+        for position, ping in enumerate(pings):
+            ping.bank, ping.memory = traffic.bank_of(position)
+            if traffic.ambiguous_swap is not None and position >= traffic.ambiguous_swap:
+                ping.state = "ambiguous"
+                ping.reason = "bank swap ping not known"
+            apply_range_limit(ping, frames, settings)
+
     for ping in pings:
         found = grouped.get((ping.epoch, ping.number), [])
         status = [f for f in found if f["type"] == packets.TYPE_STATUS]
@@ -482,7 +539,8 @@ def check(case, beams, directory, out=None, memory=None):
                 if ping_meets_reset(ping, reset, frames):
                     unchecked_windows.add(reset)
             continue
-        result = check_ping(ping, status, beam, frames, beams, per_sample, memory, resets, loose)
+        result = check_ping(ping, status, beam, frames, beams, per_sample, memory, resets, loose,
+                            settings)
         checked_packets += result.checked
         if result.errors:
             failed += 1
@@ -503,6 +561,8 @@ def check(case, beams, directory, out=None, memory=None):
                 summary += ", open" + (", checked to range %d" % result.reach if beam else "")
             if result.windows:
                 summary += ", none lost to the %s" % ", ".join(r.label for r in result.windows)
+            if items:
+                summary += ", bank %d" % ping.bank
             print("%s: ok, %s, %d outputs, %d packets" % (label, summary, ping.outputs, len(found)),
                   file=out)
 
@@ -529,6 +589,83 @@ def check(case, beams, directory, out=None, memory=None):
         print("stream: FAIL no packet was checked", file=out)
         failed += 1
     return passed, failed
+
+
+# ---------------------------------------------------------------- host traffic
+def host_traffic(case, directory, frames, slots, resets):
+    """Host items sent and host.bin, checked against each other, and the items not sent."""
+    if not case.get("host"):
+        return [], [], []
+    try:
+        items = host.build(case)
+    except host.HostError as error:
+        raise CheckError(str(error))
+    if resets:
+        raise CheckError("host traffic together with a clk_proc or clk_eth_tx reset is not modelled")
+    log = load_packets(os.path.join(directory, "host.bin"))
+    if len(log) > len(items):
+        raise CheckError("host.bin holds %d frames, the case sends %d" % (len(log), len(items)))
+    unsent = items[len(log):]
+    items = items[:len(log)]
+    previous = 0
+    for item, (time, flags, frame) in zip(items, log):
+        if frame != item.frame or flags != (1 if item.fcs_bad else 0):
+            raise CheckError("host.bin: %s differs from the frame planned" % item.label)
+        earliest = slot_start(frames, slots, item.at_frame, case) + host.wire_ps(frame)
+        if time <= previous or time < earliest - RESET_GUARD_PS:
+            raise CheckError("host.bin: %s ends at %.3f us, before frame %d or its predecessor"
+                             % (item.label, time / 1e6, item.at_frame))
+        previous = time
+    return items, log, unsent
+
+
+def frame_time(frames, index):
+    """End time of sent frame index, counted on past the last frame sent."""
+    times = frames["time"]
+    if index < len(times):
+        return int(times[index])
+    return int(times[-1]) + (index - len(times) + 1) * FRAME_PS
+
+
+def swap_window(ping, frames):
+    """When output 0 of a ping reaches the beam core, which swaps a committed bank."""
+    decided = frame_time(frames, ping.start + 1)
+    return decided - DECISION_EARLY_PS, decided + SWAP_LATE_PS
+
+
+def apply_range_limit(ping, frames, timeline):
+    """Outputs sent from RANGE_SAMPLES in force when each output is formed."""
+    if not timeline.changes["RANGE_SAMPLES"] or ping.kind != "marker" or ping.end is None:
+        return
+    if ping.state == "ambiguous":
+        return
+    natural = (ping.end + 1 - ping.start) // 2
+    outputs = None
+    for c in range(natural):
+        decided = frame_time(frames, ping.start + 2 * c + 1)
+        values = timeline.values("RANGE_SAMPLES", decided - DECISION_EARLY_PS, decided + DECISION_LATE_PS)
+        sent = {c < value for value in values}
+        if len(sent) > 1:
+            ping.state = "ambiguous"
+            ping.reason = "RANGE_SAMPLES changes when output %d is formed" % c
+            return
+        if outputs is None and not sent.pop():
+            outputs = c
+        elif outputs is not None and c < max(values):
+            ping.state = "ambiguous"
+            ping.reason = "RANGE_SAMPLES raised again within the ping, which is not modelled"
+            return
+    ping.outputs = natural if outputs is None else outputs
+    ping.limited = ping.outputs < natural
+
+
+def expected_frames(payload, fields, settings):
+    """Frames a packet may be, with the network settings in force when it started."""
+    if settings is None:
+        return [packets.ethernet_frame(payload, fields["identification"])]
+    start = fields["time"] - host.wire_ps(fields["frame"])
+    return [packets.ethernet_frame(payload, fields["identification"], dict(packets.RESET_REGISTERS, **values))
+            for values in settings.settings(start)]
 
 
 def loss_window(resets, times, first, last):
@@ -567,7 +704,8 @@ class Expected:
         self.reset = reset
 
 
-def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(), loose=frozenset()):
+def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(), loose=frozenset(),
+               settings=None):
     result = PingResult()
     errors = result.errors
     times = frames["time"].astype(np.int64)
@@ -591,7 +729,7 @@ def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(),
         if beam:
             errors.append("%d beam packets for a missing marker" % len(beam))
         for fields in status:
-            errors += check_status(fields, ping, beams, loose)
+            errors += check_status(fields, ping, beams, loose, settings)
             result.checked += 1
         return result
 
@@ -641,16 +779,17 @@ def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(),
             groups[-1] = (groups[-1][0], limit - groups[-1][0])
     elif ping.state == "flagged":
         groups = [g for g in groups if g[0] + g[1] <= limit]
-    # only full packets close before the ping ends
+    # only full packets close before the ping ends, or a short one at the range limit
+    closed = ping.limited and ping.start + 2 * ping.outputs + 1 <= ping.finish_limit
     if ping.interrupted is not None or not ping.ended:
-        groups = [g for g in groups if g[1] == per_sample]
+        groups = [g for g in groups if g[1] == per_sample or (closed and g[0] + g[1] == ping.outputs)]
     plan = []
     for first, count in groups:
         last = ping.start + 2 * (first + count - 1)
         reset = touch(loss_window(resets, times, ping.start + 2 * first, last))
         required = reset is None and first + count <= optional_from
         if ping.open:
-            required = required and count == per_sample and last <= ping.finish_limit
+            required = required and (count == per_sample or closed) and last <= ping.finish_limit
         plan.append(Expected(first, count, required, reset))
     result.required = sum(1 for e in plan if e.required)
 
@@ -687,16 +826,16 @@ def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(),
             errors.append("packet sent after one lost to the %s" % reset.label)
 
     needed = max([e.first + e.count for _, e in matched] + [0])
-    records = model_records(frames, ping, needed, beams, memory)
+    records = model_records(frames, ping, needed, beams, ping.memory or memory, ping.bank)
     for fields, expected in matched:
         first, count = expected.first, expected.count
         flags = fields["flags"] & packets.FLAG_DROPPED if fields["index"] in loose else 0
+        flags |= ping.bank * packets.FLAG_BANK
         payload = packets.beam_payload(packets.TYPE_MAGNITUDE, beams, ping.number, first, count,
                                        flags, fields["sequence"], records[first:first + count])
-        frame = packets.ethernet_frame(payload, fields["identification"])
         result.checked += 1
         result.reach = max(result.reach, first + count - 1)
-        if fields["frame"] != frame:
+        if fields["frame"] not in expected_frames(payload, fields, settings):
             errors.append("packet at range %d differs from the model (%s)"
                           % (first, describe(fields, first, count)))
         newest = ping.start + 2 * (first + count - 1)
@@ -705,19 +844,18 @@ def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(),
             errors.append("packet at range %d leaves %.1f us after its last frame"
                           % (first, delay / 1e6))
     for fields in status:
-        errors += check_status(fields, ping, beams, loose)
+        errors += check_status(fields, ping, beams, loose, settings)
         result.checked += 1
     return result
 
 
-def check_status(fields, ping, beams, loose=frozenset()):
-    flags = packets.FLAG_FLAGGED
+def check_status(fields, ping, beams, loose=frozenset(), settings=None):
+    flags = packets.FLAG_FLAGGED | ping.bank * packets.FLAG_BANK
     if fields["index"] in loose:
         flags |= fields["flags"] & packets.FLAG_DROPPED
     payload = packets.beam_payload(packets.TYPE_STATUS, beams, ping.number, fields["first"], 0,
                                    flags, fields["sequence"])
-    expected = packets.ethernet_frame(payload, fields["identification"])
-    if fields["frame"] != expected:
+    if fields["frame"] not in expected_frames(payload, fields, settings):
         return ["status packet differs from the model"]
     return []
 

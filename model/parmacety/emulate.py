@@ -11,7 +11,7 @@ import numpy as np
 
 from . import case as case_file
 from . import check as checker
-from . import datapath, packets, stimulus, timing
+from . import datapath, exchange, host, packets, stimulus, timing
 
 FRAME_PS = 7_812_500
 START_PS = 40_000_000
@@ -19,6 +19,13 @@ LATENCY_PS = 100_000_000
 STARTUP_LOST = 8
 BYTE_PS = 8_000
 PROC_HZ = 73.728e6
+
+# host exchange: execution after arrival, answers after execution
+EXECUTE_PS = 12_000_000
+ANSWER_PS = 20_000_000
+DECIDE_PS = 3_000_000
+SWAP_PS = 18_000_000
+GAP_PS = 12 * BYTE_PS
 
 
 def front_end(case):
@@ -108,6 +115,77 @@ def interval_losses(times, loss, ppm):
                 start, counted = cycle, 0
 
 
+def slot_start(case, slot):
+    """Start of a frame slot, whose logged time is that of its last content bit."""
+    scale = 1 + case["clocks_ppm"]["link"] * 1e-6
+    last_bit = max(b + int(s) for b, s in zip(checker.LAST_BIT, case["lane_skew_bits"]))
+    bit_ps = 1e12 / (checker.LINK_BIT_HZ * scale)
+    return int(round(START_PS + (slot + 1) * FRAME_PS / scale - (last_bit + 1) * bit_ps))
+
+
+def schedule(case):
+    """Host frames as sent, each with its arrival, execution and answer times.
+
+    Returns (item, arrival, execution, answer) in sending order, with None
+    for a time that does not apply. A frame waits for the answer it is told
+    to wait for, as the testbench does.
+    """
+    result = []
+    answered = {}
+    previous_end = -GAP_PS
+    executed = 0
+    for item in host.build(case):
+        ready = max(slot_start(case, item.at_frame), previous_end + GAP_PS)
+        if item.after >= 0 and item.after in answered:
+            ready = max(ready, answered[item.after])
+        arrival = ready + host.wire_ps(item.frame)
+        previous_end = arrival
+        execution = answer = None
+        if item.reply:
+            if item.kind in ("register", "weight_load"):
+                execution = max(arrival, executed) + EXECUTE_PS
+                executed = execution
+                answer = execution + ANSWER_PS
+            elif item.kind == "repeat":
+                answer = max(arrival, executed) + ANSWER_PS
+            else:
+                answer = arrival + ANSWER_PS
+            answered[item.index] = answer
+        result.append((item, arrival, execution, answer))
+    return result
+
+
+def host_log(case):
+    return [(arrival, 1 if item.fcs_bad else 0, item.frame) for item, arrival, _, _ in schedule(case)]
+
+
+def host_exchange(case, beams, memory, swaps):
+    """The exchange after every host frame, and the answers as (time, kind, answer)."""
+    traffic = exchange.Exchange(beams, memory, swaps)
+    answers = []
+    for item, arrival, execution, answer_time in schedule(case):
+        if item.fcs_bad or not traffic.addressed(item, arrival):
+            continue
+        kind = {"arp": "arp", "ping": "icmp"}.get(item.kind, "register")
+        answer = exchange.Answer(item, arrival, kind)
+        if kind == "register":
+            if not exchange.formed(item):
+                continue
+            moment = execution if execution is not None else arrival
+            traffic.request(answer, moment, moment)
+        answers.append((answer_time, kind, answer))
+    traffic.finish()
+    return traffic, answers
+
+
+def answer_frame(kind, answer, settings, identification):
+    if kind == "arp":
+        return host.arp_reply(answer.item.frame, settings)
+    if kind == "icmp":
+        return host.echo_reply(answer.item.frame, settings, identification)
+    return host.register_reply(answer.request, settings, answer.payload, identification)
+
+
 def image(frames, case, beams, memory=None):
     """Frames (time, bytes, testbench flags) of an image without timing jitter."""
     memory = memory or datapath.Memory()
@@ -161,18 +239,43 @@ def image(frames, case, beams, memory=None):
             d["epoch"] = epoch
             periods.append(d)
 
+    # host exchange, with a bank swap at output 0 of every ping
+    times = subset["time"].astype(np.int64)
+
+    def decided(d):
+        following = d["frame"] + 1
+        time = int(times[following]) if following < len(times) else int(times[-1]) + FRAME_PS
+        return time + DECIDE_PS
+
+    starts = [d for d in periods if d["ping_start"]]
+    swaps = [exchange.Swap(position, decided(d) + SWAP_PS, decided(d) + SWAP_PS)
+             for position, d in enumerate(starts)]
+    traffic, answers = host_exchange(case, beams, memory, swaps)
+    timeline = traffic.timeline
+    position = -1
+    for d in periods:
+        if d["ping_start"]:
+            position += 1
+        d["bank"], d["memory"] = traffic.bank_of(position)
+        if d["in_ping"]:
+            limit = timeline.values("RANGE_SAMPLES", decided(d))[0]
+            d["in_ping"] = d["range"] < limit
+            d["ping_start"] = d["in_ping"] and d["range"] == 0
+
     # beam records of every output in a ping
     records = {}
     sent_outputs = [d for d in periods if d["in_ping"] and not d["flagged"]]
     for start in range(0, len(sent_outputs), checker.OUTPUT_BLOCK):
         block = sent_outputs[start:start + checker.OUTPUT_BLOCK]
-        newest = np.array([d["frame"] for d in block])
-        ranges = np.array([d["range"] for d in block])
-        values = datapath.beam_records(subset["samples"].astype(np.int64),
-                                       subset["counter"].astype(np.int64),
-                                       newest, ranges, beams, memory)
-        for d, row in zip(block, values):
-            records[d["frame"]] = row
+        for bank_memory in {id(d["memory"]): d["memory"] for d in block}.values():
+            part = [d for d in block if d["memory"] is bank_memory]
+            newest = np.array([d["frame"] for d in part])
+            ranges = np.array([d["range"] for d in part])
+            values = datapath.beam_records(subset["samples"].astype(np.int64),
+                                           subset["counter"].astype(np.int64),
+                                           newest, ranges, beams, bank_memory, part[0]["bank"])
+            for d, row in zip(part, values):
+                records[d["frame"]] = row
 
     # packet builder, which drops its open packet at a clk_proc reset
     per_sample = datapath.packet_samples(beams)
@@ -186,40 +289,62 @@ def image(frames, case, beams, memory=None):
             planned.append(dict(time=time, epoch=epoch, kind=kind, args=args))
 
         for d in periods:
-            if d["epoch"] != epoch or not d["in_ping"]:
+            if d["epoch"] != epoch:
+                continue
+            if not d["in_ping"]:
+                # the range limit closes the open packet short
+                if current is not None and d["ping"] == current["ping"] and current["samples"]:
+                    plan(packets.TYPE_MAGNITUDE, (current["ping"], current["first"],
+                                                  len(current["samples"]), current["bank"],
+                                                  np.array(current["samples"])), d["frame"])
+                    current = None
                 continue
             if current is not None and (d["ping"] != current["ping"] or d["ping_start"]):
                 if current["samples"]:
                     plan(packets.TYPE_MAGNITUDE, (current["ping"], current["first"],
-                                                  len(current["samples"]), 0,
+                                                  len(current["samples"]), current["bank"],
                                                   np.array(current["samples"])), d["frame"])
                 current = None
             if d["flagged"]:
                 if d["ping"] not in dropped:
                     dropped.add(d["ping"])
-                    plan(packets.TYPE_STATUS, (d["ping"], d["range"], 0, packets.FLAG_FLAGGED),
-                         d["frame"])
+                    plan(packets.TYPE_STATUS, (d["ping"], d["range"], 0,
+                                               packets.FLAG_FLAGGED | d["bank"]), d["frame"])
                 current = None
                 continue
             if current is None:
-                current = dict(ping=d["ping"], first=d["range"], samples=[])
+                current = dict(ping=d["ping"], first=d["range"], samples=[], bank=d["bank"])
             current["samples"].append(records[d["frame"]])
             if len(current["samples"]) == per_sample:
-                plan(packets.TYPE_MAGNITUDE, (current["ping"], current["first"], per_sample, 0,
-                                              np.array(current["samples"])), d["frame"])
+                plan(packets.TYPE_MAGNITUDE, (current["ping"], current["first"], per_sample,
+                                              current["bank"], np.array(current["samples"])),
+                     d["frame"])
                 current = None
+    for time, kind, answer in answers:
+        planned.append(dict(time=time, epoch=0, kind=kind, args=answer))
     planned.sort(key=lambda p: p["time"])
-    return transmit(planned, resets, beams)
+    return transmit(planned, resets, beams, timeline)
 
 
-def transmit(planned, resets, beams):
+def transmit(planned, resets, beams, timeline=None):
     """Sequence numbers, and the packets a reset drops or cuts on the wire."""
+    timeline = timeline or exchange.Timeline()
     result = []
     sequence = 0
+    identification = 0
     last_time = 0
     drops = {}
     for item in planned:
         kind, args, time = item["kind"], item["args"], item["time"]
+        if kind in ("arp", "icmp", "register"):
+            # an answer, which counts in the IP identification unless it is ARP
+            settings = timeline.settings(time)[0]
+            frame = answer_frame(kind, args, settings, identification)
+            settings = timeline.settings(time - host.wire_ps(frame))[0]
+            frame = answer_frame(kind, args, settings, identification)
+            result.append((time, frame, 0))
+            identification += kind != "arp"
+            continue
         length = len(packets.ethernet_frame(packets.beam_payload(kind, beams, *args[:4], 0, *args[4:]), 0))
         begin = time - (length + 8) * BYTE_PS
         stale = item["epoch"] < sum(1 for r in resets if r.domain == "proc" and r.start <= time)
@@ -236,25 +361,36 @@ def transmit(planned, resets, beams):
         since = [r for r in resets if last_time < r.start <= time]
         flags = args[3]
         if since:
-            sequence = 0
+            sequence = identification = 0
             if since[-1].domain == "eth" and drops.get(since[-1]):
                 flags |= packets.FLAG_DROPPED
         payload = packets.beam_payload(kind, beams, args[0], args[1], args[2], flags, sequence,
                                        *args[4:])
-        result.append((time, packets.ethernet_frame(payload, sequence), 0))
+        frame = packets.ethernet_frame(payload, identification)
+        settings = timeline.settings(time - host.wire_ps(frame))[0]
+        frame = packets.ethernet_frame(payload, identification, dict(packets.RESET_REGISTERS, **settings))
+        result.append((time, frame, 0))
         sequence += 1
+        identification += 1
         last_time = time
     return result
 
 
-def write_run(directory, frames, sent_packets):
-    os.makedirs(directory, exist_ok=True)
-    frames.tofile(os.path.join(directory, "sent.bin"))
-    with open(os.path.join(directory, "packets.bin"), "wb") as handle:
-        for time, frame, flags in sent_packets:
+def write_records(path, records):
+    with open(path, "wb") as handle:
+        for time, frame, flags in records:
             handle.write(np.array([time], dtype="<u8").tobytes())
             handle.write(np.array([len(frame), flags], dtype="<u4").tobytes())
             handle.write(frame)
+
+
+def write_run(directory, frames, sent_packets, host_frames=None):
+    os.makedirs(directory, exist_ok=True)
+    frames.tofile(os.path.join(directory, "sent.bin"))
+    write_records(os.path.join(directory, "packets.bin"), sent_packets)
+    if host_frames is not None:
+        write_records(os.path.join(directory, "host.bin"),
+                      [(time, frame, flags) for time, flags, frame in host_frames])
 
 
 def main(argv=None):
@@ -265,7 +401,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     case = case_file.load(args.case)
     frames = front_end(case)
-    write_run(args.out, frames, image(frames, case, args.beams))
+    write_run(args.out, frames, image(frames, case, args.beams), host_log(case))
     return 0
 
 

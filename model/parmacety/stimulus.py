@@ -9,7 +9,7 @@ import sys
 import numpy as np
 
 from . import case as case_file
-from . import tables
+from . import host, tables
 
 PULSE_LENGTH = 50e-6
 
@@ -49,7 +49,15 @@ def plan_text(case, beams):
         kind = event["kind"]
         fields = [str(event[f]) for f in case_file.EVENT_FIELDS[kind]]
         lines.append(" ".join(["event", str(int(event["frame"])), kind] + fields))
+    for item in host.build(case):
+        lines.append("host %d %d %d %d  # %s" % (item.at_frame, len(item.frame), item.after,
+                                                 item.reply, item.kind))
     return "\n".join(lines) + "\n"
+
+
+def host_frames(case):
+    """Host frames from destination MAC through FCS, in plan order."""
+    return b"".join(item.frame for item in host.build(case))
 
 
 def main(argv=None):
@@ -70,6 +78,8 @@ def main(argv=None):
     with open(os.path.join(args.out, "plan.txt"), "w") as handle:
         handle.write(plan_text(case, args.beams))
     echo_samples(case["echo"]).tofile(os.path.join(args.out, "echo.bin"))
+    with open(os.path.join(args.out, "host_frames.bin"), "wb") as handle:
+        handle.write(host_frames(case))
     return 0
 
 

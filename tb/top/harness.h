@@ -6,6 +6,7 @@
 
 #include <cstdint>
 #include <cstdio>
+#include <functional>
 #include <memory>
 #include <string>
 #include <vector>
@@ -55,6 +56,16 @@ struct PlanEvent {
     std::string domain;
 };
 
+// One frame the host sends on the RGMII receive pins, from destination MAC
+// through FCS, once the front end has started frame at_frame and, when after
+// is not -1, once the answer to that earlier host frame has been seen
+struct HostFrame {
+    int64_t              at_frame = 0;
+    int64_t              after    = -1;
+    bool                 answered = false;  // an answer is due
+    std::vector<uint8_t> bytes;
+};
+
 struct Plan {
     int                    beams       = -1;
     int64_t                run_frames  = -1;
@@ -68,6 +79,7 @@ struct Plan {
     std::vector<int64_t>   sync_frames;
     std::vector<PlanEvent> events;
     std::vector<int16_t>   echo;
+    std::vector<HostFrame> host;
 
     bool load(const std::string& directory, std::string& error);
     int16_t echo_sample(int64_t age, int element) const;
@@ -221,6 +233,7 @@ class FrontEnd : public Source {
     int64_t markers_sent() const { return markers_sent_; }
     int64_t triggers_seen() const { return triggers_seen_; }
     int64_t triggers_ignored() const { return triggers_ignored_; }
+    int64_t current_slot() const { return current_slot_; }
 
   private:
     static constexpr int kLanes = 5;
@@ -272,6 +285,9 @@ uint16_t crc16_ccitt_false(const uint16_t* words, int count);
 
 class Phy {
   public:
+    // Called with every frame seen, from destination MAC through FCS
+    std::function<void(Time, const uint8_t*, size_t, uint32_t)> listener;
+
     bool open_log(const std::string& path);
     void close_log();
     void observe(Time now, bool txc, uint8_t txd, bool tx_ctl);
@@ -311,3 +327,48 @@ class Phy {
 };
 
 uint32_t crc32_ethernet(const uint8_t* data, size_t length);
+
+// ---------------------------------------------------------------------------
+// RGMII PHY receive model
+// ---------------------------------------------------------------------------
+
+// Drives RXC, RXD and RX_CTL as a PHY in RGMII-RXID mode: RXC is delayed so
+// that every data change falls midway between two RXC edges.
+class PhyReceive : public Source {
+  public:
+    PhyReceive(const Plan& plan, Vparmacety_top* top, const FrontEnd* front_end, Time answer_timeout);
+    bool open_log(const std::string& path);
+    void close_log(bool complete);
+    void fire(Time now) override;
+    void transmitted(Time now, const uint8_t* frame, size_t length, uint32_t flags);
+    int64_t frames_sent() const { return static_cast<int64_t>(next_item_); }
+    int64_t answers_seen() const { return answers_; }
+    int64_t waits_timed_out() const { return timeouts_; }
+
+  private:
+    double quarter_time(int64_t quarter) const { return origin_ + quarter * quarter_; }
+    void next_byte(Time now);
+    bool ready(Time now);
+    static bool answers(const std::vector<uint8_t>& request, const uint8_t* frame, size_t length);
+
+    const Plan&          plan_;
+    Vparmacety_top*      top_;
+    const FrontEnd*      front_end_;
+    Time                 answer_timeout_;
+    double               origin_ = 0.0;
+    double               quarter_ = 0.0;
+    int64_t              quarter_index_ = 0;
+    size_t               next_item_ = 0;
+    bool                 sending_ = false;
+    std::vector<uint8_t> wire_;
+    size_t               position_ = 0;
+    int64_t              idle_bytes_ = 0;
+    uint8_t              byte_ = 0;
+    bool                 enable_ = false;
+    std::vector<Time>    sent_at_;
+    std::vector<bool>    answered_;
+    std::vector<bool>    timeout_reported_;
+    int64_t              answers_ = 0;
+    int64_t              timeouts_ = 0;
+    FILE*                log_ = nullptr;
+};

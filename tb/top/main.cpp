@@ -255,6 +255,7 @@ struct Options {
     double      x_window_us = 200.0;
     std::string x_reference;
     double      timeout_s = 1800.0;
+    double      answer_timeout_us = 1500.0;
     double      stop_us = -1.0;
     std::string vcd;
     double      vcd_from_us = 0.0;
@@ -265,7 +266,7 @@ struct Options {
     fprintf(stderr, "ERROR: %s\n", message);
     fprintf(stderr,
             "usage: Vparmacety_top --dir DIR [--seed N] [--x-reference FILE] [--x-window-us US]\n"
-            "       [--timeout-s S] [--stop-us US] [--pll-lock-us US] [--settle-us US] [--vcd FILE"
+            "       [--timeout-s S] [--answer-timeout-us US] [--stop-us US] [--pll-lock-us US] [--settle-us US] [--vcd FILE"
             " --vcd-from-us US --vcd-to-us US]\n");
     std::exit(2);
 }
@@ -297,6 +298,8 @@ Options parse(int argc, char** argv) {
             options.x_window_us = number(key, value);
         else if (key == "--timeout-s")
             options.timeout_s = number(key, value);
+        else if (key == "--answer-timeout-us")
+            options.answer_timeout_us = number(key, value);
         else if (key == "--stop-us")
             options.stop_us = number(key, value);
         else if (key == "--settle-us")
@@ -369,7 +372,6 @@ int main(int argc, char** argv) {
 
     PinClock osc24("osc_24m", &top->osc_24m, 24.576e6, plan.ppm_osc24, 1.1e6);
     PinClock osc25("osc_25m", &top->osc_25m, 25e6, plan.ppm_osc25, 2.9e6);
-    PinClock rx_clock("rgmii_rxc", &top->rgmii_rxc, 125e6, plan.ppm_phy_rx, 0.7e6);
     references[kReferenceOsc24].name = "osc_24m";
     references[kReferenceOsc24].period = osc24.period;
     osc24.reference = &references[kReferenceOsc24];
@@ -380,10 +382,14 @@ int main(int argc, char** argv) {
     Timer timer;
     FrontEnd front_end(plan, top.get(), &timer, &plls, &references[kReferenceLink]);
     Phy phy;
+    PhyReceive phy_rx(plan, top.get(), &front_end, time_from_us(options.answer_timeout_us));
+    phy.listener = [&phy_rx](Time when, const uint8_t* frame, size_t length, uint32_t flags) {
+        phy_rx.transmitted(when, frame, length, flags);
+    };
     OutputRecorder recorder(top.get());
     scheduler.add(&osc24);
     scheduler.add(&osc25);
-    scheduler.add(&rx_clock);
+    scheduler.add(&phy_rx);
     scheduler.add(&timer);
     scheduler.add(&front_end);
 
@@ -391,7 +397,8 @@ int main(int argc, char** argv) {
     std::string x_path = compare ? options.x_reference : options.directory + "/outputs.trace";
     // The repeat run only compares outputs and leaves the logs alone
     bool logs = compare || (front_end.open_log(options.directory + "/sent.bin") &&
-                            phy.open_log(options.directory + "/packets.bin"));
+                            phy.open_log(options.directory + "/packets.bin") &&
+                            phy_rx.open_log(options.directory + "/host.bin"));
     if (!logs || !recorder.open(x_path, compare)) {
         fprintf(stderr, "ERROR: cannot open the output files in %s\n", options.directory.c_str());
         return 2;
@@ -515,6 +522,7 @@ int main(int argc, char** argv) {
 #endif
     front_end.close_log();
     phy.close_log();
+    phy_rx.close_log(!compare && !timed_out && options.stop_us < 0.0);
     recorder.finish(now);
     plls.report();
 
@@ -548,6 +556,11 @@ int main(int argc, char** argv) {
            " min hold %.3f ns\n",
            static_cast<long long>(phy.frames()), static_cast<long long>(phy.bad_frames()),
            static_cast<long long>(phy.violations()), phy.min_setup_ns(), phy.min_hold_ns());
+    if (!plan.host.empty())
+        printf("tb: host sent %lld of %zu frames, %lld answers seen, %lld waits timed out\n",
+               static_cast<long long>(phy_rx.frames_sent()), plan.host.size(),
+               static_cast<long long>(phy_rx.answers_seen()),
+               static_cast<long long>(phy_rx.waits_timed_out()));
     printf("tb: speed %.1f frames/s, %.3f ms of simulated time per second\n",
            static_cast<double>(front_end.frames_sent()) / wall, simulated_us * 1e-3 / wall);
     printf("tb: %s, %d errors\n", g_errors ? "FAIL" : "PASS", g_errors);

@@ -185,4 +185,6 @@ void Phy::frame_done(Time now) {
     if (log_ && (fwrite(header, sizeof header, 1, log_) != 1 ||
                  (length && fwrite(frame, length, 1, log_) != 1)))
         tb_error(now, "cannot write packets.bin");
+    if (listener)
+        listener(now, frame, length, flags_);
 }

@@ -100,6 +100,18 @@ bool Plan::load(const std::string& directory, std::string& error) {
                 return fail(error, line, "unknown event '" + kind + "'");
             }
             events.push_back(event);
+        } else if (key == "host") {
+            HostFrame frame;
+            int64_t length = 0;
+            int answered = -1;
+            ok = static_cast<bool>(words >> frame.at_frame >> length >> frame.after >> answered) &&
+                 frame.at_frame >= 0 && length >= 64 && length <= 1518 && frame.after >= -1 &&
+                 frame.after < static_cast<int64_t>(host.size()) && (answered == 0 || answered == 1);
+            frame.answered = answered == 1;
+            if (ok && frame.after >= 0 && !host[static_cast<size_t>(frame.after)].answered)
+                return fail(error, line, "host frame waits for a frame that gets no answer");
+            frame.bytes.resize(static_cast<size_t>(ok ? length : 0));
+            host.push_back(frame);
         } else {
             return fail(error, line, "unknown item '" + key + "'");
         }
@@ -141,7 +153,29 @@ bool Plan::load(const std::string& directory, std::string& error) {
     echo.resize(expected / 2);
     for (size_t i = 0; i < echo.size(); ++i)
         echo[i] = static_cast<int16_t>(raw[2 * i] | (raw[2 * i + 1] << 8));
-    return true;
+
+    // Host frames, back to back in plan order
+    if (host.empty())
+        return true;
+    std::string host_path = directory + "/host_frames.bin";
+    std::ifstream host_file(host_path, std::ios::binary | std::ios::ate);
+    if (!host_file) {
+        error = "cannot open " + host_path;
+        return false;
+    }
+    size_t total = 0;
+    for (const HostFrame& frame : host)
+        total += frame.bytes.size();
+    if (static_cast<size_t>(host_file.tellg()) != total) {
+        error = host_path + " holds " + std::to_string(static_cast<long long>(host_file.tellg())) +
+                " bytes, the host lines " + std::to_string(total);
+        return false;
+    }
+    host_file.seekg(0);
+    for (HostFrame& frame : host)
+        host_file.read(reinterpret_cast<char*>(frame.bytes.data()),
+                       static_cast<std::streamsize>(frame.bytes.size()));
+    return static_cast<bool>(host_file);
 }
 
 int16_t Plan::echo_sample(int64_t age, int element) const {

@@ -8,6 +8,7 @@ import math
 import struct
 import subprocess
 import sys
+import zlib
 from pathlib import Path
 
 import numpy as np
@@ -37,6 +38,49 @@ RECORD = 16 + 512
 FRAME_US = 1152 / 147.456e6 * 1e6 / (1 - 100e-6)
 
 
+# -----------------------------------------------------------------------------
+# Host frames
+# -----------------------------------------------------------------------------
+
+def with_fcs(frame, bad=False):
+    frame += bytes(max(0, 60 - len(frame)))
+    return frame + struct.pack("<I", (zlib.crc32(frame) & 0xFFFFFFFF) ^ (1 if bad else 0))
+
+
+def arp_request():
+    body = struct.pack(">HHBBH", 1, 0x0800, 6, 4, 1) + bytes.fromhex("020000000010c0a80a01")
+    body += bytes(6) + bytes.fromhex("c0a80a02")
+    return with_fcs(bytes.fromhex("ffffffffffff020000000010") + b"\x08\x06" + body)
+
+
+def ipv4_frame(protocol, payload):
+    header = struct.pack(">BBHHHBBHII", 0x45, 0, 20 + len(payload), 1, 0x4000, 64, protocol, 0,
+                         0xC0A80A01, 0xC0A80A02)
+    return bytes.fromhex("020000000001020000000010") + b"\x08\x00" + header + payload
+
+
+def echo_request():
+    return with_fcs(ipv4_frame(1, struct.pack(">BBHHH", 8, 0, 0, 0x5053, 3) + bytes(range(32))))
+
+
+def udp_request(session, bad=False):
+    payload = struct.pack(">IIHHBBHI", session, 5, 1, 0, 1, 0, 0, 0)
+    return with_fcs(ipv4_frame(17, struct.pack(">HHHH", 40000, 30001, 8 + len(payload), 0) + payload),
+                    bad)
+
+
+# at_frame, after, frame, FCS good; every good frame gets an answer from the
+# loopback top. Frame 1 looks like frame 3 but gets no answer, so the answer
+# to frame 3 must not be credited to it.
+HOST = [(20, -1, arp_request(), True),
+        (20, 0, udp_request(2, bad=True), False),
+        (22, 0, echo_request(), True),
+        (30, 2, udp_request(2), True),
+        (31, 3, udp_request(3), True)]
+PLAN += "".join("host %d %d %d %d\n" % (at, len(frame), after, good)
+                for at, after, frame, good in HOST)
+
+
 def run(binary, fault, directory, *extra):
     command = [str(binary), f"+fault={fault}", "--dir", str(directory), *extra]
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
@@ -55,17 +99,21 @@ def sent_records(directory):
     return records
 
 
-def packet_flags(directory):
-    data = (directory / "packets.bin").read_bytes()
-    flags = []
+def read_records(path):
+    data = path.read_bytes()
+    result = []
     offset = 0
     while offset < len(data):
-        _, length, flag = struct.unpack_from("<QII", data, offset)
+        time, length, flag = struct.unpack_from("<QII", data, offset)
+        result.append((time, flag, data[offset + 16:offset + 16 + length]))
         offset += 16 + length
-        flags.append(flag)
     if offset != len(data):
-        raise ValueError("packets.bin is truncated")
-    return flags
+        raise ValueError("%s is truncated" % path.name)
+    return result
+
+
+def packet_flags(directory):
+    return [flag for _, flag, _ in read_records(directory / "packets.bin")]
 
 
 # -----------------------------------------------------------------------------
@@ -128,6 +176,23 @@ def check_clean(output, directory, echo):
     flags = packet_flags(directory)
     if len(flags) < 45 or any(flags):
         problems.append(f"{len(flags)} packets, flags {sorted(set(flags))}")
+
+    # Host frames on the receive pins, as logged and as the loopback top saw them
+    sent = read_records(directory / "host.bin")
+    if [(frame, flag) for _, flag, frame in sent] != [(frame, 0 if good else 1)
+                                                    for _, _, frame, good in HOST]:
+        problems.append("host.bin differs from the planned host frames")
+    if any(b[0] <= a[0] for a, b in zip(sent, sent[1:])):
+        problems.append("host.bin times do not rise")
+    for index, (_, _, frame, good) in enumerate(HOST):
+        line = f"selftest: rx frame {index} length {len(frame)} fcs {'ok' if good else 'bad'}"
+        if line not in output:
+            problems.append(f"missing '{line}'")
+    if output.count("selftest: rx frame") != len(HOST):
+        problems.append("the loopback top saw other frames")
+    answered = sum(1 for _, _, _, good in HOST if good)
+    if f"tb: host sent {len(HOST)} of {len(HOST)} frames, {answered} answers seen, 0 waits" not in output:
+        problems.append("host frames or answers miscounted")
     return problems
 
 
@@ -148,6 +213,7 @@ def main():
     rows = np.arange(8 * 256).reshape(8, 256)
     echo = ((rows * 37) % 4001 - 2000).astype("<i2")
     echo.tofile(directory / "echo.bin")
+    (directory / "host_frames.bin").write_bytes(b"".join(frame for _, _, frame, _ in HOST))
 
     results = []
 
@@ -183,6 +249,16 @@ def main():
 
     code, output = run(binary, 4, directory, "--seed", "1")
     record("missing lock times out", [] if code != 0 and "time-out" in output else [f"exit {code}"])
+
+    code, output = run(binary, 5, directory, "--seed", "1", "--answer-timeout-us", "100")
+    record("missing answer times out", [] if code != 0 and "no answer to host frame 0" in output
+           else [f"exit {code}"])
+
+    (directory / "host_frames.bin").write_bytes(HOST[0][2])
+    code, output = run(binary, 0, directory, "--seed", "1")
+    record("short host frame file fails", [] if code != 0 and "host_frames.bin holds" in output
+           else [f"exit {code}"])
+    (directory / "host_frames.bin").write_bytes(b"".join(frame for _, _, frame, _ in HOST))
 
     (directory / "plan.txt").write_text(PLAN + "event 20 lane_swap 1\n")
     code, output = run(binary, 0, directory, "--seed", "1")

@@ -3,10 +3,12 @@
 // =============================================================================
 
 // Stands in for parmacety_top with the same ports. It checks the lane frames
-// of the front-end model and sends fixed Ethernet frames, and +fault=N plants
-// one error for the harness to catch:
+// of the front-end model, decodes the frames of the PHY receive model, sends
+// fixed Ethernet frames or a mirrored answer to each good received frame, and
+// +fault=N plants one error for the harness to catch:
 //   1  bad FCS             2  TXC without its 90 degree shift
 //   3  uninitialized pin   4  link PLL held in reset
+//   5  no answers
 // A testbench fixture, so initialized registers, blocking counters, unused
 // pins and a second module in the file are intended
 /* verilator lint_off PINCONNECTEMPTY */
@@ -16,6 +18,7 @@
 /* verilator lint_off DECLFILENAME */
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off WIDTHTRUNC */
 module selftest_top #(
     parameter integer BEAMS = 256
 ) (
@@ -153,15 +156,31 @@ module selftest_top #(
     assign fe_ref_n = ~fe_ref_p;
 
     // ------------------------------------------------------------------------
-    // Ethernet frames
+    // Received frames
     // ------------------------------------------------------------------------
 
-    // One 60-byte frame every 20 us: preamble, counting bytes, FCS
-    reg [11:0] period_count = 12'd0;
-    reg [6:0]  byte_index = 7'd127;
-    reg [31:0] crc = 32'hFFFFFFFF;
-    reg [7:0]  tx_byte = 8'd0;
-    reg        tx_enable = 1'b0;
+    // Every good frame gets an answer with MAC addresses swapped, and IPv4
+    // addresses, UDP ports, the ARP operation and addresses or the ICMP type
+    // changed as an answer would have them
+    wire [3:0] rx_rise, rx_fall;
+    wire       ctl_rise, ctl_fall;
+
+    IDDRX1F rxd_in [3:0] (
+        .D(rgmii_rxd), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_rise), .Q1(rx_fall)
+    );
+    IDDRX1F rx_ctl_in (
+        .D(rgmii_rx_ctl), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall)
+    );
+
+    reg [7:0] rx_buffer [0:1599];
+    reg [7:0] answer [0:1599];
+    integer   rx_count = 0;
+    integer   rx_frames = 0;
+    integer   answer_length = 0;
+    integer   answers_made = 0;
+    integer   answers_sent = 0;
+    reg       rx_active = 1'b0;
+    reg       rx_error = 1'b0;
 
     function [31:0] crc_byte(input [31:0] value, input [7:0] data);
         integer bit_index;
@@ -174,29 +193,130 @@ module selftest_top #(
         end
     endfunction
 
+    task frame_received;
+        integer   i;
+        integer   length;
+        reg [31:0] check;
+        reg        good;
+        reg [7:0]  swap;
+        begin
+            length = rx_count - 8;
+            good = rx_count >= 72 && !rx_error;
+            for (i = 0; i < 7; i = i + 1)
+                good = good && rx_buffer[i] == 8'h55;
+            good = good && rx_buffer[7] == 8'hD5;
+            check = 32'hFFFFFFFF;
+            for (i = 8; i < rx_count - 4; i = i + 1)
+                check = crc_byte(check, rx_buffer[i]);
+            check = ~check;
+            good = good && check == {rx_buffer[rx_count - 1], rx_buffer[rx_count - 2],
+                                     rx_buffer[rx_count - 3], rx_buffer[rx_count - 4]};
+            if (good)
+                $display("selftest: rx frame %0d length %0d fcs ok", rx_frames, length);
+            else
+                $display("selftest: rx frame %0d length %0d fcs bad", rx_frames, length);
+            rx_frames = rx_frames + 1;
+            if (good && fault != 5 && answers_made == answers_sent) begin
+                for (i = 0; i < length - 4; i = i + 1)
+                    answer[i] = rx_buffer[i + 8];
+                for (i = 0; i < 6; i = i + 1) begin
+                    swap = answer[i];
+                    answer[i] = answer[i + 6];
+                    answer[i + 6] = swap;
+                end
+                if (answer[12] == 8'h08 && answer[13] == 8'h06) begin
+                    answer[21] = 8'd2;
+                    for (i = 22; i < 32; i = i + 1) begin
+                        swap = answer[i];
+                        answer[i] = answer[i + 10];
+                        answer[i + 10] = swap;
+                    end
+                end else begin
+                    for (i = 26; i < 30; i = i + 1) begin
+                        swap = answer[i];
+                        answer[i] = answer[i + 4];
+                        answer[i + 4] = swap;
+                    end
+                    if (answer[23] == 8'd1)
+                        answer[34] = 8'd0;
+                    else
+                        for (i = 34; i < 36; i = i + 1) begin
+                            swap = answer[i];
+                            answer[i] = answer[i + 2];
+                            answer[i + 2] = swap;
+                        end
+                end
+                answer_length = length - 4;
+                answers_made = answers_made + 1;
+            end
+        end
+    endtask
+
+    always @(posedge rgmii_rxc) begin
+        if (ctl_rise) begin
+            if (!rx_active) begin
+                rx_active = 1'b1;
+                rx_count = 0;
+                rx_error = 1'b0;
+            end
+            if (rx_count < 1600)
+                rx_buffer[rx_count] = {rx_fall, rx_rise};
+            rx_count = rx_count + 1;
+            rx_error = rx_error || ctl_rise != ctl_fall;
+        end else if (rx_active) begin
+            rx_active = 1'b0;
+            frame_received;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Ethernet frames
+    // ------------------------------------------------------------------------
+
+    // One frame every 20 us: preamble, then the answer waiting or 60
+    // counting bytes, then the FCS
+    reg [11:0] period_count = 12'd0;
+    integer    tx_index = -1;
+    integer    tx_length = 0;
+    reg        tx_answer = 1'b0;
+    reg [31:0] crc = 32'hFFFFFFFF;
+    reg [7:0]  tx_byte = 8'd0;
+    reg [7:0]  data_byte;
+    reg        tx_enable = 1'b0;
+
     wire [31:0] fcs = ~crc ^ (fault == 1 ? 32'h00000100 : 32'h0);
 
     always @(posedge clk_eth_tx) begin
         period_count <= period_count == 12'd2499 ? 12'd0 : period_count + 12'd1;
-        if (period_count == 12'd0 && eth_locked)
-            byte_index <= 7'd0;
-        else if (byte_index != 7'd127)
-            byte_index <= byte_index == 7'd71 ? 7'd127 : byte_index + 7'd1;
+        if (period_count == 12'd0 && eth_locked && tx_index < 0) begin
+            tx_index = 0;
+            tx_answer = answers_made != answers_sent;
+            tx_length = tx_answer ? answer_length : 60;
+        end
 
-        tx_enable <= byte_index != 7'd127;
-        if (byte_index < 7'd7)
+        tx_enable <= tx_index >= 0;
+        data_byte = tx_answer ? answer[tx_index - 8] : tx_index - 8;
+        if (tx_index >= 0 && tx_index < 7)
             tx_byte <= 8'h55;
-        else if (byte_index == 7'd7)
+        else if (tx_index == 7)
             tx_byte <= 8'hD5;
-        else if (byte_index < 7'd68)
-            tx_byte <= {1'b0, byte_index} - 8'd8;
-        else if (byte_index != 7'd127)
-            tx_byte <= fcs[8 * (byte_index - 7'd68) +: 8];
+        else if (tx_index >= 8 && tx_index < tx_length + 8)
+            tx_byte <= data_byte;
+        else if (tx_index >= 8)
+            tx_byte <= fcs[8 * (tx_index - tx_length - 8) +: 8];
 
-        if (byte_index == 7'd7)
+        if (tx_index == 7)
             crc <= 32'hFFFFFFFF;
-        else if (byte_index >= 7'd8 && byte_index < 7'd68)
-            crc <= crc_byte(crc, {1'b0, byte_index} - 8'd8);
+        else if (tx_index >= 8 && tx_index < tx_length + 8)
+            crc <= crc_byte(crc, data_byte);
+
+        if (tx_index == tx_length + 11) begin
+            tx_index = -1;
+            if (tx_answer)
+                answers_sent = answers_sent + 1;
+        end else if (tx_index >= 0) begin
+            tx_index = tx_index + 1;
+        end
     end
 
     ODDRX1F txd_out [3:0] (

@@ -1,0 +1,260 @@
+# =============================================================================
+# registers.py : register map and request outcomes
+# =============================================================================
+
+import copy
+
+import numpy as np
+
+from . import datapath, tables
+
+READ = 1
+WRITE = 2
+
+DONE = 0
+REJECTED = 1
+BAD = 2
+
+MAX_OPERATIONS = 128
+
+# ---------------------------------------------------------------- shell map
+# access: ro (write answers 1), rw, rw1c; volatile values are not predicted
+SHELL = {
+    0x0000: ("ID", "ro", 0x504D4253, 0xFFFFFFFF),
+    0x0001: ("VERSION", "ro", 0x00010000, 0xFFFFFFFF),
+    0x0002: ("LAYOUT", "ro", None, 0xFFFF),
+    0x0003: ("CONTROL", "rw", 0x00000001, 0x3),
+    0x0004: ("PING_PERIOD", "rw", 12800, 0xFFFFFFFF),
+    0x0005: ("RANGE_SAMPLES", "rw", 4096, 0xFFFF),
+    0x0008: ("STATUS", "ro", None, 0xF),
+    0x0009: ("LOSS_CAUSE", "rw1c", None, 0xFF),
+    0x000A: ("LOSS_COUNT", "ro", None, 0xFFFFFFFF),
+    0x000B: ("PACKETS_SENT", "ro", None, 0xFFFFFFFF),
+    0x000C: ("PACKETS_DROPPED", "ro", None, 0xFFFFFFFF),
+    0x000D: ("PING_COUNT", "ro", None, 0xFFFFFFFF),
+    0x0010: ("LANE_DELAY_0", "rw", 0, 0x7F),
+    0x0011: ("LANE_DELAY_1", "rw", 0, 0x7F),
+    0x0012: ("LANE_DELAY_2", "rw", 0, 0x7F),
+    0x0013: ("LANE_DELAY_3", "rw", 0, 0x7F),
+    0x0014: ("LANE_DELAY_4", "rw", 0, 0x7F),
+    0x0015: ("LINK_PHASE", "rw", 0, 0xFF),
+    0x0020: ("SOURCE_MAC_HIGH", "rw", 0x00000200, 0xFFFF),
+    0x0021: ("SOURCE_MAC_LOW", "rw", 0x00000001, 0xFFFFFFFF),
+    0x0022: ("SOURCE_IP", "rw", 0xC0A80A02, 0xFFFFFFFF),
+    0x0023: ("HOST_MAC_HIGH", "rw", 0x0000FFFF, 0xFFFF),
+    0x0024: ("HOST_MAC_LOW", "rw", 0xFFFFFFFF, 0xFFFFFFFF),
+    0x0025: ("HOST_IP", "rw", 0xC0A80A01, 0xFFFFFFFF),
+    0x0026: ("BEAM_PORTS", "rw", 0x75307530, 0xFFFFFFFF),
+    0x0027: ("REGISTER_PORT", "rw", 30001, 0xFFFF),
+}
+ADDRESSES = {name: address for address, (name, _, _, _) in SHELL.items()}
+
+# Registers whose value the checker follows in time
+NETWORK = ("SOURCE_MAC_HIGH", "SOURCE_MAC_LOW", "SOURCE_IP", "HOST_MAC_HIGH", "HOST_MAC_LOW",
+           "HOST_IP", "BEAM_PORTS", "REGISTER_PORT")
+TIMED = NETWORK + ("RANGE_SAMPLES",)
+
+# Writes whose effect on the beams the model does not follow
+UNMODELLED = ("CONTROL",)
+
+TRIM_FIRST = 0x0400
+TRIM_LAST = 0x05FF
+TRIM_MASK = 0x3FFFF
+
+# ---------------------------------------------------------------- core window
+WEIGHT_FIRST = 0x8000
+WEIGHT_LAST = 0x9FFF
+GAIN_FIRST = 0xA000
+GAIN_LAST = 0xA3FF
+EDGE_FIRST = 0xA400
+EDGE_LAST = 0xA41F
+BANK_CONTROL = 0xA800
+BANK_REJECTS = 0xA801
+COMMIT_BIT = 0x100
+
+
+def layout(beams):
+    return {256: 0x4900, 128: 0x5080}[beams]
+
+
+def weight_address(bank, zone, phase, k):
+    return WEIGHT_FIRST | bank << 12 | zone << 8 | phase << 7 | k
+
+
+def gain_address(bank, index):
+    return GAIN_FIRST | bank << 9 | index
+
+
+def edge_address(bank, zone):
+    return EDGE_FIRST | bank << 4 | zone
+
+
+def weight_word(real, imag):
+    return (int(imag) & 0xFFFF) << 16 | (int(real) & 0xFFFF)
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def decode_table(address):
+    """(table, bank, index) of a weight, gain or zone-edge address, else None."""
+    if WEIGHT_FIRST <= address <= WEIGHT_LAST:
+        offset = address - WEIGHT_FIRST
+        return "weight", offset >> 12, (offset >> 8 & 0xF, offset >> 7 & 1, offset & 0x7F)
+    if GAIN_FIRST <= address <= GAIN_LAST:
+        offset = address - GAIN_FIRST
+        return "gain", offset >> 9, offset & 0x1FF
+    if EDGE_FIRST <= address <= EDGE_LAST:
+        offset = address - EDGE_FIRST
+        return "edge", offset >> 4, offset & 0xF
+    return None
+
+
+# ---------------------------------------------------------------- bank state
+class BankState:
+    """Active bank and commit pending, as the core judges a write."""
+
+    def __init__(self, active=0, pending=False):
+        self.active = active
+        self.pending = pending
+
+    def key(self):
+        return self.active, self.pending
+
+    def swapped(self):
+        return BankState(self.active ^ 1, False)
+
+    def __repr__(self):
+        return "bank %d%s" % (self.active, ", commit pending" if self.pending else "")
+
+
+class Outcome:
+    """Reply status and data of one operation; data None is not predicted."""
+
+    def __init__(self, status, data, effect=None):
+        self.status = status
+        self.data = data
+        self.effect = effect
+
+    def matches(self, status, data):
+        return status == self.status and (self.data is None or data == self.data)
+
+
+# ---------------------------------------------------------------- register file
+class RegisterFile:
+    """Stored values of every register that a request can change."""
+
+    def __init__(self, beams, memory=None):
+        self.beams = beams
+        self.values = {}
+        for address, (name, access, reset, _) in SHELL.items():
+            if access == "rw":
+                self.values[address] = reset
+        self.trims = np.zeros(2 * tables.ELEMENTS, dtype=np.int64)
+        self.trims[0::2] = 65536
+        self.memory = copy.deepcopy(memory or datapath.Memory())
+        self.rejects = 0
+
+    def value(self, name):
+        return self.values[ADDRESSES[name]]
+
+    def network(self):
+        return {name: self.value(name) for name in NETWORK}
+
+    # ------------------------------------------------------------ outcomes
+    def outcome(self, operation, address, data, state):
+        """Outcome of one operation against the bank state, without applying it."""
+        data &= 0xFFFFFFFF
+        if operation not in (READ, WRITE):
+            return Outcome(BAD, None)
+        write = operation == WRITE
+        echo = data if write else 0
+        if address & 0x8000:
+            return self._core(write, address, data, state)
+        if address in SHELL:
+            name, access, reset, mask = SHELL[address]
+            if not write:
+                if name == "LAYOUT":
+                    return Outcome(DONE, layout(self.beams))
+                if access == "rw":
+                    return Outcome(DONE, self.values[address])
+                return Outcome(DONE, reset)
+            if access == "ro":
+                return Outcome(REJECTED, echo)
+            if access == "rw1c":
+                return Outcome(DONE, echo)
+            return Outcome(DONE, echo, ("shell", address, data & mask))
+        if TRIM_FIRST <= address <= TRIM_LAST:
+            index = address - TRIM_FIRST
+            if not write:
+                value = int(self.trims[index])
+                return Outcome(DONE, value & 0xFFFFFFFF)
+            value = data & TRIM_MASK
+            value = value - (1 << 18) if value & (1 << 17) else value
+            return Outcome(DONE, echo, ("trim", index, value))
+        return Outcome(BAD, 0 if not write else echo)
+
+    def _core(self, write, address, data, state):
+        echo = data if write else 0
+        table = decode_table(address)
+        if table is not None:
+            kind, bank, index = table
+            if not write:
+                return Outcome(DONE, self._table_word(kind, bank, index))
+            if state.pending or bank == state.active:
+                return Outcome(REJECTED, echo, ("reject",))
+            return Outcome(DONE, echo, ("table", kind, bank, index, data))
+        if address == BANK_CONTROL:
+            if not write:
+                return Outcome(DONE, state.active | (2 if state.pending else 0))
+            if data & COMMIT_BIT:
+                return Outcome(DONE, echo, ("commit",))
+            return Outcome(DONE, echo)
+        if address == BANK_REJECTS:
+            if not write:
+                return Outcome(DONE, self.rejects & 0xFFFFFFFF)
+            return Outcome(DONE, echo)
+        return Outcome(BAD, echo)
+
+    def _table_word(self, kind, bank, index):
+        memory = self.memory
+        if kind == "weight":
+            zone, phase, k = index
+            return weight_word(memory.weight_real[bank, zone, phase, k],
+                               memory.weight_imag[bank, zone, phase, k])
+        if kind == "gain":
+            return int(memory.gain[bank, index]) & 0xFFFF
+        return int(memory.edges[bank, index]) & 0xFFFF
+
+    # ------------------------------------------------------------ effects
+    def apply(self, outcome, state):
+        """Apply an outcome; returns the bank state after it."""
+        effect = outcome.effect
+        if effect is None:
+            return state
+        kind = effect[0]
+        if kind == "shell":
+            self.values[effect[1]] = effect[2]
+        elif kind == "trim":
+            self.trims[effect[1]] = effect[2]
+        elif kind == "reject":
+            self.rejects += 1
+        elif kind == "table":
+            _, table, bank, index, data = effect
+            memory = self.memory
+            if table == "weight":
+                zone, phase, k = index
+                memory.weight_real[bank, zone, phase, k] = signed16(data)
+                memory.weight_imag[bank, zone, phase, k] = signed16(data >> 16)
+            elif table == "gain":
+                memory.gain[bank, index] = data & 0xFFFF
+            else:
+                memory.edges[bank, index] = data & 0xFFFF
+        elif kind == "commit":
+            return BankState(state.active, True)
+        return state
+
+    def snapshot(self):
+        return copy.deepcopy(self.memory)

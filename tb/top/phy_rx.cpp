@@ -1,0 +1,188 @@
+// =============================================================================
+// phy_rx.cpp : RGMII receive driver for host frames
+// =============================================================================
+
+#include <cmath>
+#include <cstring>
+
+#include "Vparmacety_top.h"
+#include "harness.h"
+
+namespace {
+
+constexpr double kRxHz = 125e6;
+constexpr int64_t kMinimumGap = 12;
+constexpr int kPreamble = 7;
+constexpr uint8_t kSfd = 0xD5;
+
+// In-band status between frames: link up, 1000 Mb/s, full duplex
+constexpr uint8_t kInbandStatus = 0xD;
+
+constexpr uint32_t kFcsBad = 1;
+
+uint16_t be16(const uint8_t* data) { return static_cast<uint16_t>(data[0] << 8 | data[1]); }
+
+void put_u32(uint8_t* out, uint32_t value) {
+    for (int i = 0; i < 4; ++i)
+        out[i] = static_cast<uint8_t>(value >> (8 * i));
+}
+
+}  // namespace
+
+// Quarter q of RXC lies at origin + q * T/4. Even quarters are RXC edges
+// (rising when q is a multiple of 4) and odd quarters move the data, so data
+// are stable for 2 ns either side of every edge.
+PhyReceive::PhyReceive(const Plan& plan, Vparmacety_top* top, const FrontEnd* front_end,
+                       Time answer_timeout)
+    : plan_(plan), top_(top), front_end_(front_end), answer_timeout_(answer_timeout) {
+    quarter_ = period_fs(kRxHz, plan.ppm_phy_rx) / 4.0;
+    origin_ = 0.7e6;
+    idle_bytes_ = kMinimumGap;
+    sent_at_.assign(plan.host.size(), kNever);
+    answered_.assign(plan.host.size(), false);
+    timeout_reported_.assign(plan.host.size(), false);
+    next = std::llround(quarter_time(0));
+}
+
+bool PhyReceive::open_log(const std::string& path) {
+    log_ = fopen(path.c_str(), "wb");
+    return log_ != nullptr;
+}
+
+void PhyReceive::close_log(bool complete) {
+    if (complete && sending_)
+        tb_error(kNever, "host: run ended while host frame %zu was on the wire", next_item_ - 1);
+    if (complete && next_item_ < plan_.host.size())
+        tb_error(kNever, "host: %zu of %zu host frames sent before the run ended", next_item_,
+                 plan_.host.size());
+    if (log_)
+        fclose(log_);
+    log_ = nullptr;
+}
+
+// ---------------------------------------------------------------------------
+// Pins
+// ---------------------------------------------------------------------------
+
+void PhyReceive::fire(Time now) {
+    switch (quarter_index_ & 3) {
+    case 0:
+        top_->rgmii_rxc = 1;
+        break;
+    case 1:
+        top_->rgmii_rxd = enable_ ? static_cast<uint8_t>(byte_ >> 4) : kInbandStatus;
+        top_->rgmii_rx_ctl = enable_;
+        break;
+    case 2:
+        top_->rgmii_rxc = 0;
+        break;
+    default:
+        next_byte(now);
+        top_->rgmii_rxd = enable_ ? static_cast<uint8_t>(byte_ & 0x0F) : kInbandStatus;
+        top_->rgmii_rx_ctl = enable_;
+        break;
+    }
+    ++quarter_index_;
+    next = std::llround(quarter_time(quarter_index_));
+}
+
+// ---------------------------------------------------------------------------
+// Frames
+// ---------------------------------------------------------------------------
+
+void PhyReceive::next_byte(Time now) {
+    // End of frame, logged with the FCS as sent
+    if (sending_ && position_ == wire_.size()) {
+        sending_ = false;
+        idle_bytes_ = 0;
+        const uint8_t* frame = wire_.data() + kPreamble + 1;
+        size_t length = wire_.size() - kPreamble - 1;
+        uint32_t fcs = static_cast<uint32_t>(frame[length - 4]) |
+                       static_cast<uint32_t>(frame[length - 3]) << 8 |
+                       static_cast<uint32_t>(frame[length - 2]) << 16 |
+                       static_cast<uint32_t>(frame[length - 1]) << 24;
+        uint32_t flags = crc32_ethernet(frame, length - 4) == fcs ? 0 : kFcsBad;
+        uint8_t header[16];
+        uint64_t time_ps = time_to_ps(now);
+        for (int i = 0; i < 8; ++i)
+            header[i] = static_cast<uint8_t>(time_ps >> (8 * i));
+        put_u32(header + 8, static_cast<uint32_t>(length));
+        put_u32(header + 12, flags);
+        if (log_ && (fwrite(header, sizeof header, 1, log_) != 1 ||
+                     fwrite(frame, length, 1, log_) != 1))
+            tb_error(now, "cannot write host.bin");
+    }
+
+    if (!sending_ && idle_bytes_ >= kMinimumGap && ready(now)) {
+        const HostFrame& item = plan_.host[next_item_];
+        wire_.assign(kPreamble, 0x55);
+        wire_.push_back(kSfd);
+        wire_.insert(wire_.end(), item.bytes.begin(), item.bytes.end());
+        position_ = 0;
+        sending_ = true;
+        sent_at_[next_item_] = now;
+        ++next_item_;
+    }
+
+    enable_ = sending_;
+    if (sending_)
+        byte_ = wire_[position_++];
+    else
+        ++idle_bytes_;
+}
+
+bool PhyReceive::ready(Time now) {
+    if (next_item_ >= plan_.host.size())
+        return false;
+    const HostFrame& item = plan_.host[next_item_];
+    if (front_end_->current_slot() < item.at_frame)
+        return false;
+    if (item.after < 0 || answered_[static_cast<size_t>(item.after)])
+        return true;
+    // A late answer is an error, and the waiting frame is sent anyway
+    size_t after = static_cast<size_t>(item.after);
+    if (now - sent_at_[after] < answer_timeout_)
+        return false;
+    if (!timeout_reported_[after]) {
+        timeout_reported_[after] = true;
+        ++timeouts_;
+        tb_error(now, "host: no answer to host frame %zu within %.0f us, host frame %zu sent anyway",
+                 after, time_to_us(answer_timeout_), next_item_);
+    }
+    return true;
+}
+
+// An answer goes to the oldest host frame still waiting that it matches,
+// among those that are due one
+void PhyReceive::transmitted(Time, const uint8_t* frame, size_t length, uint32_t flags) {
+    if (flags)
+        return;
+    for (size_t i = 0; i < next_item_; ++i) {
+        if (!plan_.host[i].answered || answered_[i] || !answers(plan_.host[i].bytes, frame, length))
+            continue;
+        answered_[i] = true;
+        ++answers_;
+        return;
+    }
+}
+
+// ARP reply, ICMP echo reply or UDP reply to a request, by its addresses,
+// ports and, for a register reply, the session and sequence numbers
+bool PhyReceive::answers(const std::vector<uint8_t>& request, const uint8_t* frame,
+                         size_t length) {
+    const uint8_t* asked = request.data();
+    if (request.size() < 50 || length < 50 || be16(asked + 12) != be16(frame + 12))
+        return false;
+    if (be16(asked + 12) == 0x0806)
+        return be16(frame + 20) == 2 && std::memcmp(frame + 28, asked + 38, 4) == 0 &&
+               std::memcmp(frame + 38, asked + 28, 4) == 0;
+    if (be16(asked + 12) != 0x0800 || asked[23] != frame[23] ||
+        std::memcmp(frame + 30, asked + 26, 4) != 0)
+        return false;
+    if (asked[23] == 1)
+        return asked[34] == 8 && frame[34] == 0 && std::memcmp(frame + 38, asked + 38, 4) == 0;
+    if (asked[23] == 17)
+        return be16(frame + 36) == be16(asked + 34) && be16(frame + 34) == be16(asked + 36) &&
+               std::memcmp(frame + 42, asked + 42, 8) == 0;
+    return false;
+}
