@@ -185,7 +185,7 @@ def run(args):
         lines[index] = row["mutated"]
         open(target, "w").write("\n".join(lines))
         units = dict(entry.split("=", 1) for entry in args.unit)
-        unit = units.get(os.path.dirname(row["file"]), "")
+        unit = units.get(os.path.dirname(row["file"]), "").replace(",", " ")
         command = (args.rtl_check if row["check"] == "rtl" else args.lpf_check).format(unit=unit)
         log = os.path.join(args.work, row["id"] + ".log")
         with open(log, "w") as handle:
