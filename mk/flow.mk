@@ -86,7 +86,7 @@ pnr: pins $(FLOW)/$(BEAMS)/parmacety_top.json
 	-$(NEXTPNR) --json $(FLOW)/$(BEAMS)/parmacety_top.json --lpf $(LPF) \
 	    --placer static --seed $(SEED) -q \
 	    --report $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log \
-	    --textcfg $(PNR_DIR)/parmacety.config --write $(PNR_DIR)/routed.json
+	    --textcfg $(PNR_DIR)/parmacety.config --write $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/routed.sdf
 	$(PYTHON) tools/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	$(PYTHON) tools/pnr_summary.py $(LUT_LIMITS) $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log \
 	    > $(PNR_DIR)/summary.txt; status=$$?; cat $(PNR_DIR)/summary.txt; exit $$status
