@@ -22,8 +22,9 @@ models are listed in the SDRAM Capture and Replay specification, section 7.5.
 
 The findings are listed below. A test named as a case belongs to the
 top-level testbench (``make sim``) unless another testbench is named. The
-Ethernet unit cases run in ``make eth-unit`` and the beam core unit testbench
-in ``make core-unit``.
+Ethernet unit cases run in ``make eth-unit``, the receive unit cases in
+``make ethrx-unit``, the conditioning unit testbench in ``make cond-unit`` and
+the beam core unit testbench in ``make core-unit``.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +47,9 @@ in ``make core-unit``.
        Interface Specification, sections 3.2 and 6.1).
      - Beam core unit testbench, random weight, gain and zone-edge writes
        and commits around ping starts, every period checked against its
-       bank. A weight load over three ping starts at the top level, not
-       built yet.
+       bank. Case ``weight_load``, a whole bank of 4,624 writes in 37
+       requests loaded over several ping starts, committed and swapped
+       back, every ping checked against the bank named in its header.
    * - DR-02
      - high
      - The loss detector holds ``clk_link`` in reset, where the sync, CRC and
@@ -66,21 +68,33 @@ in ``make core-unit``.
      - A reset on either side of a crossing resets both sides through a reset
        handshake, and both ports stay not ready until both sides are out of
        reset (specification, section 11.3).
-     - Case ``link_unlock`` for ``clk_link``. Ethernet unit case ``resets``
-       for ``clk_eth_tx`` and ``clk_proc``. ``make model``, message model
+     - Case ``link_unlock`` for ``clk_link``, cases ``reset_proc`` and
+       ``reset_eth``. Ethernet unit case ``resets`` for ``clk_eth_tx`` and
+       ``clk_proc``. Receive unit case ``resets``, each of ``clk_proc``,
+       ``clk_eth_tx`` and ``clk_eth_rx`` reset alone in mid-traffic, with a
+       request in the first cycle after each. ``make model``, message model
        with the missing handshake as fault 1, for the SDRAM crossing.
-       ``clk_sdram`` and ``clk_eth_rx`` logic, not built yet.
+       ``clk_sdram`` logic, not built yet.
    * - DR-04
      - high
      - Readout or a flood of 128-read requests fills the output buffer during
        imaging. Beam packets are dropped, a 78 KB buffer takes 627 us to
        drain, and host retries run writes such as capture start twice.
-     - Beam packets have strict priority. Replies and readout have capped
-       buffer shares and are paced to the spare link capacity. A repeated
-       request gets the stored reply without execution (specification,
-       section 8.1, Interface Specification, sections 6.4 and 6.6).
-     - 256-beam imaging with full readout and a request flood, no beam packet
-       lost, a duplicated write executed once, not built yet.
+     - Beam packets have strict priority. Replies have two slots of their
+       own and answers a ring of their own, and a reply or answer starts
+       only when no beam packet is queued. Replies and answers take turns,
+       and after each no other starts for as long as it lasted, so together
+       they use at most half the link. A full share holds register access,
+       and the request ring drops what it cannot hold. A repeated request
+       gets the stored reply without execution (specification, section 8.1,
+       Interface Specification, sections 6.4 and 6.6).
+     - Receive unit case ``flood``, 60 periods of 256-beam packets with
+       fourteen 128-operation requests and four 1,472-byte echo requests.
+       All 30 beam packets are sent, none waits longer than for the frame on
+       the wire and one beam packet ahead of it, and replies and answers are
+       paced to half the link. Receive unit case ``repeats``, a
+       repeat arriving during execution answered from the stored reply.
+       Readout with the flood, not built yet.
    * - DR-05
      - high
      - Split aperture adds up to 3,130 LUT4s. On a 256-beam base of the
@@ -176,7 +190,11 @@ in ``make core-unit``.
      - Marker-missing and frame-interval loss events. Every unanswered
        trigger is reported as a flagged ping (specification,
        sections 3.3 and 5.2).
-     - Case ``trigger_open``. A front end 1 % slow, not built yet.
+     - Cases ``trigger_open`` and ``ref_lost`` (link 1 % slow). The
+       marker wait ended by time in a full outage, conditioning unit
+       testbench and Ethernet unit cases ``outage`` and
+       ``outage_two_types``. A full outage at the top level, not built
+       yet.
    * - R2-2
      - high
      - The locked shell cannot build or label separate packets for the
@@ -193,7 +211,9 @@ in ``make core-unit``.
      - Each client picks a random session number. A request is a repeat only
        when source address, source port, session and sequence number all
        match (Interface Specification, sections 3.5 and 6.4).
-     - Register access, not built yet.
+     - Receive unit case ``repeats``. Case ``registers``, a new session with
+       the same sequence number executed, and a new client port with the
+       same session and sequence executed.
    * - R2-4
      - high
      - Writes between the commit and the bank swap corrupt the committed set.
@@ -202,6 +222,8 @@ in ``make core-unit``.
        Specification, sections 5.4 and 6.1).
      - Beam core unit testbench, random writes to both banks around commits
        and ping starts, each reply status and BANK_REJECTS read checked.
+       Case ``weight_load``, writes to both banks after a commit rejected
+       and counted, checked in the replies.
    * - R2-5
      - medium
      - A period stretched to three frames withholds the output of the frame

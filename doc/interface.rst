@@ -13,21 +13,21 @@ parmacety-mbs Receive Image: Interface Specification
 ``parmacety_top`` meets the outside world at three interfaces. The front end
 sends raw element frames over five LVDS lanes and receives the sample
 reference and the transmit trigger. The Ethernet PHY carries beam packets and
-ping status packets to the host over RGMII, and will carry register access,
-readout and host write. The SDRAM holds raw captures. The status outputs show
-the state of the clocks and the link.
+ping status packets to the host over RGMII, together with register access
+and the answers to ARP and ICMP echo requests. Readout and host write will
+also use it. The SDRAM holds raw captures. The status outputs show the state
+of the clocks and the link.
 
 Both variants present the same ports, the same register map and the same
 packet formats. The variant is seen only in the LAYOUT register and in the
 records per sample and samples per packet of the beam packets.
 
-The Ethernet receive path, register access, the SDRAM controller, MDIO and
-delay training are not built in this release. Their pins are held idle, and
-the rules for them below are binding on the design that will build them. In
-particular, no register can be read or written from outside the device until
-register access over Ethernet is built. The device then runs with the reset
-values of section 5, and the weight, gain and zone-edge tables loaded at
-configuration.
+The SDRAM controller, readout and host write, MDIO and delay training are not
+built in this release (section 7). Their pins are held idle, and the rules for
+them below are binding on the design that will build them. The device starts
+with the reset values of section 5 and the weight, gain and zone-edge tables
+loaded at configuration, and every register is reachable through register
+access over Ethernet.
 
 2. Ports
 ========
@@ -51,9 +51,9 @@ fe_trigger      out  1      LVCMOS25  7     ``clk_proc``      transmit trigger, 
 rgmii_txc       out  1      LVCMOS33  0     ``clk_eth_tx``    125 MHz transmit clock, 90 degrees after the data
 rgmii_txd       out  4      LVCMOS33  0     ``clk_eth_tx``    transmit data, bits 3:0 on the rising edge
 rgmii_tx_ctl    out  1      LVCMOS33  0     ``clk_eth_tx``    TX_EN on the rising edge, TX_EN xor TX_ER on the falling
-rgmii_rxc       in   1      LVCMOS33  0     -                 125 MHz receive clock, delayed by the PHY
-rgmii_rxd       in   4      LVCMOS33  0     ``rgmii_rxc``     receive data, captured and unused
-rgmii_rx_ctl    in   1      LVCMOS33  0     ``rgmii_rxc``     receive control, captured and unused
+rgmii_rxc       in   1      LVCMOS33  0     -                 125 MHz receive clock, delayed by the PHY, ``clk_eth_rx``
+rgmii_rxd       in   4      LVCMOS33  0     ``rgmii_rxc``     receive data, bits 3:0 on the rising edge
+rgmii_rx_ctl    in   1      LVCMOS33  0     ``rgmii_rxc``     RX_DV on the rising edge, RX_DV xor RX_ER on the falling
 phy_mdc         out  1      LVCMOS33  0     -                 held low (MDIO not built)
 phy_mdio        io   1      LVCMOS33  0     -                 not driven
 phy_reset_n     out  1      LVCMOS33  0     ``clk_eth_tx``    PHY reset, low for 2^21 cycles (16.8 ms) after ``rst_eth_tx``
@@ -71,8 +71,8 @@ sdram_clk       out  1      LVCMOS33  2     ``clk_sdram``     100 MHz, 270 degre
 status          out  4      LVCMOS33  3     ``clk_proc``      status outputs (Pin Plan, section 6)
 ==============  ===  =====  ========  ====  ================  ===============================================
 
-The idle states of the SDRAM, MDIO and RGMII receive pins are listed in the
-Pin Plan, section 5. ``fe_ref``, ``rgmii_txc`` and ``sdram_clk`` are driven by
+The idle states of the SDRAM and MDIO pins are listed in the Pin Plan,
+section 5. ``fe_ref``, ``rgmii_txc`` and ``sdram_clk`` are driven by
 output DDR cells from their PLL outputs, so they run from PLL lock and are not
 stopped by any reset.
 
@@ -107,8 +107,25 @@ is padded to 60 bytes before its FCS, and is followed by at least 12 bytes of
 idle. A frame cut by a reset of its domain ends with one cycle of TX_EN and
 TX_ER both high, so the PHY sends an error symbol.
 
-The receive path is not built. The device answers no ARP or ICMP echo request
-and executes no register request, and every received frame is ignored.
+The receive path takes a frame after any number of preamble bytes 0x55 and
+the start byte 0xD5. A frame is good when its FCS is correct, no cycle of it
+carries RX_ER and it holds at least 64 bytes from the destination MAC to the
+FCS. Its destination MAC must be ``SOURCE_MAC_HIGH`` and ``SOURCE_MAC_LOW`` or
+the broadcast address. Good frames addressed to the device are answered as
+listed below, and every other frame is ignored without an answer.
+
+=============================  =============================================  ===============
+Frame                          Conditions                                     Answer
+=============================  =============================================  ===============
+ARP request                    section 3.7                                    ARP reply
+ICMP echo request              section 3.7                                    echo reply
+Register request               section 3.5                                    register reply
+=============================  =============================================  ===============
+
+Frames with a bad FCS, a receive error or fewer than 64 bytes are counted, and
+so are frames dropped for lack of room in the device, but neither counter has
+a register address in this release. The in-band status that the PHY sends
+between frames is ignored, and the presence of RXC is not monitored.
 
 3. Packets
 ==========
@@ -129,7 +146,7 @@ EtherType             0x0800
 IPv4 version, IHL     0x45, no options
 DSCP, ECN             0
 Total length          28 + UDP payload bytes
-Identification        count of frames sent, from 0 after ``rst_proc`` or ``rst_eth_tx``
+Identification        count of IPv4 frames sent, from 0 after ``rst_proc`` or ``rst_eth_tx``
 Flags, offset         0x4000 (do not fragment)
 Time to live          64
 Protocol              17
@@ -142,10 +159,10 @@ UDP length            8 + UDP payload bytes
 UDP checksum          0 (not computed)
 ====================  ===================================================================
 
-Register replies and readout packets differ in their ports and destination,
-as given in sections 3.5 and 3.6. The settings are taken by the transmitter
-only between frames, so a frame never mixes two sets. Section 6.3 gives the
-outcome of a change while packets are queued.
+Register replies, echo replies and readout packets differ in their ports,
+destination or protocol, as given in sections 3.5 to 3.7. The settings are
+taken by the transmitter only between frames, so a frame never mixes two sets.
+Section 6.3 gives the outcome of a change while packets are queued.
 
 3.2 Beam Packet
 ---------------
@@ -183,8 +200,11 @@ release.
 A ping status packet is sent once for every flagged ping. It has the header of
 section 3.2 with type 2, sample count 0 and flag bit 1 set, and no records.
 Bytes 4 to 7 carry the ping number and the range index of the first flagged
-output of the ping, and flag bits 0 and 3 are those of that output. Its UDP
-payload is 16 bytes, and its Ethernet frame is padded to the minimum length.
+output of the ping, and flag bits 0 and 3 are those of that output. A ping
+that starts during a link outage (specification, section 5.2) has no output
+yet, so its status packet carries range index 0 and flag bits 0 and 3 clear.
+Its UDP payload is 16 bytes, and its Ethernet frame is padded to the minimum
+length.
 
 3.4 Packet Stream
 -----------------
@@ -207,19 +227,21 @@ of the next packet queued in each of these cases:
 * it opens or closes while the reset handshake of the output buffer holds, or
 * it is still queued when ``rst_eth_tx`` empties the output buffer.
 
-Packet sequence numbers and the IP identification count frames actually sent.
-Both restart at 0 after ``rst_proc`` or ``rst_eth_tx``. Ping numbers restart
-at 0 after ``rst_proc`` only.
+Packet sequence numbers count the beam and ping status packets actually sent.
+The IP identification counts every IPv4 frame actually sent, register and echo
+replies included, so it steps by more than one between beam packets while
+the host sends requests. Both restart at 0 after ``rst_proc`` or
+``rst_eth_tx``. Ping numbers restart at 0 after ``rst_proc`` only.
 
 3.5 Register Access
 -------------------
 
-Register access is not built. It will use UDP port ``REGISTER_PORT`` at
-``SOURCE_IP``. A request carries a session number, a sequence number and up to
-128 operations. The reply is sent from ``REGISTER_PORT`` to the source MAC,
-address and port of the request, and it has the layout and length of the
-request. The layout is listed below, with all fields most significant byte
-first.
+Register requests are sent to UDP port ``REGISTER_PORT`` at ``SOURCE_IP``. A
+request carries a session number, a sequence number and up to 128 operations.
+The reply is sent from the port to which the request was sent, to the source
+MAC, address and port of the request. It has the layout and length of the
+request, and its UDP checksum is 0. The layout is listed below, with all
+fields most significant byte first.
 
 ========  =====  ==============================================================
 Byte      Size   Field
@@ -245,10 +267,22 @@ Status  Meaning
 2       bad address or operation code, no effect
 ======  ==================================================================
 
-A request whose UDP length is not ``12 + 8n``, or whose count ``n`` is 0 or
-above 128, is dropped without a reply. The operations of a request are
-executed in order. A write reply returns the data written, whatever the
-status. A read of a bad address returns zero.
+A request is executed only when all of the following hold, and it is
+dropped without a reply otherwise:
+
+* the frame is good and addressed to the device (section 2.3),
+* the EtherType is 0x0800, the first IPv4 byte is 0x45, the fragment offset
+  and the more-fragments flag are 0, and the header checksum is correct,
+* the destination address is ``SOURCE_IP``, the protocol is UDP and the
+  destination port is ``REGISTER_PORT``,
+* the count ``n`` is 1 to 128, the UDP length is ``20 + 8n`` and the IPv4
+  total length is ``40 + 8n``, and
+* the request ring has room for it (specification, section 10.1).
+
+The UDP checksum and the reserved bytes of a request are not checked. The
+operations of a request are executed in order. A write reply returns the
+data written, whatever the status. A read of a bad address, and an operation
+with a bad code, return zero.
 
 3.6 Readout and Host Write
 --------------------------
@@ -274,6 +308,35 @@ packet (532 bytes), because one slot of the output buffer holds 1,024 bytes.
 Host write accepts one or two records, and only when the first record number
 is the next of the job and the address matches it. Any other packet is
 dropped and counted in ``SDRAM_MISSED``.
+
+3.7 ARP and ICMP Echo
+---------------------
+
+The device answers ARP requests for ``SOURCE_IP`` and ICMP echo requests to
+``SOURCE_IP``, so that a host can find and test it. It sends no ARP request of
+its own, because every packet that it originates goes to ``HOST_MAC``. The
+requests that are answered are listed below.
+
+=================  =====================================================================
+Request            Conditions, in a good frame addressed to the device
+=================  =====================================================================
+ARP request        EtherType 0x0806, hardware type 1, protocol type 0x0800, address
+                   lengths 6 and 4, operation 1, target protocol address ``SOURCE_IP``
+ICMP echo request  EtherType 0x0800, first IPv4 byte 0x45, fragment offset and
+                   more-fragments flag 0, correct header checksum, destination
+                   ``SOURCE_IP``, protocol 1, ICMP type 8 and code 0, IPv4 total
+                   length 28 to 1,500 (echo data up to 1,472 bytes)
+=================  =====================================================================
+
+Both answers go to the source MAC of the request and are padded to the
+minimum frame length. The ARP reply has operation 2, ``SOURCE_MAC`` and
+``SOURCE_IP`` as sender, and the sender addresses of the request as target.
+The echo reply is an IPv4 frame with the fields of section 3.1, protocol 1
+and the source address of the request as destination. Its ICMP message is
+that of the request with type 0 and the checksum computed again, so the
+identifier, sequence number and data return unchanged. The ICMP checksum of
+the request is not checked. An echo reply takes the next IP identification,
+and an ARP reply takes none.
 
 4. Records
 ==========
@@ -363,9 +426,8 @@ Address        Name               Access  Reset          Fields
 =============  =================  ======  =============  ====================================================
 
 LANE_DELAY and LINK_PHASE are stored and read back, but in this release they
-reach neither the delay cells nor the link PLL. REGISTER_PORT is stored for
-register access. A write to a read-only shell register has no effect and
-answers status 1.
+reach neither the delay cells nor the link PLL. A write to a read-only shell
+register has no effect and answers status 1.
 
 Each TRIM word holds one part of the complex trim of the specification,
 section 4.2, as an 18-bit two's complement value in bits [17:0]. A read
@@ -511,6 +573,9 @@ LOSS_CAUSE clear and a new event  the bit stays set
 of the same cause in one cycle
 network settings while packets    the new value applies from the next frame started, including
 are queued                        packets already queued
+device MAC, address or register   a received frame is judged against one set, taken between
+port while frames arrive          frames, and the reply to the request that wrote them may carry
+                                  the old or the new values
 two network registers written     frames between the two writes carry the new value of one and the
 by separate operations            old value of the other, so settings must be changed with imaging
                                   disabled and no packet queued
@@ -584,24 +649,27 @@ replayed frames, are given in the specification, section 3.4.
 -----------------
 
 The output buffer holds 16 slots of 1,024 bytes and a queue of 16 packet
-descriptors. In this release it carries beam packets and ping status packets
-only, and sends them in the order in which they were queued. A ping status
-packet takes a slot with no records.
+descriptors for beam and ping status packets, and it sends them in the order
+in which they were queued. A ping status packet takes a slot with no records.
+Register replies have two slots of their own, and ARP and echo answers wait
+in an answer ring of 2,048 bytes. The rules below hold between these shares:
 
-Register replies and readout packets are not built. They must meet the rule
-below, which the slot structure allows:
+* a beam or ping status packet is never dropped because of a reply or answer,
+* a reply or answer starts only when no beam or ping status packet is queued,
+  so it delays one by at most the frame already on the wire (1,538 bytes with
+  preamble and gap, 12.3 us),
+* replies and answers take turns, and after each of them no other reply or
+  answer starts for as long as it lasted, so together they use at most half
+  of the link, and
+* one reply is in flight at a time and the next waits in the other reply
+  slot, and register access takes no further request until that reply can
+  be queued, so no reply is dropped inside the device.
 
-* a beam or ping status packet is never dropped because of a reply or readout
-  packet,
-* a reply or readout packet starts only when no beam or ping status packet is
-  queued, so it delays one by at most the frame already on the wire (1,538
-  bytes with preamble and gap, 12.3 us), and
-* replies and readout each use a capped number of slots, and a full share
-  holds the request or job that feeds it, so no reply or record is dropped
-  inside the device.
-
-How a register reply of 128 operations (1,036 bytes) fits one slot is given
-in the specification, section 8.1.
+Requests wait in the request ring meanwhile. A register, ARP or echo request
+that finds its ring full is dropped without an answer, and the host must
+retry it. Readout is not built. It will have a capped share of its own under
+the same rules. How a register reply of 128 operations (1,036 bytes) fits one
+slot is given in the specification, section 8.1.
 
 6.7 Resets
 ----------
@@ -616,12 +684,18 @@ Event                                   Outcome
 ``rst_proc`` with a request executing   every register takes its reset value, the request gets no
                                         reply, the stored reply is cleared and a retry is executed
                                         afresh
-``rst_proc`` with requests queued       the reset handshake empties the request FIFO, none is executed
+``rst_proc`` with requests queued       the reset handshake empties the request ring, none is executed
 request in the first cycle after        executed normally, trim requests wait for the trim store
 ``rst_proc``                            rewrite
 ``rst_eth_tx`` with a reply queued      the reply is lost, a retry gets the stored reply and is not
                                         executed again
+request in the first cycle after        executed and answered normally
+``rst_eth_tx``
 ``rst_eth_rx`` with a request arriving  the request is lost without effect
+``rst_eth_rx`` with requests queued     a request that has started is completed and answered, the
+                                        others are lost without effect
+request in the first cycle after        executed and answered normally
+``rst_eth_rx``
 ======================================  ==============================================================
 
 7. Parts Not Built
@@ -633,11 +707,11 @@ what is seen instead.
 =================================  ====================================================================
 Part                               Seen in this release
 =================================  ====================================================================
-Ethernet receive, ARP, ICMP echo   received frames ignored, RGMII receive pins captured and unused
-Register access                    no register reachable from outside, reset values in use
+Receive counter registers          bad and dropped frames counted, no register address
 SDRAM controller, capture, replay  SDRAM pins idle, SDRAM registers answer status 2
 Readout and host write             none
-Reply and readout buffer shares    beam and ping status packets only
+Readout buffer share               beam and ping status packets, register replies and ARP and echo
+                                   answers only
 MDIO                               ``phy_mdc`` low, ``phy_mdio`` not driven
 Delay training                     LANE_DELAY and LINK_PHASE stored, delay taps fixed at zero
 Bearing phase records (type 1)     type 0 only

@@ -12,12 +12,13 @@ parmacety-mbs Bit-Exact Model
 
 The bit-exact model is the Python package ``parmacety`` in ``model/``. It uses
 NumPy only and computes every value that the receive image sends, from the
-frames that the front end sent. It covers the lane frame and its CRC, the fs/4
-mix, the decimating filter, the trims, the output-period rule, ping flagging,
-the beam sums of both variants, the magnitude, the time-varied gain, the beam
-packets and their Ethernet, IPv4 and UDP framing with the register reset
-values. The model also designs the filter taps, the weights, the zone edges and
-the gain table, and writes them as the memory files in ``rtl/mem``.
+frames that the front end and the host sent. It covers the lane frame and its
+CRC, the fs/4 mix, the decimating filter, the trims, the output-period rule,
+ping flagging, the beam sums of both variants, the magnitude, the time-varied
+gain, the beam packets and their Ethernet, IPv4 and UDP framing, the register
+map with the outcome of every request, and the register replies and ARP and
+echo answers. The model also designs the filter taps, the weights, the zone
+edges and the gain table, and writes them as the memory files in ``rtl/mem``.
 
 The package modules are listed below.
 
@@ -29,9 +30,13 @@ Module             Content
 ``datapath``       mix, filter, rnd16, trims, beam sums, magnitude, gain
 ``timing``         output-period rule, ping descriptors, flagging
 ``packets``        beam and ping status payloads, Ethernet frames, FCS
-``stimulus``       ``plan.txt`` and ``echo.bin`` for the top-level testbench
-``check``          comparison of ``packets.bin`` with the model
-``emulate``        jitter-free front end and image, used by the checker tests
+``registers``      register map, bank state, outcome of every operation
+``host``           host frames of a case, register, ARP and echo answers
+``exchange``       host frames executed in order, answers and settings in time
+``weightset``      weight sets that a case loads through register writes
+``stimulus``       ``plan.txt``, ``echo.bin`` and ``host_frames.bin``
+``check``          comparison of ``packets.bin`` and ``host.bin`` with the model
+``emulate``        jitter-free front end, host and image, used by the checker tests
 =================  =============================================================
 
 The commands below regenerate the memory files, check them against the
@@ -189,12 +194,47 @@ the check is seen to fail on a wrong formula.
 7.1 Stimulus
 ------------
 
-``python3 -m parmacety.stimulus CASE --beams B --out DIR`` writes ``plan.txt``
-and ``echo.bin``. Each target reflects a Hann-shaped pulse of 50 us at
-800 kHz. The transmit path runs from the array centre to the target and the
-receive path from the target to each element, so a target is reported about
-``R/2`` (38 mm) short of its nominal range. Gaussian noise of the stated RMS is
-added, and the samples are rounded and clipped to 16 bits.
+``python3 -m parmacety.stimulus CASE --beams B --out DIR`` writes ``plan.txt``,
+``echo.bin`` and ``host_frames.bin``. Each target reflects a Hann-shaped pulse
+of 50 us at 800 kHz. The transmit path runs from the array centre to the
+target and the receive path from the target to each element, so a target is
+reported about ``R/2`` (38 mm) short of its nominal range. Gaussian noise of
+the stated RMS is added, and the samples are rounded and clipped to 16 bits.
+
+The ``host`` key of a case lists the frames that the host sends, in order.
+Each entry has an ``at_frame``, the frame slot from which it may be sent, and
+one of the kinds below.
+
+===============  ========================================================================
+Kind             Frames
+===============  ========================================================================
+``register``     one register request with ``session``, ``sequence`` and ``ops`` (or a
+                 ``read_block``), optionally with a wrong ``count``, a client ``port``
+                 or another destination port (``to_port``)
+``repeat``       the previous register request sent again unchanged
+``weight_load``  every write that loads a named weight set into one bank, split into
+                 requests of up to 128 operations with rising sequence numbers
+``arp``          an ARP request, by default for ``SOURCE_IP``
+``ping``         an ICMP echo request of ``size`` data bytes, by default to
+                 ``SOURCE_IP``
+===============  ========================================================================
+
+Every entry may set ``fcs_bad``, and every entry but a repeat may set
+``from_mac`` and ``from_ip``. The model builds
+the frames with the device addresses that earlier writes of the case have set.
+``host_frames.bin`` holds them back to back from destination MAC to FCS, and
+``plan.txt`` holds one line per frame:
+
+``host <at_frame> <length> <after> <answer due>``
+
+where ``after`` is the index of the earlier frame whose answer must be seen
+first (-1 for none) and ``answer due`` is 1 when the image must answer this
+frame. A frame waits for the last answer due unless its entry sets ``wait``
+to false. The PHY model of the testbench drives the frames on the RGMII
+receive pins in RGMII-RXID timing at the ``phy_rx`` clock offset, with at least
+12 idle bytes between frames, and logs each in ``host.bin``. A frame that
+waits longer than 1,500 us for its answer (``--answer-timeout-us``) is an
+error of the testbench, and it is then sent anyway.
 
 7.2 Checker
 -----------
@@ -204,9 +244,9 @@ ping from ``sent.bin`` and compares every Ethernet frame of ``packets.bin``
 bit-exactly: headers, payload and FCS, with sequence numbers and IP
 identification counted from 0. Every beam packet must also meet the latency
 limit of the specification, section 8. The checker prints one line per ping
-and a closing line ``N passed, N failed``. It fails on a missing, empty or
-truncated file, a frame flagged by the testbench, an unexpected packet and a
-run in which no packet was checked.
+and per host frame, and a closing line ``N passed, N failed``. It fails on a
+missing, empty or truncated file, a frame flagged by the testbench, an
+unexpected packet and a run in which no packet was checked.
 
 Case files count sync and event frames in frame slots. The checker recovers
 the slot of every sent frame from the send times, because frames due during a
@@ -247,7 +287,61 @@ packet, which the checker reports as ``flagged at range -``. The empty ping
 itself must send exactly one ping status packet and no beam packet. A ping is
 open, and not checked, when the run ends less than 1 ms after its last frame.
 
-7.3 Cases
+A ``pll_unlock`` event of the ``proc`` or ``eth`` domain resets ``clk_proc``
+or ``clk_eth_tx`` alone. The checker then requires ping numbers (after a
+``clk_proc`` reset), packet sequence numbers and the IP identification to
+restart at 0, accepts one frame cut with an error symbol per reset, and
+requires flag bit 2 on the first packet after an Ethernet reset exactly when a
+packet was lost or cut. Outside a window around each reset every packet must
+match the model.
+
+7.3 Host Traffic
+----------------
+
+The checker first compares ``host.bin`` with the planned frames. It then
+executes the register requests in order of arrival against the register model,
+with the bank state of the beam core, and expects every answer bit-exactly:
+register replies with their status and data, repeats answered from the stored
+reply, ARP replies and echo replies. Read data that the model cannot predict,
+such as STATUS and the counters, are taken from the reply. A frame with a bad
+FCS, another destination or a malformed request must get no answer, and an
+answer that no host frame asked for fails the run. While a case sends host
+frames, the IP identification must count every IPv4 frame sent, beam and ping
+status packets, register replies and echo replies together, and the sequence
+number only the beam and ping status packets.
+
+The checker follows the register writes into the beam packets. Every ping is
+formed with the bank and the tables in force at its start, and its packets
+must name that bank in flag bit 0. Weight writes before a commit, rejected
+writes after it and the swap at the next ping start are all checked, and a
+write that may fall on either side of a swap is judged from the status in its
+reply. The network settings and ``RANGE_SAMPLES`` are followed in time, and a
+packet may carry any set of settings that can be in force when it starts.
+
+The times at which the image acts on a register write are known only within
+windows, which are allowances of the checker and not limits of the
+specification. They are listed below. An output or a swap is placed against
+the end of the frame after its newest frame.
+
+============================  ===================================================================
+Quantity                      Window
+============================  ===================================================================
+Answer                        within 1 ms of the end of its request, or of the answer before it
+                              when requests queue
+Register write in force       from the end of its request to 1 us after its reply
+Output decision               from 1 frame before to 3 frames after the frame end
+Bank swap                     from 1 frame before to 4 frames after the frame end
+============================  ===================================================================
+
+A commit whose window meets that of a ping start, and a ``RANGE_SAMPLES`` change
+within the decision window of an output, leave the outcome unknown. The first
+fails the run, and the second makes the ping ambiguous. The model tests in
+``model/tests/test_host.py`` damage emulated runs and show the checker failing
+on a repeat executed again, a missing, extra, late or altered answer, a wrong
+status, a skipped IP identification, an ignored setting, range limit or bank
+swap, a partly loaded bank and a wrong bank bit.
+
+7.4 Cases
 ---------
 
 The committed cases are listed below. Each runs in both variants.
@@ -259,18 +353,49 @@ Case                   Content
                        2 and 4), markers on both frame parities, three targets
 ``drift``              every clock drifted by 100 ppm, lane skew up to 64 bits, two checked
                        pings of 147 outputs reaching zone 3
+``far_field``          one long ping whose open end reaches the far-field zone (output 344
+                       and beyond), with targets in zone 3 and in the far field
 ``crc_clock_stop``     a CRC error in one ping and a 50 us clock stop in the next, then a
                        clean ping with no register write
 ``trigger_open``       one ignored trigger, so the marker is missing, then clean pings
 ``sync_counter``       a sync word error and a frame counter skip in separate pings
 ``link_unlock``        the link PLL unlocked for 5 us in two pings, then clean pings with
                        no register write
+``ref_lost``           the link 1 % slow, so every ping is flagged by the frame-interval
+                       check and sends its status packet
+``reset_proc``         the ``clk_proc`` PLL unlocked for 5 us with packets in flight
+``reset_eth``          the ``clk_eth_tx`` PLL unlocked twice for 5 us with a beam packet on
+                       the wire
+``registers``          reads of the shell and core registers, writes of ``RANGE_SAMPLES``,
+                       ``BEAM_PORTS`` and the host address during imaging, repeats, a new
+                       session and a new client port with the same sequence number, and a
+                       request with a bad FCS
+``register_status``    every status code of the map, a request of 128 operations, and
+                       malformed or misaddressed requests dropped without a reply
+``weight_load``        a whole 16-zone set loaded into bank 1 over many ping starts,
+                       committed, writes to both banks rejected until the swap, and a
+                       swap back after one weight of bank 0 is changed
+``arp_ping``           ARP and echo requests from two clients during imaging, with those for
+                       another address or with a bad FCS ignored
 =====================  =======================================================================
 
 8. Limits
 =========
 
-The model does not cover register access, capture and replay, resets of
-``clk_proc`` or ``clk_eth_tx``, and bank swaps. A case with a ``pll_unlock``
-event of the ``proc`` or ``eth`` domain is rejected by the checker. Trims are
-taken at their reset values.
+The model does not cover capture and replay, and the checker rejects a case
+or a run that leaves its scope, as listed below.
+
+==========================================  ==============================================
+Not covered                                 Checker
+==========================================  ==============================================
+Host traffic in a run with a ``clk_proc``   the run is refused
+or ``clk_eth_tx`` reset
+Trim writes other than the reset values     the run fails, trims are taken at reset
+``CONTROL`` writes other than the reset     the run fails, imaging stays enabled with the
+value                                       external trigger
+``RANGE_SAMPLES`` raised again in a ping    the ping is ambiguous
+A ``clk_eth_rx`` reset alone                not driven by the testbench
+A link outage of 64 frame times after a     no case has one, the conditioning and Ethernet
+trigger (specification, section 5.2)        unit testbenches cover it
+Receive counters                            not checked, no register address
+==========================================  ==============================================

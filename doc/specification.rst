@@ -191,7 +191,9 @@ Counter gap                 a delivered frame's counter is not the last delivere
                             plus one
 FIFO overflow or reset      the link FIFO has no room for an assembled frame, or
                             ``rst_link`` empties it
-Marker missing              none of the 64 frames after a trigger carries a transmit marker
+Marker missing              none of the 64 frames after a trigger carries a transmit marker,
+                            or 36,864 cycles of ``clk_proc`` pass without a frame header
+                            while the marker is awaited (section 5.2)
 Frame interval              256 frames take fewer than 147,306 or more than 147,606 cycles
                             of ``clk_proc`` (147,456 +/- 150)
 ==========================  ================================================================
@@ -344,6 +346,20 @@ at that frame. It is flagged, so every unanswered trigger reaches the host as
 one ping status packet. The empty ping keeps the current decimation phase. The
 event counts against the first frame of the empty ping, so the ping in
 progress ends at the frame before it and is not flagged by it.
+
+A full link outage delivers no frames, so the wait for the marker also ends
+when 36,864 cycles of ``clk_proc`` (64 frame times) pass without a frame
+header, counted from the trigger or from the latest header after it. The
+marker-missing event is then raised in that cycle, and the empty ping starts
+without a frame. None of its outputs can reach the packet builder while the
+link is down, so ping timing hands the new ping number straight to the packet
+builder, which queues the ping status packet (section 8). Nothing is handed
+over while imaging is disabled or RANGE_SAMPLES is 0. The event counts against
+the next frame delivered. The ping in progress keeps the outputs decided before
+the event, and the outputs decided after it belong to the empty ping until the
+next ping starts, so they are not sent. Headers that arrive less than 36,864
+cycles apart never end the wait by time, so the rules above are unchanged
+while frames flow.
 
 5.3 Flagging and Resume
 -----------------------
@@ -510,6 +526,12 @@ travel in packets of their own with the same layout. The packet formats and
 the rules for opening, closing, withholding and dropping packets are given in
 the Interface Specification, sections 3.1 to 3.4.
 
+A ping status packet handed over by ping timing during a link outage (section
+5.2) also closes the open packet of every record type short, so no packet of
+an earlier ping waits for the link to return. The open packet of type 0 is
+queued ahead of the status packet and that of type 1 after it. The packet
+builder takes the hand-over only between samples.
+
 Every beam packet must leave the RGMII pins within 1 ms of the end of the
 newest frame that forms its last range sample, because the vehicle's obstacle
 avoidance runs on the beam data. The latency of the front end itself is not
@@ -521,19 +543,31 @@ limit to every beam packet.
 
 The transmitter forms the Ethernet, IPv4 and UDP headers and the 16-byte
 packet header from the packet descriptor, so a slot of the output buffer holds
-records only. Register replies will be formed the same way. The transmitter
-will generate the 12-byte reply header from the request, and the slot will
-hold only the 8-byte operation entries. A reply of 128 operations is 1,036
-bytes, more than a 1,024-byte slot, but its entries fill exactly one slot.
+records only. Register replies are formed the same way. They have two reply
+slots of their own (one block RAM of 1,024 x 16 bits), separate from the 16
+beam slots. The transmitter builds the 12-byte reply header from the request
+fields held by register access, and the slot holds only the 8-byte operation
+entries. A reply of 128 operations is 1,036 bytes, more than a 1,024-byte
+slot, but its entries fill exactly one slot. One reply is in flight at a time.
+Register access executes the next request into the other slot meanwhile, and
+it queues that reply and takes a further request only when the transmitter
+has returned the first.
 
-Beam and ping status packets have strict priority. Register replies and
-readout packets will each have a capped share of the slots and will be paced
-to the link time that beam packets leave spare. The outcomes at the ports are
+ARP and echo answers are built in ``clk_eth_rx`` as whole frames without
+their FCS and cross to ``clk_eth_tx`` through the answer ring of 2,048 bytes,
+which holds one echo answer of the largest size (section 11.2). The
+transmitter adds the IP identification and the header checksum of an echo
+answer.
+
+Beam and ping status packets have strict priority. A reply or answer starts
+only when no beam or ping status packet is queued, so it delays one by at most
+the frame already on the wire. Replies and answers take turns. After each of
+them, no other reply or answer starts for as many byte times as it lasted, so
+together they use at most half of the link. The outcomes at the ports are
 given in the Interface Specification, section 6.6.
 
-Register access and readout are not built in this release, so the output
-buffer carries beam and ping status packets only, and the shares and the
-pacing are not built.
+Readout is not built in this release, so it has no share of the output
+buffer.
 
 9. Unit Interfaces
 ==================
@@ -592,21 +626,40 @@ type 2 or 3 and of any type not below ``layout_types``.
 Registers are 32 bits wide at 16-bit word addresses, and all of them lie in
 ``clk_proc``. The register file in the shell decodes the map. It answers the
 shell registers itself, passes the trims to conditioning, and passes the
-addresses with bit 15 set, the core window, to the beam core. One request is
-executed at a time. The register map, the fields and the outcomes of requests
-that meet on one register are given in the Interface Specification, sections
-5 and 6.
+mapped addresses of the core window (bit 15 set) to the beam core. Unmapped
+addresses, those of the core window included, are answered with status 2 by
+the register file. One request is executed at a time. The register map, the
+fields and the outcomes of requests that meet on one register are given in
+the Interface Specification, sections 5 and 6.
 
 10.1 Register Access
 --------------------
 
-Register access is not built in this release, so the request port of the
-register file is tied idle and no register is reachable from outside the
-device. Register access will carry requests on UDP port ``REGISTER_PORT``,
-each with a session number, a sequence number and up to 128 operations
-executed in order, and will answer a repeated request from a stored reply.
-The request and reply formats are given in the Interface Specification,
-section 3.5, and the repeat rule in section 6.4.
+Register requests arrive on UDP port ``REGISTER_PORT``, each with a session
+number, a sequence number and up to 128 operations. The receive parser in
+``clk_eth_rx`` checks the frame and writes each good request whole into the
+request ring, 1,024 words of 32 bits, as a record of 7 + 2n words (the client
+addresses, ports, session, sequence and count, then the operations). The ring
+holds three requests of 128 operations. A request that finds no room is
+dropped without a reply and counted.
+
+Register access (``register_access``) reads the records in ``clk_proc`` and
+executes the operations of one request in order on the register bus. It
+writes the reply entries into the free reply slot and hands the reply to the
+transmitter with its header fields. A request whose source address, source
+port, session and sequence match those of the last request executed is a
+repeat. It is not executed, and the stored reply is sent again. The request
+and reply formats are given in the Interface Specification, section 3.5, and
+the repeat rule in section 6.4.
+
+The register file does not bring ``REGISTER_PORT`` out, so register access
+keeps its own copy. The copy takes the data of every write to 0x0027 that is
+answered with status 0, and it resets to 30,001 with ``rst_proc``.
+
+The receive path counts frames with a bad FCS, a receive error or fewer than
+64 bytes, and frames dropped for lack of room in the request or answer ring.
+The counters cross to ``clk_proc`` but have no register address in this
+release.
 
 11. Clocks and Resets
 =====================
@@ -623,7 +676,7 @@ clk_proc        73.728 MHz  PLL from the 24.576 MHz oscillator, VCO 589.824 MHz 
 clk_ref         16.384 MHz  same PLL, VCO divided by 36, driven to the front end
 clk_link        73.728 MHz  forwarded clock through the link PLL
 clk_eth_tx      125 MHz     PLL from the 25 MHz oscillator, with a 90 degree copy for TXC
-clk_eth_rx      125 MHz     PHY receive clock
+clk_eth_rx      125 MHz     RXC from the PHY, straight from its clock pin
 clk_sdram       100 MHz     same PLL as ``clk_eth_tx``, with a copy 270 degrees later for the
                             SDRAM clock pin
 ==============  ==========  ========================================================================
@@ -639,8 +692,9 @@ RGMII-RXID delay mode (Interface Specification, section 2.3).
 --------------------
 
 Every crossing between two domains is listed below as built. Each FIFO,
-handshake and packet queue between two domains contains a reset handshake
-(section 11.3). Synchronizer flip-flops carry the ``async_reg`` attribute.
+record ring, handshake and packet queue between two domains contains a reset
+handshake (section 11.3). Synchronizer flip-flops carry the ``async_reg``
+attribute.
 
 =================  ==============  =======================  ==============================  =================
 From               To              Content                  Method                          Module
@@ -657,8 +711,8 @@ link PLL lock      ``clk_proc``    lock                     two-stage synchroniz
 Ethernet PLL lock  ``clk_proc``    lock                     two-stage synchronizer          ``shell``
 ``clk_proc``       ``clk_link``    link clock missing       asynchronous reset assertion,   ``clock_reset``
                                                             synchronous release
-PLL locks          every domain    domain reset             asynchronous assertion,         ``clock_reset``
-                                                            two-stage synchronous release
+PLL locks          every domain    domain reset             asynchronous assertion,         ``clock_reset``,
+                                                            two-stage synchronous release   ``shell``
 ``clk_proc``       ``clk_eth_tx``  packet records           dual-clock slot memory,         ``output_buffer``
                                                             16 x 512 x 16 bits, owned
                                                             through the queue
@@ -670,7 +724,28 @@ PLL locks          every domain    domain reset             asynchronous asserti
                                                             between frames
 ``ext_sync`` pin   ``clk_proc``    external sync            two-stage synchronizer,         ``ping_timing``
                                                             reset high
+``clk_proc``       ``clk_eth_rx``  MAC, IP and register     request and acknowledge         ``eth_receive``
+                                   port                     handshake, repeated, taken
+                                                            between frames
+``clk_eth_rx``     ``clk_proc``    register requests        record ring, 1,024 x 32 bits,   ``frame_ring``
+                                                            committed whole
+``clk_eth_rx``     ``clk_eth_tx``  ARP and echo answers     record ring, 2,048 x 8 bits,    ``frame_ring``
+                                                            committed whole
+``clk_eth_rx``     ``clk_proc``    receive counters         request and acknowledge         ``eth_receive``
+                                                            handshake, repeated
+``clk_proc``       ``clk_eth_tx``  register replies         dual-clock reply slots,         ``output_buffer``
+                                                            2 x 512 x 16 bits, one reply
+                                                            in flight, toggle request and
+                                                            return
 =================  ==============  =======================  ==============================  =================
+
+The record rings cross their pointers by toggle handshake with the value held,
+because a committed record moves the write pointer by many steps at once. A
+record is visible to the reader only after its last word is written, and a
+record that is cut by a reset or finds no room is never committed. In the
+reset handshake of a ring, the reader acknowledges a reset of the writer only
+between records. A record that the reader has started is therefore finished
+from the array, and the writer stays held until then.
 
 The crossings of the parts not built are listed below with their method.
 
@@ -678,9 +753,8 @@ The crossings of the parts not built are listed below with their method.
 From              To                Content                                      Method
 ================  ================  ===========================================  =========================
 ``clk_proc``      ``clk_link``      delay taps, phase steps, lane resets         handshake
-``clk_eth_rx``    ``clk_proc``      register requests, host write records        dual-clock FIFO
-``clk_eth_rx``    ``clk_eth_tx``    ARP and echo requests                        dual-clock FIFO
-``clk_proc``      ``clk_eth_tx``    register replies, readout records            dual-clock slot memory
+``clk_eth_rx``    ``clk_proc``      host write records                           dual-clock FIFO
+``clk_proc``      ``clk_eth_tx``    readout records                              dual-clock slot memory
 ``clk_proc``      ``clk_sdram``     commands, capture and host write records     dual-clock FIFO, in band
 ``clk_sdram``     ``clk_proc``      replay and readout records, job ends         dual-clock FIFO, in band
 ================  ================  ===========================================  =========================
@@ -699,12 +773,16 @@ Reset           Asserted while
 rst_proc        the processing PLL is unlocked, at power-up included
 rst_link        the link PLL is unlocked or the link clock is missing (section 3.3)
 rst_eth_tx      the Ethernet and SDRAM PLL is unlocked
+rst_eth_rx      the Ethernet and SDRAM PLL is unlocked, released by RXC
 rst_sdram       the Ethernet and SDRAM PLL is unlocked
 ==============  ==============================================================================
 
-No register bit resets a domain in this release. ``rst_eth_tx`` and
-``rst_sdram`` come from the same PLL, so they are always asserted together.
-``clk_eth_rx`` has no reset, because the receive path is not built.
+No register bit resets a domain in this release. ``rst_eth_tx``,
+``rst_eth_rx`` and ``rst_sdram`` come from the same PLL lock, so they are
+always asserted together. The lock is synchronized into ``clk_eth_rx`` by
+RXC itself, so the release of ``rst_eth_rx`` waits for RXC to run. RXC
+presence is not monitored, and a PHY that stops RXC leaves the receive domain
+as it was without a reset.
 
 A reset on either side of a clock crossing resets both sides through a reset
 handshake. Each side clears its crossing state only while the other side is
@@ -722,8 +800,16 @@ rst_link        The link FIFO is emptied and a frame being read is completed wit
                 register write.
 rst_eth_tx      The frame on the wire ends with an error symbol. Queued packets are dropped and
                 counted in PACKETS_DROPPED, and the next packet queued carries flag bit 2.
-                Packet sequence numbers and the IP identification restart at 0.
-                ``phy_reset_n`` is driven low again for 16.8 ms, so the PHY restarts its link.
+                Packet sequence numbers and the IP identification restart at 0. A register
+                reply queued or on the wire is lost, but the stored reply is kept, so a retry
+                gets it without a second execution. ARP and echo answers not yet sent are
+                lost. ``phy_reset_n`` is driven low again for 16.8 ms, so the PHY restarts
+                its link.
+rst_eth_rx      A frame being received is lost. The requests and answers waiting in their rings
+                are lost, except a request that register access has started and an answer
+                that the transmitter has started, which are completed.
+                The receive counters restart at 0. The receive path keeps its copy of the
+                MAC, IP and register port.
 rst_sdram       No effect in this release, because the SDRAM controller is not built. The
                 outcome to build is given in the SDRAM Capture and Replay specification,
                 section 5.2.
@@ -733,6 +819,8 @@ rst_proc        Every register except the weight, gain and zone-edge tables take
                 ping number 0 at the next marker, and the first frame delivered carries the
                 loss bit. The link FIFO and the output buffer are emptied, the frame on the wire
                 ends with an error symbol, and the counters, packet sequence numbers and IP
-                identification restart at 0. ``clk_link`` is not reset. ``fe_trigger`` and the
-                status outputs are low while ``rst_proc`` is asserted.
+                identification restart at 0. The request ring is emptied, a request being
+                executed gets no reply, and the stored reply is cleared. ``clk_link`` is not
+                reset. ``fe_trigger`` and the status outputs are low while ``rst_proc`` is
+                asserted.
 ==============  ================================================================================
