@@ -1,0 +1,167 @@
+# Locked shell placement in both variants
+
+The shell was placed once in its region from the 256-beam variant, locked,
+and both variants were then placed and routed around it on four seeds each.
+The RTL was that of commit ecff395, which is the RTL of cbf4ccc, with the
+floorplan flow of `doc/floorplan.rst` added. Tools were Yosys 0.69 and
+nextpnr-ecp5 0.11.1 (`--placer static`, LFE5U-85F, CABGA554, speed grade 7),
+with no allow-fail or allow-unconstrained option.
+
+Commands, in this order:
+
+```
+make floorplan-synth
+make shell-lock                                  # BEAMS=256, LOCK_SEED=1
+make floorplan-check
+make floorplan-pnr BEAMS=<128|256> SEED=<1..4>   # four nextpnr side by side
+```
+
+For the before-and-after comparison the same joined netlists were also placed
+freely, with the `make pnr` options and no `--pre-place` script.
+
+## Results
+
+Every locked run met every timed clock, reported no hold violation, had all
+9,932 shell cells at their locked BELs and every other placed cell in its
+region (`tools/shell_lock.py check`), and packed a bitstream. Fmax in MHz
+against 73.73 MHz (clk_proc, clk_link) and 125 MHz (clk_eth_tx):
+
+| BEAMS | Seed | clk_proc | clk_link | clk_eth_tx | Hold |
+|---|---|---|---|---|---|
+| 256 | 1 | 104.87 | 117.72 | 183.86 | 0 violations reported |
+| 256 | 2 | 105.44 | 122.67 | 184.03 | 0 violations reported |
+| 256 | 3 | 105.06 | 123.79 | 184.26 | 0 violations reported |
+| 256 | 4 | 104.87 | 119.66 | 184.81 | 0 violations reported |
+| 128 | 1 | 105.16 | 123.82 | 184.09 | 0 violations reported |
+| 128 | 2 | 104.87 | 123.79 | 184.81 | 0 violations reported |
+| 128 | 3 | 105.44 | 122.82 | 185.19 | 0 violations reported |
+| 128 | 4 | 101.49 | 123.79 | 184.13 | 0 violations reported |
+
+The 256-beam variant uses 13,493 LUT4, 26,738 FF, 76 EBR and 110 MULT18X18D,
+and the 128-beam variant 9,564 LUT4, 16,349 FF, 60 EBR and 62 MULT18X18D.
+These are more than at cbf4ccc (12,987 LUT4 for 256 beams) because the core is
+synthesized alone, so its register inputs are ports and its memory write paths
+stay in the netlist. The use of each region is in `doc/floorplan.rst`,
+section 3.2. From the check of 256 beams, seed 1:
+
+```
+Region  Resource  Used   Available  Use     Core need
+shell   LUT4      4990   29088      17.2 %
+shell   FF        4773   29088      16.4 %
+shell   EBR       26     52         50.0 %
+shell   MULT18    12     52         23.1 %
+core    LUT4      8501   54552      15.6 %  9352
+core    FF        21965  54552      40.3 %  24162
+core    EBR       50     156        32.1 %  56
+core    MULT18    98     104        94.2 %  98
+shell_lock: 9932 shell cells at their locked BELs, every placed cell in its region
+```
+
+The worst clk_proc path of 256 beams, seed 1, lies in the locked shell. It
+starts at the conditioning history memory, a DP16KD read without its output
+register (5.05 ns from clock to data), and has 5.67 ns of logic and 3.87 ns of
+routing. The clk_link and clk_eth_tx paths are all in the locked shell as
+well. Over the eight runs clk_eth_tx stays between 183.86 and 185.19 MHz, and
+clk_link, whose worst path changes with the routing, between 117.72 and
+123.82 MHz.
+
+The table below compares seed 1 of the free placement, the lock source and
+the locked runs, all from the same netlists.
+
+| Run | clk_proc | clk_link | clk_eth_tx |
+|---|---|---|---|
+| 256 beams, free | 98.03 | 115.47 | 146.69 |
+| 256 beams, regions, shell free (lock source) | 105.67 | 123.79 | 184.57 |
+| 256 beams, locked | 104.87 | 117.72 | 183.86 |
+| 128 beams, free | 107.16 | 127.15 | 179.53 |
+| 128 beams, locked | 105.16 | 123.82 | 184.09 |
+
+`placement_256_seed1.png` and `placement_128_seed1.png` show the locked runs
+with the colours of `runs/pnr/cbf4ccc/README.md`. The shell (orange, blue,
+green, violet) is the same picture in both, in the band above row 32, and the
+core (red) fills the region below. `summary_256_seed1.txt` and
+`summary_128_seed1.txt` are the full summaries.
+
+## Checks seen to fail
+
+Each check was run once on a bad input and failed. `make floorplan-check
+BEAMS=128` with a lock missing one line, and with the `fe_trigger` pad moved
+from PIOC to PIOD, stopped before placement with exit status 2:
+
+```
+u_shell.u_ping_timing.armed_LUT4_B is missing from the lock
+fe_trigger$tr_io is bound to X0/Y38/PIOC, locked at X0/Y38/PIOD
+```
+
+`tools/shell_lock.py check` on the routed 128-beam run, seed 1, with one LUT
+moved in the lock to the next slice, and on the free 256-beam run without a
+lock, exited with status 1:
+
+```
+u_shell.u_ping_timing.armed_LUT4_B is a TRELLIS_COMB at X99/Y21/SLICED.K0 with input -, locked as a TRELLIS_COMB at X99/Y21/SLICEC.K0 with input -
+core cell u_core.array.unit[0].mac.real_hold_CCU2C_B0$CCU2_COMB1+2 is placed at X91/Y31/SLICEC.K1 in region shell
+```
+
+`tools/shell_lock.py compare` of this 256-beam netlist against one built from
+a different shell listed the cells found in only one of them and exited with
+status 1. `make floorplan-pnr` runs `tools/shell_lock.py check` after every
+routed run, and `--self-test` repeats the lock comparison with one cell
+dropped and one moved.
+
+## What failed on the way
+
+**Locked 128-beam run did not route.** The first lock gave `ERROR: Routing
+design failed` after `Failed to find a route for arc 9 of net
+u_shell.u_ping_timing.pulse_count_TRELLIS_FF_Q_1_DI_LUT4_Z_1_D[0]`. nextpnr
+packs a flip-flop with the LUT driving its DI input, and when one LUT drives
+several flip-flops the first one visited wins. The visiting order depends on
+the whole design, and 72 of the 4,773 shell flip-flops were packed differently
+in the two variants, so a flip-flop locked as unpaired had to take the
+dedicated input of a LUT in another slice. `tools/ff_inputs.py` now moves the
+data input to M for every shell flip-flop that could compete. After it, the
+packed shell flip-flops of both variants matched one for one.
+
+**Locked 256-beam run moved two shell flip-flops.** The same run routed and
+met timing, but the post-route check failed:
+
+```
+u_shell.u_link_rx.u_fifo.u_reset.a_request_TRELLIS_FF_Q TRELLIS_FF is placed at X81/Y28/SLICEA.FF1, locked as TRELLIS_FF at X81/Y28/SLICEA.FF0
+u_shell.u_ping_timing.armed_TRELLIS_FF_Q TRELLIS_FF is placed at X90/Y28/SLICEA.FF1, locked as TRELLIS_FF at X88/Y26/SLICEA.FF0
+```
+
+Both have a constant data input and had been packed with nextpnr's constant
+driver, which has no region and no lock, and the placer moved them with it.
+Constant inputs, and then inputs driven from the core (whose layout outputs are
+constants of different value in each variant), now use M. `flow/pre_place.py`
+also rejects any flip-flop packed across the shell boundary.
+
+**Lock source on the uncommitted Ethernet receive path.** A first lock run
+was made on a working tree that also held the Ethernet receive and register
+access RTL, not yet committed. It missed rgmii_rxc at 106.19 MHz against
+125 MHz, and a free placement of the same netlist missed it too (108.01 MHz)
+on a frame ring comparator of about 5.7 ns, so the cause is logic depth and
+not the floorplan. The lock was written from the committed RTL instead, and
+must be written again with `make shell-lock` when that shell lands.
+
+**HeAP placer with regions.** On that same working-tree netlist the default
+HeAP placer with the regions reached 87.21 MHz on clk_proc against 97.94 MHz
+for the static placer, so the flow keeps `--placer static`.
+
+**Joining the netlists.** `hierarchy` refused the core netlist because the
+instance passes `BEAMS` to a module without parameters
+(`setparam -unset BEAMS` before it), the technology cells were unknown to
+`hierarchy -check` (the Yosys cell library is read as `-lib`), and
+`write_json` stopped at library modules with processes (only `parmacety_top`
+is written).
+
+## What was not checked
+
+- clk_ref, clk_sdram and clk_eth_rx have no timed register-to-register paths,
+  and "0 violations reported" is the only hold figure, as at cbf4ccc.
+- The clock crossings and I/O budgets of `doc/timing.rst` were not run on
+  these routed netlists.
+- The joined netlist is not simulated. It is built from the same RTL, and its
+  flip-flops on M are correct for nextpnr but not for the Yosys simulation
+  model of `TRELLIS_FF`.
+- The lock matches the committed shell only. Any later shell change makes
+  `make floorplan-check` fail until `make shell-lock` is run again.
