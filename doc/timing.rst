@@ -20,8 +20,10 @@ the routed delays with the figures of the board and of the devices at the
 pins.
 
 Every measured figure comes from the place-and-route runs of both variants on
-seeds 1 to 4 at commit cbf4ccc, and is the worst of the four seeds unless a
-single value is given for all of them. Three kinds of figure are used and are
+seeds 1 to 4, and is the worst of the four seeds unless a single value is
+given for all of them. The crossing figures of section 2 come from the runs
+at commit 55a4c03, and those of sections 3 to 8 from the runs at commit
+cbf4ccc. Three kinds of figure are used and are
 marked in every table.
 
 =========  ===================================================================
@@ -51,7 +53,7 @@ Clock               Frequency   Period      Use at the pins
 ``clk_link``        73.728 MHz  13.563 ns   link capture, 6.782 ns per bit
 ``clk_eth_tx``      125 MHz     8.000 ns    RGMII transmit data, 4.000 ns per bit
 ``clk_eth_tx90``    125 MHz     8.000 ns    ``rgmii_txc``, 2.000 ns after the data
-``rgmii_rxc``       125 MHz     8.000 ns    RGMII receive capture, not built
+``rgmii_rxc``       125 MHz     8.000 ns    RGMII receive capture, ``clk_eth_rx``
 ``clk_sdram``       100 MHz     10.000 ns   SDRAM controller, not built
 SDRAM pin clock     100 MHz     10.000 ns   ``sdram_clk``, 7.500 ns after ``clk_sdram``
 ``clk_ref``         16.384 MHz  61.035 ns   ``fe_ref``
@@ -87,7 +89,8 @@ Each crossing must end in one of the following, or the tool fails.
 
 A block RAM clocked from two domains must also be listed in the tool. A
 synchronizer whose ``async_reg`` mark is lost in logic mapping is reported as
-unsynchronized and never passes on its name alone.
+unsynchronized and never passes on its name alone. The receive domain
+``clk_eth_rx`` runs on the ``rgmii_rxc`` net and is reported under that name.
 
 2.2 Limits
 ----------
@@ -120,10 +123,23 @@ queue entry             ``T_dst``               The entry is written with the wr
                                                 that the pointer leaves its synchronizer, one
                                                 destination period plus the pointer's delay
                                                 after the write.
+held ring pointer       2 ``T_dst``             A frame ring sends its committed end and its
+                                                released pointer as a held value with a
+                                                toggle. The value changes with the toggle and
+                                                stays until the echo returns, and it is taken
+                                                one cycle after the toggle leaves its two-stage
+                                                synchronizer, as for handshake data.
+reply header            2 ``T_dst``             The reply header registers change only while no
+                                                reply is in flight, one ``clk_proc`` cycle
+                                                before the reply toggle. The transmitter first
+                                                uses them one cycle after the toggle leaves its
+                                                two-stage synchronizer, and it returns the
+                                                toggle only after the last header byte.
 dual-clock block RAM    no routed path          The array is inside the block. A word is first
                                                 read at least one destination period after its
-                                                write, by the FIFO pointer or by slot
-                                                ownership through the queue.
+                                                write, by the FIFO pointer, by slot ownership
+                                                through the queue, by the committed end of a
+                                                frame ring or by the reply toggle.
 ======================  ======================  ==============================================
 
 The LUT RAM of the packet queue is timed only from its output, because
@@ -134,63 +150,103 @@ its 8.000 ns limit.
 2.3 Crossing Table
 ------------------
 
-Every crossing of the specification, section 11.2, is listed below with the
-register that it enters (the first synchronizer stage where there is one) and
-its limit. The delay is the worst routed delay of the four seeds for 128 and
-for 256 beams, from the launching clock edge to the register input including
-setup. Register names are those of the routed netlist under ``u_shell``.
+Every crossing of the routed design is listed below with the register that it
+enters (the first synchronizer stage where there is one) and its limit. The
+delay is the worst routed delay of the four seeds for 128 and for 256 beams,
+from the launching clock edge to the register input including setup.
+Register names are those of the routed netlist under ``u_shell``, where logic
+mapping may name a register after the net that it drives
+(``u_link_rx.events_seen_cause`` is ``u_link_rx.u_events.dst_data``).
 
-========================  ============  ========================  ============================================  ====  =========  =========  =========
-Crossing                  From, to      Method                    Destination register                          Bits  Limit      128 beams  256 beams
-========================  ============  ========================  ============================================  ====  =========  =========  =========
-link FIFO write pointer   link, proc    Gray pointer              ``u_link_rx.u_fifo.wr_gray_meta``             10    13.563 ns  1.36 ns    1.43 ns
-link FIFO read pointer    proc, link    Gray pointer              ``u_link_rx.u_fifo.rd_gray_meta``             10    13.563 ns  1.59 ns    1.60 ns
-link FIFO array           link, proc    dual-clock block RAM      ``u_link_rx.u_fifo.memory``                   -     -          -          -
-link events request       link, proc    toggle handshake          ``u_link_rx.u_events.request_chain``          1     13.563 ns  1.31 ns    1.13 ns
-link events acknowledge   proc, link    toggle handshake          ``u_link_rx.u_events.acknowledge_chain``      1     13.563 ns  1.29 ns    1.41 ns
-link events data          link, proc    handshake data            ``u_link_rx.u_events.dst_data``               4     27.126 ns  removed    removed
-lane lock                 link, proc    two-stage synchronizer    ``u_link_rx.u_locked.chain``                  1     13.563 ns  1.33 ns    1.15 ns
-clock beat                link, proc    three-stage synchronizer  ``u_link_rx.u_beat.chain``                    1     13.563 ns  1.09 ns    1.09 ns
-link PLL lock             PLL, proc     two-stage synchronizer    ``u_link_rx.u_pll.chain``                     1     13.563 ns  4.53 ns    3.30 ns
-link PLL lock, registers  PLL, proc     two-stage synchronizer    ``u_register_file.u_link_pll_locked.chain``   1     13.563 ns  removed    removed
-Ethernet PLL lock         PLL, proc     two-stage synchronizer    ``u_eth_pll_locked.chain``                    1     13.563 ns  3.72 ns    4.53 ns
-link clock missing        proc, link    reset assertion           ``u_clock_reset.u_rst_link.chain``            1     13.563 ns  1.95 ns    1.80 ns
-processing reset          PLL, proc     reset assertion           ``u_clock_reset.u_rst_proc.chain``            1     13.563 ns  6.32 ns    4.97 ns
-link reset                PLL, link     reset assertion           ``u_clock_reset.u_rst_link.chain``            1     13.563 ns  5.41 ns    4.02 ns
-transmit reset            PLL, eth_tx   reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``          1     8.000 ns   5.66 ns    5.86 ns
-SDRAM reset               PLL, sdram    reset assertion           ``u_clock_reset.u_rst_sdram.chain``           1     10.000 ns  removed    removed
-packet slots              proc, eth_tx  dual-clock block RAM      ``u_beam_output.u_buffer.u_slots``            -     -          -          -
-packet queue pointer      proc, eth_tx  Gray pointer              ``u_beam_output.u_buffer.write_gray_meta``    5     8.000 ns   1.58 ns    1.62 ns
-packet queue entries      proc, eth_tx  queue entry (LUT RAM)     ``u_beam_output.u_transmit.head_*``           56    8.000 ns   0.12 ns    0.12 ns
-slot returns              eth_tx, proc  one toggle per slot       ``u_beam_output.u_buffer.returned_meta``      16    13.563 ns  1.64 ns    1.42 ns
-settings request          proc, eth_tx  request and acknowledge   ``u_beam_output.u_buffer.request_chain``      1     8.000 ns   1.34 ns    1.39 ns
-settings acknowledge      eth_tx, proc  request and acknowledge   ``u_beam_output.u_buffer.acknowledge_chain``  1     13.563 ns  1.60 ns    1.38 ns
-settings data             proc, eth_tx  handshake data            ``u_beam_output.u_buffer.config_eth``         202   16.000 ns  removed    removed
-external sync             pin, proc     two-stage synchronizer    ``u_ping_timing.ext_sync_sync.chain``         1     13.563 ns  2.87 ns    2.78 ns
-link FIFO reset           link, proc    reset handshake           ``u_link_rx.u_fifo.u_reset``                  4     13.563 ns  1.40 ns    1.32 ns
-link events reset         link, proc    reset handshake           ``u_link_rx.u_events.u_reset``                4     13.563 ns  1.33 ns    1.32 ns
-output buffer reset       proc, eth_tx  reset handshake           ``u_beam_output.u_buffer.u_reset``            4     8.000 ns   1.38 ns    1.95 ns
-========================  ============  ========================  ============================================  ====  =========  =========  =========
+============================  ==============  ========================  ==============================================  ====  =========  =========  =========
+Crossing                      From, to        Method                    Destination register                            Bits  Limit      128 beams  256 beams
+============================  ==============  ========================  ==============================================  ====  =========  =========  =========
+link FIFO write pointer       link, proc      Gray pointer              ``u_link_rx.u_fifo.wr_gray_meta``               10    13.563 ns  1.40 ns    1.59 ns
+link FIFO read pointer        proc, link      Gray pointer              ``u_link_rx.u_fifo.rd_gray_meta``               10    13.563 ns  1.62 ns    1.76 ns
+link FIFO array               link, proc      dual-clock block RAM      ``u_link_rx.u_fifo.memory``                     -     -          -          -
+link events request           link, proc      toggle handshake          ``u_link_rx.u_events.request_chain``            1     13.563 ns  1.30 ns    1.14 ns
+link events acknowledge       proc, link      toggle handshake          ``u_link_rx.u_events.acknowledge_chain``        1     13.563 ns  1.56 ns    1.54 ns
+link events data              link, proc      handshake data            ``u_link_rx.events_seen_cause``                 4     27.126 ns  1.33 ns    1.58 ns
+lane lock                     link, proc      two-stage synchronizer    ``u_link_rx.u_locked.chain``                    1     13.563 ns  1.54 ns    1.33 ns
+clock beat                    link, proc      three-stage synchronizer  ``u_link_rx.u_beat.chain``                      1     13.563 ns  1.06 ns    1.13 ns
+link PLL lock                 PLL, proc       two-stage synchronizer    ``u_link_rx.u_pll.chain``                       1     13.563 ns  4.52 ns    3.18 ns
+link PLL lock, registers      PLL, proc       two-stage synchronizer    ``u_register_file.u_link_pll_locked.chain``     1     13.563 ns  merged     merged
+Ethernet PLL lock             PLL, proc       two-stage synchronizer    ``u_eth_pll_locked.chain``                      1     13.563 ns  3.43 ns    3.71 ns
+link clock missing            proc, link      reset assertion           ``u_clock_reset.u_rst_link.chain``              1     13.563 ns  2.47 ns    2.00 ns
+processing reset              PLL, proc       reset assertion           ``u_clock_reset.u_rst_proc.chain``              1     13.563 ns  5.17 ns    6.10 ns
+link reset                    PLL, link       reset assertion           ``u_clock_reset.u_rst_link.chain``              1     13.563 ns  5.48 ns    3.83 ns
+transmit reset                PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``            1     8.000 ns   5.61 ns    5.08 ns
+receive reset                 PLL, eth_rx     reset assertion           ``u_rst_eth_rx.chain``                          1     8.000 ns   4.84 ns    5.32 ns
+SDRAM reset                   PLL, sdram      reset assertion           ``u_clock_reset.u_rst_sdram.chain``             1     10.000 ns  removed    removed
+packet slots                  proc, eth_tx    dual-clock block RAM      ``u_beam_output.u_buffer.u_slots``              -     -          -          -
+packet queue pointer          proc, eth_tx    Gray pointer              ``u_beam_output.u_buffer.write_gray_meta``      5     8.000 ns   1.66 ns    1.59 ns
+packet queue entries          proc, eth_tx    queue entry (LUT RAM)     ``u_beam_output.u_transmit.head_*``             56    8.000 ns   0.12 ns    0.12 ns
+slot returns                  eth_tx, proc    one toggle per slot       ``u_beam_output.u_buffer.returned_meta``        16    13.563 ns  1.36 ns    1.58 ns
+settings request              proc, eth_tx    request and acknowledge   ``u_beam_output.u_buffer.request_chain``        1     8.000 ns   1.85 ns    1.35 ns
+settings acknowledge          eth_tx, proc    request and acknowledge   ``u_beam_output.u_buffer.acknowledge_chain``    1     13.563 ns  1.13 ns    1.35 ns
+settings data                 proc, eth_tx    handshake data            ``u_beam_output.config_eth``                    208   16.000 ns  2.31 ns    2.24 ns
+reply slots                   proc, eth_tx    dual-clock block RAM      ``u_beam_output.u_buffer.u_reply_slots``        -     -          -          -
+reply request                 proc, eth_tx    toggle handshake          ``u_beam_output.u_buffer.reply_request_chain``  1     8.000 ns   1.43 ns    1.63 ns
+reply return                  eth_tx, proc    toggle handshake          ``u_beam_output.u_buffer.reply_return_chain``   1     13.563 ns  1.29 ns    1.52 ns
+reply header                  proc, eth_tx    reply header              ``u_beam_output.u_transmit.*``                  147   16.000 ns  4.53 ns    4.70 ns
+request ring array            eth_rx, proc    dual-clock block RAM      ``u_eth_receive.u_requests.u_memory``           -     -          -          -
+request ring end              eth_rx, proc    toggle handshake          ``u_eth_receive.u_requests.wr_toggle_chain``    1     13.563 ns  1.29 ns    1.11 ns
+request ring end echo         proc, eth_rx    toggle handshake          ``u_eth_receive.u_requests.wr_echo_chain``      1     8.000 ns   1.40 ns    1.42 ns
+request ring end value        eth_rx, proc    held ring pointer         ``u_eth_receive.u_requests.wr_seen``            11    27.126 ns  1.36 ns    1.36 ns
+request ring release          proc, eth_rx    toggle handshake          ``u_eth_receive.u_requests.rd_toggle_chain``    1     8.000 ns   1.36 ns    1.37 ns
+request release echo          eth_rx, proc    toggle handshake          ``u_eth_receive.u_requests.rd_echo_chain``      1     13.563 ns  1.09 ns    1.33 ns
+request release value         proc, eth_rx    held ring pointer         ``u_eth_receive.u_requests.rd_seen``            11    16.000 ns  1.55 ns    1.54 ns
+answer ring array             eth_rx, eth_tx  dual-clock block RAM      ``u_eth_receive.u_answers.u_memory``            -     -          -          -
+answer ring end               eth_rx, eth_tx  toggle handshake          ``u_eth_receive.u_answers.wr_toggle_chain``     1     8.000 ns   1.08 ns    1.06 ns
+answer ring end echo          eth_tx, eth_rx  toggle handshake          ``u_eth_receive.u_answers.wr_echo_chain``       1     8.000 ns   1.12 ns    1.14 ns
+answer ring end value         eth_rx, eth_tx  held ring pointer         ``u_eth_receive.u_answers.wr_seen``             12    16.000 ns  1.30 ns    1.39 ns
+answer ring release           eth_tx, eth_rx  toggle handshake          ``u_eth_receive.u_answers.rd_toggle_chain``     1     8.000 ns   1.09 ns    1.56 ns
+answer release echo           eth_rx, eth_tx  toggle handshake          ``u_eth_receive.u_answers.rd_echo_chain``       1     8.000 ns   1.13 ns    1.17 ns
+answer release value          eth_tx, eth_rx  held ring pointer         ``u_eth_receive.u_answers.rd_seen``             12    16.000 ns  1.58 ns    1.38 ns
+receive settings request      proc, eth_rx    toggle handshake          ``u_eth_receive.u_settings.request_chain``      1     8.000 ns   1.40 ns    1.13 ns
+receive settings acknowledge  eth_rx, proc    toggle handshake          ``u_eth_receive.u_settings.acknowledge_chain``  1     13.563 ns  1.34 ns    1.09 ns
+receive settings data         proc, eth_rx    handshake data            ``u_eth_receive.settings``                      96    16.000 ns  1.70 ns    2.12 ns
+receive counters              eth_rx, proc    toggle handshake          ``u_eth_receive.u_counters``                    -     -          removed    removed
+external sync                 pin, proc       two-stage synchronizer    ``u_ping_timing.ext_sync_sync.chain``           1     13.563 ns  2.50 ns    1.76 ns
+link FIFO reset               link, proc      reset handshake           ``u_link_rx.u_fifo.u_reset``                    4     13.563 ns  1.40 ns    1.42 ns
+link events reset             link, proc      reset handshake           ``u_link_rx.u_events.u_reset``                  4     13.563 ns  1.30 ns    1.29 ns
+output buffer reset           proc, eth_tx    reset handshake           ``u_beam_output.u_buffer.u_reset``              4     8.000 ns   1.88 ns    1.44 ns
+request ring reset            eth_rx, proc    reset handshake           ``u_eth_receive.u_requests.u_{wr,rd}_*``        4     8.000 ns   1.36 ns    1.66 ns
+answer ring reset             eth_rx, eth_tx  reset handshake           ``u_eth_receive.u_answers.u_{wr,rd}_*``         4     8.000 ns   1.31 ns    1.28 ns
+receive settings reset        proc, eth_rx    reset handshake           ``u_eth_receive.u_settings.u_reset``            4     8.000 ns   1.36 ns    1.35 ns
+============================  ==============  ========================  ==============================================  ====  =========  =========  =========
 
-The Gray pointers show a skew between bits of at most 0.63 ns (link FIFO read
-pointer, 128 beams) against their limit of 13.563 ns, and 0.50 ns for the
+The Gray pointers show a skew between bits of at most 0.71 ns (link FIFO write
+pointer, 256 beams) against their limit of 13.563 ns, and 0.68 ns for the
 packet queue against 8.000 ns. The bit skew of the slot returns is at most
-0.58 ns, which does not matter because each slot toggles alone.
+0.53 ns, which does not matter because each slot toggles alone.
 
 Each reset handshake holds four synchronizers, two in each direction. Its row
-gives the worst of the four against the limit of the faster clock.
+gives the worst of the four against the limit of the faster clock. The frame
+rings use their own copy of the exchange, in ``u_wr_request``,
+``u_wr_acknowledge``, ``u_rd_request`` and ``u_rd_acknowledge``.
 
-Four crossings of the specification are removed by synthesis in this build.
-Register access is not built, so the loss cause bits and the link PLL lock bit
-are never read, and the handshake data and the register file's lock
-synchronizer have no load. The Ethernet settings are reset constants, so the
-settings data never change. ``clk_sdram`` drives no register, so its reset
+The reply header is held in ``register_access`` (``reply_slot``,
+``reply_mac``, ``reply_ip``, ``reply_port``, ``reply_session``,
+``reply_sequence`` and ``reply_count``) and enters 147 registers of
+``u_beam_output.u_transmit``: ``frame_dest_mac``, ``frame_dest_ip``,
+``frame_dest_port``, the frame's reply slot, the four reply lengths and the
+header candidates. The worst of them is ``reply_before_last``, through nine
+logic levels. Most of these registers also sample the header during beam
+packets and answers, when it may change. The header is then not selected, or
+the register is loaded again before a reply frame starts, so such a sample is
+never used.
+
+Three crossings are removed or merged by synthesis in this build. The
+register file's link PLL lock synchronizer takes the same input, clock and
+reset as the one in ``link_rx``, so the two are merged into
+``u_link_rx.u_pll.chain``. The receive counters are not in the register map,
+so their handshake has no load. ``clk_sdram`` drives no register, so its reset
 synchronizer has no load either. These rows keep their method and limit for
 the build in which they appear.
 
 ``clk_ref``, ``clk_eth_tx90`` and the SDRAM pin clock drive only output DDR
-cells with constant data, and ``rgmii_rxc`` drives only input DDR cells whose
-outputs are unused, so none of them has a crossing.
+cells with constant data, so none of them has a crossing.
 
 The crossings of the parts not built are listed in the specification, section
 11.2, with their method. They are not analysed here.
@@ -198,21 +254,42 @@ The crossings of the parts not built are listed in the specification, section
 2.4 Results
 -----------
 
-Every run passes, as listed below. Each run was checked with the commands of
-section 2.5.
+The runs of commit 55a4c03 are listed below. Every run passes, and each was
+checked with the command of section 2.5.
 
 =====  ====  ======  =========  ======  =================  =========
 BEAMS  Seed  Groups  Endpoints  Faults  Log paths matched  Self-test
 =====  ====  ======  =========  ======  =================  =========
-128    1     40      124        0       5 of 5             3 of 3
-128    2     40      124        0       5 of 5             3 of 3
-128    3     40      124        0       5 of 5             3 of 3
-128    4     40      124        0       5 of 5             3 of 3
-256    1     40      124        0       5 of 5             3 of 3
-256    2     40      124        0       5 of 5             3 of 3
-256    3     40      124        0       5 of 5             3 of 3
-256    4     40      124        0       5 of 5             3 of 3
+128    1     82      651        0       9 of 9             3 of 3
+128    2     82      651        0       9 of 9             3 of 3
+128    3     82      651        0       9 of 9             3 of 3
+128    4     82      651        0       9 of 9             3 of 3
+256    1     82      651        0       9 of 9             3 of 3
+256    2     82      651        0       9 of 9             3 of 3
+256    3     82      651        0       9 of 9             3 of 3
+256    4     82      651        0       9 of 9             3 of 3
 =====  ====  ======  =========  ======  =================  =========
+
+The check grew from 40 groups and 124 endpoints at cbf4ccc to 82 groups and
+651 endpoints. Most of the growth is the receive path and the reply path, and
+register access also brings the settings data and the link events data into
+use. Before the rules for the frame rings and the reply header were added, the tool failed on the same
+netlists, as listed below for 128 beams, seed 1. The new paths are all
+protocol-held. None of them was found to be a fault.
+
+=============================================  ===================  ===================
+Item                                           Before the rules     After
+=============================================  ===================  ===================
+Unsynchronized groups, held ring pointers      4 (46 endpoints)     0
+Unsynchronized groups, reply header            9 (147 endpoints)    0
+Dual-clock block RAMs without a protocol       4                    0
+Faults                                         365                  0
+=============================================  ===================  ===================
+
+The rules were also checked on a bad input. A 30 ns delay added to one bit of
+the request ring's committed end, the answer ring's released pointer and the
+reply MAC address is reported over its limit each time (31.31 ns against
+27.13 ns, 30.99 ns against 16.00 ns and 31.67 ns against 16.00 ns).
 
 The self-test plants three faults and requires each to be caught. A register
 is moved to another clock so that it feeds a plain register, one Gray pointer
@@ -225,17 +302,21 @@ is cut off or disagrees with the SDF, and on a synchronizer that has lost its
 2.5 Commands
 ------------
 
-The SDF is written from the routed netlist by a second nextpnr run, which
-reads back the placement and routing and changes neither.
+The routing run writes the SDF beside its routed netlist (``--sdf``). The
+check of every run is one target, which fails when no run has both files.
 
 .. code-block:: sh
 
-   nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-       --json build/flow/256/seed1/routed.json --lpf constraints/parmacety.lpf \
-       --no-pack --no-place --no-route -q \
-       --sdf build/timing/256/seed1/routed.sdf --log build/timing/256/seed1/sdf.log
+   make crossings
+
+For each run of ``build/flow/<BEAMS>/seed<SEED>/``, with ``BEAMS`` of 128 and
+256 and ``SEED`` in ``SEEDS``, the target runs the command below and writes
+its report to ``build/timing/<BEAMS>/seed<SEED>/crossings.txt``.
+
+.. code-block:: sh
+
    python3 tools/crossings.py --routed build/flow/256/seed1/routed.json \
-       --sdf build/timing/256/seed1/routed.sdf \
+       --sdf build/flow/256/seed1/routed.sdf \
        --report build/flow/256/seed1/report.json \
        --log build/flow/256/seed1/pnr.log --pins --self-test
 
@@ -541,9 +622,12 @@ marked as assumed above.
   flight times and the timing of the front end, the PHY and the SDRAM.
 * Hold at the pins, and any corner but the slow end of nextpnr's delay model.
 * Metastability failure rates of the synchronizers.
-* The crossings of the parts not built, and the four crossings removed by
-  synthesis in this build (section 2.3).
-* Commits after cbf4ccc, including the crossings of the Ethernet receive
-  path. The crossing table must be checked again on the routed netlists of
-  each release, and every new protocol-held path or dual-clock block RAM
-  must be added to the lists of ``tools/crossings.py`` with its limit.
+* The crossings of the parts not built, and the three crossings removed or
+  merged by synthesis in this build (section 2.3).
+* The pin paths of sections 3 to 8 at commits after cbf4ccc, including the
+  RGMII receive capture now in use. The crossings of section 2 are checked
+  at 55a4c03.
+* Commits after 55a4c03. The crossing table must be checked again on the
+  routed netlists of each release, and every new protocol-held path or
+  dual-clock block RAM must be added to the lists of ``tools/crossings.py``
+  with its limit.

@@ -81,7 +81,7 @@ PNR_DIR := $(FLOW)/$(BEAMS)/seed$(SEED)
 # leaves no report or configuration, and a later step fails.
 pnr: pins $(FLOW)/$(BEAMS)/parmacety_top.json
 	mkdir -p $(PNR_DIR)
-	rm -f $(PNR_DIR)/pnr.log $(PNR_DIR)/report.json $(PNR_DIR)/parmacety.config $(PNR_DIR)/parmacety.bit \
+	rm -f $(PNR_DIR)/pnr.log $(PNR_DIR)/report.json $(PNR_DIR)/parmacety.config $(PNR_DIR)/parmacety.bit $(PNR_DIR)/routed.sdf \
 	    $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	-$(NEXTPNR) --json $(FLOW)/$(BEAMS)/parmacety_top.json --lpf $(LPF) \
 	    --placer static --seed $(SEED) -q \

@@ -6,7 +6,7 @@ RELEASE := $(BUILD)/release
 
 .PHONY: release release-pnr coverage fourstate netlist-smoke long-drift
 
-release: synth release-pnr coverage fourstate netlist-smoke long-drift
+release: synth release-pnr crossings coverage fourstate netlist-smoke long-drift
 
 # -----------------------------------------------------------------------------
 # Place and route, four seeds per variant

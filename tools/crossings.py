@@ -28,6 +28,9 @@ HELD_DATA = [
     (re.compile(r"\.held_data$"),         "handshake data",        2),
     (re.compile(r"\.config_held$"),       "configuration data",    2),
     (re.compile(r"\.descriptor_memory"),  "queue entry",           1),
+    (re.compile(r"\.(wr_sent|rd_sent)$"), "held ring pointer",     2),
+    (re.compile(r"(^|\.)reply_(slot|mac|ip|port|session|sequence|count)$"),
+                                          "reply header",          2),
 ]
 
 # Block RAMs written in one domain and read in another. The array is inside
@@ -35,6 +38,9 @@ HELD_DATA = [
 DUAL_CLOCK_MEMORIES = [
     (re.compile(r"\.u_fifo\.memory\."),   "FIFO array, read after its Gray pointer"),
     (re.compile(r"\.u_slots\."),          "packet slots, read after their queue entry"),
+    (re.compile(r"\.u_(requests|answers)\.u_memory\."),
+                                          "frame ring, read after its committed end"),
+    (re.compile(r"\.u_reply_slots\."),    "reply slots, read after the reply toggle"),
 ]
 
 FF_CELL_NAME = re.compile(r"^(.*)_TRELLIS_FF_Q(?:_\d+)?$")
