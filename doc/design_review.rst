@@ -175,7 +175,7 @@ the beam core unit testbench in ``make core-unit``.
        256,000 frames with ``clk_link`` at +100 and -100 ppm.
    * - DR-13
      - low
-     - The plan gave a 126 x 95 die, a shell band holding every pad of banks
+     - The architecture gave a 126 x 95 die, a shell band holding every pad of banks
        7 and 2 (which run to row 44), two oscillators feeding three PLLs and
        one latency of 110 us for both variants (132 us at K = 4).
      - Figures taken from the Trellis database. The shell region follows its

@@ -18,6 +18,8 @@ the beams as UDP packets over RGMII.
 | `doc/model.rst` | the bit-exact model, filter, weights, zone edges and gain table |
 | `doc/sdram.rst` | SDRAM capture and replay rules and their Murphi models |
 | `doc/design_review.rst` | review findings, fixes and the test that covers each |
+| `doc/timing.rst` | I/O timing budgets and the bounded clock crossings |
+| `doc/floorplan.rst` | shell and core regions and the locked shell placement |
 | `runs/` | records of the runs that decided something |
 
 ## Layout
@@ -60,79 +62,97 @@ Full-size runs are outside CI:
 
 ## Status
 
-The figures below come from commit cbf4ccc (place and route, see
-`runs/pnr/cbf4ccc/`) unless another commit is named.
+Place-and-route figures come from commit 55a4c03 (`runs/pnr/55a4c03/`), the
+release verification runs from 5621268 (`runs/release/5621268/`) and the
+locked-shell runs from the commit named in `runs/floorplan/`.
 
 Met:
 
-- Both variants place and route at full size with real I/O on four seeds
-  each, every timed clock met with no hold violation reported. clk_proc
-  reaches 103.7 to 108.2 MHz for 256 beams and 101.6 to 113.9 MHz for 128
-  beams against 73.73 MHz. clk_link reaches at least 122.1 MHz and clk_eth_tx
-  at least 152.1 MHz against 73.73 and 125 MHz.
-- 256 beams use 12,987 LUT4, 68 EBR and 110 MULT18X18D, and 128 beams 9,020
-  LUT4, 52 EBR and 62 MULT18X18D, against the 46,500 LUT4 budget of the base
-  variant and the 50,000 limit (see the first known issue for what these
-  counts leave out).
+- Both variants place and route at full size with real I/O. 128 beams meet
+  every clock on seeds 1 to 4, and 256 beams on the committed seed 1 and on
+  seeds 2 and 4, with no hold violation reported. clk_proc reaches 95.2 to
+  98.1 MHz (256 beams) and 96.2 to 100.0 MHz (128 beams) against 73.73 MHz.
+  256 beams, seed 3, misses clk_eth_tx (110.84 MHz against 125 MHz, known
+  issue 1).
+- 256 beams use 16,710 LUT4, 80 EBR and 110 MULT18X18D, and 128 beams 12,779
+  LUT4, 64 EBR and 62 MULT18X18D, against the 46,500 LUT4 budget of the base
+  variant and the 50,000 limit.
 - Every unit meets a third above its clock out of context: beam core 148 MHz
   (256 beams), conditioning 123 MHz, ping timing 130 MHz, link receiver 130 and
-  159 MHz, beam output 110 and 190 MHz.
+  159 MHz, beam output 113 and 167 MHz, Ethernet receive 172 MHz, register
+  access 139 MHz.
 - Every beam is formed at 64 kS/s: the unit schedule takes 1,052 of at least
   1,128 cycles per output period, and the top-level testbench checks every
   range sample of every clean ping against the model in both variants.
 - The zone edges lose at most 0.54 dB of peak response against exact focus
   beyond 0.5 m at both step phases, with weight quantization (`doc/model.rst`).
-- The top-level cases cover drifted clocks, lane skew, CRC, sync and counter
-  errors, clock stops, link, processing and Ethernet PLL unlocks, an open
-  trigger line, a lost sample reference and the far-field zone, each checked
-  packet by packet against the model, including the 1 ms latency rule and the
-  1,500-byte IP limit.
+- The 14 top-level cases pass in both variants (28 runs): drifted clocks, lane
+  skew, CRC, sync and counter errors, clock stops, link, processing and
+  Ethernet PLL unlocks, an open trigger line, a lost sample reference, the
+  far-field zone, register access with repeats, ARP and echo, and a weight-bank
+  load across six ping starts (DR-01), each checked packet by packet against
+  the model, including the 1 ms latency rule and the 1,500-byte IP limit.
+- At 5621268: 90.94 % RTL line coverage, no unknown control output in the
+  four-state run, the synthesized netlist passes the clean case in both
+  variants, and 2 s at +100 and -100 ppm on the link match the model.
+- Every clock crossing of the cbf4ccc runs ends in a synchronizer or
+  protocol-held data within its routed-delay limit (`doc/timing.rst`).
 - The SDRAM protocol models pass at CAS latency 2 and 3 (`runs/model/`).
 
 Open: see the known issues.
 
 ## Known issues
 
-1. Register access over Ethernet is not built (Ethernet receive, ARP, ICMP
-   echo, register requests and replies). The register bus is tied idle, so
-   every register holds its reset value, the weights and trims are the
-   generated defaults, and synthesis removes the write paths. The LUT4 and
-   EBR counts above are therefore low by about 1,450 LUT4 and 8 EBR for 256
-   beams (a scratch build with the bus brought out to pins). DR-01 (weight load
-   across ping starts) and the repeat rule of register requests are not tested
-   at the top level for the same reason.
+1. clk_eth_tx has thin margins in the full design and misses on 256 beams,
+   seed 3. The path runs from `rst_eth_tx` through the combinational hold of
+   the output buffer's reset handshake (`runs/pnr/55a4c03/`). The fix (a
+   registered hold or a local reset copy) is not made yet.
 2. The SDRAM controller, capture, replay and readout are not built. Their pins
-   are idle. The protocol is model-checked only.
-3. The shell is not yet locked to a fixed region and placement. Both variants
-   are placed freely, and the floorplan of the specification is not applied.
+   are idle and the protocol is model-checked only. A switch between live and
+   replay input is therefore not a loss event in the RTL.
+3. The shell is not yet locked to a fixed region and placement in the
+   committed flow: both variants are placed freely.
 4. The input delay taps (LANE_DELAY) and the link PLL phase (LINK_PHASE) are
    stored but not applied, and no automatic eye training exists. The
    testbench models the delay cells without delay.
-5. No I/O timing budget per external interface is written, and the routed
-   delays of the clock crossings are listed but not checked against a limit.
-6. An unanswered trigger is reported as a flagged ping only while frames
-   arrive, because the marker wait counts frame headers. During a full link
-   outage a trigger produces no ping status packet.
-7. Split-aperture bearing is not started.
-8. A processing reset does not restore the weight, gain and zone tables to
+5. The RGMII receive budget needs 1.5 to 1.9 ns of data delay, and the
+   receive delay cells are at 0 taps, which fails hold by about 1.5 ns in the
+   budget (`doc/timing.rst`). The taps must be set from a board measurement
+   or by training.
+6. The PLL feedback of the link, processing and Ethernet PLLs is routed from
+   the PLL output through fabric, not from the clock network, so the
+   clock-tree delay is not compensated. The budgets take it as an assumed
+   figure, because nextpnr models the global networks as zero delay.
+7. If a link outage starts while no trigger waits, the open packet of the
+   ping in progress is held until the next trigger times out or the link
+   returns, which can exceed the 1 ms latency rule. No top-level case covers
+   an outage status packet, because the checker counts the marker wait in
+   frames only (the unit testbenches cover it).
+8. Split-aperture bearing is not started.
+9. A processing reset does not restore the weight, gain and zone tables to
    their generated values. STATUS bit 3 (commit pending) is rebuilt in the
    register file from acknowledges and clears about 1,360 cycles after the
-   real swap. Unmapped core-window addresses answer "rejected" rather than
-   "bad address".
-9. `rst_eth_tx` and `rst_sdram` come from the same PLL lock, so they cannot
-   be reset alone in hardware, no register bit resets a domain, and clk_eth_rx
-   has no reset.
-10. A switch between live and replay input is not a loss event in the RTL
-    (replay is not built).
-11. The conditioning filter and the beam schedule have no interlock against a
+   real swap.
+10. `rst_eth_tx`, `rst_eth_rx` and `rst_sdram` all follow the Ethernet PLL
+   lock, so they cannot be reset alone in hardware, no register bit resets a
+   domain, and RXC presence is not monitored.
+11. The receive counters (bad FCS, dropped frames) have no register address.
+    Readout's share of the output buffer is not built.
+12. The register-access ordering and repeat rules were not model-checked
+    before their RTL was written. They are covered by the receive unit
+    testbench and the top-level register cases only.
+13. The conditioning filter and the beam schedule have no interlock against a
     period that starts early. They rely on the 564-cycle frame pacing.
     Filter taps of -131072 would overflow the mix sign and are not checked.
-12. The top-level testbench is two-state. Unknown outputs after reset are
+14. The top-level testbench is two-state. Unknown outputs after reset are
     approximated by two runs from different random states that must drive
-    identical outputs.
-13. The DR-12 run of more than 2 s at +100 and -100 ppm, line coverage, the
-    four-state Icarus run and the netlist smoke test are release targets; see
-    their records in `runs/` for what has been run.
-14. The register-reply and readout shares of the output buffer (DR-04) are not
-    built: only beam and ping status packets exist.
-15. Lane skew is tested up to 287 bits, not the full half frame of 575.
+    identical outputs; the four-state Icarus run covers one clean ping.
+15. The top-level checker's time allowances (1 ms for answers, -1 to +3
+    frames for output decisions, +4 frames for bank swaps, bounded reset
+    windows) are its own. Trim and CONTROL writes are not modelled, and host
+    traffic combined with a processing or Ethernet reset is refused.
+16. Lane skew is tested up to 287 bits, not the full half frame of 575. The
+    long drift runs move only the link clock.
+17. The release verification runs (coverage, four-state, netlist smoke test,
+    long drift) were made at 5621268, before the Ethernet receive path and the
+    outage timeout; they have not been repeated at the final commit.
