@@ -1,5 +1,47 @@
 # Locked shell placement in both variants
 
+## Lock regenerated at 55a4c03
+
+Register access, the Ethernet receive path and the outage timeout changed the
+shell after the first lock, so `make floorplan-check` failed on the new shell
+as intended. The lock was regenerated from the RTL of 55a4c03 with
+`make shell-lock` (256 beams, seed 1, shell free in its region: clk_proc
+101.01, rgmii_rxc 137.17, clk_eth_tx 147.36, clk_link 116.06 MHz, all met).
+`make floorplan-check` then passed for both variants, with 14,508 shell cells
+of the two joined netlists equal by name, type and parameters. Both variants
+were placed and routed with the new lock on seeds 1 and 2
+(`make floorplan-pnr BEAMS=<128|256> SEED=<1|2>`, four nextpnr side by side).
+Every run met every timed clock, reported no hold violation, kept all 16,318
+locked shell cells at their BELs and every other cell in its region, and
+packed a bitstream. Seeds 3 and 4 were not run with this lock.
+
+| BEAMS | Seed | clk_proc | clk_link | clk_eth_tx | rgmii_rxc | LUT4 | EBR |
+|---|---|---|---|---|---|---|---|
+| 256 | 1 | 99.84 | 117.11 | 141.24 | 142.78 | 16,747 | 80 |
+| 256 | 2 | 102.26 | 116.31 | 147.36 | 133.82 | 16,747 | 80 |
+| 128 | 1 | 97.44 | 117.11 | 147.38 | 137.76 | 12,818 | 64 |
+| 128 | 2 | 100.49 | 117.11 | 147.36 | 141.62 | 12,818 | 64 |
+
+Region use of 256 beams, seed 1, from the check:
+
+```
+shell   LUT4      8244   29088      28.3 %
+shell   FF        7901   29088      27.2 %
+shell   EBR       30     52         57.7 %
+shell   MULT18    12     52         23.1 %
+core    LUT4      8501   54552      15.6 %  9352
+core    FF        21965  54552      40.3 %  24162
+core    EBR       50     156        32.1 %  56
+core    MULT18    98     104        94.2 %  98
+```
+
+`placement_256_seed1.png`, `placement_128_seed1.png` and the two
+`summary_*_seed1.txt` beside this file are from these runs; the files ending
+in `_ecff395` are from the first lock, described below.
+
+## First lock, at ecff395
+
+
 The shell was placed once in its region from the 256-beam variant, locked,
 and both variants were then placed and routed around it on four seeds each.
 The RTL was that of commit ecff395, which is the RTL of cbf4ccc, with the
@@ -76,11 +118,11 @@ the locked runs, all from the same netlists.
 | 128 beams, free | 107.16 | 127.15 | 179.53 |
 | 128 beams, locked | 105.16 | 123.82 | 184.09 |
 
-`placement_256_seed1.png` and `placement_128_seed1.png` show the locked runs
+`placement_256_seed1_ecff395.png` and `placement_128_seed1_ecff395.png` show the locked runs
 with the colours of `runs/pnr/cbf4ccc/README.md`. The shell (orange, blue,
 green, violet) is the same picture in both, in the band above row 32, and the
-core (red) fills the region below. `summary_256_seed1.txt` and
-`summary_128_seed1.txt` are the full summaries.
+core (red) fills the region below. `summary_256_seed1_ecff395.txt` and
+`summary_128_seed1_ecff395.txt` are the full summaries.
 
 ## Checks seen to fail
 
