@@ -95,7 +95,10 @@ Met:
 - At 5621268: 90.94 % RTL line coverage, no unknown control output in the
   four-state run, the synthesized netlist passes the clean case in both
   variants, and 2 s at +100 and -100 ppm on the link match the model.
-- Every clock crossing of the cbf4ccc runs ends in a synchronizer or
+- With the shell locked to one region and placement (`runs/floorplan/`),
+  both variants meet every clock on seeds 1 and 2 with every one of the
+  16,318 locked shell cells at its BEL.
+- Every clock crossing of the 55a4c03 runs ends in a synchronizer or
   protocol-held data within its routed-delay limit (`doc/timing.rst`).
 - The SDRAM protocol models pass at CAS latency 2 and 3 (`runs/model/`).
 
@@ -110,8 +113,10 @@ Open: see the known issues.
 2. The SDRAM controller, capture, replay and readout are not built. Their pins
    are idle and the protocol is model-checked only. A switch between live and
    replay input is therefore not a loss event in the RTL.
-3. The shell is not yet locked to a fixed region and placement in the
-   committed flow: both variants are placed freely.
+3. The locked-shell flow (`make shell-lock`, `make floorplan-pnr`) is separate
+   from `make pnr` and `make release`, which still place the whole design
+   freely. With the lock of 55a4c03 only seeds 1 and 2 were run, and the lock
+   must be regenerated after any change to the shell.
 4. The input delay taps (LANE_DELAY) and the link PLL phase (LINK_PHASE) are
    stored but not applied, and no automatic eye training exists. The
    testbench models the delay cells without delay.
