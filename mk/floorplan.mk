@@ -7,7 +7,7 @@ REGIONS            := constraints/regions.txt
 SHELL_LOCK         := constraints/shell_lock.tsv
 
 # flow.mk is read after this file, so the sources are listed here
-FLOORPLAN_SHELL    := $(foreach area,common link cond ping eth top,$(wildcard rtl/$(area)/*.v))
+FLOORPLAN_SHELL    := $(foreach area,common link cond ping eth sdram top,$(wildcard rtl/$(area)/*.v))
 FLOORPLAN_CORE     := $(wildcard rtl/common/*.v rtl/core/*.v)
 FLOORPLAN_MEM      := $(wildcard rtl/mem/*.hex)
 FLOORPLAN_VARIANTS := $(if $(filter command line,$(origin BEAMS)),$(BEAMS),128 256)
@@ -88,12 +88,13 @@ FLOORPLAN_RUN := $(FLOORPLAN)/$(BEAMS)/seed$(SEED)
 floorplan-pnr: pins $(FLOORPLAN)/$(BEAMS)/parmacety_top.json $(FLOORPLAN_TOOLS) $(SHELL_LOCK)
 	mkdir -p $(FLOORPLAN_RUN)
 	rm -f $(addprefix $(FLOORPLAN_RUN)/,pnr.log report.json capacity.json parmacety.config \
-	    parmacety.bit routed.json placement.png summary.txt)
+	    parmacety.bit routed.json routed.sdf placement.png summary.txt)
 	-FLOORPLAN_REGIONS=$(REGIONS) FLOORPLAN_LOCK=$(SHELL_LOCK) FLOORPLAN_CAPACITY=$(FLOORPLAN_RUN)/capacity.json \
 	$(NEXTPNR) --json $(FLOORPLAN)/$(BEAMS)/parmacety_top.json --lpf $(LPF) \
 	    --pre-place flow/pre_place.py --placer static --seed $(SEED) -q \
 	    --report $(FLOORPLAN_RUN)/report.json --log $(FLOORPLAN_RUN)/pnr.log \
-	    --textcfg $(FLOORPLAN_RUN)/parmacety.config --write $(FLOORPLAN_RUN)/routed.json
+	    --textcfg $(FLOORPLAN_RUN)/parmacety.config --write $(FLOORPLAN_RUN)/routed.json \
+	    --sdf $(FLOORPLAN_RUN)/routed.sdf
 	$(PYTHON) tools/placement_png.py $(FLOORPLAN_RUN)/routed.json $(FLOORPLAN_RUN)/placement.png
 	$(PYTHON) tools/shell_lock.py check --regions $(REGIONS) --lock $(SHELL_LOCK) \
 	    --capacity $(FLOORPLAN_RUN)/capacity.json $(FLOORPLAN_RUN)/routed.json

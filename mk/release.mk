@@ -4,17 +4,19 @@
 
 RELEASE := $(BUILD)/release
 
-.PHONY: release release-pnr coverage fourstate netlist-smoke long-drift
+.PHONY: release release-pnr release-crossings coverage fourstate netlist-smoke long-drift
 
-release: synth release-pnr crossings coverage fourstate netlist-smoke long-drift
+release: synth release-pnr release-crossings coverage fourstate netlist-smoke long-drift
 
 # -----------------------------------------------------------------------------
-# Place and route, four seeds per variant
+# Place and route around the locked shell, four seeds per variant
 # -----------------------------------------------------------------------------
-# Every variant and seed is its own job, so make -j8 release runs the eight
-# nextpnr processes at once. A job records the status of the flow's pnr target
-# and never stops the others. A variant passes when the committed seed and at
-# least one other seed meet every clock and pack.
+# The committed shell lock must match the shell netlist (floorplan-check), and
+# every variant and seed is then placed around it as its own job, so make -j8
+# release runs the eight nextpnr processes at once. A job records the status
+# of floorplan-pnr and never stops the others. A variant passes when the
+# committed seed and at least one other seed meet every clock, keep the lock
+# and pack.
 
 COMMITTED_SEED := 1
 RELEASE_PNR    := $(RELEASE)/pnr
@@ -22,10 +24,10 @@ RELEASE_SEEDS  := $(foreach beams,128 256,$(foreach seed,$(SEEDS),release-pnr-$(
 
 .PHONY: $(RELEASE_SEEDS)
 
-$(RELEASE_SEEDS): release-pnr-%: synth pins
+$(RELEASE_SEEDS): release-pnr-%: floorplan-check
 	@mkdir -p $(RELEASE_PNR)
 	@beams=$(word 1,$(subst -, ,$*)); seed=$(word 2,$(subst -, ,$*)); \
-	$(MAKE) --no-print-directory pnr BEAMS=$$beams SEED=$$seed > $(RELEASE_PNR)/$*.log 2>&1; \
+	$(MAKE) --no-print-directory floorplan-pnr BEAMS=$$beams SEED=$$seed > $(RELEASE_PNR)/$*.log 2>&1; \
 	echo $$? > $(RELEASE_PNR)/$*.status; \
 	echo "release-pnr: BEAMS=$$beams seed $$seed exit status $$(cat $(RELEASE_PNR)/$*.status)"
 
@@ -34,14 +36,19 @@ release-pnr: $(RELEASE_SEEDS)
 		passed=""; \
 		for seed in $(SEEDS); do \
 			echo "== BEAMS=$$beams seed $$seed"; \
-			cat $(FLOW)/$$beams/seed$$seed/summary.txt 2>/dev/null || echo "no summary"; \
+			cat $(FLOORPLAN)/$$beams/seed$$seed/summary.txt 2>/dev/null || echo "no summary"; \
 			test "$$(cat $(RELEASE_PNR)/$$beams-$$seed.status 2>/dev/null)" = 0 \
-				&& test -s $(FLOW)/$$beams/seed$$seed/parmacety.bit && passed="$$passed $$seed"; \
+				&& test -s $(FLOORPLAN)/$$beams/seed$$seed/parmacety.bit && passed="$$passed $$seed"; \
 		done; \
 		echo "release-pnr: BEAMS=$$beams passing seeds:$${passed:- none}"; \
 		case " $$passed " in *" $(COMMITTED_SEED) "*) ;; *) status=1 ;; esac; \
 		test $$(echo $$passed | wc -w) -ge 2 || status=1; \
 	done; exit $$status
+
+# The crossing check reads the routed runs, so it waits for every seed job,
+# whatever their outcome.
+release-crossings: | $(RELEASE_SEEDS)
+	$(MAKE) --no-print-directory crossings
 
 # -----------------------------------------------------------------------------
 # Release simulators
