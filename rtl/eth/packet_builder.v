@@ -20,9 +20,12 @@ module packet_builder #(
     input  wire [3:0]                         layout_samples,
     input  wire [1:0]                         layout_types,
 
-    // empty ping started by ping timing while no frames arrive
+    // empty ping started by ping timing while no frames arrive, or the next
+    // output of a ping cut by a silent link
     input  wire                               outage_valid,
     input  wire [15:0]                        outage_ping,
+    input  wire [15:0]                        outage_range,
+    input  wire                               outage_send,
 
     input  wire                               buffer_hold,
     input  wire                               buffer_flush,
@@ -68,25 +71,36 @@ module packet_builder #(
     // of type 0 and then of type 1, each taken only between samples. Type 0
     // queues the ping status packet, and each closes the open packet of its
     // type, so nothing of the previous ping stays behind in the builder.
+    // A cut ping that has sent outputs reports the bank of its latest sample,
+    // and one without outputs reports bank 0, as an empty ping does.
     reg        outage_left_0;
     reg        outage_left_1;
     reg [15:0] outage_number;
+    reg [15:0] outage_first;
+    reg        outage_in_ping;
+    reg        current_bank;
 
     wire input_idle  = !beam_valid && !port_valid && !in_valid && (in_sample == 2'b00);
     wire inject      = (outage_left_0 || outage_left_1) && input_idle;
     wire inject_type = !outage_left_0;
 
+    wire inject_start = outage_in_ping && (outage_first == 16'd0);
+
     wire [1:0]  input_type = inject ? {1'b0, inject_type} : beam_type;
-    wire [36:0] input_desc = inject ? {2'b00, 3'b111, outage_number, 16'd0} : beam_desc[36:0];
+    wire [36:0] input_desc = inject ? {current_bank && !inject_start, 1'b0, 1'b1, inject_start,
+                                       outage_in_ping, outage_number, outage_first}
+                                    : beam_desc[36:0];
 
     always @(posedge clk) begin
         if (rst) begin
             outage_left_0 <= 1'b0;
             outage_left_1 <= 1'b0;
         end else if (outage_valid) begin
-            outage_left_0 <= 1'b1;
-            outage_left_1 <= 1'b1;
-            outage_number <= outage_ping;
+            outage_left_0  <= 1'b1;
+            outage_left_1  <= 1'b1;
+            outage_number  <= outage_ping;
+            outage_first   <= outage_range;
+            outage_in_ping <= outage_send;
         end else if (inject && outage_left_0) begin
             outage_left_0 <= 1'b0;
         end else if (inject) begin
@@ -293,6 +307,7 @@ module packet_builder #(
             packet_open     <= 2'b00;
             packet_lost     <= 2'b00;
             ping_known      <= 1'b0;
+            current_bank    <= 1'b0;
             ping_suppressed <= 1'b0;
             status_pending  <= 1'b0;
         end else begin
@@ -305,6 +320,7 @@ module packet_builder #(
             if (sample_start && in_in_ping && !same_ping) begin
                 ping_known      <= 1'b1;
                 current_ping    <= in_ping;
+                current_bank    <= in_bank;
                 ping_suppressed <= in_flagged;
             end else if (sample_start && flag_start) begin
                 ping_suppressed <= 1'b1;

@@ -31,9 +31,12 @@ module ping_timing (
     output reg  [7:0]  loss_cause,
     output reg  [31:0] ping_count,
 
-    // packet builder: status of an empty ping started without frames
+    // packet builder: status of an empty ping started without frames, or
+    // the next output of a ping cut by a silent link
     output reg         outage_valid,
-    output reg  [15:0] outage_ping
+    output reg  [15:0] outage_ping,
+    output reg  [15:0] outage_range,
+    output reg         outage_send
 );
 
     localparam [6:0]  TRIGGER_CYCLES = 7'd74;        // 1 us
@@ -43,6 +46,7 @@ module ping_timing (
     localparam [17:0] INTERVAL_HIGH  = 18'd147606;   // 256 frames, 147,456 + 150
     localparam [9:0]  PACED_GAP      = 10'd566;      // pacing limit 564, steady state 576
     localparam [15:0] OUTAGE_CYCLES  = 16'd36864;    // 64 frame times without a header
+    localparam [14:0] SILENCE_CYCLES = 15'd18432;    // 32 frame times without a header
 
     wire marker      = header[23];
     wire header_loss = header[15];
@@ -195,6 +199,27 @@ module ping_timing (
     wire       form       = have_frame & ~marker & ~frame_odd;
     wire       ping_begin = header_valid ? (marker | marker_missing) : outage;
 
+    // ---------------------------------------------------------------- silence
+    // No header for 32 frame times flags the ping in progress from its next
+    // output, so its open packet never waits for the link to return. It
+    // always comes before the outage timeout, which counts 64 frame times
+    // from the same header at the earliest.
+    reg [14:0] silent_cycles;
+    reg        silent;
+
+    wire silent_end = ~silent & ~header_valid & (silent_cycles == SILENCE_CYCLES - 15'd1);
+    wire silence    = silent_end & started;
+
+    always @(posedge clk) begin
+        if (rst | header_valid) begin
+            silent_cycles <= 15'd0;
+            silent        <= 1'b0;
+        end else if (~silent) begin
+            silent_cycles <= silent_cycles + 15'd1;
+            silent        <= silent_end;
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             period_form  <= 1'b0;
@@ -239,11 +264,13 @@ module ping_timing (
                 if (form & started & (range_next != 16'hFFFF))
                     range_next <= range_next + 16'd1;
                 flagged <= flagged | frame_bad;
+            end else if (silence) begin
+                flagged <= 1'b1;
             end
 
             if (header_valid)
                 loss_pending <= interval_event;
-            else if (link_loss_event | interval_event | outage)
+            else if (link_loss_event | interval_event | outage | silence)
                 loss_pending <= 1'b1;
         end
     end
@@ -259,10 +286,23 @@ module ping_timing (
     end
 
     // The packet builder sends the status of the empty ping, because no
-    // output of it reaches the builder while the link is down.
+    // output of it reaches the builder while the link is down. A silent link
+    // hands over the next output of an unflagged ping instead, which the
+    // builder takes as flagged when it is sent and as the end of the ping
+    // otherwise.
+    wire cut_ping = silence & started & ~flagged;
+
     always @(posedge clk) begin
-        outage_valid <= ~rst & outage & imaging_enable & (range_samples != 16'd0);
-        outage_ping  <= started ? ping_number + 16'd1 : 16'd0;
+        outage_valid <= ~rst & ((outage & imaging_enable & (range_samples != 16'd0)) | cut_ping);
+        if (outage) begin
+            outage_ping  <= started ? ping_number + 16'd1 : 16'd0;
+            outage_range <= 16'd0;
+            outage_send  <= 1'b1;
+        end else begin
+            outage_ping  <= ping_number;
+            outage_range <= range_next;
+            outage_send  <= imaging_enable & (range_next < range_samples);
+        end
     end
 
 endmodule

@@ -209,6 +209,8 @@ module shell (
     wire [31:0] ping_count;
     wire        outage_valid;
     wire [15:0] outage_ping;
+    wire [15:0] outage_range;
+    wire        outage_send;
 
     conditioning u_conditioning (
         .clk          (clk_proc),
@@ -253,7 +255,9 @@ module shell (
         .loss_cause       (loss_cause),
         .ping_count       (ping_count),
         .outage_valid     (outage_valid),
-        .outage_ping      (outage_ping)
+        .outage_ping      (outage_ping),
+        .outage_range     (outage_range),
+        .outage_send      (outage_send)
     );
 
     // -------------------------------------------------------------------------
@@ -304,6 +308,8 @@ module shell (
         .layout_types        (layout_types),
         .outage_valid        (outage_valid),
         .outage_ping         (outage_ping),
+        .outage_range        (outage_range),
+        .outage_send         (outage_send),
         .source_mac          (source_mac),
         .host_mac            (host_mac),
         .source_ip           (source_ip),

@@ -23,6 +23,7 @@ INTERVAL_HIGH = 147606
 TRIM_UNITY = 65536
 LONGEST_PERIOD = 1127
 OUTAGE_CYCLES = 64 * FRAME_CYCLES
+SILENCE_CYCLES = 32 * FRAME_CYCLES
 
 
 def sat16(value):
@@ -374,6 +375,7 @@ class PingModel:
         self.quiet_start = 0
         self.armed = False
         self.last_header = None
+        self.silent = False
         self.window_start = 0
         self.window_frames = 0
         self.have_frame = False
@@ -406,6 +408,9 @@ class PingModel:
 
         missing = header_valid and self.waiting and not marker and self.wait_frames == MARKER_FRAMES - 1
         outage = not header_valid and self.waiting and cycle == self.quiet_start + OUTAGE_CYCLES
+        silent_end = (not header_valid and not self.silent and self.last_header is not None
+                      and cycle == self.last_header + SILENCE_CYCLES)
+        silence = silent_end and self.started
 
         paced = header_valid and self.last_header is not None and cycle - self.last_header <= PACED_GAP
         window_end = header_valid and self.armed and self.window_frames == INTERVAL_FRAMES - 1
@@ -419,7 +424,10 @@ class PingModel:
         if fire:
             out["fire"] = True
         if outage and self.enable and self.range_samples != 0:
-            out["outage"] = (self.ping_number + 1) & 0xFFFF if self.started else 0
+            out["outage"] = ((self.ping_number + 1) & 0xFFFF if self.started else 0, 0, 1)
+        if silence and not self.flagged:
+            out["outage"] = (self.ping_number, self.range_next,
+                             int(self.enable and self.range_next < self.range_samples))
 
         # frame state
         if header_valid:
@@ -457,8 +465,9 @@ class PingModel:
             self.flagged = True
             self.ping_count += 1
             self.loss_pending = True
-        elif link_cause is not None or interval:
+        elif link_cause is not None or interval or silence:
             self.loss_pending = True
+            self.flagged = self.flagged or silence
 
         # trigger and marker wait
         if not mode_on:
@@ -490,6 +499,9 @@ class PingModel:
             self.armed = True
         if header_valid:
             self.last_header = cycle
+            self.silent = False
+        elif silent_end:
+            self.silent = True
         return out
 
 
@@ -685,6 +697,8 @@ class Checker:
                 timed.append(model.window_start + INTERVAL_HIGH + 1)
             if model.waiting and not in_reset:
                 timed.append(model.quiet_start + OUTAGE_CYCLES)
+            if model.last_header is not None and not model.silent and not in_reset:
+                timed.append(model.last_header + SILENCE_CYCLES)
             own = min(timed) if timed else None
             if next_input is None and own is None:
                 break
@@ -739,7 +753,7 @@ class Checker:
     def compare_ping(self, forms, losses, fires, outages, model):
         seen_forms = [(c, int(f[0], 16)) for c, k, f in self.log if k == "G"]
         seen_loss = [(c, int(f[0])) for c, k, f in self.log if k == "O"]
-        seen_outages = [(c, int(f[0])) for c, k, f in self.log if k == "Y"]
+        seen_outages = [(c, tuple(int(v) for v in f[:3])) for c, k, f in self.log if k == "Y"]
         rises = [c for c, k, _ in self.log if k == "T"]
         falls = [c for c, k, _ in self.log if k == "U"]
         if [(c, d) for c, _, _, d in forms] != seen_forms:

@@ -57,6 +57,8 @@ module cond_tb;
     wire [31:0] ping_count;
     wire        outage_valid;
     wire [15:0] outage_ping;
+    wire [15:0] outage_range;
+    wire        outage_send;
 
     conditioning #(.TAPS_FILE(TAPS_FILE)) conditioning (
         .clk          (clk),
@@ -101,7 +103,9 @@ module cond_tb;
         .loss_cause       (loss_cause),
         .ping_count       (ping_count),
         .outage_valid     (outage_valid),
-        .outage_ping      (outage_ping)
+        .outage_ping      (outage_ping),
+        .outage_range     (outage_range),
+        .outage_send      (outage_send)
     );
 
     // =========================================================================
@@ -334,7 +338,7 @@ module cond_tb;
         if (loss_event)
             $fdisplay(log_file, "O %0d %0d", cycle, loss_cause);
         if (outage_valid)
-            $fdisplay(log_file, "Y %0d %0d", cycle, outage_ping);
+            $fdisplay(log_file, "Y %0d %0d %0d %0d", cycle, outage_ping, outage_range, outage_send);
         if (trim_ack) begin
             if (!register_busy)
                 $fdisplay(log_file, "! %0d unexpected trim_ack", cycle);

@@ -52,10 +52,17 @@ def period_list(case):
         flag_from = 0 if entry.get("outage") else entry.get("flag_from")
         if entry.get("outage"):
             periods.append(("outage", ping))
+        cut = entry.get("cut")
+        if cut is not None:
+            flag_from = cut if flag_from is None else min(flag_from, cut)
         for c in range(length):
+            if c == cut:
+                periods.append(("cut", (ping, c, int(c < limit))))
             flagged = int(flag_from is not None and c >= flag_from)
             periods.append(("period", descriptor(c, ping, int(c < limit), int(c == 0), flagged,
                                                  entry.get("replay", 0), entry.get("bank", 0))))
+        if cut is not None and cut >= length:
+            periods.append(("cut", (ping, cut, int(cut < limit))))
         previous = ping
         ping = (ping + 1) & 0xFFFF
     last_length = case["pings"][-1]["length"] if case["pings"] else 0
@@ -85,6 +92,10 @@ def generate(case, path):
     for kind, desc in period_list(case):
         if kind == "outage":
             lines.append("O %d %d" % (cycle + outage_cycles // 2, desc))
+            cycle += outage_cycles
+            continue
+        if kind == "cut":
+            lines.append("K %d %d %d %d" % ((cycle + outage_cycles // 2,) + desc))
             cycle += outage_cycles
             continue
         number += 1
@@ -174,6 +185,8 @@ def read_stimulus(path):
                                    int(parts[4]), int(parts[5], 16)))
                 elif kind in ("P", "E", "X", "O"):
                     events.append((kind, int(parts[1]), int(parts[2])))
+                elif kind == "K":
+                    events.append((kind, int(parts[1]), int(parts[2]), int(parts[3]), int(parts[4])))
                 else:
                     raise ValueError(kind)
             except (ValueError, IndexError):
@@ -192,7 +205,7 @@ def reference_packets(config, events):
 
     def reset_state():
         return {"open": [None, None], "in_sample": [False, False], "taking": [False, False],
-                "known": False, "ping": 0, "suppressed": False}
+                "known": False, "ping": 0, "suppressed": False, "bank": 0}
 
     state = reset_state()
 
@@ -207,6 +220,13 @@ def reference_packets(config, events):
         if event[0] == "O":
             desc = descriptor(0, event[2], 1, 1, 1, 0, 0)
             return [("R", event[1], 0, 0, 1, desc), ("R", event[1], 1, 0, 1, desc)]
+        # A cut ping hands over its next output, flagged, with the bank of
+        # the ping's latest sample, or bank 0 when it has none yet.
+        if event[0] == "K":
+            _, cycle, ping, range_index, send = event
+            start = int(send and range_index == 0)
+            desc = ("K", ping, range_index, send, start)
+            return [("R", cycle, 0, 0, 1, desc), ("R", cycle, 1, 0, 1, desc)]
         return [event]
 
     for event in [record for item in events for record in expand(item)]:
@@ -217,6 +237,10 @@ def reference_packets(config, events):
         if event[0] != "R":
             continue
         _, cycle, record_type, data, last, desc = event
+        if isinstance(desc, tuple):
+            _, ping, range_index, send, start = desc
+            desc = descriptor(range_index, ping, send, start, 1, 0,
+                              0 if start else state["bank"])
         if record_type >= types:
             continue
         t = record_type
@@ -239,6 +263,7 @@ def reference_packets(config, events):
 
             if in_ping and not same:
                 state["known"], state["ping"], state["suppressed"] = True, ping, bool(flagged)
+                state["bank"] = bank
             elif flag_start:
                 state["suppressed"] = True
 

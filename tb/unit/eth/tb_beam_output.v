@@ -32,6 +32,8 @@ module tb_beam_output;
     reg  [47:0] beam_desc  = 48'd0;
     reg         outage_valid = 1'b0;
     reg  [15:0] outage_ping  = 16'd0;
+    reg  [15:0] outage_range = 16'd0;
+    reg         outage_send  = 1'b1;
     reg  [9:0]  layout_records;
     reg  [3:0]  layout_samples;
     reg  [1:0]  layout_types;
@@ -62,6 +64,8 @@ module tb_beam_output;
         .layout_types     (layout_types),
         .outage_valid     (outage_valid),
         .outage_ping      (outage_ping),
+        .outage_range     (outage_range),
+        .outage_send      (outage_send),
         .source_mac       (source_mac),
         .host_mac         (host_mac),
         .source_ip        (source_ip),
@@ -108,6 +112,7 @@ module tb_beam_output;
     //   C source_mac host_mac source_ip host_ip source_port dest_port records samples types
     //   R cycle type data last descriptor     record
     //   O cycle ping                          empty ping started by an outage
+    //   K cycle ping range send               next output of a ping cut by a silent link
     //   P cycle length                        clk_proc reset
     //   E cycle length                        clk_eth_tx reset, in clk_eth_tx cycles
     //   X cycle drain                         end of stimulus, then drain cycles
@@ -139,6 +144,7 @@ module tb_beam_output;
                 case (kind)
                     "R": scanned = $fscanf(stimulus, "%d %d %h %d %h", event_cycle, field[0], field[1], field[2], field[3]);
                     "P", "E", "X", "O": scanned = $fscanf(stimulus, "%d %d", event_cycle, field[0]);
+                    "K": scanned = $fscanf(stimulus, "%d %d %d %d", event_cycle, field[0], field[1], field[2]);
                     default: begin
                         $display("ERROR: unknown stimulus line kind '%c'", kind);
                         failures = failures + 1;
@@ -223,6 +229,14 @@ module tb_beam_output;
                 "O": begin
                     outage_valid <= 1'b1;
                     outage_ping  <= field[0][15:0];
+                    outage_range <= 16'd0;
+                    outage_send  <= 1'b1;
+                end
+                "K": begin
+                    outage_valid <= 1'b1;
+                    outage_ping  <= field[0][15:0];
+                    outage_range <= field[1][15:0];
+                    outage_send  <= field[2][0];
                 end
                 "P": begin
                     rst_proc         <= 1'b1;

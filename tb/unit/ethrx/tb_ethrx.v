@@ -287,6 +287,8 @@ module tb_ethrx;
         .layout_types        (2'd1),
         .outage_valid        (1'b0),
         .outage_ping         (16'd0),
+        .outage_range        (16'd0),
+        .outage_send         (1'b0),
         .source_mac          (source_mac),
         .host_mac            (host_mac),
         .source_ip           (source_ip),
