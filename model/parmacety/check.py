@@ -3,6 +3,7 @@
 # =============================================================================
 
 import argparse
+import itertools
 import math
 import os
 import struct
@@ -11,7 +12,7 @@ import sys
 import numpy as np
 
 from . import case as case_file
-from . import datapath, exchange, host, packets, timing
+from . import datapath, exchange, host, packets, registers, timing
 
 SENT_RECORD = 8 + 4 + 4 + 512
 FRAME_TIME_US = 1e6 / 128e3
@@ -30,6 +31,11 @@ INTERVAL_FRAMES = 256
 INTERVAL_LOW = 147_306
 INTERVAL_HIGH = 147_606
 INTERVAL_MARGIN = 4
+
+# Ping timing flags the ping in progress after 18,432 cycles of clk_proc
+# without a frame header, also at the end of a run.
+SILENCE_PS = 250_000_000
+SILENCE_MARGIN_PS = 30_000_000
 
 # clk_proc and clk_eth_tx resets
 RESET_GUARD_PS = 1_000_000
@@ -164,7 +170,7 @@ class Loss:
         self.restart = restart
 
 
-def loss_sources(frames, case, resets=(), slots=None):
+def loss_sources(frames, case, resets=(), slots=None, control=None):
     count = len(frames)
     sources = [Loss(0, STARTUP_FRAMES, 0, STARTUP_FRAMES, "startup")]
     errors = frames["errors"]
@@ -197,10 +203,14 @@ def loss_sources(frames, case, resets=(), slots=None):
     missing = []
     uncertain = []
     for sync in case["sync_frames"]:
+        triggered = sync_trigger(frames, slots, int(sync), case, control)
+        if triggered == "none":
+            continue
         sync = int(np.searchsorted(slots, int(sync)))
         if sync + 4 >= count or np.any((markers >= sync - 1) & (markers <= sync + 4)):
             continue
-        if any(r.index - timing.MARKER_TIMEOUT - 6 <= sync <= r.after + 2 for r in proc):
+        if triggered == "uncertain" or any(r.index - timing.MARKER_TIMEOUT - 6 <= sync <= r.after + 2
+                                           for r in proc):
             uncertain.append(sync)
             continue
         low = sync + timing.MARKER_TIMEOUT - 2
@@ -400,9 +410,6 @@ def check(case, beams, directory, out=None, memory=None):
     per_sample = datapath.packet_samples(beams)
     slots = frame_slots(frames)
     resets = reset_events(frames, case, slots)
-    sources, missing, uncertain = loss_sources(frames, case, resets, slots)
-    pings = plan_pings(frames, case, sources, missing, uncertain)
-    by_key = {(p.epoch, p.number): p for p in pings}
     items, log, unsent = host_traffic(case, directory, frames, slots, resets)
     clients = {(i.request["client_ip"], i.request["client_port"]) for i in items if i.request}
     servers = {i.request["server_port"] for i in items if i.request}
@@ -457,6 +464,13 @@ def check(case, beams, directory, out=None, memory=None):
         fields["epoch"] = sum(1 for r in resets if r.domain == "proc" and time > r.start + RESET_GUARD_PS)
         parsed.append(fields)
 
+    # pings, with the triggers that CONTROL allowed
+    end_time = int(frames["time"][-1]) + int(case["drain_us"]) * 1_000_000
+    control = host_settings(items, log, answers, beams, memory, end_time)
+    sources, missing, uncertain = loss_sources(frames, case, resets, slots, control)
+    pings = plan_pings(frames, case, sources, missing, uncertain)
+    by_key = {(p.epoch, p.number): p for p in pings}
+
     # sequence numbers and IP identification restart at 0 after every reset
     positions = {}
     for fields in parsed:
@@ -499,6 +513,7 @@ def check(case, beams, directory, out=None, memory=None):
 
     passed = failed = in_window = 0
     checked_packets = 0
+    worst = (0, "", 0)
     unchecked_windows = set()
 
     # Host frames and their answers, then the bank and range limit of every ping
@@ -522,6 +537,13 @@ def check(case, beams, directory, out=None, memory=None):
                 ping.state = "ambiguous"
                 ping.reason = "bank swap ping not known"
             apply_range_limit(ping, frames, settings)
+            apply_imaging_limit(ping, frames, settings)
+        for ok, line in internal_trigger_lines(pings, frames, settings, sources):
+            print(line, file=out)
+            passed += ok
+            failed += not ok
+
+    apply_end_silence(pings, frames, case)
 
     for ping in pings:
         found = grouped.get((ping.epoch, ping.number), [])
@@ -542,6 +564,7 @@ def check(case, beams, directory, out=None, memory=None):
         result = check_ping(ping, status, beam, frames, beams, per_sample, memory, resets, loose,
                             settings)
         checked_packets += result.checked
+        worst = max(worst, result.latency)
         if result.errors:
             failed += 1
             print("%s: FAIL %s" % (label, "; ".join(result.errors[:4])), file=out)
@@ -582,6 +605,7 @@ def check(case, beams, directory, out=None, memory=None):
 
     if resets:
         print("reset window: %d pings not checked" % in_window, file=out)
+    print_latency(worst, out)
     for problem in problems:
         print("stream: FAIL %s" % problem, file=out)
     failed += len(problems)
@@ -695,6 +719,7 @@ class PingResult:
         self.lost = 0
         self.required = 0
         self.reach = 0
+        self.latency = (0, "", 0)
 
 
 class Expected:
@@ -826,27 +851,235 @@ def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(),
             errors.append("packet sent after one lost to the %s" % reset.label)
 
     needed = max([e.first + e.count for _, e in matched] + [0])
-    records = model_records(frames, ping, needed, beams, ping.memory or memory, ping.bank)
+    choices, trim_problem = trim_choices(frames, ping, needed, beams, ping.memory or memory,
+                                         ping.bank, settings)
+    if trim_problem:
+        errors.append(trim_problem)
+        matched = []
+    records = None if choices is not None else \
+        model_records(frames, ping, needed, beams, ping.memory or memory, ping.bank)
     for fields, expected in matched:
         first, count = expected.first, expected.count
         flags = fields["flags"] & packets.FLAG_DROPPED if fields["index"] in loose else 0
         flags |= ping.bank * packets.FLAG_BANK
-        payload = packets.beam_payload(packets.TYPE_MAGNITUDE, beams, ping.number, first, count,
-                                       flags, fields["sequence"], records[first:first + count])
+        frames_allowed = []
+        for rows in record_candidates(records, choices, first, count):
+            payload = packets.beam_payload(packets.TYPE_MAGNITUDE, beams, ping.number, first,
+                                           count, flags, fields["sequence"], rows)
+            frames_allowed += expected_frames(payload, fields, settings)
         result.checked += 1
         result.reach = max(result.reach, first + count - 1)
-        if fields["frame"] not in expected_frames(payload, fields, settings):
+        if fields["frame"] not in frames_allowed:
             errors.append("packet at range %d differs from the model (%s)"
                           % (first, describe(fields, first, count)))
-        newest = ping.start + 2 * (first + count - 1)
-        delay = int(fields["time"]) - int(times[newest])
+        delay = sample_latency(fields, ping, first, times)
+        result.latency = max(result.latency, (delay, ping.label(), first))
         if delay > LATENCY_LIMIT_PS or delay <= 0:
-            errors.append("packet at range %d leaves %.1f us after its last frame"
-                          % (first, delay / 1e6))
+            errors.append("packet at range %d leaves %.1f us after the newest frame of its "
+                          "first sample" % (first, delay / 1e6))
     for fields in status:
         errors += check_status(fields, ping, beams, loose, settings)
+        errors += status_latency_errors(fields, ping, times)
         result.checked += 1
     return result
+
+
+# ---------------------------------------------------------------- trims and CONTROL
+def apply_end_silence(pings, frames, case):
+    """The link falls silent after the last frame sent, and once the drain
+    time passes 32 frame times the ping in progress is flagged from its next
+    output. A ping that is no longer sent (range limit or imaging disabled)
+    has its open packet closed short instead."""
+    times = frames["time"].astype(np.int64)
+    gap = int(case["drain_us"]) * 1_000_000
+    if gap < SILENCE_PS - SILENCE_MARGIN_PS:
+        return
+    last = [p for p in pings if p.kind == "marker" and not p.ended and p.interrupted is None]
+    if not last or last[-1].state not in ("clean", "open"):
+        return
+    ping = last[-1]
+    if gap <= SILENCE_PS + SILENCE_MARGIN_PS:
+        ping.state = "ambiguous"
+        ping.reason = "the drain ends near the silence time-out"
+        return
+    if ping.state == "open" or ping.start + 2 * ping.outputs > len(times):
+        return
+    if ping.limited:
+        ping.ended = True
+        ping.open = False
+        return
+    ping.state = "flagged"
+    ping.flag_window = (ping.outputs, ping.outputs)
+    ping.reason = "link silent after the last frame"
+    ping.open = False
+
+
+def host_settings(items, log, answers, beams, memory, end_time):
+    """Register values in time from a first pass over the host frames.
+
+    The pings are planned from it before their bank swaps are known. A CONTROL
+    or trim write has the same outcome whichever bank is active, so the swaps
+    can be left out of this pass.
+    """
+    if not items:
+        return None
+    traffic, _, _ = exchange.check(items, log, answers, [], beams, memory, end_time, None)
+    return traffic.timeline
+
+
+def sync_trigger(frames, slots, slot, case, control):
+    """Whether an external sync pulse at a frame slot triggers: 'trigger',
+    'none' while imaging is disabled or the internal period is selected, or
+    'uncertain' while CONTROL changes."""
+    if control is None or not control.changes["CONTROL"]:
+        return "trigger"
+    start = slot_start(frames, slots, slot, case)
+    values = control.values("CONTROL", start - 1_000_000, start + 2_000_000)
+    fires = {value & 3 == registers.IMAGING_ENABLE for value in values}
+    if len(fires) > 1:
+        return "uncertain"
+    return "trigger" if fires.pop() else "none"
+
+
+def apply_imaging_limit(ping, frames, timeline):
+    """Outputs sent while imaging is enabled (CONTROL bit 0), judged at each
+    output. Imaging that stops in a ping closes its packet short, like the
+    range limit."""
+    if (timeline is None or not timeline.changes["CONTROL"] or ping.kind != "marker"
+            or ping.end is None or ping.state == "ambiguous"):
+        return
+    outputs = None
+    for c in range(ping.outputs):
+        decided = frame_time(frames, ping.start + 2 * c + 1)
+        values = timeline.values("CONTROL", decided - DECISION_EARLY_PS, decided + DECISION_LATE_PS)
+        enabled = {bool(value & registers.IMAGING_ENABLE) for value in values}
+        if len(enabled) > 1:
+            ping.state = "ambiguous"
+            ping.reason = "CONTROL changes when output %d is formed" % c
+            return
+        if outputs is None and not enabled.pop():
+            outputs = c
+        elif outputs is not None and True in enabled:
+            ping.state = "ambiguous"
+            ping.reason = "imaging enabled again within the ping, which is not modelled"
+            return
+    if outputs is not None:
+        ping.outputs = outputs
+        ping.limited = True
+
+
+def internal_trigger_lines(pings, frames, timeline, sources):
+    """Markers of the internal period lie exactly PING_PERIOD frames apart.
+
+    Only pairs of markers with CONTROL bits 0 and 1 set and one PING_PERIOD
+    in force from the frame before the first to the second, and no loss
+    event between them, are judged. Returns (passed, text) lines.
+    """
+    if timeline is None or not timeline.changes["CONTROL"]:
+        return []
+    times = frames["time"].astype(np.int64)
+    markers = [p for p in pings if p.kind == "marker"]
+    judged = []
+    for first, second in zip(markers, markers[1:]):
+        if first.epoch != second.epoch:
+            continue
+        low = int(times[max(0, first.start - 2)])
+        high = int(times[second.start])
+        control = timeline.values("CONTROL", low, high)
+        period = timeline.values("PING_PERIOD", low, high)
+        if len(control) != 1 or control[0] & 3 != 3 or len(period) != 1:
+            continue
+        if any(s.low <= second.start + 1 and max(s.high, s.lost_high) >= first.start - 1
+               for s in sources):
+            continue
+        judged.append((first, second, period[0]))
+    lines = []
+    for first, second, period in judged:
+        spacing = second.start - first.start
+        if spacing == period:
+            lines.append((True, "internal trigger: %s to %s, %d frames as PING_PERIOD"
+                          % (first.label(), second.label(), spacing)))
+        else:
+            lines.append((False, "internal trigger: FAIL %s to %s, %d frames, PING_PERIOD %d"
+                          % (first.label(), second.label(), spacing, period)))
+    return lines
+
+
+def trim_choices(frames, ping, outputs, beams, memory, bank, timeline):
+    """Records of the first outputs of a ping under the trims in force.
+
+    Returns (choices, problem), with choices None when no trim was written,
+    and otherwise a list per output of the record rows that the trim writes
+    around it allow (a write during a period takes effect in that period or
+    the next, separately for each part).
+    """
+    if timeline is None or not timeline.trims or outputs == 0:
+        return None, None
+    per_output = []
+    for c in range(outputs):
+        decided = frame_time(frames, ping.start + 2 * c + 1)
+        candidates = timeline.trims_between(decided - DECISION_EARLY_PS, decided + DECISION_LATE_PS)
+        if candidates is None:
+            return None, "more trim writes than modelled around output %d" % c
+        per_output.append(candidates)
+    samples = frames["samples"].astype(np.int64)
+    counters = frames["counter"].astype(np.int64)
+    choices = [None] * outputs
+    c = 0
+    while c < outputs:
+        candidates = per_output[c]
+        if len(candidates) == 1:
+            end = c + 1
+            while (end < outputs and end - c < OUTPUT_BLOCK and len(per_output[end]) == 1
+                   and np.array_equal(per_output[end][0], candidates[0])):
+                end += 1
+            ranges = np.arange(c, end, dtype=np.int64)
+            rows = datapath.beam_records(samples, counters, ping.start + 2 * ranges, ranges, beams,
+                                         memory, bank, candidates[0])
+            for position, row in zip(range(c, end), rows):
+                choices[position] = [row]
+            c = end
+            continue
+        choices[c] = [datapath.beam_records(samples, counters, np.array([ping.start + 2 * c]),
+                                            np.array([c]), beams, memory, bank, words)[0]
+                      for words in candidates]
+        c += 1
+    return choices, None
+
+
+def record_candidates(records, choices, first, count):
+    """Record arrays [count, beams] that a packet from output `first` may hold."""
+    if choices is None:
+        return [records[first:first + count]]
+    return [np.array(rows) for rows in itertools.product(*choices[first:first + count])]
+
+
+# ---------------------------------------------------------------- latency
+def sample_latency(fields, ping, first, times):
+    """Time in ps from the end of the newest frame of a packet's first sample
+    to the end of the packet on the wire, the longest of its samples."""
+    return int(fields["time"]) - int(times[ping.start + 2 * first])
+
+
+def status_latency_errors(fields, ping, times):
+    """The status packet of a flagged ping replaces the open packet, so it
+    must leave within 1 ms of the newest frame of the last output before the
+    flag. The frames are taken by their send times, so a link outage between
+    that frame and the next one counts in full."""
+    reference = min(ping.start + 2 * max(fields["first"] - 1, 0), len(times) - 1)
+    delay = int(fields["time"]) - int(times[reference])
+    if delay > LATENCY_LIMIT_PS:
+        return ["status packet leaves %.1f us after the newest frame of output %d"
+                % (delay / 1e6, max(fields["first"] - 1, 0))]
+    return []
+
+
+def print_latency(worst, out):
+    if worst[1]:
+        print("latency: worst beam sample %.1f us (%s, range %d), limit %.0f us"
+              % (worst[0] / 1e6, worst[1], worst[2], LATENCY_LIMIT_PS / 1e6), file=out)
+    else:
+        print("latency: no beam packet checked", file=out)
 
 
 def check_status(fields, ping, beams, loose=frozenset(), settings=None):

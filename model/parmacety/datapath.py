@@ -147,10 +147,17 @@ def detect(s_real, s_imag, ranges, gain):
     return np.minimum(65535, (m * gain[index][:, None]) >> 16)
 
 
-def beam_records(samples, counters, newest, ranges, beams, memory, bank=0):
-    """Type 0 records [outputs, beams] for outputs with the given newest frames."""
+def beam_records(samples, counters, newest, ranges, beams, memory, bank=0, trims=None):
+    """Type 0 records [outputs, beams] for outputs with the given newest frames.
+
+    trims holds the 512 trim words, real part at even index, or None for the
+    reset values.
+    """
     z_real, z_imag = filter_outputs(samples, counters, newest, memory.taps)
-    y_real, y_imag = trim(z_real, z_imag)
+    if trims is None:
+        y_real, y_imag = trim(z_real, z_imag)
+    else:
+        y_real, y_imag = trim(z_real, z_imag, np.asarray(trims[0::2]), np.asarray(trims[1::2]))
     zones = zone_of(ranges, memory.edges[bank])
     s_real, s_imag = beam_sums(y_real, y_imag, zones, memory.weight_real[bank],
                                memory.weight_imag[bank], beams)

@@ -320,10 +320,35 @@ def image(frames, case, beams, memory=None):
                                               current["bank"], np.array(current["samples"])),
                      d["frame"])
                 current = None
+        if epoch == len(epochs) - 1:
+            end_silence(planned, periods, dropped, current, subset, case, epoch)
     for time, kind, answer in answers:
         planned.append(dict(time=time, epoch=0, kind=kind, args=answer))
     planned.sort(key=lambda p: p["time"])
     return transmit(planned, resets, beams, timeline)
+
+
+def end_silence(planned, periods, dropped, current, subset, case, epoch):
+    """Ping timing flags the ping in progress 32 frame times after the last
+    header, which discards the open packet and sends the status packet, or
+    closes the open packet short when the ping is no longer sent."""
+    if int(case["drain_us"]) * 1_000_000 <= checker.SILENCE_PS + checker.SILENCE_MARGIN_PS:
+        return
+    last = [d for d in periods if d["epoch"] == epoch and d["ping"] == periods[-1]["ping"]]
+    if not periods or not any(d["ping_start"] or d["in_ping"] for d in last):
+        return
+    time = int(subset["time"][-1]) + checker.SILENCE_PS + LATENCY_PS
+    final = last[-1]
+    if not final["in_ping"]:
+        if current is not None and current["samples"]:
+            planned.append(dict(time=time, epoch=epoch, kind=packets.TYPE_MAGNITUDE, args=(
+                current["ping"], current["first"], len(current["samples"]), current["bank"],
+                np.array(current["samples"]))))
+        return
+    if final["ping"] in dropped:
+        return
+    planned.append(dict(time=time, epoch=epoch, kind=packets.TYPE_STATUS, args=(
+        final["ping"], final["range"] + 1, 0, packets.FLAG_FLAGGED | final["bank"])))
 
 
 def transmit(planned, resets, beams, timeline=None):

@@ -5,7 +5,9 @@
 import itertools
 import struct
 
-from . import host, registers
+import numpy as np
+
+from . import host, registers, tables
 
 # A register write takes effect after its request has arrived and before its
 # reply has left. Settings reach the transmitter through a handshake, so a
@@ -23,7 +25,9 @@ class Timeline:
     def __init__(self):
         self.changes = {name: [] for name in registers.TIMED}
         self.reset = host.reset_settings()
-        self.reset["RANGE_SAMPLES"] = registers.SHELL[registers.ADDRESSES["RANGE_SAMPLES"]][2]
+        for name in registers.TIMED:
+            self.reset.setdefault(name, registers.SHELL[registers.ADDRESSES[name]][2])
+        self.trims = []
 
     def add(self, name, low, high, value):
         self.changes[name].append((low, high, value))
@@ -46,6 +50,34 @@ class Timeline:
 
     def changed(self):
         return any(self.changes.values())
+
+    # ------------------------------------------------------------ trims
+    def add_trim(self, low, high, index, value):
+        self.trims.append((low, high, index, value))
+
+    def trims_between(self, low, high, limit=6):
+        """Trim words (one per part, real at even index) that conditioning may
+        use for a period read within [low, high], as a list of arrays, or None
+        when more than `limit` writes fall inside the window."""
+        base = np.zeros(2 * tables.ELEMENTS, dtype=np.int64)
+        base[0::2] = 65536
+        open_writes = []
+        for start, end, index, value in self.trims:
+            if end < low:
+                base[index] = value
+            elif start <= high:
+                open_writes.append((index, value))
+        if len(open_writes) > limit:
+            return None
+        result = []
+        for taken in itertools.product((False, True), repeat=len(open_writes)):
+            words = base.copy()
+            for use, (index, value) in zip(taken, open_writes):
+                if use:
+                    words[index] = value
+            if not any(np.array_equal(words, other) for other in result):
+                result.append(words)
+        return result
 
 
 class Swap:
@@ -196,11 +228,7 @@ class Exchange:
                     self.problems.append("%s writes %s, whose effect on the beams is not modelled"
                                          % (answer.item.label, name))
             if effect is not None and effect[0] == "trim":
-                index = effect[1]
-                reset = 65536 if index % 2 == 0 else 0
-                if effect[2] != reset:
-                    self.problems.append("%s writes a trim, whose effect on the beams is not "
-                                         "modelled" % answer.item.label)
+                self.timeline.add_trim(low, high + TRANSFER_MARGIN_PS, effect[1], effect[2])
             outcomes.append(outcome)
         answer.outcomes = outcomes
         answer.payload = host.reply_payload(request, outcomes, observed)

@@ -52,10 +52,13 @@ ADDRESSES = {name: address for address, (name, _, _, _) in SHELL.items()}
 # Registers whose value the checker follows in time
 NETWORK = ("SOURCE_MAC_HIGH", "SOURCE_MAC_LOW", "SOURCE_IP", "HOST_MAC_HIGH", "HOST_MAC_LOW",
            "HOST_IP", "BEAM_PORTS", "REGISTER_PORT")
-TIMED = NETWORK + ("RANGE_SAMPLES",)
+TIMED = NETWORK + ("RANGE_SAMPLES", "CONTROL", "PING_PERIOD")
 
 # Writes whose effect on the beams the model does not follow
-UNMODELLED = ("CONTROL",)
+UNMODELLED = ()
+
+IMAGING_ENABLE = 0x1
+INTERNAL_TRIGGER = 0x2
 
 TRIM_FIRST = 0x0400
 TRIM_LAST = 0x05FF

@@ -144,7 +144,7 @@ def test_checker_fails_on_late_packet(tmp_path, memory, capsys):
 
     rewrite_packets(str(tmp_path), delay)
     code, out = run_check(path, 256, str(tmp_path), capsys)
-    assert code != 0 and "after its last frame" in out
+    assert code != 0 and "after the newest frame of its first sample" in out
 
 
 def test_checker_fails_on_missing_and_truncated_files(tmp_path, memory, capsys):
@@ -197,3 +197,31 @@ def test_committed_cases_are_valid():
         case = case_file.load(os.path.join(root, name))
         assert case["run_frames"] <= 800
         assert np.abs(stimulus.echo_samples(case["echo"])).max() < 32767
+
+
+# ---------------------------------------------------------------- link outage
+OUTAGE = dict(run_frames=420, sync_frames=[100, 330], events=[
+    {"frame": 170, "kind": "clock_stop", "us": 1500}])
+
+
+def test_checker_passes_outage_run(tmp_path, memory, capsys):
+    path = emulated_run(str(tmp_path), 128, memory, **OUTAGE)
+    code, out = run_check(path, 128, str(tmp_path), capsys)
+    assert code == 0, out
+    assert "flagged at range" in out
+
+
+def test_checker_fails_on_status_held_through_outage(tmp_path, memory, capsys):
+    path = emulated_run(str(tmp_path), 128, memory, **OUTAGE)
+
+    # the status packet leaves only once the link has returned
+    def hold(records):
+        for position, (time, flags, frame) in enumerate(records):
+            fields, _ = packets.parse_frame(frame)
+            if fields and fields["type"] == packets.TYPE_STATUS:
+                records[position] = (time + 1_600_000_000, flags, frame)
+        return records
+
+    rewrite_packets(str(tmp_path), hold)
+    code, out = run_check(path, 128, str(tmp_path), capsys)
+    assert code != 0 and "status packet leaves" in out

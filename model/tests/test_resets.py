@@ -26,7 +26,8 @@ PROC = dict(BASE, sync_frames=[100, 250, 340, 460],
 ETH = dict(BASE, sync_frames=[100, 250, 400],
            events=[{"frame": 318, "kind": "pll_unlock", "domain": "eth", "us": 5}])
 SLOW = dict(BASE, sync_frames=[100, 299, 549], clocks_ppm={"link": -10000})
-OPEN = dict(BASE, sync_frames=[100, 250])
+# The drain ends before the silence time-out, so the last ping stays open.
+OPEN = dict(BASE, sync_frames=[100, 250], drain_us=200)
 
 PAYLOAD = 42
 
@@ -281,10 +282,26 @@ def test_open_ping_is_checked(tmp_path, memory, capsys):
     assert "ping 1 marker 251: ok, clean, open, checked to range" in out
 
 
+def test_silent_link_flags_the_last_ping(tmp_path, memory, capsys):
+    path = emulated(str(tmp_path), dict(OPEN, drain_us=400), 256, memory)
+    code, out = run_check(path, 256, str(tmp_path), capsys)
+    assert code == 0, out
+    assert "ping 1 marker 251: ok, flagged at range" in out
+
+
+def test_silent_link_without_status_fails(tmp_path, memory, capsys):
+    path = emulated(str(tmp_path), dict(OPEN, drain_us=400), 256, memory)
+    records = read(str(tmp_path))
+    write(str(tmp_path), records[:-1])
+    code, out = run_check(path, 256, str(tmp_path), capsys)
+    assert code != 0 and "no status packet for a flagged ping" in out
+
+
 def test_open_ping_missing_packet_fails(tmp_path, memory, capsys):
     path = emulated(str(tmp_path), OPEN, 256, memory)
     records = read(str(tmp_path))
-    write(str(tmp_path), records[:-1])
+    # a packet that left more than 1 ms before the run ends
+    write(str(tmp_path), records[:-70] + records[-69:])
     code, out = run_check(path, 256, str(tmp_path), capsys)
     assert code != 0 and "missing" in out
 
