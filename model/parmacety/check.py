@@ -762,7 +762,7 @@ def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(),
     # a missing marker. A status packet lost to a reset leaves the flag
     # somewhere in its window, so the packets beyond its start are optional.
     limit = ping.outputs
-    optional_from = limit
+    optional_from = min(limit, getattr(ping, "stop_window", (limit,))[0])
     if ping.state == "flagged":
         low, high = ping.flag_window
         if status:
@@ -859,7 +859,7 @@ def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(),
     records = None if choices is not None else \
         model_records(frames, ping, needed, beams, ping.memory or memory, ping.bank)
     for fields, expected in matched:
-        first, count = expected.first, expected.count
+        first, count = expected.first, stop_count(ping, fields, expected)
         flags = fields["flags"] & packets.FLAG_DROPPED if fields["index"] in loose else 0
         flags |= ping.bank * packets.FLAG_BANK
         frames_allowed = []
@@ -949,23 +949,41 @@ def apply_imaging_limit(ping, frames, timeline):
             or ping.end is None or ping.state == "ambiguous"):
         return
     outputs = None
+    first_open = None
     for c in range(ping.outputs):
         decided = frame_time(frames, ping.start + 2 * c + 1)
         values = timeline.values("CONTROL", decided - DECISION_EARLY_PS, decided + DECISION_LATE_PS)
         enabled = {bool(value & registers.IMAGING_ENABLE) for value in values}
+        if outputs is not None:
+            if True in enabled:
+                ping.state = "ambiguous"
+                ping.reason = "imaging enabled again within the ping, which is not modelled"
+                return
+            continue
         if len(enabled) > 1:
-            ping.state = "ambiguous"
-            ping.reason = "CONTROL changes when output %d is formed" % c
-            return
-        if outputs is None and not enabled.pop():
+            first_open = c if first_open is None else first_open
+        elif not enabled.pop():
             outputs = c
-        elif outputs is not None and True in enabled:
+        elif first_open is not None:
             ping.state = "ambiguous"
             ping.reason = "imaging enabled again within the ping, which is not modelled"
             return
+    if first_open is not None and outputs is None:
+        outputs = ping.outputs
     if outputs is not None:
         ping.outputs = outputs
         ping.limited = True
+        ping.stop_window = (outputs if first_open is None else first_open, outputs)
+
+
+def stop_count(ping, fields, expected):
+    """Sample count of the packet that imaging stopped, which closes short at
+    any output of the window in which CONTROL changed."""
+    window = getattr(ping, "stop_window", None)
+    if (window is not None and fields["count"] < expected.count
+            and window[0] <= expected.first + fields["count"] <= window[1]):
+        return fields["count"]
+    return expected.count
 
 
 def internal_trigger_lines(pings, frames, timeline, sources):

@@ -448,3 +448,25 @@ def test_ambiguous_commit_fails(tmp_path, memory, capsys):
     path = emulated(str(tmp_path), content, 128, memory)
     code, out = run_check(path, 128, str(tmp_path), capsys)
     assert code != 0 and "swap ping is not known" in out
+
+
+# ---------------------------------------------------------------- trims and CONTROL
+def test_fails_when_trims_and_control_are_ignored(tmp_path, memory, capsys):
+    # The emulated image keeps the reset trims, imaging on and the external
+    # sync, so every effect of the trim_control writes is missing from it.
+    path = committed_run(str(tmp_path), "trim_control", 128, memory)
+    code, out = run_check(path, 128, str(tmp_path), capsys)
+    assert code != 0
+    assert "ping 0 marker 101: FAIL packet at range 32 differs from the model" in out
+    assert "ping 1 marker 231: FAIL packet at range 24 not expected" in out
+    assert "ping 2 marker 331: FAIL" in out
+
+
+def test_trim_candidates_cover_both_parts(memory):
+    timeline = exchange.Timeline()
+    timeline.add_trim(100, 200, 10, 5)
+    timeline.add_trim(100, 200, 11, 7)
+    assert len(timeline.trims_between(0, 50)) == 1
+    assert len(timeline.trims_between(150, 300)) == 4
+    settled = timeline.trims_between(300, 400)
+    assert len(settled) == 1 and settled[0][10] == 5 and settled[0][11] == 7
