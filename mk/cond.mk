@@ -11,7 +11,7 @@ COND_TAPS  := rtl/mem/filter_taps.hex
 COND_VERILATOR = verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	--top-module cond_tb
 
-.PHONY: cond-unit cond-lint
+.PHONY: cond-unit cond-lint cond-taps
 
 cond-lint:
 	verilator --lint-only -Wall rtl/cond/conditioning.v
@@ -42,7 +42,7 @@ $(COND_BUILD)/short/cond_tb.vvp: $(COND_RTL) $(COND_TB) $(COND_TAPS) $(COND_BUIL
 
 # ---------------------------------------------------------------- runs
 # A run that stops early leaves no end marker in its log, which fails the check.
-cond-unit: $(COND_BUILD)/design/cond_tb $(COND_BUILD)/random/cond_tb $(COND_BUILD)/short/cond_tb.vvp
+cond-unit: cond-taps $(COND_BUILD)/design/cond_tb $(COND_BUILD)/random/cond_tb $(COND_BUILD)/short/cond_tb.vvp
 	rm -f $(COND_BUILD)/short/log.txt
 	vvp -n $(COND_BUILD)/short/cond_tb.vvp +frames=$(COND_BUILD)/short/frames.txt \
 	    +events=$(COND_BUILD)/short/events.txt +registers=$(COND_BUILD)/short/registers.txt \
@@ -56,3 +56,14 @@ cond-unit: $(COND_BUILD)/design/cond_tb $(COND_BUILD)/random/cond_tb $(COND_BUIL
 	done
 	$(PYTHON) $(COND_CASE) check $(COND_BUILD)/design $(COND_BUILD)/design/log.txt $(COND_TAPS)
 	$(PYTHON) $(COND_CASE) check $(COND_BUILD)/random $(COND_BUILD)/random/log.txt $(COND_BUILD)/random/taps.hex
+
+# ---------------------------------------------------------------- tap limit
+# A table with a tap of -131072 must be refused where conditioning loads it.
+cond-taps: rtl/cond/conditioning.v $(COND_TAPS)
+	mkdir -p $(COND_BUILD)/bad_taps
+	sed '5s/.*/20000/' $(COND_TAPS) > $(COND_BUILD)/bad_taps/taps.hex
+	iverilog -g2005 -o $(COND_BUILD)/bad_taps/conditioning.vvp -s conditioning \
+	    -P'conditioning.TAPS_FILE="$(COND_BUILD)/bad_taps/taps.hex"' rtl/cond/conditioning.v
+	vvp -n $(COND_BUILD)/bad_taps/conditioning.vvp > $(COND_BUILD)/bad_taps/run.log
+	grep -q "tap 3 is -131072" $(COND_BUILD)/bad_taps/run.log
+	@echo "cond-taps: a tap of -131072 is refused at load"

@@ -30,7 +30,7 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    taps = tables.design_filter()
+    taps = tables.validate_taps(tables.design_filter())
     write_hex(os.path.join(args.out, "filter_taps.hex"), taps, 18)
 
     starts, focuses = tables.balanced_zones()

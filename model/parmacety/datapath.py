@@ -45,8 +45,10 @@ class Memory:
         self.weight_imag = imag.reshape(2, tables.ZONES, 2, tables.ARC)
         self.edges = read_hex("zone_edges.hex", 16, False, directory).reshape(2, tables.ZONES)
         self.gain = read_hex("gain.hex", 16, False, directory).reshape(2, 512)
-        if len(self.taps) != tables.TAPS:
-            raise ValueError("filter_taps.hex: %d taps" % len(self.taps))
+        try:
+            tables.validate_taps(self.taps)
+        except ValueError as error:
+            raise ValueError("filter_taps.hex: %s" % error)
 
 
 # ---------------------------------------------------------------- arithmetic

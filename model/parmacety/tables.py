@@ -65,6 +65,18 @@ def design_filter():
     return taps
 
 
+def validate_taps(taps):
+    """Refuse a tap table that conditioning cannot use: 32 taps of 18 bits,
+    none of them -131072, whose negation by the mix sign does not fit."""
+    taps = np.asarray(taps, dtype=np.int64)
+    if taps.shape != (TAPS,):
+        raise ValueError("%d taps, expected %d" % (taps.size, TAPS))
+    if taps.min() < -131071 or taps.max() > 131071:
+        position = int(np.argmax((taps < -131071) | (taps > 131071)))
+        raise ValueError("tap %d is %d, outside -131071..131071" % (position, taps[position]))
+    return taps
+
+
 def filter_response(taps, frequencies):
     phase = np.exp(-2j * np.pi * np.outer(frequencies, np.arange(len(taps))) / SAMPLE_RATE)
     return np.abs(phase @ np.asarray(taps, dtype=float)) / 131072.0

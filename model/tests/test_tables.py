@@ -96,3 +96,23 @@ def test_memory_files_match_generator(tmp_path):
         fresh = (tmp_path / name).read_text()
         committed = open(os.path.join(datapath.MEMORY, name)).read()
         assert fresh == committed, name
+
+
+# ---------------------------------------------------------------- tap limits
+def test_taps_refuse_the_unnegatable_value():
+    taps = np.zeros(tables.TAPS, dtype=np.int64)
+    taps[5] = -131071
+    tables.validate_taps(taps)
+    taps[5] = -131072
+    with pytest.raises(ValueError, match="tap 5 is -131072"):
+        tables.validate_taps(taps)
+
+
+def test_memory_refuses_a_tap_file_with_the_unnegatable_value(tmp_path):
+    for name in ("weights.hex", "zone_edges.hex", "gain.hex"):
+        (tmp_path / name).write_text(open(os.path.join(datapath.MEMORY, name)).read())
+    lines = open(os.path.join(datapath.MEMORY, "filter_taps.hex")).read().splitlines()
+    lines[3] = "20000"
+    (tmp_path / "filter_taps.hex").write_text("\n".join(lines) + "\n")
+    with pytest.raises(ValueError, match="-131072"):
+        datapath.Memory(str(tmp_path))

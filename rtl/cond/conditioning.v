@@ -184,7 +184,22 @@ module conditioning #(
     // wide and the low 18 bits are used.
     (* rom_style = "logic" *) reg [19:0] tap_table [0:31];
 
-    initial $readmemh(TAPS_FILE, tap_table);
+    // The mix sign is applied by negating the tap, and -131072 has no
+    // negation in 18 bits, so a table holding it is refused at load.
+`ifndef SYNTHESIS
+    integer tap_index;
+`endif
+
+    initial begin
+        $readmemh(TAPS_FILE, tap_table);
+`ifndef SYNTHESIS
+        for (tap_index = 0; tap_index < 32; tap_index = tap_index + 1)
+            if (tap_table[tap_index][17:0] == 18'h20000) begin
+                $display("ERROR: %0s: tap %0d is -131072", TAPS_FILE, tap_index);
+                $finish;
+            end
+`endif
+    end
 
     // ---------------------------------------------------------------- read
     reg [129:0] history_data;
