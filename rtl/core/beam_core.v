@@ -59,6 +59,26 @@ module beam_core #(
         write_root <= {snap_valid & ~rst, snap_half, snap_element, snap_data};
     end
 
+`ifndef SYNTHESIS
+    // The sequencer ignores a commit while it runs, so the design relies on
+    // the frame pacing to keep commits 1,128 cycles apart. Stop a simulation
+    // in which they come closer.
+    integer commit_gap = 1128;
+
+    always @(posedge clk)
+        if (rst) begin
+            commit_gap <= 1128;
+        end else if (snap_commit) begin
+            if (commit_gap < 1128) begin
+                $display("ERROR: snapshot commit %0d cycles after the previous one", commit_gap);
+                $stop;
+            end
+            commit_gap <= 1;
+        end else if (commit_gap < 1128) begin
+            commit_gap <= commit_gap + 1;
+        end
+`endif
+
     // -------------------------------------------------------------------------
     // Weight store and sequencer
     // -------------------------------------------------------------------------
