@@ -63,7 +63,7 @@ module beam_core #(
     // The sequencer ignores a commit while it runs, so the design relies on
     // the frame pacing to keep commits 1,128 cycles apart. Stop a simulation
     // in which they come closer.
-    integer commit_gap = 1128;
+    integer commit_gap;
 
     always @(posedge clk)
         if (rst) begin
