@@ -181,8 +181,11 @@ the beam core unit testbench in ``make core-unit``.
      - Figures taken from the Trellis database. The shell region follows its
        pads down the edges and holds no DSP site of rows 34 and 58. Latency
        is 85 us + (K - 1) x 15.6 us.
-     - ``make pins`` checks every LPF site against the bank plan. The shell
-       region check and the latency measured per variant, not built yet.
+     - ``make pins`` checks every LPF site against the bank plan. The
+       checker times every beam sample and status packet against 1 ms and
+       prints the worst latency of each run (Bit-Exact Model, section 7.2).
+       Case ``outage_silent``, a 1.5 ms outage with no trigger waiting. The
+       shell region check, not built yet.
    * - R2-1
      - high
      - An open trigger line (no marker returns) or a lost sample reference
@@ -193,8 +196,10 @@ the beam core unit testbench in ``make core-unit``.
      - Cases ``trigger_open`` and ``ref_lost`` (link 1 % slow). The
        marker wait ended by time in a full outage, conditioning unit
        testbench and Ethernet unit cases ``outage`` and
-       ``outage_two_types``. A full outage at the top level, not built
-       yet.
+       ``outage_two_types``. A ping cut by a silent link, conditioning unit
+       testbench, Ethernet unit cases ``cut`` and ``cut_two_types`` and
+       case ``outage_silent``. A full outage with a trigger waiting at the
+       top level, not built yet.
    * - R2-2
      - high
      - The locked shell cannot build or label separate packets for the

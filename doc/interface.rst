@@ -203,6 +203,11 @@ Bytes 4 to 7 carry the ping number and the range index of the first flagged
 output of the ping, and flag bits 0 and 3 are those of that output. A ping
 that starts during a link outage (specification, section 5.2) has no output
 yet, so its status packet carries range index 0 and flag bits 0 and 3 clear.
+A ping cut by a silent link carries the range index of the output that it
+would have formed next, flag bit 0 of its latest output that reached the
+packet builder, and flag bit 3 clear. When no output of it reached the
+packet builder, range index 0 and flag bit 0 clear are sent, as for an empty
+ping.
 Its UDP payload is 16 bytes, and its Ethernet frame is padded to the minimum
 length.
 
@@ -217,7 +222,9 @@ being sent, because the range limit is reached or imaging is disabled.
 A ping becomes flagged at the output given by the specification, section
 5.3. The open packet that would hold the first flagged output is discarded
 whole, in every record type, and no later packet of that ping is sent. The
-ping status packet is queued instead. Packets withheld from a flagged ping
+ping status packet is queued instead. A silent link flags the ping in
+progress at its next output in the same way, or closes the open packet short
+when the ping is no longer sent (specification, section 5.2). Packets withheld from a flagged ping
 are not counted in ``PACKETS_DROPPED`` and do not set flag bit 2.
 
 A packet is dropped, counted in ``PACKETS_DROPPED`` and reported by flag bit 2
@@ -580,6 +587,10 @@ two network registers written     frames between the two writes carry the new va
 by separate operations            old value of the other, so settings must be changed with imaging
                                   disabled and no packet queued
 CONTROL bit 0 cleared in a ping   the open packet closes short and no later output is sent
+CONTROL bit 0 set again in a      outputs formed after the write and below RANGE_SAMPLES are sent
+ping                              again, the first packet starting at the first of them
+CONTROL not 1 at an external      the sync gives no trigger, so no ping starts and no
+sync edge                         marker-missing event is raised
 RANGE_SAMPLES changed in a ping   applies from the next output formed
 PING_PERIOD changed               compared at every frame header, so a value below the current
                                   count triggers at the next header

@@ -242,9 +242,14 @@ error of the testbench, and it is then sent anyway.
 ``python3 -m parmacety.check --beams B --case CASE --dir DIR`` rebuilds every
 ping from ``sent.bin`` and compares every Ethernet frame of ``packets.bin``
 bit-exactly: headers, payload and FCS, with sequence numbers and IP
-identification counted from 0. Every beam packet must also meet the latency
-limit of the specification, section 8. The checker prints one line per ping
-and per host frame, and a closing line ``N passed, N failed``. It fails on a
+identification counted from 0. Every packet must also meet the latency limits
+of the specification, section 8. A beam packet is timed from the end of the
+newest frame of its first sample, and a ping status packet from the end of
+the newest frame of the last output before the flag. Both are taken from the
+send times in ``sent.bin``, so a link outage between two frames counts in
+full. The checker prints one line per ping and per host frame, the worst beam
+sample latency of the run (``latency: worst beam sample ...``), and a closing
+line ``N passed, N failed``. It fails on a
 missing, empty or truncated file, a frame flagged by the testbench, an
 unexpected packet and a run in which no packet was checked.
 
@@ -287,6 +292,14 @@ packet, which the checker reports as ``flagged at range -``. The empty ping
 itself must send exactly one ping status packet and no beam packet. A ping is
 open, and not checked, when the run ends less than 1 ms after its last frame.
 
+The front end stops sending at the end of the run, so the link falls silent
+(specification, section 5.2). When the drain time exceeds 280 us, the last
+ping must be flagged at the output after the last one formed and send its
+status packet, or, when it is no longer sent, close its last packet short. A
+drain time within 30 us of the 250 us silence makes that ping ambiguous. A
+link outage in the middle of a ping is judged by the clock-stop window above,
+and the status packet must meet the latency limit in real time.
+
 A ``pll_unlock`` event of the ``proc`` or ``eth`` domain resets ``clk_proc``
 or ``clk_eth_tx`` alone. The checker then requires ping numbers (after a
 ``clk_proc`` reset), packet sequence numbers and the IP identification to
@@ -318,6 +331,22 @@ write that may fall on either side of a swap is judged from the status in its
 reply. The network settings and ``RANGE_SAMPLES`` are followed in time, and a
 packet may carry any set of settings that can be in force when it starts.
 
+Trim writes are followed into the beam records. An output whose decision
+window lies after a write's window uses the new value, and one whose window
+meets it may use the old or the new value of each part, so every combination
+of the writes that meet the window is accepted (at most six writes, more
+fail the ping). ``CONTROL`` is followed in time as well. An external sync
+edge gives a ping only while ``CONTROL`` is 1, so a sync with imaging
+disabled or the internal period selected raises no marker-missing event. An
+output is sent only while bit 0 is set, and a packet that imaging stops may
+close at any output within the window of the write. While bits 0 and 1 are
+both set, two markers with no loss event between them must lie exactly
+``PING_PERIOD`` frames apart (lines ``internal trigger: ...``).
+
+The register writes are executed twice. A first pass without the bank swaps
+gives the times of the ``CONTROL`` writes, from which the pings are planned,
+and a second pass with the swaps of those pings gives every reply outcome.
+
 The times at which the image acts on a register write are known only within
 windows, which are allowances of the checker and not limits of the
 specification. They are listed below. An output or a swap is placed against
@@ -329,7 +358,8 @@ Quantity                      Window
 Answer                        within 1 ms of the end of its request, or of the answer before it
                               when requests queue
 Register write in force       from the end of its request to 1 us after its reply
-Output decision               from 1 frame before to 3 frames after the frame end
+Output decision               from 1 frame before to 3 frames after the frame end, also for
+                              the trims and ``CONTROL`` bit 0 that the output uses
 Bank swap                     from 1 frame before to 4 frames after the frame end
 ============================  ===================================================================
 
@@ -339,7 +369,9 @@ fails the run, and the second makes the ping ambiguous. The model tests in
 ``model/tests/test_host.py`` damage emulated runs and show the checker failing
 on a repeat executed again, a missing, extra, late or altered answer, a wrong
 status, a skipped IP identification, an ignored setting, range limit or bank
-swap, a partly loaded bank and a wrong bank bit.
+swap, a partly loaded bank and a wrong bank bit. The emulator keeps the reset
+trims and ignores ``CONTROL``, and the checker fails its run of case
+``trim_control`` in the pings that the writes change.
 
 7.4 Cases
 ---------
@@ -377,6 +409,12 @@ Case                   Content
                        swap back after one weight of bank 0 is changed
 ``arp_ping``           ARP and echo requests from two clients during imaging, with those for
                        another address or with a bad FCS ignored
+``outage_silent``      the forwarded clock stopped for 1.5 ms in a ping while no trigger
+                       waits, so the ping is flagged by the silent link and its status
+                       packet must leave within 1 ms of its last frame, then clean pings
+``trim_control``       pings limited to 60 outputs, trim writes in two pings, imaging
+                       disabled in a ping and a sync ignored while it is off, the internal
+                       period of 60 frames with a sync ignored, and the external sync again
 =====================  =======================================================================
 
 8. Limits
@@ -390,12 +428,15 @@ Not covered                                 Checker
 ==========================================  ==============================================
 Host traffic in a run with a ``clk_proc``   the run is refused
 or ``clk_eth_tx`` reset
-Trim writes other than the reset values     the run fails, trims are taken at reset
-``CONTROL`` writes other than the reset     the run fails, imaging stays enabled with the
-value                                       external trigger
+More than six trim writes around one        the ping fails
+output
+Imaging enabled again within a ping         the ping is ambiguous
 ``RANGE_SAMPLES`` raised again in a ping    the ping is ambiguous
+Trims after a ``clk_proc`` reset            not modelled, host traffic with a reset is
+                                            refused
 A ``clk_eth_rx`` reset alone                not driven by the testbench
 A link outage of 64 frame times after a     no case has one, the conditioning and Ethernet
-trigger (specification, section 5.2)        unit testbenches cover it
+trigger (specification, section 5.2)        unit testbenches cover it, because the checker
+                                            places the marker-missing event by frames
 Receive counters                            not checked, no register address
 ==========================================  ==============================================

@@ -128,11 +128,11 @@ Open: see the known issues.
    the PLL output through fabric, not from the clock network, so the
    clock-tree delay is not compensated. The budgets take it as an assumed
    figure, because nextpnr models the global networks as zero delay.
-7. If a link outage starts while no trigger waits, the open packet of the
-   ping in progress is held until the next trigger times out or the link
-   returns, which can exceed the 1 ms latency rule. No top-level case covers
-   an outage status packet, because the checker counts the marker wait in
-   frames only (the unit testbenches cover it).
+7. A full link outage with a trigger waiting, whose empty ping starts by
+   time, is covered by the conditioning and Ethernet unit testbenches only,
+   because the checker places the marker-missing event by frames. An outage
+   with no trigger waiting flags the ping in progress after 32 frame times
+   of silence and is covered by case `outage_silent`.
 8. Split-aperture bearing is not started.
 9. A processing reset does not restore the weight, gain and zone tables to
    their generated values. STATUS bit 3 (commit pending) is rebuilt in the
@@ -147,15 +147,18 @@ Open: see the known issues.
     before their RTL was written. They are covered by the receive unit
     testbench and the top-level register cases only.
 13. The conditioning filter and the beam schedule have no interlock against a
-    period that starts early. They rely on the 564-cycle frame pacing.
-    Filter taps of -131072 would overflow the mix sign and are not checked.
+    period that starts early. They rely on the 564-cycle frame pacing, which
+    every simulation checks at the beam core (commits at least 1,128 cycles
+    apart). A filter tap of -131072 is refused by the table generator, the
+    model and conditioning in simulation, but synthesis does not check it.
 14. The top-level testbench is two-state. Unknown outputs after reset are
     approximated by two runs from different random states that must drive
     identical outputs; the four-state Icarus run covers one clean ping.
 15. The top-level checker's time allowances (1 ms for answers, -1 to +3
     frames for output decisions, +4 frames for bank swaps, bounded reset
-    windows) are its own. Trim and CONTROL writes are not modelled, and host
-    traffic combined with a processing or Ethernet reset is refused.
+    windows) are its own. Imaging enabled again within a ping makes the ping
+    ambiguous, and host traffic combined with a processing or Ethernet reset
+    is refused.
 16. Lane skew is tested up to 287 bits, not the full half frame of 575. The
     long drift runs move only the link clock.
 17. The release verification runs (coverage, four-state, netlist smoke test,
