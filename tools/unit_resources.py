@@ -142,7 +142,7 @@ def report(beams, totals, whole, out):
             counted[k] += figures[k]
         rows.append((label, figures, estimate, [p for p in parts if p not in present]))
 
-    print("Resources per unit, %d beams (Yosys, hierarchy kept; LUT4 counts packed logic cells)"
+    print("Resources per unit, %d beams (Yosys, hierarchy kept; LUT4 with two per CCU2C and DPR16X4)"
           % beams, file=out)
     print("", file=out)
     print("%-56s %7s %7s %5s %5s %6s %6s  %s" % ("Unit", "LUT4", "est", "EBR", "est",
