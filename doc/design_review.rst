@@ -184,6 +184,8 @@ the beam core unit testbench in ``make core-unit``.
      - ``make pins`` checks every LPF site against the bank plan. The
        checker times every beam sample and status packet against 1 ms and
        prints the worst latency of each run (Bit-Exact Model, section 7.2).
+       The worst of ``make sim`` at 0bef77f is 100.4 us with 128 beams and
+       128.3 us with 256 beams.
        Case ``outage_silent``, a 1.5 ms outage with no trigger waiting. The
        shell region check, not built yet.
    * - R2-1

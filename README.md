@@ -86,12 +86,15 @@ Met:
   range sample of every clean ping against the model in both variants.
 - The zone edges lose at most 0.54 dB of peak response against exact focus
   beyond 0.5 m at both step phases, with weight quantization (`doc/model.rst`).
-- The 14 top-level cases pass in both variants (28 runs): drifted clocks, lane
-  skew, CRC, sync and counter errors, clock stops, link, processing and
-  Ethernet PLL unlocks, an open trigger line, a lost sample reference, the
-  far-field zone, register access with repeats, ARP and echo, and a weight-bank
+- The 16 top-level cases pass in both variants (32 runs at 0bef77f): drifted
+  clocks, lane skew, CRC, sync and counter errors, clock stops, a 1.5 ms link
+  outage, link, processing and Ethernet PLL unlocks, an open trigger line, a
+  lost sample reference, the far-field zone, register access with repeats,
+  trim and CONTROL writes during imaging, ARP and echo, and a weight-bank
   load across six ping starts (DR-01), each checked packet by packet against
   the model, including the 1 ms latency rule and the 1,500-byte IP limit.
+- The worst beam sample latency of those runs is 100.4 us with 128 beams and
+  128.3 us with 256 beams, against 1 ms (`runs/latency/`).
 - At 5621268: 90.94 % RTL line coverage, no unknown control output in the
   four-state run, the synthesized netlist passes the clean case in both
   variants, and 2 s at +100 and -100 ppm on the link match the model.
