@@ -45,8 +45,10 @@ class Memory:
         self.weight_imag = imag.reshape(2, tables.ZONES, 2, tables.ARC)
         self.edges = read_hex("zone_edges.hex", 16, False, directory).reshape(2, tables.ZONES)
         self.gain = read_hex("gain.hex", 16, False, directory).reshape(2, 512)
-        if len(self.taps) != tables.TAPS:
-            raise ValueError("filter_taps.hex: %d taps" % len(self.taps))
+        try:
+            tables.validate_taps(self.taps)
+        except ValueError as error:
+            raise ValueError("filter_taps.hex: %s" % error)
 
 
 # ---------------------------------------------------------------- arithmetic
@@ -147,10 +149,17 @@ def detect(s_real, s_imag, ranges, gain):
     return np.minimum(65535, (m * gain[index][:, None]) >> 16)
 
 
-def beam_records(samples, counters, newest, ranges, beams, memory, bank=0):
-    """Type 0 records [outputs, beams] for outputs with the given newest frames."""
+def beam_records(samples, counters, newest, ranges, beams, memory, bank=0, trims=None):
+    """Type 0 records [outputs, beams] for outputs with the given newest frames.
+
+    trims holds the 512 trim words, real part at even index, or None for the
+    reset values.
+    """
     z_real, z_imag = filter_outputs(samples, counters, newest, memory.taps)
-    y_real, y_imag = trim(z_real, z_imag)
+    if trims is None:
+        y_real, y_imag = trim(z_real, z_imag)
+    else:
+        y_real, y_imag = trim(z_real, z_imag, np.asarray(trims[0::2]), np.asarray(trims[1::2]))
     zones = zone_of(ranges, memory.edges[bank])
     s_real, s_imag = beam_sums(y_real, y_imag, zones, memory.weight_real[bank],
                                memory.weight_imag[bank], beams)
