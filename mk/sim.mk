@@ -29,11 +29,12 @@ SIM_VERILATOR = verilator --cc --exe --build -j $(SIM_JOBS) -O3 \
 # Design builds
 # -----------------------------------------------------------------------------
 
-$(SIM_DIR)/%/$(SIM_OBJ)/Vparmacety_top: $(SIM_RTL) $(SIM_HARNESS) tb/top/harness.h $(SIM_MODELS)
+$(SIM_DIR)/%/$(SIM_OBJ)/Vparmacety_top: $(SIM_RTL) $(SIM_HARNESS) tb/top/harness.h $(SIM_MODELS) \
+		tb/top/probes.vlt
 	@mkdir -p $(@D)
 	$(SIM_VERILATOR) --top-module parmacety_top -GBEAMS=$* \
 		-CFLAGS "-DTB_BEAMS=$*" --Mdir $(@D) \
-		$(SIM_RTL) $(SIM_HARNESS) > $(@D)/build.log 2>&1 \
+		tb/top/probes.vlt $(SIM_RTL) $(SIM_HARNESS) > $(@D)/build.log 2>&1 \
 		|| { tail -40 $(@D)/build.log; exit 1; }
 
 sim-build: $(foreach beams,$(SIM_VARIANTS),$(SIM_DIR)/$(beams)/$(SIM_OBJ)/Vparmacety_top)

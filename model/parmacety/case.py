@@ -19,6 +19,7 @@ EVENT_FIELDS = {
     "clock_stop": ("us",),
     "trigger_open": ("frames",),
     "pll_unlock": ("domain", "us"),
+    "rxc_stop": ("us",),
 }
 DOMAINS = ("proc", "eth", "link")
 
@@ -80,6 +81,8 @@ def load(path):
         if kind == "pll_unlock":
             _require(event["domain"] in DOMAINS, "pll_unlock domain must be one of %s" % (DOMAINS,))
             _require(float(event["us"]) > 0, "pll_unlock must last a positive time")
+        if kind == "rxc_stop":
+            _require(float(event["us"]) > 0, "rxc_stop must last a positive time")
     case["allow_ambiguous"] = bool(case.get("allow_ambiguous", False))
 
     entries = case.setdefault("host", [])

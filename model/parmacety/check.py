@@ -11,7 +11,7 @@ import sys
 import numpy as np
 
 from . import case as case_file
-from . import datapath, exchange, host, packets, timing
+from . import datapath, domains, exchange, host, packets, timing
 
 SENT_RECORD = 8 + 4 + 4 + 512
 FRAME_TIME_US = 1e6 / 128e3
@@ -113,13 +113,14 @@ def slot_start(frames, slots, slot, case):
 
 
 class Reset:
-    """A PLL unlock that resets clk_proc or clk_eth_tx alone."""
+    """A PLL unlock or RESET write that resets clk_proc or clk_eth_tx alone."""
 
-    def __init__(self, domain, index, after, start, end):
+    def __init__(self, domain, index, after, start, end, cause=None):
         self.domain = domain
         self.index, self.after = index, after
         self.start, self.end = start, end
-        self.label = "%s reset at frame %d" % ("clk_proc" if domain == "proc" else "clk_eth_tx", index)
+        self.label = "%s reset %s" % ("clk_proc" if domain == "proc" else "clk_eth_tx",
+                                      cause or "at frame %d" % index)
         self.cut = None
         self.lost = 0
         self.first_packet = None
@@ -164,7 +165,30 @@ class Loss:
         self.restart = restart
 
 
-def loss_sources(frames, case, resets=(), slots=None):
+def register_resets(frames, intervals):
+    """clk_proc and clk_eth_tx resets of RESET writes, from the reset log."""
+    times = frames["time"].astype(np.int64)
+    resets = []
+    for interval in intervals:
+        cause = interval.cause
+        if not isinstance(cause, domains.Cause) or cause.item is None or interval.end is None:
+            continue
+        if interval.domain not in ("proc", "eth_tx"):
+            continue
+        resets.append(Reset("proc" if interval.domain == "proc" else "eth",
+                            int(np.searchsorted(times, interval.start)),
+                            int(np.searchsorted(times, interval.end, side="right")),
+                            interval.start, interval.end, "by %s" % cause.item.label))
+    return resets
+
+
+def link_windows(intervals):
+    """(start, end, cause) of the link resets of RESET writes."""
+    return [(i.start, i.end, i.cause.label) for i in intervals
+            if i.domain == "link" and isinstance(i.cause, domains.Cause) and i.cause.item is not None]
+
+
+def loss_sources(frames, case, resets=(), slots=None, windows=()):
     count = len(frames)
     sources = [Loss(0, STARTUP_FRAMES, 0, STARTUP_FRAMES, "startup")]
     errors = frames["errors"]
@@ -182,6 +206,11 @@ def loss_sources(frames, case, resets=(), slots=None):
         length = int(math.ceil(float(event["us"]) / FRAME_TIME_US)) + CLOCK_RELOCK_FRAMES
         sources.append(Loss(frame - 1, frame + length, frame, frame + length,
                             "link PLL unlock at frame %d" % frame))
+    times = frames["time"].astype(np.int64)
+    for start, end, cause in windows:
+        frame = int(np.searchsorted(times, start))
+        length = int(math.ceil((end - start) / 1e6 / FRAME_TIME_US)) + CLOCK_RELOCK_FRAMES
+        sources.append(Loss(frame - 1, frame + length, frame, frame + length, cause))
 
     # A clk_proc reset restarts ping timing, which then counts its good
     # frames from zero, and the link FIFO refills.
@@ -399,20 +428,46 @@ def check(case, beams, directory, out=None, memory=None):
     memory = memory or datapath.Memory()
     per_sample = datapath.packet_samples(beams)
     slots = frame_slots(frames)
-    resets = reset_events(frames, case, slots)
-    sources, missing, uncertain = loss_sources(frames, case, resets, slots)
+    items, log, unsent = host_traffic(case, directory, frames, slots)
+
+    # Every domain reset in the log needs a cause, and every cause its reset.
+    # The log is required once the case resets a domain by register or RXC.
+    intervals = []
+    if (os.path.isfile(os.path.join(directory, "resets.txt"))
+            or any(item.resets for item in items) or any(e["kind"] == "rxc_stop" for e in case["events"])):
+        try:
+            intervals = domains.load(directory)
+        except domains.DomainError as error:
+            raise CheckError(str(error))
+        expected = domains.causes(case, items, log, lambda slot: slot_start(frames, slots, slot, case),
+                                  FRAME_PS)
+        reset_problems = domains.match(intervals, expected)
+        for interval in intervals:
+            if interval.start:
+                print("resets: %s for %s, %s" % (interval.label(), getattr(interval.cause, "label", "-"),
+                                                 "to the end" if interval.end is None else
+                                                 "%.3f us" % ((interval.end - interval.start) / 1e6)),
+                      file=out)
+    else:
+        reset_problems = []
+    resets = reset_events(frames, case, slots) + register_resets(frames, intervals)
+    resets.sort(key=lambda reset: reset.start)
+    for first, second in zip(resets, resets[1:]):
+        if second.start <= first.end + LATENCY_LIMIT_PS:
+            raise CheckError("the %s and the %s are less than 1 ms apart" % (first.label, second.label))
+    sources, missing, uncertain = loss_sources(frames, case, resets, slots, link_windows(intervals))
     pings = plan_pings(frames, case, sources, missing, uncertain)
     by_key = {(p.epoch, p.number): p for p in pings}
-    items, log, unsent = host_traffic(case, directory, frames, slots, resets)
     clients = {(i.request["client_ip"], i.request["client_port"]) for i in items if i.request}
     servers = {i.request["server_port"] for i in items if i.request}
 
     # A reset cuts the frame on the wire short with an error symbol, so one
     # such frame is accepted per reset within the guard time after it starts.
-    problems = ["%s not sent by the testbench" % item.label for item in unsent]
+    problems = ["%s not sent by the testbench" % item.label for item in unsent] + reset_problems
     parsed = []
     answers = {"register": [], "arp": [], "icmp": []}
     ip_position = 0
+    ip_run = 0
     ip_broken = False
     for index, (time, flags, frame) in enumerate(received):
         during = [r for r in resets if r.start <= time <= r.end]
@@ -432,6 +487,9 @@ def check(case, beams, directory, out=None, memory=None):
         # Answers to the host, and the IP identification of every IPv4 frame
         if items:
             kind = host.classify(frame)
+            run = sum(1 for r in resets if time > r.start + RESET_GUARD_PS)
+            if run != ip_run:
+                ip_run, ip_position = run, 0
             if kind in ("udp", "icmp"):
                 if struct.unpack(">H", frame[18:20])[0] != ip_position & 0xFFFF and not ip_broken:
                     ip_broken = True
@@ -506,8 +564,10 @@ def check(case, beams, directory, out=None, memory=None):
     if items:
         end_time = int(frames["time"][-1]) + int(case["drain_us"]) * 1_000_000
         swaps = [exchange.Swap(ping.label(), *swap_window(ping, frames)) for ping in pings]
+        fixed = not any(e["kind"] == "rxc_stop" or (e["kind"] == "pll_unlock" and e["domain"] == "eth")
+                        for e in case["events"])
         traffic, host_problems, lines = exchange.check(items, log, answers, swaps, beams, memory,
-                                                       end_time, out)
+                                                       end_time, out, intervals, fixed)
         problems += host_problems
         for ok, line in lines:
             print(line, file=out)
@@ -592,7 +652,7 @@ def check(case, beams, directory, out=None, memory=None):
 
 
 # ---------------------------------------------------------------- host traffic
-def host_traffic(case, directory, frames, slots, resets):
+def host_traffic(case, directory, frames, slots):
     """Host items sent and host.bin, checked against each other, and the items not sent."""
     if not case.get("host"):
         return [], [], []
@@ -600,8 +660,6 @@ def host_traffic(case, directory, frames, slots, resets):
         items = host.build(case)
     except host.HostError as error:
         raise CheckError(str(error))
-    if resets:
-        raise CheckError("host traffic together with a clk_proc or clk_eth_tx reset is not modelled")
     log = load_packets(os.path.join(directory, "host.bin"))
     if len(log) > len(items):
         raise CheckError("host.bin holds %d frames, the case sends %d" % (len(log), len(items)))

@@ -16,6 +16,17 @@ TRANSFER_MARGIN_PS = 1_000_000
 # of its request, or of the answer before it when requests queue.
 ANSWER_LIMIT_PS = 1_000_000_000
 
+# The request ring stays held for a few cycles after rst_proc ends, so a
+# request ending that soon after may be refused.
+RING_HOLD_PS = 250_000
+
+# A receive counter may lag a frame by its handshake
+COUNTER_LAG_PS = 2_000_000
+
+STATUS_FIXED_MASK = 0x70
+STATUS_FIXED = 0x30
+STATUS_COMMIT = 0x08
+
 
 class Timeline:
     """Register values that change at times known only within a window."""
@@ -90,6 +101,8 @@ class Exchange:
         self.problems = []
         self.ambiguous_swap = None
         self.last = None
+        self.counters = None
+        self.status_fixed = False
 
     # ------------------------------------------------------------ bank swaps
     def _swap(self, index):
@@ -120,6 +133,19 @@ class Exchange:
             self._swap(self.due)
             return False
         return swap.low <= high
+
+    def processing_reset(self, low, high):
+        """rst_proc: registers to reset values, tables kept, stored reply cleared."""
+        if self.state.active or self.state.pending or self.due is not None:
+            self.problems.append("a clk_proc reset with bank %d active or a commit pending is not "
+                                 "modelled" % self.state.active)
+        self.file.reset()
+        self.state = registers.BankState()
+        self.last = None
+        for name in registers.TIMED:
+            value = self.timeline.reset[name]
+            if self.timeline.values(name, low) != [value]:
+                self.timeline.add(name, low, high, value)
 
     def finish(self):
         if self.due is not None:
@@ -173,6 +199,8 @@ class Exchange:
                 offset = host.REQUEST_HEADER + 8 * position
                 seen = (observed[offset + 1], struct.unpack(">I", observed[offset + 4:offset + 8])[0])
             outcome = self.file.outcome(operation, address, data, self.state)
+            if operation == registers.READ:
+                self._predict(outcome, address, low, high, overlap)
             if overlap:
                 after = self.file.outcome(operation, address, data, self.state.swapped())
                 before_fits = seen is None or outcome.matches(*seen)
@@ -181,6 +209,14 @@ class Exchange:
                     overlap = False
                     outcome = after
             effect = outcome.effect
+            if seen is not None and outcome.verify is not None:
+                error = outcome.verify(seen[1])
+                if error:
+                    answer.errors.append("operation %d at 0x%04x: %s" % (position, address, error))
+            if effect is not None and effect[0] == "reset" and effect[1] & registers.RESET_PROC:
+                self.processing_reset(low, high)
+                outcomes.append(outcome)
+                break
             if effect is not None and effect[0] == "commit":
                 if overlap:
                     self.problems.append("%s commits while the bank swap may be in progress"
@@ -204,7 +240,29 @@ class Exchange:
             outcomes.append(outcome)
         answer.outcomes = outcomes
         answer.payload = host.reply_payload(request, outcomes, observed)
-        self.last = (key, answer)
+        if len(outcomes) == len(request["ops"]):
+            self.last = (key, answer)
+
+    def _predict(self, outcome, address, low, high, overlap):
+        """Read data known only within bounds: receive counters and STATUS."""
+        name = registers.SHELL.get(address, ("",))[0]
+        if name in ("RX_FRAMES_BAD", "RX_FRAMES_DROPPED") and self.counters is not None:
+            allowed = self.counters(name, low, high)
+            if allowed is not None:
+                outcome.typical = min(allowed)
+                outcome.verify = lambda data: None if data in allowed else \
+                    "%s %d, expected %d to %d" % (name, data, min(allowed), max(allowed))
+        elif name == "STATUS":
+            pending = None if overlap else self.state.pending
+            outcome.typical = STATUS_FIXED | (STATUS_COMMIT if pending else 0) | 0x7
+
+            def verify(data):
+                if self.status_fixed and data & STATUS_FIXED_MASK != STATUS_FIXED:
+                    return "STATUS 0x%x, bits 6:4 expected 011" % data
+                if pending is not None and bool(data & STATUS_COMMIT) != pending:
+                    return "STATUS 0x%x, commit pending expected %d" % (data, pending)
+                return None
+            outcome.verify = verify
 
 
 def formed(item):
@@ -217,19 +275,76 @@ def formed(item):
 
 
 # ---------------------------------------------------------------- checker side
-def check(items, log, received, swaps, beams, memory, end_time, out):
+def replies_to(request, frame):
+    """Whether a register reply frame carries the session and sequence of a request."""
+    payload = host.udp_payload(frame[:-4])
+    return (len(payload) >= 8 and host.udp_endpoints(frame)[2] == request["server_port"]
+            and struct.unpack(">II", payload[:8]) == (request["session"], request["sequence"]))
+
+
+def lost_to(item, time, frame, reply, resets):
+    """The domain reset that may have lost a host frame or its answer, or None.
+
+    A reset that a request causes itself is part of its execution. A request
+    is lost with its answer while it waits, is executed or is replied to when
+    the reset starts, and a frame is lost while it is on the wire or, for
+    rst_proc, ends just after the reset.
+    """
+    start_wire = time - host.wire_ps(frame)
+    for reset in resets:
+        cause = getattr(reset.cause, "item", None)
+        if cause is item or reset.domain not in ("proc", "eth_tx", "eth_rx"):
+            continue
+        end = reset.end if reset.end is not None else float("inf")
+        waiting = time < reset.start and (reply is None or reply >= reset.start)
+        arriving = start_wire <= end and time >= reset.start
+        if reset.domain == "proc" and reset.start <= time <= end + RING_HOLD_PS:
+            arriving = True
+        if reset.domain == "eth_tx":
+            arriving = False
+        if waiting or arriving:
+            return reset
+    return None
+
+
+def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), status_fixed=False):
     """Compare answers with the model; returns (exchange, problems, lines).
 
     log holds the host frames as sent (time, flags, frame) and received the
     answers seen, by kind: 'register', 'arp' and 'icmp' lists of (index,
     time, frame). Each line is (passed, text), with passed None for a note.
+    resets are the domain resets of the run (domains.Interval), in time order.
     """
     exchange = Exchange(beams, memory, swaps)
+    exchange.status_fixed = status_fixed
     problems = exchange.problems
     queues = {kind: list(frames) for kind, frames in received.items()}
     answers = []
     lines = []
+    resets = [reset for reset in resets if reset.start > 0]
+    processing = [reset for reset in resets if reset.domain == "proc"]
+    applied = set()
+
+    # Bad frames counted since the last clk_proc or clk_eth_rx reset
+    bad = [time for item, (time, _, _) in zip(items, log) if item.fcs_bad]
+
+    def counters(name, low, high):
+        cleared = max([r.end for r in resets if r.domain in ("proc", "eth_rx") and r.end is not None
+                       and r.start <= low] + [0])
+        if name == "RX_FRAMES_DROPPED":
+            return None if cleared else {0}
+        certain = sum(1 for t in bad if cleared < t < low - COUNTER_LAG_PS)
+        possible = sum(1 for t in bad if max(cleared, low - COUNTER_LAG_PS) <= t <= high)
+        return set(range(certain, certain + possible + 1))
+    exchange.counters = counters
+
     for item, (time, flags, frame) in zip(items, log):
+        # clk_proc resets before this frame, unless its own request applied it
+        for reset in processing:
+            if reset not in applied and reset.start <= time:
+                applied.add(reset)
+                if getattr(reset.cause, "item", None) is None:
+                    exchange.processing_reset(reset.start, reset.end)
         if item.fcs_bad:
             lines.append((item.index, None, "%s: no answer due (bad FCS)" % item.label))
             continue
@@ -246,7 +361,27 @@ def check(items, log, received, swaps, beams, memory, end_time, out):
             continue
         answer = Answer(item, time, "register")
         queue = queues["register"]
-        answer.received = queue.pop(0) if queue else None
+        found = next((position for position, (_, _, reply) in enumerate(queue)
+                      if replies_to(item.request, reply)), None)
+        if found is not None and found:
+            problems.append("%s: answered after a later request" % item.label)
+        answer.received = queue.pop(found) if found is not None else None
+        reset = lost_to(item, time, frame, answer.received[1] if answer.received else None, resets)
+        if reset is not None and answer.received is None:
+            # A clk_eth_tx reset loses the reply of a request already executed
+            if reset.domain == "eth_tx":
+                exchange.request(answer, time, reset.end)
+            lines.append((item.index, None, "%s: no answer, lost to %s" % (item.label, reset.label())))
+            continue
+        if "proc" in item.resets:
+            if answer.received is not None:
+                problems.append("%s: answered although it resets clk_proc" % item.label)
+            own = [r for r in processing if getattr(r.cause, "item", None) is item]
+            applied.update(own)
+            low = own[0].start if own else time
+            exchange.request(answer, low, own[0].end if own and own[0].end else low)
+            lines.append((item.index, None, "%s: no answer due (resets clk_proc)" % item.label))
+            continue
         high = answer.received[1] if answer.received else float("inf")
         exchange.request(answer, time, high, host.udp_payload(answer.received[2][:-4])
                          if answer.received else None)

@@ -128,6 +128,8 @@ class Item:
         self.after = -1
         self.request = None
         self.formed = False
+        self.release = None
+        self.resets = []
         self.label = "host %d %s" % (index, kind)
 
 
@@ -197,6 +199,9 @@ def build(case):
         wait = bool(entry.get("wait", True))
         client_mac = number(entry.get("from_mac", CLIENT_MAC), what)
         client_ip = address_ip(entry["from_ip"], what) if "from_ip" in entry else CLIENT_IP
+        release = entry.get("release")
+        if release is not None and release not in registers.DOMAINS:
+            raise HostError("%s: release must be one of %s" % (what, ", ".join(registers.DOMAINS)))
         new = []
 
         if kind in ("register", "weight_load"):
@@ -228,6 +233,10 @@ def build(case):
                             formed and addressed and not bad)
                 item.request = request
                 item.formed = formed and addressed
+                # A processing reset ends the request without a reply
+                if item.reply:
+                    item.resets = registers.reset_domains(group)
+                    item.reply = "proc" not in item.resets
                 new.append(item)
                 last_request = item
                 if item.reply:
@@ -236,6 +245,8 @@ def build(case):
                             name, access, _, mask = registers.SHELL[address]
                             if access == "rw" and name in device:
                                 device[name] = data & mask
+                if "proc" in item.resets:
+                    device = reset_settings()
                 sequence += 1
         elif kind == "repeat":
             if last_request is None:
@@ -257,6 +268,11 @@ def build(case):
                                len(items), bad)
             new.append(Item(len(items), kind, at_frame, frame, bad,
                             not bad and target == device["SOURCE_IP"]))
+
+        if release is not None:
+            if len(new) != 1:
+                raise HostError("%s: only a single frame can start at a reset release" % what)
+            new[0].release = release
 
         # Every frame waits for the last answer due, unless told not to
         for item in new:
@@ -311,7 +327,7 @@ def reply_payload(request, outcomes, observed=None):
         if data is None:
             offset = REQUEST_HEADER + OPERATION_BYTES * position + 4
             data = struct.unpack(">I", observed[offset:offset + 4])[0] \
-                if observed is not None and len(observed) >= offset + 4 else 0
+                if observed is not None and len(observed) >= offset + 4 else outcome.typical
         payload += struct.pack(">BBHI", operation, outcome.status, address, data)
     return bytes(payload)
 

@@ -18,7 +18,7 @@ BAD = 2
 MAX_OPERATIONS = 128
 
 # ---------------------------------------------------------------- shell map
-# access: ro (write answers 1), rw, rw1c; volatile values are not predicted
+# access: ro (write answers 1), rw, rw1c, wo (reads 0); volatile values are not predicted
 SHELL = {
     0x0000: ("ID", "ro", 0x504D4253, 0xFFFFFFFF),
     0x0001: ("VERSION", "ro", 0x00010000, 0xFFFFFFFF),
@@ -26,12 +26,15 @@ SHELL = {
     0x0003: ("CONTROL", "rw", 0x00000001, 0x3),
     0x0004: ("PING_PERIOD", "rw", 12800, 0xFFFFFFFF),
     0x0005: ("RANGE_SAMPLES", "rw", 4096, 0xFFFF),
-    0x0008: ("STATUS", "ro", None, 0xF),
+    0x0006: ("RESET", "wo", 0, 0x1F),
+    0x0008: ("STATUS", "ro", None, 0x7F),
     0x0009: ("LOSS_CAUSE", "rw1c", None, 0xFF),
     0x000A: ("LOSS_COUNT", "ro", None, 0xFFFFFFFF),
     0x000B: ("PACKETS_SENT", "ro", None, 0xFFFFFFFF),
     0x000C: ("PACKETS_DROPPED", "ro", None, 0xFFFFFFFF),
     0x000D: ("PING_COUNT", "ro", None, 0xFFFFFFFF),
+    0x000E: ("RX_FRAMES_BAD", "ro", None, 0xFFFFFFFF),
+    0x000F: ("RX_FRAMES_DROPPED", "ro", None, 0xFFFFFFFF),
     0x0010: ("LANE_DELAY_0", "rw", 0, 0x7F),
     0x0011: ("LANE_DELAY_1", "rw", 0, 0x7F),
     0x0012: ("LANE_DELAY_2", "rw", 0, 0x7F),
@@ -48,6 +51,19 @@ SHELL = {
     0x0027: ("REGISTER_PORT", "rw", 30001, 0xFFFF),
 }
 ADDRESSES = {name: address for address, (name, _, _, _) in SHELL.items()}
+
+# RESET bits, in the domain names of the testbench
+DOMAINS = ("proc", "link", "eth_tx", "eth_rx", "sdram")
+RESET_PROC = 1
+
+
+def reset_domains(ops):
+    """Domains that the RESET writes of a request reset, in bit order."""
+    bits = 0
+    for operation, address, data in ops:
+        if operation == WRITE and address == ADDRESSES["RESET"]:
+            bits |= data & SHELL[address][3]
+    return [name for bit, name in enumerate(DOMAINS) if bits >> bit & 1]
 
 # Registers whose value the checker follows in time
 NETWORK = ("SOURCE_MAC_HIGH", "SOURCE_MAC_LOW", "SOURCE_IP", "HOST_MAC_HIGH", "HOST_MAC_LOW",
@@ -137,6 +153,8 @@ class Outcome:
         self.status = status
         self.data = data
         self.effect = effect
+        self.verify = None
+        self.typical = 0
 
     def matches(self, status, data):
         return status == self.status and (self.data is None or data == self.data)
@@ -149,12 +167,16 @@ class RegisterFile:
     def __init__(self, beams, memory=None):
         self.beams = beams
         self.values = {}
+        self.memory = copy.deepcopy(memory or datapath.Memory())
+        self.reset()
+
+    def reset(self):
+        """Values after rst_proc; the weight, gain and zone-edge tables are kept."""
         for address, (name, access, reset, _) in SHELL.items():
             if access == "rw":
                 self.values[address] = reset
         self.trims = np.zeros(2 * tables.ELEMENTS, dtype=np.int64)
         self.trims[0::2] = 65536
-        self.memory = copy.deepcopy(memory or datapath.Memory())
         self.rejects = 0
 
     def value(self, name):
@@ -180,11 +202,15 @@ class RegisterFile:
                     return Outcome(DONE, layout(self.beams))
                 if access == "rw":
                     return Outcome(DONE, self.values[address])
+                if access == "wo":
+                    return Outcome(DONE, 0)
                 return Outcome(DONE, reset)
             if access == "ro":
                 return Outcome(REJECTED, echo)
             if access == "rw1c":
                 return Outcome(DONE, echo)
+            if access == "wo":
+                return Outcome(DONE, echo, ("reset", data & mask) if data & mask else None)
             return Outcome(DONE, echo, ("shell", address, data & mask))
         if TRIM_FIRST <= address <= TRIM_LAST:
             index = address - TRIM_FIRST

@@ -50,8 +50,9 @@ def plan_text(case, beams):
         fields = [str(event[f]) for f in case_file.EVENT_FIELDS[kind]]
         lines.append(" ".join(["event", str(int(event["frame"])), kind] + fields))
     for item in host.build(case):
-        lines.append("host %d %d %d %d  # %s" % (item.at_frame, len(item.frame), item.after,
-                                                 item.reply, item.kind))
+        release = " release %s" % item.release if item.release else ""
+        lines.append("host %d %d %d %d%s  # %s" % (item.at_frame, len(item.frame), item.after,
+                                                   item.reply, release, item.kind))
     return "\n".join(lines) + "\n"
 
 

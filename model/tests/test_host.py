@@ -112,8 +112,12 @@ def test_shell_outcomes():
     read_only = outcome(file, registers.WRITE, 0x0001, 0x1234)
     assert (read_only.status, read_only.data, read_only.effect) == (registers.REJECTED, 0x1234, None)
     assert outcome(file, registers.WRITE, 0x000B, 5).status == registers.REJECTED
-    bad = outcome(file, registers.READ, 0x0006)
+    bad = outcome(file, registers.READ, 0x0007)
     assert (bad.status, bad.data) == (registers.BAD, 0)
+    assert outcome(file, registers.READ, 0x0006).data == 0
+    reset = outcome(file, registers.WRITE, 0x0006, 0x22)
+    assert (reset.status, reset.data, reset.effect) == (registers.DONE, 0x22, ("reset", 0x02))
+    assert registers.reset_domains([(registers.WRITE, 0x0006, 0x19)]) == ["proc", "eth_rx", "sdram"]
     assert outcome(file, registers.WRITE, 0x0100, 9).data == 9
     assert outcome(file, registers.READ, 0x0030).status == registers.BAD
     assert outcome(file, 3, 0x0000).status == registers.BAD

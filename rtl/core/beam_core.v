@@ -33,7 +33,8 @@ module beam_core #(
 
     output wire [9:0]  layout_records,
     output wire [3:0]  layout_samples,
-    output wire [1:0]  layout_types
+    output wire [1:0]  layout_types,
+    output wire        commit_pending
 );
 
     // Read root to unit 0 result: two tree levels, eight unit stages, chain load
@@ -93,7 +94,8 @@ module beam_core #(
         .slot_done     (slot_done),
         .slot_index    (slot_index),
         .context_desc  (context_desc),
-        .context_gain  (context_gain)
+        .context_gain  (context_gain),
+        .commit_pending(commit_pending)
     );
 
     // -------------------------------------------------------------------------

@@ -31,7 +31,8 @@ module weight_store #(
     output reg         slot_done,
     output reg  [2:0]  slot_index,
     output wire [47:0] context_desc,
-    output reg  [15:0] context_gain
+    output reg  [15:0] context_gain,
+    output reg         commit_pending
 );
 
     // -------------------------------------------------------------------------
@@ -74,7 +75,6 @@ module weight_store #(
     end
 
     reg active_bank;
-    reg commit_pending;
 
     wire select_weight  = request_address[14:13] == 2'b00;
     wire select_gain    = request_address[14:10] == 5'b01000;

@@ -7,6 +7,8 @@ module clock_reset (
     input  wire osc_25m,
     input  wire fe_clk,
     input  wire link_clock_present,
+    input  wire clk_eth_rx,
+    input  wire [4:0] reset_request,
 
     output wire clk_proc,
     output wire clk_ref,
@@ -22,7 +24,10 @@ module clock_reset (
     output wire rst_proc,
     output wire rst_link,
     output wire rst_eth_tx,
-    output wire rst_sdram
+    output wire rst_eth_rx,
+    output wire rst_sdram,
+    output wire rst_phy,
+    output wire rxc_present
 );
 
     wire proc_pll_locked;
@@ -193,12 +198,80 @@ module clock_reset (
     );
 
     // -------------------------------------------------------------------------
+    // Register reset requests
+    // -------------------------------------------------------------------------
+    // Each request pulse is stretched to RESET_CYCLES of clk_proc and drives
+    // the asynchronous assertion of one domain. The stretch registers have no
+    // reset, because bit 0 resets clk_proc itself.
+
+    localparam RESET_CYCLES = 64;
+
+    reg [6:0] reset_count [0:4];
+    reg [4:0] reset_hold;
+
+    integer domain;
+
+    initial begin
+        for (domain = 0; domain < 5; domain = domain + 1)
+            reset_count[domain] = 7'd0;
+        reset_hold = 5'd0;
+    end
+
+    always @(posedge clk_proc) begin
+        for (domain = 0; domain < 5; domain = domain + 1) begin
+            if (reset_request[domain])
+                reset_count[domain] <= RESET_CYCLES[6:0];
+            else if (reset_count[domain] != 7'd0)
+                reset_count[domain] <= reset_count[domain] - 7'd1;
+            reset_hold[domain] <= reset_request[domain] || reset_count[domain] > 7'd1;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // RXC presence
+    // -------------------------------------------------------------------------
+    // RXC divided by 8 is sampled in clk_proc. RXC counts as missing when the
+    // beat has not changed for 512 cycles (6.9 us), which covers the 2.5 MHz
+    // RXC of 10 Mb/s.
+
+    reg [2:0] rxc_divider;
+
+    initial rxc_divider = 3'd0;
+
+    always @(posedge clk_eth_rx)
+        rxc_divider <= rxc_divider + 3'd1;
+
+    (* async_reg = "true" *) reg [2:0] rxc_beat_chain;
+    reg       rxc_beat_seen;
+    reg [9:0] rxc_silence;
+    reg       rxc_missing;
+
+    initial begin
+        rxc_beat_chain = 3'd0;
+        rxc_beat_seen  = 1'b0;
+        rxc_silence    = 10'h200;
+        rxc_missing    = 1'b1;
+    end
+
+    always @(posedge clk_proc) begin
+        rxc_beat_chain <= {rxc_beat_chain[1:0], rxc_divider[2]};
+        rxc_beat_seen  <= rxc_beat_chain[2];
+        if (rxc_beat_seen != rxc_beat_chain[2])
+            rxc_silence <= 10'd0;
+        else if (!rxc_silence[9])
+            rxc_silence <= rxc_silence + 10'd1;
+        rxc_missing <= rxc_silence[9];
+    end
+
+    assign rxc_present = ~rxc_missing;
+
+    // -------------------------------------------------------------------------
     // Reset synchronizers
     // -------------------------------------------------------------------------
 
     reset_sync u_rst_proc (
         .clk  (clk_proc),
-        .arst (~proc_pll_locked),
+        .arst (~proc_pll_locked | reset_hold[0]),
         .rst  (rst_proc)
     );
 
@@ -215,20 +288,34 @@ module clock_reset (
 
     reset_sync u_rst_link (
         .clk  (clk_link),
-        .arst (~link_pll_locked | link_clock_missing),
+        .arst (~link_pll_locked | link_clock_missing | reset_hold[1]),
         .rst  (rst_link)
     );
 
     reset_sync u_rst_eth_tx (
         .clk  (clk_eth_tx),
-        .arst (~eth_pll_locked),
+        .arst (~eth_pll_locked | reset_hold[2]),
         .rst  (rst_eth_tx)
+    );
+
+    // The receive domain runs on RXC, so its release waits for RXC to run
+    reset_sync u_rst_eth_rx (
+        .clk  (clk_eth_rx),
+        .arst (rxc_missing | reset_hold[3]),
+        .rst  (rst_eth_rx)
     );
 
     reset_sync u_rst_sdram (
         .clk  (clk_sdram),
-        .arst (~eth_pll_locked),
+        .arst (~eth_pll_locked | reset_hold[4]),
         .rst  (rst_sdram)
+    );
+
+    // PHY reset timer, restarted by the PLL lock only
+    reset_sync u_rst_phy (
+        .clk  (clk_eth_tx),
+        .arst (~eth_pll_locked),
+        .rst  (rst_phy)
     );
 
 endmodule

@@ -70,6 +70,7 @@ module parmacety_top #(
     wire [9:0]  layout_records;
     wire [3:0]  layout_samples;
     wire [1:0]  layout_types;
+    wire        commit_pending;
 
     // -------------------------------------------------------------------------
     // Shell
@@ -128,7 +129,8 @@ module parmacety_top #(
         .beam_desc      (beam_desc),
         .layout_records (layout_records),
         .layout_samples (layout_samples),
-        .layout_types   (layout_types)
+        .layout_types   (layout_types),
+        .commit_pending (commit_pending)
     );
 
     // -------------------------------------------------------------------------
@@ -159,7 +161,8 @@ module parmacety_top #(
         .beam_desc      (beam_desc),
         .layout_records (layout_records),
         .layout_samples (layout_samples),
-        .layout_types   (layout_types)
+        .layout_types   (layout_types),
+        .commit_pending (commit_pending)
     );
 
 endmodule

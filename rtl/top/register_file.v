@@ -43,6 +43,7 @@ module register_file (
     output reg  [31:0] host_ip,
     output wire [15:0] beam_source_port,
     output wire [15:0] beam_dest_port,
+    output reg  [4:0]  reset_request,
 
     // status
     input  wire [9:0]  layout_records,
@@ -51,8 +52,12 @@ module register_file (
     input  wire        link_locked,
     input  wire        link_pll_locked,
     input  wire        link_clock_present,
-    input  wire        beam_valid,
-    input  wire        beam_bank,
+    input  wire        commit_pending,
+    input  wire        eth_pll_locked,
+    input  wire        rxc_present,
+    input  wire        sdram_ready,
+    input  wire [31:0] frames_bad,
+    input  wire [31:0] frames_dropped,
     input  wire        loss_event,
     input  wire [7:0]  loss_cause,
     input  wire [31:0] packets_sent,
@@ -70,12 +75,15 @@ module register_file (
     localparam [15:0] ADDR_CONTROL         = 16'h0003;
     localparam [15:0] ADDR_PING_PERIOD     = 16'h0004;
     localparam [15:0] ADDR_RANGE_SAMPLES   = 16'h0005;
+    localparam [15:0] ADDR_RESET           = 16'h0006;
     localparam [15:0] ADDR_STATUS          = 16'h0008;
     localparam [15:0] ADDR_LOSS_CAUSE      = 16'h0009;
     localparam [15:0] ADDR_LOSS_COUNT      = 16'h000A;
     localparam [15:0] ADDR_PACKETS_SENT    = 16'h000B;
     localparam [15:0] ADDR_PACKETS_DROPPED = 16'h000C;
     localparam [15:0] ADDR_PING_COUNT      = 16'h000D;
+    localparam [15:0] ADDR_RX_FRAMES_BAD   = 16'h000E;
+    localparam [15:0] ADDR_RX_FRAMES_DROP  = 16'h000F;
     localparam [15:0] ADDR_LINK_PHASE      = 16'h0015;
     localparam [15:0] ADDR_SOURCE_MAC_HIGH = 16'h0020;
     localparam [15:0] ADDR_SOURCE_MAC_LOW  = 16'h0021;
@@ -86,7 +94,6 @@ module register_file (
     localparam [15:0] ADDR_BEAM_PORTS      = 16'h0026;
     localparam [15:0] ADDR_REGISTER_PORT   = 16'h0027;
 
-    localparam [14:0] CORE_BANK_CONTROL    = 15'h2800;
 
     localparam [1:0] STATUS_DONE     = 2'd0;
     localparam [1:0] STATUS_REJECTED = 2'd1;
@@ -116,9 +123,10 @@ module register_file (
         local_writable = 1'b0;
         case (bus_addr)
             ADDR_ID, ADDR_VERSION, ADDR_LAYOUT, ADDR_STATUS, ADDR_LOSS_COUNT,
-            ADDR_PACKETS_SENT, ADDR_PACKETS_DROPPED, ADDR_PING_COUNT:
+            ADDR_PACKETS_SENT, ADDR_PACKETS_DROPPED, ADDR_PING_COUNT,
+            ADDR_RX_FRAMES_BAD, ADDR_RX_FRAMES_DROP:
                 local_writable = 1'b0;
-            ADDR_CONTROL, ADDR_PING_PERIOD, ADDR_RANGE_SAMPLES, ADDR_LOSS_CAUSE,
+            ADDR_CONTROL, ADDR_RESET, ADDR_PING_PERIOD, ADDR_RANGE_SAMPLES, ADDR_LOSS_CAUSE,
             ADDR_LINK_PHASE, ADDR_SOURCE_MAC_HIGH, ADDR_SOURCE_MAC_LOW,
             ADDR_SOURCE_IP, ADDR_HOST_MAC_HIGH, ADDR_HOST_MAC_LOW, ADDR_HOST_IP,
             ADDR_BEAM_PORTS, ADDR_REGISTER_PORT:
@@ -143,11 +151,14 @@ module register_file (
         .q   (link_pll_locked_sync)
     );
 
-    // The core has no commit-pending port. The flag is set by an accepted
-    // commit write and cleared when records arrive from the other bank.
-    reg active_bank;
-    reg commit_pending;
-    reg commit_write;
+    wire eth_pll_locked_sync;
+
+    sync_bit u_eth_pll_locked (
+        .clk (clk),
+        .rst (rst),
+        .d   (eth_pll_locked),
+        .q   (eth_pll_locked_sync)
+    );
 
     // -------------------------------------------------------------------------
     // Registers
@@ -227,19 +238,12 @@ module register_file (
         end
     end
 
-    // bank commit
+    // domain resets, one pulse per bit written as 1
     always @(posedge clk) begin
-        if (rst) begin
-            active_bank    <= 1'b0;
-            commit_pending <= 1'b0;
-        end else begin
-            if (beam_valid)
-                active_bank <= beam_bank;
-            if (beam_valid && beam_bank != active_bank)
-                commit_pending <= 1'b0;
-            else if (core_ack && !core_error && commit_write)
-                commit_pending <= 1'b1;
-        end
+        if (rst)
+            reset_request <= 5'd0;
+        else
+            reset_request <= (local_write && bus_addr == ADDR_RESET) ? bus_wdata[4:0] : 5'd0;
     end
 
     // -------------------------------------------------------------------------
@@ -256,13 +260,17 @@ module register_file (
             ADDR_CONTROL:         local_rdata = {30'd0, control};
             ADDR_PING_PERIOD:     local_rdata = ping_period;
             ADDR_RANGE_SAMPLES:   local_rdata = {16'd0, range_samples};
-            ADDR_STATUS:          local_rdata = {28'd0, commit_pending, link_clock_present,
-                                                 link_pll_locked_sync, link_locked};
+            ADDR_STATUS:          local_rdata = {25'd0, sdram_ready, rxc_present,
+                                                 eth_pll_locked_sync, commit_pending,
+                                                 link_clock_present, link_pll_locked_sync,
+                                                 link_locked};
             ADDR_LOSS_CAUSE:      local_rdata = {24'd0, loss_sticky};
             ADDR_LOSS_COUNT:      local_rdata = loss_count;
             ADDR_PACKETS_SENT:    local_rdata = packets_sent;
             ADDR_PACKETS_DROPPED: local_rdata = packets_dropped;
             ADDR_PING_COUNT:      local_rdata = ping_count;
+            ADDR_RX_FRAMES_BAD:   local_rdata = frames_bad;
+            ADDR_RX_FRAMES_DROP:  local_rdata = frames_dropped;
             ADDR_LINK_PHASE:      local_rdata = {24'd0, link_phase};
             ADDR_SOURCE_MAC_HIGH: local_rdata = {16'd0, source_mac_high};
             ADDR_SOURCE_MAC_LOW:  local_rdata = source_mac_low;
@@ -286,13 +294,20 @@ module register_file (
     // -------------------------------------------------------------------------
     // One request is in flight at a time. Core and trim requests wait for the
     // unit's acknowledge, local ones complete in the next cycle.
+    // A RESET write is acknowledged RESET_ACK_CYCLES later. By then the output
+    // buffer holds its reply port for a clk_eth_tx reset, so the reply of the
+    // request leaves after that reset rather than being cut by it.
 
-    localparam [1:0] STATE_IDLE      = 2'd0;
-    localparam [1:0] STATE_WAIT_CORE = 2'd1;
-    localparam [1:0] STATE_WAIT_TRIM = 2'd2;
+    localparam [1:0] STATE_IDLE       = 2'd0;
+    localparam [1:0] STATE_WAIT_CORE  = 2'd1;
+    localparam [1:0] STATE_WAIT_TRIM  = 2'd2;
+    localparam [1:0] STATE_WAIT_RESET = 2'd3;
+
+    localparam [3:0] RESET_ACK_CYCLES = 4'd15;
 
     reg [1:0] state;
     reg       write_pending;
+    reg [3:0] reset_wait;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -308,8 +323,8 @@ module register_file (
             trim_read     <= 1'b0;
             trim_addr     <= 9'd0;
             trim_wdata    <= 32'd0;
-            commit_write  <= 1'b0;
             write_pending <= 1'b0;
+            reset_wait    <= 4'd0;
         end else begin
             bus_ack    <= 1'b0;
             core_write <= 1'b0;
@@ -326,8 +341,6 @@ module register_file (
                             core_read    <= bus_read;
                             core_addr    <= bus_addr[14:0];
                             core_wdata   <= bus_wdata;
-                            commit_write <= bus_write && bus_addr[14:0] == CORE_BANK_CONTROL &&
-                                            bus_wdata[8];
                             state        <= STATE_WAIT_CORE;
                         end else if (in_trim) begin
                             trim_write <= bus_write;
@@ -335,6 +348,11 @@ module register_file (
                             trim_addr  <= bus_addr[8:0];
                             trim_wdata <= bus_wdata;
                             state      <= STATE_WAIT_TRIM;
+                        end else if (bus_write && bus_addr == ADDR_RESET) begin
+                            bus_rdata  <= bus_wdata;
+                            bus_status <= STATUS_DONE;
+                            reset_wait <= RESET_ACK_CYCLES;
+                            state      <= STATE_WAIT_RESET;
                         end else begin
                             bus_ack    <= 1'b1;
                             bus_rdata  <= bus_write ? bus_wdata : local_rdata;
@@ -349,7 +367,6 @@ module register_file (
                         bus_ack      <= 1'b1;
                         bus_status   <= core_error ? STATUS_REJECTED : STATUS_DONE;
                         bus_rdata    <= write_pending ? core_wdata : core_rdata;
-                        commit_write <= 1'b0;
                         state        <= STATE_IDLE;
                     end
 
@@ -361,8 +378,13 @@ module register_file (
                         state      <= STATE_IDLE;
                     end
 
-                default:
-                    state <= STATE_IDLE;
+                default: begin
+                    reset_wait <= reset_wait - 4'd1;
+                    if (reset_wait == 4'd0) begin
+                        bus_ack <= 1'b1;
+                        state   <= STATE_IDLE;
+                    end
+                end
             endcase
         end
     end

@@ -66,7 +66,8 @@ module shell (
     input  wire [47:0] beam_desc,
     input  wire [9:0]  layout_records,
     input  wire [3:0]  layout_samples,
-    input  wire [1:0]  layout_types
+    input  wire [1:0]  layout_types,
+    input  wire        commit_pending
 );
 
     // -------------------------------------------------------------------------
@@ -83,6 +84,11 @@ module shell (
     wire rst_link;
     wire rst_eth_tx;
     wire link_clock_present;
+    wire rst_eth_rx;
+    wire rst_phy;
+    wire rxc_present;
+    wire [4:0] reset_request;
+    wire sdram_ready;
 
     // SDRAM controller not built
     /* verilator lint_off UNUSEDSIGNAL */
@@ -95,6 +101,8 @@ module shell (
         .osc_25m            (osc_25m),
         .fe_clk             (fe_clk_p),
         .link_clock_present (link_clock_present),
+        .clk_eth_rx         (rgmii_rxc),
+        .reset_request      (reset_request),
         .clk_proc           (clk_proc),
         .clk_ref            (clk_ref),
         .clk_link           (clk_link),
@@ -107,7 +115,10 @@ module shell (
         .rst_proc           (rst_proc),
         .rst_link           (rst_link),
         .rst_eth_tx         (rst_eth_tx),
-        .rst_sdram          (rst_sdram)
+        .rst_eth_rx         (rst_eth_rx),
+        .rst_sdram          (rst_sdram),
+        .rst_phy            (rst_phy),
+        .rxc_present        (rxc_present)
     );
 
     // -------------------------------------------------------------------------
@@ -345,15 +356,8 @@ module shell (
     // -------------------------------------------------------------------------
 
     // The receive domain runs on RXC straight from its pin. It is reset while
-    // the Ethernet PLL is unlocked, and its release waits for RXC to run.
+    // RXC is missing, and its release waits for RXC to run.
     wire clk_eth_rx = rgmii_rxc;
-    wire rst_eth_rx;
-
-    reset_sync u_rst_eth_rx (
-        .clk  (clk_eth_rx),
-        .arst (~eth_pll_locked),
-        .rst  (rst_eth_rx)
-    );
 
     wire        request_busy;
     wire        request_available;
@@ -363,11 +367,8 @@ module shell (
     wire        request_release;
     wire [10:0] request_length;
 
-    // The register map has no receive counters yet
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] frames_bad;
     wire [31:0] frames_dropped;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     eth_receive u_eth_receive (
         .clk_eth_rx        (clk_eth_rx),
@@ -476,14 +477,19 @@ module shell (
         .host_ip            (host_ip),
         .beam_source_port   (beam_source_port),
         .beam_dest_port     (beam_dest_port),
+        .reset_request      (reset_request),
         .layout_records     (layout_records),
         .layout_samples     (layout_samples),
         .layout_types       (layout_types),
         .link_locked        (link_locked),
         .link_pll_locked    (link_pll_locked),
         .link_clock_present (link_clock_present),
-        .beam_valid         (beam_valid),
-        .beam_bank          (beam_desc[36]),
+        .commit_pending     (commit_pending),
+        .eth_pll_locked     (eth_pll_locked),
+        .rxc_present        (rxc_present),
+        .sdram_ready        (sdram_ready),
+        .frames_bad         (frames_bad),
+        .frames_dropped     (frames_dropped),
         .loss_event         (loss_event),
         .loss_cause         (loss_cause),
         .packets_sent       (packets_sent),
@@ -495,18 +501,26 @@ module shell (
     // PHY reset
     // -------------------------------------------------------------------------
     // The PHY is held in reset for 2^21 cycles (16.8 ms) after the Ethernet
-    // PLL locks, which covers the usual 10 ms minimum pulse.
+    // PLL locks, which covers the usual 10 ms minimum pulse. A RESET write to
+    // clk_eth_tx leaves the PHY running, so the reply of that request is sent.
 
     reg [21:0] phy_reset_count;
 
     always @(posedge clk_eth_tx) begin
-        if (rst_eth_tx)
+        if (rst_phy)
             phy_reset_count <= 22'd0;
         else if (!phy_reset_count[21])
             phy_reset_count <= phy_reset_count + 22'd1;
     end
 
     assign phy_reset_n = phy_reset_count[21];
+
+    // -------------------------------------------------------------------------
+    // SDRAM store
+    // -------------------------------------------------------------------------
+    // Tied low until the SDRAM store drives it
+
+    assign sdram_ready = 1'b0;
 
     // -------------------------------------------------------------------------
     // Idle pins

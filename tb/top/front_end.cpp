@@ -160,6 +160,8 @@ void FrontEnd::slot_start(int64_t slot, Time now) {
             plls_->unlock(reference, now, event.us);
             break;
         }
+        case EventKind::RxcStop:
+            break;
         }
     }
 

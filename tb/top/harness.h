@@ -45,7 +45,13 @@ int tb_error_count();
 // Plan
 // ---------------------------------------------------------------------------
 
-enum class EventKind { CrcError, SyncError, CounterSkip, ClockStop, TriggerOpen, PllUnlock };
+enum class EventKind { CrcError, SyncError, CounterSkip, ClockStop, TriggerOpen, PllUnlock, RxcStop };
+
+// Domain resets the harness watches, in the order of the RESET register bits
+enum Domain { kDomainProc = 0, kDomainLink, kDomainEthTx, kDomainEthRx, kDomainSdram, kDomains };
+
+extern const char* const kDomainNames[kDomains];
+int domain_index(const std::string& name);
 
 struct PlanEvent {
     int64_t     frame  = 0;
@@ -63,6 +69,7 @@ struct HostFrame {
     int64_t              at_frame = 0;
     int64_t              after    = -1;
     bool                 answered = false;  // an answer is due
+    int                  release  = -1;     // domain whose reset release starts it
     std::vector<uint8_t> bytes;
 };
 
@@ -337,6 +344,7 @@ uint32_t crc32_ethernet(const uint8_t* data, size_t length);
 class PhyReceive : public Source {
   public:
     PhyReceive(const Plan& plan, Vparmacety_top* top, const FrontEnd* front_end, Time answer_timeout);
+    bool attach_resets(const uint8_t* const* resets);
     bool open_log(const std::string& path);
     void close_log(bool complete);
     void fire(Time now) override;
@@ -349,6 +357,9 @@ class PhyReceive : public Source {
     double quarter_time(int64_t quarter) const { return origin_ + quarter * quarter_; }
     void next_byte(Time now);
     bool ready(Time now);
+    void watch_resets(Time now);
+    bool released(const HostFrame& item, Time now);
+    void stop_events(Time now);
     static bool answers(const std::vector<uint8_t>& request, const uint8_t* frame, size_t length);
 
     const Plan&          plan_;
@@ -371,4 +382,18 @@ class PhyReceive : public Source {
     int64_t              answers_ = 0;
     int64_t              timeouts_ = 0;
     FILE*                log_ = nullptr;
+
+    // Domain resets and the host frames started by their release
+    const uint8_t*       resets_[kDomains] = {};
+    uint8_t              reset_seen_[kDomains] = {1, 1, 1, 1, 1};
+    int64_t              release_edge_[kDomains] = {-1, -1, -1, -1, -1};
+    Time                 release_time_[kDomains] = {0, 0, 0, 0, 0};
+    int64_t              armed_edge_ = -1;
+    int64_t              first_byte_edge_ = -1;
+    int                  first_byte_domain_ = -1;
+    int64_t              rising_edges_ = 0;
+
+    // RXC stops, between frames only
+    size_t               next_stop_ = 0;
+    Time                 stopped_until_ = -1;
 };

@@ -12,6 +12,7 @@
 #include "Vparmacety_top.h"
 #include "harness.h"
 #include "verilated.h"
+#include "verilated_syms.h"
 
 #if VM_TRACE
 #include "verilated_vcd_c.h"
@@ -422,6 +423,31 @@ int main(int argc, char** argv) {
     if (plls.count() == 0)
         tb_error(0, "no EHXPLLL instance in the design");
 
+    // Domain resets, read through the public signals of probes.vlt
+    const uint8_t* resets[kDomains] = {};
+    if (const VerilatedScope* scope = context->scopeFind("TOP.parmacety_top.u_shell.u_clock_reset")) {
+        for (int domain = 0; domain < kDomains; ++domain) {
+            VerilatedVar* variable = scope->varFind((std::string("rst_") + kDomainNames[domain]).c_str());
+            resets[domain] = variable ? static_cast<const uint8_t*>(variable->datap()) : nullptr;
+        }
+    }
+    bool complete = phy_rx.attach_resets(resets);
+    FILE* reset_log = nullptr;
+    uint8_t reset_state[kDomains] = {1, 1, 1, 1, 1};
+    if (complete && !compare) {
+        reset_log = fopen((options.directory + "/resets.txt").c_str(), "w");
+        if (!reset_log) {
+            fprintf(stderr, "ERROR: cannot open resets.txt in %s\n", options.directory.c_str());
+            return 2;
+        }
+    }
+    for (const HostFrame& frame : plan.host)
+        if (frame.release >= 0 && !complete) {
+            fprintf(stderr, "ERROR: the plan starts host frames at reset releases, and the design "
+                            "shows no domain resets\n");
+            return 2;
+        }
+
     Time stop = front_end.end_time();
     if (options.stop_us >= 0.0)
         stop = std::min(stop, time_from_us(options.stop_us));
@@ -494,6 +520,16 @@ int main(int argc, char** argv) {
             }
         }
         top->phy_mdio = top->phy_mdio__en ? top->phy_mdio__out : 1;
+        if (reset_log) {
+            for (int domain = 0; domain < kDomains; ++domain) {
+                uint8_t value = *resets[domain] & 1;
+                if (value == reset_state[domain])
+                    continue;
+                reset_state[domain] = value;
+                fprintf(reset_log, "%llu %s %d\n", static_cast<unsigned long long>(time_to_ps(now)),
+                        kDomainNames[domain], value);
+            }
+        }
         if (now >= x_start && now <= x_end)
             recorder.sample(now);
 
@@ -524,6 +560,8 @@ int main(int argc, char** argv) {
     phy.close_log();
     phy_rx.close_log(!compare && !timed_out && options.stop_us < 0.0);
     recorder.finish(now);
+    if (reset_log)
+        fclose(reset_log);
     plls.report();
 
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start)

@@ -44,6 +44,15 @@ PhyReceive::PhyReceive(const Plan& plan, Vparmacety_top* top, const FrontEnd* fr
     next = std::llround(quarter_time(0));
 }
 
+bool PhyReceive::attach_resets(const uint8_t* const* resets) {
+    bool complete = true;
+    for (int domain = 0; domain < kDomains; ++domain) {
+        resets_[domain] = resets[domain];
+        complete = complete && resets[domain] != nullptr;
+    }
+    return complete;
+}
+
 bool PhyReceive::open_log(const std::string& path) {
     log_ = fopen(path.c_str(), "wb");
     return log_ != nullptr;
@@ -55,6 +64,9 @@ void PhyReceive::close_log(bool complete) {
     if (complete && next_item_ < plan_.host.size())
         tb_error(kNever, "host: %zu of %zu host frames sent before the run ended", next_item_,
                  plan_.host.size());
+    if (complete && next_item_ < plan_.host.size() && plan_.host[next_item_].release >= 0)
+        tb_error(kNever, "host: frame %zu waited for a release of rst_%s that never came", next_item_,
+                 kDomainNames[plan_.host[next_item_].release]);
     if (log_)
         fclose(log_);
     log_ = nullptr;
@@ -68,8 +80,10 @@ void PhyReceive::fire(Time now) {
     switch (quarter_index_ & 3) {
     case 0:
         top_->rgmii_rxc = 1;
+        ++rising_edges_;
         break;
     case 1:
+        watch_resets(now);
         top_->rgmii_rxd = enable_ ? static_cast<uint8_t>(byte_ >> 4) : kInbandStatus;
         top_->rgmii_rx_ctl = enable_;
         break;
@@ -80,6 +94,7 @@ void PhyReceive::fire(Time now) {
         next_byte(now);
         top_->rgmii_rxd = enable_ ? static_cast<uint8_t>(byte_ & 0x0F) : kInbandStatus;
         top_->rgmii_rx_ctl = enable_;
+        stop_events(now);
         break;
     }
     ++quarter_index_;
@@ -113,7 +128,7 @@ void PhyReceive::next_byte(Time now) {
             tb_error(now, "cannot write host.bin");
     }
 
-    if (!sending_ && idle_bytes_ >= kMinimumGap && ready(now)) {
+    if (!sending_ && idle_bytes_ >= kMinimumGap && ready(now) && released(plan_.host[next_item_], now)) {
         const HostFrame& item = plan_.host[next_item_];
         wire_.assign(kPreamble, 0x55);
         wire_.push_back(kSfd);
@@ -122,6 +137,7 @@ void PhyReceive::next_byte(Time now) {
         sending_ = true;
         sent_at_[next_item_] = now;
         ++next_item_;
+        armed_edge_ = -1;
     }
 
     enable_ = sending_;
@@ -150,6 +166,83 @@ bool PhyReceive::ready(Time now) {
                  after, time_to_us(answer_timeout_), next_item_);
     }
     return true;
+}
+
+// ---------------------------------------------------------------------------
+// Domain resets
+// ---------------------------------------------------------------------------
+
+// Called after the design has seen the rising RXC edge of this byte. rst_eth_rx
+// changes only on that edge, so a release seen here took effect on it.
+void PhyReceive::watch_resets(Time now) {
+    for (int domain = 0; domain < kDomains; ++domain) {
+        if (!resets_[domain])
+            continue;
+        uint8_t value = *resets_[domain] & 1;
+        if (reset_seen_[domain] && !value) {
+            release_edge_[domain] = rising_edges_;
+            release_time_[domain] = now;
+        }
+        reset_seen_[domain] = value;
+    }
+
+    // The first byte of a frame started by a release is on the pins at the
+    // first edge after it, so the logic of that domain samples it in its
+    // first cycle out of reset
+    if (first_byte_edge_ >= 0 && rising_edges_ == first_byte_edge_) {
+        int domain = first_byte_domain_;
+        if (reset_seen_[domain])
+            tb_error(now, "host: rst_%s asserted again at the first byte of host frame %zu",
+                     kDomainNames[domain], next_item_ - 1);
+        else if (domain == kDomainEthRx && release_edge_[domain] != first_byte_edge_ - 1)
+            tb_error(now, "host: frame %zu starts at RXC edge %lld, rst_eth_rx released at edge %lld",
+                     next_item_ - 1, static_cast<long long>(first_byte_edge_),
+                     static_cast<long long>(release_edge_[domain]));
+        else
+            tb_note("host frame %zu: first byte at %.4f us, %.1f ns after the release of rst_%s",
+                    next_item_ - 1, time_to_us(now),
+                    static_cast<double>(now - release_time_[domain]) * 1e-6, kDomainNames[domain]);
+        first_byte_edge_ = -1;
+    }
+}
+
+// A frame tied to a release waits, once it is otherwise due, for the next
+// release of its domain and starts on the byte that follows it
+bool PhyReceive::released(const HostFrame& item, Time now) {
+    if (item.release < 0)
+        return true;
+    int domain = item.release;
+    if (!resets_[domain]) {
+        tb_error(now, "host: frame %zu waits for rst_%s, which the design does not show",
+                 next_item_, kDomainNames[domain]);
+        return true;
+    }
+    if (armed_edge_ < 0)
+        armed_edge_ = rising_edges_;
+    if (release_edge_[domain] < armed_edge_)
+        return false;
+    if (release_edge_[domain] != rising_edges_) {
+        tb_error(now, "host: frame %zu missed the first byte after the release of rst_%s",
+                 next_item_, kDomainNames[domain]);
+        return true;
+    }
+    first_byte_edge_ = rising_edges_ + 1;
+    first_byte_domain_ = domain;
+    return true;
+}
+
+// RXC stops low between frames and resumes with a full rising edge
+void PhyReceive::stop_events(Time now) {
+    while (next_stop_ < plan_.events.size() && plan_.events[next_stop_].kind != EventKind::RxcStop)
+        ++next_stop_;
+    if (next_stop_ >= plan_.events.size() || sending_ || enable_)
+        return;
+    const PlanEvent& event = plan_.events[next_stop_];
+    if (front_end_->current_slot() < event.frame)
+        return;
+    ++next_stop_;
+    origin_ += static_cast<double>(time_from_us(event.us));
+    tb_note("host: RXC stopped at %.4f us for %.1f us", time_to_us(now), event.us);
 }
 
 // An answer goes to the oldest host frame still waiting that it matches,

@@ -8,6 +8,15 @@
 
 #include "harness.h"
 
+const char* const kDomainNames[kDomains] = {"proc", "link", "eth_tx", "eth_rx", "sdram"};
+
+int domain_index(const std::string& name) {
+    for (int domain = 0; domain < kDomains; ++domain)
+        if (name == kDomainNames[domain])
+            return domain;
+    return -1;
+}
+
 namespace {
 
 bool fail(std::string& error, int line, const std::string& text) {
@@ -92,6 +101,9 @@ bool Plan::load(const std::string& directory, std::string& error) {
             } else if (kind == "trigger_open") {
                 event.kind = EventKind::TriggerOpen;
                 ok = static_cast<bool>(words >> event.frames) && event.frames > 0;
+            } else if (kind == "rxc_stop") {
+                event.kind = EventKind::RxcStop;
+                ok = static_cast<bool>(words >> event.us) && event.us > 0.0;
             } else if (kind == "pll_unlock") {
                 event.kind = EventKind::PllUnlock;
                 ok = static_cast<bool>(words >> event.domain >> event.us) && event.us > 0.0 &&
@@ -108,6 +120,14 @@ bool Plan::load(const std::string& directory, std::string& error) {
                  frame.at_frame >= 0 && length >= 64 && length <= 1518 && frame.after >= -1 &&
                  frame.after < static_cast<int64_t>(host.size()) && (answered == 0 || answered == 1);
             frame.answered = answered == 1;
+            std::string option;
+            if (ok && words >> option) {
+                std::string domain;
+                ok = option == "release" && static_cast<bool>(words >> domain);
+                frame.release = domain_index(domain);
+                if (ok && frame.release < 0)
+                    return fail(error, line, "unknown domain '" + domain + "'");
+            }
             if (ok && frame.after >= 0 && !host[static_cast<size_t>(frame.after)].answered)
                 return fail(error, line, "host frame waits for a frame that gets no answer");
             frame.bytes.resize(static_cast<size_t>(ok ? length : 0));
