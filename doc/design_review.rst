@@ -55,10 +55,10 @@ the beam core unit testbench in ``make core-unit``.
      - The loss detector holds ``clk_link`` in reset, where the sync, CRC and
        counter checks live. After a 50 us clock stop no good frame can be
        seen, so the reset never releases without a register write.
-     - Only a missing clock or an unlocked link PLL resets ``clk_link``. Data
-       errors restart alignment and flag pings (specification, sections 3.3
-       and 11.3).
-     - Cases ``crc_clock_stop`` and ``link_unlock``.
+     - Only a missing clock, an unlocked link PLL or a RESET write resets
+       ``clk_link``. Data errors restart alignment and flag pings
+       (specification, sections 3.3 and 11.3).
+     - Cases ``crc_clock_stop``, ``link_unlock`` and ``reset_link_register``.
    * - DR-03
      - high
      - A ``clk_proc`` reset clears one side of a Gray FIFO whose pointers
@@ -69,12 +69,17 @@ the beam core unit testbench in ``make core-unit``.
        handshake, and both ports stay not ready until both sides are out of
        reset (specification, section 11.3).
      - Case ``link_unlock`` for ``clk_link``, cases ``reset_proc`` and
-       ``reset_eth``. Ethernet unit case ``resets`` for ``clk_eth_tx`` and
-       ``clk_proc``. Receive unit case ``resets``, each of ``clk_proc``,
+       ``reset_eth``. Cases ``reset_proc_register``, ``reset_link_register``,
+       ``reset_eth_tx_register`` and ``reset_eth_rx``, each domain reset alone
+       by its RESET bit (and ``clk_eth_rx`` by an RXC stop) in mid-imaging
+       with register traffic, a request started at the release of each, and
+       every reset in the log tied to its cause. Ethernet unit case ``resets``
+       for ``clk_eth_tx`` and ``clk_proc``. Receive unit case ``resets``, each of ``clk_proc``,
        ``clk_eth_tx`` and ``clk_eth_rx`` reset alone in mid-traffic, with a
        request in the first cycle after each. ``make model``, message model
        with the missing handshake as fault 1, for the SDRAM crossing.
-       ``clk_sdram`` logic, not built yet.
+       ``clk_sdram`` logic, not built yet, so its reset is seen in the log
+       only.
    * - DR-04
      - high
      - Readout or a flood of 128-read requests fills the output buffer during

@@ -122,10 +122,11 @@ ICMP echo request              section 3.7                                    ec
 Register request               section 3.5                                    register reply
 =============================  =============================================  ===============
 
-Frames with a bad FCS, a receive error or fewer than 64 bytes are counted, and
-so are frames dropped for lack of room in the device, but neither counter has
-a register address in this release. The in-band status that the PHY sends
-between frames is ignored, and the presence of RXC is not monitored.
+Frames with a bad FCS, a receive error or fewer than 64 bytes are counted in
+RX_FRAMES_BAD, and frames dropped for lack of room in the device in
+RX_FRAMES_DROPPED (section 5.2). The in-band status that the PHY sends between
+frames is ignored. RXC is monitored, and while it is missing the receive
+domain is held in reset (specification, section 11.3).
 
 3. Packets
 ==========
@@ -405,12 +406,16 @@ Address        Name               Access  Reset          Fields
 0x0003         CONTROL            RW      0x00000001     [0] imaging enable, [1] internal trigger
 0x0004         PING_PERIOD        RW      12800          [31:0] internal trigger period in delivered frames
 0x0005         RANGE_SAMPLES      RW      4096           [15:0] outputs sent per ping
+0x0006         RESET              WO      -              write 1 to reset one domain alone, section 5.3
 0x0008         STATUS             RO      -              section 5.3
 0x0009         LOSS_CAUSE         RW1C    0              section 5.3
 0x000A         LOSS_COUNT         RO      0              loss events reported
 0x000B         PACKETS_SENT       RO      0              frames fully sent
 0x000C         PACKETS_DROPPED    RO      0              packets dropped (section 3.4)
 0x000D         PING_COUNT         RO      0              pings started, empty pings included
+0x000E         RX_FRAMES_BAD      RO      0              frames received with a bad FCS, a receive error
+                                                         or fewer than 64 bytes
+0x000F         RX_FRAMES_DROPPED  RO      0              frames dropped because their ring was full
 0x0010-0x0014  LANE_DELAY         RW      0              [6:0] input delay taps of lanes 0 to 4
 0x0015         LINK_PHASE         RW      0              [7:0] link PLL phase steps
 0x0020         SOURCE_MAC_HIGH    RW      0x00000200     [15:0] MAC bytes 0 and 1, byte 0 in [15:8]
@@ -427,7 +432,7 @@ Address        Name               Access  Reset          Fields
 
 LANE_DELAY and LINK_PHASE are stored and read back, but in this release they
 reach neither the delay cells nor the link PLL. A write to a read-only shell
-register has no effect and answers status 1.
+register has no effect and answers status 1. A read of RESET returns 0.
 
 Each TRIM word holds one part of the complex trim of the specification,
 section 4.2, as an 18-bit two's complement value in bits [17:0]. A read
@@ -446,14 +451,34 @@ Bit  Name                     Meaning
 0    link locked              all five lanes locked, link PLL locked and link clock present
 1    link PLL locked          lock output of the link PLL
 2    link clock present       an edge of ``clk_link`` seen within the last 1 us
-3    commit pending           a copy of BANK_CONTROL bit 1, see below
+3    commit pending           BANK_CONTROL bit 1, the state that the beam core uses
+4    Ethernet PLL locked      lock output of the Ethernet and SDRAM PLL
+5    RXC present              an edge of RXC divided by 8 seen within the last 512 cycles
+6    SDRAM ready              SDRAM side out of reset and initialized, 0 in this release
 ===  =======================  ====================================================================
 
-STATUS bit 3 is kept in the shell. It is set when a commit write is answered
-with status 0, and cleared when the first record formed by the other bank
-leaves the core, which is about 1,100 cycles after the swap. It therefore
-stays set for that time after the swap, and a commit written within that time
-is not shown. BANK_CONTROL bit 1 is the state that the core uses.
+STATUS bit 3 is taken from the beam core, so it is set in the cycle after the
+commit write is accepted and cleared in the cycle of the swap.
+
+The bits of RESET are listed below. Writing 1 to a bit resets that domain
+alone, and writing 0 has no effect. Several bits may be written at once.
+
+===  ==============  ================================================================
+Bit  Domain          Reply of the request that writes it
+===  ==============  ================================================================
+0    ``clk_proc``    none, the request ends with the reset
+1    ``clk_link``    normal
+2    ``clk_eth_tx``  sent after the reset ends
+3    ``clk_eth_rx``  normal
+4    ``clk_sdram``   normal
+===  ==============  ================================================================
+
+The write is answered 16 cycles after it, so the output buffer already holds
+the reply port when bit 2 is set. A request that sets bit 0 gets no reply and
+its stored reply is cleared, so a retry is executed again and resets
+``clk_proc`` once more. The host must therefore confirm a processing reset from
+PING_COUNT or LOSS_CAUSE rather than by retrying. The pulse length and the
+outcome of each reset are given in the specification, section 11.3.
 
 LOSS_CAUSE holds one sticky bit per loss event of the specification, section
 3.3, listed below. Writing 1 to a bit clears it.
@@ -689,6 +714,7 @@ request in the first cycle after        executed normally, trim requests wait fo
 ``rst_proc``                            rewrite
 ``rst_eth_tx`` with a reply queued      the reply is lost, a retry gets the stored reply and is not
                                         executed again
+request arriving during ``rst_eth_tx``  executed, and its reply is sent after the reset
 request in the first cycle after        executed and answered normally
 ``rst_eth_tx``
 ``rst_eth_rx`` with a request arriving  the request is lost without effect
@@ -696,6 +722,10 @@ request in the first cycle after        executed and answered normally
                                         others are lost without effect
 request in the first cycle after        executed and answered normally
 ``rst_eth_rx``
+``rst_link`` or ``rst_sdram``           requests are executed and answered normally, also in the
+                                        first cycle after release
+RESET write                             the operations before it and, unless bit 0 is set, after
+                                        it are executed in order, see section 5.3
 ======================================  ==============================================================
 
 7. Parts Not Built
@@ -707,8 +737,8 @@ what is seen instead.
 =================================  ====================================================================
 Part                               Seen in this release
 =================================  ====================================================================
-Receive counter registers          bad and dropped frames counted, no register address
-SDRAM controller, capture, replay  SDRAM pins idle, SDRAM registers answer status 2
+SDRAM controller, capture, replay  SDRAM pins idle, SDRAM registers answer status 2, STATUS bit 6
+                                   reads 0, RESET bit 4 resets an empty domain
 Readout and host write             none
 Readout buffer share               beam and ping status packets, register replies and ARP and echo
                                    answers only

@@ -220,12 +220,15 @@ Kind             Frames
 ===============  ========================================================================
 
 Every entry may set ``fcs_bad``, and every entry but a repeat may set
-``from_mac`` and ``from_ip``. The model builds
+``from_mac`` and ``from_ip``. An entry of one frame may set ``release`` to a
+domain (``proc``, ``link``, ``eth_tx``, ``eth_rx`` or ``sdram``). Once due, the
+frame then waits for the next release of that domain's reset and starts on the
+RXC byte that follows it. The model builds
 the frames with the device addresses that earlier writes of the case have set.
 ``host_frames.bin`` holds them back to back from destination MAC to FCS, and
 ``plan.txt`` holds one line per frame:
 
-``host <at_frame> <length> <after> <answer due>``
+``host <at_frame> <length> <after> <answer due> [release <domain>]``
 
 where ``after`` is the index of the earlier frame whose answer must be seen
 first (-1 for none) and ``answer due`` is 1 when the image must answer this
@@ -235,6 +238,17 @@ receive pins in RGMII-RXID timing at the ``phy_rx`` clock offset, with at least
 12 idle bytes between frames, and logs each in ``host.bin``. A frame that
 waits longer than 1,500 us for its answer (``--answer-timeout-us``) is an
 error of the testbench, and it is then sent anyway.
+
+The testbench reads the five domain resets through the public signals of
+``tb/top/probes.vlt`` and logs every change in ``resets.txt`` (time in ps,
+domain, new value). For a frame with ``release``, it records the RXC edge at
+which the reset was seen released and requires the first byte of the frame
+on the pins at the next edge. For ``rst_eth_rx``, which changes on RXC edges
+only, that is the first edge at which the receive logic is out of reset, so
+the frame is sampled in its first cycle. For the other domains the frame
+starts within one RXC byte of the release. A frame that misses that byte, or
+a release that never comes, is an error. A ``rxc_stop`` event stops RXC low
+for its time between two host frames, from the first gap after its frame.
 
 7.2 Checker
 -----------
@@ -287,6 +301,17 @@ packet, which the checker reports as ``flagged at range -``. The empty ping
 itself must send exactly one ping status packet and no beam packet. A ping is
 open, and not checked, when the run ends less than 1 ms after its last frame.
 
+Each reset in ``resets.txt`` after power-up must have a cause in the case,
+and each cause its reset: a ``pll_unlock`` event resets its domain (``eth``
+resets ``clk_eth_tx`` and ``clk_sdram``), a ``clock_stop`` resets ``clk_link``,
+a ``rxc_stop`` resets ``clk_eth_rx``, each within 20 us of its frame, and a
+RESET write resets exactly the domains of its bits within 4 us of the end of
+its request, for 0.86 to 0.93 us. The log is required when a case sends a
+RESET write or stops RXC, and it is checked whenever it is present. A RESET
+write to ``clk_link`` is treated as a link PLL unlock for its length, and a
+RESET write to ``clk_proc`` or ``clk_eth_tx`` as a PLL unlock of that domain
+with the times of the log.
+
 A ``pll_unlock`` event of the ``proc`` or ``eth`` domain resets ``clk_proc``
 or ``clk_eth_tx`` alone. The checker then requires ping numbers (after a
 ``clk_proc`` reset), packet sequence numbers and the IP identification to
@@ -309,6 +334,26 @@ answer that no host frame asked for fails the run. While a case sends host
 frames, the IP identification must count every IPv4 frame sent, beam and ping
 status packets, register replies and echo replies together, and the sequence
 number only the beam and ping status packets.
+
+Across domain resets the checker applies the rules of the Interface
+Specification, section 6.7. A request that resets ``clk_proc`` must get no
+reply, and every register but the tables then takes its reset value in the
+model, with the stored reply cleared. A request whose reply has not left when
+``clk_proc``, ``clk_eth_tx`` or ``clk_eth_rx`` is reset, a frame on the wire
+when ``clk_eth_rx`` is reset, and a request ending in a ``clk_proc`` reset or
+0.25 us after it may go unanswered. It then has no effect in the model,
+except for a ``clk_eth_tx`` reset, after which it counts as executed. Every
+other request must be answered. Replies are matched to requests by client
+port, session and sequence, and a reply that overtakes an earlier one fails
+the run.
+
+Three reads are predicted in part. RX_FRAMES_BAD must lie between the number
+of bad-FCS frames that ended 2 us before the request and the number that
+ended before its reply, counted from the last ``clk_proc`` or ``clk_eth_rx``
+reset. RX_FRAMES_DROPPED must read 0 before the first such reset. STATUS bit 3
+must equal the commit-pending state of the model outside a swap window, and
+bits 6 to 4 must read 011 in a case without an Ethernet PLL unlock or an RXC
+stop.
 
 The checker follows the register writes into the beam packets. Every ping is
 formed with the bank and the tables in force at its start, and its packets
@@ -377,6 +422,16 @@ Case                   Content
                        swap back after one weight of bank 0 is changed
 ``arp_ping``           ARP and echo requests from two clients during imaging, with those for
                        another address or with a bad FCS ignored
+``reset_eth_rx``       ``clk_eth_rx`` reset by a RESET write and by a 20 us RXC stop, with a
+                       register request and an echo request in the first RXC cycle after
+                       each release, and RX_FRAMES_BAD read before and after the resets
+``reset_proc_``        ``clk_proc`` reset by a RESET write in mid-ping, with no reply, a
+``register``           written LANE_DELAY read back as 0 and a request at the release
+``reset_link_``        ``clk_sdram`` and then ``clk_link`` reset by RESET writes, with a
+``register``           request at each release and the ping in progress flagged
+``reset_eth_tx_``      ``clk_eth_tx`` reset by a RESET write whose reply leaves after it,
+``register``           a request at the release, and a request sent at an Ethernet PLL
+                       unlock
 =====================  =======================================================================
 
 8. Limits
@@ -388,14 +443,18 @@ or a run that leaves its scope, as listed below.
 ==========================================  ==============================================
 Not covered                                 Checker
 ==========================================  ==============================================
-Host traffic in a run with a ``clk_proc``   the run is refused
-or ``clk_eth_tx`` reset
+ARP or echo request lost to a domain        the run fails, only register requests may go
+reset                                       unanswered
+A request lost to a reset while it writes   the write is taken as not done, except after a
+                                            ``clk_eth_tx`` reset
+A ``clk_proc`` reset with bank 1 active or  the run fails
+a commit pending
 Trim writes other than the reset values     the run fails, trims are taken at reset
 ``CONTROL`` writes other than the reset     the run fails, imaging stays enabled with the
 value                                       external trigger
 ``RANGE_SAMPLES`` raised again in a ping    the ping is ambiguous
-A ``clk_eth_rx`` reset alone                not driven by the testbench
 A link outage of 64 frame times after a     no case has one, the conditioning and Ethernet
 trigger (specification, section 5.2)        unit testbenches cover it
-Receive counters                            not checked, no register address
+RX_FRAMES_DROPPED after a ``clk_proc`` or   taken from the reply
+``clk_eth_rx`` reset
 ==========================================  ==============================================

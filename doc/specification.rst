@@ -658,8 +658,8 @@ answered with status 0, and it resets to 30,001 with ``rst_proc``.
 
 The receive path counts frames with a bad FCS, a receive error or fewer than
 64 bytes, and frames dropped for lack of room in the request or answer ring.
-The counters cross to ``clk_proc`` but have no register address in this
-release.
+The counters cross to ``clk_proc`` and are read as RX_FRAMES_BAD and
+RX_FRAMES_DROPPED (Interface Specification, section 5.2).
 
 11. Clocks and Resets
 =====================
@@ -708,11 +708,18 @@ From               To              Content                  Method              
                                    clock divided by 8       74-cycle timeout
 link PLL lock      ``clk_proc``    lock                     two-stage synchronizer          ``link_rx``,
                                                                                             ``register_file``
-Ethernet PLL lock  ``clk_proc``    lock                     two-stage synchronizer          ``shell``
+Ethernet PLL lock  ``clk_proc``    lock                     two-stage synchronizer          ``shell``,
+                                                                                            ``register_file``
+``clk_eth_rx``     ``clk_proc``    RXC beat, RXC divided    three-stage synchronizer,       ``clock_reset``
+                                   by 8                     512-cycle timeout
 ``clk_proc``       ``clk_link``    link clock missing       asynchronous reset assertion,   ``clock_reset``
                                                             synchronous release
-PLL locks          every domain    domain reset             asynchronous assertion,         ``clock_reset``,
-                                                            two-stage synchronous release   ``shell``
+``clk_proc``       ``clk_eth_rx``  RXC missing              asynchronous reset assertion,   ``clock_reset``
+                                                            synchronous release
+``clk_proc``       every domain    RESET register bit       64-cycle registered pulse,      ``clock_reset``
+                                                            asynchronous assertion
+PLL locks          every domain    domain reset             asynchronous assertion,         ``clock_reset``
+                                                            two-stage synchronous release
 ``clk_proc``       ``clk_eth_tx``  packet records           dual-clock slot memory,         ``output_buffer``
                                                             16 x 512 x 16 bits, owned
                                                             through the queue
@@ -764,55 +771,64 @@ From              To                Content                                     
 
 Each domain has its own active-high reset (``rst_proc``, ``rst_link`` and so
 on). It is asserted asynchronously, released by a two-stage synchronizer in
-its own domain, and used by the logic as a synchronous reset. The reset
-sources are listed below.
+its own domain, and used by the logic as a synchronous reset. Every domain can
+be reset alone, by its own supervision or by its bit of the RESET register
+(Interface Specification, section 5.3). The reset sources are listed below.
 
-==============  ==============================================================================
-Reset           Asserted while
-==============  ==============================================================================
-rst_proc        the processing PLL is unlocked, at power-up included
-rst_link        the link PLL is unlocked or the link clock is missing (section 3.3)
-rst_eth_tx      the Ethernet and SDRAM PLL is unlocked
-rst_eth_rx      the Ethernet and SDRAM PLL is unlocked, released by RXC
-rst_sdram       the Ethernet and SDRAM PLL is unlocked
-==============  ==============================================================================
+==============  ====================================================================  ==========
+Reset           Asserted while                                                        RESET bit
+==============  ====================================================================  ==========
+rst_proc        the processing PLL is unlocked, at power-up included                  0
+rst_link        the link PLL is unlocked or the link clock is missing (section 3.3)   1
+rst_eth_tx      the Ethernet and SDRAM PLL is unlocked                                2
+rst_eth_rx      RXC is missing                                                        3
+rst_sdram       the Ethernet and SDRAM PLL is unlocked                                4
+==============  ====================================================================  ==========
 
-No register bit resets a domain in this release. ``rst_eth_tx``,
-``rst_eth_rx`` and ``rst_sdram`` come from the same PLL lock, so they are
-always asserted together. The lock is synchronized into ``clk_eth_rx`` by
-RXC itself, so the release of ``rst_eth_rx`` waits for RXC to run. RXC
-presence is not monitored, and a PHY that stops RXC leaves the receive domain
-as it was without a reset.
+A RESET write holds each domain whose bit is 1 in reset for 64 cycles of
+``clk_proc`` (868 ns), counted from the cycle after the write. Release then
+takes two cycles of the domain clock, so the assertion lasts 0.87 to 0.93 us.
+The stretch counters have no reset, because bit 0 resets ``clk_proc`` itself.
+
+RXC is divided by 8 in its own domain and the beat is sampled in
+``clk_proc``. RXC is missing when the beat has not changed for 512 cycles
+(6.9 us), which is longer than a beat period at the 2.5 MHz RXC of 10 Mb/s.
+It counts as missing from power-up until the first beat is seen. The reset
+synchronizer of ``clk_eth_rx`` is clocked by RXC, so the release of
+``rst_eth_rx`` also waits for RXC to run. The PHY reset timer is restarted by
+the Ethernet PLL lock only, so a RESET write to ``clk_eth_tx`` leaves the PHY
+link up.
 
 A reset on either side of a clock crossing resets both sides through a reset
 handshake. Each side clears its crossing state only while the other side is
 known to hold. Both ports stay not ready until both sides are out of reset, so
 no transfer is accepted and no stale entry survives. The outcome of each reset
-alone is listed below as built.
+alone is listed below as built. The outcome is the same whichever source
+asserts the reset.
 
 ==============  ================================================================================
 Reset           Outcome
 ==============  ================================================================================
 rst_link        The link FIFO is emptied and a frame being read is completed with zero words
                 (section 9.1). A loss event reports clock missing or link PLL unlocked, and
-                then FIFO overflow or reset. The ping in progress is flagged. The lanes hunt
-                again after release, and the next ping with 65 clean frames is sent with no
-                register write.
+                then FIFO overflow or reset. A RESET write reports FIFO overflow or reset
+                only. The ping in progress is flagged. The lanes hunt again after release,
+                and the next ping with 65 clean frames is sent with no register write.
 rst_eth_tx      The frame on the wire ends with an error symbol. Queued packets are dropped and
                 counted in PACKETS_DROPPED, and the next packet queued carries flag bit 2.
                 Packet sequence numbers and the IP identification restart at 0. A register
                 reply queued or on the wire is lost, but the stored reply is kept, so a retry
-                gets it without a second execution. ARP and echo answers not yet sent are
-                lost. ``phy_reset_n`` is driven low again for 16.8 ms, so the PHY restarts
-                its link.
+                gets it without a second execution. A reply ready while ``rst_eth_tx`` holds
+                waits and is sent after it. ARP and echo answers not yet sent are lost.
+                ``phy_reset_n`` is driven low again for 16.8 ms only after a PLL unlock.
 rst_eth_rx      A frame being received is lost. The requests and answers waiting in their rings
                 are lost, except a request that register access has started and an answer
                 that the transmitter has started, which are completed.
                 The receive counters restart at 0. The receive path keeps its copy of the
                 MAC, IP and register port.
-rst_sdram       No effect in this release, because the SDRAM controller is not built. The
-                outcome to build is given in the SDRAM Capture and Replay specification,
-                section 5.2.
+rst_sdram       No effect in this release apart from the reset itself, because the SDRAM
+                controller is not built. The outcome to build is given in the SDRAM Capture
+                and Replay specification, section 5.2.
 rst_proc        Every register except the weight, gain and zone-edge tables takes its reset
                 value, so bank 0 becomes active and a pending commit is cleared. The trim store
                 is rewritten and no frame is taken for 512 cycles. Ping timing restarts with
@@ -824,3 +840,34 @@ rst_proc        Every register except the weight, gain and zone-edge tables take
                 reset. ``fe_trigger`` and the status outputs are low while ``rst_proc`` is
                 asserted.
 ==============  ================================================================================
+
+The ports of every crossing are listed below with what holds them during a
+reset of either side and what happens to a transfer offered in the first
+cycle after release. Every port was read in the RTL against this rule, and
+none accepts a transfer while the logic behind it is in reset. A port on the
+side that stays out of reset may accept for up to three of its cycles before
+the hold of the other side is seen. Such an entry is cleared with the rest
+and is never delivered.
+
+======================================  ==============================  =====================================
+Port (module)                           Held by                         First cycle after release
+======================================  ==============================  =====================================
+link FIFO, write and read               ``wr_hold``, ``rd_hold`` of     not ready until the handshake ends,
+(``link_rx``)                           the reset handshake             a frame being read ends with zeros
+link events (``link_rx``)               handshake ``src_hold``,         not ready, ``dst_valid`` low while
+                                        ``dst_hold``                    ``rst_proc``
+request ring, write (``frame_ring``)    ``wr_writable`` and commit      a frame starting then is kept, a
+                                        only out of ``wr_hold``         commit in the hold is refused
+request ring, read (``frame_ring``)     ``rd_hold``, reader             no record until the handshake ends,
+                                        acknowledges between records    a started record is finished
+answer ring (``frame_ring``)            as the request ring             as the request ring
+receive counters (``eth_receive``)      handshake, source cleared       repeated, so the next copy is taken
+MAC, IP, register port                  handshake, repeated             taken between frames once held
+(``eth_receive``)                                                       ends
+packet queue and slots                  ``proc_hold``, ``eth_hold``     push refused and queue empty until
+(``output_buffer``)                                                     the handshake ends
+register replies                        ``reply_ready`` low while       a reply waits in register access
+(``output_buffer``)                     ``proc_hold``                   and is sent after the hold
+network settings                        handshake, repeated             taken between frames once held
+(``output_buffer``)                                                     ends
+======================================  ==============================  =====================================

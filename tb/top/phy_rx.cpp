@@ -189,9 +189,13 @@ void PhyReceive::watch_resets(Time now) {
     // The first byte of a frame started by a release is on the pins at the
     // first edge after it, so the logic of that domain samples it in its
     // first cycle out of reset
-    if (first_byte_edge_ >= 0 && rising_edges_ == first_byte_edge_) {
+    if (first_byte_edge_ >= 0) {
         int domain = first_byte_domain_;
-        if (reset_seen_[domain])
+        if (rising_edges_ != first_byte_edge_)
+            tb_error(now, "host: first byte of frame %zu at RXC edge %lld, expected at edge %lld",
+                     next_item_ - 1, static_cast<long long>(rising_edges_),
+                     static_cast<long long>(first_byte_edge_));
+        else if (reset_seen_[domain])
             tb_error(now, "host: rst_%s asserted again at the first byte of host frame %zu",
                      kDomainNames[domain], next_item_ - 1);
         else if (domain == kDomainEthRx && release_edge_[domain] != first_byte_edge_ - 1)
