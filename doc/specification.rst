@@ -614,6 +614,7 @@ beam_desc               out   48     descriptor of the sample, bank bit inserted
 layout_records          out   10     records per sample and type (``BEAMS``)
 layout_samples          out   4      range samples per packet (``K``)
 layout_types            out   2      number of record types in use (1)
+commit_pending          out   1      a bank commit waits for the next ping start (BANK_CONTROL bit 1)
 ======================  ====  =====  =================================================================
 
 The packet builder requires at least 2 records per sample and at most 512

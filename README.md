@@ -135,14 +135,14 @@ Open: see the known issues.
    frames only (the unit testbenches cover it).
 8. Split-aperture bearing is not started.
 9. A processing reset does not restore the weight, gain and zone tables to
-   their generated values. STATUS bit 3 (commit pending) is rebuilt in the
-   register file from acknowledges and clears about 1,360 cycles after the
-   real swap.
-10. `rst_eth_tx`, `rst_eth_rx` and `rst_sdram` all follow the Ethernet PLL
-   lock, so they cannot be reset alone in hardware, no register bit resets a
-   domain, and RXC presence is not monitored.
-11. The receive counters (bad FCS, dropped frames) have no register address.
-    Readout's share of the output buffer is not built.
+   their generated values.
+10. A RESET write of bit 0 gets no reply and clears the stored reply, so a
+    host that retries it resets `clk_proc` again. The first-cycle request of
+    the reset cases is exact for `clk_eth_rx` only. For the other domains it
+    reaches their ports some cycles later, and their own crossing ports are
+    exercised by the imaging traffic around the release.
+11. Readout's share of the output buffer is not built. STATUS bit 6 (SDRAM
+    ready) is tied to 0 until the SDRAM store drives it.
 12. The register-access ordering and repeat rules were not model-checked
     before their RTL was written. They are covered by the receive unit
     testbench and the top-level register cases only.
@@ -154,8 +154,10 @@ Open: see the known issues.
     identical outputs; the four-state Icarus run covers one clean ping.
 15. The top-level checker's time allowances (1 ms for answers, -1 to +3
     frames for output decisions, +4 frames for bank swaps, bounded reset
-    windows) are its own. Trim and CONTROL writes are not modelled, and host
-    traffic combined with a processing or Ethernet reset is refused.
+    windows, 2 us for the receive counters) are its own. Trim and CONTROL
+    writes are not modelled. Across a domain reset a register request may go
+    unanswered, and then its writes are not followed, and ARP and echo
+    requests must not meet a reset.
 16. Lane skew is tested up to 287 bits, not the full half frame of 575. The
     long drift runs move only the link clock.
 17. The release verification runs (coverage, four-state, netlist smoke test,
