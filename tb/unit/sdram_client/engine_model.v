@@ -1,0 +1,207 @@
+// =============================================================================
+// engine_model.v : job engine and controller stand-ins for the client bench
+// =============================================================================
+
+`timescale 1ps / 1ps
+
+// Runs the jobs of the command FIFO on an array of 16,384 words and answers
+// through the return FIFO. Reads can be slowed to one word per `period`
+// cycles. Requests never reach the controller port.
+module sdram_engine (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        initialized,
+    input  wire        command_valid,
+    output wire        command_ready,
+    input  wire [33:0] command_data,
+    input  wire        command_hold,
+    output wire        reply_valid,
+    input  wire        reply_ready,
+    output wire [33:0] reply_data,
+    input  wire [9:0]  reply_free,
+    input  wire        reply_hold,
+    output wire        request_valid,
+    input  wire        request_ready,
+    output wire        request_write,
+    output wire [23:0] request_address,
+    output wire [31:0] request_wdata,
+    input  wire        return_valid,
+    output wire        return_ready,
+    input  wire [31:0] return_data
+);
+
+    reg [31:0] memory [0:16383];
+    integer    period = 1;
+    integer    errors = 0;
+
+    reg        running = 1'b0;
+    reg [2:0]  job;
+    reg [23:0] address;
+    reg [31:0] words_left;
+    reg [23:0] start_address;
+    integer    wait_count = 0;
+
+    reg [33:0] queue [0:7];
+    integer    queue_head = 0;
+    integer    queue_count = 0;
+
+    // The model's own state changes at once, its outputs only in the
+    // nonblocking region, so the FIFOs sample them as they were before the
+    // edge.
+    reg        ready_out = 1'b0;
+    reg        valid_out = 1'b0;
+    reg [33:0] data_out  = 34'd0;
+
+    integer i;
+    initial for (i = 0; i < 16384; i = i + 1) memory[i] = 32'd0;
+
+    wire holding = rst | command_hold | reply_hold | ~initialized;
+
+    assign command_ready   = ~holding & ready_out;
+    assign reply_valid     = ~holding & valid_out;
+    assign reply_data      = data_out;
+    assign request_valid   = 1'b0;
+    assign request_write   = 1'b0;
+    assign request_address = 24'd0;
+    assign request_wdata   = 32'd0;
+    assign return_ready    = 1'b1;
+
+    wire unused = &{request_ready, return_valid, return_data, 1'b0};
+
+    task push_reply;
+        input [33:0] message;
+        begin
+            queue[(queue_head + queue_count) % 8] = message;
+            queue_count = queue_count + 1;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (holding) begin
+            running     = 1'b0;
+            queue_count = 0;
+        end else begin
+            if (reply_valid && reply_ready) begin
+                queue_head  = (queue_head + 1) % 8;
+                queue_count = queue_count - 1;
+            end
+
+            if (command_valid && command_ready) begin
+                case (command_data[33:32])
+                    2'b01: begin
+                        if (running) begin
+                            $display("ENGINE ERROR start address while running");
+                            errors = errors + 1;
+                        end
+                        start_address = command_data[23:0];
+                    end
+                    2'b10: begin
+                        if (running) begin
+                            $display("ENGINE ERROR start while running");
+                            errors = errors + 1;
+                        end
+                        running    = 1'b1;
+                        job        = command_data[31:29];
+                        address    = start_address;
+                        words_left = command_data[16:0] * 130;
+                        wait_count = 0;
+                    end
+                    2'b11:
+                        if (running) begin
+                            running = 1'b0;
+                            push_reply({2'b01, 32'd3});
+                        end
+                    default: begin
+                        if (!running || !(job == 3'd1 || job == 3'd4)) begin
+                            $display("ENGINE ERROR word outside a write job");
+                            errors = errors + 1;
+                        end else begin
+                            memory[address[13:0]] = command_data[31:0];
+                            address    = address + 24'd1;
+                            words_left = words_left - 1;
+                            if (words_left == 0) begin
+                                running = 1'b0;
+                                push_reply({2'b01, 32'd2});
+                            end
+                        end
+                    end
+                endcase
+            end
+
+            if (running && (job == 3'd2 || job == 3'd3) && queue_count < 2 && reply_free > 10'd8) begin
+                wait_count = wait_count + 1;
+                if (wait_count >= period) begin
+                    wait_count = 0;
+                    push_reply({2'b00, memory[address[13:0]]});
+                    address    = address + 24'd1;
+                    words_left = words_left - 1;
+                    if (words_left == 0) begin
+                        running = 1'b0;
+                        push_reply({2'b01, 32'd2});
+                    end
+                end
+            end
+        end
+
+        ready_out <= queue_count < 3;
+        valid_out <= queue_count > 0;
+        data_out  <= queue[queue_head];
+    end
+
+endmodule
+
+module sdram_controller #(
+    parameter SDRAM_CAS_LATENCY = 3
+) (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        request_valid,
+    output wire        request_ready,
+    input  wire        request_write,
+    input  wire [23:0] request_address,
+    input  wire [31:0] request_wdata,
+    output wire        return_valid,
+    input  wire        return_ready,
+    output wire [31:0] return_data,
+    output reg         initialized,
+    inout  wire [31:0] sdram_dq,
+    output wire [3:0]  sdram_dqm,
+    output wire [12:0] sdram_a,
+    output wire [1:0]  sdram_ba,
+    output wire        sdram_cs_n,
+    output wire        sdram_ras_n,
+    output wire        sdram_cas_n,
+    output wire        sdram_we_n,
+    output wire        sdram_cke
+);
+
+    integer count = 0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            count       <= 0;
+            initialized <= 1'b0;
+        end else if (count < 200) begin
+            count <= count + 1;
+        end else begin
+            initialized <= 1'b1;
+        end
+    end
+
+    assign request_ready = 1'b0;
+    assign return_valid  = 1'b0;
+    assign return_data   = 32'd0;
+    assign sdram_dq      = 32'bz;
+    assign sdram_dqm     = 4'hF;
+    assign sdram_a       = 13'd0;
+    assign sdram_ba      = 2'd0;
+    assign sdram_cs_n    = 1'b1;
+    assign sdram_ras_n   = 1'b1;
+    assign sdram_cas_n   = 1'b1;
+    assign sdram_we_n    = 1'b1;
+    assign sdram_cke     = 1'b0;
+
+    wire unused = &{request_valid, request_write, request_address, request_wdata,
+                    return_ready, SDRAM_CAS_LATENCY[0], 1'b0};
+
+endmodule
