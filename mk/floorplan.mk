@@ -7,7 +7,7 @@ REGIONS            := constraints/regions.txt
 SHELL_LOCK         := constraints/shell_lock.tsv
 
 # flow.mk is read after this file, so the sources are listed here
-FLOORPLAN_SHELL    := $(foreach area,common link cond ping eth top,$(wildcard rtl/$(area)/*.v))
+FLOORPLAN_SHELL    := $(foreach area,common link cond ping eth sdram top,$(wildcard rtl/$(area)/*.v))
 FLOORPLAN_CORE     := $(wildcard rtl/common/*.v rtl/core/*.v)
 FLOORPLAN_MEM      := $(wildcard rtl/mem/*.hex)
 FLOORPLAN_VARIANTS := $(if $(filter command line,$(origin BEAMS)),$(BEAMS),128 256)

@@ -32,6 +32,15 @@ module register_file (
     input  wire        trim_ack,
     input  wire [31:0] trim_rdata,
 
+    // SDRAM window
+    output reg         sdram_write,
+    output reg         sdram_read,
+    output reg  [3:0]  sdram_addr,
+    output reg  [31:0] sdram_wdata,
+    input  wire        sdram_ack,
+    input  wire [1:0]  sdram_status,
+    input  wire [31:0] sdram_rdata,
+
     // configuration
     output wire        imaging_enable,
     output wire        internal_trigger,
@@ -107,6 +116,8 @@ module register_file (
     wire in_trim = bus_addr[15:9] == 7'b0000010;
 
     wire in_lane_delay = bus_addr >= 16'h0010 && bus_addr <= 16'h0014;
+
+    wire in_sdram = bus_addr[15:4] == 12'h003;
 
     reg local_known;
     reg local_writable;
@@ -290,6 +301,7 @@ module register_file (
     localparam [1:0] STATE_IDLE      = 2'd0;
     localparam [1:0] STATE_WAIT_CORE = 2'd1;
     localparam [1:0] STATE_WAIT_TRIM = 2'd2;
+    localparam [1:0] STATE_WAIT_SDRAM = 2'd3;
 
     reg [1:0] state;
     reg       write_pending;
@@ -308,6 +320,10 @@ module register_file (
             trim_read     <= 1'b0;
             trim_addr     <= 9'd0;
             trim_wdata    <= 32'd0;
+            sdram_write   <= 1'b0;
+            sdram_read    <= 1'b0;
+            sdram_addr    <= 4'd0;
+            sdram_wdata   <= 32'd0;
             commit_write  <= 1'b0;
             write_pending <= 1'b0;
         end else begin
@@ -316,6 +332,8 @@ module register_file (
             core_read  <= 1'b0;
             trim_write <= 1'b0;
             trim_read  <= 1'b0;
+            sdram_write <= 1'b0;
+            sdram_read  <= 1'b0;
 
             case (state)
                 STATE_IDLE:
@@ -335,6 +353,12 @@ module register_file (
                             trim_addr  <= bus_addr[8:0];
                             trim_wdata <= bus_wdata;
                             state      <= STATE_WAIT_TRIM;
+                        end else if (in_sdram) begin
+                            sdram_write <= bus_write;
+                            sdram_read  <= bus_read;
+                            sdram_addr  <= bus_addr[3:0];
+                            sdram_wdata <= bus_wdata;
+                            state       <= STATE_WAIT_SDRAM;
                         end else begin
                             bus_ack    <= 1'b1;
                             bus_rdata  <= bus_write ? bus_wdata : local_rdata;
@@ -358,6 +382,14 @@ module register_file (
                         bus_ack    <= 1'b1;
                         bus_status <= STATUS_DONE;
                         bus_rdata  <= write_pending ? trim_wdata : trim_rdata;
+                        state      <= STATE_IDLE;
+                    end
+
+                STATE_WAIT_SDRAM:
+                    if (sdram_ack) begin
+                        bus_ack    <= 1'b1;
+                        bus_status <= sdram_status;
+                        bus_rdata  <= write_pending ? sdram_wdata : sdram_rdata;
                         state      <= STATE_IDLE;
                     end
 

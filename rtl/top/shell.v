@@ -83,12 +83,8 @@ module shell (
     wire rst_link;
     wire rst_eth_tx;
     wire link_clock_present;
-
-    // SDRAM controller not built
-    /* verilator lint_off UNUSEDSIGNAL */
     wire clk_sdram;
     wire rst_sdram;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     clock_reset u_clock_reset (
         .osc_24m            (osc_24m),
@@ -154,10 +150,10 @@ module shell (
     // Front-end link receiver
     // -------------------------------------------------------------------------
 
-    wire        frame_valid;
-    wire        frame_ready;
-    wire [31:0] frame_data;
-    wire        frame_last;
+    wire        link_valid;
+    wire        link_ready;
+    wire [31:0] link_data;
+    wire        link_last;
     wire        link_locked;
     wire        link_loss_event;
     wire [5:0]  link_loss_cause;
@@ -172,16 +168,104 @@ module shell (
         .lane_bits          (lane_bits),
         .clk_proc           (clk_proc),
         .rst_proc           (rst_proc),
-        .frame_valid        (frame_valid),
-        .frame_ready        (frame_ready),
-        .frame_data         (frame_data),
-        .frame_last         (frame_last),
+        .frame_valid        (link_valid),
+        .frame_ready        (link_ready),
+        .frame_data         (link_data),
+        .frame_last         (link_last),
         .link_locked        (link_locked),
         .loss_event         (link_loss_event),
         .loss_cause         (link_loss_cause),
         .fe_status          (fe_status),
         .link_pll_locked    (link_pll_locked),
         .link_clock_present (link_clock_present)
+    );
+
+    // -------------------------------------------------------------------------
+    // SDRAM capture and replay
+    // -------------------------------------------------------------------------
+
+    wire        frame_valid;
+    wire        frame_ready;
+    wire [31:0] frame_data;
+    wire        frame_last;
+    wire        frame_loss_event;
+    wire [5:0]  frame_loss_cause;
+
+    wire        sdram_write;
+    wire        sdram_read;
+    wire [3:0]  sdram_addr;
+    wire [31:0] sdram_wdata;
+    wire        sdram_ack;
+    wire [1:0]  sdram_status;
+    wire [31:0] sdram_rdata;
+
+    // readout and host write, open until the Ethernet side takes them
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] readout_port;
+    wire        readout_valid;
+    wire [31:0] readout_data;
+    wire        readout_last;
+    wire        hostwrite_busy;
+    wire [9:0]  hostwrite_address;
+    wire        hostwrite_release;
+    wire [10:0] hostwrite_length;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        readout_ready;
+    wire        hostwrite_available;
+    wire [9:0]  hostwrite_base;
+    wire [31:0] hostwrite_data;
+
+    // STATUS bit 6
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        sdram_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    sdram_store u_sdram_store (
+        .clk_proc            (clk_proc),
+        .rst_proc            (rst_proc),
+        .clk_sdram           (clk_sdram),
+        .rst_sdram           (rst_sdram),
+        .link_valid          (link_valid),
+        .link_ready          (link_ready),
+        .link_data           (link_data),
+        .link_last           (link_last),
+        .link_loss_event     (link_loss_event),
+        .link_loss_cause     (link_loss_cause),
+        .frame_valid         (frame_valid),
+        .frame_ready         (frame_ready),
+        .frame_data          (frame_data),
+        .frame_last          (frame_last),
+        .loss_event          (frame_loss_event),
+        .loss_cause          (frame_loss_cause),
+        .sdram_write         (sdram_write),
+        .sdram_read          (sdram_read),
+        .sdram_addr          (sdram_addr),
+        .sdram_wdata         (sdram_wdata),
+        .sdram_ack           (sdram_ack),
+        .sdram_status        (sdram_status),
+        .sdram_rdata         (sdram_rdata),
+        .readout_port        (readout_port),
+        .readout_valid       (readout_valid),
+        .readout_ready       (readout_ready),
+        .readout_data        (readout_data),
+        .readout_last        (readout_last),
+        .hostwrite_busy      (hostwrite_busy),
+        .hostwrite_available (hostwrite_available),
+        .hostwrite_base      (hostwrite_base),
+        .hostwrite_address   (hostwrite_address),
+        .hostwrite_data      (hostwrite_data),
+        .hostwrite_release   (hostwrite_release),
+        .hostwrite_length    (hostwrite_length),
+        .sdram_ready         (sdram_ready),
+        .sdram_dq            (sdram_dq),
+        .sdram_dqm           (sdram_dqm),
+        .sdram_a             (sdram_a),
+        .sdram_ba            (sdram_ba),
+        .sdram_cs_n          (sdram_cs_n),
+        .sdram_ras_n         (sdram_ras_n),
+        .sdram_cas_n         (sdram_cas_n),
+        .sdram_we_n          (sdram_we_n),
+        .sdram_cke           (sdram_cke)
     );
 
     // -------------------------------------------------------------------------
@@ -247,8 +331,8 @@ module shell (
         .internal_trigger (internal_trigger),
         .ping_period      (ping_period),
         .range_samples    (range_samples),
-        .link_loss_event  (link_loss_event),
-        .link_loss_cause  (link_loss_cause),
+        .link_loss_event  (frame_loss_event),
+        .link_loss_cause  (frame_loss_cause),
         .loss_event       (loss_event),
         .loss_cause       (loss_cause),
         .ping_count       (ping_count),
@@ -466,6 +550,13 @@ module shell (
         .trim_wdata         (trim_wdata),
         .trim_ack           (trim_ack),
         .trim_rdata         (trim_rdata),
+        .sdram_write        (sdram_write),
+        .sdram_read         (sdram_read),
+        .sdram_addr         (sdram_addr),
+        .sdram_wdata        (sdram_wdata),
+        .sdram_ack          (sdram_ack),
+        .sdram_status       (sdram_status),
+        .sdram_rdata        (sdram_rdata),
         .imaging_enable     (imaging_enable),
         .internal_trigger   (internal_trigger),
         .ping_period        (ping_period),
@@ -511,21 +602,21 @@ module shell (
     // -------------------------------------------------------------------------
     // Idle pins
     // -------------------------------------------------------------------------
-    // MDIO and the SDRAM controller are not built. The SDRAM stays deselected
-    // with its clock disabled and its data pins floating.
+    // MDIO is not built.
 
     assign phy_mdc     = 1'b0;
     assign phy_mdio    = 1'bz;
 
-    assign sdram_dq    = 32'bz;
-    assign sdram_dqm   = 4'hF;
-    assign sdram_a     = 13'd0;
-    assign sdram_ba    = 2'd0;
-    assign sdram_cs_n  = 1'b1;
-    assign sdram_ras_n = 1'b1;
-    assign sdram_cas_n = 1'b1;
-    assign sdram_we_n  = 1'b1;
-    assign sdram_cke   = 1'b0;
+    // -------------------------------------------------------------------------
+    // Readout and host write ends
+    // -------------------------------------------------------------------------
+    // beam_output and eth_receive have no readout or host write ports yet, so
+    // readout packets are never taken and no host write packet arrives.
+
+    assign readout_ready       = 1'b0;
+    assign hostwrite_available = 1'b0;
+    assign hostwrite_base      = 10'd0;
+    assign hostwrite_data      = 32'd0;
 
     // -------------------------------------------------------------------------
     // Status outputs
