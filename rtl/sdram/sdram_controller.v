@@ -1,0 +1,549 @@
+// =============================================================================
+// sdram_controller.v : SDR SDRAM command pipeline and refresh
+// =============================================================================
+
+module sdram_controller #(
+    parameter SDRAM_CAS_LATENCY = 3,
+    parameter POWER_UP_CYCLES   = 20000,
+    parameter REFRESH_INTERVAL  = 780
+) (
+    input  wire        clk_sdram,
+    input  wire        rst_sdram,
+
+    // request port
+    input  wire        request_valid,
+    output wire        request_ready,
+    input  wire        request_write,
+    input  wire [23:0] request_address,
+    input  wire [31:0] request_wdata,
+
+    output wire        return_valid,
+    input  wire        return_ready,
+    output wire [31:0] return_data,
+
+    output reg         initialized,
+
+    // to the output registers of sdram_pins
+    output wire        pin_cke,
+    output wire        pin_cs_n,
+    output wire        pin_ras_n,
+    output wire        pin_cas_n,
+    output wire        pin_we_n,
+    output reg  [1:0]  pin_ba,
+    output reg  [12:0] pin_a,
+    output wire [3:0]  pin_dqm,
+    output wire [31:0] pin_dq_out,
+    output wire        pin_dq_enable,
+
+    // from the input registers of sdram_pins
+    input  wire [31:0] pin_dq_in
+);
+
+    // -------------------------------------------------------------------------
+    // Device timing in cycles
+    // -------------------------------------------------------------------------
+
+    localparam [2:0]  T_RCD          = 3'd2;
+    localparam [2:0]  T_RP           = 3'd2;
+    localparam [2:0]  T_RAS          = 3'd5;
+    localparam [2:0]  T_RC           = 3'd6;
+    localparam [2:0]  T_RRD          = 3'd2;
+    localparam [2:0]  T_WR           = 3'd2;
+    localparam [2:0]  T_RFC          = 3'd7;
+    localparam [2:0]  T_MRD          = 3'd2;
+    localparam [2:0]  CAS_LATENCY    = SDRAM_CAS_LATENCY;
+    localparam [2:0]  T_TURN         = CAS_LATENCY + 3'd2;
+    localparam [3:0]  INIT_REFRESHES = 4'd8;
+    localparam [3:0]  RETURN_DEPTH   = 4'd8;
+    localparam        READ_DELAY     = SDRAM_CAS_LATENCY + 2;
+    localparam [14:0] POWER_UP_LAST  = POWER_UP_CYCLES - 1;
+    localparam [9:0]  REFRESH_LAST   = REFRESH_INTERVAL - 1;
+
+    // mode register: burst length 1, sequential, CAS latency, burst write
+    localparam [12:0] MODE_WORD = {6'd0, CAS_LATENCY, 4'd0};
+
+    // -------------------------------------------------------------------------
+    // Commands and classes
+    // -------------------------------------------------------------------------
+
+    localparam [2:0] CMD_NOP    = 3'd0;
+    localparam [2:0] CMD_ACT    = 3'd1;
+    localparam [2:0] CMD_READ   = 3'd2;
+    localparam [2:0] CMD_WRITE  = 3'd3;
+    localparam [2:0] CMD_PRE    = 3'd4;
+    localparam [2:0] CMD_PREALL = 3'd5;
+    localparam [2:0] CMD_REF    = 3'd6;
+    localparam [2:0] CMD_MODE   = 3'd7;
+
+    localparam [1:0] CLASS_HIT  = 2'd0;
+    localparam [1:0] CLASS_MISS = 2'd1;
+    localparam [1:0] CLASS_IDLE = 2'd2;
+
+    localparam [2:0] INIT_WAIT      = 3'd0;
+    localparam [2:0] INIT_PRECHARGE = 3'd1;
+    localparam [2:0] INIT_REFRESH   = 3'd2;
+    localparam [2:0] INIT_MODE      = 3'd3;
+    localparam [2:0] INIT_SETTLE    = 3'd4;
+    localparam [2:0] INIT_DONE      = 3'd5;
+
+    integer b;
+
+    // =========================================================================
+    // Request queue
+    // =========================================================================
+    // entry: write, bank, row, column, data
+
+    localparam ENTRY = 1 + 24 + 32;
+
+    reg [ENTRY-1:0] queue [0:3];
+    reg [1:0]       queue_write_pointer;
+    reg [1:0]       queue_read_pointer;
+    reg [2:0]       queue_count;
+
+    wire             queue_valid = (queue_count != 3'd0);
+    wire [ENTRY-1:0] queue_head  = queue[queue_read_pointer];
+    wire             queue_push  = request_valid & request_ready;
+    wire             queue_pop;
+
+    assign request_ready = initialized & (queue_count != 3'd4);
+
+    always @(posedge clk_sdram) begin
+        if (queue_push)
+            queue[queue_write_pointer] <= {request_write, request_address, request_wdata};
+    end
+
+    always @(posedge clk_sdram) begin
+        if (rst_sdram) begin
+            queue_write_pointer <= 2'd0;
+            queue_read_pointer  <= 2'd0;
+            queue_count         <= 3'd0;
+        end else begin
+            if (queue_push)
+                queue_write_pointer <= queue_write_pointer + 2'd1;
+            if (queue_pop)
+                queue_read_pointer <= queue_read_pointer + 2'd1;
+            queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+        end
+    end
+
+    // =========================================================================
+    // Pipeline state
+    // =========================================================================
+
+    // lookup stage
+    reg              look_valid;
+    reg [ENTRY-1:0]  look;
+    reg [1:0]        look_class;
+
+    // issue stage
+    reg              issue_valid;
+    reg [ENTRY-1:0]  issue;
+    reg [1:0]        issue_class;
+
+    wire        issue_write  = issue[56];
+    wire [1:0]  issue_bank   = issue[42:41];
+    wire [12:0] issue_row    = issue[55:43];
+    wire [8:0]  issue_column = issue[40:32];
+    wire [31:0] issue_data   = issue[31:0];
+
+    // bank table
+    reg [3:0]   table_open;
+    reg [12:0]  table_row [0:3];
+
+    // timers, each saturating at the largest figure it is compared with
+    reg [2:0]   since_act [0:3];
+    reg [2:0]   since_pre [0:3];
+    reg [2:0]   since_write [0:3];
+    reg [2:0]   since_any_act;
+    reg [2:0]   since_ref;
+    reg [2:0]   since_read;
+
+    // refresh
+    reg [9:0]   refresh_timer;
+    reg         refresh_due;
+
+    // read return
+    reg [READ_DELAY-1:0] read_pipe;
+    reg [2:0]            reads_in_flight;
+    reg [3:0]            return_count;
+
+    // initialization
+    reg [2:0]   init_step;
+    reg [14:0]  init_count;
+    reg [3:0]   init_refreshes;
+    reg         cke_enable;
+
+    // =========================================================================
+    // Command choice
+    // =========================================================================
+
+    wire read_room = (return_count + {1'b0, reads_in_flight}) < RETURN_DEPTH;
+
+    reg [2:0] request_command;
+    reg [2:0] refresh_command;
+    reg [2:0] run_command;
+    reg [2:0] init_command;
+    reg [2:0] command;
+    reg       any_open;
+    reg       open_banks_ready;
+    reg       closed_banks_ready;
+
+    always @* begin
+        request_command = CMD_NOP;
+        if (issue_valid && since_ref >= T_RFC) begin
+            case (issue_class)
+                CLASS_HIT:
+                    if (since_act[issue_bank] >= T_RCD) begin
+                        if (issue_write) begin
+                            if (since_read >= T_TURN)
+                                request_command = CMD_WRITE;
+                        end else if (read_room) begin
+                            request_command = CMD_READ;
+                        end
+                    end
+                CLASS_MISS:
+                    if (since_act[issue_bank] >= T_RAS && since_write[issue_bank] >= T_WR)
+                        request_command = CMD_PRE;
+                default:
+                    if (since_pre[issue_bank] >= T_RP && since_act[issue_bank] >= T_RC &&
+                        since_any_act >= T_RRD)
+                        request_command = CMD_ACT;
+            endcase
+        end
+    end
+
+    always @* begin
+        any_open           = |table_open;
+        open_banks_ready   = 1'b1;
+        closed_banks_ready = 1'b1;
+        for (b = 0; b < 4; b = b + 1) begin
+            if (table_open[b] && !(since_act[b] >= T_RAS && since_write[b] >= T_WR))
+                open_banks_ready = 1'b0;
+            if (!(since_pre[b] >= T_RP && since_act[b] >= T_RC))
+                closed_banks_ready = 1'b0;
+        end
+
+        refresh_command = CMD_NOP;
+        if (refresh_due && since_ref >= T_RFC) begin
+            if (any_open) begin
+                if (open_banks_ready)
+                    refresh_command = CMD_PREALL;
+            end else if (closed_banks_ready) begin
+                refresh_command = CMD_REF;
+            end
+        end
+    end
+
+    // S1: a due refresh takes every command slot
+    always @* begin
+        run_command = refresh_due ? refresh_command : request_command;
+    end
+
+    always @* begin
+        init_command = CMD_NOP;
+        if (init_count == 15'd0) begin
+            case (init_step)
+                INIT_WAIT:      init_command = CMD_PREALL;
+                INIT_PRECHARGE: init_command = CMD_REF;
+                INIT_REFRESH:   init_command = CMD_REF;
+                INIT_MODE:      init_command = CMD_MODE;
+                default:        init_command = CMD_NOP;
+            endcase
+        end
+    end
+
+    always @* begin
+        if (rst_sdram)
+            command = CMD_NOP;
+        else if (initialized)
+            command = run_command;
+        else
+            command = init_command;
+    end
+
+    wire table_write = (command == CMD_ACT) | (command == CMD_PRE) | (command == CMD_PREALL);
+    wire releases    = (command == CMD_READ) | (command == CMD_WRITE);
+
+    // S2: no transfer in a cycle that writes the bank table
+    wire transfer = (~issue_valid | releases) & ~table_write;
+
+    // =========================================================================
+    // Lookup with bypass
+    // =========================================================================
+    // B1: the class is taken against the table as it stands after this
+    // cycle's command, so an ACTIVE or PRECHARGE issued now is seen at once.
+
+    wire             look_load       = transfer | ~look_valid;
+    wire             look_next_valid = look_load ? queue_valid : look_valid;
+    wire [ENTRY-1:0] look_next       = look_load ? queue_head : look;
+    wire [1:0]       look_next_bank  = look_next[42:41];
+    wire [12:0]      look_next_row   = look_next[55:43];
+
+    assign queue_pop = look_load & queue_valid;
+
+    reg [3:0]  next_open;
+    reg [12:0] next_row [0:3];
+    reg [1:0]  look_next_class;
+
+    always @* begin
+        next_open = table_open;
+        for (b = 0; b < 4; b = b + 1)
+            next_row[b] = table_row[b];
+        case (command)
+            CMD_ACT: begin
+                next_open[issue_bank] = 1'b1;
+                next_row[issue_bank]  = issue_row;
+            end
+            CMD_PRE:
+                next_open[issue_bank] = 1'b0;
+            CMD_PREALL:
+                next_open = 4'd0;
+            default: ;
+        endcase
+
+        if (!next_open[look_next_bank])
+            look_next_class = CLASS_IDLE;
+        else if (next_row[look_next_bank] == look_next_row)
+            look_next_class = CLASS_HIT;
+        else
+            look_next_class = CLASS_MISS;
+    end
+
+    always @(posedge clk_sdram) begin
+        if (rst_sdram) begin
+            look_valid <= 1'b0;
+            look_class <= CLASS_IDLE;
+        end else begin
+            look_valid <= look_next_valid;
+            look_class <= look_next_class;
+        end
+        look <= look_next;
+    end
+
+    // =========================================================================
+    // Issue stage
+    // =========================================================================
+
+    always @(posedge clk_sdram) begin
+        if (rst_sdram) begin
+            issue_valid <= 1'b0;
+            issue_class <= CLASS_IDLE;
+        end else if (transfer) begin
+            issue_valid <= look_valid;
+            issue_class <= look_class;
+        end else if (issue_valid) begin
+            case (command)
+                CMD_ACT:              issue_class <= CLASS_HIT;
+                CMD_PRE, CMD_PREALL:  issue_class <= CLASS_IDLE;
+                default: ;
+            endcase
+        end
+
+        if (transfer)
+            issue <= look;
+    end
+
+    // =========================================================================
+    // Bank table and timers
+    // =========================================================================
+
+    always @(posedge clk_sdram) begin
+        for (b = 0; b < 4; b = b + 1)
+            table_row[b] <= next_row[b];
+
+        if (rst_sdram)
+            table_open <= 4'd0;
+        else
+            table_open <= next_open;
+    end
+
+    always @(posedge clk_sdram) begin
+        if (rst_sdram) begin
+            for (b = 0; b < 4; b = b + 1) begin
+                since_act[b]   <= T_RC;
+                since_pre[b]   <= T_RP;
+                since_write[b] <= T_WR;
+            end
+            since_any_act <= T_RRD;
+            since_ref     <= T_RFC;
+            since_read    <= T_TURN;
+        end else begin
+            for (b = 0; b < 4; b = b + 1) begin
+                if (since_act[b] < T_RC)
+                    since_act[b] <= since_act[b] + 3'd1;
+                if (since_pre[b] < T_RP)
+                    since_pre[b] <= since_pre[b] + 3'd1;
+                if (since_write[b] < T_WR)
+                    since_write[b] <= since_write[b] + 3'd1;
+            end
+            if (since_any_act < T_RRD)
+                since_any_act <= since_any_act + 3'd1;
+            if (since_ref < T_RFC)
+                since_ref <= since_ref + 3'd1;
+            if (since_read < T_TURN)
+                since_read <= since_read + 3'd1;
+
+            case (command)
+                CMD_ACT: begin
+                    since_act[issue_bank] <= 3'd1;
+                    since_any_act         <= 3'd1;
+                end
+                CMD_READ:
+                    since_read <= 3'd1;
+                CMD_WRITE:
+                    since_write[issue_bank] <= 3'd1;
+                CMD_PRE:
+                    since_pre[issue_bank] <= 3'd1;
+                CMD_PREALL:
+                    for (b = 0; b < 4; b = b + 1)
+                        since_pre[b] <= 3'd1;
+                CMD_REF:
+                    since_ref <= 3'd1;
+                default: ;
+            endcase
+        end
+    end
+
+    // =========================================================================
+    // Refresh timer
+    // =========================================================================
+    // The timer is never restarted by a REFRESH, so the mean interval is
+    // exactly REFRESH_INTERVAL cycles.
+
+    wire refresh_tick = (refresh_timer == REFRESH_LAST);
+
+    always @(posedge clk_sdram) begin
+        if (rst_sdram) begin
+            refresh_timer <= 10'd0;
+            refresh_due   <= 1'b0;
+        end else begin
+            refresh_timer <= refresh_tick ? 10'd0 : refresh_timer + 10'd1;
+            if (initialized && command == CMD_REF)
+                refresh_due <= 1'b0;
+            else if (initialized && refresh_tick)
+                refresh_due <= 1'b1;
+        end
+    end
+
+    // =========================================================================
+    // Initialization
+    // =========================================================================
+
+    always @(posedge clk_sdram) begin
+        if (rst_sdram) begin
+            init_step      <= INIT_WAIT;
+            init_count     <= POWER_UP_LAST;
+            init_refreshes <= 4'd0;
+            initialized    <= 1'b0;
+            cke_enable     <= 1'b0;
+        end else begin
+            cke_enable <= 1'b1;
+            if (init_count != 15'd0) begin
+                init_count <= init_count - 15'd1;
+            end else begin
+                case (init_step)
+                    INIT_WAIT: begin
+                        init_step  <= INIT_PRECHARGE;
+                        init_count <= {12'd0, T_RP - 3'd1};
+                    end
+                    INIT_PRECHARGE, INIT_REFRESH: begin
+                        init_step      <= (init_refreshes == INIT_REFRESHES - 4'd1) ? INIT_MODE : INIT_REFRESH;
+                        init_count     <= {12'd0, T_RFC - 3'd1};
+                        init_refreshes <= init_refreshes + 4'd1;
+                    end
+                    INIT_MODE: begin
+                        init_step  <= INIT_SETTLE;
+                        init_count <= {12'd0, T_MRD - 3'd1};
+                    end
+                    INIT_SETTLE: begin
+                        init_step   <= INIT_DONE;
+                        initialized <= 1'b1;
+                    end
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // =========================================================================
+    // Read return
+    // =========================================================================
+    // The READ leaves the output registers one cycle after it is chosen, and
+    // its data reach the input registers CL + 1 cycles after that edge,
+    // because the SDRAM clock runs 270 degrees late. They are written into
+    // the return FIFO CL + 2 cycles after the READ is chosen.
+
+    reg [31:0] return_memory [0:RETURN_DEPTH-1];
+    reg [2:0]  return_write_pointer;
+    reg [2:0]  return_read_pointer;
+
+    wire return_write = read_pipe[READ_DELAY-1];
+    wire return_pop   = return_valid & return_ready;
+    wire read_issued  = (command == CMD_READ);
+
+    assign return_valid = (return_count != 4'd0);
+    assign return_data  = return_memory[return_read_pointer];
+
+    always @(posedge clk_sdram) begin
+        if (return_write)
+            return_memory[return_write_pointer] <= pin_dq_in;
+    end
+
+    always @(posedge clk_sdram) begin
+        if (rst_sdram) begin
+            read_pipe            <= {READ_DELAY{1'b0}};
+            reads_in_flight      <= 3'd0;
+            return_count         <= 4'd0;
+            return_write_pointer <= 3'd0;
+            return_read_pointer  <= 3'd0;
+        end else begin
+            read_pipe       <= {read_pipe[READ_DELAY-2:0], read_issued};
+            reads_in_flight <= reads_in_flight + {2'd0, read_issued} - {2'd0, return_write};
+            return_count    <= return_count + {3'd0, return_write} - {3'd0, return_pop};
+            if (return_write)
+                return_write_pointer <= return_write_pointer + 3'd1;
+            if (return_pop)
+                return_read_pointer <= return_read_pointer + 3'd1;
+        end
+    end
+
+    // =========================================================================
+    // Pin values
+    // =========================================================================
+
+    reg [3:0] pin_command;
+
+    always @* begin
+        case (command)
+            CMD_ACT:    pin_command = 4'b0011;
+            CMD_READ:   pin_command = 4'b0101;
+            CMD_WRITE:  pin_command = 4'b0100;
+            CMD_PRE:    pin_command = 4'b0010;
+            CMD_PREALL: pin_command = 4'b0010;
+            CMD_REF:    pin_command = 4'b0001;
+            CMD_MODE:   pin_command = 4'b0000;
+            default:    pin_command = 4'b0111;
+        endcase
+
+        case (command)
+            CMD_ACT:              pin_a = issue_row;
+            CMD_READ, CMD_WRITE:  pin_a = {4'd0, issue_column};
+            CMD_PREALL:           pin_a = 13'h0400;
+            CMD_MODE:             pin_a = MODE_WORD;
+            default:              pin_a = 13'd0;
+        endcase
+
+        case (command)
+            CMD_ACT, CMD_READ, CMD_WRITE, CMD_PRE: pin_ba = issue_bank;
+            default:                               pin_ba = 2'd0;
+        endcase
+    end
+
+    assign {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} = pin_command;
+
+    assign pin_cke       = cke_enable;
+    assign pin_dqm       = initialized ? 4'h0 : 4'hF;
+    assign pin_dq_out    = issue_data;
+    assign pin_dq_enable = (command == CMD_WRITE);
+
+endmodule

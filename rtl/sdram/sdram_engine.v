@@ -1,0 +1,226 @@
+// =============================================================================
+// sdram_engine.v : SDRAM job engine
+// =============================================================================
+
+module sdram_engine (
+    input  wire        clk_sdram,
+    input  wire        rst_sdram,
+
+    // command FIFO, read side (clk_proc to clk_sdram)
+    input  wire        down_valid,
+    output reg         down_ready,
+    input  wire [33:0] down_data,
+    input  wire        down_in_reset,
+
+    // return FIFO, write side (clk_sdram to clk_proc)
+    output reg         up_valid,
+    input  wire        up_ready,
+    output reg  [33:0] up_data,
+    input  wire [9:0]  up_free,
+    input  wire        up_in_reset,
+
+    // controller request port
+    output reg         request_valid,
+    input  wire        request_ready,
+    output wire        request_write,
+    output wire [23:0] request_address,
+    output wire [31:0] request_wdata,
+
+    input  wire        return_valid,
+    output reg         return_ready,
+    input  wire [31:0] return_data,
+
+    input  wire        initialized
+);
+
+    // -------------------------------------------------------------------------
+    // Messages
+    // -------------------------------------------------------------------------
+
+    localparam [1:0] KIND_WORD  = 2'b00;
+    localparam [1:0] KIND_START = 2'b01;
+    localparam [1:0] KIND_JOB   = 2'b10;
+    localparam [1:0] KIND_ABORT = 2'b11;
+
+    localparam [1:0] KIND_RECORD = 2'b00;
+    localparam [1:0] KIND_END    = 2'b01;
+
+    localparam [2:0] JOB_CAPTURE    = 3'd1;
+    localparam [2:0] JOB_REPLAY     = 3'd2;
+    localparam [2:0] JOB_READOUT    = 3'd3;
+    localparam [2:0] JOB_HOST_WRITE = 3'd4;
+
+    localparam [3:0] STATUS_DONE    = 4'd2;
+    localparam [3:0] STATUS_ABORTED = 4'd3;
+
+    localparam [7:0] RECORD_LAST = 8'd129;
+
+    localparam [1:0] STATE_IDLE  = 2'd0;
+    localparam [1:0] STATE_WRITE = 2'd1;
+    localparam [1:0] STATE_READ  = 2'd2;
+    localparam [1:0] STATE_END   = 2'd3;
+
+    wire [1:0]  down_kind = down_data[33:32];
+    wire [2:0]  job_code  = down_data[31:29];
+    wire [16:0] job_count = down_data[16:0];
+
+    // -------------------------------------------------------------------------
+    // State
+    // -------------------------------------------------------------------------
+
+    reg [1:0]  state;
+    reg [23:0] address;
+    reg [7:0]  record_word;
+    reg [16:0] records_left;
+    reg        stopping;
+    reg [3:0]  end_status;
+    reg [9:0]  reads_in_flight;
+
+    // The crossing is reset while either FIFO holds its ports. The job is
+    // dropped at once, and reads still in the controller are discarded as
+    // they return.
+    wire crossing_reset = down_in_reset | up_in_reset;
+
+    wire last_word  = (record_word == RECORD_LAST) && (records_left == 17'd1);
+    wire read_room  = ({reads_in_flight} + 10'd2) <= up_free;
+    wire can_start  = initialized & ~crossing_reset & (reads_in_flight == 10'd0);
+
+    wire request_taken = request_valid & request_ready;
+    wire down_taken    = down_valid & down_ready;
+    wire return_taken  = return_valid & return_ready;
+
+    assign request_write   = (state == STATE_WRITE);
+    assign request_address = address;
+    assign request_wdata   = down_data[31:0];
+
+    // -------------------------------------------------------------------------
+    // Handshakes
+    // -------------------------------------------------------------------------
+
+    always @* begin
+        down_ready    = 1'b0;
+        request_valid = 1'b0;
+        up_valid      = 1'b0;
+        up_data       = {KIND_RECORD, return_data};
+        return_ready  = 1'b1;
+
+        case (state)
+            STATE_IDLE:
+                down_ready = can_start;
+
+            STATE_WRITE:
+                if (!crossing_reset) begin
+                    if (down_kind == KIND_WORD) begin
+                        request_valid = down_valid;
+                        down_ready    = request_ready;
+                    end else begin
+                        down_ready = 1'b1;
+                    end
+                end
+
+            STATE_READ:
+                if (!crossing_reset) begin
+                    request_valid = ~stopping & read_room;
+                    up_valid      = return_valid;
+                    return_ready  = up_ready;
+                    down_ready    = 1'b1;
+                end
+
+            default: begin
+                up_valid = ~crossing_reset;
+                up_data  = {KIND_END, 28'd0, end_status};
+            end
+        endcase
+    end
+
+    // -------------------------------------------------------------------------
+    // Job sequence
+    // -------------------------------------------------------------------------
+
+    always @(posedge clk_sdram) begin
+        if (rst_sdram) begin
+            state        <= STATE_IDLE;
+            address      <= 24'd0;
+            record_word  <= 8'd0;
+            records_left <= 17'd0;
+            stopping     <= 1'b0;
+            end_status   <= STATUS_DONE;
+        end else if (crossing_reset) begin
+            state    <= STATE_IDLE;
+            stopping <= 1'b0;
+        end else begin
+            case (state)
+                STATE_IDLE:
+                    if (down_taken) begin
+                        case (down_kind)
+                            KIND_START:
+                                address <= down_data[23:0];
+                            KIND_JOB: begin
+                                record_word  <= 8'd0;
+                                records_left <= job_count;
+                                stopping     <= 1'b0;
+                                end_status   <= STATUS_DONE;
+                                if (job_count == 17'd0)
+                                    state <= STATE_END;
+                                else if (job_code == JOB_CAPTURE || job_code == JOB_HOST_WRITE)
+                                    state <= STATE_WRITE;
+                                else if (job_code == JOB_REPLAY || job_code == JOB_READOUT)
+                                    state <= STATE_READ;
+                            end
+                            default: ;
+                        endcase
+                    end
+
+                STATE_WRITE:
+                    if (down_taken && down_kind == KIND_ABORT) begin
+                        end_status <= STATUS_ABORTED;
+                        state      <= STATE_END;
+                    end else if (request_taken && last_word) begin
+                        state <= STATE_END;
+                    end
+
+                STATE_READ: begin
+                    if (down_taken && down_kind == KIND_ABORT) begin
+                        stopping   <= 1'b1;
+                        end_status <= STATUS_ABORTED;
+                    end
+                    if (request_taken && last_word)
+                        stopping <= 1'b1;
+                    if (stopping && reads_in_flight == 10'd0)
+                        state <= STATE_END;
+                end
+
+                default:
+                    if (up_ready)
+                        state <= STATE_IDLE;
+            endcase
+
+            if (request_taken) begin
+                address <= address + 24'd1;
+                if (record_word == RECORD_LAST) begin
+                    record_word  <= 8'd0;
+                    records_left <= records_left - 17'd1;
+                end else begin
+                    record_word <= record_word + 8'd1;
+                end
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Reads in flight
+    // -------------------------------------------------------------------------
+    // Counted from the request to the word leaving the controller, so that
+    // room is held in the return FIFO for every one of them and for the end
+    // message.
+
+    wire read_requested = request_taken & (state == STATE_READ);
+
+    always @(posedge clk_sdram) begin
+        if (rst_sdram)
+            reads_in_flight <= 10'd0;
+        else
+            reads_in_flight <= reads_in_flight + {9'd0, read_requested} - {9'd0, return_taken};
+    end
+
+endmodule

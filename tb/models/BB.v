@@ -1,0 +1,15 @@
+// =============================================================================
+// BB.v : ECP5 bidirectional buffer model
+// =============================================================================
+
+module BB (
+    input  I,
+    input  T,
+    output O,
+    inout  B
+);
+
+    assign B = T ? 1'bz : I;
+    assign O = B;
+
+endmodule
