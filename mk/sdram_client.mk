@@ -4,7 +4,7 @@
 
 SDRAM_CLIENT_DIR := $(BUILD)/sdram_client/unit
 SDRAM_CLIENT_RTL := rtl/common/sync_bit.v rtl/common/reset_handshake.v rtl/common/async_fifo.v \
-                    rtl/sdram/sdram_client.v rtl/sdram/sdram_store.v
+                    rtl/sdram/sdram_client.v rtl/sdram/sdram_store.v rtl/sdram/sdram_pins.v
 SDRAM_CLIENT_TB  := tb/unit/sdram_client/tb_sdram_client.v tb/unit/sdram_client/engine_model.v
 
 .PHONY: sdram-client-unit sdram-client-lint
@@ -15,7 +15,7 @@ sdram-client-lint:
 
 $(SDRAM_CLIENT_DIR)/tb_sdram_client.vvp: $(SDRAM_CLIENT_RTL) $(SDRAM_CLIENT_TB)
 	mkdir -p $(SDRAM_CLIENT_DIR)
-	iverilog -g2005 -Wall -Wno-timescale -o $@ -s tb_sdram_client \
+	iverilog -g2005 -Wall -Wno-timescale -y tb/models -o $@ -s tb_sdram_client \
 	    -P tb_sdram_client.LOG=\"$(SDRAM_CLIENT_DIR)/log.txt\" $(SDRAM_CLIENT_TB) $(SDRAM_CLIENT_RTL)
 
 # The log ends in PASS only when the sequence ran to its end without a miss.

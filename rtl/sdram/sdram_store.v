@@ -198,7 +198,7 @@ module sdram_store #(
     );
 
     // -------------------------------------------------------------------------
-    // Job engine and controller
+    // Job engine, controller and pin registers
     // -------------------------------------------------------------------------
 
     wire        request_valid;
@@ -211,18 +211,17 @@ module sdram_store #(
     wire [31:0] read_data;
 
     sdram_engine u_engine (
-        .clk             (clk_sdram),
-        .rst             (rst_sdram),
-        .initialized     (initialized),
-        .command_valid   (engine_command_valid),
-        .command_ready   (engine_command_ready),
-        .command_data    (engine_command_data),
-        .command_hold    (engine_command_hold),
-        .reply_valid     (engine_reply_valid),
-        .reply_ready     (engine_reply_ready),
-        .reply_data      (engine_reply_data),
-        .reply_free      (engine_reply_free),
-        .reply_hold      (engine_reply_hold),
+        .clk_sdram       (clk_sdram),
+        .rst_sdram       (rst_sdram),
+        .down_valid      (engine_command_valid),
+        .down_ready      (engine_command_ready),
+        .down_data       (engine_command_data),
+        .down_in_reset   (engine_command_hold),
+        .up_valid        (engine_reply_valid),
+        .up_ready        (engine_reply_ready),
+        .up_data         (engine_reply_data),
+        .up_free         (engine_reply_free),
+        .up_in_reset     (engine_reply_hold),
         .request_valid   (request_valid),
         .request_ready   (request_ready),
         .request_write   (request_write),
@@ -230,12 +229,25 @@ module sdram_store #(
         .request_wdata   (request_wdata),
         .return_valid    (read_valid),
         .return_ready    (read_ready),
-        .return_data     (read_data)
+        .return_data     (read_data),
+        .initialized     (initialized)
     );
 
+    wire        pin_cke;
+    wire        pin_cs_n;
+    wire        pin_ras_n;
+    wire        pin_cas_n;
+    wire        pin_we_n;
+    wire [1:0]  pin_ba;
+    wire [12:0] pin_a;
+    wire [3:0]  pin_dqm;
+    wire [31:0] pin_dq_out;
+    wire        pin_dq_enable;
+    wire [31:0] pin_dq_in;
+
     sdram_controller #(.SDRAM_CAS_LATENCY(SDRAM_CAS_LATENCY)) u_controller (
-        .clk             (clk_sdram),
-        .rst             (rst_sdram),
+        .clk_sdram       (clk_sdram),
+        .rst_sdram       (rst_sdram),
         .request_valid   (request_valid),
         .request_ready   (request_ready),
         .request_write   (request_write),
@@ -245,15 +257,41 @@ module sdram_store #(
         .return_ready    (read_ready),
         .return_data     (read_data),
         .initialized     (initialized),
-        .sdram_dq        (sdram_dq),
-        .sdram_dqm       (sdram_dqm),
-        .sdram_a         (sdram_a),
-        .sdram_ba        (sdram_ba),
-        .sdram_cs_n      (sdram_cs_n),
-        .sdram_ras_n     (sdram_ras_n),
-        .sdram_cas_n     (sdram_cas_n),
-        .sdram_we_n      (sdram_we_n),
-        .sdram_cke       (sdram_cke)
+        .pin_cke         (pin_cke),
+        .pin_cs_n        (pin_cs_n),
+        .pin_ras_n       (pin_ras_n),
+        .pin_cas_n       (pin_cas_n),
+        .pin_we_n        (pin_we_n),
+        .pin_ba          (pin_ba),
+        .pin_a           (pin_a),
+        .pin_dqm         (pin_dqm),
+        .pin_dq_out      (pin_dq_out),
+        .pin_dq_enable   (pin_dq_enable),
+        .pin_dq_in       (pin_dq_in)
+    );
+
+    sdram_pins u_pins (
+        .clk_sdram     (clk_sdram),
+        .pin_cke       (pin_cke),
+        .pin_cs_n      (pin_cs_n),
+        .pin_ras_n     (pin_ras_n),
+        .pin_cas_n     (pin_cas_n),
+        .pin_we_n      (pin_we_n),
+        .pin_ba        (pin_ba),
+        .pin_a         (pin_a),
+        .pin_dqm       (pin_dqm),
+        .pin_dq_out    (pin_dq_out),
+        .pin_dq_enable (pin_dq_enable),
+        .pin_dq_in     (pin_dq_in),
+        .sdram_dq      (sdram_dq),
+        .sdram_dqm     (sdram_dqm),
+        .sdram_a       (sdram_a),
+        .sdram_ba      (sdram_ba),
+        .sdram_cs_n    (sdram_cs_n),
+        .sdram_ras_n   (sdram_ras_n),
+        .sdram_cas_n   (sdram_cas_n),
+        .sdram_we_n    (sdram_we_n),
+        .sdram_cke     (sdram_cke)
     );
 
 endmodule

@@ -8,18 +8,17 @@
 // through the return FIFO. Reads can be slowed to one word per `period`
 // cycles. Requests never reach the controller port.
 module sdram_engine (
-    input  wire        clk,
-    input  wire        rst,
-    input  wire        initialized,
-    input  wire        command_valid,
-    output wire        command_ready,
-    input  wire [33:0] command_data,
-    input  wire        command_hold,
-    output wire        reply_valid,
-    input  wire        reply_ready,
-    output wire [33:0] reply_data,
-    input  wire [9:0]  reply_free,
-    input  wire        reply_hold,
+    input  wire        clk_sdram,
+    input  wire        rst_sdram,
+    input  wire        down_valid,
+    output wire        down_ready,
+    input  wire [33:0] down_data,
+    input  wire        down_in_reset,
+    output wire        up_valid,
+    input  wire        up_ready,
+    output wire [33:0] up_data,
+    input  wire [9:0]  up_free,
+    input  wire        up_in_reset,
     output wire        request_valid,
     input  wire        request_ready,
     output wire        request_write,
@@ -27,7 +26,8 @@ module sdram_engine (
     output wire [31:0] request_wdata,
     input  wire        return_valid,
     output wire        return_ready,
-    input  wire [31:0] return_data
+    input  wire [31:0] return_data,
+    input  wire        initialized
 );
 
     reg [31:0] memory [0:16383];
@@ -55,11 +55,11 @@ module sdram_engine (
     integer i;
     initial for (i = 0; i < 16384; i = i + 1) memory[i] = 32'd0;
 
-    wire holding = rst | command_hold | reply_hold | ~initialized;
+    wire holding = rst_sdram | down_in_reset | up_in_reset | ~initialized;
 
-    assign command_ready   = ~holding & ready_out;
-    assign reply_valid     = ~holding & valid_out;
-    assign reply_data      = data_out;
+    assign down_ready   = ~holding & ready_out;
+    assign up_valid     = ~holding & valid_out;
+    assign up_data      = data_out;
     assign request_valid   = 1'b0;
     assign request_write   = 1'b0;
     assign request_address = 24'd0;
@@ -76,24 +76,24 @@ module sdram_engine (
         end
     endtask
 
-    always @(posedge clk) begin
+    always @(posedge clk_sdram) begin
         if (holding) begin
             running     = 1'b0;
             queue_count = 0;
         end else begin
-            if (reply_valid && reply_ready) begin
+            if (up_valid && up_ready) begin
                 queue_head  = (queue_head + 1) % 8;
                 queue_count = queue_count - 1;
             end
 
-            if (command_valid && command_ready) begin
-                case (command_data[33:32])
+            if (down_valid && down_ready) begin
+                case (down_data[33:32])
                     2'b01: begin
                         if (running) begin
                             $display("ENGINE ERROR start address while running");
                             errors = errors + 1;
                         end
-                        start_address = command_data[23:0];
+                        start_address = down_data[23:0];
                     end
                     2'b10: begin
                         if (running) begin
@@ -101,9 +101,9 @@ module sdram_engine (
                             errors = errors + 1;
                         end
                         running    = 1'b1;
-                        job        = command_data[31:29];
+                        job        = down_data[31:29];
                         address    = start_address;
-                        words_left = command_data[16:0] * 130;
+                        words_left = down_data[16:0] * 130;
                         wait_count = 0;
                     end
                     2'b11:
@@ -116,7 +116,7 @@ module sdram_engine (
                             $display("ENGINE ERROR word outside a write job");
                             errors = errors + 1;
                         end else begin
-                            memory[address[13:0]] = command_data[31:0];
+                            memory[address[13:0]] = down_data[31:0];
                             address    = address + 24'd1;
                             words_left = words_left - 1;
                             if (words_left == 0) begin
@@ -128,7 +128,7 @@ module sdram_engine (
                 endcase
             end
 
-            if (running && (job == 3'd2 || job == 3'd3) && queue_count < 2 && reply_free > 10'd8) begin
+            if (running && (job == 3'd2 || job == 3'd3) && queue_count < 2 && up_free > 10'd8) begin
                 wait_count = wait_count + 1;
                 if (wait_count >= period) begin
                     wait_count = 0;
@@ -153,8 +153,8 @@ endmodule
 module sdram_controller #(
     parameter SDRAM_CAS_LATENCY = 3
 ) (
-    input  wire        clk,
-    input  wire        rst,
+    input  wire        clk_sdram,
+    input  wire        rst_sdram,
     input  wire        request_valid,
     output wire        request_ready,
     input  wire        request_write,
@@ -164,21 +164,23 @@ module sdram_controller #(
     input  wire        return_ready,
     output wire [31:0] return_data,
     output reg         initialized,
-    inout  wire [31:0] sdram_dq,
-    output wire [3:0]  sdram_dqm,
-    output wire [12:0] sdram_a,
-    output wire [1:0]  sdram_ba,
-    output wire        sdram_cs_n,
-    output wire        sdram_ras_n,
-    output wire        sdram_cas_n,
-    output wire        sdram_we_n,
-    output wire        sdram_cke
+    output wire        pin_cke,
+    output wire        pin_cs_n,
+    output wire        pin_ras_n,
+    output wire        pin_cas_n,
+    output wire        pin_we_n,
+    output wire [1:0]  pin_ba,
+    output wire [12:0] pin_a,
+    output wire [3:0]  pin_dqm,
+    output wire [31:0] pin_dq_out,
+    output wire        pin_dq_enable,
+    input  wire [31:0] pin_dq_in
 );
 
     integer count = 0;
 
-    always @(posedge clk) begin
-        if (rst) begin
+    always @(posedge clk_sdram) begin
+        if (rst_sdram) begin
             count       <= 0;
             initialized <= 1'b0;
         end else if (count < 200) begin
@@ -191,17 +193,18 @@ module sdram_controller #(
     assign request_ready = 1'b0;
     assign return_valid  = 1'b0;
     assign return_data   = 32'd0;
-    assign sdram_dq      = 32'bz;
-    assign sdram_dqm     = 4'hF;
-    assign sdram_a       = 13'd0;
-    assign sdram_ba      = 2'd0;
-    assign sdram_cs_n    = 1'b1;
-    assign sdram_ras_n   = 1'b1;
-    assign sdram_cas_n   = 1'b1;
-    assign sdram_we_n    = 1'b1;
-    assign sdram_cke     = 1'b0;
+    assign pin_cke       = 1'b0;
+    assign pin_cs_n      = 1'b1;
+    assign pin_ras_n     = 1'b1;
+    assign pin_cas_n     = 1'b1;
+    assign pin_we_n      = 1'b1;
+    assign pin_ba        = 2'd0;
+    assign pin_a         = 13'd0;
+    assign pin_dqm       = 4'hF;
+    assign pin_dq_out    = 32'd0;
+    assign pin_dq_enable = 1'b0;
 
     wire unused = &{request_valid, request_write, request_address, request_wdata,
-                    return_ready, SDRAM_CAS_LATENCY[0], 1'b0};
+                    return_ready, pin_dq_in, SDRAM_CAS_LATENCY[0], 1'b0};
 
 endmodule
