@@ -23,8 +23,9 @@ models are listed in the SDRAM Capture and Replay specification, section 7.5.
 The findings are listed below. A test named as a case belongs to the
 top-level testbench (``make sim``) unless another testbench is named. The
 Ethernet unit cases run in ``make eth-unit``, the receive unit cases in
-``make ethrx-unit``, the conditioning unit testbench in ``make cond-unit`` and
-the beam core unit testbench in ``make core-unit``.
+``make ethrx-unit``, the conditioning unit testbench in ``make cond-unit``,
+the beam core unit testbench in ``make core-unit`` and the store client unit
+testbench in ``make sdram-client-unit``.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +74,11 @@ the beam core unit testbench in ``make core-unit``.
        ``clk_proc``. Receive unit case ``resets``, each of ``clk_proc``,
        ``clk_eth_tx`` and ``clk_eth_rx`` reset alone in mid-traffic, with a
        request in the first cycle after each. ``make model``, message model
-       with the missing handshake as fault 1, for the SDRAM crossing.
+       with the missing handshake as fault 1, for the SDRAM crossing. Store
+       client unit testbench, ``rst_sdram`` in mid-replay, inside a replayed
+       frame and in mid-capture, and ``rst_proc`` in mid-readout, each
+       followed by a new job. The top-level SDRAM cases with a reset of
+       each domain alone are not written yet.
        ``clk_sdram`` logic, not built yet.
    * - DR-04
      - high
@@ -135,8 +140,11 @@ the beam core unit testbench in ``make core-unit``.
        event on an index gap, a stored flag, an underrun and every change of
        source, an abort included (specification, section 3.4, SDRAM Capture
        and Replay specification, sections 3 and 5.2).
-     - ``make model``, message model. SDRAM testbench cases T-6 to T-10 and
-       the source change at the top level, not built yet.
+     - ``make model``, message model. Store client unit testbench: a replay
+       across the boundary of two captures (index gap), stored loss flags,
+       underruns, an abort and ``rst_sdram`` in mid-replay, each checked on
+       the frames that reach conditioning. SDRAM testbench cases T-6 to
+       T-10 and the top-level SDRAM cases are not written yet.
    * - DR-09
      - medium
      - TXC is already the 90 degree copy. A PHY strapped for internal TX delay

@@ -22,9 +22,10 @@ Both variants present the same ports, the same register map and the same
 packet formats. The variant is seen only in the LAYOUT register and in the
 records per sample and samples per packet of the beam packets.
 
-The SDRAM controller, readout and host write, MDIO and delay training are not
-built in this release (section 7). Their pins are held idle, and the rules for
-them below are binding on the design that will build them. The device starts
+Readout and host write are built in the SDRAM store but not yet carried by
+Ethernet, and MDIO and delay training are not built (section 7). The MDIO pins
+are held idle, and the rules below for the parts not built are binding on
+the design that will build them. The device starts
 with the reset values of section 5 and the weight, gain and zone-edge tables
 loaded at configuration, and every register is reachable through register
 access over Ethernet.
@@ -58,15 +59,15 @@ phy_mdc         out  1      LVCMOS33  0     -                 held low (MDIO not
 phy_mdio        io   1      LVCMOS33  0     -                 not driven
 phy_reset_n     out  1      LVCMOS33  0     ``clk_eth_tx``    PHY reset, low for 2^21 cycles (16.8 ms) after ``rst_eth_tx``
 ext_sync        in   1      LVCMOS33  0     asynchronous      external sync, a rising edge requests a trigger
-sdram_dq        io   32     LVCMOS33  1     ``clk_sdram``     data, not driven
-sdram_dqm       out  4      LVCMOS33  1     ``clk_sdram``     data masks, idle
-sdram_a         out  13     LVCMOS33  2     ``clk_sdram``     address, idle
-sdram_ba        out  2      LVCMOS33  2     ``clk_sdram``     bank, idle
-sdram_cs_n      out  1      LVCMOS33  2     ``clk_sdram``     chip select, idle
-sdram_ras_n     out  1      LVCMOS33  2     ``clk_sdram``     command, idle
-sdram_cas_n     out  1      LVCMOS33  2     ``clk_sdram``     command, idle
-sdram_we_n      out  1      LVCMOS33  2     ``clk_sdram``     command, idle
-sdram_cke       out  1      LVCMOS33  2     ``clk_sdram``     clock enable, idle
+sdram_dq        io   32     LVCMOS33  1     ``clk_sdram``     data
+sdram_dqm       out  4      LVCMOS33  1     ``clk_sdram``     data masks
+sdram_a         out  13     LVCMOS33  2     ``clk_sdram``     address
+sdram_ba        out  2      LVCMOS33  2     ``clk_sdram``     bank
+sdram_cs_n      out  1      LVCMOS33  2     ``clk_sdram``     chip select
+sdram_ras_n     out  1      LVCMOS33  2     ``clk_sdram``     command
+sdram_cas_n     out  1      LVCMOS33  2     ``clk_sdram``     command
+sdram_we_n      out  1      LVCMOS33  2     ``clk_sdram``     command
+sdram_cke       out  1      LVCMOS33  2     ``clk_sdram``     clock enable
 sdram_clk       out  1      LVCMOS33  2     ``clk_sdram``     100 MHz, 270 degrees (7.5 ns) after ``clk_sdram``
 status          out  4      LVCMOS33  3     ``clk_proc``      status outputs (Pin Plan, section 6)
 ==============  ===  =====  ========  ====  ================  ===============================================
@@ -345,7 +346,7 @@ and an ARP reply takes none.
 ----------------
 
 The link receiver delivers each frame to conditioning as 129 words of 32
-bits, and SDRAM replay will deliver its frames in the same form. The same
+bits, and SDRAM replay delivers its frames in the same form. The same
 words are stored in a capture record. The frame words are listed below.
 
 =======  ===================================================================================
@@ -363,7 +364,7 @@ specification, section 9.1).
 4.2 Capture Record
 ------------------
 
-Capture will write each frame as a record of 130 words of 32 bits at
+Capture writes each frame as a record of 130 words of 32 bits at
 consecutive SDRAM word addresses. The record is listed below.
 
 =======  ===================================================================
@@ -421,7 +422,7 @@ Address        Name               Access  Reset          Fields
 0x0025         HOST_IP            RW      0xC0A80A01     192.168.10.1
 0x0026         BEAM_PORTS         RW      0x75307530     [31:16] destination, [15:0] source (30000)
 0x0027         REGISTER_PORT      RW      30001          [15:0] UDP port of register access
-0x0030-0x0036  SDRAM registers    -       -              section 5.5, not built
+0x0030-0x0036  SDRAM registers    -       -              section 5.5
 0x0400-0x05FF  TRIM               RW      see below      element ``e``: ``0x0400 + 2e`` real, ``+ 1`` imaginary
 =============  =================  ======  =============  ====================================================
 
@@ -501,8 +502,8 @@ or to BANK_CONTROL with bit 8 clear, has no effect and answers status 0.
 5.5 SDRAM Registers
 -------------------
 
-The SDRAM registers are not built, and their addresses answer status 2 in
-this release. They are listed below.
+The SDRAM registers are listed below. They lie in the SDRAM store, and
+0x0037 to 0x003F answer status 2.
 
 ======  ==============  ======  =====  ==================================================
 Addr.   Name            Access  Reset  Fields
@@ -519,6 +520,12 @@ Addr.   Name            Access  Reset  Fields
 
 The job codes are 1 capture, 2 replay, 3 readout and 4 host write. The jobs
 are specified in the SDRAM Capture and Replay specification, section 4.
+SDRAM_STATUS bit 3 is set while the SDRAM side is out of reset and
+initialized and both crossing FIFOs are out of their reset handshake.
+SDRAM_RECORDS counts the records written by capture and host write, the
+frames delivered by replay and the packets sent by readout, each when its
+last word has moved. A write of SDRAM_COMMAND with code 0, 5 or 6 has no
+effect and answers status 1, and a read of it returns zero with status 0.
 
 6. Shared Resources and Ordering
 ================================
@@ -624,7 +631,9 @@ Code  Meaning
 ====  ===============================================================
 
 The outcomes where commands meet a running job or a reset are listed below.
-A command rejected with code 5, 6 or 7 answers register status 1.
+A command rejected with code 5, 6 or 7 answers register status 1. A start is
+judged against codes 5, 7 and 6 in that order. A job runs from the command
+write that starts it until its end message reaches ``clk_proc``.
 
 =====================================  ===============================================================
 Requests                               Outcome
@@ -633,12 +642,22 @@ start while any job runs               rejected, code 5, the running job continu
 start with a bad count or range        rejected, code 6
 start while ``rst_sdram`` is asserted  rejected, code 7
 or the SDRAM is initializing
-abort while a job runs                 the job ends, code 3, a replay returns to live frames
+abort while a job runs                 the job ends, code 3, a replay returns to live frames, the
+                                       frame or readout packet in progress is completed first
 abort while no job runs                ignored, the status is unchanged
-abort crossing the end of its job      too late, code 2
-``rst_sdram`` during a job             the job ends, code 4, a replay returns to live frames
+abort after every record of the job    too late, code 2
+has moved, before its end arrives
+``rst_sdram`` during a job             the job ends, code 4, a replay returns to live frames, a
+                                       frame or readout packet in progress is completed with
+                                       zero words and not counted in SDRAM_RECORDS
 ``rst_proc`` during a job              the job stops, the status returns to 0, captured records
                                        survive
+capture start                          records begin with the first frame whose header the link
+                                       receiver delivers after the start message has entered the
+                                       FIFO, three cycles after the command
+host write packet, no host write job   released without effect, not counted
+host write packet that is not the      dropped and counted in SDRAM_MISSED, also when its records
+next of the job                        would pass SDRAM_COUNT
 readout while beam packets queue       readout packets wait, beam packets are never delayed by them
 =====================================  ===============================================================
 
@@ -708,8 +727,10 @@ what is seen instead.
 Part                               Seen in this release
 =================================  ====================================================================
 Receive counter registers          bad and dropped frames counted, no register address
-SDRAM controller, capture, replay  SDRAM pins idle, SDRAM registers answer status 2
-Readout and host write             none
+Readout and host write             jobs run in the SDRAM store, but readout packets are not taken
+                                   by the output buffer and no host write packet is received, so a
+                                   readout job waits at its first packet until aborted and a host
+                                   write job receives nothing
 Readout buffer share               beam and ping status packets, register replies and ARP and echo
                                    answers only
 MDIO                               ``phy_mdc`` low, ``phy_mdio`` not driven

@@ -93,7 +93,6 @@ replayed frame every 576 cycles of ``clk_proc``. Live frames are never paced
 by a free-running count, because against a link clock 100 ppm off such a
 count gains or loses 12.8 frames per second and would overflow or empty the
 link FIFO.
-Replay is not built in this release (section 3.4).
 
 2.3 Resource Budget
 -------------------
@@ -244,9 +243,10 @@ first frame still flags the next live frame. The first live frame after a
 replay therefore always carries a loss event, and a capture that spans a link
 loss replays as flagged pings.
 
-Replay is not built in this release. Conditioning takes frames from the link
-receiver only, bit 14 of every frame header is 0, and the source change rule
-is not implemented.
+The store client sets bit 14 of every replayed frame header and raises these
+events itself. Link loss events are not passed to ping timing while replay is
+selected or still feeds conditioning. A frame in progress finishes from its
+own source, so the source changes only between frames.
 
 4. Element Conditioning
 =======================
@@ -737,6 +737,11 @@ PLL locks          every domain    domain reset             asynchronous asserti
                                                             2 x 512 x 16 bits, one reply
                                                             in flight, toggle request and
                                                             return
+``clk_proc``       ``clk_sdram``   commands, capture and    dual-clock FIFO, 512 x 34       ``sdram_store``
+                                   host write records       bits, Gray pointers, in band
+``clk_sdram``      ``clk_proc``    replay and readout       dual-clock FIFO, 512 x 34       ``sdram_store``
+                                   records, job ends        bits, Gray pointers, in band
+``clk_sdram``      ``clk_proc``    SDRAM initialized        two-stage synchronizer          ``sdram_store``
 =================  ==============  =======================  ==============================  =================
 
 The record rings cross their pointers by toggle handshake with the value held,
@@ -755,8 +760,6 @@ From              To                Content                                     
 ``clk_proc``      ``clk_link``      delay taps, phase steps, lane resets         handshake
 ``clk_eth_rx``    ``clk_proc``      host write records                           dual-clock FIFO
 ``clk_proc``      ``clk_eth_tx``    readout records                              dual-clock slot memory
-``clk_proc``      ``clk_sdram``     commands, capture and host write records     dual-clock FIFO, in band
-``clk_sdram``     ``clk_proc``      replay and readout records, job ends         dual-clock FIFO, in band
 ================  ================  ===========================================  =========================
 
 11.3 Resets
@@ -810,9 +813,11 @@ rst_eth_rx      A frame being received is lost. The requests and answers waiting
                 that the transmitter has started, which are completed.
                 The receive counters restart at 0. The receive path keeps its copy of the
                 MAC, IP and register port.
-rst_sdram       No effect in this release, because the SDRAM controller is not built. The
-                outcome to build is given in the SDRAM Capture and Replay specification,
-                section 5.2.
+rst_sdram       A running job ends with SDRAM_STATUS code 4, and a replay returns the frame
+                source to live, the next live frame carrying a loss event. A replayed frame
+                or readout packet that the reset cuts is completed with zero words. The
+                controller initializes the SDRAM again without writing the array (SDRAM
+                Capture and Replay specification, section 5.2).
 rst_proc        Every register except the weight, gain and zone-edge tables takes its reset
                 value, so bank 0 becomes active and a pending commit is cleared. The trim store
                 is rewritten and no frame is taken for 512 cycles. Ping timing restarts with

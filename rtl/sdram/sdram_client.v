@@ -126,9 +126,15 @@ module sdram_client (
                                 command_code <= JOB_HOST_WRITE;
     wire        command_abort = command_write && command_code == COMMAND_ABORT;
 
+    // The range check is registered. It lags a write of SDRAM_START or
+    // SDRAM_COUNT by one cycle, and the register bus sends the next request
+    // several cycles after the acknowledge.
     wire [25:0] job_end = {2'b00, start_address} + {2'b00, record_count, 7'd0} +
                           {8'd0, record_count, 1'b0};
-    wire        range_bad = record_count == 17'd0 || job_end > MEMORY_WORDS;
+    reg         range_bad;
+
+    always @(posedge clk)
+        range_bad <= record_count == 17'd0 || job_end > MEMORY_WORDS;
 
     wire start_accepted = command_start && !job_running && sdram_ready && !range_bad;
 

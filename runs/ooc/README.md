@@ -21,6 +21,7 @@ of the same unit were not re-timed alone unless a row says so.
 | eth_receive | 6615d0e | rx / proc / tx | 166 / 98 / 166 MHz | 171.5 / 209.2 / 212.2 (1) | 1,247 | 3 | 0 |
 | register_access | 6615d0e | clk_proc | 98 MHz | 139.0 (1) | 481 | 0 | 0 |
 | register_file | ee5d006 | clk_proc | 98 MHz | 190.6 (1) | 701 | 0 | 0 |
+| sdram_client | this row's commit | clk_proc | 98 MHz | 128.11, 128.09 (1, 2) | 1,171 | 0 | 0 |
 
 ## What changed on the way
 
@@ -34,6 +35,13 @@ plus two short routes.
 
 The link receiver's frame-FIFO room check was its critical path at
 100.7 MHz; registering it gave 129.6 MHz.
+
+The first SDRAM store client reached 92.3 MHz. Its worst path ran from the
+word-2 count of a host write packet through the record-count adder to the
+SDRAM_MISSED enable. Registering the host write verdict and the FIFO room
+and fill checks gave 107.3 MHz (seed 1), and registering the range check of
+SDRAM_START and SDRAM_COUNT gave 128.1 MHz. The worst path now runs from
+the record counter to the abort flags.
 
 The beam output unit read its slot memory without the block RAM output
 register (5.05 ns clock to data); the memory is now DP16KD with REGMODE_B
