@@ -113,6 +113,14 @@ index is still used up, so replay raises a loss event at the gap. In normal
 operation no frame is skipped, because the controller drains far more than
 capture needs (section 6.4).
 
+The store client taps the frame stream between the link receiver and
+conditioning. The first frame taken is the first whose header arrives after
+the start message has entered the FIFO. The record leaves one word behind the
+frame, because the frame index takes its first word. The FIFO level is read
+through a register, so a frame is taken only when the level one cycle earlier
+left 131 free words. The frame index counts every header that the link
+receiver hands over, frames dropped during replay included.
+
 4.3 Replay
 ----------
 
@@ -128,6 +136,23 @@ not by comparing the source of a frame with that of the frame before it,
 because a replay can end before its first frame while live frames are dropped
 (section 7.5, M-1).
 
+A replayed frame starts only when a whole record is in the ``clk_sdram`` to
+``clk_proc`` FIFO. The client takes the frame index (record word 0) for the
+gap check and passes the other 129 words to conditioning. The first frame
+leaves as soon as its record is complete, and the timer starts when
+conditioning takes its header. Every later header follows the one before by
+exactly 576 cycles. A tick that finds no whole record is an underrun. It is
+counted in SDRAM_MISSED, no frame is sent at that tick, and the next frame
+carries the loss event.
+
+The frame source changes only between frames. A frame in progress when replay
+starts or ends finishes from its own source, and a new link frame is held
+back while the change waits, so the link framing is kept while link frames
+are dropped. Link loss events are not passed to ping timing while replay is
+selected or still feeds conditioning. A replayed frame that ``rst_sdram``
+cuts is completed with zero words, as the link receiver does after a reset of
+its FIFO, and is not counted in SDRAM_RECORDS.
+
 4.4 Readout and Host Write
 --------------------------
 
@@ -137,6 +162,20 @@ own share of the output buffer (Interface Specification, section 6.6). While
 they wait, the full FIFO holds the job engine, so no record is lost inside the
 device. The host resends dropped host write packets from the record number in
 SDRAM_RECORDS.
+
+A readout packet starts only when its whole record is in the FIFO, and the
+client holds each word until the output buffer takes it. The record number
+counts from 0 within the job, and the address is that of the record's first
+word.
+
+A host write packet is read from its receive ring header first. It is
+accepted when a host write job runs, its first record number equals
+SDRAM_RECORDS, its address is the job's start address plus 130 words per
+record already written, and its one or two records do not pass SDRAM_COUNT.
+The client then waits until the FIFO has room for every record word of the
+packet and sends them without a break. Any other packet is released from the
+ring and counted in SDRAM_MISSED, and a packet that arrives while no host
+write job runs is released without being counted.
 
 5. Clock Crossing and Resets
 ============================
@@ -191,7 +230,8 @@ initialized. The outcome of each reset is listed below.
 =============  ===========================================================================
 Reset          Outcome
 =============  ===========================================================================
-``rst_sdram``  a running job ends with status 4, replay returns the source to live, the
+``rst_sdram``  a running job ends with status 4, replay returns the source to live, a
+               frame or readout packet in progress is completed with zero words, the
                controller initializes the SDRAM again without writing the array
 ``rst_proc``   the client resets with status 0, the job engine stops through the
                handshake, the controller keeps refreshing, so captured records survive
@@ -200,6 +240,46 @@ Reset          Outcome
 The requests already in the controller queue complete after a reset of the
 crossing, and their read data are discarded. Records survive ``rst_sdram``
 only while the refresh gap stays inside the retention time of the device.
+
+5.3 Store Ports
+---------------
+
+``sdram_store`` holds the store client, both FIFOs, the job engine, the
+controller and the pin registers. It sits in the shell between the link
+receiver and conditioning. Its ports are listed below. All but the SDRAM pins
+are synchronous to ``clk_proc``.
+
+=========================  ===  =====  ==============================================================
+Port                       Dir  Width  Meaning
+=========================  ===  =====  ==============================================================
+clk_proc, rst_proc         in   1      processing clock and reset
+clk_sdram, rst_sdram       in   1      SDRAM clock and reset
+link_valid, link_ready,    -    -      frame stream from the link receiver (specification,
+link_data, link_last                   section 9.1), dropped during replay with link_ready high
+link_loss_event,           in   1, 6   loss events of the link receiver
+link_loss_cause
+frame_valid, frame_ready,  -    -      frame stream to conditioning, live or replayed
+frame_data, frame_last
+loss_event, loss_cause     out  1, 6   link loss events for ping timing, held back during replay
+sdram_write, sdram_read,   in   -      register requests for 0x0030 to 0x003F from the register
+sdram_addr, sdram_wdata                file
+sdram_ack, sdram_status,   out  -      answer one cycle after the request, status as the register
+sdram_rdata                            access codes
+readout_port               out  16     READOUT_PORT
+readout_valid,             -    -      readout packets of 133 words, readout_last on the last, held
+readout_ready,                         until taken
+readout_data,
+readout_last
+hostwrite_busy,            -    -      host write ring, the handshake of the register request ring,
+hostwrite_available,                   data two cycles after the address
+hostwrite_base,
+hostwrite_address,
+hostwrite_data,
+hostwrite_release,
+hostwrite_length
+sdram_ready                out  1      SDRAM initialized and both FIFOs out of their reset handshake
+sdram_dq ... sdram_cke     -    -      SDRAM pins (Interface Specification, section 2.1)
+=========================  ===  =====  ==============================================================
 
 6. Controller Pipeline
 ======================

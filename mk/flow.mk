@@ -25,7 +25,7 @@ lint:
 	@for beams in $(VARIANTS); do \
 	    echo "lint: parmacety_top BEAMS=$$beams"; \
 	    verilator --lint-only -Wall --top-module parmacety_top -GBEAMS=$$beams \
-	        $(WAIVERS) $(RTL) -v $(CELLS_BB) || exit 1; \
+	        $(WAIVERS) $(RTL) -v $(CELLS_BB) -y tb/models || exit 1; \
 	done
 
 # -----------------------------------------------------------------------------

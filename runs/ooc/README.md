@@ -21,7 +21,7 @@ of the same unit were not re-timed alone unless a row says so.
 | eth_receive | 6615d0e | rx / proc / tx | 166 / 98 / 166 MHz | 171.5 / 209.2 / 212.2 (1) | 1,247 | 3 | 0 |
 | register_access | 6615d0e | clk_proc | 98 MHz | 139.0 (1) | 481 | 0 | 0 |
 | register_file | ee5d006 | clk_proc | 98 MHz | 190.6 (1) | 701 | 0 | 0 |
-| sdram_client | this row's commit | clk_proc | 98 MHz | 128.11, 128.09 (1, 2) | 1,171 | 0 | 0 |
+| sdram_client | af18e1c | clk_proc | 98 MHz | 128.11, 128.09 (1, 2) | 1,171 | 0 | 0 |
 
 ## What changed on the way
 
