@@ -37,6 +37,8 @@ HELD_DATA = [
 # the block, so there is no routed path to bound.
 DUAL_CLOCK_MEMORIES = [
     (re.compile(r"\.u_fifo\.memory\."),   "FIFO array, read after its Gray pointer"),
+    (re.compile(r"\.u_(command|return)_fifo\.memory\."),
+                                          "SDRAM FIFO array, read after its Gray pointer"),
     (re.compile(r"\.u_slots\."),          "packet slots, read after their queue entry"),
     (re.compile(r"\.u_(requests|answers)\.u_memory\."),
                                           "frame ring, read after its committed end"),
