@@ -667,6 +667,22 @@ module tb_sdram_client;
         check(!frame_replay[(last + 1) % 4096] && frame_loss[(last + 1) % 4096],
               "first live frame after abort has loss");
 
+        // a replay aborted before its first frame still flags the next live frame
+        $fdisplay(log_file, "replay aborted before its first frame");
+        wait_frames(1);
+        before = frames;
+        start_job(3'd2, 24'd0, 17'd6, 2'd0);
+        register_write(ADDR_COMMAND, 32'd7, 2'd0);
+        wait_idle(20000);
+        expect_status(4'd3, 3'd0);
+        wait_frames(2);
+        bad = 1'b0;
+        for (k = before; k < frames; k = k + 1)
+            if (frame_replay[k % 4096])
+                bad = 1'b1;
+        check(!bad, "no frame of a replay aborted at once");
+        check(frame_loss[before % 4096], "first live frame after an early abort has loss");
+
         // ---------------------------------------------------------------- underrun
         $fdisplay(log_file, "replay underrun");
         dut.u_engine.period = 9;
