@@ -18,7 +18,8 @@ BAD = 2
 MAX_OPERATIONS = 128
 
 # ---------------------------------------------------------------- shell map
-# access: ro (write answers 1), rw, rw1c; volatile values are not predicted
+# access: ro (write answers 1), rw, rw1c, wo (reads zero); volatile values are
+# not predicted
 SHELL = {
     0x0000: ("ID", "ro", 0x504D4253, 0xFFFFFFFF),
     0x0001: ("VERSION", "ro", 0x00010000, 0xFFFFFFFF),
@@ -46,7 +47,18 @@ SHELL = {
     0x0025: ("HOST_IP", "rw", 0xC0A80A01, 0xFFFFFFFF),
     0x0026: ("BEAM_PORTS", "rw", 0x75307530, 0xFFFFFFFF),
     0x0027: ("REGISTER_PORT", "rw", 30001, 0xFFFF),
+    0x0030: ("SDRAM_COMMAND", "wo", 0, 0x7),
+    0x0031: ("SDRAM_START", "rw", 0, 0xFFFFFF),
+    0x0032: ("SDRAM_COUNT", "rw", 0, 0x1FFFF),
+    0x0033: ("SDRAM_STATUS", "ro", None, 0xFFF),
+    0x0034: ("SDRAM_RECORDS", "ro", None, 0xFFFFFFFF),
+    0x0035: ("SDRAM_MISSED", "ro", None, 0xFFFFFFFF),
+    0x0036: ("READOUT_PORT", "rw", 30002, 0xFFFF),
 }
+
+# SDRAM command codes: 1 to 4 start a job, 7 aborts, others are refused
+SDRAM_ABORT = 7
+SDRAM_JOBS = (1, 2, 3, 4)
 ADDRESSES = {name: address for address, (name, _, _, _) in SHELL.items()}
 
 # Registers whose value the checker follows in time
@@ -185,6 +197,8 @@ class RegisterFile:
                 return Outcome(REJECTED, echo)
             if access == "rw1c":
                 return Outcome(DONE, echo)
+            if access == "wo":
+                return self._sdram_command(data & mask, echo)
             return Outcome(DONE, echo, ("shell", address, data & mask))
         if TRIM_FIRST <= address <= TRIM_LAST:
             index = address - TRIM_FIRST
@@ -195,6 +209,14 @@ class RegisterFile:
             value = value - (1 << 18) if value & (1 << 17) else value
             return Outcome(DONE, echo, ("trim", index, value))
         return Outcome(BAD, 0 if not write else echo)
+
+    def _sdram_command(self, code, echo):
+        # The jobs are not followed here, so a start is predicted to be
+        # accepted, as it is with the SDRAM ready, no job running and a good
+        # range.
+        if code == SDRAM_ABORT or code in SDRAM_JOBS:
+            return Outcome(DONE, echo)
+        return Outcome(REJECTED, echo)
 
     def _core(self, write, address, data, state):
         echo = data if write else 0

@@ -115,7 +115,7 @@ def test_shell_outcomes():
     bad = outcome(file, registers.READ, 0x0006)
     assert (bad.status, bad.data) == (registers.BAD, 0)
     assert outcome(file, registers.WRITE, 0x0100, 9).data == 9
-    assert outcome(file, registers.READ, 0x0030).status == registers.BAD
+    assert outcome(file, registers.READ, 0x0037).status == registers.BAD
     assert outcome(file, 3, 0x0000).status == registers.BAD
     assert outcome(file, registers.READ, 0x000D).data is None
     assert outcome(file, registers.WRITE, 0x0009, 0xFF).status == registers.DONE
@@ -127,6 +127,18 @@ def test_shell_outcomes():
     assert outcome(file, registers.READ, 0x0005).data == 0x2345
     assert outcome(file, registers.READ, 0x0027).data == 30001
     assert outcome(file, registers.READ, 0x0026).data == 0x75307530
+
+
+def test_sdram_registers():
+    file = registers.RegisterFile(256)
+    command = outcome(file, registers.READ, 0x0030)
+    assert (command.status, command.data) == (registers.DONE, 0)
+    assert outcome(file, registers.READ, 0x0036).data == 30002
+    assert outcome(file, registers.READ, 0x0033).data is None
+    assert outcome(file, registers.WRITE, 0x0034, 1).status == registers.REJECTED
+    assert outcome(file, registers.WRITE, 0x0030, 7).status == registers.DONE
+    assert outcome(file, registers.WRITE, 0x0030, 5).status == registers.REJECTED
+    assert outcome(file, registers.READ, 0x003F).status == registers.BAD
 
 
 def test_trims_read_sign_extended():
