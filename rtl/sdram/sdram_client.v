@@ -285,14 +285,16 @@ module sdram_client (
     reg        readout_pad;
     reg [23:0] readout_address;
 
-    // The FIFO levels are registered. Each is then one cycle old, and one
-    // word of margin covers the pop or push of that cycle.
+    // The FIFO levels are registered, so each is one cycle old. The pop of
+    // that cycle is taken into account, and the room checks keep one word
+    // of margin for the push of that cycle.
     reg        return_record;
     reg        command_room;
     reg        command_room_two;
 
     always @(posedge clk) begin
-        return_record    <= return_fill >= RECORD_WORDS + 10'd1;
+        return_record    <= return_fill >= RECORD_WORDS + 10'd1 ||
+                            (return_fill >= RECORD_WORDS && !return_ready);
         command_room     <= command_free >= RECORD_WORDS + 10'd1;
         command_room_two <= command_free >= 2 * RECORD_WORDS + 10'd1;
     end
