@@ -21,7 +21,7 @@ of the same unit were not re-timed alone unless a row says so.
 | eth_receive | 6615d0e | rx / proc / tx | 166 / 98 / 166 MHz | 171.5 / 209.2 / 212.2 (1) | 1,247 | 3 | 0 |
 | register_access | 6615d0e | clk_proc | 98 MHz | 139.0 (1) | 481 | 0 | 0 |
 | register_file | ee5d006 | clk_proc | 98 MHz | 190.6 (1) | 701 | 0 | 0 |
-| sdram_client | af18e1c | clk_proc | 98 MHz | 128.11, 128.09 (1, 2) | 1,171 | 0 | 0 |
+| sdram_client | d46bfa4 | clk_proc | 98 MHz | 119.95, 128.50 (1, 2) | 1,212 | 0 | 0 |
 
 ## What changed on the way
 
@@ -40,8 +40,8 @@ The first SDRAM store client reached 92.3 MHz. Its worst path ran from the
 word-2 count of a host write packet through the record-count adder to the
 SDRAM_MISSED enable. Registering the host write verdict and the FIFO room
 and fill checks gave 107.3 MHz (seed 1), and registering the range check of
-SDRAM_START and SDRAM_COUNT gave 128.1 MHz. The worst path now runs from
-the record counter to the abort flags.
+SDRAM_START and SDRAM_COUNT gave 128.1 MHz (af18e1c). Taking the pop of the
+cycle into the registered record check cost 8 MHz on seed 1 (119.95 MHz).
 
 The beam output unit read its slot memory without the block RAM output
 register (5.05 ns clock to data); the memory is now DP16KD with REGMODE_B
