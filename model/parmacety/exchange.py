@@ -25,9 +25,16 @@ RING_HOLD_PS = 250_000
 # A receive counter may lag a frame by its handshake
 COUNTER_LAG_PS = 2_000_000
 
-STATUS_FIXED_MASK = 0x70
+STATUS_FIXED_MASK = 0x30
 STATUS_FIXED = 0x30
 STATUS_COMMIT = 0x08
+STATUS_SDRAM_READY = 0x40
+
+# SDRAM ready follows each release of rst_sdram after the 200 us power-up
+# wait, the precharge, eight refreshes and the mode register, then crosses to
+# clk_proc. Until the first release is logged it may be low for this long.
+SDRAM_INIT_PS = 250_000_000
+SDRAM_POWER_UP_PS = 500_000_000
 
 
 class Timeline:
@@ -135,6 +142,7 @@ class Exchange:
         self.last = None
         self.counters = None
         self.status_fixed = False
+        self.sdram_waits = [(0, SDRAM_POWER_UP_PS)]
 
     # ------------------------------------------------------------ bank swaps
     def _swap(self, index):
@@ -282,11 +290,15 @@ class Exchange:
                     "%s %d, expected %d to %d" % (name, data, min(allowed), max(allowed))
         elif name == "STATUS":
             pending = None if overlap else self.state.pending
-            outcome.typical = STATUS_FIXED | (STATUS_COMMIT if pending else 0) | 0x7
+            ready = not any(start <= high and low <= end for start, end in self.sdram_waits)
+            outcome.typical = (STATUS_FIXED | (STATUS_COMMIT if pending else 0) | 0x7
+                               | (STATUS_SDRAM_READY if ready else 0))
 
             def verify(data):
                 if self.status_fixed and data & STATUS_FIXED_MASK != STATUS_FIXED:
-                    return "STATUS 0x%x, bits 6:4 expected 011" % data
+                    return "STATUS 0x%x, bits 5:4 expected 11" % data
+                if ready and not data & STATUS_SDRAM_READY:
+                    return "STATUS 0x%x, SDRAM ready expected 1" % data
                 if pending is not None and bool(data & STATUS_COMMIT) != pending:
                     return "STATUS 0x%x, commit pending expected %d" % (data, pending)
                 return None
@@ -345,6 +357,11 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
     """
     exchange = Exchange(beams, memory, swaps)
     exchange.status_fixed = status_fixed
+    sdram = [reset for reset in resets if reset.domain == "sdram"]
+    if any(reset.start == 0 for reset in sdram):
+        exchange.sdram_waits = []
+    exchange.sdram_waits += [(reset.start, float("inf") if reset.end is None else reset.end + SDRAM_INIT_PS)
+                             for reset in sdram]
     problems = exchange.problems
     queues = {kind: list(frames) for kind, frames in received.items()}
     answers = []

@@ -114,10 +114,21 @@ def test_status_commit_pending_and_fixed_bits():
     traffic.status_fixed = True
     status = read_outcome(traffic, registers.ADDRESSES["STATUS"])
     assert status.verify(0x37) is None
+    assert status.verify(0x77) is None
     assert status.verify(0x3F)
-    assert status.verify(0x77)
+    assert status.verify(0x27)
     traffic.state = registers.BankState(0, True)
     assert read_outcome(traffic, registers.ADDRESSES["STATUS"]).verify(0x3F) is None
+
+
+def test_status_sdram_ready_after_initialization():
+    traffic = exchange.Exchange(256, None, [])
+    late = dict(low=1_000_000_000, high=1_001_000_000)
+    status = read_outcome(traffic, registers.ADDRESSES["STATUS"], **late)
+    assert status.verify(0x77) is None
+    assert status.verify(0x37)
+    traffic.sdram_waits.append((990_000_000, 1_240_000_000))
+    assert read_outcome(traffic, registers.ADDRESSES["STATUS"], **late).verify(0x37) is None
 
 
 def test_processing_reset_restores_registers():
