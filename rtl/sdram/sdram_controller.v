@@ -56,7 +56,7 @@ module sdram_controller #(
     localparam [3:0]  INIT_REFRESHES = 4'd8;
     localparam [3:0]  RETURN_DEPTH   = 4'd8;
     localparam        READ_DELAY     = SDRAM_CAS_LATENCY + 2;
-    localparam [14:0] POWER_UP_LAST  = POWER_UP_CYCLES - 1;
+    localparam [14:0] POWER_UP_COUNT = POWER_UP_CYCLES;
     localparam [9:0]  REFRESH_LAST   = REFRESH_INTERVAL - 1;
 
     // mode register: burst length 1, sequential, CAS latency, burst write
@@ -88,6 +88,22 @@ module sdram_controller #(
 
     integer b;
 
+    // -------------------------------------------------------------------------
+    // Reset
+    // -------------------------------------------------------------------------
+    // rst_sdram is asserted asynchronously. It is taken through two stages so
+    // that the command at the output registers changes only on a clock edge,
+    // because a command caught half changed could write the array.
+
+    (* async_reg = "true" *) reg [1:0] reset_chain;
+
+    wire reset = reset_chain[1];
+
+    initial reset_chain = 2'b11;
+
+    always @(posedge clk_sdram)
+        reset_chain <= {reset_chain[0], rst_sdram};
+
     // =========================================================================
     // Request queue
     // =========================================================================
@@ -113,7 +129,7 @@ module sdram_controller #(
     end
 
     always @(posedge clk_sdram) begin
-        if (rst_sdram) begin
+        if (reset) begin
             queue_write_pointer <= 2'd0;
             queue_read_pointer  <= 2'd0;
             queue_count         <= 3'd0;
@@ -253,7 +269,7 @@ module sdram_controller #(
     end
 
     always @* begin
-        if (rst_sdram)
+        if (reset)
             command = CMD_NOP;
         else if (initialized)
             command = run_command;
@@ -310,7 +326,7 @@ module sdram_controller #(
     end
 
     always @(posedge clk_sdram) begin
-        if (rst_sdram) begin
+        if (reset) begin
             look_valid <= 1'b0;
             look_class <= CLASS_IDLE;
         end else begin
@@ -325,7 +341,7 @@ module sdram_controller #(
     // =========================================================================
 
     always @(posedge clk_sdram) begin
-        if (rst_sdram) begin
+        if (reset) begin
             issue_valid <= 1'b0;
             issue_class <= CLASS_IDLE;
         end else if (transfer) begin
@@ -351,14 +367,14 @@ module sdram_controller #(
         for (b = 0; b < 4; b = b + 1)
             table_row[b] <= next_row[b];
 
-        if (rst_sdram)
+        if (reset)
             table_open <= 4'd0;
         else
             table_open <= next_open;
     end
 
     always @(posedge clk_sdram) begin
-        if (rst_sdram) begin
+        if (reset) begin
             for (b = 0; b < 4; b = b + 1) begin
                 since_act[b]   <= T_RC;
                 since_pre[b]   <= T_RP;
@@ -413,7 +429,7 @@ module sdram_controller #(
     wire refresh_tick = (refresh_timer == REFRESH_LAST);
 
     always @(posedge clk_sdram) begin
-        if (rst_sdram) begin
+        if (reset) begin
             refresh_timer <= 10'd0;
             refresh_due   <= 1'b0;
         end else begin
@@ -430,16 +446,17 @@ module sdram_controller #(
     // =========================================================================
 
     always @(posedge clk_sdram) begin
-        if (rst_sdram) begin
+        if (reset) begin
             init_step      <= INIT_WAIT;
-            init_count     <= POWER_UP_LAST;
+            init_count     <= POWER_UP_COUNT;
             init_refreshes <= 4'd0;
             initialized    <= 1'b0;
             cke_enable     <= 1'b0;
         end else begin
             cke_enable <= 1'b1;
             if (init_count != 15'd0) begin
-                init_count <= init_count - 15'd1;
+                if (cke_enable)
+                    init_count <= init_count - 15'd1;
             end else begin
                 case (init_step)
                     INIT_WAIT: begin
@@ -490,7 +507,7 @@ module sdram_controller #(
     end
 
     always @(posedge clk_sdram) begin
-        if (rst_sdram) begin
+        if (reset) begin
             read_pipe            <= {READ_DELAY{1'b0}};
             reads_in_flight      <= 3'd0;
             return_count         <= 4'd0;

@@ -82,7 +82,7 @@ module sdram_engine (
     wire crossing_reset = down_in_reset | up_in_reset;
 
     wire last_word  = (record_word == RECORD_LAST) && (records_left == 17'd1);
-    wire read_room  = ({reads_in_flight} + 10'd2) <= up_free;
+    wire read_room  = (reads_in_flight + 10'd2) <= up_free;
     wire can_start  = initialized & ~crossing_reset & (reads_in_flight == 10'd0);
 
     wire request_taken = request_valid & request_ready;
