@@ -19,35 +19,38 @@ sdram-ctrl-lint:
 	    verilator --lint-only -Wall --top-module $$top -y tb/models $(SDRAM_CTRL_RTL) || exit 1; \
 	done
 
-$(SDRAM_CTRL_DIR)/cl%/bench.vvp: $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_COMMON) $(SDRAM_CTRL_TB)
-	mkdir -p $(@D)
-	$(SDRAM_CTRL_IVL) -P tb_sdram_bringup.CAS_LATENCY=$* -o $@ $(SDRAM_CTRL_COMMON) $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_TB)
+# Runs as CAS latency and refresh interval. The short interval makes
+# refreshes meet requests in every pipeline state.
+SDRAM_CTRL_RUNS   := 2:780 3:780 3:37
 
 # Each run must end in its PASS line
-sdram-ctrl-unit: sdram-ctrl-lint $(SDRAM_CTRL_DIR)/cl2/bench.vvp $(SDRAM_CTRL_DIR)/cl3/bench.vvp
-	@status=0; for cl in 2 3; do \
-	    vvp -n $(SDRAM_CTRL_DIR)/cl$$cl/bench.vvp > $(SDRAM_CTRL_DIR)/cl$$cl/bench.log 2>&1; \
-	    grep -E "^tb: CL" $(SDRAM_CTRL_DIR)/cl$$cl/bench.log; \
-	    grep -qx "PASS sdram bring-up CL $$cl" $(SDRAM_CTRL_DIR)/cl$$cl/bench.log \
-	        || { tail -20 $(SDRAM_CTRL_DIR)/cl$$cl/bench.log; status=1; }; \
+sdram-ctrl-unit: sdram-ctrl-lint $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_COMMON) $(SDRAM_CTRL_TB)
+	@status=0; for run in $(SDRAM_CTRL_RUNS); do \
+	    cl=$${run%%:*}; interval=$${run##*:}; dir=$(SDRAM_CTRL_DIR)/cl$$cl-r$$interval; \
+	    mkdir -p $$dir; \
+	    $(SDRAM_CTRL_IVL) -P tb_sdram_bringup.CAS_LATENCY=$$cl -P tb_sdram_bringup.REFRESH_INTERVAL=$$interval \
+	        -o $$dir/bench.vvp $(SDRAM_CTRL_COMMON) $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_TB) || exit 1; \
+	    vvp -n $$dir/bench.vvp > $$dir/bench.log 2>&1; \
+	    grep -E "^tb: CL" $$dir/bench.log; \
+	    grep -qx "PASS sdram bring-up CL $$cl" $$dir/bench.log || { tail -20 $$dir/bench.log; status=1; }; \
 	done; exit $$status
 
-# Every planted fault must make the CL 3 bench fail
+# Every planted fault must make one of the CAS latency 3 runs fail
 sdram-ctrl-faults: $(SDRAM_CTRL_FAULTS)
 	@rm -rf $(SDRAM_CTRL_DIR)/faults; mkdir -p $(SDRAM_CTRL_DIR)/faults
 	@names=$$($(PYTHON) tb/unit/sdram_ctrl/plant.py --faults $(SDRAM_CTRL_FAULTS) \
 	        --work $(SDRAM_CTRL_DIR)/faults) || exit 1; \
 	caught=0; missed=0; \
 	for name in $$names; do \
-	    dir=$(SDRAM_CTRL_DIR)/faults/$$name; \
-	    $(SDRAM_CTRL_IVL) -o $$dir/bench.vvp $(SDRAM_CTRL_COMMON) $$dir/sdram_controller.v \
-	        $$dir/sdram_engine.v $$dir/sdram_pins.v $(SDRAM_CTRL_TB) > $$dir/build.log 2>&1 \
-	        || { echo "fault $$name: bench does not build"; missed=$$((missed + 1)); continue; }; \
-	    timeout 600 vvp -n $$dir/bench.vvp > $$dir/bench.log 2>&1; \
-	    if grep -q "^FAIL sdram bring-up" $$dir/bench.log; then \
-	        echo "fault $$name: caught"; caught=$$((caught + 1)); \
-	    else \
-	        echo "fault $$name: MISSED"; missed=$$((missed + 1)); \
-	    fi; \
+	    dir=$(SDRAM_CTRL_DIR)/faults/$$name; result=MISSED; \
+	    for interval in 37 780; do \
+	        $(SDRAM_CTRL_IVL) -P tb_sdram_bringup.REFRESH_INTERVAL=$$interval -o $$dir/bench$$interval.vvp \
+	            $(SDRAM_CTRL_COMMON) $$dir/sdram_controller.v $$dir/sdram_engine.v $$dir/sdram_pins.v \
+	            $(SDRAM_CTRL_TB) > $$dir/build.log 2>&1 || { result="MISSED (bench does not build)"; break; }; \
+	        timeout 600 vvp -n $$dir/bench$$interval.vvp > $$dir/bench$$interval.log 2>&1; \
+	        if grep -q "^FAIL sdram bring-up" $$dir/bench$$interval.log; then result="caught (refresh every $$interval)"; break; fi; \
+	    done; \
+	    echo "fault $$name: $$result"; \
+	    case "$$result" in caught*) caught=$$((caught + 1)) ;; *) missed=$$((missed + 1)) ;; esac; \
 	done; \
 	echo "$$caught caught, $$missed missed"; test $$missed -eq 0

@@ -86,7 +86,10 @@ module sdram_controller #(
     localparam [2:0] INIT_SETTLE    = 3'd4;
     localparam [2:0] INIT_DONE      = 3'd5;
 
-    integer b;
+    integer bank_check;
+    integer bank_next;
+    integer bank_timer;
+    integer slot;
 
     // -------------------------------------------------------------------------
     // Reset
@@ -107,25 +110,39 @@ module sdram_controller #(
     // =========================================================================
     // Request queue
     // =========================================================================
-    // entry: write, bank, row, column, data
+    // entry: write, row, bank, column, data
+    // Row and bank are kept in a queue that shifts on every pop, so that the
+    // head is a register for the lookup compares. The rest stays in LUT RAM.
 
     localparam ENTRY = 1 + 24 + 32;
 
-    reg [ENTRY-1:0] queue [0:3];
-    reg [1:0]       queue_write_pointer;
-    reg [1:0]       queue_read_pointer;
-    reg [2:0]       queue_count;
+    reg [14:0] queue_key  [0:3];
+    reg [41:0] queue_rest [0:3];
+    reg [1:0]  queue_write_pointer;
+    reg [1:0]  queue_read_pointer;
+    reg [2:0]  queue_count;
 
-    wire             queue_valid = (queue_count != 3'd0);
-    wire [ENTRY-1:0] queue_head  = queue[queue_read_pointer];
     wire             queue_push  = request_valid & request_ready;
     wire             queue_pop;
+    wire             queue_valid = (queue_count != 3'd0);
+    wire [41:0]      queue_body  = queue_rest[queue_read_pointer];
+    wire [ENTRY-1:0] queue_head  = {queue_body[41], queue_key[0], queue_body[40:0]};
+    wire [2:0]       queue_slot  = queue_count - {2'd0, queue_pop};
 
     assign request_ready = initialized & (queue_count != 3'd4);
 
     always @(posedge clk_sdram) begin
         if (queue_push)
-            queue[queue_write_pointer] <= {request_write, request_address, request_wdata};
+            queue_rest[queue_write_pointer] <= {request_write, request_address[8:0], request_wdata};
+    end
+
+    always @(posedge clk_sdram) begin
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            if (queue_pop && slot < 3)
+                queue_key[slot] <= queue_key[slot + 1];
+            if (queue_push && queue_slot == slot[2:0])
+                queue_key[slot] <= request_address[23:9];
+        end
     end
 
     always @(posedge clk_sdram) begin
@@ -166,13 +183,14 @@ module sdram_controller #(
     reg [3:0]   table_open;
     reg [12:0]  table_row [0:3];
 
-    // timers, each saturating at the largest figure it is compared with
-    reg [2:0]   since_act [0:3];
-    reg [2:0]   since_pre [0:3];
-    reg [2:0]   since_write [0:3];
-    reg [2:0]   since_any_act;
-    reg [2:0]   since_ref;
-    reg [2:0]   since_read;
+    // Timers in thermometer code: bit k is set once k + 1 cycles have
+    // passed since the command, so every limit is a single register bit.
+    reg [T_RC-1:0]   act_age [0:3];
+    reg [T_RP-1:0]   pre_age [0:3];
+    reg [T_WR-1:0]   write_age [0:3];
+    reg [T_RRD-1:0]  any_act_age;
+    reg [T_RFC-1:0]  ref_age;
+    reg [T_TURN-1:0] read_age;
 
     // refresh
     reg [9:0]   refresh_timer;
@@ -180,8 +198,8 @@ module sdram_controller #(
 
     // read return
     reg [READ_DELAY-1:0] read_pipe;
-    reg [2:0]            reads_in_flight;
     reg [3:0]            return_count;
+    reg [3:0]            return_reserved;
 
     // initialization
     reg [2:0]   init_step;
@@ -193,7 +211,28 @@ module sdram_controller #(
     // Command choice
     // =========================================================================
 
-    wire read_room = (return_count + {1'b0, reads_in_flight}) < RETURN_DEPTH;
+    // return FIFO words held plus reads in flight, at most RETURN_DEPTH
+    wire read_room = ~return_reserved[3];
+
+    reg [3:0] rcd_ok;
+    reg [3:0] ras_ok;
+    reg [3:0] rc_ok;
+    reg [3:0] rp_ok;
+    reg [3:0] wr_ok;
+
+    wire rrd_ok  = any_act_age[T_RRD-1];
+    wire rfc_ok  = ref_age[T_RFC-1];
+    wire turn_ok = read_age[T_TURN-1];
+
+    always @* begin
+        for (bank_check = 0; bank_check < 4; bank_check = bank_check + 1) begin
+            rcd_ok[bank_check] = act_age[bank_check][T_RCD-1];
+            ras_ok[bank_check] = act_age[bank_check][T_RAS-1];
+            rc_ok[bank_check]  = act_age[bank_check][T_RC-1];
+            rp_ok[bank_check]  = pre_age[bank_check][T_RP-1];
+            wr_ok[bank_check]  = write_age[bank_check][T_WR-1];
+        end
+    end
 
     reg [2:0] request_command;
     reg [2:0] refresh_command;
@@ -206,23 +245,22 @@ module sdram_controller #(
 
     always @* begin
         request_command = CMD_NOP;
-        if (issue_valid && since_ref >= T_RFC) begin
+        if (issue_valid && rfc_ok) begin
             case (issue_class)
                 CLASS_HIT:
-                    if (since_act[issue_bank] >= T_RCD) begin
+                    if (rcd_ok[issue_bank]) begin
                         if (issue_write) begin
-                            if (since_read >= T_TURN)
+                            if (turn_ok)
                                 request_command = CMD_WRITE;
                         end else if (read_room) begin
                             request_command = CMD_READ;
                         end
                     end
                 CLASS_MISS:
-                    if (since_act[issue_bank] >= T_RAS && since_write[issue_bank] >= T_WR)
+                    if (ras_ok[issue_bank] && wr_ok[issue_bank])
                         request_command = CMD_PRE;
                 default:
-                    if (since_pre[issue_bank] >= T_RP && since_act[issue_bank] >= T_RC &&
-                        since_any_act >= T_RRD)
+                    if (rp_ok[issue_bank] && rc_ok[issue_bank] && rrd_ok)
                         request_command = CMD_ACT;
             endcase
         end
@@ -230,17 +268,11 @@ module sdram_controller #(
 
     always @* begin
         any_open           = |table_open;
-        open_banks_ready   = 1'b1;
-        closed_banks_ready = 1'b1;
-        for (b = 0; b < 4; b = b + 1) begin
-            if (table_open[b] && !(since_act[b] >= T_RAS && since_write[b] >= T_WR))
-                open_banks_ready = 1'b0;
-            if (!(since_pre[b] >= T_RP && since_act[b] >= T_RC))
-                closed_banks_ready = 1'b0;
-        end
+        open_banks_ready   = &(~table_open | (ras_ok & wr_ok));
+        closed_banks_ready = &(rp_ok & rc_ok);
 
         refresh_command = CMD_NOP;
-        if (refresh_due && since_ref >= T_RFC) begin
+        if (refresh_due && rfc_ok) begin
             if (any_open) begin
                 if (open_banks_ready)
                     refresh_command = CMD_PREALL;
@@ -256,19 +288,6 @@ module sdram_controller #(
     end
 
     always @* begin
-        init_command = CMD_NOP;
-        if (init_count == 15'd0) begin
-            case (init_step)
-                INIT_WAIT:      init_command = CMD_PREALL;
-                INIT_PRECHARGE: init_command = CMD_REF;
-                INIT_REFRESH:   init_command = CMD_REF;
-                INIT_MODE:      init_command = CMD_MODE;
-                default:        init_command = CMD_NOP;
-            endcase
-        end
-    end
-
-    always @* begin
         if (reset)
             command = CMD_NOP;
         else if (initialized)
@@ -277,8 +296,11 @@ module sdram_controller #(
             command = init_command;
     end
 
-    wire table_write = (command == CMD_ACT) | (command == CMD_PRE) | (command == CMD_PREALL);
-    wire releases    = (command == CMD_READ) | (command == CMD_WRITE);
+    // Outside initialization the command is run_command, and during it no
+    // request or refresh is pending, so the pipeline follows run_command
+    // alone and the initialization decode stays off its paths.
+    wire table_write = (run_command == CMD_ACT) | (run_command == CMD_PRE) | (run_command == CMD_PREALL);
+    wire releases    = (run_command == CMD_READ) | (run_command == CMD_WRITE);
 
     // S2: no transfer in a cycle that writes the bank table
     wire transfer = (~issue_valid | releases) & ~table_write;
@@ -288,41 +310,70 @@ module sdram_controller #(
     // =========================================================================
     // B1: the class is taken against the table as it stands after this
     // cycle's command, so an ACTIVE or PRECHARGE issued now is seen at once.
+    // The row compares are made for both candidates ahead of the command.
 
     wire             look_load       = transfer | ~look_valid;
     wire             look_next_valid = look_load ? queue_valid : look_valid;
     wire [ENTRY-1:0] look_next       = look_load ? queue_head : look;
-    wire [1:0]       look_next_bank  = look_next[42:41];
-    wire [12:0]      look_next_row   = look_next[55:43];
+
+    wire [1:0]  queue_bank = queue_head[42:41];
+    wire [12:0] queue_row  = queue_head[55:43];
+    wire [1:0]  look_bank  = look[42:41];
+    wire [12:0] look_row   = look[55:43];
 
     assign queue_pop = look_load & queue_valid;
 
-    reg [3:0]  next_open;
-    reg [12:0] next_row [0:3];
-    reg [1:0]  look_next_class;
+    reg [3:0] queue_row_match;
+    reg [3:0] look_row_match;
+
+    always @* begin
+        for (bank_next = 0; bank_next < 4; bank_next = bank_next + 1) begin
+            queue_row_match[bank_next] = (table_row[bank_next] == queue_row);
+            look_row_match[bank_next]  = (table_row[bank_next] == look_row);
+        end
+    end
+
+    wire queue_activate_match = (issue_row == queue_row);
+    wire look_activate_match  = (issue_row == look_row);
+
+    function [1:0] bypass_class;
+        input [2:0] table_command;
+        input [1:0] command_bank;
+        input [1:0] bank;
+        input [3:0] open;
+        input       row_match;
+        input       activate_match;
+        begin
+            if (table_command == CMD_PREALL ||
+                (table_command == CMD_PRE && command_bank == bank))
+                bypass_class = CLASS_IDLE;
+            else if (table_command == CMD_ACT && command_bank == bank)
+                bypass_class = activate_match ? CLASS_HIT : CLASS_MISS;
+            else if (!open[bank])
+                bypass_class = CLASS_IDLE;
+            else
+                bypass_class = row_match ? CLASS_HIT : CLASS_MISS;
+        end
+    endfunction
+
+    wire [1:0] queue_class = bypass_class(run_command, issue_bank, queue_bank, table_open,
+                                          queue_row_match[queue_bank], queue_activate_match);
+    wire [1:0] held_class  = bypass_class(run_command, issue_bank, look_bank, table_open,
+                                          look_row_match[look_bank], look_activate_match);
+
+    wire [1:0] look_next_class = look_load ? queue_class : held_class;
+
+    // bank table after this cycle
+    reg [3:0] next_open;
 
     always @* begin
         next_open = table_open;
-        for (b = 0; b < 4; b = b + 1)
-            next_row[b] = table_row[b];
-        case (command)
-            CMD_ACT: begin
-                next_open[issue_bank] = 1'b1;
-                next_row[issue_bank]  = issue_row;
-            end
-            CMD_PRE:
-                next_open[issue_bank] = 1'b0;
-            CMD_PREALL:
-                next_open = 4'd0;
+        case (run_command)
+            CMD_ACT:    next_open[issue_bank] = 1'b1;
+            CMD_PRE:    next_open[issue_bank] = 1'b0;
+            CMD_PREALL: next_open = 4'd0;
             default: ;
         endcase
-
-        if (!next_open[look_next_bank])
-            look_next_class = CLASS_IDLE;
-        else if (next_row[look_next_bank] == look_next_row)
-            look_next_class = CLASS_HIT;
-        else
-            look_next_class = CLASS_MISS;
     end
 
     always @(posedge clk_sdram) begin
@@ -348,7 +399,7 @@ module sdram_controller #(
             issue_valid <= look_valid;
             issue_class <= look_class;
         end else if (issue_valid) begin
-            case (command)
+            case (run_command)
                 CMD_ACT:              issue_class <= CLASS_HIT;
                 CMD_PRE, CMD_PREALL:  issue_class <= CLASS_IDLE;
                 default: ;
@@ -364,8 +415,8 @@ module sdram_controller #(
     // =========================================================================
 
     always @(posedge clk_sdram) begin
-        for (b = 0; b < 4; b = b + 1)
-            table_row[b] <= next_row[b];
+        if (run_command == CMD_ACT)
+            table_row[issue_bank] <= issue_row;
 
         if (reset)
             table_open <= 4'd0;
@@ -375,46 +426,40 @@ module sdram_controller #(
 
     always @(posedge clk_sdram) begin
         if (reset) begin
-            for (b = 0; b < 4; b = b + 1) begin
-                since_act[b]   <= T_RC;
-                since_pre[b]   <= T_RP;
-                since_write[b] <= T_WR;
+            for (bank_timer = 0; bank_timer < 4; bank_timer = bank_timer + 1) begin
+                act_age[bank_timer]   <= {T_RC{1'b1}};
+                pre_age[bank_timer]   <= {T_RP{1'b1}};
+                write_age[bank_timer] <= {T_WR{1'b1}};
             end
-            since_any_act <= T_RRD;
-            since_ref     <= T_RFC;
-            since_read    <= T_TURN;
+            any_act_age <= {T_RRD{1'b1}};
+            ref_age     <= {T_RFC{1'b1}};
+            read_age    <= {T_TURN{1'b1}};
         end else begin
-            for (b = 0; b < 4; b = b + 1) begin
-                if (since_act[b] < T_RC)
-                    since_act[b] <= since_act[b] + 3'd1;
-                if (since_pre[b] < T_RP)
-                    since_pre[b] <= since_pre[b] + 3'd1;
-                if (since_write[b] < T_WR)
-                    since_write[b] <= since_write[b] + 3'd1;
+            for (bank_timer = 0; bank_timer < 4; bank_timer = bank_timer + 1) begin
+                act_age[bank_timer]   <= {act_age[bank_timer][T_RC-2:0], 1'b1};
+                pre_age[bank_timer]   <= {pre_age[bank_timer][T_RP-2:0], 1'b1};
+                write_age[bank_timer] <= {write_age[bank_timer][T_WR-2:0], 1'b1};
             end
-            if (since_any_act < T_RRD)
-                since_any_act <= since_any_act + 3'd1;
-            if (since_ref < T_RFC)
-                since_ref <= since_ref + 3'd1;
-            if (since_read < T_TURN)
-                since_read <= since_read + 3'd1;
+            any_act_age <= {any_act_age[T_RRD-2:0], 1'b1};
+            ref_age     <= {ref_age[T_RFC-2:0], 1'b1};
+            read_age    <= {read_age[T_TURN-2:0], 1'b1};
 
             case (command)
                 CMD_ACT: begin
-                    since_act[issue_bank] <= 3'd1;
-                    since_any_act         <= 3'd1;
+                    act_age[issue_bank] <= 1;
+                    any_act_age         <= 1;
                 end
                 CMD_READ:
-                    since_read <= 3'd1;
+                    read_age <= 1;
                 CMD_WRITE:
-                    since_write[issue_bank] <= 3'd1;
+                    write_age[issue_bank] <= 1;
                 CMD_PRE:
-                    since_pre[issue_bank] <= 3'd1;
+                    pre_age[issue_bank] <= 1;
                 CMD_PREALL:
-                    for (b = 0; b < 4; b = b + 1)
-                        since_pre[b] <= 3'd1;
+                    for (bank_timer = 0; bank_timer < 4; bank_timer = bank_timer + 1)
+                        pre_age[bank_timer] <= 1;
                 CMD_REF:
-                    since_ref <= 3'd1;
+                    ref_age <= 1;
                 default: ;
             endcase
         end
@@ -434,7 +479,7 @@ module sdram_controller #(
             refresh_due   <= 1'b0;
         end else begin
             refresh_timer <= refresh_tick ? 10'd0 : refresh_timer + 10'd1;
-            if (initialized && command == CMD_REF)
+            if (initialized && run_command == CMD_REF)
                 refresh_due <= 1'b0;
             else if (initialized && refresh_tick)
                 refresh_due <= 1'b1;
@@ -444,6 +489,8 @@ module sdram_controller #(
     // =========================================================================
     // Initialization
     // =========================================================================
+    // Each step's command is registered and reaches the pins one cycle after
+    // its count ends. The spacing of the steps is unchanged by this.
 
     always @(posedge clk_sdram) begin
         if (reset) begin
@@ -452,25 +499,30 @@ module sdram_controller #(
             init_refreshes <= 4'd0;
             initialized    <= 1'b0;
             cke_enable     <= 1'b0;
+            init_command   <= CMD_NOP;
         end else begin
-            cke_enable <= 1'b1;
+            cke_enable   <= 1'b1;
+            init_command <= CMD_NOP;
             if (init_count != 15'd0) begin
                 if (cke_enable)
                     init_count <= init_count - 15'd1;
             end else begin
                 case (init_step)
                     INIT_WAIT: begin
-                        init_step  <= INIT_PRECHARGE;
-                        init_count <= {12'd0, T_RP - 3'd1};
+                        init_command <= CMD_PREALL;
+                        init_step    <= INIT_PRECHARGE;
+                        init_count   <= {12'd0, T_RP - 3'd1};
                     end
                     INIT_PRECHARGE, INIT_REFRESH: begin
+                        init_command   <= CMD_REF;
                         init_step      <= (init_refreshes == INIT_REFRESHES - 4'd1) ? INIT_MODE : INIT_REFRESH;
                         init_count     <= {12'd0, T_RFC - 3'd1};
                         init_refreshes <= init_refreshes + 4'd1;
                     end
                     INIT_MODE: begin
-                        init_step  <= INIT_SETTLE;
-                        init_count <= {12'd0, T_MRD - 3'd1};
+                        init_command <= CMD_MODE;
+                        init_step    <= INIT_SETTLE;
+                        init_count   <= {12'd0, T_MRD - 3'd1};
                     end
                     INIT_SETTLE: begin
                         init_step   <= INIT_DONE;
@@ -509,14 +561,14 @@ module sdram_controller #(
     always @(posedge clk_sdram) begin
         if (reset) begin
             read_pipe            <= {READ_DELAY{1'b0}};
-            reads_in_flight      <= 3'd0;
             return_count         <= 4'd0;
+            return_reserved      <= 4'd0;
             return_write_pointer <= 3'd0;
             return_read_pointer  <= 3'd0;
         end else begin
             read_pipe       <= {read_pipe[READ_DELAY-2:0], read_issued};
-            reads_in_flight <= reads_in_flight + {2'd0, read_issued} - {2'd0, return_write};
             return_count    <= return_count + {3'd0, return_write} - {3'd0, return_pop};
+            return_reserved <= return_reserved + {3'd0, read_issued} - {3'd0, return_pop};
             if (return_write)
                 return_write_pointer <= return_write_pointer + 3'd1;
             if (return_pop)

@@ -75,6 +75,7 @@ module sdram_engine (
     reg        stopping;
     reg [3:0]  end_status;
     reg [9:0]  reads_in_flight;
+    reg        read_room;
 
     // The crossing is reset while either FIFO holds its ports. The job is
     // dropped at once, and reads still in the controller are discarded as
@@ -82,7 +83,6 @@ module sdram_engine (
     wire crossing_reset = down_in_reset | up_in_reset;
 
     wire last_word  = (record_word == RECORD_LAST) && (records_left == 17'd1);
-    wire read_room  = (reads_in_flight + 10'd2) <= up_free;
     wire can_start  = initialized & ~crossing_reset & (reads_in_flight == 10'd0);
 
     wire request_taken = request_valid & request_ready;
@@ -221,6 +221,16 @@ module sdram_engine (
             reads_in_flight <= 10'd0;
         else
             reads_in_flight <= reads_in_flight + {9'd0, read_requested} - {9'd0, return_taken};
+    end
+
+    // The room is judged one cycle ahead. In that cycle the free count can
+    // fall by one word more than the reads in flight, through one new
+    // request, so one word more than the read and the end is asked for.
+    always @(posedge clk_sdram) begin
+        if (rst_sdram)
+            read_room <= 1'b0;
+        else
+            read_room <= (reads_in_flight + 10'd3) <= up_free;
     end
 
 endmodule

@@ -6,9 +6,10 @@
 
 module tb_sdram_bringup;
 
-    parameter CAS_LATENCY   = 3;
-    parameter DIRECT_COUNT  = 4000;
-    parameter SEED          = 1;
+    parameter CAS_LATENCY      = 3;
+    parameter REFRESH_INTERVAL = 780;
+    parameter DIRECT_COUNT     = 4000;
+    parameter SEED             = 1;
 
     localparam POWER_UP = 100;
 
@@ -157,7 +158,8 @@ module tb_sdram_bringup;
 
     sdram_controller #(
         .SDRAM_CAS_LATENCY (CAS_LATENCY),
-        .POWER_UP_CYCLES   (POWER_UP)
+        .POWER_UP_CYCLES   (POWER_UP),
+        .REFRESH_INTERVAL  (REFRESH_INTERVAL)
     ) u_controller (
         .clk_sdram       (clk_sdram),
         .rst_sdram       (rst_sdram),
@@ -220,7 +222,8 @@ module tb_sdram_bringup;
 
     bringup_sdram #(
         .CAS_LATENCY     (CAS_LATENCY),
-        .POWER_UP_CYCLES (POWER_UP)
+        .POWER_UP_CYCLES (POWER_UP),
+        .REFRESH_LIMIT   (REFRESH_INTERVAL + 7)
     ) u_sdram (
         .clk         (sdram_clk),
         .cke         (sdram_cke),
@@ -437,6 +440,7 @@ module tb_sdram_bringup;
         reg        row_pick;
         reg [1:0]  bank_pick;
         reg [2:0]  column_pick;
+        reg [7:0]  gap;
         begin
             direct = 1'b1;
             for (n = 0; n < requests; n = n + 1) begin
@@ -459,7 +463,12 @@ module tb_sdram_bringup;
                     expected_write = expected_write + 1;
                 end
                 direct_valid <= 1'b0;
-                if (($random(seed) % 3) == 0)
+                // idle gaps of up to 15 cycles let the pipeline drain, so
+                // that requests also reach an empty issue stage
+                gap = $random(seed);
+                if (gap[7:6] == 2'd0)
+                    repeat (gap[3:0]) @(posedge clk_sdram);
+                else if (gap[5:4] == 2'd0)
                     @(posedge clk_sdram);
             end
             while (expected_read != expected_write)
@@ -568,8 +577,8 @@ module tb_sdram_bringup;
         repeat (20) @(posedge clk_sdram);
         if (device_refreshes < 10)
             fail("too few refreshes");
-        $display("tb: CL %0d, %0d reads, %0d writes, %0d refreshes, %0d device errors, %0d failures",
-                 CAS_LATENCY, device_reads, device_writes, device_refreshes, device_errors, failures);
+        $display("tb: CL %0d, refresh every %0d, %0d reads, %0d writes, %0d refreshes, %0d device errors, %0d failures",
+                 CAS_LATENCY, REFRESH_INTERVAL, device_reads, device_writes, device_refreshes, device_errors, failures);
         if (failures == 0 && device_errors == 0)
             $display("PASS sdram bring-up CL %0d", CAS_LATENCY);
         else
