@@ -66,14 +66,10 @@ module sdram_controller #(
     // Commands and classes
     // -------------------------------------------------------------------------
 
-    localparam [2:0] CMD_NOP    = 3'd0;
-    localparam [2:0] CMD_ACT    = 3'd1;
-    localparam [2:0] CMD_READ   = 3'd2;
-    localparam [2:0] CMD_WRITE  = 3'd3;
-    localparam [2:0] CMD_PRE    = 3'd4;
-    localparam [2:0] CMD_PREALL = 3'd5;
-    localparam [2:0] CMD_REF    = 3'd6;
-    localparam [2:0] CMD_MODE   = 3'd7;
+    localparam [1:0] SEND_NOP    = 2'd0;
+    localparam [1:0] SEND_PREALL = 2'd1;
+    localparam [1:0] SEND_REF    = 2'd2;
+    localparam [1:0] SEND_MODE   = 2'd3;
 
     localparam [1:0] CLASS_HIT  = 2'd0;
     localparam [1:0] CLASS_MISS = 2'd1;
@@ -234,73 +230,34 @@ module sdram_controller #(
         end
     end
 
-    reg [2:0] request_command;
-    reg [2:0] refresh_command;
-    reg [2:0] run_command;
-    reg [2:0] init_command;
-    reg [2:0] command;
-    reg       any_open;
-    reg       open_banks_ready;
-    reg       closed_banks_ready;
+    // Each command is decided by its own signal, so that the state updates
+    // need no decode of an encoded command.
+    wire request_open = issue_valid & rfc_ok & ~refresh_due;
+    wire is_hit       = (issue_class == CLASS_HIT);
+    wire is_miss      = (issue_class == CLASS_MISS);
+    wire is_idle      = ~is_hit & ~is_miss;
 
-    always @* begin
-        request_command = CMD_NOP;
-        if (issue_valid && rfc_ok) begin
-            case (issue_class)
-                CLASS_HIT:
-                    if (rcd_ok[issue_bank]) begin
-                        if (issue_write) begin
-                            if (turn_ok)
-                                request_command = CMD_WRITE;
-                        end else if (read_room) begin
-                            request_command = CMD_READ;
-                        end
-                    end
-                CLASS_MISS:
-                    if (ras_ok[issue_bank] && wr_ok[issue_bank])
-                        request_command = CMD_PRE;
-                default:
-                    if (rp_ok[issue_bank] && rc_ok[issue_bank] && rrd_ok)
-                        request_command = CMD_ACT;
-            endcase
-        end
-    end
-
-    always @* begin
-        any_open           = |table_open;
-        open_banks_ready   = &(~table_open | (ras_ok & wr_ok));
-        closed_banks_ready = &(rp_ok & rc_ok);
-
-        refresh_command = CMD_NOP;
-        if (refresh_due && rfc_ok) begin
-            if (any_open) begin
-                if (open_banks_ready)
-                    refresh_command = CMD_PREALL;
-            end else if (closed_banks_ready) begin
-                refresh_command = CMD_REF;
-            end
-        end
-    end
+    wire do_read   = request_open & is_hit & rcd_ok[issue_bank] & ~issue_write & read_room;
+    wire do_write  = request_open & is_hit & rcd_ok[issue_bank] & issue_write & turn_ok;
+    wire do_pre    = request_open & is_miss & ras_ok[issue_bank] & wr_ok[issue_bank];
+    wire do_act    = request_open & is_idle & rp_ok[issue_bank] & rc_ok[issue_bank] & rrd_ok;
 
     // S1: a due refresh takes every command slot
-    always @* begin
-        run_command = refresh_due ? refresh_command : request_command;
-    end
+    wire any_open           = |table_open;
+    wire open_banks_ready   = &(~table_open | (ras_ok & wr_ok));
+    wire closed_banks_ready = &(rp_ok & rc_ok);
 
-    always @* begin
-        if (reset)
-            command = CMD_NOP;
-        else if (initialized)
-            command = run_command;
-        else
-            command = init_command;
-    end
+    wire do_preall = refresh_due & rfc_ok & any_open & open_banks_ready;
+    wire do_ref    = refresh_due & rfc_ok & ~any_open & closed_banks_ready;
 
-    // Outside initialization the command is run_command, and during it no
-    // request or refresh is pending, so the pipeline follows run_command
-    // alone and the initialization decode stays off its paths.
-    wire table_write = (run_command == CMD_ACT) | (run_command == CMD_PRE) | (run_command == CMD_PREALL);
-    wire releases    = (run_command == CMD_READ) | (run_command == CMD_WRITE);
+    reg [1:0] init_command;
+
+    wire init_preall = (init_command == SEND_PREALL);
+    wire init_ref    = (init_command == SEND_REF);
+    wire init_mode   = (init_command == SEND_MODE);
+
+    wire table_write = do_act | do_pre | do_preall;
+    wire releases    = do_read | do_write;
 
     // S2: no transfer in a cycle that writes the bank table
     wire transfer = (~issue_valid | releases) & ~table_write;
@@ -337,17 +294,18 @@ module sdram_controller #(
     wire look_activate_match  = (issue_row == look_row);
 
     function [1:0] bypass_class;
-        input [2:0] table_command;
+        input       activate;
+        input       precharge;
+        input       precharge_all;
         input [1:0] command_bank;
         input [1:0] bank;
         input [3:0] open;
         input       row_match;
         input       activate_match;
         begin
-            if (table_command == CMD_PREALL ||
-                (table_command == CMD_PRE && command_bank == bank))
+            if (precharge_all || (precharge && command_bank == bank))
                 bypass_class = CLASS_IDLE;
-            else if (table_command == CMD_ACT && command_bank == bank)
+            else if (activate && command_bank == bank)
                 bypass_class = activate_match ? CLASS_HIT : CLASS_MISS;
             else if (!open[bank])
                 bypass_class = CLASS_IDLE;
@@ -356,10 +314,10 @@ module sdram_controller #(
         end
     endfunction
 
-    wire [1:0] queue_class = bypass_class(run_command, issue_bank, queue_bank, table_open,
-                                          queue_row_match[queue_bank], queue_activate_match);
-    wire [1:0] held_class  = bypass_class(run_command, issue_bank, look_bank, table_open,
-                                          look_row_match[look_bank], look_activate_match);
+    wire [1:0] queue_class = bypass_class(do_act, do_pre, do_preall, issue_bank, queue_bank,
+                                          table_open, queue_row_match[queue_bank], queue_activate_match);
+    wire [1:0] held_class  = bypass_class(do_act, do_pre, do_preall, issue_bank, look_bank,
+                                          table_open, look_row_match[look_bank], look_activate_match);
 
     wire [1:0] look_next_class = look_load ? queue_class : held_class;
 
@@ -368,12 +326,12 @@ module sdram_controller #(
 
     always @* begin
         next_open = table_open;
-        case (run_command)
-            CMD_ACT:    next_open[issue_bank] = 1'b1;
-            CMD_PRE:    next_open[issue_bank] = 1'b0;
-            CMD_PREALL: next_open = 4'd0;
-            default: ;
-        endcase
+        if (do_act)
+            next_open[issue_bank] = 1'b1;
+        if (do_pre)
+            next_open[issue_bank] = 1'b0;
+        if (do_preall)
+            next_open = 4'd0;
     end
 
     always @(posedge clk_sdram) begin
@@ -399,11 +357,10 @@ module sdram_controller #(
             issue_valid <= look_valid;
             issue_class <= look_class;
         end else if (issue_valid) begin
-            case (run_command)
-                CMD_ACT:              issue_class <= CLASS_HIT;
-                CMD_PRE, CMD_PREALL:  issue_class <= CLASS_IDLE;
-                default: ;
-            endcase
+            if (do_act)
+                issue_class <= CLASS_HIT;
+            else if (do_pre || do_preall)
+                issue_class <= CLASS_IDLE;
         end
 
         if (transfer)
@@ -415,7 +372,7 @@ module sdram_controller #(
     // =========================================================================
 
     always @(posedge clk_sdram) begin
-        if (run_command == CMD_ACT)
+        if (do_act)
             table_row[issue_bank] <= issue_row;
 
         if (reset)
@@ -444,24 +401,21 @@ module sdram_controller #(
             ref_age     <= {ref_age[T_RFC-2:0], 1'b1};
             read_age    <= {read_age[T_TURN-2:0], 1'b1};
 
-            case (command)
-                CMD_ACT: begin
-                    act_age[issue_bank] <= 1;
-                    any_act_age         <= 1;
-                end
-                CMD_READ:
-                    read_age <= 1;
-                CMD_WRITE:
-                    write_age[issue_bank] <= 1;
-                CMD_PRE:
-                    pre_age[issue_bank] <= 1;
-                CMD_PREALL:
-                    for (bank_timer = 0; bank_timer < 4; bank_timer = bank_timer + 1)
-                        pre_age[bank_timer] <= 1;
-                CMD_REF:
-                    ref_age <= 1;
-                default: ;
-            endcase
+            if (do_act) begin
+                act_age[issue_bank] <= 1;
+                any_act_age         <= 1;
+            end
+            if (do_read)
+                read_age <= 1;
+            if (do_write)
+                write_age[issue_bank] <= 1;
+            if (do_pre)
+                pre_age[issue_bank] <= 1;
+            if (do_preall || init_preall)
+                for (bank_timer = 0; bank_timer < 4; bank_timer = bank_timer + 1)
+                    pre_age[bank_timer] <= 1;
+            if (do_ref || init_ref)
+                ref_age <= 1;
         end
     end
 
@@ -479,7 +433,7 @@ module sdram_controller #(
             refresh_due   <= 1'b0;
         end else begin
             refresh_timer <= refresh_tick ? 10'd0 : refresh_timer + 10'd1;
-            if (initialized && run_command == CMD_REF)
+            if (do_ref)
                 refresh_due <= 1'b0;
             else if (initialized && refresh_tick)
                 refresh_due <= 1'b1;
@@ -499,28 +453,28 @@ module sdram_controller #(
             init_refreshes <= 4'd0;
             initialized    <= 1'b0;
             cke_enable     <= 1'b0;
-            init_command   <= CMD_NOP;
+            init_command   <= SEND_NOP;
         end else begin
             cke_enable   <= 1'b1;
-            init_command <= CMD_NOP;
+            init_command <= SEND_NOP;
             if (init_count != 15'd0) begin
                 if (cke_enable)
                     init_count <= init_count - 15'd1;
             end else begin
                 case (init_step)
                     INIT_WAIT: begin
-                        init_command <= CMD_PREALL;
+                        init_command <= SEND_PREALL;
                         init_step    <= INIT_PRECHARGE;
                         init_count   <= {12'd0, T_RP - 3'd1};
                     end
                     INIT_PRECHARGE, INIT_REFRESH: begin
-                        init_command   <= CMD_REF;
+                        init_command   <= SEND_REF;
                         init_step      <= (init_refreshes == INIT_REFRESHES - 4'd1) ? INIT_MODE : INIT_REFRESH;
                         init_count     <= {12'd0, T_RFC - 3'd1};
                         init_refreshes <= init_refreshes + 4'd1;
                     end
                     INIT_MODE: begin
-                        init_command <= CMD_MODE;
+                        init_command <= SEND_MODE;
                         init_step    <= INIT_SETTLE;
                         init_count   <= {12'd0, T_MRD - 3'd1};
                     end
@@ -548,7 +502,7 @@ module sdram_controller #(
 
     wire return_write = read_pipe[READ_DELAY-1];
     wire return_pop   = return_valid & return_ready;
-    wire read_issued  = (command == CMD_READ);
+    wire read_issued  = do_read;
 
     assign return_valid = (return_count != 4'd0);
     assign return_data  = return_memory[return_read_pointer];
@@ -580,39 +534,33 @@ module sdram_controller #(
     // Pin values
     // =========================================================================
 
-    reg [3:0] pin_command;
+    // No request or refresh is pending during initialization, and no
+    // initialization command follows it, so at most one of these is set.
+    // The first cycles of a reset still see the old state and send NOP.
+    wire send_act    = do_act & ~reset;
+    wire send_read   = do_read & ~reset;
+    wire send_write  = do_write & ~reset;
+    wire send_pre    = do_pre & ~reset;
+    wire send_preall = (do_preall | init_preall) & ~reset;
+    wire send_ref    = (do_ref | init_ref) & ~reset;
+    wire send_mode   = init_mode & ~reset;
+
+    assign pin_cs_n  = 1'b0;
+    assign pin_ras_n = ~(send_act | send_pre | send_preall | send_ref | send_mode);
+    assign pin_cas_n = ~(send_read | send_write | send_ref | send_mode);
+    assign pin_we_n  = ~(send_write | send_pre | send_preall | send_mode);
 
     always @* begin
-        case (command)
-            CMD_ACT:    pin_command = 4'b0011;
-            CMD_READ:   pin_command = 4'b0101;
-            CMD_WRITE:  pin_command = 4'b0100;
-            CMD_PRE:    pin_command = 4'b0010;
-            CMD_PREALL: pin_command = 4'b0010;
-            CMD_REF:    pin_command = 4'b0001;
-            CMD_MODE:   pin_command = 4'b0000;
-            default:    pin_command = 4'b0111;
-        endcase
-
-        case (command)
-            CMD_ACT:              pin_a = issue_row;
-            CMD_READ, CMD_WRITE:  pin_a = {4'd0, issue_column};
-            CMD_PREALL:           pin_a = 13'h0400;
-            CMD_MODE:             pin_a = MODE_WORD;
-            default:              pin_a = 13'd0;
-        endcase
-
-        case (command)
-            CMD_ACT, CMD_READ, CMD_WRITE, CMD_PRE: pin_ba = issue_bank;
-            default:                               pin_ba = 2'd0;
-        endcase
+        pin_a = ({13{send_act}} & issue_row) |
+                ({13{send_read | send_write}} & {4'd0, issue_column}) |
+                ({13{send_preall}} & 13'h0400) |
+                ({13{send_mode}} & MODE_WORD);
+        pin_ba = {2{send_act | send_read | send_write | send_pre}} & issue_bank;
     end
-
-    assign {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} = pin_command;
 
     assign pin_cke       = cke_enable;
     assign pin_dqm       = initialized ? 4'h0 : 4'hF;
     assign pin_dq_out    = issue_data;
-    assign pin_dq_enable = (command == CMD_WRITE);
+    assign pin_dq_enable = send_write;
 
 endmodule
