@@ -86,6 +86,7 @@ module sdram_controller #(
     integer bank_next;
     integer bank_timer;
     integer slot;
+    integer slot_shift;
 
     // -------------------------------------------------------------------------
     // Reset
@@ -123,7 +124,6 @@ module sdram_controller #(
     wire             queue_valid = (queue_count != 3'd0);
     wire [41:0]      queue_body  = queue_rest[queue_read_pointer];
     wire [ENTRY-1:0] queue_head  = {queue_body[41], queue_key[0], queue_body[40:0]};
-    wire [2:0]       queue_slot  = queue_count - {2'd0, queue_pop};
 
     assign request_ready = initialized & (queue_count != 3'd4);
 
@@ -132,12 +132,28 @@ module sdram_controller #(
             queue_rest[queue_write_pointer] <= {request_write, request_address[8:0], request_wdata};
     end
 
-    always @(posedge clk_sdram) begin
+    // A push lands behind the last entry, one slot lower when the queue
+    // pops in the same cycle. Both slots are decoded ahead of the pop.
+    reg [3:0] push_to;
+    reg [3:0] push_to_popped;
+
+    always @* begin
         for (slot = 0; slot < 4; slot = slot + 1) begin
-            if (queue_pop && slot < 3)
-                queue_key[slot] <= queue_key[slot + 1];
-            if (queue_push && queue_slot == slot[2:0])
-                queue_key[slot] <= request_address[23:9];
+            push_to[slot]        = queue_push & (queue_count == slot[2:0]);
+            push_to_popped[slot] = queue_push & (queue_count == slot[2:0] + 3'd1);
+        end
+    end
+
+    always @(posedge clk_sdram) begin
+        for (slot_shift = 0; slot_shift < 4; slot_shift = slot_shift + 1) begin
+            if (queue_pop) begin
+                if (push_to_popped[slot_shift])
+                    queue_key[slot_shift] <= request_address[23:9];
+                else if (slot_shift < 3)
+                    queue_key[slot_shift] <= queue_key[slot_shift + 1];
+            end else if (push_to[slot_shift]) begin
+                queue_key[slot_shift] <= request_address[23:9];
+            end
         end
     end
 
@@ -256,11 +272,12 @@ module sdram_controller #(
     wire init_ref    = (init_command == SEND_REF);
     wire init_mode   = (init_command == SEND_MODE);
 
-    wire table_write = do_act | do_pre | do_preall;
     wire releases    = do_read | do_write;
 
-    // S2: no transfer in a cycle that writes the bank table
-    wire transfer = (~issue_valid | releases) & ~table_write;
+    // S2: no transfer in a cycle that writes the bank table. A READ or WRITE
+    // never comes with a table write, and an empty issue stage sees only
+    // PRECHARGE all, so the stall needs no term of the request commands.
+    wire transfer = (~issue_valid & ~do_preall) | releases;
 
     // =========================================================================
     // Lookup with bypass

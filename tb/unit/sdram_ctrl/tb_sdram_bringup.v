@@ -100,6 +100,12 @@ module tb_sdram_bringup;
         if (up_valid && !up_ready && !up_in_reset)
             fail("engine waits on a full return FIFO");
 
+    // S2, stated on the controller's own signals
+    always @(posedge clk_sdram)
+        if (u_controller.transfer &&
+            (u_controller.do_act || u_controller.do_pre || u_controller.do_preall))
+            fail("transfer in a cycle that writes the bank table");
+
     // -------------------------------------------------------------------------
     // Engine, controller, pins and SDRAM
     // -------------------------------------------------------------------------
