@@ -66,9 +66,11 @@ Mode register to command         tMRD    -        2
 Refresh interval, at most        tREFI   7.8 us   780
 ===============================  ======  =======  ======
 
-After ``rst_sdram`` is released, the controller waits 200 us with NOP
-commands, precharges all banks, issues eight REFRESH commands and loads the
-mode register. The SDRAM side is ready only after this sequence.
+After ``rst_sdram`` is released, the controller raises CKE, waits 200 us
+with NOP commands counted from CKE high, precharges all banks, issues eight
+REFRESH commands tRFC apart and loads the mode register. The SDRAM side is
+ready (output ``initialized``) tMRD after the mode register is loaded. DQM is
+high until then.
 
 2.2 Address Map
 ---------------
@@ -198,8 +200,81 @@ Reset          Outcome
 =============  ===========================================================================
 
 The requests already in the controller queue complete after a reset of the
-crossing, and their read data are discarded. Records survive ``rst_sdram``
-only while the refresh gap stays inside the retention time of the device.
+crossing, and their read data are discarded. ``rst_sdram`` itself resets the
+controller with its queue, so writes not yet issued are lost with the job
+that ends with status 4. Records survive ``rst_sdram`` only while the refresh
+gap stays inside the retention time of the device, which is at least the
+200 us wait plus the time that the reset is held.
+
+The controller takes ``rst_sdram`` through two registers of its own before it
+uses it. The reset is asserted asynchronously, and a command caught half
+changed at the output registers could write the array.
+
+5.3 Job Engine
+--------------
+
+The job engine reads the ``clk_proc`` to ``clk_sdram`` FIFO and writes the
+``clk_sdram`` to ``clk_proc`` FIFO. A word carries its kind in bits [33:32].
+The words are listed below.
+
+======  ==========  ==============  ==================================================
+Kind    Direction   Name            Bits [31:0]
+======  ==========  ==============  ==================================================
+00      to SDRAM    word            one record word (capture, host write)
+01      to SDRAM    start address   [23:0] first word address
+10      to SDRAM    start job       [31:29] job code, [16:0] record count
+11      to SDRAM    abort           zero
+00      to client   record          one record word (replay, readout)
+01      to client   end             [3:0] status, 2 done or 3 aborted
+======  ==========  ==============  ==================================================
+
+A start is always a start address followed by a start job. The engine takes
+no word from the FIFO until the controller is initialized, and in its idle
+state it takes one only when no read of an earlier job is still in the
+controller. It acts on each word as listed below, in addition to section 5.1.
+Any other word is dropped.
+
+====================  ==============  ==============================================================
+State                 Word            Action
+====================  ==============  ==============================================================
+idle                  start address   keep the address for the next start job
+idle                  start job       count 0: send end (done) at once. Codes 1 and 4: write job.
+                                      Codes 2 and 3: read job. Other codes: dropped
+write job             word            offer a write request at the next address, take the word
+                                      when the controller takes the request
+write job, last word  word            as above, then send end (done)
+read job              (none)          offer a read request at the next address while room is held
+read job              abort           stop offering reads, then send end (aborted) behind the
+                                      records of the reads already offered
+end                   (none)          hold the end until the FIFO takes it, take nothing else
+====================  ==============  ==============================================================
+
+A job covers 130 words per record at consecutive addresses from its start
+address. Read data pass from the controller to the FIFO as records, in
+request order. A read is offered only while the free count of the
+``clk_sdram`` to ``clk_proc`` FIFO covers every read in flight, the new read,
+the end message and one more word. That room is judged from the counts of the
+cycle before, and in one cycle the free count can fall by one word more than
+the reads in flight. The engine therefore never waits for the FIFO with a
+record or an end in hand. Reads in flight are counted from the request until
+the word leaves the controller.
+
+While either FIFO holds its ports in the reset handshake, the engine returns
+to idle at once and discards read data as they leave the controller. The
+ports of the engine are listed below. All are in ``clk_sdram``.
+
+=====================================  ===  ======================================================
+Port                                   Dir  Meaning
+=====================================  ===  ======================================================
+``rst_sdram``                          in   synchronous reset
+``down_valid, down_ready``             -    read side of the ``clk_proc`` to ``clk_sdram`` FIFO
+``down_data[33:0], down_in_reset``     in   head word, reset handshake of that FIFO
+``up_valid, up_ready``                 -    write side of the ``clk_sdram`` to ``clk_proc`` FIFO
+``up_data[33:0]``                      out  record or end
+``up_free[9:0], up_in_reset``          in   free words (``wr_free``), reset handshake of that FIFO
+``request_*``, ``return_*``            -    controller request port (section 6.5)
+``initialized``                        in   from the controller
+=====================================  ===  ======================================================
 
 6. Controller Pipeline
 ======================
@@ -289,6 +364,64 @@ again, so the request must open it once more.
 With a PRECHARGE and ACTIVE at each change of bank and up to 20 cycles per
 refresh, the controller sustains more than 95 Mword/s on a linear stream.
 Capture and replay each need 16.64 Mword/s.
+
+6.5 Ports and Timing as Built
+-----------------------------
+
+``sdram_controller`` is built exactly to sections 6.1 to 6.3. Each command of
+the issue stage is decided by its own signal, the timers are kept as
+thermometer codes whose bits mark the limits of section 2.1, and the room
+in the return FIFO is kept as one count of words held and reads in flight.
+None of these changes the cycle in which any command is issued. The
+initialization commands leave a register one cycle after their step ends,
+which moves the whole sequence by one cycle and keeps its spacing.
+
+The READ chosen by the issue stage in cycle ``n`` leaves the output
+registers at the edge that ends cycle ``n`` and reaches the SDRAM 7.5 ns
+later. Its data are captured by the input registers ``SDRAM_CAS_LATENCY + 1``
+cycles after that edge and written into the return FIFO at the end of cycle
+``n + SDRAM_CAS_LATENCY + 2``. A return FIFO word can leave in the next cycle.
+The parameters are listed below.
+
+=====================  ========  ================================================
+Parameter              Default   Meaning
+=====================  ========  ================================================
+``SDRAM_CAS_LATENCY``  3         CAS latency, 2 or 3
+``POWER_UP_CYCLES``    20000     NOP cycles after CKE high (200 us at 100 MHz)
+``REFRESH_INTERVAL``   780       cycles between refreshes falling due
+=====================  ========  ================================================
+
+The refresh timer runs from the release of the reset and raises a refresh due
+only once the controller is initialized. The ports of the controller are
+listed below. All are in ``clk_sdram``.
+
+===================================  ===  ===================================================
+Port                                 Dir  Meaning
+===================================  ===  ===================================================
+``rst_sdram``                        in   reset, re-timed by two registers inside
+``request_valid, request_ready``     -    request handshake, ready only when initialized and
+                                          the queue has room
+``request_write``                    in   1 for a write
+``request_address[23:0]``            in   word address (section 2.2)
+``request_wdata[31:0]``              in   write data
+``return_valid, return_ready``       -    read data handshake, request order
+``return_data[31:0]``                out  read data
+``initialized``                      out  initialization done, low in reset
+``pin_cke, pin_cs_n, pin_ras_n``     out  to the output registers
+``pin_cas_n, pin_we_n``              out  to the output registers
+``pin_ba[1:0], pin_a[12:0]``         out  to the output registers
+``pin_dqm[3:0]``                     out  to the output registers
+``pin_dq_out[31:0], pin_dq_enable``  out  write data and its output enable
+``pin_dq_in[31:0]``                  in   from the input registers
+===================================  ===  ===================================================
+
+``sdram_pins`` holds every I/O register, each packed into the IOLOGIC of its
+own pin. Command strobes, DQM and the DQ tristate registers are of the set
+type, so that from configuration until ``clk_sdram`` runs the SDRAM sees
+deselect and DQ is not driven. CKE, address, bank and write data registers
+are of the reset type, so CKE is low until the first edge after reset. DQ is
+driven only in the cycle of a WRITE, and every DQ pin has its own tristate
+register. The pin timing is budgeted in the timing specification, section 6.
 
 7. Model Checking
 =================
@@ -454,3 +587,66 @@ T-9    replay started, ``rst_sdram`` before the first replayed frame    next liv
        (M-1)
 T-10   capture through a 300 us link loss, then its replay              every ping that spans the loss is flagged
 =====  ===============================================================  =================================================
+
+8. Bring-up Bench
+=================
+
+``make sdram-ctrl-unit`` lints ``sdram_controller``, ``sdram_engine`` and
+``sdram_pins`` and runs the bring-up bench ``tb/unit/sdram_ctrl`` in Icarus.
+The bench joins the job engine, the controller and the I/O registers to both
+crossing FIFOs, with ``clk_proc`` at 73.728 MHz and the return FIFO cut to 32
+words, so that a held readout throttles the engine. Its SDRAM model samples
+commands 7.5 ns after each ``clk_sdram`` edge, drives read data from tAC
+after the edge ``CL - 1`` clocks after the READ until tOH after the next
+edge, and checks every command against the timing of section 2.1, the open
+rows, the power-up sequence, the mode register, the refresh interval
+(``REFRESH_INTERVAL + 7`` cycles at most) and DQ driven by both sides.
+
+The bench runs the jobs below, then 4,000 requests straight on the
+controller's request port to two rows of every bank with random gaps, and
+compares every record word and read with a reference image.
+
+* a capture across a bank boundary and a host write across a row change,
+* a readout with the return path held for long stretches, and a replay,
+* a replay aborted after 150 words and a capture aborted after 77 words,
+  each followed by a job that reads the same area,
+* an abort sent to the idle engine,
+* ``rst_proc`` during a held readout, and ``rst_sdram`` during a capture,
+  each followed by jobs that read the records written before.
+
+It also fails if the engine ever waits on a full return FIFO, or if the
+issue stage takes a request in a cycle that writes the bank table. The power-up
+wait is shortened to 100 cycles. The runs of commit f630c7e gave the results
+below.
+
+========  ================  =====  ======  =========  ======  ======
+CL        Refresh interval  READs  WRITEs  REFRESHes  Errors  Result
+========  ================  =====  ======  =========  ======  ======
+2         780               4,549  3,737   28         0       pass
+3         780               4,552  3,730   29         0       pass
+3         37                4,508  3,745   765        0       pass
+========  ================  =====  ======  =========  ======  ======
+
+The 37-cycle interval makes refreshes meet requests in every state of the
+pipeline. ``make sdram-ctrl-faults`` plants the faults of
+``tb/unit/sdram_ctrl/bench_faults.tsv``, one at a time, and each must make a
+CL 3 run fail. All eight were caught at f630c7e, each in the run with the
+37-cycle interval. They are listed below.
+
+===================  ==========================================================
+Fault                Change
+===================  ==========================================================
+turnaround           WRITE one cycle earlier after a READ (S4)
+read-latency         read data taken one cycle early
+no-bypass-new        no bypass for a request entering lookup (B1)
+no-bypass-held       no bypass for a request held in lookup (B1)
+no-refresh-priority  request commands while a refresh is due (S1)
+no-table-stall       transfer in a cycle that writes the bank table (S2)
+no-read-credit       engine reads without room held in the return FIFO
+short-power-up       power-up wait two cycles short
+===================  ==========================================================
+
+The bench is a bring-up aid. It does not replace the controller testbench of
+section 7.6, and it does not model the retention of the array, the read
+data of a READ cut by a reset or any board or device timing beyond the
+figures above. DQM is only checked to be low on every access.

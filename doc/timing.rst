@@ -54,7 +54,7 @@ Clock               Frequency   Period      Use at the pins
 ``clk_eth_tx``      125 MHz     8.000 ns    RGMII transmit data, 4.000 ns per bit
 ``clk_eth_tx90``    125 MHz     8.000 ns    ``rgmii_txc``, 2.000 ns after the data
 ``rgmii_rxc``       125 MHz     8.000 ns    RGMII receive capture, ``clk_eth_rx``
-``clk_sdram``       100 MHz     10.000 ns   SDRAM controller, not built
+``clk_sdram``       100 MHz     10.000 ns   SDRAM controller and job engine
 SDRAM pin clock     100 MHz     10.000 ns   ``sdram_clk``, 7.500 ns after ``clk_sdram``
 ``clk_ref``         16.384 MHz  61.035 ns   ``fe_ref``
 ==================  ==========  ==========  ===================================
@@ -490,12 +490,19 @@ path fails hold.
 6.1 Timing at the Pins
 ----------------------
 
-The SDRAM controller is not built. Its pins are placed, and ``sdram_clk``
-leaves an ODDRX1F cell clocked by the PLL output that runs 7.5 ns after
-``clk_sdram``. This section gives the budget that the controller and its I/O
-registers must meet. Commands, address, DQM and write data leave I/O
-registers clocked by ``clk_sdram`` at each edge, and read data enter I/O
-registers clocked by ``clk_sdram``.
+``sdram_clk`` leaves an ODDRX1F cell clocked by the PLL output that runs
+7.5 ns after ``clk_sdram``. Every other SDRAM pin has its register in the
+IOLOGIC of the pin, clocked by ``clk_sdram`` (``sdram_pins``). CKE, command,
+address, bank, DQM and write data leave OFS1P3DX and OFS1P3BX output
+registers, each DQ pin has its own OFS1P3BX tristate register, and read data
+enter IFS1P3DX input registers. In a trial pack with the LPF, all 56 pins
+took their registers into IOLOGIC.
+
+DQ is driven only in the cycle of a WRITE. A WRITE follows a READ by at least
+``SDRAM_CAS_LATENCY + 2`` cycles (SDRAM Capture and Replay specification,
+section 6.3, rule S4), so one cycle lies between the read data and the write
+data. A READ can follow a WRITE in the next cycle, because its data appear
+CL cycles later.
 
 The figures below are assumed for the budget.
 
@@ -503,6 +510,7 @@ The figures below are assumed for the budget.
 Item                                                           Value          Kind
 =============================================================  =============  =======
 FPGA clock-to-pin delay of an I/O register, from the PLL edge  3.0 to 5.0 ns  assumed
+FPGA output enable and disable delay of a tristate register    3.0 to 5.0 ns  assumed
 Mismatch of that delay between any two SDRAM pins              +/-0.400 ns    assumed
 Board flight time, matched to +/-0.100 ns                      0.2 to 0.4 ns  assumed
 SDRAM input setup (tIS)                                        1.500 ns       assumed
@@ -510,6 +518,9 @@ SDRAM input hold (tIH)                                         0.800 ns       as
 SDRAM access time from clock (tAC), CAS latency 3              5.400 ns       assumed
 SDRAM access time from clock (tAC), CAS latency 2              6.000 ns       assumed
 SDRAM output hold (tOH)                                        2.700 ns       assumed
+SDRAM output to high impedance (tHZ), CAS latency 3            5.400 ns       assumed
+SDRAM output to high impedance (tHZ), CAS latency 2            6.000 ns       assumed
+SDRAM output from high impedance (tLZ), at least               1.000 ns       assumed
 FPGA capture clock at the input register, after the PLL edge   0.5 to 2.5 ns  assumed
 FPGA input register setup and hold, each                       0.500 ns       assumed
 =============================================================  =============  =======
@@ -533,6 +544,9 @@ Read data, CAS latency 3, setup           40.5 - 0.500 - 38.7              1.30 
 Read data, CAS latency 3, hold            43.6 - 42.5 - 0.500              0.60 ns
 Read data, CAS latency 2, setup           30.5 - 0.500 - 29.3              0.70 ns
 Read data, CAS latency 2, hold            33.6 - 32.5 - 0.500              0.60 ns
+DQ turnaround, READ to WRITE, CL 3        53.0 - 48.7                      4.30 ns
+DQ turnaround, READ to WRITE, CL 2        43.0 - 39.3                      3.70 ns
+DQ turnaround, WRITE to READ, CL 2        31.7 - 15.4                      16.30 ns
 ========================================  ===============================  ========
 
 All read figures are times after the edge that launched the READ command.
@@ -543,6 +557,27 @@ cycles, tOH and the flight back. The capture edge (40 ns or 30 ns) is taken
 0.5 to 2.5 ns late by the capture clock. If the parts fitted leave less
 margin, the SDRAM pin clock can be moved in 0.25 ns steps of its PLL output
 phase.
+
+The turnaround figures are times at the FPGA pins for READ to WRITE and at
+the SDRAM pins for WRITE to READ, where each is tighter. After a READ the
+SDRAM releases DQ at the latest tHZ after its clock edge CL cycles on, which
+reaches the FPGA at 48.7 ns (CL 3) or 39.3 ns (CL 2). The FPGA drives the
+write data no earlier than 3.0 ns after the edge ``CL + 2`` cycles after the
+READ. After a WRITE, times count from the edge that launched it. The FPGA
+releases DQ by 15.0 ns and the release reaches the SDRAM by 15.4 ns. A READ
+in the next cycle reaches the SDRAM with its clock no earlier than 20.7 ns,
+and the SDRAM drives no earlier than tLZ after the clock edge CL - 1 cycles
+later, at 31.7 ns for CL 2.
+
+6.3 Fabric Paths
+----------------
+
+The paths from the controller to the output registers and from the input
+registers to the return FIFO are timed by nextpnr in ``clk_sdram``. They have
+not been placed and routed in the full design yet. Out of context, with
+fabric registers standing in for the I/O registers, the controller and the
+job engine of commit f630c7e reach 134.1 to 145.3 MHz at CAS latency 2 and 3
+on seeds 1 to 3 (``runs/ooc/``).
 
 7. Sample Reference
 ===================

@@ -21,6 +21,8 @@ of the same unit were not re-timed alone unless a row says so.
 | eth_receive | 6615d0e | rx / proc / tx | 166 / 98 / 166 MHz | 171.5 / 209.2 / 212.2 (1) | 1,247 | 3 | 0 |
 | register_access | 6615d0e | clk_proc | 98 MHz | 139.0 (1) | 481 | 0 | 0 |
 | register_file | ee5d006 | clk_proc | 98 MHz | 190.6 (1) | 701 | 0 | 0 |
+| sdram_controller and sdram_engine, CL 3 | f630c7e | clk_sdram | 133 MHz | 142.73, 142.37, 142.45 (1, 2, 3) | 915 | 0 | 0 |
+| sdram_controller and sdram_engine, CL 2 | f630c7e | clk_sdram | 133 MHz | 134.14, 141.52, 145.26 (1, 2, 3) | 917 | 0 | 0 |
 
 ## What changed on the way
 
@@ -39,6 +41,29 @@ The beam output unit read its slot memory without the block RAM output
 register (5.05 ns clock to data); the memory is now DP16KD with REGMODE_B
 OUTREG (0.84 ns). The same cause made the first full run miss clk_eth_tx
 (`runs/pnr/cbf4ccc/`).
+
+The SDRAM controller and job engine were timed through the wrapper
+`tb/unit/sdram_ctrl/sdram_ooc.v`, in which fabric registers stand in for the
+I/O registers, because an out-of-context run has no pins to take them into
+IOLOGIC. The target is a third above the 100 MHz of clk_sdram. The first
+version reached 82.8 MHz, because the initialization decode ran through the
+command choice into the lookup class. The steps that followed are listed
+below (CL 3, seed 1 unless stated).
+
+| Change | Fmax |
+|---|---|
+| first version | 82.84 MHz |
+| pipeline taken off the initialization decode, row compares made ahead of the command | 118.36 MHz |
+| engine read room registered (it now holds one more word of the return FIFO free) | 125.88 MHz |
+| row and bank of the queue head in registers, initialization commands registered | 123.23 MHz |
+| thermometer-coded timers | 138.45 MHz, seed 2 124.92 MHz |
+| one signal per command, pins as AND-OR of them (7f3c524) | 139.43 to 146.07 MHz, CL 2 seed 1 130.75 MHz |
+| queue push slot decoded ahead of the pop (f630c7e) | the table above |
+
+Apart from the engine's read room, each of these left the READ, WRITE and
+REFRESH counts of the bring-up runs unchanged. The controller also holds 19
+TRELLIS_DPR16X4 cells (request queue and return FIFO), which the LUT4
+column does not count.
 
 ## Not checked
 
