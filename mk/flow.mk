@@ -6,7 +6,7 @@ FLOW       := $(BUILD)/flow
 LPF        := constraints/parmacety.lpf
 WAIVERS    := flow/lint_waivers.vlt
 CELLS_BB   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
-RTL        := $(foreach area,common link cond ping eth core top,$(wildcard rtl/$(area)/*.v)) $(EXTRA_RTL)
+RTL        := $(foreach area,common link cond ping eth sdram core top,$(wildcard rtl/$(area)/*.v)) $(EXTRA_RTL)
 SHELL_RTL  := $(filter-out rtl/core/%,$(RTL))
 MEM        := $(wildcard rtl/mem/*.hex)
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
@@ -20,12 +20,14 @@ VARIANTS   := $(if $(filter command line,$(origin BEAMS)),$(BEAMS),128 256)
 # -----------------------------------------------------------------------------
 # Lint
 # -----------------------------------------------------------------------------
+# The SDR I/O register cells are not in the black-box list, so their models
+# in tb/models stand in for them.
 
 lint:
 	@for beams in $(VARIANTS); do \
 	    echo "lint: parmacety_top BEAMS=$$beams"; \
 	    verilator --lint-only -Wall --top-module parmacety_top -GBEAMS=$$beams \
-	        $(WAIVERS) $(RTL) -v $(CELLS_BB) || exit 1; \
+	        $(WAIVERS) $(RTL) -v $(CELLS_BB) -y tb/models || exit 1; \
 	done
 
 # -----------------------------------------------------------------------------

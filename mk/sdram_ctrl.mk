@@ -9,7 +9,7 @@ SDRAM_CTRL_TB     := tb/unit/sdram_ctrl/tb_sdram_bringup.v tb/unit/sdram_ctrl/br
 SDRAM_CTRL_FAULTS := tb/unit/sdram_ctrl/bench_faults.tsv
 SDRAM_CTRL_IVL    := iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -y tb/models
 
-.PHONY: sdram-ctrl-lint sdram-ctrl-unit sdram-ctrl-faults
+.PHONY: sdram-ctrl-lint sdram-ctrl-unit sdram-ctrl-faults sdram-ctrl-pack
 
 # The I/O register cells are not in the Yosys black-box list, so their
 # simulation models stand in for them.
@@ -54,3 +54,23 @@ sdram-ctrl-faults: $(SDRAM_CTRL_FAULTS)
 	    case "$$result" in caught*) caught=$$((caught + 1)) ;; *) missed=$$((missed + 1)) ;; esac; \
 	done; \
 	echo "$$caught caught, $$missed missed"; test $$missed -eq 0
+
+# Trial place and route of engine, controller and pins with the LPF sites of
+# the SDRAM pins, synthesized as flow/synth.ys does. Every SDRAM pin must have
+# its registers in IOLOGIC, and the checker must reject three damaged copies.
+SDRAM_CTRL_PACK := $(SDRAM_CTRL_DIR)/pack
+
+sdram-ctrl-pack: $(SDRAM_CTRL_RTL) tb/unit/sdram_ctrl/sdram_pack_trial.v $(LPF)
+	mkdir -p $(SDRAM_CTRL_PACK)
+	grep -E '"sdram_(dq|dqm|a|ba|cs_n|ras_n|cas_n|we_n|cke)[]["]' $(LPF) > $(SDRAM_CTRL_PACK)/sdram.lpf
+	echo 'FREQUENCY PORT "clk_sdram" 100 MHZ;' >> $(SDRAM_CTRL_PACK)/sdram.lpf
+	yosys -q -l $(SDRAM_CTRL_PACK)/synth.log -p " \
+	    read_verilog -sv $(SDRAM_CTRL_RTL) tb/unit/sdram_ctrl/sdram_pack_trial.v; \
+	    synth_ecp5 -top sdram_pack_trial -nowidelut -run :coarse; \
+	    proc; flatten; opt_clean; \
+	    synth_ecp5 -top sdram_pack_trial -nowidelut -run coarse:; \
+	    write_json $(SDRAM_CTRL_PACK)/trial.json"
+	$(NEXTPNR) --json $(SDRAM_CTRL_PACK)/trial.json --lpf $(SDRAM_CTRL_PACK)/sdram.lpf --lpf-allow-unconstrained \
+	    --placer static --seed 1 -q --report $(SDRAM_CTRL_PACK)/report.json \
+	    --log $(SDRAM_CTRL_PACK)/pnr.log --write $(SDRAM_CTRL_PACK)/routed.json
+	$(PYTHON) tb/unit/sdram_ctrl/pack_check.py $(SDRAM_CTRL_PACK)/routed.json --self-test
