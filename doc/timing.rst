@@ -495,8 +495,10 @@ path fails hold.
 IOLOGIC of the pin, clocked by ``clk_sdram`` (``sdram_pins``). CKE, command,
 address, bank, DQM and write data leave OFS1P3DX and OFS1P3BX output
 registers, each DQ pin has its own OFS1P3BX tristate register, and read data
-enter IFS1P3DX input registers. In a trial pack with the LPF, all 56 pins
-took their registers into IOLOGIC.
+enter IFS1P3DX input registers. ``make sdram-ctrl-pack`` places and routes
+the job engine, the controller and these registers alone with the LPF sites
+of the SDRAM pins. At commit 3ff1b25 every one of the 56 pins had its
+registers in IOLOGIC, each DQ tristate register of the set type.
 
 DQ is driven only in the cycle of a WRITE. A WRITE follows a READ by at least
 ``SDRAM_CAS_LATENCY + 2`` cycles (SDRAM Capture and Replay specification,
