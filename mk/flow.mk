@@ -20,6 +20,8 @@ VARIANTS   := $(if $(filter command line,$(origin BEAMS)),$(BEAMS),128 256)
 # -----------------------------------------------------------------------------
 # Lint
 # -----------------------------------------------------------------------------
+# The SDR I/O register cells are not in the black-box list, so their models
+# in tb/models stand in for them.
 
 lint:
 	@for beams in $(VARIANTS); do \
