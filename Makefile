@@ -10,6 +10,6 @@ PYTHON ?= python3
 test: lint model-test mem-check units sim synth pack mutants
 
 .PHONY: units
-units: link-unit cond-unit eth-unit ethrx-unit core-unit
+units: link-unit cond-unit eth-unit ethrx-unit core-unit sdram-unit
 
 include $(sort $(wildcard mk/*.mk))

@@ -162,7 +162,7 @@ void SdramDevice::command(int64_t now, const SdramPins& pins) {
     bool all = (pins.a >> 10) & 1;
     int  row = pins.a & 0x1FFF;
     if (on_command)
-        on_command(cycle_, kind, bank, kind == SdramCommand::Active ? row : -1);
+        on_command(cycle_, kind, bank, pins.a);
 
     // Power-up and initialization
     bool restart = kind == SdramCommand::Precharge && all && last_command_time_ >= 0 &&

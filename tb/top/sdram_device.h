@@ -81,8 +81,8 @@ class SdramDevice {
     std::function<void(int64_t now, const std::string& message)> report;
     // Called for every READ and WRITE the device executes
     std::function<void(const SdramAccess&)> on_access;
-    // Called for every command other than NOP
-    std::function<void(int64_t cycle, SdramCommand command, int bank, int row)> on_command;
+    // Called for every command other than NOP, with the address pins
+    std::function<void(int64_t cycle, SdramCommand command, int bank, int address)> on_command;
 
     // Pins after every evaluation of the design. A rising clock samples the
     // command, and any other input change is checked against setup and hold.

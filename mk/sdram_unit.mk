@@ -1,0 +1,49 @@
+# =============================================================================
+# sdram_unit.mk : SDRAM device model self-test and controller testbench
+# =============================================================================
+
+SDRAM_UNIT_DIR    := $(BUILD)/sdram/unit
+SDRAM_UNIT_RTL    ?= rtl/sdram/sdram_controller.v rtl/sdram/sdram_pins.v
+SDRAM_UNIT_MODELS ?= tb/models
+SDRAM_UNIT_TB     := tb/unit/sdram/sdram_unit_top.v tb/unit/sdram/sdram_unit.cpp
+SDRAM_DEVICE      := tb/top/sdram_device.cpp tb/top/sdram_device.h
+SDRAM_UNIT_SEED   ?= 1
+
+.PHONY: sdram-unit sdram-device-selftest sdram-unit-2 sdram-unit-3
+
+# -----------------------------------------------------------------------------
+# Device model self-test
+# -----------------------------------------------------------------------------
+# Every illegal sequence must be rejected with its own message, and the legal
+# ones must pass.
+
+$(SDRAM_UNIT_DIR)/device_selftest: tb/unit/sdram/device_selftest.cpp $(SDRAM_DEVICE)
+	@mkdir -p $(@D)
+	$(CXX) -std=c++17 -O1 -Wall -Wextra -Itb/top -o $@ tb/unit/sdram/device_selftest.cpp \
+		tb/top/sdram_device.cpp
+
+sdram-device-selftest: $(SDRAM_UNIT_DIR)/device_selftest
+	$< > $(SDRAM_UNIT_DIR)/device_selftest.log 2>&1; status=$$?; \
+		grep -v '^PASS' $(SDRAM_UNIT_DIR)/device_selftest.log; \
+		test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SDRAM_UNIT_DIR)/device_selftest.log
+
+# -----------------------------------------------------------------------------
+# Controller testbench, one build per CAS latency
+# -----------------------------------------------------------------------------
+
+$(SDRAM_UNIT_DIR)/cl%/Vsdram_unit_top: $(SDRAM_UNIT_RTL) $(SDRAM_UNIT_TB) $(SDRAM_DEVICE)
+	@mkdir -p $(@D)
+	verilator --cc --exe --build -j 2 -O3 --pins-inout-enables --x-assign unique \
+		--x-initial unique -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		-y $(SDRAM_UNIT_MODELS) +libext+.v --top-module sdram_unit_top \
+		-GSDRAM_CAS_LATENCY=$* -CFLAGS "-std=c++17 -DCAS_LATENCY=$* -I$(abspath tb/top)" \
+		--Mdir $(@D) $(SDRAM_UNIT_TB) $(SDRAM_UNIT_RTL) $(abspath tb/top/sdram_device.cpp) \
+		> $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+sdram-unit-2 sdram-unit-3: sdram-unit-%: $(SDRAM_UNIT_DIR)/cl%/Vsdram_unit_top
+	timeout 900 $< --seed $(SDRAM_UNIT_SEED) > $(SDRAM_UNIT_DIR)/cl$*/run.log 2>&1; status=$$?; \
+		cat $(SDRAM_UNIT_DIR)/cl$*/run.log; \
+		test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SDRAM_UNIT_DIR)/cl$*/run.log
+
+sdram-unit: sdram-device-selftest sdram-unit-2 sdram-unit-3
+	@echo "sdram-unit: device self-test and both CAS latencies passed"
