@@ -96,3 +96,7 @@ $(SIM_DIR)/selftest/$(SIM_OBJ)/Vparmacety_top: tb/top/selftest/selftest_top.v $(
 
 sim-selftest: $(SIM_DIR)/selftest/$(SIM_OBJ)/Vparmacety_top
 	$(PYTHON) tb/top/selftest/run_selftest.py --binary $< --dir $(SIM_DIR)/selftest/case
+
+# The SDRAM device model header is shared with the controller testbench
+$(foreach build,128 256,$(SIM_DIR)/$(build)/$(SIM_OBJ)/Vparmacety_top) \
+$(SIM_DIR)/selftest/$(SIM_OBJ)/Vparmacety_top: tb/top/sdram_device.h

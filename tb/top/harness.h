@@ -372,3 +372,28 @@ class PhyReceive : public Source {
     int64_t              timeouts_ = 0;
     FILE*                log_ = nullptr;
 };
+
+// ---------------------------------------------------------------------------
+// SDRAM device model on the SDRAM pins
+// ---------------------------------------------------------------------------
+
+#ifndef TB_SDRAM_CAS_LATENCY
+#define TB_SDRAM_CAS_LATENCY 3
+#endif
+
+class SdramDevice;
+
+class SdramModel : public Source {
+  public:
+    SdramModel(Vparmacety_top* top, int cas_latency);
+    ~SdramModel() override;
+    void fire(Time now) override;
+    void observe(Time now);
+    // Reports the commands seen and, with a directory, writes every stored
+    // word to sdram.bin as address and data pairs
+    bool finish(Time now, const std::string& directory);
+
+  private:
+    Vparmacety_top*              top_;
+    std::unique_ptr<SdramDevice> device_;
+};

@@ -387,6 +387,8 @@ int main(int argc, char** argv) {
         phy_rx.transmitted(when, frame, length, flags);
     };
     OutputRecorder recorder(top.get());
+    SdramModel sdram(top.get(), TB_SDRAM_CAS_LATENCY);
+    scheduler.add(&sdram);
     scheduler.add(&osc24);
     scheduler.add(&osc25);
     scheduler.add(&phy_rx);
@@ -494,6 +496,7 @@ int main(int argc, char** argv) {
             }
         }
         top->phy_mdio = top->phy_mdio__en ? top->phy_mdio__out : 1;
+        sdram.observe(now);
         if (now >= x_start && now <= x_end)
             recorder.sample(now);
 
@@ -524,6 +527,7 @@ int main(int argc, char** argv) {
     phy.close_log();
     phy_rx.close_log(!compare && !timed_out && options.stop_us < 0.0);
     recorder.finish(now);
+    sdram.finish(now, compare ? std::string() : options.directory);
     plls.report();
 
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start)
