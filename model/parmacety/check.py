@@ -11,7 +11,7 @@ import sys
 import numpy as np
 
 from . import case as case_file
-from . import datapath, exchange, host, packets, timing
+from . import datapath, exchange, host, packets, sdram, timing
 
 SENT_RECORD = 8 + 4 + 4 + 512
 FRAME_TIME_US = 1e6 / 128e3
@@ -401,6 +401,9 @@ def check(case, beams, directory, out=None, memory=None):
     slots = frame_slots(frames)
     resets = reset_events(frames, case, slots)
     sources, missing, uncertain = loss_sources(frames, case, resets, slots)
+    for first, last in sdram.replay_windows(case, slots):
+        sources.append(Loss(first - 1, last + 3, first, last + 3,
+                            "replay in place of frames %d to %d" % (first, last)))
     pings = plan_pings(frames, case, sources, missing, uncertain)
     by_key = {(p.epoch, p.number): p for p in pings}
     items, log, unsent = host_traffic(case, directory, frames, slots, resets)
@@ -412,6 +415,8 @@ def check(case, beams, directory, out=None, memory=None):
     problems = ["%s not sent by the testbench" % item.label for item in unsent]
     parsed = []
     answers = {"register": [], "arp": [], "icmp": []}
+    readout = []
+    readout_port = sdram.readout_port(case)
     ip_position = 0
     ip_broken = False
     for index, (time, flags, frame) in enumerate(received):
@@ -441,6 +446,9 @@ def check(case, beams, directory, out=None, memory=None):
                 ip_position += 1
             if kind == "udp":
                 destination, port, source = host.udp_endpoints(frame)
+                if source == readout_port:
+                    readout.append((index, time, frame))
+                    continue
                 if (destination, port) in clients and source in servers:
                     kind = "register"
             if kind in answers:
@@ -489,8 +497,12 @@ def check(case, beams, directory, out=None, memory=None):
             break
         last_ping[fields["epoch"]] = fields["ping"]
 
+    # Replayed pings are checked against the replayed records, below
+    live, replayed, replay_pings = sdram.split_replayed(parsed)
+    if replay_pings:
+        print("stream: %d replayed pings, %d packets" % (replay_pings, len(replayed)), file=out)
     grouped = {}
-    for fields in parsed:
+    for fields in live:
         grouped.setdefault((fields["epoch"], fields["ping"]), []).append(fields)
     for epoch, number in sorted(grouped):
         if (epoch, number) not in by_key:
@@ -579,6 +591,16 @@ def check(case, beams, directory, out=None, memory=None):
             problems.append("packet %d: dropped flag %d after the %s, expected %d (%d packets lost%s)"
                             % (reset.first_packet["index"], flag, reset.label, dropped, reset.lost,
                                ", one cut" if reset.cut is not None else ""))
+
+    try:
+        more_passed, more_failed = sdram.check_jobs(case, beams, directory, frames, items, log,
+                                                    answers["register"], readout, replayed,
+                                                    memory, out)
+    except sdram.SdramError as error:
+        raise CheckError(str(error))
+    passed += more_passed
+    failed += more_failed
+    checked_packets += len(readout) + len(replayed)
 
     if resets:
         print("reset window: %d pings not checked" % in_window, file=out)

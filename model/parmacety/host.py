@@ -24,7 +24,8 @@ PING_SIZE = 32
 PREAMBLE_BYTES = 8
 BYTE_PS = 8000
 
-KINDS = ("register", "repeat", "weight_load", "arp", "ping")
+KINDS = ("register", "repeat", "weight_load", "arp", "ping", "sdram_job", "host_write")
+SDRAM_SESSION = 0x53440000
 OPERATIONS = {"read": registers.READ, "write": registers.WRITE}
 
 
@@ -199,8 +200,16 @@ def build(case):
         client_ip = address_ip(entry["from_ip"], what) if "from_ip" in entry else CLIENT_IP
         new = []
 
-        if kind in ("register", "weight_load"):
-            if kind == "register":
+        if kind in ("register", "weight_load", "sdram_job"):
+            if kind == "sdram_job":
+                from . import sdram
+                try:
+                    groups = [sdram.job_operations(entry, what)]
+                except sdram.SdramError as error:
+                    raise HostError(str(error))
+                entry = dict(entry, session=entry.get("session", SDRAM_SESSION),
+                             sequence=entry.get("sequence", position))
+            elif kind == "register":
                 group = operations(entry.get("ops", []), what)
                 if "read_block" in entry:
                     first, count = (number(value, what) for value in entry["read_block"])
@@ -245,6 +254,17 @@ def build(case):
             item.request = last_request.request
             item.formed = last_request.formed
             new.append(item)
+        elif kind == "host_write":
+            from . import sdram
+            try:
+                payload, record, address, words = sdram.host_write_payload(entry, what)
+                port = sdram.readout_port(case)
+            except sdram.SdramError as error:
+                raise HostError(str(error))
+            frame = sdram.host_write_frame(payload, device, port, client_mac, client_ip, len(items), bad)
+            item = Item(len(items), kind, at_frame, frame, bad, False)
+            item.write = (record, address, words, bool(entry.get("accepted", True)) and not bad)
+            new.append(item)
         elif kind == "arp":
             target = address_ip(entry["target_ip"], what) if "target_ip" in entry else device["SOURCE_IP"]
             new.append(Item(len(items), kind, at_frame, arp_frame(target, client_mac, client_ip, bad),
@@ -260,6 +280,7 @@ def build(case):
 
         # Every frame waits for the last answer due, unless told not to
         for item in new:
+            item.entry = position
             if wait:
                 due = [earlier for earlier in items if earlier.reply]
                 item.after = due[-1].index if due else -1
@@ -312,7 +333,12 @@ def reply_payload(request, outcomes, observed=None):
             offset = REQUEST_HEADER + OPERATION_BYTES * position + 4
             data = struct.unpack(">I", observed[offset:offset + 4])[0] \
                 if observed is not None and len(observed) >= offset + 4 else 0
-        payload += struct.pack(">BBHI", operation, outcome.status, address, data)
+        status = outcome.status
+        if status is None:
+            offset = REQUEST_HEADER + OPERATION_BYTES * position + 1
+            status = observed[offset] if observed is not None and len(observed) > offset else 0
+            status = status if status in (registers.DONE, registers.REJECTED) else registers.DONE
+        payload += struct.pack(">BBHI", operation, status, address, data)
     return bytes(payload)
 
 

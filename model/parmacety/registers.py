@@ -18,7 +18,9 @@ BAD = 2
 MAX_OPERATIONS = 128
 
 # ---------------------------------------------------------------- shell map
-# access: ro (write answers 1), rw, rw1c; volatile values are not predicted
+# access: ro (write answers 1), rw, rw1c, wo; volatile values are not predicted.
+# A job command is done or rejected by the state of the SDRAM job, which the
+# register model does not follow, so its status is taken from the reply.
 SHELL = {
     0x0000: ("ID", "ro", 0x504D4253, 0xFFFFFFFF),
     0x0001: ("VERSION", "ro", 0x00010000, 0xFFFFFFFF),
@@ -46,6 +48,13 @@ SHELL = {
     0x0025: ("HOST_IP", "rw", 0xC0A80A01, 0xFFFFFFFF),
     0x0026: ("BEAM_PORTS", "rw", 0x75307530, 0xFFFFFFFF),
     0x0027: ("REGISTER_PORT", "rw", 30001, 0xFFFF),
+    0x0030: ("SDRAM_COMMAND", "wo", None, 0x7),
+    0x0031: ("SDRAM_START", "rw", 0, 0xFFFFFF),
+    0x0032: ("SDRAM_COUNT", "rw", 0, 0x1FFFF),
+    0x0033: ("SDRAM_STATUS", "ro", None, 0xFFF),
+    0x0034: ("SDRAM_RECORDS", "ro", None, 0xFFFFFFFF),
+    0x0035: ("SDRAM_MISSED", "ro", None, 0xFFFFFFFF),
+    0x0036: ("READOUT_PORT", "rw", 30002, 0xFFFF),
 }
 ADDRESSES = {name: address for address, (name, _, _, _) in SHELL.items()}
 
@@ -139,6 +148,8 @@ class Outcome:
         self.effect = effect
 
     def matches(self, status, data):
+        if self.status is None:
+            return status in (DONE, REJECTED) and (self.data is None or data == self.data)
         return status == self.status and (self.data is None or data == self.data)
 
 
@@ -180,9 +191,13 @@ class RegisterFile:
                     return Outcome(DONE, layout(self.beams))
                 if access == "rw":
                     return Outcome(DONE, self.values[address])
+                if access == "wo":
+                    return Outcome(None, None)
                 return Outcome(DONE, reset)
             if access == "ro":
                 return Outcome(REJECTED, echo)
+            if access == "wo":
+                return Outcome(None, echo)
             if access == "rw1c":
                 return Outcome(DONE, echo)
             return Outcome(DONE, echo, ("shell", address, data & mask))

@@ -115,7 +115,12 @@ def test_shell_outcomes():
     bad = outcome(file, registers.READ, 0x0006)
     assert (bad.status, bad.data) == (registers.BAD, 0)
     assert outcome(file, registers.WRITE, 0x0100, 9).data == 9
-    assert outcome(file, registers.READ, 0x0030).status == registers.BAD
+    assert outcome(file, registers.READ, 0x0037).status == registers.BAD
+    assert outcome(file, registers.READ, 0x0031).data == 0
+    assert outcome(file, registers.READ, 0x0036).data == 30002
+    command = outcome(file, registers.WRITE, 0x0030, 1)
+    assert command.status is None and command.matches(registers.REJECTED, 1)
+    assert not command.matches(registers.BAD, 1)
     assert outcome(file, 3, 0x0000).status == registers.BAD
     assert outcome(file, registers.READ, 0x000D).data is None
     assert outcome(file, registers.WRITE, 0x0009, 0xFF).status == registers.DONE

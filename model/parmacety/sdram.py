@@ -1,0 +1,559 @@
+# =============================================================================
+# sdram.py : capture, replay, readout and host write expectations
+# =============================================================================
+
+import os
+import struct
+
+import numpy as np
+
+from . import datapath, host, packets, registers, timing
+
+RECORD_WORDS = 130
+FRAME_WORDS = 129
+ADDRESS_LIMIT = 1 << 24
+READOUT_HEADER = 12
+READOUT_PAYLOAD = READOUT_HEADER + 4 * RECORD_WORDS
+READOUT_PORT = 30002
+
+JOB_CODES = {"capture": 1, "replay": 2, "readout": 3, "host_write": 4, "abort": 7}
+LOSS_BIT = 1 << 15
+REPLAY_BIT = 1 << 14
+
+SDRAM_COMMAND = 0x0030
+SDRAM_START = 0x0031
+SDRAM_COUNT = 0x0032
+READOUT_PORT_ADDRESS = 0x0036
+
+# The first record of a capture is the first frame delivered after the
+# command executes, which is at most this many frame slots after the slot in
+# which the host starts sending it
+CAPTURE_START_SLOTS = 4
+
+
+class SdramError(Exception):
+    pass
+
+
+# ---------------------------------------------------------------- case entries
+def job_operations(entry, what):
+    """Register writes of one sdram_job host entry."""
+    job = entry.get("job")
+    if job not in JOB_CODES:
+        raise SdramError("%s: job must be one of %s" % (what, ", ".join(JOB_CODES)))
+    if job == "abort":
+        return [(registers.WRITE, SDRAM_COMMAND, JOB_CODES[job])]
+    start = host.number(entry.get("start"), what + " start")
+    count = host.number(entry.get("count"), what + " count")
+    return [(registers.WRITE, SDRAM_START, start), (registers.WRITE, SDRAM_COUNT, count),
+            (registers.WRITE, SDRAM_COMMAND, JOB_CODES[job])]
+
+
+def record_words(seed, count):
+    """Words of host-written records, from a seed."""
+    generator = np.random.default_rng(int(seed))
+    return generator.integers(0, 1 << 32, size=count * RECORD_WORDS, dtype=np.uint64).astype(np.uint32)
+
+
+def host_write_payload(entry, what):
+    record = host.number(entry.get("record"), what + " record")
+    address = host.number(entry.get("address"), what + " address")
+    count = host.number(entry.get("records", 1), what + " records")
+    if count not in (1, 2):
+        raise SdramError("%s: records must be 1 or 2" % what)
+    words = record_words(host.number(entry.get("seed"), what + " seed"), count)
+    return (struct.pack(">IIHH", record, address, count, 0) + words.astype(">u4").tobytes(),
+            record, address, words)
+
+
+def host_write_frame(payload, settings, port, client_mac, client_ip, ip_id, bad):
+    datagram = host.udp(client_ip, settings["SOURCE_IP"], host.CLIENT_PORT, port, payload)
+    packet = host.ipv4(client_ip, settings["SOURCE_IP"], host.PROTOCOL_UDP, ip_id, datagram)
+    return host.with_fcs(host.ethernet(host.device_mac(settings), client_mac, host.ETHERTYPE_IPV4,
+                                       packet), bad)
+
+
+class Job:
+    def __init__(self, index, entry, item):
+        self.index = index
+        self.kind = entry["job"]
+        self.start = int(entry.get("start", 0))
+        self.count = int(entry.get("count", 0))
+        self.at_frame = int(entry["at_frame"])
+        self.item = item
+        expect = entry.get("expect", {})
+        self.records = expect.get("records")        # [low, high] records moved, or None for all
+        self.flagged = expect.get("flagged_pings")  # replay: replayed pings expected flagged
+        self.end_frame = expect.get("ends_by_frame")
+        self.label = "sdram job %d %s" % (index, self.kind)
+
+
+def jobs(case, items):
+    """SDRAM jobs of a case in command order, each with its host item."""
+    result = []
+    by_entry = {}
+    for item in items:
+        if getattr(item, "entry", None) is not None:
+            by_entry.setdefault(item.entry, item)
+    for position, entry in enumerate(case.get("host", [])):
+        if entry.get("kind") == "sdram_job":
+            result.append(Job(len(result), entry, by_entry.get(position)))
+    return result
+
+
+def readout_port(case):
+    port = READOUT_PORT
+    for entry in case.get("host", []):
+        if entry.get("kind") != "register":
+            continue
+        for operation, address, data in host.operations(entry.get("ops", []), "register"):
+            if operation == registers.WRITE and address == READOUT_PORT_ADDRESS:
+                port = data & 0xFFFF
+    return port
+
+
+def range_samples(case):
+    value = timing.RANGE_SAMPLES
+    for entry in case.get("host", []):
+        if entry.get("kind") != "register":
+            continue
+        for operation, address, data in host.operations(entry.get("ops", []), "register"):
+            if operation == registers.WRITE and address == registers.ADDRESSES["RANGE_SAMPLES"]:
+                value = data & 0xFFFF
+    return value
+
+
+# ---------------------------------------------------------------- stored words
+class Dump:
+    """Words the SDRAM model stored, as written to sdram.bin."""
+
+    def __init__(self, path):
+        if not os.path.isfile(path):
+            raise SdramError("%s: missing" % path)
+        data = np.fromfile(path, dtype="<u4")
+        if len(data) % 2:
+            raise SdramError("%s: truncated" % path)
+        data = data.reshape(-1, 2)
+        self.address = data[:, 0].astype(np.int64)
+        self.value = data[:, 1].astype(np.uint32)
+        if np.any(np.diff(self.address) <= 0):
+            raise SdramError("%s: addresses do not rise" % path)
+
+    def read(self, start, count):
+        """Words from start, and how many of them from the first were stored."""
+        first = int(np.searchsorted(self.address, start))
+        addresses = self.address[first:first + count]
+        expected = np.arange(start, start + len(addresses))
+        stored = int(np.argmin(addresses == expected)) if np.any(addresses != expected) else len(addresses)
+        return self.value[first:first + stored], stored
+
+    def record(self, address):
+        words, stored = self.read(address, RECORD_WORDS)
+        return words if stored == RECORD_WORDS else None
+
+
+def frame_header(record):
+    return int(record[1])
+
+
+def record_samples(record):
+    words = np.asarray(record[2:RECORD_WORDS], dtype=np.uint32)
+    low = (words & 0xFFFF).astype(np.uint16).view(np.int16)
+    high = (words >> 16).astype(np.uint16).view(np.int16)
+    return np.stack([low, high], axis=1).reshape(-1).astype(np.int64)
+
+
+# ---------------------------------------------------------------- capture
+def check_capture(job, dump, frames):
+    """Records of a capture against the frames the front end sent."""
+    errors = []
+    records = []
+    for n in range(job.count):
+        record = dump.record(job.start + RECORD_WORDS * n)
+        if record is None:
+            break
+        records.append(record)
+    low, high = job.records if job.records is not None else (job.count, job.count)
+    if not low <= len(records) <= high:
+        errors.append("%d whole records stored, expected %d to %d" % (len(records), low, high))
+    if not records:
+        return errors, "no record"
+
+    counters = frames["counter"].astype(np.int64)
+    samples = frames["samples"].astype(np.int64)
+    slot = job.at_frame - 1
+    previous_index = None
+    for n, record in enumerate(records):
+        header = frame_header(record)
+        if header & REPLAY_BIT:
+            errors.append("record %d: replay bit stored" % n)
+        if header & 0x3FFF:
+            errors.append("record %d: header bits 13:0 are 0x%x" % (n, header & 0x3FFF))
+        counter = header >> 24
+        values = record_samples(record)
+        limit = min(len(frames), slot + 200)
+        found = None
+        for candidate in range(slot + 1, limit):
+            if counters[candidate] == counter and np.array_equal(samples[candidate], values):
+                found = candidate
+                break
+        if found is None:
+            errors.append("record %d matches no frame sent after the previous record" % n)
+            break
+        marker = bool(header >> 23 & 1)
+        status = header >> 16 & 0x7F
+        if marker != bool(frames["marker"][found]) or status != frames["status"][found]:
+            errors.append("record %d: marker %d status 0x%x, frame %d sent %d and 0x%x"
+                          % (n, marker, status, found, frames["marker"][found], frames["status"][found]))
+        if n == 0 and found > job.at_frame + CAPTURE_START_SLOTS:
+            errors.append("first record holds frame %d, the command was sent in slot %d"
+                          % (found, job.at_frame))
+        index = int(record[0])
+        if previous_index is not None:
+            step = (index - previous_index) & 0xFFFFFFFF
+            if step != 1:
+                errors.append("record %d: frame index %d after %d" % (n, index, previous_index))
+            elif found != slot + 1 and not header & LOSS_BIT:
+                errors.append("record %d: frame %d follows frame %d without the loss bit"
+                              % (n, found, slot))
+        previous_index = index
+        slot = found
+        if len(errors) > 6:
+            break
+    return errors, "%d records, frames %d to %d" % (len(records), slot - len(records) + 1, slot)
+
+
+# ---------------------------------------------------------------- readout
+def parse_readout(frame, settings, port):
+    """(record number, address, count, words) of a readout frame, or an error."""
+    if not host.fcs_good(frame):
+        return None, "FCS mismatch"
+    if len(frame) < 42 + READOUT_PAYLOAD + 4:
+        return None, "readout frame of %d bytes" % len(frame)
+    destination, destination_port, source_port = host.udp_endpoints(frame)
+    if destination != settings["HOST_IP"] or destination_port != port or source_port != port:
+        return None, "readout to %08x port %d from port %d" % (destination, destination_port, source_port)
+    if int.from_bytes(frame[0:6], "big") != host.host_mac(settings):
+        return None, "readout to another MAC"
+    payload = host.udp_payload(frame[:-4])
+    if len(payload) != READOUT_PAYLOAD:
+        return None, "readout payload of %d bytes" % len(payload)
+    record, address, count, zero = struct.unpack(">IIHH", payload[:READOUT_HEADER])
+    if count != 1 or zero != 0:
+        return None, "readout count %d, zero field %d" % (count, zero)
+    words = np.frombuffer(payload[READOUT_HEADER:], dtype=">u4").astype(np.uint32)
+    return (record, address, words), None
+
+
+def check_readout(job, received, dump, written):
+    """Readout packets of one job against the stored records."""
+    errors = []
+    low, high = job.records if job.records is not None else (job.count, job.count)
+    if not low <= len(received) <= high:
+        errors.append("%d packets, expected %d to %d" % (len(received), low, high))
+    for n, (index, (record, address, words)) in enumerate(received):
+        expected_address = job.start + RECORD_WORDS * n
+        if record != n or address != expected_address:
+            errors.append("packet %d: record %d at 0x%06x, expected %d at 0x%06x"
+                          % (index, record, address, n, expected_address))
+            break
+        stored = dump.record(address)
+        if stored is None:
+            errors.append("packet %d: record at 0x%06x was never written" % (index, address))
+            break
+        if not np.array_equal(words, stored):
+            wrong = int(np.argmax(words != stored))
+            errors.append("packet %d: word %d is 0x%08x, stored 0x%08x"
+                          % (index, wrong, words[wrong], stored[wrong]))
+            break
+        source = written.get(address)
+        if source is not None and not np.array_equal(words, source):
+            errors.append("packet %d: record differs from the host write" % index)
+            break
+    return errors, "%d packets" % len(received)
+
+
+def check_host_write(job, writes, dump):
+    """Records a host write job must have stored."""
+    errors = []
+    count = 0
+    for record, address, words, accepted in writes:
+        stored, present = dump.read(address, len(words))
+        if accepted and (present != len(words) or not np.array_equal(stored, words)):
+            errors.append("record %d at 0x%06x not stored as sent" % (record, address))
+        elif not accepted and present == len(words) and np.array_equal(stored, words):
+            errors.append("record %d at 0x%06x stored, but the packet must be dropped"
+                          % (record, address))
+        count += accepted * (len(words) // RECORD_WORDS)
+    return errors, "%d records" % count
+
+
+# ---------------------------------------------------------------- replay
+class Replay:
+    """The frame stream a replay job delivers and the beam packets it forms."""
+
+    def __init__(self, job, dump):
+        records = []
+        for n in range(job.count):
+            record = dump.record(job.start + RECORD_WORDS * n)
+            if record is None:
+                raise SdramError("%s: record %d at 0x%06x was never written"
+                                 % (job.label, n, job.start + RECORD_WORDS * n))
+            records.append(record)
+        self.records = np.array(records, dtype=np.uint32)
+        headers = self.records[:, 1].astype(np.int64)
+        indexes = self.records[:, 0].astype(np.int64)
+        self.markers = (headers >> 23 & 1).astype(bool)
+        self.counters = headers >> 24
+        self.samples = np.array([record_samples(r) for r in self.records], dtype=np.int64)
+        gap = np.ones(len(indexes), dtype=bool)
+        gap[1:] = ((indexes[1:] - indexes[:-1]) & 0xFFFFFFFF) != 1
+        # source change at the first frame, index gaps and stored loss flags
+        self.loss = gap | (headers & LOSS_BIT).astype(bool)
+
+    def expected(self, beams, memory, limit, delivered=None):
+        """Expected packets (kind, ping, first, count, flags, records), pings relative."""
+        count = len(self.markers) if delivered is None else delivered
+        periods = timing.descriptors(self.markers[:count], self.loss[:count],
+                                     range_samples=limit)
+        sent = [d for d in periods if d["in_ping"] and not d["flagged"]]
+        records = {}
+        if sent:
+            newest = np.array([d["frame"] for d in sent])
+            ranges = np.array([d["range"] for d in sent])
+            values = datapath.beam_records(self.samples[:count], self.counters[:count], newest,
+                                           ranges, beams, memory, 0)
+            records = {d["frame"]: row for d, row in zip(sent, values)}
+        per_sample = datapath.packet_samples(beams)
+        result = []
+        current = None
+        flagged = set()
+
+        def close():
+            if current is not None and current["samples"]:
+                result.append((packets.TYPE_MAGNITUDE, current["ping"], current["first"],
+                               len(current["samples"]), packets.FLAG_REPLAY,
+                               np.array(current["samples"])))
+
+        for d in periods:
+            if current is not None and (d["ping"] != current["ping"] or d["ping_start"]
+                                        or not d["in_ping"]):
+                close()
+                current = None
+            if not d["in_ping"]:
+                continue
+            if d["flagged"]:
+                if d["ping"] not in flagged:
+                    flagged.add(d["ping"])
+                    result.append((packets.TYPE_STATUS, d["ping"], d["range"], 0,
+                                   packets.FLAG_FLAGGED | packets.FLAG_REPLAY, None))
+                current = None
+                continue
+            if current is None:
+                current = dict(ping=d["ping"], first=d["range"], samples=[])
+            current["samples"].append(records[d["frame"]])
+            if len(current["samples"]) == per_sample:
+                close()
+                current = None
+        # a ping still open when the job ends closes at the next live frame,
+        # which flags it, so its open packet is never sent
+        return result
+
+
+def check_replay(job, replay, received, beams, memory, limit):
+    """Replay packets of one job against the replayed frame stream.
+
+    Every packet the model forms must arrive, in order and exact, apart from
+    the ping numbers, which continue from the live pings. The first live
+    frame after the job flags the replayed ping in progress, so one status
+    packet of the last ping may follow, with its replay flag either way. A
+    job cut by an abort or a reset sends a prefix of the packets.
+    """
+    errors = []
+    expected = replay.expected(beams, memory, limit)
+    flagged = sorted({e[1] for e in expected if e[0] == packets.TYPE_STATUS})
+    if job.flagged is not None and flagged != sorted(job.flagged):
+        errors.append("model flags replayed pings %s, the case expects %s" % (flagged, job.flagged))
+    if not received:
+        return errors + (["no replay packet"] if expected and job.records is None else []), "0 packets"
+    base = received[0]["ping"] - expected[0][1] if expected else received[0]["ping"]
+    compared = 0
+    for position, fields in enumerate(received):
+        relative = (fields["ping"] - base) & 0xFFFF
+        if position >= len(expected) or (job.records is not None and
+                                         fields["type"] == packets.TYPE_STATUS and
+                                         expected[position][0] != packets.TYPE_STATUS):
+            last = expected[-1][1] if expected and position >= len(expected) else \
+                (expected[position][1] if expected else 0)
+            trailing = fields["type"] == packets.TYPE_STATUS and relative == last and \
+                fields["flags"] & packets.FLAG_FLAGGED and position == len(received) - 1
+            if not trailing:
+                errors.append("packet %d: ping %d range %d beyond the %d packets expected"
+                              % (fields["index"], relative, fields["first"], len(expected)))
+            break
+        kind, ping, first, count, flags, records = expected[position]
+        got = (fields["type"], relative, fields["first"], fields["count"], fields["flags"])
+        want = (kind, ping, first, count, flags)
+        if got != want:
+            errors.append("packet %d: type %d ping %d range %d count %d flags 0x%x, expected "
+                          "type %d ping %d range %d count %d flags 0x%x"
+                          % ((fields["index"],) + got + want))
+            break
+        if records is not None:
+            values = np.frombuffer(fields["payload"][packets.HEADER_BYTES:], dtype=">u2")
+            if values.shape != (count * beams,) or not np.array_equal(values, records.reshape(-1)):
+                errors.append("packet %d: records differ from the model" % fields["index"])
+                break
+        compared += 1
+    if not errors and job.records is None and compared < len(expected):
+        errors.append("%d expected packets missing from ping %d range %d on"
+                      % (len(expected) - compared, expected[compared][1], expected[compared][2]))
+    pings = sorted({e[1] for e in expected[:compared]})
+    return errors, "%d packets exact over %d replayed pings from ping %d, flagged %s" % (
+        compared, len(pings), base, flagged or "none")
+
+
+# ---------------------------------------------------------------- live model
+def replay_windows(case, slots):
+    """Sent-frame ranges [first, last] in which replayed frames replace the link."""
+    windows = []
+    entries = [e for e in case.get("host", []) if e.get("kind") == "sdram_job"]
+    for position, entry in enumerate(entries):
+        if entry["job"] != "replay":
+            continue
+        start = int(entry["at_frame"])
+        end = int(entry.get("expect", {}).get("ends_by_frame", start + int(entry["count"]) + 2))
+        for later in entries[position + 1:]:
+            if later["job"] == "abort" and int(later["at_frame"]) >= start:
+                end = min(end, int(later["at_frame"]) + 2)
+                break
+        windows.append((int(np.searchsorted(slots, start)), int(np.searchsorted(slots, end))))
+    return windows
+
+
+def split_replayed(parsed):
+    """Replayed packets out of the parsed stream, and the live pings after them renumbered.
+
+    Every replayed ping sends at least one packet with the replay flag, so the
+    pings of a replay are those numbers. The status packet of the ping that the
+    return to live frames cuts may carry the flag clear and joins them by its
+    number. Live pings after the replay are numbered on past it.
+    """
+    numbers = sorted({f["ping"] for f in parsed if f["flags"] & packets.FLAG_REPLAY})
+    if not numbers:
+        return parsed, [], 0
+    replayed = [f for f in parsed if f["ping"] in numbers and
+                (f["flags"] & packets.FLAG_REPLAY or f["type"] == packets.TYPE_STATUS)]
+    live = [f for f in parsed if f not in replayed]
+    for fields in live:
+        if fields["ping"] > numbers[-1]:
+            fields["ping"] -= len(numbers)
+    return live, replayed, len(numbers)
+
+
+# ---------------------------------------------------------------- jobs
+def command_status(item, answers):
+    """Status of the command operation in the reply to a job's request, or None."""
+    if item is None or item.request is None:
+        return None
+    for _, _, frame in answers:
+        payload = host.udp_payload(frame[:-4])
+        if len(payload) < host.REQUEST_HEADER:
+            continue
+        session, sequence = struct.unpack(">II", payload[:8])
+        if session == item.request["session"] and sequence == item.request["sequence"]:
+            offset = host.REQUEST_HEADER + host.OPERATION_BYTES * (len(item.request["ops"]) - 1)
+            return payload[offset + 1] if len(payload) > offset + 1 else None
+    return None
+
+
+def check_jobs(case, beams, directory, frames, items, log, answers, readout, replayed, memory, out):
+    """Every SDRAM job of the case; returns (passed, failed)."""
+    all_jobs = jobs(case, items)
+    if not all_jobs:
+        if readout or replayed:
+            print("sdram: FAIL %d readout and %d replay packets without a job"
+                  % (len(readout), len(replayed)), file=out)
+            return 0, 1
+        return 0, 0
+    dump = Dump(os.path.join(directory, "sdram.bin"))
+    settings = host.reset_settings()
+    port = readout_port(case)
+    limit = range_samples(case)
+    times = {item.index: time for item, (time, _, _) in zip(items, log)}
+    written = {}
+    writes = []
+    for item in items:
+        if item.kind == "host_write":
+            record, address, words, accepted = item.write
+            writes.append((item, (record, address, words, accepted)))
+            if accepted:
+                for n in range(len(words) // RECORD_WORDS):
+                    written[address + RECORD_WORDS * n] = words[RECORD_WORDS * n:RECORD_WORDS * (n + 1)]
+
+    parsed = []
+    passed = failed = 0
+    for index, time, frame in readout:
+        result, error = parse_readout(frame, settings, port)
+        if error:
+            print("sdram: FAIL packet %d: %s" % (index, error), file=out)
+            failed += 1
+            continue
+        parsed.append((index, time, result))
+
+    # readout packets go to the readout jobs in order, replay packets to the
+    # replay job sent last before them
+    readout_jobs = [job for job in all_jobs if job.kind == "readout"]
+    replay_jobs = [job for job in all_jobs if job.kind == "replay"]
+    groups = {job.index: [] for job in all_jobs}
+    for index, time, result in parsed:
+        owners = [job for job in readout_jobs if job.item is not None and times.get(job.item.index, 1 << 62) < time]
+        if not owners:
+            print("sdram: FAIL packet %d: readout before any readout job" % index, file=out)
+            failed += 1
+            continue
+        groups[owners[-1].index].append((index, result))
+    for fields in replayed:
+        owners = [job for job in replay_jobs if job.item is not None and times.get(job.item.index, 1 << 62) < fields["time"]]
+        if not owners:
+            print("sdram: FAIL packet %d: replay packet before any replay job" % fields["index"], file=out)
+            failed += 1
+            continue
+        groups[owners[-1].index].append(fields)
+
+    frames_sent = frames
+    for job in all_jobs:
+        if job.item is None or job.item.index not in times:
+            print("%s: FAIL command not sent" % job.label, file=out)
+            failed += 1
+            continue
+        status = command_status(job.item, answers)
+        errors = []
+        if status != registers.DONE:
+            errors.append("command answered status %s, expected 0" % status)
+        detail = "command accepted"
+        try:
+            if job.kind == "capture":
+                more, detail = check_capture(job, dump, frames_sent)
+            elif job.kind == "readout":
+                more, detail = check_readout(job, groups[job.index], dump, written)
+            elif job.kind == "host_write":
+                mine = [w for item, w in writes if item.index > job.item.index and
+                        not any(other.item is not None and job.item.index < other.item.index < item.index
+                                for other in all_jobs if other.kind != "abort")]
+                more, detail = check_host_write(job, mine, dump)
+            elif job.kind == "replay":
+                replay = Replay(job, dump)
+                more, detail = check_replay(job, replay, groups[job.index], beams, memory, limit)
+            else:
+                more = []
+        except SdramError as error:
+            more = [str(error)]
+        errors += more
+        if errors:
+            failed += 1
+            print("%s: FAIL %s" % (job.label, "; ".join(errors[:4])), file=out)
+        else:
+            passed += 1
+            print("%s: ok, %s" % (job.label, detail), file=out)
+    return passed, failed
