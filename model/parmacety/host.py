@@ -207,7 +207,9 @@ def build(case):
                     groups = [sdram.job_operations(entry, what)]
                 except sdram.SdramError as error:
                     raise HostError(str(error))
-                entry = dict(entry, session=entry.get("session", SDRAM_SESSION),
+                # the job's record count is not the request's operation count
+                entry = {key: value for key, value in entry.items() if key != "count"}
+                entry.update(session=entry.get("session", SDRAM_SESSION),
                              sequence=entry.get("sequence", position))
             elif kind == "register":
                 group = operations(entry.get("ops", []), what)
