@@ -77,14 +77,15 @@ class Job:
     def __init__(self, index, entry, item):
         self.index = index
         self.kind = entry["job"]
-        self.start = int(entry.get("start", 0))
-        self.count = int(entry.get("count", 0))
+        self.start = host.number(entry.get("start", 0), "start")
+        self.count = host.number(entry.get("count", 0), "count")
         self.at_frame = int(entry["at_frame"])
         self.item = item
         expect = entry.get("expect", {})
         self.records = expect.get("records")        # [low, high] records moved, or None for all
         self.flagged = expect.get("flagged_pings")  # replay: replayed pings expected flagged
         self.end_frame = expect.get("ends_by_frame")
+        self.command_status = registers.REJECTED if expect.get("rejected") else registers.DONE
         self.label = "sdram job %d %s" % (index, self.kind)
 
 
@@ -164,8 +165,12 @@ def record_samples(record):
 
 
 # ---------------------------------------------------------------- capture
-def check_capture(job, dump, frames):
-    """Records of a capture against the frames the front end sent."""
+def check_capture(job, dump, frames, overwritten=()):
+    """Records of a capture against the frames the front end sent.
+
+    Records that a later job overwrote are skipped, and the frames around
+    them are taken as consecutive.
+    """
     errors = []
     records = []
     for n in range(job.count):
@@ -184,6 +189,10 @@ def check_capture(job, dump, frames):
     slot = job.at_frame - 1
     previous_index = None
     for n, record in enumerate(records):
+        if n in overwritten:
+            slot += 1
+            previous_index = None
+            continue
         header = frame_header(record)
         if header & REPLAY_BIT:
             errors.append("record %d: replay bit stored" % n)
@@ -311,11 +320,34 @@ class Replay:
         # source change at the first frame, index gaps and stored loss flags
         self.loss = gap | (headers & LOSS_BIT).astype(bool)
 
-    def expected(self, beams, memory, limit, delivered=None):
+    def descriptors(self, limit):
+        """Outputs of the replayed stream, flagged by the rule of the specification.
+
+        Output c of a ping with marker frame M is flagged by a loss event at
+        any frame from M - 64 to M + 2c, so a loss at the frame that decides
+        the output does not flag it.
+        """
+        newest, latest, ranges = timing.output_periods(self.markers)
+        result = []
+        ping = -1
+        flagged = False
+        checked = 0
+        for n, m, c in zip(newest.tolist(), latest.tolist(), ranges.tolist()):
+            if c == 0 and m >= 0:
+                ping += 1
+                flagged = bool(self.loss[max(0, m - timing.GOOD_FRAMES):n + 1].any())
+            else:
+                flagged = flagged or bool(self.loss[checked:n + 1].any())
+            checked = n + 1
+            in_ping = m >= 0 and c < limit
+            result.append(dict(frame=n, range=c, ping=max(ping, 0) & 0xFFFF, in_ping=in_ping,
+                               ping_start=in_ping and c == 0, flagged=flagged))
+        return result
+
+    def expected(self, beams, memory, limit):
         """Expected packets (kind, ping, first, count, flags, records), pings relative."""
-        count = len(self.markers) if delivered is None else delivered
-        periods = timing.descriptors(self.markers[:count], self.loss[:count],
-                                     range_samples=limit)
+        count = len(self.markers)
+        periods = self.descriptors(limit)
         sent = [d for d in periods if d["in_ping"] and not d["flagged"]]
         records = {}
         if sent:
@@ -422,7 +454,8 @@ def replay_windows(case, slots):
         if entry["job"] != "replay":
             continue
         start = int(entry["at_frame"])
-        end = int(entry.get("expect", {}).get("ends_by_frame", start + int(entry["count"]) + 2))
+        count = host.number(entry["count"], "count")
+        end = int(entry.get("expect", {}).get("ends_by_frame", start + count + 2))
         for later in entries[position + 1:]:
             if later["job"] == "abort" and int(later["at_frame"]) >= start:
                 end = min(end, int(later["at_frame"]) + 2)
@@ -467,15 +500,60 @@ def command_status(item, answers):
     return None
 
 
+def reply_of(item, answers):
+    """Reply payload to a register item, found by its session and sequence."""
+    for _, _, frame in answers:
+        payload = host.udp_payload(frame[:-4])
+        if len(payload) >= host.REQUEST_HEADER and struct.unpack(">II", payload[:8]) == (
+                item.request["session"] & 0xFFFFFFFF, item.request["sequence"] & 0xFFFFFFFF):
+            return payload
+    return None
+
+
+def check_reads(case, items, answers, out):
+    """Register reads with an expected value under a mask ("expect" of a register entry)."""
+    passed = failed = 0
+    for item in items:
+        if item.kind != "register" or item.request is None or item.fcs_bad:
+            continue
+        wanted = case["host"][item.entry].get("expect")
+        if not wanted:
+            continue
+        payload = reply_of(item, answers)
+        errors = []
+        for key, (mask, value) in sorted(wanted.items()):
+            address, mask, value = (host.number(v, item.label) for v in (key, mask, value))
+            positions = [n for n, (op, a, _) in enumerate(item.request["ops"])
+                         if op == registers.READ and a == address]
+            if not positions:
+                raise SdramError("%s: expects 0x%04x, which it does not read" % (item.label, address))
+            offset = host.REQUEST_HEADER + host.OPERATION_BYTES * positions[-1]
+            if payload is None or len(payload) < offset + 8:
+                errors.append("no reply")
+                break
+            data = struct.unpack(">I", payload[offset + 4:offset + 8])[0]
+            if data & mask != value:
+                errors.append("0x%04x reads 0x%x, expected 0x%x under mask 0x%x"
+                              % (address, data, value, mask))
+        if errors:
+            failed += 1
+            print("%s: FAIL %s" % (item.label, "; ".join(errors)), file=out)
+        else:
+            passed += 1
+            print("%s: ok, %d reads as expected" % (item.label, len(wanted)), file=out)
+    return passed, failed
+
+
 def check_jobs(case, beams, directory, frames, items, log, answers, readout, replayed, memory, out):
     """Every SDRAM job of the case; returns (passed, failed)."""
     all_jobs = jobs(case, items)
+    passed, failed = check_reads(case, items, answers, out)
     if not all_jobs:
         if readout or replayed:
             print("sdram: FAIL %d readout and %d replay packets without a job"
                   % (len(readout), len(replayed)), file=out)
-            return 0, 1
-        return 0, 0
+            return passed, failed + 1
+        return passed, failed
     dump = Dump(os.path.join(directory, "sdram.bin"))
     settings = host.reset_settings()
     port = readout_port(case)
@@ -492,7 +570,6 @@ def check_jobs(case, beams, directory, frames, items, log, answers, readout, rep
                     written[address + RECORD_WORDS * n] = words[RECORD_WORDS * n:RECORD_WORDS * (n + 1)]
 
     parsed = []
-    passed = failed = 0
     for index, time, frame in readout:
         result, error = parse_readout(frame, settings, port)
         if error:
@@ -529,12 +606,30 @@ def check_jobs(case, beams, directory, frames, items, log, answers, readout, rep
             continue
         status = command_status(job.item, answers)
         errors = []
-        if status != registers.DONE:
-            errors.append("command answered status %s, expected 0" % status)
+        if status != job.command_status:
+            errors.append("command answered status %s, expected %d" % (status, job.command_status))
+        if job.command_status != registers.DONE:
+            if errors:
+                failed += 1
+                print("%s: FAIL %s" % (job.label, errors[0]), file=out)
+            else:
+                passed += 1
+                print("%s: ok, command rejected" % job.label, file=out)
+            continue
         detail = "command accepted"
         try:
             if job.kind == "capture":
-                more, detail = check_capture(job, dump, frames_sent)
+                overwritten = set()
+                for later in all_jobs:
+                    if later.index > job.index and later.kind in ("capture", "host_write"):
+                        for n in range(job.count):
+                            address = job.start + RECORD_WORDS * n
+                            if later.start < address + RECORD_WORDS and \
+                                    address < later.start + RECORD_WORDS * later.count:
+                                overwritten.add(n)
+                more, detail = check_capture(job, dump, frames_sent, overwritten)
+                if overwritten:
+                    detail += ", %d overwritten later" % len(overwritten)
             elif job.kind == "readout":
                 more, detail = check_readout(job, groups[job.index], dump, written)
             elif job.kind == "host_write":
