@@ -4,6 +4,7 @@
 
 import os
 import struct
+import zlib
 
 import numpy as np
 
@@ -467,21 +468,40 @@ def replay_windows(case, slots):
 def split_replayed(parsed):
     """Replayed packets out of the parsed stream, and the live pings after them renumbered.
 
-    Every replayed ping sends at least one packet with the replay flag, so the
-    pings of a replay are those numbers. The status packet of the ping that the
-    return to live frames cuts may carry the flag clear and joins them by its
-    number. Live pings after the replay are numbered on past it.
+    A replayed ping sends packets with the replay flag and no live beam
+    packet. The status packet of a live ping that a replay cuts may carry the
+    flag too, and stays with its live ping. The status packet of the replayed
+    ping that the return to live frames cuts may carry the flag clear and
+    joins its ping by number. Live pings after the replay are numbered on past
+    it.
     """
-    numbers = sorted({f["ping"] for f in parsed if f["flags"] & packets.FLAG_REPLAY})
+    live_beams = {f["ping"] for f in parsed if f["type"] != packets.TYPE_STATUS and
+                  not f["flags"] & packets.FLAG_REPLAY}
+    numbers = sorted({f["ping"] for f in parsed if f["flags"] & packets.FLAG_REPLAY} - live_beams)
     if not numbers:
         return parsed, [], 0
-    replayed = [f for f in parsed if f["ping"] in numbers and
-                (f["flags"] & packets.FLAG_REPLAY or f["type"] == packets.TYPE_STATUS)]
-    live = [f for f in parsed if f not in replayed]
+    replayed = [f for f in parsed if f["ping"] in numbers]
+    live = [f for f in parsed if f["ping"] not in numbers]
     for fields in live:
-        if fields["ping"] > numbers[-1]:
-            fields["ping"] -= len(numbers)
+        shift = sum(1 for number in numbers if number < fields["ping"])
+        flags = fields["flags"]
+        if fields["type"] == packets.TYPE_STATUS:
+            flags &= ~packets.FLAG_REPLAY
+        if shift or flags != fields["flags"]:
+            renumber(fields, fields["ping"] - shift, flags)
     return live, replayed, len(numbers)
+
+
+def renumber(fields, ping, flags):
+    """Packet fields and frame with another ping number and flags, FCS made good."""
+    frame = bytearray(fields["frame"][:-4])
+    struct.pack_into(">H", frame, 42 + 4, ping & 0xFFFF)
+    frame[42 + 9] = flags
+    frame = bytes(frame)
+    fields["frame"] = frame + struct.pack("<I", zlib.crc32(frame) & 0xFFFFFFFF)
+    fields["payload"] = fields["frame"][42:14 + fields["total_length"]]
+    fields["ping"] = ping & 0xFFFF
+    fields["flags"] = flags
 
 
 # ---------------------------------------------------------------- jobs
@@ -621,7 +641,8 @@ def check_jobs(case, beams, directory, frames, items, log, answers, readout, rep
             if job.kind == "capture":
                 overwritten = set()
                 for later in all_jobs:
-                    if later.index > job.index and later.kind in ("capture", "host_write"):
+                    if later.index > job.index and later.kind in ("capture", "host_write") and \
+                            later.command_status == registers.DONE:
                         for n in range(job.count):
                             address = job.start + RECORD_WORDS * n
                             if later.start < address + RECORD_WORDS and \
