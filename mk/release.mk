@@ -6,7 +6,7 @@ RELEASE := $(BUILD)/release
 
 .PHONY: release release-pnr coverage fourstate netlist-smoke long-drift
 
-release: synth release-pnr crossings coverage fourstate netlist-smoke long-drift
+release: synth release-pnr crossings coverage fourstate netlist-smoke long-drift sdram-long
 
 # -----------------------------------------------------------------------------
 # Place and route, four seeds per variant
@@ -230,3 +230,28 @@ $(NETLIST_RUNS): netlist-smoke-%: $(NETLIST)/%/obj/Vparmacety_top
 	$(SIM_PYTHON) -m parmacety.check --beams $* --case $(NETLIST_CASE) --dir $(NETLIST)/$*/run \
 		> $(NETLIST)/$*/run/check.log 2>&1; status=$$?; cat $(NETLIST)/$*/run/check.log; \
 		test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(NETLIST)/$*/run/check.log
+
+# -----------------------------------------------------------------------------
+# SDRAM full capture and replay
+# -----------------------------------------------------------------------------
+# The whole SDRAM is captured at the frame rate and replayed, and the model
+# checks every record and every replayed packet. 128 beams only, because the
+# replay model is the same for both variants and the run takes about an hour.
+
+SDRAM_LONG       := $(RELEASE)/sdram-long
+SDRAM_LONG_CASE  := tests/cases/release/sdram_full.json
+SDRAM_LONG_LIMIT := 7200
+
+.PHONY: sdram-long
+
+sdram-long: $(SDRAM_LONG_CASE) $(RELEASE_SIM)/128/obj/Vparmacety_top
+	@mkdir -p $(SDRAM_LONG)
+	rm -f $(SDRAM_LONG)/*.log $(SDRAM_LONG)/*.bin
+	$(SIM_PYTHON) -m parmacety.stimulus $< --beams 128 --out $(SDRAM_LONG)
+	$(RELEASE_SIM)/128/obj/Vparmacety_top --dir $(SDRAM_LONG) --seed $(SIM_SEED) \
+		--timeout-s $(SDRAM_LONG_LIMIT) > $(SDRAM_LONG)/tb.log 2>&1 \
+		|| { tail -20 $(SDRAM_LONG)/tb.log; exit 1; }
+	@sed -n 's/^tb: //p' $(SDRAM_LONG)/tb.log
+	$(SIM_PYTHON) -m parmacety.check --beams 128 --case $< --dir $(SDRAM_LONG) \
+		> $(SDRAM_LONG)/check.log 2>&1; status=$$?; tail -30 $(SDRAM_LONG)/check.log; \
+		test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SDRAM_LONG)/check.log
