@@ -73,8 +73,9 @@ the beam core unit testbench in ``make core-unit``.
        ``clk_proc``. Receive unit case ``resets``, each of ``clk_proc``,
        ``clk_eth_tx`` and ``clk_eth_rx`` reset alone in mid-traffic, with a
        request in the first cycle after each. ``make model``, message model
-       with the missing handshake as fault 1, for the SDRAM crossing.
-       ``clk_sdram`` logic, not built yet.
+       with the missing handshake as fault 1, for the SDRAM crossing. Case
+       ``sdram_reset``, ``clk_sdram`` reset alone in mid-capture, mid-replay
+       and mid-readout, with a start right after each.
    * - DR-04
      - high
      - Readout or a flood of 128-read requests fills the output buffer during
@@ -94,7 +95,9 @@ the beam core unit testbench in ``make core-unit``.
        the wire and one beam packet ahead of it, and replies and answers are
        paced to half the link. Receive unit case ``repeats``, a
        repeat arriving during execution answered from the stored reply.
-       Readout with the flood, not built yet.
+       Case ``sdram_flood``, a readout of 150 records during 256-beam
+       imaging with eight 128-read requests sent back to back, every beam
+       packet within its 1 ms limit and every record and reply received.
    * - DR-05
      - high
      - Split aperture adds up to 3,130 LUT4s. On a 256-beam base of the
@@ -135,8 +138,10 @@ the beam core unit testbench in ``make core-unit``.
        event on an index gap, a stored flag, an underrun and every change of
        source, an abort included (specification, section 3.4, SDRAM Capture
        and Replay specification, sections 3 and 5.2).
-     - ``make model``, message model. SDRAM testbench cases T-6 to T-10 and
-       the source change at the top level, not built yet.
+     - ``make model``, message model. Cases ``sdram_outage`` (T-10),
+       ``sdram_gap`` (T-8), ``sdram_switch`` (T-6, live to replay in mid-ping
+       and back) and ``sdram_reset`` (T-7, T-9), every replayed packet
+       checked against the model of the replayed records.
    * - DR-09
      - medium
      - TXC is already the 90 degree copy. A PHY strapped for internal TX delay

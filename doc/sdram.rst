@@ -431,8 +431,9 @@ the pipeline model checks bounded progress by invariants instead.
 7.6 Testbench Cases
 -------------------
 
-Each counterexample becomes a case of the controller testbench, which is not
-built yet. The cases are listed below.
+Each counterexample became a testbench case. T-1 to T-5 run in the controller
+testbench and T-6 to T-10 in the top-level testbench (section 8). The cases
+are listed below.
 
 =====  ===============================================================  =================================================
 Case   Stimulus                                                         Expected
@@ -454,3 +455,179 @@ T-9    replay started, ``rst_sdram`` before the first replayed frame    next liv
        (M-1)
 T-10   capture through a 300 us link loss, then its replay              every ping that spans the loss is flagged
 =====  ===============================================================  =================================================
+
+Where each case runs is listed below.
+
+=====  ================================================================================
+Case   Test
+=====  ================================================================================
+T-1    ``make sdram-unit``, refresh sweep, read to the open row
+T-2    ``make sdram-unit``, refresh sweep, read and write to a closed bank
+T-3    ``make sdram-unit``, refresh sweep, request opened one cycle before the refresh
+T-4    ``make sdram-unit``, WRITE after READ, at CAS latency 2 and 3
+T-5    ``make sdram-unit``, 3,000 reads with the return path held
+T-6    case ``sdram_switch``, replay of two records aborted at once
+T-7    case ``sdram_reset``, reset in mid-capture, then a capture at the same address
+T-8    case ``sdram_gap``, a second capture overwriting record 100 of the first
+T-9    case ``sdram_reset``, reset right after a replay start
+T-10   case ``sdram_outage``, capture through a 300 us stop of the link clock
+=====  ================================================================================
+
+Case T-8 overwrites record 100 instead of record 0, so that the index gap
+falls inside a replayed ping and shows in its packets. At record 0 the source
+change of the replay start would flag the same frames.
+
+8. Testbenches
+==============
+
+8.1 Device Model
+----------------
+
+The SDRAM device model (``tb/top/sdram_device.cpp``) stores every word
+written, sparsely over the 64 MB, and serves both the controller testbench
+and the top-level testbench. It samples the command pins at each rising edge
+of the SDRAM clock pin, 270 degrees after ``clk_sdram``, and drives read data
+with the figures of the I/O Timing Budgets, section 6.1. Read data of a READ
+at edge ``n`` are valid from tAC after edge ``n + CL - 1`` to tOH after edge
+``n + CL``, with CL taken from the mode register. Outside that window DQ
+carries a changing pattern, so data captured at the wrong edge are wrong.
+Read DQM masks its bytes two cycles later, and write DQM at once.
+
+The model fails the run on each of the rules below. Minimum times are checked
+in cycles of the SDRAM clock, with the cycle column of section 2.1.
+
+===============================  ==================================================================
+Rule                             Check
+===============================  ==================================================================
+Timing                           tRCD, tRP, tRAS, tRC, tRRD, tWR, tRFC and tMRD
+Banks                            ACTIVE to an open bank, READ or WRITE to a closed bank, REFRESH
+                                 or mode register with a bank open
+Power-up                         first command PRECHARGE all, at least 200 us after the clock
+                                 starts, 8 REFRESH, then the mode register, and nothing else before
+Mode register                    burst length 1, sequential, CAS latency 2 or 3 and equal to
+                                 ``SDRAM_CAS_LATENCY`` of the build, reserved fields zero
+Refresh interval                 the m-th REFRESH after the first of a run no later than
+                                 m x 780 + 7 cycles after it, and the first within 787 cycles
+                                 of the mode register
+Retention                        every row refreshed within 64 ms, by the row counter of REFRESH
+DQ                               contention between the controller's enables and the device's
+                                 drive, and WRITE without write data enabled
+Pins                             setup of 1.5 ns and hold of 0.8 ns at the pin clock edge
+Clock                            a period shorter than 10 ns by more than 0.1 %
+Other                            BURST TERMINATE, auto precharge, CKE low with read data due
+===============================  ==================================================================
+
+The refresh rule is the mean interval of section 6.2 with the bound of section
+6.4, so it also catches a timer that restarts at each REFRESH. The 64 ms rule
+of the device is checked as well, but only the release run of section 8.5 is
+long enough to reach it. A new power-up sequence after 200 us without a
+command is taken as a reinitialization after ``rst_sdram``, and the refresh
+rule starts again from its mode register. A missed REFRESH is therefore
+reported at the next command that does not begin such a sequence, or at the
+end of the run if it ends less than 200 us after the last command.
+
+``make sdram-unit`` first runs the self-test of the model, 26 illegal and
+4 legal command sequences, each of which must give its own error or none.
+
+8.2 Controller Testbench
+------------------------
+
+The controller testbench (``tb/unit/sdram``) runs ``sdram_controller`` with
+``sdram_pins`` in Verilator against the device model, at CAS latency 2 and 3.
+Every request accepted is kept in a shadow memory. Each access that reaches
+the device must be the next request in order, at its bank, row and column,
+and every word returned must be the shadow value. The testbench also checks
+that reads issued and not yet returned never exceed the return FIFO of 8
+words, that every REFRESH lies 0 to 7 cycles after a multiple of 780 cycles
+from the REFRESH of an idle stretch, and that no ACTIVE, READ or WRITE goes
+out between that point and the REFRESH.
+
+The point at which a refresh falls due is not visible at the pins, so T-1 to
+T-3 offer their request in every cycle from 16 cycles before the idle REFRESH
+point to 4 cycles after it, and each case must meet its command sequence at
+least once. The run of ``make sdram-unit`` at commit db20463 gave the results
+below, identical at both CAS latencies except where two values are given
+(CL 2, CL 3).
+
+===========================================  ==================================================
+Test                                         Result
+===========================================  ==================================================
+T-1, read to the open row                    PRECHARGE all, REFRESH, ACTIVE, READ at 4 of 21
+                                             offsets, data right
+T-2, request to a closed bank                REFRESH first at 12 of 42 offsets, at most
+                                             6 cycles late
+T-3, ACTIVE just before the refresh          row opened again at 4 of 42 offsets
+T-4, WRITE after READ                        12 of 12 at READ + 4 and READ + 5 cycles
+T-5, return path held                        3,000 reads returned in order, at most 8
+                                             outstanding
+Linear stream                                20,000 writes and reads
+Mixed stream                                 30,000 requests over 12 rows with gaps and stalls
+Linear write bandwidth                       98.09 and 98.08 Mword/s
+Linear read bandwidth                        98.19 and 98.20 Mword/s
+===========================================  ==================================================
+
+Two faults planted by hand in a copy of the controller were caught: a WRITE
+one cycle early after a READ (DQ contention and T-4), and tRCD of one cycle
+(the device model).
+
+8.3 Top-Level Cases
+-------------------
+
+In the top-level testbench the device model sits on the SDRAM pins and
+writes every stored word to ``sdram.bin``. Jobs are started by register
+requests of the host model (``sdram_job`` entries of a case), and host write
+packets are ``host_write`` entries. The checker then applies the rules below.
+
+=============  ==============================================================================
+Job            Check
+=============  ==============================================================================
+capture        every record found among the frames sent, in order, with header, samples and
+               consecutive frame index, the loss bit wherever a sent frame is missing, and
+               the first record no later than four frames after the command
+replay         the replayed records give a frame stream with a loss event at the first frame,
+               at each index gap and at each stored loss bit. The model forms its pings and
+               packets, flagged by the rule of the specification, section 5.3, and every
+               replay packet must equal them apart from the ping number
+readout        one packet per record, record numbers from 0, the address of each record,
+               and the record words equal to the stored ones and to a host write
+host write     the records of every packet accepted stored as sent, a dropped one not stored
+commands       the command status in the reply, and status reads given in the case
+=============  ==============================================================================
+
+Live pings run through the existing checks. The frames that a replay replaces
+count as a loss window, and live pings after a replay are numbered on past
+the replayed pings. The cases are listed below.
+
+====================  ==========  ===============================================================
+Case                  Variants    Content
+====================  ==========  ===============================================================
+``sdram_replay``      128, 256    capture of two clean pings, replay compared packet by packet
+``sdram_readout``     128, 256    readout of captured records, host write with a dropped packet,
+                                  readout of the written records
+``sdram_outage``      128, 256    T-10, with replayed pings before and after the flagged one
+``sdram_gap``         128, 256    T-8
+``sdram_switch``      128, 256    live to replay in mid-ping and back, T-6
+``sdram_end``         128, 256    capture ending at 2^24, rejections with codes 5 and 6
+``sdram_flood``       256         readout during imaging with eight 128-read requests
+``sdram_reset``       128, 256    ``clk_sdram`` reset alone in mid-capture, mid-replay and
+                                  mid-readout, T-7, T-9
+====================  ==========  ===============================================================
+
+8.4 Rates
+---------
+
+Capture and replay each move 130 words per frame at 128 kHz, which is
+16.64 Mword/s. Readout is bounded by the link. A 532-byte payload takes 598
+byte times with its headers, preamble and gap, so readout with the whole link
+needs at most 27.17 Mword/s. The controller testbench measures more than
+98 Mword/s on a linear stream at both CAS latencies (section 8.2), which
+covers capture or replay together with readout more than twice over.
+
+8.5 Release Run
+---------------
+
+``make sdram-long`` captures the whole SDRAM from address 0 at the frame rate
+(129,055 records, 1.008 s) during imaging with ten pings, replays it, and
+checks every record and every replayed packet against the model. It runs
+outside CI, with 128 beams only, because the replay model does not depend on
+the variant.

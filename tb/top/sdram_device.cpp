@@ -115,19 +115,25 @@ void SdramDevice::rising(int64_t now, const SdramPins& pins) {
              (now - row_refreshed_[refresh_row_]) * 1e-12);
     }
     // Mean interval: the m-th REFRESH after the first of a run of them is due
-    // m intervals after it, and must come within the late bound
-    if (state_ == State::Ready && cycle_ > refresh_deadline_) {
+    // m intervals after it, and must come within the late bound. A missed
+    // deadline is judged at the next command, because a controller reset
+    // stops refresh until a new power-up sequence, which is allowed.
+    if (state_ == State::Ready && cycle_ > refresh_deadline_ && !late_pending_) {
+        char text[200];
         if (refresh_origin_ < 0)
-            fail(now, "no REFRESH within %d cycles of the mode register",
-                 figures_.refresh_cycles + figures_.refresh_late);
+            snprintf(text, sizeof text, "no REFRESH within %d cycles of the mode register",
+                     figures_.refresh_cycles + figures_.refresh_late);
         else
-            fail(now, "REFRESH %lld after cycle %lld late, more than %lld x %d + %d cycles",
-                 static_cast<long long>(refreshes_since_ + 1),
-                 static_cast<long long>(refresh_origin_),
-                 static_cast<long long>(refreshes_since_ + 1), figures_.refresh_cycles,
-                 figures_.refresh_late);
+            snprintf(text, sizeof text, "REFRESH %lld after cycle %lld late, more than %lld x %d + %d cycles",
+                     static_cast<long long>(refreshes_since_ + 1),
+                     static_cast<long long>(refresh_origin_),
+                     static_cast<long long>(refreshes_since_ + 1), figures_.refresh_cycles,
+                     figures_.refresh_late);
+        late_pending_ = true;
+        late_message_ = text;
+        late_time_ = now;
         refresh_origin_ = -1;
-        refresh_deadline_ = cycle_ + figures_.refresh_cycles + figures_.refresh_late;
+        refresh_deadline_ = INT64_MAX;
     }
 
     dqm_[cycle_ % kPipe] = pins.dqm;
@@ -167,6 +173,11 @@ void SdramDevice::command(int64_t now, const SdramPins& pins) {
     // Power-up and initialization
     bool restart = kind == SdramCommand::Precharge && all && last_command_time_ >= 0 &&
                    now - last_command_time_ >= figures_.power_up_fs;
+    if (late_pending_) {
+        late_pending_ = false;
+        if (!restart)
+            fail(late_time_, "%s", late_message_.c_str());
+    }
     if (state_ == State::PowerUp || restart) {
         if (kind != SdramCommand::Precharge || !all) {
             fail(now, "%s before initialization, PRECHARGE all must come first",
@@ -441,6 +452,8 @@ void SdramDevice::for_each_stored(const std::function<void(uint32_t, uint32_t)>&
 }
 
 void SdramDevice::finish(int64_t now) {
+    if (late_pending_ && now - last_command_time_ < figures_.power_up_fs)
+        fail(late_time_, "%s", late_message_.c_str());
     if (state_ == State::Ready && !retention_reported_) {
         for (int row = 0; row < kRows; ++row)
             if (now - row_refreshed_[row] > figures_.retention_fs) {

@@ -157,6 +157,9 @@ class SdramDevice {
     int64_t last_write_ = -1000000;
     int64_t refresh_origin_ = -1;      // cycle of the first REFRESH of a run
     int64_t refresh_deadline_ = INT64_MAX;
+    bool    late_pending_ = false;
+    std::string late_message_;
+    int64_t late_time_ = 0;
     int64_t refreshes_since_ = 0;
     int     init_refreshes_ = 0;
     int     mode_cas_ = 0;

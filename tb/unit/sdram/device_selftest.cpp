@@ -363,6 +363,27 @@ std::vector<Case> cases() {
                         }
                     },
                     nullptr});
+    list.push_back({"refresh stopped by a reinitialization after 200 us", "",
+                    [](Driver& d) {
+                        d.initialize();
+                        d.run(refresh());
+                        d.nop(779);
+                        d.run(refresh());
+                        d.initialize();
+                        d.run(refresh());
+                        d.nop(100);
+                    },
+                    nullptr});
+    list.push_back({"refresh stopped for 100 us, then PRECHARGE all", "late",
+                    [](Driver& d) {
+                        d.initialize();
+                        d.run(refresh());
+                        d.nop(779);
+                        d.run(refresh());
+                        d.wait_us(100);
+                        d.run(precharge_all());
+                    },
+                    nullptr});
     list.push_back({"row retention, with a 100 us retention time", "not refreshed",
                     [](Driver& d) {
                         d.initialize();
