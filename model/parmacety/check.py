@@ -10,8 +10,9 @@ import sys
 
 import numpy as np
 
+from . import sdram
 from . import case as case_file
-from . import datapath, exchange, host, packets, sdram, timing
+from . import datapath, exchange, host, packets, timing
 
 SENT_RECORD = 8 + 4 + 4 + 512
 FRAME_TIME_US = 1e6 / 128e3
@@ -207,6 +208,11 @@ def loss_sources(frames, case, resets=(), slots=None):
         sources.append(Loss(low, low + 6, -1, -2, "marker missing after sync %d" % sync))
         missing.append(low + 2)
 
+    # The frames a replay replaces are lost to the live pings
+    for first, last in sdram.replay_windows(case, slots):
+        sources.append(Loss(first - 1, last + 3, first, last + 3,
+                            "replay in place of frames %d to %d" % (first, last)))
+
     sources += interval_sources(case, sources, count)
     return sources, missing, uncertain
 
@@ -401,9 +407,6 @@ def check(case, beams, directory, out=None, memory=None):
     slots = frame_slots(frames)
     resets = reset_events(frames, case, slots)
     sources, missing, uncertain = loss_sources(frames, case, resets, slots)
-    for first, last in sdram.replay_windows(case, slots):
-        sources.append(Loss(first - 1, last + 3, first, last + 3,
-                            "replay in place of frames %d to %d" % (first, last)))
     pings = plan_pings(frames, case, sources, missing, uncertain)
     by_key = {(p.epoch, p.number): p for p in pings}
     items, log, unsent = host_traffic(case, directory, frames, slots, resets)

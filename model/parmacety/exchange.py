@@ -173,10 +173,6 @@ class Exchange:
                 offset = host.REQUEST_HEADER + 8 * position
                 seen = (observed[offset + 1], struct.unpack(">I", observed[offset + 4:offset + 8])[0])
             outcome = self.file.outcome(operation, address, data, self.state)
-            if outcome.status is None:
-                status = seen[0] if seen is not None and outcome.matches(seen[0], seen[1]) \
-                    else registers.DONE
-                outcome = registers.Outcome(status, outcome.data, outcome.effect)
             if overlap:
                 after = self.file.outcome(operation, address, data, self.state.swapped())
                 before_fits = seen is None or outcome.matches(*seen)
@@ -205,6 +201,10 @@ class Exchange:
                 if effect[2] != reset:
                     self.problems.append("%s writes a trim, whose effect on the beams is not "
                                          "modelled" % answer.item.label)
+            if outcome.status is None:
+                status = seen[0] if seen is not None and outcome.matches(seen[0], seen[1]) \
+                    else registers.DONE
+                outcome = registers.Outcome(status, outcome.data, outcome.effect)
             outcomes.append(outcome)
         answer.outcomes = outcomes
         answer.payload = host.reply_payload(request, outcomes, observed)

@@ -335,12 +335,7 @@ def reply_payload(request, outcomes, observed=None):
             offset = REQUEST_HEADER + OPERATION_BYTES * position + 4
             data = struct.unpack(">I", observed[offset:offset + 4])[0] \
                 if observed is not None and len(observed) >= offset + 4 else 0
-        status = outcome.status
-        if status is None:
-            offset = REQUEST_HEADER + OPERATION_BYTES * position + 1
-            status = observed[offset] if observed is not None and len(observed) > offset else 0
-            status = status if status in (registers.DONE, registers.REJECTED) else registers.DONE
-        payload += struct.pack(">BBHI", operation, status, address, data)
+        payload += struct.pack(">BBHI", operation, outcome.status, address, data)
     return bytes(payload)
 
 

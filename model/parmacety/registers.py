@@ -18,9 +18,7 @@ BAD = 2
 MAX_OPERATIONS = 128
 
 # ---------------------------------------------------------------- shell map
-# access: ro (write answers 1), rw, rw1c, wo; volatile values are not predicted.
-# A job command is done or rejected by the state of the SDRAM job, which the
-# register model does not follow, so its status is taken from the reply.
+# access: ro (write answers 1), rw, rw1c; volatile values are not predicted
 SHELL = {
     0x0000: ("ID", "ro", 0x504D4253, 0xFFFFFFFF),
     0x0001: ("VERSION", "ro", 0x00010000, 0xFFFFFFFF),
@@ -48,7 +46,7 @@ SHELL = {
     0x0025: ("HOST_IP", "rw", 0xC0A80A01, 0xFFFFFFFF),
     0x0026: ("BEAM_PORTS", "rw", 0x75307530, 0xFFFFFFFF),
     0x0027: ("REGISTER_PORT", "rw", 30001, 0xFFFF),
-    0x0030: ("SDRAM_COMMAND", "wo", None, 0x7),
+    0x0030: ("SDRAM_COMMAND", "job", None, 0x7),
     0x0031: ("SDRAM_START", "rw", 0, 0xFFFFFF),
     0x0032: ("SDRAM_COUNT", "rw", 0, 0x1FFFF),
     0x0033: ("SDRAM_STATUS", "ro", None, 0xFFF),
@@ -184,6 +182,10 @@ class RegisterFile:
         echo = data if write else 0
         if address & 0x8000:
             return self._core(write, address, data, state)
+        if address in SHELL and SHELL[address][1] == "job":
+            # Done or rejected by the state of the SDRAM job, which this model
+            # does not follow, so the status is taken from the reply
+            return Outcome(None, echo) if write else Outcome(DONE, 0)
         if address in SHELL:
             name, access, reset, mask = SHELL[address]
             if not write:
@@ -191,13 +193,9 @@ class RegisterFile:
                     return Outcome(DONE, layout(self.beams))
                 if access == "rw":
                     return Outcome(DONE, self.values[address])
-                if access == "wo":
-                    return Outcome(None, None)
                 return Outcome(DONE, reset)
             if access == "ro":
                 return Outcome(REJECTED, echo)
-            if access == "wo":
-                return Outcome(None, echo)
             if access == "rw1c":
                 return Outcome(DONE, echo)
             return Outcome(DONE, echo, ("shell", address, data & mask))

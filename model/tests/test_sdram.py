@@ -13,6 +13,7 @@ from parmacety import datapath, emulate, host, packets, sdram
 
 CASES = os.path.join(os.path.dirname(datapath.MEMORY), "..", "tests", "cases")
 BEAMS = 128
+LIMIT = 40
 
 
 @pytest.fixture(scope="module")
@@ -115,7 +116,7 @@ def test_capture_requires_the_loss_bit_at_a_skipped_frame(tmp_path, frames):
 
 # ---------------------------------------------------------------- replay
 def replay_setup(tmp_path, frames, count=260):
-    # the marker of frame 131 lies 91 records into the capture
+    # the marker of frame 121 lies 81 records into the capture
     dump = dump_of(tmp_path, captured(frames, 40, count))
     job = replay_job(0, count)
     return job, sdram.Replay(job, dump)
@@ -124,22 +125,22 @@ def replay_setup(tmp_path, frames, count=260):
 def test_replay_flags_follow_the_specification(tmp_path, frames):
     _, replay = replay_setup(tmp_path, frames)
     assert replay.loss[0] and not replay.loss[1:].any()
-    replay.loss[91 + 20] = True
-    flagged = [d for d in replay.descriptors(80) if d["in_ping"] and d["flagged"]]
+    replay.loss[81 + 20] = True
+    flagged = [d for d in replay.descriptors(LIMIT) if d["in_ping"] and d["flagged"]]
     # output c is flagged by a loss at any frame up to M + 2c, not at M + 2c + 1
     assert flagged[0]["range"] == 10
 
 
 def test_replay_accepts_the_model_packets(tmp_path, frames, memory):
     job, replay = replay_setup(tmp_path, frames)
-    expected = replay.expected(BEAMS, memory, 80)
+    expected = replay.expected(BEAMS, memory, LIMIT)
     assert len(expected) == 20 and all(e[4] == packets.FLAG_REPLAY for e in expected)
     received = received_from(expected, BEAMS)
-    errors, detail = sdram.check_replay(job, replay, received, BEAMS, memory, 80)
+    errors, detail = sdram.check_replay(job, replay, received, BEAMS, memory, LIMIT)
     assert errors == [], errors
-    status = dict(type=packets.TYPE_STATUS, ping=5, first=80, count=0, flags=packets.FLAG_FLAGGED,
+    status = dict(type=packets.TYPE_STATUS, ping=6, first=LIMIT, count=0, flags=packets.FLAG_FLAGGED,
                   payload=b"", index=99)
-    errors, _ = sdram.check_replay(job, replay, received + [status], BEAMS, memory, 80)
+    errors, _ = sdram.check_replay(job, replay, received + [status], BEAMS, memory, LIMIT)
     assert errors == [], errors
 
 
@@ -151,7 +152,7 @@ def test_replay_accepts_the_model_packets(tmp_path, frames, memory):
 ])
 def test_replay_rejects_damage(tmp_path, frames, memory, damage, message):
     job, replay = replay_setup(tmp_path, frames)
-    received = received_from(replay.expected(BEAMS, memory, 80), BEAMS)
+    received = received_from(replay.expected(BEAMS, memory, LIMIT), BEAMS)
     if damage == "record":
         payload = bytearray(received[3]["payload"])
         payload[packets.HEADER_BYTES + 11] ^= 1
@@ -162,7 +163,7 @@ def test_replay_rejects_damage(tmp_path, frames, memory, damage, message):
         del received[-1]
     elif damage == "range":
         received[4]["first"] += 4
-    errors, _ = sdram.check_replay(job, replay, received, BEAMS, memory, 80)
+    errors, _ = sdram.check_replay(job, replay, received, BEAMS, memory, LIMIT)
     assert any(message in error for error in errors), errors
 
 

@@ -469,6 +469,7 @@ int main(int argc, char** argv) {
         plls.current = now;
         scheduler.fire_due(now);
         top->eval();
+        sdram.observe(now);
 
         // Observers. Outputs before the reset release are unknown, so the
         // trigger and the PHY are ignored until the window opens.
@@ -496,7 +497,6 @@ int main(int argc, char** argv) {
             }
         }
         top->phy_mdio = top->phy_mdio__en ? top->phy_mdio__out : 1;
-        sdram.observe(now);
         if (now >= x_start && now <= x_end)
             recorder.sample(now);
 
@@ -523,11 +523,11 @@ int main(int argc, char** argv) {
     if (trace)
         trace->close();
 #endif
+    sdram.finish(now, compare ? std::string() : options.directory);
     front_end.close_log();
     phy.close_log();
     phy_rx.close_log(!compare && !timed_out && options.stop_us < 0.0);
     recorder.finish(now);
-    sdram.finish(now, compare ? std::string() : options.directory);
     plls.report();
 
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start)
