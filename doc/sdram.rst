@@ -566,9 +566,18 @@ Linear write bandwidth                       98.09 and 98.08 Mword/s
 Linear read bandwidth                        98.19 and 98.20 Mword/s
 ===========================================  ==================================================
 
-Two faults planted by hand in a copy of the controller were caught: a WRITE
-one cycle early after a READ (DQ contention and T-4), and tRCD of one cycle
-(the device model).
+``make sdram-unit-faults`` plants the faults of ``tb/unit/sdram/faults.tsv``
+in a copy of the controller, one at a time, and the testbench must fail on
+each. All four were caught at commit db20463, as listed below.
+
+==========================================  ==============================================
+Fault                                       First error
+==========================================  ==============================================
+WRITE ``SDRAM_CAS_LATENCY + 1`` after READ  DQ contention (device model)
+tRCD of one cycle                           WRITE one cycle after ACTIVE (device model)
+refresh interval of 790 cycles              REFRESH 10 cycles after it fell due
+seven REFRESH at power-up                   mode register after 7 REFRESH (device model)
+==========================================  ==============================================
 
 8.3 Top-Level Cases
 -------------------

@@ -47,3 +47,30 @@ sdram-unit-2 sdram-unit-3: sdram-unit-%: $(SDRAM_UNIT_DIR)/cl%/Vsdram_unit_top
 
 sdram-unit: sdram-device-selftest sdram-unit-2 sdram-unit-3
 	@echo "sdram-unit: device self-test and both CAS latencies passed"
+
+# -----------------------------------------------------------------------------
+# Planted faults
+# -----------------------------------------------------------------------------
+# Each fault of tb/unit/sdram/faults.tsv (name, then a sed edit) is planted in
+# a copy of the controller, and the testbench must fail on it.
+
+.PHONY: sdram-unit-faults
+
+sdram-unit-faults: tb/unit/sdram/faults.tsv
+	@caught=0; missed=0; \
+	while IFS='	' read -r name edit; do \
+		case "$$name" in ''|'#'*) continue ;; esac; \
+		mkdir -p $(SDRAM_UNIT_DIR)/fault/$$name; \
+		sed "$$edit" rtl/sdram/sdram_controller.v > $(SDRAM_UNIT_DIR)/fault/$$name/sdram_controller.v; \
+		if cmp -s rtl/sdram/sdram_controller.v $(SDRAM_UNIT_DIR)/fault/$$name/sdram_controller.v; then \
+			echo "sdram-unit-faults: $$name not planted"; missed=$$((missed + 1)); continue; fi; \
+		if $(MAKE) --no-print-directory sdram-unit-3 SDRAM_UNIT_DIR=$(SDRAM_UNIT_DIR)/fault/$$name \
+			SDRAM_UNIT_RTL="$(SDRAM_UNIT_DIR)/fault/$$name/sdram_controller.v rtl/sdram/sdram_pins.v" \
+			> $(SDRAM_UNIT_DIR)/fault/$$name.log 2>&1 < /dev/null; then \
+			echo "sdram-unit-faults: $$name MISSED"; missed=$$((missed + 1)); \
+		else \
+			echo "sdram-unit-faults: $$name caught, $$(grep -m1 '^ERROR' $(SDRAM_UNIT_DIR)/fault/$$name.log)"; \
+			caught=$$((caught + 1)); \
+		fi; \
+	done < $<; \
+	echo "$$caught caught, $$missed missed"; test $$missed -eq 0 && test $$caught -gt 0
