@@ -23,8 +23,9 @@ models are listed in the SDRAM Capture and Replay specification, section 7.5.
 The findings are listed below. A test named as a case belongs to the
 top-level testbench (``make sim``) unless another testbench is named. The
 Ethernet unit cases run in ``make eth-unit``, the receive unit cases in
-``make ethrx-unit``, the conditioning unit testbench in ``make cond-unit`` and
-the beam core unit testbench in ``make core-unit``.
+``make ethrx-unit``, the conditioning unit testbench in ``make cond-unit``,
+the beam core unit testbench in ``make core-unit`` and the store client unit
+testbench in ``make sdram-client-unit``.
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +74,12 @@ the beam core unit testbench in ``make core-unit``.
        ``clk_proc``. Receive unit case ``resets``, each of ``clk_proc``,
        ``clk_eth_tx`` and ``clk_eth_rx`` reset alone in mid-traffic, with a
        request in the first cycle after each. ``make model``, message model
-       with the missing handshake as fault 1, for the SDRAM crossing. Case
-       ``sdram_reset``, ``clk_sdram`` reset alone in mid-capture, mid-replay
-       and mid-readout, with a start right after each.
+       with the missing handshake as fault 1, for the SDRAM crossing. Store
+       client unit testbench, ``rst_sdram`` in mid-replay, inside a replayed
+       frame and in mid-capture, and ``rst_proc`` in mid-readout, each
+       followed by a new job. Case ``sdram_reset``, ``clk_sdram`` reset alone
+       in mid-capture, mid-replay and mid-readout, with a start right after
+       each.
    * - DR-04
      - high
      - Readout or a flood of 128-read requests fills the output buffer during
@@ -138,7 +142,10 @@ the beam core unit testbench in ``make core-unit``.
        event on an index gap, a stored flag, an underrun and every change of
        source, an abort included (specification, section 3.4, SDRAM Capture
        and Replay specification, sections 3 and 5.2).
-     - ``make model``, message model. Cases ``sdram_outage`` (T-10),
+     - ``make model``, message model. Store client unit testbench: a replay
+       across the boundary of two captures (index gap), stored loss flags,
+       underruns, an abort and ``rst_sdram`` in mid-replay, each checked on
+       the frames that reach conditioning. Cases ``sdram_outage`` (T-10),
        ``sdram_gap`` (T-8), ``sdram_switch`` (T-6, live to replay in mid-ping
        and back) and ``sdram_reset`` (T-7, T-9), every replayed packet
        checked against the model of the replayed records.

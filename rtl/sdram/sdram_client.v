@@ -126,9 +126,15 @@ module sdram_client (
                                 command_code <= JOB_HOST_WRITE;
     wire        command_abort = command_write && command_code == COMMAND_ABORT;
 
+    // The range check is registered. It lags a write of SDRAM_START or
+    // SDRAM_COUNT by one cycle, and the register bus sends the next request
+    // several cycles after the acknowledge.
     wire [25:0] job_end = {2'b00, start_address} + {2'b00, record_count, 7'd0} +
                           {8'd0, record_count, 1'b0};
-    wire        range_bad = record_count == 17'd0 || job_end > MEMORY_WORDS;
+    reg         range_bad;
+
+    always @(posedge clk)
+        range_bad <= record_count == 17'd0 || job_end > MEMORY_WORDS;
 
     wire start_accepted = command_start && !job_running && sdram_ready && !range_bad;
 
@@ -279,14 +285,16 @@ module sdram_client (
     reg        readout_pad;
     reg [23:0] readout_address;
 
-    // The FIFO levels are registered. Each is then one cycle old, and one
-    // word of margin covers the pop or push of that cycle.
+    // The FIFO levels are registered, so each is one cycle old. The pop of
+    // that cycle is taken into account, and the room checks keep one word
+    // of margin for the push of that cycle.
     reg        return_record;
     reg        command_room;
     reg        command_room_two;
 
     always @(posedge clk) begin
-        return_record    <= return_fill >= RECORD_WORDS + 10'd1;
+        return_record    <= return_fill >= RECORD_WORDS + 10'd1 ||
+                            (return_fill >= RECORD_WORDS && !return_ready);
         command_room     <= command_free >= RECORD_WORDS + 10'd1;
         command_room_two <= command_free >= 2 * RECORD_WORDS + 10'd1;
     end
