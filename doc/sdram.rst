@@ -625,7 +625,8 @@ out between that point and the REFRESH.
 The point at which a refresh falls due is not visible at the pins, so T-1 to
 T-3 offer their request in every cycle from 16 cycles before the idle REFRESH
 point to 4 cycles after it, and each case must meet its command sequence at
-least once. The run of ``make sdram-unit`` at commit db20463 gave the results
+least once. The request bound of section 6.4 is not measured, because the
+issue stage cannot be seen at the pins. The run of ``make sdram-unit`` at commit 2b0e275 gave the results
 below, identical at both CAS latencies except where two values are given
 (CL 2, CL 3).
 
@@ -648,7 +649,7 @@ Linear read bandwidth                        98.19 and 98.20 Mword/s
 
 ``make sdram-unit-faults`` plants the faults of ``tb/unit/sdram/faults.tsv``
 in a copy of the controller, one at a time, and the testbench must fail on
-each. All four were caught at commit db20463, as listed below.
+each. All four were caught at commit 2b0e275, as listed below.
 
 ==========================================  ==============================================
 Fault                                       First error
@@ -701,6 +702,13 @@ Case                  Variants    Content
 ``sdram_reset``       128, 256    ``clk_sdram`` reset alone in mid-capture, mid-replay and
                                   mid-readout, T-7, T-9
 ====================  ==========  ===============================================================
+
+The checker leaves some rules out. It does not apply the 1 ms latency rule
+to replay packets, and it accepts the replay flag on the status packet of a
+live ping, whose first flagged output may be formed from a replayed frame.
+It cannot see frames reaching conditioning, so T-6 is judged by the job
+status and by the flag of the next live ping. The wait of a beam packet behind
+a readout frame is judged only by the 1 ms latency rule.
 
 8.4 Rates
 ---------
