@@ -594,7 +594,7 @@ DQ                               contention between the controller's enables and
                                  drive, and WRITE without write data enabled
 Pins                             setup of 1.5 ns and hold of 0.8 ns at the pin clock edge
 Clock                            a period shorter than 10 ns by more than 0.1 %
-Other                            BURST TERMINATE, auto precharge, CKE low with read data due
+Other                            BURST TERMINATE and auto precharge, which the controller never uses
 ===============================  ==================================================================
 
 The refresh rule is the mean interval of section 6.2 with the bound of

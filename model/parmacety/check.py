@@ -501,7 +501,7 @@ def check(case, beams, directory, out=None, memory=None):
         last_ping[fields["epoch"]] = fields["ping"]
 
     # Replayed pings are checked against the replayed records, below
-    live, replayed, replay_pings = sdram.split_replayed(parsed)
+    live, replayed, replay_pings = sdram.split_replayed(parsed, case)
     if replay_pings:
         print("stream: %d replayed pings, %d packets" % (replay_pings, len(replayed)), file=out)
     grouped = {}

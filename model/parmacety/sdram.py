@@ -465,27 +465,28 @@ def replay_windows(case, slots):
     return windows
 
 
-def split_replayed(parsed):
+def split_replayed(parsed, case):
     """Replayed packets out of the parsed stream, and the live pings after them renumbered.
 
     A replayed ping sends packets with the replay flag and no live beam
     packet. The status packet of a live ping that a replay cuts may carry the
-    flag too, and stays with its live ping. The status packet of the replayed
-    ping that the return to live frames cuts may carry the flag clear and
-    joins its ping by number. Live pings after the replay are numbered on past
-    it.
+    flag too, because its first flagged output may be formed from a replayed
+    frame, so in a case with a replay the flag of live status packets is not
+    judged. The status packet of the replayed ping that the return to live
+    frames cuts may carry the flag clear and joins its ping by number. Live
+    pings after the replay are numbered on past it.
     """
+    replays = any(e.get("kind") == "sdram_job" and e.get("job") == "replay"
+                  for e in case.get("host", []))
     live_beams = {f["ping"] for f in parsed if f["type"] != packets.TYPE_STATUS and
                   not f["flags"] & packets.FLAG_REPLAY}
     numbers = sorted({f["ping"] for f in parsed if f["flags"] & packets.FLAG_REPLAY} - live_beams)
-    if not numbers:
-        return parsed, [], 0
     replayed = [f for f in parsed if f["ping"] in numbers]
     live = [f for f in parsed if f["ping"] not in numbers]
     for fields in live:
         shift = sum(1 for number in numbers if number < fields["ping"])
         flags = fields["flags"]
-        if fields["type"] == packets.TYPE_STATUS:
+        if replays and fields["type"] == packets.TYPE_STATUS:
             flags &= ~packets.FLAG_REPLAY
         if shift or flags != fields["flags"]:
             renumber(fields, fields["ping"] - shift, flags)

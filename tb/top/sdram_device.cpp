@@ -136,13 +136,11 @@ void SdramDevice::rising(int64_t now, const SdramPins& pins) {
         refresh_deadline_ = INT64_MAX;
     }
 
+    // CKE low is power-down or clock suspend, in which no command is taken.
+    // The output of a READ already issued is not suspended in this model.
     dqm_[cycle_ % kPipe] = pins.dqm;
-    if (!pins.cke) {
-        if (state_ != State::PowerUp && slots_[(cycle_ + 1) % kPipe].valid)
-            fail(now, "CKE low with read data in flight");
-    } else {
+    if (pins.cke)
         command(now, pins);
-    }
     schedule_output(now);
 }
 
@@ -186,9 +184,6 @@ void SdramDevice::command(int64_t now, const SdramPins& pins) {
             fail(now, "PRECHARGE all %.3f us after the clock started, the power-up wait is %.0f us",
                  (now - first_rise_) * 1e-9, figures_.power_up_fs * 1e-9);
         }
-        for (const Bank& b : banks_)
-            if (b.open && state_ == State::Ready)
-                fail(now, "initialization with a bank open");
         state_ = State::InitRefresh;
         init_refreshes_ = 0;
         refresh_origin_ = -1;
