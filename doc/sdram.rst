@@ -649,7 +649,8 @@ Linear read bandwidth                        98.19 and 98.20 Mword/s
 
 ``make sdram-unit-faults`` plants the faults of ``tb/unit/sdram/faults.tsv``
 in a copy of the controller, one at a time, and the testbench must fail on
-each. All four were caught at commit 2b0e275, as listed below.
+each. All five were caught at commit 2b0e275 with the fault list of this
+commit, as listed below.
 
 ==========================================  ==============================================
 Fault                                       First error
@@ -658,6 +659,7 @@ WRITE ``SDRAM_CAS_LATENCY + 1`` after READ  DQ contention (device model)
 tRCD of one cycle                           WRITE one cycle after ACTIVE (device model)
 refresh interval of 790 cycles              REFRESH 10 cycles after it fell due
 seven REFRESH at power-up                   mode register after 7 REFRESH (device model)
+read data taken one cycle early             read returned a wrong word (shadow memory)
 ==========================================  ==============================================
 
 8.3 Top-Level Cases
