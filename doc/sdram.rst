@@ -649,8 +649,8 @@ Linear read bandwidth                        98.19 and 98.20 Mword/s
 
 ``make sdram-unit-faults`` plants the faults of ``tb/unit/sdram/faults.tsv``
 in a copy of the controller, one at a time, and the testbench must fail on
-each. All five were caught at commit 2b0e275 with the fault list of this
-commit, as listed below.
+each. All five were caught with the controller of commit 2b0e275, as listed
+below.
 
 ==========================================  ==============================================
 Fault                                       First error
