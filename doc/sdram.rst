@@ -729,4 +729,6 @@ covers capture or replay together with readout more than twice over.
 (129,055 records, 1.008 s) during imaging with ten pings, replays it, and
 checks every record and every replayed packet against the model. It runs
 outside CI, with 128 beams only, because the replay model does not depend on
-the variant.
+the variant. The run at commit fc92351 passed. It simulated 2.019 s in 1,658 s
+of wall time, with 258,873 REFRESH commands and no device error, and all
+129,055 records and 500 replayed packets over ten pings matched the model.
