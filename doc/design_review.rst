@@ -81,8 +81,9 @@ testbench in ``make sdram-client-unit``.
        with the missing handshake as fault 1, for the SDRAM crossing. Store
        client unit testbench, ``rst_sdram`` in mid-replay, inside a replayed
        frame and in mid-capture, and ``rst_proc`` in mid-readout, each
-       followed by a new job. The top-level SDRAM cases with a reset of
-       each domain alone are not written yet.
+       followed by a new job. Case ``sdram_reset``, ``clk_sdram`` reset alone
+       in mid-capture, mid-replay and mid-readout, with a start right after
+       each.
    * - DR-04
      - high
      - Readout or a flood of 128-read requests fills the output buffer during
@@ -102,7 +103,9 @@ testbench in ``make sdram-client-unit``.
        the wire and one beam packet ahead of it, and replies and answers are
        paced to half the link. Receive unit case ``repeats``, a
        repeat arriving during execution answered from the stored reply.
-       Readout with the flood, not built yet.
+       Case ``sdram_flood``, a readout of 150 records during 256-beam
+       imaging with eight 128-read requests sent back to back, every beam
+       packet within its 1 ms limit and every record and reply received.
    * - DR-05
      - high
      - Split aperture adds up to 3,130 LUT4s. On a 256-beam base of the
@@ -146,8 +149,10 @@ testbench in ``make sdram-client-unit``.
      - ``make model``, message model. Store client unit testbench: a replay
        across the boundary of two captures (index gap), stored loss flags,
        underruns, an abort and ``rst_sdram`` in mid-replay, each checked on
-       the frames that reach conditioning. SDRAM testbench cases T-6 to
-       T-10 and the top-level SDRAM cases are not written yet.
+       the frames that reach conditioning. Cases ``sdram_outage`` (T-10),
+       ``sdram_gap`` (T-8), ``sdram_switch`` (T-6, live to replay in mid-ping
+       and back) and ``sdram_reset`` (T-7, T-9), every replayed packet
+       checked against the model of the replayed records.
    * - DR-09
      - medium
      - TXC is already the 90 degree copy. A PHY strapped for internal TX delay

@@ -11,6 +11,7 @@ import sys
 
 import numpy as np
 
+from . import sdram
 from . import case as case_file
 from . import datapath, domains, exchange, host, packets, registers, timing
 
@@ -246,6 +247,11 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
         sources.append(Loss(low, low + 6, -1, -2, "marker missing after sync %d" % sync))
         missing.append(low + 2)
 
+    # The frames a replay replaces are lost to the live pings
+    for first, last in sdram.replay_windows(case, slots):
+        sources.append(Loss(first - 1, last + 3, first, last + 3,
+                            "replay in place of frames %d to %d" % (first, last)))
+
     sources += interval_sources(case, sources, count)
     return sources, missing, uncertain
 
@@ -473,6 +479,8 @@ def check(case, beams, directory, out=None, memory=None):
     problems = ["%s not sent by the testbench" % item.label for item in unsent] + reset_problems
     parsed = []
     answers = {"register": [], "arp": [], "icmp": []}
+    readout = []
+    readout_port = sdram.readout_port(case)
     ip_position = 0
     ip_run = 0
     ip_broken = False
@@ -506,6 +514,9 @@ def check(case, beams, directory, out=None, memory=None):
                 ip_position += 1
             if kind == "udp":
                 destination, port, source = host.udp_endpoints(frame)
+                if source == readout_port:
+                    readout.append((index, time, frame))
+                    continue
                 if (destination, port) in clients and source in servers:
                     kind = "register"
             if kind in answers:
@@ -564,8 +575,12 @@ def check(case, beams, directory, out=None, memory=None):
             break
         last_ping[fields["epoch"]] = fields["ping"]
 
+    # Replayed pings are checked against the replayed records, below
+    live, replayed, replay_pings = sdram.split_replayed(parsed, case)
+    if replay_pings:
+        print("stream: %d replayed pings, %d packets" % (replay_pings, len(replayed)), file=out)
     grouped = {}
-    for fields in parsed:
+    for fields in live:
         grouped.setdefault((fields["epoch"], fields["ping"]), []).append(fields)
     for epoch, number in sorted(grouped):
         if (epoch, number) not in by_key:
@@ -663,6 +678,16 @@ def check(case, beams, directory, out=None, memory=None):
             problems.append("packet %d: dropped flag %d after the %s, expected %d (%d packets lost%s)"
                             % (reset.first_packet["index"], flag, reset.label, dropped, reset.lost,
                                ", one cut" if reset.cut is not None else ""))
+
+    try:
+        more_passed, more_failed = sdram.check_jobs(case, beams, directory, frames, items, log,
+                                                    answers["register"], readout, replayed,
+                                                    memory, out)
+    except sdram.SdramError as error:
+        raise CheckError(str(error))
+    passed += more_passed
+    failed += more_failed
+    checked_packets += len(readout) + len(replayed)
 
     if resets:
         print("reset window: %d pings not checked" % in_window, file=out)

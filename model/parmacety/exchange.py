@@ -273,6 +273,10 @@ class Exchange:
                                          % (answer.item.label, name))
             if effect is not None and effect[0] == "trim":
                 self.timeline.add_trim(low, high + TRANSFER_MARGIN_PS, effect[1], effect[2])
+            if outcome.status is None:
+                status = seen[0] if seen is not None and outcome.matches(seen[0], seen[1]) \
+                    else registers.DONE
+                outcome = registers.Outcome(status, outcome.data, outcome.effect)
             outcomes.append(outcome)
         answer.outcomes = outcomes
         answer.payload = host.reply_payload(request, outcomes, observed)

@@ -24,7 +24,8 @@ PING_SIZE = 32
 PREAMBLE_BYTES = 8
 BYTE_PS = 8000
 
-KINDS = ("register", "repeat", "weight_load", "arp", "ping")
+KINDS = ("register", "repeat", "weight_load", "arp", "ping", "sdram_job", "host_write")
+SDRAM_SESSION = 0x53440000
 OPERATIONS = {"read": registers.READ, "write": registers.WRITE}
 
 
@@ -204,8 +205,18 @@ def build(case):
             raise HostError("%s: release must be one of %s" % (what, ", ".join(registers.DOMAINS)))
         new = []
 
-        if kind in ("register", "weight_load"):
-            if kind == "register":
+        if kind in ("register", "weight_load", "sdram_job"):
+            if kind == "sdram_job":
+                from . import sdram
+                try:
+                    groups = [sdram.job_operations(entry, what)]
+                except sdram.SdramError as error:
+                    raise HostError(str(error))
+                # the job's record count is not the request's operation count
+                entry = {key: value for key, value in entry.items() if key != "count"}
+                entry.update(session=entry.get("session", SDRAM_SESSION),
+                             sequence=entry.get("sequence", position))
+            elif kind == "register":
                 group = operations(entry.get("ops", []), what)
                 if "read_block" in entry:
                     first, count = (number(value, what) for value in entry["read_block"])
@@ -256,6 +267,17 @@ def build(case):
             item.request = last_request.request
             item.formed = last_request.formed
             new.append(item)
+        elif kind == "host_write":
+            from . import sdram
+            try:
+                payload, record, address, words = sdram.host_write_payload(entry, what)
+                port = sdram.readout_port(case)
+            except sdram.SdramError as error:
+                raise HostError(str(error))
+            frame = sdram.host_write_frame(payload, device, port, client_mac, client_ip, len(items), bad)
+            item = Item(len(items), kind, at_frame, frame, bad, False)
+            item.write = (record, address, words, bool(entry.get("accepted", True)) and not bad)
+            new.append(item)
         elif kind == "arp":
             target = address_ip(entry["target_ip"], what) if "target_ip" in entry else device["SOURCE_IP"]
             new.append(Item(len(items), kind, at_frame, arp_frame(target, client_mac, client_ip, bad),
@@ -276,6 +298,7 @@ def build(case):
 
         # Every frame waits for the last answer due, unless told not to
         for item in new:
+            item.entry = position
             if wait:
                 due = [earlier for earlier in items if earlier.reply]
                 item.after = due[-1].index if due else -1

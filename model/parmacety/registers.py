@@ -172,6 +172,8 @@ class Outcome:
         self.typical = 0
 
     def matches(self, status, data):
+        if self.status is None:
+            return status in (DONE, REJECTED) and (self.data is None or data == self.data)
         return status == self.status and (self.data is None or data == self.data)
 
 
@@ -240,11 +242,13 @@ class RegisterFile:
         return Outcome(BAD, 0 if not write else echo)
 
     def _sdram_command(self, code, echo):
-        # The jobs are not followed here, so a start is predicted to be
-        # accepted, as it is with the SDRAM ready, no job running and a good
-        # range.
-        if code == SDRAM_ABORT or code in SDRAM_JOBS:
+        # A start is done or rejected by the state of the SDRAM job, which
+        # is not followed here, so its status is taken from the reply and
+        # judged by the SDRAM job check against the case.
+        if code == SDRAM_ABORT:
             return Outcome(DONE, echo)
+        if code in SDRAM_JOBS:
+            return Outcome(None, echo)
         return Outcome(REJECTED, echo)
 
     def _core(self, write, address, data, state):

@@ -388,6 +388,8 @@ int main(int argc, char** argv) {
         phy_rx.transmitted(when, frame, length, flags);
     };
     OutputRecorder recorder(top.get());
+    SdramModel sdram(top.get(), TB_SDRAM_CAS_LATENCY);
+    scheduler.add(&sdram);
     scheduler.add(&osc24);
     scheduler.add(&osc25);
     scheduler.add(&phy_rx);
@@ -493,6 +495,7 @@ int main(int argc, char** argv) {
         plls.current = now;
         scheduler.fire_due(now);
         top->eval();
+        sdram.observe(now);
 
         // Observers. Outputs before the reset release are unknown, so the
         // trigger and the PHY are ignored until the window opens.
@@ -556,6 +559,7 @@ int main(int argc, char** argv) {
     if (trace)
         trace->close();
 #endif
+    sdram.finish(now, compare ? std::string() : options.directory);
     front_end.close_log();
     phy.close_log();
     phy_rx.close_log(!compare && !timed_out && options.stop_us < 0.0);
