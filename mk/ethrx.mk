@@ -25,12 +25,13 @@ $(ETHRX_DIR)/tb_ethrx.vvp: $(ETHRX_RTL) $(ETHRX_TB)
 
 $(ETHRX_DIR)/%.cap: tests/cases/ethrx/%.json $(ETHRX_DIR)/tb_ethrx.vvp $(ETHRX_TOOL)
 	$(PYTHON) $(ETHRX_TOOL) stimulus $< $(ETHRX_DIR)/$*.stim
-	vvp -n $(ETHRX_DIR)/tb_ethrx.vvp +stimulus=$(ETHRX_DIR)/$*.stim +capture=$@.part > $(ETHRX_DIR)/$*.log
+	timeout 600 vvp -n $(ETHRX_DIR)/tb_ethrx.vvp +stimulus=$(ETHRX_DIR)/$*.stim +capture=$@.part > $(ETHRX_DIR)/$*.log
 	mv $@.part $@
 
-# Every case is checked, then the checker must reject four damaged captures:
+# Every case is checked, then the checker must reject five damaged captures:
 # a missing summary, an operation executed twice, a reply datum changed with
-# its FCS made good again, and an echo answer byte changed the same way.
+# its FCS made good again, an echo answer byte changed the same way, and a
+# word of a host write record changed.
 ethrx-unit: ethrx-lint $(ETHRX_CASES:%=$(ETHRX_DIR)/%.cap)
 	@test -n "$(ETHRX_CASES)" || { echo "no cases in tests/cases/ethrx"; exit 1; }
 	@passed=0; failed=0; \
@@ -48,5 +49,11 @@ ethrx-unit: ethrx-lint $(ETHRX_CASES:%=$(ETHRX_DIR)/%.cap)
 	    then echo "FAIL checker accepts a damaged $$kind"; failed=$$((failed + 1)); \
 	    else echo "PASS checker rejects a damaged $$kind"; passed=$$((passed + 1)); fi; \
 	done; \
+	$(PYTHON) $(ETHRX_TOOL) corrupt --kind record $(ETHRX_DIR)/hostwrite.cap \
+	    $(ETHRX_DIR)/damaged_record.cap || exit 1; \
+	if $(PYTHON) $(ETHRX_TOOL) check tests/cases/ethrx/hostwrite.json \
+	    $(ETHRX_DIR)/damaged_record.cap > $(ETHRX_DIR)/damaged_record.txt; \
+	then echo "FAIL checker accepts a damaged record"; failed=$$((failed + 1)); \
+	else echo "PASS checker rejects a damaged record"; passed=$$((passed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

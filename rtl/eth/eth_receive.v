@@ -14,6 +14,7 @@ module eth_receive (
     input  wire [47:0] source_mac,
     input  wire [31:0] source_ip,
     input  wire [15:0] register_port,
+    input  wire [15:0] readout_port,
     output reg  [31:0] frames_bad,
     output reg  [31:0] frames_dropped,
 
@@ -25,6 +26,15 @@ module eth_receive (
     output wire [31:0] request_data,
     input  wire        request_release,
     input  wire [10:0] request_length,
+
+    // host write records, clk_proc
+    input  wire        hostwrite_busy,
+    output wire        hostwrite_available,
+    output wire [9:0]  hostwrite_base,
+    input  wire [9:0]  hostwrite_address,
+    output wire [31:0] hostwrite_data,
+    input  wire        hostwrite_release,
+    input  wire [10:0] hostwrite_length,
 
     // ARP and echo answers, clk_eth_tx
     input  wire        clk_eth_tx,
@@ -42,16 +52,16 @@ module eth_receive (
     // Settings, clk_proc to clk_eth_rx
     // -------------------------------------------------------------------------
 
-    wire        settings_valid;
-    wire [95:0] settings;
+    wire         settings_valid;
+    wire [111:0] settings;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    handshake #(.WIDTH(96)) u_settings (
+    handshake #(.WIDTH(112)) u_settings (
         .src_clk      (clk_proc),
         .src_rst      (rst_proc),
         .src_valid    (1'b1),
         .src_ready    (),
-        .src_data     ({source_mac, source_ip, register_port}),
+        .src_data     ({source_mac, source_ip, register_port, readout_port}),
         .src_in_reset (),
         .dst_clk      (clk_eth_rx),
         .dst_rst      (rst_eth_rx),
@@ -73,6 +83,13 @@ module eth_receive (
     wire [10:0] request_size;
     wire        request_refused;
 
+    wire        host_start;
+    wire        host_enable;
+    wire [9:0]  host_offset;
+    wire        host_commit;
+    wire [10:0] host_size;
+    wire        host_refused;
+
     wire        answer_start;
     wire        answer_enable;
     wire [10:0] answer_offset;
@@ -86,31 +103,38 @@ module eth_receive (
     wire [31:0] dropped_count;
 
     receive_parser u_parser (
-        .clk             (clk_eth_rx),
-        .rst             (rst_eth_rx),
-        .rx_rise         (rx_rise),
-        .rx_fall         (rx_fall),
-        .settings_valid  (settings_valid),
-        .settings_mac    (settings[95:48]),
-        .settings_ip     (settings[47:16]),
-        .settings_port   (settings[15:0]),
-        .request_start   (request_start),
-        .request_enable  (request_enable),
-        .request_offset  (request_offset),
-        .request_data    (request_word),
-        .request_commit  (request_commit),
-        .request_length  (request_size),
-        .request_refused (request_refused),
-        .answer_start    (answer_start),
-        .answer_enable   (answer_enable),
-        .answer_offset   (answer_offset),
-        .answer_data     (answer_byte),
-        .answer_commit   (answer_commit),
-        .answer_length   (answer_size),
-        .answer_refused  (answer_refused),
-        .counters_clear  (counters_clear),
-        .frames_bad      (bad_count),
-        .frames_dropped  (dropped_count)
+        .clk                   (clk_eth_rx),
+        .rst                   (rst_eth_rx),
+        .rx_rise               (rx_rise),
+        .rx_fall               (rx_fall),
+        .settings_valid        (settings_valid),
+        .settings_mac          (settings[111:64]),
+        .settings_ip           (settings[63:32]),
+        .settings_port         (settings[31:16]),
+        .settings_readout_port (settings[15:0]),
+        .request_start         (request_start),
+        .request_enable        (request_enable),
+        .request_offset        (request_offset),
+        .request_data          (request_word),
+        .request_commit        (request_commit),
+        .request_length        (request_size),
+        .request_refused       (request_refused),
+        .host_start            (host_start),
+        .host_enable           (host_enable),
+        .host_offset           (host_offset),
+        .host_commit           (host_commit),
+        .host_length           (host_size),
+        .host_refused          (host_refused),
+        .answer_start          (answer_start),
+        .answer_enable         (answer_enable),
+        .answer_offset         (answer_offset),
+        .answer_data           (answer_byte),
+        .answer_commit         (answer_commit),
+        .answer_length         (answer_size),
+        .answer_refused        (answer_refused),
+        .counters_clear        (counters_clear),
+        .frames_bad            (bad_count),
+        .frames_dropped        (dropped_count)
     );
 
     // -------------------------------------------------------------------------
@@ -142,6 +166,37 @@ module eth_receive (
         .rd_data      (request_data),
         .rd_release   (request_release),
         .rd_length    (request_length)
+    );
+
+    // -------------------------------------------------------------------------
+    // Host write ring, clk_eth_rx to clk_proc
+    // -------------------------------------------------------------------------
+
+    // 1,024 words hold three packets of two records (263 words each). The
+    // words are those of the request ring, written at other offsets.
+    frame_ring #(
+        .WIDTH        (32),
+        .ADDRESS_BITS (10)
+    ) u_hostwrites (
+        .wr_clk       (clk_eth_rx),
+        .wr_rst       (rst_eth_rx),
+        .wr_start     (host_start),
+        .wr_enable    (host_enable),
+        .wr_offset    (host_offset),
+        .wr_data      (request_word),
+        .wr_commit    (host_commit),
+        .wr_length    (host_size),
+        .wr_accepted  (),
+        .wr_refused   (host_refused),
+        .rd_clk       (clk_proc),
+        .rd_rst       (rst_proc),
+        .rd_busy      (hostwrite_busy),
+        .rd_available (hostwrite_available),
+        .rd_base      (hostwrite_base),
+        .rd_address   (hostwrite_address),
+        .rd_data      (hostwrite_data),
+        .rd_release   (hostwrite_release),
+        .rd_length    (hostwrite_length)
     );
 
     // -------------------------------------------------------------------------

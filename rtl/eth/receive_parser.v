@@ -15,6 +15,7 @@ module receive_parser (
     input  wire [47:0] settings_mac,
     input  wire [31:0] settings_ip,
     input  wire [15:0] settings_port,
+    input  wire [15:0] settings_readout_port,
 
     // register requests
     output reg         request_start,
@@ -24,6 +25,14 @@ module receive_parser (
     output reg         request_commit,
     output reg  [10:0] request_length,
     input  wire        request_refused,
+
+    // host write records
+    output reg         host_start,
+    output reg         host_enable,
+    output reg  [9:0]  host_offset,
+    output reg         host_commit,
+    output reg  [10:0] host_length,
+    input  wire        host_refused,
 
     // ARP and echo answers
     output reg         answer_start,
@@ -78,6 +87,7 @@ module receive_parser (
     reg [47:0] own_mac;
     reg [31:0] own_ip;
     reg [15:0] own_port;
+    reg [15:0] own_readout_port;
 
     reg        in_frame;
     reg [2:0]  ending;
@@ -88,9 +98,10 @@ module receive_parser (
     // leaves the registers in clk_proc as they were.
     always @(posedge clk) begin
         if (settings_valid && !in_frame && ended) begin
-            own_mac  <= settings_mac;
-            own_ip   <= settings_ip;
-            own_port <= settings_port;
+            own_mac          <= settings_mac;
+            own_ip           <= settings_ip;
+            own_port         <= settings_port;
+            own_readout_port <= settings_readout_port;
         end
     end
 
@@ -188,8 +199,10 @@ module receive_parser (
     reg        is_udp;
     reg        icmp_ok;
     reg        port_ok;
+    reg        readout_ok;
     reg        arp_ok;
     reg        count_ok;
+    reg        records_ok;
     reg [15:0] ip_total;
     reg [15:0] udp_length;
     reg [7:0]  count;
@@ -202,8 +215,10 @@ module receive_parser (
             ip_ok         <= 1'b1;
             icmp_ok       <= 1'b1;
             port_ok       <= 1'b1;
+            readout_ok    <= 1'b1;
             arp_ok        <= 1'b1;
             count_ok      <= 1'b1;
+            records_ok    <= 1'b1;
         end else if (byte_valid) begin
             held_byte <= rx_byte;
 
@@ -242,16 +257,24 @@ module receive_parser (
                 port_ok <= rx_byte == own_port[15:8];
             if (place[37] && rx_byte != own_port[7:0])
                 port_ok <= 1'b0;
+            if (place[36])
+                readout_ok <= rx_byte == own_readout_port[15:8];
+            if (place[37] && rx_byte != own_readout_port[7:0])
+                readout_ok <= 1'b0;
             if (place[38])
                 udp_length[15:8] <= rx_byte;
             if (place[39])
                 udp_length[7:0] <= rx_byte;
-            if (place[50])
-                count_ok <= rx_byte == 8'd0;
+            if (place[50]) begin
+                count_ok   <= rx_byte == 8'd0;
+                records_ok <= rx_byte == 8'd0;
+            end
             if (place[51]) begin
                 count <= rx_byte;
                 if (rx_byte == 8'd0 || rx_byte > 8'd128)
                     count_ok <= 1'b0;
+                if (rx_byte != 8'd1 && rx_byte != 8'd2)
+                    records_ok <= 1'b0;
             end
 
             // ARP request for the own address
@@ -272,6 +295,7 @@ module receive_parser (
     reg [10:0] message_end;
     reg [15:0] message_last;
     reg        lengths_ok;
+    reg        host_lengths_ok;
     reg        echo_size_ok;
     reg        in_message;
     reg        long_enough;
@@ -283,9 +307,12 @@ module receive_parser (
             message_last <= ip_total + 16'd13;
             echo_size_ok <= ip_total >= 16'd28 && ip_total <= ECHO_MAXIMUM;
         end
-        if (byte_valid && place[52])
+        if (byte_valid && place[52]) begin
             lengths_ok <= udp_length == {5'd0, count, 3'b000} + 16'd20 &&
                           ip_total   == {5'd0, count, 3'b000} + 16'd40;
+            host_lengths_ok <= count[1] ? (udp_length == 16'd1060 && ip_total == 16'd1080)
+                                        : (udp_length == 16'd540  && ip_total == 16'd560);
+        end
 
         if (sfd) begin
             in_message  <= 1'b1;
@@ -306,6 +333,8 @@ module receive_parser (
     localparam [2:0] END_COMMIT = 3'd7;
 
     reg frame_request;
+    reg frame_host;
+    reg frame_malformed;
     reg frame_answer;
     reg frame_echo;
     reg frame_bad_now;
@@ -317,23 +346,32 @@ module receive_parser (
     wire ip_valid    = type_ip && ip_ok && header_sum_ok && long_enough;
     wire echo_valid  = ip_valid && is_icmp && icmp_ok && echo_size_ok;
 
+    // A frame to the readout port that breaks the record length rule is
+    // counted as bad. If both ports are equal, a valid request wins.
+    wire udp_valid     = frame_good && address_ok && ip_valid && is_udp;
+    wire request_valid = udp_valid && port_ok && count_ok && lengths_ok;
+    wire host_valid    = udp_valid && readout_ok;
+
     always @(posedge clk) begin
         if (rst) begin
             ending        <= 3'd0;
             ended         <= 1'b1;
-            frame_request <= 1'b0;
-            frame_answer  <= 1'b0;
-            frame_bad_now <= 1'b0;
+            frame_request   <= 1'b0;
+            frame_host      <= 1'b0;
+            frame_malformed <= 1'b0;
+            frame_answer    <= 1'b0;
+            frame_bad_now   <= 1'b0;
         end else begin
             frame_bad_now <= 1'b0;
             if (frame_end) begin
-                ending        <= 3'd1;
-                ended         <= 1'b0;
-                frame_bad_now <= !frame_good;
-                frame_request <= frame_good && address_ok && ip_valid && is_udp && port_ok &&
-                                 count_ok && lengths_ok;
-                frame_echo    <= echo_valid;
-                frame_answer  <= frame_good && address_ok && (echo_valid || (type_arp && arp_ok));
+                ending          <= 3'd1;
+                ended           <= 1'b0;
+                frame_bad_now   <= !frame_good;
+                frame_request   <= request_valid;
+                frame_host      <= host_valid && records_ok && host_lengths_ok;
+                frame_malformed <= host_valid && !(records_ok && host_lengths_ok) && !request_valid;
+                frame_echo      <= echo_valid;
+                frame_answer    <= frame_good && address_ok && (echo_valid || (type_arp && arp_ok));
             end else if (ending == END_COMMIT) begin
                 ending <= 3'd0;
                 ended  <= 1'b1;
@@ -451,6 +489,27 @@ module receive_parser (
 
         request_commit <= ending == END_COMMIT && frame_request && !rst;
         request_length <= {2'b00, count, 1'b0} + 11'd7;
+    end
+
+    // -------------------------------------------------------------------------
+    // Host write records
+    // -------------------------------------------------------------------------
+
+    // The UDP payload words from byte 42, the same words as the request
+    // payload, so the request data register feeds both rings. A record is
+    // 3 + 130 r words.
+    wire host_word = byte_valid && position[1:0] == 2'd1 && after_44 && in_message;
+
+    always @(posedge clk) begin
+        host_start  <= sfd && !rst;
+        host_enable <= host_word && !rst;
+        if (sfd)
+            host_offset <= 10'd0;
+        else if (host_enable)
+            host_offset <= host_offset + 10'd1;
+
+        host_commit <= ending == END_COMMIT && frame_host && !rst;
+        host_length <= count[1] ? 11'd263 : 11'd133;
     end
 
     // -------------------------------------------------------------------------
@@ -589,9 +648,9 @@ module receive_parser (
             frames_bad     <= 32'd0;
             frames_dropped <= 32'd0;
         end else begin
-            if (frame_bad_now)
+            if (frame_bad_now || (ending == END_COMMIT && frame_malformed))
                 frames_bad <= frames_bad + 32'd1;
-            if (request_refused || answer_refused)
+            if (request_refused || answer_refused || host_refused)
                 frames_dropped <= frames_dropped + 32'd1;
         end
     end

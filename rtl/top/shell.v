@@ -369,6 +369,13 @@ module shell (
     wire [31:0] frames_dropped;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Host write records have no reader yet
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        hostwrite_available;
+    wire [9:0]  hostwrite_base;
+    wire [31:0] hostwrite_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     eth_receive u_eth_receive (
         .clk_eth_rx        (clk_eth_rx),
         .rst_eth_rx        (rst_eth_rx),
@@ -379,6 +386,7 @@ module shell (
         .source_mac        (source_mac),
         .source_ip         (source_ip),
         .register_port     (register_port),
+        .readout_port      (16'd30002),
         .frames_bad        (frames_bad),
         .frames_dropped    (frames_dropped),
         .request_busy      (request_busy),
@@ -388,6 +396,13 @@ module shell (
         .request_data      (request_data),
         .request_release   (request_release),
         .request_length    (request_length),
+        .hostwrite_busy    (1'b0),
+        .hostwrite_available (hostwrite_available),
+        .hostwrite_base    (hostwrite_base),
+        .hostwrite_address (10'd0),
+        .hostwrite_data    (hostwrite_data),
+        .hostwrite_release (1'b0),
+        .hostwrite_length  (11'd0),
         .clk_eth_tx        (clk_eth_tx),
         .rst_eth_tx        (rst_eth_tx),
         .answer_busy       (answer_busy),

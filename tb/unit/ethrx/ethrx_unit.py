@@ -18,13 +18,15 @@ DEFAULT_GAP_US = 4.0
 IFG_BYTES = 12
 PREAMBLE = bytes([0x55] * 7 + [0xD5])
 
-RESET_SETTINGS = {"mac": 0x020000000001, "ip": 0xC0A80A02, "port": 30001}
+RESET_SETTINGS = {"mac": 0x020000000001, "ip": 0xC0A80A02, "port": 30001, "readout_port": 30002}
 CLIENT = {"mac": 0x020000000010, "ip": 0xC0A80A01, "port": 40000}
 CONFIG = {"host_mac": 0x0A1B2C3D4E5F, "host_ip": 0xC0A80A01, "beam_source_port": 30000,
           "beam_dest_port": 30010}
 
 READ, WRITE = 1, 2
 ADDR_MAC_HIGH, ADDR_MAC_LOW, ADDR_IP, ADDR_PORT = 0x0020, 0x0021, 0x0022, 0x0027
+ADDR_READOUT_PORT = 0x0036
+RECORD_WORDS = 130
 
 # A beam packet waits at most for the frame already on the wire (1,538 bytes
 # with preamble and gap) and one beam frame queued ahead of it, with a
@@ -32,9 +34,11 @@ ADDR_MAC_HIGH, ADDR_MAC_LOW, ADDR_IP, ADDR_PORT = 0x0020, 0x0021, 0x0022, 0x0027
 BEAM_WAIT_LIMIT_PS = (1538 + 1106) * 8000 + 1_000_000
 
 NUMBERS = ("target", "dst_mac", "dst_ip", "src_mac", "src_ip", "port", "src_port", "ip_flags",
-           "ttl", "session", "sequence", "count", "size", "identifier")
+           "ttl", "session", "sequence", "count", "size", "identifier", "records", "record",
+           "address", "extra")
 REQUEST_EXPECT = ("executed", "executed_any_reply", "stored", "lost", "cut", "any", "none")
 ANSWER_EXPECT = ("answer", "none", "any")
+HOSTWRITE_EXPECT = ("written", "none", "any")
 
 
 class CheckError(Exception):
@@ -98,6 +102,27 @@ def register_frame(item, settings):
     packet = ipv4(source_ip, item.get("dst_ip", settings["ip"]), 17, item["index"], datagram)
     destination = item.get("dst_mac", settings["mac"])
     return mac(destination) + mac(item.get("src_mac", CLIENT["mac"])) + b"\x08\x00" + packet
+
+
+def hostwrite_payload(item):
+    """Record number, address, {count, zero}, then the records."""
+    records = item.get("records", 1)
+    count = item.get("count", records)
+    words = [item.get("record", 0), item.get("address", 0), count << 16]
+    words += [((item["index"] * 0x9E3779B1) ^ (i * 0x01000193) ^ (i << 20)) & 0xFFFFFFFF
+              for i in range(RECORD_WORDS * records + item.get("extra", 0))]
+    return words
+
+
+def hostwrite_frame(item, settings):
+    payload = b"".join(struct.pack(">I", w) for w in item["words"])
+    length = 8 + len(payload) + item.get("udp_length_delta", 0)
+    port = item.get("port", settings["readout_port"])
+    datagram = struct.pack(">HHHH", item.get("src_port", CLIENT["port"]), port, length, 0) + payload
+    packet = ipv4(CLIENT["ip"], item.get("dst_ip", settings["ip"]), 17, item["index"], datagram,
+                  flags=item.get("ip_flags", 0x4000))
+    destination = item.get("dst_mac", settings["mac"])
+    return mac(destination) + mac(CLIENT["mac"]) + b"\x08\x00" + packet
 
 
 def arp_frame(item, settings):
@@ -180,7 +205,7 @@ def expand(case):
         item.setdefault("label", "%s %d" % (item["kind"], position))
         item["position"] = position
         kind = item["kind"]
-        if kind in ("request", "repeat", "arp", "ping"):
+        if kind in ("request", "repeat", "arp", "ping", "hostwrite"):
             item["index"] = frames
             frames += 1
         if kind == "request":
@@ -206,6 +231,8 @@ def expand(case):
                         settings["mac"] = (data & 0xFFFF) << 32 | (settings["mac"] & 0xFFFFFFFF)
                     elif op == WRITE and address == ADDR_MAC_LOW:
                         settings["mac"] = (settings["mac"] & 0xFFFF00000000) | data
+                    elif op == WRITE and address == ADDR_READOUT_PORT:
+                        settings["readout_port"] = data & 0xFFFF
                 item["settings_after"] = dict(settings)
         elif kind == "repeat":
             original = next(i for i in items if i["label"] == item["of"])
@@ -222,10 +249,16 @@ def expand(case):
         elif kind == "ping":
             item["settings"] = dict(settings)
             item["frame"] = echo_frame(item, settings)
+        elif kind == "hostwrite":
+            item["settings"] = dict(settings)
+            item["words"] = hostwrite_payload(item)
+            item["frame"] = hostwrite_frame(item, settings)
+            if item["expect"] not in HOSTWRITE_EXPECT:
+                raise CheckError("%s: unknown expectation %r" % (item["label"], item["expect"]))
         elif kind == "reset":
             if item["domain"] == "proc":
                 settings = dict(RESET_SETTINGS)
-        elif kind not in ("beams", "checkpoint"):
+        elif kind not in ("beams", "checkpoint", "reader"):
             raise CheckError("%s: unknown kind %r" % (item["label"], kind))
         if item["kind"] in ("request", "arp", "ping") and item["kind"] != "request":
             if item["expect"] not in ANSWER_EXPECT:
@@ -255,6 +288,8 @@ def generate(case, path):
             lines.append("M %d %d" % (cursor, item["periods"]))
         elif kind == "checkpoint":
             lines.append("K %d" % cursor)
+        elif kind == "reader":
+            lines.append("S %d %d" % (cursor, 1 if item["stop"] else 0))
         else:
             data = wire(item["frame"], item.get("fcs_bad", False), item.get("truncate"))
             error = item.get("error_at", -1)
@@ -289,6 +324,7 @@ class Capture:
         self.releases = []
         self.commits = []
         self.checkpoints = []
+        self.hostwrites = []
         self.failures = None
         with open(path) as handle:
             for number_, line in enumerate(handle, 1):
@@ -323,6 +359,12 @@ class Capture:
             self.releases.append((int(parts[1]), parts[2]))
         elif kind == "Q":
             self.commits.append(int(parts[1]))
+        elif kind == "H":
+            count = int(parts[2])
+            words = [int(x, 16) for x in parts[3:]]
+            if len(words) != count:
+                raise ValueError
+            self.hostwrites.append((int(parts[1]), words))
         elif kind == "K":
             self.checkpoints.append(tuple(int(x) for x in parts[1:6]))
         elif kind == "D":
@@ -396,6 +438,7 @@ class Checker:
         self._identification()
         self._answers(frames)
         self._requests(frames)
+        self._hostwrites(frames)
         self._beams()
         self._checkpoints()
 
@@ -605,6 +648,33 @@ class Checker:
                 return
         self.ok("%s not executed and not replied" % label)
 
+    # ------------------------------------------------------------ host writes
+    def _hostwrites(self, frames):
+        """Records reach the reader whole, in arrival order, each at most once."""
+        records = list(self.capture.hostwrites)
+        for item in (i for i in frames if i["kind"] == "hostwrite"):
+            label = item["label"]
+            taken = bool(records) and records[0][1] == item["words"]
+            if taken and records[0][0] <= item["end"]:
+                self.fail("%s: record read before its frame ended" % label)
+            if item["expect"] == "written":
+                if not taken:
+                    got = "%d words" % len(records[0][1]) if records else "nothing"
+                    self.fail("%s: record not read as sent (next record: %s)" % (label, got))
+                    return
+                records.pop(0)
+                self.ok("%s written, %d words" % (label, len(item["words"])))
+            elif item["expect"] == "none":
+                if taken:
+                    self.fail("%s: record read, but must be dropped" % label)
+                    records.pop(0)
+                else:
+                    self.ok("%s dropped" % label)
+            elif taken:
+                records.pop(0)
+        for time, words in records:
+            self.fail("record of %d words at %d ps that no packet sent" % (len(words), time))
+
     # ------------------------------------------------------------ beams and counters
     def _beams(self):
         beams = [e for e in self.sent if e["kind"] == "beam"]
@@ -692,6 +762,14 @@ def corrupt(kind, source, target):
                 break
         else:
             raise CheckError("no %s frame to damage" % kind)
+    elif kind == "record":
+        # one word of a host write record changed
+        position = next((p for p, l in enumerate(lines) if l.startswith("H ")), None)
+        if position is None:
+            raise CheckError("no host write record to damage")
+        parts = lines[position].split()
+        parts[-1] = "%08x" % (int(parts[-1], 16) ^ 0x00010000)
+        lines[position] = " ".join(parts)
     else:
         raise CheckError("unknown damage %r" % kind)
     with open(target, "w") as handle:

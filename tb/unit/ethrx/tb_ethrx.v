@@ -31,7 +31,7 @@ module tb_ethrx;
     // -------------------------------------------------------------------------
 
     // Shell-like map: ID (read-only), CONTROL, the source MAC and address,
-    // REGISTER_PORT, a fast block at 0x0100-0x01FF and a slow block at
+    // REGISTER_PORT, READOUT_PORT, a fast block at 0x0100-0x01FF and a slow block at
     // 0x0400-0x05FF that answers after hundreds of cycles, as the trims do
     // during their rewrite. Every other address answers status 2.
     localparam [15:0] ADDR_ID       = 16'h0000;
@@ -40,6 +40,7 @@ module tb_ethrx;
     localparam [15:0] ADDR_MAC_LOW  = 16'h0021;
     localparam [15:0] ADDR_IP       = 16'h0022;
     localparam [15:0] ADDR_PORT     = 16'h0027;
+    localparam [15:0] ADDR_READOUT  = 16'h0036;
 
     wire        bus_write;
     wire        bus_read;
@@ -54,6 +55,7 @@ module tb_ethrx;
     reg  [31:0] mac_low;
     reg  [31:0] source_ip;
     reg  [15:0] port_register;
+    reg  [15:0] readout_port;
     reg  [31:0] fast_block [0:255];
     reg  [31:0] slow_block [0:511];
 
@@ -79,6 +81,7 @@ module tb_ethrx;
             mac_low       <= 32'h00000001;
             source_ip     <= 32'hC0A80A02;
             port_register <= 16'd30001;
+            readout_port  <= 16'd30002;
             if (bus_write || bus_read) begin
                 $display("ERROR: register request during rst_proc");
                 failures = failures + 1;
@@ -134,6 +137,9 @@ module tb_ethrx;
                         ADDR_PORT:
                             if (bus_is_write) port_register <= bus_latched_data[15:0];
                             else              bus_rdata     <= {16'd0, port_register};
+                        ADDR_READOUT:
+                            if (bus_is_write) readout_port <= bus_latched_data[15:0];
+                            else              bus_rdata    <= {16'd0, readout_port};
                         default:
                             bus_status <= 2'd2;
                     endcase
@@ -192,6 +198,15 @@ module tb_ethrx;
     wire [31:0] frames_bad;
     wire [31:0] frames_dropped;
 
+    reg         reader_stopped    = 1'b0;
+    reg         hostwrite_busy    = 1'b0;
+    wire        hostwrite_available;
+    wire [9:0]  hostwrite_base;
+    reg  [9:0]  hostwrite_address = 10'd0;
+    wire [31:0] hostwrite_data;
+    reg         hostwrite_release = 1'b0;
+    reg  [10:0] hostwrite_length  = 11'd0;
+
     wire        reply_write_enable;
     wire [9:0]  reply_write_address;
     wire [15:0] reply_write_data;
@@ -222,6 +237,7 @@ module tb_ethrx;
         .source_mac        (source_mac),
         .source_ip         (source_ip),
         .register_port     (register_port),
+        .readout_port      (readout_port),
         .frames_bad        (frames_bad),
         .frames_dropped    (frames_dropped),
         .request_busy      (request_busy),
@@ -231,6 +247,13 @@ module tb_ethrx;
         .request_data      (request_data),
         .request_release   (request_release),
         .request_length    (request_length),
+        .hostwrite_busy      (hostwrite_busy),
+        .hostwrite_available (hostwrite_available),
+        .hostwrite_base      (hostwrite_base),
+        .hostwrite_address   (hostwrite_address),
+        .hostwrite_data      (hostwrite_data),
+        .hostwrite_release   (hostwrite_release),
+        .hostwrite_length    (hostwrite_length),
         .clk_eth_tx        (clk_eth_tx),
         .rst_eth_tx        (rst_eth_tx),
         .answer_busy       (answer_busy),
@@ -334,6 +357,7 @@ module tb_ethrx;
     //   P|T|X cycle length                   reset of clk_proc, clk_eth_tx, clk_eth_rx
     //   Z domain byte length                 reset of a domain while the next frame sends byte
     //   M cycle periods                      beam records, 256 per 1,152 clk_proc cycles
+    //   S cycle stop                         host write reader stopped (1) or running (0)
     //   K cycle                              counters to the capture
     //   E cycle                              end
     // A domain is p, t or x. error_byte is -1 or the byte sent with RX_ER.
@@ -412,7 +436,7 @@ module tb_ethrx;
                     event_cycle = rx_cycle;
                     if (scanned == 3) read_frame_bytes;
                 end
-                "P", "T", "X", "M": scanned = $fscanf(stimulus, "%d %d", event_cycle, field) + 1;
+                "P", "T", "X", "M", "S": scanned = $fscanf(stimulus, "%d %d", event_cycle, field) + 1;
                 "Z": begin
                     scanned = $fscanf(stimulus, " %c %d %d", cut_domain, cut_byte, cut_length);
                     event_cycle = rx_cycle;
@@ -545,6 +569,10 @@ module tb_ethrx;
                     beam_request = 1'b1;
                     read_event;
                 end
+                "S": begin
+                    reader_stopped = field != 0;
+                    read_event;
+                end
                 "K": begin
                     $fwrite(capture, "K %0d %0d %0d %0d %0d\n", $time, frames_bad, frames_dropped,
                             packets_dropped, packets_sent);
@@ -611,6 +639,73 @@ module tb_ethrx;
         if (rx_reset_seen && !rst_eth_rx)
             $fwrite(capture, "r %0d x\n", $time);
         rx_reset_seen <= rst_eth_rx;
+    end
+
+    // -------------------------------------------------------------------------
+    // Host write reader
+    // -------------------------------------------------------------------------
+
+    // Reads each record with the request-ring handshake, one address a cycle
+    // with random stalls, learns the length from word 2 and logs the words.
+    reg  [10:0] reader_issued;
+    reg  [10:0] reader_total;
+    reg  [10:0] reader_received;
+    reg         reader_known;
+    reg  [2:0]  reader_valid = 3'd0;
+    reg  [10:0] reader_index [0:2];
+    reg  [31:0] reader_words [0:1023];
+    integer     reader_word;
+
+    always @(posedge clk_proc) begin
+        hostwrite_release <= 1'b0;
+        reader_valid      <= {reader_valid[1:0], 1'b0};
+        reader_index[1]   <= reader_index[0];
+        reader_index[2]   <= reader_index[1];
+
+        if (rst_proc) begin
+            hostwrite_busy <= 1'b0;
+            reader_valid   <= 3'd0;
+        end else if (!hostwrite_busy) begin
+            // available follows a release one cycle late
+            if (hostwrite_available && !hostwrite_release && !reader_stopped && lfsr[3:0] != 4'd0) begin
+                hostwrite_busy  <= 1'b1;
+                reader_issued   <= 11'd0;
+                reader_received <= 11'd0;
+                reader_known    <= 1'b0;
+                reader_total    <= 11'd3;
+            end
+        end else begin
+            if (reader_issued < reader_total && lfsr[5:4] != 2'd0) begin
+                hostwrite_address <= hostwrite_base + reader_issued[9:0];
+                reader_index[0]   <= reader_issued;
+                reader_valid[0]   <= 1'b1;
+                reader_issued     <= reader_issued + 11'd1;
+            end
+
+            if (reader_valid[2]) begin
+                reader_words[reader_index[2]] = hostwrite_data;
+                reader_received <= reader_received + 11'd1;
+                if (reader_index[2] == 11'd2) begin
+                    reader_known <= 1'b1;
+                    if (hostwrite_data[31:16] == 16'd1 || hostwrite_data[31:16] == 16'd2) begin
+                        reader_total <= 11'd3 + 11'd130 * hostwrite_data[26:16];
+                    end else begin
+                        $display("ERROR: host write record count %0d", hostwrite_data[31:16]);
+                        failures = failures + 1;
+                    end
+                end
+            end
+
+            if (reader_known && reader_received == reader_total && reader_valid == 3'd0) begin
+                $fwrite(capture, "H %0d %0d", $time, reader_total);
+                for (reader_word = 0; reader_word < reader_total; reader_word = reader_word + 1)
+                    $fwrite(capture, " %08x", reader_words[reader_word]);
+                $fwrite(capture, "\n");
+                hostwrite_release <= 1'b1;
+                hostwrite_length  <= reader_total;
+                hostwrite_busy    <= 1'b0;
+            end
+        end
     end
 
     // -------------------------------------------------------------------------
