@@ -1,5 +1,5 @@
 # =============================================================================
-# murphi.mk : SDRAM protocol model checks, run outside CI
+# murphi.mk : protocol model checks, run outside CI
 # =============================================================================
 
 MURPHI_DIR   := verif/murphi
@@ -8,10 +8,11 @@ MURPHI_RUN   := sh $(MURPHI_DIR)/run_model.sh
 
 MESSAGES := $(MURPHI_DIR)/sdram_messages.m
 PIPELINE := $(MURPHI_DIR)/sdram_pipeline.m
+ACCESS   := $(MURPHI_DIR)/register_access.m
 
-.PHONY: model murphi-messages murphi-pipeline murphi-faults
+.PHONY: model murphi-messages murphi-pipeline murphi-access murphi-faults
 
-model: murphi-messages murphi-pipeline murphi-faults
+model: murphi-messages murphi-pipeline murphi-access murphi-faults
 
 murphi-messages:
 	$(MURPHI_RUN) $(MESSAGES) $(MURPHI_BUILD) messages pass
@@ -19,6 +20,9 @@ murphi-messages:
 murphi-pipeline:
 	$(MURPHI_RUN) $(PIPELINE) $(MURPHI_BUILD) pipeline_cl2 pass CAS_LATENCY=2
 	$(MURPHI_RUN) $(PIPELINE) $(MURPHI_BUILD) pipeline_cl3 pass CAS_LATENCY=3
+
+murphi-access:
+	$(MURPHI_RUN) $(ACCESS) $(MURPHI_BUILD) access pass
 
 # every planted fault must be caught with its own error
 murphi-faults:
@@ -28,3 +32,7 @@ murphi-faults:
 	$(MURPHI_RUN) $(PIPELINE) $(MURPHI_BUILD) pipeline_fault1 "refresh late" FAULT=1 CAS_LATENCY=3
 	$(MURPHI_RUN) $(PIPELINE) $(MURPHI_BUILD) pipeline_fault2 "access to an idle bank" FAULT=2 CAS_LATENCY=3
 	$(MURPHI_RUN) $(PIPELINE) $(MURPHI_BUILD) pipeline_fault3 "access to an idle bank" FAULT=3 CAS_LATENCY=3
+	$(MURPHI_RUN) $(ACCESS) $(MURPHI_BUILD) access_fault1 "reply data of another request" FAULT=1
+	$(MURPHI_RUN) $(ACCESS) $(MURPHI_BUILD) access_fault2 "repeat answered without an execution" FAULT=2
+	$(MURPHI_RUN) $(ACCESS) $(MURPHI_BUILD) access_fault3 "operations of two requests interleaved" FAULT=3
+	$(MURPHI_RUN) $(ACCESS) $(MURPHI_BUILD) access_fault4 "stored reply is that of the last request executed" FAULT=4
