@@ -14,8 +14,8 @@ parmacety-mbs Receive Image: Interface Specification
 sends raw element frames over five LVDS lanes and receives the sample
 reference and the transmit trigger. The Ethernet PHY carries beam packets and
 ping status packets to the host over RGMII, together with register access
-and the answers to ARP and ICMP echo requests. Readout and host write will
-also use it. The SDRAM holds raw captures. The status outputs show the state
+and the answers to ARP and ICMP echo requests. Host write packets arrive on
+it, and readout will also use it. The SDRAM holds raw captures. The status outputs show the state
 of the clocks and the link.
 
 Both variants present the same ports, the same register map and the same
@@ -120,6 +120,7 @@ Frame                          Conditions                                     An
 ARP request                    section 3.7                                    ARP reply
 ICMP echo request              section 3.7                                    echo reply
 Register request               section 3.5                                    register reply
+Host write packet              section 3.6                                    none
 =============================  =============================================  ===============
 
 Frames with a bad FCS, a receive error or fewer than 64 bytes are counted, and
@@ -287,11 +288,10 @@ with a bad code, return zero.
 3.6 Readout and Host Write
 --------------------------
 
-Readout and host write are not built. Readout will send the records of a
-readout job (section 4.2) to ``HOST_IP``, with ``READOUT_PORT`` as UDP source
-and destination port. Host write will take packets of the same layout sent to
-``READOUT_PORT``. A packet holds whole records, and its payload is listed
-below.
+Readout is not built. It will send the records of a readout job (section
+4.2) to ``HOST_IP``, with ``READOUT_PORT`` as UDP source and destination port.
+Host write takes packets of the same layout sent to ``READOUT_PORT``. A packet
+holds whole records, and its payload is listed below.
 
 ==========  ==========  ===============================================================
 Byte        Size        Field
@@ -305,9 +305,46 @@ Byte        Size        Field
 
 A payload with two records is 1,052 bytes. Readout sends one record per
 packet (532 bytes), because one slot of the output buffer holds 1,024 bytes.
-Host write accepts one or two records, and only when the first record number
-is the next of the job and the address matches it. Any other packet is
-dropped and counted in ``SDRAM_MISSED``.
+
+The receive path takes a host write packet into the host write ring only
+when all of the following hold:
+
+* the frame is good and addressed to the device (section 2.3),
+* the EtherType is 0x0800, the first IPv4 byte is 0x45, the fragment offset
+  and the more-fragments flag are 0, and the header checksum is correct,
+* the destination address is ``SOURCE_IP``, the protocol is UDP and the
+  destination port is ``READOUT_PORT``,
+* the record count ``r`` is 1 or 2, the UDP length is ``20 + 520r`` and the
+  IPv4 total length is ``40 + 520r``, and
+* the host write ring has room for the whole payload.
+
+The UDP checksum, the source port and the reserved bytes are not checked.
+The ring holds the payload as 32-bit words, most significant byte first, and
+a packet is committed to it only after its FCS has been checked, so a packet
+is either taken whole or not at all. The outcome of every other packet sent
+to the device is listed below.
+
+===============================================  ============================================
+Packet                                           Outcome
+===============================================  ============================================
+bad FCS, receive error or fewer than 64 bytes    dropped, counted as a bad frame
+count ``r`` not 1 or 2, or a UDP or IPv4 length  dropped, counted as a bad frame
+that does not match it
+ring without room for the payload                dropped, counted as a dropped frame
+destination port other than ``READOUT_PORT``     not a host write packet, judged as any other
+                                                 frame (section 2.3)
+fragment, IPv4 options, bad header checksum,     ignored, not counted
+other destination address or MAC
+``READOUT_PORT`` equal to ``REGISTER_PORT``      a frame that is a valid register request is
+                                                 executed as one, any other is judged as a
+                                                 host write packet
+===============================================  ============================================
+
+The ring holds 1,024 words, so three packets of two records (263 words each)
+or seven of one record (133 words) wait in it at most. The SDRAM side accepts
+a packet only when its first record number is the next of the host write job
+and its address matches it. Any other packet is dropped there and counted in
+``SDRAM_MISSED``.
 
 3.7 ARP and ICMP Echo
 ---------------------
@@ -602,6 +639,14 @@ original is still executing. Any other request is executed, so a restarted
 client with a new session number is never mistaken for a repeat. Only the
 last request is remembered.
 
+Because only the last request is remembered, a retry is executed again when
+the request of another session was executed between the original and the
+retry. A retry that arrives while its original executes, behind a request of
+another session, is executed a second time in this way. Clients that share
+the device must therefore send requests whose repetition does no harm, or
+take turns. The rules of this section were checked in a Murphi model of the
+messages, described in the specification, section 10.3.
+
 6.5 Capture, Replay and Readout
 -------------------------------
 
@@ -694,8 +739,32 @@ request in the first cycle after        executed and answered normally
 ``rst_eth_rx`` with a request arriving  the request is lost without effect
 ``rst_eth_rx`` with requests queued     a request that has started is completed and answered, the
                                         others are lost without effect
-request in the first cycle after        executed and answered normally
-``rst_eth_rx``
+request in the first cycle after        executed and answered normally, unless a request started
+``rst_eth_rx``                          before the reset is still executing
+request arriving after ``rst_eth_rx``   lost without effect and counted as a dropped frame, because
+while a request started before it       the ring takes no record until register access has
+still executes                          released the started one
+======================================  ==============================================================
+
+The rules for host write packets are listed below. The SDRAM side reads the
+host write ring with the same handshake as register access reads the request
+ring.
+
+======================================  ==============================================================
+Event                                   Outcome
+======================================  ==============================================================
+``rst_eth_rx`` with a packet arriving   the packet is lost, nothing of it reaches the ring
+``rst_eth_rx`` with packets queued      a packet that the SDRAM side has started to read is read
+                                        whole, the others are lost
+packet arriving after ``rst_eth_rx``    lost and counted as a dropped frame while the SDRAM side
+                                        still reads a packet started before the reset, otherwise
+                                        taken normally, the first cycle after the reset included
+``rst_proc`` with packets queued or     the ring is emptied, every packet in it is lost, and a
+being read                              packet arriving meanwhile is lost
+packet in the first cycle after         taken normally
+``rst_proc``
+``READOUT_PORT`` written while packets  a packet is judged against one port value, taken between
+arrive                                  frames
 ======================================  ==============================================================
 
 7. Parts Not Built
@@ -709,7 +778,8 @@ Part                               Seen in this release
 =================================  ====================================================================
 Receive counter registers          bad and dropped frames counted, no register address
 SDRAM controller, capture, replay  SDRAM pins idle, SDRAM registers answer status 2
-Readout and host write             none
+Readout                            none
+Host write                         packets taken into the host write ring, which nothing reads
 Readout buffer share               beam and ping status packets, register replies and ARP and echo
                                    answers only
 MDIO                               ``phy_mdc`` low, ``phy_mdio`` not driven

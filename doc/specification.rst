@@ -657,9 +657,119 @@ keeps its own copy. The copy takes the data of every write to 0x0027 that is
 answered with status 0, and it resets to 30,001 with ``rst_proc``.
 
 The receive path counts frames with a bad FCS, a receive error or fewer than
-64 bytes, and frames dropped for lack of room in the request or answer ring.
-The counters cross to ``clk_proc`` but have no register address in this
-release.
+64 bytes, and host write packets that break the length rule, as bad frames.
+It counts frames dropped for lack of room in the request, host write or
+answer ring as dropped frames. The counters cross to ``clk_proc`` but have no
+register address in this release.
+
+10.2 Host Write
+---------------
+
+Host write packets arrive on UDP port ``READOUT_PORT``. The receive parser
+checks them by the rules of the Interface Specification, section 3.6, and
+writes the UDP payload of each good packet into the host write ring, 1,024
+words of 32 bits (two block RAMs). The record in the ring is the payload as
+words, most significant byte first: the record number, the address, the
+record count in bits [31:16], then 130 words per record, so it holds
+``3 + 130r`` words. The ring has the same form as the request ring, so a
+packet is committed only after its FCS and a packet that is cut or finds no
+room is never seen. Both rings are written from the same word register, each
+at its own offset.
+
+The reader in ``clk_proc`` uses the handshake of register access on the
+``hostwrite_*`` ports, listed below.
+
+======================  ====  =====  ==================================================================
+Port                    Dir   Width  Meaning
+======================  ====  =====  ==================================================================
+hostwrite_available     out   1      a record is committed and not yet released
+hostwrite_base          out   10     ring address of word 0 of the oldest record
+hostwrite_busy          in    1      the reader has started the oldest record
+hostwrite_address       in    10     ring address to read, data two cycles later
+hostwrite_data          out   32     word read
+hostwrite_release       in    1      one-cycle pulse, the record is done
+hostwrite_length        in    11     with ``hostwrite_release``: words to release (133 or 263)
+======================  ====  =====  ==================================================================
+
+``hostwrite_busy`` must be set in the cycle after the reader sees
+``hostwrite_available`` and kept until the release. ``hostwrite_available``
+follows a release one cycle late, so the reader must not start a record in
+the cycle after a release. While ``hostwrite_busy`` is set, a reset of
+``clk_eth_rx`` waits for the release, so the record is read whole.
+
+``READOUT_PORT`` crosses to ``clk_eth_rx`` with the MAC, the address and the
+register port, and the parser takes a new value only between frames.
+
+10.3 Register Access Model
+--------------------------
+
+The ordering and repeat rules of register access (Interface Specification,
+sections 6.4 and 6.7) are checked in the Murphi model
+``verif/murphi/register_access.m``, which ``make model`` runs with the SDRAM
+models and the same runner. The model contains two clients, each sending two
+sequence numbers and retrying at any time with at most two frames in the
+device, the receive path with a frame arriving, the request ring of two
+records, register access with two operations per request, the stored reply
+and the two reply slots, one reply in flight in the transmitter, and
+``rst_proc``, ``rst_eth_rx`` and ``rst_eth_tx`` with a budget of up to two
+resets fixed by the start state. A message that a state does not expect
+fails an assertion. The checks are listed below.
+
+===========  ================================================================================
+Check        Statement
+===========  ================================================================================
+ownership    every operation and the release read the ring record that the request was
+             taken from, so the operations of two requests are never interleaved
+order        the repeat of the last request executed is never executed, and a stored
+             reply is sent only for a request executed since the last ``rst_proc``
+data         every reply sent carries the entries of the request named in its header, and
+             the stored reply is that of the last request executed
+deadlock     no state without a rule, and from every state both clients can receive a
+             reply to every sequence number
+===========  ================================================================================
+
+The model leaves out the operations' addresses and data (a reply slot holds
+the request that wrote it), the request fields other than client and
+sequence, request length and the ring's space in words, the bus latency,
+reply pacing, ARP and echo, and the cycles of the reset handshakes. A reset
+is one atomic step, so the window in which a request arrives while the
+handshake runs is represented by the rule that the arriving frame is lost.
+
+Each planted fault is selected by the constant ``FAULT`` and must make the
+run fail with the error below.
+
+=====  ============================================================  ================================================
+Fault  Change                                                        Error
+=====  ============================================================  ================================================
+1      the reply slot changes for a repeat too                       reply data of another request
+2      the repeat check compares the sequence number only            repeat answered without an execution
+3      ``rst_eth_rx`` empties the ring under a request being read    operations of two requests interleaved
+4      ``rst_proc`` keeps the stored reply                           stored reply is that of the last request executed
+=====  ============================================================  ================================================
+
+The model settled the cases below. Each is a directed case of the receive
+unit testbench (``tests/cases/ethrx/model.json``).
+
+====  ========================================================================  ===========================
+ID    Case                                                                      Decision
+====  ========================================================================  ===========================
+R-1   Client A sends request 1, client B its request 1, and A's retry arrives   allowed by the rule that
+      while A's request executes. B's request is executed and stored, so the    only the last request is
+      retry is executed a second time. The check "no request executed twice"    remembered, stated in the
+      fails on this trace (11,440 states).                                      Interface Specification,
+                                                                                section 6.4 (case m5)
+R-2   ``rst_eth_rx`` while register access executes a request, then a           the request is lost and
+      request in the first cycle after the reset. The ring writer stays held    counted, stated in
+      until the started request is released, so the new one is refused.         section 6.7 (case m3)
+R-3   A repeat taken while the reply of its original is still in flight (the    the slot changes only for
+      trace of fault 1).                                                        an executed request (m1)
+R-4   Two sessions with the same sequence number back to back (fault 2).        both executed (m2)
+R-5   A request replied, ``rst_proc``, then its retry in the first cycle        executed afresh (m4)
+      after the reset (fault 4).
+====  ========================================================================  ===========================
+
+The trace of fault 3 is covered by case m3, whose request executing across
+``rst_eth_rx`` must return the data of its own operations.
 
 11. Clocks and Resets
 =====================
@@ -724,10 +834,12 @@ PLL locks          every domain    domain reset             asynchronous asserti
                                                             between frames
 ``ext_sync`` pin   ``clk_proc``    external sync            two-stage synchronizer,         ``ping_timing``
                                                             reset high
-``clk_proc``       ``clk_eth_rx``  MAC, IP and register     request and acknowledge         ``eth_receive``
-                                   port                     handshake, repeated, taken
+``clk_proc``       ``clk_eth_rx``  MAC, IP, register and    request and acknowledge         ``eth_receive``
+                                   readout ports            handshake, repeated, taken
                                                             between frames
 ``clk_eth_rx``     ``clk_proc``    register requests        record ring, 1,024 x 32 bits,   ``frame_ring``
+                                                            committed whole
+``clk_eth_rx``     ``clk_proc``    host write records       record ring, 1,024 x 32 bits,   ``frame_ring``
                                                             committed whole
 ``clk_eth_rx``     ``clk_eth_tx``  ARP and echo answers     record ring, 2,048 x 8 bits,    ``frame_ring``
                                                             committed whole
@@ -753,7 +865,6 @@ The crossings of the parts not built are listed below with their method.
 From              To                Content                                      Method
 ================  ================  ===========================================  =========================
 ``clk_proc``      ``clk_link``      delay taps, phase steps, lane resets         handshake
-``clk_eth_rx``    ``clk_proc``      host write records                           dual-clock FIFO
 ``clk_proc``      ``clk_eth_tx``    readout records                              dual-clock slot memory
 ``clk_proc``      ``clk_sdram``     commands, capture and host write records     dual-clock FIFO, in band
 ``clk_sdram``     ``clk_proc``      replay and readout records, job ends         dual-clock FIFO, in band
@@ -805,9 +916,11 @@ rst_eth_tx      The frame on the wire ends with an error symbol. Queued packets 
                 gets it without a second execution. ARP and echo answers not yet sent are
                 lost. ``phy_reset_n`` is driven low again for 16.8 ms, so the PHY restarts
                 its link.
-rst_eth_rx      A frame being received is lost. The requests and answers waiting in their rings
-                are lost, except a request that register access has started and an answer
-                that the transmitter has started, which are completed.
+rst_eth_rx      A frame being received is lost. The requests, host write records and answers
+                waiting in their rings are lost, except a request that register access has
+                started, a host write record that the SDRAM side has started and an answer
+                that the transmitter has started, which are completed. Until they are
+                released, their ring takes no new record.
                 The receive counters restart at 0. The receive path keeps its copy of the
                 MAC, IP and register port.
 rst_sdram       No effect in this release, because the SDRAM controller is not built. The
@@ -819,8 +932,9 @@ rst_proc        Every register except the weight, gain and zone-edge tables take
                 ping number 0 at the next marker, and the first frame delivered carries the
                 loss bit. The link FIFO and the output buffer are emptied, the frame on the wire
                 ends with an error symbol, and the counters, packet sequence numbers and IP
-                identification restart at 0. The request ring is emptied, a request being
-                executed gets no reply, and the stored reply is cleared. ``clk_link`` is not
+                identification restart at 0. The request ring and the host write ring are
+                emptied, a request being executed gets no reply, and the stored reply is
+                cleared. ``clk_link`` is not
                 reset. ``fe_trigger`` and the status outputs are low while ``rst_proc`` is
                 asserted.
 ==============  ================================================================================

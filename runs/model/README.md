@@ -1,10 +1,10 @@
 <!--
 ===============================================================================
-README.md : SDRAM protocol model runs
+README.md : protocol model runs
 ===============================================================================
 -->
 
-# SDRAM Protocol Model Runs
+# Protocol Model Runs
 
 ## 1. Release Run
 
@@ -100,10 +100,58 @@ always empty the FIFOs. Budgets of one abort and two resets, fixed by the
 start state, were added. The same fault then failed "everything settles"
 (1,035,376 states, 19 s), and the unchanged model passed (1,076,192 states).
 
-## 3. Not Checked
+## 3. Register Access Model
 
-The models leave out what the SDRAM Capture and Replay specification,
-section 7, lists, among them the request queue, the read latency, the record
-words, the replay timer and the cycles of the reset handshake. The
+The register-access model `verif/murphi/register_access.m` and its four
+planted faults were run with `make murphi-access` and the `access_fault`
+lines of `make murphi-faults`, on the same tools, at a6ec616. The SDRAM runs
+above were not repeated. The check took 4.6 s of wall
+time and at most 78 MB of memory.
+
+| Run           | Constants | States  | Rules fired | Time | Result                                             |
+|---------------|-----------|---------|-------------|------|----------------------------------------------------|
+| access        | `FAULT=0` | 202,225 | 699,956     | 1 s  | pass                                               |
+| access        | `FAULT=1` | 1,435   | 3,576       | 0 s  | caught: reply data of another request              |
+| access        | `FAULT=2` | 501     | 1,285       | 0 s  | caught: repeat answered without an execution       |
+| access        | `FAULT=3` | 95      | 164         | 0 s  | caught: operations of two requests interleaved     |
+| access        | `FAULT=4` | 291     | 765         | 0 s  | caught: stored reply is that of the last request executed |
+
+Every cover point was hit in the passing run, among them "repeat arrives
+while its original executes" (15,136 times) and "request kept through
+rst_eth_rx with the writer held" (2,808 times).
+
+**Deadlock check.** The first run failed with "deadlock" after more than
+20,000 states: both clients had every reply and no rule was left, which rumur reports
+as a deadlock. The model now has a rule that only ticks once both clients are
+done and the device is idle, so any other state without a rule still fails.
+A copy in which client 1 never receives its replies failed "every host gets
+every reply" (49,456 states), which shows that the liveness property is
+checked.
+
+**Repeat rule.** With the check "no request executed twice" in place of
+"repeat of the last request executed", the model failed at 11,440 states:
+client 0 sends request 1, client 1 its request 1, and the retry of client 0
+arrives while its original executes. The request of client 1 is executed and
+stored between them, so the retry is executed again. This is the rule of the
+Interface Specification, section 6.4, that only the last request is
+remembered, and it is now stated there (case R-1 of the specification,
+section 10.3). The model keeps the narrower check.
+
+**Reset of the receive domain.** The model's `rst_eth_rx` keeps a request
+that register access has started and holds the ring writer until it is
+released, as `frame_ring` does. Requests arriving meanwhile are therefore
+lost, which the table of the Interface Specification, section 6.7, did not
+say (case R-2). The unit testbench case `model.json` shows the same outcome
+in the RTL: the request sent in the first cycle after the reset was refused
+and counted as dropped, and only its later retry was executed.
+
+## 4. Not Checked
+
+The register-access model leaves out what the specification, section 10.3,
+lists, among them the operations' data, the ring space in words and the
+cycles of the reset handshakes. The SDRAM models leave out what the SDRAM
+Capture and Replay specification, section 7, lists, among them the request
+queue, the read latency, the record words, the replay timer and the cycles of
+the reset handshake. The
 controller RTL and its testbench (cases T-1 to T-10) are not built yet, so
 none of the findings has been checked against RTL.

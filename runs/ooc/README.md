@@ -19,6 +19,7 @@ of the same unit were not re-timed alone unless a row says so.
 | beam_output | 7525c36 | clk_proc / clk_eth_tx | 98 / 166 MHz | 109.95 / 190.48 (1); 112.52 / 177.78 (2); 114.71 / 187.13 (3) | 1,738 | 8 | 0 |
 | beam_output, with replies | 6615d0e | clk_proc / clk_eth_tx | 98 / 166 MHz | 113.0 / 166.83 (1) | 2,301 | 9 | 0 |
 | eth_receive | 6615d0e | rx / proc / tx | 166 / 98 / 166 MHz | 171.5 / 209.2 / 212.2 (1) | 1,247 | 3 | 0 |
+| eth_receive, host write ring | 3680e01 | rx / proc / tx | 166 / 166 / 166 MHz | 179.08 / 200.76 / 226.24 (1) | 1,477 | 5 | 0 |
 | register_access | 6615d0e | clk_proc | 98 MHz | 139.0 (1) | 481 | 0 | 0 |
 | register_file | ee5d006 | clk_proc | 98 MHz | 190.6 (1) | 701 | 0 | 0 |
 
@@ -41,6 +42,10 @@ OUTREG (0.84 ns). The same cause made the first full run miss clk_eth_tx
 (`runs/pnr/cbf4ccc/`).
 
 ## Not checked
+
+The host write ring adds two block RAMs (1,024 x 32 bits as two x18 lanes)
+and 230 LUT4 to the Ethernet receive unit. That run used one target of
+166 MHz for all three clocks and `--timing-allow-fail`, and it met all three.
 
 The beam_output figure with replies passes 166 MHz by 0.83 MHz only, and the
 unit runs of 6615d0e used `--timing-allow-fail` to read their critical paths
