@@ -354,8 +354,8 @@ module receive_parser (
 
     always @(posedge clk) begin
         if (rst) begin
-            ending        <= 3'd0;
-            ended         <= 1'b1;
+            ending          <= 3'd0;
+            ended           <= 1'b1;
             frame_request   <= 1'b0;
             frame_host      <= 1'b0;
             frame_malformed <= 1'b0;
