@@ -13,21 +13,21 @@ parmacety-mbs Receive Image: Interface Specification
 ``parmacety_top`` meets the outside world at three interfaces. The front end
 sends raw element frames over five LVDS lanes and receives the sample
 reference and the transmit trigger. The Ethernet PHY carries beam packets and
-ping status packets to the host over RGMII, together with register access
-and the answers to ARP and ICMP echo requests. Host write packets arrive on
-it, and readout will also use it. The SDRAM holds raw captures. The status outputs show the state
-of the clocks and the link.
+ping status packets to the host over RGMII, together with register access and
+the answers to ARP and ICMP echo requests. Host write packets arrive on it,
+and readout will also use it. The SDRAM holds raw captures. The status outputs
+show the state of the clocks and the link.
 
 Both variants present the same ports, the same register map and the same
 packet formats. The variant is seen only in the LAYOUT register and in the
 records per sample and samples per packet of the beam packets.
 
-The SDRAM controller, readout and host write, MDIO and delay training are not
-built in this release (section 7). Their pins are held idle, and the rules for
-them below are binding on the design that will build them. The device starts
-with the reset values of section 5 and the weight, gain and zone-edge tables
-loaded at configuration, and every register is reachable through register
-access over Ethernet.
+The SDRAM controller, readout, MDIO and delay training are not built in this
+release, and host write packets are received but not stored (section 7). Their
+pins are held idle, and the rules for them below are binding on the design
+that will build them. The device starts with the reset values of section 5 and
+the weight, gain and zone-edge tables loaded at configuration, and every
+register is reachable through register access over Ethernet.
 
 2. Ports
 ========
