@@ -31,7 +31,7 @@ the beams as UDP packets over RGMII.
 | `model/` | bit-exact model (Python with NumPy), table generator, stimulus and packet checker, pytest tests |
 | `tb/` | top-level Verilator testbench (`top`, `models`), unit testbenches (`unit`), release benches |
 | `tests/cases/` | test cases written by the project; `tests/mutations.tsv` is the planted-fault table |
-| `verif/murphi/` | SDRAM protocol models |
+| `verif/murphi/` | SDRAM and register-access protocol models |
 | `flow/`, `mk/`, `tools/` | synthesis script, make fragments, pin checker, run summary, fault planter, placement picture |
 
 ## Build and test
@@ -55,7 +55,7 @@ Full-size runs are outside CI:
 |---|---|
 | `make pnr BEAMS=256 SEED=1` | full place and route, summary, placement picture and bitstream in `build/flow/256/seed1/` |
 | `make release` | synthesis, four seeds per variant, coverage, four-state run, netlist smoke test, long drift run |
-| `make model` | Murphi runs of the SDRAM protocol models and their planted faults |
+| `make model` | Murphi runs of the SDRAM and register-access models and their planted faults |
 | `make ooc UNIT=<top> FILES=<files> FREQ=<MHz>` | one unit out of context |
 
 `build/` is where every output goes. It can be a link to a cache folder.
@@ -143,9 +143,12 @@ Open: see the known issues.
    domain, and RXC presence is not monitored.
 11. The receive counters (bad FCS, dropped frames) have no register address.
     Readout's share of the output buffer is not built.
-12. The register-access ordering and repeat rules were not model-checked
-    before their RTL was written. They are covered by the receive unit
-    testbench and the top-level register cases only.
+12. The register-access ordering and repeat rules were model-checked only
+    after their RTL was written (`runs/model/`). The model remembers only the
+    last request, as the RTL does, so a retry is executed again when another
+    session's request was executed in between. Host write packets are taken
+    into their ring, but nothing reads it yet, so synthesis removes the ring
+    and its two block RAMs from the full design.
 13. The conditioning filter and the beam schedule have no interlock against a
     period that starts early. They rely on the 564-cycle frame pacing.
     Filter taps of -131072 would overflow the mix sign and are not checked.
