@@ -210,18 +210,20 @@ module shell (
     wire [1:0]  sdram_status;
     wire [31:0] sdram_rdata;
 
-    // readout and host write, open until the Ethernet side takes them
+    // readout, open until the output buffer takes it
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [15:0] readout_port;
     wire        readout_valid;
     wire [31:0] readout_data;
     wire        readout_last;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        readout_ready;
+    wire [15:0] readout_port;
+
+    // host write ring
     wire        hostwrite_busy;
     wire [9:0]  hostwrite_address;
     wire        hostwrite_release;
     wire [10:0] hostwrite_length;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire        readout_ready;
     wire        hostwrite_available;
     wire [9:0]  hostwrite_base;
     wire [31:0] hostwrite_data;
@@ -467,6 +469,7 @@ module shell (
         .source_mac        (source_mac),
         .source_ip         (source_ip),
         .register_port     (register_port),
+        .readout_port      (readout_port),
         .frames_bad        (frames_bad),
         .frames_dropped    (frames_dropped),
         .request_busy      (request_busy),
@@ -476,6 +479,13 @@ module shell (
         .request_data      (request_data),
         .request_release   (request_release),
         .request_length    (request_length),
+        .hostwrite_busy    (hostwrite_busy),
+        .hostwrite_available (hostwrite_available),
+        .hostwrite_base    (hostwrite_base),
+        .hostwrite_address (hostwrite_address),
+        .hostwrite_data    (hostwrite_data),
+        .hostwrite_release (hostwrite_release),
+        .hostwrite_length  (hostwrite_length),
         .clk_eth_tx        (clk_eth_tx),
         .rst_eth_tx        (rst_eth_tx),
         .answer_busy       (answer_busy),
@@ -618,15 +628,11 @@ module shell (
     assign phy_mdio    = 1'bz;
 
     // -------------------------------------------------------------------------
-    // Readout and host write ends
+    // Readout end
     // -------------------------------------------------------------------------
-    // beam_output and eth_receive have no readout or host write ports yet, so
-    // readout packets are never taken and no host write packet arrives.
+    // beam_output has no readout port yet, so readout packets are never taken
 
-    assign readout_ready       = 1'b0;
-    assign hostwrite_available = 1'b0;
-    assign hostwrite_base      = 10'd0;
-    assign hostwrite_data      = 32'd0;
+    assign readout_ready = 1'b0;
 
     // -------------------------------------------------------------------------
     // Status outputs

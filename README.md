@@ -31,7 +31,7 @@ the beams as UDP packets over RGMII.
 | `model/` | bit-exact model (Python with NumPy), table generator, stimulus and packet checker, pytest tests |
 | `tb/` | top-level Verilator testbench (`top`, `models`), unit testbenches (`unit`), release benches |
 | `tests/cases/` | test cases written by the project; `tests/mutations.tsv` is the planted-fault table |
-| `verif/murphi/` | SDRAM protocol models |
+| `verif/murphi/` | SDRAM and register-access protocol models |
 | `flow/`, `mk/`, `tools/` | synthesis script, make fragments, pin checker, run summary, fault planter, placement picture |
 
 ## Build and test
@@ -55,7 +55,7 @@ Full-size runs are outside CI:
 |---|---|
 | `make pnr BEAMS=256 SEED=1` | full place and route, summary, placement picture and bitstream in `build/flow/256/seed1/` |
 | `make release` | synthesis, four seeds per variant, coverage, four-state run, netlist smoke test, long drift run |
-| `make model` | Murphi runs of the SDRAM protocol models and their planted faults |
+| `make model` | Murphi runs of the SDRAM and register-access models and their planted faults |
 | `make ooc UNIT=<top> FILES=<files> FREQ=<MHz>` | one unit out of context |
 
 `build/` is where every output goes. It can be a link to a cache folder.
@@ -144,11 +144,11 @@ Open: see the known issues.
     the reset cases is exact for `clk_eth_rx` only. For the other domains it
     reaches their ports some cycles later, and their own crossing ports are
     exercised by the imaging traffic around the release.
-11. Readout's share of the output buffer is not built. STATUS bit 6 (SDRAM
-    ready) is tied to 0 until the SDRAM store drives it.
-12. The register-access ordering and repeat rules were not model-checked
-    before their RTL was written. They are covered by the receive unit
-    testbench and the top-level register cases only.
+11. Readout's share of the output buffer is not built.
+12. The register-access ordering and repeat rules were model-checked only
+    after their RTL was written (`runs/model/`). The model remembers only the
+    last request, as the RTL does, so a retry is executed again when another
+    session's request was executed in between.
 13. The conditioning filter and the beam schedule have no interlock against a
     period that starts early. They rely on the 564-cycle frame pacing, which
     every simulation checks at the beam core (commits at least 1,128 cycles
