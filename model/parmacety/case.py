@@ -22,6 +22,11 @@ EVENT_FIELDS = {
 }
 DOMAINS = ("proc", "eth", "link")
 
+# Lane skew up to half a frame less one bit, and a data lag at the pins of
+# less than one bit
+SKEW_LIMIT = 575
+BIT_PS = 6782
+
 
 class CaseError(Exception):
     pass
@@ -37,7 +42,8 @@ def load(path):
         case = json.load(handle)
     _require(isinstance(case, dict), "%s: not a JSON object" % path)
     known = {"description", "variants", "run_frames", "drain_us", "clocks_ppm",
-             "lane_skew_bits", "sync_frames", "echo", "events", "allow_ambiguous", "host"}
+             "lane_skew_bits", "lane_offset_ps", "sync_frames", "echo", "events", "allow_ambiguous",
+             "host"}
     unknown = set(case) - known
     _require(not unknown, "%s: unknown keys %s" % (path, sorted(unknown)))
     for key in ("description", "variants", "run_frames", "drain_us", "echo"):
@@ -55,7 +61,11 @@ def load(path):
                  "clock %s drift above %d ppm" % (name, PPM_LIMITS[name]))
 
     skew = case.setdefault("lane_skew_bits", [0] * 5)
-    _require(len(skew) == 5 and all(0 <= int(s) <= 64 for s in skew), "lane_skew_bits: five values 0..64")
+    _require(len(skew) == 5 and all(0 <= int(s) <= SKEW_LIMIT for s in skew),
+             "lane_skew_bits: five values 0..%d" % SKEW_LIMIT)
+    offset = case.setdefault("lane_offset_ps", [0] * 5)
+    _require(len(offset) == 5 and all(0 <= int(o) < BIT_PS for o in offset),
+             "lane_offset_ps: five values 0..%d" % (BIT_PS - 1))
 
     syncs = case.setdefault("sync_frames", [])
     _require(all(int(a) < int(b) for a, b in zip(syncs, syncs[1:])), "sync_frames must rise")

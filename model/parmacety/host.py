@@ -308,10 +308,12 @@ def reply_payload(request, outcomes, observed=None):
                                     len(request["ops"]), 0))
     for position, ((operation, address, _), outcome) in enumerate(zip(request["ops"], outcomes)):
         data = outcome.data
-        if data is None:
+        mask = outcome.mask
+        if data is None or mask != 0xFFFFFFFF:
             offset = REQUEST_HEADER + OPERATION_BYTES * position + 4
-            data = struct.unpack(">I", observed[offset:offset + 4])[0] \
+            seen = struct.unpack(">I", observed[offset:offset + 4])[0] \
                 if observed is not None and len(observed) >= offset + 4 else 0
+            data = seen if data is None else (seen & ~mask & 0xFFFFFFFF) | data
         payload += struct.pack(">BBHI", operation, outcome.status, address, data)
     return bytes(payload)
 

@@ -37,7 +37,9 @@ SHELL = {
     0x0012: ("LANE_DELAY_2", "rw", 0, 0x7F),
     0x0013: ("LANE_DELAY_3", "rw", 0, 0x7F),
     0x0014: ("LANE_DELAY_4", "rw", 0, 0x7F),
-    0x0015: ("LINK_PHASE", "rw", 0, 0xFF),
+    0x0015: ("LINK_PHASE", "rw", 0, 0x3F),
+    0x0016: ("RX_DELAY", "rw", 68, 0x7F),
+    0x0017: ("LINK_TRAINING", "rw", 0, 0x1),
     0x0020: ("SOURCE_MAC_HIGH", "rw", 0x00000200, 0xFFFF),
     0x0021: ("SOURCE_MAC_LOW", "rw", 0x00000001, 0xFFFFFFFF),
     0x0022: ("SOURCE_IP", "rw", 0xC0A80A02, 0xFFFFFFFF),
@@ -48,6 +50,10 @@ SHELL = {
     0x0027: ("REGISTER_PORT", "rw", 30001, 0xFFFF),
 }
 ADDRESSES = {name: address for address, (name, _, _, _) in SHELL.items()}
+
+# Registers that read back the written field beside link state, which is
+# not predicted
+STATUS_BESIDE = {address: SHELL[address][3] for address in range(0x0010, 0x0018)}
 
 # Registers whose value the checker follows in time
 NETWORK = ("SOURCE_MAC_HIGH", "SOURCE_MAC_LOW", "SOURCE_IP", "HOST_MAC_HIGH", "HOST_MAC_LOW",
@@ -133,13 +139,14 @@ class BankState:
 class Outcome:
     """Reply status and data of one operation; data None is not predicted."""
 
-    def __init__(self, status, data, effect=None):
+    def __init__(self, status, data, effect=None, mask=0xFFFFFFFF):
         self.status = status
         self.data = data
         self.effect = effect
+        self.mask = mask
 
     def matches(self, status, data):
-        return status == self.status and (self.data is None or data == self.data)
+        return status == self.status and (self.data is None or data & self.mask == self.data)
 
 
 # ---------------------------------------------------------------- register file
@@ -179,7 +186,8 @@ class RegisterFile:
                 if name == "LAYOUT":
                     return Outcome(DONE, layout(self.beams))
                 if access == "rw":
-                    return Outcome(DONE, self.values[address])
+                    return Outcome(DONE, self.values[address],
+                                   mask=STATUS_BESIDE.get(address, 0xFFFFFFFF))
                 return Outcome(DONE, reset)
             if access == "ro":
                 return Outcome(REJECTED, echo)

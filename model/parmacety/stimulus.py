@@ -42,6 +42,7 @@ def plan_text(case, beams):
     for name in case_file.CLOCKS:
         lines.append("ppm %s %g" % (name, case["clocks_ppm"][name]))
     lines.append("lane_skew_bits %s" % " ".join(str(int(s)) for s in case["lane_skew_bits"]))
+    lines.append("lane_offset_ps %s" % " ".join(str(int(o)) for o in case["lane_offset_ps"]))
     lines.append("echo_frames %d" % int(case["echo"]["frames"]))
     for frame in case["sync_frames"]:
         lines.append("sync %d" % int(frame))

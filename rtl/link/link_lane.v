@@ -8,6 +8,7 @@ module link_lane #(
     input  wire        clk,
     input  wire        rst,
     input  wire [1:0]  bits,
+    input  wire        restart,
 
     output reg         frame_start,
     output reg         pair_valid,
@@ -17,7 +18,9 @@ module link_lane #(
     output reg  [15:0] header,
     output wire        locked,
     output reg         sync_missing,
-    output reg         crc_error
+    output reg         crc_error,
+    output reg         check_good,
+    output reg         check_bad
 );
 
     localparam [15:0] SYNC_WORD      = 16'hF628;
@@ -83,6 +86,8 @@ module link_lane #(
         post         <= 1'b0;
         sync_missing <= 1'b0;
         crc_error    <= 1'b0;
+        check_good   <= 1'b0;
+        check_bad    <= 1'b0;
 
         position <= (position == FRAME_CYCLES - 1'b1) ? 10'd0 : position + 1'b1;
         if (position == 10'd0)
@@ -107,11 +112,13 @@ module link_lane #(
                     if (match) begin
                         crc         <= 16'hFFFF;
                         frame_start <= 1'b1;
+                        check_good  <= 1'b1;
                         if (state == FIRST)
                             state <= SECOND;
                     end else begin
                         state        <= HUNT;
                         sync_missing <= state == LOCKED;
+                        check_bad    <= state != FIRST;
                         skip_valid   <= state != LOCKED;
                         skip_phase   <= phase;
                     end
@@ -119,6 +126,7 @@ module link_lane #(
 
                 if (position == CRC_END) begin
                     if (crc_next == 16'h0000) begin
+                        check_good <= 1'b1;
                         if (state != FIRST) begin
                             state <= LOCKED;
                             post  <= 1'b1;
@@ -126,12 +134,26 @@ module link_lane #(
                     end else begin
                         state      <= HUNT;
                         crc_error  <= state == LOCKED;
+                        check_bad  <= state != FIRST;
                         skip_valid <= state != LOCKED;
                         skip_phase <= phase;
                     end
                 end
             end
         endcase
+
+        // Training has moved the sampling point, so the lane hunts afresh and
+        // its old alignment raises no event.
+        if (restart) begin
+            state        <= HUNT;
+            skip_valid   <= 1'b0;
+            frame_start  <= 1'b0;
+            post         <= 1'b0;
+            sync_missing <= 1'b0;
+            crc_error    <= 1'b0;
+            check_good   <= 1'b0;
+            check_bad    <= 1'b0;
+        end
 
         if (rst) begin
             state        <= HUNT;
@@ -141,6 +163,8 @@ module link_lane #(
             post         <= 1'b0;
             sync_missing <= 1'b0;
             crc_error    <= 1'b0;
+            check_good   <= 1'b0;
+            check_bad    <= 1'b0;
         end
     end
 

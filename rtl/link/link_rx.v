@@ -18,7 +18,23 @@ module link_rx (
     output reg  [5:0]  loss_cause,
     output reg  [6:0]  fe_status,
     input  wire        link_pll_locked,
-    output wire        link_clock_present
+    output wire        link_clock_present,
+
+    // delay and phase registers, clk_proc
+    input  wire        control_write,
+    input  wire [2:0]  control_address,
+    input  wire [6:0]  control_wdata,
+    output wire [31:0] control_rdata,
+    output wire        rx_delay_move,
+    output wire        rx_delay_direction,
+
+    // lane delay cells and link PLL phase, clk_link
+    output wire        delay_load_n,
+    output wire [4:0]  delay_move,
+    output wire [4:0]  delay_direction,
+    output wire        phase_load,
+    output wire        phase_step,
+    output wire        phase_direction
 );
 
     localparam [6:0] QUIET_LIMIT = 7'd74;
@@ -43,6 +59,10 @@ module link_rx (
     wire [4:0]   lane_locked;
     wire [4:0]   lane_sync_missing;
     wire [4:0]   lane_crc_error;
+    wire [4:0]   lane_good;
+    wire [4:0]   lane_bad;
+    wire         lane_restart;
+    wire         training;
 
     generate
         for (lane = 0; lane < 5; lane = lane + 1) begin : g_lane
@@ -50,6 +70,7 @@ module link_rx (
                 .clk          (clk_link),
                 .rst          (rst_link),
                 .bits         (lane_bits[2*lane +: 2]),
+                .restart      (lane_restart),
                 .frame_start  (lane_frame_start[lane]),
                 .pair_valid   (lane_pair_valid[lane]),
                 .pair_index   (lane_pair_index[5*lane +: 5]),
@@ -58,10 +79,55 @@ module link_rx (
                 .header       (lane_header[16*lane +: 16]),
                 .locked       (lane_locked[lane]),
                 .sync_missing (lane_sync_missing[lane]),
-                .crc_error    (lane_crc_error[lane])
+                .crc_error    (lane_crc_error[lane]),
+                .check_good   (lane_good[lane]),
+                .check_bad    (lane_bad[lane])
             );
         end
     endgenerate
+
+    // -------------------------------------------------------------------------
+    // Training
+    // -------------------------------------------------------------------------
+
+    wire [42:0]  settings_proc;
+    wire [42:0]  settings;
+    wire         settings_valid;
+    wire         settings_in_reset;
+    wire [34:0]  trained_taps;
+    wire [5:0]   trained_phase;
+    wire [79:0]  eye_map;
+    wire         trained;
+    wire [7:0]   trainings;
+
+    link_training u_training (
+        .clk               (clk_link),
+        .rst               (rst_link),
+        .lane_locked       (lane_locked),
+        .lane_good         (lane_good),
+        .lane_bad          (lane_bad),
+        .training          (training),
+        .lane_restart      (lane_restart),
+        .settings_valid    (settings_valid),
+        .settings_in_reset (settings_in_reset),
+        .settings          (settings),
+        .delay_load_n      (delay_load_n),
+        .delay_move        (delay_move),
+        .delay_direction   (delay_direction),
+        .phase_load        (phase_load),
+        .phase_step        (phase_step),
+        .phase_direction   (phase_direction),
+        .taps              (trained_taps),
+        .phase             (trained_phase),
+        .eye_map           (eye_map),
+        .trained           (trained),
+        .trainings         (trainings)
+    );
+
+    // Frames and errors of a lane under training stay inside the lane
+    wire [4:0] lane_post_open    = lane_post & {5{!training}};
+    wire [4:0] lane_sync_open    = lane_sync_missing & {5{!training}};
+    wire [4:0] lane_crc_open     = lane_crc_error & {5{!training}};
 
     // -------------------------------------------------------------------------
     // Frame assembly and link FIFO
@@ -81,10 +147,10 @@ module link_rx (
         .lane_pair_valid   (lane_pair_valid),
         .lane_pair_index   (lane_pair_index),
         .lane_pair_data    (lane_pair_data),
-        .lane_post         (lane_post),
+        .lane_post         (lane_post_open),
         .lane_header       (lane_header),
-        .lane_sync_missing (lane_sync_missing),
-        .lane_crc_error    (lane_crc_error),
+        .lane_sync_missing (lane_sync_open),
+        .lane_crc_error    (lane_crc_open),
         .fifo_valid        (fifo_wr_valid),
         .fifo_data         (fifo_wr_data),
         .fifo_free         (fifo_wr_free),
@@ -127,7 +193,7 @@ module link_rx (
     // Link loss events
     // -------------------------------------------------------------------------
 
-    wire [3:0] link_events = {overflow, counter_gap, |lane_crc_error, |lane_sync_missing};
+    wire [3:0] link_events = {overflow, counter_gap, |lane_crc_open, |lane_sync_open};
     reg  [3:0] events_pending;
     wire       events_ready;
     wire       events_seen;
@@ -157,13 +223,58 @@ module link_rx (
     );
 
     // -------------------------------------------------------------------------
+    // Delay and phase settings
+    // -------------------------------------------------------------------------
+
+    // Both values are repeated without pause, so each side sees the other's
+    // registers within a few cycles and again after any reset.
+    wire        state_valid;
+    wire [130:0] state_proc;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        settings_ready;
+    wire        settings_src_in_reset;
+    wire        state_ready;
+    wire        state_src_in_reset;
+    wire        state_dst_in_reset;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    handshake #(.WIDTH(43)) u_settings (
+        .src_clk      (clk_proc),
+        .src_rst      (rst_proc),
+        .src_valid    (1'b1),
+        .src_ready    (settings_ready),
+        .src_data     (settings_proc),
+        .src_in_reset (settings_src_in_reset),
+        .dst_clk      (clk_link),
+        .dst_rst      (rst_link),
+        .dst_valid    (settings_valid),
+        .dst_data     (settings),
+        .dst_in_reset (settings_in_reset)
+    );
+
+    handshake #(.WIDTH(131)) u_state (
+        .src_clk      (clk_link),
+        .src_rst      (rst_link),
+        .src_valid    (1'b1),
+        .src_ready    (state_ready),
+        .src_data     ({training, trainings, trained, eye_map, trained_phase, trained_taps}),
+        .src_in_reset (state_src_in_reset),
+        .dst_clk      (clk_proc),
+        .dst_rst      (rst_proc),
+        .dst_valid    (state_valid),
+        .dst_data     (state_proc),
+        .dst_in_reset (state_dst_in_reset)
+    );
+
+    // -------------------------------------------------------------------------
     // Lane lock
     // -------------------------------------------------------------------------
 
     reg all_locked;
 
     always @(posedge clk_link) begin
-        all_locked <= &lane_locked && !rst_link;
+        all_locked <= &lane_locked && !training && !rst_link;
     end
 
     // -------------------------------------------------------------------------
@@ -184,6 +295,24 @@ module link_rx (
     // =========================================================================
     // clk_proc domain
     // =========================================================================
+
+    // -------------------------------------------------------------------------
+    // Registers
+    // -------------------------------------------------------------------------
+
+    link_control u_control (
+        .clk                (clk_proc),
+        .rst                (rst_proc),
+        .write              (control_write),
+        .address            (control_address),
+        .wdata              (control_wdata),
+        .rdata              (control_rdata),
+        .settings           (settings_proc),
+        .state_valid        (state_valid),
+        .state              (state_proc),
+        .rx_delay_move      (rx_delay_move),
+        .rx_delay_direction (rx_delay_direction)
+    );
 
     // -------------------------------------------------------------------------
     // Clock presence, PLL lock and lane lock

@@ -7,6 +7,9 @@ module clock_reset (
     input  wire osc_25m,
     input  wire fe_clk,
     input  wire link_clock_present,
+    input  wire link_phase_load,
+    input  wire link_phase_step,
+    input  wire link_phase_direction,
 
     output wire clk_proc,
     output wire clk_ref,
@@ -146,8 +149,11 @@ module clock_reset (
     // -------------------------------------------------------------------------
     // Link PLL, upper left
     // -------------------------------------------------------------------------
-    // Feedback is taken from the clk_link global net, so the capture clock at
-    // the input cells is aligned with the forwarded clock at the pin.
+    // CLKOP only closes the feedback loop, because a phase step on the
+    // feedback output would be undone by the loop. clk_link is the CLKOS copy
+    // at the same phase, and eye training steps it by 1/64 of its period.
+
+    wire link_feedback;
 
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
     (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
@@ -155,7 +161,7 @@ module clock_reset (
         .PLLRST_ENA      ("DISABLED"),
         .INTFB_WAKE      ("DISABLED"),
         .STDBY_ENABLE    ("DISABLED"),
-        .DPHASE_SOURCE   ("DISABLED"),
+        .DPHASE_SOURCE   ("ENABLED"),
         .OUTDIVIDER_MUXA ("DIVA"),
         .OUTDIVIDER_MUXB ("DIVB"),
         .OUTDIVIDER_MUXC ("DIVC"),
@@ -166,15 +172,19 @@ module clock_reset (
         .CLKOP_ENABLE    ("ENABLED"),
         .CLKOP_DIV       (8),
         .CLKOP_CPHASE    (3),
-        .CLKOP_FPHASE    (0)
+        .CLKOP_FPHASE    (0),
+        .CLKOS_ENABLE    ("ENABLED"),
+        .CLKOS_DIV       (8),
+        .CLKOS_CPHASE    (3),
+        .CLKOS_FPHASE    (0)
     ) u_link_pll (
         .CLKI         (fe_clk),
-        .CLKFB        (clk_link),
+        .CLKFB        (link_feedback),
         .PHASESEL1    (1'b0),
         .PHASESEL0    (1'b0),
-        .PHASEDIR     (1'b0),
-        .PHASESTEP    (1'b0),
-        .PHASELOADREG (1'b0),
+        .PHASEDIR     (link_phase_direction),
+        .PHASESTEP    (link_phase_step),
+        .PHASELOADREG (link_phase_load),
         .STDBY        (1'b0),
         .PLLWAKESYNC  (1'b0),
         .RST          (1'b0),
@@ -182,8 +192,8 @@ module clock_reset (
         .ENCLKOS      (1'b0),
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
-        .CLKOP        (clk_link),
-        .CLKOS        (),
+        .CLKOP        (link_feedback),
+        .CLKOS        (clk_link),
         .CLKOS2       (),
         .CLKOS3       (),
         .LOCK         (link_pll_locked),

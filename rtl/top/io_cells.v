@@ -7,6 +7,9 @@ module io_cells (
     input  wire        clk_link,
     input  wire [4:0]  fe_data,
     output wire [9:0]  lane_bits,
+    input  wire        lane_delay_load_n,
+    input  wire [4:0]  lane_delay_move,
+    input  wire [4:0]  lane_delay_direction,
 
     input  wire        clk_ref,
     output wire        fe_ref,
@@ -26,6 +29,8 @@ module io_cells (
     input  wire        rgmii_rxc,
     input  wire [3:0]  rgmii_rxd,
     input  wire        rgmii_rx_ctl,
+    input  wire        rx_delay_move,
+    input  wire        rx_delay_direction,
     output wire [4:0]  rx_rise,
     output wire [4:0]  rx_fall,
 
@@ -34,14 +39,18 @@ module io_cells (
     output wire        sdram_clk
 );
 
+    // Taps at configuration and at LOADN
+    localparam integer LANE_DELAY_LOAD = 64;
+    localparam integer RX_DELAY_LOAD   = 68;
+
     genvar lane;
     genvar bit_index;
 
     // -------------------------------------------------------------------------
     // Link lanes
     // -------------------------------------------------------------------------
-    // Taps are fixed at zero until delay training is built. Q0 holds the bit
-    // of the rising edge, which is the older of the pair.
+    // The link receiver trains the taps. Q0 holds the bit of the rising edge,
+    // which is the older of the pair.
 
     generate
         for (lane = 0; lane < 5; lane = lane + 1) begin : g_lane
@@ -49,12 +58,12 @@ module io_cells (
 
             DELAYF #(
                 .DEL_MODE  ("USER_DEFINED"),
-                .DEL_VALUE (0)
+                .DEL_VALUE (LANE_DELAY_LOAD)
             ) u_delay (
                 .A         (fe_data[lane]),
-                .LOADN     (1'b1),
-                .MOVE      (1'b0),
-                .DIRECTION (1'b0),
+                .LOADN     (lane_delay_load_n),
+                .MOVE      (lane_delay_move[lane]),
+                .DIRECTION (lane_delay_direction[lane]),
                 .Z         (delayed),
                 .CFLAG     ()
             );
@@ -118,9 +127,9 @@ module io_cells (
     // -------------------------------------------------------------------------
     // RGMII receive
     // -------------------------------------------------------------------------
-    // The PHY delays RXC (RGMII-RXID). The data delays are fixed at zero taps
-    // and are kept so that the receive budget can move the sampling point
-    // against the RXC insertion delay without a change of pins or cells.
+    // The PHY delays RXC (RGMII-RXID), and the clock network delays it again
+    // inside the device. The data delays start in the middle of the window
+    // of the receive budget and move with RX_DELAY.
 
     wire [4:0] rx_pins = {rgmii_rx_ctl, rgmii_rxd};
 
@@ -130,12 +139,12 @@ module io_cells (
 
             DELAYF #(
                 .DEL_MODE  ("USER_DEFINED"),
-                .DEL_VALUE (0)
+                .DEL_VALUE (RX_DELAY_LOAD)
             ) u_delay (
                 .A         (rx_pins[bit_index]),
                 .LOADN     (1'b1),
-                .MOVE      (1'b0),
-                .DIRECTION (1'b0),
+                .MOVE      (rx_delay_move),
+                .DIRECTION (rx_delay_direction),
                 .Z         (delayed),
                 .CFLAG     ()
             );

@@ -32,6 +32,12 @@ module register_file (
     input  wire        trim_ack,
     input  wire [31:0] trim_rdata,
 
+    // link delay window 0x0010-0x0017
+    output wire        link_write,
+    output wire [2:0]  link_addr,
+    output wire [6:0]  link_wdata,
+    input  wire [31:0] link_rdata,
+
     // configuration
     output wire        imaging_enable,
     output wire        internal_trigger,
@@ -106,7 +112,7 @@ module register_file (
 
     wire in_trim = bus_addr[15:9] == 7'b0000010;
 
-    wire in_lane_delay = bus_addr >= 16'h0010 && bus_addr <= 16'h0014;
+    wire in_link = bus_addr[15:3] == 13'h0002;
 
     reg local_known;
     reg local_writable;
@@ -124,8 +130,8 @@ module register_file (
             ADDR_BEAM_PORTS, ADDR_REGISTER_PORT:
                 local_writable = 1'b1;
             default: begin
-                local_known    = in_lane_delay;
-                local_writable = in_lane_delay;
+                local_known    = in_link;
+                local_writable = in_link;
             end
         endcase
     end
@@ -156,8 +162,6 @@ module register_file (
     reg [1:0]  control;
     reg [7:0]  loss_sticky;
     reg [31:0] loss_count;
-    reg [34:0] lane_delay;
-    reg [7:0]  link_phase;
     reg [15:0] source_mac_high;
     reg [31:0] source_mac_low;
     reg [15:0] host_mac_high;
@@ -174,12 +178,15 @@ module register_file (
 
     wire local_write = bus_write && !bus_addr[15] && !in_trim && local_writable;
 
+    assign link_write = local_write && in_link;
+    assign link_addr  = bus_addr[2:0];
+    assign link_wdata = bus_wdata[6:0];
+
     always @(posedge clk) begin
         if (rst) begin
             control         <= 2'b01;
             ping_period     <= 32'd12800;
             range_samples   <= 16'd4096;
-            link_phase      <= 8'd0;
             source_mac_high <= 16'h0200;
             source_mac_low  <= 32'h00000001;
             source_ip       <= 32'hC0A80A02;
@@ -188,13 +195,11 @@ module register_file (
             host_ip         <= 32'hC0A80A01;
             beam_ports      <= 32'h75307530;
             register_port   <= 16'd30001;
-            lane_delay      <= 35'd0;
         end else if (local_write) begin
             case (bus_addr)
                 ADDR_CONTROL:         control         <= bus_wdata[1:0];
                 ADDR_PING_PERIOD:     ping_period     <= bus_wdata;
                 ADDR_RANGE_SAMPLES:   range_samples   <= bus_wdata[15:0];
-                ADDR_LINK_PHASE:      link_phase      <= bus_wdata[7:0];
                 ADDR_SOURCE_MAC_HIGH: source_mac_high <= bus_wdata[15:0];
                 ADDR_SOURCE_MAC_LOW:  source_mac_low  <= bus_wdata;
                 ADDR_SOURCE_IP:       source_ip       <= bus_wdata;
@@ -203,11 +208,6 @@ module register_file (
                 ADDR_HOST_IP:         host_ip         <= bus_wdata;
                 ADDR_BEAM_PORTS:      beam_ports      <= bus_wdata;
                 ADDR_REGISTER_PORT:   register_port   <= bus_wdata[15:0];
-                16'h0010:             lane_delay[6:0]   <= bus_wdata[6:0];
-                16'h0011:             lane_delay[13:7]  <= bus_wdata[6:0];
-                16'h0012:             lane_delay[20:14] <= bus_wdata[6:0];
-                16'h0013:             lane_delay[27:21] <= bus_wdata[6:0];
-                16'h0014:             lane_delay[34:28] <= bus_wdata[6:0];
                 default:              ;
             endcase
         end
@@ -263,7 +263,7 @@ module register_file (
             ADDR_PACKETS_SENT:    local_rdata = packets_sent;
             ADDR_PACKETS_DROPPED: local_rdata = packets_dropped;
             ADDR_PING_COUNT:      local_rdata = ping_count;
-            ADDR_LINK_PHASE:      local_rdata = {24'd0, link_phase};
+            ADDR_LINK_PHASE:      local_rdata = link_rdata;
             ADDR_SOURCE_MAC_HIGH: local_rdata = {16'd0, source_mac_high};
             ADDR_SOURCE_MAC_LOW:  local_rdata = source_mac_low;
             ADDR_SOURCE_IP:       local_rdata = source_ip;
@@ -272,12 +272,7 @@ module register_file (
             ADDR_HOST_IP:         local_rdata = host_ip;
             ADDR_BEAM_PORTS:      local_rdata = beam_ports;
             ADDR_REGISTER_PORT:   local_rdata = {16'd0, register_port};
-            16'h0010:             local_rdata = {25'd0, lane_delay[6:0]};
-            16'h0011:             local_rdata = {25'd0, lane_delay[13:7]};
-            16'h0012:             local_rdata = {25'd0, lane_delay[20:14]};
-            16'h0013:             local_rdata = {25'd0, lane_delay[27:21]};
-            16'h0014:             local_rdata = {25'd0, lane_delay[34:28]};
-            default:              local_rdata = 32'd0;
+            default:              local_rdata = in_link ? link_rdata : 32'd0;
         endcase
     end
 

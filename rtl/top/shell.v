@@ -83,6 +83,9 @@ module shell (
     wire rst_link;
     wire rst_eth_tx;
     wire link_clock_present;
+    wire link_phase_load;
+    wire link_phase_step;
+    wire link_phase_direction;
 
     // SDRAM controller not built
     /* verilator lint_off UNUSEDSIGNAL */
@@ -95,6 +98,9 @@ module shell (
         .osc_25m            (osc_25m),
         .fe_clk             (fe_clk_p),
         .link_clock_present (link_clock_present),
+        .link_phase_load      (link_phase_load),
+        .link_phase_step      (link_phase_step),
+        .link_phase_direction (link_phase_direction),
         .clk_proc           (clk_proc),
         .clk_ref            (clk_ref),
         .clk_link           (clk_link),
@@ -121,11 +127,19 @@ module shell (
     wire [3:0] txd_fall;
     wire       tx_ctl_rise;
     wire       tx_ctl_fall;
+    wire       lane_delay_load_n;
+    wire [4:0] lane_delay_move;
+    wire [4:0] lane_delay_direction;
+    wire       rx_delay_move;
+    wire       rx_delay_direction;
 
     io_cells u_io_cells (
         .clk_link      (clk_link),
         .fe_data       (fe_data_p),
         .lane_bits     (lane_bits),
+        .lane_delay_load_n    (lane_delay_load_n),
+        .lane_delay_move      (lane_delay_move),
+        .lane_delay_direction (lane_delay_direction),
         .clk_ref       (clk_ref),
         .fe_ref        (fe_ref_p),
         .clk_eth_tx    (clk_eth_tx),
@@ -140,6 +154,8 @@ module shell (
         .rgmii_rxc     (rgmii_rxc),
         .rgmii_rxd     (rgmii_rxd),
         .rgmii_rx_ctl  (rgmii_rx_ctl),
+        .rx_delay_move      (rx_delay_move),
+        .rx_delay_direction (rx_delay_direction),
         .rx_rise       (rx_rise),
         .rx_fall       (rx_fall),
         .clk_sdram_pin (clk_sdram_pin),
@@ -166,6 +182,11 @@ module shell (
     wire [6:0]  fe_status;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    wire        link_control_write;
+    wire [2:0]  link_control_addr;
+    wire [6:0]  link_control_wdata;
+    wire [31:0] link_control_rdata;
+
     link_rx u_link_rx (
         .clk_link           (clk_link),
         .rst_link           (rst_link),
@@ -181,7 +202,19 @@ module shell (
         .loss_cause         (link_loss_cause),
         .fe_status          (fe_status),
         .link_pll_locked    (link_pll_locked),
-        .link_clock_present (link_clock_present)
+        .link_clock_present (link_clock_present),
+        .control_write      (link_control_write),
+        .control_address    (link_control_addr),
+        .control_wdata      (link_control_wdata),
+        .control_rdata      (link_control_rdata),
+        .rx_delay_move      (rx_delay_move),
+        .rx_delay_direction (rx_delay_direction),
+        .delay_load_n       (lane_delay_load_n),
+        .delay_move         (lane_delay_move),
+        .delay_direction    (lane_delay_direction),
+        .phase_load         (link_phase_load),
+        .phase_step         (link_phase_step),
+        .phase_direction    (link_phase_direction)
     );
 
     // -------------------------------------------------------------------------
@@ -466,6 +499,10 @@ module shell (
         .trim_wdata         (trim_wdata),
         .trim_ack           (trim_ack),
         .trim_rdata         (trim_rdata),
+        .link_write         (link_control_write),
+        .link_addr          (link_control_addr),
+        .link_wdata         (link_control_wdata),
+        .link_rdata         (link_control_rdata),
         .imaging_enable     (imaging_enable),
         .internal_trigger   (internal_trigger),
         .ping_period        (ping_period),

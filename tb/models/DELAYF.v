@@ -15,12 +15,20 @@ module DELAYF #(
     output CFLAG
 );
 
-    // The delay itself is not modelled. The link model centres every bit on
-    // the clock edges, and 127 taps of about 25 ps stay inside half a bit.
+    // The delay is applied by the Verilator harness, which reads the taps
+    // and moves each pin change at the capture cell. Other simulators see no
+    // delay.
     assign Z = A;
 
     // Tap counter
-    reg [6:0] taps;
+    reg [6:0] taps /*verilator public_flat_rd*/;
+
+`ifdef VERILATOR
+    import "DPI-C" context function void tb_delay_attach();
+
+    initial
+        tb_delay_attach();
+`endif
 
     initial
         taps = DEL_VALUE[6:0];

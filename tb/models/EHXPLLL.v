@@ -105,6 +105,7 @@ module EHXPLLL #(
     import "DPI-C" function void tb_pll_reset(input int handle, input bit value);
     import "DPI-C" function void tb_pll_phase_step(input int handle, input int select,
                                                    input bit direction);
+    import "DPI-C" function void tb_pll_phase_load(input int handle, input int select);
 
     integer handle;
 
@@ -127,9 +128,16 @@ module EHXPLLL #(
     always @(posedge RST or negedge RST)
         tb_pll_reset(handle, RST);
 
-    // Dynamic phase step, applied at the falling edge of PHASESTEP
+    // Dynamic phase step and reload, applied at the falling edges of
+    // PHASESTEP and PHASELOADREG. The pins are ignored unless
+    // DPHASE_SOURCE enables them.
     always @(negedge PHASESTEP)
-        tb_pll_phase_step(handle, {30'd0, PHASESEL1, PHASESEL0}, PHASEDIR);
+        if (DPHASE_SOURCE == "ENABLED")
+            tb_pll_phase_step(handle, {30'd0, PHASESEL1, PHASESEL0}, PHASEDIR);
+
+    always @(negedge PHASELOADREG)
+        if (DPHASE_SOURCE == "ENABLED")
+            tb_pll_phase_load(handle, {30'd0, PHASESEL1, PHASESEL0});
 
     assign CLKOP    = clock_drive[0];
     assign CLKOS    = clock_drive[1];

@@ -47,10 +47,14 @@ uint16_t crc16_ccitt_false(const uint16_t* words, int count) {
 
 // Quarter q of the forwarded clock lies at origin + q * T/4. Even quarters
 // are clock edges (rising when q is a multiple of 4) and odd quarters move
-// the data to bit (q + 1) / 2, so every bit is centred on its edge.
+// the data to bit (q + 1) / 2, so every bit is centred on its edge. A lane
+// offset moves its data later at the pins, and the taps of its delay cell
+// later again at the capture cell.
 FrontEnd::FrontEnd(const Plan& plan, Vparmacety_top* top, Timer* timer, PllBank* plls,
-                   ReferenceClock* reference)
-    : plan_(plan), top_(top), timer_(timer), plls_(plls), reference_(reference) {
+                   ReferenceClock* reference, Scheduler* scheduler)
+    : plan_(plan), top_(top), timer_(timer), plls_(plls), reference_(reference),
+      lanes_(&top->fe_data_p, &top->fe_data_n, 0x1F, 0x5EED1u) {
+    scheduler->add(&lanes_);
     double period = period_fs(kLinkHz, plan.ppm_link);
     quarter_ = period / 4.0;
     origin_ = 7.3e6;
@@ -91,8 +95,15 @@ void FrontEnd::fire(Time now) {
         if (!stopped)
             for (int lane = 0; lane < kLanes; ++lane)
                 data |= static_cast<uint8_t>(lane_bit(lane, bit) << lane);
-        top_->fe_data_p = data;
-        top_->fe_data_n = static_cast<uint8_t>(~data & 0x1F);
+        for (int lane = 0; lane < kLanes; ++lane) {
+            uint8_t mask = static_cast<uint8_t>(1u << lane);
+            if (((data ^ lane_levels_) & mask) == 0)
+                continue;
+            double at = quarter_time(quarter) + plan_.lane_offset_ps[lane] * 1000.0 +
+                        g_delays->lane_taps(lane) * kTapFs;
+            lanes_.change(std::llround(at), now, mask, data);
+        }
+        lane_levels_ = data;
     } else if (!stopped) {
         // Clock
         bool rising = (quarter & 3) == 0;

@@ -7,6 +7,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <functional>
+#include <map>
 #include <memory>
 #include <string>
 #include <vector>
@@ -75,6 +76,7 @@ struct Plan {
     double                 ppm_link    = 0.0;
     double                 ppm_phy_rx  = 0.0;
     int                    lane_skew[5] = {0, 0, 0, 0, 0};
+    int                    lane_offset_ps[5] = {0, 0, 0, 0, 0};
     int                    echo_frames = -1;
     std::vector<int64_t>   sync_frames;
     std::vector<PlanEvent> events;
@@ -146,6 +148,59 @@ class Timer : public Source {
 };
 
 // ---------------------------------------------------------------------------
+// Input timing at the capture cells
+// ---------------------------------------------------------------------------
+
+// Assumed figures: one DELAYF tap, and the setup and hold window of an
+// IDDRX1F cell (timing budgets, front-end link and RGMII receive)
+constexpr double kTapFs = 25000.0;
+constexpr Time kCaptureSetup = 500000;
+constexpr Time kCaptureHold = 500000;
+
+// Bits of one input port as the capture cells see them. Each change is
+// preceded by a random level from hold before to setup after the change, so
+// a clock edge in that window samples either level.
+class PinLine : public Source {
+  public:
+    PinLine(uint8_t* pin, uint8_t* complement, uint8_t width_mask, uint32_t seed);
+    void change(Time at, Time now, uint8_t mask, uint8_t value);
+    void set(Time at, uint8_t mask, uint8_t value);
+    void fire(Time now) override;
+
+  private:
+    struct Level {
+        uint8_t mask;
+        uint8_t value;
+    };
+    uint32_t random_bit();
+    uint8_t*                 pin_;
+    uint8_t*                 complement_;
+    uint8_t                  width_mask_;
+    uint32_t                 state_;
+    std::multimap<Time, Level> levels_;
+};
+
+// Tap counts of the DELAYF models, found by instance name: a cell in a
+// scope named after a lane carries that lane, one named rx a receive pin
+class DelayCells {
+  public:
+    void attach(const char* scope, const uint8_t* taps);
+    int lane_taps(int lane) const { return lanes_[lane] ? *lanes_[lane] & 0x7F : 0; }
+    int rx_taps(int index) const {
+        return force_rx_taps >= 0 ? force_rx_taps : rx_[index] ? *rx_[index] & 0x7F : 0;
+    }
+    int force_rx_taps = -1;
+    void report() const;
+
+  private:
+    const uint8_t* lanes_[5] = {};
+    const uint8_t* rx_[5] = {};
+    int            attached_ = 0;
+};
+
+extern DelayCells* g_delays;
+
+// ---------------------------------------------------------------------------
 // PLL models
 // ---------------------------------------------------------------------------
 
@@ -154,6 +209,7 @@ class PllOutput : public Source {
     void fire(Time now) override;
     void start(double from);
     void park();
+    void regrid(Time now);
     struct Pll* pll = nullptr;
     int         index = 0;
     double      period = 0.0;
@@ -175,6 +231,8 @@ struct Pll {
     int         enables = 0;
     int         divider[4] = {8, 8, 8, 8};
     int         phase_eighths[4] = {0, 0, 0, 0};
+    double      configured_origin[4] = {0.0, 0.0, 0.0, 0.0};
+    int         steps[4] = {0, 0, 0, 0};
     int         reference = -1;
     double      vco_period = 0.0;
     bool        in_reset = false;
@@ -193,6 +251,7 @@ class PllBank : public Source {
     void reference_edge(int handle, bool reset, Time now);
     void reset(int handle, bool value, Time now);
     void phase_step(int handle, int select, bool direction, Time now);
+    void phase_load(int handle, int select, Time now);
     void reference_stopped(int reference, Time now);
     void reference_resumed(int reference, Time now);
     void unlock(int reference, Time now, double us);
@@ -223,7 +282,7 @@ extern PllBank* g_plls;
 class FrontEnd : public Source {
   public:
     FrontEnd(const Plan& plan, Vparmacety_top* top, Timer* timer, PllBank* plls,
-             ReferenceClock* reference);
+             ReferenceClock* reference, Scheduler* scheduler);
     bool open_log(const std::string& path);
     void close_log();
     void fire(Time now) override;
@@ -274,6 +333,8 @@ class FrontEnd : public Source {
     int64_t          markers_sent_ = 0;
     int64_t          triggers_seen_ = 0;
     int64_t          triggers_ignored_ = 0;
+    uint8_t          lane_levels_ = 0;
+    PinLine          lanes_;
     FILE*            log_ = nullptr;
 };
 
@@ -333,10 +394,13 @@ uint32_t crc32_ethernet(const uint8_t* data, size_t length);
 // ---------------------------------------------------------------------------
 
 // Drives RXC, RXD and RX_CTL as a PHY in RGMII-RXID mode: RXC is delayed so
-// that every data change falls midway between two RXC edges.
+// that every data change falls midway between two RXC edges at the pins. The
+// capture cells see RXC later still, by the insertion delay of the clock
+// network, and the data after the taps of their delay cells.
 class PhyReceive : public Source {
   public:
-    PhyReceive(const Plan& plan, Vparmacety_top* top, const FrontEnd* front_end, Time answer_timeout);
+    PhyReceive(const Plan& plan, Vparmacety_top* top, const FrontEnd* front_end, Time answer_timeout,
+               Scheduler* scheduler, double clock_lag_ns);
     bool open_log(const std::string& path);
     void close_log(bool complete);
     void fire(Time now) override;
@@ -370,5 +434,10 @@ class PhyReceive : public Source {
     std::vector<bool>    timeout_reported_;
     int64_t              answers_ = 0;
     int64_t              timeouts_ = 0;
+    Time                 clock_lag_ = 0;
+    uint8_t              rx_levels_ = 0;
+    PinLine              rxd_;
+    PinLine              rx_ctl_;
+    PinLine              rxc_;
     FILE*                log_ = nullptr;
 };

@@ -260,6 +260,8 @@ struct Options {
     std::string vcd;
     double      vcd_from_us = 0.0;
     double      vcd_to_us = 1e9;
+    double      rx_clock_lag_ns = 1.7;
+    int         rx_taps = -1;
 };
 
 [[noreturn]] void usage(const char* message) {
@@ -267,7 +269,8 @@ struct Options {
     fprintf(stderr,
             "usage: Vparmacety_top --dir DIR [--seed N] [--x-reference FILE] [--x-window-us US]\n"
             "       [--timeout-s S] [--answer-timeout-us US] [--stop-us US] [--pll-lock-us US] [--settle-us US] [--vcd FILE"
-            " --vcd-from-us US --vcd-to-us US]\n");
+            " --vcd-from-us US --vcd-to-us US]\n"
+            "       [--rx-clock-lag-ns NS] [--rx-taps N]\n");
     std::exit(2);
 }
 
@@ -312,6 +315,10 @@ Options parse(int argc, char** argv) {
             options.vcd_from_us = number(key, value);
         else if (key == "--vcd-to-us")
             options.vcd_to_us = number(key, value);
+        else if (key == "--rx-clock-lag-ns")
+            options.rx_clock_lag_ns = number(key, value);
+        else if (key == "--rx-taps")
+            options.rx_taps = static_cast<int>(number(key, value));
         else
             usage(("unknown option " + key).c_str());
     }
@@ -319,6 +326,10 @@ Options parse(int argc, char** argv) {
         usage("--dir is required");
     if (options.seed <= 0)
         usage("--seed must be positive");
+    if (options.rx_clock_lag_ns < 0.0 || options.rx_clock_lag_ns > 4.0)
+        usage("--rx-clock-lag-ns must be 0 to 4");
+    if (options.rx_taps < -1 || options.rx_taps > 127)
+        usage("--rx-taps must be 0 to 127");
     return options;
 }
 
@@ -364,6 +375,9 @@ int main(int argc, char** argv) {
 #endif
 
     // Reference clocks and models
+    DelayCells delays;
+    delays.force_rx_taps = options.rx_taps;
+    g_delays = &delays;
     Scheduler scheduler;
     ReferenceClock references[kReferences];
     PllBank plls;
@@ -380,9 +394,10 @@ int main(int argc, char** argv) {
     osc25.reference = &references[kReferenceOsc25];
 
     Timer timer;
-    FrontEnd front_end(plan, top.get(), &timer, &plls, &references[kReferenceLink]);
+    FrontEnd front_end(plan, top.get(), &timer, &plls, &references[kReferenceLink], &scheduler);
     Phy phy;
-    PhyReceive phy_rx(plan, top.get(), &front_end, time_from_us(options.answer_timeout_us));
+    PhyReceive phy_rx(plan, top.get(), &front_end, time_from_us(options.answer_timeout_us),
+                      &scheduler, options.rx_clock_lag_ns);
     phy.listener = [&phy_rx](Time when, const uint8_t* frame, size_t length, uint32_t flags) {
         phy_rx.transmitted(when, frame, length, flags);
     };
@@ -525,6 +540,7 @@ int main(int argc, char** argv) {
     phy_rx.close_log(!compare && !timed_out && options.stop_us < 0.0);
     recorder.finish(now);
     plls.report();
+    delays.report();
 
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start)
                       .count();

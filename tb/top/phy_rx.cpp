@@ -29,12 +29,21 @@ void put_u32(uint8_t* out, uint32_t value) {
 
 }  // namespace
 
-// Quarter q of RXC lies at origin + q * T/4. Even quarters are RXC edges
-// (rising when q is a multiple of 4) and odd quarters move the data, so data
-// are stable for 2 ns either side of every edge.
+// Quarter q of RXC lies at origin + q * T/4 at the pins. Even quarters are
+// RXC edges (rising when q is a multiple of 4) and odd quarters move the
+// data, so data are stable for 2 ns either side of every edge at the pins.
+// The capture cells see RXC clock_lag later and each data pin after the taps
+// of its delay cell.
 PhyReceive::PhyReceive(const Plan& plan, Vparmacety_top* top, const FrontEnd* front_end,
-                       Time answer_timeout)
-    : plan_(plan), top_(top), front_end_(front_end), answer_timeout_(answer_timeout) {
+                       Time answer_timeout, Scheduler* scheduler, double clock_lag_ns)
+    : plan_(plan), top_(top), front_end_(front_end), answer_timeout_(answer_timeout),
+      clock_lag_(std::llround(clock_lag_ns * 1e6)),
+      rxd_(&top->rgmii_rxd, nullptr, 0x0F, 0x2A7Eu),
+      rx_ctl_(&top->rgmii_rx_ctl, nullptr, 0x01, 0x3C11u),
+      rxc_(&top->rgmii_rxc, nullptr, 0x01, 1u) {
+    scheduler->add(&rxd_);
+    scheduler->add(&rx_ctl_);
+    scheduler->add(&rxc_);
     quarter_ = period_fs(kRxHz, plan.ppm_phy_rx) / 4.0;
     origin_ = 0.7e6;
     idle_bytes_ = kMinimumGap;
@@ -65,23 +74,36 @@ void PhyReceive::close_log(bool complete) {
 // ---------------------------------------------------------------------------
 
 void PhyReceive::fire(Time now) {
+    uint8_t levels = rx_levels_;
     switch (quarter_index_ & 3) {
     case 0:
-        top_->rgmii_rxc = 1;
+        rxc_.set(now + clock_lag_, 1, 1);
         break;
     case 1:
-        top_->rgmii_rxd = enable_ ? static_cast<uint8_t>(byte_ >> 4) : kInbandStatus;
-        top_->rgmii_rx_ctl = enable_;
+        levels = static_cast<uint8_t>((enable_ ? byte_ >> 4 : kInbandStatus) | enable_ << 4);
         break;
     case 2:
-        top_->rgmii_rxc = 0;
+        rxc_.set(now + clock_lag_, 1, 0);
         break;
     default:
         next_byte(now);
-        top_->rgmii_rxd = enable_ ? static_cast<uint8_t>(byte_ & 0x0F) : kInbandStatus;
-        top_->rgmii_rx_ctl = enable_;
+        levels = static_cast<uint8_t>((enable_ ? byte_ & 0x0F : kInbandStatus) | enable_ << 4);
         break;
     }
+
+    // Data pins through their delay cells, RX_CTL behind cell 4
+    for (int index = 0; index < 5; ++index) {
+        uint8_t mask = static_cast<uint8_t>(1u << index);
+        if (((levels ^ rx_levels_) & mask) == 0)
+            continue;
+        Time at = now + std::llround(g_delays->rx_taps(index) * kTapFs);
+        if (index < 4)
+            rxd_.change(at, now, mask, levels & 0x0F);
+        else
+            rx_ctl_.change(at, now, 1, levels >> 4);
+    }
+    rx_levels_ = levels;
+
     ++quarter_index_;
     next = std::llround(quarter_time(quarter_index_));
 }

@@ -69,6 +69,10 @@ bool Plan::load(const std::string& directory, std::string& error) {
             for (int lane = 0; lane < 5 && ok; ++lane)
                 ok = static_cast<bool>(words >> lane_skew[lane]);
             have_skew = true;
+        } else if (key == "lane_offset_ps") {
+            for (int lane = 0; lane < 5 && ok; ++lane)
+                ok = static_cast<bool>(words >> lane_offset_ps[lane]) && lane_offset_ps[lane] >= 0 &&
+                     lane_offset_ps[lane] < 6782;
         } else if (key == "echo_frames") {
             ok = static_cast<bool>(words >> echo_frames);
         } else if (key == "sync") {
@@ -130,9 +134,10 @@ bool Plan::load(const std::string& directory, std::string& error) {
         return fail(error, line, "echo_frames missing");
     if (!have_skew)
         return fail(error, line, "lane_skew_bits missing");
+    // Half a frame less one bit, the most that alignment by counter accepts
     for (int lane = 0; lane < 5; ++lane)
-        if (lane_skew[lane] < 0 || lane_skew[lane] > 64)
-            return fail(error, line, "lane skew outside 0..64 bits");
+        if (lane_skew[lane] < 0 || lane_skew[lane] > 575)
+            return fail(error, line, "lane skew outside 0..575 bits");
 
     // Echo samples
     std::string echo_path = directory + "/echo.bin";

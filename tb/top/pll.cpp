@@ -57,6 +57,20 @@ void PllOutput::park() {
     }
 }
 
+// After the grid moves, the next edge is the first one after now that keeps
+// the output toggling, so a long step stretches one level and never turns
+// time back.
+void PllOutput::regrid(Time now) {
+    if (parked)
+        return;
+    double half = period / 2.0;
+    int64_t edge = static_cast<int64_t>(std::ceil((static_cast<double>(now) + 1.0 - origin) / half));
+    if ((edge & 1) != (half_cycles & 1))
+        ++edge;
+    half_cycles = edge;
+    next = std::llround(origin + static_cast<double>(half_cycles) * half);
+}
+
 void PllOutput::fire(Time) {
     uint8_t mask = static_cast<uint8_t>(1u << index);
     bool rising = (half_cycles & 1) == 0;
@@ -155,6 +169,7 @@ void PllBank::reference_edge(int handle, bool reset, Time now) {
         output.period = pll.vco_period * pll.divider[i];
         output.origin = reference.last_rise +
                         (pll.phase_eighths[i] - feedback_phase) * pll.vco_period / 8.0;
+        pll.configured_origin[i] = output.origin;
     }
     if (reference.running && !pll.in_reset)
         start(pll, now);
@@ -188,18 +203,34 @@ void PllBank::reset(int handle, bool value, Time now) {
 }
 
 // Select 0..2 are CLKOS..CLKOS3 and 3 is CLKOP. One step is an eighth of a
-// VCO period, and a direction of 1 advances the output.
+// VCO period, and a direction of 1 advances the output. The loop would undo
+// a step of the feedback output, so that is an error.
 void PllBank::phase_step(int handle, int select, bool direction, Time now) {
     Pll& pll = *plls_.at(static_cast<size_t>(handle));
+    int index = select == 3 ? 0 : select + 1;
+    if (index == pll.feedback) {
+        tb_error(now, "%s: phase step on the feedback output %s", pll.scope.c_str(),
+                 kOutputNames[index]);
+        return;
+    }
     if (pll.reference < 0)
         return;
-    PllOutput& output = pll.outputs[select == 3 ? 0 : select + 1];
+    PllOutput& output = pll.outputs[index];
     output.origin += (direction ? -1.0 : 1.0) * pll.vco_period / 8.0;
-    if (!output.parked) {
-        output.next = std::llround(output.origin + output.half_cycles * output.period / 2.0);
-        if (output.next <= now)
-            output.next = now + 1;
-    }
+    pll.steps[index] += direction ? -1 : 1;
+    output.regrid(now);
+}
+
+// PHASELOADREG returns the selected output to its configured phase
+void PllBank::phase_load(int handle, int select, Time now) {
+    Pll& pll = *plls_.at(static_cast<size_t>(handle));
+    int index = select == 3 ? 0 : select + 1;
+    if (pll.reference < 0 || index == pll.feedback)
+        return;
+    PllOutput& output = pll.outputs[index];
+    output.origin = pll.configured_origin[index];
+    pll.steps[index] = 0;
+    output.regrid(now);
 }
 
 void PllBank::reference_stopped(int reference, Time) {
@@ -278,6 +309,10 @@ void PllBank::report() const {
             snprintf(text, sizeof text, " %s %.4f MHz %.1f deg", kOutputNames[i],
                      1e9 / output.period, degrees);
             line += text;
+            if (pll->steps[i] == 0)
+                continue;
+            snprintf(text, sizeof text, " (%+d steps)", pll->steps[i]);
+            line += text;
         }
         tb_note("pll %s: %s, VCO %.3f MHz,%s", pll->scope.c_str(),
                 references_[pll->reference].name, 1e9 / pll->vco_period, line.c_str());
@@ -314,4 +349,8 @@ extern "C" void tb_pll_reset(int handle, svBit value) {
 
 extern "C" void tb_pll_phase_step(int handle, int select, svBit direction) {
     g_plls->phase_step(handle, select & 3, direction != 0, g_plls->current);
+}
+
+extern "C" void tb_pll_phase_load(int handle, int select) {
+    g_plls->phase_load(handle, select & 3, g_plls->current);
 }

@@ -165,11 +165,24 @@ module selftest_top #(
     wire [3:0] rx_rise, rx_fall;
     wire       ctl_rise, ctl_fall;
 
+    // The receive pins pass delay cells at the taps of the design, which the
+    // PHY model reads to place each data change at the capture cells
+    wire [4:0] rx_delayed;
+
+    generate
+        for (lane = 0; lane < 5; lane = lane + 1) begin : rx_delays
+            DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(68)) delay (
+                .A(lane < 4 ? rgmii_rxd[lane] : rgmii_rx_ctl), .LOADN(1'b1), .MOVE(1'b0),
+                .DIRECTION(1'b0), .Z(rx_delayed[lane]), .CFLAG()
+            );
+        end
+    endgenerate
+
     IDDRX1F rxd_in [3:0] (
-        .D(rgmii_rxd), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_rise), .Q1(rx_fall)
+        .D(rx_delayed[3:0]), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_rise), .Q1(rx_fall)
     );
     IDDRX1F rx_ctl_in (
-        .D(rgmii_rx_ctl), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall)
+        .D(rx_delayed[4]), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall)
     );
 
     reg [7:0] rx_buffer [0:1599];

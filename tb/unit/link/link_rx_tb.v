@@ -15,8 +15,21 @@ module link_rx_tb;
     parameter SKEW3      = 200;
     parameter SKEW4      = 287;
     parameter RUN_FRAMES = 100;
+    parameter EYE        = 0;
+    parameter OFFSET0    = 3100;
+    parameter OFFSET1    = 3300;
+    parameter OFFSET2    = 3600;
+    parameter OFFSET3    = 3000;
+    parameter OFFSET4    = 3450;
 
     localparam FRAME_BITS = 1152;
+
+    // Eye model, in ps: bit, DELAYF tap, PLL phase step and the window
+    // either side of a data edge in which a sample is random
+    localparam integer BIT_PS    = 6782;
+    localparam integer TAP_PS    = 25;
+    localparam integer STEP_PS   = 212;
+    localparam integer WINDOW_PS = 500;
 
     // -------------------------------------------------------------------------
     // Clocks and resets
@@ -65,6 +78,15 @@ module link_rx_tb;
     wire        loss_event;
     wire [5:0]  loss_cause;
     wire [6:0]  fe_status;
+    wire        delay_load_n;
+    wire [4:0]  delay_move;
+    wire [4:0]  delay_direction;
+    wire        phase_load;
+    wire        phase_step;
+    wire        phase_direction;
+    wire [31:0] control_rdata;
+    wire        rx_delay_move;
+    wire        rx_delay_direction;
 
     link_rx dut (
         .clk_link           (clk_link),
@@ -81,8 +103,75 @@ module link_rx_tb;
         .loss_cause         (loss_cause),
         .fe_status          (fe_status),
         .link_pll_locked    (link_pll_locked),
-        .link_clock_present (link_clock_present)
+        .link_clock_present (link_clock_present),
+        .control_write      (1'b0),
+        .control_address    (3'd0),
+        .control_wdata      (7'd0),
+        .control_rdata      (control_rdata),
+        .rx_delay_move      (rx_delay_move),
+        .rx_delay_direction (rx_delay_direction),
+        .delay_load_n       (delay_load_n),
+        .delay_move         (delay_move),
+        .delay_direction    (delay_direction),
+        .phase_load         (phase_load),
+        .phase_step         (phase_step),
+        .phase_direction    (phase_direction)
     );
+
+    // -------------------------------------------------------------------------
+    // Delay cells and PLL phase
+    // -------------------------------------------------------------------------
+
+    integer taps [0:4];
+    integer phase = 0;
+    integer offset [0:4];
+    integer cell_index;
+
+    initial begin
+        offset[0] = OFFSET0;
+        offset[1] = OFFSET1;
+        offset[2] = OFFSET2;
+        offset[3] = OFFSET3;
+        offset[4] = OFFSET4;
+        for (cell_index = 0; cell_index < 5; cell_index = cell_index + 1)
+            taps[cell_index] = 64;
+    end
+
+    genvar delay_lane;
+    generate
+        for (delay_lane = 0; delay_lane < 5; delay_lane = delay_lane + 1) begin : g_delay
+            always @(negedge delay_load_n or posedge delay_move[delay_lane]) begin
+                if (!delay_load_n)
+                    taps[delay_lane] = 64;
+                else if (!delay_direction[delay_lane] && taps[delay_lane] != 127)
+                    taps[delay_lane] = taps[delay_lane] + 1;
+                else if (delay_direction[delay_lane] && taps[delay_lane] != 0)
+                    taps[delay_lane] = taps[delay_lane] - 1;
+            end
+        end
+    endgenerate
+
+    always @(negedge phase_step)
+        phase = phase_direction ? phase - 1 : phase + 1;
+
+    always @(negedge phase_load)
+        phase = 0;
+
+    // Sampling point after the last data edge, 3,391 ps for a centred lane
+    function integer sample_point;
+        input integer lane;
+        begin
+            sample_point = BIT_PS / 2 - offset[lane] + phase * STEP_PS - taps[lane] * TAP_PS;
+        end
+    endfunction
+
+    function integer floor_div;
+        input integer value;
+        input integer divisor;
+        begin
+            floor_div = value >= 0 ? value / divisor : -((-value + divisor - 1) / divisor);
+        end
+    endfunction
 
     // -------------------------------------------------------------------------
     // Front-end model
@@ -207,10 +296,26 @@ module link_rx_tb;
             word_cache_key[lane] = -1;
     end
 
+    integer slip;
+    integer eye_position;
+
+    // With the eye model a sample moves to the next bit once the sampling
+    // point passes a data edge, and is random within the window of an edge.
     always @(posedge clk_link) begin
         for (lane = 0; lane < 5; lane = lane + 1) begin
-            lane_bits[2*lane+1] <= stream_bit(lane, bit_time - skew[lane]);
-            lane_bits[2*lane]   <= stream_bit(lane, bit_time + 1 - skew[lane]);
+            slip   = 0;
+            eye_position = BIT_PS / 2;
+            if (EYE) begin
+                slip   = floor_div(sample_point(lane), BIT_PS);
+                eye_position = sample_point(lane) - slip * BIT_PS;
+            end
+            if (eye_position < WINDOW_PS || eye_position > BIT_PS - WINDOW_PS) begin
+                lane_bits[2*lane+1] <= $random(seed);
+                lane_bits[2*lane]   <= $random(seed);
+            end else begin
+                lane_bits[2*lane+1] <= stream_bit(lane, bit_time + slip - skew[lane]);
+                lane_bits[2*lane]   <= stream_bit(lane, bit_time + 1 + slip - skew[lane]);
+            end
         end
         bit_time <= bit_time + 2;
     end
@@ -221,7 +326,7 @@ module link_rx_tb;
     // Scoreboard
     // -------------------------------------------------------------------------
 
-    // A gap or a loss flag is legal only within ten frame times of a
+    // A gap or a loss flag is legal only eye_position ten frame times of a
     // disturbance. The first header after every read-side FIFO hold must carry
     // the loss flag, and no frame written before a write-side hold may be read
     // after the read side has held.
@@ -257,6 +362,10 @@ module link_rx_tb;
             disturbance_time = $time;
         end
     endtask
+
+    // The end of eye training is a disturbance, because the lanes hunt again
+    always @(negedge dut.training)
+        disturb;
 
     integer written_time [0:255];
     integer wr_hold_start = 0;
@@ -441,10 +550,19 @@ module link_rx_tb;
         disturb;
         @(posedge clk_proc) rst_proc <= 1'b0;
         @(posedge clk_link) tb_link_reset <= 1'b0;
-        wait_frames(6);
-        if (!link_locked) begin
+        wait_frames(24);
+        if (!link_locked || !dut.u_training.trained) begin
             errors = errors + 1;
-            $display("ERROR: no lock after start-up");
+            $display("ERROR: no lock after start-up and training");
+        end
+        for (lane = 0; lane < 5; lane = lane + 1) begin
+            eye_position = sample_point(lane) - floor_div(sample_point(lane), BIT_PS) * BIT_PS;
+            $display("        lane %0d: %0d taps, phase %0d, sampling %0d ps after the data edge",
+                     lane, taps[lane], phase, eye_position);
+            if (EYE && (eye_position < BIT_PS / 2 - 600 || eye_position > BIT_PS / 2 + 600)) begin
+                errors = errors + 1;
+                $display("ERROR: lane %0d not centred in its eye", lane);
+            end
         end
         expect_running("start-up");
 

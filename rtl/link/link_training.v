@@ -1,0 +1,420 @@
+// =============================================================================
+// link_training.v : lane eye training, delay taps and PLL phase
+// =============================================================================
+
+module link_training (
+    input  wire        clk,
+    input  wire        rst,
+
+    // lanes
+    input  wire [4:0]  lane_locked,
+    input  wire [4:0]  lane_good,
+    input  wire [4:0]  lane_bad,
+    output reg         training,
+    output reg         lane_restart,
+
+    // settings from clk_proc
+    input  wire        settings_valid,
+    input  wire        settings_in_reset,
+    input  wire [42:0] settings,
+
+    // delay cells and link PLL
+    output reg         delay_load_n,
+    output reg  [4:0]  delay_move,
+    output reg  [4:0]  delay_direction,
+    output reg         phase_load,
+    output reg         phase_step,
+    output reg         phase_direction,
+
+    // state for clk_proc
+    output reg  [34:0] taps,
+    output reg  [5:0]  phase,
+    output reg  [79:0] eye_map,
+    output reg         trained,
+    output reg  [7:0]  trainings
+);
+
+    localparam [6:0]  DELAY_LOAD     = 7'd64;
+    localparam [10:0] MEASURE_GUARD  = 11'd24;
+    localparam [10:0] MEASURE_LIMIT  = 11'd1152;
+    localparam [13:0] UNLOCKED_LIMIT = 14'd9216;
+    localparam [3:0]  LAST_POINT     = 4'd15;
+
+    localparam [2:0] FOLLOW  = 3'd0;
+    localparam [2:0] LOAD    = 3'd1;
+    localparam [2:0] SETTLE  = 3'd2;
+    localparam [2:0] MEASURE = 3'd3;
+    localparam [2:0] SEARCH  = 3'd4;
+    localparam [2:0] CHOOSE  = 3'd5;
+    localparam [2:0] APPLY   = 3'd6;
+    localparam [2:0] RELEASE = 3'd7;
+
+    integer lane;
+
+    // Configuration state. The PLL keeps its phase and the delay cells their
+    // taps through a link reset, so the counters that mirror them are never
+    // reset. Every training reloads both before it uses them.
+    initial begin
+        taps      = {5{DELAY_LOAD}};
+        phase     = 6'd0;
+        eye_map   = 80'd0;
+        trained   = 1'b0;
+        trainings = 8'd0;
+    end
+
+    // -------------------------------------------------------------------------
+    // Settings
+    // -------------------------------------------------------------------------
+
+    reg        settings_seen;
+    reg        override;
+    reg        retrain_toggle;
+    reg [34:0] override_taps;
+    reg [5:0]  override_phase;
+    reg        retrain;
+    reg [2:0]  state;
+
+    wire start = settings_seen && !override && !trained;
+
+    always @(posedge clk) begin
+        retrain <= 1'b0;
+        if (settings_valid) begin
+            settings_seen  <= 1'b1;
+            override       <= settings[42];
+            retrain_toggle <= settings[41];
+            override_phase <= settings[40:35];
+            override_taps  <= settings[34:0];
+            retrain        <= settings_seen && settings[41] != retrain_toggle;
+        end
+
+        if (rst || settings_in_reset) begin
+            settings_seen <= 1'b0;
+            retrain       <= 1'b0;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Tap and phase stepping
+    // -------------------------------------------------------------------------
+
+    // One step every four cycles. DIRECTION and PHASEDIR settle a cycle
+    // before the MOVE and PHASESTEP edges, and every pulse lasts two cycles.
+    reg [1:0]  slot;
+    reg        load_request;
+    reg        loading;
+    reg [34:0] taps_target;
+    reg [5:0]  phase_target;
+    reg [4:0]  move_pending;
+    reg        step_pending;
+
+    initial begin
+        taps_target  = {5{DELAY_LOAD}};
+        phase_target = 6'd0;
+    end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0] phase_distance = phase_target - phase;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire stepper_idle = !load_request && !loading && taps == taps_target &&
+                        phase == phase_target && delay_move == 5'd0 && !phase_step;
+
+    always @(posedge clk) begin
+        slot <= slot + 2'd1;
+
+        case (slot)
+            2'd0: begin
+                if (load_request) begin
+                    loading      <= 1'b1;
+                    delay_load_n <= 1'b0;
+                    phase_load   <= 1'b1;
+                    taps         <= {5{DELAY_LOAD}};
+                    phase        <= 6'd0;
+                    move_pending <= 5'd0;
+                    step_pending <= 1'b0;
+                end else begin
+                    for (lane = 0; lane < 5; lane = lane + 1) begin
+                        move_pending[lane]    <= taps[7*lane +: 7] != taps_target[7*lane +: 7];
+                        delay_direction[lane] <= taps_target[7*lane +: 7] < taps[7*lane +: 7];
+                    end
+                    step_pending    <= phase != phase_target;
+                    phase_direction <= phase_distance[5];
+                end
+            end
+
+            2'd1: begin
+                delay_move <= move_pending;
+                phase_step <= step_pending;
+                for (lane = 0; lane < 5; lane = lane + 1)
+                    if (move_pending[lane])
+                        taps[7*lane +: 7] <= delay_direction[lane] ? taps[7*lane +: 7] - 7'd1
+                                                                   : taps[7*lane +: 7] + 7'd1;
+                if (step_pending)
+                    phase <= phase_direction ? phase - 6'd1 : phase + 6'd1;
+                move_pending <= 5'd0;
+                step_pending <= 1'b0;
+            end
+
+            2'd3: begin
+                delay_move   <= 5'd0;
+                phase_step   <= 1'b0;
+                delay_load_n <= 1'b1;
+                phase_load   <= 1'b0;
+                loading      <= 1'b0;
+            end
+
+            default: ;
+        endcase
+
+        if (state == FOLLOW && start)
+            load_request <= 1'b1;
+        else if (slot == 2'd0)
+            load_request <= 1'b0;
+
+        if (rst) begin
+            slot            <= 2'd0;
+            load_request    <= 1'b0;
+            loading         <= 1'b0;
+            move_pending    <= 5'd0;
+            step_pending    <= 1'b0;
+            delay_load_n    <= 1'b1;
+            delay_move      <= 5'd0;
+            delay_direction <= 5'd0;
+            phase_load      <= 1'b0;
+            phase_step      <= 1'b0;
+            phase_direction <= 1'b0;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Eye search
+    // -------------------------------------------------------------------------
+
+    // The longest run of good points is found twice round the circular map,
+    // so a run across point 15 and point 0 counts whole.
+    reg [4:0]  index;
+    reg [29:0] run;
+    reg [29:0] best;
+    reg [24:0] best_end;
+
+    wire [15:0] lane_map [0:4];
+
+    genvar map_lane;
+    generate
+        for (map_lane = 0; map_lane < 5; map_lane = map_lane + 1) begin : g_map
+            assign lane_map[map_lane] = eye_map[16*map_lane +: 16];
+        end
+    endgenerate
+
+    // Eye centres in phase steps from the load position, two steps a point
+    reg [24:0] centre;
+    reg [4:0]  usable;
+    reg        failed;
+
+    // -------------------------------------------------------------------------
+    // Sequencer
+    // -------------------------------------------------------------------------
+
+    reg [3:0]  point;
+    reg [10:0] timer;
+    reg [4:0]  verdict;
+    reg [13:0] unlocked_time;
+    reg [2:0]  step;
+    reg [2:0]  scan_lane;
+    reg        reference_found;
+    reg [4:0]  reference;
+    reg [4:0]  offset_low;
+    reg [4:0]  offset_high;
+    reg [5:0]  chosen;
+
+    wire [4:0] offset_lane = centre[5*scan_lane +: 5] - reference;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0] offset_sum  = {offset_low[4], offset_low} + {offset_high[4], offset_high};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [4:0] middle      = offset_sum[5:1];
+    wire [4:0] chosen_step = reference + middle;
+
+    // delay = 64 + 8.5 (middle - offset) taps, 8.5 taps being one phase step
+    function [6:0] lane_delay;
+        input [4:0] middle_offset;
+        input [4:0] lane_offset;
+        reg   [6:0] difference;
+        reg   [9:0] taps_wide;
+        begin
+            difference = {{2{middle_offset[4]}}, middle_offset} - {{2{lane_offset[4]}}, lane_offset};
+            taps_wide  = 10'd64 + {difference, 3'b000} + {{4{difference[6]}}, difference[6:1]};
+            if (taps_wide[9])
+                lane_delay = 7'd0;
+            else if (taps_wide[8:7] != 2'b00)
+                lane_delay = 7'd127;
+            else
+                lane_delay = taps_wide[6:0];
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        lane_restart <= 1'b0;
+
+        case (state)
+            FOLLOW: begin
+                training <= 1'b0;
+
+                if (settings_seen && override) begin
+                    taps_target  <= override_taps;
+                    phase_target <= override_phase;
+                    trained      <= 1'b0;
+                end else if (start) begin
+                    training     <= 1'b1;
+                    trainings    <= trainings + 8'd1;
+                    eye_map      <= 80'd0;
+                    taps_target  <= {5{DELAY_LOAD}};
+                    phase_target <= 6'd0;
+                    point        <= 4'd0;
+                    state        <= LOAD;
+                end
+
+                if (!override && trained && lane_locked != 5'h1F)
+                    unlocked_time <= unlocked_time + 14'd1;
+                else
+                    unlocked_time <= 14'd0;
+
+                if ((!override && unlocked_time == UNLOCKED_LIMIT) || retrain)
+                    trained <= 1'b0;
+            end
+
+            LOAD:
+                if (loading)
+                    state <= SETTLE;
+
+            SETTLE:
+                if (stepper_idle) begin
+                    timer   <= 11'd0;
+                    verdict <= 5'd0;
+                    state   <= MEASURE;
+                end
+
+            // A lane in the hunt gives no verdict on a false sync word, so
+            // a good point is never marked bad by a match in the samples.
+            MEASURE: begin
+                timer <= timer + 11'd1;
+                for (lane = 0; lane < 5; lane = lane + 1) begin
+                    if (timer >= MEASURE_GUARD && !verdict[lane] && (lane_good[lane] || lane_bad[lane])) begin
+                        verdict[lane]                   <= 1'b1;
+                        eye_map[16*lane + {28'd0, point}] <= lane_good[lane];
+                    end
+                end
+
+                if (verdict == 5'h1F || timer == MEASURE_LIMIT) begin
+                    if (point == LAST_POINT) begin
+                        index    <= 5'd0;
+                        run      <= 30'd0;
+                        best     <= 30'd0;
+                        best_end <= 25'd0;
+                        state    <= SEARCH;
+                    end else begin
+                        point        <= point + 4'd1;
+                        phase_target <= phase_target + 6'd2;
+                        state        <= SETTLE;
+                    end
+                end
+            end
+
+            SEARCH: begin
+                index <= index + 5'd1;
+                for (lane = 0; lane < 5; lane = lane + 1) begin
+                    if (lane_map[lane][index[3:0]]) begin
+                        if (run[6*lane +: 6] != 6'd32)
+                            run[6*lane +: 6] <= run[6*lane +: 6] + 6'd1;
+                        if (run[6*lane +: 6] + 6'd1 > best[6*lane +: 6]) begin
+                            best[6*lane +: 6]     <= run[6*lane +: 6] + 6'd1;
+                            best_end[5*lane +: 5] <= index;
+                        end
+                    end else begin
+                        run[6*lane +: 6] <= 6'd0;
+                    end
+                end
+
+                if (index == 5'd31) begin
+                    step      <= 3'd0;
+                    scan_lane <= 3'd0;
+                    state     <= CHOOSE;
+                end
+            end
+
+            CHOOSE: begin
+                case (step)
+                    3'd0: begin
+                        failed <= 1'b0;
+                        for (lane = 0; lane < 5; lane = lane + 1) begin
+                            centre[5*lane +: 5] <= {best_end[5*lane +: 4], 1'b0} -
+                                                   best[6*lane +: 5] + 5'd1;
+                            usable[lane]        <= best[6*lane +: 6] != 6'd0 && best[6*lane +: 6] < 6'd16;
+                            if (best[6*lane +: 6] == 6'd0)
+                                failed <= 1'b1;
+                        end
+                        reference_found <= 1'b0;
+                        reference       <= 5'd0;
+                        offset_low      <= 5'd0;
+                        offset_high     <= 5'd0;
+                        step            <= 3'd1;
+                    end
+
+                    // Lanes in turn, the first usable one is the reference
+                    3'd1: begin
+                        if (usable[scan_lane]) begin
+                            if (!reference_found) begin
+                                reference_found <= 1'b1;
+                                reference       <= centre[5*scan_lane +: 5];
+                            end else begin
+                                if ($signed(offset_lane) < $signed(offset_low))
+                                    offset_low <= offset_lane;
+                                if ($signed(offset_lane) > $signed(offset_high))
+                                    offset_high <= offset_lane;
+                            end
+                        end
+                        scan_lane <= scan_lane + 3'd1;
+                        if (scan_lane == 3'd4)
+                            step <= 3'd2;
+                    end
+
+                    // The scan ends 30 steps on, and a step of a whole bit
+                    // only swaps the edges, so the nearer copy is taken.
+                    default: begin
+                        chosen <= chosen_step < 5'd14 ? {1'b1, chosen_step} : {1'b0, chosen_step};
+                        for (lane = 0; lane < 5; lane = lane + 1)
+                            taps_target[7*lane +: 7] <= usable[lane] ?
+                                lane_delay(middle, centre[5*lane +: 5] - reference) : DELAY_LOAD;
+                        state <= APPLY;
+                    end
+                endcase
+            end
+
+            APPLY: begin
+                phase_target <= chosen;
+                if (phase_target == chosen && stepper_idle) begin
+                    lane_restart <= 1'b1;
+                    trained      <= !failed;
+                    state        <= RELEASE;
+                end
+            end
+
+            default: begin
+                training <= 1'b0;
+                state    <= FOLLOW;
+            end
+        endcase
+
+        if (state != FOLLOW && state != RELEASE && settings_seen && override) begin
+            lane_restart <= 1'b1;
+            state        <= RELEASE;
+        end
+
+        if (rst) begin
+            state         <= FOLLOW;
+            training      <= 1'b0;
+            lane_restart  <= 1'b0;
+            unlocked_time <= 14'd0;
+        end
+    end
+
+endmodule
