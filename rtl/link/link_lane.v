@@ -59,8 +59,11 @@ module link_lane #(
     reg [1:0]  state;
     reg [9:0]  position;
     reg [15:0] crc;
-    reg        skip_valid;
+    reg [1:0]  skip_count;
     reg        skip_phase;
+    reg [1:0]  older_count;
+    reg        older_phase;
+    reg [9:0]  older_position;
 
     wire [15:0] word      = phase ? shift[16:1] : shift[15:0];
     wire [1:0]  pair_bits = phase ? shift[2:1]  : shift[1:0];
@@ -69,7 +72,8 @@ module link_lane #(
 
     wire match_phase = !match_even;
     wire hunt_match  = (match_even || match_odd) &&
-                       !(skip_valid && position == 10'd0 && skip_phase == match_phase);
+                       !(skip_count != 2'd0 && position == 10'd0 && skip_phase == match_phase) &&
+                       !(older_count != 2'd0 && position == older_position && older_phase == match_phase);
 
     wire [15:0] crc_next = crc_bit(crc_bit(crc, pair_bits[1]), pair_bits[0]);
 
@@ -79,8 +83,9 @@ module link_lane #(
     // Alignment and lock
     // -------------------------------------------------------------------------
 
-    // A failed candidate is skipped once at its next occurrence, so a sample
-    // that repeats the sync word cannot hold the hunt away from the true sync.
+    // A failed candidate is skipped at its next three occurrences, so a
+    // sample that repeats the sync word cannot hold the hunt away from the
+    // true sync, and a true sync hit by an error is taken again soon.
     always @(posedge clk) begin
         frame_start  <= 1'b0;
         post         <= 1'b0;
@@ -90,20 +95,28 @@ module link_lane #(
         check_bad    <= 1'b0;
 
         position <= (position == FRAME_CYCLES - 1'b1) ? 10'd0 : position + 1'b1;
-        if (position == 10'd0)
-            skip_valid <= 1'b0;
+        if (position == 10'd0 && skip_count != 2'd0)
+            skip_count <= skip_count - 2'd1;
+        if (position == older_position && older_count != 2'd0)
+            older_count <= older_count - 2'd1;
 
         if (position != 10'd0 && position <= CRC_END)
             crc <= crc_next;
 
         case (state)
+            // The candidate skipped last moves to the older entry, counted
+            // from the new alignment, so a sample that repeats the sync word
+            // and a chance match in another are both passed over.
             HUNT: begin
                 if (hunt_match) begin
-                    state       <= FIRST;
-                    phase       <= match_phase;
-                    position    <= 10'd1;
-                    crc         <= 16'hFFFF;
-                    frame_start <= 1'b1;
+                    state          <= FIRST;
+                    phase          <= match_phase;
+                    position       <= 10'd1;
+                    crc            <= 16'hFFFF;
+                    frame_start    <= 1'b1;
+                    older_count    <= skip_count;
+                    older_phase    <= skip_phase;
+                    older_position <= FRAME_CYCLES - position;
                 end
             end
 
@@ -119,7 +132,7 @@ module link_lane #(
                         state        <= HUNT;
                         sync_missing <= state == LOCKED;
                         check_bad    <= state != FIRST;
-                        skip_valid   <= state != LOCKED;
+                        skip_count   <= state != LOCKED ? 2'd3 : 2'd0;
                         skip_phase   <= phase;
                     end
                 end
@@ -135,7 +148,7 @@ module link_lane #(
                         state      <= HUNT;
                         crc_error  <= state == LOCKED;
                         check_bad  <= state != FIRST;
-                        skip_valid <= state != LOCKED;
+                        skip_count <= state != LOCKED ? 2'd3 : 2'd0;
                         skip_phase <= phase;
                     end
                 end
@@ -146,7 +159,8 @@ module link_lane #(
         // its old alignment raises no event.
         if (restart) begin
             state        <= HUNT;
-            skip_valid   <= 1'b0;
+            skip_count   <= 2'd0;
+            older_count  <= 2'd0;
             frame_start  <= 1'b0;
             post         <= 1'b0;
             sync_missing <= 1'b0;
@@ -158,7 +172,8 @@ module link_lane #(
         if (rst) begin
             state        <= HUNT;
             position     <= 10'd0;
-            skip_valid   <= 1'b0;
+            skip_count   <= 2'd0;
+            older_count  <= 2'd0;
             frame_start  <= 1'b0;
             post         <= 1'b0;
             sync_missing <= 1'b0;
