@@ -49,8 +49,6 @@ module link_training (
     localparam [2:0] APPLY   = 3'd6;
     localparam [2:0] RELEASE = 3'd7;
 
-    integer lane;
-
     // Configuration state. The PLL keeps its phase and the delay cells their
     // taps through a link reset, so the counters that mirror them are never
     // reset. Every training reloads both before it uses them.
@@ -119,7 +117,9 @@ module link_training (
     wire stepper_idle = !load_request && !loading && taps == taps_target &&
                         phase == phase_target && delay_move == 5'd0 && !phase_step;
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : stepper
+        integer lane;
+
         slot <= slot + 2'd1;
 
         case (slot)
@@ -252,7 +252,9 @@ module link_training (
         end
     endfunction
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : sequencer
+        integer lane;
+
         lane_restart <= 1'b0;
 
         case (state)
