@@ -22,8 +22,8 @@ Both variants present the same ports, the same register map and the same
 packet formats. The variant is seen only in the LAYOUT register and in the
 records per sample and samples per packet of the beam packets.
 
-The SDRAM controller, readout and host write, MDIO and delay training are not
-built in this release (section 7). Their pins are held idle, and the rules for
+The SDRAM controller, readout and host write and MDIO are not built in this
+release (section 7). Their pins are held idle, and the rules for
 them below are binding on the design that will build them. The device starts
 with the reset values of section 5 and the weight, gain and zone-edge tables
 loaded at configuration, and every register is reachable through register
@@ -81,11 +81,13 @@ stopped by any reset.
 
 Each lane carries the lane frame of the specification, section 3.1. Each lane
 transfers two bits per ``fe_clk`` cycle, one at each edge, and the bit at the
-rising edge is the earlier. The sync word may begin at either edge. The link PLL
-uses zero-delay feedback from the ``clk_link`` network, so the capture cells
-sample at the edges of ``fe_clk`` as seen at the pins, and the data must be
-valid around both edges there. The input delays are fixed at zero in this
-release.
+rising edge is the earlier. The sync word may begin at either edge. Eye
+training (specification, section 3.2) places the capture edges in the middle
+of each lane's eye with the link PLL phase and the lane delay taps, so the data
+may have any phase against ``fe_clk`` at the pins. Each lane must hold a valid
+bit for at least 1.0 ns plus its jitter around the capture edge, and the eye
+centres of the five lanes, taken modulo one bit, must lie within 3.2 ns of each
+other. The lanes may be skewed by up to 575 bits.
 
 ``fe_ref`` is ``clk_ref`` driven out through an output DDR cell. The front end
 derives its sample clock and ``fe_clk`` from it.
@@ -106,6 +108,10 @@ Every transmitted frame starts with seven bytes 0x55 and the start byte 0xD5,
 is padded to 60 bytes before its FCS, and is followed by at least 12 bytes of
 idle. A frame cut by a reset of its domain ends with one cycle of TX_EN and
 TX_ER both high, so the PHY sends an error symbol.
+
+RXD and RX_CTL pass delay cells set by RX_DELAY, 68 taps (1.70 ns) at reset,
+which move the data against the RXC delay of the PHY and of the clock network
+(Timing Budgets, section 5).
 
 The receive path takes a frame after any number of preamble bytes 0x55 and
 the start byte 0xD5. A frame is good when its FCS is correct, no cycle of it
@@ -411,8 +417,10 @@ Address        Name               Access  Reset          Fields
 0x000B         PACKETS_SENT       RO      0              frames fully sent
 0x000C         PACKETS_DROPPED    RO      0              packets dropped (section 3.4)
 0x000D         PING_COUNT         RO      0              pings started, empty pings included
-0x0010-0x0014  LANE_DELAY         RW      0              [6:0] input delay taps of lanes 0 to 4
-0x0015         LINK_PHASE         RW      0              [7:0] link PLL phase steps
+0x0010-0x0014  LANE_DELAY         RW      0              lanes 0 to 4, section 5.3
+0x0015         LINK_PHASE         RW      0              section 5.3
+0x0016         RX_DELAY           RW      68             section 5.3
+0x0017         LINK_TRAINING      RW      0              section 5.3
 0x0020         SOURCE_MAC_HIGH    RW      0x00000200     [15:0] MAC bytes 0 and 1, byte 0 in [15:8]
 0x0021         SOURCE_MAC_LOW     RW      0x00000001     [31:0] MAC bytes 2 to 5, byte 2 in [31:24]
 0x0022         SOURCE_IP          RW      0xC0A80A02     192.168.10.2
@@ -425,9 +433,7 @@ Address        Name               Access  Reset          Fields
 0x0400-0x05FF  TRIM               RW      see below      element ``e``: ``0x0400 + 2e`` real, ``+ 1`` imaginary
 =============  =================  ======  =============  ====================================================
 
-LANE_DELAY and LINK_PHASE are stored and read back, but in this release they
-reach neither the delay cells nor the link PLL. A write to a read-only shell
-register has no effect and answers status 1.
+A write to a read-only shell register has no effect and answers status 1.
 
 Each TRIM word holds one part of the complex trim of the specification,
 section 4.2, as an 18-bit two's complement value in bits [17:0]. A read
@@ -443,7 +449,8 @@ synchronizers.
 ===  =======================  ====================================================================
 Bit  Name                     Meaning
 ===  =======================  ====================================================================
-0    link locked              all five lanes locked, link PLL locked and link clock present
+0    link locked              all five lanes locked, no eye training running, link PLL locked
+                              and link clock present
 1    link PLL locked          lock output of the link PLL
 2    link clock present       an edge of ``clk_link`` seen within the last 1 us
 3    commit pending           a copy of BANK_CONTROL bit 1, see below
@@ -474,6 +481,34 @@ Bit  Loss event
 LOSS_COUNT counts loss event reports. Events that reach ping timing in the
 same cycle count once. The loss bit of a frame header (section 4.1) carries
 events already reported and is not counted again. The counters wrap at 2^32.
+
+The link delay registers hold a written field beside fields that read the
+state of the link, which are listed below. The state fields cross from
+``clk_link`` and are at most a few microseconds old. A phase is counted in
+steps of 1/64 of the ``clk_link`` period after the configured phase, and a
+delay in DELAYF taps.
+
+==============  =======  ======  =============================================================
+Register        Bits     Access  Meaning
+==============  =======  ======  =============================================================
+LANE_DELAY      [6:0]    RW      taps of the lane while LINK_TRAINING bit 0 is set
+LANE_DELAY      [14:8]   RO      taps in use
+LANE_DELAY      [31:16]  RO      eye map of the last training, bit ``k`` set when point ``k``
+                                 was good
+LINK_PHASE      [5:0]    RW      phase while LINK_TRAINING bit 0 is set
+LINK_PHASE      [13:8]   RO      phase in use
+RX_DELAY        [6:0]    RW      taps of the RGMII receive delay cells
+RX_DELAY        [14:8]   RO      receive taps in use
+LINK_TRAINING   [0]      RW      override: training off, lane taps and phase from the
+                                 registers
+LINK_TRAINING   [1]      W, RO   writing 1 starts a training, reads 1 while a training runs
+LINK_TRAINING   [2]      RO      the last training found a good point on every lane
+LINK_TRAINING   [15:8]   RO      trainings started since configuration, modulo 256
+==============  =======  ======  =============================================================
+
+Point ``k`` of an eye map lies 2k phase steps after the configured phase, with
+every lane at 64 taps (specification, section 3.2). The taps and the phase in
+use move one step every four cycles of their domain towards their new value.
 
 5.4 Core Window
 ---------------
@@ -583,6 +618,17 @@ CONTROL bit 0 cleared in a ping   the open packet closes short and no later outp
 RANGE_SAMPLES changed in a ping   applies from the next output formed
 PING_PERIOD changed               compared at every frame header, so a value below the current
                                   count triggers at the next header
+LINK_TRAINING bit 0 set during a  the training is abandoned, the lanes hunt again and the taps and
+training                          phase move to LANE_DELAY and LINK_PHASE
+LINK_TRAINING bit 0 cleared       a training starts within a few microseconds, and the link
+                                  delivers no frame until it ends
+LINK_TRAINING bit 1 written       ignored while a training runs, otherwise a training starts
+LANE_DELAY or LINK_PHASE written  the taps or the phase move one step every four cycles, and a
+with bit 0 set                    frame on the lanes may fail its checks and raise a loss event
+LANE_DELAY or LINK_PHASE written  stored only, and used when bit 0 is set
+with bit 0 clear
+RX_DELAY changed while a frame    the receive taps move one step every four cycles, and the frame
+arrives                           may fail its FCS and be counted as bad
 CONTROL bit 0 or 1 changed        the frame count of the internal period is held at 0 until both
                                   bits are set
 ================================  ==================================================================
@@ -713,6 +759,5 @@ Readout and host write             none
 Readout buffer share               beam and ping status packets, register replies and ARP and echo
                                    answers only
 MDIO                               ``phy_mdc`` low, ``phy_mdio`` not driven
-Delay training                     LANE_DELAY and LINK_PHASE stored, delay taps fixed at zero
 Bearing phase records (type 1)     type 0 only
 =================================  ====================================================================

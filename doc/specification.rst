@@ -160,18 +160,100 @@ Lane 4 carries elements 208 to 255.
 The receiver hunts each lane for the sync word at every bit position. A lane is
 locked after two frames in a row whose sync words are exactly 1,152 bits apart
 and whose CRCs are good. A locked lane that misses its sync word or fails its
-CRC returns to the hunt. The lanes are aligned by frame counter, so any lane
-skew below half a frame is absorbed. A frame is delivered only when all five
-lanes hold a good frame with the same counter.
+CRC returns to the hunt. A candidate that fails before lock is passed over at
+its next three occurrences, and the two latest failed candidates are kept, so
+a sample that repeats the sync word and a chance match elsewhere cannot hold
+the hunt away from the true sync word. The lanes are aligned by frame counter,
+so any lane skew below half a frame is absorbed (up to 575 bits). A frame is
+delivered only when all five lanes hold a good frame with the same counter.
 
 Assembled frames cross to ``clk_proc`` through the link FIFO of 512 words,
 which holds three frames. A frame is written only when the FIFO has room for
 all of its 129 words.
 
-Automatic eye training by delay sweep is not part of this release. The
-LANE_DELAY and LINK_PHASE registers are stored, but the input delays are fixed
-at zero and the link PLL takes no phase steps, so capture relies on the
-zero-delay feedback of the link PLL.
+Each lane is captured by an IDDRX1F cell behind a DELAYF cell, on both edges
+of ``clk_link``. ``clk_link`` is the CLKOS output of the link PLL, whose phase
+can be stepped. CLKOP closes the feedback loop, because the loop would undo a
+step of its own output. Eye training sets the common phase and the taps of
+every lane so that each lane samples in the middle of its eye. It works from
+the sync and CRC checks of the lanes alone, so the clock insertion delay and
+the skew of the front end and the board need not be known. The figures that
+training relies on are listed below. The tap size and the control protocol
+are taken from the device documentation and are assumed.
+
+=================================  ===========================================
+Item                               Value
+=================================  ===========================================
+Phase step                         1/8 of the VCO period, 1/64 of the
+                                   ``clk_link`` period, 211.9 ps
+Steps per bit                      32
+DELAYF tap                         25 ps (assumed), taps 0 to 127
+Taps per phase step                8.5
+Load value (``DEL_VALUE``)         64 taps, at configuration and at LOADN
+Step rate                          one tap and one phase step every four
+                                   ``clk_link`` cycles
+Scan                               16 points, two phase steps apart, one bit
+Verdict time-out                   1,152 cycles (two frame periods)
+Guard after a step                 24 cycles
+=================================  ===========================================
+
+A training runs in the steps below.
+
+#. Load. LOADN sets every lane to 64 taps and PHASELOADREG returns CLKOS to
+   its configured phase.
+#. Scan. At each of the 16 points every lane gives one verdict. A sync word at
+   its expected position and a good CRC of a frame that began with a sync word
+   are good. A missing sync word or a CRC error of a lane that has already
+   passed a check of the same alignment are bad. A lane without a verdict
+   within the time-out is bad. Checks within the guard time after a step are
+   ignored. The point ends when every lane has its verdict, which takes about
+   half a frame period while the lanes stay locked.
+#. Centre. The eye of each lane is its longest run of good points, taken round
+   the circle of one bit. Its centre is the middle of the run. A lane without
+   a good point fails the training. A lane whose points are all good has no
+   edge in the scan and keeps 64 taps.
+#. Choose. The common phase is midway between the earliest and the latest lane
+   centre, counted from the centre of the first lane that has an edge. Each
+   lane gets 64 + 8.5 (phase - centre) taps, limited to 0 to 127, which moves
+   its own centre onto the common phase. Lane centres more than 7.4 steps
+   (1.59 ns) from the common phase are not reached and are left at the limit.
+   Of the two phases a bit apart, the one nearer the end of the scan is used,
+   because a whole bit only exchanges the two capture edges.
+#. Apply. The phase and the taps move to their values, every lane starts a new
+   hunt, and the training ends. A training that has a failed lane starts again
+   at once.
+
+While a training runs, the frames and errors of the lanes stay inside the
+receiver. No frame is delivered, the lanes raise no loss event and STATUS bit
+0 (link locked) is low. The first frame delivered afterwards carries the loss
+bit, as the first frame after a reset does, or starts with a counter gap. In
+the eye training case of the testbench the training ends about 12 frame
+periods after the link PLL locks and the first frame is delivered about 2
+frame periods later (eye_training case, 128 beams, commit COMMIT). The time
+grows by up to two frame periods for each point in which the lanes must hunt
+again.
+
+A training starts in each of the cases below.
+
+* ``rst_link`` ends and no training has succeeded since configuration.
+* The previous training had a failed lane.
+* A trained link has not had all five lanes locked for 9,216 cycles (16 frame
+  periods).
+* LINK_TRAINING bit 0 (override) is cleared, or 1 is written to LINK_TRAINING
+  bit 1 while no training runs.
+
+A link reset for a missing clock or an unlocked PLL does not start a training.
+The delay cells keep their taps and the PLL is assumed to keep its phase, so
+the lanes hunt again with the trained setting and lock within about three
+frame periods. Sync, CRC and counter errors do the same. Only lanes that stay
+unlocked for 16 frame periods, for example after the front end or the cable
+was changed, cause a new training. A PLL that loses its phase on relock is
+covered by the same rule.
+
+With LINK_TRAINING bit 0 set, training stops, and a training in progress is
+abandoned. The taps of every lane then follow LANE_DELAY and the phase follows
+LINK_PHASE, in steps after the configured phase, at the step rate above. The
+registers are given in the Interface Specification, section 5.2.
 
 3.3 Loss Events
 ---------------
@@ -733,6 +815,14 @@ PLL locks          every domain    domain reset             asynchronous asserti
                                                             committed whole
 ``clk_eth_rx``     ``clk_proc``    receive counters         request and acknowledge         ``eth_receive``
                                                             handshake, repeated
+``clk_proc``       ``clk_link``    delay and phase          toggle handshake of 43 bits,    ``link_rx``
+                                   settings, override,      repeated
+                                   training request
+``clk_link``       ``clk_proc``    taps and phase in use,   toggle handshake of 131 bits,   ``link_rx``
+                                   eye maps, training       repeated
+                                   state
+``clk_proc``       RGMII receive   delay taps               DELAYF steps from ``clk_proc``  ``link_control``
+                   data                                     registers, see below
 ``clk_proc``       ``clk_eth_tx``  register replies         dual-clock reply slots,         ``output_buffer``
                                                             2 x 512 x 16 bits, one reply
                                                             in flight, toggle request and
@@ -747,12 +837,24 @@ reset handshake of a ring, the reader acknowledges a reset of the writer only
 between records. A record that the reader has started is therefore finished
 from the array, and the writer stays held until then.
 
+The training request crosses as a toggle inside the repeated settings. The
+link side takes a change of the toggle as a request only after it has seen
+one transfer since its own reset or the reset of the handshake, so a reset of
+either side never raises a request. The delay cells and the PLL phase inputs
+are driven by ``clk_link`` registers, and a DELAYF step or a phase step takes
+effect within the same domain.
+
+The RGMII receive delay cells have no clock. Their MOVE and DIRECTION inputs
+come from ``clk_proc`` registers and change only after a write of RX_DELAY.
+Each tap step moves the sampling point of ``clk_eth_rx`` by 25 ps, and a
+frame received during the steps may fail its FCS and is then counted and
+dropped like any bad frame.
+
 The crossings of the parts not built are listed below with their method.
 
 ================  ================  ===========================================  =========================
 From              To                Content                                      Method
 ================  ================  ===========================================  =========================
-``clk_proc``      ``clk_link``      delay taps, phase steps, lane resets         handshake
 ``clk_eth_rx``    ``clk_proc``      host write records                           dual-clock FIFO
 ``clk_proc``      ``clk_eth_tx``    readout records                              dual-clock slot memory
 ``clk_proc``      ``clk_sdram``     commands, capture and host write records     dual-clock FIFO, in band
@@ -796,8 +898,9 @@ Reset           Outcome
 rst_link        The link FIFO is emptied and a frame being read is completed with zero words
                 (section 9.1). A loss event reports clock missing or link PLL unlocked, and
                 then FIFO overflow or reset. The ping in progress is flagged. The lanes hunt
-                again after release, and the next ping with 65 clean frames is sent with no
-                register write.
+                again after release with the trained taps and phase, which are kept, and the
+                next ping with 65 clean frames is sent with no register write. A training
+                in progress is abandoned and starts again after release (section 3.2).
 rst_eth_tx      The frame on the wire ends with an error symbol. Queued packets are dropped and
                 counted in PACKETS_DROPPED, and the next packet queued carries flag bit 2.
                 Packet sequence numbers and the IP identification restart at 0. A register
@@ -822,5 +925,7 @@ rst_proc        Every register except the weight, gain and zone-edge tables take
                 identification restart at 0. The request ring is emptied, a request being
                 executed gets no reply, and the stored reply is cleared. ``clk_link`` is not
                 reset. ``fe_trigger`` and the status outputs are low while ``rst_proc`` is
-                asserted.
+                asserted. A trained link keeps its taps and phase, a link that followed the
+                override trains again because the override is cleared, and the RGMII receive
+                delay cells return to 68 taps.
 ==============  ================================================================================

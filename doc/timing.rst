@@ -328,26 +328,26 @@ its report to ``build/timing/<BEAMS>/seed<SEED>/crossings.txt``.
 3.1 Capture
 -----------
 
-Each lane is captured by an IDDRX1F cell behind a DELAYF cell at zero taps,
-clocked by ``clk_link`` from the link PLL. The Interface Specification,
-section 2.2, requires the front end to hold each bit valid around the
-``fe_clk`` edge at the pins, so the clock is centred in the 6.782 ns bit.
+Each lane is captured by an IDDRX1F cell behind a DELAYF cell, clocked by
+``clk_link``, the CLKOS output of the link PLL. Eye training (specification,
+section 3.2) steps the phase of CLKOS by 211.9 ps and the delay of each lane
+by 25 ps (assumed), until each lane samples midway between the data edges
+that it sees at its capture cell. The sampling point is therefore set from
+the received data and not from the delays of the device and the board.
 
-The link PLL is meant to compensate the clock network through its feedback.
-In the routed netlist of every run, however, ``CLKFB`` is fed from the PLL
-output through fabric routing (0.64 to 0.79 ns at the fast and slow ends of
-the SDF, measured) and not from the
-``clk_link`` global network. The PLL therefore aligns its own output, not the
-clock at the capture cells, with the pin. The capture clock lags the pin edge
-by the clock insertion delay less the feedback route, and this lag is the
-largest term of the budget.
+In the routed netlists of cbf4ccc ``CLKFB`` was fed from the PLL output
+through fabric routing (0.64 to 0.79 ns at the fast and slow ends of the SDF,
+measured), so the PLL did not compensate the clock network. CLKOP now only
+closes the feedback loop, and whatever lag the capture clock has behind the
+pin edge is one of the offsets that training removes.
 
 3.2 Budget
 ----------
 
-The budget below applies to each lane at each edge. Half a bit is taken as the
-eye on either side of the clock edge at the pins, less the skew of the front
-end and of the board.
+The budget below applies to each lane at each edge after training. The eye is
+what the front end and the board leave of the bit at the capture cell, and
+the sampling point is placed at its measured centre within the resolution of
+the scan.
 
 ======================================================  ===============  ========
 Item                                                    Value            Kind
@@ -357,20 +357,23 @@ Front-end skew between data and clock at its pins       +/-0.400 ns      assumed
 Board skew between a lane and the clock                 +/-0.100 ns      assumed
 Clock skew between lane capture cells                   +/-0.100 ns      assumed
 Eye half-width at the capture cells                     2.791 ns         -
-Pin to PLL input, clock                                 0.250 ns         device
-Pin to capture cell, data                               0.150 ns         device
-PLL output to capture cells through the global network  1.0 to 2.0 ns    assumed
-Feedback route, PLL output to ``CLKFB``                 0.64 to 0.79 ns  measured
-Capture clock lag behind the pin edge                   0.31 to 1.46 ns  -
+Centre error of the scan, one point of two steps and   0.500 ns         assumed
+the rounding of 8.5 taps a step
 PLL static phase error and jitter                       +/-0.200 ns      assumed
 IDDRX1F setup and hold, each                            0.500 ns         assumed
-Setup margin (2.791 + 0.31 - 0.200 - 0.500)             2.40 ns          -
-Hold margin (2.791 - 1.46 - 0.200 - 0.500)              0.63 ns          -
+Margin on each side (2.791 - 0.500 - 0.200 - 0.500)     1.59 ns          -
 ======================================================  ===============  ========
 
-The hold margin reaches zero when the insertion delay reaches 2.6 ns. If the
-device figure proves larger, the lanes can be moved back into the eye with the
-DELAYF taps, or the PLL feedback can be taken from the global network.
+The skews above are taken whole into the eye. Training removes their
+constant part, which only moves the eye, so the margin holds for any static
+lane skew within the range of the delay cells. Lanes whose eye centres differ
+by more than 3.2 ns, modulo one bit, are left at the ends of the delay range
+and lose margin. The centre error covers a scan point on either side of each
+eye edge and a good point marked bad where a lane has to hunt again. The link
+unit testbench (cases rx-eye and rx-eye-early, lanes lagging 0 to 6.5 ns at
+the pins) places every lane within 0.45 ns of its eye centre, and the
+top-level eye training case, with lanes lagging 3.0 to 3.6 ns, passes with
+every lane sampling within 0.4 ns of a data edge before training.
 
 Lane skew at the pins does not need to be budgeted beyond this, because every
 lane finds its own bit and word alignment (specification, section 3.2) and
@@ -450,14 +453,13 @@ BEAMS   Worst path                                Delay      Slack      Kind
 5.1 Capture
 -----------
 
-The receive path is not built at cbf4ccc, but its capture cells are placed
-and routed. RXC enters the PCLK pin A12 and reaches five IDDRX1F cells through
-a global network without a PLL. The PHY in RGMII-RXID mode delays RXC, so that
-each RXC edge at the FPGA pins is centred in the data. The clock insertion
-delay in the FPGA then moves the sampling point late, and the data must be
-delayed by about as much to bring it back. In the runs at cbf4ccc the capture
-cells take the pins directly. A DELAYF cell on each of RXD and RX_CTL must add
-the delay found below, and at zero taps the receive path fails hold.
+RXC enters the PCLK pin A12 and reaches five IDDRX1F cells through a global
+network without a PLL. The PHY in RGMII-RXID mode delays RXC, so that each RXC
+edge at the FPGA pins is centred in the data. The clock insertion delay in the
+FPGA then moves the sampling point late, and the data are delayed by about as
+much to bring it back. A DELAYF cell on each of RXD and RX_CTL adds the delay
+of RX_DELAY, 68 taps at configuration and at reset, which is 1.70 ns at the
+assumed 25 ps a tap and lies in the middle of the window found below.
 
 5.2 Budget
 ----------
@@ -476,13 +478,28 @@ IDDRX1F setup and hold, each                                 0.500 ns         as
 Hold margin without data delay (1.200 - 2.20 - 0.500)        -1.50 ns         -
 Data delay needed for hold (2.20 + 0.500 - 1.200)            1.50 ns          -
 Data delay allowed by setup (1.200 + 1.20 - 0.500)           1.90 ns          -
+Data delay at 68 taps of 25 ps                               1.70 ns          assumed
+Hold margin (1.200 + 1.70 - 2.20 - 0.500)                    0.20 ns          -
+Setup margin (1.200 + 1.20 - 1.70 - 0.500)                   0.20 ns          -
 ===========================================================  ===============  =======
 
-A data delay of 1.50 to 1.90 ns closes both sides, which leaves 0.40 ns of
-margin in total. That is too little to set from assumed figures alone, so the
-delay taps must be set from a measurement of the insertion delay on the
-board, or by training on received frames. Without a data delay the receive
-path fails hold.
+A data delay of 1.50 to 1.90 ns closes both sides, and 68 taps leave 0.20 ns
+on each. The window is 16 taps wide, so a tap size off by more than 3 ps from
+the assumed 25 ps, or an insertion delay outside its assumed range, moves
+the default out of it. RX_DELAY must then be set from a measurement on the
+board, for example by stepping it while register requests are sent and
+taking the middle of the taps that answer. Without a data delay the receive
+path fails hold by 1.50 ns.
+
+The top-level testbench models this budget at the middle of the assumed
+lag. Its PHY drives RXC 1.70 ns late at the capture cells and places each
+data change after the taps of its delay cell, and a sample taken less than
+0.8 ns plus setup or hold from a data change (the data valid time of the
+table) is random. The receive path then works at 41 to 95 taps, 1.0 to
+2.4 ns, which is the window of the table at a lag of 1.70 ns. Every case
+passes at the default of 68 taps. With the taps forced to zero (harness
+option ``--rx-taps 0``) no host frame is received whole, and the testbench
+self-test and any case with register access fail.
 
 6. SDRAM
 ========
@@ -615,7 +632,10 @@ marked as assumed above.
 * The insertion delay and skew of the global clock networks, which nextpnr
   models with no delay.
 * The setup and hold window of the input DDR cells and the delay of the
-  DELAYF cells, which nextpnr does not time.
+  DELAYF cells, which nextpnr does not time. The tap size of 25 ps and the
+  phase step of the link PLL are taken from the device documentation.
+* Whether the link PLL keeps its dynamic phase through a loss of lock. The
+  link retrains if it does not (specification, section 3.2).
 * The write time of the LUT RAM of the packet queue and the collision window
   between the two ports of a block RAM.
 * PLL phase error and jitter, oscillator accuracy, signal integrity, board

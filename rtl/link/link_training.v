@@ -40,14 +40,15 @@ module link_training (
     localparam [13:0] UNLOCKED_LIMIT = 14'd9216;
     localparam [3:0]  LAST_POINT     = 4'd15;
 
-    localparam [2:0] FOLLOW  = 3'd0;
-    localparam [2:0] LOAD    = 3'd1;
-    localparam [2:0] SETTLE  = 3'd2;
-    localparam [2:0] MEASURE = 3'd3;
-    localparam [2:0] SEARCH  = 3'd4;
-    localparam [2:0] CHOOSE  = 3'd5;
-    localparam [2:0] APPLY   = 3'd6;
-    localparam [2:0] RELEASE = 3'd7;
+    localparam [3:0] FOLLOW  = 4'd0;
+    localparam [3:0] LOAD    = 4'd1;
+    localparam [3:0] SETTLE  = 4'd2;
+    localparam [3:0] MEASURE = 4'd3;
+    localparam [3:0] SEARCH  = 4'd4;
+    localparam [3:0] CENTRE  = 4'd5;
+    localparam [3:0] CHOOSE  = 4'd6;
+    localparam [3:0] APPLY   = 4'd7;
+    localparam [3:0] RELEASE = 4'd8;
 
     // Configuration state. The PLL keeps its phase and the delay cells their
     // taps through a link reset, so the counters that mirror them are never
@@ -70,7 +71,7 @@ module link_training (
     reg [34:0] override_taps;
     reg [5:0]  override_phase;
     reg        retrain;
-    reg [2:0]  state;
+    reg [3:0]  state;
 
     wire start = settings_seen && !override && !trained;
 
@@ -190,21 +191,17 @@ module link_training (
     // Eye search
     // -------------------------------------------------------------------------
 
-    // The longest run of good points is found twice round the circular map,
-    // so a run across point 15 and point 0 counts whole.
+    // The lanes are searched one after another. The longest run of good
+    // points is found twice round the circular map, so a run across point 15
+    // and point 0 counts whole.
+    reg [2:0]  scan_lane;
     reg [4:0]  index;
-    reg [29:0] run;
-    reg [29:0] best;
-    reg [24:0] best_end;
+    reg [5:0]  run;
+    reg [5:0]  best;
+    reg [3:0]  best_end;
 
-    wire [15:0] lane_map [0:4];
-
-    genvar map_lane;
-    generate
-        for (map_lane = 0; map_lane < 5; map_lane = map_lane + 1) begin : g_map
-            assign lane_map[map_lane] = eye_map[16*map_lane +: 16];
-        end
-    endgenerate
+    wire       point_good = eye_map[{scan_lane, index[3:0]}];
+    wire [5:0] run_next   = run + 6'd1;
 
     // Eye centres in phase steps from the load position, two steps a point
     reg [24:0] centre;
@@ -219,38 +216,27 @@ module link_training (
     reg [10:0] timer;
     reg [4:0]  verdict;
     reg [13:0] unlocked_time;
-    reg [2:0]  step;
-    reg [2:0]  scan_lane;
+    reg [1:0]  step;
     reg        reference_found;
     reg [4:0]  reference;
     reg [4:0]  offset_low;
     reg [4:0]  offset_high;
     reg [5:0]  chosen;
+    reg [6:0]  difference;
 
     wire [4:0] offset_lane = centre[5*scan_lane +: 5] - reference;
+    wire [4:0] offset_next = centre[5*(scan_lane + 3'd1) +: 5] - reference;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [5:0] offset_sum  = {offset_low[4], offset_low} + {offset_high[4], offset_high};
     /* verilator lint_on UNUSEDSIGNAL */
     wire [4:0] middle      = offset_sum[5:1];
     wire [4:0] chosen_step = reference + middle;
 
-    // delay = 64 + 8.5 (middle - offset) taps, 8.5 taps being one phase step
-    function [6:0] lane_delay;
-        input [4:0] middle_offset;
-        input [4:0] lane_offset;
-        reg   [6:0] difference;
-        reg   [9:0] taps_wide;
-        begin
-            difference = {{2{middle_offset[4]}}, middle_offset} - {{2{lane_offset[4]}}, lane_offset};
-            taps_wide  = 10'd64 + {difference, 3'b000} + {{4{difference[6]}}, difference[6:1]};
-            if (taps_wide[9])
-                lane_delay = 7'd0;
-            else if (taps_wide[8:7] != 2'b00)
-                lane_delay = 7'd127;
-            else
-                lane_delay = taps_wide[6:0];
-        end
-    endfunction
+    // 64 + 8.5 taps for each phase step between the common phase and the
+    // lane centre, limited to the range of the cell
+    wire [9:0] delay_wide = 10'd64 + {difference, 3'b000} + {{4{difference[6]}}, difference[6:1]};
+    wire [6:0] delay      = delay_wide[9]           ? 7'd0   :
+                            delay_wide[8:7] != 2'd0 ? 7'd127 : delay_wide[6:0];
 
     always @(posedge clk) begin : sequencer
         integer lane;
@@ -308,11 +294,13 @@ module link_training (
 
                 if (verdict == 5'h1F || timer == MEASURE_LIMIT) begin
                     if (point == LAST_POINT) begin
-                        index    <= 5'd0;
-                        run      <= 30'd0;
-                        best     <= 30'd0;
-                        best_end <= 25'd0;
-                        state    <= SEARCH;
+                        scan_lane <= 3'd0;
+                        index     <= 5'd0;
+                        run       <= 6'd0;
+                        best      <= 6'd0;
+                        best_end  <= 4'd0;
+                        failed    <= 1'b0;
+                        state     <= SEARCH;
                     end else begin
                         point        <= point + 4'd1;
                         phase_target <= phase_target + 6'd2;
@@ -323,46 +311,47 @@ module link_training (
 
             SEARCH: begin
                 index <= index + 5'd1;
-                for (lane = 0; lane < 5; lane = lane + 1) begin
-                    if (lane_map[lane][index[3:0]]) begin
-                        if (run[6*lane +: 6] != 6'd32)
-                            run[6*lane +: 6] <= run[6*lane +: 6] + 6'd1;
-                        if (run[6*lane +: 6] + 6'd1 > best[6*lane +: 6]) begin
-                            best[6*lane +: 6]     <= run[6*lane +: 6] + 6'd1;
-                            best_end[5*lane +: 5] <= index;
-                        end
-                    end else begin
-                        run[6*lane +: 6] <= 6'd0;
+                if (point_good) begin
+                    if (run != 6'd32)
+                        run <= run_next;
+                    if (run_next > best) begin
+                        best     <= run_next;
+                        best_end <= index[3:0];
                     end
+                end else begin
+                    run <= 6'd0;
                 end
+                if (index == 5'd31)
+                    state <= CENTRE;
+            end
 
-                if (index == 5'd31) begin
-                    step      <= 3'd0;
-                    scan_lane <= 3'd0;
-                    state     <= CHOOSE;
+            CENTRE: begin
+                centre[5*scan_lane +: 5] <= {best_end, 1'b0} - best[4:0] + 5'd1;
+                usable[scan_lane]        <= best != 6'd0 && best < 6'd16;
+                if (best == 6'd0)
+                    failed <= 1'b1;
+                index    <= 5'd0;
+                run      <= 6'd0;
+                best     <= 6'd0;
+                best_end <= 4'd0;
+                if (scan_lane == 3'd4) begin
+                    scan_lane       <= 3'd0;
+                    step            <= 2'd0;
+                    reference_found <= 1'b0;
+                    reference       <= 5'd0;
+                    offset_low      <= 5'd0;
+                    offset_high     <= 5'd0;
+                    state           <= CHOOSE;
+                end else begin
+                    scan_lane <= scan_lane + 3'd1;
+                    state     <= SEARCH;
                 end
             end
 
             CHOOSE: begin
                 case (step)
-                    3'd0: begin
-                        failed <= 1'b0;
-                        for (lane = 0; lane < 5; lane = lane + 1) begin
-                            centre[5*lane +: 5] <= {best_end[5*lane +: 4], 1'b0} -
-                                                   best[6*lane +: 5] + 5'd1;
-                            usable[lane]        <= best[6*lane +: 6] != 6'd0 && best[6*lane +: 6] < 6'd16;
-                            if (best[6*lane +: 6] == 6'd0)
-                                failed <= 1'b1;
-                        end
-                        reference_found <= 1'b0;
-                        reference       <= 5'd0;
-                        offset_low      <= 5'd0;
-                        offset_high     <= 5'd0;
-                        step            <= 3'd1;
-                    end
-
                     // Lanes in turn, the first usable one is the reference
-                    3'd1: begin
+                    2'd0: begin
                         if (usable[scan_lane]) begin
                             if (!reference_found) begin
                                 reference_found <= 1'b1;
@@ -374,19 +363,29 @@ module link_training (
                                     offset_high <= offset_lane;
                             end
                         end
-                        scan_lane <= scan_lane + 3'd1;
-                        if (scan_lane == 3'd4)
-                            step <= 3'd2;
+                        if (scan_lane == 3'd4) begin
+                            scan_lane <= 3'd0;
+                            step      <= 2'd1;
+                        end else begin
+                            scan_lane <= scan_lane + 3'd1;
+                        end
                     end
 
                     // The scan ends 30 steps on, and a step of a whole bit
                     // only swaps the edges, so the nearer copy is taken.
+                    2'd1: begin
+                        chosen     <= chosen_step < 5'd14 ? {1'b1, chosen_step} : {1'b0, chosen_step};
+                        difference <= {{2{middle[4]}}, middle} - {{2{offset_lane[4]}}, offset_lane};
+                        step       <= 2'd2;
+                    end
+
+                    // Taps of each lane, then the difference for the next
                     default: begin
-                        chosen <= chosen_step < 5'd14 ? {1'b1, chosen_step} : {1'b0, chosen_step};
-                        for (lane = 0; lane < 5; lane = lane + 1)
-                            taps_target[7*lane +: 7] <= usable[lane] ?
-                                lane_delay(middle, centre[5*lane +: 5] - reference) : DELAY_LOAD;
-                        state <= APPLY;
+                        taps_target[7*scan_lane +: 7] <= usable[scan_lane] ? delay : DELAY_LOAD;
+                        difference <= {{2{middle[4]}}, middle} - {{2{offset_next[4]}}, offset_next};
+                        scan_lane  <= scan_lane + 3'd1;
+                        if (scan_lane == 3'd4)
+                            state <= APPLY;
                     end
                 endcase
             end

@@ -17,8 +17,10 @@ DelayCells* g_delays = nullptr;
 // Pin levels
 // ---------------------------------------------------------------------------
 
-PinLine::PinLine(uint8_t* pin, uint8_t* complement, uint8_t width_mask, uint32_t seed)
-    : pin_(pin), complement_(complement), width_mask_(width_mask), state_(seed | 1u) {}
+PinLine::PinLine(uint8_t* pin, uint8_t* complement, uint8_t width_mask, uint32_t seed,
+                 Time spread)
+    : pin_(pin), complement_(complement), width_mask_(width_mask), state_(seed | 1u),
+      spread_(spread) {}
 
 uint32_t PinLine::random_bit() {
     state_ ^= state_ << 13;
@@ -30,13 +32,13 @@ uint32_t PinLine::random_bit() {
 // A change due before now starts its window now. The window of a change
 // never reaches the next, because bits last 4 ns or more.
 void PinLine::change(Time at, Time now, uint8_t mask, uint8_t value) {
-    Time window = std::max(at - kCaptureHold, now);
+    Time window = std::max(at - kCaptureHold - spread_, now);
     uint8_t noise = 0;
     for (int bit = 0; bit < 8; ++bit)
         if ((mask >> bit) & 1)
             noise |= static_cast<uint8_t>(random_bit() << bit);
     levels_.emplace(window, Level{mask, noise});
-    levels_.emplace(std::max(at + kCaptureSetup, now), Level{mask, value});
+    levels_.emplace(std::max(at + kCaptureSetup + spread_, now), Level{mask, value});
     next = levels_.begin()->first;
 }
 

@@ -4,6 +4,7 @@
 
 #pragma once
 
+#include <cmath>
 #include <cstdint>
 #include <cstdio>
 #include <functional>
@@ -158,11 +159,13 @@ constexpr Time kCaptureSetup = 500000;
 constexpr Time kCaptureHold = 500000;
 
 // Bits of one input port as the capture cells see them. Each change is
-// preceded by a random level from hold before to setup after the change, so
-// a clock edge in that window samples either level.
+// preceded by a random level from hold before to setup after the change,
+// widened by the spread of the driving device, so a clock edge in that window
+// samples either level.
 class PinLine : public Source {
   public:
-    PinLine(uint8_t* pin, uint8_t* complement, uint8_t width_mask, uint32_t seed);
+    PinLine(uint8_t* pin, uint8_t* complement, uint8_t width_mask, uint32_t seed,
+            Time spread = 0);
     void change(Time at, Time now, uint8_t mask, uint8_t value);
     void set(Time at, uint8_t mask, uint8_t value);
     void fire(Time now) override;
@@ -177,6 +180,7 @@ class PinLine : public Source {
     uint8_t*                 complement_;
     uint8_t                  width_mask_;
     uint32_t                 state_;
+    Time                     spread_;
     std::multimap<Time, Level> levels_;
 };
 
@@ -411,6 +415,7 @@ class PhyReceive : public Source {
 
   private:
     double quarter_time(int64_t quarter) const { return origin_ + quarter * quarter_; }
+    Time pipeline() const { return std::llround(quarter_); }
     void next_byte(Time now);
     bool ready(Time now);
     static bool answers(const std::vector<uint8_t>& request, const uint8_t* frame, size_t length);

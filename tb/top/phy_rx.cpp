@@ -20,6 +20,10 @@ constexpr uint8_t kInbandStatus = 0xD;
 
 constexpr uint32_t kFcsBad = 1;
 
+// Data valid 1.2 ns either side of RXC at the pins, so each change may fall
+// 0.8 ns either side of its nominal time (timing budgets, RGMII receive)
+constexpr Time kDataSpread = 800000;
+
 uint16_t be16(const uint8_t* data) { return static_cast<uint16_t>(data[0] << 8 | data[1]); }
 
 void put_u32(uint8_t* out, uint32_t value) {
@@ -33,13 +37,14 @@ void put_u32(uint8_t* out, uint32_t value) {
 // RXC edges (rising when q is a multiple of 4) and odd quarters move the
 // data, so data are stable for 2 ns either side of every edge at the pins.
 // The capture cells see RXC clock_lag later and each data pin after the taps
-// of its delay cell.
+// of its delay cell. Both are driven one quarter after their pin time, so the
+// window before a data change never lies in the past.
 PhyReceive::PhyReceive(const Plan& plan, Vparmacety_top* top, const FrontEnd* front_end,
                        Time answer_timeout, Scheduler* scheduler, double clock_lag_ns)
     : plan_(plan), top_(top), front_end_(front_end), answer_timeout_(answer_timeout),
       clock_lag_(std::llround(clock_lag_ns * 1e6)),
-      rxd_(&top->rgmii_rxd, nullptr, 0x0F, 0x2A7Eu),
-      rx_ctl_(&top->rgmii_rx_ctl, nullptr, 0x01, 0x3C11u),
+      rxd_(&top->rgmii_rxd, nullptr, 0x0F, 0x2A7Eu, kDataSpread),
+      rx_ctl_(&top->rgmii_rx_ctl, nullptr, 0x01, 0x3C11u, kDataSpread),
       rxc_(&top->rgmii_rxc, nullptr, 0x01, 1u) {
     scheduler->add(&rxd_);
     scheduler->add(&rx_ctl_);
@@ -77,13 +82,13 @@ void PhyReceive::fire(Time now) {
     uint8_t levels = rx_levels_;
     switch (quarter_index_ & 3) {
     case 0:
-        rxc_.set(now + clock_lag_, 1, 1);
+        rxc_.set(now + pipeline() + clock_lag_, 1, 1);
         break;
     case 1:
         levels = static_cast<uint8_t>((enable_ ? byte_ >> 4 : kInbandStatus) | enable_ << 4);
         break;
     case 2:
-        rxc_.set(now + clock_lag_, 1, 0);
+        rxc_.set(now + pipeline() + clock_lag_, 1, 0);
         break;
     default:
         next_byte(now);
@@ -96,7 +101,7 @@ void PhyReceive::fire(Time now) {
         uint8_t mask = static_cast<uint8_t>(1u << index);
         if (((levels ^ rx_levels_) & mask) == 0)
             continue;
-        Time at = now + std::llround(g_delays->rx_taps(index) * kTapFs);
+        Time at = now + pipeline() + std::llround(g_delays->rx_taps(index) * kTapFs);
         if (index < 4)
             rxd_.change(at, now, mask, levels & 0x0F);
         else

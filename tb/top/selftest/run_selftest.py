@@ -254,6 +254,17 @@ def main():
     record("missing answer times out", [] if code != 0 and "no answer to host frame 0" in output
            else [f"exit {code}"])
 
+    code, output = run(binary, 0, directory, "--seed", "1", "--rx-taps", "0",
+                       "--answer-timeout-us", "100")
+    record("receive data at zero delay taps fails", [] if code != 0 and "no answer to host frame"
+           in output else [f"exit {code}"])
+
+    (directory / "plan.txt").write_text(PLAN + "lane_offset_ps 3300 0 0 0 0\n")
+    code, output = run(binary, 0, directory, "--seed", "1")
+    record("lane data at a capture edge fails", [] if "selftest: lane 0 good 0 " in output
+           and "selftest: lane 1 good 0 " not in output else [f"exit {code}"])
+    (directory / "plan.txt").write_text(PLAN)
+
     (directory / "host_frames.bin").write_bytes(HOST[0][2])
     code, output = run(binary, 0, directory, "--seed", "1")
     record("short host frame file fails", [] if code != 0 and "host_frames.bin holds" in output
