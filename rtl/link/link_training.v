@@ -204,7 +204,7 @@ module link_training (
     wire [5:0] run_next   = run + 6'd1;
 
     // Eye centres in phase steps from the load position, two steps a point
-    reg [24:0] centre;
+    reg [4:0]  centre [0:4];
     reg [4:0]  usable;
     reg        failed;
 
@@ -224,8 +224,9 @@ module link_training (
     reg [5:0]  chosen;
     reg [6:0]  difference;
 
-    wire [4:0] offset_lane = centre[5*scan_lane +: 5] - reference;
-    wire [4:0] offset_next = centre[5*(scan_lane + 3'd1) +: 5] - reference;
+    wire [2:0] next_lane   = scan_lane == 3'd4 ? 3'd4 : scan_lane + 3'd1;
+    wire [4:0] offset_lane = centre[scan_lane] - reference;
+    wire [4:0] offset_next = centre[next_lane] - reference;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [5:0] offset_sum  = {offset_low[4], offset_low} + {offset_high[4], offset_high};
     /* verilator lint_on UNUSEDSIGNAL */
@@ -286,8 +287,9 @@ module link_training (
             MEASURE: begin
                 timer <= timer + 11'd1;
                 for (lane = 0; lane < 5; lane = lane + 1) begin
-                    if (timer >= MEASURE_GUARD && !verdict[lane] && (lane_good[lane] || lane_bad[lane])) begin
-                        verdict[lane]                   <= 1'b1;
+                    if (timer >= MEASURE_GUARD && !verdict[lane] &&
+                        (lane_good[lane] || lane_bad[lane])) begin
+                        verdict[lane]                     <= 1'b1;
                         eye_map[16*lane + {28'd0, point}] <= lane_good[lane];
                     end
                 end
@@ -326,7 +328,7 @@ module link_training (
             end
 
             CENTRE: begin
-                centre[5*scan_lane +: 5] <= {best_end, 1'b0} - best[4:0] + 5'd1;
+                centre[scan_lane]        <= {best_end, 1'b0} - best[4:0] + 5'd1;
                 usable[scan_lane]        <= best != 6'd0 && best < 6'd16;
                 if (best == 6'd0)
                     failed <= 1'b1;
@@ -355,7 +357,7 @@ module link_training (
                         if (usable[scan_lane]) begin
                             if (!reference_found) begin
                                 reference_found <= 1'b1;
-                                reference       <= centre[5*scan_lane +: 5];
+                                reference       <= centre[scan_lane];
                             end else begin
                                 if ($signed(offset_lane) < $signed(offset_low))
                                     offset_low <= offset_lane;
@@ -381,7 +383,9 @@ module link_training (
 
                     // Taps of each lane, then the difference for the next
                     default: begin
-                        taps_target[7*scan_lane +: 7] <= usable[scan_lane] ? delay : DELAY_LOAD;
+                        for (lane = 0; lane < 5; lane = lane + 1)
+                            if (scan_lane == lane[2:0])
+                                taps_target[7*lane +: 7] <= usable[lane] ? delay : DELAY_LOAD;
                         difference <= {{2{middle[4]}}, middle} - {{2{offset_next[4]}}, offset_next};
                         scan_lane  <= scan_lane + 3'd1;
                         if (scan_lane == 3'd4)
