@@ -84,10 +84,12 @@ transfers two bits per ``fe_clk`` cycle, one at each edge, and the bit at the
 rising edge is the earlier. The sync word may begin at either edge. Eye
 training (specification, section 3.2) places the capture edges in the middle
 of each lane's eye with the link PLL phase and the lane delay taps, so the data
-may have any phase against ``fe_clk`` at the pins. Each lane must hold a valid
-bit for at least 1.0 ns plus its jitter around the capture edge, and the eye
-centres of the five lanes, taken modulo one bit, must lie within 3.2 ns of each
-other. The lanes may be skewed by up to 575 bits.
+may have any phase against ``fe_clk`` at the pins. Each lane must hold each bit
+valid for at least 2.4 ns at its capture cell, which covers the setup and hold
+of the cell, the PLL jitter and the centre error of training (Timing Budgets,
+section 3.2). The eye centres of the five lanes, taken modulo one bit, must
+lie within 3.2 ns of each other, and the lanes may be skewed by up to 575
+bits.
 
 ``fe_ref`` is ``clk_ref`` driven out through an output DDR cell. The front end
 derives its sample clock and ``fe_clk`` from it.
@@ -109,8 +111,8 @@ is padded to 60 bytes before its FCS, and is followed by at least 12 bytes of
 idle. A frame cut by a reset of its domain ends with one cycle of TX_EN and
 TX_ER both high, so the PHY sends an error symbol.
 
-RXD and RX_CTL pass delay cells set by RX_DELAY, 68 taps (1.70 ns) at reset,
-which move the data against the RXC delay of the PHY and of the clock network
+RXD and RX_CTL pass delay cells set by RX_DELAY, 68 taps (1.70 ns) at
+configuration and reset, which move the data against the RXC delay of the PHY and of the clock network
 (Timing Budgets, section 5).
 
 The receive path takes a frame after any number of preamble bytes 0x55 and
@@ -484,7 +486,8 @@ events already reported and is not counted again. The counters wrap at 2^32.
 
 The link delay registers hold a written field beside fields that read the
 state of the link, which are listed below. The state fields cross from
-``clk_link`` and are at most a few microseconds old. A phase is counted in
+``clk_link`` and are at most a few microseconds old, and they read zero for
+that time after ``rst_proc``. A phase is counted in
 steps of 1/64 of the ``clk_link`` period after the configured phase, and a
 delay in DELAYF taps.
 

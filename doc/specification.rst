@@ -756,7 +756,7 @@ Domain          Frequency   Source
 ==============  ==========  ========================================================================
 clk_proc        73.728 MHz  PLL from the 24.576 MHz oscillator, VCO 589.824 MHz divided by 8
 clk_ref         16.384 MHz  same PLL, VCO divided by 36, driven to the front end
-clk_link        73.728 MHz  forwarded clock through the link PLL
+clk_link        73.728 MHz  forwarded clock through the link PLL, CLKOS stepped by eye training
 clk_eth_tx      125 MHz     PLL from the 25 MHz oscillator, with a 90 degree copy for TXC
 clk_eth_rx      125 MHz     RXC from the PHY, straight from its clock pin
 clk_sdram       100 MHz     same PLL as ``clk_eth_tx``, with a copy 270 degrees later for the

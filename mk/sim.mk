@@ -23,7 +23,7 @@ SIM_VERILATOR = verilator --cc --exe --build -j $(SIM_JOBS) -O3 \
 	$(if $(filter 1,$(SIM_TRACE)),--trace) \
 	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: sim sim-one sim-build sim-selftest
+.PHONY: sim sim-one sim-build sim-selftest sim-fail
 
 # -----------------------------------------------------------------------------
 # Design builds
@@ -60,7 +60,7 @@ sim-one: $(SIM_DIR)/$(BEAMS)/$(SIM_OBJ)/Vparmacety_top
 
 # Each case runs in the variants its file lists, and a failing run never
 # stops the others
-sim: sim-selftest sim-build
+sim: sim-selftest sim-build sim-fail
 	@test -n "$(SIM_CASES)" || { echo "sim: no case in tests/cases"; exit 1; }
 	@passed=0; failed=0; \
 	for file in $(SIM_CASES); do \
@@ -96,3 +96,28 @@ $(SIM_DIR)/selftest/$(SIM_OBJ)/Vparmacety_top: tb/top/selftest/selftest_top.v $(
 
 sim-selftest: $(SIM_DIR)/selftest/$(SIM_OBJ)/Vparmacety_top
 	$(PYTHON) tb/top/selftest/run_selftest.py --binary $< --dir $(SIM_DIR)/selftest/case
+
+# -----------------------------------------------------------------------------
+# Cases that must fail
+# -----------------------------------------------------------------------------
+
+# A case of tests/cases/fail runs like any other and passes only when the
+# model check completes and reports failures, so a broken link is seen to fail
+SIM_FAIL_CASES ?= $(sort $(wildcard tests/cases/fail/*.json))
+
+sim-fail: sim-build
+	@passed=0; failed=0; \
+	for file in $(SIM_FAIL_CASES); do \
+		name=$$(basename $$file .json); \
+		log=$(SIM_DIR)/128/fail-$$name.log; \
+		if $(MAKE) --no-print-directory sim-one CASE=$$file BEAMS=128 > $$log 2>&1; then \
+			failed=$$((failed + 1)); result="FAILED, the check passed"; \
+		elif grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/128/$$name/check.log; then \
+			passed=$$((passed + 1)); result="passed, the check failed"; \
+		else \
+			failed=$$((failed + 1)); result="FAILED, no check summary"; \
+		fi; \
+		echo "sim-fail: $$file beams 128 $$result"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

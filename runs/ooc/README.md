@@ -16,6 +16,7 @@ of the same unit were not re-timed alone unless a row says so.
 | ping_timing | 6600ac5 | clk_proc | 98 MHz | 129.77 (1) | 443 | 0 | 0 |
 | ping_timing, outage timeout | 09a9770 | clk_proc | 98 MHz | 132.03 (1) | 507 | 0 | 0 |
 | link_rx | ce1f866 | clk_link / clk_proc | 98 MHz | 129.55 / 159.16 (1); 129.37 / 155.59 (2) | 1,434 | 2 | 0 |
+| link_rx, eye training | b2cfe96 | clk_link / clk_proc | 98 MHz | 114.31 / 142.51 (1); SEED2 | 2,870 | 2 | 0 |
 | beam_output | 7525c36 | clk_proc / clk_eth_tx | 98 / 166 MHz | 109.95 / 190.48 (1); 112.52 / 177.78 (2); 114.71 / 187.13 (3) | 1,738 | 8 | 0 |
 | beam_output, with replies | 6615d0e | clk_proc / clk_eth_tx | 98 / 166 MHz | 113.0 / 166.83 (1) | 2,301 | 9 | 0 |
 | eth_receive | 6615d0e | rx / proc / tx | 166 / 98 / 166 MHz | 171.5 / 209.2 / 212.2 (1) | 1,247 | 3 | 0 |
@@ -34,6 +35,16 @@ plus two short routes.
 
 The link receiver's frame-FIFO room check was its critical path at
 100.7 MHz; registering it gave 129.6 MHz.
+
+Eye training, the delay and phase registers and their two handshakes took
+the link receiver from 1,434 to 3,212 LUT4, and clk_link fell to 100.45 MHz
+at seed 1. The worst path computed the taps of all five lanes in one cycle
+from the lane centres. Searching and centring the lanes one after another,
+with the tap arithmetic split over two cycles, saved about 200 LUT4, but the
+part-select `centre[5*lane +: 5]` with a variable lane was built as a
+MULT18X18D and the clock fell to 64.60 MHz. An array of lane centres removed
+the multiplier, and the unit now meets 114.31 MHz with 2,870 LUT4. That is
+over the 1,800 LUT4 that the resource budget gives the link receiver.
 
 The beam output unit read its slot memory without the block RAM output
 register (5.05 ns clock to data); the memory is now DP16KD with REGMODE_B
