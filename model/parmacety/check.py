@@ -17,7 +17,6 @@ SENT_RECORD = 8 + 4 + 4 + 512
 FRAME_TIME_US = 1e6 / 128e3
 LATENCY_LIMIT_PS = 1_000_000_000
 STARTUP_FRAMES = 24
-TRAINING_FRAMES = 20
 RELOCK_FRAMES = 3
 CLOCK_RELOCK_FRAMES = 8
 OUTPUT_BLOCK = 24
@@ -167,7 +166,7 @@ class Loss:
 
 def loss_sources(frames, case, resets=(), slots=None):
     count = len(frames)
-    sources = [Loss(0, TRAINING_FRAMES, 0, TRAINING_FRAMES, "startup and eye training")]
+    sources = [Loss(0, STARTUP_FRAMES, 0, STARTUP_FRAMES, "startup")]
     errors = frames["errors"]
     for index in np.nonzero(errors & 0x07)[0]:
         sources.append(Loss(index - 1, index + RELOCK_FRAMES, index, index + RELOCK_FRAMES,

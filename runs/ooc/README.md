@@ -16,7 +16,7 @@ of the same unit were not re-timed alone unless a row says so.
 | ping_timing | 6600ac5 | clk_proc | 98 MHz | 129.77 (1) | 443 | 0 | 0 |
 | ping_timing, outage timeout | 09a9770 | clk_proc | 98 MHz | 132.03 (1) | 507 | 0 | 0 |
 | link_rx | ce1f866 | clk_link / clk_proc | 98 MHz | 129.55 / 159.16 (1); 129.37 / 155.59 (2) | 1,434 | 2 | 0 |
-| link_rx, eye training | b2cfe96 | clk_link / clk_proc | 98 MHz | 114.31 / 142.51 (1); SEED2 | 2,870 | 2 | 0 |
+| link_rx, eye training | b2cfe96 | clk_link / clk_proc | 98 MHz | 114.31 / 142.51 (1); 111.28 / 145.50 (2) | 2,870 | 2 | 0 |
 | beam_output | 7525c36 | clk_proc / clk_eth_tx | 98 / 166 MHz | 109.95 / 190.48 (1); 112.52 / 177.78 (2); 114.71 / 187.13 (3) | 1,738 | 8 | 0 |
 | beam_output, with replies | 6615d0e | clk_proc / clk_eth_tx | 98 / 166 MHz | 113.0 / 166.83 (1) | 2,301 | 9 | 0 |
 | eth_receive | 6615d0e | rx / proc / tx | 166 / 98 / 166 MHz | 171.5 / 209.2 / 212.2 (1) | 1,247 | 3 | 0 |
