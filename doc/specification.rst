@@ -203,11 +203,11 @@ A training runs in the steps below.
    its configured phase.
 #. Scan. At each of the 16 points every lane gives one verdict. A sync word at
    its expected position and a good CRC of a frame that began with a sync word
-   are good. A missing sync word or a CRC error of a lane that has already
-   passed a check of the same alignment are bad. A lane without a verdict
-   within the time-out is bad. Checks within the guard time after a step are
-   ignored. The point ends when every lane has its verdict, which takes about
-   half a frame period while the lanes stay locked.
+   are good. A missing sync word or a CRC error after the lane has seen two
+   sync words a frame apart are bad, and so is a lane without a verdict within
+   the time-out. Checks within the guard time after a step are ignored. The
+   point ends when every lane has its verdict, which takes about half a frame
+   period while the lanes stay locked.
 #. Centre. The eye of each lane is its longest run of good points, taken round
    the circle of one bit. Its centre is the middle of the run. A lane without
    a good point fails the training. A lane whose points are all good has no
