@@ -124,10 +124,10 @@ module link_rx (
         .trainings         (trainings)
     );
 
-    // Frames and errors of a lane under training stay inside the lane
-    wire [4:0] lane_post_open    = lane_post & {5{!training}};
-    wire [4:0] lane_sync_open    = lane_sync_missing & {5{!training}};
-    wire [4:0] lane_crc_open     = lane_crc_error & {5{!training}};
+    // Lane frames and errors held during training
+    wire [4:0] lane_post_open = lane_post & {5{!training}};
+    wire [4:0] lane_sync_open = lane_sync_missing & {5{!training}};
+    wire [4:0] lane_crc_open  = lane_crc_error & {5{!training}};
 
     // -------------------------------------------------------------------------
     // Frame assembly and link FIFO
@@ -228,15 +228,15 @@ module link_rx (
 
     // Both values are repeated without pause, so each side sees the other's
     // registers within a few cycles and again after any reset.
-    wire        state_valid;
+    wire         state_valid;
     wire [130:0] state_proc;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire        settings_ready;
-    wire        settings_src_in_reset;
-    wire        state_ready;
-    wire        state_src_in_reset;
-    wire        state_dst_in_reset;
+    wire         settings_ready;
+    wire         settings_src_in_reset;
+    wire         state_ready;
+    wire         state_src_in_reset;
+    wire         state_dst_in_reset;
     /* verilator lint_on UNUSEDSIGNAL */
 
     handshake #(.WIDTH(43)) u_settings (

@@ -117,13 +117,15 @@ Open: see the known issues.
    from `make pnr` and `make release`, which still place the whole design
    freely. With the lock of 55a4c03 only seeds 1 and 2 were run, and the lock
    must be regenerated after any change to the shell.
-4. The input delay taps (LANE_DELAY) and the link PLL phase (LINK_PHASE) are
-   stored but not applied, and no automatic eye training exists. The
-   testbench models the delay cells without delay.
-5. The RGMII receive budget needs 1.5 to 1.9 ns of data delay, and the
-   receive delay cells are at 0 taps, which fails hold by about 1.5 ns in the
-   budget (`doc/timing.rst`). The taps must be set from a board measurement
-   or by training.
+4. Eye training rests on figures taken from the device documentation and
+   not measured: a DELAYF tap of 25 ps, the DELAYF and PLL phase control
+   protocol, and a link PLL that keeps its dynamic phase through a loss of
+   lock. The link receiver with training takes 2,870 LUT4 out of context,
+   over the 1,800 of its resource budget (`runs/ooc/`).
+5. The RGMII receive delay starts at 68 taps (1.70 ns), the middle of the
+   1.50 to 1.90 ns window of the receive budget (`doc/timing.rst`). The
+   window holds only for a tap within 3 ps of the assumed 25 ps, so RX_DELAY
+   must otherwise be set from a board measurement.
 6. The PLL feedback of the link, processing and Ethernet PLLs is routed from
    the PLL output through fabric, not from the clock network, so the
    clock-tree delay is not compensated. The budgets take it as an assumed
@@ -156,8 +158,7 @@ Open: see the known issues.
     frames for output decisions, +4 frames for bank swaps, bounded reset
     windows) are its own. Trim and CONTROL writes are not modelled, and host
     traffic combined with a processing or Ethernet reset is refused.
-16. Lane skew is tested up to 287 bits, not the full half frame of 575. The
-    long drift runs move only the link clock.
+16. The long drift runs move only the link clock.
 17. The release verification runs (coverage, four-state, netlist smoke test,
     long drift) were made at 5621268, before the Ethernet receive path and the
     outage timeout; they have not been repeated at the final commit.
