@@ -371,9 +371,13 @@ by more than 3.2 ns, modulo one bit, are left at the ends of the delay range
 and lose margin. The centre error covers a scan point on either side of each
 eye edge and a good point marked bad where a lane has to hunt again. The link
 unit testbench (cases rx-eye and rx-eye-early, lanes lagging 0 to 6.5 ns at
-the pins) places every lane within 0.45 ns of its eye centre, and the
-top-level eye training case, with lanes lagging 3.0 to 3.6 ns, passes with
-every lane sampling within 0.4 ns of a data edge before training.
+the pins) places every lane within 0.45 ns of its eye centre. The top-level
+testbench moves each lane change to its capture cell by the lane's lag at the
+pins and the taps of its delay cell, makes a sample within the setup and hold
+window of a change random, and shifts ``clk_link`` by every phase step. Its
+eye training case, with lanes lagging 3.0 to 3.6 ns, so that every lane
+samples within 0.4 ns of a data edge before training, passes in both
+variants. The same case with training turned off by its override fails.
 
 Lane skew at the pins does not need to be budgeted beyond this, because every
 lane finds its own bit and word alignment (specification, section 3.2) and

@@ -2,7 +2,6 @@
 // delay.cpp : delay cell taps and input timing at capture cells
 // =============================================================================
 
-#include <algorithm>
 #include <cstdlib>
 #include <cstring>
 #include <string>
@@ -29,16 +28,22 @@ uint32_t PinLine::random_bit() {
     return state_ >> 31;
 }
 
-// A change due before now starts its window now. The window of a change
-// never reaches the next, because bits last 4 ns or more.
+// The window of a change never reaches the next, because bits last 4 ns or
+// more. A window that would start in the past could not be sampled, so it is
+// an error.
 void PinLine::change(Time at, Time now, uint8_t mask, uint8_t value) {
-    Time window = std::max(at - kCaptureHold - spread_, now);
+    Time window = at - kCaptureHold - spread_;
+    if (window < now) {
+        tb_error(now, "input change at %.4f us leaves no time for its setup and hold window",
+                 time_to_us(at));
+        window = now;
+    }
     uint8_t noise = 0;
     for (int bit = 0; bit < 8; ++bit)
         if ((mask >> bit) & 1)
             noise |= static_cast<uint8_t>(random_bit() << bit);
     levels_.emplace(window, Level{mask, noise});
-    levels_.emplace(std::max(at + kCaptureSetup + spread_, now), Level{mask, value});
+    levels_.emplace(at + kCaptureSetup + spread_, Level{mask, value});
     next = levels_.begin()->first;
 }
 

@@ -49,7 +49,9 @@ uint16_t crc16_ccitt_false(const uint16_t* words, int count) {
 // are clock edges (rising when q is a multiple of 4) and odd quarters move
 // the data to bit (q + 1) / 2, so every bit is centred on its edge. A lane
 // offset moves its data later at the pins, and the taps of its delay cell
-// later again at the capture cell.
+// later again at the capture cell. Every lane is driven one bit late, which
+// keeps the sampling point and leaves the setup and hold window before each
+// change in the future.
 FrontEnd::FrontEnd(const Plan& plan, Vparmacety_top* top, Timer* timer, PllBank* plls,
                    ReferenceClock* reference, Scheduler* scheduler)
     : plan_(plan), top_(top), timer_(timer), plls_(plls), reference_(reference),
@@ -99,7 +101,7 @@ void FrontEnd::fire(Time now) {
             uint8_t mask = static_cast<uint8_t>(1u << lane);
             if (((data ^ lane_levels_) & mask) == 0)
                 continue;
-            double at = quarter_time(quarter) + plan_.lane_offset_ps[lane] * 1000.0 +
+            double at = quarter_time(quarter + 2) + plan_.lane_offset_ps[lane] * 1000.0 +
                         g_delays->lane_taps(lane) * kTapFs;
             lanes_.change(std::llround(at), now, mask, data);
         }
