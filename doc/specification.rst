@@ -227,7 +227,7 @@ While a training runs, the frames and errors of the lanes stay inside the
 receiver. No frame is delivered, the lanes raise no loss event and STATUS bit
 0 (link locked) is low. The first frame delivered afterwards carries the loss
 bit, as the first frame after a reset does, or starts with a counter gap. In
-the top-level testbench (128 beams, design of commit b2cfe96) a training
+the top-level testbench (128 beams, commit a46e781) a training
 ends 11.9 frame periods after the link PLL locks in the clean case and 16.4
 in the eye training case, whose lanes start near their data edges. The first
 frame is delivered 2.6 frame periods later in both. Each point in which the
