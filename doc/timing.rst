@@ -357,8 +357,7 @@ Front-end skew between data and clock at its pins       +/-0.400 ns      assumed
 Board skew between a lane and the clock                 +/-0.100 ns      assumed
 Clock skew between lane capture cells                   +/-0.100 ns      assumed
 Eye half-width at the capture cells                     2.791 ns         -
-Centre error of the scan, one point of two steps and   0.500 ns         assumed
-the rounding of 8.5 taps a step
+Centre error of the scan, one point and tap rounding    0.500 ns         assumed
 PLL static phase error and jitter                       +/-0.200 ns      assumed
 IDDRX1F setup and hold, each                            0.500 ns         assumed
 Margin on each side (2.791 - 0.500 - 0.200 - 0.500)     1.59 ns          -
