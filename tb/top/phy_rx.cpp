@@ -20,6 +20,10 @@ constexpr uint8_t kInbandStatus = 0xD;
 
 constexpr uint32_t kFcsBad = 1;
 
+// Data valid 1.2 ns either side of RXC at the pins, so each change may fall
+// 0.8 ns either side of its nominal time (timing budgets, RGMII receive)
+constexpr Time kDataSpread = 800000;
+
 uint16_t be16(const uint8_t* data) { return static_cast<uint16_t>(data[0] << 8 | data[1]); }
 
 void put_u32(uint8_t* out, uint32_t value) {
@@ -29,12 +33,22 @@ void put_u32(uint8_t* out, uint32_t value) {
 
 }  // namespace
 
-// Quarter q of RXC lies at origin + q * T/4. Even quarters are RXC edges
-// (rising when q is a multiple of 4) and odd quarters move the data, so data
-// are stable for 2 ns either side of every edge.
+// Quarter q of RXC lies at origin + q * T/4 at the pins. Even quarters are
+// RXC edges (rising when q is a multiple of 4) and odd quarters move the
+// data, so data are stable for 2 ns either side of every edge at the pins.
+// The capture cells see RXC clock_lag later and each data pin after the taps
+// of its delay cell. Both are driven one quarter after their pin time, so the
+// window before a data change never lies in the past.
 PhyReceive::PhyReceive(const Plan& plan, Vparmacety_top* top, const FrontEnd* front_end,
-                       Time answer_timeout)
-    : plan_(plan), top_(top), front_end_(front_end), answer_timeout_(answer_timeout) {
+                       Time answer_timeout, Scheduler* scheduler, double clock_lag_ns)
+    : plan_(plan), top_(top), front_end_(front_end), answer_timeout_(answer_timeout),
+      clock_lag_(std::llround(clock_lag_ns * 1e6)),
+      rxd_(&top->rgmii_rxd, nullptr, 0x0F, 0x2A7Eu, kDataSpread),
+      rx_ctl_(&top->rgmii_rx_ctl, nullptr, 0x01, 0x3C11u, kDataSpread),
+      rxc_(&top->rgmii_rxc, nullptr, 0x01, 1u) {
+    scheduler->add(&rxd_);
+    scheduler->add(&rx_ctl_);
+    scheduler->add(&rxc_);
     quarter_ = period_fs(kRxHz, plan.ppm_phy_rx) / 4.0;
     origin_ = 0.7e6;
     idle_bytes_ = kMinimumGap;
@@ -42,6 +56,9 @@ PhyReceive::PhyReceive(const Plan& plan, Vparmacety_top* top, const FrontEnd* fr
     answered_.assign(plan.host.size(), false);
     timeout_reported_.assign(plan.host.size(), false);
     next = std::llround(quarter_time(0));
+    if (pipeline() + clock_lag_ >= std::llround(2 * quarter_))
+        tb_error(kNever, "host: RXC lag of %.2f ns reaches the reset watch half a cycle later",
+                 clock_lag_ns);
 }
 
 bool PhyReceive::attach_resets(const uint8_t* const* resets) {
@@ -77,26 +94,39 @@ void PhyReceive::close_log(bool complete) {
 // ---------------------------------------------------------------------------
 
 void PhyReceive::fire(Time now) {
+    uint8_t levels = rx_levels_;
     switch (quarter_index_ & 3) {
     case 0:
-        top_->rgmii_rxc = 1;
+        rxc_.set(now + pipeline() + clock_lag_, 1, 1);
         ++rising_edges_;
         break;
     case 1:
-        watch_resets(now);
-        top_->rgmii_rxd = enable_ ? static_cast<uint8_t>(byte_ >> 4) : kInbandStatus;
-        top_->rgmii_rx_ctl = enable_;
+        levels = static_cast<uint8_t>((enable_ ? byte_ >> 4 : kInbandStatus) | enable_ << 4);
         break;
     case 2:
-        top_->rgmii_rxc = 0;
+        watch_resets(now);
+        rxc_.set(now + pipeline() + clock_lag_, 1, 0);
         break;
     default:
         next_byte(now);
-        top_->rgmii_rxd = enable_ ? static_cast<uint8_t>(byte_ & 0x0F) : kInbandStatus;
-        top_->rgmii_rx_ctl = enable_;
+        levels = static_cast<uint8_t>((enable_ ? byte_ & 0x0F : kInbandStatus) | enable_ << 4);
         stop_events(now);
         break;
     }
+
+    // Data pins through their delay cells, RX_CTL behind cell 4
+    for (int index = 0; index < 5; ++index) {
+        uint8_t mask = static_cast<uint8_t>(1u << index);
+        if (((levels ^ rx_levels_) & mask) == 0)
+            continue;
+        Time at = now + pipeline() + std::llround(g_delays->rx_taps(index) * kTapFs);
+        if (index < 4)
+            rxd_.change(at, now, mask, levels & 0x0F);
+        else
+            rx_ctl_.change(at, now, 1, levels >> 4);
+    }
+    rx_levels_ = levels;
+
     ++quarter_index_;
     next = std::llround(quarter_time(quarter_index_));
 }
@@ -172,8 +202,10 @@ bool PhyReceive::ready(Time now) {
 // Domain resets
 // ---------------------------------------------------------------------------
 
-// Called after the design has seen the rising RXC edge of this byte. rst_eth_rx
-// changes only on that edge, so a release seen here took effect on it.
+// Called half a cycle after the rising RXC edge of this byte leaves the pin.
+// The design sees that edge a quarter and the clock lag later, which the
+// constructor keeps inside the half cycle. rst_eth_rx changes only on that
+// edge, so a release seen here took effect on it.
 void PhyReceive::watch_resets(Time now) {
     for (int domain = 0; domain < kDomains; ++domain) {
         if (!resets_[domain])
