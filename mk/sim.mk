@@ -59,25 +59,30 @@ sim-one: $(SIM_DIR)/$(BEAMS)/$(SIM_OBJ)/Vparmacety_top
 		> $(SIM_RUN)/check.log 2>&1; status=$$?; cat $(SIM_RUN)/check.log; \
 		test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SIM_RUN)/check.log
 
-# Each case runs in the variants its file lists, and a failing run never
-# stops the others
+# Each case runs in the variants its file lists, SIM_PARALLEL runs at a time,
+# and a failing run never stops the others
+SIM_PARALLEL ?= $(shell n=$$(nproc 2>/dev/null || echo 2); echo $$(( n > 3 ? n / 2 : 1 )))
+
 sim: sim-selftest sim-build sim-fail
 	@test -n "$(SIM_CASES)" || { echo "sim: no case in tests/cases"; exit 1; }
-	@passed=0; failed=0; \
+	@rm -f $(SIM_DIR)/runs.txt $(SIM_DIR)/results.txt; unreadable=0; \
 	for file in $(SIM_CASES); do \
 		variants=$$($(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["variants"])' $$file) \
-			|| { echo "sim: cannot read the variants of $$file"; failed=$$((failed + 1)); continue; }; \
+			|| { echo "sim: cannot read the variants of $$file"; unreadable=$$((unreadable + 1)); continue; }; \
 		for beams in $$variants; do \
-			case " $(SIM_VARIANTS) " in *" $$beams "*) ;; *) continue ;; esac; \
-			log=$(SIM_DIR)/$$beams/$$(basename $$file .json).log; \
-			if $(MAKE) --no-print-directory sim-one CASE=$$file BEAMS=$$beams > $$log 2>&1; then \
-				passed=$$((passed + 1)); result=passed; \
-			else \
-				failed=$$((failed + 1)); result=FAILED; \
-			fi; \
-			echo "sim: $$file beams $$beams $$result, $$(sed -n 's/^tb: speed //p' $$log | head -1)"; \
+			case " $(SIM_VARIANTS) " in *" $$beams "*) echo "$$file $$beams" >> $(SIM_DIR)/runs.txt ;; esac; \
 		done; \
 	done; \
+	test -s $(SIM_DIR)/runs.txt || { echo "sim: no run selected"; exit 1; }; \
+	xargs -P $(SIM_PARALLEL) -L 1 sh -c ' \
+		log=$(SIM_DIR)/$$1/$$(basename $$0 .json).log; \
+		if $(MAKE) --no-print-directory sim-one CASE=$$0 BEAMS=$$1 > $$log 2>&1; then result=passed; \
+		else result=FAILED; fi; \
+		echo "sim: $$0 beams $$1 $$result, $$(sed -n "s/^tb: speed //p" $$log | head -1)"' \
+		< $(SIM_DIR)/runs.txt | tee $(SIM_DIR)/results.txt; \
+	runs=$$(wc -l < $(SIM_DIR)/runs.txt); \
+	passed=$$(grep -c " passed, " $(SIM_DIR)/results.txt); \
+	failed=$$((runs - passed + unreadable)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
 
