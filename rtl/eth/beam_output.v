@@ -72,6 +72,7 @@ module beam_output (
     wire [DESC_BITS-1:0]     commit_descriptor;
     wire [(1<<SLOT_BITS)-1:0] slot_returned;
 
+    wire                     eth_reset;
     wire                     eth_hold;
     wire                     queue_valid;
     wire [DESC_BITS-1:0]     queue_descriptor;
@@ -141,6 +142,7 @@ module beam_output (
         .reply_ready         (reply_ready),
         .clk_eth_tx          (clk_eth_tx),
         .rst_eth_tx          (rst_eth_tx),
+        .eth_reset           (eth_reset),
         .eth_hold            (eth_hold),
         .queue_valid         (queue_valid),
         .queue_descriptor    (queue_descriptor),
@@ -163,7 +165,7 @@ module beam_output (
         .WORD_BITS (WORD_BITS)
     ) u_transmit (
         .clk                 (clk_eth_tx),
-        .rst                 (rst_eth_tx),
+        .rst                 (eth_reset),
         .hold                (eth_hold),
         .queue_valid         (queue_valid),
         .queue_descriptor    (queue_descriptor),

@@ -26,7 +26,8 @@ module output_buffer #(
 
     input  wire                               clk_eth_tx,
     input  wire                               rst_eth_tx,
-    output wire                               eth_hold,
+    output reg                                eth_reset,
+    output reg                                eth_hold,
     output wire                               queue_valid,
     output wire [SLOT_BITS+WORD_BITS+42:0]    queue_descriptor,
     input  wire                               queue_pop,
@@ -63,7 +64,8 @@ module output_buffer #(
     // busy or free out of step with the queue on the other.
 
     wire proc_clear;
-    wire eth_clear;
+    wire eth_hold_early;
+    wire eth_clear_early;
 
     reset_handshake #(.STAGES(2)) u_reset (
         .a_clk   (clk_proc),
@@ -71,10 +73,24 @@ module output_buffer #(
         .a_hold  (proc_hold),
         .a_clear (proc_clear),
         .b_clk   (clk_eth_tx),
-        .b_rst   (rst_eth_tx),
-        .b_hold  (eth_hold),
-        .b_clear (eth_clear)
+        .b_rst   (eth_reset),
+        .b_hold  (eth_hold_early),
+        .b_clear (eth_clear_early)
     );
+
+    // The transmit side runs on a local copy of rst_eth_tx, one cycle late,
+    // and takes its hold and clear from registers. rst_eth_tx is the next
+    // value of the copy, so the registered hold covers the copy exactly and
+    // no reset route reaches the transmitter's enables through logic. A peer
+    // request is held one cycle after it is seen, as if its synchronizer had
+    // one stage more, and the acknowledge still rises only with the hold.
+    reg eth_clear;
+
+    always @(posedge clk_eth_tx) begin
+        eth_reset <= rst_eth_tx;
+        eth_hold  <= rst_eth_tx | eth_hold_early;
+        eth_clear <= eth_clear_early;
+    end
 
     // A hold that starts while clk_proc is out of reset comes from the
     // transmit side, so the packets queued at that moment are lost.
