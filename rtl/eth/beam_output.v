@@ -39,6 +39,13 @@ module beam_output (
     input  wire [31:0] reply_sequence,
     input  wire [7:0]  reply_count,
 
+    // readout packets
+    input  wire [15:0] readout_port,
+    input  wire        readout_valid,
+    output wire        readout_ready,
+    input  wire [31:0] readout_data,
+    input  wire        readout_last,
+
     input  wire        clk_eth_tx,
     input  wire        rst_eth_tx,
     output wire [3:0]  txd_rise,
@@ -61,7 +68,7 @@ module beam_output (
     localparam WORD_BITS    = 9;
     localparam ADDRESS_BITS = SLOT_BITS + WORD_BITS;
     localparam DESC_BITS    = SLOT_BITS + WORD_BITS + 43;
-    localparam CONFIG_BITS  = 218;
+    localparam CONFIG_BITS  = 234;
 
     wire                     proc_hold;
     wire                     proc_flush;
@@ -89,7 +96,12 @@ module beam_output (
     wire [9:0]               reply_read_address;
     wire [15:0]              reply_read_data;
 
-    wire [CONFIG_BITS-1:0] config_proc = {register_port, layout_records, beam_dest_port,
+    wire                     readout_pending;
+    wire                     readout_done;
+    wire [WORD_BITS-1:0]     readout_read_address;
+    wire [15:0]              readout_read_data;
+
+    wire [CONFIG_BITS-1:0] config_proc = {readout_port, register_port, layout_records, beam_dest_port,
                                           beam_source_port, host_ip, source_ip, host_mac, source_mac};
 
     packet_builder #(
@@ -140,6 +152,10 @@ module beam_output (
         .reply_write_data    (reply_write_data),
         .reply_send          (reply_send),
         .reply_ready         (reply_ready),
+        .readout_valid       (readout_valid),
+        .readout_ready       (readout_ready),
+        .readout_data        (readout_data),
+        .readout_last        (readout_last),
         .clk_eth_tx          (clk_eth_tx),
         .rst_eth_tx          (rst_eth_tx),
         .eth_reset           (eth_reset),
@@ -157,7 +173,11 @@ module beam_output (
         .reply_pending       (reply_pending),
         .reply_done          (reply_done),
         .reply_read_address  (reply_read_address),
-        .reply_read_data     (reply_read_data)
+        .reply_read_data     (reply_read_data),
+        .readout_pending     (readout_pending),
+        .readout_done        (readout_done),
+        .readout_read_address (readout_read_address),
+        .readout_read_data   (readout_read_data)
     );
 
     eth_transmit #(
@@ -188,6 +208,10 @@ module beam_output (
         .reply_session       (reply_session),
         .reply_sequence      (reply_sequence),
         .reply_count         (reply_count),
+        .readout_pending     (readout_pending),
+        .readout_done        (readout_done),
+        .readout_read_address (readout_read_address),
+        .readout_read_data   (readout_read_data),
         .answer_busy         (answer_busy),
         .answer_available    (answer_available),
         .answer_base         (answer_base),

@@ -20,7 +20,7 @@ module eth_transmit #(
 
     output wire                               config_allowed,
     input  wire                               config_valid,
-    input  wire [217:0]                       config_eth,
+    input  wire [233:0]                       config_eth,
 
     // register replies, header held in clk_proc while the reply is pending
     input  wire                               reply_pending,
@@ -34,6 +34,12 @@ module eth_transmit #(
     input  wire [31:0]                        reply_session,
     input  wire [31:0]                        reply_sequence,
     input  wire [7:0]                         reply_count,
+
+    // readout packets, one in flight
+    input  wire                               readout_pending,
+    output reg                                readout_done,
+    output wire [WORD_BITS-1:0]               readout_read_address,
+    input  wire [15:0]                        readout_read_data,
 
     // ARP and echo answers
     output wire                               answer_busy,
@@ -56,6 +62,8 @@ module eth_transmit #(
     localparam [10:0] HEADER_END  = 11'd66;
     localparam [10:0] REPLY_END   = 11'd62;
     localparam [10:0] ANSWER_END  = 11'd8;
+    localparam [10:0] READOUT_END = 11'd50;
+    localparam [10:0] READOUT_PAYLOAD_END = 11'd582;
     localparam [10:0] MINIMUM_END = 11'd68;
     localparam [3:0]  GAP_LAST    = 4'd11;
 
@@ -84,6 +92,7 @@ module eth_transmit #(
     wire [15:0] dest_port   = config_eth[191:176];
     wire [9:0]  records     = config_eth[201:192];
     wire [15:0] reply_from  = config_eth[217:202];
+    wire [15:0] readout_port = config_eth[233:218];
 
     // -------------------------------------------------------------------------
     // Head descriptor
@@ -190,6 +199,7 @@ module eth_transmit #(
     reg        frame_reply;
     reg        frame_answer;
     reg        frame_answer_ip;
+    reg        frame_readout;
 
     assign answer_busy = answer_stage != 4'd0;
 
@@ -197,18 +207,23 @@ module eth_transmit #(
     // Frame choice
     // -------------------------------------------------------------------------
 
-    // Beam and ping status packets have strict priority. A reply or answer
-    // starts only when no beam packet is queued, and the two take turns.
-    // After one of them, the link carries no other for as many byte times as
-    // it lasted, so together they use at most half of the link. The choice is
-    // registered a cycle ahead of the start, because the start loads the
-    // whole frame state. A beam packet queued in that cycle waits for the
-    // frame, as one queued during it would.
-    reg        turn_answer;
+    // Beam and ping status packets have strict priority. A reply, answer or
+    // readout packet starts only when no beam packet is queued, and the three
+    // take turns. After one of them, the link carries no other for as many
+    // byte times as it lasted, so together they use at most half of the
+    // link. The choice is registered a cycle ahead of the start, because the
+    // start loads the whole frame state. A beam packet queued in that cycle
+    // waits for the frame, as one queued during it would.
+    localparam [1:0] LAST_REPLY   = 2'd0;
+    localparam [1:0] LAST_ANSWER  = 2'd1;
+    localparam [1:0] LAST_READOUT = 2'd2;
+
+    reg [1:0]  last_served;
     reg [10:0] pace;
     reg        go_beam;
     reg        go_reply;
     reg        go_answer;
+    reg        go_readout;
     reg        go_frame;
 
     wire beam_waiting  = queue_valid || (head_stage != 2'd0);
@@ -218,37 +233,58 @@ module eth_transmit #(
     assign start_beam  = go_beam && !hold;
     wire start_reply   = go_reply && !hold;
     wire start_answer  = go_answer && !hold;
+    wire start_readout = go_readout && !hold;
     wire start         = go_frame && !hold;
+
+    // Round robin, starting after the one served last
+    wire pick_reply   = reply_pending &&
+                        (last_served == LAST_READOUT ||
+                         (last_served == LAST_ANSWER && !readout_pending) ||
+                         (last_served == LAST_REPLY && !answer_ready && !readout_pending));
+    wire pick_answer  = answer_ready &&
+                        (last_served == LAST_REPLY ||
+                         (last_served == LAST_READOUT && !reply_pending) ||
+                         (last_served == LAST_ANSWER && !readout_pending && !reply_pending));
+    wire pick_readout = readout_pending &&
+                        (last_served == LAST_ANSWER ||
+                         (last_served == LAST_REPLY && !answer_ready) ||
+                         (last_served == LAST_READOUT && !reply_pending && !answer_ready));
 
     always @(posedge clk) begin
         if (rst || hold || start) begin
-            go_beam   <= 1'b0;
-            go_reply  <= 1'b0;
-            go_answer <= 1'b0;
-            go_frame  <= 1'b0;
+            go_beam    <= 1'b0;
+            go_reply   <= 1'b0;
+            go_answer  <= 1'b0;
+            go_readout <= 1'b0;
+            go_frame   <= 1'b0;
         end else begin
-            go_beam   <= idle && (head_stage == 2'd3);
-            go_reply  <= other_allowed && reply_pending && (!answer_ready || !turn_answer);
-            go_answer <= other_allowed && answer_ready && (!reply_pending || turn_answer);
-            go_frame  <= (idle && (head_stage == 2'd3)) ||
-                         (other_allowed && (reply_pending || answer_ready));
+            go_beam    <= idle && (head_stage == 2'd3);
+            go_reply   <= other_allowed && pick_reply;
+            go_answer  <= other_allowed && pick_answer;
+            go_readout <= other_allowed && pick_readout;
+            go_frame   <= (idle && (head_stage == 2'd3)) ||
+                          (other_allowed && (reply_pending || answer_ready || readout_pending));
         end
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            turn_answer <= 1'b0;
+            last_served <= LAST_READOUT;
             pace        <= 11'd0;
         end else begin
             if (start_reply)
-                turn_answer <= 1'b1;
+                last_served <= LAST_REPLY;
             else if (start_answer)
-                turn_answer <= 1'b0;
+                last_served <= LAST_ANSWER;
+            else if (start_readout)
+                last_served <= LAST_READOUT;
 
             if (start_reply)
                 pace <= reply_before_last;
             else if (start_answer)
                 pace <= answer_before_last;
+            else if (start_readout)
+                pace <= READOUT_PAYLOAD_END + 11'd2;
             else if (pace != 11'd0 && !(active && !frame_beam))
                 pace <= pace - 11'd1;
         end
@@ -336,6 +372,7 @@ module eth_transmit #(
     assign config_allowed     = !active;
     assign read_address       = {frame_slot, word};
     assign reply_read_address = {frame_reply_slot, word};
+    assign readout_read_address = word;
 
     // The frame parameters load with the registered choice, whether or not
     // a hold stops the start, so no hold or start term sits in front of them.
@@ -346,6 +383,7 @@ module eth_transmit #(
             frame_reply     <= go_reply;
             frame_answer    <= go_answer;
             frame_answer_ip <= go_answer && answer_ip;
+            frame_readout   <= go_readout;
             if (go_beam) begin
                 frame_slot    <= head_slot;
                 frame_type    <= head_type;
@@ -366,6 +404,13 @@ module eth_transmit #(
                 before_last   <= reply_before_last;
                 udp_length    <= reply_udp_length;
                 ip_length     <= reply_ip_length;
+            end else if (go_readout) begin
+                header_end    <= READOUT_END;
+                payload_end   <= READOUT_PAYLOAD_END;
+                frame_end     <= READOUT_PAYLOAD_END;
+                before_last   <= READOUT_PAYLOAD_END + 11'd2;
+                udp_length    <= {5'd0, READOUT_PAYLOAD_END} - 16'd42;
+                ip_length     <= {5'd0, READOUT_PAYLOAD_END} - 16'd22;
             end else begin
                 header_end    <= ANSWER_END;
                 payload_end   <= answer_payload_end;
@@ -373,16 +418,17 @@ module eth_transmit #(
                 before_last   <= answer_before_last;
             end
             frame_reply_slot  <= reply_slot;
-            frame_dest_mac    <= go_beam ? host_mac    : reply_mac;
-            frame_dest_ip     <= go_beam ? host_ip     : reply_ip;
-            frame_source_port <= go_beam ? source_port : reply_from;
-            frame_dest_port   <= go_beam ? dest_port   : reply_port;
+            frame_dest_mac    <= (go_beam || go_readout) ? host_mac : reply_mac;
+            frame_dest_ip     <= (go_beam || go_readout) ? host_ip  : reply_ip;
+            frame_source_port <= go_beam ? source_port : go_readout ? readout_port : reply_from;
+            frame_dest_port   <= go_beam ? dest_port   : go_readout ? readout_port : reply_port;
         end
     end
 
     always @(posedge clk) begin
         slot_done      <= 1'b0;
         reply_done     <= 1'b0;
+        readout_done   <= 1'b0;
         answer_release <= 1'b0;
 
         if (rst || hold) begin
@@ -406,6 +452,7 @@ module eth_transmit #(
                 gap            <= 4'd0;
                 slot_done      <= frame_beam;
                 reply_done     <= frame_reply;
+                readout_done   <= frame_readout;
                 answer_release <= frame_answer;
             end
         end else if (gap != GAP_LAST) begin
@@ -592,7 +639,8 @@ module eth_transmit #(
                         (index[5:0] == 6'd26 || index[5:0] == 6'd27 ||
                          index[5:0] == 6'd32 || index[5:0] == 6'd33);
 
-    wire [15:0] record_word = frame_reply ? reply_read_data : read_data;
+    wire [15:0] record_word = frame_reply   ? reply_read_data   :
+                              frame_readout ? readout_read_data : read_data;
 
     always @(posedge clk) begin
         b_header <= group_byte;

@@ -23,6 +23,10 @@ module output_buffer #(
     input  wire [15:0]                        reply_write_data,
     input  wire                               reply_send,
     output wire                               reply_ready,
+    input  wire                               readout_valid,
+    output wire                               readout_ready,
+    input  wire [31:0]                        readout_data,
+    input  wire                               readout_last,
 
     input  wire                               clk_eth_tx,
     input  wire                               rst_eth_tx,
@@ -41,7 +45,11 @@ module output_buffer #(
     output wire                               reply_pending,
     input  wire                               reply_done,
     input  wire [9:0]                         reply_read_address,
-    output wire [15:0]                        reply_read_data
+    output wire [15:0]                        reply_read_data,
+    output wire                               readout_pending,
+    input  wire                               readout_done,
+    input  wire [WORD_BITS-1:0]               readout_read_address,
+    output wire [15:0]                        readout_read_data
 );
 
     localparam SLOTS     = 1 << SLOT_BITS;
@@ -261,6 +269,127 @@ module output_buffer #(
             reply_returned <= 1'b0;
         else if (reply_done && reply_pending)
             reply_returned <= reply_request_chain[1];
+    end
+
+    // -------------------------------------------------------------------------
+    // Readout packets
+    // -------------------------------------------------------------------------
+
+    // Two readout slots of 512 words in one block RAM. Each stream word is
+    // written as two halves in two cycles, so the stream is taken at most
+    // every second cycle. A packet is committed after its last half, and the
+    // committed and returned packet counts cross as 2-bit Gray codes, so at
+    // most two packets are held and the one at the head is sent.
+
+    reg  [WORD_BITS-1:0]   readout_word;
+    reg                    readout_second;
+    reg                    readout_final;
+    reg  [15:0]            readout_low;
+    reg                    readout_commit;
+    reg                    readout_discard;
+    reg                    readout_memory_enable;
+    reg  [WORD_BITS:0]     readout_memory_address;
+    reg  [15:0]            readout_memory_data;
+    reg  [1:0]             readout_written;
+    reg  [1:0]             readout_written_gray;
+    reg  [1:0]             readout_returned;
+    reg  [1:0]             readout_returned_gray;
+
+    (* async_reg = "true" *) reg [1:0] readout_returned_gray_meta;
+    (* async_reg = "true" *) reg [1:0] readout_returned_gray_sync;
+    (* async_reg = "true" *) reg [1:0] readout_written_gray_meta;
+    (* async_reg = "true" *) reg [1:0] readout_written_gray_sync;
+
+    wire [1:0] readout_returned_seen = {readout_returned_gray_sync[1],
+                                        ^readout_returned_gray_sync};
+    wire       readout_room          = (readout_written - readout_returned_seen) != 2'd2;
+
+    assign readout_ready = !proc_hold && !readout_second && !readout_commit &&
+                           (readout_discard || readout_room);
+
+    wire readout_take = readout_valid && readout_ready;
+
+    // A hold that cuts a packet from the transmit side leaves the rest of
+    // that packet in the stream. It is taken and discarded after the hold,
+    // so the next packet starts at word 0 of its slot.
+    always @(posedge clk_proc) begin
+        readout_memory_enable <= 1'b0;
+        readout_commit        <= 1'b0;
+
+        if (proc_hold) begin
+            readout_word    <= {WORD_BITS{1'b0}};
+            readout_second  <= 1'b0;
+            readout_discard <= !rst_proc && (readout_discard || readout_word != {WORD_BITS{1'b0}} ||
+                                             (readout_second && !readout_final));
+        end else if (readout_take) begin
+            if (readout_discard) begin
+                readout_discard <= !readout_last;
+            end else begin
+                readout_memory_enable  <= 1'b1;
+                readout_memory_address <= {readout_written[0], readout_word};
+                readout_memory_data    <= readout_data[31:16];
+                readout_low            <= readout_data[15:0];
+                readout_final          <= readout_last;
+                readout_second         <= 1'b1;
+            end
+        end else if (readout_second) begin
+            readout_memory_enable  <= 1'b1;
+            readout_memory_address <= {readout_written[0], readout_word + {{(WORD_BITS-1){1'b0}}, 1'b1}};
+            readout_memory_data    <= readout_low;
+            readout_second         <= 1'b0;
+            readout_commit         <= readout_final;
+            readout_word           <= readout_final ? {WORD_BITS{1'b0}} :
+                                                      readout_word + {{(WORD_BITS-2){1'b0}}, 2'd2};
+        end
+
+        if (proc_clear) begin
+            readout_written      <= 2'd0;
+            readout_written_gray <= 2'd0;
+        end else if (readout_commit && !proc_hold) begin
+            readout_written      <= readout_written + 2'd1;
+            readout_written_gray <= (readout_written + 2'd1) ^ ((readout_written + 2'd1) >> 1);
+        end
+
+        if (proc_hold) begin
+            readout_returned_gray_meta <= 2'd0;
+            readout_returned_gray_sync <= 2'd0;
+        end else begin
+            readout_returned_gray_meta <= readout_returned_gray;
+            readout_returned_gray_sync <= readout_returned_gray_meta;
+        end
+    end
+
+    block_memory #(
+        .WIDTH        (16),
+        .ADDRESS_BITS (WORD_BITS + 1)
+    ) u_readout_slots (
+        .clk_write     (clk_proc),
+        .write_enable  (readout_memory_enable),
+        .write_address (readout_memory_address),
+        .write_data    (readout_memory_data),
+        .clk_read      (clk_eth_tx),
+        .read_address  ({readout_returned[0], readout_read_address}),
+        .read_data     (readout_read_data)
+    );
+
+    assign readout_pending = !eth_hold && readout_returned_gray != readout_written_gray_sync;
+
+    always @(posedge clk_eth_tx) begin
+        if (eth_hold) begin
+            readout_written_gray_meta <= 2'd0;
+            readout_written_gray_sync <= 2'd0;
+        end else begin
+            readout_written_gray_meta <= readout_written_gray;
+            readout_written_gray_sync <= readout_written_gray_meta;
+        end
+
+        if (eth_clear) begin
+            readout_returned      <= 2'd0;
+            readout_returned_gray <= 2'd0;
+        end else if (readout_done && readout_pending) begin
+            readout_returned      <= readout_returned + 2'd1;
+            readout_returned_gray <= (readout_returned + 2'd1) ^ ((readout_returned + 2'd1) >> 1);
+        end
     end
 
     // -------------------------------------------------------------------------

@@ -291,6 +291,11 @@ module shell (
     wire        answer_release;
     wire [11:0] answer_length;
 
+    // readout stream idle until the SDRAM store drives it
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        readout_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     beam_output u_beam_output (
         .clk_proc            (clk_proc),
         .rst_proc            (rst_proc),
@@ -325,6 +330,11 @@ module shell (
         .reply_session       (reply_session),
         .reply_sequence      (reply_sequence),
         .reply_count         (reply_count),
+        .readout_port        (16'd30002),
+        .readout_valid       (1'b0),
+        .readout_ready       (readout_ready),
+        .readout_data        (32'd0),
+        .readout_last        (1'b0),
         .clk_eth_tx          (clk_eth_tx),
         .rst_eth_tx          (rst_eth_tx),
         .txd_rise            (txd_rise),

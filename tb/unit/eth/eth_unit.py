@@ -16,12 +16,20 @@ DEFAULT_CONFIG = {
     "host_ip": "c0a80a01",
     "source_port": 30000,
     "dest_port": 30000,
+    "readout_port": 30002,
+    "register_port": 30001,
+    "reply_mac": "02aabbccdd01",
+    "reply_ip": "c0a80a05",
+    "reply_port": 40001,
 }
 
 PREAMBLE = bytes([0x55] * 7 + [0xD5])
 MINIMUM_GAP = 12
 ABORT_WINDOW_PS = 2_000_000
 EPOCH_SLACK_PS = 200_000
+QUEUE_SLACK_PS = 1_000_000
+PACE_SLACK_CYCLES = 8
+READOUT_WORDS = 133
 
 
 class CheckError(Exception):
@@ -73,9 +81,12 @@ def generate(case, path):
     config = dict(DEFAULT_CONFIG, **case.get("config", {}))
     resets = sorted(case.get("resets", []), key=lambda r: (r["period"], r["offset"]))
 
-    lines = ["C %s %s %s %s %x %x %d %d %d" % (
+    lines = ["C %s %s %s %s %x %x %d %d %d %x %x %s %s %x" % (
         config["source_mac"], config["host_mac"], config["source_ip"], config["host_ip"],
-        config["source_port"], config["dest_port"], records, case["samples"], types)]
+        config["source_port"], config["dest_port"], records, case["samples"], types,
+        config["readout_port"], config["register_port"], config["reply_mac"], config["reply_ip"],
+        config["reply_port"])]
+    extra = other_traffic(case, config, random.Random(case.get("seed", 1) + 7919))
 
     cycle = case.get("start_cycle", 300)
     count = types * records
@@ -116,6 +127,10 @@ def generate(case, path):
                 first_at_start = True
             else:
                 events.append((at, "E", "%d" % reset["cycles"]))
+        events.extend((period_start + offset, kind, rest) for offset, kind, rest in extra.get(number, []))
+        if any(kind == "P" for _, kind, _ in events):
+            at = [when for when, kind, _ in events if kind == "P"][0]
+            events = [e for e in events if e[0] <= at]
         events.sort(key=lambda e: e[0])
         for at, kind, rest in events:
             lines.append("%s %d %s" % (kind, at, rest))
@@ -123,6 +138,46 @@ def generate(case, path):
     lines.append("X %d %d" % (cycle, case.get("drain_cycles", 20000)))
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+
+def repeated(entries):
+    """Expands {"period", "repeat", "step"} entries into one per period."""
+    for entry in entries:
+        for index in range(entry.get("repeat", 1)):
+            yield dict(entry, period=entry["period"] + index * entry.get("step", 1))
+
+
+def other_traffic(case, config, rng):
+    """Readout packets, register replies and ARP answers, keyed by period
+    number, as (offset, kind, text) stimulus events."""
+    extra = {}
+    record = case.get("readout_first", 0)
+    for entry in repeated(case.get("readout", [])):
+        for _ in range(entry.get("packets", 1)):
+            address = (case.get("readout_address", 0x1000) + 130 * record) & 0xFFFFFF
+            words = [record, address, 0x00010000] + [rng.getrandbits(32) for _ in range(130)]
+            extra.setdefault(entry["period"], []).append(
+                (entry["offset"], "D", "%d %s" % (len(words), " ".join("%08x" % w for w in words))))
+            record += 1
+    session = rng.getrandbits(32)
+    sequence = rng.getrandbits(16)
+    for entry in repeated(case.get("replies", [])):
+        count = entry.get("count", 1)
+        entries = [rng.getrandbits(16) for _ in range(4 * count)]
+        extra.setdefault(entry["period"], []).append(
+            (entry["offset"], "Y", "%d %08x %08x %s" % (count, session, sequence,
+                                                       " ".join("%04x" % e for e in entries))))
+        sequence += 1
+    for entry in repeated(case.get("answers", [])):
+        requester = bytes([0x02] + [rng.getrandbits(8) for _ in range(5)])
+        requester_ip = bytes([192, 168, 10, rng.randrange(3, 250)])
+        source_mac = bytes.fromhex(config["source_mac"])
+        source_ip = bytes.fromhex(config["source_ip"])
+        frame = (requester + source_mac + b"\x08\x06" + b"\x00\x01\x08\x00\x06\x04\x00\x02"
+                 + source_mac + source_ip + requester + requester_ip)
+        extra.setdefault(entry["period"], []).append(
+            (entry["offset"], "A", "%d %s" % (len(frame), " ".join("%02x" % b for b in frame))))
+    return extra
 
 
 # -----------------------------------------------------------------------------
@@ -150,6 +205,7 @@ class Packet:
 def read_stimulus(path):
     config = None
     events = []
+    others = {"readout": [], "reply": [], "answer": []}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             parts = line.split()
@@ -168,19 +224,44 @@ def read_stimulus(path):
                         "records": int(parts[7]),
                         "samples": int(parts[8]),
                         "types": int(parts[9]),
+                        "readout_port": int(parts[10], 16),
+                        "register_port": int(parts[11], 16),
+                        "reply_mac": bytes.fromhex(parts[12].rjust(12, "0")),
+                        "reply_ip": bytes.fromhex(parts[13].rjust(8, "0")),
+                        "reply_port": int(parts[14], 16),
                     }
                 elif kind == "R":
                     events.append(("R", int(parts[1]), int(parts[2]), int(parts[3], 16),
                                    int(parts[4]), int(parts[5], 16)))
                 elif kind in ("P", "E", "X", "O"):
                     events.append((kind, int(parts[1]), int(parts[2])))
+                elif kind == "D":
+                    words = [int(word, 16) for word in parts[3:]]
+                    if len(words) != int(parts[2]):
+                        raise ValueError(kind)
+                    payload = b"".join(word.to_bytes(4, "big") for word in words)
+                    others["readout"].append((int(parts[1]), payload))
+                elif kind == "Y":
+                    count = int(parts[2])
+                    entries = [int(entry, 16) for entry in parts[5:]]
+                    if len(entries) != 4 * count:
+                        raise ValueError(kind)
+                    payload = (int(parts[3], 16).to_bytes(4, "big") + int(parts[4], 16).to_bytes(4, "big")
+                               + bytes([0, count, 0, 0])
+                               + b"".join(entry.to_bytes(2, "big") for entry in entries))
+                    others["reply"].append((int(parts[1]), payload))
+                elif kind == "A":
+                    frame = bytes(int(byte, 16) for byte in parts[3:])
+                    if len(frame) != int(parts[2]):
+                        raise ValueError(kind)
+                    others["answer"].append((int(parts[1]), frame + bytes(max(0, 60 - len(frame)))))
                 else:
                     raise ValueError(kind)
             except (ValueError, IndexError):
                 raise CheckError("stimulus line %d not understood: %s" % (number, line.strip()))
     if config is None:
         raise CheckError("stimulus has no C line")
-    return config, events
+    return config, events, others
 
 
 def reference_packets(config, events):
@@ -285,7 +366,8 @@ def ones_complement_sum(data):
 
 
 def parse_frame(config, wire):
-    """Checks one frame field by field and returns its beam packet header and records."""
+    """Checks one frame field by field and returns its kind with, for a beam
+    packet, its header and records, and otherwise its payload."""
     if wire[:8] != PREAMBLE:
         raise CheckError("preamble or SFD wrong: %s" % wire[:8].hex())
     frame = wire[8:]
@@ -294,8 +376,10 @@ def parse_frame(config, wire):
     body, fcs = frame[:-4], frame[-4:]
     if zlib.crc32(body).to_bytes(4, "little") != fcs:
         raise CheckError("FCS wrong")
-    if body[0:6] != config["host_mac"] or body[6:12] != config["source_mac"]:
-        raise CheckError("MAC addresses wrong")
+    if body[12:14] == b"\x08\x06":
+        return {"kind": "answer", "payload": body}
+    if body[6:12] != config["source_mac"]:
+        raise CheckError("source MAC wrong")
     if body[12:14] != b"\x08\x00":
         raise CheckError("EtherType wrong")
     ip = body[14:34]
@@ -310,21 +394,32 @@ def parse_frame(config, wire):
         raise CheckError("IPv4 flags, TTL or protocol wrong")
     if ones_complement_sum(ip) != 0xFFFF:
         raise CheckError("IPv4 header checksum wrong")
-    if ip[12:16] != config["source_ip"] or ip[16:20] != config["host_ip"]:
-        raise CheckError("IP addresses wrong")
     udp = body[34:14 + total_length]
-    if (udp[0] << 8 | udp[1]) != config["source_port"] or (udp[2] << 8 | udp[3]) != config["dest_port"]:
-        raise CheckError("UDP ports wrong")
     if (udp[4] << 8 | udp[5]) != len(udp) or udp[6:8] != b"\x00\x00":
         raise CheckError("UDP length or checksum wrong")
     padding = body[14 + total_length:]
     if any(padding) or (padding and len(body) != 60):
         raise CheckError("padding wrong")
+    if ip[12:16] != config["source_ip"]:
+        raise CheckError("IP source address wrong")
+    identification = ip[4] << 8 | ip[5]
+    ports = (udp[0] << 8 | udp[1], udp[2] << 8 | udp[3])
+    to_host = body[0:6] == config["host_mac"] and ip[16:20] == config["host_ip"]
+    if to_host and ports == (config["readout_port"], config["readout_port"]):
+        return {"kind": "readout", "payload": udp[8:], "identification": identification}
+    if (body[0:6] == config["reply_mac"] and ip[16:20] == config["reply_ip"]
+            and ports == (config["register_port"], config["reply_port"])):
+        return {"kind": "reply", "payload": udp[8:], "identification": identification}
+    if not to_host:
+        raise CheckError("destination MAC or IP address wrong")
+    if ports != (config["source_port"], config["dest_port"]):
+        raise CheckError("UDP ports %d, %d wrong" % ports)
     payload = udp[8:]
     if len(payload) < 16:
         raise CheckError("beam header truncated")
     header = {
-        "identification": ip[4] << 8 | ip[5],
+        "kind": "beam",
+        "identification": identification,
         "version": payload[0],
         "type": payload[1],
         "records": payload[2] << 8 | payload[3],
@@ -381,14 +476,37 @@ def read_capture(path):
     return periods, frames, resets, summary
 
 
+def match_others(mode, kind, expected, received, proc_period, reset_times, end_time):
+    """Readout packets, replies and answers in order and byte for byte. An
+    item may be missing only in reset mode and only when a reset falls
+    between its hand-over and the next item of its kind that arrives."""
+    position = 0
+    for frame in received:
+        start = position
+        while position < len(expected) and expected[position][1] != frame["payload"]:
+            position += 1
+        if position == len(expected):
+            raise CheckError("%s at %d ps matches no expected %s in order" % (kind, frame["time"], kind))
+        for missing in expected[start:position]:
+            given = missing[0] * proc_period
+            if mode != "reset" or not any(given <= time <= frame["time"] for time in reset_times):
+                raise CheckError("%s handed over at %d ps is missing before the one at %d ps"
+                                 % (kind, given, frame["time"]))
+        position += 1
+    for missing in expected[position:]:
+        given = missing[0] * proc_period
+        if mode != "reset" or not any(given <= time <= end_time for time in reset_times):
+            raise CheckError("%s handed over at %d ps never sent" % (kind, given))
+
+
 def check(case, stimulus_path, capture_path):
     mode = case.get("mode", "exact")
-    config, events = read_stimulus(stimulus_path)
+    config, events, others = read_stimulus(stimulus_path)
     reference, last_epoch = reference_packets(config, events)
     periods, frames, resets, (sent, dropped, harness_failures) = read_capture(capture_path)
     if harness_failures:
         raise CheckError("testbench reported %d errors" % harness_failures)
-    proc_period = periods[0]
+    proc_period, eth_period = periods
     reset_times = [time for _, time in resets]
     proc_reset_times = [time for kind, time in resets if kind == "P"]
 
@@ -397,27 +515,43 @@ def check(case, stimulus_path, capture_path):
     if case.get("expect_abort") and not aborted:
         raise CheckError("no frame was cut by a reset")
     received = []
+    other_frames = {"readout": [], "reply": [], "answer": []}
     previous_end = None
-    epoch_count = 0
+    ip_count = 0
+    beam_count = 0
     reset_index = 0
     for frame in frames:
         if previous_end is not None and frame["start"] - previous_end - 1 < MINIMUM_GAP:
             raise CheckError("inter-frame gap of %d cycles at %d ps"
                              % (frame["start"] - previous_end - 1, frame["time"]))
         previous_end = frame["end"]
+        frame["start_time"] = frame["start"] * eth_period
         while reset_index < len(reset_times) and reset_times[reset_index] + EPOCH_SLACK_PS < frame["time"]:
             reset_index += 1
-            epoch_count = 0
+            ip_count = 0
+            beam_count = 0
         if frame["error"]:
             if not any(0 <= frame["time"] - time <= ABORT_WINDOW_PS for time in reset_times):
                 raise CheckError("frame with an error symbol away from any reset at %d ps" % frame["time"])
+            frame["kind"] = "cut"
             continue
         header = parse_frame(config, frame["wire"])
-        if header["sequence"] != epoch_count or header["identification"] != epoch_count & 0xFFFF:
-            raise CheckError("sequence %d or identification %d where %d was due at %d ps" % (
-                header["sequence"], header["identification"], epoch_count, frame["time"]))
-        epoch_count += 1
+        frame["kind"] = header["kind"]
         header["time"] = frame["time"]
+        header["start_time"] = frame["start_time"]
+        if header["kind"] == "answer":
+            other_frames["answer"].append(header)
+            continue
+        if header["identification"] != ip_count & 0xFFFF:
+            raise CheckError("IP identification %d where %d was due at %d ps"
+                             % (header["identification"], ip_count & 0xFFFF, frame["time"]))
+        ip_count += 1
+        if header["kind"] != "beam":
+            other_frames[header["kind"]].append(header)
+            continue
+        if header["sequence"] != beam_count:
+            raise CheckError("sequence %d where %d was due at %d ps" % (header["sequence"], beam_count, frame["time"]))
+        beam_count += 1
         header["epoch"] = sum(1 for time in proc_reset_times if time + EPOCH_SLACK_PS < frame["time"])
         received.append(header)
 
@@ -445,6 +579,7 @@ def check(case, stimulus_path, capture_path):
         if bool(header["flags"] & 4) != bool(skipped):
             raise CheckError("dropped flag %d after %d missing packets at %d ps"
                              % (header["flags"] >> 2 & 1, len(skipped), header["time"]))
+        header["queued_time"] = reference[position].close_cycle * proc_period
         gaps.extend(skipped)
         position += 1
     tail = [p for p in reference[position:] if p.epoch == previous_epoch]
@@ -472,10 +607,42 @@ def check(case, stimulus_path, capture_path):
     else:
         raise CheckError("unknown mode %s" % mode)
 
+    # Readout packets, replies and answers
+    end_time = frames[-1]["time"] if frames else 0
+    end_time = max([end_time] + reset_times)
+    for kind in ("readout", "reply", "answer"):
+        match_others(mode, kind, others[kind], other_frames[kind], proc_period, reset_times, end_time)
+
+    # A frame other than a beam or ping status packet never starts while one
+    # has been queued for longer than the crossing takes.
+    for header in received:
+        queued = header["queued_time"] + QUEUE_SLACK_PS
+        if any(queued <= time <= header["start_time"] for time in reset_times):
+            continue
+        for frame in frames:
+            if frame["kind"] in ("readout", "reply", "answer") and \
+                    queued < frame["start_time"] < header["start_time"]:
+                raise CheckError("%s frame started at %d ps while the beam packet queued at %d ps waited"
+                                 % (frame["kind"], frame["start_time"], header["queued_time"]))
+
+    # After each of them the link carries no other for as long as it lasted
+    shared = [frame for frame in frames if frame["kind"] in ("readout", "reply", "answer")]
+    for first, second in zip(shared, shared[1:]):
+        if any(first["time"] - EPOCH_SLACK_PS <= time <= second["time"] for time in reset_times):
+            continue
+        length = first["end"] - first["start"] + 1
+        if second["start"] - first["end"] - 1 < length - PACE_SLACK_CYCLES:
+            raise CheckError("%s at %d ps follows a %d-cycle %s after %d cycles"
+                             % (second["kind"], second["time"], length, first["kind"],
+                                second["start"] - first["end"] - 1))
+
     status = sum(1 for h in received if h["type"] == 2)
     types = sorted({h["type"] for h in received})
-    return ("%d frames (%d cut), %d expected packets, %d missing, types %s, %d status, sent %d, dropped %d"
-            % (len(frames), aborted, len(reference), len(gaps), types, status, sent, dropped))
+    return ("%d frames (%d cut), %d expected packets, %d missing, types %s, %d status, sent %d, dropped %d, "
+            "readout %d of %d, replies %d of %d, answers %d of %d"
+            % (len(frames), aborted, len(reference), len(gaps), types, status, sent, dropped,
+               len(other_frames["readout"]), len(others["readout"]), len(other_frames["reply"]),
+               len(others["reply"]), len(other_frames["answer"]), len(others["answer"])))
 
 
 # -----------------------------------------------------------------------------
