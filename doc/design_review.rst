@@ -80,21 +80,30 @@ the beam core unit testbench in ``make core-unit``.
      - Readout or a flood of 128-read requests fills the output buffer during
        imaging. Beam packets are dropped, a 78 KB buffer takes 627 us to
        drain, and host retries run writes such as capture start twice.
-     - Beam packets have strict priority. Replies have two slots of their
-       own and answers a ring of their own, and a reply or answer starts
-       only when no beam packet is queued. Replies and answers take turns,
-       and after each no other starts for as long as it lasted, so together
-       they use at most half the link. A full share holds register access,
-       and the request ring drops what it cannot hold. A repeated request
-       gets the stored reply without execution (specification, section 8.1,
-       Interface Specification, sections 6.4 and 6.6).
+     - Beam packets have strict priority. Replies and readout have two
+       slots each of their own and answers a ring of their own, and a reply,
+       answer or readout packet starts only when no beam packet is queued.
+       The three take turns, and after each none starts for as long as it
+       lasted, so together they use at most half the link. A full share
+       holds register access or the readout stream, and the request ring
+       drops what it cannot hold. A repeated request gets the stored reply
+       without execution (specification, section 8.1, Interface
+       Specification, sections 6.4 and 6.6).
      - Receive unit case ``flood``, 60 periods of 256-beam packets with
        fourteen 128-operation requests and four 1,472-byte echo requests.
        All 30 beam packets are sent, none waits longer than for the frame on
        the wire and one beam packet ahead of it, and replies and answers are
        paced to half the link. Receive unit case ``repeats``, a
        repeat arriving during execution answered from the stored reply.
-       Readout with the flood, not built yet.
+       Ethernet unit cases ``readout_flood`` (256-beam packets at nine
+       tenths of the link with a readout backlog), ``readout_shared``
+       (readout, 128-operation replies and ARP answers during imaging),
+       ``readout_resets`` (readout cut by ``rst_eth_tx`` and ``rst_proc``)
+       and ``readout_format`` (every readout byte). In each, no beam packet
+       is lost, no other frame starts while a beam packet has been queued
+       for over 1 us, the three shares keep their pause, and no readout
+       packet is lost away from a reset. The full-length run with readout
+       is not made, because the readout stream is tied idle in the shell.
    * - DR-05
      - high
      - Split aperture adds up to 3,130 LUT4s. On a 256-beam base of the

@@ -287,11 +287,12 @@ with a bad code, return zero.
 3.6 Readout and Host Write
 --------------------------
 
-Readout and host write are not built. Readout will send the records of a
-readout job (section 4.2) to ``HOST_IP``, with ``READOUT_PORT`` as UDP source
-and destination port. Host write will take packets of the same layout sent to
-``READOUT_PORT``. A packet holds whole records, and its payload is listed
-below.
+Readout sends the records of a readout job (section 4.2) to ``HOST_MAC``
+and ``HOST_IP``, with ``READOUT_PORT`` as UDP source and destination port.
+Its Ethernet, IPv4 and UDP fields are those of section 3.1 otherwise, and it
+takes the next IP identification. Host write takes packets of the same layout
+sent to ``READOUT_PORT``. A packet holds whole records, and its payload is
+listed below.
 
 ==========  ==========  ===============================================================
 Byte        Size        Field
@@ -304,7 +305,10 @@ Byte        Size        Field
 ==========  ==========  ===============================================================
 
 A payload with two records is 1,052 bytes. Readout sends one record per
-packet (532 bytes), because one slot of the output buffer holds 1,024 bytes.
+packet, so its UDP payload is 532 bytes, its UDP length 540 and its IPv4 total
+length 560, and the frame is 578 bytes from the destination MAC to the FCS.
+The output buffer forms the headers, and the SDRAM side hands over the payload
+as 133 words of 32 bits, most significant byte first (section 6.6).
 Host write accepts one or two records, and only when the first record number
 is the next of the job and the address matches it. Any other packet is
 dropped and counted in ``SDRAM_MISSED``.
@@ -651,32 +655,61 @@ replayed frames, are given in the specification, section 3.4.
 The output buffer holds 16 slots of 1,024 bytes and a queue of 16 packet
 descriptors for beam and ping status packets, and it sends them in the order
 in which they were queued. A ping status packet takes a slot with no records.
-Register replies have two slots of their own, and ARP and echo answers wait
-in an answer ring of 2,048 bytes. The rules below hold between these shares:
+Register replies have two slots of their own, readout packets two readout
+slots of their own, and ARP and echo answers wait in an answer ring of 2,048
+bytes. The rules below hold between these shares:
 
-* a beam or ping status packet is never dropped because of a reply or answer,
-* a reply or answer starts only when no beam or ping status packet is queued,
-  so it delays one by at most the frame already on the wire (1,538 bytes with
-  preamble and gap, 12.3 us),
-* replies and answers take turns, and after each of them no other reply or
-  answer starts for as long as it lasted, so together they use at most half
-  of the link, and
+* a beam or ping status packet is never dropped because of a reply, answer or
+  readout packet,
+* a reply, answer or readout packet starts only when no beam or ping status
+  packet is queued, so it delays one by at most the frame already on the wire
+  (1,538 bytes with preamble and gap, 12.3 us),
+* replies, answers and readout packets take turns in a fixed rotation, and
+  after each of them none of the three starts for as many byte times as it
+  lasted, so together they use at most half of the link,
 * one reply is in flight at a time and the next waits in the other reply
   slot, and register access takes no further request until that reply can
-  be queued, so no reply is dropped inside the device.
+  be queued, so no reply is dropped inside the device, and
+* the readout stream is held while both readout slots are full, so no
+  readout packet is dropped inside the device.
 
 Requests wait in the request ring meanwhile. A register, ARP or echo request
 that finds its ring full is dropped without an answer, and the host must
-retry it. Readout is not built. It will have a capped share of its own under
-the same rules. How a register reply of 128 operations (1,036 bytes) fits one
-slot is given in the specification, section 8.1.
+retry it. How a register reply of 128 operations (1,036 bytes) fits one slot
+is given in the specification, section 8.1.
+
+The SDRAM side hands each readout packet to the output buffer on the readout
+stream in ``clk_proc``, listed below. A word is transferred in every cycle in
+which ``readout_valid`` and ``readout_ready`` are both high, and the sender
+holds the word until then. ``readout_ready`` is high at most every second
+cycle, and it is low while both readout slots hold a packet and while the
+reset handshake of the output buffer holds.
+
+==================  ======  =====  ===============================================================
+Port                Dir.    Width  Meaning
+==================  ======  =====  ===============================================================
+``readout_port``    in      16     ``READOUT_PORT``, taken between frames like the other settings
+``readout_valid``   in      1      a word is offered
+``readout_ready``   out     1      the word is taken in this cycle if ``readout_valid`` is high
+``readout_data``    in      32     payload word of section 3.6, sent most significant byte first
+``readout_last``    in      1      word 132, the last of the packet
+==================  ======  =====  ===============================================================
+
+The share of replies, answers and readout is capped at half of the link time,
+because beam packets of the 256-beam variant already take 28 % of it and the
+frame already on the wire is their only wait. A readout packet lasts 598 byte
+times with preamble and gap and is followed by a pause of 584 byte times. In
+the Ethernet unit case ``readout_format``, readout packets with nothing else
+queued start every 1,172 byte times (9.38 us), which moves 520 bytes of
+records per packet, or 55.5 MB/s. Capture writes 66.56 MB/s, so one second of
+capture is read out in about 1.2 s, which is enough for calibration off line.
 
 6.7 Resets
 ----------
 
 The outcome of each reset on the ports and packets is given in the
-specification, section 11.3. The rules for register requests are listed
-below.
+specification, section 11.3. The rules for register requests and readout
+packets are listed below.
 
 ======================================  ==============================================================
 Event                                   Outcome
@@ -691,6 +724,15 @@ request in the first cycle after        executed normally, trim requests wait fo
                                         executed again
 request in the first cycle after        executed and answered normally
 ``rst_eth_tx``
+``rst_eth_tx`` with readout packets    the packet on the wire ends with an error symbol and the packets
+queued or on the wire                   in both readout slots are lost. The rest of a packet that the
+                                        stream was handing over is taken after the hold and discarded,
+                                        and the next packet is sent normally, so the host finds the
+                                        lost records by their record numbers
+``rst_proc`` with readout packets       the readout slots are emptied as at ``rst_eth_tx`` and the
+queued or on the wire                   readout job stops (section 6.5)
+readout word in the first cycle after   taken normally, because ``readout_ready`` rises only when the
+either reset                            reset handshake of the output buffer has ended
 ``rst_eth_rx`` with a request arriving  the request is lost without effect
 ``rst_eth_rx`` with requests queued     a request that has started is completed and answered, the
                                         others are lost without effect
@@ -709,9 +751,8 @@ Part                               Seen in this release
 =================================  ====================================================================
 Receive counter registers          bad and dropped frames counted, no register address
 SDRAM controller, capture, replay  SDRAM pins idle, SDRAM registers answer status 2
-Readout and host write             none
-Readout buffer share               beam and ping status packets, register replies and ARP and echo
-                                   answers only
+Readout and host write             readout packets are formed by the output buffer, but the readout
+                                   stream is tied idle in the shell, so none is sent
 MDIO                               ``phy_mdc`` low, ``phy_mdio`` not driven
 Delay training                     LANE_DELAY and LINK_PHASE stored, delay taps fixed at zero
 Bearing phase records (type 1)     type 0 only

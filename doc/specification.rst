@@ -559,15 +559,24 @@ which holds one echo answer of the largest size (section 11.2). The
 transmitter adds the IP identification and the header checksum of an echo
 answer.
 
-Beam and ping status packets have strict priority. A reply or answer starts
-only when no beam or ping status packet is queued, so it delays one by at most
-the frame already on the wire. Replies and answers take turns. After each of
-them, no other reply or answer starts for as many byte times as it lasted, so
-together they use at most half of the link. The outcomes at the ports are
-given in the Interface Specification, section 6.6.
+Readout packets have two readout slots of their own (one block RAM of
+1,024 x 16 bits), separate from the beam and reply slots. The readout stream
+delivers 32-bit words, and each is written into the slot as two 16-bit halves
+in two cycles, so the stream is taken at most every second ``clk_proc`` cycle.
+A packet is committed after its last half. The counts of committed and of
+returned readout packets cross as 2-bit Gray codes, so two packets can be held
+and the older one is sent. The transmitter forms the Ethernet, IPv4 and UDP
+headers of a readout packet from the settings and ``READOUT_PORT``, and the
+whole UDP payload comes from the slot.
 
-Readout is not built in this release, so it has no share of the output
-buffer.
+Beam and ping status packets have strict priority. A reply, answer or readout
+packet starts only when no beam or ping status packet is queued, so it delays
+one by at most the frame already on the wire. Replies, answers and readout
+packets take turns in the order reply, answer, readout, starting after the
+one served last. After each of them, none of the three starts for as many
+byte times as it lasted, so together they use at most half of the link. The
+outcomes at the ports and the readout rate that this cap allows are given in
+the Interface Specification, section 6.6.
 
 9. Unit Interfaces
 ==================
@@ -737,6 +746,11 @@ PLL locks          every domain    domain reset             asynchronous asserti
                                                             2 x 512 x 16 bits, one reply
                                                             in flight, toggle request and
                                                             return
+``clk_proc``       ``clk_eth_tx``  readout packets          dual-clock readout slots,       ``output_buffer``
+                                                            2 x 512 x 16 bits, owned
+                                                            through the packet counts
+``clk_proc``       ``clk_eth_tx``  readout packet counts    2-bit Gray counts, committed    ``output_buffer``
+                                                            and returned
 =================  ==============  =======================  ==============================  =================
 
 The record rings cross their pointers by toggle handshake with the value held,
@@ -754,7 +768,6 @@ From              To                Content                                     
 ================  ================  ===========================================  =========================
 ``clk_proc``      ``clk_link``      delay taps, phase steps, lane resets         handshake
 ``clk_eth_rx``    ``clk_proc``      host write records                           dual-clock FIFO
-``clk_proc``      ``clk_eth_tx``    readout records                              dual-clock slot memory
 ``clk_proc``      ``clk_sdram``     commands, capture and host write records     dual-clock FIFO, in band
 ``clk_sdram``     ``clk_proc``      replay and readout records, job ends         dual-clock FIFO, in band
 ================  ================  ===========================================  =========================
@@ -787,8 +800,20 @@ as it was without a reset.
 A reset on either side of a clock crossing resets both sides through a reset
 handshake. Each side clears its crossing state only while the other side is
 known to hold. Both ports stay not ready until both sides are out of reset, so
-no transfer is accepted and no stale entry survives. The outcome of each reset
-alone is listed below as built.
+no transfer is accepted and no stale entry survives.
+
+The transmit side of the output buffer and the transmitter run on a local
+copy of ``rst_eth_tx`` that follows it one cycle late, and they take the hold
+and clear of their reset handshake from registers. The hold register is loaded
+with ``rst_eth_tx`` or the combinational hold, so it is high in every cycle in
+which the local copy is, and no reset route reaches the transmitter's clock
+enables through logic. A reset of the ``clk_proc`` side is therefore held on
+the transmit side one cycle after its request is seen, as if that
+synchronizer had one stage more. The acknowledge to the other side rises only
+with the hold, and every clear falls inside the hold, so the rules above are
+kept.
+
+The outcome of each reset alone is listed below as built.
 
 ==============  ================================================================================
 Reset           Outcome
@@ -805,6 +830,10 @@ rst_eth_tx      The frame on the wire ends with an error symbol. Queued packets 
                 gets it without a second execution. ARP and echo answers not yet sent are
                 lost. ``phy_reset_n`` is driven low again for 16.8 ms, so the PHY restarts
                 its link.
+rst_eth_tx,     The readout packet on the wire ends with an error symbol, and the packets in both
+readout         readout slots are lost. The rest of a packet that the readout stream was handing
+                over is taken after the hold and discarded, and the next packet is sent
+                normally. Readout packets take the IP identification from 0 again.
 rst_eth_rx      A frame being received is lost. The requests and answers waiting in their rings
                 are lost, except a request that register access has started and an answer
                 that the transmitter has started, which are completed.
@@ -823,4 +852,8 @@ rst_proc        Every register except the weight, gain and zone-edge tables take
                 executed gets no reply, and the stored reply is cleared. ``clk_link`` is not
                 reset. ``fe_trigger`` and the status outputs are low while ``rst_proc`` is
                 asserted.
+rst_proc,       The readout slots are emptied, and a readout packet on the wire ends with an
+readout         error symbol. The readout stream is not ready until the reset handshake of the
+                output buffer has ended, and no part of a packet handed over before the reset
+                is kept.
 ==============  ================================================================================

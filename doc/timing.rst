@@ -189,6 +189,8 @@ reply slots                   proc, eth_tx    dual-clock block RAM      ``u_beam
 reply request                 proc, eth_tx    toggle handshake          ``u_beam_output.u_buffer.reply_request_chain``  1     8.000 ns   1.43 ns    1.63 ns
 reply return                  eth_tx, proc    toggle handshake          ``u_beam_output.u_buffer.reply_return_chain``   1     13.563 ns  1.29 ns    1.52 ns
 reply header                  proc, eth_tx    reply header              ``u_beam_output.u_transmit.*``                  147   16.000 ns  4.53 ns    4.70 ns
+readout slots                 proc, eth_tx    dual-clock block RAM      ``u_beam_output.u_buffer.u_readout_slots``      -     -          removed    removed
+readout counts                both ways       Gray pointer              ``u_beam_output.u_buffer.readout_*_meta``       4     8.000 ns   removed    removed
 request ring array            eth_rx, proc    dual-clock block RAM      ``u_eth_receive.u_requests.u_memory``           -     -          -          -
 request ring end              eth_rx, proc    toggle handshake          ``u_eth_receive.u_requests.wr_toggle_chain``    1     13.563 ns  1.29 ns    1.11 ns
 request ring end echo         proc, eth_rx    toggle handshake          ``u_eth_receive.u_requests.wr_echo_chain``      1     8.000 ns   1.40 ns    1.42 ns
@@ -215,6 +217,10 @@ request ring reset            eth_rx, proc    reset handshake           ``u_eth_
 answer ring reset             eth_rx, eth_tx  reset handshake           ``u_eth_receive.u_answers.u_{wr,rd}_*``         4     8.000 ns   1.31 ns    1.28 ns
 receive settings reset        proc, eth_rx    reset handshake           ``u_eth_receive.u_settings.u_reset``            4     8.000 ns   1.36 ns    1.35 ns
 ============================  ==============  ========================  ==============================================  ====  =========  =========  =========
+
+The readout slots and the readout counts are removed by synthesis while the
+readout stream is tied idle in the shell. The check classifies them by the
+rules for the other slots and Gray pointers once the stream is driven.
 
 The Gray pointers show a skew between bits of at most 0.71 ns (link FIFO write
 pointer, 256 beams) against their limit of 13.563 ns, and 0.68 ns for the

@@ -24,8 +24,9 @@ $(ETH_DIR)/%.cap: tests/cases/eth/%.json $(ETH_DIR)/tb_beam_output.vvp $(ETH_TOO
 	vvp -n $(ETH_DIR)/tb_beam_output.vvp +stimulus=$(ETH_DIR)/$*.stim +capture=$@.part > $(ETH_DIR)/$*.log
 	mv $@.part $@
 
-# Every case is checked, then the checker must reject three damaged captures:
-# a record byte with the FCS made good again, a bad FCS and a missing summary.
+# Every case is checked, then the checker must reject four damaged captures:
+# a record byte with the FCS made good again, a bad FCS, a missing summary and
+# a readout payload byte with the FCS made good again.
 eth-unit: eth-lint $(ETH_CASES:%=$(ETH_DIR)/%.cap)
 	@test -n "$(ETH_CASES)" || { echo "no cases in tests/cases/eth"; exit 1; }
 	@passed=0; failed=0; \
@@ -40,5 +41,10 @@ eth-unit: eth-lint $(ETH_CASES:%=$(ETH_DIR)/%.cap)
 	    then echo "FAIL checker accepts a damaged $$kind"; failed=$$((failed + 1)); \
 	    else echo "PASS checker rejects a damaged $$kind"; passed=$$((passed + 1)); fi; \
 	done; \
+	$(PYTHON) $(ETH_TOOL) corrupt --kind readout $(ETH_DIR)/readout_format.cap $(ETH_DIR)/damaged_readout.cap || exit 1; \
+	if $(PYTHON) $(ETH_TOOL) check tests/cases/eth/readout_format.json $(ETH_DIR)/readout_format.stim \
+	    $(ETH_DIR)/damaged_readout.cap > $(ETH_DIR)/damaged_readout.txt; \
+	then echo "FAIL checker accepts a damaged readout"; failed=$$((failed + 1)); \
+	else echo "PASS checker rejects a damaged readout"; passed=$$((passed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -20,7 +20,8 @@ sys.setrecursionlimit(100000)
 
 # Synchronizer first stages that take a Gray-coded pointer. Every bit must
 # arrive within one period of the faster of the two clocks.
-GRAY_POINTERS = re.compile(r"\.(wr_gray_meta|rd_gray_meta|write_gray_meta|read_gray_meta)$")
+GRAY_POINTERS = re.compile(r"\.(wr_gray_meta|rd_gray_meta|write_gray_meta|read_gray_meta"
+                           r"|readout_written_gray_meta|readout_returned_gray_meta)$")
 
 # Data sampled in the destination domain without a synchronizer, because the
 # protocol holds it stable. First match on the source register wins.
@@ -41,6 +42,7 @@ DUAL_CLOCK_MEMORIES = [
     (re.compile(r"\.u_(requests|answers)\.u_memory\."),
                                           "frame ring, read after its committed end"),
     (re.compile(r"\.u_reply_slots\."),    "reply slots, read after the reply toggle"),
+    (re.compile(r"\.u_readout_slots\."),  "readout slots, read after their Gray count"),
 ]
 
 FF_CELL_NAME = re.compile(r"^(.*)_TRELLIS_FF_Q(?:_\d+)?$")

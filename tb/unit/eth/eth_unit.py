@@ -659,6 +659,15 @@ def corrupt(kind, source, target):
             del lines[index]
             done = True
             break
+        if kind == "readout" and parts[0] == "F" and parts[4] == "0" and len(parts[5]) == 2 * 586 \
+                and parts[5][2 * 42:2 * 44] == parts[5][2 * 44:2 * 46]:
+            wire = bytearray.fromhex(parts[5])
+            wire[8 + 42 + 300] ^= 0x80
+            wire[-4:] = zlib.crc32(bytes(wire[8:-4])).to_bytes(4, "little")
+            parts[5] = wire.hex()
+            lines[index] = " ".join(parts)
+            done = True
+            break
         if kind in ("record", "fcs") and parts[0] == "F" and parts[4] == "0" and len(parts[5]) > 2 * 200:
             wire = bytearray.fromhex(parts[5])
             wire[8 + 100] ^= 0x01
@@ -689,7 +698,7 @@ def main():
     checker.add_argument("stimulus")
     checker.add_argument("capture")
     damage = sub.add_parser("corrupt")
-    damage.add_argument("--kind", choices=("record", "fcs", "summary"), required=True)
+    damage.add_argument("--kind", choices=("record", "fcs", "summary", "readout"), required=True)
     damage.add_argument("capture")
     damage.add_argument("output")
     arguments = parser.parse_args()
