@@ -634,10 +634,15 @@ module eth_transmit #(
     wire [1:0] fcs_lane = index[1:0] - frame_end[1:0];
 
     // An echo answer takes its identification and header checksum from the
-    // header bytes, and the rest of the frame from the answer ring.
-    wire answer_field = frame_answer_ip && index[10:6] == 5'd0 &&
-                        (index[5:0] == 6'd26 || index[5:0] == 6'd27 ||
-                         index[5:0] == 6'd32 || index[5:0] == 6'd33);
+    // header bytes, and the rest of the frame from the answer ring. The flag
+    // is registered from the index one byte earlier, which keeps it out of
+    // the byte kind compare.
+    reg answer_field;
+
+    always @(posedge clk)
+        answer_field <= frame_answer_ip && active && index[10:6] == 5'd0 &&
+                        (index[5:0] == 6'd25 || index[5:0] == 6'd26 ||
+                         index[5:0] == 6'd31 || index[5:0] == 6'd32);
 
     wire [15:0] record_word = frame_reply   ? reply_read_data   :
                               frame_readout ? readout_read_data : read_data;
