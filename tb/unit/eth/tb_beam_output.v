@@ -496,6 +496,39 @@ module tb_beam_output;
         end
     end
 
+    // -------------------------------------------------------------------------
+    // Reset handshake of the output buffer
+    // -------------------------------------------------------------------------
+
+    // The transmit side takes its hold and clear from registers, so these
+    // show that it never clears or acknowledges outside its hold and never
+    // runs a reset without holding.
+    always @(posedge clk_eth_tx) begin
+        if (dut.u_buffer.eth_clear && !dut.u_buffer.eth_hold) begin
+            $display("ERROR: transmit side clears outside its hold at %0t", $time);
+            failures = failures + 1;
+        end
+        if (dut.u_buffer.eth_reset && !dut.u_buffer.eth_hold) begin
+            $display("ERROR: transmit reset copy without hold at %0t", $time);
+            failures = failures + 1;
+        end
+        if ((dut.u_buffer.u_reset.b_acknowledge || dut.u_buffer.u_reset.b_request) && !dut.u_buffer.eth_hold) begin
+            $display("ERROR: transmit side requests or acknowledges outside its hold at %0t", $time);
+            failures = failures + 1;
+        end
+        if (dut.u_buffer.eth_hold && (dut.queue_pop || dut.readout_pending || dut.reply_pending)) begin
+            $display("ERROR: transfer on the transmit side during its hold at %0t", $time);
+            failures = failures + 1;
+        end
+    end
+
+    always @(posedge clk_proc) begin
+        if (dut.u_buffer.proc_clear && !dut.proc_hold) begin
+            $display("ERROR: processing side clears outside its hold at %0t", $time);
+            failures = failures + 1;
+        end
+    end
+
     // watchdog
     initial begin
         #(64'd20_000_000_000);
