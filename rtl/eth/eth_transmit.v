@@ -213,7 +213,7 @@ module eth_transmit #(
     // byte times as it lasted, so together they use at most half of the
     // link. The choice is registered a cycle ahead of the start, because the
     // start loads the whole frame state. A beam packet queued in that cycle
-    // waits for the frame, as one queued during it would.
+    // or the one before waits for the frame, as one queued during it would.
     localparam [1:0] LAST_REPLY   = 2'd0;
     localparam [1:0] LAST_ANSWER  = 2'd1;
     localparam [1:0] LAST_READOUT = 2'd2;
@@ -226,7 +226,20 @@ module eth_transmit #(
     reg        go_readout;
     reg        go_frame;
 
-    wire beam_waiting  = queue_valid || (head_stage != 2'd0);
+    // The queue and pending flags from the output buffer are registered for
+    // the choice. They are seen a cycle later, as if their synchronizers had
+    // one stage more, and the head stage covers the cycle after a pop.
+    reg queue_seen;
+    reg reply_waiting;
+    reg readout_waiting;
+
+    always @(posedge clk) begin
+        queue_seen      <= queue_valid;
+        reply_waiting   <= reply_pending && !hold;
+        readout_waiting <= readout_pending && !hold;
+    end
+
+    wire beam_waiting  = queue_seen || (head_stage != 2'd0);
     wire answer_ready  = answer_stage == ANSWER_READY;
     wire idle          = !active && (gap >= GAP_LAST - 4'd1) && config_valid;
     wire other_allowed = idle && !beam_waiting && (pace == 11'd0);
@@ -237,18 +250,18 @@ module eth_transmit #(
     wire start         = go_frame && !hold;
 
     // Round robin, starting after the one served last
-    wire pick_reply   = reply_pending &&
+    wire pick_reply   = reply_waiting &&
                         (last_served == LAST_READOUT ||
-                         (last_served == LAST_ANSWER && !readout_pending) ||
-                         (last_served == LAST_REPLY && !answer_ready && !readout_pending));
+                         (last_served == LAST_ANSWER && !readout_waiting) ||
+                         (last_served == LAST_REPLY && !answer_ready && !readout_waiting));
     wire pick_answer  = answer_ready &&
                         (last_served == LAST_REPLY ||
-                         (last_served == LAST_READOUT && !reply_pending) ||
-                         (last_served == LAST_ANSWER && !readout_pending && !reply_pending));
-    wire pick_readout = readout_pending &&
+                         (last_served == LAST_READOUT && !reply_waiting) ||
+                         (last_served == LAST_ANSWER && !readout_waiting && !reply_waiting));
+    wire pick_readout = readout_waiting &&
                         (last_served == LAST_ANSWER ||
                          (last_served == LAST_REPLY && !answer_ready) ||
-                         (last_served == LAST_READOUT && !reply_pending && !answer_ready));
+                         (last_served == LAST_READOUT && !reply_waiting && !answer_ready));
 
     always @(posedge clk) begin
         if (rst || hold || start) begin
@@ -263,7 +276,7 @@ module eth_transmit #(
             go_answer  <= other_allowed && pick_answer;
             go_readout <= other_allowed && pick_readout;
             go_frame   <= (idle && (head_stage == 2'd3)) ||
-                          (other_allowed && (reply_pending || answer_ready || readout_pending));
+                          (other_allowed && (reply_waiting || answer_ready || readout_waiting));
         end
     end
 
@@ -374,6 +387,45 @@ module eth_transmit #(
     assign reply_read_address = {frame_reply_slot, word};
     assign readout_read_address = word;
 
+    // The parameters of a reply, answer or readout frame are chosen in the
+    // cycle that registers the choice, so the load below is a two-way choice
+    // between the beam head and this set.
+    reg [10:0] other_header_end;
+    reg [10:0] other_payload_end;
+    reg [10:0] other_frame_end;
+    reg [10:0] other_before_last;
+    reg [15:0] other_udp_length;
+    reg [15:0] other_ip_length;
+    reg [47:0] other_dest_mac;
+    reg [31:0] other_dest_ip;
+    reg [15:0] other_source_port;
+    reg [15:0] other_dest_port;
+
+    always @(posedge clk) begin
+        if (pick_reply) begin
+            other_header_end  <= REPLY_END;
+            other_payload_end <= reply_payload_end;
+            other_frame_end   <= reply_payload_end;
+            other_before_last <= reply_before_last;
+        end else if (pick_readout) begin
+            other_header_end  <= READOUT_END;
+            other_payload_end <= READOUT_PAYLOAD_END;
+            other_frame_end   <= READOUT_PAYLOAD_END;
+            other_before_last <= READOUT_PAYLOAD_END + 11'd2;
+        end else begin
+            other_header_end  <= ANSWER_END;
+            other_payload_end <= answer_payload_end;
+            other_frame_end   <= answer_frame_end;
+            other_before_last <= answer_before_last;
+        end
+        other_udp_length  <= pick_readout ? {5'd0, READOUT_PAYLOAD_END} - 16'd42 : reply_udp_length;
+        other_ip_length   <= pick_readout ? {5'd0, READOUT_PAYLOAD_END} - 16'd22 : reply_ip_length;
+        other_dest_mac    <= pick_readout ? host_mac     : reply_mac;
+        other_dest_ip     <= pick_readout ? host_ip      : reply_ip;
+        other_source_port <= pick_readout ? readout_port : reply_from;
+        other_dest_port   <= pick_readout ? readout_port : reply_port;
+    end
+
     // The frame parameters load with the registered choice, whether or not
     // a hold stops the start, so no hold or start term sits in front of them.
     // A choice is only made while no frame is active.
@@ -385,43 +437,35 @@ module eth_transmit #(
             frame_answer_ip <= go_answer && answer_ip;
             frame_readout   <= go_readout;
             if (go_beam) begin
-                frame_slot    <= head_slot;
-                frame_type    <= head_type;
-                frame_ping    <= head_ping;
-                frame_range   <= head_range;
-                frame_samples <= head_samples;
-                frame_flags   <= head_flags;
-                header_end    <= HEADER_END;
-                payload_end   <= head_payload_end;
-                frame_end     <= head_frame_end;
-                before_last   <= head_before_last;
-                udp_length    <= head_udp_length;
-                ip_length     <= head_ip_length;
-            end else if (go_reply) begin
-                header_end    <= REPLY_END;
-                payload_end   <= reply_payload_end;
-                frame_end     <= reply_payload_end;
-                before_last   <= reply_before_last;
-                udp_length    <= reply_udp_length;
-                ip_length     <= reply_ip_length;
-            end else if (go_readout) begin
-                header_end    <= READOUT_END;
-                payload_end   <= READOUT_PAYLOAD_END;
-                frame_end     <= READOUT_PAYLOAD_END;
-                before_last   <= READOUT_PAYLOAD_END + 11'd2;
-                udp_length    <= {5'd0, READOUT_PAYLOAD_END} - 16'd42;
-                ip_length     <= {5'd0, READOUT_PAYLOAD_END} - 16'd22;
+                frame_slot        <= head_slot;
+                frame_type        <= head_type;
+                frame_ping        <= head_ping;
+                frame_range       <= head_range;
+                frame_samples     <= head_samples;
+                frame_flags       <= head_flags;
+                header_end        <= HEADER_END;
+                payload_end       <= head_payload_end;
+                frame_end         <= head_frame_end;
+                before_last       <= head_before_last;
+                udp_length        <= head_udp_length;
+                ip_length         <= head_ip_length;
+                frame_dest_mac    <= host_mac;
+                frame_dest_ip     <= host_ip;
+                frame_source_port <= source_port;
+                frame_dest_port   <= dest_port;
             end else begin
-                header_end    <= ANSWER_END;
-                payload_end   <= answer_payload_end;
-                frame_end     <= answer_frame_end;
-                before_last   <= answer_before_last;
+                header_end        <= other_header_end;
+                payload_end       <= other_payload_end;
+                frame_end         <= other_frame_end;
+                before_last       <= other_before_last;
+                udp_length        <= other_udp_length;
+                ip_length         <= other_ip_length;
+                frame_dest_mac    <= other_dest_mac;
+                frame_dest_ip     <= other_dest_ip;
+                frame_source_port <= other_source_port;
+                frame_dest_port   <= other_dest_port;
             end
-            frame_reply_slot  <= reply_slot;
-            frame_dest_mac    <= (go_beam || go_readout) ? host_mac : reply_mac;
-            frame_dest_ip     <= (go_beam || go_readout) ? host_ip  : reply_ip;
-            frame_source_port <= go_beam ? source_port : go_readout ? readout_port : reply_from;
-            frame_dest_port   <= go_beam ? dest_port   : go_readout ? readout_port : reply_port;
+            frame_reply_slot <= reply_slot;
         end
     end
 
