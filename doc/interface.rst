@@ -724,7 +724,7 @@ request in the first cycle after        executed normally, trim requests wait fo
                                         executed again
 request in the first cycle after        executed and answered normally
 ``rst_eth_tx``
-``rst_eth_tx`` with readout packets    the packet on the wire ends with an error symbol and the packets
+``rst_eth_tx`` with readout packets     the packet on the wire ends with an error symbol and the packets
 queued or on the wire                   in both readout slots are lost. The rest of a packet that the
                                         stream was handing over is taken after the hold and discarded,
                                         and the next packet is sent normally, so the host finds the
