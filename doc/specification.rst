@@ -749,8 +749,10 @@ PLL locks          every domain    domain reset             asynchronous asserti
 ``clk_proc``       ``clk_eth_tx``  readout packets          dual-clock readout slots,       ``output_buffer``
                                                             2 x 512 x 16 bits, owned
                                                             through the packet counts
-``clk_proc``       ``clk_eth_tx``  readout packet counts    2-bit Gray counts, committed    ``output_buffer``
-                                                            and returned
+``clk_proc``       ``clk_eth_tx``  readout packets          2-bit Gray count                ``output_buffer``
+                                   committed
+``clk_eth_tx``     ``clk_proc``    readout packets          2-bit Gray count                ``output_buffer``
+                                   returned
 =================  ==============  =======================  ==============================  =================
 
 The record rings cross their pointers by toggle handshake with the value held,
@@ -806,12 +808,13 @@ The transmit side of the output buffer and the transmitter run on a local
 copy of ``rst_eth_tx`` that follows it one cycle late, and they take the hold
 and clear of their reset handshake from registers. The hold register is loaded
 with ``rst_eth_tx`` or the combinational hold, so it is high in every cycle in
-which the local copy is, and no reset route reaches the transmitter's clock
-enables through logic. A reset of the ``clk_proc`` side is therefore held on
-the transmit side one cycle after its request is seen, as if that
-synchronizer had one stage more. The acknowledge to the other side rises only
-with the hold, and every clear falls inside the hold, so the rules above are
-kept.
+which the local copy is, and the output buffer's hold reaches the
+transmitter's clock enables from a register. A reset of the ``clk_proc`` side
+is therefore held on the transmit side one cycle after its request is seen,
+as if that synchronizer had one stage more. The acknowledge to the other side
+rises only with the hold, and every clear falls inside the hold, so the rules
+above are kept. The Ethernet unit testbench asserts this in every cycle of
+every case.
 
 The outcome of each reset alone is listed below as built.
 
