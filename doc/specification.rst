@@ -678,15 +678,24 @@ which holds one echo answer of the largest size (section 11.2). The
 transmitter adds the IP identification and the header checksum of an echo
 answer.
 
-Beam and ping status packets have strict priority. A reply or answer starts
-only when no beam or ping status packet is queued, so it delays one by at most
-the frame already on the wire. Replies and answers take turns. After each of
-them, no other reply or answer starts for as many byte times as it lasted, so
-together they use at most half of the link. The outcomes at the ports are
-given in the Interface Specification, section 6.6.
+Readout packets have two readout slots of their own (one block RAM of
+1,024 x 16 bits), separate from the beam and reply slots. The readout stream
+delivers 32-bit words, and each is written into the slot as two 16-bit halves
+in two cycles, so the stream is taken at most every second ``clk_proc`` cycle.
+A packet is committed after its last half. The counts of committed and of
+returned readout packets cross as 2-bit Gray codes, so two packets can be held
+and the older one is sent. The transmitter forms the Ethernet, IPv4 and UDP
+headers of a readout packet from the settings and ``READOUT_PORT``, and the
+whole UDP payload comes from the slot.
 
-Readout is not built in this release, so it has no share of the output
-buffer.
+Beam and ping status packets have strict priority. A reply, answer or readout
+packet starts only when no beam or ping status packet is queued, so it delays
+one by at most the frame already on the wire. Replies, answers and readout
+packets take turns in the order reply, answer, readout, starting after the
+one served last. After each of them, none of the three starts for as many
+byte times as it lasted, so together they use at most half of the link. The
+outcomes at the ports and the readout rate that this cap allows are given in
+the Interface Specification, section 6.6.
 
 9. Unit Interfaces
 ==================
@@ -990,6 +999,13 @@ PLL locks          every domain    domain reset             asynchronous asserti
 ``clk_sdram``      ``clk_proc``    replay and readout       dual-clock FIFO, 512 x 34       ``sdram_store``
                                    records, job ends        bits, Gray pointers, in band
 ``clk_sdram``      ``clk_proc``    SDRAM initialized        two-stage synchronizer          ``sdram_store``
+``clk_proc``       ``clk_eth_tx``  readout packets          dual-clock readout slots,       ``output_buffer``
+                                                            2 x 512 x 16 bits, owned
+                                                            through the packet counts
+``clk_proc``       ``clk_eth_tx``  readout packets          2-bit Gray count                ``output_buffer``
+                                   committed
+``clk_eth_tx``     ``clk_proc``    readout packets          2-bit Gray count                ``output_buffer``
+                                   returned
 =================  ==============  =======================  ==============================  =================
 
 The record rings cross their pointers by toggle handshake with the value held,
@@ -1012,14 +1028,6 @@ come from ``clk_proc`` registers and change only after a write of RX_DELAY.
 Each tap step moves the sampling point of ``clk_eth_rx`` by 25 ps, and a
 frame received during the steps may fail its FCS and is then counted and
 dropped like any bad frame.
-
-The crossings of the parts not built are listed below with their method.
-
-================  ================  ===========================================  =========================
-From              To                Content                                      Method
-================  ================  ===========================================  =========================
-``clk_proc``      ``clk_eth_tx``    readout records                              dual-clock slot memory
-================  ================  ===========================================  =========================
 
 11.3 Resets
 -----------
@@ -1057,9 +1065,22 @@ link up.
 A reset on either side of a clock crossing resets both sides through a reset
 handshake. Each side clears its crossing state only while the other side is
 known to hold. Both ports stay not ready until both sides are out of reset, so
-no transfer is accepted and no stale entry survives. The outcome of each reset
-alone is listed below as built. The outcome is the same whichever source
-asserts the reset.
+no transfer is accepted and no stale entry survives.
+
+The transmit side of the output buffer and the transmitter run on a local
+copy of ``rst_eth_tx`` that follows it one cycle late, and they take the hold
+and clear of their reset handshake from registers. The hold register is loaded
+with ``rst_eth_tx`` or the combinational hold, so it is high in every cycle in
+which the local copy is, and the output buffer's hold reaches the
+transmitter's clock enables from a register. A reset of the ``clk_proc`` side
+is therefore held on the transmit side one cycle after its request is seen,
+as if that synchronizer had one stage more. The acknowledge to the other side
+rises only with the hold, and every clear falls inside the hold, so the rules
+above are kept. The Ethernet unit testbench asserts this in every cycle of
+every case.
+
+The outcome of each reset alone is listed below as built. The outcome is the
+same whichever source asserts the reset.
 
 ==============  ================================================================================
 Reset           Outcome
@@ -1078,6 +1099,10 @@ rst_eth_tx      The frame on the wire ends with an error symbol. Queued packets 
                 gets it without a second execution. A reply ready while ``rst_eth_tx`` holds
                 waits and is sent after it. ARP and echo answers not yet sent are lost.
                 ``phy_reset_n`` is driven low again for 16.8 ms only after a PLL unlock.
+rst_eth_tx,     The readout packet on the wire ends with an error symbol, and the packets in both
+readout         readout slots are lost. The rest of a packet that the readout stream was handing
+                over is taken after the hold and discarded, and the next packet is sent
+                normally. Readout packets take the IP identification from 0 again.
 rst_eth_rx      A frame being received is lost. The requests, host write records and answers
                 waiting in their rings are lost, except a request that register access has
                 started, a host write record that the SDRAM side has started and an answer
@@ -1103,6 +1128,10 @@ rst_proc        Every register except the weight, gain and zone-edge tables take
                 asserted. A trained link keeps its taps and phase, a link that followed the
                 override trains again because the override is cleared, and the RGMII receive
                 delay cells return to 68 taps.
+rst_proc,       The readout slots are emptied, and a readout packet on the wire ends with an
+readout         error symbol. The readout stream is not ready until the reset handshake of the
+                output buffer has ended, and no part of a packet handed over before the reset
+                is kept.
 ==============  ================================================================================
 
 The ports of every crossing are listed below with what holds them during a

@@ -41,6 +41,13 @@ module beam_output (
     input  wire [31:0] reply_sequence,
     input  wire [7:0]  reply_count,
 
+    // readout packets
+    input  wire [15:0] readout_port,
+    input  wire        readout_valid,
+    output wire        readout_ready,
+    input  wire [31:0] readout_data,
+    input  wire        readout_last,
+
     input  wire        clk_eth_tx,
     input  wire        rst_eth_tx,
     output wire [3:0]  txd_rise,
@@ -63,7 +70,7 @@ module beam_output (
     localparam WORD_BITS    = 9;
     localparam ADDRESS_BITS = SLOT_BITS + WORD_BITS;
     localparam DESC_BITS    = SLOT_BITS + WORD_BITS + 43;
-    localparam CONFIG_BITS  = 218;
+    localparam CONFIG_BITS  = 234;
 
     wire                     proc_hold;
     wire                     proc_flush;
@@ -74,6 +81,7 @@ module beam_output (
     wire [DESC_BITS-1:0]     commit_descriptor;
     wire [(1<<SLOT_BITS)-1:0] slot_returned;
 
+    wire                     eth_reset;
     wire                     eth_hold;
     wire                     queue_valid;
     wire [DESC_BITS-1:0]     queue_descriptor;
@@ -90,7 +98,12 @@ module beam_output (
     wire [9:0]               reply_read_address;
     wire [15:0]              reply_read_data;
 
-    wire [CONFIG_BITS-1:0] config_proc = {register_port, layout_records, beam_dest_port,
+    wire                     readout_pending;
+    wire                     readout_done;
+    wire [WORD_BITS-1:0]     readout_read_address;
+    wire [15:0]              readout_read_data;
+
+    wire [CONFIG_BITS-1:0] config_proc = {readout_port, register_port, layout_records, beam_dest_port,
                                           beam_source_port, host_ip, source_ip, host_mac, source_mac};
 
     packet_builder #(
@@ -143,8 +156,13 @@ module beam_output (
         .reply_write_data    (reply_write_data),
         .reply_send          (reply_send),
         .reply_ready         (reply_ready),
+        .readout_valid       (readout_valid),
+        .readout_ready       (readout_ready),
+        .readout_data        (readout_data),
+        .readout_last        (readout_last),
         .clk_eth_tx          (clk_eth_tx),
         .rst_eth_tx          (rst_eth_tx),
+        .eth_reset           (eth_reset),
         .eth_hold            (eth_hold),
         .queue_valid         (queue_valid),
         .queue_descriptor    (queue_descriptor),
@@ -159,7 +177,11 @@ module beam_output (
         .reply_pending       (reply_pending),
         .reply_done          (reply_done),
         .reply_read_address  (reply_read_address),
-        .reply_read_data     (reply_read_data)
+        .reply_read_data     (reply_read_data),
+        .readout_pending     (readout_pending),
+        .readout_done        (readout_done),
+        .readout_read_address (readout_read_address),
+        .readout_read_data   (readout_read_data)
     );
 
     eth_transmit #(
@@ -167,7 +189,7 @@ module beam_output (
         .WORD_BITS (WORD_BITS)
     ) u_transmit (
         .clk                 (clk_eth_tx),
-        .rst                 (rst_eth_tx),
+        .rst                 (eth_reset),
         .hold                (eth_hold),
         .queue_valid         (queue_valid),
         .queue_descriptor    (queue_descriptor),
@@ -190,6 +212,10 @@ module beam_output (
         .reply_session       (reply_session),
         .reply_sequence      (reply_sequence),
         .reply_count         (reply_count),
+        .readout_pending     (readout_pending),
+        .readout_done        (readout_done),
+        .readout_read_address (readout_read_address),
+        .readout_read_data   (readout_read_data),
         .answer_busy         (answer_busy),
         .answer_available    (answer_available),
         .answer_base         (answer_base),

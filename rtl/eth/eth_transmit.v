@@ -20,7 +20,7 @@ module eth_transmit #(
 
     output wire                               config_allowed,
     input  wire                               config_valid,
-    input  wire [217:0]                       config_eth,
+    input  wire [233:0]                       config_eth,
 
     // register replies, header held in clk_proc while the reply is pending
     input  wire                               reply_pending,
@@ -34,6 +34,12 @@ module eth_transmit #(
     input  wire [31:0]                        reply_session,
     input  wire [31:0]                        reply_sequence,
     input  wire [7:0]                         reply_count,
+
+    // readout packets, one in flight
+    input  wire                               readout_pending,
+    output reg                                readout_done,
+    output wire [WORD_BITS-1:0]               readout_read_address,
+    input  wire [15:0]                        readout_read_data,
 
     // ARP and echo answers
     output wire                               answer_busy,
@@ -56,6 +62,8 @@ module eth_transmit #(
     localparam [10:0] HEADER_END  = 11'd66;
     localparam [10:0] REPLY_END   = 11'd62;
     localparam [10:0] ANSWER_END  = 11'd8;
+    localparam [10:0] READOUT_END = 11'd50;
+    localparam [10:0] READOUT_PAYLOAD_END = 11'd582;
     localparam [10:0] MINIMUM_END = 11'd68;
     localparam [3:0]  GAP_LAST    = 4'd11;
 
@@ -84,6 +92,7 @@ module eth_transmit #(
     wire [15:0] dest_port   = config_eth[191:176];
     wire [9:0]  records     = config_eth[201:192];
     wire [15:0] reply_from  = config_eth[217:202];
+    wire [15:0] readout_port = config_eth[233:218];
 
     // -------------------------------------------------------------------------
     // Head descriptor
@@ -190,6 +199,7 @@ module eth_transmit #(
     reg        frame_reply;
     reg        frame_answer;
     reg        frame_answer_ip;
+    reg        frame_readout;
 
     assign answer_busy = answer_stage != 4'd0;
 
@@ -197,58 +207,97 @@ module eth_transmit #(
     // Frame choice
     // -------------------------------------------------------------------------
 
-    // Beam and ping status packets have strict priority. A reply or answer
-    // starts only when no beam packet is queued, and the two take turns.
-    // After one of them, the link carries no other for as many byte times as
-    // it lasted, so together they use at most half of the link. The choice is
-    // registered a cycle ahead of the start, because the start loads the
-    // whole frame state. A beam packet queued in that cycle waits for the
-    // frame, as one queued during it would.
-    reg        turn_answer;
+    // Beam and ping status packets have strict priority. A reply, answer or
+    // readout packet starts only when no beam packet is queued, and the three
+    // take turns. After one of them, the link carries no other for as many
+    // byte times as it lasted, so together they use at most half of the
+    // link. The choice is registered a cycle ahead of the start, because the
+    // start loads the whole frame state. A beam packet queued in that cycle
+    // or the one before waits for the frame, as one queued during it would.
+    localparam [1:0] LAST_REPLY   = 2'd0;
+    localparam [1:0] LAST_ANSWER  = 2'd1;
+    localparam [1:0] LAST_READOUT = 2'd2;
+
+    reg [1:0]  last_served;
     reg [10:0] pace;
     reg        go_beam;
     reg        go_reply;
     reg        go_answer;
+    reg        go_readout;
     reg        go_frame;
 
-    wire beam_waiting  = queue_valid || (head_stage != 2'd0);
+    // The queue and pending flags from the output buffer are registered for
+    // the choice. They are seen a cycle later, as if their synchronizers had
+    // one stage more, and the head stage covers the cycle after a pop.
+    reg queue_seen;
+    reg reply_waiting;
+    reg readout_waiting;
+
+    always @(posedge clk) begin
+        queue_seen      <= queue_valid;
+        reply_waiting   <= reply_pending && !hold;
+        readout_waiting <= readout_pending && !hold;
+    end
+
+    wire beam_waiting  = queue_seen || (head_stage != 2'd0);
     wire answer_ready  = answer_stage == ANSWER_READY;
     wire idle          = !active && (gap >= GAP_LAST - 4'd1) && config_valid;
     wire other_allowed = idle && !beam_waiting && (pace == 11'd0);
     assign start_beam  = go_beam && !hold;
     wire start_reply   = go_reply && !hold;
     wire start_answer  = go_answer && !hold;
+    wire start_readout = go_readout && !hold;
     wire start         = go_frame && !hold;
+
+    // Round robin, starting after the one served last
+    wire pick_reply   = reply_waiting &&
+                        (last_served == LAST_READOUT ||
+                         (last_served == LAST_ANSWER && !readout_waiting) ||
+                         (last_served == LAST_REPLY && !answer_ready && !readout_waiting));
+    wire pick_answer  = answer_ready &&
+                        (last_served == LAST_REPLY ||
+                         (last_served == LAST_READOUT && !reply_waiting) ||
+                         (last_served == LAST_ANSWER && !readout_waiting && !reply_waiting));
+    wire pick_readout = readout_waiting &&
+                        (last_served == LAST_ANSWER ||
+                         (last_served == LAST_REPLY && !answer_ready) ||
+                         (last_served == LAST_READOUT && !reply_waiting && !answer_ready));
 
     always @(posedge clk) begin
         if (rst || hold || start) begin
-            go_beam   <= 1'b0;
-            go_reply  <= 1'b0;
-            go_answer <= 1'b0;
-            go_frame  <= 1'b0;
+            go_beam    <= 1'b0;
+            go_reply   <= 1'b0;
+            go_answer  <= 1'b0;
+            go_readout <= 1'b0;
+            go_frame   <= 1'b0;
         end else begin
-            go_beam   <= idle && (head_stage == 2'd3);
-            go_reply  <= other_allowed && reply_pending && (!answer_ready || !turn_answer);
-            go_answer <= other_allowed && answer_ready && (!reply_pending || turn_answer);
-            go_frame  <= (idle && (head_stage == 2'd3)) ||
-                         (other_allowed && (reply_pending || answer_ready));
+            go_beam    <= idle && (head_stage == 2'd3);
+            go_reply   <= other_allowed && pick_reply;
+            go_answer  <= other_allowed && pick_answer;
+            go_readout <= other_allowed && pick_readout;
+            go_frame   <= (idle && (head_stage == 2'd3)) ||
+                          (other_allowed && (reply_waiting || answer_ready || readout_waiting));
         end
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            turn_answer <= 1'b0;
+            last_served <= LAST_READOUT;
             pace        <= 11'd0;
         end else begin
             if (start_reply)
-                turn_answer <= 1'b1;
+                last_served <= LAST_REPLY;
             else if (start_answer)
-                turn_answer <= 1'b0;
+                last_served <= LAST_ANSWER;
+            else if (start_readout)
+                last_served <= LAST_READOUT;
 
             if (start_reply)
                 pace <= reply_before_last;
             else if (start_answer)
                 pace <= answer_before_last;
+            else if (start_readout)
+                pace <= READOUT_PAYLOAD_END + 11'd2;
             else if (pace != 11'd0 && !(active && !frame_beam))
                 pace <= pace - 11'd1;
         end
@@ -336,6 +385,46 @@ module eth_transmit #(
     assign config_allowed     = !active;
     assign read_address       = {frame_slot, word};
     assign reply_read_address = {frame_reply_slot, word};
+    assign readout_read_address = word;
+
+    // The parameters of a reply, answer or readout frame are chosen in the
+    // cycle that registers the choice, so the load below is a two-way choice
+    // between the beam head and this set.
+    reg [10:0] other_header_end;
+    reg [10:0] other_payload_end;
+    reg [10:0] other_frame_end;
+    reg [10:0] other_before_last;
+    reg [15:0] other_udp_length;
+    reg [15:0] other_ip_length;
+    reg [47:0] other_dest_mac;
+    reg [31:0] other_dest_ip;
+    reg [15:0] other_source_port;
+    reg [15:0] other_dest_port;
+
+    always @(posedge clk) begin
+        if (pick_reply) begin
+            other_header_end  <= REPLY_END;
+            other_payload_end <= reply_payload_end;
+            other_frame_end   <= reply_payload_end;
+            other_before_last <= reply_before_last;
+        end else if (pick_readout) begin
+            other_header_end  <= READOUT_END;
+            other_payload_end <= READOUT_PAYLOAD_END;
+            other_frame_end   <= READOUT_PAYLOAD_END;
+            other_before_last <= READOUT_PAYLOAD_END + 11'd2;
+        end else begin
+            other_header_end  <= ANSWER_END;
+            other_payload_end <= answer_payload_end;
+            other_frame_end   <= answer_frame_end;
+            other_before_last <= answer_before_last;
+        end
+        other_udp_length  <= pick_readout ? {5'd0, READOUT_PAYLOAD_END} - 16'd42 : reply_udp_length;
+        other_ip_length   <= pick_readout ? {5'd0, READOUT_PAYLOAD_END} - 16'd22 : reply_ip_length;
+        other_dest_mac    <= pick_readout ? host_mac     : reply_mac;
+        other_dest_ip     <= pick_readout ? host_ip      : reply_ip;
+        other_source_port <= pick_readout ? readout_port : reply_from;
+        other_dest_port   <= pick_readout ? readout_port : reply_port;
+    end
 
     // The frame parameters load with the registered choice, whether or not
     // a hold stops the start, so no hold or start term sits in front of them.
@@ -346,43 +435,44 @@ module eth_transmit #(
             frame_reply     <= go_reply;
             frame_answer    <= go_answer;
             frame_answer_ip <= go_answer && answer_ip;
+            frame_readout   <= go_readout;
             if (go_beam) begin
-                frame_slot    <= head_slot;
-                frame_type    <= head_type;
-                frame_ping    <= head_ping;
-                frame_range   <= head_range;
-                frame_samples <= head_samples;
-                frame_flags   <= head_flags;
-                header_end    <= HEADER_END;
-                payload_end   <= head_payload_end;
-                frame_end     <= head_frame_end;
-                before_last   <= head_before_last;
-                udp_length    <= head_udp_length;
-                ip_length     <= head_ip_length;
-            end else if (go_reply) begin
-                header_end    <= REPLY_END;
-                payload_end   <= reply_payload_end;
-                frame_end     <= reply_payload_end;
-                before_last   <= reply_before_last;
-                udp_length    <= reply_udp_length;
-                ip_length     <= reply_ip_length;
+                frame_slot        <= head_slot;
+                frame_type        <= head_type;
+                frame_ping        <= head_ping;
+                frame_range       <= head_range;
+                frame_samples     <= head_samples;
+                frame_flags       <= head_flags;
+                header_end        <= HEADER_END;
+                payload_end       <= head_payload_end;
+                frame_end         <= head_frame_end;
+                before_last       <= head_before_last;
+                udp_length        <= head_udp_length;
+                ip_length         <= head_ip_length;
+                frame_dest_mac    <= host_mac;
+                frame_dest_ip     <= host_ip;
+                frame_source_port <= source_port;
+                frame_dest_port   <= dest_port;
             end else begin
-                header_end    <= ANSWER_END;
-                payload_end   <= answer_payload_end;
-                frame_end     <= answer_frame_end;
-                before_last   <= answer_before_last;
+                header_end        <= other_header_end;
+                payload_end       <= other_payload_end;
+                frame_end         <= other_frame_end;
+                before_last       <= other_before_last;
+                udp_length        <= other_udp_length;
+                ip_length         <= other_ip_length;
+                frame_dest_mac    <= other_dest_mac;
+                frame_dest_ip     <= other_dest_ip;
+                frame_source_port <= other_source_port;
+                frame_dest_port   <= other_dest_port;
             end
-            frame_reply_slot  <= reply_slot;
-            frame_dest_mac    <= go_beam ? host_mac    : reply_mac;
-            frame_dest_ip     <= go_beam ? host_ip     : reply_ip;
-            frame_source_port <= go_beam ? source_port : reply_from;
-            frame_dest_port   <= go_beam ? dest_port   : reply_port;
+            frame_reply_slot <= reply_slot;
         end
     end
 
     always @(posedge clk) begin
         slot_done      <= 1'b0;
         reply_done     <= 1'b0;
+        readout_done   <= 1'b0;
         answer_release <= 1'b0;
 
         if (rst || hold) begin
@@ -406,6 +496,7 @@ module eth_transmit #(
                 gap            <= 4'd0;
                 slot_done      <= frame_beam;
                 reply_done     <= frame_reply;
+                readout_done   <= frame_readout;
                 answer_release <= frame_answer;
             end
         end else if (gap != GAP_LAST) begin
@@ -587,12 +678,18 @@ module eth_transmit #(
     wire [1:0] fcs_lane = index[1:0] - frame_end[1:0];
 
     // An echo answer takes its identification and header checksum from the
-    // header bytes, and the rest of the frame from the answer ring.
-    wire answer_field = frame_answer_ip && index[10:6] == 5'd0 &&
-                        (index[5:0] == 6'd26 || index[5:0] == 6'd27 ||
-                         index[5:0] == 6'd32 || index[5:0] == 6'd33);
+    // header bytes, and the rest of the frame from the answer ring. The flag
+    // is registered from the index one byte earlier, which keeps it out of
+    // the byte kind compare.
+    reg answer_field;
 
-    wire [15:0] record_word = frame_reply ? reply_read_data : read_data;
+    always @(posedge clk)
+        answer_field <= frame_answer_ip && active && index[10:6] == 5'd0 &&
+                        (index[5:0] == 6'd25 || index[5:0] == 6'd26 ||
+                         index[5:0] == 6'd31 || index[5:0] == 6'd32);
+
+    wire [15:0] record_word = frame_reply   ? reply_read_data   :
+                              frame_readout ? readout_read_data : read_data;
 
     always @(posedge clk) begin
         b_header <= group_byte;

@@ -243,12 +243,10 @@ module shell (
     wire [1:0]  sdram_status;
     wire [31:0] sdram_rdata;
 
-    // readout, open until the output buffer takes it
-    /* verilator lint_off UNUSEDSIGNAL */
+    // readout stream
     wire        readout_valid;
     wire [31:0] readout_data;
     wire        readout_last;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire        readout_ready;
     wire [15:0] readout_port;
 
@@ -458,6 +456,11 @@ module shell (
         .reply_session       (reply_session),
         .reply_sequence      (reply_sequence),
         .reply_count         (reply_count),
+        .readout_port        (readout_port),
+        .readout_valid       (readout_valid),
+        .readout_ready       (readout_ready),
+        .readout_data        (readout_data),
+        .readout_last        (readout_last),
         .clk_eth_tx          (clk_eth_tx),
         .rst_eth_tx          (rst_eth_tx),
         .txd_rise            (txd_rise),
@@ -663,13 +666,6 @@ module shell (
 
     assign phy_mdc     = 1'b0;
     assign phy_mdio    = 1'bz;
-
-    // -------------------------------------------------------------------------
-    // Readout end
-    // -------------------------------------------------------------------------
-    // beam_output has no readout port yet, so readout packets are never taken
-
-    assign readout_ready = 1'b0;
 
     // -------------------------------------------------------------------------
     // Status outputs
