@@ -841,6 +841,7 @@ Port                Dir.    Width  Meaning
 ``readout_ready``   out     1      the word is taken in this cycle if ``readout_valid`` is high
 ``readout_data``    in      32     payload word of section 3.6, sent most significant byte first
 ``readout_last``    in      1      word 132, the last of the packet
+``readout_cancel``  in      1      with ``readout_last``: the packet is dropped, its slot is reused
 ==================  ======  =====  ===============================================================
 
 The share of replies, answers and readout is capped at half of the link time,

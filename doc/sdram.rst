@@ -233,8 +233,10 @@ initialized. The outcome of each reset is listed below.
 Reset          Outcome
 =============  ===========================================================================
 ``rst_sdram``  a running job ends with status 4, replay returns the source to live, a
-               frame or readout packet in progress is completed with zero words, the
-               controller initializes the SDRAM again without writing the array
+               replayed frame in progress is completed with zero words, a readout packet
+               in progress is completed with zero words and cancelled, so it is never
+               sent, and the controller initializes the SDRAM again without writing the
+               array
 ``rst_proc``   the client resets with status 0, the job engine stops through the
                handshake, the controller keeps refreshing, so captured records survive
 =============  ===========================================================================
@@ -342,9 +344,10 @@ sdram_ack, sdram_status,   out  -      answer one cycle after the request, statu
 sdram_rdata                            access codes
 readout_port               out  16     READOUT_PORT
 readout_valid,             -    -      readout packets of 133 words, readout_last on the last, held
-readout_ready,                         until taken
-readout_data,
-readout_last
+readout_ready,                         until taken, readout_cancel with readout_last for a packet
+readout_data,                          cut by rst_sdram
+readout_last,
+readout_cancel
 hostwrite_busy,            -    -      host write ring, the handshake of the register request ring,
 hostwrite_available,                   data two cycles after the address
 hostwrite_base,

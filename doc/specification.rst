@@ -1112,7 +1112,9 @@ rst_eth_rx      A frame being received is lost. The requests, host write records
                 MAC, IP and register port.
 rst_sdram       A running job ends with SDRAM_STATUS code 4, and a replay returns the frame
                 source to live, the next live frame carrying a loss event. A replayed frame
-                or readout packet that the reset cuts is completed with zero words. The
+                that the reset cuts is completed with zero words. A readout packet that it
+                cuts is completed with zero words and cancelled in the output buffer, so it
+                is never sent. The
                 controller initializes the SDRAM again without writing the array (SDRAM
                 Capture and Replay specification, section 5.2).
 rst_proc        Every register except the weight, gain and zone-edge tables takes its reset

@@ -47,6 +47,7 @@ module beam_output (
     output wire        readout_ready,
     input  wire [31:0] readout_data,
     input  wire        readout_last,
+    input  wire        readout_cancel,
 
     input  wire        clk_eth_tx,
     input  wire        rst_eth_tx,
@@ -160,6 +161,7 @@ module beam_output (
         .readout_ready       (readout_ready),
         .readout_data        (readout_data),
         .readout_last        (readout_last),
+        .readout_cancel      (readout_cancel),
         .clk_eth_tx          (clk_eth_tx),
         .rst_eth_tx          (rst_eth_tx),
         .eth_reset           (eth_reset),

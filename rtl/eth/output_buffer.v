@@ -27,6 +27,7 @@ module output_buffer #(
     output wire                               readout_ready,
     input  wire [31:0]                        readout_data,
     input  wire                               readout_last,
+    input  wire                               readout_cancel,
 
     input  wire                               clk_eth_tx,
     input  wire                               rst_eth_tx,
@@ -324,6 +325,8 @@ module output_buffer #(
         end else if (readout_take) begin
             if (readout_discard) begin
                 readout_discard <= !readout_last;
+            end else if (readout_last && readout_cancel) begin
+                readout_word <= {WORD_BITS{1'b0}};
             end else begin
                 readout_memory_enable  <= 1'b1;
                 readout_memory_address <= {readout_written[0], readout_word};

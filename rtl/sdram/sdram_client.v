@@ -39,6 +39,7 @@ module sdram_client (
     input  wire        readout_ready,
     output wire [31:0] readout_data,
     output wire        readout_last,
+    output wire        readout_cancel,
 
     // host write ring
     output reg         hostwrite_busy,
@@ -419,6 +420,10 @@ module sdram_client (
                            readout_word == 8'd1 ? {8'd0, readout_address} :
                                                   {16'd1, 16'd0};
     assign readout_last  = readout_word == PACKET_LAST;
+
+    // A packet cut by rst_sdram is completed with zero words and cancelled
+    // with its last word, so the output buffer never sends it.
+    assign readout_cancel = readout_pad;
 
     always @(posedge clk) begin
         case (readout_state)

@@ -41,6 +41,7 @@ module sdram_store #(
     input  wire        readout_ready,
     output wire [31:0] readout_data,
     output wire        readout_last,
+    output wire        readout_cancel,
 
     // host write ring
     output wire        hostwrite_busy,
@@ -179,6 +180,7 @@ module sdram_store #(
         .readout_ready       (readout_ready),
         .readout_data        (readout_data),
         .readout_last        (readout_last),
+        .readout_cancel      (readout_cancel),
         .hostwrite_busy      (hostwrite_busy),
         .hostwrite_available (hostwrite_available),
         .hostwrite_base      (hostwrite_base),

@@ -247,6 +247,7 @@ module shell (
     wire        readout_valid;
     wire [31:0] readout_data;
     wire        readout_last;
+    wire        readout_cancel;
     wire        readout_ready;
     wire [15:0] readout_port;
 
@@ -290,6 +291,7 @@ module shell (
         .readout_ready       (readout_ready),
         .readout_data        (readout_data),
         .readout_last        (readout_last),
+        .readout_cancel      (readout_cancel),
         .hostwrite_busy      (hostwrite_busy),
         .hostwrite_available (hostwrite_available),
         .hostwrite_base      (hostwrite_base),
@@ -461,6 +463,7 @@ module shell (
         .readout_ready       (readout_ready),
         .readout_data        (readout_data),
         .readout_last        (readout_last),
+        .readout_cancel      (readout_cancel),
         .clk_eth_tx          (clk_eth_tx),
         .rst_eth_tx          (rst_eth_tx),
         .txd_rise            (txd_rise),

@@ -127,6 +127,7 @@ module tb_beam_output;
         .readout_ready       (readout_ready),
         .readout_data        (readout_data),
         .readout_last        (readout_last),
+        .readout_cancel      (1'b0),
         .answer_busy         (answer_busy),
         .answer_available    (answer_available),
         .answer_base         (answer_base),

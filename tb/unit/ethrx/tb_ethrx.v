@@ -338,6 +338,7 @@ module tb_ethrx;
         .readout_ready       (),
         .readout_data        (32'd0),
         .readout_last        (1'b0),
+        .readout_cancel      (1'b0),
         .clk_eth_tx          (clk_eth_tx),
         .rst_eth_tx          (rst_eth_tx),
         .txd_rise            (txd_rise),

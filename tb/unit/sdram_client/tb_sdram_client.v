@@ -79,6 +79,7 @@ module tb_sdram_client;
     reg         readout_ready = 1'b0;
     wire [31:0] readout_data;
     wire        readout_last;
+    wire        readout_cancel;
 
     wire        hostwrite_busy;
     wire        hostwrite_available;
@@ -128,6 +129,7 @@ module tb_sdram_client;
         .readout_ready       (readout_ready),
         .readout_data        (readout_data),
         .readout_last        (readout_last),
+        .readout_cancel      (readout_cancel),
         .hostwrite_busy      (hostwrite_busy),
         .hostwrite_available (hostwrite_available),
         .hostwrite_base      (hostwrite_base),
@@ -293,8 +295,8 @@ module tb_sdram_client;
             if (readout_last) begin
                 check(packet_word == 132, "readout packet of 133 words");
                 packet_word = 0;
-                packets     <= packets + 1;
-                packet_done <= 1'b1;
+                packets     <= packets + !readout_cancel;
+                packet_done <= !readout_cancel;
             end else begin
                 packet_word = packet_word + 1;
             end
