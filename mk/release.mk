@@ -104,8 +104,8 @@ $(LONG_RUNS): long-%: tests/cases/long/%.json $(RELEASE_SIM)/128/obj/Vparmacety_
 # Line coverage
 # -----------------------------------------------------------------------------
 # Every committed case runs in each of its variants on a build with line
-# coverage. A run that fails its model check still adds its counts, but the
-# target fails.
+# coverage, SIM_PARALLEL runs at a time. A run that fails its model check
+# still adds its counts, but the target fails.
 
 COVERAGE       := $(RELEASE)/coverage
 COVERAGE_LIMIT := 90
@@ -121,23 +121,24 @@ $(COVERAGE)/%/obj/Vparmacety_top: $(RTL) $(MEM) $(RELEASE_HARNESS) $(RELEASE_MOD
 coverage: $(COVERAGE)/128/obj/Vparmacety_top $(COVERAGE)/256/obj/Vparmacety_top
 	$(PYTHON) tools/release_coverage.py --self-test
 	@test -n "$(SIM_CASES)" || { echo "coverage: no case in tests/cases"; exit 1; }
-	@rm -rf $(COVERAGE)/runs; mkdir -p $(COVERAGE)/runs; failed=0; \
+	@rm -rf $(COVERAGE)/runs; mkdir -p $(COVERAGE)/runs; unreadable=0; \
 	for file in $(SIM_CASES); do \
 		variants=$$($(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["variants"])' $$file) \
-			|| { echo "coverage: cannot read the variants of $$file"; failed=$$((failed + 1)); continue; }; \
-		for beams in $$variants; do \
-			run=$(COVERAGE)/runs/$$beams-$$(basename $$file .json); \
-			$(SIM_PYTHON) -m parmacety.stimulus $$file --beams $$beams --out $$run \
-				&& $(COVERAGE)/$$beams/obj/Vparmacety_top --dir $$run --seed $(SIM_SEED) \
-					+verilator+coverage+file+$$run/coverage.dat > $$run/tb.log 2>&1 \
-				&& $(SIM_PYTHON) -m parmacety.check --beams $$beams --case $$file --dir $$run \
-					> $$run/check.log 2>&1 \
-				&& grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $$run/check.log \
-				&& result=passed || { result=FAILED; failed=$$((failed + 1)); }; \
-			test -s $$run/coverage.dat || { result="FAILED, no coverage file"; failed=$$((failed + 1)); }; \
-			echo "coverage: $$file beams $$beams $$result"; \
-		done; \
-	done; \
+			|| { echo "coverage: cannot read the variants of $$file"; unreadable=$$((unreadable + 1)); continue; }; \
+		for beams in $$variants; do echo "$$file $$beams"; done; \
+	done > $(COVERAGE)/runs.txt; \
+	xargs -P $(SIM_PARALLEL) -L 1 sh -c ' \
+		run=$(COVERAGE)/runs/$$1-$$(basename $$0 .json); \
+		$(SIM_PYTHON) -m parmacety.stimulus $$0 --beams $$1 --out $$run \
+			&& $(COVERAGE)/$$1/obj/Vparmacety_top --dir $$run --seed $(SIM_SEED) \
+				+verilator+coverage+file+$$run/coverage.dat > $$run/tb.log 2>&1 \
+			&& $(SIM_PYTHON) -m parmacety.check --beams $$1 --case $$0 --dir $$run \
+				> $$run/check.log 2>&1 \
+			&& grep -Eq "^[1-9][0-9]* passed, 0 failed$$" $$run/check.log \
+			&& result=passed || result=FAILED; \
+		test -s $$run/coverage.dat || result="FAILED, no coverage file"; \
+		echo "coverage: $$0 beams $$1 $$result"' < $(COVERAGE)/runs.txt | tee $(COVERAGE)/results.txt; \
+	failed=$$(( $$(wc -l < $(COVERAGE)/runs.txt) - $$(grep -c " passed$$" $(COVERAGE)/results.txt) + unreadable )); \
 	verilator_coverage --write $(COVERAGE)/merged.dat $(COVERAGE)/runs/*/coverage.dat \
 		&& verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/merged.dat \
 		&& $(PYTHON) tools/release_coverage.py --info $(COVERAGE)/merged.info \
