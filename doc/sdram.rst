@@ -268,9 +268,9 @@ Kind    Direction   Name            Bits [31:0]
 01      to client   end             [3:0] status, 2 done or 3 aborted
 ======  ==========  ==============  ==================================================
 
-A start is always a start address followed by a start job. The engine takes
-no word from the FIFO until the controller is initialized, and in its idle
-state it takes one only when no read of an earlier job is still in the
+A start is always a start address followed by a start job. No word leaves
+the FIFO until the controller is initialized, and in its idle state the
+engine takes a word only when no read of an earlier job is still in the
 controller. It acts on each word as listed below, in addition to section 5.1.
 Any other word is dropped.
 
@@ -298,6 +298,17 @@ cycle before, and in one cycle the free count can fall by one word more than
 the reads in flight. The engine therefore never waits for the FIFO with a
 record or an end in hand. Reads in flight are counted from the request until
 the word leaves the controller.
+
+The engine decodes each word from a command register, with a spare register
+behind it, and never from the FIFO output. The FIFO block RAM has no output
+register, and its data settle 4.85 ns after the clock, which left too little
+of the cycle for the decode. A word is popped whenever the spare register is
+empty and the controller is initialized. It reaches the command register at
+the end of the cycle of the pop, or moves up from the spare register when the
+command register is taken. The two registers add one ``clk_sdram`` cycle
+between the FIFO and the engine and still pass one word per cycle. They are
+emptied by ``rst_sdram`` and while the FIFO holds its read port in the reset
+handshake, so the rules of section 5.1 treat them as two more FIFO words.
 
 While either FIFO holds its ports in the reset handshake, the engine returns
 to idle at once and discards read data as they leave the controller. The
@@ -519,7 +530,9 @@ stops any run after five minutes, which counts as a failure.
 both resets with the handshake, a live link whose flex drops a frame and
 flags the next, and a check on every frame that reaches conditioning. It runs
 at the smallest size at which jobs collide: two record slots, counts of 1 and
-2, FIFOs of two messages, and frame index and time modulo 2. The start states
+2, FIFOs of two messages, and frame index and time modulo 2. The command and
+spare registers of the engine (section 5.3) count as words of the FIFO in
+front of them, because they keep its order and are emptied with it. The start states
 give budgets of zero or one host abort and zero to two resets. Once a run has
 spent its budget, no abort or reset can rescue it, so the deadlock check
 covers every state reached with up to one abort and two resets. The checks

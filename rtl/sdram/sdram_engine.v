@@ -8,7 +8,7 @@ module sdram_engine (
 
     // command FIFO, read side (clk_proc to clk_sdram)
     input  wire        down_valid,
-    output reg         down_ready,
+    output wire        down_ready,
     input  wire [33:0] down_data,
     input  wire        down_in_reset,
 
@@ -60,9 +60,48 @@ module sdram_engine (
     localparam [1:0] STATE_READ  = 2'd2;
     localparam [1:0] STATE_END   = 2'd3;
 
-    wire [1:0]  down_kind = down_data[33:32];
-    wire [2:0]  job_code  = down_data[31:29];
-    wire [16:0] job_count = down_data[16:0];
+    // -------------------------------------------------------------------------
+    // Command prefetch
+    // -------------------------------------------------------------------------
+    // The FIFO's block RAM has no output register, and its 4.85 ns clock to
+    // data left no time for the decode below. The head word is therefore
+    // taken into a register, with a spare register behind it, so that the
+    // decode starts at a flip-flop and the FIFO pop depends only on the spare.
+
+    reg         command_valid;
+    reg         command_ready;
+    reg  [33:0] command_data;
+    reg         spare_valid;
+    reg  [33:0] spare_data;
+
+    wire down_taken    = down_valid & down_ready;
+    wire command_taken = command_valid & command_ready;
+    wire command_load  = command_taken | ~command_valid;
+
+    assign down_ready = initialized & ~spare_valid;
+
+    always @(posedge clk_sdram) begin
+        if (rst_sdram || down_in_reset) begin
+            command_valid <= 1'b0;
+            spare_valid   <= 1'b0;
+        end else if (command_load) begin
+            command_valid <= spare_valid | down_taken;
+            spare_valid   <= 1'b0;
+        end else if (down_taken) begin
+            spare_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk_sdram) begin
+        if (command_load)
+            command_data <= spare_valid ? spare_data : down_data;
+        if (!spare_valid)
+            spare_data <= down_data;
+    end
+
+    wire [1:0]  command_kind = command_data[33:32];
+    wire [2:0]  job_code     = command_data[31:29];
+    wire [16:0] job_count    = command_data[16:0];
 
     // -------------------------------------------------------------------------
     // State
@@ -86,19 +125,18 @@ module sdram_engine (
     wire can_start  = initialized & ~crossing_reset & (reads_in_flight == 10'd0);
 
     wire request_taken = request_valid & request_ready;
-    wire down_taken    = down_valid & down_ready;
     wire return_taken  = return_valid & return_ready;
 
     assign request_write   = (state == STATE_WRITE);
     assign request_address = address;
-    assign request_wdata   = down_data[31:0];
+    assign request_wdata   = command_data[31:0];
 
     // -------------------------------------------------------------------------
     // Handshakes
     // -------------------------------------------------------------------------
 
     always @* begin
-        down_ready    = 1'b0;
+        command_ready = 1'b0;
         request_valid = 1'b0;
         up_valid      = 1'b0;
         up_data       = {KIND_RECORD, return_data};
@@ -106,15 +144,15 @@ module sdram_engine (
 
         case (state)
             STATE_IDLE:
-                down_ready = can_start;
+                command_ready = can_start;
 
             STATE_WRITE:
                 if (!crossing_reset) begin
-                    if (down_kind == KIND_WORD) begin
-                        request_valid = down_valid;
-                        down_ready    = request_ready;
+                    if (command_kind == KIND_WORD) begin
+                        request_valid = command_valid;
+                        command_ready = request_ready;
                     end else begin
-                        down_ready = 1'b1;
+                        command_ready = 1'b1;
                     end
                 end
 
@@ -123,7 +161,7 @@ module sdram_engine (
                     request_valid = ~stopping & read_room;
                     up_valid      = return_valid;
                     return_ready  = up_ready;
-                    down_ready    = 1'b1;
+                    command_ready = 1'b1;
                 end
 
             default: begin
@@ -151,10 +189,10 @@ module sdram_engine (
         end else begin
             case (state)
                 STATE_IDLE:
-                    if (down_taken) begin
-                        case (down_kind)
+                    if (command_taken) begin
+                        case (command_kind)
                             KIND_START:
-                                address <= down_data[23:0];
+                                address <= command_data[23:0];
                             KIND_JOB: begin
                                 record_word  <= 8'd0;
                                 records_left <= job_count;
@@ -172,7 +210,7 @@ module sdram_engine (
                     end
 
                 STATE_WRITE:
-                    if (down_taken && down_kind == KIND_ABORT) begin
+                    if (command_taken && command_kind == KIND_ABORT) begin
                         end_status <= STATUS_ABORTED;
                         state      <= STATE_END;
                     end else if (request_taken && last_word) begin
@@ -180,7 +218,7 @@ module sdram_engine (
                     end
 
                 STATE_READ: begin
-                    if (down_taken && down_kind == KIND_ABORT) begin
+                    if (command_taken && command_kind == KIND_ABORT) begin
                         stopping   <= 1'b1;
                         end_status <= STATUS_ABORTED;
                     end
