@@ -293,10 +293,11 @@ A job covers 130 words per record at consecutive addresses from its start
 address. Read data pass from the controller to the FIFO as records, in
 request order. A read is offered only while the free count of the
 ``clk_sdram`` to ``clk_proc`` FIFO covers every read in flight, the new read,
-the end message and one more word. That room is judged from the counts of the
-cycle before, and in one cycle the free count can fall by one word more than
-the reads in flight. The engine therefore never waits for the FIFO with a
-record or an end in hand. Reads in flight are counted from the request until
+the end message and two more words. The free count is registered before the
+compare, so the room is judged from the free count of two cycles before and
+the reads in flight of the cycle before. Over those cycles one record written
+and one new read can each take a word that the compare does not see. The
+engine therefore never waits for the FIFO with a record or an end in hand. Reads in flight are counted from the request until
 the word leaves the controller.
 
 The engine decodes each word from a command register, with a spare register

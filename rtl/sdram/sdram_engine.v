@@ -261,14 +261,22 @@ module sdram_engine (
             reads_in_flight <= reads_in_flight + {9'd0, read_requested} - {9'd0, return_taken};
     end
 
-    // The room is judged one cycle ahead. In that cycle the free count can
-    // fall by one word more than the reads in flight, through one new
-    // request, so one word more than the read and the end is asked for.
+    // The free count is registered first, because it comes out of two carry
+    // chains in the FIFO. The room is then judged from the free count of two
+    // cycles before and the reads in flight of the cycle before. Over those
+    // cycles one return word and one new request can each take a word that
+    // the compare does not see, so two words more than the read and the end
+    // are asked for.
+    reg [9:0] free_seen;
+
     always @(posedge clk_sdram) begin
-        if (rst_sdram)
+        if (rst_sdram) begin
+            free_seen <= 10'd0;
             read_room <= 1'b0;
-        else
-            read_room <= (reads_in_flight + 10'd3) <= up_free;
+        end else begin
+            free_seen <= up_free;
+            read_room <= (reads_in_flight + 10'd4) <= free_seen;
+        end
     end
 
 endmodule
