@@ -908,22 +908,24 @@ compares every record word and read with a reference image.
 
 It also fails if the engine ever waits on a full return FIFO, or if the
 issue stage takes a request in a cycle that writes the bank table. The power-up
-wait is shortened to 100 cycles. The runs of commit f630c7e gave the results
+wait is shortened to 100 cycles. The runs of commit 4d9edb1 gave the results
 below.
 
 ========  ================  =====  ======  =========  ======  ======
 CL        Refresh interval  READs  WRITEs  REFRESHes  Errors  Result
 ========  ================  =====  ======  =========  ======  ======
-2         780               4,549  3,737   28         0       pass
-3         780               4,552  3,730   29         0       pass
-3         37                4,508  3,745   765        0       pass
+2         780               4,557  3,723   28         0       pass
+3         780               4,543  3,739   28         0       pass
+3         37                4,507  3,745   765        0       pass
 ========  ================  =====  ======  =========  ======  ======
 
 The 37-cycle interval makes refreshes meet requests in every state of the
 pipeline. ``make sdram-ctrl-faults`` plants the faults of
 ``tb/unit/sdram_ctrl/bench_faults.tsv``, one at a time, and each must make a
 CL 3 run fail. All eight were caught at f630c7e, each in the run with the
-37-cycle interval. They are listed below.
+37-cycle interval. The prefetch-order fault was added later and was caught
+in the same way at 4d9edb1, with the table extended by its row. They are
+listed below.
 
 ===================  ==========================================================
 Fault                Change
@@ -936,6 +938,7 @@ no-refresh-priority  request commands while a refresh is due (S1)
 no-table-stall       transfer in a cycle that writes the bank table (S2)
 no-read-credit       engine reads without room held in the return FIFO
 short-power-up       power-up wait two cycles short
+prefetch-order       engine's spare register passed over when it holds a word
 ===================  ==========================================================
 
 The bench is a bring-up aid. It does not replace the controller testbench of

@@ -595,11 +595,34 @@ later, at 31.7 ns for CL 2.
 ----------------
 
 The paths from the controller to the output registers and from the input
-registers to the return FIFO are timed by nextpnr in ``clk_sdram``. They have
-not been placed and routed in the full design yet. Out of context, with
-fabric registers standing in for the I/O registers, the controller and the
-job engine of commit f630c7e reach 134.1 to 145.3 MHz at CAS latency 2 and 3
-on seeds 1 to 3 (``runs/ooc/``).
+registers to the return FIFO are timed by nextpnr in ``clk_sdram``. Out of
+context, with fabric registers standing in for the I/O registers, the
+controller and the job engine of commit f630c7e reach 134.1 to 145.3 MHz at
+CAS latency 2 and 3 on seeds 1 to 3 (``runs/ooc/``).
+
+The first full place and route (commit 7177020, seed 1) missed ``clk_sdram``
+in both variants. The job engine decoded the output of the command FIFO's
+block RAM, which has no output register, in the same cycle. The engine now
+decodes a register behind the FIFO and compares the read room against a
+registered free count (SDRAM Capture and Replay specification, section 5.3).
+The out-of-context runs include both crossing FIFOs, at CAS latency 3
+and 133 MHz on both clocks. The results are listed below.
+
+===============================  =======  =====  ==================
+Run                              Commit   Seed   ``clk_sdram``
+===============================  =======  =====  ==================
+full design, 256 beams           7177020  1      93.38 MHz
+full design, 128 beams           7177020  1      93.19 MHz
+engine, controller, FIFOs        5294887  1      93.41 MHz
+engine, controller, FIFOs        4d9edb1  1, 2   130.26, 128.44 MHz
+full design, 256 beams           4d9edb1  1      111.19 MHz
+===============================  =======  =====  ==================
+
+The worst ``clk_sdram`` path of the 256-beam run at 4d9edb1 lies inside the
+controller. It runs from the bank table's open flag through the write
+recovery timer and the lookup load into the lookup class, 8.99 ns of which
+6.66 ns is routing. Out of context the target of 133 MHz is missed by 0.16
+and 0.26 ns, on paths through the request handshake and the lookup.
 
 7. Sample Reference
 ===================

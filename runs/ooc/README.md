@@ -26,6 +26,9 @@ of the same unit were not re-timed alone unless a row says so.
 | sdram_client | d46bfa4 | clk_proc | 98 MHz | 119.95, 128.50 (1, 2) | 1,212 | 0 | 0 |
 | sdram_controller and sdram_engine, CL 3 | f630c7e | clk_sdram | 133 MHz | 142.73, 142.37, 142.45 (1, 2, 3) | 915 | 0 | 0 |
 | sdram_controller and sdram_engine, CL 2 | f630c7e | clk_sdram | 133 MHz | 134.14, 141.52, 145.26 (1, 2, 3) | 917 | 0 | 0 |
+| sdram_engine, sdram_controller and both FIFOs, CL 3 | 5294887 | clk_sdram / clk_proc | 133 / 133 MHz | 93.41 / 153.40 (1) | 1,202 | 2 | 0 |
+| the same, command prefetch | 7c02327 | clk_sdram / clk_proc | 133 / 133 MHz | 129.00 / 161.73 (1); 128.62 / 141.90 (2) | 1,261 | 2 | 0 |
+| the same, free count registered | 4d9edb1 | clk_sdram / clk_proc | 133 / 133 MHz | 130.26 / 148.94 (1); 128.44 / 147.89 (2) | 1,224 | 2 | 0 |
 
 ## What changed on the way
 
@@ -84,6 +87,41 @@ Apart from the engine's read room, each of these left the READ, WRITE and
 REFRESH counts of the bring-up runs unchanged. The controller also holds 19
 TRELLIS_DPR16X4 cells (request queue and return FIFO), which the LUT4
 column does not count.
+
+The first full place and route of the design (commit 7177020, seed 1) missed
+clk_sdram at 93.38 MHz (256 beams) and 93.19 MHz (128 beams), although the
+controller and job engine alone had met 142 MHz. The unit run had no block
+RAM in front of the engine. In the full design the command FIFO's DP16KD,
+read without its output register (4.85 to 5.05 ns clock to data), fed the
+engine's decode directly, through five LUT levels into the job state
+(256 beams) or through the request handshake into the controller's queue
+(128 beams). The wrapper `tb/unit/sdram_ctrl/sdram_fifo_ooc.v` puts both
+crossing FIFOs around the engine and controller, and it shows the same path
+out of context (93.41 MHz). Both clocks were constrained to 133 MHz with
+`make ooc UNIT=sdram_fifo_ooc FREQ=133`, files as in the wrapper, and
+`TIMING_ALLOW_FAIL=1` to read the paths of a missed target.
+
+The engine now takes the FIFO head into a command register with a spare
+register behind it, and decodes only the command register. The FIFO pop
+depends on the spare alone. This gave 129.00 MHz, and the worst path became
+the read room compare, which ran from the return FIFO's pointers through the
+subtractions of its free count and the compare. Registering the free count
+costs one more word of the return FIFO held free (reads in flight plus four),
+and gave 130.26 and 128.44 MHz on seeds 1 and 2. The worst paths are now
+
+| Seed | From | To | Delay | Routing |
+|---|---|---|---|---|
+| 1 | command FIFO reset hold | controller queue key, through the engine's request and the queue push | 7.68 ns | 5.76 ns |
+| 2 | controller issue register | controller lookup class, through the WRITE turnaround and lookup load | 7.79 ns | 5.87 ns |
+
+Both are mostly routing, and neither passes a block RAM. They leave
+2.2 ns of the 10 ns clk_sdram period, but miss the 133 MHz target by
+0.16 and 0.26 ns. The return FIFO write side (the controller's return RAM to
+the block RAM write port, and the FIFO full flag to the controller's pop) and
+the controller's request queue RAM were the worst path of none of these
+runs. nextpnr reports only the worst path of each clock, so their own margin
+was not measured. The bring-up bench passed at both CAS latencies after each
+change.
 
 ## Not checked
 
