@@ -297,19 +297,21 @@ the end message and two more words. The free count is registered before the
 compare, so the room is judged from the free count of two cycles before and
 the reads in flight of the cycle before. Over those cycles one record written
 and one new read can each take a word that the compare does not see. The
-engine therefore never waits for the FIFO with a record or an end in hand. Reads in flight are counted from the request until
-the word leaves the controller.
+engine therefore never waits for the FIFO with a record or an end in hand.
+Reads in flight are counted from the request until the word leaves the
+controller.
 
 The engine decodes each word from a command register, with a spare register
 behind it, and never from the FIFO output. The FIFO block RAM has no output
-register, and its data settle 4.85 ns after the clock, which left too little
-of the cycle for the decode. A word is popped whenever the spare register is
-empty and the controller is initialized. It reaches the command register at
-the end of the cycle of the pop, or moves up from the spare register when the
-command register is taken. The two registers add one ``clk_sdram`` cycle
-between the FIFO and the engine and still pass one word per cycle. They are
-emptied by ``rst_sdram`` and while the FIFO holds its read port in the reset
-handshake, so the rules of section 5.1 treat them as two more FIFO words.
+register, and its data settle 4.85 to 5.05 ns after the clock, which left
+too little of the cycle for the decode. A word is popped whenever the spare
+register is empty and the controller is initialized. It reaches the command
+register at the end of the cycle of the pop, or moves up from the spare
+register when the command register is taken. The two registers add one
+``clk_sdram`` cycle between the FIFO and the engine and still pass one word
+per cycle. They are emptied by ``rst_sdram`` and while the FIFO holds its
+read port in the reset handshake, so the rules of section 5.1 treat them as
+two more FIFO words.
 
 While either FIFO holds its ports in the reset handshake, the engine returns
 to idle at once and discards read data as they leave the controller. The
@@ -533,8 +535,8 @@ flags the next, and a check on every frame that reaches conditioning. It runs
 at the smallest size at which jobs collide: two record slots, counts of 1 and
 2, FIFOs of two messages, and frame index and time modulo 2. The command and
 spare registers of the engine (section 5.3) count as words of the FIFO in
-front of them, because they keep its order and are emptied with it. The start states
-give budgets of zero or one host abort and zero to two resets. Once a run has
+front of them, because they keep its order and are emptied with it. The start
+states give budgets of zero or one host abort and zero to two resets. Once a run has
 spent its budget, no abort or reset can rescue it, so the deadlock check
 covers every state reached with up to one abort and two resets. The checks
 are listed below.
@@ -944,4 +946,9 @@ prefetch-order       engine's spare register passed over when it holds a word
 The bench is a bring-up aid. It does not replace the controller testbench of
 section 7.6, and it does not model the retention of the array, the read
 data of a READ cut by a reset or any board or device timing beyond the
-figures above. DQM is only checked to be low on every access.
+figures above. DQM is only checked to be low on every access. Three faults
+of the job engine were tried once at 4d9edb1 and were not caught: the
+command and spare registers not emptied in the reset handshake, the read
+room with one word less (reads in flight plus three) and a FIFO pop before
+the controller is initialized. The first two therefore rest on the argument
+of section 5.3, not on a failing run.
