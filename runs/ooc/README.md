@@ -29,6 +29,7 @@ of the same unit were not re-timed alone unless a row says so.
 | sdram_engine, sdram_controller and both FIFOs, CL 3 | 5294887 | clk_sdram / clk_proc | 133 / 133 MHz | 93.41 / 153.40 (1) | 1,202 | 2 | 0 |
 | the same, command prefetch | 7c02327 | clk_sdram / clk_proc | 133 / 133 MHz | 129.00 / 161.73 (1); 128.62 / 141.90 (2) | 1,261 | 2 | 0 |
 | the same, free count registered | 4d9edb1 | clk_sdram / clk_proc | 133 / 133 MHz | 130.26 / 148.94 (1); 128.44 / 147.89 (2) | 1,224 | 2 | 0 |
+| the same, CL 2 | 4d9edb1 | clk_sdram / clk_proc | 133 / 133 MHz | 140.67 / 161.89 (1) | 1,235 | 2 | 0 |
 
 ## What changed on the way
 
@@ -116,12 +117,14 @@ and gave 130.26 and 128.44 MHz on seeds 1 and 2. The worst paths are now
 
 Both are mostly routing, and neither passes a block RAM. They leave
 2.2 ns of the 10 ns clk_sdram period, but miss the 133 MHz target by
-0.16 and 0.26 ns. The return FIFO write side (the controller's return RAM to
-the block RAM write port, and the FIFO full flag to the controller's pop) and
-the controller's request queue RAM were the worst path of none of these
-runs. nextpnr reports only the worst path of each clock, so their own margin
-was not measured. The bring-up bench passed at both CAS latencies after each
-change.
+0.16 and 0.26 ns. At CAS latency 2 (seed 1) the target is met at
+140.67 MHz, and the worst path is the return FIFO write side. It runs from
+the FIFO's read pointer as seen in clk_sdram, through the subtraction of its
+full flag, the engine's return handshake and the controller's return pop,
+into the reads in flight (7.11 ns). The controller's request queue RAM was
+the worst path of none of these runs. nextpnr reports only the worst path
+of each clock, so the margin of the other paths was not measured. The
+bring-up bench passed at both CAS latencies after each change.
 
 ## Not checked
 
