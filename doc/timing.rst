@@ -616,12 +616,15 @@ full design, 128 beams           7177020  1      93.19 MHz
 engine, controller, FIFOs        5294887  1      93.41 MHz
 engine, controller, FIFOs        4d9edb1  1, 2   130.26, 128.44 MHz
 full design, 256 beams           4d9edb1  1      111.19 MHz
+full design, 128 beams           4d9edb1  1      112.08 MHz
 ===============================  =======  =====  ==================
 
-The worst ``clk_sdram`` path of the 256-beam run at 4d9edb1 lies inside the
-controller. It runs from the bank table's open flag through the write
-recovery timer and the lookup load into the lookup class, 8.99 ns of which
-6.66 ns is routing. Out of context the target of 133 MHz is missed by 0.16
+The worst ``clk_sdram`` paths of the full runs at 4d9edb1 lie inside the
+controller, and about three quarters of each is routing. With 256 beams the
+path runs from the bank table's open flag through the write recovery timer
+and the lookup load into the lookup class (8.99 ns). With 128 beams it runs
+from the issue stage through the WRITE turnaround, the lookup load and the
+queue pop into the queue count (8.92 ns). Out of context the target of 133 MHz is missed by 0.16
 and 0.26 ns, on paths through the request handshake and the lookup.
 
 7. Sample Reference
