@@ -624,8 +624,9 @@ controller, and about three quarters of each is routing. With 256 beams the
 path runs from the bank table's open flag through the write recovery timer
 and the lookup load into the lookup class (8.99 ns). With 128 beams it runs
 from the issue stage through the WRITE turnaround, the lookup load and the
-queue pop into the queue count (8.92 ns). Out of context the target of 133 MHz is missed by 0.16
-and 0.26 ns, on paths through the request handshake and the lookup.
+queue pop into the queue count (8.92 ns). Out of context the target of
+133 MHz is missed by 0.16 and 0.26 ns, on paths through the request
+handshake and the lookup.
 
 7. Sample Reference
 ===================
