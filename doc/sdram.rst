@@ -270,9 +270,9 @@ Kind    Direction   Name            Bits [31:0]
 01      to client   end             [3:0] status, 2 done or 3 aborted
 ======  ==========  ==============  ==================================================
 
-A start is always a start address followed by a start job. The engine takes
-no word from the FIFO until the controller is initialized, and in its idle
-state it takes one only when no read of an earlier job is still in the
+A start is always a start address followed by a start job. No word leaves
+the FIFO until the controller is initialized, and in its idle state the
+engine takes a word only when no read of an earlier job is still in the
 controller. It acts on each word as listed below, in addition to section 5.1.
 Any other word is dropped.
 
@@ -295,11 +295,25 @@ A job covers 130 words per record at consecutive addresses from its start
 address. Read data pass from the controller to the FIFO as records, in
 request order. A read is offered only while the free count of the
 ``clk_sdram`` to ``clk_proc`` FIFO covers every read in flight, the new read,
-the end message and one more word. That room is judged from the counts of the
-cycle before, and in one cycle the free count can fall by one word more than
-the reads in flight. The engine therefore never waits for the FIFO with a
-record or an end in hand. Reads in flight are counted from the request until
-the word leaves the controller.
+the end message and two more words. The free count is registered before the
+compare, so the room is judged from the free count of two cycles before and
+the reads in flight of the cycle before. Over those cycles one record written
+and one new read can each take a word that the compare does not see. The
+engine therefore never waits for the FIFO with a record or an end in hand.
+Reads in flight are counted from the request until the word leaves the
+controller.
+
+The engine decodes each word from a command register, with a spare register
+behind it, and never from the FIFO output. The FIFO block RAM has no output
+register, and its data settle 4.85 to 5.05 ns after the clock, which left
+too little of the cycle for the decode. A word is popped whenever the spare
+register is empty and the controller is initialized. It reaches the command
+register at the end of the cycle of the pop, or moves up from the spare
+register when the command register is taken. The two registers add one
+``clk_sdram`` cycle between the FIFO and the engine and still pass one word
+per cycle. They are emptied by ``rst_sdram`` and while the FIFO holds its
+read port in the reset handshake, so the rules of section 5.1 treat them as
+two more FIFO words.
 
 While either FIFO holds its ports in the reset handshake, the engine returns
 to idle at once and discards read data as they leave the controller. The
@@ -522,8 +536,10 @@ stops any run after five minutes, which counts as a failure.
 both resets with the handshake, a live link whose flex drops a frame and
 flags the next, and a check on every frame that reaches conditioning. It runs
 at the smallest size at which jobs collide: two record slots, counts of 1 and
-2, FIFOs of two messages, and frame index and time modulo 2. The start states
-give budgets of zero or one host abort and zero to two resets. Once a run has
+2, FIFOs of two messages, and frame index and time modulo 2. The command and
+spare registers of the engine (section 5.3) count as words of the FIFO in
+front of them, because they keep its order and are emptied with it. The start
+states give budgets of zero or one host abort and zero to two resets. Once a run has
 spent its budget, no abort or reset can rescue it, so the deadlock check
 covers every state reached with up to one abort and two resets. The checks
 are listed below.
@@ -897,22 +913,24 @@ compares every record word and read with a reference image.
 
 It also fails if the engine ever waits on a full return FIFO, or if the
 issue stage takes a request in a cycle that writes the bank table. The power-up
-wait is shortened to 100 cycles. The runs of commit f630c7e gave the results
+wait is shortened to 100 cycles. The runs of commit 4d9edb1 gave the results
 below.
 
 ========  ================  =====  ======  =========  ======  ======
 CL        Refresh interval  READs  WRITEs  REFRESHes  Errors  Result
 ========  ================  =====  ======  =========  ======  ======
-2         780               4,549  3,737   28         0       pass
-3         780               4,552  3,730   29         0       pass
-3         37                4,508  3,745   765        0       pass
+2         780               4,557  3,723   28         0       pass
+3         780               4,543  3,739   28         0       pass
+3         37                4,507  3,745   765        0       pass
 ========  ================  =====  ======  =========  ======  ======
 
 The 37-cycle interval makes refreshes meet requests in every state of the
 pipeline. ``make sdram-ctrl-faults`` plants the faults of
 ``tb/unit/sdram_ctrl/bench_faults.tsv``, one at a time, and each must make a
 CL 3 run fail. All eight were caught at f630c7e, each in the run with the
-37-cycle interval. They are listed below.
+37-cycle interval. The prefetch-order fault was added later and was caught
+in the same way at 4d9edb1, with the table extended by its row. They are
+listed below.
 
 ===================  ==========================================================
 Fault                Change
@@ -925,9 +943,15 @@ no-refresh-priority  request commands while a refresh is due (S1)
 no-table-stall       transfer in a cycle that writes the bank table (S2)
 no-read-credit       engine reads without room held in the return FIFO
 short-power-up       power-up wait two cycles short
+prefetch-order       engine's spare register passed over when it holds a word
 ===================  ==========================================================
 
 The bench is a bring-up aid. It does not replace the controller testbench of
 section 7.6, and it does not model the retention of the array, the read
 data of a READ cut by a reset or any board or device timing beyond the
-figures above. DQM is only checked to be low on every access.
+figures above. DQM is only checked to be low on every access. Three faults
+of the job engine were tried once at 4d9edb1 and were not caught: the
+command and spare registers not emptied in the reset handshake, the read
+room with one word less (reads in flight plus three) and a FIFO pop before
+the controller is initialized. The first two therefore rest on the argument
+of section 5.3, not on a failing run.
