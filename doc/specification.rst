@@ -1079,6 +1079,22 @@ rises only with the hold, and every clear falls inside the hold, so the rules
 above are kept. The Ethernet unit testbench asserts this in every cycle of
 every case.
 
+The read side of every record ring is built the same way. It runs on a local
+copy of its reset (``rst_eth_tx`` for the answer ring, ``rst_proc`` for the
+request and host write rings) and takes its hold and clear from registers, so
+the reset reaches the reader's clock enables only through the hold register.
+Because the reader may start a record in any cycle in which the ring offers
+one, the read side acknowledges a reset of the writer, and clears for it,
+only when the registered hold is already high and the reader is not busy.
+The ring offered no record in the cycle before, so a record started then is
+always shown by the reader's busy flag, and the writer is released only
+after the reader has finished it. A reset of the
+writer is therefore acknowledged one cycle later than with a combinational
+hold. The Ethernet receive unit testbench asserts in every cycle of every
+case, for all three rings, that the read side never clears, requests,
+acknowledges or runs its reset copy outside its hold, offers no record while
+held, and never acknowledges or clears while the reader is busy.
+
 The outcome of each reset alone is listed below as built. The outcome is the
 same whichever source asserts the reset.
 
@@ -1139,7 +1155,7 @@ reset of either side and what happens to a transfer offered in the first
 cycle after release. Every port was read in the RTL against this rule, and
 none accepts a transfer while the logic behind it is in reset. A port on the
 side that stays out of reset may accept for up to three of its cycles before
-the hold of the other side is seen. Such an entry is cleared with the rest
+the hold of the other side is seen, or four on a side with a registered hold. Such an entry is cleared with the rest
 and is never delivered.
 
 ======================================  ==============================  =====================================

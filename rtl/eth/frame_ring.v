@@ -36,16 +36,20 @@ module frame_ring #(
     // Reset handshake
     // -------------------------------------------------------------------------
 
-    // This is the exchange of reset_handshake with one change: the read side
+    // This is the exchange of reset_handshake with two changes. The read side
     // acknowledges a write-side reset only while rd_busy is low. A reader in
     // the middle of a record finishes it from the array, and the writer stays
     // held until then, so a record that has started is never cut or
-    // overwritten.
+    // overwritten. The read side also runs on a local copy of rd_rst and
+    // takes its hold and clear from registers (see below).
 
     reg  wr_request;
     reg  wr_acknowledge;
     reg  rd_request;
     reg  rd_acknowledge;
+    reg  rd_reset;
+    reg  rd_hold;
+    reg  rd_clear;
 
     wire wr_acknowledge_seen;
     wire wr_peer_request;
@@ -68,14 +72,14 @@ module frame_ring #(
 
     sync_bit #(.STAGES(STAGES)) u_rd_acknowledge (
         .clk (rd_clk),
-        .rst (rd_rst),
+        .rst (rd_reset),
         .d   (wr_acknowledge),
         .q   (rd_acknowledge_seen)
     );
 
     sync_bit #(.STAGES(STAGES)) u_rd_request (
         .clk (rd_clk),
-        .rst (rd_rst),
+        .rst (rd_reset),
         .d   (wr_request),
         .q   (rd_peer_request)
     );
@@ -92,22 +96,40 @@ module frame_ring #(
             wr_acknowledge <= wr_peer_request;
     end
 
+    // The read side acknowledges and clears for a write-side reset only while
+    // its registered hold is already high. rd_available was then low in the
+    // cycle before, so the reader cannot have started a record that rd_busy
+    // does not show yet.
+    wire rd_idle = rd_hold & ~rd_busy;
+
     always @(posedge rd_clk) begin
-        if (rd_rst)
+        if (rd_reset)
             rd_request <= 1'b1;
         else if (rd_acknowledge_seen)
             rd_request <= 1'b0;
 
-        if (rd_rst)
+        if (rd_reset)
             rd_acknowledge <= 1'b0;
         else
-            rd_acknowledge <= rd_peer_request & (rd_acknowledge | ~rd_busy);
+            rd_acknowledge <= rd_peer_request & (rd_acknowledge | rd_idle);
     end
 
     wire wr_hold  = wr_rst | wr_request | wr_acknowledge_seen | wr_peer_request | wr_acknowledge;
     wire wr_clear = wr_hold & (wr_acknowledge_seen | wr_peer_request | wr_acknowledge);
-    wire rd_hold  = rd_rst | rd_request | rd_acknowledge_seen | rd_peer_request | rd_acknowledge;
-    wire rd_clear = rd_hold & (rd_acknowledge_seen | (rd_peer_request & ~rd_busy) | rd_acknowledge);
+
+    wire rd_hold_early  = rd_reset | rd_request | rd_acknowledge_seen | rd_peer_request | rd_acknowledge;
+    wire rd_clear_early = rd_hold_early &
+                          (rd_acknowledge_seen | (rd_peer_request & rd_idle) | rd_acknowledge);
+
+    // Registered read-side hold. rd_rst is the next value of rd_reset, so the
+    // hold covers the local reset copy in every cycle and no reset route
+    // reaches the reader's enables through logic. A peer request is held one
+    // cycle after it is seen, as if its synchronizer had one stage more.
+    always @(posedge rd_clk) begin
+        rd_reset <= rd_rst;
+        rd_hold  <= rd_rst | rd_hold_early;
+        rd_clear <= rd_clear_early;
+    end
 
     // -------------------------------------------------------------------------
     // Storage

@@ -752,6 +752,55 @@ module tb_ethrx;
     end
 
     // -------------------------------------------------------------------------
+    // Read-side reset handshake of the rings
+    // -------------------------------------------------------------------------
+
+    // The read side of each ring takes its hold and clear from registers, so
+    // these show that it never clears, requests or acknowledges outside its
+    // hold, never runs its reset copy without holding, offers no record while
+    // held and never acknowledges or clears under a started record.
+    task check_ring_read;
+        input [8*8-1:0] name;
+        input           hold;
+        input           clear;
+        input           reset;
+        input           request;
+        input           acknowledge;
+        input           available;
+        input           busy;
+        begin
+            if ((clear || reset || request || acknowledge) && !hold) begin
+                $display("ERROR: %0s ring read side clears, resets, requests or acknowledges outside its hold at %0t",
+                         name, $time);
+                failures = failures + 1;
+            end
+            if (hold && available) begin
+                $display("ERROR: %0s ring offers a record during its hold at %0t", name, $time);
+                failures = failures + 1;
+            end
+            if ((acknowledge || clear) && busy) begin
+                $display("ERROR: %0s ring read side acknowledges or clears under a started record at %0t",
+                         name, $time);
+                failures = failures + 1;
+            end
+        end
+    endtask
+
+    always @(posedge clk_eth_tx)
+        check_ring_read("answer", u_receive.u_answers.rd_hold, u_receive.u_answers.rd_clear,
+                        u_receive.u_answers.rd_reset, u_receive.u_answers.rd_request,
+                        u_receive.u_answers.rd_acknowledge, answer_available, answer_busy);
+
+    always @(posedge clk_proc) begin
+        check_ring_read("request", u_receive.u_requests.rd_hold, u_receive.u_requests.rd_clear,
+                        u_receive.u_requests.rd_reset, u_receive.u_requests.rd_request,
+                        u_receive.u_requests.rd_acknowledge, request_available, request_busy);
+        check_ring_read("host", u_receive.u_hostwrites.rd_hold, u_receive.u_hostwrites.rd_clear,
+                        u_receive.u_hostwrites.rd_reset, u_receive.u_hostwrites.rd_request,
+                        u_receive.u_hostwrites.rd_acknowledge, hostwrite_available, hostwrite_busy);
+    end
+
+    // -------------------------------------------------------------------------
     // Transmit capture
     // -------------------------------------------------------------------------
 
