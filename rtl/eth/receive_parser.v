@@ -75,6 +75,11 @@ module receive_parser (
     reg       rx_er;
     reg       rx_sfd;
     reg       rx_preamble;
+    reg       rx_00;
+    reg       rx_01;
+    reg       rx_04;
+    reg       rx_06;
+    reg       rx_08;
 
     always @(posedge clk) begin
         rx_byte     <= {rx_fall[3:0], rx_rise[3:0]};
@@ -82,6 +87,11 @@ module receive_parser (
         rx_er       <= rx_rise[4] ^ rx_fall[4];
         rx_sfd      <= {rx_fall[3:0], rx_rise[3:0]} == 8'hD5;
         rx_preamble <= {rx_fall[3:0], rx_rise[3:0]} == 8'h55;
+        rx_00       <= {rx_fall[3:0], rx_rise[3:0]} == 8'h00;
+        rx_01       <= {rx_fall[3:0], rx_rise[3:0]} == 8'h01;
+        rx_04       <= {rx_fall[3:0], rx_rise[3:0]} == 8'h04;
+        rx_06       <= {rx_fall[3:0], rx_rise[3:0]} == 8'h06;
+        rx_08       <= {rx_fall[3:0], rx_rise[3:0]} == 8'h08;
     end
 
     reg [47:0] own_mac;
@@ -216,7 +226,6 @@ module receive_parser (
             icmp_ok       <= 1'b1;
             port_ok       <= 1'b1;
             readout_ok    <= 1'b1;
-            arp_ok        <= 1'b1;
             count_ok      <= 1'b1;
             records_ok    <= 1'b1;
         end else if (byte_valid) begin
@@ -276,16 +285,28 @@ module receive_parser (
                 if (rx_byte != 8'd1 && rx_byte != 8'd2)
                     records_ok <= 1'b0;
             end
-
-            // ARP request for the own address
-            if (((place[14] || place[17] || place[20]) && rx_byte != 8'h00) ||
-                ((place[15] || place[21]) && rx_byte != 8'h01) ||
-                (place[16] && rx_byte != 8'h08) ||
-                (place[18] && rx_byte != 8'h06) ||
-                (place[19] && rx_byte != 8'h04) ||
-                ((|place[41:38]) && rx_byte != own_ip_byte))
-                arp_ok <= 1'b0;
         end
+    end
+
+    // A mismatch of the ARP request fields is registered and clears arp_ok one
+    // byte later, which keeps the byte compares out of its enable. The last
+    // field is byte 41, and arp_ok is read only at the end of a frame of at
+    // least 64 bytes.
+    reg arp_miss;
+
+    always @(posedge clk) begin
+        arp_miss <= byte_valid &&
+                    (((place[14] || place[17] || place[20]) && !rx_00) ||
+                     ((place[15] || place[21]) && !rx_01) ||
+                     (place[16] && !rx_08) ||
+                     (place[18] && !rx_06) ||
+                     (place[19] && !rx_04) ||
+                     ((|place[41:38]) && rx_byte != own_ip_byte));
+
+        if (sfd)
+            arp_ok <= 1'b1;
+        else if (arp_miss)
+            arp_ok <= 1'b0;
     end
 
     // Lengths the frame must hold, worked out once the fields have arrived.
