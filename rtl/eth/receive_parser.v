@@ -598,7 +598,6 @@ module receive_parser (
             arp_source <= FROM_BYTE;
             ip_source  <= FROM_BYTE;
         end else if (byte_valid) begin
-            arp_constant <= next[21] ? 8'h02 : 8'h00;
             if (next[20] || next[21])
                 arp_source <= FROM_CONSTANT;
             else if (|next[37:32])
@@ -610,7 +609,6 @@ module receive_parser (
             else
                 arp_source <= FROM_NOTHING;
 
-            ip_constant <= next[14] ? 8'h45 : (next[20] || next[22]) ? 8'h40 : next[23] ? 8'h01 : 8'h00;
             if (next[14] || next[15] || (|next[25:18]) || next[34])
                 ip_source <= FROM_CONSTANT;
             else if (|next[33:30])
@@ -621,6 +619,15 @@ module receive_parser (
                 ip_source <= FROM_BYTE;
             else
                 ip_source <= FROM_MESSAGE;
+        end
+    end
+
+    // The constants are read only where their source is FROM_CONSTANT, so
+    // they are loaded on every byte, outside the priority of the sources.
+    always @(posedge clk) begin
+        if (byte_valid) begin
+            arp_constant <= next[21] ? 8'h02 : 8'h00;
+            ip_constant  <= next[14] ? 8'h45 : (next[20] || next[22]) ? 8'h40 : next[23] ? 8'h01 : 8'h00;
         end
     end
 
