@@ -22,6 +22,10 @@ of the same unit were not re-timed alone unless a row says so.
 | beam_output, readout share | b11bba9 | clk_proc / clk_eth_tx | 98 / 166 MHz | 100.76 / 169.72 (1); 110.68 / 171.79 (2); 112.26 / 162.42 (3) | 2,542 | 10 | 0 |
 | eth_receive | 6615d0e | rx / proc / tx | 166 / 98 / 166 MHz | 171.5 / 209.2 / 212.2 (1) | 1,247 | 3 | 0 |
 | eth_receive, host write ring | 3680e01 | rx / proc / tx | 166 / 166 / 166 MHz | 179.08 / 200.76 / 226.24 (1) | 1,477 | 5 | 0 |
+| eth_receive, before the ring read hold | 94d4f10 | rx / proc / tx | 166 / 166 / 166 MHz | 179.08 / 200.76 / 226.24 (1); 175.69 / 216.97 / 216.17 (2); 176.58 / 227.01 / 240.91 (3) | 1,477 | 5 | 0 |
+| eth_receive, ring read hold and parser enables | e95891c | rx / proc / tx | 166 / 166 / 166 MHz | 173.25 / 204.04 / 242.37 (1); 174.19 / 199.48 / 235.29 (2); 175.93 / 239.92 / 263.57 (3) | 1,456 | 5 | 0 |
+| receive_parser, before | 94d4f10 | clk_eth_rx | 166 MHz | 164.34, 177.53, 171.35 (1, 2, 3) | 954 | 0 | 0 |
+| receive_parser, parser enables | e95891c | clk_eth_rx | 166 MHz | 186.88, 185.84, 195.85 (1, 2, 3) | 950 | 0 | 0 |
 | register_access | 6615d0e | clk_proc | 98 MHz | 139.0 (1) | 481 | 0 | 0 |
 | register_file | ee5d006 | clk_proc | 98 MHz | 190.6 (1) | 701 | 0 | 0 |
 | sdram_client | d46bfa4 | clk_proc | 98 MHz | 119.95, 128.50 (1, 2) | 1,212 | 0 | 0 |
@@ -110,6 +114,26 @@ one set, and the queue and pending flags are registered for the choice
 (b11bba9). Seeds 1 and 2 then meet 166 MHz, and seed 3 misses it by 0.13 ns on
 the header byte multiplexer (`ahead` to `candidate`, 1.50 ns of logic and
 4.66 ns of routing), which the readout did not change.
+
+The Ethernet receive unit was timed again with `make ooc UNIT=eth_receive
+FREQ=166 TIMING_ALLOW_FAIL=1 SEED=<1..3>` and its seven files (those of the
+`ethrx-lint` target), once at 94d4f10 and once at e95891c, and the receive
+parser alone the same way. At e95891c the read side of every record ring takes
+its hold from a register on a local reset copy, the ARP field mismatch is
+registered a byte ahead of `arp_ok`, and the answer constants are loaded on
+every byte. An intermediate tree with only the first two changes (b44d136)
+missed 166 MHz on seed 3 by 0.003 ns, on the parser's place decode into the
+set and reset inputs of `ip_constant`, which the third change removed. The
+unit's `clk_eth_rx` figure is now set by the write side of the request and
+host write rings (`wr_spoil` into the block RAM write enable, seeds 2 and 3)
+and by the answer byte multiplexer (seed 1), which these changes did not
+touch, and the parser alone is set by its length checks and source choice.
+
+Out of context, `rst_eth_tx` is a port with no route, so these runs cannot
+show the full-device path through the answer ring's hold. A Yosys cone
+selection after `proc; flatten` (the combinational fan-in of
+`answer_available`, stopped at flip-flops and memories) holds `rst_eth_tx`
+at 94d4f10 and does not at e95891c.
 
 ## Not checked
 
