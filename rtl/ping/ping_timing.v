@@ -192,12 +192,17 @@ module ping_timing (
     reg [15:0] ping_number;
     reg [15:0] range_next;
     reg [6:0]  good_frames;
+    reg        flag_sent;
 
     wire       frame_bad  = header_loss | loss_pending | link_loss_event | marker_missing;
     wire [6:0] good_after = frame_bad ? 7'd0
                           : (good_frames == CLEAN_FRAMES) ? CLEAN_FRAMES : good_frames + 7'd1;
     wire       form       = have_frame & ~marker & ~frame_odd;
     wire       ping_begin = header_valid ? (marker | marker_missing) : outage;
+
+    // status of an empty ping, and a flagged output sent to the builder
+    wire outage_status  = outage & imaging_enable & (range_samples != 16'd0);
+    wire flagged_output = form & started & flagged & imaging_enable & (range_next < range_samples);
 
     // ---------------------------------------------------------------- silence
     // No header for 32 frame times flags the ping in progress from its next
@@ -209,6 +214,12 @@ module ping_timing (
 
     wire silent_end = ~silent & ~header_valid & (silent_cycles == SILENCE_CYCLES - 15'd1);
     wire silence    = silent_end & started;
+
+    // A ping flagged after its last output, for example by a sync error that
+    // a leading lane sees before a lagging lane delivers the frame, has not
+    // yet sent its flag. The hand-over therefore waits on flag_sent, not on
+    // flagged, and the builder drops a repeated one.
+    wire cut_ping   = silence & ~flag_sent;
 
     always @(posedge clk) begin
         if (rst | header_valid) begin
@@ -234,6 +245,7 @@ module ping_timing (
             range_next   <= 16'd0;
             good_frames  <= 7'd0;
             ping_count   <= 32'd0;
+            flag_sent    <= 1'b0;
         end else begin
             period_form <= header_valid & form;
 
@@ -260,6 +272,7 @@ module ping_timing (
                 range_next  <= 16'd0;
                 flagged     <= outage | marker_missing | (good_after != CLEAN_FRAMES);
                 ping_count  <= ping_count + 32'd1;
+                flag_sent   <= outage_status;
             end else if (header_valid) begin
                 if (form & started & (range_next != 16'hFFFF))
                     range_next <= range_next + 16'd1;
@@ -267,6 +280,10 @@ module ping_timing (
             end else if (silence) begin
                 flagged <= 1'b1;
             end
+
+            // flag carried to the packet builder
+            if (~ping_begin & ((header_valid & flagged_output) | cut_ping))
+                flag_sent <= 1'b1;
 
             if (header_valid)
                 loss_pending <= interval_event;
@@ -287,13 +304,11 @@ module ping_timing (
 
     // The packet builder sends the status of the empty ping, because no
     // output of it reaches the builder while the link is down. A silent link
-    // hands over the next output of an unflagged ping instead, which the
-    // builder takes as flagged when it is sent and as the end of the ping
-    // otherwise.
-    wire cut_ping = silence & started & ~flagged;
-
+    // hands over the next output of a ping whose flag has not reached the
+    // builder, which the builder takes as flagged when it is sent and as the
+    // end of the ping otherwise.
     always @(posedge clk) begin
-        outage_valid <= ~rst & ((outage & imaging_enable & (range_samples != 16'd0)) | cut_ping);
+        outage_valid <= ~rst & (outage_status | cut_ping);
         if (outage) begin
             outage_ping  <= started ? ping_number + 16'd1 : 16'd0;
             outage_range <= 16'd0;

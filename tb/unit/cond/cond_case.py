@@ -314,6 +314,23 @@ def generate(directory, seed, short=False):
     frames(70)
     case.frame(marker=True)
     frames(40)
+
+    # pings flagged by their last header before the link falls silent, by a
+    # link loss event ahead of it and by the header's loss bit, still hand
+    # over their next output
+    frames(30)
+    case.frame(marker=True)
+    frames(20)
+    start = case.frame()
+    case.event(start + 300, "L 4")
+    case.frame()
+    case.time += 25000
+    frames(70)
+    case.frame(marker=True)
+    frames(40)
+    case.frame(loss=True)
+    case.time += 25000
+    frames(10)
     case.event(case.time + 2000, "E")
 
     case.write(directory)
@@ -383,6 +400,7 @@ class PingModel:
         self.frame_replay = 0
         self.started = False
         self.flagged = False
+        self.flag_sent = False
         self.loss_pending = False
         self.ping_number = 0
         self.range_next = 0
@@ -425,7 +443,9 @@ class PingModel:
             out["fire"] = True
         if outage and self.enable and self.range_samples != 0:
             out["outage"] = ((self.ping_number + 1) & 0xFFFF if self.started else 0, 0, 1)
-        if silence and not self.flagged:
+        outage_status = outage and self.enable and self.range_samples != 0
+        cut = silence and not self.flag_sent
+        if cut:
             out["outage"] = (self.ping_number, self.range_next,
                              int(self.enable and self.range_next < self.range_samples))
 
@@ -434,6 +454,8 @@ class PingModel:
             bad = header_loss or self.loss_pending or link_cause is not None or missing
             good_after = 0 if bad else min(self.good_frames + 1, CLEAN_FRAMES)
             form = self.have_frame and not marker and not self.frame_odd
+            in_ping = self.started and self.enable and self.range_next < self.range_samples
+            flag_carried = form and in_ping and self.flagged
             if form:
                 desc = (self.range_next
                         | self.ping_number << 16
@@ -447,11 +469,13 @@ class PingModel:
                 self.started = True
                 self.range_next = 0
                 self.flagged = missing or good_after != CLEAN_FRAMES
+                self.flag_sent = False
                 self.ping_count += 1
             else:
                 if form and self.started and self.range_next != 0xFFFF:
                     self.range_next += 1
                 self.flagged = self.flagged or bad
+                self.flag_sent = self.flag_sent or flag_carried
             self.frame_odd = not marker and self.have_frame and not self.frame_odd
             self.have_frame = True
             self.frame_replay = header >> 14 & 1
@@ -463,11 +487,13 @@ class PingModel:
             self.started = True
             self.range_next = 0
             self.flagged = True
+            self.flag_sent = outage_status
             self.ping_count += 1
             self.loss_pending = True
         elif link_cause is not None or interval or silence:
             self.loss_pending = True
             self.flagged = self.flagged or silence
+            self.flag_sent = self.flag_sent or cut
 
         # trigger and marker wait
         if not mode_on:
