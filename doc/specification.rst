@@ -455,8 +455,13 @@ output, flagged, straight to the packet builder, so the open packet is
 discarded and the ping status packet is queued about 250 us after the last
 header (section 8). When the ping is no longer sent, because its range limit
 is reached or imaging is disabled, the hand-over closes the open packet short
-instead. Nothing is handed over before the first ping after ``rst_proc`` or
-for a ping that is already flagged. The silence comes before the outage
+instead. Nothing is handed over before the first ping after ``rst_proc``, or
+for a ping whose flag has already reached the packet builder through a flagged
+output, an earlier hand-over or the status of its empty ping. A ping that is
+flagged after its latest output is handed over like an unflagged one. This
+happens when a loss event comes ahead of the last header, for example when the
+front end stops and a leading lane misses the next sync word while a lagging
+lane still delivers the last frame. The silence comes before the outage
 timeout, which needs at least 36,864 cycles from the same header, so a
 trigger that waits through an outage first sees the ping in progress flagged
 and then starts its empty ping. A front end that stops sending frames at the
