@@ -217,8 +217,8 @@ module ping_timing (
 
     // A ping flagged after its last output, for example by a sync error that
     // a leading lane sees before a lagging lane delivers the frame, has not
-    // yet sent its flag. The hand-over therefore waits on flag_sent, not on
-    // flagged, and the builder drops a repeated one.
+    // yet sent its flag. The hand-over is therefore decided by flag_sent,
+    // not by flagged, and the builder drops a repeated one.
     wire cut_ping   = silence & ~flag_sent;
 
     always @(posedge clk) begin
