@@ -71,7 +71,10 @@ def normalize(netlist, top):
                     if isinstance(bit, int):
                         drivers[bit] = (name, port)
 
-    flip_flops = sorted(name for name, cell in cells.items() if cell["type"] == "TRELLIS_FF")
+    # I/O registers go into the IOLOGIC of their pin, which takes its data on
+    # DI only, and they never pair with a LUT
+    flip_flops = sorted(name for name, cell in cells.items()
+                        if cell["type"] == "TRELLIS_FF" and "syn_useioff" not in cell.get("attributes", {}))
     for name in flip_flops:
         cell = cells[name]
         if "M" in cell["connections"] or cell["parameters"].get("LSRMODE", "LSR").strip() == "PRLD":
