@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -168,37 +169,44 @@ def run(args):
     if not any(row["check"] == "lpf" for row in rows):
         sys.exit(f"mutate: {TABLE} holds no constraint or flow fault")
     selected = [row for row in rows if not args.only or row["id"] in args.only]
-    killed, survived, broken = 0, 0, 0
-    for row in selected:
+    units = dict(entry.split("=", 1) for entry in args.unit)
+
+    def run_row(row):
         if row["note"].startswith("equivalent"):
-            print(f"{row['id']}: listed as equivalent, not run ({row['note']})")
-            continue
+            return "skipped", f"{row['id']}: listed as equivalent, not run ({row['note']})"
         index = locate(row["file"], row["original"], int(row["occurrence"]))
         if index is None:
-            print(f"{row['id']}: line is gone from {row['file']}; remove the row from {TABLE}")
-            broken += 1
-            continue
+            return "broken", f"{row['id']}: line is gone from {row['file']}; remove the row from {TABLE}"
         root = os.path.join(args.work, row["id"])
         make_copy(root)
         target = os.path.join(root, row["file"])
         lines = open(target).read().split("\n")
         lines[index] = row["mutated"]
         open(target, "w").write("\n".join(lines))
-        units = dict(entry.split("=", 1) for entry in args.unit)
         unit = units.get(os.path.dirname(row["file"]), "").replace(",", " ")
         command = (args.rtl_check if row["check"] == "rtl" else args.lpf_check).format(unit=unit)
         log = os.path.join(args.work, row["id"] + ".log")
         with open(log, "w") as handle:
-            result = subprocess.run(command, shell=True, cwd=root, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout)
+            try:
+                result = subprocess.run(command, shell=True, cwd=root, stdout=handle,
+                                        stderr=subprocess.STDOUT, timeout=args.timeout)
+            except subprocess.TimeoutExpired:
+                return "broken", f"{row['id']}: check timed out after {args.timeout} s (log {log})"
         if result.returncode == 0:
-            print(f"{row['id']}: SURVIVED {row['operator']} at {row['file']}:{index + 1} (log {log})")
-            survived += 1
-        else:
-            print(f"{row['id']}: caught {row['operator']} at {row['file']}:{index + 1}")
-            killed += 1
-    print(f"{killed} passed, {survived + broken} failed")
-    return 1 if survived or broken or killed < 3 else 0
+            return "survived", f"{row['id']}: SURVIVED {row['operator']} at {row['file']}:{index + 1} (log {log})"
+        return "killed", f"{row['id']}: caught {row['operator']} at {row['file']}:{index + 1}"
+
+    # Every row works in its own copy, so the rows run side by side
+    os.makedirs(args.work, exist_ok=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        outcomes = list(pool.map(run_row, selected))
+    counts = {"killed": 0, "survived": 0, "broken": 0, "skipped": 0}
+    for outcome, message in outcomes:
+        counts[outcome] += 1
+        print(message)
+    killed, failed = counts["killed"], counts["survived"] + counts["broken"]
+    print(f"{killed} passed, {failed} failed")
+    return 1 if failed or killed < 3 else 0
 
 
 def main():
@@ -215,6 +223,7 @@ def main():
     parser_run.add_argument("--rtl-check", required=True)
     parser_run.add_argument("--lpf-check", required=True)
     parser_run.add_argument("--timeout", type=int, default=1200)
+    parser_run.add_argument("--jobs", type=int, default=1)
     parser_run.add_argument("--only", nargs="*")
     parser_run.add_argument("--unit", nargs="*", default=[],
                             help="DIRECTORY=TARGET, the unit test run for a fault in that directory")
