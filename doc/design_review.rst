@@ -211,8 +211,9 @@ testbench in ``make sdram-client-unit``.
        prints the worst latency of each run (Bit-Exact Model, section 7.2).
        The worst of ``make sim`` at 0bef77f is 100.4 us with 128 beams and
        128.3 us with 256 beams.
-       Case ``outage_silent``, a 1.5 ms outage with no trigger waiting. The
-       shell region check, not built yet.
+       Case ``outage_silent``, a 1.5 ms outage with no trigger waiting.
+       ``make floorplan-check`` and the region check of every locked-shell
+       run of ``make release``.
    * - R2-1
      - high
      - An open trigger line (no marker returns) or a lost sample reference
@@ -225,8 +226,8 @@ testbench in ``make sdram-client-unit``.
        testbench and Ethernet unit cases ``outage`` and
        ``outage_two_types``. A ping cut by a silent link, conditioning unit
        testbench, Ethernet unit cases ``cut`` and ``cut_two_types`` and
-       case ``outage_silent``. A full outage with a trigger waiting at the
-       top level, not built yet.
+       case ``outage_silent``. A full outage with a trigger waiting has no
+       top-level case.
    * - R2-2
      - high
      - The locked shell cannot build or label separate packets for the
