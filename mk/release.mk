@@ -59,14 +59,14 @@ release-crossings: | $(RELEASE_SEEDS)
 # sim.mk is read after this file, so the prerequisites are listed here.
 
 RELEASE_SIM     := $(RELEASE)/sim
-RELEASE_HARNESS := $(sort $(wildcard tb/top/*.cpp)) tb/top/harness.h
+RELEASE_HARNESS := $(sort $(wildcard tb/top/*.cpp)) tb/top/harness.h tb/top/probes.vlt
 RELEASE_MODELS  := $(sort $(wildcard tb/models/*.v))
 
 $(RELEASE_SIM)/%/obj/Vparmacety_top: $(RTL) $(MEM) $(RELEASE_HARNESS) $(RELEASE_MODELS)
 	@mkdir -p $(@D)
 	$(SIM_VERILATOR) --top-module parmacety_top -GBEAMS=$* \
 		-CFLAGS "-DTB_BEAMS=$*" --Mdir $(@D) \
-		$(RTL) $(SIM_HARNESS) > $(@D)/build.log 2>&1 \
+		tb/top/probes.vlt $(RTL) $(SIM_HARNESS) > $(@D)/build.log 2>&1 \
 		|| { tail -40 $(@D)/build.log; exit 1; }
 
 # -----------------------------------------------------------------------------
@@ -115,7 +115,7 @@ $(COVERAGE)/%/obj/Vparmacety_top: $(RTL) $(MEM) $(RELEASE_HARNESS) $(RELEASE_MOD
 	@mkdir -p $(@D)
 	$(SIM_VERILATOR) --coverage-line --top-module parmacety_top -GBEAMS=$* \
 		-CFLAGS "-DTB_BEAMS=$*" --Mdir $(@D) \
-		$(RTL) tb/coverage/coverage_writer.v $(SIM_HARNESS) > $(@D)/build.log 2>&1 \
+		tb/top/probes.vlt $(RTL) tb/coverage/coverage_writer.v $(SIM_HARNESS) > $(@D)/build.log 2>&1 \
 		|| { tail -40 $(@D)/build.log; exit 1; }
 
 coverage: $(COVERAGE)/128/obj/Vparmacety_top $(COVERAGE)/256/obj/Vparmacety_top
@@ -181,7 +181,9 @@ $(FOURSTATE_RUNS): fourstate-%: tb/fourstate/fourstate_tb.v $(RTL) $(MEM) $(RELE
 # and it has no MULT18X18D, so both come from tb/netlist, and the cell check
 # first compares them with the RTL that Yosys maps onto them. The library
 # files are read directly, without cells_sim.v, whose DP16KD black box would
-# clash.
+# clash. The bidirectional pad cells of the SDRAM data pins go back to BB, whose
+# model in tb/models resolves the tristate in a way Verilator accepts at a
+# top-level inout.
 
 NETLIST          := $(RELEASE)/netlist
 NETLIST_CASE     := tests/cases/clean.json
@@ -216,6 +218,8 @@ $(NETLIST)/%/netlist.v: $(FLOW)/%/parmacety_top.json
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/write.log -p " \
 		read_json $<; \
+		chtype -map TRELLIS_IO BB t:TRELLIS_IO r:DIR=BIDIR %i; \
+		setparam -unset DIR t:BB; \
 		rename parmacety_top parmacety_netlist; \
 		tee -q -o $(@D)/cells.txt stat; \
 		write_verilog -noattr $@"
