@@ -105,6 +105,33 @@ module sdram_controller #(
         reset_chain <= {reset_chain[0], rst_sdram};
 
     // =========================================================================
+    // Request register
+    // =========================================================================
+    // A request is taken into a register before the queue, so that the queue
+    // push, count and key start at flip-flops and not at the job engine's
+    // request decision. It passes one request per cycle.
+
+    reg        entry_valid;
+    reg        entry_write;
+    reg [23:0] entry_address;
+    reg [31:0] entry_wdata;
+
+    always @(posedge clk_sdram) begin
+        if (reset)
+            entry_valid <= 1'b0;
+        else if (request_ready)
+            entry_valid <= request_valid;
+    end
+
+    always @(posedge clk_sdram) begin
+        if (request_ready && request_valid) begin
+            entry_write   <= request_write;
+            entry_address <= request_address;
+            entry_wdata   <= request_wdata;
+        end
+    end
+
+    // =========================================================================
     // Request queue
     // =========================================================================
     // entry: write, row, bank, column, data
@@ -119,17 +146,20 @@ module sdram_controller #(
     reg [1:0]  queue_read_pointer;
     reg [2:0]  queue_count;
 
-    wire             queue_push  = request_valid & request_ready;
+    wire queue_room  = (queue_count != 3'd4);
+    wire entry_taken = entry_valid & initialized & queue_room;
+
+    assign request_ready = initialized & (~entry_valid | queue_room);
+
+    wire             queue_push  = entry_taken;
     wire             queue_pop;
     wire             queue_valid = (queue_count != 3'd0);
     wire [41:0]      queue_body  = queue_rest[queue_read_pointer];
     wire [ENTRY-1:0] queue_head  = {queue_body[41], queue_key[0], queue_body[40:0]};
 
-    assign request_ready = initialized & (queue_count != 3'd4);
-
     always @(posedge clk_sdram) begin
         if (queue_push)
-            queue_rest[queue_write_pointer] <= {request_write, request_address[8:0], request_wdata};
+            queue_rest[queue_write_pointer] <= {entry_write, entry_address[8:0], entry_wdata};
     end
 
     // A push lands behind the last entry, one slot lower when the queue
@@ -148,11 +178,11 @@ module sdram_controller #(
         for (slot_shift = 0; slot_shift < 4; slot_shift = slot_shift + 1) begin
             if (queue_pop) begin
                 if (push_to_popped[slot_shift])
-                    queue_key[slot_shift] <= request_address[23:9];
+                    queue_key[slot_shift] <= entry_address[23:9];
                 else if (slot_shift < 3)
                     queue_key[slot_shift] <= queue_key[slot_shift + 1];
             end else if (push_to[slot_shift]) begin
-                queue_key[slot_shift] <= request_address[23:9];
+                queue_key[slot_shift] <= entry_address[23:9];
             end
         end
     end

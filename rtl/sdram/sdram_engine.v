@@ -117,9 +117,21 @@ module sdram_engine (
     reg        read_room;
 
     // The crossing is reset while either FIFO holds its ports. The job is
-    // dropped at once, and reads still in the controller are discarded as
-    // they return.
-    wire crossing_reset = down_in_reset | up_in_reset;
+    // dropped, and reads still in the controller are discarded as they
+    // return.
+    //
+    // The engine runs on a copy of rst_sdram one cycle late and sees the
+    // holds through a register, because rst_sdram crosses the die and the
+    // combinational hold of the FIFOs contains it. The hold register takes
+    // rst_sdram as well, so it is high in every cycle in which the copy is.
+    // Both FIFOs gate their own ports, so nothing crosses in the extra cycle.
+    reg reset;
+    reg crossing_reset;
+
+    always @(posedge clk_sdram) begin
+        reset          <= rst_sdram;
+        crossing_reset <= rst_sdram | down_in_reset | up_in_reset;
+    end
 
     wire last_word  = (record_word == RECORD_LAST) && (records_left == 17'd1);
     wire can_start  = initialized & ~crossing_reset & (reads_in_flight == 10'd0);
@@ -176,7 +188,7 @@ module sdram_engine (
     // -------------------------------------------------------------------------
 
     always @(posedge clk_sdram) begin
-        if (rst_sdram) begin
+        if (reset) begin
             state        <= STATE_IDLE;
             address      <= 24'd0;
             record_word  <= 8'd0;
@@ -255,7 +267,7 @@ module sdram_engine (
     wire read_requested = request_taken & (state == STATE_READ);
 
     always @(posedge clk_sdram) begin
-        if (rst_sdram)
+        if (reset)
             reads_in_flight <= 10'd0;
         else
             reads_in_flight <= reads_in_flight + {9'd0, read_requested} - {9'd0, return_taken};
@@ -270,7 +282,7 @@ module sdram_engine (
     reg [9:0] free_seen;
 
     always @(posedge clk_sdram) begin
-        if (rst_sdram) begin
+        if (reset) begin
             free_seen <= 10'd0;
             read_room <= 1'b0;
         end else begin

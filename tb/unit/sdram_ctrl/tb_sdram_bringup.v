@@ -191,6 +191,25 @@ module tb_sdram_bringup;
         .pin_dq_in       (pin_dq_in)
     );
 
+    // The engine takes the FIFO holds and rst_sdram through a register. One
+    // cycle after any of them, it must offer no request, take no word and
+    // write no message, and its reset copy must lie inside its hold.
+    reg hold_seen = 1'b1;
+
+    always @(posedge clk_sdram)
+        hold_seen <= rst_sdram | down_in_reset | up_in_reset;
+
+    always @(posedge clk_sdram) begin
+        if (u_engine.reset && !u_engine.crossing_reset)
+            fail("engine reset copy outside its hold");
+        if (hold_seen && !direct && engine_request_valid && request_ready)
+            fail("request accepted while the engine holds");
+        if (hold_seen && u_engine.command_taken)
+            fail("command word taken while the engine holds");
+        if (hold_seen && up_valid)
+            fail("return message offered while the engine holds");
+    end
+
     wire [31:0] sdram_dq;
     wire [3:0]  sdram_dqm;
     wire [12:0] sdram_a;
