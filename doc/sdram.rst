@@ -316,8 +316,25 @@ read port in the reset handshake, so the rules of section 5.1 treat them as
 two more FIFO words.
 
 While either FIFO holds its ports in the reset handshake, the engine returns
-to idle at once and discards read data as they leave the controller. The
-ports of the engine are listed below. All are in ``clk_sdram``.
+to idle and discards read data as they leave the controller. The engine runs
+on a copy of ``rst_sdram`` one cycle late and sees the FIFO holds through a
+hold register, which is loaded with ``rst_sdram`` or either hold, so it is
+high in every cycle in which the reset copy is. Without the register,
+``rst_sdram`` and the holds reached the controller's request queue through
+the engine's request in one cycle. A reset therefore stops the engine one
+cycle after the FIFOs see it. In that cycle no word crosses, because each
+FIFO holds its own ports combinationally (``rd_valid`` and ``wr_ready`` low
+while its hold is high), and the command and spare registers are still
+emptied by ``rst_sdram`` and the command FIFO hold directly. The engine may
+still hand one request of the ending job to the controller, which the
+controller accepts only when initialized. Its write goes to its own address,
+and its read is counted in the reads in flight and discarded on return, so
+no job starts before it is back. At the release of the hold, the command
+FIFO offers no word for two cycles, because its pointer synchronizer was
+held at zero, so the late fall of the hold register loses no word. The
+bring-up bench asserts these rules in every cycle (section 9).
+
+The ports of the engine are listed below. All are in ``clk_sdram``.
 
 =====================================  ===  ======================================================
 Port                                   Dir  Meaning
@@ -385,7 +402,8 @@ stage later in the issue stage. The stages are listed below.
 ===========  ====================================================================================
 Stage        Work
 ===========  ====================================================================================
-queue        four requests (write, bank, row, column, write data) from the job engine
+queue        a request register and four requests (write, bank, row, column, write data)
+             from the job engine
 lookup       holds the head request and compares it with its bank's entry in every cycle,
              registering the class: hit (row open), miss (other row open) or idle (bank closed)
 issue        issues one command per cycle for its request or for refresh, holds the request
@@ -473,6 +491,15 @@ None of these changes the cycle in which any command is issued. The
 initialization commands leave a register one cycle after their step ends,
 which moves the whole sequence by one cycle and keeps its spacing.
 
+A request enters a request register first and is pushed into the queue from
+there in the next cycle, so the queue push, count and row keys are computed
+from registers only. The register is refilled in the cycle in which it is
+pushed, so one request per cycle still passes. It lies ahead of the queue,
+and the queue lies ahead of the lookup stage, so it delays a request by one
+cycle but changes none of rules S1 to S4 and B1. These concern the lookup
+and issue stages and the return FIFO only. A read is counted by the engine
+from its request, so the read in the register is one of the reads in flight.
+
 The READ chosen by the issue stage in cycle ``n`` leaves the output
 registers at the edge that ends cycle ``n`` and reaches the SDRAM 7.5 ns
 later. Its data are captured by the input registers ``SDRAM_CAS_LATENCY + 1``
@@ -497,7 +524,7 @@ Port                                 Dir  Meaning
 ===================================  ===  ===================================================
 ``rst_sdram``                        in   reset, re-timed by two registers inside
 ``request_valid, request_ready``     -    request handshake, ready only when initialized and
-                                          the queue has room
+                                          the request register is empty or the queue has room
 ``request_write``                    in   1 for a write
 ``request_address[23:0]``            in   word address (section 2.2)
 ``request_wdata[31:0]``              in   write data
@@ -799,6 +826,11 @@ Linear write bandwidth                       98.09 and 98.08 Mword/s
 Linear read bandwidth                        98.19 and 98.20 Mword/s
 ===========================================  ==================================================
 
+With the request register of section 6.5 (commit d8931bb) every test passed
+again. T-1 met its sequence at 5 of 21 offsets, T-2 at 14 of 42, and the
+linear read bandwidth at CAS latency 3 was 98.19 Mword/s. The other results
+were unchanged.
+
 ``make sdram-unit-faults`` plants the faults of ``tb/unit/sdram/faults.tsv``
 in a copy of the controller, one at a time, and the testbench must fail on
 each. All five were caught with the controller of commit 2b0e275, as listed
@@ -912,9 +944,13 @@ compares every record word and read with a reference image.
   each followed by jobs that read the records written before.
 
 It also fails if the engine ever waits on a full return FIFO, or if the
-issue stage takes a request in a cycle that writes the bank table. The power-up
-wait is shortened to 100 cycles. The runs of commit 4d9edb1 gave the results
-below.
+issue stage takes a request in a cycle that writes the bank table. In every
+cycle it also checks the engine's hold register against its own copy of
+``rst_sdram`` and both FIFO holds taken one cycle late. The engine's reset
+copy must lie inside the hold register, and while the bench's copy is high
+no request of the engine may be accepted, no command word taken and no
+message offered to the return FIFO. The power-up wait is shortened to 100
+cycles. The runs of commit 4d9edb1 gave the results below.
 
 ========  ================  =====  ======  =========  ======  ======
 CL        Refresh interval  READs  WRITEs  REFRESHes  Errors  Result
@@ -924,27 +960,43 @@ CL        Refresh interval  READs  WRITEs  REFRESHes  Errors  Result
 3         37                4,507  3,745   765        0       pass
 ========  ================  =====  ======  =========  ======  ======
 
+The request register of section 6.5 delays every request by one cycle, so
+the direct requests meet the refreshes at other points. The runs of commit
+d8931bb gave the results below.
+
+========  ================  =====  ======  =========  ======  ======
+CL        Refresh interval  READs  WRITEs  REFRESHes  Errors  Result
+========  ================  =====  ======  =========  ======  ======
+2         780               4,581  3,702   28         0       pass
+3         780               4,640  3,642   28         0       pass
+3         37                4,521  3,737   757        0       pass
+========  ================  =====  ======  =========  ======  ======
+
 The 37-cycle interval makes refreshes meet requests in every state of the
 pipeline. ``make sdram-ctrl-faults`` plants the faults of
 ``tb/unit/sdram_ctrl/bench_faults.tsv``, one at a time, and each must make a
 CL 3 run fail. All eight were caught at f630c7e, each in the run with the
 37-cycle interval. The prefetch-order fault was added later and was caught
-in the same way at 4d9edb1, with the table extended by its row. They are
-listed below.
+in the same way at 4d9edb1, with the table extended by its row. The
+engine-hold-reset-only fault was added with the hold register and was caught
+at d8931bb, first by the request and message checks of the hold. At that
+commit all ten were caught in the 37-cycle run. They are listed below.
 
-===================  ==========================================================
-Fault                Change
-===================  ==========================================================
-turnaround           WRITE one cycle earlier after a READ (S4)
-read-latency         read data taken one cycle early
-no-bypass-new        no bypass for a request entering lookup (B1)
-no-bypass-held       no bypass for a request held in lookup (B1)
-no-refresh-priority  request commands while a refresh is due (S1)
-no-table-stall       transfer in a cycle that writes the bank table (S2)
-no-read-credit       engine reads without room held in the return FIFO
-short-power-up       power-up wait two cycles short
-prefetch-order       engine's spare register passed over when it holds a word
-===================  ==========================================================
+======================  ==========================================================
+Fault                   Change
+======================  ==========================================================
+turnaround              WRITE one cycle earlier after a READ (S4)
+read-latency            read data taken one cycle early
+no-bypass-new           no bypass for a request entering lookup (B1)
+no-bypass-held          no bypass for a request held in lookup (B1)
+no-refresh-priority     request commands while a refresh is due (S1)
+no-table-stall          transfer in a cycle that writes the bank table (S2)
+no-read-credit          engine reads without room held in the return FIFO
+short-power-up          power-up wait two cycles short
+prefetch-order          engine's spare register passed over when it holds a word
+engine-hold-reset-only  engine's hold register loaded with ``rst_sdram`` alone,
+                        without the FIFO holds
+======================  ==========================================================
 
 The bench is a bring-up aid. It does not replace the controller testbench of
 section 7.6, and it does not model the retention of the array, the read
@@ -954,4 +1006,8 @@ of the job engine were tried once at 4d9edb1 and were not caught: the
 command and spare registers not emptied in the reset handshake, the read
 room with one word less (reads in flight plus three) and a FIFO pop before
 the controller is initialized. The first two therefore rest on the argument
-of section 5.3, not on a failing run.
+of section 5.3, not on a failing run. At d8931bb the idle engine's start
+condition was tried once on the reset copy instead of the hold register,
+and the bench passed. The command registers are emptied by the FIFO hold
+itself, so the idle engine has no word to take, and that term rests on the
+same argument.

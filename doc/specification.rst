@@ -1100,6 +1100,19 @@ case, for all three rings, that the read side never clears, requests,
 acknowledges or runs its reset copy outside its hold, offers no record while
 held, and never acknowledges or clears while the reader is busy.
 
+The SDRAM job engine is built the same way. It runs on a copy of
+``rst_sdram`` one cycle late and takes the holds of both SDRAM FIFOs through
+a hold register loaded with ``rst_sdram`` or either hold, so it is high in
+every cycle in which the copy is. In the one cycle before the register
+rises, both FIFOs already refuse every transfer on their own ports, and the
+engine's command registers are emptied by ``rst_sdram`` and the command FIFO
+hold directly. The engine may hand one request of the ending job to the
+controller in that cycle, and the controller accepts it only while it is
+initialized. The SDRAM bring-up bench asserts in every cycle that the reset
+copy lies inside the hold and that no request is accepted, no command word
+taken and no message offered while the hold is high (SDRAM Capture and
+Replay specification, section 5.3).
+
 The outcome of each reset alone is listed below as built. The outcome is the
 same whichever source asserts the reset.
 

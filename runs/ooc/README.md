@@ -35,6 +35,8 @@ of the same unit were not re-timed alone unless a row says so.
 | the same, command prefetch | 7c02327 | clk_sdram / clk_proc | 133 / 133 MHz | 129.00 / 161.73 (1); 128.62 / 141.90 (2) | 1,261 | 2 | 0 |
 | the same, free count registered | 4d9edb1 | clk_sdram / clk_proc | 133 / 133 MHz | 130.26 / 148.94 (1); 128.44 / 147.89 (2) | 1,224 | 2 | 0 |
 | the same, CL 2 | 4d9edb1 | clk_sdram / clk_proc | 133 / 133 MHz | 140.67 / 161.89 (1) | 1,235 | 2 | 0 |
+| the same, before the engine hold register | 2b2ecd1 | clk_sdram / clk_proc | 133 / 133 MHz | 138.89 / 172.09 (1); 135.87 / 153.61 (2) | 1,242 | 2 | 0 |
+| the same, engine hold register and controller request register | d8931bb | clk_sdram / clk_proc | 133 / 133 MHz | 139.12 / 156.08 (1); 136.26 / 134.08 (2) | 1,225 | 2 | 0 |
 
 ## What changed on the way
 
@@ -130,6 +132,40 @@ into the reads in flight (7.11 ns). The controller's request queue RAM was
 the worst path of none of these runs. nextpnr reports only the worst path
 of each clock, so the margin of the other paths was not measured. The
 bring-up bench passed at both CAS latencies after each change.
+
+The first locked-shell place and route of the full design (256 beams, seed 1)
+missed clk_sdram at 90.88 MHz. Its worst path ran from `rst_sdram` across
+the die into the return FIFO's combinational hold, through the engine's
+crossing reset and read request into the controller's queue push, count and
+row keys (8 LUT levels). Out of context, `rst_sdram` is a port with no route,
+so seed 2 at 2b2ecd1 showed the same path only from the command FIFO's
+reset handshake, through `down_in_reset` into `queue_key` (7.36 ns, 5.44 ns
+of routing). Seed 1 ended on the controller's own pop into `queue_count`
+(7.20 ns, 5.28 ns of routing). Two changes cut it. The engine now runs on a copy of `rst_sdram`
+one cycle late and takes both FIFO holds through a register, and the
+controller takes each request into a register ahead of its queue, so the
+queue push, count and keys start at flip-flops. The request register and
+the two engine registers add 60 flip-flops (787 to 847 TRELLIS_FF), and the
+LUT4 count fell by 17.
+
+Both commits were timed with the commands of `make ooc UNIT=sdram_fifo_ooc
+FREQ=133 TIMING_ALLOW_FAIL=1 SEED=<1, 2>` and the seven files of the wrapper
+(`sdram_fifo_ooc.v`, `sdram_ooc.v`, `async_fifo.v`, `reset_handshake.v`,
+`sync_bit.v`, `sdram_engine.v`, `sdram_controller.v`), each on an exported
+copy of its commit. The worst clk_sdram paths after the change are listed
+below.
+
+| Seed | From | To | Delay | Routing |
+|---|---|---|---|---|
+| 1 | engine reads in flight | engine read room, through the compare carry chain | 7.19 ns | 4.73 ns |
+| 2 | command FIFO block RAM | engine spare register | 7.34 ns | 2.09 ns |
+
+A Yosys cone selection after `proc; flatten` of the wrapper (the
+combinational fan-in of the D inputs of `queue_count` and `queue_key`,
+stopped at flip-flops and memories) holds `rst_sdram`, both FIFO holds and
+the engine's crossing reset at 2b2ecd1, and none of them at d8931bb. The
+clk_proc figure of seed 2 fell to 134.08 MHz on the return FIFO read side,
+which neither change touched. The full-device lock run was not repeated.
 
 ## Not checked
 
