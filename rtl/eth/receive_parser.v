@@ -367,11 +367,33 @@ module receive_parser (
     wire ip_valid    = type_ip && ip_ok && header_sum_ok && long_enough;
     wire echo_valid  = ip_valid && is_icmp && icmp_ok && echo_size_ok;
 
-    // A frame to the readout port that breaks the record length rule is
-    // counted as bad. If both ports are equal, a valid request wins.
-    wire udp_valid     = frame_good && address_ok && ip_valid && is_udp;
-    wire request_valid = udp_valid && port_ok && count_ok && lengths_ok;
-    wire host_valid    = udp_valid && readout_ok;
+    // Frame kinds are registered on every cycle, so the frame end only
+    // combines them with the FCS check and long_enough. Their last field is
+    // byte 52, and a frame that passes the FCS check has at least 64 bytes,
+    // so the kinds are settled when it ends. long_enough changes with every
+    // byte and stays out of them. A frame to the readout port that breaks
+    // the record length rule is counted as bad. If both ports are equal, a
+    // valid request wins.
+    reg kind_request;
+    reg kind_host;
+    reg kind_malformed;
+    reg kind_echo;
+    reg kind_arp;
+
+    wire ip_header_ok = address_ok && type_ip && ip_ok && header_sum_ok;
+    wire udp_kind     = ip_header_ok && is_udp;
+    wire request_kind = udp_kind && port_ok && count_ok && lengths_ok;
+    wire host_fields  = records_ok && host_lengths_ok;
+
+    always @(posedge clk) begin
+        kind_request   <= request_kind;
+        kind_host      <= udp_kind && readout_ok && host_fields;
+        kind_malformed <= udp_kind && readout_ok && !host_fields && !request_kind;
+        kind_echo      <= ip_header_ok && is_icmp && icmp_ok && echo_size_ok;
+        kind_arp       <= address_ok && type_arp && arp_ok;
+    end
+
+    wire ip_good = frame_good && long_enough;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -388,11 +410,11 @@ module receive_parser (
                 ending          <= 3'd1;
                 ended           <= 1'b0;
                 frame_bad_now   <= !frame_good;
-                frame_request   <= request_valid;
-                frame_host      <= host_valid && records_ok && host_lengths_ok;
-                frame_malformed <= host_valid && !(records_ok && host_lengths_ok) && !request_valid;
+                frame_request   <= ip_good && kind_request;
+                frame_host      <= ip_good && kind_host;
+                frame_malformed <= ip_good && kind_malformed;
                 frame_echo      <= echo_valid;
-                frame_answer    <= frame_good && address_ok && (echo_valid || (type_arp && arp_ok));
+                frame_answer    <= frame_good && (kind_arp || (long_enough && kind_echo));
             end else if (ending == END_COMMIT) begin
                 ending <= 3'd0;
                 ended  <= 1'b1;
