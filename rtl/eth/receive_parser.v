@@ -359,7 +359,10 @@ module receive_parser (
     reg frame_answer;
     reg frame_echo;
     reg frame_bad_now;
+    reg frame_checked;
     reg header_sum_ok;
+
+    wire commit_now = ending == END_COMMIT && frame_checked;
 
     wire crc_ok      = crc == CRC_RESIDUE;
     wire frame_good  = crc_ok && !frame_error && position[10:6] != 5'd0;
@@ -367,11 +370,12 @@ module receive_parser (
     wire ip_valid    = type_ip && ip_ok && header_sum_ok && long_enough;
     wire echo_valid  = ip_valid && is_icmp && icmp_ok && echo_size_ok;
 
-    // Frame kinds are registered on every cycle, so the frame end only
-    // combines them with the FCS check and long_enough. Their last field is
-    // byte 52, and a frame that passes the FCS check has at least 64 bytes,
-    // so the kinds are settled when it ends. long_enough changes with every
-    // byte and stays out of them. A frame to the readout port that breaks
+    // Frame kinds are registered on every cycle. Their last field is byte 52,
+    // and a frame that passes the FCS check has at least 64 bytes, so the
+    // kinds are settled when it ends. long_enough changes with every byte and
+    // stays out of them. The FCS check is held apart in frame_checked and
+    // joins the kind only at the commit, to keep the 32-bit compare and the
+    // kind logic in separate cycles. A frame to the readout port that breaks
     // the record length rule is counted as bad. If both ports are equal, a
     // valid request wins.
     reg kind_request;
@@ -393,8 +397,6 @@ module receive_parser (
         kind_arp       <= address_ok && type_arp && arp_ok;
     end
 
-    wire ip_good = frame_good && long_enough;
-
     always @(posedge clk) begin
         if (rst) begin
             ending          <= 3'd0;
@@ -404,17 +406,19 @@ module receive_parser (
             frame_malformed <= 1'b0;
             frame_answer    <= 1'b0;
             frame_bad_now   <= 1'b0;
+            frame_checked   <= 1'b0;
         end else begin
             frame_bad_now <= 1'b0;
             if (frame_end) begin
                 ending          <= 3'd1;
                 ended           <= 1'b0;
                 frame_bad_now   <= !frame_good;
-                frame_request   <= ip_good && kind_request;
-                frame_host      <= ip_good && kind_host;
-                frame_malformed <= ip_good && kind_malformed;
+                frame_checked   <= frame_good;
+                frame_request   <= long_enough && kind_request;
+                frame_host      <= long_enough && kind_host;
+                frame_malformed <= long_enough && kind_malformed;
                 frame_echo      <= echo_valid;
-                frame_answer    <= frame_good && (kind_arp || (long_enough && kind_echo));
+                frame_answer    <= kind_arp || (long_enough && kind_echo);
             end else if (ending == END_COMMIT) begin
                 ending <= 3'd0;
                 ended  <= 1'b1;
@@ -530,7 +534,7 @@ module receive_parser (
         else if (request_enable)
             request_offset <= request_offset + 10'd1;
 
-        request_commit <= ending == END_COMMIT && frame_request && !rst;
+        request_commit <= commit_now && frame_request && !rst;
         request_length <= {2'b00, count, 1'b0} + 11'd7;
     end
 
@@ -551,7 +555,7 @@ module receive_parser (
         else if (host_enable)
             host_offset <= host_offset + 10'd1;
 
-        host_commit <= ending == END_COMMIT && frame_host && !rst;
+        host_commit <= commit_now && frame_host && !rst;
         host_length <= count[1] ? 11'd263 : 11'd133;
     end
 
@@ -685,7 +689,7 @@ module receive_parser (
         answer_enable <= write_enable && !rst;
         answer_offset <= write_offset;
         answer_data   <= write_data;
-        answer_commit <= ending == END_COMMIT && frame_answer && !rst;
+        answer_commit <= commit_now && frame_answer && !rst;
         answer_length <= {1'b0, answer_size} + 12'd4;
     end
 
@@ -698,7 +702,7 @@ module receive_parser (
             frames_bad     <= 32'd0;
             frames_dropped <= 32'd0;
         end else begin
-            if (frame_bad_now || (ending == END_COMMIT && frame_malformed))
+            if (frame_bad_now || (commit_now && frame_malformed))
                 frames_bad <= frames_bad + 32'd1;
             if (request_refused || answer_refused || host_refused)
                 frames_dropped <= frames_dropped + 32'd1;
