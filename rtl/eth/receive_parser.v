@@ -320,6 +320,8 @@ module receive_parser (
     reg        echo_size_ok;
     reg        in_message;
     reg        long_enough;
+    reg [15:0] udp_records;
+    reg [15:0] ip_records;
 
     always @(posedge clk) begin
         if (byte_valid && place[18]) begin
@@ -328,9 +330,14 @@ module receive_parser (
             message_last <= ip_total + 16'd13;
             echo_size_ok <= ip_total >= 16'd28 && ip_total <= ECHO_MAXIMUM;
         end
+        // lengths less their headers, ready for byte 52
+        if (byte_valid && place[40]) begin
+            udp_records <= udp_length - 16'd20;
+            ip_records  <= ip_total - 16'd40;
+        end
         if (byte_valid && place[52]) begin
-            lengths_ok <= udp_length == {5'd0, count, 3'b000} + 16'd20 &&
-                          ip_total   == {5'd0, count, 3'b000} + 16'd40;
+            lengths_ok <= udp_records == {5'd0, count, 3'b000} &&
+                          ip_records  == {5'd0, count, 3'b000};
             host_lengths_ok <= count[1] ? (udp_length == 16'd1060 && ip_total == 16'd1080)
                                         : (udp_length == 16'd540  && ip_total == 16'd560);
         end
