@@ -468,7 +468,6 @@ module receive_parser (
 
         // choose
         sum_step  <= SUM_HOLD;
-        sum_word  <= {held_byte, rx_byte};
         echo_step <= 1'b0;
         echo_word <= {held_byte, rx_byte};
         if (byte_valid) begin
@@ -478,19 +477,22 @@ module receive_parser (
                 echo_word <= 16'd0;
             end else if (place[35]) begin
                 sum_step  <= SUM_RESTART;
-                sum_word  <= {8'h00, rx_byte};
                 echo_step <= 1'b1;
                 echo_word <= 16'd0;
             end else if (position[0] && ((|place[33:15]) || at_message)) begin
                 sum_step  <= SUM_ADD;
-                if (place[37])
-                    sum_word <= 16'd0;
                 echo_step <= place[17] || (|place[33:27]);
             end
         end else if (ending == 3'd1 || ending == 3'd2 || ending == 3'd3) begin
             sum_step <= SUM_ADD;
-            sum_word <= (ending == 3'd1 && message_end[0]) ? {tail_byte, 8'h00} : 16'd0;
         end
+
+        // sum_word is read only by SUM_ADD and SUM_RESTART, so it is chosen
+        // apart from the step, without the step's place and position terms.
+        if (byte_valid)
+            sum_word <= place[35] ? {8'h00, rx_byte} : place[37] ? 16'd0 : {held_byte, rx_byte};
+        else
+            sum_word <= (ending == 3'd1 && message_end[0]) ? {tail_byte, 8'h00} : 16'd0;
 
         // do
         if (sfd) begin
