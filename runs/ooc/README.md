@@ -24,8 +24,11 @@ of the same unit were not re-timed alone unless a row says so.
 | eth_receive, host write ring | 3680e01 | rx / proc / tx | 166 / 166 / 166 MHz | 179.08 / 200.76 / 226.24 (1) | 1,477 | 5 | 0 |
 | eth_receive, before the ring read hold | 94d4f10 | rx / proc / tx | 166 / 166 / 166 MHz | 179.08 / 200.76 / 226.24 (1); 175.69 / 216.97 / 216.17 (2); 176.58 / 227.01 / 240.91 (3) | 1,477 | 5 | 0 |
 | eth_receive, ring read hold and parser enables | e95891c | rx / proc / tx | 166 / 166 / 166 MHz | 173.25 / 204.04 / 242.37 (1); 174.19 / 199.48 / 235.29 (2); 175.93 / 239.92 / 263.57 (3) | 1,456 | 5 | 0 |
+| eth_receive, before the frame kinds | 2b2ecd1 | rx / proc / tx | 166 / 166 / 166 MHz | 173.25 / 204.04 / 242.37 (1); 174.19 / 199.48 / 235.29 (2); 173.76 / 230.41 / 236.07 (3) | 1,456 | 5 | 0 |
+| eth_receive, frame kinds and sum word | 4b5ae0e | rx / proc / tx | 166 / 166 / 166 MHz | 174.34 / 224.82 / 246.24 (1); 172.59 / 213.49 / 242.78 (2); 184.74 / 219.20 / 262.33 (3) | 1,480 | 5 | 0 |
 | receive_parser, before | 94d4f10 | clk_eth_rx | 166 MHz | 164.34, 177.53, 171.35 (1, 2, 3) | 954 | 0 | 0 |
 | receive_parser, parser enables | e95891c | clk_eth_rx | 166 MHz | 186.88, 185.84, 195.85 (1, 2, 3) | 950 | 0 | 0 |
+| receive_parser, frame kinds and sum word | 4b5ae0e | clk_eth_rx | 166 MHz | 190.48, 195.31, 202.27 (1, 2, 3) | 964 | 0 | 0 |
 | register_access | 6615d0e | clk_proc | 98 MHz | 139.0 (1) | 481 | 0 | 0 |
 | register_file | ee5d006 | clk_proc | 98 MHz | 190.6 (1) | 701 | 0 | 0 |
 | sdram_client | d46bfa4 | clk_proc | 98 MHz | 119.95, 128.50 (1, 2) | 1,212 | 0 | 0 |
@@ -175,6 +178,52 @@ show the full-device path through the answer ring's hold. A Yosys cone
 selection after `proc; flatten` (the combinational fan-in of
 `answer_available`, stopped at flip-flops and memories) holds `rst_eth_tx`
 at 94d4f10 and does not at e95891c.
+
+The `make shell-lock` run of 256 beams with `LOCK_SEED=2` (at 2b2ecd1) missed `rgmii_rxc` at
+124.19 MHz. Its worst path ran in one cycle from the CRC register through
+the FCS compare, the MAC, protocol and port flags into `frame_host` (eight
+LUT4, 2.12 ns of logic and 5.93 ns of routing). Out of context the same
+path was never the worst one, so the unit figures above do not show it.
+The parser now registers each frame kind (request, host write, malformed
+host write, echo, ARP) on every cycle from its field flags, which are
+settled by byte 54 of a frame that is at least 64 bytes long. The frame end
+registers the FCS verdict in `frame_checked` and the kinds with
+`long_enough` apart, and the two meet only in the commit, seven cycles
+later. Two more paths of the same unit were shortened on the way. The UDP
+and IPv4 header sizes are subtracted at byte 40, so the record length check
+at byte 52 is a compare only, and the one's complement sum word no longer
+depends on the terms that choose the sum step. The commit, counter and
+record timing is unchanged.
+
+The LUT4 levels below were counted with `tools/lut_depth.py` in the shell
+netlist (all sources but the beam core, `flow/synth.ys`) at each commit.
+The unit runs in the table above were `make ooc` with the same files and
+options as at e95891c, at 2b2ecd1 and at 4b5ae0e.
+
+| Flip-flop | 2b2ecd1 | 894e6a2 | 4b5ae0e |
+|---|---|---|---|
+| `frame_host`, `frame_malformed` | 8 | 1 | 1 |
+| `frame_request` | 7 | 1 | 1 |
+| `frame_answer` | 6 | 1 | 1 |
+| `frame_checked` (new) | | 4 | 4 |
+| `frame_bad_now` | 4 | 5 | 5 |
+| `lengths_ok` | 5 | 4 | 4 |
+| `sum_word` | 7 | 7 | 3 |
+| `readout_ok` | 5 | 4 | 7 |
+| `ip_ok` | 5 | 5 | 7 |
+| deepest of the receive unit | 8 (`frame_malformed`) | 7 (`sum_word`) | 7 (`readout_ok`, `ip_ok`) |
+
+The sum word change (4b5ae0e) took `sum_word` from 7 to 3 levels, but the
+field flags `readout_ok` and `ip_ok` came out three and two levels deeper
+in the same netlist, although their own logic was not touched. The deepest
+flip-flop of the unit stays at 7 levels either way, and the worst
+full-device path of `rgmii_rxc` can move to these flags. The new result has not
+been placed and routed in the full device.
+
+With `frame_checked` left out of the commit, the basic case of the receive
+unit testbench failed 4 of its 28 checks (frames with a bad FCS or a
+receive error were answered), so that testbench covers the split FCS
+verdict.
 
 ## Not checked
 
