@@ -320,6 +320,8 @@ module receive_parser (
     reg        echo_size_ok;
     reg        in_message;
     reg        long_enough;
+    reg [15:0] udp_records;
+    reg [15:0] ip_records;
 
     always @(posedge clk) begin
         if (byte_valid && place[18]) begin
@@ -328,9 +330,14 @@ module receive_parser (
             message_last <= ip_total + 16'd13;
             echo_size_ok <= ip_total >= 16'd28 && ip_total <= ECHO_MAXIMUM;
         end
+        // lengths less their headers, ready for byte 52
+        if (byte_valid && place[40]) begin
+            udp_records <= udp_length - 16'd20;
+            ip_records  <= ip_total - 16'd40;
+        end
         if (byte_valid && place[52]) begin
-            lengths_ok <= udp_length == {5'd0, count, 3'b000} + 16'd20 &&
-                          ip_total   == {5'd0, count, 3'b000} + 16'd40;
+            lengths_ok <= udp_records == {5'd0, count, 3'b000} &&
+                          ip_records  == {5'd0, count, 3'b000};
             host_lengths_ok <= count[1] ? (udp_length == 16'd1060 && ip_total == 16'd1080)
                                         : (udp_length == 16'd540  && ip_total == 16'd560);
         end
@@ -359,7 +366,10 @@ module receive_parser (
     reg frame_answer;
     reg frame_echo;
     reg frame_bad_now;
+    reg frame_checked;
     reg header_sum_ok;
+
+    wire commit_now = ending == END_COMMIT && frame_checked;
 
     wire crc_ok      = crc == CRC_RESIDUE;
     wire frame_good  = crc_ok && !frame_error && position[10:6] != 5'd0;
@@ -367,11 +377,32 @@ module receive_parser (
     wire ip_valid    = type_ip && ip_ok && header_sum_ok && long_enough;
     wire echo_valid  = ip_valid && is_icmp && icmp_ok && echo_size_ok;
 
-    // A frame to the readout port that breaks the record length rule is
-    // counted as bad. If both ports are equal, a valid request wins.
-    wire udp_valid     = frame_good && address_ok && ip_valid && is_udp;
-    wire request_valid = udp_valid && port_ok && count_ok && lengths_ok;
-    wire host_valid    = udp_valid && readout_ok;
+    // Frame kinds are registered on every cycle. Their last field is byte 52,
+    // and a frame that passes the FCS check has at least 64 bytes, so the
+    // kinds are settled when it ends. long_enough changes with every byte and
+    // stays out of them. The FCS check is held apart in frame_checked and
+    // joins the kind only at the commit, to keep the 32-bit compare and the
+    // kind logic in separate cycles. A frame to the readout port that breaks
+    // the record length rule is counted as bad. If both ports are equal, a
+    // valid request wins.
+    reg kind_request;
+    reg kind_host;
+    reg kind_malformed;
+    reg kind_echo;
+    reg kind_arp;
+
+    wire ip_header_ok = address_ok && type_ip && ip_ok && header_sum_ok;
+    wire udp_kind     = ip_header_ok && is_udp;
+    wire request_kind = udp_kind && port_ok && count_ok && lengths_ok;
+    wire host_fields  = records_ok && host_lengths_ok;
+
+    always @(posedge clk) begin
+        kind_request   <= request_kind;
+        kind_host      <= udp_kind && readout_ok && host_fields;
+        kind_malformed <= udp_kind && readout_ok && !host_fields && !request_kind;
+        kind_echo      <= ip_header_ok && is_icmp && icmp_ok && echo_size_ok;
+        kind_arp       <= address_ok && type_arp && arp_ok;
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -382,17 +413,19 @@ module receive_parser (
             frame_malformed <= 1'b0;
             frame_answer    <= 1'b0;
             frame_bad_now   <= 1'b0;
+            frame_checked   <= 1'b0;
         end else begin
             frame_bad_now <= 1'b0;
             if (frame_end) begin
                 ending          <= 3'd1;
                 ended           <= 1'b0;
                 frame_bad_now   <= !frame_good;
-                frame_request   <= request_valid;
-                frame_host      <= host_valid && records_ok && host_lengths_ok;
-                frame_malformed <= host_valid && !(records_ok && host_lengths_ok) && !request_valid;
+                frame_checked   <= frame_good;
+                frame_request   <= long_enough && kind_request;
+                frame_host      <= long_enough && kind_host;
+                frame_malformed <= long_enough && kind_malformed;
                 frame_echo      <= echo_valid;
-                frame_answer    <= frame_good && address_ok && (echo_valid || (type_arp && arp_ok));
+                frame_answer    <= kind_arp || (long_enough && kind_echo);
             end else if (ending == END_COMMIT) begin
                 ending <= 3'd0;
                 ended  <= 1'b1;
@@ -435,7 +468,6 @@ module receive_parser (
 
         // choose
         sum_step  <= SUM_HOLD;
-        sum_word  <= {held_byte, rx_byte};
         echo_step <= 1'b0;
         echo_word <= {held_byte, rx_byte};
         if (byte_valid) begin
@@ -445,19 +477,22 @@ module receive_parser (
                 echo_word <= 16'd0;
             end else if (place[35]) begin
                 sum_step  <= SUM_RESTART;
-                sum_word  <= {8'h00, rx_byte};
                 echo_step <= 1'b1;
                 echo_word <= 16'd0;
             end else if (position[0] && ((|place[33:15]) || at_message)) begin
                 sum_step  <= SUM_ADD;
-                if (place[37])
-                    sum_word <= 16'd0;
                 echo_step <= place[17] || (|place[33:27]);
             end
         end else if (ending == 3'd1 || ending == 3'd2 || ending == 3'd3) begin
             sum_step <= SUM_ADD;
-            sum_word <= (ending == 3'd1 && message_end[0]) ? {tail_byte, 8'h00} : 16'd0;
         end
+
+        // sum_word is read only by SUM_ADD and SUM_RESTART, so it is chosen
+        // apart from the step, without the step's place and position terms.
+        if (byte_valid)
+            sum_word <= place[35] ? {8'h00, rx_byte} : place[37] ? 16'd0 : {held_byte, rx_byte};
+        else
+            sum_word <= (ending == 3'd1 && message_end[0]) ? {tail_byte, 8'h00} : 16'd0;
 
         // do
         if (sfd) begin
@@ -508,7 +543,7 @@ module receive_parser (
         else if (request_enable)
             request_offset <= request_offset + 10'd1;
 
-        request_commit <= ending == END_COMMIT && frame_request && !rst;
+        request_commit <= commit_now && frame_request && !rst;
         request_length <= {2'b00, count, 1'b0} + 11'd7;
     end
 
@@ -529,7 +564,7 @@ module receive_parser (
         else if (host_enable)
             host_offset <= host_offset + 10'd1;
 
-        host_commit <= ending == END_COMMIT && frame_host && !rst;
+        host_commit <= commit_now && frame_host && !rst;
         host_length <= count[1] ? 11'd263 : 11'd133;
     end
 
@@ -663,7 +698,7 @@ module receive_parser (
         answer_enable <= write_enable && !rst;
         answer_offset <= write_offset;
         answer_data   <= write_data;
-        answer_commit <= ending == END_COMMIT && frame_answer && !rst;
+        answer_commit <= commit_now && frame_answer && !rst;
         answer_length <= {1'b0, answer_size} + 12'd4;
     end
 
@@ -676,7 +711,7 @@ module receive_parser (
             frames_bad     <= 32'd0;
             frames_dropped <= 32'd0;
         end else begin
-            if (frame_bad_now || (ending == END_COMMIT && frame_malformed))
+            if (frame_bad_now || (commit_now && frame_malformed))
                 frames_bad <= frames_bad + 32'd1;
             if (request_refused || answer_refused || host_refused)
                 frames_dropped <= frames_dropped + 32'd1;
