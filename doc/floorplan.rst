@@ -95,19 +95,19 @@ cells outside the shell region.
 3.2 Resources
 -------------
 
-The capacity of each region and its use in the locked runs are listed below.
-LUT4 counts every TRELLIS_COMB, carry cells included. The shell rows are the
-same in both variants. The core need is the 256-beam use grown by a tenth for
-the split-aperture change, which adds no multipliers.
+The capacity of each region and its use in the locked runs of 3aa5820 (seed 1)
+are listed below. LUT4 counts every TRELLIS_COMB, carry cells included. The
+shell rows are the same in both variants. The core need is the 256-beam use
+grown by a tenth for the split-aperture change, which adds no multipliers.
 
 ======  ========  ========  ========  ========  ==============
 Region  Resource  Capacity  Use, 128  Use, 256  Core need, 256
 ======  ========  ========  ========  ========  ==============
-shell   LUT4      29,088    4,990     4,990
-shell   FF        29,088    4,773     4,773
-shell   EBR       52        26        26
+shell   LUT4      29,088    12,907    12,907
+shell   FF        29,088    11,145    11,145
+shell   EBR       52        35        35
 shell   MULT18    52        12        12
-core    LUT4      54,552    4,572     8,501     9,352
+core    LUT4      54,552    4,571     8,502     9,353
 core    FF        54,552    11,576    21,965    24,162
 core    EBR       156       34        50        56
 core    MULT18    104       50        98        98
@@ -115,11 +115,10 @@ core    MULT18    104       50        98        98
 
 The core region holds the 256-beam core with its growth at under half of its
 logic. The multiplier rows are the tight resource, with 6 spare sites. The
-shell region also has room for the parts of the shell that are not built yet.
-The estimate of the requirements for the whole shell, 17,300 LUT4, fills 59 %
-of it. Its estimate of 62 EBR is more than the 52 of row 22. If the built
-shell outgrows row 22, its region takes the left end of EBR row 46 and the lock
-is written again.
+built shell, with the SDRAM store, eye training and the readout share, fills
+44 % of the shell region's logic and 35 of the 52 block RAMs of row 22. If
+the shell outgrows row 22, its region takes the left end of EBR row 46 and the
+lock is written again.
 
 4. Netlists
 ===========
@@ -153,7 +152,9 @@ data input to M, where it is never paired, for every shell flip-flop that
 could compete: flip-flops whose input is a constant or comes from the core,
 all but the first by name of those sharing one LUT, those of a carry chain
 whose flip-flops do not share one control set, and those after distributed
-RAM. It moves 312 of the 4,773 shell flip-flops. The M input reaches the
+RAM. It moves 519 of the 11,145 shell flip-flops at 3aa5820. I/O registers
+are left alone, because nextpnr packs them into the IOLOGIC of their pin,
+which takes data on DI only. The M input reaches the
 flip-flop through general routing, and the Yosys simulation model of
 ``TRELLIS_FF`` ignores it, so this netlist is for place and route only.
 

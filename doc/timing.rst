@@ -260,24 +260,47 @@ The crossings of the parts not built are listed in the specification, section
 2.4 Results
 -----------
 
-The runs of commit 55a4c03 are listed below. Every run passes, and each was
-checked with the command of section 2.5.
+The locked runs of commit 3aa5820 (``runs/pnr/3aa5820/``) are listed below.
+Every run passes, and each was checked with the command of section 2.5.
 
 =====  ====  ======  =========  ======  =================  =========
 BEAMS  Seed  Groups  Endpoints  Faults  Log paths matched  Self-test
 =====  ====  ======  =========  ======  =================  =========
-128    1     82      651        0       9 of 9             3 of 3
-128    2     82      651        0       9 of 9             3 of 3
-128    3     82      651        0       9 of 9             3 of 3
-128    4     82      651        0       9 of 9             3 of 3
-256    1     82      651        0       9 of 9             3 of 3
-256    2     82      651        0       9 of 9             3 of 3
-256    3     82      651        0       9 of 9             3 of 3
-256    4     82      651        0       9 of 9             3 of 3
+128    1     142     1,047      0       11 of 11           4 of 4
+128    2     142     1,047      0       11 of 11           4 of 4
+128    3     142     1,047      0       11 of 11           4 of 4
+128    4     142     1,047      0       11 of 11           4 of 4
+256    1     142     1,047      0       11 of 11           4 of 4
+256    2     142     1,047      0       11 of 11           4 of 4
+256    3     142     1,047      0       11 of 11           4 of 4
+256    4     142     1,047      0       11 of 11           4 of 4
 =====  ====  ======  =========  ======  =================  =========
 
-The check grew from 40 groups and 124 endpoints at cbf4ccc to 82 groups and
-651 endpoints. Most of the growth is the receive path and the reply path, and
+The SDRAM store, the readout share, the host write ring, the training
+handshakes and the domain reset requests took the check from 82 groups and
+651 endpoints at 55a4c03 to 142 groups and 1,047 endpoints. On its first run
+over these netlists the release target failed every run with 12 faults, as
+listed below, and two rules were added before the runs above were checked.
+
+=============================================  ===================  ===================
+Item                                           Before the rules     After
+=============================================  ===================  ===================
+Host write ring block RAMs without a protocol  2                    0
+RGMII receive delay controls, unsynchronized   10                   0
+Faults                                         12                   0
+=============================================  ===================  ===================
+
+The host write ring is a frame ring like the request ring and takes its rule.
+The RGMII receive delay cells are stepped from ``clk_proc`` registers
+(``rx_delay_move`` and ``rx_delay_direction``). A step moves the delay line at
+once with no relation to RXC, so a frame in flight may fail its FCS and is
+counted as bad (Interface Specification, section 5.3). The rule accepts a
+delay control pin (MOVE, DIRECTION, LOADN) only when it is driven straight from
+a register, which cannot glitch, and the self-test now plants a logic level in
+front of one and requires the fault.
+
+At 55a4c03 the check had grown from 40 groups and 124 endpoints at cbf4ccc to 82
+groups and 651 endpoints. Most of the growth is the receive path and the reply path, and
 register access also brings the settings data and the link events data into
 use. Before the rules for the frame rings and the reply header were added, the tool failed on the same
 netlists, as listed below for 128 beams, seed 1. The new paths are all
@@ -297,10 +320,10 @@ the request ring's committed end, the answer ring's released pointer and the
 reply MAC address is reported over its limit each time (31.31 ns against
 27.13 ns, 30.99 ns against 16.00 ns and 31.67 ns against 16.00 ns).
 
-The self-test plants three faults and requires each to be caught. A register
+The self-test plants four faults and requires each to be caught. A register
 is moved to another clock so that it feeds a plain register, one Gray pointer
-bit is made 20 ns slower, and an SDF statement that the reader does not know
-is added. The tool also fails on an SDF that is cut off or lacks a clocked
+bit is made 20 ns slower, a logic level is put in front of a delay cell
+control, and an SDF statement that the reader does not know is added. The tool also fails on an SDF that is cut off or lacks a clocked
 cell, on a report without clock constraints, on a log whose cross-domain report
 is cut off or disagrees with the SDF, and on a synchronizer that has lost its
 ``async_reg`` mark.
@@ -315,9 +338,11 @@ check of every run is one target, which fails when no run has both files.
 
    make crossings
 
-For each run of ``build/flow/<BEAMS>/seed<SEED>/``, with ``BEAMS`` of 128 and
-256 and ``SEED`` in ``SEEDS``, the target runs the command below and writes
-its report to ``build/timing/<BEAMS>/seed<SEED>/crossings.txt``.
+For each run of ``build/flow/<BEAMS>/seed<SEED>/`` (free placement) and of
+``build/floorplan/<BEAMS>/seed<SEED>/`` (locked shell), with ``BEAMS`` of 128
+and 256 and ``SEED`` in ``SEEDS``, the target runs the command below and
+writes its report to ``build/timing/<flow|floorplan>/<BEAMS>/seed<SEED>/crossings.txt``.
+``make release`` runs it after every locked run has ended.
 
 .. code-block:: sh
 

@@ -41,11 +41,16 @@ DUAL_CLOCK_MEMORIES = [
     (re.compile(r"\.u_(command|return)_fifo\.memory\."),
                                           "SDRAM FIFO array, read after its Gray pointer"),
     (re.compile(r"\.u_slots\."),          "packet slots, read after their queue entry"),
-    (re.compile(r"\.u_(requests|answers)\.u_memory\."),
+    (re.compile(r"\.u_(requests|answers|hostwrites)\.u_memory\."),
                                           "frame ring, read after its committed end"),
     (re.compile(r"\.u_reply_slots\."),    "reply slots, read after the reply toggle"),
     (re.compile(r"\.u_readout_slots\."),  "readout slots, read after their Gray count"),
 ]
+
+# Control pins of the input delay cells. A step moves the delay line at once,
+# with no relation to the capture clock, so the control must come straight
+# from a register, where it cannot glitch.
+DELAY_CONTROLS = {"MOVE", "DIRECTION", "LOADN"}
 
 FF_CELL_NAME = re.compile(r"^(.*)_TRELLIS_FF_Q(?:_\d+)?$")
 GENERATED_NAME = re.compile(r"\$|_LUT4_|_TRELLIS_|_CCU2|_MULT18|_DP16KD")
@@ -448,6 +453,11 @@ def classify(netlist, path, periods):
         if pattern.search(source):
             return method, periods_allowed * to_period, None
 
+    if end_pin in DELAY_CONTROLS:
+        if path["levels"]:
+            return "delay control", to_period, "%d logic levels ahead of delay control %s" % (path["levels"], end_pin)
+        return "delay control", to_period, None
+
     return "-", to_period, "unsynchronized: %s reaches %s" % (source, destination)
 
 
@@ -757,8 +767,9 @@ def run_checks(netlist, sdf, periods, log_blocks):
 # -----------------------------------------------------------------------------
 
 def self_test(netlist, sdf, periods, paths):
-    """Plant three faults and report the ones that were missed."""
+    """Plant the faults below and report the ones that were missed."""
     missed = []
+    planted_count = 3
     clean = set(run_checks(netlist, sdf, periods, None))
 
     # a register moved to another clock, so that it feeds a plain register
@@ -799,6 +810,14 @@ def self_test(netlist, sdf, periods, paths):
     if not set(run_checks(netlist, (interconnect, sdf[1], sdf[2]), periods, None)) - clean:
         missed.append("Gray pointer bit %s 20 ns late" % gray[0]["end"][0])
 
+    # logic between the register and a delay cell control, which could glitch
+    controls = [path for path in paths if path["end"][1] in DELAY_CONTROLS]
+    if controls:
+        planted_count += 1
+        planted_path = dict(controls[0], levels=1)
+        if classify(netlist, planted_path, periods)[2] is None:
+            missed.append("logic ahead of delay control %s" % controls[0]["end"][0])
+
     # an SDF line the reader does not know
     try:
         read_sdf(["(DELAYFILE", "(TIMESCALE 1ps)", "(INTERCONNECT a/Q b/M (1:2:3) (1:2:3))",
@@ -806,7 +825,7 @@ def self_test(netlist, sdf, periods, paths):
         missed.append("unknown SDF statement")
     except CrossingError:
         pass
-    return missed
+    return planted_count, missed
 
 
 # -----------------------------------------------------------------------------
@@ -857,10 +876,10 @@ def main():
             print(table(rows))
 
         if args.self_test:
-            missed = self_test(netlist, sdf, periods, paths)
+            planted_count, missed = self_test(netlist, sdf, periods, paths)
             for item in missed:
                 faults.append("self-test: planted fault not caught: %s" % item)
-            print("Self-test: %d of 3 planted faults caught" % (3 - len(missed)))
+            print("Self-test: %d of %d planted faults caught" % (planted_count - len(missed), planted_count))
     except (CrossingError, OSError, ValueError, KeyError) as error:
         print("crossings: error: %s" % error, file=sys.stderr)
         return 1

@@ -1,6 +1,68 @@
 # Locked shell placement in both variants
 
+## Lock regenerated at 3aa5820
+
+The SDRAM store, eye training, the readout share and the domain resets
+changed the shell, so the lock of 55a4c03 no longer matched it. Three tries
+were needed before a lock run met every clock.
+
+The first try, at b206493, stopped in nextpnr's packer with a vector index
+of -1 right after the global promotion, for both seeds run. `tools/ff_inputs.py`
+had moved the data input of the SDRAM pin registers from DI to M, and an
+I/O register packed into IOLOGIC takes its data on DI only. The script now
+leaves flip-flops marked `syn_useioff` alone (cd48b71), and the joined
+netlists packed.
+
+The second try, at 2b2ecd1, ran lock seeds 1 and 2 side by side. Each missed one clock,
+on a path that the next commits removed at its cause.
+
+| Seed | clk_proc | rgmii_rxc | clk_eth_tx | clk_link | clk_sdram | Limiting path of the missed clock |
+|---|---|---|---|---|---|---|
+| 1 | 88.93 | 141.06 | 156.94 | 116.80 | 90.88 missed | `rst_sdram` across the die through the FIFO hold, the engine and the controller's queue push into `queue_key`, 8 LUT levels, 8.88 ns of routing |
+| 2 | 82.73 | 124.19 missed | 162.05 | 110.75 | 111.45 | CRC register through the frame-end compare and the frame kind into `frame_host`, 7 LUT levels |
+
+The engine now sees `rst_sdram` and the FIFO holds through a registered
+hold, and a request register sits ahead of the controller's queue
+(d8931bb). The receive parser registers the frame kinds well before the FCS
+and joins them with the registered FCS check at the commit (e792cb6 to
+4b5ae0e). The reasons why both keep the reset and pipeline rules are in the
+SDRAM Capture and Replay specification, sections 5.3 and 6.1, and in the
+unit records of `runs/ooc/`.
+
+The third try, at 564ec50 (the RTL of 3aa5820), ran lock seeds 1 to 3 side by
+side. Seed 1 met every clock, and its placement was written as the lock
+(`make shell-lock`, 24,306 shell cells), so seeds 2 and 3 were stopped
+before routing. Fmax in MHz:
+
+| Run | clk_proc | rgmii_rxc | clk_eth_tx | clk_link | clk_sdram | Hold |
+|---|---|---|---|---|---|---|
+| lock source, 256 beams, seed 1 | 86.21 | 149.28 | 158.60 | 113.20 | 116.99 | 0 violations reported |
+
+The limiting paths of that run, from `tools/critical_paths.py`:
+
+```
+$glbnet$clk_proc                    11.60 ns  7 LUT levels
+    from u_shell.rst_proc_TRELLIS_FF_Q.Q
+    to   u_shell.u_sdram_store.u_client.records_TRELLIS_FF_Q_12.CE
+$glbnet$rgmii_rxc$TRELLIS_IO_IN      6.70 ns  7 LUT levels
+    from u_shell.u_eth_receive.u_parser.arp_source_TRELLIS_FF_Q.Q
+    to   u_shell.u_eth_receive.u_parser.answer_data_TRELLIS_FF_Q.DI
+$glbnet$u_shell.clk_eth_tx           6.30 ns  6 LUT levels
+    from u_shell.u_eth_receive.u_answers.rd_pointer_TRELLIS_FF_Q_4.Q
+    to   u_shell.u_beam_output.u_transmit.answer_address_TRELLIS_FF_Q_2.CE
+$glbnet$u_shell.clk_link             8.83 ns  8 LUT levels
+    from u_shell.u_link_rx.u_training.eye_map_TRELLIS_FF_Q_4.Q
+    to   u_shell.u_link_rx.u_training.run_TRELLIS_FF_Q_5.LSR
+$glbnet$u_shell.clk_sdram            8.55 ns  5 LUT levels
+    from u_shell.u_sdram_store.u_controller.refresh_due_TRELLIS_FF_Q.Q
+    to   sdram_we_n$tr_io$IOL.TXDATA0
+```
+
+The locked place and route of both variants on four seeds each is recorded
+in `runs/pnr/3aa5820/`.
+
 ## Lock regenerated at 55a4c03
+
 
 Register access, the Ethernet receive path and the outage timeout changed the
 shell after the first lock, so `make floorplan-check` failed on the new shell
