@@ -26,7 +26,7 @@ def scan(frames, received, samples_per_packet):
     pings = {}
     status = []
     sequence = 0
-    for index, (_, flags, frame) in enumerate(received):
+    for index, (time, flags, frame) in enumerate(received):
         fields, error = packets.parse_frame(frame)
         if flags or error:
             problems.append("packet %d: %s" % (index, error or "testbench flags 0x%x" % flags))
@@ -35,14 +35,25 @@ def scan(frames, received, samples_per_packet):
             problems.append("packet %d: sequence %d, expected %d" % (index, fields["sequence"], sequence))
         sequence = fields["sequence"] + 1
         if fields["type"] == packets.TYPE_STATUS:
-            status.append(fields["ping"])
+            status.append((fields["ping"], time))
             continue
         if fields["flags"] & (packets.FLAG_FLAGGED | packets.FLAG_DROPPED):
             problems.append("packet %d: flags 0x%x" % (index, fields["flags"]))
         pings.setdefault(fields["ping"], []).append((fields["first"], fields["count"]))
 
-    if status:
-        problems.append("%d ping status packets (pings %s)" % (len(status), ", ".join(map(str, status[:8]))))
+    # The front end stops at the end of the run, and the silent link then
+    # flags the ping in progress (specification, section 5.2). Only that ping
+    # may send a status packet, and only after the silence time.
+    last_frame = int(frames["time"][-1]) if len(frames) else 0
+    newest = max([ping for ping, _ in status] + list(pings), default=None)
+    ending = [ping for ping, time in status
+              if ping == newest and time >= last_frame + check.SILENCE_PS - check.SILENCE_MARGIN_PS]
+    unexpected = [ping for ping, time in status if ping not in ending]
+    if len(ending) > 1:
+        unexpected += ending[1:]
+    if unexpected:
+        problems.append("%d ping status packets (pings %s)"
+                        % (len(unexpected), ", ".join(map(str, unexpected[:8]))))
     for ping, groups in sorted(pings.items()):
         expected = 0
         for number, (first, count) in enumerate(groups):
