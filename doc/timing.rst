@@ -19,11 +19,11 @@ from that protocol. Every external interface has a timing budget that combines
 the routed delays with the figures of the board and of the devices at the
 pins.
 
-Every measured figure comes from the place-and-route runs of both variants on
-seeds 1 to 4, and is the worst of the four seeds unless a single value is
-given for all of them. The crossing figures of section 2 come from the runs
-at commit 55a4c03, and those of sections 3 to 8 from the runs at commit
-cbf4ccc. Three kinds of figure are used and are
+Every measured figure comes from the place-and-route runs of both variants.
+The crossing table of section 2.3 gives seed 1 of the locked runs at commit
+3aa5820, and section 2.4 the check of all eight of those runs. The figures of
+sections 3 to 8 come from the runs at commit cbf4ccc, as the worst of seeds 1
+to 4 unless a single value is given for all of them. Three kinds of figure are used and are
 marked in every table.
 
 =========  ===================================================================
@@ -135,6 +135,11 @@ reply header            2 ``T_dst``             The reply header registers chang
                                                 uses them one cycle after the toggle leaves its
                                                 two-stage synchronizer, and it returns the
                                                 toggle only after the last header byte.
+configuration data      2 ``T_dst``             Held by the settings handshake, sampled as for
+                                                handshake data.
+delay control           ``T_dst``               A register steps the delay cell directly. The
+                                                step moves the delay line at once, so only a
+                                                glitch-free source is required (section 2.4).
 dual-clock block RAM    no routed path          The array is inside the block. A word is first
                                                 read at least one destination period after its
                                                 write, by the FIFO pointer, by slot ownership
@@ -152,80 +157,145 @@ its 8.000 ns limit.
 
 Every crossing of the routed design is listed below with the register that it
 enters (the first synchronizer stage where there is one) and its limit. The
-delay is the worst routed delay of the four seeds for 128 and for 256 beams,
-from the launching clock edge to the register input including setup.
-Register names are those of the routed netlist under ``u_shell``, where logic
-mapping may name a register after the net that it drives
-(``u_link_rx.events_seen_cause`` is ``u_link_rx.u_events.dst_data``).
+figures come from the crossing reports of the locked runs of commit 3aa5820,
+seed 1, for 128 and for 256 beams. The delay is the worst routed delay of the
+crossing from the launching clock edge to the register input including setup,
+and the bits are its endpoints. Register names are those of the routed netlist
+under ``u_shell``, where logic mapping may name a register after the net that
+it drives (``u_link_rx.events_seen_cause`` is ``u_link_rx.u_events.dst_data``).
 
-============================  ==============  ========================  ==============================================  ====  =========  =========  =========
-Crossing                      From, to        Method                    Destination register                            Bits  Limit      128 beams  256 beams
-============================  ==============  ========================  ==============================================  ====  =========  =========  =========
-link FIFO write pointer       link, proc      Gray pointer              ``u_link_rx.u_fifo.wr_gray_meta``               10    13.563 ns  1.40 ns    1.59 ns
-link FIFO read pointer        proc, link      Gray pointer              ``u_link_rx.u_fifo.rd_gray_meta``               10    13.563 ns  1.62 ns    1.76 ns
-link FIFO array               link, proc      dual-clock block RAM      ``u_link_rx.u_fifo.memory``                     -     -          -          -
-link events request           link, proc      toggle handshake          ``u_link_rx.u_events.request_chain``            1     13.563 ns  1.30 ns    1.14 ns
-link events acknowledge       proc, link      toggle handshake          ``u_link_rx.u_events.acknowledge_chain``        1     13.563 ns  1.56 ns    1.54 ns
-link events data              link, proc      handshake data            ``u_link_rx.events_seen_cause``                 4     27.126 ns  1.33 ns    1.58 ns
-lane lock                     link, proc      two-stage synchronizer    ``u_link_rx.u_locked.chain``                    1     13.563 ns  1.54 ns    1.33 ns
-clock beat                    link, proc      three-stage synchronizer  ``u_link_rx.u_beat.chain``                      1     13.563 ns  1.06 ns    1.13 ns
-link PLL lock                 PLL, proc       two-stage synchronizer    ``u_link_rx.u_pll.chain``                       1     13.563 ns  4.52 ns    3.18 ns
-link PLL lock, registers      PLL, proc       two-stage synchronizer    ``u_register_file.u_link_pll_locked.chain``     1     13.563 ns  merged     merged
-Ethernet PLL lock             PLL, proc       two-stage synchronizer    ``u_eth_pll_locked.chain``                      1     13.563 ns  3.43 ns    3.71 ns
-link clock missing            proc, link      reset assertion           ``u_clock_reset.u_rst_link.chain``              1     13.563 ns  2.47 ns    2.00 ns
-processing reset              PLL, proc       reset assertion           ``u_clock_reset.u_rst_proc.chain``              1     13.563 ns  5.17 ns    6.10 ns
-link reset                    PLL, link       reset assertion           ``u_clock_reset.u_rst_link.chain``              1     13.563 ns  5.48 ns    3.83 ns
-transmit reset                PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``            1     8.000 ns   5.61 ns    5.08 ns
-receive reset                 PLL, eth_rx     reset assertion           ``u_rst_eth_rx.chain``                          1     8.000 ns   4.84 ns    5.32 ns
-SDRAM reset                   PLL, sdram      reset assertion           ``u_clock_reset.u_rst_sdram.chain``             1     10.000 ns  removed    removed
-packet slots                  proc, eth_tx    dual-clock block RAM      ``u_beam_output.u_buffer.u_slots``              -     -          -          -
-packet queue pointer          proc, eth_tx    Gray pointer              ``u_beam_output.u_buffer.write_gray_meta``      5     8.000 ns   1.66 ns    1.59 ns
-packet queue entries          proc, eth_tx    queue entry (LUT RAM)     ``u_beam_output.u_transmit.head_*``             56    8.000 ns   0.12 ns    0.12 ns
-slot returns                  eth_tx, proc    one toggle per slot       ``u_beam_output.u_buffer.returned_meta``        16    13.563 ns  1.36 ns    1.58 ns
-settings request              proc, eth_tx    request and acknowledge   ``u_beam_output.u_buffer.request_chain``        1     8.000 ns   1.85 ns    1.35 ns
-settings acknowledge          eth_tx, proc    request and acknowledge   ``u_beam_output.u_buffer.acknowledge_chain``    1     13.563 ns  1.13 ns    1.35 ns
-settings data                 proc, eth_tx    handshake data            ``u_beam_output.config_eth``                    208   16.000 ns  2.31 ns    2.24 ns
-reply slots                   proc, eth_tx    dual-clock block RAM      ``u_beam_output.u_buffer.u_reply_slots``        -     -          -          -
-reply request                 proc, eth_tx    toggle handshake          ``u_beam_output.u_buffer.reply_request_chain``  1     8.000 ns   1.43 ns    1.63 ns
-reply return                  eth_tx, proc    toggle handshake          ``u_beam_output.u_buffer.reply_return_chain``   1     13.563 ns  1.29 ns    1.52 ns
-reply header                  proc, eth_tx    reply header              ``u_beam_output.u_transmit.*``                  147   16.000 ns  4.53 ns    4.70 ns
-readout slots                 proc, eth_tx    dual-clock block RAM      ``u_beam_output.u_buffer.u_readout_slots``      -     -          removed    removed
-readout counts                both ways       Gray pointer              ``u_beam_output.u_buffer.readout_*_meta``       4     8.000 ns   removed    removed
-request ring array            eth_rx, proc    dual-clock block RAM      ``u_eth_receive.u_requests.u_memory``           -     -          -          -
-request ring end              eth_rx, proc    toggle handshake          ``u_eth_receive.u_requests.wr_toggle_chain``    1     13.563 ns  1.29 ns    1.11 ns
-request ring end echo         proc, eth_rx    toggle handshake          ``u_eth_receive.u_requests.wr_echo_chain``      1     8.000 ns   1.40 ns    1.42 ns
-request ring end value        eth_rx, proc    held ring pointer         ``u_eth_receive.u_requests.wr_seen``            11    27.126 ns  1.36 ns    1.36 ns
-request ring release          proc, eth_rx    toggle handshake          ``u_eth_receive.u_requests.rd_toggle_chain``    1     8.000 ns   1.36 ns    1.37 ns
-request release echo          eth_rx, proc    toggle handshake          ``u_eth_receive.u_requests.rd_echo_chain``      1     13.563 ns  1.09 ns    1.33 ns
-request release value         proc, eth_rx    held ring pointer         ``u_eth_receive.u_requests.rd_seen``            11    16.000 ns  1.55 ns    1.54 ns
-answer ring array             eth_rx, eth_tx  dual-clock block RAM      ``u_eth_receive.u_answers.u_memory``            -     -          -          -
-answer ring end               eth_rx, eth_tx  toggle handshake          ``u_eth_receive.u_answers.wr_toggle_chain``     1     8.000 ns   1.08 ns    1.06 ns
-answer ring end echo          eth_tx, eth_rx  toggle handshake          ``u_eth_receive.u_answers.wr_echo_chain``       1     8.000 ns   1.12 ns    1.14 ns
-answer ring end value         eth_rx, eth_tx  held ring pointer         ``u_eth_receive.u_answers.wr_seen``             12    16.000 ns  1.30 ns    1.39 ns
-answer ring release           eth_tx, eth_rx  toggle handshake          ``u_eth_receive.u_answers.rd_toggle_chain``     1     8.000 ns   1.09 ns    1.56 ns
-answer release echo           eth_rx, eth_tx  toggle handshake          ``u_eth_receive.u_answers.rd_echo_chain``       1     8.000 ns   1.13 ns    1.17 ns
-answer release value          eth_tx, eth_rx  held ring pointer         ``u_eth_receive.u_answers.rd_seen``             12    16.000 ns  1.58 ns    1.38 ns
-receive settings request      proc, eth_rx    toggle handshake          ``u_eth_receive.u_settings.request_chain``      1     8.000 ns   1.40 ns    1.13 ns
-receive settings acknowledge  eth_rx, proc    toggle handshake          ``u_eth_receive.u_settings.acknowledge_chain``  1     13.563 ns  1.34 ns    1.09 ns
-receive settings data         proc, eth_rx    handshake data            ``u_eth_receive.settings``                      96    16.000 ns  1.70 ns    2.12 ns
-receive counters              eth_rx, proc    toggle handshake          ``u_eth_receive.u_counters``                    -     -          removed    removed
-external sync                 pin, proc       two-stage synchronizer    ``u_ping_timing.ext_sync_sync.chain``           1     13.563 ns  2.50 ns    1.76 ns
-link FIFO reset               link, proc      reset handshake           ``u_link_rx.u_fifo.u_reset``                    4     13.563 ns  1.40 ns    1.42 ns
-link events reset             link, proc      reset handshake           ``u_link_rx.u_events.u_reset``                  4     13.563 ns  1.30 ns    1.29 ns
-output buffer reset           proc, eth_tx    reset handshake           ``u_beam_output.u_buffer.u_reset``              4     8.000 ns   1.88 ns    1.44 ns
-request ring reset            eth_rx, proc    reset handshake           ``u_eth_receive.u_requests.u_{wr,rd}_*``        4     8.000 ns   1.36 ns    1.66 ns
-answer ring reset             eth_rx, eth_tx  reset handshake           ``u_eth_receive.u_answers.u_{wr,rd}_*``         4     8.000 ns   1.31 ns    1.28 ns
-receive settings reset        proc, eth_rx    reset handshake           ``u_eth_receive.u_settings.u_reset``            4     8.000 ns   1.36 ns    1.35 ns
-============================  ==============  ========================  ==============================================  ====  =========  =========  =========
+============================  ==============  ========================  =====================================================  ====  =========  =========  =========
+Crossing                      From, to        Method                    Destination register                                   Bits  Limit      128 beams  256 beams
+============================  ==============  ========================  =====================================================  ====  =========  =========  =========
+link FIFO write pointer       link, proc      Gray pointer              ``u_link_rx.u_fifo.wr_gray_meta``                      10    13.563 ns  1.51 ns    1.35 ns
+link FIFO read pointer        proc, link      Gray pointer              ``u_link_rx.u_fifo.rd_gray_meta``                      10    13.563 ns  1.44 ns    1.44 ns
+link FIFO array               link, proc      dual-clock block RAM      ``u_link_rx.u_fifo.memory``                            -     -          -          -
+link events request           link, proc      toggle handshake          ``u_link_rx.u_events.request_chain``                   1     13.563 ns  1.39 ns    1.39 ns
+link events acknowledge       proc, link      toggle handshake          ``u_link_rx.u_events.acknowledge_chain``               1     13.563 ns  1.13 ns    1.13 ns
+link events data              link, proc      handshake data            ``u_link_rx.events_seen_cause``                        4     27.126 ns  1.17 ns    1.17 ns
+link settings request         proc, link      toggle handshake          ``u_link_rx.u_settings.request_chain``                 1     13.563 ns  1.12 ns    1.12 ns
+link settings acknowledge     link, proc      toggle handshake          ``u_link_rx.u_settings.acknowledge_chain``             1     13.563 ns  1.11 ns    1.11 ns
+link settings data            proc, link      handshake data            ``u_link_rx.settings``                                 43    27.126 ns  1.36 ns    1.31 ns
+link state request            link, proc      toggle handshake          ``u_link_rx.u_state.request_chain``                    1     13.563 ns  1.16 ns    1.16 ns
+link state acknowledge        proc, link      toggle handshake          ``u_link_rx.u_state.acknowledge_chain``                1     13.563 ns  1.33 ns    1.33 ns
+link state data               link, proc      handshake data            ``u_link_rx.state_proc``                               131   27.126 ns  1.37 ns    1.41 ns
+lane lock                     link, proc      two-stage synchronizer    ``u_link_rx.u_locked.chain``                           1     13.563 ns  1.06 ns    0.99 ns
+clock beat                    link, proc      three-stage synchronizer  ``u_link_rx.u_beat.chain``                             1     13.563 ns  1.06 ns    1.06 ns
+link PLL lock                 PLL, proc       two-stage synchronizer    ``u_link_rx.u_pll.chain``                              1     13.563 ns  2.56 ns    2.56 ns
+link PLL lock, registers      PLL, proc       two-stage synchronizer    ``u_register_file.u_link_pll_locked.chain``            -     13.563 ns  merged     merged
+Ethernet PLL lock             PLL, proc       two-stage synchronizer    ``u_eth_pll_locked.chain``                             1     13.563 ns  4.30 ns    4.12 ns
+processing reset              PLL, proc       reset assertion           ``u_clock_reset.u_rst_proc.chain``                     2     13.563 ns  5.79 ns    5.79 ns
+link reset                    PLL, link       reset assertion           ``u_clock_reset.u_rst_link.chain``                     2     13.563 ns  3.08 ns    3.05 ns
+link clock missing            proc, link      reset assertion           ``u_clock_reset.u_rst_link.chain``                     2     13.563 ns  1.91 ns    1.91 ns
+transmit reset                PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``                   2     8.000 ns   5.34 ns    5.54 ns
+transmit reset request        proc, eth_tx    reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``                   2     8.000 ns   2.98 ns    2.98 ns
+PHY reset                     PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_phy.chain``                      2     8.000 ns   5.11 ns    5.11 ns
+RXC missing                   proc, eth_rx    reset assertion           ``u_clock_reset.u_rst_eth_rx.chain``                   2     8.000 ns   2.90 ns    2.96 ns
+SDRAM reset                   PLL, sdram      reset assertion           ``u_clock_reset.u_rst_sdram.chain``                    2     10.000 ns  3.33 ns    3.32 ns
+SDRAM reset request           proc, sdram     reset assertion           ``u_clock_reset.u_rst_sdram.chain``                    2     10.000 ns  1.73 ns    1.73 ns
+packet slots                  proc, eth_tx    dual-clock block RAM      ``u_beam_output.u_buffer.u_slots``                     -     -          -          -
+packet queue pointer          proc, eth_tx    Gray pointer              ``u_beam_output.u_buffer.write_gray_meta``             5     8.000 ns   1.60 ns    1.60 ns
+packet queue entries          proc, eth_tx    queue entry (LUT RAM)     ``u_beam_output.u_transmit.head_*``                    56    8.000 ns   1.35 ns    1.34 ns
+slot returns                  eth_tx, proc    one toggle per slot       ``u_beam_output.u_buffer.returned_meta``               16    13.563 ns  1.41 ns    1.41 ns
+settings request              proc, eth_tx    request and acknowledge   ``u_beam_output.u_buffer.request_chain``               1     8.000 ns   1.62 ns    1.62 ns
+settings acknowledge          eth_tx, proc    request and acknowledge   ``u_beam_output.u_buffer.acknowledge_chain``           1     13.563 ns  1.29 ns    1.29 ns
+settings data                 proc, eth_tx    handshake data            ``u_beam_output.config_eth``                           234   16.000 ns  2.65 ns    2.48 ns
+reply slots                   proc, eth_tx    dual-clock block RAM      ``u_beam_output.u_buffer.u_reply_slots``               -     -          -          -
+reply request                 proc, eth_tx    toggle handshake          ``u_beam_output.u_buffer.reply_request_chain``         1     8.000 ns   1.93 ns    1.93 ns
+reply return                  eth_tx, proc    toggle handshake          ``u_beam_output.u_buffer.reply_return_chain``          1     13.563 ns  1.06 ns    1.06 ns
+reply header                  proc, eth_tx    reply header              ``u_beam_output.u_transmit.*``                         147   16.000 ns  5.92 ns    5.92 ns
+readout slots                 proc, eth_tx    dual-clock block RAM      ``u_beam_output.u_buffer.u_readout_slots``             -     -          -          -
+readout write count           proc, eth_tx    Gray pointer              ``u_beam_output.u_buffer.readout_written_gray_meta``   2     8.000 ns   1.87 ns    1.89 ns
+readout return count          eth_tx, proc    Gray pointer              ``u_beam_output.u_buffer.readout_returned_gray_meta``  2     8.000 ns   1.73 ns    1.73 ns
+request ring array            eth_rx, proc    dual-clock block RAM      ``u_eth_receive.u_requests.u_memory``                  -     -          -          -
+request ring end              eth_rx, proc    toggle handshake          ``u_eth_receive.u_requests.wr_toggle_chain``           1     13.563 ns  1.07 ns    1.06 ns
+request ring end echo         proc, eth_rx    toggle handshake          ``u_eth_receive.u_requests.wr_echo_chain``             1     8.000 ns   1.53 ns    1.29 ns
+request ring end value        eth_rx, proc    held ring pointer         ``u_eth_receive.u_requests.wr_seen``                   11    27.126 ns  1.34 ns    1.34 ns
+request ring release          proc, eth_rx    toggle handshake          ``u_eth_receive.u_requests.rd_toggle_chain``           1     8.000 ns   1.79 ns    1.77 ns
+request release echo          eth_rx, proc    toggle handshake          ``u_eth_receive.u_requests.rd_echo_chain``             1     13.563 ns  1.06 ns    1.06 ns
+request release value         proc, eth_rx    held ring pointer         ``u_eth_receive.u_requests.rd_seen``                   11    16.000 ns  1.36 ns    1.51 ns
+answer ring array             eth_rx, eth_tx  dual-clock block RAM      ``u_eth_receive.u_answers.u_memory``                   -     -          -          -
+answer ring end               eth_rx, eth_tx  toggle handshake          ``u_eth_receive.u_answers.wr_toggle_chain``            1     8.000 ns   1.06 ns    1.06 ns
+answer ring end echo          eth_tx, eth_rx  toggle handshake          ``u_eth_receive.u_answers.wr_echo_chain``              1     8.000 ns   1.44 ns    1.44 ns
+answer ring end value         eth_rx, eth_tx  held ring pointer         ``u_eth_receive.u_answers.wr_seen``                    12    16.000 ns  1.61 ns    1.61 ns
+answer ring release           eth_tx, eth_rx  toggle handshake          ``u_eth_receive.u_answers.rd_toggle_chain``            1     8.000 ns   1.34 ns    1.34 ns
+answer release echo           eth_rx, eth_tx  toggle handshake          ``u_eth_receive.u_answers.rd_echo_chain``              1     8.000 ns   1.62 ns    1.62 ns
+answer release value          eth_tx, eth_rx  held ring pointer         ``u_eth_receive.u_answers.rd_seen``                    12    16.000 ns  1.68 ns    1.68 ns
+host write ring array         eth_rx, proc    dual-clock block RAM      ``u_eth_receive.u_hostwrites.u_memory``                -     -          -          -
+host write ring end           eth_rx, proc    toggle handshake          ``u_eth_receive.u_hostwrites.wr_toggle_chain``         1     13.563 ns  1.08 ns    1.08 ns
+host write ring end echo      proc, eth_rx    toggle handshake          ``u_eth_receive.u_hostwrites.wr_echo_chain``           1     8.000 ns   1.29 ns    1.29 ns
+host write ring end value     eth_rx, proc    held ring pointer         ``u_eth_receive.u_hostwrites.wr_seen``                 11    27.126 ns  1.11 ns    1.25 ns
+host write ring release       proc, eth_rx    toggle handshake          ``u_eth_receive.u_hostwrites.rd_toggle_chain``         1     8.000 ns   1.11 ns    1.11 ns
+host write release echo       eth_rx, proc    toggle handshake          ``u_eth_receive.u_hostwrites.rd_echo_chain``           1     13.563 ns  1.14 ns    1.14 ns
+host write release value      proc, eth_rx    held ring pointer         ``u_eth_receive.u_hostwrites.rd_seen``                 11    16.000 ns  1.40 ns    1.52 ns
+receive settings request      proc, eth_rx    toggle handshake          ``u_eth_receive.u_settings.request_chain``             1     8.000 ns   1.59 ns    1.44 ns
+receive settings acknowledge  eth_rx, proc    toggle handshake          ``u_eth_receive.u_settings.acknowledge_chain``         1     13.563 ns  0.90 ns    0.90 ns
+receive settings data         proc, eth_rx    handshake data            ``u_eth_receive.settings``                             112   16.000 ns  2.66 ns    2.60 ns
+receive counters request      eth_rx, proc    toggle handshake          ``u_eth_receive.u_counters.request_chain``             1     13.563 ns  1.05 ns    1.05 ns
+receive counters acknowledge  proc, eth_rx    toggle handshake          ``u_eth_receive.u_counters.acknowledge_chain``         1     8.000 ns   1.29 ns    1.29 ns
+receive counters data         eth_rx, proc    handshake data            ``u_eth_receive.counters``                             64    27.126 ns  1.35 ns    1.31 ns
+SDRAM command write pointer   proc, sdram     Gray pointer              ``u_sdram_store.u_command_fifo.wr_gray_meta``          10    10.000 ns  1.37 ns    1.35 ns
+SDRAM command read pointer    sdram, proc     Gray pointer              ``u_sdram_store.u_command_fifo.rd_gray_meta``          10    10.000 ns  1.38 ns    1.30 ns
+SDRAM command array           proc, sdram     dual-clock block RAM      ``u_sdram_store.u_command_fifo.memory``                -     -          -          -
+SDRAM return write pointer    sdram, proc     Gray pointer              ``u_sdram_store.u_return_fifo.wr_gray_meta``           10    10.000 ns  1.34 ns    1.34 ns
+SDRAM return read pointer     proc, sdram     Gray pointer              ``u_sdram_store.u_return_fifo.rd_gray_meta``           10    10.000 ns  1.39 ns    1.39 ns
+SDRAM return array            sdram, proc     dual-clock block RAM      ``u_sdram_store.u_return_fifo.memory``                 -     -          -          -
+SDRAM ready                   sdram, proc     two-stage synchronizer    ``u_sdram_store.u_initialized.chain``                  1     13.563 ns  1.06 ns    1.06 ns
+RXC beat                      eth_rx, proc    three-stage synchronizer  ``u_clock_reset.rxc_beat_chain``                       1     13.563 ns  1.05 ns    1.05 ns
+receive delay controls        proc, eth_rx    delay control             ``rgmii_{rx_ctl,rxd[*]}$tr_io``                        10    8.000 ns   4.38 ns    4.38 ns
+external sync                 pin, proc       two-stage synchronizer    ``u_ping_timing.ext_sync_sync.chain``                  1     13.563 ns  1.46 ns    1.46 ns
+link FIFO reset               link, proc      reset handshake           ``u_link_rx.u_fifo.u_reset``                           4     13.563 ns  1.32 ns    1.29 ns
+link events reset             link, proc      reset handshake           ``u_link_rx.u_events.u_reset``                         4     13.563 ns  1.27 ns    1.09 ns
+link settings reset           proc, link      reset handshake           ``u_link_rx.u_settings.u_reset``                       4     13.563 ns  1.28 ns    1.30 ns
+link state reset              link, proc      reset handshake           ``u_link_rx.u_state.u_reset``                          4     13.563 ns  1.13 ns    1.13 ns
+output buffer reset           proc, eth_tx    reset handshake           ``u_beam_output.u_buffer.u_reset``                     4     8.000 ns   2.35 ns    2.39 ns
+request ring reset            eth_rx, proc    reset handshake           ``u_eth_receive.u_requests.u_{wr,rd}_*``               4     8.000 ns   1.12 ns    1.12 ns
+answer ring reset             eth_rx, eth_tx  reset handshake           ``u_eth_receive.u_answers.u_{wr,rd}_*``                4     8.000 ns   1.55 ns    1.55 ns
+host write ring reset         eth_rx, proc    reset handshake           ``u_eth_receive.u_hostwrites.u_{wr,rd}_*``             4     8.000 ns   1.37 ns    1.35 ns
+receive settings reset        proc, eth_rx    reset handshake           ``u_eth_receive.u_settings.u_reset``                   4     8.000 ns   1.34 ns    1.34 ns
+receive counters reset        eth_rx, proc    reset handshake           ``u_eth_receive.u_counters.u_reset``                   4     8.000 ns   1.32 ns    1.50 ns
+SDRAM command reset           proc, sdram     reset handshake           ``u_sdram_store.u_command_fifo.u_reset``               4     10.000 ns  1.30 ns    1.09 ns
+SDRAM return reset            sdram, proc     reset handshake           ``u_sdram_store.u_return_fifo.u_reset``                4     10.000 ns  1.08 ns    1.08 ns
+============================  ==============  ========================  =====================================================  ====  =========  =========  =========
 
-The readout slots and the readout counts are removed by synthesis while the
-readout stream is tied idle in the shell. The check classifies them by the
-rules for the other slots and Gray pointers once the stream is driven.
+A reset assertion reaches both stages of its synchronizer. The second stage is
+named after the reset that it drives (``rst_link``, and ``rst_proc`` outside
+``u_shell``), so every reset row has two endpoints. From ``clk_proc`` each
+synchronizer is asserted by its bit of ``reset_hold``, which holds a reset
+requested through the RESET register, and the link and receive synchronizers
+also by the clock
+presence flags ``link_clock_missing`` and ``rxc_missing``, which the report
+gives as one path. The link, transmit and SDRAM synchronizers are asserted both
+by a PLL lock and from ``clk_proc``, so their endpoints appear in two rows. The
+bits of the table therefore add up to 1,053, against the 1,047 endpoints of
+section 2.4.
 
-The Gray pointers show a skew between bits of at most 0.71 ns (link FIFO write
-pointer, 256 beams) against their limit of 13.563 ns, and 0.68 ns for the
-packet queue against 8.000 ns. The bit skew of the slot returns is at most
-0.53 ns, which does not matter because each slot toggles alone.
+The receive reset is no longer asserted by the Ethernet PLL lock. It is
+asserted from ``clk_proc`` when RXC is missing or a reset is requested, so the
+row from the PLL into ``clk_eth_rx`` is gone and the RXC missing row takes its
+place.
+
+The readout slots and the readout counts are driven by the readout path and
+checked in every run. The slots are read after their Gray count, and each
+count is a Gray pointer of two bits.
+
+The spread of the routed delays between the bits of a Gray pointer is at most
+0.56 ns against 13.563 ns (link FIFO read pointer, both variants), 0.48 ns
+against 10.000 ns (SDRAM command read pointer, 128 beams) and 0.40 ns against
+8.000 ns (readout write count, 128 beams). The bit skew of the slot returns is
+at most 0.36 ns, which does not matter because each slot toggles alone.
+
+The handshake data, the settings of the output buffer and the ring pointer
+values are sampled straight from their holding registers (``held_data``,
+``config_held``, ``wr_sent`` and ``rd_sent``), with no logic level between.
+The report gives the method of the output buffer settings as configuration
+data, with the limit of handshake data.
+
+The receive delay controls are the two control inputs of the delay cell of
+each of ``rgmii_rx_ctl`` and ``rgmii_rxd[3:0]``, driven from
+``rx_delay_move`` and ``rx_delay_direction`` with no logic level between. The
+report bounds them by one ``rgmii_rxc`` period. Their rule is given in section
+2.4.
 
 Each reset handshake holds four synchronizers, two in each direction. Its row
 gives the worst of the four against the limit of the faster clock. The frame
@@ -234,28 +304,27 @@ rings use their own copy of the exchange, in ``u_wr_request``,
 
 The reply header is held in ``register_access`` (``reply_slot``,
 ``reply_mac``, ``reply_ip``, ``reply_port``, ``reply_session``,
-``reply_sequence`` and ``reply_count``) and enters 147 registers of
-``u_beam_output.u_transmit``: ``frame_dest_mac``, ``frame_dest_ip``,
-``frame_dest_port``, the frame's reply slot, the four reply lengths and the
-header candidates. The worst of them is ``reply_before_last``, through nine
-logic levels. Most of these registers also sample the header during beam
-packets and answers, when it may change. The header is then not selected, or
-the register is loaded again before a reply frame starts, so such a sample is
-never used.
+``reply_sequence`` and ``reply_count``) and enters 147 registers. Of these, 146
+are in ``u_beam_output.u_transmit``: ``other_dest_mac``, ``other_dest_ip``,
+``other_dest_port``, the reply lengths (``reply_payload_end``,
+``reply_before_last``, ``reply_udp_length`` and ``reply_ip_length``) and the
+header candidates (``candidate``). The last is the frame's reply slot, which
+is named ``u_beam_output.reply_read_address`` after the net that it drives.
+The worst of them is ``reply_before_last``, through ten logic levels. Most of
+these registers also sample the header during beam packets and answers, when
+it may change. The header is then not selected, or the register is loaded
+again before a reply frame starts, so such a sample is never used.
 
-Three crossings are removed or merged by synthesis in this build. The
-register file's link PLL lock synchronizer takes the same input, clock and
-reset as the one in ``link_rx``, so the two are merged into
-``u_link_rx.u_pll.chain``. The receive counters are not in the register map,
-so their handshake has no load. ``clk_sdram`` drives no register, so its reset
-synchronizer has no load either. These rows keep their method and limit for
-the build in which they appear.
+One crossing is merged by synthesis in this build. The register file's link
+PLL lock synchronizer takes the same input, clock and reset as the one in
+``link_rx``, so the two are merged into ``u_link_rx.u_pll.chain``. Its row
+keeps its method and limit for a build in which it appears. The receive
+counters now have register addresses and ``clk_sdram`` now drives registers,
+so the counter handshake and the SDRAM reset synchronizer are no longer
+removed.
 
 ``clk_ref``, ``clk_eth_tx90`` and the SDRAM pin clock drive only output DDR
 cells with constant data, so none of them has a crossing.
-
-The crossings of the parts not built are listed in the specification, section
-11.2, with their method. They are not analysed here.
 
 2.4 Results
 -----------

@@ -71,8 +71,10 @@ Full-size runs are outside CI:
 The figures below come from commit 3aa5820: the release runs of
 `make release` on a clean checkout (`runs/release/3aa5820/`), the locked place
 and route of both variants on four seeds (`runs/pnr/3aa5820/`) and the lock
-run (`runs/floorplan/`). Unit timing out of context is in `runs/ooc/`, the
-protocol models in `runs/model/`.
+run (`runs/floorplan/`). The crossing and long drift checks of that release
+each needed a new rule, and their figures come from the tools of 55048ea and
+c6916f3 run on the same outputs (`runs/release/3aa5820/`). Unit timing out of
+context is in `runs/ooc/`, the protocol models in `runs/model/`.
 
 Met:
 
@@ -92,11 +94,12 @@ Met:
   protocol-held data or a registered delay control within its routed-delay
   limit: 142 groups and 1,047 endpoints per run, 0 faults
   (`doc/timing.rst`, section 2.4).
-- Every unit meets a third above its clock out of context (`runs/ooc/`),
-  among them the SDRAM controller and job engine with both crossing FIFOs at
-  139.12 and 136.26 MHz against 133 MHz, the store client at 119.95 MHz, the
-  link receiver with training at 114.31 MHz, and the Ethernet receive unit at
-  172.59 MHz or more on every clock.
+- Every unit meets a third above its clock out of context on at least two
+  seeds (`runs/ooc/`), among them the SDRAM controller and job engine with
+  both crossing FIFOs at 139.12 and 136.26 MHz against 133 MHz, the store
+  client at 119.95 MHz, the link receiver with training at 114.31 MHz against
+  98 MHz, and the Ethernet receive unit at 172.59 MHz or more on every clock
+  against 166 MHz. The beam output misses on one seed (known issue 4).
 - Every beam is formed at 64 kS/s: the unit schedule takes 1,052 of at least
   1,128 cycles per output period, every simulation stops if two snapshot
   commits come closer than 1,128 cycles, and the top-level testbench checks
@@ -106,8 +109,8 @@ Met:
 - 29 top-level cases pass against the model (57 runs, both
   variants except `sdram_flood`, 256 beams only): drifted clocks, lane skew
   up to the full 575 bits, eye training from sampling points within 0.4 ns of
-  a data edge, CRC, sync and counter errors, clock stops, link outages with
-  and without a trigger waiting, PLL unlocks, a reset of each of the five
+  a data edge, CRC, sync and counter errors, clock stops, a 1.5 ms link
+  outage with no trigger waiting, PLL unlocks, a reset of each of the five
   domains alone by its RESET bit with a request at its release, an open
   trigger line, a lost sample reference, register access with repeats, trim
   and CONTROL writes, ARP and echo, weight-bank loads across ping starts, and
@@ -120,8 +123,16 @@ Met:
 - The SDRAM controller sustains 98.1 Mword/s writing and 98.2 Mword/s
   reading on a linear stream in its testbench, against 16.64 Mword/s for
   capture or replay and at most 27.17 Mword/s for readout at the full link
-  (SDRAM Capture and Replay specification, section 8.4). {{SDRAM_LONG}}
-{{RELEASE_MET}}
+  (SDRAM Capture and Replay specification, section 8.4).
+- The whole SDRAM (129,055 records, 1.008 s) was captured at the frame rate
+  during ten pings and replayed in a 2.019 s Verilator run. Every record
+  matched the frames sent and all 500 replayed packets the model, with no
+  device timing error (`runs/release/3aa5820/`).
+- At 3aa5820: 98.23 % RTL line coverage over the 57 case runs, no unknown
+  control output in the four-state run of either variant, the synthesized
+  netlist passes the clean case in both variants (5 of 5 pings each), and 2 s at +100 and
+  -100 ppm on the link match the model on all 63 pings with no packet gap
+  (`runs/release/3aa5820/`).
 - The SDRAM message and pipeline models pass at CAS latency 2 and 3, and the
   register-access model passes at 202,225 states, each with its planted faults
   caught (`runs/model/`).

@@ -1,4 +1,20 @@
-# Beam sample latency at 0bef77f
+# Beam sample latency
+
+## At 3aa5820
+
+`make test` on a clean checkout of 3aa5820 ran the 29 cases of `tests/cases/`
+in their variants, and all 57 runs passed. The worst run of each variant is
+listed below.
+
+| Beams | Worst latency | Case |
+|---|---|---|
+| 128 | 110.7 us | `reset_link_register` |
+| 256 | 128.3 us | `crc_clock_stop` |
+
+The full SDRAM capture and replay run of the release at 3aa5820 had a worst
+of 95.1 us (128 beams). The checker does not time replay packets.
+
+## At 0bef77f
 
 `make sim` at 0bef77f ran the 16 cases of `tests/cases/` in both variants,
 and all 32 runs passed. The checker times every beam packet from the end of
