@@ -136,9 +136,9 @@ Met:
 - The SDRAM message and pipeline models pass at CAS latency 2 and 3, and the
   register-access model passes at 202,225 states, each with its planted faults
   caught (`runs/model/`).
-- CI (`make test`) passed on a clean checkout of {{CI_COMMIT}} in {{CI_TIME}},
-  including 7 planted faults caught and 2 listed as equivalent
-  (`tests/mutations.tsv`).
+- CI (`make test`) passed on a clean checkout of c6916f3 in 858 s, with 7
+  planted faults caught and 2 listed as equivalent with their reasons
+  (`tests/mutations.tsv`). The RTL of c6916f3 is that of 3aa5820.
 
 Open: see the known issues.
 
