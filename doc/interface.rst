@@ -199,8 +199,13 @@ Byte    Size   Field
 The records follow the header, ``sample count x BEAMS`` of them. A full
 256-beam packet with ``K`` = 2 and a full 128-beam packet with ``K`` = 4 both
 carry 1,024 bytes of records, so the UDP payload is 1,040 bytes and the IP
-total length 1,068, below the 1,500-byte MTU. Only type 0 is sent in this
-release.
+total length 1,068, below the 1,500-byte MTU.
+
+A bearing phase record (type 1) is the phase of the first half aperture
+against the second, 16 bits two's complement in units of 2 pi / 65,536 rad
+(specification, section 7.7). Every sample of a period is sent in a packet
+of type 0 and in one of type 1 with the same ping number, range index and
+sample count, and the type 0 packet is queued first.
 
 3.3 Ping Status Packet
 ----------------------
@@ -845,7 +850,7 @@ Port                Dir.    Width  Meaning
 ==================  ======  =====  ===============================================================
 
 The share of replies, answers and readout is capped at half of the link time,
-because beam packets of the 256-beam variant already take 28 % of it and the
+because beam packets of the 256-beam variant already take 57 % of it and the
 frame already on the wire is their only wait. A readout packet lasts 598 byte
 times with preamble and gap and is followed by a pause of 584 byte times. In
 the Ethernet unit case ``readout_format``, readout packets with nothing else
@@ -928,5 +933,4 @@ what is seen instead.
 Part                               Seen in this release
 =================================  ====================================================================
 MDIO                               ``phy_mdc`` low, ``phy_mdio`` not driven
-Bearing phase records (type 1)     type 0 only
 =================================  ====================================================================

@@ -59,7 +59,10 @@ Trim work                      256 products        one complex multiplier, 256 o
 Beam work (256 beams)          2.097 G CMAC/s      256 x 128 x 64 kS/s
 Unit schedule                  1,024 cycles        8 beams x 128 elements, both variants
 Units                          BEAMS/8             32 (256 beams) or 16 (128 beams)
-Beam data (256 beams)          262.1 Mb/s          256 x 16 bit x 64 kS/s
+Beam data (256 beams)          524.3 Mb/s          256 x 2 records x 16 bit x 64 kS/s, magnitude
+                                                   and bearing phase
+Beam packets on the wire       566.3 Mb/s          2 packets of 1,106 bytes with preamble and gap
+(256 beams)                                        per 31.25 us
 Range per output sample        11.72 mm            1500 m/s / (2 x 64 kS/s)
 =============================  ==================  ===============================================
 
@@ -624,8 +627,76 @@ committed table compensates spreading and absorption from 1 m outward
 ----------------
 
 For every period the core delivers ``BEAMS`` records of type 0 (magnitude) in
-beam order 0 to ``BEAMS - 1``. The split-aperture change adds records of type 1
-(bearing phase) with the same descriptor, so the shell needs no change.
+beam order 0 to ``BEAMS - 1``, and then ``BEAMS`` records of type 1 (bearing
+phase, section 7.7) in the same order with the same descriptor. Each group
+ends with ``beam_last``. The shell takes both types through the constant port
+``layout_types`` (section 9.2), so it did not change for the bearing phase.
+
+7.7 Split-Aperture Bearing
+--------------------------
+
+Each beam also keeps the sums of its two half apertures apart. The first half
+holds ``k`` = 0 to 63 of section 7.3 and the second half ``k`` = 64 to 127, so
+
+``A = sum over k = 0..63 of y[start + k] x w[bank][zone][phase][k]``
+
+and the second half sum is ``S - A``. The half sums use the weights of the
+whole beam, so the two halves look along the beam and share its focus.
+Detection forms, per part and with arithmetic shifts,
+
+``A' = A >> 15`` and ``B' = (S >> 15) - A'``
+
+(24 and 25 bits signed), and the bearing phase
+
+``p = (theta(A') - theta(B')) mod 65536``.
+
+``p`` approximates the phase of ``A' x conj(B')``, the first half against the
+second, in binary angle units (65,536 for a full turn). It is sent as a 16-bit
+two's complement record, so 0x8000 stands for -pi and the LSB is
+2 pi / 65,536 rad. A target off the beam axis moves ``p`` in proportion to the
+sine of its offset (Bit-Exact Model, section 6).
+
+The angle ``theta(x, y)`` of a vector with signed integer parts is formed by
+a CORDIC without multipliers, in the steps below. For a signed integer ``v``,
+``u(v)`` is ``v`` when ``v >= 0`` and ``-v - 1`` otherwise.
+
+1. ``L`` is the bit length of ``u(x) | u(y)``, ``s = max(0, L - 12)``, and
+   ``x0 = x >> s``, ``y0 = y >> s``, so both lie in -4,096 to 4,095.
+2. When ``x0 < 0`` the vector is turned by pi: ``x = -x0``, ``y = -y0`` and
+   ``z = 0x8000``. Otherwise ``x = x0``, ``y = y0`` and ``z = 0``.
+3. For ``i`` = 0 to 11, from the values before the step: when ``y >= 0``,
+   ``x = x + (y >> i)``, ``y = y - (x >> i)`` and ``z = z + T[i]``, and
+   otherwise ``x = x - (y >> i)``, ``y = y + (x >> i)`` and ``z = z - T[i]``.
+   ``z`` is kept modulo 65,536.
+4. ``theta`` is ``z``, or 0 when ``x`` and ``y`` are both 0 (``L`` = 0).
+
+The step angles ``T[i] = round(65536 x atan(2^-i) / (2 pi))`` are listed below.
+
+====  =====  =====  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==
+i     0      1      2      3      4    5    6    7   8   9   10  11
+====  =====  =====  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==
+T[i]  8,192  4,836  2,555  1,297  651  326  163  81  41  20  10  5
+====  =====  =====  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==
+
+The CORDIC gain is 1.647, so ``x`` and ``y`` stay below 9,540 in magnitude and
+fit 15 bits signed. The error of ``p`` against the exact phase of
+``A' x conj(B')`` is bounded in the Bit-Exact Model, section 6, and the model
+checks that bound.
+
+The weight sequencer marks the element ``k`` = 64 of every slot in the weight
+stream. A unit copies its accumulators (bits 38 to 15 of each part, which is
+``A'``) into a hold register when they hold the first 64 products. At the
+slot end it loads ``S >> 15`` into its chain register as before and ``A'``
+into a second chain register behind it, so the result chain delivers ``S'``
+and ``A'`` of every unit in turn, two words per beam. The chain takes
+2 x ``BEAMS``/8 cycles per slot (64 for 256 beams), well inside the 129 cycles
+of a slot. Detection forms the magnitude from ``S'`` as before and passes
+``A'`` and ``B'`` through one pipelined CORDIC in consecutive cycles. The
+phase records are written into the reorder memory beside the magnitudes, so
+each period reads out 2 x ``BEAMS`` records in as many cycles.
+
+The bearing phase uses no multiplier. Its growth of the beam and detection
+units is measured against the 3,130 LUT4s of section 2.3.
 
 8. Beam Packets
 ===============
@@ -633,7 +704,7 @@ beam order 0 to ``BEAMS - 1``. The split-aperture change adds records of type 1
 Beam data leave as UDP over IPv4, with a few range samples of every beam per
 packet. The packet builder takes the records per sample, the samples per
 packet ``K`` and the record types in use as constant ports from the core
-(section 9.2), so it does not change with the variant. Records of type 1 will
+(section 9.2), so it does not change with the variant. Records of type 1
 travel in packets of their own with the same layout. The packet formats and
 the rules for opening, closing, withholding and dropping packets are given in
 the Interface Specification, sections 3.1 to 3.4.
@@ -746,7 +817,7 @@ beam_last               out   1      last record of this sample and type
 beam_desc               out   48     descriptor of the sample, bank bit inserted
 layout_records          out   10     records per sample and type (``BEAMS``)
 layout_samples          out   4      range samples per packet (``K``)
-layout_types            out   2      number of record types in use (1)
+layout_types            out   2      number of record types in use (2)
 commit_pending          out   1      a bank commit waits for the next ping start (BANK_CONTROL bit 1)
 ======================  ====  =====  =================================================================
 
