@@ -849,13 +849,16 @@ Port                Dir.    Width  Meaning
 ``readout_cancel``  in      1      with ``readout_last``: the packet is dropped, its slot is reused
 ==================  ======  =====  ===============================================================
 
-The share of replies, answers and readout is capped at half of the link time,
-because beam packets of the 256-beam variant already take 57 % of it and the
-frame already on the wire is their only wait. A readout packet lasts 598 byte
-times with preamble and gap and is followed by a pause of 584 byte times. In
-the Ethernet unit case ``readout_format``, readout packets with nothing else
-queued start every 1,172 byte times (9.38 us), which moves 520 bytes of
-records per packet, or 55.5 MB/s. Capture writes 66.56 MB/s, so one second of
+The share of replies, answers and readout is capped at half of the link time.
+Beam packets of the 256-beam variant take 57 % of it with both record types,
+and because they have strict priority the frame already on the wire is their
+only wait. A readout frame lasts 586 byte times with its preamble. The pause
+that follows it is 584 byte times, counted from the end of the frame, so it
+covers the interframe gap. In the Ethernet unit case ``readout_format``,
+readout packets with nothing else queued start every 1,172 byte times
+(9.38 us), which adds two byte times for the registered frame choice and moves
+520 bytes of records per packet, or 55.5 MB/s. During imaging the beam
+packets take part of the pauses and the readout rate is lower. Capture writes 66.56 MB/s, so one second of
 capture is read out in about 1.2 s, which is enough for calibration off line.
 
 6.7 Resets

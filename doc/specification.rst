@@ -653,22 +653,26 @@ Detection forms, per part and with arithmetic shifts,
 ``p`` approximates the phase of ``A' x conj(B')``, the first half against the
 second, in binary angle units (65,536 for a full turn). It is sent as a 16-bit
 two's complement record, so 0x8000 stands for -pi and the LSB is
-2 pi / 65,536 rad. A target off the beam axis moves ``p`` in proportion to the
-sine of its offset (Bit-Exact Model, section 6).
+2 pi / 65,536 rad. The first half holds the lower element numbers of the arc.
+A target off the beam axis moves ``p`` with the slope and sign given in the
+Bit-Exact Model, section 6.
 
 The angle ``theta(x, y)`` of a vector with signed integer parts is formed by
 a CORDIC without multipliers, in the steps below. For a signed integer ``v``,
 ``u(v)`` is ``v`` when ``v >= 0`` and ``-v - 1`` otherwise.
 
-1. ``L`` is the bit length of ``u(x) | u(y)``, ``s = max(0, L - 12)``, and
-   ``x0 = x >> s``, ``y0 = y >> s``, so both lie in -4,096 to 4,095.
+1. ``L`` is the bit length of ``u(x) | u(y)``. When ``L >= 12``,
+   ``x0 = x >> (L - 12)`` and ``y0 = y >> (L - 12)``, and otherwise
+   ``x0 = x << (12 - L)`` and ``y0 = y << (12 - L)``. Both lie in -4,096 to
+   4,095, and the larger reaches 2,048 or -2,049, so small vectors keep their
+   angle.
 2. When ``x0 < 0`` the vector is turned by pi: ``x = -x0``, ``y = -y0`` and
    ``z = 0x8000``. Otherwise ``x = x0``, ``y = y0`` and ``z = 0``.
 3. For ``i`` = 0 to 11, from the values before the step: when ``y >= 0``,
    ``x = x + (y >> i)``, ``y = y - (x >> i)`` and ``z = z + T[i]``, and
    otherwise ``x = x - (y >> i)``, ``y = y + (x >> i)`` and ``z = z - T[i]``.
    ``z`` is kept modulo 65,536.
-4. ``theta`` is ``z``, or 0 when ``x`` and ``y`` are both 0 (``L`` = 0).
+4. ``theta`` is ``z``, or 0 when the input ``x`` and ``y`` are both 0.
 
 The step angles ``T[i] = round(65536 x atan(2^-i) / (2 pi))`` are listed below.
 
@@ -678,8 +682,8 @@ i     0      1      2      3      4    5    6    7   8   9   10  11
 T[i]  8,192  4,836  2,555  1,297  651  326  163  81  41  20  10  5
 ====  =====  =====  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==
 
-The CORDIC gain is 1.647, so ``x`` and ``y`` stay below 9,540 in magnitude and
-fit 15 bits signed. The error of ``p`` against the exact phase of
+The CORDIC gain is 1.647, so ``x`` and ``y`` stay at most 9,540 in magnitude
+and fit 15 bits signed. The error of ``p`` against the exact phase of
 ``A' x conj(B')`` is bounded in the Bit-Exact Model, section 6, and the model
 checks that bound.
 
