@@ -22,6 +22,7 @@ EVENT_FIELDS = {
     "rxc_stop": ("us",),
 }
 DOMAINS = ("proc", "eth", "link")
+RESET_DOMAINS = ("proc", "link", "eth_tx", "eth_rx", "sdram")
 
 # Lane skew up to half a frame less one bit, and a data lag at the pins of
 # less than one bit
@@ -44,7 +45,7 @@ def load(path):
     _require(isinstance(case, dict), "%s: not a JSON object" % path)
     known = {"description", "variants", "run_frames", "drain_us", "clocks_ppm",
              "lane_skew_bits", "lane_offset_ps", "sync_frames", "echo", "events", "allow_ambiguous",
-             "host"}
+             "host", "first_cycle"}
     unknown = set(case) - known
     _require(not unknown, "%s: unknown keys %s" % (path, sorted(unknown)))
     for key in ("description", "variants", "run_frames", "drain_us", "echo"):
@@ -94,6 +95,16 @@ def load(path):
         if kind == "rxc_stop":
             _require(float(event["us"]) > 0, "rxc_stop must last a positive time")
     case["allow_ambiguous"] = bool(case.get("allow_ambiguous", False))
+
+    # crossing ports offered a transfer in the first cycle after a release
+    for demand in case.setdefault("first_cycle", []):
+        _require(isinstance(demand, dict) and set(demand) <= {"domain", "ports", "release"},
+                 "first_cycle entries hold domain, ports and release")
+        _require(demand.get("domain") in RESET_DOMAINS,
+                 "first_cycle domain must be one of %s" % (RESET_DOMAINS,))
+        _require(isinstance(demand.get("ports"), list) and demand["ports"],
+                 "first_cycle entries name their ports")
+        _require(int(demand.setdefault("release", 0)) >= 0, "first_cycle release must not be negative")
 
     entries = case.setdefault("host", [])
     _require(isinstance(entries, list) and all(isinstance(e, dict) for e in entries),

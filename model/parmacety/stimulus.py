@@ -54,6 +54,9 @@ def plan_text(case, beams):
         release = " release %s" % item.release if item.release else ""
         lines.append("host %d %d %d %d%s  # %s" % (item.at_frame, len(item.frame), item.after,
                                                    item.reply, release, item.kind))
+    for demand in case["first_cycle"]:
+        for port in demand["ports"]:
+            lines.append("first_cycle %s %s %d" % (demand["domain"], port, int(demand["release"])))
     return "\n".join(lines) + "\n"
 
 

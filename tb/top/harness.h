@@ -75,6 +75,14 @@ struct HostFrame {
     std::vector<uint8_t> bytes;
 };
 
+// A crossing port that must see an offer in the first cycle of its domain
+// after a release of rst_<domain>, every release after power-up or one
+struct FirstCycle {
+    int         domain  = 0;
+    std::string port;
+    int         release = 0;
+};
+
 struct Plan {
     int                    beams       = -1;
     int64_t                run_frames  = -1;
@@ -90,6 +98,7 @@ struct Plan {
     std::vector<PlanEvent> events;
     std::vector<int16_t>   echo;
     std::vector<HostFrame> host;
+    std::vector<FirstCycle> first_cycle;
 
     bool load(const std::string& directory, std::string& error);
     int16_t echo_sample(int64_t age, int element) const;
@@ -470,6 +479,75 @@ class PhyReceive : public Source {
     // RXC stops, between frames only
     size_t               next_stop_ = 0;
     Time                 stopped_until_ = -1;
+};
+
+// ---------------------------------------------------------------------------
+// Crossing ports at domain reset releases
+// ---------------------------------------------------------------------------
+
+// Watches the handshake of both ends of every crossing, at the rising edges
+// of their clocks, from the public signals of probes.vlt
+class PortMonitor {
+  public:
+    typedef std::vector<uint32_t> Values;
+    typedef std::function<bool(const Values&, const Values&)> Test;
+
+    bool attach(VerilatedContext* context, const uint8_t* rx_ctl, std::string& error);
+    bool attached() const { return attached_; }
+    bool knows(const std::string& port) const;
+    void sample(Time now);
+    bool finish(Time now, const Plan& plan, const std::string& path);
+
+  private:
+    struct Probe {
+        const void* data;
+        uint32_t    bytes;
+    };
+    struct End {
+        std::string name;
+        int         domain = 0;
+        int         peer = -1;
+        bool        open = false;  // a transfer in the first cycle is taken
+        int         hold = -1;
+        Test        offer;
+        Test        accept;
+        std::vector<size_t> waiting;     // records whose first cycle is still to come
+        std::vector<size_t> unaccepted;  // records with no transfer since their release
+    };
+    struct Record {
+        int    domain = 0;
+        int    release = 0;
+        Time   time = 0;
+        size_t end = 0;
+        bool   seen = false;
+        bool   offered = false;
+        bool   accepted = false;
+        bool   held = false;
+        Time   first_accept = kNever;
+    };
+
+    int probe(const std::string& scope, const char* name);
+    void add(const char* name, int domain, int peer, int hold, Test offer, Test accept,
+             bool open = false);
+    static uint32_t read(const Probe& probe);
+    void release(int domain, Time now);
+    void check_accept(const End& end, Time now, bool held);
+    void judge_first(const Record& record, Time now);
+
+    VerilatedContext*   context_ = nullptr;
+    bool                attached_ = false;
+    std::string         missing_;
+    std::vector<Probe>  probes_;
+    std::vector<End>    ends_;
+    std::vector<Record> records_;
+    Values              before_;
+    Values              after_;
+    int                 clock_[kDomains] = {};
+    int                 reset_[kDomains] = {};
+    bool                reset_at_edge_[kDomains] = {};
+    bool                reset_seen_[kDomains] = {};  // the random initial state is over
+    Time                request_time_[kDomains] = {kNever, kNever, kNever, kNever, kNever};
+    int                 releases_[kDomains] = {};
 };
 
 // ---------------------------------------------------------------------------

@@ -449,6 +449,19 @@ int main(int argc, char** argv) {
         }
     }
     bool complete = phy_rx.attach_resets(resets);
+
+    // Crossing ports, required once the plan names one
+    PortMonitor ports;
+    if (!ports.attach(context.get(), &top->rgmii_rx_ctl, error) && !error.empty()) {
+        fprintf(stderr, "ERROR: %s\n", error.c_str());
+        return 2;
+    }
+    for (const FirstCycle& demand : plan.first_cycle)
+        if (!ports.attached() || !ports.knows(demand.port)) {
+            fprintf(stderr, "ERROR: the plan names port %s, which the design does not show\n",
+                    demand.port.c_str());
+            return 2;
+        }
     FILE* reset_log = nullptr;
     uint8_t reset_state[kDomains] = {1, 1, 1, 1, 1};
     if (complete && !compare) {
@@ -511,6 +524,7 @@ int main(int argc, char** argv) {
         scheduler.fire_due(now);
         top->eval();
         sdram.observe(now);
+        ports.sample(now);
 
         // Observers. Outputs before the reset release are unknown, so the
         // trigger and the PHY are ignored until the window opens.
@@ -579,6 +593,9 @@ int main(int argc, char** argv) {
     phy.close_log();
     phy_rx.close_log(!compare && !timed_out && options.stop_us < 0.0);
     recorder.finish(now);
+    if (!compare && !timed_out && options.stop_us < 0.0 &&
+        !ports.finish(now, plan, options.directory + "/firstcycle.txt"))
+        tb_error(kNever, "cannot write firstcycle.txt");
     if (reset_log)
         fclose(reset_log);
     plls.report();

@@ -136,6 +136,15 @@ bool Plan::load(const std::string& directory, std::string& error) {
                 return fail(error, line, "host frame waits for a frame that gets no answer");
             frame.bytes.resize(static_cast<size_t>(ok ? length : 0));
             host.push_back(frame);
+        } else if (key == "first_cycle") {
+            FirstCycle demand;
+            std::string domain;
+            ok = static_cast<bool>(words >> domain >> demand.port >> demand.release) &&
+                 demand.release >= 0;
+            demand.domain = domain_index(domain);
+            if (ok && demand.domain < 0)
+                return fail(error, line, "unknown domain '" + domain + "'");
+            first_cycle.push_back(demand);
         } else {
             return fail(error, line, "unknown item '" + key + "'");
         }

@@ -1,0 +1,440 @@
+// =============================================================================
+// ports.cpp : crossing ports at every domain reset release
+// =============================================================================
+
+#include <cstring>
+
+#include "harness.h"
+#include "verilated.h"
+#include "verilated_syms.h"
+
+namespace {
+
+const std::string kShell = "TOP.parmacety_top.u_shell";
+
+// Nominal periods, for the window in which a port on the side that stays out
+// of reset may still accept before the hold of the other side reaches it:
+// three cycles of its own clock, four with a registered hold
+const Time kPeriod[kDomains] = {13563000, 13563000, 8000000, 8000000, 10000000};
+constexpr int kLateCycles = 4;
+
+typedef PortMonitor::Values Values;
+typedef PortMonitor::Test Test;
+
+}  // namespace
+
+// ---------------------------------------------------------------------------
+// Ports
+// ---------------------------------------------------------------------------
+
+int PortMonitor::probe(const std::string& scope, const char* name) {
+    const VerilatedScope* found = context_->scopeFind((kShell + scope).c_str());
+    VerilatedVar* variable = found ? found->varFind(name) : nullptr;
+    if (!variable) {
+        missing_ += " " + scope.substr(1) + "." + name;
+        return -1;
+    }
+    probes_.push_back({variable->datap(), variable->entSize()});
+    return static_cast<int>(probes_.size()) - 1;
+}
+
+void PortMonitor::add(const char* name, int domain, int peer, int hold, Test offer, Test accept,
+                      bool open) {
+    End end;
+    end.name = name;
+    end.domain = domain;
+    end.peer = peer;
+    end.hold = hold;
+    end.offer = std::move(offer);
+    end.accept = std::move(accept);
+    end.open = open;
+    ends_.push_back(std::move(end));
+}
+
+// A transfer is taken at a rising edge from the values just before it
+// (before) and shows in the state just after it (after). Each offer is what
+// the logic on that side of the port asks for before any reset gate.
+bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::string& error) {
+    context_ = context;
+    if (!context->scopeFind((kShell + ".u_clock_reset").c_str()))
+        return false;
+    static const char* const kClocks[kDomains] = {"clk_proc", "clk_link", "clk_eth_tx", "clk_eth_rx",
+                                                  "clk_sdram"};
+    for (int domain = 0; domain < kDomains; ++domain) {
+        clock_[domain] = probe(".u_clock_reset", kClocks[domain]);
+        reset_[domain] = probe(".u_clock_reset", (std::string("rst_") + kDomainNames[domain]).c_str());
+    }
+
+    // dual-clock FIFOs
+    struct Fifo {
+        const char* write;
+        const char* read;
+        const char* scope;
+        int         writer;
+        int         reader;
+    };
+    const Fifo fifos[] = {{"link_fifo_write", "link_fifo_read", ".u_link_rx.u_fifo", kDomainLink, kDomainProc},
+                          {"command_fifo_write", "command_fifo_read", ".u_sdram_store.u_command_fifo",
+                           kDomainProc, kDomainSdram},
+                          {"return_fifo_write", "return_fifo_read", ".u_sdram_store.u_return_fifo",
+                           kDomainSdram, kDomainProc}};
+    for (const Fifo& fifo : fifos) {
+        std::string scope = fifo.scope;
+        int wr_hold = probe(scope, "wr_hold");
+        int rd_hold = probe(scope, "rd_hold");
+        int wr_valid = probe(scope, "wr_valid");
+        int wr_ready = probe(scope, "wr_ready");
+        int rd_valid = probe(scope, "rd_valid");
+        int rd_ready = probe(scope, "rd_ready");
+        Test offer = [=](const Values& b, const Values&) { return b[wr_valid] != 0; };
+        // The link frame assembly drops its words while the FIFO holds, so
+        // its own write strobes are the offer
+        if (fifo.writer == kDomainLink) {
+            int header = probe(".u_link_rx.u_assembly", "header_write");
+            int data = probe(".u_link_rx.u_assembly", "data_write");
+            offer = [=](const Values& b, const Values&) { return (b[header] | b[data]) != 0; };
+        }
+        add(fifo.write, fifo.writer, fifo.reader, wr_hold, offer,
+            [=](const Values& b, const Values&) { return b[wr_valid] && b[wr_ready]; });
+        add(fifo.read, fifo.reader, fifo.writer, rd_hold,
+            [=](const Values& b, const Values&) { return b[rd_ready] != 0; },
+            [=](const Values& b, const Values&) { return b[rd_valid] && b[rd_ready]; });
+    }
+
+    // toggle handshakes
+    struct Handshake {
+        const char* source;
+        const char* destination;
+        const char* scope;
+        int         from;
+        int         to;
+    };
+    const Handshake handshakes[] = {
+        {"link_events_source", "link_events_destination", ".u_link_rx.u_events", kDomainLink, kDomainProc},
+        {"link_settings_source", "link_settings_destination", ".u_link_rx.u_settings", kDomainProc,
+         kDomainLink},
+        {"link_state_source", "link_state_destination", ".u_link_rx.u_state", kDomainLink, kDomainProc},
+        {"rx_settings_source", "rx_settings_destination", ".u_eth_receive.u_settings", kDomainProc,
+         kDomainEthRx},
+        {"rx_counters_source", "rx_counters_destination", ".u_eth_receive.u_counters", kDomainEthRx,
+         kDomainProc}};
+    for (const Handshake& handshake : handshakes) {
+        std::string scope = handshake.scope;
+        int src_valid = probe(scope, "src_valid");
+        int src_ready = probe(scope, "src_ready");
+        int src_hold = probe(scope, "src_hold");
+        int dst_hold = probe(scope, "dst_hold");
+        int seen = probe(scope, "request_seen");
+        int acknowledge = probe(scope, "acknowledge");
+        int dst_valid = probe(scope, "dst_valid");
+        add(handshake.source, handshake.from, handshake.to, src_hold,
+            [=](const Values& b, const Values&) { return b[src_valid] != 0; },
+            [=](const Values& b, const Values&) { return b[src_valid] && b[src_ready]; });
+        add(handshake.destination, handshake.to, handshake.from, dst_hold,
+            [=](const Values& b, const Values&) { return b[seen] != b[acknowledge]; },
+            [=](const Values&, const Values& a) { return a[dst_valid] != 0; });
+    }
+
+    // record rings: a record is offered for commit, and a committed record to
+    // an idle reader, which takes it by raising its busy flag
+    struct Ring {
+        const char* write;
+        const char* read;
+        const char* scope;
+        int         reader;
+    };
+    const Ring rings[] = {{"request_ring_write", "request_ring_read", ".u_eth_receive.u_requests", kDomainProc},
+                          {"hostwrite_ring_write", "hostwrite_ring_read", ".u_eth_receive.u_hostwrites",
+                           kDomainProc},
+                          {"answer_ring_write", "answer_ring_read", ".u_eth_receive.u_answers", kDomainEthTx}};
+    for (const Ring& ring : rings) {
+        std::string scope = ring.scope;
+        int commit = probe(scope, "wr_commit");
+        int ok = probe(scope, "wr_ok");
+        int wr_hold = probe(scope, "wr_hold");
+        int rd_hold = probe(scope, "rd_hold");
+        int available = probe(scope, "rd_available");
+        int busy = probe(scope, "rd_busy");
+        int pointer = probe(scope, "rd_pointer");
+        int seen = probe(scope, "wr_seen");
+        add(ring.write, kDomainEthRx, ring.reader, wr_hold,
+            [=](const Values& b, const Values&) { return b[commit] != 0; },
+            [=](const Values& b, const Values&) { return b[ok] != 0; });
+        add(ring.read, ring.reader, kDomainEthRx, rd_hold,
+            [=](const Values& b, const Values&) { return b[pointer] != b[seen] && !b[busy]; },
+            [=](const Values& b, const Values& a) { return b[available] && !b[busy] && a[busy]; });
+    }
+
+    // output buffer
+    const std::string buffer = ".u_beam_output.u_buffer";
+    int proc_hold = probe(buffer, "proc_hold");
+    int eth_hold = probe(buffer, "eth_hold");
+    int proc_clear = probe(buffer, "proc_clear");
+    int eth_clear = probe(buffer, "eth_clear");
+    int commit_valid = probe(buffer, "commit_valid");
+    int write_pointer = probe(buffer, "write_pointer");
+    int read_pointer = probe(buffer, "read_pointer");
+    int head_stage = probe(".u_beam_output.u_transmit", "head_stage");
+    add("packet_queue_push", kDomainProc, kDomainEthTx, proc_hold,
+        [=](const Values& b, const Values&) { return b[commit_valid] != 0; },
+        [=](const Values& b, const Values& a) { return a[write_pointer] != b[write_pointer] && !b[proc_clear]; });
+    add("packet_queue_pop", kDomainEthTx, kDomainProc, eth_hold,
+        [=](const Values& b, const Values&) { return b[head_stage] == 0; },
+        [=](const Values& b, const Values& a) { return a[read_pointer] != b[read_pointer] && !b[eth_clear]; });
+
+    int slot_done = probe(buffer, "slot_done");
+    int returned_toggle = probe(buffer, "returned_toggle");
+    int returned_sync = probe(buffer, "returned_sync");
+    int returned_seen = probe(buffer, "returned_seen");
+    int slot_returned = probe(buffer, "slot_returned");
+    add("slot_return_send", kDomainEthTx, kDomainProc, eth_hold,
+        [=](const Values& b, const Values&) { return b[slot_done] != 0; },
+        [=](const Values& b, const Values& a) { return a[returned_toggle] != b[returned_toggle] && !b[eth_clear]; });
+    add("slot_return_take", kDomainProc, kDomainEthTx, proc_hold,
+        [=](const Values& b, const Values&) { return b[returned_sync] != b[returned_seen]; },
+        [=](const Values&, const Values& a) { return a[slot_returned] != 0; });
+
+    int state = probe(".u_register_access", "state");
+    int reply_toggle = probe(buffer, "reply_toggle");
+    int reply_request = probe(buffer, "reply_request_chain");
+    int reply_returned = probe(buffer, "reply_returned");
+    constexpr uint32_t kReplyQueued = 8;  // STATE_QUEUE of register access
+    add("reply_send", kDomainProc, kDomainEthTx, proc_hold,
+        [=](const Values& b, const Values&) { return b[state] == kReplyQueued; },
+        [=](const Values& b, const Values& a) { return a[reply_toggle] != b[reply_toggle] && !b[proc_clear]; });
+    add("reply_take", kDomainEthTx, kDomainProc, eth_hold,
+        [=](const Values& b, const Values&) { return ((b[reply_request] >> 1) & 1) != b[reply_returned]; },
+        [=](const Values& b, const Values& a) { return a[reply_returned] != b[reply_returned] && !b[eth_clear]; });
+
+    int config_request = probe(buffer, "config_request");
+    int config_seen = probe(buffer, "acknowledge_chain");
+    int config_allowed = probe(buffer, "config_allowed");
+    int config_chain = probe(buffer, "request_chain");
+    int config_acknowledge = probe(buffer, "config_acknowledge");
+    add("tx_settings_source", kDomainProc, kDomainEthTx, proc_hold,
+        [=](const Values& b, const Values&) { return b[config_request] == ((b[config_seen] >> 1) & 1); },
+        [=](const Values& b, const Values& a) { return a[config_request] != b[config_request] && !b[proc_clear]; });
+    add("tx_settings_destination", kDomainEthTx, kDomainProc, eth_hold,
+        [=](const Values& b, const Values&) {
+            return b[config_allowed] && ((b[config_chain] >> 1) & 1) != b[config_acknowledge];
+        },
+        [=](const Values& b, const Values& a) {
+            return a[config_acknowledge] != b[config_acknowledge] && !b[eth_clear];
+        });
+
+    int readout_valid = probe(buffer, "readout_valid");
+    int readout_ready = probe(buffer, "readout_ready");
+    int readout_returned = probe(buffer, "readout_returned_gray");
+    int readout_written = probe(buffer, "readout_written_gray_sync");
+    add("readout_write", kDomainProc, kDomainEthTx, proc_hold,
+        [=](const Values& b, const Values&) { return b[readout_valid] != 0; },
+        [=](const Values& b, const Values&) { return b[readout_valid] && b[readout_ready]; });
+    add("readout_read", kDomainEthTx, kDomainProc, eth_hold,
+        [=](const Values& b, const Values&) { return b[readout_returned] != b[readout_written]; },
+        [=](const Values& b, const Values& a) {
+            return a[readout_returned] != b[readout_returned] && !b[eth_clear];
+        });
+
+    // RGMII receive pins, which take a frame from the first edge after release
+    int rx_reset = reset_[kDomainEthRx];
+    probes_.push_back({rx_ctl, 1});
+    int ctl = static_cast<int>(probes_.size()) - 1;
+    add("rgmii_receive", kDomainEthRx, -1, rx_reset,
+        [=](const Values& b, const Values&) { return (b[ctl] & 1) != 0; },
+        [=](const Values& b, const Values&) { return (b[ctl] & 1) && !b[rx_reset]; }, true);
+
+    if (!missing_.empty()) {
+        error = "first-cycle monitor: signals not public:" + missing_;
+        return false;
+    }
+    before_.assign(probes_.size(), 0);
+    after_.assign(probes_.size(), 0);
+    attached_ = true;
+    return true;
+}
+
+uint32_t PortMonitor::read(const Probe& probe) {
+    switch (probe.bytes) {
+    case 1: return *static_cast<const uint8_t*>(probe.data);
+    case 2: return *static_cast<const uint16_t*>(probe.data);
+    case 4: return *static_cast<const uint32_t*>(probe.data);
+    default: return static_cast<uint32_t>(*static_cast<const uint64_t*>(probe.data));
+    }
+}
+
+// ---------------------------------------------------------------------------
+// Every evaluation
+// ---------------------------------------------------------------------------
+
+void PortMonitor::sample(Time now) {
+    if (!attached_)
+        return;
+    for (size_t i = 0; i < probes_.size(); ++i)
+        after_[i] = read(probes_[i]);
+
+    bool rising[kDomains];
+    bool any = false;
+    for (int domain = 0; domain < kDomains; ++domain) {
+        rising[domain] = !(before_[clock_[domain]] & 1) && (after_[clock_[domain]] & 1);
+        any = any || rising[domain];
+    }
+
+    // Releases, and the edge at which a domain's own reset request is set
+    for (int domain = 0; domain < kDomains && any; ++domain) {
+        if (!rising[domain])
+            continue;
+        bool in_reset = before_[reset_[domain]] & 1;
+        reset_seen_[domain] = reset_seen_[domain] || in_reset;
+        if (in_reset && request_time_[domain] == kNever)
+            request_time_[domain] = now;
+        if (!in_reset) {
+            request_time_[domain] = kNever;
+            if (reset_at_edge_[domain])
+                release(domain, now);
+        }
+        reset_at_edge_[domain] = in_reset;
+    }
+
+    for (size_t index = 0; index < ends_.size() && any; ++index) {
+        End& end = ends_[index];
+        if (!rising[end.domain] || !reset_seen_[end.domain] ||
+            (end.peer >= 0 && !reset_seen_[end.peer]))
+            continue;
+        bool offered = end.offer(before_, after_);
+        bool accepted = end.accept(before_, after_);
+        bool held = before_[end.hold] & 1;
+        if (accepted)
+            check_accept(end, now, held);
+
+        for (size_t record_index : end.waiting) {
+            Record& record = records_[record_index];
+            record.seen = true;
+            record.offered = offered;
+            record.accepted = accepted;
+            record.held = held;
+            judge_first(record, now);
+        }
+        end.waiting.clear();
+        if (accepted) {
+            for (size_t record_index : end.unaccepted)
+                records_[record_index].first_accept = now;
+            end.unaccepted.clear();
+        }
+    }
+    before_.swap(after_);
+}
+
+void PortMonitor::release(int domain, Time now) {
+    int count = releases_[domain]++;
+    for (size_t index = 0; index < ends_.size(); ++index) {
+        End& end = ends_[index];
+        if (end.domain != domain && end.peer != domain)
+            continue;
+        Record record;
+        record.domain = domain;
+        record.release = count;
+        record.time = now;
+        record.end = index;
+        records_.push_back(record);
+        end.waiting.push_back(records_.size() - 1);
+        end.unaccepted.push_back(records_.size() - 1);
+    }
+}
+
+// No port takes a transfer while its own side holds, and none takes one
+// later than the window above after the other side has set its request. The
+// hold covers the domain reset, or the local copy of it that the transmit
+// side of the output buffer and the read side of a ring run on.
+void PortMonitor::check_accept(const End& end, Time now, bool held) {
+    if (held)
+        tb_error(now, "ports: %s accepted a transfer while rst_%s or its reset handshake holds it",
+                 end.name.c_str(), kDomainNames[end.domain]);
+    if (end.peer < 0 || !(before_[reset_[end.peer]] & 1) || request_time_[end.peer] == kNever)
+        return;
+    Time late = request_time_[end.peer] + kLateCycles * kPeriod[end.domain];
+    if (now > late)
+        tb_error(now, "ports: %s accepted a transfer %.1f ns after rst_%s set its reset request",
+                 end.name.c_str(), static_cast<double>(now - request_time_[end.peer]) * 1e-6,
+                 kDomainNames[end.peer]);
+}
+
+// First cycle after a release, as the port table gives it: a port of a
+// crossing holds on both sides until the handshake ends, and the receive
+// pins take a frame at once
+void PortMonitor::judge_first(const Record& record, Time now) {
+    const End& end = ends_[record.end];
+    if (end.open) {
+        if (record.offered && !record.accepted)
+            tb_error(now, "ports: %s refused the transfer of the first cycle after release %d of rst_%s",
+                     end.name.c_str(), record.release, kDomainNames[record.domain]);
+        return;
+    }
+    if (!record.held)
+        tb_error(now, "ports: %s not held in the first cycle after release %d of rst_%s",
+                 end.name.c_str(), record.release, kDomainNames[record.domain]);
+    if (record.accepted)
+        tb_error(now, "ports: %s accepted in the first cycle after release %d of rst_%s",
+                 end.name.c_str(), record.release, kDomainNames[record.domain]);
+}
+
+// ---------------------------------------------------------------------------
+// End of run
+// ---------------------------------------------------------------------------
+
+bool PortMonitor::finish(Time now, const Plan& plan, const std::string& path) {
+    if (!attached_)
+        return true;
+    FILE* file = path.empty() ? nullptr : fopen(path.c_str(), "w");
+    if (!path.empty() && !file)
+        return false;
+    if (file)
+        fprintf(file, "# release domain index time_ps port offered outcome held accepted_after_ps\n");
+    for (const Record& record : records_) {
+        const End& end = ends_[record.end];
+        const char* outcome = !record.seen ? "unseen" : !record.offered ? "none" :
+                              record.accepted ? "accepted" : "refused";
+        if (file)
+            fprintf(file, "release %s %d %llu %s %d %s %d %lld\n", kDomainNames[record.domain],
+                    record.release, static_cast<unsigned long long>(time_to_ps(record.time)),
+                    end.name.c_str(), record.offered ? 1 : 0, outcome, record.held ? 1 : 0,
+                    record.first_accept == kNever ? -1LL
+                        : static_cast<long long>(time_to_ps(record.first_accept - record.time)));
+    }
+    if (file)
+        fclose(file);
+
+    // Ports the plan names: an offer in the first cycle after every release
+    // it selects, refused or taken as the table says, and a transfer after it
+    for (const FirstCycle& demand : plan.first_cycle) {
+        int matched = 0;
+        for (const Record& record : records_) {
+            const End& end = ends_[record.end];
+            if (end.name != demand.port || record.domain != demand.domain || record.release == 0 ||
+                (demand.release > 0 && record.release != demand.release))
+                continue;
+            ++matched;
+            if (!record.seen || !record.offered)
+                tb_error(now, "ports: no offer at %s in the first cycle after release %d of rst_%s",
+                         end.name.c_str(), record.release, kDomainNames[record.domain]);
+            else if (record.first_accept == kNever)
+                tb_error(now, "ports: %s never took a transfer after release %d of rst_%s",
+                         end.name.c_str(), record.release, kDomainNames[record.domain]);
+            else
+                tb_note("ports: %s offered in the first cycle after release %d of rst_%s, %s, "
+                        "first transfer %.1f ns after the release", end.name.c_str(), record.release,
+                        kDomainNames[record.domain], record.accepted ? "accepted" : "refused",
+                        static_cast<double>(record.first_accept - record.time) * 1e-6);
+        }
+        if (matched == 0)
+            tb_error(now, "ports: the plan names %s after a release of rst_%s, and none came",
+                     demand.port.c_str(), kDomainNames[demand.domain]);
+    }
+    return true;
+}
+
+bool PortMonitor::knows(const std::string& port) const {
+    for (const End& end : ends_)
+        if (end.name == port)
+            return true;
+    return false;
+}
