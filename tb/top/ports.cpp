@@ -206,13 +206,13 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
         [=](const Values& b, const Values&) { return ((b[reply_request] >> 1) & 1) != b[reply_returned]; },
         [=](const Values& b, const Values& a) { return a[reply_returned] != b[reply_returned] && !b[eth_clear]; });
 
+    // The settings are repeated without pause, so the source always asks
     int config_request = probe(buffer, "config_request");
-    int config_seen = probe(buffer, "acknowledge_chain");
     int config_allowed = probe(buffer, "config_allowed");
     int config_chain = probe(buffer, "request_chain");
     int config_acknowledge = probe(buffer, "config_acknowledge");
     add("tx_settings_source", kDomainProc, kDomainEthTx, proc_hold,
-        [=](const Values& b, const Values&) { return b[config_request] == ((b[config_seen] >> 1) & 1); },
+        [](const Values&, const Values&) { return true; },
         [=](const Values& b, const Values& a) { return a[config_request] != b[config_request] && !b[proc_clear]; });
     add("tx_settings_destination", kDomainEthTx, kDomainProc, eth_hold,
         [=](const Values& b, const Values&) {

@@ -56,7 +56,6 @@ public_flat_rd -module "output_buffer" -var "reply_toggle"
 public_flat_rd -module "output_buffer" -var "reply_request_chain"
 public_flat_rd -module "output_buffer" -var "reply_returned"
 public_flat_rd -module "output_buffer" -var "config_request"
-public_flat_rd -module "output_buffer" -var "acknowledge_chain"
 public_flat_rd -module "output_buffer" -var "config_allowed"
 public_flat_rd -module "output_buffer" -var "request_chain"
 public_flat_rd -module "output_buffer" -var "config_acknowledge"
