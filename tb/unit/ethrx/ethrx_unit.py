@@ -289,7 +289,7 @@ def generate(case, path):
         elif kind == "checkpoint":
             lines.append("K %d" % cursor)
         elif kind == "reader":
-            lines.append("S %d %d" % (cursor, 1 if item["stop"] else 0))
+            lines.append("S %d %d" % (cursor, 2 if item.get("arrival") else 1 if item["stop"] else 0))
         else:
             data = wire(item["frame"], item.get("fcs_bad", False), item.get("truncate"))
             error = item.get("error_at", -1)
@@ -325,6 +325,7 @@ class Capture:
         self.commits = []
         self.checkpoints = []
         self.hostwrites = []
+        self.arrivals = []
         self.failures = None
         with open(path) as handle:
             for number_, line in enumerate(handle, 1):
@@ -367,6 +368,8 @@ class Capture:
             self.hostwrites.append((int(parts[1]), words))
         elif kind == "K":
             self.checkpoints.append(tuple(int(x) for x in parts[1:6]))
+        elif kind == "W":
+            self.arrivals.append(int(parts[1]))
         elif kind == "D":
             self.failures = int(parts[1])
         else:
@@ -434,6 +437,7 @@ class Checker:
                 self.fail("%s was never sent" % item["label"])
                 return
             item["start"], item["end"] = capture.inputs[item["index"]]
+        self._arrivals()
         self.sent = self._transmitted()
         self._identification()
         self._answers(frames)
@@ -647,6 +651,15 @@ class Checker:
                 replies.pop(0)
                 return
         self.ok("%s not executed and not replied" % label)
+
+    # ------------------------------------------------------------ ring reset arrival
+    def _arrivals(self):
+        """A reader set to wait for a write reset started a record in the cycle it arrived."""
+        waiting = [i for i in self.items if i["kind"] == "reader" and i.get("arrival")]
+        for item, time in zip(waiting, self.capture.arrivals):
+            self.ok("%s: record started in the cycle of the write reset at %d ps" % (item["label"], time))
+        for item in waiting[len(self.capture.arrivals):]:
+            self.fail("%s: no record started in the cycle in which a write reset arrived" % item["label"])
 
     # ------------------------------------------------------------ host writes
     def _hostwrites(self, frames):

@@ -199,6 +199,7 @@ module tb_ethrx;
     wire [31:0] frames_dropped;
 
     reg         reader_stopped    = 1'b0;
+    reg         reader_arrival    = 1'b0;
     reg         hostwrite_busy    = 1'b0;
     wire        hostwrite_available;
     wire [9:0]  hostwrite_base;
@@ -365,7 +366,9 @@ module tb_ethrx;
     //   P|T|X cycle length                   reset of clk_proc, clk_eth_tx, clk_eth_rx
     //   Z domain byte length                 reset of a domain while the next frame sends byte
     //   M cycle periods                      beam records, 256 per 1,152 clk_proc cycles
-    //   S cycle stop                         host write reader stopped (1) or running (0)
+    //   S cycle stop                         host write reader stopped (1) or running (0),
+    //                                        or (2) stopped but for one record started in
+    //                                        the cycle in which a write reset arrives
     //   K cycle                              counters to the capture
     //   E cycle                              end
     // A domain is p, t or x. error_byte is -1 or the byte sent with RX_ER.
@@ -579,6 +582,7 @@ module tb_ethrx;
                 end
                 "S": begin
                     reader_stopped = field != 0;
+                    reader_arrival = field == 2;
                     read_event;
                 end
                 "K": begin
@@ -653,6 +657,12 @@ module tb_ethrx;
     // Host write reader
     // -------------------------------------------------------------------------
 
+    // The cycle in which a write-side reset reaches the read side of the ring:
+    // the request is seen, and the registered hold is not yet high, so the
+    // ring still offers a committed record
+    wire write_reset_arrives = u_receive.u_hostwrites.rd_peer_request &&
+                               !u_receive.u_hostwrites.rd_hold && !rst_proc;
+
     // Reads each record with the request-ring handshake, one address a cycle
     // with random stalls, learns the length from word 2 and logs the words.
     reg  [10:0] reader_issued;
@@ -675,7 +685,12 @@ module tb_ethrx;
             reader_valid   <= 3'd0;
         end else if (!hostwrite_busy) begin
             // available follows a release one cycle late
-            if (hostwrite_available && !hostwrite_release && !reader_stopped && lfsr[3:0] != 4'd0) begin
+            if (hostwrite_available && !hostwrite_release &&
+                ((!reader_stopped && lfsr[3:0] != 4'd0) || (reader_arrival && write_reset_arrives))) begin
+                if (reader_arrival && write_reset_arrives) begin
+                    $fwrite(capture, "W %0d\n", $time);
+                    reader_arrival = 1'b0;
+                end
                 hostwrite_busy  <= 1'b1;
                 reader_issued   <= 11'd0;
                 reader_received <= 11'd0;
