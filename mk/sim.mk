@@ -112,7 +112,8 @@ $(SIM_DIR)/selftest/$(SIM_OBJ)/Vparmacety_top: tb/top/sdram_device.h
 # -----------------------------------------------------------------------------
 
 # A case of tests/cases/fail runs like any other and passes only when the
-# model check completes and reports failures, so a broken link is seen to fail
+# model check completes and reports failures, so a broken link is seen to fail,
+# or when the first-cycle monitor of the testbench reports a port
 SIM_FAIL_CASES ?= $(sort $(wildcard tests/cases/fail/*.json))
 
 sim-fail: sim-build
@@ -122,8 +123,10 @@ sim-fail: sim-build
 		log=$(SIM_DIR)/128/fail-$$name.log; \
 		if $(MAKE) --no-print-directory sim-one CASE=$$file BEAMS=128 > $$log 2>&1; then \
 			failed=$$((failed + 1)); result="FAILED, the check passed"; \
-		elif grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/128/$$name/check.log; then \
+		elif grep -Eqs '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SIM_DIR)/128/$$name/check.log; then \
 			passed=$$((passed + 1)); result="passed, the check failed"; \
+		elif grep -q '^ERROR: .* ports: ' $$log && grep -q '^tb: FAIL' $$log; then \
+			passed=$$((passed + 1)); result="passed, the first-cycle monitor failed"; \
 		else \
 			failed=$$((failed + 1)); result="FAILED, no check summary"; \
 		fi; \

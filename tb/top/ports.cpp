@@ -195,13 +195,17 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
         [=](const Values&, const Values& a) { return a[slot_returned] != 0; });
 
     int state = probe(".u_register_access", "state");
-    int reply_toggle = probe(buffer, "reply_toggle");
     int reply_request = probe(buffer, "reply_request_chain");
     int reply_returned = probe(buffer, "reply_returned");
     constexpr uint32_t kReplyQueued = 8;  // STATE_QUEUE of register access
+    // Register access takes a reply as sent when it leaves its queue state,
+    // whatever the toggle does
+    int proc_reset = reset_[kDomainProc];
     add("reply_send", kDomainProc, kDomainEthTx, proc_hold,
         [=](const Values& b, const Values&) { return b[state] == kReplyQueued; },
-        [=](const Values& b, const Values& a) { return a[reply_toggle] != b[reply_toggle] && !b[proc_clear]; });
+        [=](const Values& b, const Values& a) {
+            return b[state] == kReplyQueued && a[state] != kReplyQueued && !b[proc_reset];
+        });
     add("reply_take", kDomainEthTx, kDomainProc, eth_hold,
         [=](const Values& b, const Values&) { return ((b[reply_request] >> 1) & 1) != b[reply_returned]; },
         [=](const Values& b, const Values& a) { return a[reply_returned] != b[reply_returned] && !b[eth_clear]; });

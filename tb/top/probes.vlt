@@ -52,7 +52,6 @@ public_flat_rd -module "output_buffer" -var "returned_toggle"
 public_flat_rd -module "output_buffer" -var "returned_sync"
 public_flat_rd -module "output_buffer" -var "returned_seen"
 public_flat_rd -module "output_buffer" -var "slot_returned"
-public_flat_rd -module "output_buffer" -var "reply_toggle"
 public_flat_rd -module "output_buffer" -var "reply_request_chain"
 public_flat_rd -module "output_buffer" -var "reply_returned"
 public_flat_rd -module "output_buffer" -var "config_request"
