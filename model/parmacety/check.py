@@ -491,6 +491,7 @@ def check(case, beams, directory, out=None, memory=None):
             if (flags & PHY_TX_ERROR and reset is not None and reset.cut is None
                     and time <= reset.start + RESET_GUARD_PS):
                 reset.cut = index
+                reset.cut_readout = cut_readout(frame, readout_port)
                 print("stream: packet %d cut short by the %s" % (index, reset.label), file=out)
                 continue
             problems.append("packet %d: testbench flags 0x%x" % (index, flags))
@@ -672,7 +673,7 @@ def check(case, beams, directory, out=None, memory=None):
             print("stream: dropped flag after the %s not checked (unchecked ping in its window)"
                   % reset.label, file=out)
             continue
-        dropped = reset.lost > 0 or reset.cut is not None
+        dropped = reset.lost > 0 or (reset.cut is not None and not getattr(reset, "cut_readout", False))
         flag = bool(reset.first_packet["flags"] & packets.FLAG_DROPPED)
         if flag != dropped:
             problems.append("packet %d: dropped flag %d after the %s, expected %d (%d packets lost%s)"
@@ -699,6 +700,12 @@ def check(case, beams, directory, out=None, memory=None):
         print("stream: FAIL no packet was checked", file=out)
         failed += 1
     return passed, failed
+
+
+def cut_readout(frame, port):
+    """A frame cut by a reset was a readout packet, which the beam queue never held."""
+    return (len(frame) >= 36 and frame[12:14] == b"\x08\x00" and frame[23] == 17
+            and struct.unpack(">H", frame[34:36])[0] == port)
 
 
 # ---------------------------------------------------------------- host traffic

@@ -86,6 +86,7 @@ class Job:
         self.records = expect.get("records")        # [low, high] records moved, or None for all
         self.flagged = expect.get("flagged_pings")  # replay: replayed pings expected flagged
         self.end_frame = expect.get("ends_by_frame")
+        self.gaps = bool(expect.get("gaps"))        # readout: packets lost to a reset
         self.command_status = registers.REJECTED if expect.get("rejected") else registers.DONE
         self.label = "sdram job %d %s" % (index, self.kind)
 
@@ -261,7 +262,11 @@ def check_readout(job, received, dump, written):
     low, high = job.records if job.records is not None else (job.count, job.count)
     if not low <= len(received) <= high:
         errors.append("%d packets, expected %d to %d" % (len(received), low, high))
+    previous = -1
     for n, (index, (record, address, words)) in enumerate(received):
+        if job.gaps:
+            n = record if record > previous else previous + 1
+            previous = n
         expected_address = job.start + RECORD_WORDS * n
         if record != n or address != expected_address:
             errors.append("packet %d: record %d at 0x%06x, expected %d at 0x%06x"
