@@ -1098,7 +1098,13 @@ writer is therefore acknowledged one cycle later than with a combinational
 hold. The Ethernet receive unit testbench asserts in every cycle of every
 case, for all three rings, that the read side never clears, requests,
 acknowledges or runs its reset copy outside its hold, offers no record while
-held, and never acknowledges or clears while the reader is busy.
+held, and never acknowledges or clears while the reader is busy. Its case
+``ring_arrival`` has the host write reader start a record in the cycle in
+which a reset of ``clk_eth_rx`` reaches the read side, before the registered
+hold rises. The testbench asserts that this cycle was reached, and the record
+is read whole. With the read side changed in a copy to acknowledge without
+its registered hold, this case fails and the cases ``hostwrite`` and
+``resets`` still pass.
 
 The SDRAM job engine is built the same way. It runs on a copy of
 ``rst_sdram`` one cycle late and takes the holds of both SDRAM FIFOs through
@@ -1199,4 +1205,78 @@ register replies                        ``reply_ready`` low while       a reply 
 (``output_buffer``)                     ``proc_hold``                   and is sent after the hold
 network settings                        handshake, repeated             taken between frames once held
 (``output_buffer``)                                                     ends
+readout slots (``output_buffer``)       ``readout_ready`` low while     the word held by the sender is taken
+                                        ``proc_hold``                   after the hold
+host write ring (``frame_ring``)        as the request ring             as the request ring
+command and return FIFOs                ``wr_hold``, ``rd_hold`` of     not ready until the handshake ends
+(``sdram_store``)                       the reset handshake
 ======================================  ==============================  =====================================
+
+The top-level testbench asserts this table. At every rising edge of a domain
+clock it reads the handshake of both ends of every crossing above, and it
+fails the run when a port takes a transfer while its own hold is high, or
+more than four of its cycles after the other side has set its reset request.
+An offer is what the logic on one side asks for before any reset gate: a
+valid held by the sender, a record, toggle or descriptor waiting, or a ready
+reader at a FIFO read port. At each release the testbench records, for both
+ends of every crossing of the released domain, whether a transfer was
+offered in the first cycle of that end's clock at or after the first edge at
+which the reset is low, and what the port did with it. The hold must be high
+and the transfer refused then, except at the RGMII receive pins, which take a
+frame at once. A case names the ports that must see such an offer, and the
+run fails when one has none or takes no transfer after the handshake ends.
+
+The ends offered a transfer in the first cycle after a release are listed
+below with the cases that offer it. Every listed case passed on both variants
+in ``make sim``.
+
+========================  ================  ==============================  ==========================
+Port                      Release           Ends offered                    Cases
+========================  ================  ==============================  ==========================
+link FIFO                 ``rst_proc``      read                            ``reset_proc``,
+                                                                            ``reset_proc_register``,
+                                                                            ``reset_eth_tx_readout``
+link FIFO                 ``rst_link``      read                            ``reset_link_register``
+link settings and state   ``rst_proc``      settings source, state source   ``reset_proc``,
+                                            and destination                 ``reset_proc_register``
+link settings and state   ``rst_link``      settings source and             ``reset_link_register``
+                                            destination, state source
+request ring              ``rst_proc``      read                            ``reset_proc_register``
+receive counters          ``rst_proc``      source, destination             ``reset_proc``
+receive counters          ``rst_eth_rx``    source                          ``reset_eth_rx``
+MAC, IP, register port    ``rst_proc``      source                          ``reset_proc``,
+                                                                            ``reset_proc_register``
+MAC, IP, register port    ``rst_eth_rx``    source, destination             ``reset_eth_rx``
+packet queue and slots    ``rst_proc``      queue read, slot return in      ``reset_proc``,
+                                            ``clk_proc``                    ``reset_proc_register``
+packet queue and slots    ``rst_eth_tx``    queue read                      ``reset_eth``,
+                                                                            ``reset_eth_tx_register``,
+                                                                            ``reset_eth_tx_readout``
+register replies          ``rst_eth_tx``    both ends                       ``reset_eth_tx_register``,
+                                                                            ``reset_eth_tx_readout``
+network settings          ``rst_proc``      source                          ``reset_proc``,
+                                                                            ``reset_proc_register``
+network settings          ``rst_eth_tx``    source                          ``reset_eth``,
+                                                                            ``reset_eth_tx_register``,
+                                                                            ``reset_eth_tx_readout``
+readout slots             ``rst_eth_tx``    stream word                     ``reset_eth_tx_readout``
+command FIFO              ``rst_proc``      read                            ``reset_eth_tx_readout``
+RGMII receive pins        ``rst_eth_rx``    frame start, taken              ``reset_eth_rx``
+========================  ================  ==============================  ==========================
+
+No case offers a transfer in the first cycle at the other ends. At most of
+them no offer can exist then. The frame assembly writes no word into the link
+FIFO while it holds, and the lanes hunt again after ``rst_link``. A ring, the
+readout slots and the slot returns are emptied on both sides, the request
+that a processing reset cuts gets no reply, and a readout or SDRAM job stops
+with ``rst_proc``. After ``rst_sdram`` the SDRAM side takes no job until it is
+initialized again (SDRAM Capture and Replay specification, section 5.2), so
+none of the four SDRAM FIFO ends is offered a transfer. A record committed by
+the receive path ends a frame, so it can't fall in the first cycle after
+``rst_eth_rx``, when that frame starts. The rest are not placed by any case:
+the link events, which a loss event during a processing reset reaches but
+which the checker does not place inside a reset, a ring commit or a beam
+packet push timed to the release, an answer waiting across ``rst_eth_tx``,
+which the checker does not allow, and a host write record waiting across
+``rst_proc``, which the SDRAM side releases before a RESET request behind it
+is executed.
