@@ -83,7 +83,16 @@ testbench in ``make sdram-client-unit``.
        frame and in mid-capture, and ``rst_proc`` in mid-readout, each
        followed by a new job. Case ``sdram_reset``, ``clk_sdram`` reset alone
        in mid-capture, mid-replay and mid-readout, with a start right after
-       each.
+       each. In every case the testbench fails a port of a crossing that
+       takes a transfer while its hold is high. Cases ``reset_proc``,
+       ``reset_proc_register``, ``reset_link_register``, ``reset_eth``,
+       ``reset_eth_tx_register``, ``reset_eth_tx_readout`` and
+       ``reset_eth_rx`` name the ports offered a transfer in the first cycle
+       after a release, and the testbench fails the run when one has no
+       offer then or the port does not refuse it as the specification,
+       section 11.3, gives. Fail case ``first_cycle_missed``. Receive unit
+       case ``ring_arrival``, a host write record started in the cycle in
+       which a ``clk_eth_rx`` reset reaches the ring.
    * - DR-04
      - high
      - Readout or a flood of 128-read requests fills the output buffer during
