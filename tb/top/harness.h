@@ -542,6 +542,7 @@ class PortMonitor {
     std::vector<Record> records_;
     Values              before_;
     Values              after_;
+    int                 receive_pin_ = -1;
     int                 clock_[kDomains] = {};
     int                 reset_[kDomains] = {};
     bool                reset_at_edge_[kDomains] = {};

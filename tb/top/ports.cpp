@@ -243,6 +243,7 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
     int rx_reset = reset_[kDomainEthRx];
     probes_.push_back({rx_ctl, 1});
     int ctl = static_cast<int>(probes_.size()) - 1;
+    receive_pin_ = ctl;
     add("rgmii_receive", kDomainEthRx, -1, rx_reset,
         [=](const Values& b, const Values&) { return (b[ctl] & 1) != 0; },
         [=](const Values& b, const Values&) { return (b[ctl] & 1) && !b[rx_reset]; }, true);
@@ -273,6 +274,17 @@ uint32_t PortMonitor::read(const Probe& probe) {
 void PortMonitor::sample(Time now) {
     if (!attached_)
         return;
+
+    // Every probe but the receive pin is a register or decoded from
+    // registers and resets, so it can change only with a clock or a reset
+    bool changed = false;
+    for (int domain = 0; domain < kDomains; ++domain)
+        changed = changed || read(probes_[clock_[domain]]) != before_[clock_[domain]] ||
+                  read(probes_[reset_[domain]]) != before_[reset_[domain]];
+    if (!changed) {
+        before_[receive_pin_] = read(probes_[receive_pin_]);
+        return;
+    }
     for (size_t i = 0; i < probes_.size(); ++i)
         after_[i] = read(probes_[i]);
 
