@@ -526,7 +526,7 @@ class PortMonitor {
         Time   first_accept = kNever;
     };
 
-    int probe(const std::string& scope, const char* name);
+    int probe(const std::string& scope, const char* name, int domain);
     void add(const char* name, int domain, int peer, int hold, Test offer, Test accept,
              bool open = false);
     static uint32_t read(const Probe& probe);
@@ -538,11 +538,14 @@ class PortMonitor {
     bool                attached_ = false;
     std::string         missing_;
     std::vector<Probe>  probes_;
+    std::vector<size_t> domain_probes_[kDomains];  // registers of each clock
     std::vector<End>    ends_;
     std::vector<Record> records_;
     Values              before_;
     Values              after_;
     int                 receive_pin_ = -1;
+    uint8_t             clock_level_[kDomains] = {};
+    uint8_t             reset_level_[kDomains] = {};
     int                 clock_[kDomains] = {};
     int                 reset_[kDomains] = {};
     bool                reset_at_edge_[kDomains] = {};

@@ -27,7 +27,7 @@ typedef PortMonitor::Test Test;
 // Ports
 // ---------------------------------------------------------------------------
 
-int PortMonitor::probe(const std::string& scope, const char* name) {
+int PortMonitor::probe(const std::string& scope, const char* name, int domain) {
     const VerilatedScope* found = context_->scopeFind((kShell + scope).c_str());
     VerilatedVar* variable = found ? found->varFind(name) : nullptr;
     if (!variable) {
@@ -35,6 +35,8 @@ int PortMonitor::probe(const std::string& scope, const char* name) {
         return -1;
     }
     probes_.push_back({variable->datap(), variable->entSize()});
+    if (domain >= 0)
+        domain_probes_[domain].push_back(probes_.size() - 1);
     return static_cast<int>(probes_.size()) - 1;
 }
 
@@ -61,8 +63,8 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
     static const char* const kClocks[kDomains] = {"clk_proc", "clk_link", "clk_eth_tx", "clk_eth_rx",
                                                   "clk_sdram"};
     for (int domain = 0; domain < kDomains; ++domain) {
-        clock_[domain] = probe(".u_clock_reset", kClocks[domain]);
-        reset_[domain] = probe(".u_clock_reset", (std::string("rst_") + kDomainNames[domain]).c_str());
+        clock_[domain] = probe(".u_clock_reset", kClocks[domain], -1);
+        reset_[domain] = probe(".u_clock_reset", (std::string("rst_") + kDomainNames[domain]).c_str(), -1);
     }
 
     // dual-clock FIFOs
@@ -80,18 +82,18 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
                            kDomainSdram, kDomainProc}};
     for (const Fifo& fifo : fifos) {
         std::string scope = fifo.scope;
-        int wr_hold = probe(scope, "wr_hold");
-        int rd_hold = probe(scope, "rd_hold");
-        int wr_valid = probe(scope, "wr_valid");
-        int wr_ready = probe(scope, "wr_ready");
-        int rd_valid = probe(scope, "rd_valid");
-        int rd_ready = probe(scope, "rd_ready");
+        int wr_hold = probe(scope, "wr_hold", fifo.writer);
+        int rd_hold = probe(scope, "rd_hold", fifo.reader);
+        int wr_valid = probe(scope, "wr_valid", fifo.writer);
+        int wr_ready = probe(scope, "wr_ready", fifo.writer);
+        int rd_valid = probe(scope, "rd_valid", fifo.reader);
+        int rd_ready = probe(scope, "rd_ready", fifo.reader);
         Test offer = [=](const Values& b, const Values&) { return b[wr_valid] != 0; };
         // The link frame assembly drops its words while the FIFO holds, so
         // its own write strobes are the offer
         if (fifo.writer == kDomainLink) {
-            int header = probe(".u_link_rx.u_assembly", "header_write");
-            int data = probe(".u_link_rx.u_assembly", "data_write");
+            int header = probe(".u_link_rx.u_assembly", "header_write", kDomainLink);
+            int data = probe(".u_link_rx.u_assembly", "data_write", kDomainLink);
             offer = [=](const Values& b, const Values&) { return (b[header] | b[data]) != 0; };
         }
         add(fifo.write, fifo.writer, fifo.reader, wr_hold, offer,
@@ -120,13 +122,13 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
          kDomainProc}};
     for (const Handshake& handshake : handshakes) {
         std::string scope = handshake.scope;
-        int src_valid = probe(scope, "src_valid");
-        int src_ready = probe(scope, "src_ready");
-        int src_hold = probe(scope, "src_hold");
-        int dst_hold = probe(scope, "dst_hold");
-        int seen = probe(scope, "request_seen");
-        int acknowledge = probe(scope, "acknowledge");
-        int dst_valid = probe(scope, "dst_valid");
+        int src_valid = probe(scope, "src_valid", handshake.from);
+        int src_ready = probe(scope, "src_ready", handshake.from);
+        int src_hold = probe(scope, "src_hold", handshake.from);
+        int dst_hold = probe(scope, "dst_hold", handshake.to);
+        int seen = probe(scope, "request_seen", handshake.to);
+        int acknowledge = probe(scope, "acknowledge", handshake.to);
+        int dst_valid = probe(scope, "dst_valid", handshake.to);
         add(handshake.source, handshake.from, handshake.to, src_hold,
             [=](const Values& b, const Values&) { return b[src_valid] != 0; },
             [=](const Values& b, const Values&) { return b[src_valid] && b[src_ready]; });
@@ -149,14 +151,14 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
                           {"answer_ring_write", "answer_ring_read", ".u_eth_receive.u_answers", kDomainEthTx}};
     for (const Ring& ring : rings) {
         std::string scope = ring.scope;
-        int commit = probe(scope, "wr_commit");
-        int ok = probe(scope, "wr_ok");
-        int wr_hold = probe(scope, "wr_hold");
-        int rd_hold = probe(scope, "rd_hold");
-        int available = probe(scope, "rd_available");
-        int busy = probe(scope, "rd_busy");
-        int pointer = probe(scope, "rd_pointer");
-        int seen = probe(scope, "wr_seen");
+        int commit = probe(scope, "wr_commit", kDomainEthRx);
+        int ok = probe(scope, "wr_ok", kDomainEthRx);
+        int wr_hold = probe(scope, "wr_hold", kDomainEthRx);
+        int rd_hold = probe(scope, "rd_hold", ring.reader);
+        int available = probe(scope, "rd_available", ring.reader);
+        int busy = probe(scope, "rd_busy", ring.reader);
+        int pointer = probe(scope, "rd_pointer", ring.reader);
+        int seen = probe(scope, "wr_seen", ring.reader);
         add(ring.write, kDomainEthRx, ring.reader, wr_hold,
             [=](const Values& b, const Values&) { return b[commit] != 0; },
             [=](const Values& b, const Values&) { return b[ok] != 0; });
@@ -167,14 +169,14 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
 
     // output buffer
     const std::string buffer = ".u_beam_output.u_buffer";
-    int proc_hold = probe(buffer, "proc_hold");
-    int eth_hold = probe(buffer, "eth_hold");
-    int proc_clear = probe(buffer, "proc_clear");
-    int eth_clear = probe(buffer, "eth_clear");
-    int commit_valid = probe(buffer, "commit_valid");
-    int write_pointer = probe(buffer, "write_pointer");
-    int read_pointer = probe(buffer, "read_pointer");
-    int head_stage = probe(".u_beam_output.u_transmit", "head_stage");
+    int proc_hold = probe(buffer, "proc_hold", kDomainProc);
+    int eth_hold = probe(buffer, "eth_hold", kDomainEthTx);
+    int proc_clear = probe(buffer, "proc_clear", kDomainProc);
+    int eth_clear = probe(buffer, "eth_clear", kDomainEthTx);
+    int commit_valid = probe(buffer, "commit_valid", kDomainProc);
+    int write_pointer = probe(buffer, "write_pointer", kDomainProc);
+    int read_pointer = probe(buffer, "read_pointer", kDomainEthTx);
+    int head_stage = probe(".u_beam_output.u_transmit", "head_stage", kDomainEthTx);
     add("packet_queue_push", kDomainProc, kDomainEthTx, proc_hold,
         [=](const Values& b, const Values&) { return b[commit_valid] != 0; },
         [=](const Values& b, const Values& a) { return a[write_pointer] != b[write_pointer] && !b[proc_clear]; });
@@ -182,11 +184,11 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
         [=](const Values& b, const Values&) { return b[head_stage] == 0; },
         [=](const Values& b, const Values& a) { return a[read_pointer] != b[read_pointer] && !b[eth_clear]; });
 
-    int slot_done = probe(buffer, "slot_done");
-    int returned_toggle = probe(buffer, "returned_toggle");
-    int returned_sync = probe(buffer, "returned_sync");
-    int returned_seen = probe(buffer, "returned_seen");
-    int slot_returned = probe(buffer, "slot_returned");
+    int slot_done = probe(buffer, "slot_done", kDomainEthTx);
+    int returned_toggle = probe(buffer, "returned_toggle", kDomainEthTx);
+    int returned_sync = probe(buffer, "returned_sync", kDomainProc);
+    int returned_seen = probe(buffer, "returned_seen", kDomainProc);
+    int slot_returned = probe(buffer, "slot_returned", kDomainProc);
     add("slot_return_send", kDomainEthTx, kDomainProc, eth_hold,
         [=](const Values& b, const Values&) { return b[slot_done] != 0; },
         [=](const Values& b, const Values& a) { return a[returned_toggle] != b[returned_toggle] && !b[eth_clear]; });
@@ -194,9 +196,9 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
         [=](const Values& b, const Values&) { return b[returned_sync] != b[returned_seen]; },
         [=](const Values&, const Values& a) { return a[slot_returned] != 0; });
 
-    int state = probe(".u_register_access", "state");
-    int reply_request = probe(buffer, "reply_request_chain");
-    int reply_returned = probe(buffer, "reply_returned");
+    int state = probe(".u_register_access", "state", kDomainProc);
+    int reply_request = probe(buffer, "reply_request_chain", kDomainEthTx);
+    int reply_returned = probe(buffer, "reply_returned", kDomainEthTx);
     constexpr uint32_t kReplyQueued = 8;  // STATE_QUEUE of register access
     // Register access takes a reply as sent when it leaves its queue state,
     // whatever the toggle does
@@ -211,10 +213,10 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
         [=](const Values& b, const Values& a) { return a[reply_returned] != b[reply_returned] && !b[eth_clear]; });
 
     // The settings are repeated without pause, so the source always asks
-    int config_request = probe(buffer, "config_request");
-    int config_allowed = probe(buffer, "config_allowed");
-    int config_chain = probe(buffer, "request_chain");
-    int config_acknowledge = probe(buffer, "config_acknowledge");
+    int config_request = probe(buffer, "config_request", kDomainProc);
+    int config_allowed = probe(buffer, "config_allowed", kDomainEthTx);
+    int config_chain = probe(buffer, "request_chain", kDomainEthTx);
+    int config_acknowledge = probe(buffer, "config_acknowledge", kDomainEthTx);
     add("tx_settings_source", kDomainProc, kDomainEthTx, proc_hold,
         [](const Values&, const Values&) { return true; },
         [=](const Values& b, const Values& a) { return a[config_request] != b[config_request] && !b[proc_clear]; });
@@ -226,10 +228,10 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
             return a[config_acknowledge] != b[config_acknowledge] && !b[eth_clear];
         });
 
-    int readout_valid = probe(buffer, "readout_valid");
-    int readout_ready = probe(buffer, "readout_ready");
-    int readout_returned = probe(buffer, "readout_returned_gray");
-    int readout_written = probe(buffer, "readout_written_gray_sync");
+    int readout_valid = probe(buffer, "readout_valid", kDomainProc);
+    int readout_ready = probe(buffer, "readout_ready", kDomainProc);
+    int readout_returned = probe(buffer, "readout_returned_gray", kDomainEthTx);
+    int readout_written = probe(buffer, "readout_written_gray_sync", kDomainEthTx);
     add("readout_write", kDomainProc, kDomainEthTx, proc_hold,
         [=](const Values& b, const Values&) { return b[readout_valid] != 0; },
         [=](const Values& b, const Values&) { return b[readout_valid] && b[readout_ready]; });
@@ -252,6 +254,11 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
         error = "first-cycle monitor: signals not public:" + missing_;
         return false;
     }
+    for (int domain = 0; domain < kDomains; ++domain)
+        if (probes_[clock_[domain]].bytes != 1 || probes_[reset_[domain]].bytes != 1) {
+            error = "first-cycle monitor: clock or reset of one bit expected";
+            return false;
+        }
     before_.assign(probes_.size(), 0);
     after_.assign(probes_.size(), 0);
     attached_ = true;
@@ -276,23 +283,33 @@ void PortMonitor::sample(Time now) {
         return;
 
     // Every probe but the receive pin is a register or decoded from
-    // registers and resets, so it can change only with a clock or a reset
-    bool changed = false;
-    for (int domain = 0; domain < kDomains; ++domain)
-        changed = changed || read(probes_[clock_[domain]]) != before_[clock_[domain]] ||
-                  read(probes_[reset_[domain]]) != before_[reset_[domain]];
-    if (!changed) {
-        before_[receive_pin_] = read(probes_[receive_pin_]);
-        return;
-    }
-    for (size_t i = 0; i < probes_.size(); ++i)
-        after_[i] = read(probes_[i]);
-
+    // registers and resets, so it changes only at a rising clock edge or with
+    // a reset, and the values read then hold until the next edge
     bool rising[kDomains];
     bool any = false;
+    bool reset_changed = false;
     for (int domain = 0; domain < kDomains; ++domain) {
-        rising[domain] = !(before_[clock_[domain]] & 1) && (after_[clock_[domain]] & 1);
+        uint8_t clock = *static_cast<const uint8_t*>(probes_[clock_[domain]].data) & 1;
+        uint8_t reset = *static_cast<const uint8_t*>(probes_[reset_[domain]].data) & 1;
+        rising[domain] = clock && !clock_level_[domain];
         any = any || rising[domain];
+        reset_changed = reset_changed || reset != reset_level_[domain];
+        clock_level_[domain] = clock;
+        reset_level_[domain] = reset;
+    }
+    if (!any && !reset_changed) {
+        before_[receive_pin_] = *static_cast<const uint8_t*>(probes_[receive_pin_].data);
+        after_[receive_pin_] = before_[receive_pin_];
+        return;
+    }
+    if (reset_changed) {
+        for (size_t i = 0; i < probes_.size(); ++i)
+            after_[i] = read(probes_[i]);
+    } else {
+        for (int domain = 0; domain < kDomains; ++domain)
+            if (rising[domain])
+                for (size_t i : domain_probes_[domain])
+                    after_[i] = read(probes_[i]);
     }
 
     // Releases, and the edge at which a domain's own reset request is set
@@ -316,9 +333,14 @@ void PortMonitor::sample(Time now) {
         if (!rising[end.domain] || !reset_seen_[end.domain] ||
             (end.peer >= 0 && !reset_seen_[end.peer]))
             continue;
+        // A port out of its hold, with the other side out of reset and no
+        // release waiting on it, has nothing to check at this edge
+        bool held = before_[end.hold] & 1;
+        if (!held && end.waiting.empty() && end.unaccepted.empty() &&
+            (end.peer < 0 || !(before_[reset_[end.peer]] & 1)))
+            continue;
         bool offered = end.offer(before_, after_);
         bool accepted = end.accept(before_, after_);
-        bool held = before_[end.hold] & 1;
         if (accepted)
             check_accept(end, now, held);
 
@@ -337,7 +359,18 @@ void PortMonitor::sample(Time now) {
             end.unaccepted.clear();
         }
     }
-    before_.swap(after_);
+    // after_ equals before_ outside this function, so only what was read
+    // is copied back
+    if (reset_changed) {
+        before_ = after_;
+    } else {
+        for (int domain = 0; domain < kDomains; ++domain)
+            if (rising[domain])
+                for (size_t i : domain_probes_[domain])
+                    before_[i] = after_[i];
+    }
+    before_[receive_pin_] = *static_cast<const uint8_t*>(probes_[receive_pin_].data);
+    after_[receive_pin_] = before_[receive_pin_];
 }
 
 void PortMonitor::release(int domain, Time now) {
