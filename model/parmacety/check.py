@@ -420,16 +420,17 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
 
 
 def model_records(frames, ping, outputs, beams, memory, bank=0):
-    """Type 0 records [outputs, beams] of the first outputs of a ping."""
+    """Records [outputs, type, beams] of types 0 and 1 of the first outputs of a ping."""
     samples = frames["samples"].astype(np.int64)
     counters = frames["counter"].astype(np.int64)
     blocks = []
     for first in range(0, outputs, OUTPUT_BLOCK):
         ranges = np.arange(first, min(outputs, first + OUTPUT_BLOCK), dtype=np.int64)
         newest = ping.start + 2 * ranges
-        blocks.append(datapath.beam_records(samples, counters, newest, ranges, beams, memory, bank))
+        outputs_block = datapath.beam_outputs(samples, counters, newest, ranges, beams, memory, bank)
+        blocks.append(outputs_block.transpose(1, 0, 2))
     if not blocks:
-        return np.zeros((0, beams), dtype=np.int64)
+        return np.zeros((0, len(packets.BEAM_TYPES), beams), dtype=np.int64)
     return np.concatenate(blocks)
 
 
@@ -567,13 +568,16 @@ def check(case, beams, directory, out=None, memory=None):
             if reset.domain == "eth":
                 loose.add(following[0]["index"])
 
+    # Ping numbers rise in each epoch, separately for type 1 packets, which a
+    # ping status packet of a later ping may overtake at a silent link
     last_ping = {}
     for fields in parsed:
-        if fields["ping"] < last_ping.get(fields["epoch"], -1):
+        key = (fields["epoch"], fields["type"] == packets.TYPE_PHASE)
+        if fields["ping"] < last_ping.get(key, -1):
             problems.append("packet %d: ping %d after ping %d"
-                            % (fields["index"], fields["ping"], last_ping[fields["epoch"]]))
+                            % (fields["index"], fields["ping"], last_ping[key]))
             break
-        last_ping[fields["epoch"]] = fields["ping"]
+        last_ping[key] = fields["ping"]
 
     # Replayed pings are checked against the replayed records, below
     live, replayed, replay_pings = sdram.split_replayed(parsed, case)
@@ -589,6 +593,7 @@ def check(case, beams, directory, out=None, memory=None):
 
     passed = failed = in_window = 0
     checked_packets = 0
+    checked_types = dict.fromkeys(packets.BEAM_TYPES, 0)
     worst = (0, "", 0)
     unchecked_windows = set()
 
@@ -640,6 +645,8 @@ def check(case, beams, directory, out=None, memory=None):
         result = check_ping(ping, status, beam, frames, beams, per_sample, memory, resets, loose,
                             settings)
         checked_packets += result.checked
+        for kind, count in result.types.items():
+            checked_types[kind] += count
         worst = max(worst, result.latency)
         if result.errors:
             failed += 1
@@ -691,6 +698,10 @@ def check(case, beams, directory, out=None, memory=None):
 
     if resets:
         print("reset window: %d pings not checked" % in_window, file=out)
+    print("records: %d packets of type 0 and %d of type 1 exact against the model"
+          % (checked_types[packets.TYPE_MAGNITUDE], checked_types[packets.TYPE_PHASE]), file=out)
+    if checked_types[packets.TYPE_MAGNITUDE] and not checked_types[packets.TYPE_PHASE]:
+        problems.append("no packet of type 1 checked")
     print_latency(worst, out)
     for problem in problems:
         print("stream: FAIL %s" % problem, file=out)
@@ -804,13 +815,15 @@ class PingResult:
         self.required = 0
         self.reach = 0
         self.latency = (0, "", 0)
+        self.types = dict.fromkeys(packets.BEAM_TYPES, 0)
 
 
 class Expected:
-    def __init__(self, first, count, required, reset):
+    def __init__(self, first, count, required, reset, kind=packets.TYPE_MAGNITUDE):
         self.first, self.count = first, count
         self.required = required
         self.reset = reset
+        self.kind = kind
 
 
 def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(), loose=frozenset(),
@@ -899,29 +912,32 @@ def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(),
         required = reset is None and first + count <= optional_from
         if ping.open:
             required = required and (count == per_sample or closed) and last <= ping.finish_limit
-        plan.append(Expected(first, count, required, reset))
+        for kind in packets.BEAM_TYPES:
+            plan.append(Expected(first, count, required, reset, kind))
     result.required = sum(1 for e in plan if e.required)
 
-    # received packets against the plan, by range index
-    by_first = {e.first: e for e in plan}
+    # Received packets against the plan, by record type and range index. The
+    # type 1 packet of a group follows its type 0 packet and comes before the
+    # type 0 packet of the next group.
+    by_key = {(e.kind, e.first): position for position, e in enumerate(plan)}
     matched = []
     previous = -1
     for fields in beam:
-        first = fields["first"]
-        if first not in by_first:
-            errors.append("packet at range %d not expected" % first)
+        key = (fields["type"], fields["first"])
+        if key not in by_key:
+            errors.append("packet of type %d at range %d not expected" % key)
             continue
-        if first <= previous:
-            errors.append("packet at range %d out of order" % first)
+        if by_key[key] <= previous:
+            errors.append("packet of type %d at range %d out of order" % key)
             continue
-        previous = first
-        matched.append((fields, by_first[first]))
-    received = {e.first for _, e in matched}
-    absent = [position for position, e in enumerate(plan) if e.first not in received]
+        previous = by_key[key]
+        matched.append((fields, plan[previous]))
+    received = {(e.kind, e.first) for _, e in matched}
+    absent = [position for position, e in enumerate(plan) if (e.kind, e.first) not in received]
     for position in absent:
         expected = plan[position]
         if expected.required:
-            errors.append("packet at range %d missing" % expected.first)
+            errors.append("packet of type %d at range %d missing" % (expected.kind, expected.first))
         elif expected.reset is not None and expected.first + expected.count <= optional_from:
             lose(expected.reset)
 
@@ -948,19 +964,20 @@ def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(),
         flags |= ping.bank * packets.FLAG_BANK
         frames_allowed = []
         for rows in record_candidates(records, choices, first, count):
-            payload = packets.beam_payload(packets.TYPE_MAGNITUDE, beams, ping.number, first,
-                                           count, flags, fields["sequence"], rows)
+            payload = packets.beam_payload(expected.kind, beams, ping.number, first, count, flags,
+                                           fields["sequence"], rows[:, expected.kind])
             frames_allowed += expected_frames(payload, fields, settings)
         result.checked += 1
+        result.types[expected.kind] += 1
         result.reach = max(result.reach, first + count - 1)
         if fields["frame"] not in frames_allowed:
-            errors.append("packet at range %d differs from the model (%s)"
-                          % (first, describe(fields, first, count)))
+            errors.append("packet of type %d at range %d differs from the model (%s)"
+                          % (expected.kind, first, describe(fields, first, count)))
         delay = sample_latency(fields, ping, first, times)
         result.latency = max(result.latency, (delay, ping.label(), first))
         if delay > LATENCY_LIMIT_PS or delay <= 0:
-            errors.append("packet at range %d leaves %.1f us after the newest frame of its "
-                          "first sample" % (first, delay / 1e6))
+            errors.append("packet of type %d at range %d leaves %.1f us after the newest frame of "
+                          "its first sample" % (expected.kind, first, delay / 1e6))
     for fields in status:
         errors += check_status(fields, ping, beams, loose, settings)
         errors += status_latency_errors(fields, ping, times)
@@ -1137,21 +1154,21 @@ def trim_choices(frames, ping, outputs, beams, memory, bank, timeline):
                    and np.array_equal(per_output[end][0], candidates[0])):
                 end += 1
             ranges = np.arange(c, end, dtype=np.int64)
-            rows = datapath.beam_records(samples, counters, ping.start + 2 * ranges, ranges, beams,
+            rows = datapath.beam_outputs(samples, counters, ping.start + 2 * ranges, ranges, beams,
                                          memory, bank, candidates[0])
-            for position, row in zip(range(c, end), rows):
+            for position, row in zip(range(c, end), rows.transpose(1, 0, 2)):
                 choices[position] = [row]
             c = end
             continue
-        choices[c] = [datapath.beam_records(samples, counters, np.array([ping.start + 2 * c]),
-                                            np.array([c]), beams, memory, bank, words)[0]
+        choices[c] = [datapath.beam_outputs(samples, counters, np.array([ping.start + 2 * c]),
+                                            np.array([c]), beams, memory, bank, words)[:, 0]
                       for words in candidates]
         c += 1
     return choices, None
 
 
 def record_candidates(records, choices, first, count):
-    """Record arrays [count, beams] that a packet from output `first` may hold."""
+    """Record arrays [count, type, beams] that a packet from output `first` may hold."""
     if choices is None:
         return [records[first:first + count]]
     return [np.array(rows) for rows in itertools.product(*choices[first:first + count])]

@@ -6,7 +6,7 @@ import os
 
 import numpy as np
 
-from . import tables
+from . import bearing, tables
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 MEMORY = os.path.join(ROOT, "rtl", "mem")
@@ -109,14 +109,15 @@ def zone_of(ranges, edges):
     return (np.asarray(edges)[None, :] <= ranges[:, None]).sum(axis=1) - 1
 
 
-def beam_sums(y_real, y_imag, zones, weight_real, weight_imag, beams):
-    """S per output and beam (exact), [outputs, beams] for each part."""
+def beam_sums(y_real, y_imag, zones, weight_real, weight_imag, beams, elements=tables.ARC):
+    """S per output and beam (exact), [outputs, beams] for each part, over
+    the first `elements` of each arc."""
     start, phase = beam_layout(beams)
-    arc = start[:, None] + np.arange(tables.ARC)[None, :]
+    arc = start[:, None] + np.arange(elements)[None, :]
     a = y_real[:, arc]
     b = y_imag[:, arc]
-    c = weight_real[zones][:, phase]
-    d = weight_imag[zones][:, phase]
+    c = weight_real[zones][:, phase][..., :elements]
+    d = weight_imag[zones][:, phase][..., :elements]
     s_real = np.einsum("obk,obk->ob", a, c) - np.einsum("obk,obk->ob", b, d)
     s_imag = np.einsum("obk,obk->ob", a, d) + np.einsum("obk,obk->ob", b, c)
     return s_real, s_imag
@@ -149,18 +150,42 @@ def detect(s_real, s_imag, ranges, gain):
     return np.minimum(65535, (m * gain[index][:, None]) >> 16)
 
 
-def beam_records(samples, counters, newest, ranges, beams, memory, bank=0, trims=None):
-    """Type 0 records [outputs, beams] for outputs with the given newest frames.
+def conditioned(samples, counters, newest, memory, trims=None):
+    """Trimmed snapshots y [outputs, elements] for the given newest frames.
 
     trims holds the 512 trim words, real part at even index, or None for the
     reset values.
     """
     z_real, z_imag = filter_outputs(samples, counters, newest, memory.taps)
     if trims is None:
-        y_real, y_imag = trim(z_real, z_imag)
-    else:
-        y_real, y_imag = trim(z_real, z_imag, np.asarray(trims[0::2]), np.asarray(trims[1::2]))
+        return trim(z_real, z_imag)
+    return trim(z_real, z_imag, np.asarray(trims[0::2]), np.asarray(trims[1::2]))
+
+
+def beam_records(samples, counters, newest, ranges, beams, memory, bank=0, trims=None):
+    """Type 0 records [outputs, beams] for outputs with the given newest frames."""
+    y_real, y_imag = conditioned(samples, counters, newest, memory, trims)
     zones = zone_of(ranges, memory.edges[bank])
     s_real, s_imag = beam_sums(y_real, y_imag, zones, memory.weight_real[bank],
                                memory.weight_imag[bank], beams)
     return detect(s_real, s_imag, ranges, memory.gain[bank])
+
+
+# ---------------------------------------------------------------- bearing phase
+HALF_ARC = tables.ARC // 2
+
+
+def phase_records(s_real, s_imag, a_real, a_imag):
+    """Type 1 records from the whole sums S and the first half sums A."""
+    return bearing.phase(*bearing.half_outputs(s_real, s_imag, a_real, a_imag))
+
+
+def beam_outputs(samples, counters, newest, ranges, beams, memory, bank=0, trims=None):
+    """Type 0 and type 1 records, [2, outputs, beams]."""
+    y_real, y_imag = conditioned(samples, counters, newest, memory, trims)
+    zones = zone_of(ranges, memory.edges[bank])
+    weights = (memory.weight_real[bank], memory.weight_imag[bank])
+    s_real, s_imag = beam_sums(y_real, y_imag, zones, *weights, beams)
+    a_real, a_imag = beam_sums(y_real, y_imag, zones, *weights, beams, HALF_ARC)
+    return np.stack([detect(s_real, s_imag, ranges, memory.gain[bank]),
+                     phase_records(s_real, s_imag, a_real, a_imag)])

@@ -271,11 +271,11 @@ def image(frames, case, beams, memory=None):
             part = [d for d in block if d["memory"] is bank_memory]
             newest = np.array([d["frame"] for d in part])
             ranges = np.array([d["range"] for d in part])
-            values = datapath.beam_records(subset["samples"].astype(np.int64),
+            values = datapath.beam_outputs(subset["samples"].astype(np.int64),
                                            subset["counter"].astype(np.int64),
                                            newest, ranges, beams, bank_memory, part[0]["bank"])
-            for d, row in zip(part, values):
-                records[d["frame"]] = row
+            for position, d in enumerate(part):
+                records[d["frame"]] = values[:, position]
 
     # packet builder, which drops its open packet at a clk_proc reset
     per_sample = datapath.packet_samples(beams)
@@ -288,22 +288,21 @@ def image(frames, case, beams, memory=None):
             time = int(subset["time"][frame_index]) + LATENCY_PS
             planned.append(dict(time=time, epoch=epoch, kind=kind, args=args))
 
+        def plan_beam(current, count, frame_index):
+            plan_pair(planned, current, count, int(subset["time"][frame_index]) + LATENCY_PS, epoch)
+
         for d in periods:
             if d["epoch"] != epoch:
                 continue
             if not d["in_ping"]:
                 # the range limit closes the open packet short
                 if current is not None and d["ping"] == current["ping"] and current["samples"]:
-                    plan(packets.TYPE_MAGNITUDE, (current["ping"], current["first"],
-                                                  len(current["samples"]), current["bank"],
-                                                  np.array(current["samples"])), d["frame"])
+                    plan_beam(current, len(current["samples"]), d["frame"])
                     current = None
                 continue
             if current is not None and (d["ping"] != current["ping"] or d["ping_start"]):
                 if current["samples"]:
-                    plan(packets.TYPE_MAGNITUDE, (current["ping"], current["first"],
-                                                  len(current["samples"]), current["bank"],
-                                                  np.array(current["samples"])), d["frame"])
+                    plan_beam(current, len(current["samples"]), d["frame"])
                 current = None
             if d["flagged"]:
                 if d["ping"] not in dropped:
@@ -316,9 +315,7 @@ def image(frames, case, beams, memory=None):
                 current = dict(ping=d["ping"], first=d["range"], samples=[], bank=d["bank"])
             current["samples"].append(records[d["frame"]])
             if len(current["samples"]) == per_sample:
-                plan(packets.TYPE_MAGNITUDE, (current["ping"], current["first"], per_sample,
-                                              current["bank"], np.array(current["samples"])),
-                     d["frame"])
+                plan_beam(current, per_sample, d["frame"])
                 current = None
         if epoch == len(epochs) - 1:
             end_silence(planned, periods, dropped, current, subset, case, epoch)
@@ -326,6 +323,16 @@ def image(frames, case, beams, memory=None):
         planned.append(dict(time=time, epoch=0, kind=kind, args=answer))
     planned.sort(key=lambda p: p["time"])
     return transmit(planned, resets, beams, timeline)
+
+
+def plan_pair(planned, current, count, time, epoch):
+    """The type 0 packet of a group of samples and the type 1 packet after it."""
+    records = np.array(current["samples"])
+    for kind in packets.BEAM_TYPES:
+        args = (current["ping"], current["first"], count, current["bank"], records[:, kind])
+        length = len(packets.ethernet_frame(packets.beam_payload(kind, 0, *args[:4], 0, args[4]), 0))
+        planned.append(dict(time=time, epoch=epoch, kind=kind, args=args))
+        time += (length + 20) * BYTE_PS
 
 
 def end_silence(planned, periods, dropped, current, subset, case, epoch):
@@ -341,9 +348,7 @@ def end_silence(planned, periods, dropped, current, subset, case, epoch):
     final = last[-1]
     if not final["in_ping"]:
         if current is not None and current["samples"]:
-            planned.append(dict(time=time, epoch=epoch, kind=packets.TYPE_MAGNITUDE, args=(
-                current["ping"], current["first"], len(current["samples"]), current["bank"],
-                np.array(current["samples"]))))
+            plan_pair(planned, current, len(current["samples"]), time, epoch)
         return
     if final["ping"] in dropped:
         return

@@ -111,7 +111,7 @@ COMMIT_BIT = 0x100
 
 
 def layout(beams):
-    return {256: 0x4900, 128: 0x5080}[beams]
+    return {256: 0x8900, 128: 0x9080}[beams]
 
 
 def weight_address(bank, zone, phase, k):

@@ -354,9 +354,9 @@ class Replay:
         if sent:
             newest = np.array([d["frame"] for d in sent])
             ranges = np.array([d["range"] for d in sent])
-            values = datapath.beam_records(self.samples[:count], self.counters[:count], newest,
+            values = datapath.beam_outputs(self.samples[:count], self.counters[:count], newest,
                                            ranges, beams, memory, 0)
-            records = {d["frame"]: row for d, row in zip(sent, values)}
+            records = {d["frame"]: values[:, position] for position, d in enumerate(sent)}
         per_sample = datapath.packet_samples(beams)
         result = []
         current = None
@@ -364,9 +364,9 @@ class Replay:
 
         def close():
             if current is not None and current["samples"]:
-                result.append((packets.TYPE_MAGNITUDE, current["ping"], current["first"],
-                               len(current["samples"]), packets.FLAG_REPLAY,
-                               np.array(current["samples"])))
+                for kind in packets.BEAM_TYPES:
+                    result.append((kind, current["ping"], current["first"], len(current["samples"]),
+                                   packets.FLAG_REPLAY, np.array(current["samples"])[:, kind]))
 
         for d in periods:
             if current is not None and (d["ping"] != current["ping"] or d["ping_start"]

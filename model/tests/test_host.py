@@ -97,14 +97,14 @@ def outcome(file, operation, address, data=0, state=None):
 
 
 def test_identification_and_layout():
-    for beams, layout in ((256, 0x4900), (128, 0x5080)):
+    for beams, layout in ((256, 0x8900), (128, 0x9080)):
         file = registers.RegisterFile(beams)
         assert outcome(file, registers.READ, 0x0000).data == 0x504D4253
         assert outcome(file, registers.READ, 0x0001).data == 0x00010000
         assert outcome(file, registers.READ, 0x0002).data == layout
     # records per sample, samples per packet and record types of the layout
-    assert (0x4900 & 0x3FF, 0x4900 >> 10 & 0xF, 0x4900 >> 14) == (256, 2, 1)
-    assert (0x5080 & 0x3FF, 0x5080 >> 10 & 0xF, 0x5080 >> 14) == (128, 4, 1)
+    assert (0x8900 & 0x3FF, 0x8900 >> 10 & 0xF, 0x8900 >> 14) == (256, 2, 2)
+    assert (0x9080 & 0x3FF, 0x9080 >> 10 & 0xF, 0x9080 >> 14) == (128, 4, 2)
 
 
 def test_shell_outcomes():
@@ -479,8 +479,8 @@ def test_fails_when_trims_and_control_are_ignored(tmp_path, memory, capsys):
     path = committed_run(str(tmp_path), "trim_control", 128, memory)
     code, out = run_check(path, 128, str(tmp_path), capsys)
     assert code != 0
-    assert "ping 0 marker 101: FAIL packet at range 32 differs from the model" in out
-    assert "ping 1 marker 231: FAIL packet at range 24 not expected" in out
+    assert "ping 0 marker 101: FAIL packet of type 0 at range 32 differs from the model" in out
+    assert "ping 1 marker 231: FAIL packet of type 0 at range 24 not expected" in out
     assert "ping 2 marker 331: FAIL" in out
 
 

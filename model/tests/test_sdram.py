@@ -134,7 +134,9 @@ def test_replay_flags_follow_the_specification(tmp_path, frames):
 def test_replay_accepts_the_model_packets(tmp_path, frames, memory):
     job, replay = replay_setup(tmp_path, frames)
     expected = replay.expected(BEAMS, memory, LIMIT)
-    assert len(expected) == 20 and all(e[4] == packets.FLAG_REPLAY for e in expected)
+    assert len(expected) == 40 and all(e[4] == packets.FLAG_REPLAY for e in expected)
+    assert [e[0] for e in expected[:4]] == [packets.TYPE_MAGNITUDE, packets.TYPE_PHASE] * 2
+    assert all(a[1:4] == b[1:4] for a, b in zip(expected[0::2], expected[1::2]))
     received = received_from(expected, BEAMS)
     errors, detail = sdram.check_replay(job, replay, received, BEAMS, memory, LIMIT)
     assert errors == [], errors
