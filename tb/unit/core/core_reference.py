@@ -3,7 +3,8 @@
 # core_reference.py : beam core stimulus and reference check
 # =============================================================================
 """Writes a random event file for tb_beam_core.v and checks its log against a
-direct computation of the beam sums, magnitude, gain and bank rules."""
+direct computation of the beam sums, magnitude, gain, bearing phase and bank
+rules."""
 
 import argparse
 import random
@@ -14,6 +15,7 @@ import numpy as np
 MASK16 = 0xFFFF
 PERIOD_MIN = 1128
 WEIGHT_LIMIT = 32767
+STEP_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 
 
 def signed16(value):
@@ -45,6 +47,29 @@ def read_hex(path):
 # Reference
 # -----------------------------------------------------------------------------
 
+def angle(x, y):
+    """CORDIC angle of (x, y) in units of 2 pi / 65536."""
+    length = max(x if x >= 0 else -x - 1, y if y >= 0 else -y - 1).bit_length()
+    if length == 0:
+        return 0
+    shift = max(0, length - 12)
+    x, y = x >> shift, y >> shift
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 0x8000
+    for step, turn in enumerate(STEP_ANGLES):
+        if y >= 0:
+            x, y, z = x + (y >> step), y - (x >> step), z + turn
+        else:
+            x, y, z = x - (y >> step), y + (x >> step), z - turn
+    return z & MASK16
+
+
+def bearing_phase(first_real, first_imag, whole_real, whole_imag):
+    """Phase record of the first half sum A' against B' = S' - A'."""
+    return (angle(first_real, first_imag) - angle(whole_real - first_real, whole_imag - first_imag)) & MASK16
+
+
 def expected_period(beams, snapshot, weights, gains, edges, bank, desc):
     sample_range = desc & MASK16
     zone = 0
@@ -56,6 +81,8 @@ def expected_period(beams, snapshot, weights, gains, edges, bank, desc):
     real = np.array([signed16(word) for word in snapshot], dtype=np.int64)
     imag = np.array([signed16(word >> 16) for word in snapshot], dtype=np.int64)
     values = []
+    phases = []
+    corners = 0
     for beam in range(beams):
         start, phase = (beam // 2, beam % 2) if beams == 256 else (beam, 0)
         base = (bank << 12) | (zone << 8) | (phase << 7)
@@ -64,13 +91,20 @@ def expected_period(beams, snapshot, weights, gains, edges, bank, desc):
         weight_imag = np.array([signed16(word >> 16) for word in words], dtype=np.int64)
         a = real[start:start + 128]
         b = imag[start:start + 128]
-        sum_real = wrap24(int(np.sum(a * weight_real - b * weight_imag)) >> 15)
-        sum_imag = wrap24(int(np.sum(a * weight_imag + b * weight_real)) >> 15)
+        products_real = a * weight_real - b * weight_imag
+        products_imag = a * weight_imag + b * weight_real
+        sum_real = wrap24(int(np.sum(products_real)) >> 15)
+        sum_imag = wrap24(int(np.sum(products_imag)) >> 15)
+        half_real = int(np.sum(products_real[:64])) >> 15
+        half_imag = int(np.sum(products_imag[:64])) >> 15
+        phases.append(bearing_phase(half_real, half_imag, sum_real, sum_imag))
+        for part in ((half_real, half_imag), (sum_real - half_real, sum_imag - half_imag)):
+            corners += part != (0, 0) and set(part) <= {0, -1}
         major = max(abs(sum_real), abs(sum_imag))
         minor = min(abs(sum_real), abs(sum_imag))
         magnitude = max(major, major - (major >> 3) + (minor >> 1))
         values.append(min(65535, (magnitude * gain) >> 16))
-    return values
+    return (values, phases), corners
 
 
 def bank_of(address):
@@ -130,13 +164,17 @@ def generate(args):
         length = PERIOD_MIN if period % 4 == 0 else rng.randint(PERIOD_MIN, 1400)
         elements = list(range(256))
         rng.shuffle(elements)
-        style = period % 5
+        style = period % 6
         offsets = sorted(rng.sample(range(1, length - 1), 256))
         if resets and cycle == resets[-1] + 2:
             offsets[0] = 1
+        # style 5 leaves a few small elements, so half sums of 0 and -1 occur
+        sparse = set(rng.sample(range(256), 12))
         for element, offset in zip(elements, offsets):
             if style == 0:
                 real, imag = -32768, -32768
+            elif style == 5:
+                real, imag = (rng.randint(-3, 3), rng.randint(-3, 3)) if element in sparse else (0, 0)
             else:
                 amplitude = [0, 32767, 3000, 200, 30][style]
                 real = rng.randint(-amplitude - 1, amplitude)
@@ -252,7 +290,7 @@ def check(args):
         if fields[0] == 'U':
             fail('unknown value on a control output in cycle %s' % fields[1])
     layout = [fields[1:] for fields in log if fields[0] == 'L']
-    wanted = [str(beams), '2' if beams == 256 else '4', '1']
+    wanted = [str(beams), '2' if beams == 256 else '4', '2']
     if layout[:1] != [wanted]:
         fail('layout %s, expected %s' % (layout[:1], wanted))
 
@@ -277,8 +315,8 @@ def check(args):
         elif kind == 'C':
             if (first >> 33) & 1 and pending:
                 active, pending = active ^ 1, 0
-            values = expected_period(beams, halves[half], weights, gains, edges, active, first)
-            periods.append((cycle, (first & ~(1 << 36)) | (active << 36), values))
+            values, corners = expected_period(beams, halves[half], weights, gains, edges, active, first)
+            periods.append((cycle, (first & ~(1 << 36)) | (active << 36), values, corners))
             half ^= 1
         elif not mapped(first):
             replies.append((1, 0))
@@ -340,48 +378,67 @@ def check(args):
     def cut_by_reset(commit):
         return any(commit < reset < commit + 2 * PERIOD_MIN for reset in resets)
 
+    # Each period gives a group of type 0 records and then, in the next
+    # cycle, a group of type 1 records with the same descriptor.
     checked = 0
     latency = 0
     index = 0
-    for commit, desc, values in periods:
-        if index >= len(groups) or groups[index][0][0] > commit + PERIOD_MIN + 300:
-            if not cut_by_reset(commit):
-                fail('no records for the period committed in cycle %d' % commit)
-            continue
-        group = groups[index]
-        index += 1
-        if group[0][0] <= commit:
-            fail('records in cycle %d before their commit in cycle %d' % (group[0][0], commit))
-            continue
-        checked += 1
-        if len(group) != beams:
-            fail('period committed in cycle %d has %d records' % (commit, len(group)))
-            continue
-        if group[-1][0] - group[0][0] != beams - 1:
-            fail('period committed in cycle %d has gaps between records' % commit)
-        latency = max(latency, group[-1][0] - commit)
-        for position, (_, kind, _, last, record_desc) in enumerate(group):
-            if kind != 0 or record_desc != desc or last != (position == beams - 1):
-                fail('period committed in cycle %d, record %d: type %d, last %d, desc %012x, expected %012x'
-                     % (commit, position, kind, last, record_desc, desc))
+    counts = [0, 0]
+    for commit, desc, values, _ in periods:
+        previous = None
+        for kind in (0, 1):
+            expected = values[kind]
+            if (index >= len(groups) or groups[index][0][1] != kind
+                    or groups[index][0][0] > commit + PERIOD_MIN + 300 + kind * beams):
+                if not cut_by_reset(commit):
+                    fail('no records of type %d for the period committed in cycle %d' % (kind, commit))
                 break
-        got = [record[2] for record in group]
-        wrong = [beam for beam in range(beams) if got[beam] != values[beam]]
-        if wrong:
-            fail('period committed in cycle %d: %d beams differ, first %d gave %d, expected %d'
-                 % (commit, len(wrong), wrong[0], got[wrong[0]], values[wrong[0]]))
+            group = groups[index]
+            index += 1
+            if group[0][0] <= commit:
+                fail('records in cycle %d before their commit in cycle %d' % (group[0][0], commit))
+                break
+            if len(group) != beams:
+                fail('period committed in cycle %d has %d records of type %d' % (commit, len(group), kind))
+                break
+            if group[-1][0] - group[0][0] != beams - 1:
+                fail('period committed in cycle %d has gaps between records of type %d' % (commit, kind))
+            if previous is not None and group[0][0] != previous + 1:
+                fail('period committed in cycle %d: type 1 records start %d cycles after type 0'
+                     % (commit, group[0][0] - previous))
+            previous = group[-1][0]
+            latency = max(latency, group[-1][0] - commit)
+            for position, (_, record_kind, _, last, record_desc) in enumerate(group):
+                if record_kind != kind or record_desc != desc or last != (position == beams - 1):
+                    fail('period committed in cycle %d, record %d: type %d, last %d, desc %012x, '
+                         'expected type %d, desc %012x'
+                         % (commit, position, record_kind, last, record_desc, kind, desc))
+                    break
+            got = [record[2] for record in group]
+            wrong = [beam for beam in range(beams) if got[beam] != expected[beam]]
+            if wrong:
+                fail('period committed in cycle %d: %d beams of type %d differ, first %d gave %04x, '
+                     'expected %04x' % (commit, len(wrong), kind, wrong[0], got[wrong[0]],
+                                        expected[wrong[0]]))
+            counts[kind] += 1
+        else:
+            checked += 1
         if args.verbose:
-            print('period %6d bank %d: %3d saturated, %3d zero'
-                  % (commit, (desc >> 36) & 1, values.count(65535), values.count(0)))
+            print('period %6d bank %d: %3d saturated, %3d zero, %3d phases zero'
+                  % (commit, (desc >> 36) & 1, values[0].count(65535), values[0].count(0),
+                     values[1].count(0)))
     if index != len(groups):
         fail('%d record groups belong to no period' % (len(groups) - index))
     if checked == 0:
         fail('no period was checked')
+    if counts[1] == 0:
+        fail('no type 1 records were checked')
 
     swaps = sum(1 for a, b in zip(periods, periods[1:]) if (a[1] ^ b[1]) >> 36 & 1)
-    print('%d periods checked, %d bank swaps, %d register replies (%d rejected), '
-          'last record %d cycles after commit'
-          % (checked, swaps, len(acks), sum(error for error, _ in replies), latency))
+    print('%d periods checked (%d groups of type 0, %d of type 1), %d bank swaps, '
+          '%d register replies (%d rejected), last record %d cycles after commit'
+          % (checked, counts[0], counts[1], swaps, len(acks), sum(error for error, _ in replies), latency))
+    print('%d half sums with parts of 0 and -1 only, not both 0' % sum(p[3] for p in periods))
     for message in errors[:40]:
         print('FAIL', message)
     if errors:
