@@ -9,7 +9,7 @@ module beam_array #(
     input  wire        clk,
     input  wire [41:0] write_root,
     input  wire [8:0]  read_root,
-    input  wire [50:0] weight_root,
+    input  wire [51:0] weight_root,
     output wire [47:0] beam_result
 );
 
@@ -22,7 +22,7 @@ module beam_array #(
 
     wire [UNITS*42-1:0] write_leaf;
     wire [UNITS*9-1:0]  read_leaf;
-    wire [UNITS*51-1:0] weight_leaf;
+    wire [UNITS*52-1:0] weight_leaf;
 
     fanout_tree #(.WIDTH(42), .LEAVES(UNITS), .GROUP(GROUP)) write_tree (
         .clk  (clk),
@@ -36,7 +36,7 @@ module beam_array #(
         .leaf (read_leaf)
     );
 
-    fanout_tree #(.WIDTH(51), .LEAVES(UNITS), .GROUP(GROUP)) weight_tree (
+    fanout_tree #(.WIDTH(52), .LEAVES(UNITS), .GROUP(GROUP)) weight_tree (
         .clk  (clk),
         .root (weight_root),
         .leaf (weight_leaf)
@@ -60,10 +60,11 @@ module beam_array #(
                 .write_address (write_leaf[u*42 + 32 +: 9]),
                 .write_data    (write_leaf[u*42 +: 32]),
                 .read_offset   (read_leaf[u*9 +: 9]),
-                .slot_end      (weight_leaf[u*51 + 50]),
-                .weight_real   (weight_leaf[u*51 + 34 +: 16]),
-                .weight_diff   (weight_leaf[u*51 + 17 +: 17]),
-                .weight_sum    (weight_leaf[u*51 +: 17]),
+                .slot_end      (weight_leaf[u*52 + 50]),
+                .half_mark     (weight_leaf[u*52 + 51]),
+                .weight_real   (weight_leaf[u*52 + 34 +: 16]),
+                .weight_diff   (weight_leaf[u*52 + 17 +: 17]),
+                .weight_sum    (weight_leaf[u*52 +: 17]),
                 .chain_in      (chain[(u+1)*48 +: 48]),
                 .chain_out     (chain[u*48 +: 48])
             );

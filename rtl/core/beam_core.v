@@ -42,7 +42,7 @@ module beam_core #(
 
     assign layout_records = BEAMS[9:0];
     assign layout_samples = (BEAMS == 256) ? 4'd2 : 4'd4;
-    assign layout_types   = 2'd1;
+    assign layout_types   = 2'd2;
 
     // -------------------------------------------------------------------------
     // Snapshot write bus
@@ -85,7 +85,7 @@ module beam_core #(
     // -------------------------------------------------------------------------
 
     wire [8:0]  read_root;
-    wire [50:0] weight_root;
+    wire [51:0] weight_root;
     wire        slot_done;
     wire [2:0]  slot_index;
     wire [47:0] context_desc;

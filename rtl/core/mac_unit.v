@@ -14,6 +14,7 @@ module mac_unit #(
     input  wire [8:0]         read_offset,
 
     input  wire               slot_end,
+    input  wire               half_mark,
     input  wire signed [15:0] weight_real,
     input  wire signed [16:0] weight_diff,
     input  wire signed [16:0] weight_sum,
@@ -89,19 +90,23 @@ module mac_unit #(
     end
 
     // -------------------------------------------------------------------------
-    // Accumulators and result chain
+    // Accumulators
     // -------------------------------------------------------------------------
 
     // The slot-end cycle carries no product. It clears both accumulators
     // through the flip-flop reset and loads the finished sum into the chain.
     reg [1:0]  clear_pipe;
     reg        clear;
+    reg [1:0]  mark_pipe;
+    reg        mark;
     reg [39:0] sum_real;
     reg [39:0] sum_imag;
 
     always @(posedge clk) begin
         clear_pipe <= {clear_pipe[0], slot_end};
         clear      <= clear_pipe[1];
+        mark_pipe  <= {mark_pipe[0], half_mark};
+        mark       <= mark_pipe[1];
     end
 
     always @(posedge clk)
@@ -113,7 +118,22 @@ module mac_unit #(
             sum_imag <= sum_imag + {{7{term_imag[32]}}, term_imag};
         end
 
+    // -------------------------------------------------------------------------
+    // Half-aperture hold and result chain
+    // -------------------------------------------------------------------------
+
+    // The mark arrives with the product of element 64, so the accumulators
+    // hold elements 0 to 63 in that cycle.
+    reg [47:0] half_hold;
+    reg [47:0] chain_half;
+
     always @(posedge clk)
-        chain_out <= clear ? {sum_imag[38:15], sum_real[38:15]} : chain_in;
+        if (mark)
+            half_hold <= {sum_imag[38:15], sum_real[38:15]};
+
+    always @(posedge clk) begin
+        chain_out  <= clear ? {sum_imag[38:15], sum_real[38:15]} : chain_half;
+        chain_half <= clear ? half_hold : chain_in;
+    end
 
 endmodule

@@ -27,7 +27,7 @@ module weight_store #(
     input  wire        period_half,
 
     output reg  [8:0]  read_root,
-    output reg  [50:0] weight_root,
+    output reg  [51:0] weight_root,
     output reg         slot_done,
     output reg  [2:0]  slot_index,
     output wire [47:0] context_desc,
@@ -321,6 +321,8 @@ module weight_store #(
     // snapshot stages in the units ahead of the multipliers.
     // The accumulators run freely between periods, so one extra slot end
     // just before the first slot clears them.
+    // The half mark rides with element 64 of every slot, where the
+    // accumulators hold the first half-aperture sum.
     wire       running     = state == RUN;
     wire       last_scan   = (state == SCAN) && (scan_count == SCAN_CYCLES);
     wire [7:0] slot_offset = (BEAMS == 256) ? {6'd0, slot[2:1]} : {5'd0, slot};
@@ -330,6 +332,7 @@ module weight_store #(
     reg [12:0] held_address;
     reg [12:0] weight_address;
     reg [4:0]  slot_end_pipe;
+    reg [4:0]  half_mark_pipe;
     reg [31:0] weight_word;
     reg [31:0] weight_hold;
 
@@ -342,6 +345,7 @@ module weight_store #(
         held_address   <= next_address;
         weight_address <= held_address;
         slot_end_pipe  <= {slot_end_pipe[3:0], (running & element[7]) | last_scan};
+        half_mark_pipe <= {half_mark_pipe[3:0], running & (element == 8'd64)};
     end
 
     always @(posedge clk)
@@ -352,7 +356,8 @@ module weight_store #(
 
     always @(posedge clk) begin
         weight_hold <= weight_word;
-        weight_root <= {slot_end_pipe[4],
+        weight_root <= {half_mark_pipe[4],
+                        slot_end_pipe[4],
                         weight_real,
                         {weight_imag[15], weight_imag} - {weight_real[15], weight_real},
                         {weight_real[15], weight_real} + {weight_imag[15], weight_imag}};

@@ -252,7 +252,7 @@ def check(args):
         if fields[0] == 'U':
             fail('unknown value on a control output in cycle %s' % fields[1])
     layout = [fields[1:] for fields in log if fields[0] == 'L']
-    wanted = [str(beams), '2' if beams == 256 else '4', '1']
+    wanted = [str(beams), '2' if beams == 256 else '4', '2']
     if layout[:1] != [wanted]:
         fail('layout %s, expected %s' % (layout[:1], wanted))
 
@@ -323,9 +323,12 @@ def check(args):
         elif data != want_data:
             fail('read in cycle %d of %s gave %08x, expected %08x' % (request, address, data, want_data))
 
-    # Beam records, grouped by beam_last. A reset drops a group in progress.
+    # Magnitude records, grouped by beam_last. A reset drops a group in
+    # progress. Bearing phase records (type 1) are counted only.
     records = [(number(fields[1]), number(fields[2]), number(fields[3], 16), number(fields[4]),
                 number(fields[5], 16)) for fields in log if fields[0] == 'B']
+    phases = sum(1 for record in records if record[1] == 1)
+    records = [record for record in records if record[1] != 1]
     groups, current = [], []
     for record in records:
         if current and any(current[-1][0] < reset <= record[0] for reset in resets):
@@ -382,6 +385,7 @@ def check(args):
     print('%d periods checked, %d bank swaps, %d register replies (%d rejected), '
           'last record %d cycles after commit'
           % (checked, swaps, len(acks), sum(error for error, _ in replies), latency))
+    print('%d bearing phase records not checked' % phases)
     for message in errors[:40]:
         print('FAIL', message)
     if errors:
