@@ -39,7 +39,10 @@ def scan(frames, received, samples_per_packet):
             continue
         if fields["flags"] & (packets.FLAG_FLAGGED | packets.FLAG_DROPPED):
             problems.append("packet %d: flags 0x%x" % (index, fields["flags"]))
-        pings.setdefault(fields["ping"], []).append((fields["first"], fields["count"]))
+        if fields["type"] not in packets.BEAM_TYPES:
+            problems.append("packet %d: type %d" % (index, fields["type"]))
+            continue
+        pings.setdefault(fields["ping"], []).append((fields["type"], fields["first"], fields["count"]))
 
     # The front end stops at the end of the run, and the silent link then
     # flags the ping in progress (specification, section 5.2). Only that ping
@@ -54,7 +57,17 @@ def scan(frames, received, samples_per_packet):
     if unexpected:
         problems.append("%d ping status packets (pings %s)"
                         % (len(unexpected), ", ".join(map(str, unexpected[:8]))))
-    for ping, groups in sorted(pings.items()):
+    # Every group of samples leaves as a type 0 packet and then a type 1
+    # packet with the same range and count.
+    for ping, sent in sorted(pings.items()):
+        if [kind for kind, _, _ in sent] != list(packets.BEAM_TYPES) * (len(sent) // 2) or len(sent) % 2:
+            problems.append("ping %d: packet types %s are not pairs of type 0 and type 1"
+                            % (ping, "".join(str(kind) for kind, _, _ in sent[:16])))
+            continue
+        if [packet[1:] for packet in sent[0::2]] != [packet[1:] for packet in sent[1::2]]:
+            problems.append("ping %d: a type 1 packet differs in range or count from its type 0 packet" % ping)
+            continue
+        groups = [(first, count) for _, first, count in sent[0::2]]
         expected = 0
         for number, (first, count) in enumerate(groups):
             last = number == len(groups) - 1

@@ -247,6 +247,38 @@ module fourstate_tb;
         if (checking)
             ref_edges = ref_edges + 1;
 
+    // Record type of every transmitted frame, from byte 51 after the start of
+    // the preamble (UDP payload byte 1). The low nibble is sent at the rising
+    // edge of TXC and the high nibble at the falling edge.
+    reg  [3:0] low_nibble    = 4'd0;
+    reg        frame_enabled = 1'b0;
+    integer    frame_byte    = 0;
+    integer    type_frames [0:3];
+    integer    type_index;
+
+    initial
+        for (type_index = 0; type_index < 4; type_index = type_index + 1)
+            type_frames[type_index] = 0;
+
+    always @(posedge rgmii_txc) begin
+        frame_enabled = rgmii_tx_ctl === 1'b1;
+        low_nibble    = rgmii_txd;
+        if (!frame_enabled)
+            frame_byte = 0;
+    end
+
+    reg  [7:0] type_byte;
+
+    always @(negedge rgmii_txc)
+        if (frame_enabled) begin
+            if (checking && frame_byte == 51) begin
+                type_byte = {rgmii_txd, low_nibble};
+                type_index = (^type_byte === 1'bx || type_byte > 8'd2) ? 3 : type_byte;
+                type_frames[type_index] = type_frames[type_index] + 1;
+            end
+            frame_byte = frame_byte + 1;
+        end
+
     // -------------------------------------------------------------------------
     // Run
     // -------------------------------------------------------------------------
@@ -278,9 +310,15 @@ module fourstate_tb;
         $display("fourstate: %0d frames sent, %0d output changes, %0d trigger pulses, %0d TXC edges,",
                  frame, changes, triggers, txc_edges);
         $display("fourstate: %0d transmitted bytes, %0d fe_ref edges", tx_bytes, ref_edges);
+        $display("fourstate: %0d frames of type 0, %0d of type 1, %0d of type 2, %0d of another type",
+                 type_frames[0], type_frames[1], type_frames[2], type_frames[3]);
         if (txc_edges == 0 || ref_edges == 0 || triggers == 0 || tx_bytes == 0) begin
             errors = errors + 1;
             $display("fourstate: ERROR an output clock, the trigger or the transmitter stayed idle");
+        end
+        if (type_frames[0] == 0 || type_frames[1] == 0 || type_frames[3] != 0) begin
+            errors = errors + 1;
+            $display("fourstate: ERROR beam packets of type 0 and type 1 expected, and no other type");
         end
         if (errors)
             $display("fourstate: FAIL, %0d errors in %0d us after reset", errors, CHECK_US);
