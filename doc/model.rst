@@ -15,9 +15,9 @@ NumPy only and computes every value that the receive image sends, from the
 frames that the front end and the host sent. It covers the lane frame and its
 CRC, the fs/4 mix, the decimating filter, the trims, the output-period rule,
 ping flagging, the beam sums of both variants, the magnitude, the time-varied
-gain, the beam packets and their Ethernet, IPv4 and UDP framing, the register
-map with the outcome of every request, and the register replies and ARP and
-echo answers. The model also designs the filter taps, the weights, the zone
+gain, the bearing phase, the beam packets and their Ethernet, IPv4 and UDP
+framing, the register map with the outcome of every request, and the register
+replies and ARP and echo answers. The model also designs the filter taps, the weights, the zone
 edges and the gain table, and writes them as the memory files in ``rtl/mem``.
 
 The package modules are listed below.
@@ -28,6 +28,7 @@ Module             Content
 ``tables``         filter, weight, zone-edge and gain design, focus-loss rule
 ``link``           CRC-16/CCITT-FALSE, lane frame encode and decode
 ``datapath``       mix, filter, rnd16, trims, beam sums, magnitude, gain
+``bearing``        half-aperture outputs, CORDIC angle, bearing phase, error bound
 ``timing``         output-period rule, ping descriptors, flagging
 ``packets``        beam and ping status payloads, Ethernet frames, FCS
 ``registers``      register map, bank state, outcome of every operation
@@ -169,8 +170,11 @@ Entry    First ``c``   Range (m)   Gain
 100      1,600         18.75       43,469
 =======  ============  ==========  ======
 
-6. Magnitude
-============
+6. Magnitude and Bearing Phase
+==============================
+
+6.1 Magnitude
+-------------
 
 The model tests check the magnitude bound of the specification, section 7.4,
 in three steps, listed below.
@@ -187,6 +191,95 @@ Bound near zero                the same bound for every ``(B_I, B_Q)`` in -512..
 
 A further test shows that the coarser ``a + (b >> 1)`` fails the bound, so
 the check is seen to fail on a wrong formula.
+
+6.2 Bearing Phase Error
+-----------------------
+
+The module ``bearing`` forms ``theta``, ``A'``, ``B'`` and ``p`` of the
+specification, section 7.7, in integer NumPy, and ``datapath.beam_outputs``
+gives the type 0 and type 1 records of every beam. Angles are counted in
+binary angle units (BAU) of 2 pi / 65,536 rad.
+
+The angle error of ``theta`` has three sources. The twelve steps leave a
+residual of up to ``atan(2^-11)``, which is 5.1 BAU, and the rounded step
+angles add up to 1.9 BAU. The truncation of ``y >> i`` and ``x >> i`` in
+every step adds an error that grows as the scaled vector gets shorter. After
+step 1 the CORDIC sees only the 2^26 scaled vectors, and the model test runs
+every one of them. With ``r`` the length of the scaled vector, the error
+satisfies
+
+``|e| <= 6 + 44,000 / r`` BAU,
+
+where the largest ``(|e| - 6) x r`` found is 43,624. When step 1 drops bits,
+each part of the scaled vector lies less than one LSB below the input
+divided by ``2^s``, which turns it by at most ``asin(sqrt(2) / r)``. This adds
+up to 14,752 / r BAU, and ``r`` is then at least 2,048. The bound ``E(v)`` of
+one vector is the sum of these terms, and the error of ``p`` against the exact
+phase of ``A' x conj(B')`` is at most ``E(A') + E(B')``. For half sums of
+2^20 or more in both halves this comes to 69.4 BAU (0.38 degrees). A vector
+with ``L`` = 0 (both parts 0 or -1) has ``theta`` = 0 and no phase, so pairs
+holding one are left out of the bound.
+
+The tests of ``model/tests/test_bearing.py`` and their results are listed
+below.
+
+===================================  ===================================================
+Test                                 Check and result
+===================================  ===================================================
+``test_angle_bound_and_range_``      every scaled vector: error within the bound, worst
+``exhaustive``                       error 24.4 BAU at ``r`` >= 2,048, and ``|x|``,
+                                     ``|y|`` at most 9,540 through the steps, reached at
+                                     (4,095, -4,096), within 15 bits signed
+``test_phase_sweep_of_angle_and_``   200,000 pairs at 65,536 angles and radii from 1 to
+``magnitude``                        1.6 x 10^7: every error within the bound, at most
+                                     0.85 of it; worst 28.0 BAU (0.15 degrees) and RMS
+                                     6.2 BAU for half sums of 2^20 or more
+``test_phase_near_zero``             every vector with parts in -8..8 against small,
+                                     large and extreme vectors
+``test_phase_at_the_extremes_of_``   all pairs of the 24-bit and 25-bit extremes, 0, -1,
+``the_parts``                        1 and values next to a change of ``s``
+``test_turn_by_pi_exact``            ``theta(x, y) = theta(-x, -y) + 0x8000`` for every
+                                     ``x0 < 0`` that needs no scaling, except (-1, 0)
+``test_zero_and_minus_one_``         ``theta`` = 0 for ``L`` = 0, ``p`` = 0 for two zero
+``vectors``                          vectors
+``test_phase_records_of_the_``       ``beam_outputs`` against a direct complex sum of each
+``beam_path``                        half aperture, both variants
+===================================  ===================================================
+
+The test ``test_bound_fails_on_wrong_variants`` shows that the bound check
+fails on a step table shifted by one step and on a CORDIC without the turn by
+pi. A table with ``T[11]`` one LSB high stays inside the bound and is found
+only by the bit-exact comparison, which is how the checker and the core unit
+testbench judge the RTL.
+
+6.3 Bearing Slope
+-----------------
+
+A point target 100 m out along a direction near the axis of a beam is fed to
+the beam sums of the 256-beam variant as a trimmed snapshot of amplitude
+8,000, with the far-field weights. The bearing phase ``p`` against the offset
+of the target from the beam axis is listed below for a beam of each step
+phase (beams 128 and 129, test ``test_bearing_slope``). A positive offset is
+a larger angle, toward higher element and beam numbers.
+
+=================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Offset (degrees)   -0.50   -0.35   -0.20   -0.10   0       0.10    0.20    0.35    0.50
+=================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+``p``, phase 0     1.381   0.970   0.555   0.278   0.000   -0.278  -0.555  -0.970  -1.381
+(rad)
+``p``, phase 1     1.380   0.969   0.554   0.277   -0.001  -0.278  -0.556  -0.970  -1.382
+(rad)
+Magnitude (dB)     -3.14   -1.49   -0.48   -0.12   0       -0.12   -0.48   -1.49   -3.14
+=================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+A target at a larger angle than the beam axis reaches the second half
+aperture first, so ``p`` is negative. Within 0.2 degrees of the axis the
+slope is -2.778 rad per degree at step phase 0 and -2.777 rad per degree at
+step phase 1, and the test requires -2.78 after rounding for beams 0, 1, 128,
+129 and 255. The 128-beam variant uses the step phase 0 weights and has the
+same slope. Half the one-element beam step (0.35 degrees) gives 0.97 rad, so
+``p`` stays well inside one turn between adjacent beams and tells on which
+side of the axis a target lies.
 
 7. Top-Level Test Flow
 ======================
@@ -266,6 +359,29 @@ sample latency of the run (``latency: worst beam sample ...``), and a closing
 line ``N passed, N failed``. It fails on a
 missing, empty or truncated file, a frame flagged by the testbench, an
 unexpected packet and a run in which no packet was checked.
+
+Packets of type 1 are checked like those of type 0. Every group of samples
+must arrive as a type 0 packet followed by a type 1 packet with the same ping
+number, range index, sample count and flags, and the type 1 packet must come
+before the type 0 packet of the next group. Both are compared bit-exactly
+with the records of the model, both are timed against the 1 ms limit, and a
+flagged ping withholds the open packet of both types. The IP total length of
+every packet must stay within 1,500 bytes. Ping numbers must rise separately
+in the type 1 packets and in the others, because a ping status packet handed
+over at a silent link is queued between the two types of the open packet
+(specification, section 8). The checker prints ``records: N packets of type
+0 and N of type 1 exact against the model`` and fails a run that checks type
+0 packets and no type 1 packet. The replay check compares the type 1 packets
+of a replayed ping in the same way.
+
+The tests of ``model/tests/test_phase_packets.py`` run the checker on
+emulated runs whose type 1 packets are damaged, and it fails on every one of
+them: all type 1 packets removed, all type 0 packets removed, one type 1
+packet missing, an altered phase record, magnitudes sent as type 1, a type 1
+packet ahead of its type 0 packet, another range, sample count or bank flag,
+a type 1 packet 1 ms late, a type 1 packet above 1,500 bytes, the type 1
+packet of a discarded open packet sent and a type 1 packet after the status
+packet of its ping.
 
 Case files count sync and event frames in frame slots. The checker recovers
 the slot of every sent frame from the send times, because frames due during a

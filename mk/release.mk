@@ -150,7 +150,8 @@ coverage: $(COVERAGE)/128/obj/Vparmacety_top $(COVERAGE)/256/obj/Vparmacety_top
 # Four-state run
 # -----------------------------------------------------------------------------
 # Icarus with the Verilog branch of the PLL model. The front end sends frames
-# and one sync pulse late enough for a clean ping, so beam packets leave.
+# and one sync pulse late enough for a clean ping, so beam packets of both
+# record types leave.
 
 FOURSTATE      := $(RELEASE)/fourstate
 FOURSTATE_RUNS := $(addprefix fourstate-,128 256)
