@@ -72,8 +72,9 @@ def test_angle_bound_and_range_exhaustive():
         far = defined & (length >= 2048)
         worst_far = max(worst_far, float(error[far].max()))
     assert worst_scaled <= bearing.ANGLE_SCALE
+    assert 43600 < worst_scaled < 43650
     assert largest == 9540
-    assert worst_far < 24.5
+    assert 24.3 < worst_far < 24.5
 
 
 def test_angle_of_the_axes_and_diagonals():
@@ -130,10 +131,17 @@ def test_phase_sweep_of_angle_and_magnitude():
     vectors = sweep(radii, angles, rng)
     p = bearing.phase(*vectors)
     assert bearing.phase_within_bound(*vectors, p)
+    error = np.abs(bearing.phase_error(*vectors, p))
+    bound = bearing.angle_bound(*vectors[:2]) + bearing.angle_bound(*vectors[2:])
+    defined = ((bearing.unsigned(vectors[0]) | bearing.unsigned(vectors[1])) != 0) & \
+              ((bearing.unsigned(vectors[2]) | bearing.unsigned(vectors[3])) != 0)
+    assert (error / bound)[defined].max() < 0.86
     # large vectors are held to the floor and the scaling loss
     large = (np.hypot(*vectors[:2]) >= 1 << 20) & (np.hypot(*vectors[2:]) >= 1 << 20)
-    error = np.abs(bearing.phase_error(*vectors, p))
-    assert large.sum() > 5000 and error[large].max() < 2 * (bearing.ANGLE_FLOOR + 58752 / 2048)
+    limit = 2 * (bearing.ANGLE_FLOOR + (bearing.ANGLE_SCALE + bearing.SCALE_LOSS) / 2048)
+    assert large.sum() > 5000 and error[large].max() < limit
+    assert round(limit, 1) == 69.4
+    assert 27.9 < error[large].max() < 28.1 and round(float(np.sqrt(np.mean(error[large] ** 2))), 1) == 6.2
 
 
 def test_phase_near_zero():
