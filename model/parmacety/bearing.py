@@ -48,8 +48,8 @@ def scale(x, y):
 def rotate(x0, y0, table=STEP_ANGLES, turn=True, peak=False):
     """Steps 2 and 3 on scaled parts: z, or (z, largest |x| or |y| held).
 
-    The parts fit 16 bits signed after scaling, and z wraps in 16 bits as
-    the specification keeps it, so the steps run in int16.
+    The parts stay within 16 bits signed after scaling and z is kept modulo
+    65,536, so the steps run in int16.
     """
     x0 = np.asarray(x0)
     y0 = np.asarray(y0)
