@@ -17,8 +17,9 @@ CRC, the fs/4 mix, the decimating filter, the trims, the output-period rule,
 ping flagging, the beam sums of both variants, the magnitude, the time-varied
 gain, the bearing phase, the beam packets and their Ethernet, IPv4 and UDP
 framing, the register map with the outcome of every request, and the register
-replies and ARP and echo answers. The model also designs the filter taps, the weights, the zone
-edges and the gain table, and writes them as the memory files in ``rtl/mem``.
+replies and ARP and echo answers. The model also designs the filter taps, the
+weights, the zone edges and the gain table, and writes them as the memory
+files in ``rtl/mem``.
 
 The package modules are listed below.
 
@@ -262,24 +263,22 @@ of the target from the beam axis is listed below for a beam of each step
 phase (beams 128 and 129, test ``test_bearing_slope``). A positive offset is
 a larger angle, toward higher element and beam numbers.
 
-=================  ======  ======  ======  ======  ======  ======  ======  ======  ======
-Offset (degrees)   -0.50   -0.35   -0.20   -0.10   0       0.10    0.20    0.35    0.50
-=================  ======  ======  ======  ======  ======  ======  ======  ======  ======
-``p``, phase 0     1.381   0.970   0.555   0.278   0.000   -0.278  -0.555  -0.970  -1.381
-(rad)
-``p``, phase 1     1.380   0.969   0.554   0.277   -0.001  -0.278  -0.556  -0.970  -1.382
-(rad)
-Magnitude (dB)     -3.14   -1.49   -0.48   -0.12   0       -0.12   -0.48   -1.49   -3.14
-=================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+=========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Offset (degrees)           -0.50   -0.35   -0.20   -0.10   0       0.10    0.20    0.35    0.50
+=========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+``p``, phase 0 (rad)       1.381   0.970   0.555   0.278   0.000   -0.278  -0.555  -0.970  -1.381
+``p``, phase 1 (rad)       1.380   0.969   0.554   0.277   -0.001  -0.278  -0.556  -0.970  -1.382
+Magnitude, phase 0 (dB)    -3.14   -1.49   -0.48   -0.12   0       -0.12   -0.48   -1.49   -3.14
+=========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 A target at a larger angle than the beam axis reaches the second half
 aperture first, so ``p`` is negative. Within 0.2 degrees of the axis the
 slope is -2.778 rad per degree at step phase 0 and -2.777 rad per degree at
 step phase 1, and the test requires -2.78 after rounding for beams 0, 1, 128,
 129 and 255. The 128-beam variant uses the step phase 0 weights and has the
-same slope. Half the one-element beam step (0.35 degrees) gives 0.97 rad, so
-``p`` stays well inside one turn between adjacent beams and tells on which
-side of the axis a target lies.
+same slope. Halfway between two beams of the 128-beam variant (0.35 degrees)
+``p`` is 0.97 rad, so it stays well inside half a turn between adjacent beams
+and tells on which side of the axis a target lies.
 
 7. Top-Level Test Flow
 ======================
