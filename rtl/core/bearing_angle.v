@@ -33,14 +33,15 @@ module bearing_angle (
         wide_imag <= vector_imag;
     end
 
-    reg        [3:0]  length;
+    // Bit length above the 12 bits kept
+    reg        [3:0]  excess;
     integer           bit_index;
 
     always @(*) begin
-        length = 4'd0;
+        excess = 4'd0;
         for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1)
             if (spread[12 + bit_index])
-                length = bit_index[3:0] + 4'd1;
+                excess = bit_index[3:0] + 4'd1;
     end
 
     reg        [3:0]  shift;
@@ -49,66 +50,52 @@ module bearing_angle (
     reg signed [24:0] count_imag;
 
     always @(posedge clk) begin
-        shift      <= length;
+        shift      <= excess;
         zero       <= ~|spread;
         count_real <= wide_real;
         count_imag <= wide_imag;
     end
 
-    // The shift of 0 to 12 is split into steps of four and of one to three
+    // The shift of 0 to 12 is taken in steps of 8 and 4, then of 2 and 1.
+    // A negative x0 is inverted with the last step, and the carry in of the
+    // turn completes the negation. The shifts keep the sign of x.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [24:0] eight_real = shift[3] ? count_real >>> 8 : count_real;
+    wire signed [24:0] eight_imag = shift[3] ? count_imag >>> 8 : count_imag;
+    wire signed [24:0] four_real  = shift[2] ? eight_real >>> 4 : eight_real;
+    wire signed [24:0] four_imag  = shift[2] ? eight_imag >>> 4 : eight_imag;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     reg signed [15:0] coarse_real;
     reg signed [15:0] coarse_imag;
     reg        [1:0]  fine_shift;
     reg               coarse_zero;
 
     always @(posedge clk) begin
-        case (shift[3:2])
-            2'd0: begin
-                coarse_real <= count_real[15:0];
-                coarse_imag <= count_imag[15:0];
-            end
-            2'd1: begin
-                coarse_real <= count_real[19:4];
-                coarse_imag <= count_imag[19:4];
-            end
-            2'd2: begin
-                coarse_real <= count_real[23:8];
-                coarse_imag <= count_imag[23:8];
-            end
-            default: begin
-                coarse_real <= {{3{count_real[24]}}, count_real[24:12]};
-                coarse_imag <= {{3{count_imag[24]}}, count_imag[24:12]};
-            end
-        endcase
-
+        coarse_real <= four_real[15:0];
+        coarse_imag <= four_imag[15:0];
         fine_shift  <= shift[1:0];
         coarse_zero <= zero;
     end
 
-    reg signed [12:0] start_real;
-    reg signed [12:0] start_imag;
-    reg               start_zero;
+    wire               flip      = coarse_real[15];
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [15:0] two_real  = fine_shift[1] ? coarse_real >>> 2 : coarse_real;
+    wire signed [15:0] two_imag  = fine_shift[1] ? coarse_imag >>> 2 : coarse_imag;
+    wire signed [15:0] one_real  = fine_shift[0] ? two_real >>> 1 : two_real;
+    wire signed [15:0] one_imag  = fine_shift[0] ? two_imag >>> 1 : two_imag;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg [12:0] start_real;
+    reg [12:0] start_imag;
+    reg        start_flip;
+    reg        start_zero;
 
     always @(posedge clk) begin
-        case (fine_shift)
-            2'd0: begin
-                start_real <= coarse_real[12:0];
-                start_imag <= coarse_imag[12:0];
-            end
-            2'd1: begin
-                start_real <= coarse_real[13:1];
-                start_imag <= coarse_imag[13:1];
-            end
-            2'd2: begin
-                start_real <= coarse_real[14:2];
-                start_imag <= coarse_imag[14:2];
-            end
-            default: begin
-                start_real <= coarse_real[15:3];
-                start_imag <= coarse_imag[15:3];
-            end
-        endcase
-
+        start_real <= one_real[12:0] ^ {13{flip}};
+        start_imag <= one_imag[12:0] ^ {13{flip}};
+        start_flip <= flip;
         start_zero <= coarse_zero;
     end
 
@@ -116,20 +103,17 @@ module bearing_angle (
     // Turn by pi
     // -------------------------------------------------------------------------
 
-    // x stays at or above zero from here on and below 9,540, so it is kept
+    // x stays at or above zero from here on and at most 9,540, so it is kept
     // as 14 bits unsigned. y is kept as 15 bits signed.
     reg        [13:0] step_x [0:STEPS-1];
     reg signed [14:0] step_y [0:STEPS-1];
     reg        [15:0] step_z [0:STEPS-1];
     reg        [STEPS-1:0] step_zero;
 
-    wire signed [13:0] turn_real = {start_real[12], start_real};
-    wire signed [14:0] turn_imag = {{2{start_imag[12]}}, start_imag};
-
     always @(posedge clk) begin
-        step_x[0]    <= start_real[12] ? -turn_real : turn_real;
-        step_y[0]    <= start_real[12] ? -turn_imag : turn_imag;
-        step_z[0]    <= {start_real[12], 15'd0};
+        step_x[0]    <= {1'b0, start_real} + {13'd0, start_flip};
+        step_y[0]    <= {{2{start_imag[12]}}, start_imag} + {14'd0, start_flip};
+        step_z[0]    <= {start_flip, 15'd0};
         step_zero[0] <= start_zero;
     end
 
@@ -137,26 +121,27 @@ module bearing_angle (
     // Rotation steps
     // -------------------------------------------------------------------------
 
-    // The steps are formed 16 bits wide and cut back to the stored widths
+    // Each step is one adder per variable. A subtraction is formed as the
+    // inverted operand with a carry in, and x always grows by |y >> i|. The
+    // last step forms z only.
     /* verilator lint_off UNUSEDSIGNAL */
     genvar i;
     generate
         for (i = 0; i < STEPS; i = i + 1) begin : rotate
-            wire signed [15:0] x_now   = {2'b00, step_x[i]};
-            wire signed [15:0] y_now   = {step_y[i][14], step_y[i]};
-            wire signed [15:0] x_shift = x_now >>> i;
-            wire signed [15:0] y_shift = y_now >>> i;
-            wire        [15:0] turn    = STEP_ANGLE[16*i +: 16];
-            wire               down    = y_now[15];
+            localparam [15:0] TURN = STEP_ANGLE[16*i +: 16];
 
-            wire signed [15:0] x_next = down ? x_now - y_shift : x_now + y_shift;
-            wire signed [15:0] y_next = down ? y_now + x_shift : y_now - x_shift;
-            wire        [15:0] z_next = down ? step_z[i] - turn : step_z[i] + turn;
+            wire        down    = step_y[i][14];
+            wire [13:0] x_shift = step_x[i] >> i;
+            wire [14:0] y_shift = step_y[i] >>> i;
+
+            wire [13:0] x_next = step_x[i] + (y_shift[13:0] ^ {14{down}}) + {13'd0, down};
+            wire [14:0] y_next = step_y[i] + ({1'b0, x_shift} ^ {15{~down}}) + {14'd0, ~down};
+            wire [15:0] z_next = step_z[i] + (down ? 16'd0 - TURN : TURN);
 
             if (i < STEPS - 1) begin : carry
                 always @(posedge clk) begin
-                    step_x[i+1]    <= x_next[13:0];
-                    step_y[i+1]    <= y_next[14:0];
+                    step_x[i+1]    <= x_next;
+                    step_y[i+1]    <= y_next;
                     step_z[i+1]    <= z_next;
                     step_zero[i+1] <= step_zero[i];
                 end
