@@ -364,9 +364,11 @@ def check(args):
     # Beam records, grouped by beam_last. A reset drops a group in progress.
     records = [(number(fields[1]), number(fields[2]), number(fields[3], 16), number(fields[4]),
                 number(fields[5], 16)) for fields in log if fields[0] == 'B']
+    # A record logged in the cycle of a reset event was formed before the
+    # reset, which the core samples at that edge.
     groups, current = [], []
     for record in records:
-        if current and any(current[-1][0] < reset <= record[0] for reset in resets):
+        if current and any(current[-1][0] <= reset < record[0] for reset in resets):
             current = []
         current.append(record)
         if record[3]:
