@@ -28,7 +28,7 @@ module detection #(
     // The angle unit takes 17 cycles. The phase writes then fall between the
     // magnitude writes, which an even latency would hit.
     localparam ANGLE_LATENCY = 17;
-    localparam MAGNITUDE_TAP = 6;
+    localparam MAGNITUDE_TAP = 8;
     localparam PHASE_TAP     = ANGLE_LATENCY + 3;
     localparam PIPE_DEPTH    = PHASE_TAP + 1;
 
@@ -118,18 +118,34 @@ module detection #(
 
     // The 24 x 16 product is split at bit 17. Only bits 16 and up of the
     // product are kept, so the low part is shifted before the sum.
+    // Both multipliers get a register on each side, because the placer can
+    // put them far from the rest of the unit.
+    reg [16:0] factor_low;
+    reg [6:0]  factor_high;
+    reg [15:0] factor_gain;
+
+    always @(posedge clk) begin
+        factor_low  <= magnitude[16:0];
+        factor_high <= magnitude[23:17];
+        factor_gain <= gain;
+    end
+
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [32:0] product_full = magnitude[16:0] * gain;
+    wire [32:0] product_full = factor_low * factor_gain;
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg [16:0] product_low;
     reg [22:0] product_high;
+    reg [16:0] low_hold;
+    reg [22:0] high_hold;
     reg [23:0] scaled;
 
     always @(posedge clk) begin
         product_low  <= product_full[32:16];
-        product_high <= magnitude[23:17] * gain;
-        scaled       <= {7'd0, product_low} + {product_high, 1'b0};
+        product_high <= factor_high * factor_gain;
+        low_hold     <= product_low;
+        high_hold    <= product_high;
+        scaled       <= {7'd0, low_hold} + {high_hold, 1'b0};
     end
 
     wire [15:0] detected = (scaled[23:16] != 8'd0) ? 16'hFFFF : scaled[15:0];
