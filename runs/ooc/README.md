@@ -12,6 +12,11 @@ of the same unit were not re-timed alone unless a row says so.
 |---|---|---|---|---|---|---|---|
 | beam_core, BEAMS=256 | 89bdedf | clk_proc | 98 MHz | 148.10, 143.62 (1, 2) | 8,500 | 50 | 98 |
 | beam_core, BEAMS=128 | 89bdedf | clk_proc | 98 MHz | 147.28, 147.91 (1, 2) | 4,568 | 34 | 50 |
+| beam_core, BEAMS=256, before the bearing phase | 29d3fd0 | clk_proc | 98 MHz | 122.53, 143.82 (1, 2) | 8,504 | 50 | 98 |
+| beam_core, BEAMS=256, bearing phase | c24c1be | clk_proc | 98 MHz | 145.03, 113.91 (1, 2) | 11,206 | 50 | 98 |
+| beam_core, BEAMS=128, bearing phase | c24c1be | clk_proc | 98 MHz | 148.61, 143.95 (1, 2) | 6,512 | 34 | 50 |
+| detection, BEAMS=256, bearing phase | c24c1be | clk_proc | 98 MHz | 158.30, 161.34 (1, 2) | 1,525 | 1 | 2 |
+| bearing_angle | c24c1be | clk_proc | 98 MHz | 225.68, 239.18 (1, 2) | 1,022 | 0 | 0 |
 | conditioning | 6600ac5 | clk_proc | 98 MHz | 123.21 (1) | 1,743 | 16 | 12 |
 | ping_timing | 6600ac5 | clk_proc | 98 MHz | 129.77 (1) | 443 | 0 | 0 |
 | ping_timing, outage timeout | 09a9770 | clk_proc | 98 MHz | 132.03 (1) | 507 | 0 | 0 |
@@ -169,6 +174,61 @@ stopped at flip-flops and memories) holds `rst_sdram`, both FIFO holds and
 the engine's crossing reset at 2b2ecd1, and none of them at d8931bb. The
 clk_proc figure of seed 2 fell to 134.08 MHz on the return FIFO read side,
 which neither change touched. The full-device lock run was not repeated.
+
+## Split-aperture bearing
+
+The bearing phase adds a half-aperture hold and a second chain register to
+every multiply-accumulate unit and a pipelined CORDIC (`bearing_angle`) to
+detection. The runs used `make ooc UNIT=<unit> FILES=<files> FREQ=98
+PARAMS="BEAMS=<n>" SEED=<1, 2>` with `OOC_DIR` set per seed, so that two
+seeds could run at once. The beam core was given all of `rtl/core`, detection
+its own file and `bearing_angle.v`. The core before the change was timed on an
+exported copy of 29d3fd0.
+
+At 29d3fd0 the worst path of the 256-beam core was already the gain
+multiplier of detection on both seeds (122.53 MHz on seed 1, `gain` routed
+47 columns to the DSP in 3.13 ns), so the 148 MHz of 89bdedf no longer held.
+With the bearing phase (60ccafc) seed 2 placed that DSP 56 columns from
+`gain` and 43 from `product_low` and reached 99.30 MHz, 0.13 ns above the
+target.
+
+```
+Info:    routing  3.35  3.81 Net detect.gain[0] (74,56) -> (18,58)
+Info:      logic  3.50  7.31 Source detect.product_full_MULT18X18D_P9.P17
+Info:    routing  2.76  10.07 Net detect.product_full[17] (18,58) -> (61,57)
+Info: 3.96 ns logic, 6.11 ns routing
+```
+
+Both gain multipliers now have a register on each side, as the units' own
+multipliers do. The magnitude takes two cycles more, which keeps its writes
+to the reorder memory on the other cycle parity from the phase writes (the
+testbench stops on a collision). The worst paths of the core are now unit
+multipliers (DSP of unit 3 placed 28 columns from its registers on seed 2,
+2.31 and 2.52 ns of routing), which the change did not touch. The 128-beam
+core on seed 2 ends on the reorder read start (`period_done` through
+`reading` into the `read_index` enable, five LUT4, 5.45 ns of routing).
+
+The first CORDIC built an adder, a subtractor and a multiplexer for every
+step variable, 1,633 LUT4 alone and 2,387 in the placed detection unit
+(8af6573, 162.79 and 159.26 MHz). One adder per variable, with the operand
+inverted and a carry in for a subtraction, the step angle chosen before its
+adder, and the normalizing shift as a ladder of 8, 4, 2 and 1 with the turn
+folded into its last step brought the angle unit to 888 LUT4 in Yosys
+(60ccafc).
+
+| Run | Seed 1 | Seed 2 | LUT4 |
+|---|---|---|---|
+| beam_core 256, before the bearing phase (29d3fd0) | 122.53 MHz | 143.82 MHz | 8,504 |
+| beam_core 256, bearing phase (60ccafc) | 115.10 MHz | 99.30 MHz | 11,211 |
+| beam_core 256, gain multiplier registers (c24c1be) | 145.03 MHz | 113.91 MHz | 11,206 |
+| detection 256, first CORDIC (8af6573) | 162.79 MHz | 159.26 MHz | 2,387 |
+| detection 256, one adder per variable (60ccafc) | 160.21 MHz | 163.11 MHz | 1,524 |
+| detection 256, gain multiplier registers (c24c1be) | 158.30 MHz | 161.34 MHz | 1,525 |
+
+The angle unit was never the worst path of the detection or core runs.
+Alone it reaches 225.68 and 239.18 MHz, and its worst paths are one step
+adder each (z of step 2, y of step 4). The full device was not placed and
+routed with the bearing phase, and seed 3 was not run.
 
 ## Not checked
 
