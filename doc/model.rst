@@ -204,22 +204,30 @@ binary angle units (BAU) of 2 pi / 65,536 rad.
 The angle error of ``theta`` has three sources. The twelve steps leave a
 residual of up to ``atan(2^-11)``, which is 5.1 BAU, and the rounded step
 angles add up to 1.9 BAU. The truncation of ``y >> i`` and ``x >> i`` in
-every step adds an error that grows as the scaled vector gets shorter. After
-step 1 the CORDIC sees only the 2^26 scaled vectors, and the model test runs
-every one of them. With ``r`` the length of the scaled vector, the error
-satisfies
+every step adds an error that grows as the scaled vector gets shorter. Step 1
+shifts every nonzero input until the larger part is 12 bits long (2,048 to
+4,095 or -2,049 to -4,096), so the scaled vector has a length ``r`` of at
+least 2,048. A shift to the left is exact and keeps the angle, so the CORDIC
+sees only the 3 x 2^24 vectors with a 12-bit larger part, and the model test
+runs every one of them. The error satisfies
 
-``|e| <= 6 + 44,000 / r`` BAU,
+``|e| <= 6 + 40,100 / r`` BAU,
 
-where the largest ``(|e| - 6) x r`` found is 43,624. When step 1 drops bits,
-each part of the scaled vector lies less than one LSB below the input
-divided by ``2^s``, which turns it by at most ``asin(sqrt(2) / r)``. This adds
-up to 14,752 / r BAU, and ``r`` is then at least 2,048. The bound ``E(v)`` of
-one vector is the sum of these terms, and the error of ``p`` against the exact
-phase of ``A' x conj(B')`` is at most ``E(A') + E(B')``. For half sums of
-2^20 or more in both halves this comes to 69.4 BAU (0.38 degrees). A vector
-with ``L`` = 0 (both parts 0 or -1) has ``theta`` = 0 and no phase, so pairs
-holding one are left out of the bound.
+where the largest ``(|e| - 6) x r`` found is 40,021. The worst error of these
+vectors, and so of every nonzero input in -4,096..4,095, is 24.39 BAU
+(0.13 degrees), at (-172, -2,169).
+
+When step 1 shifts to the right, each part of the scaled vector lies less
+than one LSB below the input divided by ``2^(L - 12)``, which turns it by at
+most ``asin(sqrt(2) / r)``. This adds up to 14,752 / r BAU. The bound
+``E(v)`` of one vector is the sum of these terms. It is largest at
+``r`` = 2,048, with 25.6 BAU for an input of 12 bits or fewer and 32.8 BAU for
+a longer one. The error of ``p`` against the exact phase of ``A' x conj(B')``
+is at most ``E(A') + E(B')``, which comes to 65.6 BAU (0.36 degrees) for
+every pair of nonzero half sums. The zero vector has ``theta`` = 0 and no
+phase, so pairs holding one are left out of the bound. Note that (-1, 0),
+(0, -1) and (-1, -1) are not zero vectors. They enter the steps as
+(-4,096, 0), (0, -4,096) and (-4,096, -4,096) and are held to the bound.
 
 The tests of ``model/tests/test_bearing.py`` and their results are listed
 below.
@@ -227,22 +235,33 @@ below.
 ===================================  ===================================================
 Test                                 Check and result
 ===================================  ===================================================
-``test_angle_bound_and_range_``      every scaled vector: error within the bound, worst
-``exhaustive``                       error 24.4 BAU at ``r`` >= 2,048, and ``|x|``,
-                                     ``|y|`` at most 9,540 through the steps, reached at
-                                     (4,095, -4,096), within 15 bits signed
+``test_scaling_keeps_13_bits``       step 1 on parts from 0 and -1 to the 25-bit
+                                     extremes: both parts in -4,096..4,095, the larger
+                                     12 bits long for every nonzero input
+``test_small_vectors_keep_their_``   every vector with parts in -64..63 is scaled by an
+``angle``                            exact power of two and gets the ``theta`` of its
+                                     scaled vector
+``test_angle_bound_and_range_``      all 3 x 2^24 scaled vectors: error within the
+``exhaustive``                       bound, worst 24.39 BAU at (-172, -2,169), and
+                                     ``|x|``, ``|y|`` at most 9,540 through the steps,
+                                     reached at (4,095, -4,096), within 15 bits signed
+``test_angle_of_random_long_``       2 x 10^6 random inputs with parts of 25 bits signed
+``inputs``                           (seed 5): every error within the bound, worst
+                                     23.1 BAU, RMS 4.3 BAU
+``test_near_zero_vectors``           (0, 1), (-2, 1), (-1, 0), (0, -1), (-1, -1) and
+                                     (100, -1) within the bound of their exact angle,
+                                     ``theta`` = 0 for (0, 0) only, ``p`` of zero
+                                     vectors
 ``test_phase_sweep_of_angle_and_``   200,000 pairs at 65,536 angles and radii from 1 to
 ``magnitude``                        1.6 x 10^7: every error within the bound, at most
-                                     0.85 of it; worst 28.0 BAU (0.15 degrees) and RMS
-                                     6.2 BAU for half sums of 2^20 or more
+                                     0.70 of it, worst 28.0 BAU (0.15 degrees), RMS
+                                     5.9 BAU, and 6.2 BAU for half sums of 2^20 or more
 ``test_phase_near_zero``             every vector with parts in -8..8 against small,
                                      large and extreme vectors
 ``test_phase_at_the_extremes_of_``   all pairs of the 24-bit and 25-bit extremes, 0, -1,
-``the_parts``                        1 and values next to a change of ``s``
-``test_turn_by_pi_exact``            ``theta(x, y) = theta(-x, -y) + 0x8000`` for every
-                                     ``x0 < 0`` that needs no scaling, except (-1, 0)
-``test_zero_and_minus_one_``         ``theta`` = 0 for ``L`` = 0, ``p`` = 0 for two zero
-``vectors``                          vectors
+``the_parts``                        1 and values next to a change of ``L``
+``test_turn_by_pi_exact``            steps 2 and 3 give ``theta(-x0, -y0) + 0x8000`` for
+                                     ``x0`` from -4,095 to -1 and every seventh ``y0``
 ``test_phase_records_of_the_``       ``beam_outputs`` against a direct complex sum of each
 ``beam_path``                        half aperture, both variants
 ===================================  ===================================================
@@ -251,7 +270,11 @@ The test ``test_bound_fails_on_wrong_variants`` shows that the bound check
 fails on a step table shifted by one step and on a CORDIC without the turn by
 pi. A table with ``T[11]`` one LSB high stays inside the bound and is found
 only by the bit-exact comparison, which is how the checker and the core unit
-testbench judge the RTL.
+testbench judge the RTL. The test ``test_bound_fails_on_the_old_normalization``
+pairs the near-zero vectors with a long vector and shows that the bound check
+fails when step 1 only shifts to the right, which leaves ``theta(0, 1)``
+9.85 degrees and ``theta(-2, 1)`` 36.43 degrees off, and when ``theta`` is 0
+for every vector with ``L`` = 0.
 
 6.3 Bearing Slope
 -----------------
@@ -261,7 +284,8 @@ the beam sums of the 256-beam variant as a trimmed snapshot of amplitude
 8,000, with the far-field weights. The bearing phase ``p`` against the offset
 of the target from the beam axis is listed below for a beam of each step
 phase (beams 128 and 129, test ``test_bearing_slope``). A positive offset is
-a larger angle, toward higher element and beam numbers.
+a larger angle, toward higher element and beam numbers. The first half
+aperture holds the lower element numbers of the arc (``k`` = 0 to 63).
 
 =========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
 Offset (degrees)           -0.50   -0.35   -0.20   -0.10   0       0.10    0.20    0.35    0.50
@@ -279,6 +303,26 @@ step phase 1, and the test requires -2.78 after rounding for beams 0, 1, 128,
 same slope. Halfway between two beams of the 128-beam variant (0.35 degrees)
 ``p`` is 0.97 rad, so it stays well inside half a turn between adjacent beams
 and tells on which side of the axis a target lies.
+
+Further out ``p`` falls more slowly than the straight line and reaches -pi
+at the first null of the beam, between 1.18 and 1.19 degrees from the axis.
+There it wraps to +pi, because the two half sums are equal and opposite
+where the whole aperture sums to zero. A target in the first sidelobe, which
+peaks at about -20 dB near 1.55 degrees, therefore gives a ``p`` of the sign
+of the other side of the axis. The curve of beam 128 beyond 0.5 degrees is
+listed below (test ``test_bearing_wraps_at_the_first_null``, which checks
+both step phases and both sides of the axis). The negative offsets mirror
+it with the sign of ``p`` reversed.
+
+=========================  ======  ======  ======  ======  ======  ======  ======
+Offset (degrees)           0.80    1.00    1.10    1.18    1.19    1.30    1.55
+=========================  ======  ======  ======  ======  ======  ======  ======
+``p``, phase 0 (rad)       -2.184  -2.696  -2.942  -3.128  3.132   2.894   2.473
+Magnitude, phase 0 (dB)    -9.05   -16.84  -24.54  -42.88  -43.67  -24.89  -19.93
+=========================  ======  ======  ======  ======  ======  ======  ======
+
+Within the main lobe ``p`` therefore tells the side of the axis without
+ambiguity, and a sidelobe target is told apart only by its magnitude.
 
 7. Top-Level Test Flow
 ======================

@@ -13,9 +13,9 @@ UNIT_RAD = 2 * np.pi / FULL_TURN
 
 # Angle error of theta in binary angle units, ANGLE_FLOOR + ANGLE_SCALE / r
 # with r the length of the scaled vector of step 1, and SCALE_LOSS / r more
-# when step 1 drops bits (r is then at least 2,048).
+# when step 1 drops bits. Every nonzero vector scales to r >= 2,048.
 ANGLE_FLOOR = 6.0
-ANGLE_SCALE = 44000.0
+ANGLE_SCALE = 40100.0
 SCALE_LOSS = 14752.0
 
 
@@ -37,12 +37,15 @@ def unsigned(values):
 
 # ---------------------------------------------------------------- angle
 def scale(x, y):
-    """Step 1: both parts shifted right until they fit 13 bits signed."""
+    """Step 1: both parts shifted until the larger is 12 bits long; shift is
+    positive to the right and negative to the left."""
     x = np.asarray(x, dtype=np.int64)
     y = np.asarray(y, dtype=np.int64)
     length = bit_length(unsigned(x) | unsigned(y))
-    shift = np.maximum(0, length - ANGLE_BITS)
-    return x >> shift, y >> shift, length, shift
+    shift = length - ANGLE_BITS
+    right = np.maximum(shift, 0)
+    left = np.maximum(-shift, 0)
+    return (x >> right) << left, (y >> right) << left, length, shift
 
 
 def rotate(x0, y0, table=STEP_ANGLES, turn=True, peak=False):
@@ -83,9 +86,11 @@ def rotate(x0, y0, table=STEP_ANGLES, turn=True, peak=False):
 
 def angle(x, y, table=STEP_ANGLES, turn=True):
     """theta(x, y) in binary angle units, 0 to 65,535."""
-    x0, y0, length, _ = scale(x, y)
+    x = np.asarray(x, dtype=np.int64)
+    y = np.asarray(y, dtype=np.int64)
+    x0, y0, _, _ = scale(x, y)
     z = rotate(x0, y0, table, turn)
-    return np.where(length == 0, 0, z)
+    return np.where((x == 0) & (y == 0), 0, z)
 
 
 def half_outputs(s_real, s_imag, a_real, a_imag):
@@ -109,6 +114,10 @@ def wrapped(units):
     return (np.asarray(units) + HALF_TURN) % FULL_TURN - HALF_TURN
 
 
+def nonzero(x, y):
+    return (np.asarray(x) != 0) | (np.asarray(y) != 0)
+
+
 def angle_bound(x, y):
     """Largest angle error of theta(x, y), in binary angle units."""
     x0, y0, _, shift = scale(x, y)
@@ -127,13 +136,12 @@ def phase_error(first_real, first_imag, second_real, second_imag, p):
 
 
 def phase_within_bound(first_real, first_imag, second_real, second_imag, p):
-    """p against the exact phase for every pair of vectors that have one.
+    """p against the exact phase for every pair of nonzero vectors.
 
-    A vector with L = 0 (both parts 0 or -1) gets theta 0 and has no error
-    bound, so pairs holding one are left out.
+    The zero vector gets theta 0 and has no phase, so pairs holding one are
+    left out.
     """
-    defined = ((unsigned(np.asarray(first_real)) | unsigned(np.asarray(first_imag))) != 0) & \
-              ((unsigned(np.asarray(second_real)) | unsigned(np.asarray(second_imag))) != 0)
+    defined = nonzero(first_real, first_imag) & nonzero(second_real, second_imag)
     error = np.abs(phase_error(first_real, first_imag, second_real, second_imag, p))
     bound = angle_bound(first_real, first_imag) + angle_bound(second_real, second_imag)
     return bool(np.all(error[defined] <= bound[defined]))

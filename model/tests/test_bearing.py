@@ -17,10 +17,41 @@ def memory():
 
 
 def scaled_grid():
-    """Every scaled vector of step 1, in blocks of 1,024 rows."""
+    """Every vector of step 1 with the larger part 12 bits long, in blocks.
+
+    Rows with the first part 12 bits long take every second part, and the
+    other rows only the second parts that are 12 bits long.
+    """
     grid = np.arange(-(1 << bearing.ANGLE_BITS), 1 << bearing.ANGLE_BITS, dtype=np.int16)
-    for row in range(0, grid.size, 1024):
-        yield np.repeat(grid[row:row + 1024], grid.size), np.tile(grid, 1024)
+    long_parts = grid[bearing.unsigned(grid) >= 1 << (bearing.ANGLE_BITS - 1)]
+    for row in range(0, grid.size, 512):
+        rows = grid[row:row + 512]
+        columns = long_parts if bearing.unsigned(rows[0]) < 1 << (bearing.ANGLE_BITS - 1) else grid
+        yield np.repeat(rows, columns.size), np.tile(columns, rows.size)
+
+
+def old_angle(x, y, scale_up=True, zero_on_length=False):
+    """theta with the step 1 and step 4 of the first issue of the
+    specification: parts only shifted right, and theta 0 for L = 0."""
+    x = np.asarray(x, dtype=np.int64)
+    y = np.asarray(y, dtype=np.int64)
+    length = bearing.bit_length(bearing.unsigned(x) | bearing.unsigned(y))
+    if scale_up:
+        x0, y0, _, _ = bearing.scale(x, y)
+    else:
+        shift = np.maximum(0, length - bearing.ANGLE_BITS)
+        x0, y0 = x >> shift, y >> shift
+    z = bearing.rotate(x0, y0)
+    zero = length == 0 if zero_on_length else (x == 0) & (y == 0)
+    return np.where(zero, 0, z)
+
+
+def old_phase(vectors, **variant):
+    return (old_angle(*vectors[:2], **variant) - old_angle(*vectors[2:], **variant)) & 0xFFFF
+
+
+NEAR_ZERO = np.array([(0, 1), (-2, 1), (-1, 0), (0, -1), (-1, -1), (100, -1), (0, 0)]).T
+NEAR_ZERO_ANGLES = [16384, 27930, 32768, 49152, 40960, 65432, 0]
 
 
 def sweep(radii, angles, rng):
@@ -44,37 +75,70 @@ def test_step_angles_follow_their_formula():
 
 
 def test_scaling_keeps_13_bits():
-    values = np.array([0, -1, 1, 4095, -4096, 4096, -4097, (1 << 24) - 1, -(1 << 24), 12345678])
+    values = np.array([0, -1, 1, -2, 2, 100, -2049, 2047, 2048, 4095, -4096, 4096, -4097,
+                       (1 << 24) - 1, -(1 << 24), 12345678])
     x, y = np.meshgrid(values, values)
     x0, y0, length, shift = bearing.scale(x, y)
     assert x0.min() >= -4096 and x0.max() <= 4095 and y0.min() >= -4096 and y0.max() <= 4095
-    assert np.array_equal(x0, x >> shift) and np.array_equal(y0, y >> shift)
+    right, left = np.maximum(shift, 0), np.maximum(-shift, 0)
+    assert np.array_equal(x0, (x >> right) * (1 << left)) and np.array_equal(y0, (y >> right) * (1 << left))
+    larger = np.maximum(bearing.unsigned(x0), bearing.unsigned(y0))
+    assert np.all(larger[bearing.nonzero(x, y)] >= 2048) and np.all(larger <= 4095)
     assert bearing.bit_length(np.array([0, 1, 4095, 4096, (1 << 24) - 1])).tolist() == [0, 1, 12, 13, 24]
     # a part of -4,097 is 13 bits long as u(v) = 4,096, so it is shifted once
     assert bearing.scale(np.array([-4097]), np.array([0]))[3].tolist() == [1]
+    # the parts 0 and -1 are 0 bits long and move up by 12 bits
+    x0, y0, _, _ = bearing.scale(np.array([-1, 0, 0, -2, 100]), np.array([-1, -1, 0, 1, -1]))
+    assert x0.tolist() == [-4096, 0, 0, -4096, 3200] and y0.tolist() == [-4096, -4096, 0, 2048, -32]
+
+
+def test_small_vectors_keep_their_angle():
+    """Every vector with parts in -64..63 scales by an exact power of two and
+    its theta is that of the scaled vector."""
+    grid = np.arange(-64, 64)
+    x, y = [v.ravel() for v in np.meshgrid(grid, grid)]
+    x0, y0, length, shift = bearing.scale(x, y)
+    assert np.all(shift <= -5)
+    assert np.array_equal(x0 >> -shift, x) and np.array_equal(y0 >> -shift, y)
+    angles = bearing.angle(x, y)
+    assert np.array_equal(angles, np.where(bearing.nonzero(x, y), bearing.rotate(x0, y0), 0))
 
 
 # ---------------------------------------------------------------- angle
 def test_angle_bound_and_range_exhaustive():
-    """Every scaled vector: angle error within ANGLE_FLOOR + ANGLE_SCALE / r,
-    and |x|, |y| within 15 bits signed through the steps."""
+    """Every vector that step 1 can give, which is the image of every nonzero
+    input: angle error within ANGLE_FLOOR + ANGLE_SCALE / r, and |x|, |y|
+    within 15 bits signed through the steps."""
     largest = 0
     worst_scaled = 0.0
-    worst_far = 0.0
+    worst = 0.0
+    worst_at = None
+    count = 0
     for x, y in scaled_grid():
         z, peak = bearing.rotate(x, y, peak=True)
         largest = max(largest, int(peak.max()))
         xf, yf = x.astype(np.float32), y.astype(np.float32)
         error = np.abs(bearing.wrapped(z - np.arctan2(yf, xf).astype(np.float64) / bearing.UNIT_RAD))
-        length = np.hypot(xf, yf)
-        defined = (bearing.unsigned(x) | bearing.unsigned(y)) != 0
-        worst_scaled = max(worst_scaled, float(((error - bearing.ANGLE_FLOOR) * length)[defined].max()))
-        far = defined & (length >= 2048)
-        worst_far = max(worst_far, float(error[far].max()))
+        worst_scaled = max(worst_scaled, float(((error - bearing.ANGLE_FLOOR) * np.hypot(xf, yf)).max()))
+        index = int(np.argmax(error))
+        if error[index] > worst:
+            worst, worst_at = float(error[index]), (int(x[index]), int(y[index]))
+        count += x.size
+    assert count == 3 << 24
     assert worst_scaled <= bearing.ANGLE_SCALE
-    assert 43600 < worst_scaled < 43650
+    assert 40000 < worst_scaled < 40050
     assert largest == 9540
-    assert 24.3 < worst_far < 24.5
+    assert round(worst, 2) == 24.39 and worst_at == (-172, -2169)
+
+
+def test_angle_of_random_long_inputs():
+    """2 x 10^6 inputs with parts of 25 bits signed, which step 1 shifts right."""
+    rng = np.random.default_rng(5)
+    x, y = rng.integers(-(1 << 24), 1 << 24, (2, 2_000_000))
+    error = np.abs(bearing.wrapped(bearing.angle(x, y) - bearing.exact_angle(x, y)))
+    assert np.all(error <= bearing.angle_bound(x, y))
+    assert round(float(error.max()), 1) == 23.1
+    assert round(float(np.sqrt(np.mean(error ** 2))), 1) == 4.3
 
 
 def test_angle_of_the_axes_and_diagonals():
@@ -86,28 +150,46 @@ def test_angle_of_the_axes_and_diagonals():
 
 
 def test_turn_by_pi_exact():
-    """For x0 < 0, theta(x, y) is theta(-x, -y) + 0x8000 whenever -x and -y
-    need no scaling, apart from (-1, 0) with L = 0."""
+    """For every scaled x0 < 0 whose turn fits 13 bits, steps 2 and 3 give
+    the angle of (-x0, -y0) plus 0x8000."""
     grid = np.arange(-4095, 4096)
     x, y = np.meshgrid(np.arange(-4095, 0), grid[::7])
-    turned = (bearing.angle(-x, -y) + bearing.HALF_TURN) & 0xFFFF
-    differ = bearing.angle(x, y) != turned
-    assert x[differ].tolist() == [-1] and y[differ].tolist() == [0]
+    assert np.array_equal(bearing.rotate(x, y), (bearing.rotate(-x, -y) + bearing.HALF_TURN) & 0xFFFF)
     # x0 = -4,096 turns to 4,096, one more than a scaled part can hold
     assert bearing.angle(np.array([-4096]), np.array([0]))[0] == \
         (bearing.rotate(np.array([4095]), np.array([0]))[0] + bearing.HALF_TURN) & 0xFFFF
 
 
-def test_zero_and_minus_one_vectors():
-    """L = 0 for parts of 0 and -1 only, which give theta 0."""
-    x = np.array([0, -1, 0, -1, 1, 0])
-    y = np.array([0, 0, -1, -1, 0, 1])
-    assert bearing.angle(x, y).tolist()[:4] == [0, 0, 0, 0]
-    assert bearing.angle(x, y).tolist()[4:] != [0, 0]
+def test_near_zero_vectors():
+    """Vectors with parts of 0, -1 and a few LSB get their angle within the
+    bound, and only the zero vector gets theta 0."""
+    x, y = NEAR_ZERO
+    angles = bearing.angle(x, y)
+    error = bearing.wrapped(angles - np.array(NEAR_ZERO_ANGLES))
+    assert np.all(np.abs(error) <= bearing.angle_bound(x, y))
+    assert angles[-1] == 0 and np.all(angles[:-1] != 0)
+    # (-1, 0) enters the steps as (-4,096, 0), the same as (-2^24, 0)
+    assert bearing.angle(np.array([-1]), np.array([0]))[0] == \
+        bearing.angle(np.array([-(1 << 24)]), np.array([0]))[0]
     zero = np.zeros(1, dtype=np.int64)
     assert bearing.phase(zero, zero, zero, zero).tolist() == [0]
     second = np.array([1000]), np.array([1000])
     assert bearing.phase(zero, zero, *second).tolist() == [(-bearing.angle(*second)[0]) & 0xFFFF]
+
+
+def test_bound_fails_on_the_old_normalization():
+    """The near-zero vectors against a far vector, both ways round: the
+    bound check fails on parts only shifted right and on theta 0 for L = 0,
+    and holds on the steps as amended."""
+    far = np.full(NEAR_ZERO.shape[1], 3_000_000), np.full(NEAR_ZERO.shape[1], -1_234_567)
+    for vectors in ([*NEAR_ZERO, *far], [*far, *NEAR_ZERO]):
+        assert np.array_equal(old_phase(vectors), bearing.phase(*vectors))
+        assert bearing.phase_within_bound(*vectors, bearing.phase(*vectors))
+        assert not bearing.phase_within_bound(*vectors, old_phase(vectors, scale_up=False))
+        assert not bearing.phase_within_bound(*vectors, old_phase(vectors, zero_on_length=True))
+    x, y = NEAR_ZERO
+    down_only = np.abs(bearing.wrapped(old_angle(x, y, scale_up=False) - np.array(NEAR_ZERO_ANGLES)))
+    assert np.round(down_only[:2] * bearing.UNIT_RAD * 180 / np.pi, 2).tolist() == [9.85, 36.43]
 
 
 # ---------------------------------------------------------------- phase
@@ -133,15 +215,14 @@ def test_phase_sweep_of_angle_and_magnitude():
     assert bearing.phase_within_bound(*vectors, p)
     error = np.abs(bearing.phase_error(*vectors, p))
     bound = bearing.angle_bound(*vectors[:2]) + bearing.angle_bound(*vectors[2:])
-    defined = ((bearing.unsigned(vectors[0]) | bearing.unsigned(vectors[1])) != 0) & \
-              ((bearing.unsigned(vectors[2]) | bearing.unsigned(vectors[3])) != 0)
-    assert (error / bound)[defined].max() < 0.86
-    # large vectors are held to the floor and the scaling loss
-    large = (np.hypot(*vectors[:2]) >= 1 << 20) & (np.hypot(*vectors[2:]) >= 1 << 20)
+    assert np.all(bearing.nonzero(*vectors[:2]) & bearing.nonzero(*vectors[2:]))
+    assert round(float((error / bound).max()), 2) == 0.70
+    # every nonzero pair is held to the floor and the scaling loss at r = 2,048
     limit = 2 * (bearing.ANGLE_FLOOR + (bearing.ANGLE_SCALE + bearing.SCALE_LOSS) / 2048)
-    assert large.sum() > 5000 and error[large].max() < limit
-    assert round(limit, 1) == 69.4
-    assert 27.9 < error[large].max() < 28.1 and round(float(np.sqrt(np.mean(error[large] ** 2))), 1) == 6.2
+    assert round(limit, 1) == 65.6 and bound.max() <= limit
+    assert 27.9 < error.max() < 28.1 and round(float(np.sqrt(np.mean(error ** 2))), 1) == 5.9
+    large = (np.hypot(*vectors[:2]) >= 1 << 20) & (np.hypot(*vectors[2:]) >= 1 << 20)
+    assert large.sum() > 5000 and round(float(np.sqrt(np.mean(error[large] ** 2))), 1) == 6.2
 
 
 def test_phase_near_zero():
@@ -260,3 +341,21 @@ def test_bearing_slope(memory):
         half_step = phases[np.isclose(np.abs(offsets), 0.35)]
         assert np.allclose(np.abs(half_step), 0.97, atol=0.01)
     assert abs(slopes[0] - slopes[1]) < 0.005
+
+
+def test_bearing_wraps_at_the_first_null(memory):
+    """p reaches -pi at the first null of the beam and wraps there, so a
+    target in the first sidelobe reads as one on the other side of the axis.
+    Both step phases, both sides of the axis."""
+    offsets = np.round(np.concatenate([np.arange(1.0, 1.3001, 0.01), [1.4, 1.5, 1.6]]), 2)
+    for beam in (128, 129):
+        _, peak = bearing_curve(memory, beam, [0.0])
+        for side in (1, -1):
+            phases, magnitudes = bearing_curve(memory, beam, side * offsets)
+            null = offsets[int(np.argmin(magnitudes[offsets <= 1.3]))]
+            assert null in (1.18, 1.19)
+            assert 20 * np.log10(magnitudes.min() / peak[0]) < -40
+            lobe = offsets <= 1.18
+            assert np.all(side * phases[lobe] < 0) and np.all(np.diff(side * phases[lobe]) < 0)
+            assert np.all(side * phases[~lobe] > 0)
+            assert np.abs(phases[offsets == 1.18][0]) > 3.12 and np.abs(phases[offsets == 1.19][0]) > 3.12

@@ -49,11 +49,13 @@ def read_hex(path):
 
 def angle(x, y):
     """CORDIC angle of (x, y) in units of 2 pi / 65536."""
-    length = max(x if x >= 0 else -x - 1, y if y >= 0 else -y - 1).bit_length()
-    if length == 0:
+    if x == 0 and y == 0:
         return 0
-    shift = max(0, length - 12)
-    x, y = x >> shift, y >> shift
+    length = max(x if x >= 0 else -x - 1, y if y >= 0 else -y - 1).bit_length()
+    if length >= 12:
+        x, y = x >> (length - 12), y >> (length - 12)
+    else:
+        x, y = x << (12 - length), y << (12 - length)
     z = 0
     if x < 0:
         x, y, z = -x, -y, 0x8000
@@ -83,6 +85,7 @@ def expected_period(beams, snapshot, weights, gains, edges, bank, desc):
     values = []
     phases = []
     corners = 0
+    scaled_up = 0
     for beam in range(beams):
         start, phase = (beam // 2, beam % 2) if beams == 256 else (beam, 0)
         base = (bank << 12) | (zone << 8) | (phase << 7)
@@ -100,11 +103,12 @@ def expected_period(beams, snapshot, weights, gains, edges, bank, desc):
         phases.append(bearing_phase(half_real, half_imag, sum_real, sum_imag))
         for part in ((half_real, half_imag), (sum_real - half_real, sum_imag - half_imag)):
             corners += part != (0, 0) and set(part) <= {0, -1}
+            scaled_up += part != (0, 0) and all(-2048 <= value < 2048 for value in part)
         major = max(abs(sum_real), abs(sum_imag))
         minor = min(abs(sum_real), abs(sum_imag))
         magnitude = max(major, major - (major >> 3) + (minor >> 1))
         values.append(min(65535, (magnitude * gain) >> 16))
-    return (values, phases), corners
+    return (values, phases), (corners, scaled_up)
 
 
 def bank_of(address):
@@ -440,7 +444,8 @@ def check(args):
     print('%d periods checked (%d groups of type 0, %d of type 1), %d bank swaps, '
           '%d register replies (%d rejected), last record %d cycles after commit'
           % (checked, counts[0], counts[1], swaps, len(acks), sum(error for error, _ in replies), latency))
-    print('%d half sums with parts of 0 and -1 only, not both 0' % sum(p[3] for p in periods))
+    print('%d nonzero half sums shifted left, %d of them with parts of 0 and -1 only'
+          % (sum(p[3][1] for p in periods), sum(p[3][0] for p in periods)))
     for message in errors[:40]:
         print('FAIL', message)
     if errors:
