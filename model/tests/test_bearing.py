@@ -19,8 +19,8 @@ def memory():
 def scaled_grid():
     """Every vector of step 1 with the larger part 12 bits long, in blocks.
 
-    Rows with the first part 12 bits long take every second part, and the
-    other rows only the second parts that are 12 bits long.
+    Rows whose first part is 12 bits long take every value of the second
+    part, and the other rows only the second parts that are 12 bits long.
     """
     grid = np.arange(-(1 << bearing.ANGLE_BITS), 1 << bearing.ANGLE_BITS, dtype=np.int16)
     long_parts = grid[bearing.unsigned(grid) >= 1 << (bearing.ANGLE_BITS - 1)]
