@@ -33,58 +33,65 @@ module bearing_angle (
         wide_imag <= vector_imag;
     end
 
-    // Bit length above the 12 bits kept
-    reg        [3:0]  excess;
+    // Bit length L
+    reg        [4:0]  bit_length;
     integer           bit_index;
 
     always @(*) begin
-        excess = 4'd0;
-        for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1)
-            if (spread[12 + bit_index])
-                excess = bit_index[3:0] + 4'd1;
+        bit_length = 5'd0;
+        for (bit_index = 0; bit_index < 24; bit_index = bit_index + 1)
+            if (spread[bit_index])
+                bit_length = bit_index[4:0] + 5'd1;
     end
 
-    reg        [3:0]  shift;
+    reg        [4:0]  shift;
     reg               zero;
     reg signed [24:0] count_real;
     reg signed [24:0] count_imag;
 
     always @(posedge clk) begin
-        shift      <= excess;
-        zero       <= ~|spread;
+        shift      <= bit_length;
+        zero       <= ~|spread & ~wide_real[24] & ~wide_imag[24];
         count_real <= wide_real;
         count_imag <= wide_imag;
     end
 
-    // The shift of 0 to 12 is taken in steps of 8 and 4, then of 2 and 1.
-    // A negative x0 is inverted with the last step, and the carry in of the
-    // turn completes the negation. The shifts keep the sign of x.
+    // x0 is the 13-bit window at bit L of the input with 12 zero bits
+    // appended, so one right shift of 0 to 24 scales both up and down. It is
+    // taken in steps of 16 and 8, then of 4, 2 and 1. A negative x0 is
+    // inverted with the last step, and the carry in of the turn completes the
+    // negation.
+    wire signed [36:0] extended_real = {count_real, 12'd0};
+    wire signed [36:0] extended_imag = {count_imag, 12'd0};
+
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [24:0] eight_real = shift[3] ? count_real >>> 8 : count_real;
-    wire signed [24:0] eight_imag = shift[3] ? count_imag >>> 8 : count_imag;
-    wire signed [24:0] four_real  = shift[2] ? eight_real >>> 4 : eight_real;
-    wire signed [24:0] four_imag  = shift[2] ? eight_imag >>> 4 : eight_imag;
+    wire signed [36:0] sixteen_real = shift[4] ? extended_real >>> 16 : extended_real;
+    wire signed [36:0] sixteen_imag = shift[4] ? extended_imag >>> 16 : extended_imag;
+    wire signed [36:0] eight_real   = shift[3] ? sixteen_real >>> 8 : sixteen_real;
+    wire signed [36:0] eight_imag   = shift[3] ? sixteen_imag >>> 8 : sixteen_imag;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg signed [15:0] coarse_real;
-    reg signed [15:0] coarse_imag;
-    reg        [1:0]  fine_shift;
+    reg signed [19:0] coarse_real;
+    reg signed [19:0] coarse_imag;
+    reg        [2:0]  fine_shift;
     reg               coarse_zero;
 
     always @(posedge clk) begin
-        coarse_real <= four_real[15:0];
-        coarse_imag <= four_imag[15:0];
-        fine_shift  <= shift[1:0];
+        coarse_real <= eight_real[19:0];
+        coarse_imag <= eight_imag[19:0];
+        fine_shift  <= shift[2:0];
         coarse_zero <= zero;
     end
 
-    wire               flip      = coarse_real[15];
+    wire               flip      = coarse_real[19];
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [15:0] two_real  = fine_shift[1] ? coarse_real >>> 2 : coarse_real;
-    wire signed [15:0] two_imag  = fine_shift[1] ? coarse_imag >>> 2 : coarse_imag;
-    wire signed [15:0] one_real  = fine_shift[0] ? two_real >>> 1 : two_real;
-    wire signed [15:0] one_imag  = fine_shift[0] ? two_imag >>> 1 : two_imag;
+    wire signed [19:0] four_real = fine_shift[2] ? coarse_real >>> 4 : coarse_real;
+    wire signed [19:0] four_imag = fine_shift[2] ? coarse_imag >>> 4 : coarse_imag;
+    wire signed [19:0] two_real  = fine_shift[1] ? four_real >>> 2 : four_real;
+    wire signed [19:0] two_imag  = fine_shift[1] ? four_imag >>> 2 : four_imag;
+    wire signed [19:0] one_real  = fine_shift[0] ? two_real >>> 1 : two_real;
+    wire signed [19:0] one_imag  = fine_shift[0] ? two_imag >>> 1 : two_imag;
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg [12:0] start_real;
@@ -146,7 +153,7 @@ module bearing_angle (
                     step_zero[i+1] <= step_zero[i];
                 end
             end else begin : result
-                // A vector with both parts 0 or -1 gives angle 0
+                // Only the zero vector gives angle 0
                 always @(posedge clk)
                     angle <= step_zero[i] ? 16'd0 : z_next;
             end
