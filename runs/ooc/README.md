@@ -17,6 +17,9 @@ of the same unit were not re-timed alone unless a row says so.
 | beam_core, BEAMS=128, bearing phase | c24c1be | clk_proc | 98 MHz | 148.61, 143.95 (1, 2) | 6,512 | 34 | 50 |
 | detection, BEAMS=256, bearing phase | c24c1be | clk_proc | 98 MHz | 158.30, 161.34 (1, 2) | 1,525 | 1 | 2 |
 | bearing_angle | c24c1be | clk_proc | 98 MHz | 225.68, 239.18 (1, 2) | 1,022 | 0 | 0 |
+| beam_core, BEAMS=256, normalization scaling both ways | 8150a4f | clk_proc | 98 MHz | 124.88, 129.12 (1, 2) | 11,252 | 50 | 98 |
+| detection, BEAMS=256, normalization scaling both ways | 8150a4f | clk_proc | 98 MHz | 159.92, 153.66 (1, 2) | 1,570 | 1 | 2 |
+| bearing_angle, normalization scaling both ways | 8150a4f | clk_proc | 98 MHz | 200.08, 198.93 (1, 2) | 1,072 | 0 | 0 |
 | conditioning | 6600ac5 | clk_proc | 98 MHz | 123.21 (1) | 1,743 | 16 | 12 |
 | ping_timing | 6600ac5 | clk_proc | 98 MHz | 129.77 (1) | 443 | 0 | 0 |
 | ping_timing, outage timeout | 09a9770 | clk_proc | 98 MHz | 132.03 (1) | 507 | 0 | 0 |
@@ -229,6 +232,55 @@ The angle unit was never the worst path of the detection or core runs.
 Alone it reaches 225.68 and 239.18 MHz, and its worst paths are one step
 adder each (z of step 2, y of step 4). The full device was not placed and
 routed with the bearing phase, and seed 3 was not run.
+
+### Normalization scaling both ways
+
+The first normalization of the angle unit only scaled large vectors down, so
+a vector of a few LSBs entered the rotation steps with a few significant bits
+(theta(0, 1) was 9.85 degrees off), and (-1, 0), (0, -1) and (-1, -1) were
+taken as the zero vector. The specification now scales small vectors up to a
+bit length of 12 and gives angle 0 to the zero vector alone. The unit takes
+the 13-bit window at bit `L` of each part with 12 zero bits appended, so one
+arithmetic right shift of 0 to 24 places serves both directions. It is built
+as steps of 16 and 8 in the third cycle and of 4, 2 and 1 in the fourth, and
+the latency stays at 17 cycles (8150a4f). The runs used the commands above on
+a clean tree of 8150a4f.
+
+| Run | Seed 1 | Seed 2 | LUT4 |
+|---|---|---|---|
+| bearing_angle, before (c24c1be) | 225.68 MHz | 239.18 MHz | 1,022 |
+| bearing_angle, scaling both ways (8150a4f) | 200.08 MHz | 198.93 MHz | 1,072 |
+| detection 256, before (c24c1be) | 158.30 MHz | 161.34 MHz | 1,525 |
+| detection 256, scaling both ways (8150a4f) | 159.92 MHz | 153.66 MHz | 1,570 |
+| beam_core 256, before (c24c1be) | 145.03 MHz | 113.91 MHz | 11,206 |
+| beam_core 256, scaling both ways (8150a4f) | 124.88 MHz | 129.12 MHz | 11,252 |
+
+In Yosys the angle unit grew from 888 to 938 LUT4 (388 to 438 LUT4 cells,
+250 CCU2C on both), and its registers from 678 to 688. Alone, its worst path
+is now the bit length, from `spread` through five LUT4 levels into the set
+and reset input of `shift` (5.00 ns, 3.14 ns of it routing). It was the worst
+path of neither the detection nor the core runs. Detection ends on the
+reorder memory read into `beam_data` (seed 1, 5.05 ns clock to data of the
+block RAM) and on the high gain multiplier (seed 2, `factor_gain` routed 15
+columns to the DSP). The core ends on the DSP of unit 29 routed 46 columns to
+its register (seed 1) and on the detection gain multiplier with `factor_gain`
+routed 35 columns (seed 2). Neither path passes the angle unit, so the shift
+of the core figures against c24c1be comes from placement.
+
+The growth of the beam and detection units was read with
+`make unit-resources` (Yosys, hierarchy kept, LUT4 with two per CCU2C),
+against an exported copy of 29d3fd0 for the base. It is listed below against
+the 3,130 LUT4 of the specification's resource budget.
+
+| Variant | Units, 29d3fd0 | Units, 8150a4f | Detection, 29d3fd0 | Detection, c24c1be | Detection, 8150a4f | Growth, c24c1be | Growth, 8150a4f |
+|---|---|---|---|---|---|---|---|
+| 128 beams | 3,504 | 4,272 | 315 | 1,336 | 1,386 | 1,789 | 1,839 |
+| 256 beams | 7,040 | 8,576 | 321 | 1,343 | 1,393 | 2,558 | 2,608 |
+
+The 256-beam growth is 522 LUT4 below the budget. The units did not change
+between c24c1be and 8150a4f. The 128-beam core and detection were not
+re-timed out of context after the change, and the full device was not placed
+and routed with it.
 
 ## Not checked
 
