@@ -14,7 +14,11 @@ The architecture was reviewed twice before design work, by working concrete
 cases through it: rates, buffer depths, clock crossings, resources and pins.
 Only faults shown with a failing case were kept. The first review gave
 DR-01 to DR-13, the second R2-1 to R2-5, and the architecture was fixed
-before the specification was written. Cases found later by the SDRAM protocol
+before the specification was written. The split-aperture bearing of the
+specification, section 7.7, was reviewed the same way from the requirements
+and that plan alone while its RTL was being written, and gave BR-01 to BR-07.
+The specification was amended for each, and the RTL, which had followed the
+first text, was changed to the amended one. Cases found later by the SDRAM protocol
 models are listed in the SDRAM Capture and Replay specification, section 7.5.
 
 2. Findings
@@ -132,7 +136,8 @@ testbench in ``make sdram-client-unit``.
      - The 256-beam base is budgeted at 46,500 LUT4s, and the bearing phase
        uses no multipliers (specification, section 2.3).
      - ``make pack`` and ``make pnr`` print the LUT4 margin of every build
-       against 46,500 and fail above 50,000.
+       against 46,500 and fail above 50,000. ``make unit-resources`` gives
+       the growth of the split-aperture change (specification, section 2.3).
    * - DR-06
      - high
      - A 16-bit phase beside each magnitude makes a 256-beam packet at K = 2
@@ -143,7 +148,8 @@ testbench in ``make sdram-client-unit``.
        own with the same layout (specification, section 9.2, Interface
        Specification, sections 3.2 and 3.4).
      - The top-level checker and the Ethernet unit testbench reject any IP
-       total length above 1,500, in every case of both variants.
+       total length above 1,500, in every case of both variants, with type 0
+       and type 1 packets sent since the split-aperture change.
    * - DR-07
      - medium
      - An asynchronous 30 Hz sync gives pings of 2,133 or 2,134 periods. A
@@ -273,3 +279,69 @@ testbench in ``make sdram-client-unit``.
      - Conditioning holds one frame ahead of the decimator, which adds
        7.8 us of latency (specification, section 4.3).
      - Case ``clean`` (markers on both parities).
+   * - BR-01
+     - medium
+     - The first angle steps scale vectors down only. Small half sums enter
+       the CORDIC as tiny integers, and ``-1 >> i`` stays -1, so
+       ``theta(0, 1)`` is 9.85 degrees off and ``theta(-2, 1)`` 36.4
+       degrees, and ``p`` of ``A' = (-2, 1)`` against ``B' = (0, -1)`` is
+       46 degrees off.
+     - Vectors shorter than 12 bits are scaled up by a left shift, which
+       keeps their angle, so every nonzero input enters with its larger part
+       at 2,048 or more (specification, section 7.7, step 1).
+     - Model tests ``test_angle_bound_and_range_exhaustive`` (every nonzero
+       input within -4,096..4,095), ``test_small_vectors_keep_their_angle``
+       and ``test_bound_fails_on_the_old_normalization``. Beam core unit
+       testbench, sparse snapshots that give half sums of 0 and -1, every
+       type 1 record checked.
+   * - BR-02
+     - medium
+     - The zero rule "L = 0" also holds for (-1, 0), (0, -1) and (-1, -1),
+       because ``u(-1)`` is 0. A half sum floored to -1 then reads as
+       angle 0 or as about pi, depending on the reading.
+     - Only a zero input gives angle 0 (specification, section 7.7,
+       step 4).
+     - Model test ``test_near_zero_vectors`` and the beam core unit
+       testbench, as for BR-01.
+   * - BR-03
+     - medium
+     - The sign, slope and error bound of ``p`` are given nowhere, so the
+       host cannot turn ``p`` into a bearing.
+     - The first half is the lower element numbers. The Bit-Exact Model,
+       section 6, gives the angle and phase bounds, the slope of -2.78 rad
+       per degree and the wrap at the first null.
+     - Model tests ``test_bearing_slope``,
+       ``test_bearing_wraps_at_the_first_null`` and
+       ``test_phase_sweep_of_angle_and_magnitude``.
+   * - BR-04
+     - low
+     - When the first output of a ping is flagged while the ping before it
+       has open packets, its status packet may come before or after the
+       type 1 packet of the ping before, and no rule says which.
+     - The Interface Specification, section 3.4, states the order of each
+       record type and that the order of the status packet against the
+       type 1 packet of the ping before is free.
+     - The checker keeps ping order per record type and lets a status packet
+       pass a type 1 packet only of an earlier ping. Case
+       ``trigger_open``, both variants.
+   * - BR-05
+     - low
+     - The text said ``x`` and ``y`` stay below 9,540, but (-4,096, -4,096)
+       reaches exactly 9,540.
+     - "At most 9,540", still 15 bits signed.
+     - Model test ``test_angle_bound_and_range_exhaustive`` (peak 9,540).
+   * - BR-06
+     - low
+     - The readout pacing figures disagreed: a 598-byte frame and a
+       584-byte pause give 1,182 byte times, against the stated start every
+       1,172.
+     - The pause is counted from the end of the frame and covers the
+       interframe gap (Interface Specification, section 6.6).
+     - Ethernet unit case ``readout_format`` (start every 1,172 byte times).
+   * - BR-07
+     - low
+     - The floorplan's core need grows the 256-beam core by a tenth, but the
+       planned chain words alone add 3,072 flip-flops and about 1,536 LUT4,
+       over its allowance of 2,197 flip-flops and 851 LUT4.
+     - The core need is taken from the built core (floorplan, section 3.2).
+     - Region check of every locked place and route.

@@ -232,6 +232,15 @@ at output 0 of every ping, so the last packet of a ping can be short and never
 holds samples of the next ping. A packet also closes short when its ping stops
 being sent, because the range limit is reached or imaging is disabled.
 
+Packets of each record type leave in ping and range order. A type 1 packet
+follows the type 0 packet of the same samples, and a ping status packet
+follows every type 0 packet of earlier pings. The order of a ping status
+packet against the type 1 packet of the ping before it is free. When the
+first output of a ping is flagged while the ping before it still has open
+packets, the builder closes the open type 0 packet, queues the status packet
+and only then closes the open type 1 packet, so the host must not take a
+status packet as the end of the type 1 packets of the ping before.
+
 A ping becomes flagged at the output given by the specification, section
 5.3. The open packet that would hold the first flagged output is discarded
 whole, in every record type, and no later packet of that ping is sent. The

@@ -699,8 +699,10 @@ of a slot. Detection forms the magnitude from ``S'`` as before and passes
 phase records are written into the reorder memory beside the magnitudes, so
 each period reads out 2 x ``BEAMS`` records in as many cycles.
 
-The bearing phase uses no multiplier. Its growth of the beam and detection
-units is measured against the 3,130 LUT4s of section 2.3.
+The bearing phase uses no multiplier. It grew the beam and detection units by
+2,608 LUT4s with 256 beams and by 1,839 with 128 beams, against the 3,130 of
+section 2.3 (``make unit-resources`` at 8150a4f). The second chain register
+takes 48 LUT4s per unit and the angle unit with its scaling 938.
 
 8. Beam Packets
 ===============
