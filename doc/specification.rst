@@ -1334,24 +1334,96 @@ network settings          ``rst_proc``      source                          ``re
 network settings          ``rst_eth_tx``    source                          ``reset_eth``,
                                                                             ``reset_eth_tx_register``,
                                                                             ``reset_eth_tx_readout``
+network settings          ``rst_eth_tx``    destination                     ``reset_eth``,
+                                                                            ``reset_eth_tx_readout``
 readout slots             ``rst_eth_tx``    stream word                     ``reset_eth_tx_readout``
 command FIFO              ``rst_proc``      read                            ``reset_eth_tx_readout``
 RGMII receive pins        ``rst_eth_rx``    frame start, taken              ``reset_eth_rx``
 ========================  ================  ==============================  ==========================
 
-No case offers a transfer in the first cycle at the other ends. At most of
-them no offer can exist then. The frame assembly writes no word into the link
-FIFO while it holds, and the lanes hunt again after ``rst_link``. A ring, the
-readout slots and the slot returns are emptied on both sides, the request
-that a processing reset cuts gets no reply, and a readout or SDRAM job stops
-with ``rst_proc``. After ``rst_sdram`` the SDRAM side takes no job until it is
-initialized again (SDRAM Capture and Replay specification, section 5.2), so
-none of the four SDRAM FIFO ends is offered a transfer. A record committed by
-the receive path ends a frame, so it can't fall in the first cycle after
-``rst_eth_rx``, when that frame starts. The rest are not placed by any case:
-the link events, which a loss event during a processing reset reaches but
-which the checker does not place inside a reset, a ring commit or a beam
-packet push timed to the release, an answer waiting across ``rst_eth_tx``,
-which the checker does not allow, and a host write record waiting across
-``rst_proc``, which the SDRAM side releases before a RESET request behind it
-is executed.
+At the ends below no transfer can be offered in the first cycle after the
+release named, because the logic behind the end is stopped or the crossing
+was emptied. The testbench reads the condition given for each in that first
+cycle of the end's clock, at every release after power-up in every case, and
+fails the run when it does not hold or when an offer is seen all the same.
+Power-up is left out, because a toggle left set by the random initial state
+is cleared only when the other side's reset ends.
+
+========================  ================  ==========================================================
+Port end                  Release           Condition asserted in the first cycle
+========================  ================  ==========================================================
+link FIFO write           ``rst_link``,     ``wr_hold`` high and the frame assembly stopped
+                          ``rst_proc``      (``reading`` and ``busy`` low)
+link events source        ``rst_link``      ``events_pending`` zero
+link events destination   ``rst_link``      ``dst_hold`` high, ``request_seen`` and ``acknowledge`` low
+link settings             ``rst_proc``      as the link events destination
+destination
+link state destination    ``rst_link``      as the link events destination
+MAC, IP, register port    ``rst_proc``      as the link events destination
+destination
+receive counters          ``rst_eth_rx``    as the link events destination
+destination
+request, host write and   ``rst_eth_rx``    the receive parser in no frame (``in_frame`` low)
+answer rings, write
+request, host write and   ``rst_eth_rx``    ``rd_hold`` high and no committed record
+answer rings, read                          (``rd_pointer`` equal to ``wr_seen``)
+packet queue push         ``rst_proc``      ``proc_hold`` high, which the packet builder commits under
+slot return send          ``rst_eth_tx``,   the transmitter stopped (``active`` low)
+                          ``rst_proc``
+slot return take          ``rst_eth_tx``    ``proc_hold`` high, ``returned_sync`` and ``returned_seen``
+                                            zero
+register reply send       ``rst_proc``      register access idle
+register reply take       ``rst_proc``      ``eth_hold`` high, ``reply_request_chain`` and
+                                            ``reply_returned`` zero
+network settings          ``rst_proc``      ``eth_hold`` high, ``request_chain`` and
+destination                                 ``config_acknowledge`` zero
+readout slots, stream     ``rst_proc``      store client readout idle
+word
+readout slots, read       ``rst_eth_tx``,   ``eth_hold`` high and the readout pointers equal
+                          ``rst_proc``
+command FIFO write        ``rst_proc``      no job and no start word in the store client
+command FIFO write        ``rst_sdram``     ``sdram_ready`` low and no job in the store client
+command FIFO read         ``rst_sdram``     job engine idle and the SDRAM not initialized
+return FIFO write         ``rst_sdram``,    job engine idle with no read in flight
+                          ``rst_proc``
+return FIFO read          ``rst_proc``,     ``rd_hold`` high, and the client's replay and readout
+                          ``rst_sdram``     readers idle or padding a cut frame or packet with zeros
+========================  ================  ==========================================================
+
+A host request at the release of ``rst_sdram`` meets the command FIFO write
+condition above. The store client starts a job only while ``sdram_ready`` is
+high, and that flag stays low until both FIFO handshakes have ended and the
+SDRAM is initialized again, so a job start written then is refused with
+SDRAM_STATUS code 7 and no command word is written. No case issues one, so
+that outcome has been read in the RTL and not simulated.
+
+Eight ends can be offered a transfer in the first cycle, and no case places
+the offer yet. Each is listed below with what it needs.
+
+=======================  ================  ===============================================================
+Port end                 Release           Reason it is not placed
+=======================  ================  ===============================================================
+link events source       ``rst_proc``      needs a loss event inside the processing reset, whose pings
+                                           the checker calls ambiguous
+link events destination  ``rst_proc``      needs an odd count of loss events before the reset, so that
+                                           the acknowledge left by it differs from the cleared chain
+request ring write,      ``rst_proc``      needs a request or host write frame whose last byte the
+host write ring write                      parser commits in exactly the first cycle, and the harness
+                                           starts frames at a release, not ends them there
+answer ring write        ``rst_eth_tx``    as the request ring write, for an ARP or echo request
+packet queue push        ``rst_eth_tx``    needs a beam packet committed in exactly the first cycle,
+                                           and the harness does not time a release to the packet builder
+host write ring read     ``rst_proc``      needs a host write record waiting across the reset, and the
+                                           SDRAM side takes it before a RESET request behind it is
+                                           executed
+answer ring read         ``rst_eth_tx``    needs an ARP or echo answer waiting across the reset, which
+                                           the checker does not allow
+=======================  ================  ===============================================================
+
+Every other end is offered a transfer in the first cycle by the cases of the
+table before, or by some releases of a case and not by others. The network
+settings destination after ``rst_eth_tx`` is offered at the first release of
+``reset_eth`` and ``reset_eth_tx_readout`` and named there. The testbench
+writes, for each release and end, whether the end was offered a transfer,
+what the port did and whether a condition was asserted (``firstcycle.txt`` of
+each run).

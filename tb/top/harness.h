@@ -503,6 +503,11 @@ class PortMonitor {
         const void* data;
         uint32_t    bytes;
     };
+    struct Bar {
+        int         domain = 0;  // release that the condition follows
+        std::string condition;
+        Test        test;
+    };
     struct End {
         std::string name;
         int         domain = 0;
@@ -513,6 +518,7 @@ class PortMonitor {
         Test        accept;
         std::vector<size_t> waiting;     // records whose first cycle is still to come
         std::vector<size_t> unaccepted;  // records with no transfer since their release
+        std::vector<Bar>    bars;        // why no offer can come after a release
     };
     struct Record {
         int    domain = 0;
@@ -523,12 +529,15 @@ class PortMonitor {
         bool   offered = false;
         bool   accepted = false;
         bool   held = false;
+        bool   barred = false;
         Time   first_accept = kNever;
     };
 
     int probe(const std::string& scope, const char* name, int domain);
     void add(const char* name, int domain, int peer, int hold, Test offer, Test accept,
              bool open = false);
+    void bar(const char* name, int domain, const char* condition, Test test);
+    void add_bars();
     static uint32_t read(const Probe& probe);
     void release(int domain, Time now);
     void check_accept(const End& end, Time now, bool held);

@@ -250,6 +250,7 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
         [=](const Values& b, const Values&) { return (b[ctl] & 1) != 0; },
         [=](const Values& b, const Values&) { return (b[ctl] & 1) && !b[rx_reset]; }, true);
 
+    add_bars();
     if (!missing_.empty()) {
         error = "first-cycle monitor: signals not public:" + missing_;
         return false;
@@ -263,6 +264,155 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
     after_.assign(probes_.size(), 0);
     attached_ = true;
     return true;
+}
+
+// ---------------------------------------------------------------------------
+// Ends that no transfer can reach in the first cycle
+// ---------------------------------------------------------------------------
+
+void PortMonitor::bar(const char* name, int domain, const char* condition, Test test) {
+    for (End& end : ends_)
+        if (end.name == name) {
+            end.bars.push_back({domain, condition, std::move(test)});
+            return;
+        }
+    missing_ += std::string(" end ") + name;
+}
+
+// Each condition is read in the first cycle of the end's clock after the
+// release, from registers of that clock, and must hold at every release
+void PortMonitor::add_bars() {
+    // link FIFO writer: the assembly stops its frame under the hold
+    int fifo_hold = probe(".u_link_rx.u_fifo", "wr_hold", kDomainLink);
+    int reading = probe(".u_link_rx.u_assembly", "reading", kDomainLink);
+    int assembly_busy = probe(".u_link_rx.u_assembly", "busy", kDomainLink);
+    Test assembly_stopped = [=](const Values& b, const Values&) {
+        return b[fifo_hold] && !b[reading] && !b[assembly_busy];
+    };
+    bar("link_fifo_write", kDomainLink, "frame assembly stopped under wr_hold", assembly_stopped);
+    bar("link_fifo_write", kDomainProc, "frame assembly stopped under wr_hold", assembly_stopped);
+
+    // link events: cleared with rst_link
+    int pending = probe(".u_link_rx", "events_pending", kDomainLink);
+    bar("link_events_source", kDomainLink, "events_pending cleared",
+        [=](const Values& b, const Values&) { return b[pending] == 0; });
+
+    // handshake destinations after a source reset
+    struct Destination {
+        const char* name;
+        const char* scope;
+        int         domain;
+        int         source;
+    };
+    const Destination destinations[] = {
+        {"link_events_destination", ".u_link_rx.u_events", kDomainProc, kDomainLink},
+        {"link_settings_destination", ".u_link_rx.u_settings", kDomainLink, kDomainProc},
+        {"link_state_destination", ".u_link_rx.u_state", kDomainProc, kDomainLink},
+        {"rx_settings_destination", ".u_eth_receive.u_settings", kDomainEthRx, kDomainProc},
+        {"rx_counters_destination", ".u_eth_receive.u_counters", kDomainProc, kDomainEthRx}};
+    for (const Destination& destination : destinations) {
+        int hold = probe(destination.scope, "dst_hold", destination.domain);
+        int seen = probe(destination.scope, "request_seen", destination.domain);
+        int acknowledge = probe(destination.scope, "acknowledge", destination.domain);
+        bar(destination.name, destination.source, "dst_hold, request chain and acknowledge cleared",
+            [=](const Values& b, const Values&) { return b[hold] && !b[seen] && !b[acknowledge]; });
+    }
+
+    // SDRAM store client and job engine
+    const std::string client = ".u_sdram_store.u_client";
+    const std::string engine = ".u_sdram_store.u_engine";
+    int job = probe(client, "job", kDomainProc);
+    int start_words = probe(client, "start_words", kDomainProc);
+    int sdram_ready = probe(client, "sdram_ready", kDomainProc);
+    int readout_state = probe(client, "readout_state", kDomainProc);
+    int replay_state = probe(client, "replay_state", kDomainProc);
+    int engine_state = probe(engine, "state", kDomainSdram);
+    int initialized = probe(engine, "initialized", kDomainSdram);
+    int in_flight = probe(engine, "reads_in_flight", kDomainSdram);
+    int return_hold = probe(".u_sdram_store.u_return_fifo", "rd_hold", kDomainProc);
+    bar("command_fifo_write", kDomainProc, "no job and no start word in the client",
+        [=](const Values& b, const Values&) { return b[job] == 0 && b[start_words] == 0; });
+    bar("command_fifo_write", kDomainSdram, "sdram_ready low and no job in the client",
+        [=](const Values& b, const Values&) { return !b[sdram_ready] && b[job] == 0; });
+    bar("command_fifo_read", kDomainSdram, "job engine idle and SDRAM not initialized",
+        [=](const Values& b, const Values&) { return b[engine_state] == 0 && !b[initialized]; });
+    Test engine_idle = [=](const Values& b, const Values&) {
+        return b[engine_state] == 0 && b[in_flight] == 0;
+    };
+    bar("return_fifo_write", kDomainSdram, "job engine idle, no read in flight", engine_idle);
+    bar("return_fifo_write", kDomainProc, "job engine idle, no read in flight", engine_idle);
+    // A frame or readout packet cut by the reset is finished with zeros, and
+    // then the client pops nothing
+    int replay_pad = probe(client, "replay_pad", kDomainProc);
+    int readout_pad = probe(client, "readout_pad", kDomainProc);
+    constexpr uint32_t kReplayFrame = 2;    // REPLAY_FRAME
+    constexpr uint32_t kReadoutRecord = 2;  // READOUT_RECORD
+    Test client_idle = [=](const Values& b, const Values&) {
+        bool replay = b[replay_state] == 0 || (b[replay_state] == kReplayFrame && b[replay_pad]);
+        bool readout = b[readout_state] != kReadoutRecord || b[readout_pad];
+        return b[return_hold] && replay && readout;
+    };
+    bar("return_fifo_read", kDomainProc, "rd_hold, client reader idle or padding", client_idle);
+    bar("return_fifo_read", kDomainSdram, "rd_hold, client reader idle or padding", client_idle);
+    bar("readout_write", kDomainProc, "client readout idle",
+        [=](const Values& b, const Values&) { return b[readout_state] == 0; });
+
+    // record rings: no frame in the parser, nothing committed at the reader
+    int in_frame = probe(".u_eth_receive.u_parser", "in_frame", kDomainEthRx);
+    struct Ring {
+        const char* write;
+        const char* read;
+        const char* scope;
+        int         reader;
+    };
+    const Ring rings[] = {{"request_ring_write", "request_ring_read", ".u_eth_receive.u_requests", kDomainProc},
+                          {"hostwrite_ring_write", "hostwrite_ring_read", ".u_eth_receive.u_hostwrites",
+                           kDomainProc},
+                          {"answer_ring_write", "answer_ring_read", ".u_eth_receive.u_answers", kDomainEthTx}};
+    for (const Ring& ring : rings) {
+        int hold = probe(ring.scope, "rd_hold", ring.reader);
+        int pointer = probe(ring.scope, "rd_pointer", ring.reader);
+        int seen = probe(ring.scope, "wr_seen", ring.reader);
+        bar(ring.write, kDomainEthRx, "parser in no frame",
+            [=](const Values& b, const Values&) { return b[in_frame] == 0; });
+        bar(ring.read, kDomainEthRx, "rd_hold, no committed record",
+            [=](const Values& b, const Values&) { return b[hold] && b[pointer] == b[seen]; });
+    }
+
+    // output buffer
+    const std::string buffer = ".u_beam_output.u_buffer";
+    int proc_hold = probe(buffer, "proc_hold", kDomainProc);
+    int eth_hold = probe(buffer, "eth_hold", kDomainEthTx);
+    int returned = probe(buffer, "readout_returned_gray", kDomainEthTx);
+    int written = probe(buffer, "readout_written_gray_sync", kDomainEthTx);
+    int reply_chain = probe(buffer, "reply_request_chain", kDomainEthTx);
+    int reply_returned = probe(buffer, "reply_returned", kDomainEthTx);
+    int returned_sync = probe(buffer, "returned_sync", kDomainProc);
+    int returned_seen = probe(buffer, "returned_seen", kDomainProc);
+    int config_chain = probe(buffer, "request_chain", kDomainEthTx);
+    int config_acknowledge = probe(buffer, "config_acknowledge", kDomainEthTx);
+    int active = probe(".u_beam_output.u_transmit", "active", kDomainEthTx);
+    int access_state = probe(".u_register_access", "state", kDomainProc);
+    bar("packet_queue_push", kDomainProc, "proc_hold, which the packet builder commits under",
+        [=](const Values& b, const Values&) { return b[proc_hold] != 0; });
+    Test readout_empty = [=](const Values& b, const Values&) {
+        return b[eth_hold] && b[returned] == b[written];
+    };
+    bar("readout_read", kDomainEthTx, "eth_hold, readout slots empty", readout_empty);
+    bar("readout_read", kDomainProc, "eth_hold, readout slots empty", readout_empty);
+    bar("reply_send", kDomainProc, "register access idle",
+        [=](const Values& b, const Values&) { return b[access_state] == 0; });
+    bar("reply_take", kDomainProc, "eth_hold, reply toggles cleared",
+        [=](const Values& b, const Values&) { return b[eth_hold] && !b[reply_chain] && !b[reply_returned]; });
+    Test transmitter_stopped = [=](const Values& b, const Values&) { return b[active] == 0; };
+    bar("slot_return_send", kDomainEthTx, "transmitter stopped", transmitter_stopped);
+    bar("slot_return_send", kDomainProc, "transmitter stopped", transmitter_stopped);
+    bar("slot_return_take", kDomainEthTx, "proc_hold, slot return toggles cleared",
+        [=](const Values& b, const Values&) { return b[proc_hold] && !b[returned_sync] && !b[returned_seen]; });
+    bar("tx_settings_destination", kDomainProc, "eth_hold, request chain and acknowledge cleared",
+        [=](const Values& b, const Values&) {
+            return b[eth_hold] && !b[config_chain] && !b[config_acknowledge];
+        });
 }
 
 uint32_t PortMonitor::read(const Probe& probe) {
@@ -350,6 +500,8 @@ void PortMonitor::sample(Time now) {
             record.offered = offered;
             record.accepted = accepted;
             record.held = held;
+            for (const Bar& bar : end.bars)
+                record.barred = record.barred || (bar.domain == record.domain && record.release > 0);
             judge_first(record, now);
         }
         end.waiting.clear();
@@ -412,6 +564,19 @@ void PortMonitor::check_accept(const End& end, Time now, bool held) {
 // pins take a frame at once
 void PortMonitor::judge_first(const Record& record, Time now) {
     const End& end = ends_[record.end];
+    // Power-up is left out, because the random initial state can leave
+    // a toggle of the other side set until its own reset ends
+    for (const Bar& bar : end.bars) {
+        if (bar.domain != record.domain || record.release == 0)
+            continue;
+        if (!bar.test(before_, after_))
+            tb_error(now, "ports: %s, first cycle after release %d of rst_%s: %s does not hold",
+                     end.name.c_str(), record.release, kDomainNames[record.domain], bar.condition.c_str());
+        else if (record.offered)
+            tb_error(now, "ports: %s offered in the first cycle after release %d of rst_%s, where %s "
+                          "leaves no offer", end.name.c_str(), record.release, kDomainNames[record.domain],
+                     bar.condition.c_str());
+    }
     if (end.open) {
         if (record.offered && !record.accepted)
             tb_error(now, "ports: %s refused the transfer of the first cycle after release %d of rst_%s",
@@ -437,17 +602,18 @@ bool PortMonitor::finish(Time now, const Plan& plan, const std::string& path) {
     if (!path.empty() && !file)
         return false;
     if (file)
-        fprintf(file, "# release domain index time_ps port offered outcome held accepted_after_ps\n");
+        fprintf(file, "# release domain index time_ps port offered outcome held accepted_after_ps barred\n");
     for (const Record& record : records_) {
         const End& end = ends_[record.end];
         const char* outcome = !record.seen ? "unseen" : !record.offered ? "none" :
                               record.accepted ? "accepted" : "refused";
         if (file)
-            fprintf(file, "release %s %d %llu %s %d %s %d %lld\n", kDomainNames[record.domain],
+            fprintf(file, "release %s %d %llu %s %d %s %d %lld %d\n", kDomainNames[record.domain],
                     record.release, static_cast<unsigned long long>(time_to_ps(record.time)),
                     end.name.c_str(), record.offered ? 1 : 0, outcome, record.held ? 1 : 0,
                     record.first_accept == kNever ? -1LL
-                        : static_cast<long long>(time_to_ps(record.first_accept - record.time)));
+                        : static_cast<long long>(time_to_ps(record.first_accept - record.time)),
+                    record.barred ? 1 : 0);
     }
     if (file)
         fclose(file);

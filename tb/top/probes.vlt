@@ -64,3 +64,20 @@ public_flat_rd -module "output_buffer" -var "readout_returned_gray"
 public_flat_rd -module "output_buffer" -var "readout_written_gray_sync"
 public_flat_rd -module "eth_transmit" -var "head_stage"
 public_flat_rd -module "register_access" -var "state"
+
+// conditions that leave a crossing port end no offer after a release
+public_flat_rd -module "link_assembly" -var "reading"
+public_flat_rd -module "link_assembly" -var "busy"
+public_flat_rd -module "link_rx" -var "events_pending"
+public_flat_rd -module "sdram_client" -var "job"
+public_flat_rd -module "sdram_client" -var "start_words"
+public_flat_rd -module "sdram_client" -var "sdram_ready"
+public_flat_rd -module "sdram_client" -var "readout_state"
+public_flat_rd -module "sdram_client" -var "replay_state"
+public_flat_rd -module "sdram_client" -var "replay_pad"
+public_flat_rd -module "sdram_client" -var "readout_pad"
+public_flat_rd -module "sdram_engine" -var "state"
+public_flat_rd -module "sdram_engine" -var "initialized"
+public_flat_rd -module "sdram_engine" -var "reads_in_flight"
+public_flat_rd -module "receive_parser" -var "in_frame"
+public_flat_rd -module "eth_transmit" -var "active"
