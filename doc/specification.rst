@@ -1312,11 +1312,13 @@ link FIFO                 ``rst_proc``      read                            ``re
                                                                             ``reset_proc_register``,
                                                                             ``reset_eth_tx_readout``
 link FIFO                 ``rst_link``      read                            ``reset_link_register``
+link events               ``rst_proc``      source, destination             ``reset_proc_event``
 link settings and state   ``rst_proc``      settings source, state source   ``reset_proc``,
                                             and destination                 ``reset_proc_register``
 link settings and state   ``rst_link``      settings source and             ``reset_link_register``
                                             destination, state source
 request ring              ``rst_proc``      read                            ``reset_proc_register``
+host write ring           ``rst_proc``      read                            ``reset_proc_hostwrite``
 receive counters          ``rst_proc``      source, destination             ``reset_proc``
 receive counters          ``rst_eth_rx``    source                          ``reset_eth_rx``
 MAC, IP, register port    ``rst_proc``      source                          ``reset_proc``,
@@ -1393,29 +1395,40 @@ return FIFO read          ``rst_proc``,     ``rd_hold`` high, and the client's r
 A host request at the release of ``rst_sdram`` meets the command FIFO write
 condition above. The store client starts a job only while ``sdram_ready`` is
 high, and that flag stays low until both FIFO handshakes have ended and the
-SDRAM is initialized again, so a job start written then is refused with
-SDRAM_STATUS code 7 and no command word is written. No case issues one, so
-that outcome has been read in the RTL and not simulated.
+SDRAM is initialized again, so a job start written then is rejected with
+SDRAM_STATUS code 7 and no command word is written. A host write record that
+arrives then finds no host write job and is released unwritten. Case
+``sdram_release`` sends a readout start at one release of ``rst_sdram`` and a
+host write record at another, and checks the rejection, the status code, the
+unchanged SDRAM contents and a readout after each initialization.
 
-Eight ends can be offered a transfer in the first cycle, and no case places
+A host write record that the store client is streaming when ``rst_proc``
+asserts stays in the host write ring, because the read side clears only
+once the handshake runs, and it is offered in the first cycle after the
+release. Case ``reset_proc_hostwrite`` places it with a record of two sent
+right ahead of the RESET request. The words that reached the SDRAM side
+before the reset are written (the SDRAM device model counts 57 write
+commands in that case, both variants), so the record is not stored whole
+and the host must send it again.
+
+A lane error in a frame whose slot lies wholly inside a processing reset
+waits at the source of the link events handshake and is taken after the
+release, together with the loss of the reset itself, so it flags no ping that
+the reset does not. The checker applies this rule, and case
+``reset_proc_event`` places the link events source and destination with it.
+
+Five ends can be offered a transfer in the first cycle, and no case places
 the offer yet. Each is listed below with what it needs.
 
 =======================  ================  ===============================================================
 Port end                 Release           Reason it is not placed
 =======================  ================  ===============================================================
-link events source       ``rst_proc``      needs a loss event inside the processing reset, whose pings
-                                           the checker calls ambiguous
-link events destination  ``rst_proc``      needs an odd count of loss events before the reset, so that
-                                           the acknowledge left by it differs from the cleared chain
 request ring write,      ``rst_proc``      needs a request or host write frame whose last byte the
 host write ring write                      parser commits in exactly the first cycle, and the harness
                                            starts frames at a release, not ends them there
 answer ring write        ``rst_eth_tx``    as the request ring write, for an ARP or echo request
 packet queue push        ``rst_eth_tx``    needs a beam packet committed in exactly the first cycle,
                                            and the harness does not time a release to the packet builder
-host write ring read     ``rst_proc``      needs a host write record waiting across the reset, and the
-                                           SDRAM side takes it before a RESET request behind it is
-                                           executed
 answer ring read         ``rst_eth_tx``    needs an ARP or echo answer waiting across the reset, which
                                            the checker does not allow
 =======================  ================  ===============================================================

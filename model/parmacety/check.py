@@ -195,11 +195,28 @@ def link_windows(intervals):
             if i.domain == "link" and isinstance(i.cause, domains.Cause) and i.cause.item is not None]
 
 
+def inside_proc_reset(frames, index, resets, case):
+    """True when the slot of frame index lies wholly within a clk_proc reset.
+
+    Its lane error waits on the link side of the loss event handshake and is
+    taken after the release, together with the loss of the reset itself, so
+    it flags nothing that the reset does not.
+    """
+    bit = 1e12 / (LINK_BIT_HZ * (1 + case["clocks_ppm"]["link"] * 1e-6))
+    last_bit = max(b + int(s) for b, s in zip(LAST_BIT, case["lane_skew_bits"]))
+    start = float(frames["time"][index]) - (last_bit + 1) * bit
+    finished = start + FRAME_TIME_US * 1e6
+    return any(reset.domain == "proc" and reset.start <= start and finished <= reset.end
+               for reset in resets)
+
+
 def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
     count = len(frames)
     sources = [Loss(0, STARTUP_FRAMES, 0, STARTUP_FRAMES, "startup")]
     errors = frames["errors"]
     for index in np.nonzero(errors & 0x07)[0]:
+        if inside_proc_reset(frames, int(index), resets, case):
+            continue
         sources.append(Loss(index - 1, index + RELOCK_FRAMES, index, index + RELOCK_FRAMES,
                             "error 0x%x at frame %d" % (errors[index], index)))
     for index in np.nonzero(errors & 0x08)[0]:
