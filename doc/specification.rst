@@ -1319,6 +1319,7 @@ link settings and state   ``rst_link``      settings source and             ``re
                                             destination, state source
 request ring              ``rst_proc``      read                            ``reset_proc_register``
 host write ring           ``rst_proc``      read                            ``reset_proc_hostwrite``
+answer ring               ``rst_eth_tx``    read                            ``reset_eth_tx_echo``
 receive counters          ``rst_proc``      source, destination             ``reset_proc``
 receive counters          ``rst_eth_rx``    source                          ``reset_eth_rx``
 MAC, IP, register port    ``rst_proc``      source                          ``reset_proc``,
@@ -1411,13 +1412,22 @@ before the reset are written (the SDRAM device model counts 57 write
 commands in that case, both variants), so the record is not stored whole
 and the host must send it again.
 
+An ARP or echo answer that has not left whole when ``rst_eth_tx`` asserts
+is lost, and its record stays in the answer ring until the handshake clears
+it, so it is offered to the transmitter in the first cycle after the
+release. The checker takes an answer as lost when a reset of ``clk_eth_tx``
+starts within 1 ms after its request and before any answer has left, and it
+does not count such a cut answer as a dropped beam packet. Case
+``reset_eth_tx_echo`` places the answer ring read with an echo request that
+ends just before the Ethernet PLL loses lock.
+
 A lane error in a frame whose slot lies wholly inside a processing reset
 waits at the source of the link events handshake and is taken after the
 release, together with the loss of the reset itself, so it flags no ping that
 the reset does not. The checker applies this rule, and case
 ``reset_proc_event`` places the link events source and destination with it.
 
-Five ends can be offered a transfer in the first cycle, and no case places
+Four ends can be offered a transfer in the first cycle, and no case places
 the offer yet. Each is listed below with what it needs.
 
 =======================  ================  ===============================================================
@@ -1429,14 +1439,19 @@ host write ring write                      parser commits in exactly the first c
 answer ring write        ``rst_eth_tx``    as the request ring write, for an ARP or echo request
 packet queue push        ``rst_eth_tx``    needs a beam packet committed in exactly the first cycle,
                                            and the harness does not time a release to the packet builder
-answer ring read         ``rst_eth_tx``    needs an ARP or echo answer waiting across the reset, which
-                                           the checker does not allow
 =======================  ================  ===============================================================
 
 Every other end is offered a transfer in the first cycle by the cases of the
-table before, or by some releases of a case and not by others. The network
+first table. The network
 settings destination after ``rst_eth_tx`` is offered at the first release of
 ``reset_eth`` and ``reset_eth_tx_readout`` and named there. The testbench
 writes, for each release and end, whether the end was offered a transfer,
 what the port did and whether a condition was asserted (``firstcycle.txt`` of
 each run).
+
+The testbench reads the port signals only around resets. It starts at every
+rising reset and stops once every reset is low, every hold is low, every
+first cycle has been judged and every end that the case names has taken a
+transfer after its release. In between it reads the five resets alone, and
+the first transfer time of an end that the case does not name is then
+written as -1.

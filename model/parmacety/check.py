@@ -508,7 +508,7 @@ def check(case, beams, directory, out=None, memory=None):
             if (flags & PHY_TX_ERROR and reset is not None and reset.cut is None
                     and time <= reset.start + RESET_GUARD_PS):
                 reset.cut = index
-                reset.cut_readout = cut_readout(frame, readout_port)
+                reset.cut_readout = cut_readout(frame, readout_port) or cut_answer(frame)
                 print("stream: packet %d cut short by the %s" % (index, reset.label), file=out)
                 continue
             problems.append("packet %d: testbench flags 0x%x" % (index, flags))
@@ -723,6 +723,12 @@ def cut_readout(frame, port):
     """A frame cut by a reset was a readout packet, which the beam queue never held."""
     return (len(frame) >= 36 and frame[12:14] == b"\x08\x00" and frame[23] == 17
             and struct.unpack(">H", frame[34:36])[0] == port)
+
+
+def cut_answer(frame):
+    """A frame cut by a reset was an ARP or echo answer, which the beam queue never held."""
+    return len(frame) >= 24 and (frame[12:14] == b"\x08\x06" or
+                                 (frame[12:14] == b"\x08\x00" and frame[23] == 1))
 
 
 # ---------------------------------------------------------------- host traffic

@@ -440,12 +440,25 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
     for answer in answers:
         if answer.kind != "register":
             queue = queues[answer.kind]
+            # An ARP or echo answer not sent whole before a clk_eth_tx reset
+            # that follows its request is lost with the answer ring
+            cut = next((r for r in resets if r.domain == "eth_tx" and answer.time < r.start
+                        <= answer.time + ANSWER_LIMIT_PS and (not queue or queue[0][1] > r.start)),
+                       None)
+            if cut is not None:
+                answer.received = None
+                answer.errors = None
+                lines.append((answer.item.index, None, "%s: no answer, lost to %s"
+                              % (answer.item.label, cut.label())))
+                continue
             answer.received = queue.pop(0) if queue else None
 
     # Every answer: present, in time, and exactly as the model builds it
     previous = 0
     for answer in answers:
         label = answer.item.label
+        if answer.errors is None:
+            continue
         if answer.received is None:
             if answer.time + ANSWER_LIMIT_PS <= end_time:
                 answer.errors.append("no answer")

@@ -495,6 +495,7 @@ class PortMonitor {
     bool attach(VerilatedContext* context, const uint8_t* rx_ctl, std::string& error);
     bool attached() const { return attached_; }
     bool knows(const std::string& port) const;
+    void follow(const std::string& port);
     void sample(Time now);
     bool finish(Time now, const Plan& plan, const std::string& path);
 
@@ -519,6 +520,7 @@ class PortMonitor {
         std::vector<size_t> waiting;     // records whose first cycle is still to come
         std::vector<size_t> unaccepted;  // records with no transfer since their release
         std::vector<Bar>    bars;        // why no offer can come after a release
+        bool                followed = false;  // named by the plan
     };
     struct Record {
         int    domain = 0;
@@ -537,6 +539,7 @@ class PortMonitor {
     void add(const char* name, int domain, int peer, int hold, Test offer, Test accept,
              bool open = false);
     void bar(const char* name, int domain, const char* condition, Test test);
+    void rest();
     void add_bars();
     static uint32_t read(const Probe& probe);
     void release(int domain, Time now);
@@ -545,6 +548,7 @@ class PortMonitor {
 
     VerilatedContext*   context_ = nullptr;
     bool                attached_ = false;
+    bool                active_ = true;
     std::string         missing_;
     std::vector<Probe>  probes_;
     std::vector<size_t> domain_probes_[kDomains];  // registers of each clock
@@ -557,6 +561,7 @@ class PortMonitor {
     uint8_t             reset_level_[kDomains] = {};
     int                 clock_[kDomains] = {};
     int                 reset_[kDomains] = {};
+    const uint8_t*      reset_bits_[kDomains] = {};
     bool                reset_at_edge_[kDomains] = {};
     bool                reset_seen_[kDomains] = {};  // the random initial state is over
     Time                request_time_[kDomains] = {kNever, kNever, kNever, kNever, kNever};

@@ -456,12 +456,14 @@ int main(int argc, char** argv) {
         fprintf(stderr, "ERROR: %s\n", error.c_str());
         return 2;
     }
-    for (const FirstCycle& demand : plan.first_cycle)
+    for (const FirstCycle& demand : plan.first_cycle) {
         if (!ports.attached() || !ports.knows(demand.port)) {
             fprintf(stderr, "ERROR: the plan names port %s, which the design does not show\n",
                     demand.port.c_str());
             return 2;
         }
+        ports.follow(demand.port);
+    }
     FILE* reset_log = nullptr;
     uint8_t reset_state[kDomains] = {1, 1, 1, 1, 1};
     if (complete && !compare) {

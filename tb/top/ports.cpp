@@ -260,6 +260,8 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
             error = "first-cycle monitor: clock or reset of one bit expected";
             return false;
         }
+    for (int domain = 0; domain < kDomains; ++domain)
+        reset_bits_[domain] = static_cast<const uint8_t*>(probes_[reset_[domain]].data);
     before_.assign(probes_.size(), 0);
     after_.assign(probes_.size(), 0);
     attached_ = true;
@@ -432,6 +434,25 @@ void PortMonitor::sample(Time now) {
     if (!attached_)
         return;
 
+    // Idle between resets, with every reset low. A reset that rises wakes
+    // the monitor with fresh values, and no port can fail a check at that
+    // edge, because every hold and reset request was low before it.
+    if (!active_) {
+        uint8_t level = 0;
+        for (int domain = 0; domain < kDomains; ++domain)
+            level |= *reset_bits_[domain];
+        if (!(level & 1))
+            return;
+        active_ = true;
+        for (int domain = 0; domain < kDomains; ++domain) {
+            clock_level_[domain] = *static_cast<const uint8_t*>(probes_[clock_[domain]].data) & 1;
+            reset_level_[domain] = *static_cast<const uint8_t*>(probes_[reset_[domain]].data) & 1;
+        }
+        for (size_t i = 0; i < probes_.size(); ++i)
+            before_[i] = after_[i] = read(probes_[i]);
+        return;
+    }
+
     // Every probe but the receive pin is a register or decoded from
     // registers and resets, so it changes only at a rising clock edge or with
     // a reset, and the values read then hold until the next edge
@@ -523,6 +544,30 @@ void PortMonitor::sample(Time now) {
     }
     before_[receive_pin_] = *static_cast<const uint8_t*>(probes_[receive_pin_].data);
     after_[receive_pin_] = before_[receive_pin_];
+    if (any)
+        rest();
+}
+
+// The monitor rests once every reset is low and every domain has seen an
+// edge with it low, every hold is low, every first cycle is judged and every
+// end that the plan names has taken a transfer since its release. Other
+// ends then keep no first transfer time.
+void PortMonitor::rest() {
+    for (int domain = 0; domain < kDomains; ++domain)
+        if (reset_level_[domain] || reset_at_edge_[domain])
+            return;
+    for (const End& end : ends_)
+        if ((before_[end.hold] & 1) || !end.waiting.empty() || (end.followed && !end.unaccepted.empty()))
+            return;
+    for (End& end : ends_)
+        end.unaccepted.clear();
+    active_ = false;
+}
+
+void PortMonitor::follow(const std::string& port) {
+    for (End& end : ends_)
+        if (end.name == port)
+            end.followed = true;
 }
 
 void PortMonitor::release(int domain, Time now) {
