@@ -1382,8 +1382,7 @@ network settings          ``rst_proc``      ``eth_hold`` high, ``request_chain``
 destination                                 ``config_acknowledge`` zero
 readout slots, stream     ``rst_proc``      store client readout idle
 word
-readout slots, read       ``rst_eth_tx``,   ``eth_hold`` high and the readout pointers equal
-                          ``rst_proc``
+readout slots, read       ``rst_proc``      ``eth_hold`` high and the readout pointers equal
 command FIFO write        ``rst_proc``      no job and no start word in the store client
 command FIFO write        ``rst_sdram``     ``sdram_ready`` low and no job in the store client
 command FIFO read         ``rst_sdram``     job engine idle and the SDRAM not initialized
@@ -1427,7 +1426,7 @@ release, together with the loss of the reset itself, so it flags no ping that
 the reset does not. The checker applies this rule, and case
 ``reset_proc_event`` places the link events source and destination with it.
 
-Four ends can be offered a transfer in the first cycle, and no case places
+Five ends can be offered a transfer in the first cycle, and no case places
 the offer yet. Each is listed below with what it needs.
 
 =======================  ================  ===============================================================
@@ -1439,6 +1438,10 @@ host write ring write                      parser commits in exactly the first c
 answer ring write        ``rst_eth_tx``    as the request ring write, for an ARP or echo request
 packet queue push        ``rst_eth_tx``    needs a beam packet committed in exactly the first cycle,
                                            and the harness does not time a release to the packet builder
+readout slots, read      ``rst_eth_tx``    needs a count of readout packets sent that is not a multiple
+                                           of four when the reset asserts, because the returned pointer
+                                           keeps its Gray value until the handshake clears it, and it
+                                           then differs from the cleared copy of the written pointer
 =======================  ================  ===============================================================
 
 Every other end is offered a transfer in the first cycle by the cases of the

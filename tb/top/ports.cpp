@@ -400,7 +400,8 @@ void PortMonitor::add_bars() {
     Test readout_empty = [=](const Values& b, const Values&) {
         return b[eth_hold] && b[returned] == b[written];
     };
-    bar("readout_read", kDomainEthTx, "eth_hold, readout slots empty", readout_empty);
+    // After rst_eth_tx itself the returned pointer is cleared only once the
+    // handshake runs, so a stale pointer can differ then
     bar("readout_read", kDomainProc, "eth_hold, readout slots empty", readout_empty);
     bar("reply_send", kDomainProc, "register access idle",
         [=](const Values& b, const Values&) { return b[access_state] == 0; });
