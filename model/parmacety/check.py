@@ -195,11 +195,28 @@ def link_windows(intervals):
             if i.domain == "link" and isinstance(i.cause, domains.Cause) and i.cause.item is not None]
 
 
+def inside_proc_reset(frames, index, resets, case):
+    """True when the slot of frame index lies wholly within a clk_proc reset.
+
+    Its lane error waits on the link side of the loss event handshake and is
+    taken after the release, together with the loss of the reset itself, so
+    it flags nothing that the reset does not.
+    """
+    bit = 1e12 / (LINK_BIT_HZ * (1 + case["clocks_ppm"]["link"] * 1e-6))
+    last_bit = max(b + int(s) for b, s in zip(LAST_BIT, case["lane_skew_bits"]))
+    start = float(frames["time"][index]) - (last_bit + 1) * bit
+    finished = start + FRAME_TIME_US * 1e6
+    return any(reset.domain == "proc" and reset.start <= start and finished <= reset.end
+               for reset in resets)
+
+
 def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
     count = len(frames)
     sources = [Loss(0, STARTUP_FRAMES, 0, STARTUP_FRAMES, "startup")]
     errors = frames["errors"]
     for index in np.nonzero(errors & 0x07)[0]:
+        if inside_proc_reset(frames, int(index), resets, case):
+            continue
         sources.append(Loss(index - 1, index + RELOCK_FRAMES, index, index + RELOCK_FRAMES,
                             "error 0x%x at frame %d" % (errors[index], index)))
     for index in np.nonzero(errors & 0x08)[0]:
@@ -492,7 +509,7 @@ def check(case, beams, directory, out=None, memory=None):
             if (flags & PHY_TX_ERROR and reset is not None and reset.cut is None
                     and time <= reset.start + RESET_GUARD_PS):
                 reset.cut = index
-                reset.cut_readout = cut_readout(frame, readout_port)
+                reset.cut_readout = cut_readout(frame, readout_port) or cut_answer(frame)
                 print("stream: packet %d cut short by the %s" % (index, reset.label), file=out)
                 continue
             problems.append("packet %d: testbench flags 0x%x" % (index, flags))
@@ -717,6 +734,12 @@ def cut_readout(frame, port):
     """A frame cut by a reset was a readout packet, which the beam queue never held."""
     return (len(frame) >= 36 and frame[12:14] == b"\x08\x00" and frame[23] == 17
             and struct.unpack(">H", frame[34:36])[0] == port)
+
+
+def cut_answer(frame):
+    """A frame cut by a reset was an ARP or echo answer, which the beam queue never held."""
+    return len(frame) >= 24 and (frame[12:14] == b"\x08\x06" or
+                                 (frame[12:14] == b"\x08\x00" and frame[23] == 1))
 
 
 # ---------------------------------------------------------------- host traffic
