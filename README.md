@@ -5,8 +5,9 @@ imaging sonar on an LFE5U-85F, speed grade 7, in CABGA554. One source builds
 the 128-beam and the 256-beam variant through the top-level parameter `BEAMS`.
 The image takes the five LVDS lanes of the front end, demodulates, filters and
 trims every element, forms every beam at 64 kS/s over a sliding 128-element
-arc with range-zone focusing, detects and applies time-varied gain, and sends
-the beams as UDP packets over RGMII.
+arc with range-zone focusing, detects and applies time-varied gain, forms the
+split-aperture bearing phase of every beam from its two half apertures, and
+sends magnitudes and phases as UDP packets over RGMII.
 
 ## Documents
 
@@ -147,25 +148,25 @@ Open: see the known issues.
 `make unit-resources` synthesizes both variants with the hierarchy kept and
 sums each unit of the requirements' resource table. LUT4 counts one per LUT4
 and two per CCU2C and distributed RAM cell, so the totals lie a few percent
-below the packed counts. The 256-beam figures at 3aa5820 are listed below
-beside the requirements' estimates.
+below the packed counts. The 256-beam figures at 7a6076c, with the bearing
+phase, are listed below beside the requirements' estimates.
 
 | Unit | LUT4 | Estimate | EBR | Estimate | MULT18 | Estimate |
 |---|---|---|---|---|---|---|
-| Front-end link receiver, deskew, framing, loss detection | 2,780 | 1,800 | 2 | 4 | 0 | 0 |
+| Front-end link receiver, deskew, framing, loss detection | 2,760 | 1,800 | 2 | 4 | 0 | 0 |
 | Element demodulation, decimating filter, trims | 1,641 | 4,200 | 16 | 14 | 12 | 12 |
-| Weight store and range-zone sequencer | 325 | 1,200 | 17 | 16 | 0 | 0 |
-| Beam multiply-accumulate units with snapshot buffers | 7,040 | 28,800 | 32 | 32 | 96 | 96 |
-| Magnitude, gain, beam reorder | 321 | 2,500 | 1 | 6 | 2 | 1 |
+| Weight store and range-zone sequencer | 331 | 1,200 | 17 | 16 | 0 | 0 |
+| Beam multiply-accumulate units with snapshot buffers | 8,576 | 28,800 | 32 | 32 | 96 | 96 |
+| Magnitude, gain, beam reorder | 1,393 | 2,500 | 1 | 6 | 2 | 1 |
 | Gigabit Ethernet, UDP framing, output buffer, register access | 4,088 | 5,000 | 15 | 34 | 0 | 0 |
 | SDRAM controller, capture and replay | 2,245 | 3,800 | 2 | 8 | 0 | 0 |
-| Ping timing, trigger, register file, clock and reset | 1,400 | 2,500 | 0 | 2 | 0 | 0 |
+| Ping timing, trigger, register file, clock and reset | 1,389 | 2,500 | 0 | 2 | 0 | 0 |
 | Glue (top, shell and core ports, I/O cells) | 111 | - | 0 | - | 0 | - |
-| Total | 19,951 | 49,800 | 85 | 116 | 110 | 109 |
+| Total | 22,534 | 49,800 | 85 | 116 | 110 | 109 |
 
 Eight units differ from their estimate by more than half:
 
-- The link receiver takes 2,780 LUT4 against 1,800, because eye training and
+- The link receiver takes 2,760 LUT4 against 1,800, because eye training and
   its two handshakes were added to it (known issue 6).
 - Conditioning, the weight store, the multiply-accumulate units and
   detection synthesize to between a quarter and an eighth of their LUT4
@@ -173,7 +174,8 @@ Eight units differ from their estimate by more than half:
   leave that room unused.
 - Detection uses 2 MULT18 against 1, because the 24-bit magnitude times the
   16-bit gain is formed as two products, and 1 EBR against 6, which holds the
-  beam reorder. The gain table is kept with the weights in the weight store.
+  beam reorder of the magnitudes and phases of two periods. The gain table is
+  kept with the weights in the weight store.
 - The Ethernet unit uses 15 EBR against 34: sixteen slots of 1,024 bytes,
   the reply and readout slots and the three receive rings (Interface
   Specification, section 6.6).
@@ -182,9 +184,13 @@ Eight units differ from their estimate by more than half:
   buffers.
 - Ping timing, the register file and clock and reset use no EBR of their 2.
 
-The 128-beam figures differ only in the MAC units (3,504 LUT4, 16 EBR,
-48 MULT18) and total 16,485 LUT4, 69 EBR and 62 MULT18 (`make unit-resources`
-at 3aa5820).
+The 128-beam figures differ in the MAC units (4,272 LUT4, 16 EBR, 48 MULT18)
+and detection (1,386 LUT4) and total 18,223 LUT4, 69 EBR and 62 MULT18. The
+shell units are synthesized with the hierarchy kept for this table, so they
+differ by a few LUT4 between runs. The split-aperture bearing grew the beam
+and detection units by 2,608 LUT4 with 256 beams and by 1,839 with 128 beams
+against the 3,130 of the specification, section 2.3, and took no block RAM or
+multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
 
 ## Known issues
 
