@@ -294,6 +294,9 @@ testbench in ``make sdram-client-unit``.
        and ``test_bound_fails_on_the_old_normalization``. Beam core unit
        testbench, sparse snapshots that give half sums of 0 and -1, every
        type 1 record checked.
+       Bearing angle unit testbench (``make bearing-unit``), every 12-bit
+       scaled vector and every vector with parts in -256..255 against the
+       model, bit-exact.
    * - BR-02
      - medium
      - The zero rule "L = 0" also holds for (-1, 0), (0, -1) and (-1, -1),

@@ -276,6 +276,31 @@ fails when step 1 only shifts to the right, which leaves ``theta(0, 1)``
 9.85 degrees and ``theta(-2, 1)`` 36.43 degrees off, and when ``theta`` is 0
 for every vector with ``L`` = 0.
 
+The angle unit of the RTL has its own Verilator testbench (``make
+bearing-unit``, part of ``make units``), which feeds it one vector per cycle
+and compares every angle with ``bearing.angle``. A left shift in step 1 keeps
+the angle, but the RTL forms it with its own shifter, so the testbench also
+runs short and long inputs at every ``L``. Its vector sets are listed below.
+
+========================================================================  ==========
+Vector set                                                                Vectors
+========================================================================  ==========
+Every vector in -4,096..4,095 with the larger part 12 bits long           50,331,648
+The near-zero vectors of ``test_near_zero_vectors``                       7
+Pairs of 0, -1, the 25-bit extremes and values next to a change of ``L``  19,600
+Every vector with parts in -256..255                                      262,144
+20,000 random vectors for each ``L`` from 1 to 24 (seed 1)                480,000
+Random vectors with parts of 25 bits signed (seed 1)                      1,000,000
+========================================================================  ==========
+
+The testbench also checks that the angle of a single vector appears exactly
+17 rising edges after the edge that takes it in, that the output holds while
+the input is held, and that it never changes between rising edges. In the run
+at fa4ca12 all 52,093,399 angles matched the model. The run took 31 s of
+processor time, and the build 24 s more. A copy of the unit with ``T[11]`` = 6
+fails on every nonzero vector, and a copy without the zero test fails on
+(0, 0) alone (``make bearing-unit-faults``).
+
 6.3 Bearing Slope
 -----------------
 
