@@ -28,8 +28,9 @@ The findings are listed below. A test named as a case belongs to the
 top-level testbench (``make sim``) unless another testbench is named. The
 Ethernet unit cases run in ``make eth-unit``, the receive unit cases in
 ``make ethrx-unit``, the conditioning unit testbench in ``make cond-unit``,
-the beam core unit testbench in ``make core-unit`` and the store client unit
-testbench in ``make sdram-client-unit``.
+the beam core unit testbench in ``make core-unit``, the bearing angle unit
+testbench in ``make bearing-unit`` and the store client unit testbench in
+``make sdram-client-unit``.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +305,9 @@ testbench in ``make sdram-client-unit``.
        angle 0 or as about pi, depending on the reading.
      - Only a zero input gives angle 0 (specification, section 7.7,
        step 4).
-     - Model test ``test_near_zero_vectors`` and the beam core unit
-       testbench, as for BR-01.
+     - Model test ``test_near_zero_vectors``, the bearing angle unit
+       testbench (the zero vector and its neighbours against the model) and
+       the beam core unit testbench, as for BR-01.
    * - BR-03
      - medium
      - The sign, slope and error bound of ``p`` are given nowhere, so the

@@ -43,8 +43,9 @@ The test command, which CI (`.ci/run`) calls, is
 
 It lints both variants with Verilator, runs the model tests and checks that
 the committed tables match a fresh generation, runs the unit testbenches
-(link, conditioning, beam output, Ethernet receive, beam core, SDRAM
-controller with its device model, SDRAM store client), runs every case of
+(link, conditioning, beam output, Ethernet receive, beam core, bearing angle
+over every vector its steps can see, SDRAM controller with its device model,
+SDRAM store client), runs every case of
 `tests/cases/` in the top-level testbench in its variants against the model
 together with the harness self-test and a case that must fail, synthesizes
 both variants, packs them for the device with the LPF, and runs the planted
