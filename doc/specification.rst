@@ -696,6 +696,8 @@ and ``A'`` of every unit in turn, two words per beam. The chain takes
 2 x ``BEAMS``/8 cycles per slot (64 for 256 beams), well inside the 129 cycles
 of a slot. Detection forms the magnitude from ``S'`` as before and passes
 ``A'`` and ``B'`` through one pipelined CORDIC in consecutive cycles. The
+angle unit takes 17 cycles from its input to its angle, which its unit
+testbench checks. The
 phase records are written into the reorder memory beside the magnitudes, so
 each period reads out 2 x ``BEAMS`` records in as many cycles.
 

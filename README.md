@@ -213,9 +213,10 @@ multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
    the beam output's header byte multiplexer reaches 162.42 MHz against
    166 MHz on seed 3 (older logic, `runs/ooc/`). The SDRAM controller and
    engine clear 133 MHz by only 0.18 to 0.33 ns. In the full design clk_proc
-   has fallen from 95 to 101 MHz at 55a4c03 to 82.7 to 87.7 MHz with the SDRAM
-   store; its limiting path runs from `rst_proc` into the store client's
-   record counter enable.
+   has fallen from 95 to 101 MHz at 55a4c03 to 83.0 to 85.5 MHz with the SDRAM
+   store and the bearing phase; its limiting path runs from `rst_proc` into
+   the store client's record counter enable or the conditioning word counter,
+   both in the locked shell (`runs/pnr/7a6076c/`).
 5. The SDRAM testbenches leave some rules unchecked: the 10-cycle request
    bound (not visible at the pins), a maximum row-open time (the assumed
    figures give none, and rows stay open through the 200 us wait after
@@ -226,8 +227,10 @@ multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
    Capture and Replay specification, section 5.3. A replayed frame cut by
    `rst_sdram` reaches conditioning completed with zero words and flagged.
    Readout packets lost to a reset are not counted, so the host finds them by
-   record number.
-6. The link receiver with training takes about 2,780 LUT4, over the 1,800 of
+   record number. A host write record cut by `rst_proc` is partly written to
+   the SDRAM (57 write commands in case `reset_proc_hostwrite`), and the
+   checker accepts it because the record is not stored whole.
+6. The link receiver with training takes about 2,760 LUT4, over the 1,800 of
    its resource budget. The other units lie below their estimates (section
    Resources per unit).
 7. A full link outage with a trigger waiting, whose empty ping starts by
@@ -235,7 +238,8 @@ multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
    because the checker places the marker-missing event by frames. An outage
    with no trigger waiting flags the ping in progress after 32 frame times
    of silence and is covered by cases `outage_silent` and `eye_training`.
-8. Split-aperture bearing is not started. MDIO is not built.
+8. MDIO is not built. It belongs to the locked shell, so adding it needs a
+   new shell lock and a new closure of both variants.
 9. A RESET write of bit 0 gets no reply and clears the stored reply, so a
    host that retries it resets `clk_proc` again. The first-cycle request of
    the reset cases is exact for `clk_eth_rx` only. For the other domains it
@@ -261,8 +265,15 @@ multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
     windows, 2 us for the receive counters) are its own. Imaging enabled
     again within a ping makes the ping ambiguous, and trims after a
     processing reset are not modelled. Across a domain reset a register
-    request may go unanswered, and then its writes are not followed, and ARP
-    and echo requests must not meet a reset.
+    request may go unanswered, and then its writes are not followed. ARP and
+    echo requests must not meet a reset other than one of `clk_eth_tx`,
+    across which an answer not yet sent is taken as lost.
 14. The long drift runs move only the link clock.
 15. A beam frame counts as sent about three bytes before its FCS leaves, so a
     `clk_eth_tx` reset in that window cuts a frame counted as sent.
+16. The bearing phase wraps at the first null of each beam, 1.18 to 1.19
+    degrees off its axis, so a target in the first sidelobe (about -20 dB
+    near 1.55 degrees) gives the sign of the other side of the axis
+    (Bit-Exact Model, section 6.3). The host must judge such a target by the
+    magnitudes of the neighbouring beams. Within half a beam step the phase
+    follows the offset at -2.78 rad per degree.

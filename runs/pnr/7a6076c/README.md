@@ -71,3 +71,11 @@ On seeds 2 to 4 of 256 beams clk_proc ends at the same `rst_proc` register,
 in the store client's record counter enable (seeds 3 and 4) or in the
 conditioning word counter (seed 2, 8 LUT levels). clk_eth_tx ends at the
 answer ring read pointer or its `wr_seen` copy on seeds 2 to 4.
+
+## Crossings
+
+The crossing check of the release target (`tools/crossings.py` on the
+routed netlist and SDF of each run) passed on all eight runs with the
+unchanged shell: 142 groups, 1,047 endpoints, 0 faults, and 4 of 4 planted
+faults caught by its self-test. The beam core is inside `clk_proc` and adds
+no crossing.
