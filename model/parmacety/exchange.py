@@ -441,10 +441,11 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
         if answer.kind != "register":
             queue = queues[answer.kind]
             # An ARP or echo answer not sent whole before a clk_eth_tx reset
-            # that follows its request is lost with the answer ring
-            cut = next((r for r in resets if r.domain == "eth_tx" and answer.time < r.start
-                        <= answer.time + ANSWER_LIMIT_PS and (not queue or queue[0][1] > r.start)),
-                       None)
+            # that follows its request is lost with the answer ring, and a
+            # request that ends while the ring holds for the reset is refused
+            cut = next((r for r in resets if r.domain == "eth_tx" and (
+                answer.time < r.start <= answer.time + ANSWER_LIMIT_PS and (not queue or queue[0][1] > r.start)
+                or r.end is not None and r.start <= answer.time <= r.end + RING_HOLD_PS)), None)
             if cut is not None:
                 answer.received = None
                 answer.errors = None

@@ -130,6 +130,7 @@ class Item:
         self.request = None
         self.formed = False
         self.release = None
+        self.commit = None
         self.resets = []
         self.label = "host %d %s" % (index, kind)
 
@@ -203,6 +204,11 @@ def build(case):
         release = entry.get("release")
         if release is not None and release not in registers.DOMAINS:
             raise HostError("%s: release must be one of %s" % (what, ", ".join(registers.DOMAINS)))
+        commit = entry.get("commit")
+        if commit is not None and commit not in ("proc", "eth_tx"):
+            raise HostError("%s: commit must be proc or eth_tx" % what)
+        if commit is not None and release is not None:
+            raise HostError("%s: a frame cannot both start at a release and commit at one" % what)
         new = []
 
         if kind in ("register", "weight_load", "sdram_job"):
@@ -295,6 +301,10 @@ def build(case):
             if len(new) != 1:
                 raise HostError("%s: only a single frame can start at a reset release" % what)
             new[0].release = release
+        if commit is not None:
+            if len(new) != 1:
+                raise HostError("%s: only a single frame can commit at a reset release" % what)
+            new[0].commit = commit
 
         # Every frame waits for the last answer due, unless told not to
         for item in new:

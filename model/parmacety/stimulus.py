@@ -52,6 +52,8 @@ def plan_text(case, beams):
         lines.append(" ".join(["event", str(int(event["frame"])), kind] + fields))
     for item in host.build(case):
         release = " release %s" % item.release if item.release else ""
+        if item.commit:
+            release = " commit %s" % item.commit
         lines.append("host %d %d %d %d%s  # %s" % (item.at_frame, len(item.frame), item.after,
                                                    item.reply, release, item.kind))
     for demand in case["first_cycle"]:

@@ -72,6 +72,7 @@ struct HostFrame {
     int64_t              after    = -1;
     bool                 answered = false;  // an answer is due
     int                  release  = -1;     // domain whose reset release starts it
+    int                  commit   = -1;     // domain whose reset release meets its commit
     std::vector<uint8_t> bytes;
 };
 
@@ -277,6 +278,8 @@ class PllBank : public Source {
     void unlock(int reference, Time now, double us);
     void fire(Time now) override;
     bool all_locked() const;
+    bool grid(const std::string& scope_end, double& origin, double& period) const;
+    bool relock(const std::string& scope_end, Time at, Time now);
     Time last_lock_time() const { return last_lock_; }
     size_t count() const { return plls_.size(); }
     void report() const;
@@ -437,6 +440,7 @@ class PhyReceive : public Source {
     bool ready(Time now);
     void watch_resets(Time now);
     bool released(const HostFrame& item, Time now);
+    bool aimed(const HostFrame& item, Time now);
     void stop_events(Time now);
     static bool answers(const std::vector<uint8_t>& request, const uint8_t* frame, size_t length);
 

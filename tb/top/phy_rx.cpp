@@ -20,6 +20,12 @@ constexpr uint8_t kInbandStatus = 0xD;
 
 constexpr uint32_t kFcsBad = 1;
 
+// RXC rising edges from the first edge after the last byte of a frame to the
+// edge at which the ring sees its commit, and the least distance kept between
+// an aimed release and the RXC edges either side of it
+constexpr int64_t kCommitEdges = 11;
+constexpr double kAimMargin = 250000.0;
+
 // Data valid 1.2 ns either side of RXC at the pins, so each change may fall
 // 0.8 ns either side of its nominal time (timing budgets, RGMII receive)
 constexpr Time kDataSpread = 800000;
@@ -158,7 +164,8 @@ void PhyReceive::next_byte(Time now) {
             tb_error(now, "cannot write host.bin");
     }
 
-    if (!sending_ && idle_bytes_ >= kMinimumGap && ready(now) && released(plan_.host[next_item_], now)) {
+    if (!sending_ && idle_bytes_ >= kMinimumGap && ready(now) && released(plan_.host[next_item_], now) &&
+        aimed(plan_.host[next_item_], now)) {
         const HostFrame& item = plan_.host[next_item_];
         wire_.assign(kPreamble, 0x55);
         wire_.push_back(kSfd);
@@ -264,6 +271,46 @@ bool PhyReceive::released(const HostFrame& item, Time now) {
     }
     first_byte_edge_ = rising_edges_ + 1;
     first_byte_domain_ = domain;
+    return true;
+}
+
+// A frame aimed at a release waits until its domain is held in reset by a
+// PLL unlock. It starts on the first byte whose commit edge has a clock edge
+// of that domain less than one RXC period before it, and the unlock is cut
+// short so that the reset synchronizer releases on that clock edge: lock
+// returns half a cycle after the third edge before it.
+bool PhyReceive::aimed(const HostFrame& item, Time now) {
+    if (item.commit < 0)
+        return true;
+    int domain = item.commit;
+    if (!resets_[domain] || !(*resets_[domain] & 1))
+        return false;
+    const char* pll = domain == kDomainProc ? "u_proc_pll" : "u_eth_pll";
+    double origin = 0.0;
+    double period = 0.0;
+    if (!g_plls->grid(pll, origin, period)) {
+        tb_error(now, "host: frame %zu: no running %s to aim the release of rst_%s", next_item_, pll,
+                 kDomainNames[domain]);
+        return true;
+    }
+
+    // Commit edge of the frame if it starts on this byte
+    int64_t bytes = kPreamble + 1 + static_cast<int64_t>(item.bytes.size());
+    int64_t quarter = quarter_index_ + 4 * (bytes + kCommitEdges) + 1;
+    double commit = quarter_time(quarter) + static_cast<double>(pipeline() + clock_lag_);
+    double edge = origin + std::floor((commit - kAimMargin - origin) / period) * period;
+    if (edge <= commit - 4.0 * quarter_ + kAimMargin)
+        return false;
+
+    Time lock = std::llround(edge - 2.5 * period);
+    if (!g_plls->relock(pll, lock, now)) {
+        tb_error(now, "host: frame %zu: %s is not held by an unlock beyond %.4f us", next_item_, pll,
+                 time_to_us(lock));
+        return true;
+    }
+    tb_note("host frame %zu: commit at %.4f us, rst_%s released at the clk_%s edge %.2f ns before it",
+            next_item_, commit * 1e-9, kDomainNames[domain],
+            domain == kDomainProc ? "proc" : "eth_tx", (commit - edge) * 1e-6);
     return true;
 }
 

@@ -127,10 +127,13 @@ bool Plan::load(const std::string& directory, std::string& error) {
             std::string option;
             if (ok && words >> option) {
                 std::string domain;
-                ok = option == "release" && static_cast<bool>(words >> domain);
-                frame.release = domain_index(domain);
-                if (ok && frame.release < 0)
+                ok = (option == "release" || option == "commit") && static_cast<bool>(words >> domain);
+                int index = domain_index(domain);
+                if (ok && index < 0)
                     return fail(error, line, "unknown domain '" + domain + "'");
+                if (option == "commit" && index != kDomainProc && index != kDomainEthTx)
+                    return fail(error, line, "a commit can meet a release of rst_proc or rst_eth_tx only");
+                (option == "release" ? frame.release : frame.commit) = index;
             }
             if (ok && frame.after >= 0 && !host[static_cast<size_t>(frame.after)].answered)
                 return fail(error, line, "host frame waits for a frame that gets no answer");

@@ -284,6 +284,37 @@ void PllBank::reschedule() {
     }
 }
 
+// Rising edges of CLKOP, origin + n * period, of the PLL whose scope ends so
+bool PllBank::grid(const std::string& scope_end, double& origin, double& period) const {
+    for (const auto& pll : plls_) {
+        const std::string& scope = pll->scope;
+        if (pll->reference < 0 || scope.size() < scope_end.size() ||
+            scope.compare(scope.size() - scope_end.size(), scope_end.size(), scope_end) != 0)
+            continue;
+        origin = pll->outputs[0].origin;
+        period = pll->outputs[0].period;
+        return true;
+    }
+    return false;
+}
+
+// Ends an unlock event early, so that lock returns at a chosen time. The
+// PLL must be running and held by an unlock that lasts beyond it.
+bool PllBank::relock(const std::string& scope_end, Time at, Time now) {
+    for (const auto& pll : plls_) {
+        const std::string& scope = pll->scope;
+        if (scope.size() < scope_end.size() ||
+            scope.compare(scope.size() - scope_end.size(), scope_end.size(), scope_end) != 0)
+            continue;
+        if (!pll->running || at <= now || now < pll->unlocked_since || at >= pll->unlock_until)
+            return false;
+        pll->unlock_until = at;
+        reschedule();
+        return true;
+    }
+    return false;
+}
+
 bool PllBank::all_locked() const {
     for (const auto& pll : plls_)
         if (!*pll->lock_drive)

@@ -395,8 +395,9 @@ void PortMonitor::add_bars() {
     int config_acknowledge = probe(buffer, "config_acknowledge", kDomainEthTx);
     int active = probe(".u_beam_output.u_transmit", "active", kDomainEthTx);
     int access_state = probe(".u_register_access", "state", kDomainProc);
-    bar("packet_queue_push", kDomainProc, "proc_hold, which the packet builder commits under",
-        [=](const Values& b, const Values&) { return b[proc_hold] != 0; });
+    Test commits_held = [=](const Values& b, const Values&) { return b[proc_hold] != 0; };
+    bar("packet_queue_push", kDomainProc, "proc_hold, which the packet builder commits under", commits_held);
+    bar("packet_queue_push", kDomainEthTx, "proc_hold, which the packet builder commits under", commits_held);
     Test readout_empty = [=](const Values& b, const Values&) {
         return b[eth_hold] && b[returned] == b[written];
     };
