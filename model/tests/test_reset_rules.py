@@ -117,9 +117,14 @@ def test_cut_answer_kinds():
 
 
 # ---------------------------------------------------------------- echo answer lost to clk_eth_tx
-def ping_run(directory, memory, at_frame):
-    """The clk_eth_tx reset case with a ping at at_frame, its resets logged as the testbench does."""
-    content = dict(ETH, host=[{"at_frame": at_frame, "kind": "ping", "size": 64, "sequence": 1}])
+# The Ethernet PLL loses lock for 30 us from the start of slot 318, so a ping
+# sent in that slot ends inside the clk_eth_tx reset
+ETH_LONG = dict(ETH, events=[{"frame": 318, "kind": "pll_unlock", "domain": "eth", "us": 30}])
+
+
+def ping_run(directory, memory, at_frame, content=ETH):
+    """A clk_eth_tx reset case with a ping at at_frame, its resets logged as the testbench does."""
+    content = dict(content, host=[{"at_frame": at_frame, "kind": "ping", "size": 64, "sequence": 1}])
     path, case = saved(directory, content)
     frames = emulate.front_end(case)
     emulate.write_run(directory, frames, emulate.image(frames, case, 256, memory), emulate.host_log(case))
@@ -141,11 +146,11 @@ def without_answer(directory, reset):
     stop = reset.start if records[answer][0] < reset.start else float("inf")
     for position in range(answer, len(kept)):
         time, flags, frame = kept[position]
-        if time > stop:
+        identification = int.from_bytes(frame[18:20], "big")
+        if time > stop or (not flags and identification == 0):
             break
         if not flags and host.classify(frame) in ("udp", "icmp"):
-            identification = (int.from_bytes(frame[18:20], "big") - 1) & 0xFFFF
-            kept[position] = (time, flags, edit(frame, identification=identification))
+            kept[position] = (time, flags, edit(frame, identification=identification - 1))
     write(directory, kept)
 
 
@@ -162,6 +167,23 @@ def test_missing_answer_away_from_the_reset_fails(tmp_path, memory, capsys, at_f
     # At frame 150 the request lies more than 1 ms before the reset, and at
     # frame 340 after it, so the answer must have been sent
     path, reset = ping_run(str(tmp_path), memory, at_frame)
+    without_answer(str(tmp_path), reset)
+    code, out = run_check(path, 256, str(tmp_path), capsys)
+    assert code != 0 and "host 0 ping: FAIL no answer" in out
+    assert "IP identification" not in out
+
+
+def test_request_ending_inside_the_reset_is_excused(tmp_path, memory, capsys):
+    path, reset = ping_run(str(tmp_path), memory, 318, ETH_LONG)
+    without_answer(str(tmp_path), reset)
+    code, out = run_check(path, 256, str(tmp_path), capsys)
+    assert code == 0, out
+    assert "host 0 ping: no answer, lost to rst_eth_tx" in out
+
+
+def test_request_ending_after_the_reset_fails(tmp_path, memory, capsys):
+    # A ping sent in slot 323 ends 10 us after the reset, and the ring takes it
+    path, reset = ping_run(str(tmp_path), memory, 323, ETH_LONG)
     without_answer(str(tmp_path), reset)
     code, out = run_check(path, 256, str(tmp_path), capsys)
     assert code != 0 and "host 0 ping: FAIL no answer" in out
