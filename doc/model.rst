@@ -629,6 +629,10 @@ Case                   Content
 ``reset_eth_tx_``      ``clk_eth_tx`` reset by a RESET write whose reply leaves after it,
 ``register``           a request at the release, and a request sent at an Ethernet PLL
                        unlock
+``reset_proc_``        ``clk_proc`` reset twice by a PLL unlock released on the commit of a
+``commit``             register request and of a host write record, both refused
+``reset_eth_tx_``      ``clk_eth_tx`` reset by a PLL unlock released on the commit of an
+``commit``             echo request, which gets no answer, after a readout of five records
 =====================  =======================================================================
 
 8. Limits
@@ -640,8 +644,11 @@ or a run that leaves its scope, as listed below.
 ==========================================  ==============================================
 Not covered                                 Checker
 ==========================================  ==============================================
-ARP or echo request lost to a domain        the run fails, only register requests may go
-reset                                       unanswered
+ARP or echo request lost to a domain        taken as lost for a ``clk_eth_tx`` reset that
+reset                                       starts within 1 ms after the request and before
+                                            any answer leaves, or that the request ends in
+                                            or up to 250 ns after, and otherwise the run
+                                            fails
 A request lost to a reset while it writes   the write is taken as not done, except after a
                                             ``clk_eth_tx`` reset
 A ``clk_proc`` reset with bank 1 active or  the run fails

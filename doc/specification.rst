@@ -1320,8 +1320,11 @@ link settings and state   ``rst_proc``      settings source, state source   ``re
 link settings and state   ``rst_link``      settings source and             ``reset_link_register``
                                             destination, state source
 request ring              ``rst_proc``      read                            ``reset_proc_register``
+request ring              ``rst_proc``      write                           ``reset_proc_commit``
 host write ring           ``rst_proc``      read                            ``reset_proc_hostwrite``
+host write ring           ``rst_proc``      write                           ``reset_proc_commit``
 answer ring               ``rst_eth_tx``    read                            ``reset_eth_tx_echo``
+answer ring               ``rst_eth_tx``    write                           ``reset_eth_tx_commit``
 receive counters          ``rst_proc``      source, destination             ``reset_proc``
 receive counters          ``rst_eth_rx``    source                          ``reset_eth_rx``
 MAC, IP, register port    ``rst_proc``      source                          ``reset_proc``,
@@ -1342,6 +1345,7 @@ network settings          ``rst_eth_tx``    source                          ``re
 network settings          ``rst_eth_tx``    destination                     ``reset_eth``,
                                                                             ``reset_eth_tx_readout``
 readout slots             ``rst_eth_tx``    stream word                     ``reset_eth_tx_readout``
+readout slots             ``rst_eth_tx``    read                            ``reset_eth_tx_commit``
 command FIFO              ``rst_proc``      read                            ``reset_eth_tx_readout``
 RGMII receive pins        ``rst_eth_rx``    frame start, taken              ``reset_eth_rx``
 ========================  ================  ==============================  ==========================
@@ -1372,7 +1376,8 @@ request, host write and   ``rst_eth_rx``    the receive parser in no frame (``in
 answer rings, write
 request, host write and   ``rst_eth_rx``    ``rd_hold`` high and no committed record
 answer rings, read                          (``rd_pointer`` equal to ``wr_seen``)
-packet queue push         ``rst_proc``      ``proc_hold`` high, which the packet builder commits under
+packet queue push         ``rst_proc``,     ``proc_hold`` high, which the packet builder commits under
+                          ``rst_eth_tx``
 slot return send          ``rst_eth_tx``,   the transmitter stopped (``active`` low)
                           ``rst_proc``
 slot return take          ``rst_eth_tx``    ``proc_hold`` high, ``returned_sync`` and ``returned_seen``
@@ -1428,26 +1433,42 @@ release, together with the loss of the reset itself, so it flags no ping that
 the reset does not. The checker applies this rule, and case
 ``reset_proc_event`` places the link events source and destination with it.
 
-Five ends can be offered a transfer in the first cycle, and no case places
-the offer yet. Each is listed below with what it needs.
+The ring writes need a record committed in exactly the first cycle after a
+release of the reader's domain, which no traffic of a case times by itself.
+The testbench places them by holding that domain in reset with a PLL unlock
+and ending the unlock at a chosen time. A host frame that a case aims at a
+release of ``rst_proc`` or ``rst_eth_tx`` is sent once that reset is
+asserted. It starts on the first byte for which a rising edge of the domain
+clock falls less than one RXC period, and at least 0.25 ns, before the edge
+at which the ring sees the commit. That edge is the eleventh RXC rising edge
+after the first one that follows the last byte. PLL lock then returns 2.5
+periods of the domain clock before the chosen edge, so the two-stage reset
+synchronizer releases on it. The case names the ring write end, so the run
+fails when the commit misses the first cycle. Case ``reset_proc_commit`` aims
+a register request at one release of ``rst_proc`` and a host write record at
+another. The request gets no reply and the record is dropped, because each
+ring refuses the commit while its handshake holds, and a later request and
+record are taken. Case ``reset_eth_tx_commit`` aims an echo request at a
+release of ``rst_eth_tx``. The answer ring refuses it, and the checker takes
+an ARP or echo request that ends from the start of a ``clk_eth_tx`` reset to
+250 ns after its end as lost.
 
-=======================  ================  ===============================================================
-Port end                 Release           Reason it is not placed
-=======================  ================  ===============================================================
-request ring write,      ``rst_proc``      needs a request or host write frame whose last byte the
-host write ring write                      parser commits in exactly the first cycle, and the harness
-                                           starts frames at a release, not ends them there
-answer ring write        ``rst_eth_tx``    as the request ring write, for an ARP or echo request
-packet queue push        ``rst_eth_tx``    needs a beam packet committed in exactly the first cycle,
-                                           and the harness does not time a release to the packet builder
-readout slots, read      ``rst_eth_tx``    needs a count of readout packets sent that is not a multiple
-                                           of four when the reset asserts, because the returned pointer
-                                           keeps its Gray value until the handshake clears it, and it
-                                           then differs from the cleared copy of the written pointer
-=======================  ================  ===============================================================
+The readout slot reader is offered a transfer in the first ``clk_eth_tx``
+cycle after ``rst_eth_tx`` whenever the count of readout packets sent before
+the reset is not a multiple of four. The returned pointer keeps its Gray
+value until the handshake clears it, while the hold clears the synchronized
+copy of the written pointer. Case ``reset_eth_tx_commit`` sends a readout of
+five records before the reset and a readout of three after it.
 
-Every other end is offered a transfer in the first cycle by the cases of the
-first table. The network
+The packet queue push has no offer in the first ``clk_proc`` cycle after
+``rst_eth_tx``. The packet builder registers its commit only while
+``proc_hold`` is low, and ``proc_hold`` stays high from a few cycles after
+the reset asserts until the handshake ends after the release. The testbench
+asserts this condition with the others above.
+
+Every end of the port table is thus offered a transfer in the first cycle
+after each release that can reach it, by a case of the first table, or held
+to a condition of the second. The network
 settings destination after ``rst_eth_tx`` is offered at the first release of
 ``reset_eth`` and ``reset_eth_tx_readout`` and named there. The testbench
 writes, for each release and end, whether the end was offered a transfer,
