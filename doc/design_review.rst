@@ -94,7 +94,10 @@ testbench in ``make sdram-client-unit``.
        ``reset_eth_rx`` name the ports offered a transfer in the first cycle
        after a release, and the testbench fails the run when one has no
        offer then or the port does not refuse it as the specification,
-       section 11.3, gives. Fail case ``first_cycle_missed``. Receive unit
+       section 11.3, gives. Cases ``reset_proc_commit`` and
+       ``reset_eth_tx_commit`` release a reset in the cycle in which a ring
+       commits a host frame sent during it. Fail cases
+       ``first_cycle_missed`` and ``first_cycle_commit_missed``. Receive unit
        case ``ring_arrival``, a host write record started in the cycle in
        which a ``clk_eth_rx`` reset reaches the ring.
    * - DR-04

@@ -1444,7 +1444,9 @@ at which the ring sees the commit. That edge is the eleventh RXC rising edge
 after the first one that follows the last byte. PLL lock then returns 2.5
 periods of the domain clock before the chosen edge, so the two-stage reset
 synchronizer releases on it. The case names the ring write end, so the run
-fails when the commit misses the first cycle. Case ``reset_proc_commit`` aims
+fails when the commit misses the first cycle, as fail case
+``first_cycle_commit_missed`` shows with a request whose bad FCS leaves no
+commit. Case ``reset_proc_commit`` aims
 a register request at one release of ``rst_proc`` and a host write record at
 another. The request gets no reply and the record is dropped, because each
 ring refuses the commit while its handshake holds, and a later request and
