@@ -971,12 +971,17 @@ def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(),
         elif expected.reset is not None and expected.first + expected.count <= optional_from:
             lose(expected.reset)
 
-    # A clk_eth_tx reset loses one run of packets, a clk_proc reset the tail
-    # of the ping it interrupts.
+    # A clk_eth_tx reset loses one run of packets of each type, a clk_proc
+    # reset the tail of the ping it interrupts. Each type has its own open
+    # packet, so the type 1 run can start and end a group later than the
+    # type 0 run.
     for reset in result.windows:
         run = [p for p in absent if plan[p].reset is reset and plan[p].first + plan[p].count <= optional_from]
-        if run and run[-1] - run[0] + 1 != len(run):
-            errors.append("packets lost around the %s are not one run" % reset.label)
+        for kind in packets.BEAM_TYPES:
+            order = [p for p, e in enumerate(plan) if e.kind == kind]
+            ranks = [order.index(p) for p in run if plan[p].kind == kind]
+            if ranks and ranks[-1] - ranks[0] + 1 != len(ranks):
+                errors.append("packets of type %d lost around the %s are not one run" % (kind, reset.label))
         if run and reset.domain == "proc" and any(e.first > plan[run[0]].first for _, e in matched):
             errors.append("packet sent after one lost to the %s" % reset.label)
 

@@ -12,7 +12,7 @@ import pytest
 from parmacety import case as case_file
 from parmacety import check, datapath, emulate, host, packets
 
-from test_resets import BASE, ETH, read, reset_of, run_check, split, write, edit
+from test_resets import BASE, ETH, edit, emulated, read, reset_of, run_check, split, write
 
 # The PLL loses lock for 17 us from the start of slot 303, so slots 303 and
 # 304 lie wholly inside the clk_proc reset and slot 305 ends after it.
@@ -203,3 +203,36 @@ def test_answer_sent_before_the_reset_is_checked(tmp_path, memory, capsys):
     write(str(tmp_path), records)
     code, out = run_check(path, 256, str(tmp_path), capsys)
     assert code != 0 and "host 0 ping: FAIL byte" in out
+
+
+# ---------------------------------------------------------------- runs lost to clk_eth_tx
+def without_packet(directory, memory, offset):
+    """The clk_eth_tx reset case with one more beam packet lost, offset packets after the reset."""
+    path = emulated(directory, ETH, 256, memory)
+    records = read(directory)
+    first = split(records, reset_of(path, directory))
+    position = first + offset
+    lost = packets.parse_frame(records[position][2])[0]
+    kept = records[:position] + records[position + 1:]
+    for index in range(position, len(kept)):
+        time, flags, frame = kept[index]
+        kept[index] = (time, flags, edit(frame, sequence=index - first, identification=index - first))
+    write(directory, kept)
+    return path, lost
+
+
+def test_type_1_run_may_end_a_group_later(tmp_path, memory, capsys):
+    # The type 1 packet of the first group after the reset is lost as well,
+    # after the type 0 packet of that group was sent
+    path, lost = without_packet(str(tmp_path), memory, 1)
+    assert lost["type"] == packets.TYPE_PHASE
+    code, out = run_check(path, 256, str(tmp_path), capsys)
+    assert code == 0, out
+    assert "3 lost" in out
+
+
+def test_gap_in_one_type_fails(tmp_path, memory, capsys):
+    path, lost = without_packet(str(tmp_path), memory, 2)
+    assert lost["type"] == packets.TYPE_MAGNITUDE
+    code, out = run_check(path, 256, str(tmp_path), capsys)
+    assert code != 0 and "packets of type 0 lost around the clk_eth_tx reset at frame 318 are not one run" in out
