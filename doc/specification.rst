@@ -1472,7 +1472,14 @@ Every end of the port table is thus offered a transfer in the first cycle
 after each release that can reach it, by a case of the first table, or held
 to a condition of the second. The network
 settings destination after ``rst_eth_tx`` is offered at the first release of
-``reset_eth`` and ``reset_eth_tx_readout`` and named there. The testbench
+``reset_eth`` and ``reset_eth_tx_readout`` and named there. It is offered
+only when the acknowledge is set as the reset asserts, because the hold then
+keeps the acknowledge until the handshake clears it after the release, while
+the request chain is cleared. In ``reset_eth`` the first PLL unlock therefore
+waits, for two frames at most, until the acknowledge and the request it has
+seen are both set, so that the acknowledge cannot change at the edge that
+raises the hold. The checker takes the start of that reset from the reset
+log. The testbench
 writes, for each release and end, whether the end was offered a transfer,
 what the port did and whether a condition was asserted (``firstcycle.txt`` of
 each run).

@@ -92,6 +92,9 @@ def load(path):
         if kind == "pll_unlock":
             _require(event["domain"] in DOMAINS, "pll_unlock domain must be one of %s" % (DOMAINS,))
             _require(float(event["us"]) > 0, "pll_unlock must last a positive time")
+            _require(event.get("on", "settings_acknowledged") == "settings_acknowledged"
+                     and ("on" not in event or event["domain"] == "eth"),
+                     "pll_unlock can wait only for settings_acknowledged, on the eth domain")
         if kind == "rxc_stop":
             _require(float(event["us"]) > 0, "rxc_stop must last a positive time")
     case["allow_ambiguous"] = bool(case.get("allow_ambiguous", False))

@@ -133,11 +133,13 @@ class Reset:
         self.first_packet = None
 
 
-def reset_events(frames, case, slots=None):
+def reset_events(frames, case, slots=None, intervals=None):
     """Resets of clk_proc and clk_eth_tx in start order.
 
     index is the first frame sent in or after the unlock slot, after the first
-    frame sent once the PLL has locked again.
+    frame sent once the PLL has locked again. An unlock that waits for a
+    design state starts within two frames of its slot, at the clk_eth_tx reset
+    of intervals, the reset log (an emulated run has none).
     """
     slots = frame_slots(frames) if slots is None else slots
     times = frames["time"].astype(np.int64)
@@ -147,6 +149,12 @@ def reset_events(frames, case, slots=None):
             continue
         slot = int(event["frame"])
         start = slot_start(frames, slots, slot, case)
+        if "on" in event and intervals is not None:
+            logged = [i.start for i in intervals if i.domain == "eth_tx"
+                      and start <= i.start <= start + 2 * FRAME_PS + domains.EVENT_MARGIN_PS]
+            if not logged:
+                raise CheckError("no clk_eth_tx reset logged within two frames of the unlock at frame %d" % slot)
+            start = logged[0]
         end = start + int(round(float(event["us"]) * 1e6))
         resets.append(Reset(event["domain"], int(np.searchsorted(slots, slot)),
                             int(np.searchsorted(times, end, side="right")), start, end))
@@ -484,7 +492,7 @@ def check(case, beams, directory, out=None, memory=None):
                       file=out)
     else:
         reset_problems = []
-    resets = reset_events(frames, case, slots) + register_resets(frames, intervals)
+    resets = reset_events(frames, case, slots, intervals) + register_resets(frames, intervals)
     resets.sort(key=lambda reset: reset.start)
     for first, second in zip(resets, resets[1:]):
         if second.start <= first.end + LATENCY_LIMIT_PS:

@@ -49,6 +49,8 @@ def plan_text(case, beams):
     for event in sorted(case["events"], key=lambda e: int(e["frame"])):
         kind = event["kind"]
         fields = [str(event[f]) for f in case_file.EVENT_FIELDS[kind]]
+        if "on" in event:
+            fields += ["on", event["on"]]
         lines.append(" ".join(["event", str(int(event["frame"])), kind] + fields))
     for item in host.build(case):
         release = " release %s" % item.release if item.release else ""

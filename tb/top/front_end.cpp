@@ -85,6 +85,17 @@ void FrontEnd::close_log() {
 
 void FrontEnd::fire(Time now) {
     int64_t quarter = quarter_index_;
+
+    // A PLL unlock that waits for a design state, for two frames at most
+    if (waiting_unlock_ && ((state && state(waiting_unlock_->on)) || now >= unlock_deadline_)) {
+        if (now >= unlock_deadline_)
+            tb_error(now, "front end: no %s within two frames of slot %lld, PLL unlocked anyway",
+                     waiting_unlock_->on.c_str(), static_cast<long long>(waiting_unlock_->frame));
+        plls_->unlock(kReferenceOsc25, now, waiting_unlock_->us);
+        tb_note("front end: Ethernet PLL unlocked at %.4f us on %s", time_to_us(now),
+                waiting_unlock_->on.c_str());
+        waiting_unlock_ = nullptr;
+    }
     bool stopped = quarter >= stop_from_quarter_ && quarter < stop_until_quarter_ - 1;
 
     if (quarter & 1) {
@@ -170,7 +181,12 @@ void FrontEnd::slot_start(int64_t slot, Time now) {
             int reference = event.domain == "proc"  ? kReferenceOsc24
                             : event.domain == "eth" ? kReferenceOsc25
                                                     : kReferenceLink;
-            plls_->unlock(reference, now, event.us);
+            if (event.on.empty()) {
+                plls_->unlock(reference, now, event.us);
+            } else {
+                waiting_unlock_ = &event;
+                unlock_deadline_ = now + std::llround(2 * kFrameBits * 4 * quarter_);
+            }
             break;
         }
         case EventKind::RxcStop:

@@ -62,6 +62,7 @@ struct PlanEvent {
     double      us     = 0.0;
     int64_t     frames = 0;
     std::string domain;
+    std::string on;  // a PLL unlock waits for this design state
 };
 
 // One frame the host sends on the RGMII receive pins, from destination MAC
@@ -317,6 +318,9 @@ class FrontEnd : public Source {
     int64_t triggers_ignored() const { return triggers_ignored_; }
     int64_t current_slot() const { return current_slot_; }
 
+    // Design states that a PLL unlock can wait for, by name
+    std::function<bool(const std::string&)> state;
+
   private:
     static constexpr int kLanes = 5;
     static constexpr int kFrameBits = 1152;
@@ -348,6 +352,8 @@ class FrontEnd : public Source {
     bool             marker_pending_ = false;
     int64_t          trigger_open_from_ = -1;
     int64_t          trigger_open_until_ = -1;
+    const PlanEvent* waiting_unlock_ = nullptr;
+    Time             unlock_deadline_ = 0;
     int64_t          stop_from_quarter_ = INT64_MAX;
     int64_t          stop_until_quarter_ = INT64_MAX;
     bool             stop_mark_ = false;

@@ -456,6 +456,22 @@ int main(int argc, char** argv) {
         fprintf(stderr, "ERROR: %s\n", error.c_str());
         return 2;
     }
+    // The network settings acknowledge is set and equals the request seen,
+    // so it cannot change at the edge that raises the hold, and it keeps its
+    // value until the handshake clears it after the release
+    const uint8_t* settings_acknowledge = nullptr;
+    const uint8_t* settings_request = nullptr;
+    if (const VerilatedScope* scope = context->scopeFind("TOP.parmacety_top.u_shell.u_beam_output.u_buffer")) {
+        if (VerilatedVar* variable = scope->varFind("config_acknowledge"))
+            settings_acknowledge = static_cast<const uint8_t*>(variable->datap());
+        if (VerilatedVar* variable = scope->varFind("request_chain"))
+            settings_request = static_cast<const uint8_t*>(variable->datap());
+    }
+    front_end.state = [=](const std::string& name) {
+        return name == "settings_acknowledged" && settings_acknowledge && settings_request &&
+               (*settings_acknowledge & 1) && (*settings_request & 2);
+    };
+
     for (const FirstCycle& demand : plan.first_cycle) {
         if (!ports.attached() || !ports.knows(demand.port)) {
             fprintf(stderr, "ERROR: the plan names port %s, which the design does not show\n",

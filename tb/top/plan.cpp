@@ -112,6 +112,10 @@ bool Plan::load(const std::string& directory, std::string& error) {
                 event.kind = EventKind::PllUnlock;
                 ok = static_cast<bool>(words >> event.domain >> event.us) && event.us > 0.0 &&
                      (event.domain == "proc" || event.domain == "eth" || event.domain == "link");
+                std::string option;
+                if (ok && words >> option)
+                    ok = option == "on" && static_cast<bool>(words >> event.on) &&
+                         event.on == "settings_acknowledged" && event.domain == "eth";
             } else {
                 return fail(error, line, "unknown event '" + kind + "'");
             }
