@@ -62,6 +62,7 @@ struct PlanEvent {
     double      us     = 0.0;
     int64_t     frames = 0;
     std::string domain;
+    std::string on;  // a PLL unlock waits for this design state
 };
 
 // One frame the host sends on the RGMII receive pins, from destination MAC
@@ -72,6 +73,7 @@ struct HostFrame {
     int64_t              after    = -1;
     bool                 answered = false;  // an answer is due
     int                  release  = -1;     // domain whose reset release starts it
+    int                  commit   = -1;     // domain whose reset release meets its commit
     std::vector<uint8_t> bytes;
 };
 
@@ -277,6 +279,8 @@ class PllBank : public Source {
     void unlock(int reference, Time now, double us);
     void fire(Time now) override;
     bool all_locked() const;
+    bool grid(const std::string& scope_end, double& origin, double& period) const;
+    bool relock(const std::string& scope_end, Time at, Time now);
     Time last_lock_time() const { return last_lock_; }
     size_t count() const { return plls_.size(); }
     void report() const;
@@ -314,6 +318,9 @@ class FrontEnd : public Source {
     int64_t triggers_ignored() const { return triggers_ignored_; }
     int64_t current_slot() const { return current_slot_; }
 
+    // Design states that a PLL unlock can wait for, by name
+    std::function<bool(const std::string&)> state;
+
   private:
     static constexpr int kLanes = 5;
     static constexpr int kFrameBits = 1152;
@@ -345,6 +352,8 @@ class FrontEnd : public Source {
     bool             marker_pending_ = false;
     int64_t          trigger_open_from_ = -1;
     int64_t          trigger_open_until_ = -1;
+    const PlanEvent* waiting_unlock_ = nullptr;
+    Time             unlock_deadline_ = 0;
     int64_t          stop_from_quarter_ = INT64_MAX;
     int64_t          stop_until_quarter_ = INT64_MAX;
     bool             stop_mark_ = false;
@@ -437,6 +446,7 @@ class PhyReceive : public Source {
     bool ready(Time now);
     void watch_resets(Time now);
     bool released(const HostFrame& item, Time now);
+    bool aimed(const HostFrame& item, Time now);
     void stop_events(Time now);
     static bool answers(const std::vector<uint8_t>& request, const uint8_t* frame, size_t length);
 
