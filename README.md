@@ -241,12 +241,18 @@ multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
 8. MDIO is not built. It belongs to the locked shell, so adding it needs a
    new shell lock and a new closure of both variants.
 9. A RESET write of bit 0 gets no reply and clears the stored reply, so a
-   host that retries it resets `clk_proc` again. The first-cycle request of
-   the reset cases is exact for `clk_eth_rx` only. For the other domains it
-   reaches their ports some cycles later, and their own crossing ports are
-   exercised by the imaging traffic around the release. In the frame rings a
-   reader that starts a record in the cycle in which a writer reset arrives
-   is handled by a rule that no case reaches.
+   host that retries it resets `clk_proc` again. Every crossing port end is
+   offered a transfer in the first cycle after each release that can reach
+   it, or held to a condition that the testbench asserts there
+   (specification, section 11.3). The ring writes after `rst_proc` and
+   `rst_eth_tx` are placed only by a PLL unlock that the testbench ends at a
+   chosen time, from a commit delay of 11 RXC cycles that it takes as fixed.
+   The network settings destination after `rst_eth_tx` is placed by an
+   unlock that waits for its acknowledge in `reset_eth`, and by chance in
+   `reset_eth_tx_readout`. The condition that bars the packet queue push
+   after `rst_eth_tx` has not been seen to fail on a faulty design. A frame
+   ring reader that starts a record in the cycle in which a writer reset
+   arrives is reached only by the receive unit case `ring_arrival`.
 10. The register-access ordering and repeat rules were model-checked only
     after their RTL was written (`runs/model/`). The model remembers only the
     last request, as the RTL does, so a retry is executed again when another
@@ -267,7 +273,9 @@ multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
     processing reset are not modelled. Across a domain reset a register
     request may go unanswered, and then its writes are not followed. ARP and
     echo requests must not meet a reset other than one of `clk_eth_tx`,
-    across which an answer not yet sent is taken as lost.
+    across which an answer not yet sent is taken as lost, even for a request
+    up to 1 ms before the reset. Packets lost to a `clk_eth_tx` reset must
+    form one run per record type.
 14. The long drift runs move only the link clock.
 15. A beam frame counts as sent about three bytes before its FCS leaves, so a
     `clk_eth_tx` reset in that window cuts a frame counted as sent.
