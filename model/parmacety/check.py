@@ -38,6 +38,14 @@ INTERVAL_MARGIN = 4
 SILENCE_PS = 250_000_000
 SILENCE_MARGIN_PS = 30_000_000
 
+# A full outage ends the wait for a marker 36,864 cycles of clk_proc after
+# the trigger or the latest header after it. The trigger follows the sync
+# edge within three cycles (two-stage synchronizer and edge), and a header
+# reaches ping timing within one frame time of its send time (one-frame hold).
+PROC_HZ = 73.728e6
+OUTAGE_CYCLES = 36_864
+TRIGGER_CYCLES = 3
+
 # clk_proc and clk_eth_tx resets
 RESET_GUARD_PS = 1_000_000
 RESET_LEAD_FRAMES = 3
@@ -261,12 +269,17 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
         triggered = sync_trigger(frames, slots, int(sync), case, control)
         if triggered == "none":
             continue
+        slot = int(sync)
         sync = int(np.searchsorted(slots, int(sync)))
         if sync + 4 >= count or np.any((markers >= sync - 1) & (markers <= sync + 4)):
             continue
         if triggered == "uncertain" or any(r.index - timing.MARKER_TIMEOUT - 6 <= sync <= r.after + 2
                                            for r in proc):
             uncertain.append(sync)
+            continue
+        outage = outage_wait(frames, slots, slot, case)
+        if outage is not None:
+            sources.append(outage_loss(outage, sources))
             continue
         low = sync + timing.MARKER_TIMEOUT - 2
         sources.append(Loss(low, low + 6, -1, -2, "marker missing after sync %d" % sync))
@@ -279,6 +292,59 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
 
     sources += interval_sources(case, sources, count)
     return sources, missing, uncertain
+
+
+class Outage:
+    """An empty ping that a full outage starts by time, between the sent
+    frames before `frame` and from it, at a time in [low, high] ps."""
+
+    def __init__(self, slot, low, high, frame, problem=None):
+        self.slot = slot
+        self.low, self.high = low, high
+        self.frame = frame
+        self.problem = problem
+
+
+def outage_wait(frames, slots, slot, case, sources=()):
+    """The wait for a marker after the sync at a frame slot, when 36,864
+    cycles of clk_proc pass in it without a frame header. Returns an Outage,
+    or None when a marker, the 64th header or the end of the run ends it."""
+    times = frames["time"].astype(np.int64)
+    cycle = 1e12 / (PROC_HZ * (1 + case["clocks_ppm"]["osc24"] * 1e-6))
+    wait = int(round(OUTAGE_CYCLES * cycle))
+    low = slot_start(frames, slots, slot, case)
+    high = low + int(round(TRIGGER_CYCLES * cycle))
+    index = int(np.searchsorted(times + FRAME_PS, low, side="right"))
+    headers = 0
+
+    # The latest header after the trigger restarts the count
+    while index < len(times) and headers < timing.MARKER_TIMEOUT:
+        sent = int(times[index])
+        if sent > high + wait:
+            break
+        if sent + (CLOCK_RELOCK_FRAMES + 1) * FRAME_PS >= low + wait:
+            return Outage(slot, low + wait, high + wait, index,
+                          "the link returns near the marker time-out after sync %d" % slot)
+        if frames["marker"][index]:
+            return None
+        headers += sent > high
+        low, high = max(low, sent), max(high, sent + FRAME_PS)
+        index += 1
+    else:
+        end_time = int(times[-1]) + int(case["drain_us"]) * 1_000_000
+        if headers >= timing.MARKER_TIMEOUT or low + wait > end_time:
+            return None
+    return Outage(slot, low + wait, high + wait, index)
+
+
+def outage_loss(outage, sources):
+    """The marker-missing event of an empty ping started by time, which
+    counts against the next frame delivered."""
+    last = max([outage.frame] + [s.lost_high for s in sources
+                                 if s.lost_low <= outage.frame <= s.lost_high])
+    loss = Loss(outage.frame, last, -1, -2, "marker wait ended by time after sync %d" % outage.slot)
+    loss.outage = outage
+    return loss
 
 
 def interval_sources(case, sources, count):
@@ -347,6 +413,9 @@ class Ping:
         self.limited = False
         self.bank = 0
         self.memory = None
+        self.outage = None
+        self.cut = None
+        self.tail_low = None
 
     def label(self):
         text = "ping %d %s %d" % (self.number, self.kind, self.start)
@@ -363,14 +432,17 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
         return frame <= finish_limit
 
     markers = [int(m) for m in np.nonzero(frames["marker"])[0]]
-    starts = sorted([(m, "marker") for m in markers] + [(m, "missing") for m in missing]
-                    + [(m, "uncertain") for m in uncertain])
+    outages = [s.outage for s in sources if getattr(s, "outage", None) is not None]
+    starts = sorted([(m, 0, "marker", None) for m in markers] + [(m, 0, "missing", None) for m in missing]
+                    + [(m, 0, "uncertain", None) for m in uncertain]
+                    + [(o.frame - 0.5, o.low, "outage", o) for o in outages], key=lambda s: s[:3])
     restarts = sorted((s for s in sources if s.restart is not None), key=lambda s: s.low)
     pings = []
     numbers = {}
-    for start, kind in starts:
+    for start, _, kind, outage in starts:
         epoch = sum(1 for restart in restarts if restart.low <= start)
-        pings.append(Ping(numbers.get(epoch, 0), kind, start, epoch))
+        pings.append(Ping(numbers.get(epoch, 0), kind, int(math.ceil(start)), epoch))
+        pings[-1].outage = outage
         numbers[epoch] = numbers.get(epoch, 0) + 1
     ambiguous_from = None
     range_samples = packets.RESET_REGISTERS["RANGE_SAMPLES"]
@@ -388,6 +460,14 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
             continue
         if ping.kind == "missing":
             ping.state = "flagged" if finished(ping.start + 6) else "open"
+            continue
+        if ping.kind == "outage":
+            if ping.outage.problem:
+                ping.state = "ambiguous"
+                ping.reason = ping.outage.problem
+                ambiguous_from = ping.label()
+            else:
+                ping.state = "flagged" if ping.outage.high + LATENCY_LIMIT_PS <= end_time else "open"
             continue
 
         # restarts of later epochs do not reach back into this ping
@@ -410,11 +490,19 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
             ping.end = count - 1
             ping.ended = False
             open_ping = True
+        cut = min((o for o in outages if o.frame > ping.start), key=lambda o: o.frame, default=None)
+        if cut is not None and ping.interrupted is None and cut.frame <= ping.end + 1:
+            ping.end, ping.cut, ping.ended, open_ping = cut.frame - 1, cut, False, False
         ping.outputs = min((ping.end + 1 - ping.start) // 2, range_samples)
         marker = ping.start
         for source in applicable:
             high = max(source.high, source.lost_high)
             if high < marker - 70 or source.low > ping.end + 3:
+                continue
+            if ping.cut is not None and high >= ping.end - 3 and source.low >= marker - 62:
+                if source.low <= ping.end:
+                    low_c = max(0, int(math.ceil((source.low - 2 - marker) / 2)))
+                    ping.tail_low = min(low_c, ping.tail_low if ping.tail_low is not None else low_c)
                 continue
             if source.certain and source.low >= marker - 62 and high <= ping.end - 3:
                 low_c = max(0, int(math.ceil((source.low - 2 - marker) / 2)))
@@ -650,6 +738,7 @@ def check(case, beams, directory, out=None, memory=None):
             passed += ok
             failed += not ok
 
+    apply_outage_cut(pings)
     apply_end_silence(pings, frames, case)
 
     for ping in pings:
@@ -668,8 +757,13 @@ def check(case, beams, directory, out=None, memory=None):
                 if ping_meets_reset(ping, reset, frames):
                     unchecked_windows.add(reset)
             continue
-        result = check_ping(ping, status, beam, frames, beams, per_sample, memory, resets, loose,
-                            settings)
+        if ping.kind == "outage":
+            cut = [f for p in pings if p.cut is ping.outage
+                   for f in grouped.get((p.epoch, p.number), []) if f["type"] == packets.TYPE_STATUS]
+            result = check_outage_ping(ping, status, beam, cut, beams, loose, settings)
+        else:
+            result = check_ping(ping, status, beam, frames, beams, per_sample, memory, resets, loose,
+                                settings)
         checked_packets += result.checked
         for kind, count in result.types.items():
             checked_types[kind] += count
@@ -1028,6 +1122,64 @@ def check_ping(ping, status, beam, frames, beams, per_sample, memory, resets=(),
     return result
 
 
+# ---------------------------------------------------------------- full outage
+def apply_outage_cut(pings):
+    """The silent link flags a ping cut by a full outage from the output
+    after the last one formed, before the outage starts the empty ping. A
+    ping that is no longer sent has its open packet closed short instead."""
+    for ping in pings:
+        if ping.cut is None or ping.state not in ("clean", "flagged"):
+            continue
+        following = (ping.end + 1 - ping.start) // 2
+        tail = following if ping.tail_low is None else min(ping.tail_low, following)
+        if ping.outputs < following:
+            if ping.state == "clean" and tail < ping.outputs:
+                ping.state = "ambiguous"
+                ping.reason = "loss before the outage within the range limit"
+            elif ping.state == "clean":
+                ping.ended = True
+            continue
+        if ping.state == "clean":
+            ping.flag_window = (tail, following)
+            ping.reason = "link silent before the empty ping of sync %d" % ping.cut.slot
+        else:
+            ping.flag_window = (min(ping.flag_window[0], tail), min(ping.flag_window[1], following))
+        ping.state = "flagged"
+        ping.end_window = None
+
+
+def check_outage_ping(ping, status, beam, cut, beams, loose=frozenset(), settings=None):
+    """One status packet at range 0 with flag bits 0 and 3 clear, queued
+    when the empty ping starts and sent after that of the ping it cut."""
+    result = PingResult()
+    errors = result.errors
+    outage = ping.outage
+    if beam:
+        errors.append("%d beam packets for an empty ping" % len(beam))
+    if len(status) != 1:
+        errors.append("%d status packets for an empty ping started by time" % len(status))
+    for fields in status:
+        flags = packets.FLAG_FLAGGED
+        if fields["index"] in loose:
+            flags |= fields["flags"] & packets.FLAG_DROPPED
+        payload = packets.beam_payload(packets.TYPE_STATUS, beams, ping.number, 0, 0, flags,
+                                       fields["sequence"])
+        if fields["frame"] not in expected_frames(payload, fields, settings):
+            errors.append("status packet differs from the model (%s)" % describe(fields, 0, 0))
+        start = fields["time"] - host.wire_ps(fields["frame"])
+        if start < outage.low:
+            errors.append("status packet starts %.1f us before the empty ping"
+                          % ((outage.low - start) / 1e6))
+        if fields["time"] > outage.high + LATENCY_LIMIT_PS:
+            errors.append("status packet leaves %.1f us after the empty ping starts"
+                          % ((fields["time"] - outage.high) / 1e6))
+        if cut and cut[0]["index"] > fields["index"]:
+            errors.append("status packet ahead of that of ping %d, which the silent link flags first"
+                          % cut[0]["ping"])
+        result.checked += 1
+    return result
+
+
 # ---------------------------------------------------------------- trims and CONTROL
 def apply_end_silence(pings, frames, case):
     """The link falls silent after the last frame sent, and once the drain
@@ -1038,7 +1190,8 @@ def apply_end_silence(pings, frames, case):
     gap = int(case["drain_us"]) * 1_000_000
     if gap < SILENCE_PS - SILENCE_MARGIN_PS:
         return
-    last = [p for p in pings if p.kind == "marker" and not p.ended and p.interrupted is None]
+    last = [p for p in pings if p.kind == "marker" and not p.ended and p.interrupted is None
+            and p.cut is None]
     if not last or last[-1].state not in ("clean", "open"):
         return
     ping = last[-1]
