@@ -783,6 +783,8 @@ def check(case, beams, directory, out=None, memory=None):
             summary = ping.state
             if ping.state == "flagged":
                 summary += " at range %s" % (status[0]["first"] if status else "-")
+            if ping.kind == "outage":
+                summary = "empty, started by time after sync %d, %s" % (ping.outage.slot, result.note)
             if ping.open:
                 summary += ", open" + (", checked to range %d" % result.reach if beam else "")
             if result.windows:
@@ -948,6 +950,7 @@ class PingResult:
         self.reach = 0
         self.latency = (0, "", 0)
         self.types = dict.fromkeys(packets.BEAM_TYPES, 0)
+        self.note = ""
 
 
 class Expected:
@@ -1173,6 +1176,7 @@ def check_outage_ping(ping, status, beam, cut, beams, loose=frozenset(), setting
         if fields["time"] > outage.high + LATENCY_LIMIT_PS:
             errors.append("status packet leaves %.1f us after the empty ping starts"
                           % ((fields["time"] - outage.high) / 1e6))
+        result.note = "status %.1f us after the wait ended" % ((fields["time"] - outage.low) / 1e6)
         if cut and cut[0]["index"] > fields["index"]:
             errors.append("status packet ahead of that of ping %d, which the silent link flags first"
                           % cut[0]["ping"])

@@ -20,6 +20,11 @@ STARTUP_LOST = 8
 BYTE_PS = 8_000
 PROC_HZ = 73.728e6
 
+# full outage: a header reaches ping timing after the frame's last bit, and
+# the status packet of an empty ping leaves after the wait ends
+HEADER_PS = 300_000
+OUTAGE_STATUS_PS = 20_000_000
+
 # host exchange: execution after arrival, answers after execution
 EXECUTE_PS = 12_000_000
 ANSWER_PS = 20_000_000
@@ -113,6 +118,55 @@ def interval_losses(times, loss, ppm):
                 armed = False
             else:
                 start, counted = cycle, 0
+
+
+def outage_starts(case, times, markers):
+    """Empty pings that a full outage starts by time, as (position of the
+    next frame delivered, start time, sync slot) in start order."""
+    cycle = 1e12 / (PROC_HZ * (1 + case["clocks_ppm"]["osc24"] * 1e-6))
+    wait = checker.OUTAGE_CYCLES * cycle
+    end_time = int(times[-1]) + int(case["drain_us"]) * 1_000_000
+    headers = np.asarray(times, dtype=np.int64) + HEADER_PS
+    result = []
+    for sync in sorted(int(s) for s in case["sync_frames"]):
+        start = slot_start(case, sync) + 3 * cycle
+        position = int(np.searchsorted(headers, start))
+        for _ in range(timing.MARKER_TIMEOUT):
+            if position < len(headers) and headers[position] <= start + wait:
+                if markers[position]:
+                    break
+                start = headers[position]
+                position += 1
+                continue
+            if position < len(headers) or start + wait <= end_time:
+                result.append((position, int(round(start + wait)), sync))
+            break
+    return sorted(result, key=lambda outage: outage[1])
+
+
+def outage_packets(planned, periods, outages, subset, epoch):
+    """The silent link flags the ping in progress before each outage, and
+    every empty ping sends its status packet when it starts."""
+    times = subset["time"].astype(np.int64)
+    for position, start, _ in outages:
+        before = [d for d in periods if d["frame"] + 1 < position]
+        last = before[-1] if before else None
+        if (last is not None and last["in_ping"] and not last.get("empty")
+                and not any(p["kind"] == packets.TYPE_STATUS and p["args"][0] == last["ping"]
+                            for p in planned)):
+            planned.append(dict(time=int(times[position - 1]) + checker.SILENCE_PS + LATENCY_PS,
+                                epoch=epoch, kind=packets.TYPE_STATUS,
+                                args=(last["ping"], last["range"] + 1, 0,
+                                      packets.FLAG_FLAGGED | last["bank"])))
+        same = [outage[1] for outage in outages if outage[0] == position]
+        rank = same.index(start)
+        owned = [d for d in periods if d["frame"] + 1 >= position and d.get("empty")]
+        if owned:
+            number = owned[0]["ping"] - (len(same) - 1 - rank)
+        else:
+            number = (last["ping"] + 1 if last else 0) + rank
+        planned.append(dict(time=start + OUTAGE_STATUS_PS, epoch=epoch, kind=packets.TYPE_STATUS,
+                            args=(number, 0, 0, packets.FLAG_FLAGGED)))
 
 
 def slot_start(case, slot):
@@ -221,10 +275,13 @@ def image(frames, case, beams, memory=None):
 
     # loss events and period descriptors of every epoch
     periods = []
+    outages = outage_starts(case, subset["time"], markers) if len(epochs) == 1 else []
     for epoch, (first, last) in enumerate(epochs):
         local = loss[first:last]
         missing = []
         for sync in case["sync_frames"]:
+            if any(sync == outage[2] for outage in outages):
+                continue
             sync = int(np.searchsorted(slots, int(sync)))
             if not resumes[epoch] <= sync < bounds[epoch + 1]:
                 continue
@@ -234,7 +291,8 @@ def image(frames, case, beams, memory=None):
                     missing.append(int(position))
                     local[position] = True
         interval_losses(subset["time"][first:last].astype(np.float64), local, case["clocks_ppm"])
-        for d in timing.descriptors(markers[first:last], local, missing):
+        for d in timing.descriptors(markers[first:last], local, missing,
+                                    outages=[outage[0] for outage in outages]):
             d["frame"] += first
             d["epoch"] = epoch
             periods.append(d)
@@ -294,6 +352,10 @@ def image(frames, case, beams, memory=None):
         for d in periods:
             if d["epoch"] != epoch:
                 continue
+            if d.get("empty"):
+                dropped.add(d["ping"])
+                current = None
+                continue
             if not d["in_ping"]:
                 # the range limit closes the open packet short
                 if current is not None and d["ping"] == current["ping"] and current["samples"]:
@@ -318,6 +380,7 @@ def image(frames, case, beams, memory=None):
                 plan_beam(current, per_sample, d["frame"])
                 current = None
         if epoch == len(epochs) - 1:
+            outage_packets(planned, periods, outages, subset, epoch)
             end_silence(planned, periods, dropped, current, subset, case, epoch)
     for time, kind, answer in answers:
         planned.append(dict(time=time, epoch=0, kind=kind, args=answer))

@@ -39,14 +39,16 @@ def ping_outputs(marker, next_marker):
     return ranges, marker + 2 * ranges
 
 
-def descriptors(markers, loss, missing=(), range_samples=RANGE_SAMPLES):
+def descriptors(markers, loss, missing=(), range_samples=RANGE_SAMPLES, outages=()):
     """Nominal period descriptors for a delivered frame stream.
 
     loss[n] is true when a loss event came before delivered frame n (header
     bit 15). The output of frame n is decided when frame n + 1 arrives, so it
     is flagged by any loss from 64 frames before its marker up to frame n + 1.
     A marker-missing event registered at frame k (listed in missing, with
-    loss[k] set) starts a flagged ping without data at the next output.
+    loss[k] set) starts a flagged ping without data at the next output. An
+    outage listed at frame k starts an empty ping before frame k arrives,
+    which owns the outputs decided from frame k on (marked empty).
     """
     loss = np.asarray(loss, dtype=bool)
     events = sorted(missing)
@@ -56,10 +58,18 @@ def descriptors(markers, loss, missing=(), range_samples=RANGE_SAMPLES):
     flagged = False
     checked = 0
     pseudo = None
+    cuts = sorted(outages)
+    empty = False
     for n, m, c in zip(newest.tolist(), latest.tolist(), ranges.tolist()):
+        while cuts and cuts[0] <= n + 1:
+            cuts.pop(0)
+            ping += 1
+            pseudo = n
+            flagged = empty = True
         if c == 0 and m >= 0:
             ping += 1
             pseudo = None
+            empty = False
             flagged = bool(loss[max(0, m - GOOD_FRAMES):n + 2].any())
         else:
             flagged = flagged or bool(loss[checked:n + 2].any())
@@ -70,6 +80,8 @@ def descriptors(markers, loss, missing=(), range_samples=RANGE_SAMPLES):
         in_ping = started and c < range_samples
         result.append(dict(frame=n, range=c, ping=max(ping, 0) & 0xFFFF, in_ping=in_ping,
                            ping_start=in_ping and c == 0, flagged=flagged))
+        if empty:
+            result[-1]["empty"] = True
 
         # marker missing: the next output starts a flagged ping without data
         if events and events[0] <= n + 1:
