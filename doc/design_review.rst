@@ -245,8 +245,8 @@ testbench in ``make bearing-unit`` and the store client unit testbench in
        testbench and Ethernet unit cases ``outage`` and
        ``outage_two_types``. A ping cut by a silent link, conditioning unit
        testbench, Ethernet unit cases ``cut`` and ``cut_two_types`` and
-       case ``outage_silent``. A full outage with a trigger waiting has no
-       top-level case.
+       case ``outage_silent``. A full outage with one trigger or two
+       triggers waiting, case ``outage_trigger``.
    * - R2-2
      - high
      - The locked shell cannot build or label separate packets for the

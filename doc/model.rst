@@ -498,6 +498,43 @@ drain time within 30 us of the 250 us silence makes that ping ambiguous. A
 link outage in the middle of a ping is judged by the clock-stop window above,
 and the status packet must meet the latency limit in real time.
 
+A trigger whose wait for the marker sees no frame header for 36,864 cycles
+of ``clk_proc`` starts an empty ping by time (specification, section 5.2).
+The checker counts the wait from the sync edge, or from the latest header
+after it, and allows two figures of the specification and no others. The
+trigger follows the sync edge within three cycles of ``clk_proc``, two in
+the synchronizer (specification, section 11.2) and one for the edge. A
+header reaches ping timing within one frame time of its send time, because
+frames are consumed from the link FIFO as they arrive, at most 564 cycles
+apart (specification, section 2.2). A frame sent less than nine frame times
+before the end of the wait, the clock-stop window above, leaves it open
+whether the wait ended by time, and the ping is then ambiguous.
+
+The empty ping takes the next ping number. It must send exactly one ping
+status packet and no beam packet. The status packet carries range index 0
+and flag bits 0 and 3 clear (Interface Specification, section 3.3). It must
+not start on the wire before the earliest end of the wait, and it must leave
+within 1 ms of the latest (specification, section 8). The ping in progress
+ends with the last frame sent before the outage. The silent link flags it
+from the output after the last one formed, or earlier when a loss window
+reaches into its last frames, and its ping status packet must come before
+that of the empty ping. When it is no longer sent, its last packet closes
+short instead. The marker-missing event counts against the next frame
+delivered, which is the first frame sent after the wait or, when the link
+may lose that frame, any frame up to the end of its loss window. A ping
+after the outage is therefore clean only when its 65 frames lie beyond that
+window. Every trigger during an outage starts its own wait, so a second
+trigger after the first empty ping has started gives a second empty ping.
+
+The tests of ``model/tests/test_outage_trigger.py`` run the checker on an
+emulated run of case ``outage_trigger`` and fail it with the status packet
+of an empty ping removed, at another ping number, at range index 25 with
+flag bit 0 set, 3 us before the end of a wait counted from the latest header
+(where a wait counted from the trigger would have ended), 10 us before the
+end of a wait counted from the trigger, more than 1 ms late, and ahead of
+the status packet of the ping that the outage cut, and with that status
+packet removed.
+
 Each reset in ``resets.txt`` after power-up must have a cause in the case,
 and each cause its reset: a ``pll_unlock`` event resets its domain (``eth``
 resets ``clk_eth_tx`` and ``clk_sdram``), a ``clock_stop`` resets ``clk_link``,
@@ -641,6 +678,13 @@ Case                   Content
 ``outage_silent``      the forwarded clock stopped for 1.5 ms in a ping while no trigger
                        waits, so the ping is flagged by the silent link and its status
                        packet must leave within 1 ms of its last frame, then clean pings
+``outage_trigger``     the forwarded clock stopped for 600 us in a ping from the frame
+                       after a sync, so the marker frame is lost and the wait ends by time
+                       from the latest header, and for 1.3 ms in another ping with two
+                       syncs 80 frames apart inside it, each starting an empty ping by
+                       time. Every ping in progress is flagged by the silent link first,
+                       and the next ping with 65 clean frames is sent without a register
+                       write
 ``trim_control``       pings limited to 60 outputs, trim writes in two pings, imaging
                        disabled in a ping and a sync ignored while it is off, the internal
                        period of 60 frames with a sync ignored, and the external sync again
@@ -683,9 +727,10 @@ output
 Trims after a ``clk_proc`` reset            not modelled
 Imaging enabled again within a ping         the ping is ambiguous
 ``RANGE_SAMPLES`` raised again in a ping    the ping is ambiguous
-A link outage of 64 frame times after a     no case has one, the conditioning and Ethernet
-trigger (specification, section 5.2)        unit testbenches cover it, because the checker
-                                            places the marker-missing event by frames
+A link that returns within nine frame       the ping is ambiguous
+times of the end of a marker wait
+A domain reset during a full outage with    not modelled, the status packet of the empty
+a trigger waiting                           ping is required
 RX_FRAMES_DROPPED after a ``clk_proc`` or   taken from the reply
 ``clk_eth_rx`` reset
 ==========================================  ==============================================
