@@ -41,7 +41,8 @@ SILENCE_MARGIN_PS = 30_000_000
 # A full outage ends the wait for a marker 36,864 cycles of clk_proc after
 # the trigger or the latest header after it. The trigger follows the sync
 # edge within three cycles (two-stage synchronizer and edge), and a header
-# reaches ping timing within one frame time of its send time (one-frame hold).
+# reaches ping timing within one frame time of its send time, because frames
+# leave the link FIFO as they arrive.
 PROC_HZ = 73.728e6
 OUTAGE_CYCLES = 36_864
 TRIGGER_CYCLES = 3
@@ -305,7 +306,7 @@ class Outage:
         self.problem = problem
 
 
-def outage_wait(frames, slots, slot, case, sources=()):
+def outage_wait(frames, slots, slot, case):
     """The wait for a marker after the sync at a frame slot, when 36,864
     cycles of clk_proc pass in it without a frame header. Returns an Outage,
     or None when a marker, the 64th header or the end of the run ends it."""
