@@ -431,8 +431,10 @@ counts every ping started.
 
 If none of the 64 frames after a trigger carries a marker, a marker-missing
 loss event is raised at the header of the 64th, and a ping without data starts
-at that frame. It is flagged, so every unanswered trigger reaches the host as
-one ping status packet. The empty ping keeps the current decimation phase. The
+at that frame. It is flagged, so every wait that ends unanswered reaches the
+host as one ping status packet. A trigger that comes while the wait runs
+starts the wait again, so the earlier trigger gets no ping of its own. The
+empty ping keeps the current decimation phase. The
 event counts against the first frame of the empty ping, so the ping in
 progress ends at the frame before it and is not flagged by it.
 

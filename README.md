@@ -233,11 +233,16 @@ multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
 6. The link receiver with training takes about 2,760 LUT4, over the 1,800 of
    its resource budget. The other units lie below their estimates (section
    Resources per unit).
-7. A full link outage with a trigger waiting, whose empty ping starts by
-   time, is covered by the conditioning and Ethernet unit testbenches only,
-   because the checker places the marker-missing event by frames. An outage
-   with no trigger waiting flags the ping in progress after 32 frame times
-   of silence and is covered by cases `outage_silent` and `eye_training`.
+7. A full link outage with a trigger waiting is covered at the top level by
+   case `outage_trigger`, in which the forwarded clock stops, and an outage
+   with the front-end clock running has no case. The checker allows the
+   trigger three `clk_proc` cycles after the sync edge and a header one frame
+   time after its send time, takes a link that returns less than nine frame
+   times before the end of a wait as ambiguous, and counts the 64 frames of a
+   wait from frames sent. A second trigger less than 64 frame times after
+   the first starts the wait again (specification, section 5.2), and no case
+   has it. A domain reset during such an outage is not modelled by the
+   checker.
 8. MDIO is not built. It belongs to the locked shell, so adding it needs a
    new shell lock and a new closure of both variants.
 9. A RESET write of bit 0 gets no reply and clears the stored reply, so a
