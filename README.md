@@ -70,77 +70,93 @@ Full-size runs are outside CI:
 
 ## Status
 
-The figures below come from commit 3aa5820: the release runs of
-`make release` on a clean checkout (`runs/release/3aa5820/`), the locked place
-and route of both variants on four seeds (`runs/pnr/3aa5820/`) and the lock
-run (`runs/floorplan/`). The crossing and long drift checks of that release
-each needed a new rule, and their figures come from the tools of 55048ea and
-c6916f3 run on the same outputs (`runs/release/3aa5820/`). Unit timing out of
-context is in `runs/ooc/`, the protocol models in `runs/model/`.
+The implementation figures below come from commit 7a6076c, the first with
+the split-aperture bearing phase: the release runs of `make release` on a
+clean checkout (`runs/release/7a6076c/`) and the locked place and route of
+both variants on four seeds (`runs/pnr/7a6076c/`), around the shell lock of
+3aa5820 (`runs/floorplan/`). The commits after it change the testbench, the
+checker, test cases and documents, not the RTL, the constraints or the flow.
+The test figures come from CI at 98f6fd7. Unit timing out of context is
+in `runs/ooc/`, the protocol models in `runs/model/`.
 
 Met:
 
-- Both variants place and route at full size with real I/O around the locked
-  shell and meet every clock on all four seeds, hold included (0 violations
-  reported), each with its bitstream packed (`runs/pnr/3aa5820/`). All 24,306
-  locked shell cells sit at their BELs and every other cell in its region.
-  Over the seeds, 256 beams reach clk_proc 82.67 to 85.21 MHz and clk_link
-  110.25 to 114.48 MHz against 73.73 MHz, rgmii_rxc 148.59 to 152.86 MHz and
-  clk_eth_tx 156.52 to 163.75 MHz against 125 MHz, and clk_sdram 116.36 to
-  116.99 MHz against 100 MHz. 128 beams reach 85.01 to 87.70, 109.40 to
-  114.26, 148.68 to 153.66, 156.20 to 170.56 and 116.99 to 118.86 MHz.
-- 256 beams use 21,411 LUT4, 85 EBR and 110 MULT18X18D, and 128 beams 17,480
-  LUT4, 69 EBR and 62 MULT18X18D, against the 46,500 LUT4 budget of the base
-  variant and the 50,000 limit.
+- Both variants place and route at full size with real I/O around the
+  unchanged locked shell, with the bearing phase, and meet every clock on
+  all four seeds, hold included (0 violations reported), each with its
+  bitstream packed (`runs/pnr/7a6076c/`). All 24,306 locked shell cells sit
+  at their BELs and every other cell in its region. Over the seeds, 256
+  beams reach clk_proc 83.84 to 85.53 MHz and clk_link 111.09 to 113.35 MHz
+  against 73.73 MHz, rgmii_rxc 148.88 to 156.76 MHz and clk_eth_tx 154.61 to
+  162.31 MHz against 125 MHz, and clk_sdram 114.56 to 118.86 MHz against
+  100 MHz. 128 beams reach 83.04 to 85.33, 108.66 to 111.12, 147.60 to
+  157.63, 165.43 to 169.23 and 116.36 to 118.86 MHz.
+- 256 beams use 24,159 LUT4, 85 EBR and 110 MULT18X18D, and 128 beams 19,462
+  LUT4, 69 EBR and 62 MULT18X18D, against the 50,000 limit. The bearing
+  phase added 2,748 and 1,982 LUT4 and no block RAM or multiplier, and the
+  beam and detection units grew by 2,608 LUT4 against the 3,130 allowed
+  (specification, section 2.3).
 - Every clock crossing of the eight locked runs ends in a synchronizer,
   protocol-held data or a registered delay control within its routed-delay
   limit: 142 groups and 1,047 endpoints per run, 0 faults
   (`doc/timing.rst`, section 2.4).
 - Every unit meets a third above its clock out of context on at least two
-  seeds (`runs/ooc/`), among them the SDRAM controller and job engine with
-  both crossing FIFOs at 139.12 and 136.26 MHz against 133 MHz, the store
-  client at 119.95 MHz, the link receiver with training at 114.31 MHz against
-  98 MHz, and the Ethernet receive unit at 172.59 MHz or more on every clock
-  against 166 MHz. The beam output misses on one seed (known issue 4).
+  seeds (`runs/ooc/`), among them the 256-beam core with the bearing phase
+  at 124.88 and 129.12 MHz against 98 MHz, the SDRAM controller and job
+  engine with both crossing FIFOs at 139.12 and 136.26 MHz against 133 MHz,
+  the store client at 119.95 MHz, the link receiver with training at
+  114.31 MHz, and the Ethernet receive unit at 172.59 MHz or more on every
+  clock against 166 MHz. The beam output misses on one seed (known issue 4).
 - Every beam is formed at 64 kS/s: the unit schedule takes 1,052 of at least
   1,128 cycles per output period, every simulation stops if two snapshot
   commits come closer than 1,128 cycles, and the top-level testbench checks
-  every range sample of every clean ping against the model in both variants.
+  every range sample of every clean ping against the model in both variants,
+  magnitude and bearing phase.
 - The zone edges lose at most 0.54 dB of peak response against exact focus
   beyond 0.5 m at both step phases, with weight quantization (`doc/model.rst`).
-- 29 top-level cases pass against the model (57 runs, both
-  variants except `sdram_flood`, 256 beams only): drifted clocks, lane skew
-  up to the full 575 bits, eye training from sampling points within 0.4 ns of
-  a data edge, CRC, sync and counter errors, clock stops, a 1.5 ms link
-  outage with no trigger waiting, PLL unlocks, a reset of each of the five
-  domains alone by its RESET bit with a request at its release, an open
-  trigger line, a lost sample reference, register access with repeats, trim
-  and CONTROL writes, ARP and echo, weight-bank loads across ping starts, and
+- The bearing phase of every beam is sent as type 1 records beside the
+  magnitudes. It lies within 65.6 angle units (0.36 degrees) of the exact
+  phase of the two half sums, and follows a target's offset from the beam
+  axis at -2.78 rad per degree (Bit-Exact Model, section 6). The angle unit
+  matches the model on all 52,093,399 vectors of its unit testbench, among
+  them every vector its steps can see.
+- 37 top-level cases pass against the model (73 runs, both variants except
+  `sdram_flood`, 256 beams only): drifted clocks, lane skew up to the full
+  575 bits, eye training from sampling points within 0.4 ns of a data edge,
+  CRC, sync and counter errors, clock stops, link outages with and without a
+  trigger waiting, PLL unlocks, a reset of each of the five domains alone in
+  mid-traffic, with every crossing port end offered a transfer in the first
+  cycle after its release or held to an asserted condition, an open trigger
+  line, a lost sample reference, register access with repeats, trim and
+  CONTROL writes, ARP and echo, weight-bank loads across ping starts, and
   SDRAM capture, replay, readout and host write with outages, index gaps,
   mid-ping source changes, the end of the memory, a register flood and
-  `clk_sdram` resets in mid-job. Each is checked packet by packet, including
-  the 1 ms latency rule. A case that turns training off fails as it must.
-- The worst beam sample latency of those runs is 110.7 us with 128 beams and
-  128.3 us with 256 beams, against 1 ms (DR-13).
+  `clk_sdram` resets in mid-job. Each is checked packet by packet, both
+  record types, including the 1 ms latency rule and the 1,500-byte MTU.
+  Three cases that must fail do.
+- The worst beam sample latency of those runs is 120.0 us with 128 beams
+  and 137.8 us with 256 beams, against 1 ms (DR-13).
 - The SDRAM controller sustains 98.1 Mword/s writing and 98.2 Mword/s
   reading on a linear stream in its testbench, against 16.64 Mword/s for
   capture or replay and at most 27.17 Mword/s for readout at the full link
   (SDRAM Capture and Replay specification, section 8.4).
 - The whole SDRAM (129,055 records, 1.008 s) was captured at the frame rate
   during ten pings and replayed in a 2.019 s Verilator run. Every record
-  matched the frames sent and all 500 replayed packets the model, with no
-  device timing error (`runs/release/3aa5820/`).
-- At 3aa5820: 98.23 % RTL line coverage over the 57 case runs, no unknown
-  control output in the four-state run of either variant, the synthesized
-  netlist passes the clean case in both variants (5 of 5 pings each), and 2 s at +100 and
-  -100 ppm on the link match the model on all 63 pings with no packet gap
-  (`runs/release/3aa5820/`).
+  matched the frames sent and all 1,000 replayed packets of both record
+  types the model, with no device timing error (`runs/release/7a6076c/`).
+- At 7a6076c: 98.40 % RTL line coverage (3,198 of 3,250 lines) over 59 case
+  runs, no unknown control output in the four-state run of either variant,
+  both record types sent, and the synthesized netlist passes the clean case
+  in both variants (5 of 5 pings each) (`runs/release/7a6076c/`).
+- 2 s runs with the link 100 ppm fast and slow against the processing clock,
+  and the Ethernet oscillator and RXC 100 ppm off in the other sense, match
+  the model on all 63 pings each with no packet gap (`runs/release/7a6076c/`).
 - The SDRAM message and pipeline models pass at CAS latency 2 and 3, and the
   register-access model passes at 202,225 states, each with its planted faults
   caught (`runs/model/`).
-- CI (`make test`) passed on a clean checkout of c6916f3 in 858 s, with 7
-  planted faults caught and 2 listed as equivalent with their reasons
-  (`tests/mutations.tsv`). The RTL of c6916f3 is that of 3aa5820.
+- CI (`make test`) passed on a clean checkout of 98f6fd7 in 909 s,
+  with 9 planted faults caught and 2 listed as equivalent with their reasons
+  (`tests/mutations.tsv`).
 
 Open: see the known issues.
 
@@ -281,10 +297,9 @@ multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
     across which an answer not yet sent is taken as lost, even for a request
     up to 1 ms before the reset. Packets lost to a `clk_eth_tx` reset must
     form one run per record type.
-14. The long drift runs move only the link clock.
-15. A beam frame counts as sent about three bytes before its FCS leaves, so a
+14. A beam frame counts as sent about three bytes before its FCS leaves, so a
     `clk_eth_tx` reset in that window cuts a frame counted as sent.
-16. The bearing phase wraps at the first null of each beam, 1.18 to 1.19
+15. The bearing phase wraps at the first null of each beam, 1.18 to 1.19
     degrees off its axis, so a target in the first sidelobe (about -20 dB
     near 1.55 degrees) gives the sign of the other side of the axis
     (Bit-Exact Model, section 6.3). The host must judge such a target by the
