@@ -47,7 +47,8 @@ the committed tables match a fresh generation, runs the unit testbenches
 over every vector its steps can see, SDRAM controller with its device model,
 SDRAM store client), runs every case of
 `tests/cases/` in the top-level testbench in its variants against the model
-together with the harness self-test and a case that must fail, synthesizes
+together with the harness self-test and three cases that must fail (an eye
+left untrained and two first-cycle offers that miss their cycle), synthesizes
 both variants, packs them for the device with the LPF, and runs the planted
 faults of `tests/mutations.tsv`, each of which must be caught unless it is
 listed as equivalent with its reason. The steps run four at a time. It needs
@@ -65,6 +66,7 @@ Full-size runs are outside CI:
 | `make model` | Murphi runs of the SDRAM and register-access models and their planted faults |
 | `make unit-resources` | LUT4, EBR and MULT18 per unit of the requirements' table, both variants |
 | `make ooc UNIT=<top> FILES=<files> FREQ=<MHz>` | one unit out of context |
+| `make bearing-unit-faults` | plants the faults of `tb/unit/bearing/faults.tsv` in copies of the angle unit, each of which its unit testbench must catch |
 
 `build/` is where every output goes. It can be a link to a cache folder.
 
