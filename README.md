@@ -146,10 +146,12 @@ Met:
   during ten pings and replayed in a 2.019 s Verilator run. Every record
   matched the frames sent and all 1,000 replayed packets of both record
   types the model, with no device timing error (`runs/release/7a6076c/`).
-- At 7a6076c: 98.40 % RTL line coverage (3,198 of 3,250 lines) over 59 case
-  runs, no unknown control output in the four-state run of either variant,
+- At 98f6fd7, run again after the release on the clean checkout of CI:
+  98.65 % RTL line coverage (3,206 of 3,250 lines) over all 73 case runs,
+  no unknown control output in the four-state run of either variant with
   both record types sent, and the synthesized netlist passes the clean case
-  in both variants (5 of 5 pings each) (`runs/release/7a6076c/`).
+  in both variants (5 of 5 pings each). The release at 7a6076c gave 98.40 %
+  over its 59 runs (`runs/release/7a6076c/`).
 - 2 s runs with the link 100 ppm fast and slow against the processing clock,
   and the Ethernet oscillator and RXC 100 ppm off in the other sense, match
   the model on all 63 pings each with no packet gap (`runs/release/7a6076c/`).

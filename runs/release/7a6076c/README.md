@@ -59,5 +59,16 @@ records: 500 packets of type 0 and 500 of type 1 exact against the model
 The commits after 7a6076c add test cases, checker rules and testbench
 monitors (the first-cycle port monitor of every domain reset, the case of a
 full outage with a trigger waiting) without changing the RTL, constraints
-or flow. Coverage, the four-state run and the netlist smoke test were run
-again on the final commit, as given in the README.
+or flow. `make coverage netlist-smoke fourstate` was run again on the clean
+checkout of 98f6fd7 after its CI run, in 31 minutes:
+
+```
+coverage: PASS, 98.65% of 3250 RTL lines, limit 90.0%      (73 of 73 case runs pass)
+fourstate: PASS, no unknown output in 900 us after reset   (both variants)
+cell_check: PASS, 8000 cycles, every output matches
+5 passed, 0 failed                                         (netlist, 128 and 256 beams)
+```
+
+The place and route, crossing check, long drift and full SDRAM runs were not
+repeated at 98f6fd7, because their inputs other than the testbench did not
+change.
