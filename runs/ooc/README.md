@@ -230,8 +230,9 @@ folded into its last step brought the angle unit to 888 LUT4 in Yosys
 
 The angle unit was never the worst path of the detection or core runs.
 Alone it reaches 225.68 and 239.18 MHz, and its worst paths are one step
-adder each (z of step 2, y of step 4). The full device was not placed and
-routed with the bearing phase, and seed 3 was not run.
+adder each (z of step 2, y of step 4). Seed 3 was not run out of context.
+The full device with the bearing phase was placed and routed later, at
+7a6076c, on four seeds per variant (`runs/pnr/7a6076c/`).
 
 ### Normalization scaling both ways
 
