@@ -16,7 +16,8 @@ Only faults shown with a failing case were kept. The first review gave
 DR-01 to DR-13, the second R2-1 to R2-5, and the architecture was fixed
 before the specification was written. The split-aperture bearing of the
 specification, section 7.7, was reviewed the same way from the requirements
-and that plan alone while its RTL was being written, and gave BR-01 to BR-07.
+and the first text of that section alone while its RTL was being written,
+and gave BR-01 to BR-07.
 The specification was amended for each, and the RTL, which had followed the
 first text, was changed to the amended one. Cases found later by the SDRAM protocol
 models are listed in the SDRAM Capture and Replay specification, section 7.5.
@@ -216,7 +217,8 @@ testbench in ``make bearing-unit`` and the store client unit testbench in
      - The frame strobe comes from frame arrival at the link FIFO, or from a
        576-cycle timer during replay (specification, section 2.2).
      - Case ``drift`` (800 frames at up to 100 ppm). ``make long-drift``,
-       256,000 frames with ``clk_link`` at +100 and -100 ppm.
+       256,000 frames with the link 100 ppm fast and slow against the
+       processing clock and the Ethernet oscillator and RXC at 100 ppm.
    * - DR-13
      - low
      - The architecture gave a 126 x 95 die, a shell band holding every pad of banks
@@ -237,9 +239,9 @@ testbench in ``make bearing-unit`` and the store client unit testbench in
      - high
      - An open trigger line (no marker returns) or a lost sample reference
        (the front-end PLL free-runs 1 % slow) passes as good imaging.
-     - Marker-missing and frame-interval loss events. Every unanswered
-       trigger is reported as a flagged ping (specification,
-       sections 3.3 and 5.2).
+     - Marker-missing and frame-interval loss events. Every wait for a
+       marker that ends unanswered is reported as a flagged ping
+       (specification, sections 3.3 and 5.2).
      - Cases ``trigger_open`` and ``ref_lost`` (link 1 % slow). The
        marker wait ended by time in a full outage, conditioning unit
        testbench and Ethernet unit cases ``outage`` and
@@ -351,5 +353,6 @@ testbench in ``make bearing-unit`` and the store client unit testbench in
      - The floorplan's core need grows the 256-beam core by a tenth, but the
        planned chain words alone add 3,072 flip-flops and about 1,536 LUT4,
        over its allowance of 2,197 flip-flops and 851 LUT4.
-     - The core need is taken from the built core (floorplan, section 3.2).
+     - The region use is given for the built core (floorplan, section 3.2),
+       and the region check of every run holds it to the region.
      - Region check of every locked place and route.

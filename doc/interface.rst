@@ -867,8 +867,9 @@ covers the interframe gap. In the Ethernet unit case ``readout_format``,
 readout packets with nothing else queued start every 1,172 byte times
 (9.38 us), which adds two byte times for the registered frame choice and moves
 520 bytes of records per packet, or 55.5 MB/s. During imaging the beam
-packets take part of the pauses and the readout rate is lower. Capture writes 66.56 MB/s, so one second of
-capture is read out in about 1.2 s, which is enough for calibration off line.
+packets take part of the pauses and the readout rate is lower. Capture writes
+66.56 MB/s, so one second of capture is read out in about 1.2 s, which is
+enough for calibration off line.
 
 6.7 Resets
 ----------
@@ -884,8 +885,11 @@ Event                                   Outcome
                                         reply, the stored reply is cleared and a retry is executed
                                         afresh
 ``rst_proc`` with requests queued       the reset handshake empties the request ring, none is executed
-request in the first cycle after        executed normally, trim requests wait for the trim store
-``rst_proc``                            rewrite
+request committed in the first cycle    refused by the request ring while its handshake holds, so it
+after ``rst_proc``                      gets no reply and the host must retry it (case
+                                        ``reset_proc_commit``)
+request whose frame starts in the       executed normally, trim requests wait for the trim store
+first cycle after ``rst_proc``          rewrite
 ``rst_eth_tx`` with a reply queued      the reply is lost, a retry gets the stored reply and is not
                                         executed again
 request arriving during ``rst_eth_tx``  executed, and its reply is sent after the reset

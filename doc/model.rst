@@ -523,8 +523,9 @@ short instead. The marker-missing event counts against the next frame
 delivered, which is the first frame sent after the wait or, when the link
 may lose that frame, any frame up to the end of its loss window. A ping
 after the outage is therefore clean only when its 65 frames lie beyond that
-window. Every trigger during an outage starts its own wait, so a second
-trigger after the first empty ping has started gives a second empty ping.
+window. A trigger after the first empty ping has started begins a new
+wait, so it gives a second empty ping. A trigger during a wait starts that
+wait again (specification, section 5.2), which no case has.
 
 The tests of ``model/tests/test_outage_trigger.py`` run the checker on an
 emulated run of case ``outage_trigger`` and fail it with the status packet
@@ -546,8 +547,8 @@ write to ``clk_link`` is treated as a link PLL unlock for its length, and a
 RESET write to ``clk_proc`` or ``clk_eth_tx`` as a PLL unlock of that domain
 with the times of the log.
 
-A ``pll_unlock`` event of the ``proc`` or ``eth`` domain resets ``clk_proc``
-or ``clk_eth_tx`` alone. The checker then requires ping numbers (after a
+A ``pll_unlock`` event of the ``proc`` domain resets ``clk_proc`` alone, and
+one of the ``eth`` domain resets ``clk_eth_tx`` with ``clk_sdram``. The checker then requires ping numbers (after a
 ``clk_proc`` reset), packet sequence numbers and the IP identification to
 restart at 0, accepts one frame cut with an error symbol per reset, and
 requires flag bit 2 on the first packet after an Ethernet reset exactly when a
@@ -702,6 +703,16 @@ Case                   Content
 ``commit``             register request and of a host write record, both refused
 ``reset_eth_tx_``      ``clk_eth_tx`` reset by a PLL unlock released on the commit of an
 ``commit``             echo request, which gets no answer, after a readout of five records
+``reset_eth_tx_``      ``clk_eth_tx`` reset by a RESET write in mid-readout with a readout
+``readout``            word held across it, then ``clk_proc`` reset and a second readout
+``reset_eth_tx_echo``  an echo answer on the wire or waiting in the answer ring when the
+                       Ethernet PLL unlocks, taken as lost, then an answered request
+``reset_proc_event``   a lane CRC error inside a 17 us ``clk_proc`` reset, its loss event
+                       held across the release, then clean pings
+``reset_proc_``        a host write record in its ring across a ``clk_proc`` reset by a
+``hostwrite``          RESET write, the job ended and the record not stored whole
+``eye_training``       every lane sampling within 0.4 ns of a data edge at zero taps, lane
+                       skews up to 575 bits, centred by training before the first ping
 =====================  =======================================================================
 
 8. Limits

@@ -349,7 +349,7 @@ Port                                   Dir  Meaning
 ``initialized``                        in   from the controller
 =====================================  ===  ======================================================
 
-5.3 Store Ports
+5.4 Store Ports
 ---------------
 
 ``sdram_store`` holds the store client, both FIFOs, the job engine, the
@@ -887,6 +887,8 @@ Case                  Variants    Content
 ``sdram_flood``       256         readout during imaging with eight 128-read requests
 ``sdram_reset``       128, 256    ``clk_sdram`` reset alone in mid-capture, mid-replay and
                                   mid-readout, T-7, T-9
+``sdram_release``     128, 256    a readout start at a ``rst_sdram`` release rejected with
+                                  code 7, a host write record at another release dropped
 ====================  ==========  ===============================================================
 
 The checker leaves some rules out. It does not apply the 1 ms latency rule
@@ -913,9 +915,10 @@ covers capture or replay together with readout more than twice over.
 (129,055 records, 1.008 s) during imaging with ten pings, replays it, and
 checks every record and every replayed packet against the model. It runs
 outside CI, with 128 beams only, because the replay model does not depend on
-the variant. The run at commit fc92351 passed. It simulated 2.019 s in 1,658 s
-of wall time, with 258,873 REFRESH commands and no device error, and all
-129,055 records and 500 replayed packets over ten pings matched the model.
+the variant. The run at commit 7a6076c passed. It simulated 2.019 s in
+4,363 s of wall time, with 258,873 REFRESH commands and no device error, and
+all 129,055 records and 1,000 replayed packets over ten pings (500 of type 0
+and 500 of type 1) matched the model.
 
 9. Bring-up Bench
 =================

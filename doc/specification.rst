@@ -1309,7 +1309,7 @@ run fails when one has none or takes no transfer after the handshake ends.
 
 The ends offered a transfer in the first cycle after a release are listed
 below with the cases that offer it. Every listed case passed on both variants
-in ``make sim``.
+in ``make test`` at 98f6fd7.
 
 ========================  ================  ==============================  ==========================
 Port                      Release           Ends offered                    Cases
@@ -1419,7 +1419,7 @@ once the handshake runs, and it is offered in the first cycle after the
 release. Case ``reset_proc_hostwrite`` places it with a record of two sent
 right ahead of the RESET request. The words that reached the SDRAM side
 before the reset are written (the SDRAM device model counts 57 write
-commands in that case, both variants), so the record is not stored whole
+commands in that case, both variants, at 4d532ad), so the record is not stored whole
 and the host must send it again.
 
 An ARP or echo answer that has not left whole when ``rst_eth_tx`` asserts

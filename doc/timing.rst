@@ -330,7 +330,10 @@ cells with constant data, so none of them has a crossing.
 -----------
 
 The locked runs of commit 3aa5820 (``runs/pnr/3aa5820/``) are listed below.
-Every run passes, and each was checked with the command of section 2.5.
+Every run passes, and each was checked with the command of section 2.5. The
+eight locked runs of the release at 7a6076c, with the bearing phase in the
+core and the same shell, gave the same figures on every run
+(``runs/pnr/7a6076c/``), because the core runs on ``clk_proc`` alone.
 
 =====  ====  ======  =========  ======  =================  =========
 BEAMS  Seed  Groups  Endpoints  Faults  Log paths matched  Self-test
@@ -812,9 +815,9 @@ marked as assumed above.
 * The crossings of the parts not built, and the three crossings removed or
   merged by synthesis in this build (section 2.3).
 * The pin paths of sections 3 to 8 at commits after cbf4ccc, including the
-  RGMII receive capture now in use. The crossings of section 2 are checked
-  at 55a4c03.
-* Commits after 55a4c03. The crossing table must be checked again on the
-  routed netlists of each release, and every new protocol-held path or
-  dual-clock block RAM must be added to the lists of ``tools/crossings.py``
-  with its limit.
+  RGMII receive capture now in use.
+* Commits after the release at 7a6076c, whose eight locked runs passed the
+  crossing check with 142 groups, 1,047 endpoints and 0 faults. The crossing
+  table must be checked again on the routed netlists of each release, and
+  every new protocol-held path or dual-clock block RAM must be added to the
+  lists of ``tools/crossings.py`` with its limit.

@@ -72,7 +72,8 @@ $(RELEASE_SIM)/%/obj/Vparmacety_top: $(RTL) $(MEM) $(RELEASE_HARNESS) $(RELEASE_
 # -----------------------------------------------------------------------------
 # Long drift runs
 # -----------------------------------------------------------------------------
-# Two seconds of frames with the link clock off by 100 ppm each way. The run
+# Two seconds of frames with every oscillator moved, the link 100 ppm off the
+# processing clock each way. The run
 # must show no ping status packet, drop flag or packet gap, and every ping
 # must match the model.
 

@@ -101,7 +101,7 @@ Met:
 - Every clock crossing of the eight locked runs ends in a synchronizer,
   protocol-held data or a registered delay control within its routed-delay
   limit: 142 groups and 1,047 endpoints per run, 0 faults
-  (`doc/timing.rst`, section 2.4).
+  (`runs/pnr/7a6076c/`, method in the Timing Budgets document, section 2.4).
 - Every unit meets a third above its clock out of context on at least two
   seeds (`runs/ooc/`), among them the 256-beam core with the bearing phase
   at 124.88 and 129.12 MHz against 98 MHz, the SDRAM controller and job
@@ -115,7 +115,8 @@ Met:
   every range sample of every clean ping against the model in both variants,
   magnitude and bearing phase.
 - The zone edges lose at most 0.54 dB of peak response against exact focus
-  beyond 0.5 m at both step phases, with weight quantization (`doc/model.rst`).
+  beyond 0.5 m at both step phases, with weight quantization (Bit-Exact
+  Model, section 4).
 - The bearing phase of every beam is sent as type 1 records beside the
   magnitudes. It lies within 65.6 angle units (0.36 degrees) of the exact
   phase of the two half sums, and follows a target's offset from the beam
@@ -152,9 +153,11 @@ Met:
   both record types sent, and the synthesized netlist passes the clean case
   in both variants (5 of 5 pings each). The release at 7a6076c gave 98.40 %
   over its 59 runs (`runs/release/7a6076c/`).
-- 2 s runs with the link 100 ppm fast and slow against the processing clock,
-  and the Ethernet oscillator and RXC 100 ppm off in the other sense, match
-  the model on all 63 pings each with no packet gap (`runs/release/7a6076c/`).
+- 2 s runs with the link 100 ppm fast and slow against the processing clock
+  (link at +50 and -50 ppm, processing oscillator at -50 and +50 ppm), the
+  Ethernet and SDRAM oscillator at +100 and -100 ppm and RXC at -100 and
+  +100 ppm, match the model on all 63 pings each with no packet gap
+  (`runs/release/7a6076c/`).
 - The SDRAM message and pipeline models pass at CAS latency 2 and 3, and the
   register-access model passes at 202,225 states, each with its planted faults
   caught (`runs/model/`).
@@ -189,10 +192,11 @@ Eight units differ from their estimate by more than half:
 
 - The link receiver takes 2,760 LUT4 against 1,800, because eye training and
   its two handshakes were added to it (known issue 6).
-- Conditioning, the weight store, the multiply-accumulate units and
-  detection synthesize to between a quarter and an eighth of their LUT4
-  estimates. The estimates were made before the design, and the built units
-  leave that room unused.
+- Conditioning (39 %), the weight store (28 %) and the multiply-accumulate
+  units (30 %, with the bearing phase) synthesize well below their LUT4
+  estimates, which were made before the design. The built units leave that
+  room unused. Detection, at 56 % with the angle unit, is within half of its
+  estimate.
 - Detection uses 2 MULT18 against 1, because the 24-bit magnitude times the
   16-bit gain is formed as two products, and 1 EBR against 6, which holds the
   beam reorder of the magnitudes and phases of two periods. The gain table is
@@ -211,7 +215,8 @@ shell units are synthesized with the hierarchy kept for this table, so they
 differ by a few LUT4 between runs. The split-aperture bearing grew the beam
 and detection units by 2,608 LUT4 with 256 beams and by 1,839 with 128 beams
 against the 3,130 of the specification, section 2.3, and took no block RAM or
-multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
+multiplier (`make unit-resources`: the units at 7a6076c, whose RTL is that
+of 8150a4f, against those of 3aa5820, whose core RTL is that of 29d3fd0).
 
 ## Known issues
 
@@ -222,7 +227,7 @@ multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
    about once in 256, and a lane that hunts again can move its centre by one
    point (0.42 ns), which the front-end budget allows.
 2. The RGMII receive delay starts at 68 taps (1.70 ns), the middle of the
-   1.50 to 1.90 ns window of the receive budget (`doc/timing.rst`). The
+   1.50 to 1.90 ns window of the receive budget (Timing Budgets, section 5). The
    window holds only for a tap within 3 ps of the assumed 25 ps, so RX_DELAY
    must otherwise be set from a board measurement.
 3. The PLL feedback of the processing and Ethernet PLLs, and the link PLL's
@@ -233,10 +238,11 @@ multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
    the beam output's header byte multiplexer reaches 162.42 MHz against
    166 MHz on seed 3 (older logic, `runs/ooc/`). The SDRAM controller and
    engine clear 133 MHz by only 0.18 to 0.33 ns. In the full design clk_proc
-   has fallen from 95 to 101 MHz at 55a4c03 to 83.0 to 85.5 MHz with the SDRAM
-   store and the bearing phase; its limiting path runs from `rst_proc` into
-   the store client's record counter enable or the conditioning word counter,
-   both in the locked shell (`runs/pnr/7a6076c/`).
+   fell from 95 to 101 MHz at 55a4c03 to 82.7 to 87.7 MHz with the SDRAM store
+   (3aa5820), and it is 83.0 to 85.5 MHz with the bearing phase
+   (`runs/pnr/7a6076c/`). Its limiting path runs from `rst_proc` into the
+   store client's record counter enable or the conditioning word counter,
+   both in the locked shell.
 5. The SDRAM testbenches leave some rules unchecked: the 10-cycle request
    bound (not visible at the pins), a maximum row-open time (the assumed
    figures give none, and rows stay open through the 200 us wait after
@@ -248,7 +254,7 @@ multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
    `rst_sdram` reaches conditioning completed with zero words and flagged.
    Readout packets lost to a reset are not counted, so the host finds them by
    record number. A host write record cut by `rst_proc` is partly written to
-   the SDRAM (57 write commands in case `reset_proc_hostwrite`), and the
+   the SDRAM (57 write commands in case `reset_proc_hostwrite` at 4d532ad), and the
    checker accepts it because the record is not stored whole.
 6. The link receiver with training takes about 2,760 LUT4, over the 1,800 of
    its resource budget. The other units lie below their estimates (section
@@ -309,3 +315,7 @@ multiplier (`make unit-resources` at 7a6076c against 29d3fd0).
     (Bit-Exact Model, section 6.3). The host must judge such a target by the
     magnitudes of the neighbouring beams. Within half a beam step the phase
     follows the offset at -2.78 rad per degree.
+16. The receive unit case `flood` drives beam packets of type 0 only, about
+    28 % of the link, while both record types take 57 % with 256 beams. The
+    register traffic under the full beam load of both types is covered at
+    the top level by case `sdram_flood` only.

@@ -280,8 +280,8 @@ the 3,130 LUT4 of the specification's resource budget.
 
 The 256-beam growth is 522 LUT4 below the budget. The units did not change
 between c24c1be and 8150a4f. The 128-beam core and detection were not
-re-timed out of context after the change, and the full device was not placed
-and routed with it.
+re-timed out of context after the change. The full device was placed and
+routed with the same RTL at 7a6076c (`runs/pnr/7a6076c/`).
 
 ## Not checked
 
