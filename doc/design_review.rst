@@ -230,7 +230,7 @@ testbench in ``make bearing-unit`` and the store client unit testbench in
      - ``make pins`` checks every LPF site against the bank plan. The
        checker times every beam sample and status packet against 1 ms and
        prints the worst latency of each run (Bit-Exact Model, section 7.2).
-       The worst of ``make test`` at 98f6fd7, with both record types, is
+       The worst of ``make test`` at a03ca13, with both record types, is
        120.0 us with 128 beams and 137.8 us with 256 beams.
        Case ``outage_silent``, a 1.5 ms outage with no trigger waiting.
        ``make floorplan-check`` and the region check of every locked-shell

@@ -78,7 +78,7 @@ clean checkout (`runs/release/7a6076c/`) and the locked place and route of
 both variants on four seeds (`runs/pnr/7a6076c/`), around the shell lock of
 3aa5820 (`runs/floorplan/`). The commits after it change the testbench, the
 checker, test cases and documents, not the RTL, the constraints or the flow.
-The test figures come from CI at 98f6fd7. Unit timing out of context is
+The test figures come from CI at a03ca13. Unit timing out of context is
 in `runs/ooc/`, the protocol models in `runs/model/`.
 
 Met:
@@ -161,7 +161,7 @@ Met:
 - The SDRAM message and pipeline models pass at CAS latency 2 and 3, and the
   register-access model passes at 202,225 states, each with its planted faults
   caught (`runs/model/`).
-- CI (`make test`) passed on a clean checkout of 98f6fd7 in 909 s,
+- CI (`make test`) passed on a clean checkout of a03ca13 in 840 s,
   with 9 planted faults caught and 2 listed as equivalent with their reasons
   (`tests/mutations.tsv`).
 
