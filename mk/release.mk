@@ -64,7 +64,7 @@ RELEASE_MODELS  := $(sort $(wildcard tb/models/*.v))
 
 $(RELEASE_SIM)/%/obj/Vparmacety_top: $(RTL) $(MEM) $(RELEASE_HARNESS) $(RELEASE_MODELS)
 	@mkdir -p $(@D)
-	$(SIM_VERILATOR) --top-module parmacety_top -GBEAMS=$* \
+	$(SIM_VERILATOR) --top-module parmacety_top -GBEAMS=$* $(SIM_PARAMS) \
 		-CFLAGS "-DTB_BEAMS=$*" --Mdir $(@D) \
 		tb/top/probes.vlt $(RTL) $(SIM_HARNESS) > $(@D)/build.log 2>&1 \
 		|| { tail -40 $(@D)/build.log; exit 1; }
@@ -114,7 +114,7 @@ COVERAGE_LIMIT := 90
 $(COVERAGE)/%/obj/Vparmacety_top: $(RTL) $(MEM) $(RELEASE_HARNESS) $(RELEASE_MODELS) \
 		tb/coverage/coverage_writer.v
 	@mkdir -p $(@D)
-	$(SIM_VERILATOR) --coverage-line --top-module parmacety_top -GBEAMS=$* \
+	$(SIM_VERILATOR) --coverage-line --top-module parmacety_top -GBEAMS=$* $(SIM_PARAMS) \
 		-CFLAGS "-DTB_BEAMS=$*" --Mdir $(@D) \
 		tb/top/probes.vlt $(RTL) tb/coverage/coverage_writer.v $(SIM_HARNESS) > $(@D)/build.log 2>&1 \
 		|| { tail -40 $(@D)/build.log; exit 1; }

@@ -15,6 +15,10 @@ SIM_TRACE    ?= 0
 SIM_OBJ      := obj$(if $(filter 1,$(SIM_TRACE)),-trace)
 SIM_PYTHON   := PYTHONPATH=model $(PYTHON)
 
+# Short PHY reset and ready times, so that the start-up table and the polls
+# run within a case
+SIM_PARAMS   := -GPHY_RESET_LOG2=10 -GPHY_READY_LOG2=10 -GMDIO_POLL_LOG2=16
+
 # Verilator options shared by the design and the self-test builds
 SIM_VERILATOR = verilator --cc --exe --build -j $(SIM_JOBS) -O3 \
 	--pins-inout-enables --x-assign unique --x-initial unique \
@@ -32,7 +36,7 @@ SIM_VERILATOR = verilator --cc --exe --build -j $(SIM_JOBS) -O3 \
 $(SIM_DIR)/%/$(SIM_OBJ)/Vparmacety_top: $(SIM_RTL) $(SIM_HARNESS) tb/top/harness.h $(SIM_MODELS) \
 		tb/top/probes.vlt
 	@mkdir -p $(@D)
-	$(SIM_VERILATOR) --top-module parmacety_top -GBEAMS=$* \
+	$(SIM_VERILATOR) --top-module parmacety_top -GBEAMS=$* $(SIM_PARAMS) \
 		-CFLAGS "-DTB_BEAMS=$*" --Mdir $(@D) \
 		tb/top/probes.vlt $(SIM_RTL) $(SIM_HARNESS) > $(@D)/build.log 2>&1 \
 		|| { tail -40 $(@D)/build.log; exit 1; }

@@ -25,6 +25,7 @@ module clock_reset (
     output wire link_pll_locked,
 
     output wire rst_proc,
+    output wire rst_proc_pll,
     output wire rst_link,
     output wire rst_eth_tx,
     output wire rst_eth_rx,
@@ -321,10 +322,18 @@ module clock_reset (
         .rst  (rst_sdram)
     );
 
-    // PHY reset timer, restarted by the PLL lock only
+    // PHY management reset, asserted by the processing PLL lock alone
+    reset_sync u_rst_proc_pll (
+        .clk  (clk_proc),
+        .arst (~proc_pll_locked),
+        .rst  (rst_proc_pll)
+    );
+
+    // PHY reset timer, restarted by either PLL lock. A processing PLL unlock
+    // stops MDC in mid-frame, so the PHY is reset and set up again.
     reset_sync u_rst_phy (
         .clk  (clk_eth_tx),
-        .arst (~eth_pll_locked),
+        .arst (~eth_pll_locked | ~proc_pll_locked),
         .rst  (rst_phy)
     );
 

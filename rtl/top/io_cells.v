@@ -36,7 +36,16 @@ module io_cells (
 
     // SDRAM clock
     input  wire        clk_sdram_pin,
-    output wire        sdram_clk
+    output wire        sdram_clk,
+
+    // PHY management
+    input  wire        clk_proc,
+    input  wire        mdc,
+    input  wire        mdio_out,
+    input  wire        mdio_enable,
+    output wire        mdio_in,
+    output wire        phy_mdc,
+    inout  wire        phy_mdio
 );
 
     // Taps at configuration and at LOADN
@@ -169,6 +178,57 @@ module io_cells (
         .SCLK (clk_sdram_pin),
         .RST  (1'b0),
         .Q    (sdram_clk)
+    );
+
+    // -------------------------------------------------------------------------
+    // PHY management
+    // -------------------------------------------------------------------------
+    // MDC, MDIO and its release are registered in the IOLOGIC of their pins,
+    // so the phase of MDIO against MDC is set by clk_proc edges alone. The
+    // release register is of the set type, so that MDIO is released from
+    // configuration.
+
+    OFS1P3DX u_mdc (
+        .D    (mdc),
+        .SP   (1'b1),
+        .SCLK (clk_proc),
+        .CD   (1'b0),
+        .Q    (phy_mdc)
+    );
+
+    wire mdio_driven;
+    wire mdio_released;
+    wire mdio_received;
+
+    OFS1P3DX u_mdio_out (
+        .D    (mdio_out),
+        .SP   (1'b1),
+        .SCLK (clk_proc),
+        .CD   (1'b0),
+        .Q    (mdio_driven)
+    );
+
+    OFS1P3BX u_mdio_release (
+        .D    (~mdio_enable),
+        .SP   (1'b1),
+        .SCLK (clk_proc),
+        .PD   (1'b0),
+        .Q    (mdio_released)
+    );
+
+    BB u_mdio (
+        .I (mdio_driven),
+        .T (mdio_released),
+        .O (mdio_received),
+        .B (phy_mdio)
+    );
+
+    IFS1P3DX u_mdio_in (
+        .D    (mdio_received),
+        .SP   (1'b1),
+        .SCLK (clk_proc),
+        .CD   (1'b0),
+        .Q    (mdio_in)
     );
 
 endmodule

@@ -3,7 +3,10 @@
 // =============================================================================
 
 module parmacety_top #(
-    parameter BEAMS = 256
+    parameter BEAMS          = 256,
+    parameter PHY_RESET_LOG2 = 21,
+    parameter PHY_READY_LOG2 = 23,
+    parameter MDIO_POLL_LOG2 = 16
 ) (
     // clocks
     input  wire        osc_24m,
@@ -76,7 +79,11 @@ module parmacety_top #(
     // Shell
     // -------------------------------------------------------------------------
 
-    shell u_shell (
+    shell #(
+        .PHY_RESET_LOG2 (PHY_RESET_LOG2),
+        .PHY_READY_LOG2 (PHY_READY_LOG2),
+        .MDIO_POLL_LOG2 (MDIO_POLL_LOG2)
+    ) u_shell (
         .osc_24m        (osc_24m),
         .osc_25m        (osc_25m),
         .fe_clk_p       (fe_clk_p),

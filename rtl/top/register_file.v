@@ -60,6 +60,15 @@ module register_file (
     output wire [15:0] beam_dest_port,
     output reg  [4:0]  reset_request,
 
+    // PHY management
+    output wire        mdio_command_write,
+    output reg  [4:0]  phy_address,
+    input  wire [4:0]  phy_address_reset,
+    input  wire        mdio_busy,
+    input  wire [31:0] mdio_result,
+    input  wire [31:0] phy_link_changes,
+    input  wire [3:0]  phy_status,
+
     // status
     input  wire [9:0]  layout_records,
     input  wire [3:0]  layout_samples,
@@ -100,6 +109,10 @@ module register_file (
     localparam [15:0] ADDR_RX_FRAMES_BAD   = 16'h000E;
     localparam [15:0] ADDR_RX_FRAMES_DROP  = 16'h000F;
     localparam [15:0] ADDR_LINK_PHASE      = 16'h0015;
+    localparam [15:0] ADDR_MDIO_COMMAND    = 16'h0018;
+    localparam [15:0] ADDR_MDIO_RESULT     = 16'h0019;
+    localparam [15:0] ADDR_PHY_ADDRESS     = 16'h001A;
+    localparam [15:0] ADDR_PHY_LINK_CHANGE = 16'h001B;
     localparam [15:0] ADDR_SOURCE_MAC_HIGH = 16'h0020;
     localparam [15:0] ADDR_SOURCE_MAC_LOW  = 16'h0021;
     localparam [15:0] ADDR_SOURCE_IP       = 16'h0022;
@@ -141,12 +154,13 @@ module register_file (
         case (bus_addr)
             ADDR_ID, ADDR_VERSION, ADDR_LAYOUT, ADDR_STATUS, ADDR_LOSS_COUNT,
             ADDR_PACKETS_SENT, ADDR_PACKETS_DROPPED, ADDR_PING_COUNT,
-            ADDR_RX_FRAMES_BAD, ADDR_RX_FRAMES_DROP:
+            ADDR_RX_FRAMES_BAD, ADDR_RX_FRAMES_DROP, ADDR_MDIO_RESULT,
+            ADDR_PHY_LINK_CHANGE:
                 local_writable = 1'b0;
             ADDR_CONTROL, ADDR_RESET, ADDR_PING_PERIOD, ADDR_RANGE_SAMPLES, ADDR_LOSS_CAUSE,
             ADDR_LINK_PHASE, ADDR_SOURCE_MAC_HIGH, ADDR_SOURCE_MAC_LOW,
             ADDR_SOURCE_IP, ADDR_HOST_MAC_HIGH, ADDR_HOST_MAC_LOW, ADDR_HOST_IP,
-            ADDR_BEAM_PORTS, ADDR_REGISTER_PORT:
+            ADDR_BEAM_PORTS, ADDR_REGISTER_PORT, ADDR_MDIO_COMMAND, ADDR_PHY_ADDRESS:
                 local_writable = 1'b1;
             default: begin
                 local_known    = in_link;
@@ -249,6 +263,26 @@ module register_file (
         end
     end
 
+    // PHY management commands, refused while the unit is busy. The unit takes
+    // the command from bus_wdata in the cycle of the write.
+    reg [31:0] mdio_command;
+
+    wire mdio_refused = bus_write && bus_addr == ADDR_MDIO_COMMAND && mdio_busy;
+
+    assign mdio_command_write = local_write && bus_addr == ADDR_MDIO_COMMAND && !mdio_busy;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            mdio_command <= 32'd0;
+            phy_address  <= phy_address_reset;
+        end else begin
+            if (mdio_command_write)
+                mdio_command <= bus_wdata & 32'h13FFFFFF;
+            if (local_write && bus_addr == ADDR_PHY_ADDRESS)
+                phy_address <= bus_wdata[4:0];
+        end
+    end
+
     // domain resets, one pulse per bit written as 1
     always @(posedge clk) begin
         if (rst)
@@ -271,7 +305,7 @@ module register_file (
             ADDR_CONTROL:         local_rdata = {30'd0, control};
             ADDR_PING_PERIOD:     local_rdata = ping_period;
             ADDR_RANGE_SAMPLES:   local_rdata = {16'd0, range_samples};
-            ADDR_STATUS:          local_rdata = {25'd0, sdram_ready, rxc_present,
+            ADDR_STATUS:          local_rdata = {21'd0, phy_status, sdram_ready, rxc_present,
                                                  eth_pll_locked_sync, commit_pending,
                                                  link_clock_present, link_pll_locked_sync,
                                                  link_locked};
@@ -283,6 +317,10 @@ module register_file (
             ADDR_RX_FRAMES_BAD:   local_rdata = frames_bad;
             ADDR_RX_FRAMES_DROP:  local_rdata = frames_dropped;
             ADDR_LINK_PHASE:      local_rdata = link_rdata;
+            ADDR_MDIO_COMMAND:    local_rdata = mdio_command;
+            ADDR_MDIO_RESULT:     local_rdata = mdio_result;
+            ADDR_PHY_ADDRESS:     local_rdata = {27'd0, phy_address};
+            ADDR_PHY_LINK_CHANGE: local_rdata = phy_link_changes;
             ADDR_SOURCE_MAC_HIGH: local_rdata = {16'd0, source_mac_high};
             ADDR_SOURCE_MAC_LOW:  local_rdata = source_mac_low;
             ADDR_SOURCE_IP:       local_rdata = source_ip;
@@ -377,6 +415,7 @@ module register_file (
                             bus_rdata  <= bus_write ? bus_wdata : local_rdata;
                             bus_status <= !local_known                ? STATUS_BAD :
                                           bus_write && !local_writable ? STATUS_REJECTED :
+                                          mdio_refused                 ? STATUS_REJECTED :
                                                                         STATUS_DONE;
                         end
                     end

@@ -2,7 +2,11 @@
 // shell.v : everything around the beam core
 // =============================================================================
 
-module shell (
+module shell #(
+    parameter PHY_RESET_LOG2 = 21,
+    parameter PHY_READY_LOG2 = 23,
+    parameter MDIO_POLL_LOG2 = 16
+) (
     // clocks
     input  wire        osc_24m,
     input  wire        osc_25m,
@@ -86,6 +90,7 @@ module shell (
     wire link_clock_present;
     wire rst_eth_rx;
     wire rst_phy;
+    wire rst_proc_pll;
     wire rxc_present;
     wire [4:0] reset_request;
     wire link_phase_load;
@@ -115,6 +120,7 @@ module shell (
         .eth_pll_locked     (eth_pll_locked),
         .link_pll_locked    (link_pll_locked),
         .rst_proc           (rst_proc),
+        .rst_proc_pll       (rst_proc_pll),
         .rst_link           (rst_link),
         .rst_eth_tx         (rst_eth_tx),
         .rst_eth_rx         (rst_eth_rx),
@@ -139,6 +145,10 @@ module shell (
     wire [4:0] lane_delay_direction;
     wire       rx_delay_move;
     wire       rx_delay_direction;
+    wire       mdc;
+    wire       mdio_out;
+    wire       mdio_enable;
+    wire       mdio_in;
 
     io_cells u_io_cells (
         .clk_link      (clk_link),
@@ -166,7 +176,14 @@ module shell (
         .rx_rise       (rx_rise),
         .rx_fall       (rx_fall),
         .clk_sdram_pin (clk_sdram_pin),
-        .sdram_clk     (sdram_clk)
+        .sdram_clk     (sdram_clk),
+        .clk_proc      (clk_proc),
+        .mdc           (mdc),
+        .mdio_out      (mdio_out),
+        .mdio_enable   (mdio_enable),
+        .mdio_in       (mdio_in),
+        .phy_mdc       (phy_mdc),
+        .phy_mdio      (phy_mdio)
     );
 
     // The LVDS buffers on the true pins own the pairs. The complementary legs
@@ -580,6 +597,14 @@ module shell (
     // Register file
     // -------------------------------------------------------------------------
 
+    wire        mdio_command_write;
+    wire [4:0]  phy_address;
+    wire [4:0]  phy_address_reset;
+    wire        mdio_busy;
+    wire [31:0] mdio_result;
+    wire [31:0] phy_link_changes;
+    wire [3:0]  phy_status;
+
     register_file u_register_file (
         .clk                (clk_proc),
         .rst                (rst_proc),
@@ -625,6 +650,13 @@ module shell (
         .beam_source_port   (beam_source_port),
         .beam_dest_port     (beam_dest_port),
         .reset_request      (reset_request),
+        .mdio_command_write (mdio_command_write),
+        .phy_address        (phy_address),
+        .phy_address_reset  (phy_address_reset),
+        .mdio_busy          (mdio_busy),
+        .mdio_result        (mdio_result),
+        .phy_link_changes   (phy_link_changes),
+        .phy_status         (phy_status),
         .layout_records     (layout_records),
         .layout_samples     (layout_samples),
         .layout_types       (layout_types),
@@ -647,28 +679,46 @@ module shell (
     // -------------------------------------------------------------------------
     // PHY reset
     // -------------------------------------------------------------------------
-    // The PHY is held in reset for 2^21 cycles (16.8 ms) after the Ethernet
-    // PLL locks, which covers the usual 10 ms minimum pulse. A RESET write to
+    // The PHY is held in reset for 2^21 cycles (16.8 ms) after both PLLs
+    // lock, which covers the usual 10 ms minimum pulse. A RESET write to
     // clk_eth_tx leaves the PHY running, so the reply of that request is sent.
 
-    reg [21:0] phy_reset_count;
+    reg [PHY_RESET_LOG2:0] phy_reset_count;
 
     always @(posedge clk_eth_tx) begin
         if (rst_phy)
-            phy_reset_count <= 22'd0;
-        else if (!phy_reset_count[21])
-            phy_reset_count <= phy_reset_count + 22'd1;
+            phy_reset_count <= {(PHY_RESET_LOG2 + 1){1'b0}};
+        else if (!phy_reset_count[PHY_RESET_LOG2])
+            phy_reset_count <= phy_reset_count + 1'b1;
     end
 
-    assign phy_reset_n = phy_reset_count[21];
+    assign phy_reset_n = phy_reset_count[PHY_RESET_LOG2];
 
     // -------------------------------------------------------------------------
-    // Idle pins
+    // PHY management
     // -------------------------------------------------------------------------
-    // MDIO is not built.
 
-    assign phy_mdc     = 1'b0;
-    assign phy_mdio    = 1'bz;
+    phy_management #(
+        .PHY_READY_LOG2 (PHY_READY_LOG2),
+        .MDIO_POLL_LOG2 (MDIO_POLL_LOG2)
+    ) u_phy_management (
+        .clk               (clk_proc),
+        .rst               (rst_proc),
+        .rst_pll           (rst_proc_pll),
+        .phy_reset_n       (phy_reset_n),
+        .command_write     (mdio_command_write),
+        .command           (bus_wdata),
+        .busy              (mdio_busy),
+        .result            (mdio_result),
+        .phy_address_reset (phy_address_reset),
+        .phy_address       (phy_address),
+        .link_changes      (phy_link_changes),
+        .phy_status        (phy_status),
+        .mdc               (mdc),
+        .mdio_out          (mdio_out),
+        .mdio_enable       (mdio_enable),
+        .mdio_in           (mdio_in)
+    );
 
     // -------------------------------------------------------------------------
     // Status outputs
