@@ -6,7 +6,7 @@ MUTANT_DIR       := $(BUILD)/mutants
 MUTANT_RTL_CHECK := $(MAKE) --no-print-directory lint {unit} sim-one CASE=tests/cases/clean.json BEAMS=128
 MUTANT_UNITS     := rtl/link=link-unit rtl/common=link-unit rtl/cond=cond-unit rtl/ping=cond-unit \
                     rtl/eth=eth-unit,ethrx-unit rtl/core=core-unit,bearing-unit \
-                    rtl/sdram=sdram-unit,sdram-client-unit,sdram-ctrl-unit
+                    rtl/sdram=sdram-unit,sdram-client-unit,sdram-ctrl-unit rtl/top=mdio-unit
 MUTANT_LPF_CHECK := $(MAKE) --no-print-directory pins pack BEAMS=128
 MUTANT_JOBS      ?= 4
 
