@@ -22,10 +22,11 @@ Both variants present the same ports, the same register map and the same
 packet formats. The variant is seen only in the LAYOUT register and in the
 records per sample and samples per packet of the beam packets.
 
-MDIO is not built (section 7), and its pins are held idle. The device starts
-with the reset values of section 5 and the weight, gain and zone-edge tables
-loaded at configuration, and every register is reachable through register
-access over Ethernet.
+The device resets the PHY, writes its start-up table to it and then polls its
+link state over MDIO (section 2.4). The device starts with the reset values
+of section 5 and the weight, gain and zone-edge tables loaded at
+configuration, and every register, those of the PHY included, is reachable
+through register access over Ethernet.
 
 2. Ports
 ========
@@ -52,9 +53,9 @@ rgmii_tx_ctl    out  1      LVCMOS33  0     ``clk_eth_tx``    TX_EN on the risin
 rgmii_rxc       in   1      LVCMOS33  0     -                 125 MHz receive clock, delayed by the PHY, ``clk_eth_rx``
 rgmii_rxd       in   4      LVCMOS33  0     ``rgmii_rxc``     receive data, bits 3:0 on the rising edge
 rgmii_rx_ctl    in   1      LVCMOS33  0     ``rgmii_rxc``     RX_DV on the rising edge, RX_DV xor RX_ER on the falling
-phy_mdc         out  1      LVCMOS33  0     -                 held low (MDIO not built)
-phy_mdio        io   1      LVCMOS33  0     -                 not driven
-phy_reset_n     out  1      LVCMOS33  0     ``clk_eth_tx``    PHY reset, low for 2^21 cycles (16.8 ms) after ``rst_eth_tx``
+phy_mdc         out  1      LVCMOS33  0     ``clk_proc``      MDIO clock, ``clk_proc`` / 32, low between frames
+phy_mdio        io   1      LVCMOS33  0     ``clk_proc``      MDIO data, pulled up on the board
+phy_reset_n     out  1      LVCMOS33  0     ``clk_eth_tx``    PHY reset, low for 2^21 cycles after a PLL lock
 ext_sync        in   1      LVCMOS33  0     asynchronous      external sync, a rising edge requests a trigger
 sdram_dq        io   32     LVCMOS33  1     ``clk_sdram``     data
 sdram_dqm       out  4      LVCMOS33  1     ``clk_sdram``     data masks
@@ -134,6 +135,70 @@ RX_FRAMES_BAD, and frames dropped for lack of room in the device in
 RX_FRAMES_DROPPED (section 5.2). The in-band status that the PHY sends between
 frames is ignored. RXC is monitored, and while it is missing the receive
 domain is held in reset (specification, section 11.3).
+
+2.4 PHY Management
+------------------
+
+``phy_reset_n`` is low for 2^21 cycles of ``clk_eth_tx`` (16.8 ms) after the
+Ethernet PLL locks, and again after every lock of the processing PLL. MDC
+and MDIO follow clause 22 of IEEE 802.3 and are registered in ``clk_proc``
+at their pins. MDC runs only during a frame, and a frame takes 64 MDC periods:
+32 ones of preamble, the start bits 01, the operation (01 write, 10 read),
+the PHY address, the register address, the turnaround and 16 data bits, most
+significant bit first. Frames may follow one another without a gap. The
+timing at the pins is listed below in cycles of ``clk_proc``, counted from
+the cycle in which MDIO changes.
+
+=============================  ======  ========  ===========================================
+Event                          Cycle   Time      Note
+=============================  ======  ========  ===========================================
+MDIO driven with the next bit  0       0 ns      325 ns after the previous rising edge of MDC
+MDC rises                      8       108.5 ns  the PHY samples a written bit
+MDC falls                      24      325.5 ns  high for 16 cycles, low for 16
+read bit sampled               39      529.0 ns  one cycle before the next rising edge,
+                                                 31 cycles (420.5 ns) after this one
+=============================  ======  ========  ===========================================
+
+In a read, the device releases MDIO from the first turnaround bit to the end
+of the frame, and it drives MDIO again no earlier than 325 ns after the last
+rising edge, when the PHY has released it. Between frames MDIO is released.
+The Timing Budgets, section 9, derive the margins at the PHY.
+
+The unit works in the three ways listed below, in order of priority. A frame
+in progress is always completed, and the next frame is chosen when it ends.
+
+==========  =====================================================================
+Use         Frames
+==========  =====================================================================
+start-up    the writes of the start-up table in order, after every rising edge of
+            ``phy_reset_n`` and the PHY ready time of 2^23 ``clk_proc`` cycles
+            (114 ms)
+host        one read or write started through MDIO_COMMAND (section 5.3)
+poll        reads of registers 1, 9 and 10 of the PHY at PHY_ADDRESS, one after
+            another, every 2^16 ``clk_proc`` cycles (0.889 ms)
+==========  =====================================================================
+
+The start-up table holds up to 16 writes (PHY address, register, data) and
+the polled PHY address. It is built from ``constraints/phy_startup.tsv`` into
+``rtl/mem/phy_startup.hex`` and loaded at configuration. The default table is
+listed below. It advertises 1000BASE-T full duplex and restarts
+auto-negotiation. The RGMII-RXID mode of section 2.3 is a strap setting of the
+PHY, because its register is vendor specific, and a board that needs a
+register write for it gets its own table file.
+
+=====  ===========  ========  ======  ===============================================
+Entry  PHY address  Register  Data    Meaning
+=====  ===========  ========  ======  ===============================================
+0      1            9         0x0200  advertise 1000BASE-T full duplex
+1      1            0         0x1340  auto-negotiation enabled and restarted, full
+                                      duplex, 1000 Mb/s
+poll   1            -         -       reset value of PHY_ADDRESS
+=====  ===========  ========  ======  ===============================================
+
+No frame is sent while ``phy_reset_n`` is low or the ready time runs. The
+PHY ready time and the poll interval are parameters of ``parmacety_top``
+(``PHY_READY_LOG2`` and ``MDIO_POLL_LOG2``), as is the reset time
+(``PHY_RESET_LOG2``). The top-level testbench builds with 2^10, 2^10 and 2^16.
 
 3. Packets
 ==========
@@ -292,7 +357,8 @@ Status  Meaning
 ======  ==================================================================
 0       done
 1       rejected: write to a read-only shell register, or to a weight bank
-        that is locked (section 6.1), or an SDRAM command that is refused
+        that is locked (section 6.1), an SDRAM command that is refused, or
+        an MDIO command while the unit is busy (section 5.3)
 2       bad address or operation code, no effect
 ======  ==================================================================
 
@@ -489,6 +555,10 @@ Address        Name               Access  Reset          Fields
 0x0015         LINK_PHASE         RW      0              section 5.3
 0x0016         RX_DELAY           RW      68             section 5.3
 0x0017         LINK_TRAINING      RW      0              section 5.3
+0x0018         MDIO_COMMAND       RW      0              section 5.3
+0x0019         MDIO_RESULT        RO      0              section 5.3
+0x001A         PHY_ADDRESS        RW      table          [4:0] polled PHY address, 1 in the default table
+0x001B         PHY_LINK_CHANGES   RO      0              changes of the polled link state, either way
 0x0020         SOURCE_MAC_HIGH    RW      0x00000200     [15:0] MAC bytes 0 and 1, byte 0 in [15:8]
 0x0021         SOURCE_MAC_LOW     RW      0x00000001     [31:0] MAC bytes 2 to 5, byte 2 in [31:24]
 0x0022         SOURCE_IP          RW      0xC0A80A02     192.168.10.2
@@ -526,6 +596,11 @@ Bit  Name                     Meaning
 4    Ethernet PLL locked      lock output of the Ethernet and SDRAM PLL
 5    RXC present              an edge of RXC divided by 8 seen within the last 512 cycles
 6    SDRAM ready              SDRAM side out of reset and initialized, 0 in this release
+7    PHY link up              register 1 bit 2 of the last poll
+8    auto-negotiation done    register 1 bit 5 of the last poll
+9    1000 Mb/s full duplex    link up, register 9 bit 9 (advertised) and register 10 bit 11
+                              (link partner 1000BASE-T full duplex) of the last polls
+10   PHY set up               start-up table written since the last PHY reset
 ===  =======================  ====================================================================
 
 STATUS bit 3 is taken from the beam core, so it is set in the cycle after the
@@ -599,6 +674,32 @@ LINK_TRAINING   [15:8]   RO      trainings started since configuration, modulo 2
 Point ``k`` of an eye map lies 2k phase steps after the configured phase, with
 every lane at 64 taps (specification, section 3.2). The taps and the phase in
 use move one step every four cycles of their domain towards their new value.
+
+The fields of the PHY management registers are listed below.
+
+================  =======  ======  ==============================================================
+Register          Bits     Access  Meaning
+================  =======  ======  ==============================================================
+MDIO_COMMAND      [15:0]   RW      data to write
+MDIO_COMMAND      [20:16]  RW      PHY register
+MDIO_COMMAND      [25:21]  RW      PHY address
+MDIO_COMMAND      [28]     RW      1 write, 0 read
+MDIO_RESULT       [15:0]   RO      data of the last host read
+MDIO_RESULT       [29]     RO      start-up table written since the last PHY reset (STATUS
+                                   bit 10)
+MDIO_RESULT       [30]     RO      done: set when a host operation ends, cleared when the next
+                                   is accepted
+MDIO_RESULT       [31]     RO      busy: a host operation is pending or the unit is not ready
+================  =======  ======  ==============================================================
+
+A write of MDIO_COMMAND starts one host operation and answers status 0, and a
+read returns the last command accepted. While MDIO_RESULT bit 31 is set, a
+write of MDIO_COMMAND has no effect and answers status 1. A write keeps the
+read data of MDIO_RESULT. The unit is not ready while ``rst_proc`` is
+asserted and until the frame in progress at ``rst_proc`` has ended (section
+6.7). PHY_LINK_CHANGES counts every poll of register 1 whose link bit differs
+from the one before, and it wraps at 2^32. A write of PHY_ADDRESS takes
+effect from the next poll frame.
 
 5.4 Core Window
 ---------------
@@ -918,6 +1019,38 @@ RESET write                             the operations before it and, unless bit
                                         it are executed in order, see section 5.3
 ======================================  ==============================================================
 
+The rules for PHY management are listed below.
+
+======================================  ==============================================================
+Event                                   Outcome
+======================================  ==============================================================
+``rst_proc`` with an MDIO frame in      the frame is completed at the pins, at most 64 MDC periods
+progress                                (27.8 us), and the unit then takes the reset. MDIO_RESULT
+                                        bit 31 stays set and MDIO_COMMAND writes answer status 1
+                                        until then. The result of a host operation cut in this way
+                                        is lost
+``rst_proc`` with no frame in progress  taken at once, and a host operation not yet started is lost
+``rst_proc``, registers                 MDIO_COMMAND, PHY_ADDRESS, PHY_LINK_CHANGES and MDIO_RESULT
+                                        bits 31, 30 and 15:0 take their reset values, the poll
+                                        starts again with register 1 after a full interval.
+                                        STATUS bits 7 to 10 and MDIO_RESULT bit 29 are kept, because
+                                        the PHY is not reset, and the start-up table does not run
+                                        again
+MDIO_COMMAND write in the first cycle   accepted when MDIO_RESULT bit 31 reads 0, so also in the
+after the unit is ready                 first cycle after a deferred reset has been taken
+processing PLL unlock                   MDC stops, possibly in mid-frame. The unit is reset at once,
+                                        ``phy_reset_n`` falls within one ``clk_eth_tx`` cycle, and
+                                        after the lock returns the PHY reset, the ready time and the
+                                        start-up table follow. STATUS bits 7 to 10 read 0 until the
+                                        table and the next polls
+Ethernet PLL unlock                     ``phy_reset_n`` falls, STATUS bit 10 is cleared, and the
+                                        table runs again after the reset and the ready time. A
+                                        frame in progress is completed, and a start-up or poll frame
+                                        that meets the PHY reset is not counted
+``rst_eth_tx``, ``rst_eth_rx``,         no effect on PHY management
+``rst_link``, ``rst_sdram``
+======================================  ==============================================================
+
 The rules for host write packets are listed below. The SDRAM side reads the
 host write ring with the same handshake as register access reads the request
 ring.
@@ -939,14 +1072,32 @@ packet in the first cycle after         taken normally
 arrive                                  frames
 ======================================  ==============================================================
 
-7. Parts Not Built
-==================
+6.8 PHY Management
+------------------
 
-The parts of the interface not built in this release are listed below with
-what is seen instead.
+The outcomes where the three uses of the PHY management unit meet are listed
+below. The PHY sees only whole frames, one at a time.
 
-=================================  ====================================================================
-Part                               Seen in this release
-=================================  ====================================================================
-MDIO                               ``phy_mdc`` low, ``phy_mdio`` not driven
-=================================  ====================================================================
+======================================  ==============================================================
+Requests                                Outcome
+======================================  ==============================================================
+host operation while a poll or          waits for the end of the frame in progress, then goes before
+start-up frame runs                     any poll frame, and behind the rest of the start-up table
+host operation while the PHY is in      accepted and busy until the PHY is out of reset, the ready
+reset or in its ready time              time has passed and the table is written
+second host operation while one is      refused with status 1, no effect, MDIO_COMMAND keeps the
+pending                                 first command
+poll interval ends while a host         the poll reads follow the host frame, and a later host
+operation runs                          operation goes between two poll reads
+poll interval ends during a poll        the interval is not counted again
+PHY_ADDRESS written during a poll       the frame in progress keeps its address, the next uses the
+                                        new one
+PHY reset during a start-up frame       the frame is completed, and the table starts again from its
+                                        first entry after the reset and the ready time
+PHY reset during a host frame           the frame is completed and reported as done, with whatever
+                                        MDIO showed as read data
+PHY reset during a poll frame           the frame is completed, and its result is not used
+host write of register 0 or 9 after     executed in order, so the host can set its own
+the start-up table                      advertisement and restart auto-negotiation, until the next
+                                        PHY reset brings the table back
+======================================  ==============================================================
