@@ -1046,6 +1046,10 @@ Ethernet PLL lock  ``clk_proc``    lock                     two-stage synchroniz
                                                             asynchronous assertion
 PLL locks          every domain    domain reset             asynchronous assertion,         ``clock_reset``
                                                             two-stage synchronous release
+processing PLL     ``clk_eth_tx``  PHY reset timer restart  asynchronous assertion,         ``clock_reset``
+lock                                                        two-stage synchronous release
+``clk_eth_tx``     ``clk_proc``    PHY out of reset,        two-stage synchronizer,         ``phy_management``
+                                   ``phy_reset_n``          reset low by the PLL lock
 ``clk_proc``       ``clk_eth_tx``  packet records           dual-clock slot memory,         ``output_buffer``
                                                             16 x 512 x 16 bits, owned
                                                             through the queue
@@ -1128,6 +1132,7 @@ be reset alone, by its own supervision or by its bit of the RESET register
 Reset           Asserted while                                                        RESET bit
 ==============  ====================================================================  ==========
 rst_proc        the processing PLL is unlocked, at power-up included                  0
+rst_proc_pll    the processing PLL is unlocked, for PHY management only               -
 rst_link        the link PLL is unlocked or the link clock is missing (section 3.3)   1
 rst_eth_tx      the Ethernet and SDRAM PLL is unlocked                                2
 rst_eth_rx      RXC is missing                                                        3
@@ -1145,8 +1150,24 @@ RXC is divided by 8 in its own domain and the beat is sampled in
 It counts as missing from power-up until the first beat is seen. The reset
 synchronizer of ``clk_eth_rx`` is clocked by RXC, so the release of
 ``rst_eth_rx`` also waits for RXC to run. The PHY reset timer is restarted by
-the Ethernet PLL lock only, so a RESET write to ``clk_eth_tx`` leaves the PHY
-link up.
+a PLL lock only, of the Ethernet or of the processing PLL, so a RESET write
+to ``clk_eth_tx`` leaves the PHY link up.
+
+The PHY management unit (Interface Specification, section 2.4) runs in
+``clk_proc`` on two resets. Clause 22 has no abort, and a PHY completes a cut
+frame with the ones of the next preamble, so a host write of register 0 cut
+after four data bits would leave 0x1FFF there and power the PHY down. The
+unit therefore takes ``rst_proc`` only between frames. A frame in progress is
+completed (at most 27.8 us), and the unit holds its register side busy until
+then, so MDIO_COMMAND writes answer status 1. Its second reset,
+``rst_proc_pll``, is asserted by the processing PLL lock alone and taken at
+once, because an unlock may stop MDC in mid-frame. The same unlock restarts
+the PHY reset timer, so the PHY drops the cut frame in its own reset and the
+start-up table runs again after ``phy_reset_n`` rises and the ready time has
+passed. The end of the PHY reset reaches ``clk_proc`` through a two-stage
+synchronizer. The start-up sequence and the poll results describe the PHY,
+so ``rst_proc`` leaves them, and they are cleared by ``rst_proc_pll`` and,
+for the sequence, by the PHY reset.
 
 A reset on either side of a clock crossing resets both sides through a reset
 handshake. Each side clears its crossing state only while the other side is
@@ -1219,7 +1240,8 @@ rst_eth_tx      The frame on the wire ends with an error symbol. Queued packets 
                 reply queued or on the wire is lost, but the stored reply is kept, so a retry
                 gets it without a second execution. A reply ready while ``rst_eth_tx`` holds
                 waits and is sent after it. ARP and echo answers not yet sent are lost.
-                ``phy_reset_n`` is driven low again for 16.8 ms only after a PLL unlock.
+                ``phy_reset_n`` is driven low again for 16.8 ms only after a PLL unlock, of
+                the Ethernet or of the processing PLL.
 rst_eth_tx,     The readout packet on the wire ends with an error symbol, and the packets in both
 readout         readout slots are lost. The rest of a packet that the readout stream was handing
                 over is taken after the hold and discarded, and the next packet is sent
@@ -1250,7 +1272,9 @@ rst_proc        Every register except the weight, gain and zone-edge tables take
                 reset. ``fe_trigger`` and the status outputs are low while ``rst_proc`` is
                 asserted. A trained link keeps its taps and phase, a link that followed the
                 override trains again because the override is cleared, and the RGMII receive
-                delay cells return to 68 taps.
+                delay cells return to 68 taps. An MDIO frame in progress is completed
+                before the PHY management unit takes the reset (Interface Specification,
+                section 6.7).
 rst_proc,       The readout slots are emptied, and a readout packet on the wire ends with an
 readout         error symbol. The readout stream is not ready until the reset handshake of the
                 output buffer has ended, and no part of a packet handed over before the reset

@@ -49,7 +49,7 @@ The clocks of the specification, section 11.1, have the periods below.
 ==================  ==========  ==========  ===================================
 Clock               Frequency   Period      Use at the pins
 ==================  ==========  ==========  ===================================
-``clk_proc``        73.728 MHz  13.563 ns   ``fe_trigger``, status outputs
+``clk_proc``        73.728 MHz  13.563 ns   ``fe_trigger``, MDC and MDIO, status outputs
 ``clk_link``        73.728 MHz  13.563 ns   link capture, 6.782 ns per bit
 ``clk_eth_tx``      125 MHz     8.000 ns    RGMII transmit data, 4.000 ns per bit
 ``clk_eth_tx90``    125 MHz     8.000 ns    ``rgmii_txc``, 2.000 ns after the data
@@ -190,6 +190,9 @@ link clock missing            proc, link      reset assertion           ``u_cloc
 transmit reset                PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``                   2     8.000 ns   5.34 ns    5.54 ns
 transmit reset request        proc, eth_tx    reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``                   2     8.000 ns   2.98 ns    2.98 ns
 PHY reset                     PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_phy.chain``                      2     8.000 ns   5.11 ns    5.11 ns
+PHY reset, processing PLL     PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_phy.chain``                      2     8.000 ns   -          -
+PHY management reset          PLL, proc       reset assertion           ``u_clock_reset.u_rst_proc_pll.chain``                 2     13.563 ns  -          -
+PHY out of reset              eth_tx, proc    two-stage synchronizer    ``u_phy_management.u_phy_reset.chain``                 1     13.563 ns  -          -
 RXC missing                   proc, eth_rx    reset assertion           ``u_clock_reset.u_rst_eth_rx.chain``                   2     8.000 ns   2.90 ns    2.96 ns
 SDRAM reset                   PLL, sdram      reset assertion           ``u_clock_reset.u_rst_sdram.chain``                    2     10.000 ns  3.33 ns    3.32 ns
 SDRAM reset request           proc, sdram     reset assertion           ``u_clock_reset.u_rst_sdram.chain``                    2     10.000 ns  1.73 ns    1.73 ns
@@ -269,6 +272,17 @@ gives as one path. The link, transmit and SDRAM synchronizers are asserted both
 by a PLL lock and from ``clk_proc``, so their endpoints appear in two rows. The
 bits of the table therefore add up to 1,053, against the 1,047 endpoints of
 section 2.4.
+
+The PHY management unit added the last three rows after the locked runs of
+3aa5820, so they have no routed figures yet. The PHY reset synchronizer is
+now asserted by either PLL lock through one logic level, which the report
+gives as one group with two sources. ``rst_proc_pll`` is a reset
+synchronizer of its own, asserted by the processing PLL lock alone. The end
+of the PHY reset leaves the ``clk_eth_tx`` register that drives
+``phy_reset_n`` and enters a ``sync_bit`` in ``clk_proc`` with no logic
+between. All three are found by the rules of section 2.1, so the crossing
+check needs no new entry for them, and the group count is expected to grow
+by two and the endpoints by three.
 
 The receive reset is no longer asserted by the Ethernet PLL lock. It is
 asserted from ``clk_proc`` when RXC is missing or a reset is requested, so the
@@ -793,8 +807,100 @@ level reaches the edge detector. A first stage that resolves to the old level
 adds one cycle to the delay. This uncertainty does not shift the range,
 because range counts from the transmit marker.
 
-9. What Is Not Analysed
-=======================
+9. PHY Management
+=================
+
+9.1 Timing at the PHY
+---------------------
+
+MDC, MDIO and the MDIO release leave OFS1P3DX and OFS1P3BX registers in the
+IOLOGIC of their pins, and MDIO enters an IFS1P3DX register there, all
+clocked by ``clk_proc`` (``io_cells``). Both pins sit in bank 0 at 3.3 V with
+drive 4 and slow slew. MDC is ``clk_proc`` divided by 32 (434.0 ns, 2.304
+MHz), high for 16 cycles (217.0 ns) and low for 16. MDIO changes 8 cycles
+(108.5 ns) before MDC rises, and a read bit is sampled 31 cycles (420.5 ns)
+after the rising edge that asks the PHY for it (Interface Specification,
+section 2.4). The MDIO input is timed here as an I/O path, because the PHY
+answers MDC, which the device drives. It is not a clock crossing.
+
+The figures below are taken for the budget. The clause 22 limits are those of
+IEEE 802.3, clause 22.3.4.
+
+==============================================================  ===============  =======
+Item                                                            Value            Kind
+==============================================================  ===============  =======
+MDC period, high and low time at the PHY, at least              400, 160, 160    -
+                                                                ns
+MDIO setup and hold at the PHY, each at least                   10.0 ns          -
+PHY output delay after the MDC rising edge                      0 to 300 ns      -
+PHY release of MDIO after the last read bit                     0 to 300 ns      assumed
+FPGA clock-to-pin delay of an I/O register, drive 4, slow slew  3.0 to 10.0 ns   assumed
+Mismatch of that delay between MDC and MDIO                     +/-2.0 ns        assumed
+MDC rise or fall time at the PHY, slow slew and board load      10.0 ns          assumed
+Board flight time, each way                                     0.2 to 1.0 ns    assumed
+Pin to input register, MDIO                                     1.0 ns           assumed
+Input register setup and hold, each                             0.5 ns           assumed
+==============================================================  ===============  =======
+
+9.2 Budget
+----------
+
+The margins are listed below. The write figures are times at the PHY, and
+the read figures are times after the ``clk_proc`` edge that launches the MDC
+rising edge. Edge rates enter the MDC high and low times and the setup in
+full.
+
+==========================================  ================================  =========
+Path                                        Derivation (ns)                   Margin
+==========================================  ================================  =========
+MDC period                                  434.0 - 400.0                     34.0 ns
+MDC high or low time                        217.0 - 10.0 - 2.0 - 160.0        45.0 ns
+MDIO setup at the PHY                       108.5 - 2.0 - 0.8 - 10.0 - 10.0   85.7 ns
+MDIO hold at the PHY                        325.5 - 2.0 - 0.8 - 10.0          312.7 ns
+Read bit, latest arrival against sampling   420.5 - (10.0 + 10.0 + 1.0 +      97.0 ns
+                                            300.0 + 1.0 + 1.0 + 0.5)
+Read bit, earliest change against sampling  13.6 + 3.0 + 0.2 + 0.0 + 0.2 +    17.5 ns
+                                            1.0 - 0.5
+PHY release before the device drives        325.5 + 3.0 - (10.0 + 10.0 +      6.5 ns
+again after a read                          1.0 + 300.0 + 1.0)
+Device release before the PHY drives the    108.5 + 3.0 + 0.2 - 10.0          101.7 ns
+second turnaround bit
+==========================================  ================================  =========
+
+The latest read bit leaves the PHY 300 ns after MDC reaches it, which is at
+most 21 ns after the launching edge with the whole rise time, and it reaches the input register with
+the flight back and the pin delay. The earliest change of the next bit
+follows the next MDC rising edge, one ``clk_proc`` cycle after the sampling
+edge, with the shortest delays and a PHY that answers at once. After a read,
+the device drives MDIO again 24 cycles (325.5 ns) after the last rising edge,
+so a PHY that holds its last bit for the whole 300 ns has released it before
+the device drives, with no overlap. The unit testbench (``make mdio-unit``)
+drives every read bit from its responder after the rising edge of MDC, with
+the line unknown for up to 300 ns, and fails on a sample taken in that time,
+on both ends driving MDIO at once and on a setup, hold, high, low or period
+time below the clause 22 limit.
+
+9.3 Routed Pin Paths
+--------------------
+
+The routed delays of the MDIO pin paths are taken from the routed netlists of
+the release runs with the command of section 2.5 (``--pins``), as for the
+other interfaces. No place-and-route run with the PHY management unit had
+been made when this section was written, so the rows below are not yet
+measured. The budget above holds for any FPGA clock-to-pin delay within its
+assumed range.
+
+================================  =========  =========  ========
+Path                              128 beams  256 beams  Kind
+================================  =========  =========  ========
+``phy_mdc`` register to pad       -          -          measured
+``phy_mdio`` register to pad      -          -          measured
+``phy_mdio`` pad to register      -          -          measured
+``phy_reset_n`` register to pad   -          -          measured
+================================  =========  =========  ========
+
+10. What Is Not Analysed
+========================
 
 The following are not analysed, and each figure that depends on them is
 marked as assumed above.
@@ -812,8 +918,9 @@ marked as assumed above.
   flight times and the timing of the front end, the PHY and the SDRAM.
 * Hold at the pins, and any corner but the slow end of nextpnr's delay model.
 * Metastability failure rates of the synchronizers.
-* The crossings of the parts not built, and the three crossings removed or
-  merged by synthesis in this build (section 2.3).
+* The three crossings removed or merged by synthesis in this build (section
+  2.3), and the routed delays of the PHY management crossings and pins
+  (sections 2.3 and 9.3), which wait for the next release runs.
 * The pin paths of sections 3 to 8 at commits after cbf4ccc, including the
   RGMII receive capture now in use.
 * Commits after the release at 7a6076c, whose eight locked runs passed the
