@@ -39,6 +39,7 @@ of the same unit were not re-timed alone unless a row says so.
 | receive_parser, frame kinds and sum word | 4b5ae0e | clk_eth_rx | 166 MHz | 190.48, 195.31, 202.27 (1, 2, 3) | 964 | 0 | 0 |
 | register_access | 6615d0e | clk_proc | 98 MHz | 139.0 (1) | 481 | 0 | 0 |
 | register_file | ee5d006 | clk_proc | 98 MHz | 190.6 (1) | 701 | 0 | 0 |
+| phy_management | db405eb | clk_proc | 98 MHz | 179.50, 166.92 (1, 2) | 249 | 0 | 0 |
 | sdram_client | d46bfa4 | clk_proc | 98 MHz | 119.95, 128.50 (1, 2) | 1,212 | 0 | 0 |
 | sdram_controller and sdram_engine, CL 3 | f630c7e | clk_sdram | 133 MHz | 142.73, 142.37, 142.45 (1, 2, 3) | 915 | 0 | 0 |
 | sdram_controller and sdram_engine, CL 2 | f630c7e | clk_sdram | 133 MHz | 134.14, 141.52, 145.26 (1, 2, 3) | 917 | 0 | 0 |
@@ -381,3 +382,15 @@ readout share misses it on seed 3 (162.42 MHz), and the unit runs of 6615d0e
 and of the readout share used `--timing-allow-fail` to read their critical paths
 (the figures are nextpnr's Fmax). Units that were
 later changed only in ports or wiring were not re-timed alone.
+
+## PHY management
+
+`make ooc UNIT=phy_management FILES="rtl/top/phy_management.v
+rtl/common/sync_bit.v" FREQ=98 SEED=<1, 2>` timed the unit with its default
+parameters (PHY ready time 2^23 cycles, poll interval 2^16) and the committed
+start-up table, which Yosys builds as logic. Both seeds meet 98 MHz with
+wide margin, 179.50 and 166.92 MHz. The limiting paths are about three
+quarters routing and start at the bit phase counter, which decodes the frame
+end: on seed 1 into the reset of the start-up table index (5.57 ns), and on
+seed 2 into the enable of PHY_LINK_CHANGES (5.99 ns). The pin
+registers in `io_cells` are not part of this run.
