@@ -40,7 +40,10 @@ module phy_management #(
     // MDC rises with phase 8 and falls with phase 24 at the pin, and MDIO
     // changes with phase 0, so the PHY sees 108 ns of setup and 325 ns of
     // hold. Phase 0 lies 325 ns after the last rising edge, later than the
-    // 300 ns in which a PHY releases MDIO after read data.
+    // 300 ns in which a PHY releases MDIO after read data. The input
+    // register samples the pin one cycle before MDC rises there, 420 ns
+    // after the previous rising edge, and the unit takes that sample in
+    // phase 8.
     localparam [4:0] PHASE_RISE   = 5'd8;
     localparam [4:0] PHASE_FALL   = 5'd24;
     localparam [4:0] PHASE_SAMPLE = 5'd8;
