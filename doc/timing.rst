@@ -840,7 +840,15 @@ MDC rise or fall time at the PHY, slow slew and board load      10.0 ns         
 Board flight time, each way                                     0.2 to 1.0 ns    assumed
 Pin to input register, MDIO                                     1.0 ns           assumed
 Input register setup and hold, each                             0.5 ns           assumed
+PHY reset pulse needed, at most                                 10 ms            assumed
+PHY ready for management after its reset, at most               100 ms           assumed
 ==============================================================  ===============  =======
+
+``phy_reset_n`` is low for 2^21 cycles of ``clk_eth_tx`` (16.8 ms), and the
+first frame follows its rising edge after 2^23 cycles of ``clk_proc``
+(113.8 ms) and the two-stage synchronizer. Both cover the assumed PHY
+figures above. A PHY that needs longer gets a larger ``PHY_RESET_LOG2`` or
+``PHY_READY_LOG2``.
 
 9.2 Budget
 ----------
