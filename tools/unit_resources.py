@@ -25,7 +25,7 @@ UNITS = (
     ("Magnitude, gain, beam reorder",
      ("detection",), (2500, 6, 1), False),
     ("Gigabit Ethernet, UDP, output buffer, register access",
-     ("beam_output", "eth_receive", "register_access"), (5000, 34, 0), False),
+     ("beam_output", "eth_receive", "register_access", "phy_management"), (5000, 34, 0), False),
     ("SDRAM controller, capture and replay",
      ("sdram_store",), (3800, 8, 0), False),
     ("Ping timing, trigger, register file, clock and reset",
