@@ -1046,8 +1046,9 @@ Ethernet PLL lock  ``clk_proc``    lock                     two-stage synchroniz
                                                             asynchronous assertion
 PLL locks          every domain    domain reset             asynchronous assertion,         ``clock_reset``
                                                             two-stage synchronous release
-processing PLL     ``clk_eth_tx``  PHY reset timer restart  asynchronous assertion,         ``clock_reset``
-lock                                                        two-stage synchronous release
+``clk_proc``       ``clk_eth_tx``  PHY reset timer restart  ``rst_proc_pll``, asynchronous  ``clock_reset``
+                                   at a processing PLL      assertion, two-stage
+                                   unlock                   synchronous release
 ``clk_eth_tx``     ``clk_proc``    PHY out of reset,        two-stage synchronizer,         ``phy_management``
                                    ``phy_reset_n``          reset low by the PLL lock
 ``clk_proc``       ``clk_eth_tx``  packet records           dual-clock slot memory,         ``output_buffer``
@@ -1161,8 +1162,8 @@ unit therefore takes ``rst_proc`` only between frames. A frame in progress is
 completed (at most 27.8 us), and the unit holds its register side busy until
 then, so MDIO_COMMAND writes answer status 1. Its second reset,
 ``rst_proc_pll``, is asserted by the processing PLL lock alone and taken at
-once, because an unlock may stop MDC in mid-frame. The same unlock restarts
-the PHY reset timer, so the PHY drops the cut frame in its own reset and the
+once, because an unlock may stop MDC in mid-frame. It also asserts the reset
+of the PHY reset timer, so the PHY drops the cut frame in its own reset and the
 start-up table runs again after ``phy_reset_n`` rises and the ready time has
 passed. The end of the PHY reset reaches ``clk_proc`` through a two-stage
 synchronizer. The start-up sequence and the poll results describe the PHY,

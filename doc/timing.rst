@@ -190,7 +190,7 @@ link clock missing            proc, link      reset assertion           ``u_cloc
 transmit reset                PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``                   2     8.000 ns   5.34 ns    5.54 ns
 transmit reset request        proc, eth_tx    reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``                   2     8.000 ns   2.98 ns    2.98 ns
 PHY reset                     PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_phy.chain``                      2     8.000 ns   5.11 ns    5.11 ns
-PHY reset, processing PLL     PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_phy.chain``                      2     8.000 ns   -          -
+PHY reset, processing unlock  proc, eth_tx    reset assertion           ``u_clock_reset.u_rst_phy.chain``                      2     8.000 ns   -          -
 PHY management reset          PLL, proc       reset assertion           ``u_clock_reset.u_rst_proc_pll.chain``                 2     13.563 ns  -          -
 PHY out of reset              eth_tx, proc    two-stage synchronizer    ``u_phy_management.u_phy_reset.chain``                 1     13.563 ns  -          -
 RXC missing                   proc, eth_rx    reset assertion           ``u_clock_reset.u_rst_eth_rx.chain``                   2     8.000 ns   2.90 ns    2.96 ns
@@ -274,15 +274,17 @@ bits of the table therefore add up to 1,053, against the 1,047 endpoints of
 section 2.4.
 
 The PHY management unit added the last three rows after the locked runs of
-3aa5820, so they have no routed figures yet. The PHY reset synchronizer is
-now asserted by either PLL lock through one logic level, which the report
-gives as one group with two sources. ``rst_proc_pll`` is a reset
-synchronizer of its own, asserted by the processing PLL lock alone. The end
-of the PHY reset leaves the ``clk_eth_tx`` register that drives
-``phy_reset_n`` and enters a ``sync_bit`` in ``clk_proc`` with no logic
-between. All three are found by the rules of section 2.1, so the crossing
-check needs no new entry for them, and the group count is expected to grow
-by two and the endpoints by three.
+3aa5820, so the locked runs have no figures for them yet. ``rst_proc_pll``
+is a reset synchronizer of its own, asserted by the processing PLL lock
+alone, and its output also asserts the PHY reset synchronizer in
+``clk_eth_tx``. The end of the PHY reset leaves the ``clk_eth_tx`` register
+that drives ``phy_reset_n`` and enters a ``sync_bit`` in ``clk_proc`` with no
+logic between. All three are found by the rules of section 2.1, so the
+crossing check needs no new entry for them. In a first free place and route
+of 128 beams (section 2.4) the PHY reset synchronizer was asserted by both
+PLL lock outputs through one logic level, and the path from the processing
+PLL, which sits in the opposite corner, took 7.77 ns against the 8.000 ns
+limit. It now comes from ``rst_proc_pll``.
 
 The receive reset is no longer asserted by the Ethernet PLL lock. It is
 asserted from ``clk_proc`` when RXC is missing or a reset is requested, so the

@@ -330,10 +330,12 @@ module clock_reset (
     );
 
     // PHY reset timer, restarted by either PLL lock. A processing PLL unlock
-    // stops MDC in mid-frame, so the PHY is reset and set up again.
+    // stops MDC in mid-frame, so the PHY is reset and set up again. The
+    // unlock arrives through rst_proc_pll, which it sets at once, because
+    // the lock output of the processing PLL lies across the device.
     reset_sync u_rst_phy (
         .clk  (clk_eth_tx),
-        .arst (~eth_pll_locked | ~proc_pll_locked),
+        .arst (~eth_pll_locked | rst_proc_pll),
         .rst  (rst_phy)
     );
 
