@@ -281,10 +281,13 @@ alone, and its output also asserts the PHY reset synchronizer in
 that drives ``phy_reset_n`` and enters a ``sync_bit`` in ``clk_proc`` with no
 logic between. All three are found by the rules of section 2.1, so the
 crossing check needs no new entry for them. In a first free place and route
-of 128 beams (section 2.4) the PHY reset synchronizer was asserted by both
-PLL lock outputs through one logic level, and the path from the processing
-PLL, which sits in the opposite corner, took 7.77 ns against the 8.000 ns
-limit. It now comes from ``rst_proc_pll``.
+of 128 beams the PHY reset synchronizer was asserted by both PLL lock outputs
+through one logic level, and the path from the processing PLL, which sits in
+the opposite corner, took 7.77 ns against the 8.000 ns limit. It now comes
+from ``rst_proc_pll``, and the free run of commit 0f62e0b (128 beams, seed 1,
+``runs/pnr/0f62e0b/``) gives 3.10 ns for it, 5.15 ns from the Ethernet PLL,
+7.11 ns for ``rst_proc_pll`` and 1.32 ns for the end of the PHY reset. That
+run passed the crossing check with 147 groups, 1,040 endpoints and 0 faults.
 
 The receive reset is no longer asserted by the Ethernet PLL lock. It is
 asserted from ``clk_proc`` when RXC is missing or a reset is requested, so the
@@ -895,19 +898,22 @@ time below the clause 22 limit.
 
 The routed delays of the MDIO pin paths are taken from the routed netlists of
 the release runs with the command of section 2.5 (``--pins``), as for the
-other interfaces. No place-and-route run with the PHY management unit had
-been made when this section was written, so the rows below are not yet
-measured. The budget above holds for any FPGA clock-to-pin delay within its
-assumed range.
+other interfaces. No release run with the PHY management unit has been made
+yet, so the 256-beam column is empty. The 128-beam column comes from the free
+place and route of commit 0f62e0b, seed 1 (``runs/pnr/0f62e0b/``), and is
+not a run around the locked shell. The output registers sit in the IOLOGIC,
+so the fabric paths end at the register and the clock-to-pin delay is the
+assumed figure of section 9.1. The budget above holds for any such delay
+within its assumed range.
 
-================================  =========  =========  ========
-Path                              128 beams  256 beams  Kind
-================================  =========  =========  ========
-``phy_mdc`` register to pad       -          -          measured
-``phy_mdio`` register to pad      -          -          measured
-``phy_mdio`` pad to register      -          -          measured
-``phy_reset_n`` register to pad   -          -          measured
-================================  =========  =========  ========
+===================================  =========  =========  ========
+Path                                 128 beams  256 beams  Kind
+===================================  =========  =========  ========
+``phy_mdc`` fabric to register       2.445 ns   -          measured
+``phy_mdio`` fabric to register      2.611 ns   -          measured
+``phy_mdio`` pad to input register   0.050 ns   -          measured
+``phy_reset_n`` register to pad      1.776 ns   -          measured
+===================================  =========  =========  ========
 
 10. What Is Not Analysed
 ========================
