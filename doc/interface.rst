@@ -523,7 +523,8 @@ Registers are 32 bits wide at 16-bit word addresses. Addresses with bit 15
 set form the core window, which the shell passes to the beam core. All
 registers lie in ``clk_proc``, and requests are executed one at a time. Unused
 bits read as zero and are ignored on write. Every register except the WEIGHT,
-GAIN and ZONE_EDGE tables takes its reset value at ``rst_proc``.
+GAIN and ZONE_EDGE tables takes its reset value at ``rst_proc``. MDIO_RESULT
+bit 29 follows the PHY reset instead (section 6.7).
 
 5.2 Shell Registers
 -------------------
