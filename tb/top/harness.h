@@ -74,6 +74,7 @@ struct HostFrame {
     bool                 answered = false;  // an answer is due
     int                  release  = -1;     // domain whose reset release starts it
     int                  commit   = -1;     // domain whose reset release meets its commit
+    int                  mdio_bit = -1;     // sent once an MDIO frame reaches this bit of 64
     std::vector<uint8_t> bytes;
 };
 
@@ -101,6 +102,14 @@ struct Plan {
     std::vector<int16_t>   echo;
     std::vector<HostFrame> host;
     std::vector<FirstCycle> first_cycle;
+
+    // PHY management model: its address, the link partner and its abilities
+    int                    mdio_address = 1;
+    double                 mdio_read_delay_ns = 300.0;
+    bool                   link_initial = true;
+    bool                   partner_full = true;
+    bool                   partner_half = true;
+    std::vector<std::pair<int64_t, bool>> link_events;
 
     bool load(const std::string& directory, std::string& error);
     int16_t echo_sample(int64_t age, int element) const;
@@ -439,6 +448,9 @@ class PhyReceive : public Source {
     int64_t answers_seen() const { return answers_; }
     int64_t waits_timed_out() const { return timeouts_; }
 
+    // Whether an MDIO frame has reached a bit, for frames aimed at one
+    std::function<bool(int)> mdio_reached;
+
   private:
     double quarter_time(int64_t quarter) const { return origin_ + quarter * quarter_; }
     Time pipeline() const { return std::llround(quarter_); }
@@ -489,6 +501,109 @@ class PhyReceive : public Source {
     // RXC stops, between frames only
     size_t               next_stop_ = 0;
     Time                 stopped_until_ = -1;
+};
+
+// ---------------------------------------------------------------------------
+// PHY management model
+// ---------------------------------------------------------------------------
+
+// A clause 22 PHY on phy_mdc, phy_mdio and phy_reset_n. It checks the pin
+// timing and the frames that the FPGA drives, answers reads at its address
+// after the worst-case clock-to-data time, and logs every frame to mdio.txt.
+class MdioPhy : public Source {
+  public:
+    MdioPhy(const Plan& plan, Vparmacety_top* top, const FrontEnd* front_end);
+    void attach_processing_reset(const uint8_t* reset) { processing_reset_ = reset; }
+    bool open_log(const std::string& path);
+    void close_log(Time now, bool complete);
+    void fire(Time now) override;
+    void observe(Time now, bool settled);
+    bool at_bit(int bit) const;
+    int64_t frames() const { return frames_; }
+    void report() const;
+
+  private:
+    struct Change {
+        Time    at;
+        bool    enable;
+        uint8_t value;
+    };
+    void defaults();
+    uint16_t read_register(int reg, bool side_effects);
+    void write_register(Time now, int reg, uint16_t data);
+    void restart_autoneg(Time now);
+    void set_link(Time now, bool up);
+    void follow_partner(Time now);
+    void fail(Time now, const char* format, ...) __attribute__((format(printf, 3, 4)));
+    void log_frame(Time now, const char* state);
+    uint8_t line() const;
+    void drive(Time rise, bool enable, uint8_t value);
+    void add_change(const Change& change);
+    void schedule();
+    void rise(Time now, uint8_t sampled, bool changed_now, bool driven);
+    void preamble(Time now, uint8_t sampled);
+    void frame_bit(Time now, uint8_t sampled, bool driven);
+
+    const Plan&      plan_;
+    Vparmacety_top*  top_;
+    const FrontEnd*  front_end_;
+    Time             read_delay_;
+    uint32_t         random_;
+    FILE*            log_ = nullptr;
+    const uint8_t*   processing_reset_ = nullptr;
+    uint8_t          processing_reset_level_ = 1;
+
+    // Registers and link
+    uint16_t         registers_[32];
+    bool             link_up_ = false;
+    bool             link_latched_low_ = true;
+    bool             autoneg_done_ = false;
+    Time             autoneg_at_ = kNever;
+    bool             partner_up_ = true;
+    size_t           next_link_event_ = 0;
+
+    // Pins
+    bool             first_ = true;
+    bool             watching_ = false;
+    bool             in_reset_ = true;
+    uint8_t          reset_n_ = 0;
+    uint8_t          mdc_ = 0;
+    uint8_t          fpga_enable_ = 0;
+    uint8_t          fpga_value_ = 1;
+    Time             fpga_changed_ = 0;
+    Time             last_rise_ = kNever;
+    Time             last_fall_ = kNever;
+    bool             hold_armed_ = false;
+    bool             phy_enable_ = false;
+    uint8_t          phy_value_ = 1;
+    bool             phy_enable_target_ = false;
+    uint8_t          phy_value_target_ = 1;
+    bool             phy_busy_ = false;
+    std::vector<Change> changes_;
+
+    // Frame decoder
+    int              ones_ = 0;
+    Time             rises_[33] = {};  // the preamble and the first start bit
+    int64_t          rise_count_ = 0;
+    bool             in_frame_ = false;
+    bool             accepted_ = false;
+    bool             whole_ = false;
+    bool             stalled_ = false;
+    int              stall_bit_ = 0;
+    bool             contention_reported_ = false;
+    bool             read_drive_reported_ = false;
+    int              bit_ = 0;
+    int              op_ = 0;
+    int              phy_ = 0;
+    int              reg_ = 0;
+    uint16_t         data_ = 0;
+    Time             frame_start_ = 0;
+    bool             last_write_ = false;
+    int              last_write_reg_ = 0;
+    int              last_write_phy_ = 0;
+    uint16_t         last_write_data_ = 0;
+    int64_t          frames_ = 0;
+    int64_t          errors_ = 0;
 };
 
 // ---------------------------------------------------------------------------

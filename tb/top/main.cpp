@@ -404,6 +404,9 @@ int main(int argc, char** argv) {
     };
     OutputRecorder recorder(top.get());
     SdramModel sdram(top.get(), TB_SDRAM_CAS_LATENCY);
+    MdioPhy mdio(plan, top.get(), &front_end);
+    phy_rx.mdio_reached = [&mdio](int bit) { return mdio.at_bit(bit); };
+    scheduler.add(&mdio);
     scheduler.add(&sdram);
     scheduler.add(&osc24);
     scheduler.add(&osc25);
@@ -416,7 +419,8 @@ int main(int argc, char** argv) {
     // The repeat run only compares outputs and leaves the logs alone
     bool logs = compare || (front_end.open_log(options.directory + "/sent.bin") &&
                             phy.open_log(options.directory + "/packets.bin") &&
-                            phy_rx.open_log(options.directory + "/host.bin"));
+                            phy_rx.open_log(options.directory + "/host.bin") &&
+                            mdio.open_log(options.directory + "/mdio.txt"));
     if (!logs || !recorder.open(x_path, compare)) {
         fprintf(stderr, "ERROR: cannot open the output files in %s\n", options.directory.c_str());
         return 2;
@@ -449,6 +453,7 @@ int main(int argc, char** argv) {
         }
     }
     bool complete = phy_rx.attach_resets(resets);
+    mdio.attach_processing_reset(resets[kDomainProc]);
 
     // Crossing ports, required once the plan names one
     PortMonitor ports;
@@ -569,7 +574,7 @@ int main(int argc, char** argv) {
                 ++ref_edges;
             }
         }
-        top->phy_mdio = top->phy_mdio__en ? top->phy_mdio__out : 1;
+        mdio.observe(now, settled);
         if (reset_log) {
             for (int domain = 0; domain < kDomains; ++domain) {
                 uint8_t value = *resets[domain] & 1;
@@ -610,6 +615,7 @@ int main(int argc, char** argv) {
     front_end.close_log();
     phy.close_log();
     phy_rx.close_log(!compare && !timed_out && options.stop_us < 0.0);
+    mdio.close_log(now, !compare && !timed_out && options.stop_us < 0.0);
     recorder.finish(now);
     if (!compare && !timed_out && options.stop_us < 0.0 &&
         !ports.finish(now, plan, options.directory + "/firstcycle.txt"))
@@ -618,6 +624,7 @@ int main(int argc, char** argv) {
         fclose(reset_log);
     plls.report();
     delays.report();
+    mdio.report();
 
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start)
                       .count();

@@ -190,6 +190,8 @@ bool PhyReceive::ready(Time now) {
     const HostFrame& item = plan_.host[next_item_];
     if (front_end_->current_slot() < item.at_frame)
         return false;
+    if (item.mdio_bit >= 0 && !(mdio_reached && mdio_reached(item.mdio_bit)))
+        return false;
     if (item.after < 0 || answered_[static_cast<size_t>(item.after)])
         return true;
     // A late answer is an error, and the waiting frame is sent anyway

@@ -129,7 +129,10 @@ bool Plan::load(const std::string& directory, std::string& error) {
                  frame.after < static_cast<int64_t>(host.size()) && (answered == 0 || answered == 1);
             frame.answered = answered == 1;
             std::string option;
-            if (ok && words >> option) {
+            if (ok && words >> option && option == "mdio") {
+                ok = static_cast<bool>(words >> frame.mdio_bit) && frame.mdio_bit >= 32 &&
+                     frame.mdio_bit < 64;
+            } else if (ok && !option.empty()) {
                 std::string domain;
                 ok = (option == "release" || option == "commit") && static_cast<bool>(words >> domain);
                 int index = domain_index(domain);
@@ -143,6 +146,24 @@ bool Plan::load(const std::string& directory, std::string& error) {
                 return fail(error, line, "host frame waits for a frame that gets no answer");
             frame.bytes.resize(static_cast<size_t>(ok ? length : 0));
             host.push_back(frame);
+        } else if (key == "mdio_phy") {
+            ok = static_cast<bool>(words >> mdio_address) && mdio_address >= 0 && mdio_address < 32;
+        } else if (key == "mdio_read_delay_ns") {
+            ok = static_cast<bool>(words >> mdio_read_delay_ns) && mdio_read_delay_ns > 0.0 &&
+                 mdio_read_delay_ns < 1000.0;
+        } else if (key == "mdio_partner") {
+            int full = -1;
+            int half = -1;
+            ok = static_cast<bool>(words >> full >> half) && (full == 0 || full == 1) &&
+                 (half == 0 || half == 1);
+            partner_full = full == 1;
+            partner_half = half == 1;
+        } else if (key == "mdio_link") {
+            int64_t frame = 0;
+            int up = -1;
+            ok = static_cast<bool>(words >> frame >> up) && frame >= 0 && (up == 0 || up == 1) &&
+                 (link_events.empty() || link_events.back().first < frame);
+            link_events.emplace_back(frame, up == 1);
         } else if (key == "first_cycle") {
             FirstCycle demand;
             std::string domain;

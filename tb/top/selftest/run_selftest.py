@@ -5,6 +5,7 @@
 
 import argparse
 import math
+import re
 import struct
 import subprocess
 import sys
@@ -76,9 +77,14 @@ HOST = [(20, -1, arp_request(), True),
         (20, 0, udp_request(2, bad=True), False),
         (22, 0, echo_request(), True),
         (30, 2, udp_request(2), True),
-        (31, 3, udp_request(3), True)]
-PLAN += "".join("host %d %d %d %d\n" % (at, len(frame), after, good)
-                for at, after, frame, good in HOST)
+        (31, 3, udp_request(3), True),
+        (45, -1, udp_request(4), True)]
+
+# Host frame 5 waits for an MDIO frame to reach bit 44
+MDIO_AIMED = {5: 44}
+PLAN += "".join("host %d %d %d %d%s\n" % (at, len(frame), after, good,
+                                          " mdio %d" % MDIO_AIMED[index] if index in MDIO_AIMED else "")
+                for index, (at, after, frame, good) in enumerate(HOST))
 
 
 def run(binary, fault, directory, *extra):
@@ -197,6 +203,69 @@ def check_clean(output, directory, echo):
 
 
 # -----------------------------------------------------------------------------
+# PHY management
+# -----------------------------------------------------------------------------
+
+# Frames of the loopback top after each PHY reset, as the PHY model logs
+# them, and the data its master reads
+MDIO_SCRIPT = [("write", 1, 9, 0x0200, "whole"), ("write", 1, 0, 0x1340, "whole"),
+               ("read", 1, 2, 0x0D5E, "whole"), ("write", 1, 4, 0x0DE1, "whole"),
+               ("read", 1, 4, 0x0DE1, "whole"), ("read", 1, 1, 0x7929, "whole"),
+               ("read", 5, 2, 0xFFFF, "absent"), ("read", 1, 1, 0x792D, "whole")]
+
+MDIO_FAULTS = [(6, "MDC at clk_proc / 16 fails", "MDC period"),
+               (7, "write cut after four data bits fails", "preamble of 20 ones"),
+               (8, "MDIO moved at the MDC rise fails", "MDIO hold"),
+               (9, "read turnaround driven fails", "first turnaround bit of a read"),
+               (10, "access during the PHY reset fails", "while phy_reset_n is low"),
+               (11, "MDC stopped in a frame fails", "MDC stopped"),
+               (12, "31-bit preamble fails", "preamble of 31 ones")]
+
+
+def mdio_reads(output):
+    return [(int(phy), int(reg), int(data, 16)) for phy, reg, data in
+            re.findall(r"selftest: mdio read phy (\d+) reg (\d+) data ([0-9a-f]{4})", output)]
+
+
+def mdio_log(directory):
+    frames, resets = [], []
+    for line in (directory / "mdio.txt").read_text().splitlines():
+        words = line.split()
+        if words[1] == "frame":
+            frames.append((int(words[0]), int(words[2]), words[3], int(words[4]), int(words[5]),
+                           int(words[6], 16), words[7]))
+        elif words[1] == "reset":
+            resets.append((int(words[0]), int(words[2])))
+    return frames, resets
+
+
+def check_mdio(output, directory):
+    problems = []
+    expected = [(phy, reg, data) for op, phy, reg, data, _ in MDIO_SCRIPT if op == "read"]
+    if mdio_reads(output)[:len(expected)] != expected:
+        problems.append(f"MDIO reads {mdio_reads(output)[:len(expected)]}")
+    frames, resets = mdio_log(directory)
+    rises = [time for time, level in resets if level]
+    if not rises:
+        return problems + ["no PHY reset release logged"]
+    after = [frame[2:] for frame in frames if frame[1] > rises[0]][:len(MDIO_SCRIPT)]
+    if after != MDIO_SCRIPT:
+        problems.append(f"MDIO frames {after}")
+    if "tb: mdio: " not in output or " 0 errors" not in output.split("tb: mdio: ")[1].split("\n")[0]:
+        problems.append("the PHY model reports errors")
+
+    # The aimed host frame starts between the rises of bits 44 and 45
+    for index, bit in MDIO_AIMED.items():
+        end, _, frame = read_records(directory / "host.bin")[index]
+        start = end - (8 + len(frame)) * 8000
+        inside = [(first, (last - first) / 63) for last, first, *_ in frames if first <= start <= last]
+        if not inside or not (inside[0][0] + bit * inside[0][1] <= start <=
+                              inside[0][0] + (bit + 1) * inside[0][1]):
+            problems.append(f"host frame {index} starts at {start / 1e6:.3f} us, not at MDIO bit {bit}")
+    return problems
+
+
+# -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
 
@@ -226,6 +295,7 @@ def main():
     code, output = run(binary, 0, directory, "--seed", "1")
     problems = [] if code == 0 else [f"exit {code}"] + output.splitlines()[-5:]
     record("clean run", problems + check_clean(output, directory, echo))
+    record("clean PHY management", check_mdio(output, directory))
 
     code, output = run(binary, 0, directory, "--seed", "2",
                        "--x-reference", str(directory / "outputs.trace"))
@@ -246,6 +316,18 @@ def main():
                        "--x-reference", str(directory / "outputs.trace"))
     record("uninitialized output fails", [] if code != 0 and "output status differs" in output
            else [f"exit {code}"])
+
+    for fault, name, message in MDIO_FAULTS:
+        code, output = run(binary, fault, directory, "--seed", "1")
+        record(name, [] if code != 0 and f"mdio: " in output and message in output
+               else [f"exit {code}"] + [line for line in output.splitlines() if "mdio" in line][:3])
+
+    (directory / "plan.txt").write_text(PLAN + "mdio_read_delay_ns 450\n")
+    code, output = run(binary, 0, directory, "--seed", "1")
+    record("read data driven after 450 ns are missed",
+           [] if mdio_reads(output) and mdio_reads(output)[0] != (1, 2, 0x0D5E)
+           else [f"reads {mdio_reads(output)[:2]}"])
+    (directory / "plan.txt").write_text(PLAN)
 
     code, output = run(binary, 4, directory, "--seed", "1")
     record("missing lock times out", [] if code != 0 and "time-out" in output else [f"exit {code}"])

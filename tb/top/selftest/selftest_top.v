@@ -9,6 +9,11 @@
 //   1  bad FCS             2  TXC without its 90 degree shift
 //   3  uninitialized pin   4  link PLL held in reset
 //   5  no answers
+// and, on the MDIO master:
+//   6  MDC at clk_proc / 16    7  write cut after four data bits
+//   8  MDIO moved at MDC rise   9  turnaround of a read driven
+//  10  access during PHY reset 11  MDC stopped in a frame
+//  12  31-bit preamble
 // A testbench fixture, so initialized registers, blocking counters, unused
 // pins and a second module in the file are intended
 /* verilator lint_off PINCONNECTEMPTY */
@@ -344,6 +349,124 @@ module selftest_top #(
     );
 
     // ------------------------------------------------------------------------
+    // PHY reset and management
+    // ------------------------------------------------------------------------
+
+    // Fault 10 holds the PHY in reset for 131 us, past the start of the checks
+    reg [14:0] phy_reset_count = 15'd0;
+
+    always @(posedge clk_eth_tx)
+        if (!eth_locked)
+            phy_reset_count <= 15'd0;
+        else if (!phy_reset_count[14])
+            phy_reset_count <= phy_reset_count + 15'd1;
+
+    assign phy_reset_n = fault == 10 ? phy_reset_count[14] : |phy_reset_count[14:10];
+
+    // Frames of the script, then a read of register 1 every 4,096 cycles
+    localparam integer SCRIPT = 8;
+
+    function [27:0] script(input integer index);
+        case (index)
+            0: script = {2'b01, 5'd1, 5'd9, 16'h0200};
+            1: script = {2'b01, 5'd1, 5'd0, 16'h1340};
+            2: script = {2'b10, 5'd1, 5'd2, 16'h0000};
+            3: script = {2'b01, 5'd1, 5'd4, 16'h0DE1};
+            4: script = {2'b10, 5'd1, 5'd4, 16'h0000};
+            5: script = {2'b10, 5'd1, 5'd1, 16'h0000};
+            6: script = {2'b10, 5'd5, 5'd2, 16'h0000};
+            default: script = {2'b10, 5'd1, 5'd1, 16'h0000};
+        endcase
+    endfunction
+
+    wire [4:0] mdc_half = fault == 6 ? 5'd8 : 5'd16;
+
+    reg [2:0]  phy_ready_sync = 3'b000;
+    reg [12:0] wait_count = 13'd0;
+    reg [4:0]  mdc_count = 5'd0;
+    reg        mdc = 1'b0;
+    reg        mdio_enable = 1'b0;
+    reg        mdio_value = 1'b1;
+    reg [6:0]  mdio_bit = 7'd0;
+    reg [27:0] command = 28'd0;
+    reg [15:0] read_data = 16'd0;
+    integer    frame_index = 0;
+    integer    stop_count = 0;
+    reg        running = 1'b0;
+
+    wire [4:0] mdc_last = 2 * mdc_half - 5'd1;
+    wire       read_frame = command[27:26] == 2'b10;
+    wire       change_now = fault == 8 ? mdc_count == mdc_last : mdc_count == mdc_half - 5'd1;
+
+    always @(posedge clk_proc) begin
+        phy_ready_sync <= {phy_ready_sync[1:0], phy_reset_n | fault == 10};
+        if (!proc_locked || !phy_ready_sync[2]) begin
+            wait_count <= 13'd0;
+            running <= 1'b0;
+            mdc <= 1'b0;
+            mdc_count <= 5'd0;
+            mdio_enable <= 1'b0;
+            mdio_bit <= 7'd0;
+            frame_index = 0;
+        end else if (!running) begin
+            wait_count <= wait_count + 13'd1;
+            if (wait_count == (fault == 10 ? 13'd8 : 13'd1023)) begin
+                running <= 1'b1;
+                command <= script(frame_index);
+            end
+        end else if (fault == 11 && frame_index == 3 && mdio_bit == 7'd50 && stop_count < 370) begin
+            stop_count = stop_count + 1;
+        end else begin
+            mdc_count <= mdc_count == mdc_last ? 5'd0 : mdc_count + 5'd1;
+            mdc <= mdc_count == mdc_last || mdc_count < mdc_half - 5'd1;
+
+            // Read data just before MDC rises
+            if (mdc_count == mdc_last && mdio_bit >= 7'd49 && mdio_bit <= 7'd64)
+                read_data <= {read_data[14:0], phy_mdio};
+
+            // Next bit, in the low half of MDC
+            if (change_now) begin
+                if (mdio_bit < 7'd32) begin
+                    mdio_enable <= 1'b1;
+                    mdio_value <= 1'b1;
+                end else if (mdio_bit < 7'd46) begin
+                    mdio_enable <= 1'b1;
+                    mdio_value <= mdio_bit < 7'd34 ? mdio_bit == 7'd33 :
+                                  ({command[27:16]} >> (7'd45 - mdio_bit)) & 1'b1;
+                end else if (mdio_bit < 7'd64) begin
+                    mdio_enable <= !read_frame || (fault == 9 && mdio_bit == 7'd46);
+                    mdio_value <= read_frame ? 1'b1 : mdio_bit < 7'd48 ? mdio_bit == 7'd46 :
+                                  (command[15:0] >> (7'd63 - mdio_bit)) & 1'b1;
+                end else begin
+                    mdio_enable <= 1'b0;
+                    mdio_value <= 1'b1;
+                end
+
+                // Fault 12 starts the next preamble at its bit 1 right after
+                // the last data bit of frame 1, which is 0
+                if (mdio_bit == 7'd65 || (fault == 7 && frame_index == 3 && mdio_bit == 7'd51) ||
+                    (fault == 12 && frame_index == 1 && mdio_bit == 7'd63)) begin
+                    if (read_frame && mdio_bit == 7'd65)
+                        $display("selftest: mdio read phy %0d reg %0d data %04x", command[25:21],
+                                 command[20:16], read_data);
+                    frame_index = frame_index + 1;
+                    command <= script(frame_index < SCRIPT ? frame_index : SCRIPT);
+                    mdio_bit <= fault == 12 && frame_index == 2 ? 7'd1 : 7'd0;
+                    if (frame_index >= SCRIPT) begin
+                        running <= 1'b0;
+                        wait_count <= 13'd0;
+                    end
+                end else begin
+                    mdio_bit <= mdio_bit + 7'd1;
+                end
+            end
+        end
+    end
+
+    assign phy_mdc  = mdc;
+    assign phy_mdio = mdio_enable ? mdio_value : 1'bz;
+
+    // ------------------------------------------------------------------------
     // Idle pins
     // ------------------------------------------------------------------------
 
@@ -352,9 +475,6 @@ module selftest_top #(
     always @(posedge clk_proc)
         unknown <= ~unknown;
 
-    assign phy_mdc     = 1'b0;
-    assign phy_mdio    = 1'bz;
-    assign phy_reset_n = eth_locked;
     assign sdram_dq    = 32'bz;
     assign sdram_dqm   = 4'hF;
     assign sdram_a     = 13'd0;
