@@ -45,7 +45,7 @@ def load(path):
     _require(isinstance(case, dict), "%s: not a JSON object" % path)
     known = {"description", "variants", "run_frames", "drain_us", "clocks_ppm",
              "lane_skew_bits", "lane_offset_ps", "sync_frames", "echo", "events", "allow_ambiguous",
-             "host", "first_cycle"}
+             "host", "first_cycle", "mdio"}
     unknown = set(case) - known
     _require(not unknown, "%s: unknown keys %s" % (path, sorted(unknown)))
     for key in ("description", "variants", "run_frames", "drain_us", "echo"):
@@ -109,6 +109,9 @@ def load(path):
                  "first_cycle entries name their ports")
         _require(int(demand.setdefault("release", 0)) >= 0, "first_cycle release must not be negative")
 
+    if "mdio" in case:
+        _check_mdio(case["mdio"], int(case["run_frames"]))
+
     entries = case.setdefault("host", [])
     _require(isinstance(entries, list) and all(isinstance(e, dict) for e in entries),
              "host must be a list of objects")
@@ -120,4 +123,35 @@ def load(path):
         _require(0 <= item.at_frame < int(case["run_frames"]), "%s: at_frame outside the run" % item.label)
         _require(len(item.frame) <= host.MAXIMUM_FRAME, "%s: frame above %d bytes"
                  % (item.label, host.MAXIMUM_FRAME))
+        _require(item.mdio_bit is None or 32 <= item.mdio_bit < 64,
+                 "%s: mdio_bit must be 32 to 63" % item.label)
+        _require(item.mdio_bit is None or (item.release is None and item.commit is None),
+                 "%s: a frame aimed at an MDIO bit cannot wait for a reset" % item.label)
     return case
+
+
+MDIO_KEYS = {"phy_address", "partner", "link", "read_delay_ns", "startup", "registers", "host_reads",
+             "resets_in", "meets"}
+
+
+def _check_mdio(entry, run_frames):
+    """The PHY model settings and the expectations of the frame log."""
+    _require(isinstance(entry, dict) and set(entry) <= MDIO_KEYS,
+             "mdio holds only %s" % ", ".join(sorted(MDIO_KEYS)))
+    _require(0 <= int(entry.get("phy_address", 1)) < 32, "mdio phy_address must be 0 to 31")
+    partner = entry.get("partner", [1, 1])
+    _require(isinstance(partner, list) and len(partner) == 2,
+             "mdio partner is [1000BASE-T full duplex, half duplex]")
+    _require(0 < float(entry.get("read_delay_ns", 300)) < 1000, "mdio read_delay_ns must be 0 to 1000")
+    frames = [int(event["frame"]) for event in entry.get("link", [])]
+    _require(all(a < b for a, b in zip(frames, frames[1:])) and all(0 <= f < run_frames for f in frames),
+             "mdio link events must rise in frame within the run")
+    _require(all(set(event) == {"frame", "up"} for event in entry.get("link", [])),
+             "mdio link events hold frame and up")
+    for key, width in (("startup", 3), ("registers", 3)):
+        _require(all(isinstance(row, list) and len(row) == width for row in entry.get(key, [])),
+                 "mdio %s rows are [PHY, register, value]" % key)
+    _require(all(kind in ("startup", "host write", "host read", "poll") for kind in entry.get("resets_in", [])),
+             "mdio resets_in names startup, host write, host read or poll frames")
+    _require(all(kind in (None, "startup", "host write", "host read", "poll") for kind in entry.get("meets", [])),
+             "mdio meets names startup, host write, host read, poll or null")

@@ -13,7 +13,7 @@ import numpy as np
 
 from . import sdram
 from . import case as case_file
-from . import datapath, domains, exchange, host, packets, registers, timing
+from . import datapath, domains, exchange, host, mdio, packets, registers, timing
 
 SENT_RECORD = 8 + 4 + 4 + 512
 FRAME_TIME_US = 1e6 / 128e3
@@ -712,13 +712,16 @@ def check(case, beams, directory, out=None, memory=None):
     worst = (0, "", 0)
     unchecked_windows = set()
 
+    # PHY management frames, which the register reads below are judged by
+    management = management_tracker(case, directory, intervals)
+
     # Host frames and their answers, then the bank and range limit of every ping
     settings = None
     if items:
         end_time = int(frames["time"][-1]) + int(case["drain_us"]) * 1_000_000
         swaps = [exchange.Swap(ping.label(), *swap_window(ping, frames)) for ping in pings]
         traffic, host_problems, lines = exchange.check(items, log, answers, swaps, beams, memory,
-                                                       end_time, out, intervals, fixed)
+                                                       end_time, out, intervals, fixed, management)
         problems += host_problems
         for ok, line in lines:
             print(line, file=out)
@@ -809,6 +812,11 @@ def check(case, beams, directory, out=None, memory=None):
                             % (reset.first_packet["index"], flag, reset.label, dropped, reset.lost,
                                ", one cut" if reset.cut is not None else ""))
 
+    if management is not None:
+        more_passed, more_failed = management_lines(management, case, frames, slots, intervals, out)
+        passed += more_passed
+        failed += more_failed
+
     try:
         more_passed, more_failed = sdram.check_jobs(case, beams, directory, frames, items, log,
                                                     answers["register"], readout, replayed,
@@ -845,6 +853,42 @@ def cut_answer(frame):
     """A frame cut by a reset was an ARP or echo answer, which the beam queue never held."""
     return len(frame) >= 24 and (frame[12:14] == b"\x08\x06" or
                                  (frame[12:14] == b"\x08\x00" and frame[23] == 1))
+
+
+# ---------------------------------------------------------------- PHY management
+def proc_intervals(intervals):
+    return [(i.start, float("inf") if i.end is None else i.end) for i in intervals
+            if i.domain == "proc" and i.start > 0]
+
+
+def management_tracker(case, directory, intervals):
+    """The MDIO frame log of the run, required once the case names it."""
+    if "mdio" not in case and not os.path.isfile(os.path.join(directory, "mdio.txt")):
+        return None
+    try:
+        return mdio.Tracker(mdio.load(directory), case, proc_intervals(intervals))
+    except mdio.MdioError as error:
+        raise CheckError(str(error))
+
+
+def management_lines(tracker, case, frames, slots, intervals, out):
+    """Frame log checks; returns (passed, failed)."""
+    unlocks, ethernet = [], []
+    for event in case["events"]:
+        if event["kind"] != "pll_unlock" or event["domain"] == "link":
+            continue
+        start = slot_start(frames, slots, int(event["frame"]), case)
+        window = (start - FRAME_PS, start + 3 * FRAME_PS + int(round(float(event["us"]) * 1e6)))
+        (unlocks if event["domain"] == "proc" else ethernet).append(window)
+    end_time = tracker.log.end
+    passed = failed = 0
+    for ok, line in mdio.check_frames(tracker, case, proc_intervals(intervals), unlocks, ethernet,
+                                      end_time) + [(False, "mdio: FAIL %s" % p) for p in tracker.problems]:
+        print(line, file=out)
+        if ok is not None:
+            passed += ok
+            failed += not ok
+    return passed, failed
 
 
 # ---------------------------------------------------------------- host traffic

@@ -7,7 +7,7 @@ import struct
 
 import numpy as np
 
-from . import host, registers, tables
+from . import host, mdio, registers, tables
 
 # A register write takes effect after its request has arrived and before its
 # reply has left. Settings reach the transmitter through a handshake, so a
@@ -143,6 +143,7 @@ class Exchange:
         self.counters = None
         self.status_fixed = False
         self.sdram_waits = [(0, SDRAM_POWER_UP_PS)]
+        self.mdio = None
 
     # ------------------------------------------------------------ bank swaps
     def _swap(self, index):
@@ -248,6 +249,8 @@ class Exchange:
                     self._swap(self.due)
                     overlap = False
                     outcome = after
+            if self.mdio is not None and operation == registers.WRITE and address == mdio.COMMAND:
+                outcome = self._mdio_command(outcome, data, low, high, seen, answer.item.label)
             effect = outcome.effect
             if seen is not None and outcome.verify is not None:
                 error = outcome.verify(seen[1])
@@ -283,6 +286,18 @@ class Exchange:
         if len(outcomes) == len(request["ops"]):
             self.last = (key, answer)
 
+    def _mdio_command(self, outcome, data, low, high, seen, label):
+        """An MDIO_COMMAND write is refused while a host operation is pending."""
+        try:
+            status = self.mdio.command(data & registers.SHELL[mdio.COMMAND][3], low, high, seen, label)
+        except mdio.MdioError as error:
+            self.problems.append(str(error))
+            return outcome
+        if status is None:
+            status = seen[0] if seen is not None and seen[0] in (registers.DONE, registers.REJECTED) \
+                else registers.DONE
+        return registers.Outcome(status, outcome.data, outcome.effect if status == registers.DONE else None)
+
     def _predict(self, outcome, address, low, high, overlap):
         """Read data known only within bounds: receive counters and STATUS."""
         name = registers.SHELL.get(address, ("",))[0]
@@ -307,6 +322,10 @@ class Exchange:
                     return "STATUS 0x%x, commit pending expected %d" % (data, pending)
                 return None
             outcome.verify = verify
+        if self.mdio is not None and name in ("STATUS", "MDIO_RESULT", "PHY_LINK_CHANGES"):
+            shell = outcome.verify
+            management = self.mdio.predict(name, low, high)
+            outcome.verify = lambda data: (shell(data) if shell else None) or management(data)
 
 
 def formed(item):
@@ -351,7 +370,8 @@ def lost_to(item, time, frame, reply, resets):
     return None
 
 
-def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), status_fixed=False):
+def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), status_fixed=False,
+          management=None):
     """Compare answers with the model; returns (exchange, problems, lines).
 
     log holds the host frames as sent (time, flags, frame) and received the
@@ -361,6 +381,7 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
     """
     exchange = Exchange(beams, memory, swaps)
     exchange.status_fixed = status_fixed
+    exchange.mdio = management
     sdram = [reset for reset in resets if reset.domain == "sdram"]
     if any(reset.start == 0 for reset in sdram):
         exchange.sdram_waits = []

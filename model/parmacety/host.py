@@ -131,6 +131,7 @@ class Item:
         self.formed = False
         self.release = None
         self.commit = None
+        self.mdio_bit = None
         self.resets = []
         self.label = "host %d %s" % (index, kind)
 
@@ -305,6 +306,10 @@ def build(case):
             if len(new) != 1:
                 raise HostError("%s: only a single frame can commit at a reset release" % what)
             new[0].commit = commit
+        if "mdio_bit" in entry:
+            if len(new) != 1:
+                raise HostError("%s: only a single frame can be aimed at an MDIO bit" % what)
+            new[0].mdio_bit = number(entry["mdio_bit"], what + " mdio_bit")
 
         # Every frame waits for the last answer due, unless told not to
         for item in new:

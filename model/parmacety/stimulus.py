@@ -9,7 +9,7 @@ import sys
 import numpy as np
 
 from . import case as case_file
-from . import host, tables
+from . import host, mdio, tables
 
 PULSE_LENGTH = 50e-6
 
@@ -56,8 +56,11 @@ def plan_text(case, beams):
         release = " release %s" % item.release if item.release else ""
         if item.commit:
             release = " commit %s" % item.commit
+        if item.mdio_bit is not None:
+            release = " mdio %d" % item.mdio_bit
         lines.append("host %d %d %d %d%s  # %s" % (item.at_frame, len(item.frame), item.after,
                                                    item.reply, release, item.kind))
+    lines += mdio.plan_lines(case)
     for demand in case["first_cycle"]:
         for port in demand["ports"]:
             lines.append("first_cycle %s %s %d" % (demand["domain"], port, int(demand["release"])))
