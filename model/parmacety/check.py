@@ -713,7 +713,7 @@ def check(case, beams, directory, out=None, memory=None):
     unchecked_windows = set()
 
     # PHY management frames, which the register reads below are judged by
-    management = management_tracker(case, directory, intervals)
+    management = management_tracker(case, directory, intervals, frames, slots)
 
     # Host frames and their answers, then the bank and range limit of every ping
     settings = None
@@ -861,18 +861,8 @@ def proc_intervals(intervals):
             if i.domain == "proc" and i.start > 0]
 
 
-def management_tracker(case, directory, intervals):
-    """The MDIO frame log of the run, required once the case names it."""
-    if "mdio" not in case and not os.path.isfile(os.path.join(directory, "mdio.txt")):
-        return None
-    try:
-        return mdio.Tracker(mdio.load(directory), case, proc_intervals(intervals))
-    except mdio.MdioError as error:
-        raise CheckError(str(error))
-
-
-def management_lines(tracker, case, frames, slots, intervals, out):
-    """Frame log checks; returns (passed, failed)."""
+def pll_windows(case, frames, slots):
+    """Windows of the clk_proc and of the Ethernet PLL unlocks of the case."""
     unlocks, ethernet = [], []
     for event in case["events"]:
         if event["kind"] != "pll_unlock" or event["domain"] == "link":
@@ -880,6 +870,23 @@ def management_lines(tracker, case, frames, slots, intervals, out):
         start = slot_start(frames, slots, int(event["frame"]), case)
         window = (start - FRAME_PS, start + 3 * FRAME_PS + int(round(float(event["us"]) * 1e6)))
         (unlocks if event["domain"] == "proc" else ethernet).append(window)
+    return unlocks, ethernet
+
+
+def management_tracker(case, directory, intervals, frames, slots):
+    """The MDIO frame log of the run, required once the case names it."""
+    if "mdio" not in case and not os.path.isfile(os.path.join(directory, "mdio.txt")):
+        return None
+    try:
+        return mdio.Tracker(mdio.load(directory), case, proc_intervals(intervals),
+                            pll_windows(case, frames, slots)[0])
+    except mdio.MdioError as error:
+        raise CheckError(str(error))
+
+
+def management_lines(tracker, case, frames, slots, intervals, out):
+    """Frame log checks; returns (passed, failed)."""
+    unlocks, ethernet = pll_windows(case, frames, slots)
     end_time = tracker.log.end
     passed = failed = 0
     for ok, line in mdio.check_frames(tracker, case, proc_intervals(intervals), unlocks, ethernet,

@@ -216,8 +216,9 @@ class Poller:
 
     A state is (link changes, link, auto-negotiation complete, register 9
     bit 9, register 10 bit 11, resets applied). A clk_proc reset clears the
-    counter; the held poll results may be cleared or kept until the next
-    poll, so both are followed.
+    counter and keeps the poll results, because the PHY is not reset. A
+    clk_proc PLL unlock clears both. The old and the new state are followed
+    until the unit has taken the reset.
     """
 
     def __init__(self):
@@ -226,8 +227,8 @@ class Poller:
     def poll(self, frame):
         self.events.append((frame.end, "poll", frame))
 
-    def reset(self, low, high):
-        self.events.append((low, "reset", None))
+    def reset(self, low, high, clear):
+        self.events.append((low, "clear" if clear else "reset", None))
         self.events.append((high, "settle", None))
 
     def states(self, low, high):
@@ -238,6 +239,8 @@ class Poller:
             if time > high:
                 break
             if kind == "poll":
+                if time >= low:
+                    seen |= states
                 next_states = set()
                 for count, link, autoneg, advertised, partner, epoch in states:
                     if frame.reg == 1:
@@ -248,16 +251,15 @@ class Poller:
                         next_states.add((count, link, autoneg, frame.data >> 9 & 1, partner, epoch))
                     else:
                         next_states.add((count, link, autoneg, advertised, frame.data >> 11 & 1, epoch))
-                # the poll result lands within the margin of the frame end
-                if time + MARGIN_PS >= low:
-                    seen |= states
                 states = next_states
-            elif kind == "reset":
+            elif kind in ("reset", "clear"):
                 resets += 1
                 if time >= low:
                     seen |= states
-                states = states | {(0, state[1], state[2], state[3], state[4], resets) for state in states} \
-                    | {(0, 0, 0, 0, 0, resets)}
+                if kind == "clear":
+                    states = states | {(0, 0, 0, 0, 0, resets)}
+                else:
+                    states = states | {(0,) + state[1:5] + (resets,) for state in states}
             else:
                 if time >= low:
                     seen |= states
@@ -293,7 +295,7 @@ class Tracker:
     PHY_LINK_CHANGES.
     """
 
-    def __init__(self, log, case, proc_resets):
+    def __init__(self, log, case, proc_resets, unlocks=()):
         self.log = log
         self.entry = settings(case)
         self.table = self.entry["startup"]
@@ -302,19 +304,24 @@ class Tracker:
         self.commands = []
         self.refused = 0
 
-        # clk_proc resets: the unit takes one when the frame in progress ends
+        # clk_proc resets: the unit takes one when the frame in progress
+        # ends, and at once at a PLL unlock
         self.proc_resets = []
+        self.unlocked = set()
         for start, end in proc_resets:
             running = [f for f in log.frames if f.start <= start <= f.end]
-            finish = max([end] + [f.end for f in running])
+            unlock = any(low <= start <= high for low, high in unlocks)
+            finish = max([end] + ([] if unlock else [f.end for f in running]))
             self.proc_resets.append((start, end, finish))
+            if unlock:
+                self.unlocked.add(start)
 
         self.poller = Poller()
         for frame in log.frames:
             if frame.kind == "poll" and frame.state == "whole":
                 self.poller.poll(frame)
         for start, _, finish in self.proc_resets:
-            self.poller.reset(start, finish + MARGIN_PS)
+            self.poller.reset(start, finish + MARGIN_PS, start in self.unlocked)
 
         # Start-up table written since the last PHY reset
         self.table_written = Track(0)
@@ -325,6 +332,10 @@ class Tracker:
             self.table_written.add(fall, late + MARGIN_PS, 0)
 
     # ------------------------------------------------------------ context
+    def cut(self, frame):
+        """Whether a clk_proc reset started during the frame, which loses its result."""
+        return any(frame.start <= start <= frame.end for start, _, _ in self.proc_resets)
+
     def running(self, low, high):
         """Frames in progress at some time within [low, high]."""
         return [f for f in self.log.frames if f.start <= high and f.end >= low]
@@ -428,7 +439,7 @@ class Tracker:
         for command in self.commands:
             done.add(command.low, command.high, 0)
             frame = command.frame
-            if frame is not None and frame.state != "cut":
+            if frame is not None and frame.state != "cut" and not self.cut(frame):
                 done.add(frame.end, frame.end + MARGIN_PS, 1)
                 if command.op == "read":
                     data.add(frame.end, frame.end + MARGIN_PS, frame.data)
@@ -550,7 +561,7 @@ def check_frames(tracker, case, proc_resets, unlocks, eth_resets, end_time):
                 f.kind == "startup" for f in tracker.running(command.low, command.high)) else 0):
             result(False, "mdio: %s: FAIL frame starts %.3f us after the command"
                    % (command.label(), (frame.start - command.high) / 1e6))
-        elif frame.state not in ("whole", "cut"):
+        elif frame.state not in ("whole", "absent", "cut"):
             result(False, "mdio: %s: FAIL frame %s" % (command.label(), frame.state))
         else:
             result(True, "mdio: %s: ok, frame at %.3f us %s%s" % (
@@ -617,9 +628,11 @@ def check_polls(tracker, end_time):
             groups.append([frame])
         else:
             groups[-1].append(frame)
+    # A group cut short by a reset starts again with register 1
+    stops = [start for start, _, _ in tracker.proc_resets] + tracker.log.falls()
     order = [g for g in groups if [f.reg for f in g] != list(POLLED) and g[-1].end + 3 * FRAME_PS < end_time]
     for group in order:
-        if not any(f.state == "cut" for f in group):
+        if not any(group[0].start <= stop <= group[-1].end + MARGIN_PS for stop in stops):
             lines.append((False, "mdio: poll at %.3f us: FAIL registers %s, expected 1, 9, 10"
                           % (group[0].start / 1e6, [f.reg for f in group])))
     interrupts = [r for r in tracker.log.resets] + [(start, 0) for start, _, _ in tracker.proc_resets]

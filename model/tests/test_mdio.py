@@ -245,3 +245,30 @@ def test_processing_reset_clears_the_link_count(tmp_path):
     tracker, _ = run(tmp_path, frames, proc_resets=[reset])
     changes = tracker.predict("PHY_LINK_CHANGES", between + 10 * US, between + 11 * US)
     assert changes(0) is None and changes(1) is not None
+
+
+def test_pll_unlock_clears_the_held_poll_results(tmp_path):
+    frames = clean_frames(polls=2)
+    between = frames[5][0] + FRAME * 4
+    reset = (between, between + 10 * US)
+    log = write_log(tmp_path, frames)
+    kept = mdio.Tracker(mdio.load(str(tmp_path)), {"mdio": {}}, [reset])
+    cleared = mdio.Tracker(mdio.load(str(tmp_path)), {"mdio": {}}, [reset], [(between - US, between + US)])
+    assert log
+    later = between + 20 * US
+    assert kept.predict("STATUS", later, later + US)(0x7 << 7 | 1 << 10) is None
+    assert cleared.predict("STATUS", later, later + US)(0x7 << 7 | 1 << 10) is not None
+    assert cleared.predict("STATUS", later, later + US)(1 << 10) is None
+
+
+def test_host_result_cut_by_rst_proc_is_lost(tmp_path):
+    frames = clean_frames(polls=0)
+    start = frames[-1][0] + 100 * US
+    frames.append((start + US, "read", 1, 2, 0x0D5E, "whole"))
+    reset = (start + US + 50 * int(mdio.MDC_PS), start + US + 50 * int(mdio.MDC_PS) + US)
+    tracker, _ = run(tmp_path, frames, proc_resets=[reset])
+    tracker.command(command(2), start, start + US, None, "host 0")
+    after = start + 2 * FRAME
+    verify = tracker.predict("MDIO_RESULT", after, after + US)
+    assert verify(0x20000000) is None
+    assert verify(0x60000D5E) is not None
