@@ -651,7 +651,7 @@ def check_polls(tracker, end_time):
         following = [g[0].start for g in groups if g[0].start > start]
         limit = start + POLL_PS + POLL_SLACK_PS
         if (not following or following[0] > limit) and limit < end_time and not any(
-                start < time < limit for time, level in tracker.log.resets if not level):
+                start < time < limit for time in stops):
             lines.append((False, "mdio: FAIL no poll within %.1f us of %.3f us" % ((limit - start) / 1e6, start / 1e6)))
     if groups:
         lines.append((True, "mdio: %d polls, %d intervals checked" % (len(groups), checked)))
