@@ -175,6 +175,8 @@ def classify(log, table, polled):
                  (f.state == "cut" and rise < f.start and f.end == fall)]
         written = []
         for frame, row in zip(after, table):
+            if frame.op != "write":
+                break
             frame.kind = "startup"
             written.append(frame)
         runs.append((rise, fall, written))
