@@ -713,7 +713,134 @@ Case                   Content
 ``hostwrite``          RESET write, the job ended and the record not stored whole
 ``eye_training``       every lane sampling within 0.4 ns of a data edge at zero taps, lane
                        skews up to 575 bits, centred by training before the first ping
+``mdio_host``          host reads and writes of PHY registers after the start-up table, a
+                       command refused while one is pending, an absent PHY read, and STATUS
+                       after the first poll
+``mdio_meet``          host commands aimed at the first start-up write and at the first
+                       poll, each run after the frame it met, with a command refused
+``mdio_link``          the link partner lost between the second and third poll, seen in
+                       STATUS bits 7 to 9 and PHY_LINK_CHANGES
+``mdio_reset_``        a RESET write of bit 0 aimed at data bit 50 of a host MDIO write,
+``write``              and a command at the release of ``rst_proc`` refused
+``mdio_reset_poll``    a RESET write of bit 0 aimed at data bit 50 of the first poll frame
+``mdio_unlock``        the ``clk_proc`` PLL unlocked for 10 us during a host MDIO write,
+                       then the PHY reset and the start-up table again
 =====================  =======================================================================
+
+7.5 PHY Management
+------------------
+
+The testbench holds a clause 22 PHY on ``phy_mdc``, ``phy_mdio`` and
+``phy_reset_n`` (``tb/top/mdio.cpp``). It answers at one PHY address with the
+registers listed below, and it is held at their defaults while
+``phy_reset_n`` is low. Auto-negotiation takes 40 us in the model, and the
+link comes up that long after the PHY reset, a restart or the return of the
+link partner.
+
+========  ===================  ============================================================
+Register  Default              Behaviour
+========  ===================  ============================================================
+0         0x1140               bits 15 and 9 clear themselves, a restart or power-down takes
+                               the link down
+1         0x7909               bit 5 auto-negotiation complete, bit 2 link status, latched
+                               low from the PHY reset and every link loss until read
+2, 3      0x0D5E, 0x5C01       identifier of the model, read-only
+4         0x01E1               read and write
+5         0xC5E1 or 0          partner abilities once auto-negotiation is complete
+9         0x0300               bits 15:8 read and write
+10        0                    bits 13:12 with the link up, bits 11:10 the partner's
+                               1000BASE-T full and half duplex once auto-negotiation is
+                               complete
+15        0x3000               read-only
+========  ===================  ============================================================
+
+The PHY drives each read bit 300 ns after the MDC rise, the latest that
+clause 22 allows, and the line shows random levels in between wherever its
+value changes. It samples every bit on the MDC rise, applies a write only
+from a whole frame, and fails the run at once on any of the conditions below.
+Bits of the preamble that nobody drives read as ones.
+
+===========================  ===========================================================
+Check                        Condition for a failure
+===========================  ===========================================================
+MDC                          period below 400 ns, high or low below 160 ns
+Setup and hold               a bit that the FPGA drives changes less than 10 ns before or
+                             after the MDC rise
+Preamble                     a 0 after fewer than 32 ones; the write before it is named,
+                             because those ones may have completed it
+Start and operation          start bits other than 01, operation other than 01 or 10
+Turnaround                   a write without 10 driven, a read with its first turnaround
+                             bit driven by the FPGA
+Contention                   the FPGA drives while the PHY may, from the first turnaround
+                             bit of a read to 300 ns after its last rising edge
+Cut frame                    no MDC rise for 1 us inside a frame, unless ``phy_reset_n``
+                             falls first
+Reset                        a driven bit or a 0 at an MDC rise while ``phy_reset_n`` is
+                             low
+===========================  ===========================================================
+
+``mdio.txt`` logs every change of ``phy_reset_n`` and of the link, every frame
+(end and start time in ps, operation, PHY, register, data, and ``whole``,
+``absent``, ``broken`` or ``cut`` by a PHY reset), every assertion of
+``rst_proc`` with the frame bit it met, and at the end the model's registers.
+The testbench prints where each ``rst_proc`` lands in a frame. A host entry may
+set ``mdio_bit`` (32 to 63), and its frame then waits for an MDIO frame to
+reach that bit of its 64.
+
+The checker reads ``mdio.txt`` whenever the run wrote it, so every case is
+held to the rules below, with the rules of the Interface Specification,
+section 6.8, and the times of the testbench build (2^10 cycles of PHY reset
+and ready time, polls every 2^16 cycles). Times are allowed 1 us either way.
+
+* After every rise of ``phy_reset_n`` the first frames are the writes of the
+  start-up table in order, the first 13.9 us to 15.9 us after the rise and each
+  within 5 us of the one before. A PHY reset may cut the run short.
+* Every fall of ``phy_reset_n`` after power-up follows a PLL unlock of the case
+  within 20 us and lasts at least 8.19 us, and every ``clk_proc`` PLL unlock
+  has one.
+* Every accepted MDIO_COMMAND write has its frame with the same operation,
+  address, register and write data, starting within 2 us of the command or of
+  the end of the frame or table in progress. A command is refused while one
+  is pending or while a frame finishes across ``rst_proc``.
+* Polls read registers 1, 9 and 10 in turn, 2^16 cycles apart within four
+  frame times, and the first follows the table or a ``clk_proc`` reset within
+  that time. A group cut short by a reset is not judged.
+* Every other frame fails the run.
+
+STATUS bits 7 to 10, MDIO_RESULT and PHY_LINK_CHANGES are predicted from the
+logged poll, host and table frames, and MDIO_COMMAND writes from the pending
+state. A host read of register 1, 9 or 10 at the polled address cannot be told
+from a poll and is refused by the checker. The ``mdio`` key of a case sets the
+PHY model and what the checker expects, as listed below.
+
+=================  ===========================================================================
+Key                Meaning
+=================  ===========================================================================
+``phy_address``    address of the PHY model, 1 by default
+``partner``        link partner advertises 1000BASE-T full and half duplex, ``[1, 1]``
+``link``           partner lost or back at a frame, ``{"frame": F, "up": false}``
+``read_delay_ns``  time from the MDC rise to valid read data, 300 by default
+``startup``        expected table as ``[PHY, register, data]`` rows, the default table if
+                   absent
+``registers``      PHY registers expected at the end of the run
+``host_reads``     data of the host read frames, in order
+``resets_in``      the kind of frame (``startup``, ``host write``, ``host read`` or ``poll``)
+                   in which each ``clk_proc`` reset must land
+``meets``          the kind of frame that each accepted command meets, or null
+=================  ===========================================================================
+
+The self-test of the testbench drives a start-up table, host reads and writes
+and polls from its loopback top, and checks that the model catches MDC at
+``clk_proc`` / 16, a write cut after four data bits, MDIO moved on the MDC rise,
+a driven read turnaround, an access during the PHY reset, MDC stopped in a
+frame and a 31-bit preamble, and that read data driven 425 ns late are read
+wrong. The model tests in ``model/tests/test_mdio.py`` show the checker
+failing on a missing, reordered or early table write, an unplanned frame, a
+poll out of order or time, a PHY reset without a cause or too short, a
+missing table after an unlock, a reset that lands between frames, wrong
+final registers or host reads, a bad log, and wrong STATUS, MDIO_RESULT and
+PHY_LINK_CHANGES reads. Case ``fail/mdio_late_read`` must fail the check,
+because read data 425 ns after the MDC rise come after the unit samples them.
 
 8. Limits
 =========
