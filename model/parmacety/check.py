@@ -812,11 +812,6 @@ def check(case, beams, directory, out=None, memory=None):
                             % (reset.first_packet["index"], flag, reset.label, dropped, reset.lost,
                                ", one cut" if reset.cut is not None else ""))
 
-    if management is not None:
-        more_passed, more_failed = management_lines(management, case, frames, slots, intervals, out)
-        passed += more_passed
-        failed += more_failed
-
     try:
         more_passed, more_failed = sdram.check_jobs(case, beams, directory, frames, items, log,
                                                     answers["register"], readout, replayed,
@@ -826,6 +821,10 @@ def check(case, beams, directory, out=None, memory=None):
     passed += more_passed
     failed += more_failed
     checked_packets += len(readout) + len(replayed)
+    if management is not None:
+        more_passed, more_failed = management_lines(management, case, frames, slots, intervals, out)
+        passed += more_passed
+        failed += more_failed
 
     if resets:
         print("reset window: %d pings not checked" % in_window, file=out)
