@@ -676,6 +676,18 @@ Case                   Content
                        swap back after one weight of bank 0 is changed
 ``arp_ping``           ARP and echo requests from two clients during imaging, with those for
                        another address or with a bad FCS ignored
+``mdio_host``          host reads and writes of PHY registers after the start-up table, a
+                       command refused while one is pending, an absent PHY read, and STATUS
+                       after the first poll
+``mdio_meet``          host commands aimed at the first start-up write and at the first
+                       poll, each run after the frame it met, with a command refused
+``mdio_link``          the link partner lost between the second and third poll, seen in
+                       STATUS bits 7 to 9 and PHY_LINK_CHANGES
+``mdio_reset_``        a RESET write of bit 0 aimed at data bit 50 of a host MDIO write,
+``write``              and a command at the release of ``rst_proc`` refused
+``mdio_reset_poll``    a RESET write of bit 0 aimed at data bit 50 of the first poll frame
+``mdio_unlock``        the ``clk_proc`` PLL unlocked for 10 us during a host MDIO write,
+                       then the PHY reset and the start-up table again
 ``outage_silent``      the forwarded clock stopped for 1.5 ms in a ping while no trigger
                        waits, so the ping is flagged by the silent link and its status
                        packet must leave within 1 ms of its last frame, then clean pings
@@ -713,18 +725,6 @@ Case                   Content
 ``hostwrite``          RESET write, the job ended and the record not stored whole
 ``eye_training``       every lane sampling within 0.4 ns of a data edge at zero taps, lane
                        skews up to 575 bits, centred by training before the first ping
-``mdio_host``          host reads and writes of PHY registers after the start-up table, a
-                       command refused while one is pending, an absent PHY read, and STATUS
-                       after the first poll
-``mdio_meet``          host commands aimed at the first start-up write and at the first
-                       poll, each run after the frame it met, with a command refused
-``mdio_link``          the link partner lost between the second and third poll, seen in
-                       STATUS bits 7 to 9 and PHY_LINK_CHANGES
-``mdio_reset_``        a RESET write of bit 0 aimed at data bit 50 of a host MDIO write,
-``write``              and a command at the release of ``rst_proc`` refused
-``mdio_reset_poll``    a RESET write of bit 0 aimed at data bit 50 of the first poll frame
-``mdio_unlock``        the ``clk_proc`` PLL unlocked for 10 us during a host MDIO write,
-                       then the PHY reset and the start-up table again
 =====================  =======================================================================
 
 7.5 PHY Management
