@@ -605,8 +605,9 @@ def check_frames(tracker, case, proc_resets, unlocks, eth_resets, end_time):
         start = proc_resets[position][0]
         inside = [f for f in log.frames if f.start <= start <= f.end]
         found = inside[0] if inside else None
-        where = "between frames" if found is None else "at bit %d of the %s %s (%s)" % (
-            found.bit(start), found.kind or "unknown", found.label(), found.state)
+        where = "between frames" if found is None else "at bit %d of the %s frame to PHY %d register %d " \
+            "from %.3f us (%s)" % (found.bit(start), found.kind or "unplanned", found.phy, found.reg,
+                                  found.start / 1e6, found.state)
         ok = found is not None and found.kind == expected
         result(ok, "mdio: clk_proc reset at %.3f us %s%s" % (start / 1e6, where,
                                                             "" if ok else ": FAIL expected in a %s frame" % expected))
