@@ -106,7 +106,6 @@ struct Plan {
     // PHY management model: its address, the link partner and its abilities
     int                    mdio_address = 1;
     double                 mdio_read_delay_ns = 300.0;
-    bool                   link_initial = true;
     bool                   partner_full = true;
     bool                   partner_half = true;
     std::vector<std::pair<int64_t, bool>> link_events;

@@ -69,7 +69,6 @@ uint16_t writable_mask(int reg) {
 MdioPhy::MdioPhy(const Plan& plan, Vparmacety_top* top, const FrontEnd* front_end)
     : plan_(plan), top_(top), front_end_(front_end),
       read_delay_(std::llround(plan.mdio_read_delay_ns * 1e6)), random_(0x6D64u) {
-    partner_up_ = plan.link_initial;
     defaults();
 }
 
