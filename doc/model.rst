@@ -677,8 +677,8 @@ Case                   Content
 ``arp_ping``           ARP and echo requests from two clients during imaging, with those for
                        another address or with a bad FCS ignored
 ``mdio_host``          host reads and writes of PHY registers after the start-up table, a
-                       command refused while one is pending, an absent PHY read, and STATUS
-                       after the first poll
+                       command refused while one is pending, an absent PHY read, PHY_ADDRESS
+                       written and read back, and STATUS after the first poll
 ``mdio_meet``          host commands aimed at the first start-up write and at the first
                        poll, each run after the frame it met, with a command refused
 ``mdio_link``          the link partner lost between the second and third poll, seen in
@@ -688,6 +688,8 @@ Case                   Content
 ``mdio_reset_poll``    a RESET write of bit 0 aimed at data bit 50 of the first poll frame
 ``mdio_unlock``        the ``clk_proc`` PLL unlocked for 10 us during a host MDIO write,
                        then the PHY reset and the start-up table again
+``mdio_eth_unlock``    the Ethernet PLL unlocked for 10 us during a host MDIO write, with no
+                       bit driven while ``phy_reset_n`` is low, then the start-up table again
 ``outage_silent``      the forwarded clock stopped for 1.5 ms in a ping while no trigger
                        waits, so the ping is flagged by the silent link and its status
                        packet must leave within 1 ms of its last frame, then clean pings
@@ -801,7 +803,9 @@ and ready time, polls every 2^16 cycles). Times are allowed 1 us either way.
 * Every accepted MDIO_COMMAND write has its frame with the same operation,
   address, register and write data, starting within 2 us of the command or of
   the end of the frame or table in progress. A command is refused while one
-  is pending or while a frame finishes across ``rst_proc``.
+  is pending or while a frame finishes across ``rst_proc``. A host frame cut by
+  a PHY reset alone may end at the reset or at its nominal end, and its
+  result is not predicted.
 * Polls read registers 1, 9 and 10 in turn, 2^16 cycles apart within four
   frame times, and the first follows the table or a ``clk_proc`` reset within
   that time. A group cut short by a reset is not judged.

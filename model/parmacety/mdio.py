@@ -142,6 +142,16 @@ def settings(case):
     return entry
 
 
+def written_addresses(case):
+    """PHY addresses that the host writes to PHY_ADDRESS, which the polls then use."""
+    found = set()
+    for entry in case.get("host", []):
+        for op in entry.get("ops", []):
+            if len(op) == 3 and op[0] == "write" and registers_number(op[1]) == PHY_ADDRESS:
+                found.add(registers_number(op[2]) & registers.SHELL[PHY_ADDRESS][3])
+    return found
+
+
 def registers_number(value):
     return int(value, 0) if isinstance(value, str) else int(value)
 
@@ -194,7 +204,10 @@ def table_ends(runs, table):
 
 # ---------------------------------------------------------------- tracks
 class Track:
-    """A value whose changes are known to fall within time windows."""
+    """A value whose changes are known to fall within time windows.
+
+    A value of None stands for any value.
+    """
 
     def __init__(self, initial):
         self.initial = initial
@@ -301,7 +314,7 @@ class Tracker:
         self.log = log
         self.entry = settings(case)
         self.table = self.entry["startup"]
-        self.polled = {self.entry["phy_address"], registers.SHELL[PHY_ADDRESS][2]}
+        self.polled = {self.entry["phy_address"], registers.SHELL[PHY_ADDRESS][2]} | written_addresses(case)
         self.runs, self.problems = classify(log, self.table, self.polled)
         self.commands = []
         self.refused = 0
@@ -320,7 +333,7 @@ class Tracker:
 
         self.poller = Poller()
         for frame in log.frames:
-            if frame.kind == "poll" and frame.state == "whole":
+            if frame.kind == "poll" and frame.state in ("whole", "absent"):
                 self.poller.poll(frame)
         for start, _, finish in self.proc_resets:
             self.poller.reset(start, finish + MARGIN_PS, start in self.unlocked)
@@ -350,20 +363,28 @@ class Tracker:
         """Values of 'host operation pending' within [low, high]."""
         values = set()
         for command in self.commands:
-            end = command.frame.end if command.frame is not None and command.frame.state != "cut" \
-                else self.cleared(command)
-            if command.low <= high and end + MARGIN_PS >= low:
+            first, last = self.ends(command)
+            if command.low <= high and last + MARGIN_PS >= low:
                 values.add(1)
-                if not (command.high <= low and end - MARGIN_PS >= high):
+                if not (command.high <= low and first - MARGIN_PS >= high):
                     values.add(0)
         return values or {0}
 
-    def cleared(self, command):
-        """When a clk_proc reset ends a command that has no frame."""
+    def ends(self, command):
+        """Earliest and latest end of a host operation.
+
+        A clk_proc reset ends one that has no frame or whose frame it cut. A
+        frame cut by a PHY reset alone may be abandoned at once or completed.
+        """
+        frame = command.frame
         for start, _, finish in self.proc_resets:
-            if start >= command.low:
-                return finish
-        return float("inf")
+            if start >= command.low and (frame is None or frame.start <= start <= frame.end):
+                return finish, finish
+        if frame is None:
+            return float("inf"), float("inf")
+        if frame.state == "cut":
+            return frame.end, frame.start + FRAME_PS
+        return frame.end, frame.end
 
     # ------------------------------------------------------------ commands
     def command(self, value, low, high, seen, label):
@@ -441,10 +462,17 @@ class Tracker:
         for command in self.commands:
             done.add(command.low, command.high, 0)
             frame = command.frame
-            if frame is not None and frame.state != "cut" and not self.cut(frame):
-                done.add(frame.end, frame.end + MARGIN_PS, 1)
+            if frame is None or self.cut(frame):
+                continue
+            first, last = self.ends(command)
+            if frame.state == "cut":
+                done.add(first, float("inf"), 1)
                 if command.op == "read":
-                    data.add(frame.end, frame.end + MARGIN_PS, frame.data)
+                    data.add(first, last + MARGIN_PS, None)
+                continue
+            done.add(frame.end, frame.end + MARGIN_PS, 1)
+            if command.op == "read":
+                data.add(frame.end, frame.end + MARGIN_PS, frame.data)
         for start, _, finish in self.proc_resets:
             done.add(start, finish + MARGIN_PS, 0)
             data.add(start, finish + MARGIN_PS, 0)
@@ -457,9 +485,9 @@ class Tracker:
                       (value >> 29 & 1, table, "start-up table written"),
                       (value & 0xFFFF, data_values, "read data"))
             for found, allowed, what in fields:
-                if found not in allowed:
+                if found not in allowed and None not in allowed:
                     return "MDIO_RESULT 0x%08x, %s expected %s" % (
-                        value, what, " or ".join("0x%x" % v for v in sorted(allowed)))
+                        value, what, " or ".join("0x%x" % v for v in sorted(allowed, key=str)))
             if value & 0x1FFF0000:
                 return "MDIO_RESULT 0x%08x, bits 28:16 expected 0" % value
             return None
@@ -594,7 +622,7 @@ def check_frames(tracker, case, proc_resets, unlocks, eth_resets, end_time):
     for frame in log.frames:
         if frame.kind is None:
             result(False, "mdio: %s: FAIL no start-up entry, host command or poll made it" % frame.label())
-        elif frame.state in ("broken", "absent") and frame.kind != "host read" and frame.kind != "host write":
+        elif frame.state == "broken" or (frame.state == "absent" and frame.kind == "startup"):
             result(False, "mdio: %s: FAIL %s" % (frame.label(), frame.state))
 
     # Where each clk_proc reset landed

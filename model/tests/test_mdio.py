@@ -272,3 +272,18 @@ def test_host_result_cut_by_rst_proc_is_lost(tmp_path):
     verify = tracker.predict("MDIO_RESULT", after, after + US)
     assert verify(0x20000000) is None
     assert verify(0x60000D5E) is not None
+
+
+def test_host_frame_cut_by_a_phy_reset_ends_by_its_nominal_end(tmp_path):
+    frames = clean_frames(polls=0)
+    start = frames[-1][0] + 100 * US
+    fall = start + FRAME // 2
+    frames.append((start + US, "write", 1, 4, 0x0DE1, "whole"))
+    write_log(tmp_path, frames[:-1], resets=((0, 0), (RISE, 1), (fall, 0)),
+              extra=[(fall, "frame %d write 1 4 0x0000 cut" % (start + US))])
+    tracker = mdio.Tracker(mdio.load(str(tmp_path)), {"mdio": {}}, [])
+    tracker.command(command(4, write=True, data=0x0DE1), start, start + US, None, "host 0")
+    assert tracker.commands[0].frame.state == "cut"
+    assert tracker.command(command(2), fall + US, fall + 2 * US, (1, 0), "host 1") is None
+    late = start + 2 * FRAME
+    assert tracker.command(command(2), late, late + US, None, "host 2") == registers.DONE
