@@ -801,8 +801,9 @@ and ready time, polls every 2^16 cycles). Times are allowed 1 us either way.
   within 20 us and lasts at least 8.19 us, and every ``clk_proc`` PLL unlock
   has one.
 * Every accepted MDIO_COMMAND write has its frame with the same operation,
-  address, register and write data, starting within 2 us of the command or of
-  the end of the frame or table in progress. A command is refused while one
+  address, register and write data, starting within 2 us of the command, of
+  the end of the frame in progress, or of the end of a start-up table that
+  runs or waits for the PHY. A command is refused while one
   is pending or while a frame finishes across ``rst_proc``. A host frame cut by
   a PHY reset alone may end at the reset or at its nominal end, and its
   result is not predicted.

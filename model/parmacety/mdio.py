@@ -585,10 +585,15 @@ def check_frames(tracker, case, proc_resets, unlocks, eth_resets, end_time):
                     start >= command.low for start, _, _ in tracker.proc_resets):
                 result(False, "mdio: %s: FAIL no frame" % command.label())
             continue
-        busy = [f.end for f in tracker.running(command.low, command.high) if f is not frame]
-        latest = max([command.high] + busy)
-        if frame.start > latest + START_LATE_PS + (len(table) * FRAME_PS if frame.kind and any(
-                f.kind == "startup" for f in tracker.running(command.low, command.high)) else 0):
+        # behind the frame in progress, and behind a start-up table that is
+        # running or waits for the PHY reset and ready time
+        latest = max([command.high] + [f.end for f in tracker.running(command.low, command.high)
+                                       if f is not frame])
+        for rise, _, written in tracker.runs:
+            begin = max([fall for fall in falls if fall < rise], default=0)
+            if written and begin <= command.high <= written[-1].end:
+                latest = max(latest, written[-1].end)
+        if frame.start > latest + START_LATE_PS:
             result(False, "mdio: %s: FAIL frame starts %.3f us after the command"
                    % (command.label(), (frame.start - command.high) / 1e6))
         elif frame.state not in ("whole", "absent", "cut"):

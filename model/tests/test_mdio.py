@@ -287,3 +287,15 @@ def test_host_frame_cut_by_a_phy_reset_ends_by_its_nominal_end(tmp_path):
     assert tracker.command(command(2), fall + US, fall + 2 * US, (1, 0), "host 1") is None
     late = start + 2 * FRAME
     assert tracker.command(command(2), late, late + US, None, "host 2") == registers.DONE
+
+
+def test_host_command_in_the_ready_time_runs_after_the_table(tmp_path):
+    table = table_frames(RISE + mdio.READY_PS + US // 2)
+    after = table[-1][0] + FRAME + int(mdio.MDC_PS)
+    for start, ok in ((after, True), (after + 20 * US, False)):
+        frames = table + [(start, "read", 1, 2, 0x0D5E, "whole")]
+        write_log(tmp_path, frames)
+        tracker = mdio.Tracker(mdio.load(str(tmp_path)), {"mdio": {}}, [])
+        tracker.command(command(2), RISE + US, RISE + 2 * US, None, "host 0")
+        lines = mdio.check_frames(tracker, {"mdio": {}}, [], [], [], start + 2 * FRAME)
+        assert bool(failures(lines)) != ok
