@@ -683,9 +683,9 @@ Case                   Content
                        poll, each run after the frame it met, with a command refused
 ``mdio_link``          the link partner lost between the second and third poll, seen in
                        STATUS bits 7 to 9 and PHY_LINK_CHANGES
-``mdio_reset_``        a RESET write of bit 0 aimed at data bit 50 of a host MDIO write,
+``mdio_reset_``        a RESET write of bit 0 aimed at data bit 48 of a host MDIO write,
 ``write``              and a command at the release of ``rst_proc`` refused
-``mdio_reset_poll``    a RESET write of bit 0 aimed at data bit 50 of the first poll frame
+``mdio_reset_poll``    a RESET write of bit 0 aimed at data bit 48 of the first poll frame
 ``mdio_unlock``        the ``clk_proc`` PLL unlocked for 10 us during a host MDIO write,
                        then the PHY reset and the start-up table again
 ``mdio_eth_unlock``    the Ethernet PLL unlocked for 10 us during a host MDIO write, with no
