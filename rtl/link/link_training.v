@@ -61,6 +61,13 @@ module link_training (
         trainings = 8'd0;
     end
 
+    // A lane that returns in mid-scan is seen only from that point on, so a
+    // training that succeeds after a failed one is run again and only the
+    // repeat is applied. The flag is kept through a link reset like the rest.
+    reg after_failure;
+
+    initial after_failure = 1'b0;
+
     // -------------------------------------------------------------------------
     // Settings
     // -------------------------------------------------------------------------
@@ -336,7 +343,11 @@ module link_training (
                 run      <= 6'd0;
                 best     <= 6'd0;
                 best_end <= 4'd0;
-                if (scan_lane == 3'd4) begin
+                if (scan_lane == 3'd4 && after_failure && !failed && best != 6'd0) begin
+                    after_failure <= 1'b0;
+                    lane_restart  <= 1'b1;
+                    state         <= RELEASE;
+                end else if (scan_lane == 3'd4) begin
                     scan_lane       <= 3'd0;
                     step            <= 2'd0;
                     reference_found <= 1'b0;
@@ -397,9 +408,10 @@ module link_training (
             APPLY: begin
                 phase_target <= chosen;
                 if (phase_target == chosen && stepper_idle) begin
-                    lane_restart <= 1'b1;
-                    trained      <= !failed;
-                    state        <= RELEASE;
+                    lane_restart  <= 1'b1;
+                    trained       <= !failed;
+                    after_failure <= failed;
+                    state         <= RELEASE;
                 end
             end
 

@@ -21,6 +21,10 @@ module link_rx_tb;
     parameter OFFSET2    = 3600;
     parameter OFFSET3    = 3000;
     parameter OFFSET4    = 3450;
+    parameter LANE_FAULT = 0;
+    parameter FAULT_LANE = 2;
+    parameter STUCK_RETURN  = 9;
+    parameter RANDOM_RETURN = 11;
 
     localparam FRAME_BITS = 1152;
 
@@ -299,6 +303,18 @@ module link_rx_tb;
     integer slip;
     integer eye_position;
 
+    // Lane faults: stuck at zero or toggling at random
+    localparam integer LANE_GOOD   = 0;
+    localparam integer LANE_STUCK  = 1;
+    localparam integer LANE_RANDOM = 2;
+
+    integer lane_state [0:4];
+
+    initial begin
+        for (lane = 0; lane < 5; lane = lane + 1)
+            lane_state[lane] = LANE_GOOD;
+    end
+
     // With the eye model a sample moves to the next bit once the sampling
     // point passes a data edge, and is random within the window of an edge.
     always @(posedge clk_link) begin
@@ -309,7 +325,11 @@ module link_rx_tb;
                 slip   = floor_div(sample_point(lane), BIT_PS);
                 eye_position = sample_point(lane) - slip * BIT_PS;
             end
-            if (eye_position < WINDOW_PS || eye_position > BIT_PS - WINDOW_PS) begin
+            if (lane_state[lane] == LANE_STUCK) begin
+                lane_bits[2*lane+1] <= 1'b0;
+                lane_bits[2*lane]   <= 1'b0;
+            end else if (lane_state[lane] == LANE_RANDOM ||
+                         eye_position < WINDOW_PS || eye_position > BIT_PS - WINDOW_PS) begin
                 lane_bits[2*lane+1] <= $random(seed);
                 lane_bits[2*lane]   <= $random(seed);
             end else begin
@@ -535,6 +555,123 @@ module link_rx_tb;
     always @(*)
         if (!stalled) frame_ready = random_ready;
 
+    task check_centred;
+        begin
+            for (lane = 0; lane < 5; lane = lane + 1) begin
+                eye_position = sample_point(lane) - floor_div(sample_point(lane), BIT_PS) * BIT_PS;
+                $display("        lane %0d: %0d taps, phase %0d, sampling %0d ps after the data edge",
+                         lane, taps[lane], phase, eye_position);
+                if (EYE && (eye_position < BIT_PS / 2 - 600 || eye_position > BIT_PS / 2 + 600)) begin
+                    errors = errors + 1;
+                    $display("ERROR: lane %0d not centred in its eye", lane);
+                end
+            end
+        end
+    endtask
+
+    task finish_run;
+        begin
+            wait_frames(4);
+            if (errors == 0 && delivered > (LANE_FAULT ? 20 : 40))
+                $display("PASS link_rx_tb seed=%0d delivered=%0d padded=%0d", SEED, delivered, padded);
+            else
+                $display("FAIL link_rx_tb seed=%0d errors=%0d delivered=%0d", SEED, errors, delivered);
+            $finish;
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Lane fault with the clock running
+    // -------------------------------------------------------------------------
+
+    localparam integer MEASURE_STATE  = 3;
+    localparam integer UNLOCKED_LIMIT = 9216;
+
+    integer link_cycle = 0;
+
+    always @(posedge clk_link)
+        link_cycle <= link_cycle + 1;
+
+    function integer good_points;
+        input [15:0] map;
+        integer point;
+        begin
+            good_points = 0;
+            for (point = 0; point < 16; point = point + 1)
+                good_points = good_points + map[point];
+        end
+    endfunction
+
+    // The lane fails while the link is trained and comes back at a chosen
+    // point of the second training after the fault. The first training must
+    // fail, the second must be discarded, and the third applied with the
+    // whole eye of the lane. No register is written.
+    task lane_fault;
+        input integer mode;
+        input integer return_point;
+        integer first_training;
+        integer unlocked_at;
+        integer started_at;
+        reg [15:0] map;
+        begin
+            first_training = dut.u_training.trainings;
+            $display("        %0t ns: lane %0d %0s", $time / 1000, FAULT_LANE,
+                     mode == LANE_STUCK ? "stuck" : "toggling at random");
+
+            // sync or CRC error, then training after 16 frame periods
+            disturb;
+            lane_state[FAULT_LANE] = mode;
+            cause_seen = 6'd0;
+            wait (!dut.lane_locked[FAULT_LANE]);
+            unlocked_at = link_cycle;
+            wait (dut.training);
+            started_at = link_cycle;
+            $display("        %0t ns: training %0d cycles after the lane lost lock, causes %b",
+                     $time / 1000, started_at - unlocked_at, cause_seen);
+            if ((cause_seen & 6'b001100) == 6'd0 || (cause_seen & 6'b110011) != 6'd0)
+                fail("lane fault not reported as a sync or CRC error alone");
+            if (started_at - unlocked_at < UNLOCKED_LIMIT || started_at - unlocked_at > UNLOCKED_LIMIT + 16)
+                fail("training not started 16 frame periods after the lane lost lock");
+
+            // the dead lane fails the training, and a new one starts
+            @(negedge dut.training);
+            disturb;
+            map = dut.u_training.eye_map[16*FAULT_LANE +: 16];
+            repeat (4) @(posedge clk_link);
+            if (dut.u_training.trained || map != 16'd0)
+                fail("training with a dead lane not failed");
+            wait (dut.training);
+            if (dut.u_training.trainings != first_training + 2)
+                fail("failed training not repeated at once");
+
+            // lane returns in mid-scan
+            wait (dut.u_training.state == MEASURE_STATE && dut.u_training.point == return_point);
+            $display("        %0t ns: lane %0d returns at point %0d", $time / 1000, FAULT_LANE, return_point);
+            lane_state[FAULT_LANE] = LANE_GOOD;
+            @(negedge dut.training);
+            disturb;
+            map = dut.u_training.eye_map[16*FAULT_LANE +: 16];
+            repeat (4) @(posedge clk_link);
+            $display("        %0t ns: training with the returning lane ends, eye map %b, trained %0d",
+                     $time / 1000, map, dut.u_training.trained);
+            if (dut.u_training.trained)
+                fail("training after a failed one applied");
+
+            // the repeat sees the whole eye and is applied
+            wait (dut.u_training.trained);
+            map = dut.u_training.eye_map[16*FAULT_LANE +: 16];
+            $display("        %0t ns: repeat applied, eye map %b, %0d trainings since the fault",
+                     $time / 1000, map, dut.u_training.trainings - first_training);
+            if (dut.u_training.trainings != first_training + 3)
+                fail("not exactly one repeat");
+            if (good_points(map) < 12)
+                fail("repeat did not see the whole eye");
+            repeat (4) @(posedge clk_link);
+            check_centred;
+            expect_running(mode == LANE_STUCK ? "stuck lane" : "random lane");
+        end
+    endtask
+
     // -------------------------------------------------------------------------
     // Sequence
     // -------------------------------------------------------------------------
@@ -555,16 +692,14 @@ module link_rx_tb;
             errors = errors + 1;
             $display("ERROR: no lock after start-up and training");
         end
-        for (lane = 0; lane < 5; lane = lane + 1) begin
-            eye_position = sample_point(lane) - floor_div(sample_point(lane), BIT_PS) * BIT_PS;
-            $display("        lane %0d: %0d taps, phase %0d, sampling %0d ps after the data edge",
-                     lane, taps[lane], phase, eye_position);
-            if (EYE && (eye_position < BIT_PS / 2 - 600 || eye_position > BIT_PS / 2 + 600)) begin
-                errors = errors + 1;
-                $display("ERROR: lane %0d not centred in its eye", lane);
-            end
-        end
+        check_centred;
         expect_running("start-up");
+
+        if (LANE_FAULT) begin
+            lane_fault(LANE_STUCK, STUCK_RETURN);
+            lane_fault(LANE_RANDOM, RANDOM_RETURN);
+            finish_run;
+        end
 
         // CRC error
         crc_frame = frames_sent + 1; crc_lane = 2;
@@ -688,12 +823,7 @@ module link_rx_tb;
         join
         expect_running("both resets");
 
-        wait_frames(4);
-        if (errors == 0 && delivered > 40)
-            $display("PASS link_rx_tb seed=%0d delivered=%0d padded=%0d", SEED, delivered, padded);
-        else
-            $display("FAIL link_rx_tb seed=%0d errors=%0d delivered=%0d", SEED, errors, delivered);
-        $finish;
+        finish_run;
     end
 
     initial begin
