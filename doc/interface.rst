@@ -592,7 +592,8 @@ RX_DELAY        [14:8]   RO      receive taps in use
 LINK_TRAINING   [0]      RW      override: training off, lane taps and phase from the
                                  registers
 LINK_TRAINING   [1]      W, RO   writing 1 starts a training, reads 1 while a training runs
-LINK_TRAINING   [2]      RO      the last training found a good point on every lane
+LINK_TRAINING   [2]      RO      the last training found a good point on every lane and was
+                                 applied (specification, section 3.2), 0 while a training runs
 LINK_TRAINING   [15:8]   RO      trainings started since configuration, modulo 256
 ==============  =======  ======  =============================================================
 

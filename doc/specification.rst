@@ -227,6 +227,48 @@ A training runs in the steps below.
    hunt, and the training ends. A training that has a failed lane starts again
    at once.
 
+A training that succeeds directly after a failed one is discarded after its
+centre step. It applies nothing, every lane starts a new hunt, and a new
+training starts at once. Only that repeat is applied, unless it fails in turn.
+A dead lane fails every training, and when it returns in the middle of a
+scan, the points before its return have no verdict. The training that sees
+the return would centre the lane on the part of its eye that followed it,
+possibly a few hundred picoseconds from an edge, where occasional CRC errors
+make the lane hunt again without ever staying unlocked for 16 frame periods.
+The repeat scans the whole eye. It costs one more training, 16.7 frame
+periods in the case below. A lane that returns during the first training
+after it stopped is not covered, because that training follows no failed one.
+The record of a failed training is kept through a link reset.
+
+A lane that stops or toggles at random while the forwarded clock runs raises
+one sync missing or CRC error event, which flags the ping (section 5.3). It
+then hunts, and no frame is delivered. 16 frame periods after the lane lost
+lock a training starts, and while the lane stays dead every training fails
+after 16 verdict time-outs (32 frame periods) and the next starts at once. No
+register write is needed at any step. The link unit testbench checks this in
+case ``rx-lane-fault`` (commit 9d32b30), in which lane 2, whose eye spans
+points 0 to 13, is first stuck at zero and then toggles at random. Each time
+it returns at a chosen point of the second training after the fault. The
+results are listed below, with the sampling point that the training before
+the change gave in brackets.
+
+===================  =========  ============  ======  ===========  ==============
+Fault                Event      Training      Return  Points seen  Lane 2 sampled
+                                after lock    point   by the       after the data
+                                lost                  discarded    edge
+                                                      training
+===================  =========  ============  ======  ===========  ==============
+stuck at zero        CRC error  9,218 cycles  9       9 to 13      3,366 ps
+                                                                   (5,276 ps)
+toggling at random   CRC error  9,218 cycles  11      11 to 13     3,366 ps
+                                                                   (5,689 ps)
+===================  =========  ============  ======  ===========  ==============
+
+The bit is 6,782 ps long, so its middle lies at 3,391 ps, and the testbench
+samples at random within 500 ps of a data edge. Before the change the
+training that saw the return was applied, and the lane sampled 1.0 and 0.6 ns
+from that window.
+
 While a training runs, the frames and errors of the lanes stay inside the
 receiver. No frame is delivered, the lanes raise no loss event and STATUS bit
 0 (link locked) is low. The first frame delivered afterwards carries the loss
@@ -240,7 +282,8 @@ lanes must hunt again adds up to two frame periods.
 A training starts in each of the cases below.
 
 * ``rst_link`` ends and no training has succeeded since configuration.
-* The previous training had a failed lane.
+* The previous training had a failed lane, or it was discarded because it
+  followed a failed one.
 * A trained link has not had all five lanes locked for 9,216 cycles (16 frame
   periods).
 * LINK_TRAINING bit 0 (override) is cleared, or 1 is written to LINK_TRAINING

@@ -25,6 +25,7 @@ of the same unit were not re-timed alone unless a row says so.
 | ping_timing, outage timeout | 09a9770 | clk_proc | 98 MHz | 132.03 (1) | 507 | 0 | 0 |
 | link_rx | ce1f866 | clk_link / clk_proc | 98 MHz | 129.55 / 159.16 (1); 129.37 / 155.59 (2) | 1,434 | 2 | 0 |
 | link_rx, eye training | b2cfe96 | clk_link / clk_proc | 98 MHz | 114.31 / 142.51 (1); 111.28 / 145.50 (2) | 2,870 | 2 | 0 |
+| link_rx, training repeated after a failed one | 9d32b30 | clk_link / clk_proc | 98 MHz | 112.85 / 145.90 (1); 117.88 / 144.65 (2) | 2,880 | 2 | 0 |
 | beam_output | 7525c36 | clk_proc / clk_eth_tx | 98 / 166 MHz | 109.95 / 190.48 (1); 112.52 / 177.78 (2); 114.71 / 187.13 (3) | 1,738 | 8 | 0 |
 | beam_output, with replies | 6615d0e | clk_proc / clk_eth_tx | 98 / 166 MHz | 113.0 / 166.83 (1) | 2,301 | 9 | 0 |
 | beam_output, readout share | b11bba9 | clk_proc / clk_eth_tx | 98 / 166 MHz | 100.76 / 169.72 (1); 110.68 / 171.79 (2); 112.26 / 162.42 (3) | 2,542 | 10 | 0 |
@@ -78,6 +79,19 @@ part-select `centre[5*lane +: 5]` with a variable lane was built as a
 MULT18X18D and the clock fell to 64.60 MHz. An array of lane centres removed
 the multiplier, and the unit now meets 114.31 MHz with 2,870 LUT4. That is
 over the 1,800 LUT4 that the resource budget gives the link receiver.
+
+A training that succeeds after a failed one is now discarded and run again
+(9d32b30). The change adds one flag and a branch at the end of the centre
+step, 10 LUT4. The runs used `make ooc UNIT=link_rx FREQ=98 SEED=<1, 2>` with
+the files of `rtl/common` and `rtl/link`, on 9d32b30 and on an exported copy
+of its parent a9837f5, whose figures equal those of b2cfe96.
+
+| Run | clk_link, seed 1 | clk_link, seed 2 | clk_proc, seeds 1, 2 | LUT4 |
+|---|---|---|---|---|
+| before (a9837f5) | 114.31 MHz | 111.28 MHz | 142.51, 145.50 MHz | 2,870 |
+| after (9d32b30) | 112.85 MHz | 117.88 MHz | 145.90, 144.65 MHz | 2,880 |
+
+The moves of clk_link lie within the spread between seeds.
 
 The beam output unit read its slot memory without the block RAM output
 register (5.05 ns clock to data); the memory is now DP16KD with REGMODE_B
