@@ -29,6 +29,9 @@ murphi-faults:
 	$(MURPHI_RUN) $(MESSAGES) $(MURPHI_BUILD) messages_fault1 "unexpected word" FAULT=1
 	$(MURPHI_RUN) $(MESSAGES) $(MURPHI_BUILD) messages_fault2 "end before every record arrived" FAULT=2
 	$(MURPHI_RUN) $(MESSAGES) $(MURPHI_BUILD) messages_fault3 "frame gap without loss" FAULT=3
+	$(MURPHI_RUN) $(MESSAGES) $(MURPHI_BUILD) messages_fault4 "everything settles" FAULT=4
+	$(MURPHI_RUN) $(MESSAGES) $(MURPHI_BUILD) messages_fault5 "record written in part" FAULT=5
+	$(MURPHI_RUN) $(MESSAGES) $(MURPHI_BUILD) messages_fault6 "record written in part" FAULT=6
 	$(MURPHI_RUN) $(PIPELINE) $(MURPHI_BUILD) pipeline_fault1 "refresh late" FAULT=1 CAS_LATENCY=3
 	$(MURPHI_RUN) $(PIPELINE) $(MURPHI_BUILD) pipeline_fault2 "access to an idle bank" FAULT=2 CAS_LATENCY=3
 	$(MURPHI_RUN) $(PIPELINE) $(MURPHI_BUILD) pipeline_fault3 "access to an idle bank" FAULT=3 CAS_LATENCY=3

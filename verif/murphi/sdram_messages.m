@@ -15,6 +15,7 @@ type
   count_t     : 0..MAX_COUNT;
   position_t  : 0..MAX_COUNT - 1;
   parity_t    : 0..1;
+  half_t      : 0..1;
   job_t       : enum { CAPTURE, REPLAY, READOUT, HOST_WRITE };
   client_t    : enum { CLIENT_IDLE, CLIENT_RUN, CLIENT_ABORT };
   engine_t    : enum { ENGINE_IDLE, ENGINE_RUN };
@@ -22,6 +23,7 @@ type
   outcome_t   : enum { OUTCOME_DONE, OUTCOME_ABORTED };
   down_kind_t : enum { START_MESSAGE, ABORT_MESSAGE, WORD_MESSAGE };
   up_kind_t   : enum { RECORD_MESSAGE, END_MESSAGE };
+  stored_t    : enum { STORED_WHOLE, STORED_PART, STORED_CUT };
 
   -- index is the stored frame index, time the true frame time, both modulo
   -- two; time is undefined in records written by the host
@@ -38,6 +40,7 @@ type
     count    : count_t;
     word     : record_t;
     position : position_t;
+    half     : half_t;
   end;
 
   up_t : record
@@ -58,6 +61,7 @@ var
   abort_sent    : boolean;
   capture_count : parity_t;
   replay_index  : parity_t;
+  tail_pending  : boolean;
 
   -- live link and frame source
   link_time     : parity_t;
@@ -71,6 +75,7 @@ var
   sdram_reset   : boolean;
   down          : array [0..DOWN_DEPTH - 1] of down_t;
   down_count    : 0..DOWN_DEPTH;
+  down_waiting  : boolean;
   up            : array [0..UP_DEPTH - 1] of up_t;
   up_count      : 0..UP_DEPTH;
 
@@ -84,11 +89,15 @@ var
   engine_start  : slot_t;
   engine_count  : count_t;
   engine_done   : count_t;
+  engine_half   : half_t;
   memory        : array [slot_t] of record_t;
+  stored        : array [slot_t] of stored_t;
+  last_start    : slot_t;
+  last_whole    : count_t;
 
 function ready() : boolean;
 begin
-  return !proc_reset & !sdram_reset;
+  return !proc_reset & !sdram_reset & !down_waiting;
 end;
 
 function writes(j : job_t) : boolean;
@@ -145,15 +154,23 @@ begin
   up_count := up_count - 1;
 end;
 
-procedure push_word(word : record_t);
+-- A record is sent as a head, which carries the index, loss bit and time,
+-- and a tail. The head goes only when the FIFO has room for both.
+procedure push_half(word : record_t; half : half_t);
 var message : down_t;
 begin
   undefine message;
   message.kind := WORD_MESSAGE;
   message.word := word;
   message.position := pushed;
+  message.half := half;
   push_down(message);
-  pushed := pushed + 1;
+  if half = 1 then
+    pushed := pushed + 1;
+    tail_pending := false;
+  else
+    tail_pending := true;
+  end;
 end;
 
 procedure clear_crossing();
@@ -188,6 +205,7 @@ begin
   undefine abort_sent;
   undefine capture_count;
   undefine replay_index;
+  tail_pending := false;
   select_source();
 end;
 
@@ -198,6 +216,7 @@ begin
   undefine engine_start;
   undefine engine_count;
   undefine engine_done;
+  engine_half := 0;
 end;
 
 procedure engine_end(outcome : outcome_t);
@@ -288,8 +307,10 @@ begin
   client := CLIENT_ABORT;
 end;
 
+-- a record that has started is finished before the abort
 rule "send abort"
-  ready() & client = CLIENT_ABORT & !abort_sent & down_count < DOWN_DEPTH
+  ready() & client = CLIENT_ABORT & !abort_sent & down_count < DOWN_DEPTH &
+  (FAULT = 6 | !tail_pending)
 ==>
 var message : down_t;
 begin
@@ -306,7 +327,7 @@ end;
 -- a flex drops one frame and flags the next
 ruleset flex : boolean do
 rule "link frame"
-  !proc_reset
+  !proc_reset & !(tail_pending & job = CAPTURE)
 ==>
 var word : record_t;
 begin
@@ -322,8 +343,8 @@ begin
     if FAULT = 3 then
       word.index := capture_count;
     end;
-    if ready() & down_count < DOWN_DEPTH then
-      push_word(word);
+    if ready() & down_count + 1 < DOWN_DEPTH then
+      push_half(word, 0);
     end;
     capture_count := (capture_count + 1) % 2;
   end;
@@ -333,15 +354,25 @@ end;
 ruleset loss : boolean; index : parity_t do
 rule "host record"
   ready() & client = CLIENT_RUN & job = HOST_WRITE & pushed < count &
-  down_count < DOWN_DEPTH
+  !tail_pending & down_count + 1 < DOWN_DEPTH
 ==>
 var word : record_t;
 begin
   word.loss := loss;
   word.index := index;
   undefine word.time;
-  push_word(word);
+  push_half(word, 0);
 end;
+end;
+
+-- the rest of a capture frame or of a host write stream
+rule "record tail"
+  ready() & tail_pending & down_count < DOWN_DEPTH
+==>
+var word : record_t;
+begin
+  undefine word;
+  push_half(word, 1);
 end;
 
 -- =============================================================================
@@ -388,8 +419,11 @@ end;
 -- clk_sdram job engine
 -- =============================================================================
 
+-- While a processing reset waits for the crossing, the engine only finishes
+-- the record it has started.
 rule "engine command"
-  ready() & down_count > 0
+  down_count > 0 &
+  (ready() | (down_waiting & !sdram_reset & engine_half = 1))
 ==>
 var message : down_t;
 begin
@@ -403,6 +437,11 @@ begin
     engine_start := message.start;
     engine_count := message.count;
     engine_done := 0;
+    engine_half := 0;
+    if writes(message.job) then
+      last_start := message.start;
+      last_whole := 0;
+    end;
   case ABORT_MESSAGE:
     if engine = ENGINE_IDLE then
       pop_down(0);
@@ -413,11 +452,22 @@ begin
   case WORD_MESSAGE:
     assert engine = ENGINE_RUN & writes(engine_job) "unexpected word";
     assert message.position = engine_done "word out of order";
-    if engine_done + 1 < engine_count | up_count < UP_DEPTH then
+    assert message.half = engine_half "half out of order";
+    if message.half = 0 then
+      -- a record starts only when its tail is in the FIFO behind it
+      if FAULT = 4 | down_count > 1 then
+        pop_down(0);
+        memory[engine_start + engine_done] := message.word;
+        stored[engine_start + engine_done] := STORED_PART;
+        engine_half := 1;
+      end;
+    elsif engine_done + 1 < engine_count | up_count < UP_DEPTH | down_waiting then
       pop_down(0);
-      memory[engine_start + engine_done] := message.word;
+      stored[engine_start + engine_done] := STORED_WHOLE;
+      engine_half := 0;
       engine_done := engine_done + 1;
-      if engine_done = engine_count then
+      last_whole := engine_done;
+      if engine_done = engine_count & !down_waiting then
         engine_end(OUTCOME_DONE);
       end;
     end;
@@ -457,9 +507,11 @@ end;
 -- Resets
 -- =============================================================================
 
--- either reset clears both sides of the crossing and the job on both sides
+-- Either reset clears both sides of the crossing and the job on both sides.
+-- A processing reset leaves the command FIFO to the engine until it has
+-- finished a record that it started.
 rule "proc reset"
-  !proc_reset & resets_left > 0
+  !proc_reset & !down_waiting & resets_left > 0
 ==>
 begin
   resets_left := resets_left - 1;
@@ -468,9 +520,26 @@ begin
   source_loss := false;
   undefine last_source;
   undefine last_time;
-  clear_crossing();
-  engine_idle();
+  undefine up;
+  up_count := 0;
+  if engine_half = 1 & FAULT != 5 then
+    down_waiting := true;
+  else
+    undefine down;
+    down_count := 0;
+    engine_idle();
+  end;
   proc_reset := true;
+end;
+
+rule "command fifo reset"
+  down_waiting & engine_half = 0
+==>
+begin
+  undefine down;
+  down_count := 0;
+  engine_idle();
+  down_waiting := false;
 end;
 
 rule "proc reset release"
@@ -480,6 +549,7 @@ begin
   proc_reset := false;
 end;
 
+-- rst_sdram may cut a record in the SDRAM, and the job ends with status 4
 rule "sdram reset"
   !sdram_reset & resets_left > 0
 ==>
@@ -488,6 +558,12 @@ begin
   if FAULT != 1 then
     client_idle();
     clear_crossing();
+    down_waiting := false;
+  end;
+  for i : slot_t do
+    if stored[i] = STORED_PART then
+      stored[i] := STORED_CUT;
+    end;
   end;
   engine_idle();
   sdram_reset := true;
@@ -514,12 +590,16 @@ begin
   proc_reset := false;
   sdram_reset := false;
   clear_crossing();
+  down_waiting := false;
   engine_idle();
   for i : slot_t do
     memory[i].loss := true;
     memory[i].index := 0;
     undefine memory[i].time;
+    stored[i] := STORED_WHOLE;
   end;
+  last_start := 0;
+  last_whole := 0;
 end;
 end;
 
@@ -527,13 +607,28 @@ end;
 -- Properties
 -- =============================================================================
 
+-- apart from the record that it finishes after a processing reset
 invariant "engine runs only the client's job"
-  engine = ENGINE_RUN ->
+  engine = ENGINE_RUN & !down_waiting ->
     (client != CLIENT_IDLE & job = engine_job & start = engine_start &
      count = engine_count);
 
 invariant "capture and replay never together"
   !(engine = ENGINE_RUN & engine_job = CAPTURE & selected = PLAYBACK);
+
+-- only the record that the engine is writing may be in part, or one cut by
+-- rst_sdram
+invariant "record written in part"
+  forall i : slot_t do
+    stored[i] != STORED_PART |
+    (engine = ENGINE_RUN & engine_half = 1 & i = engine_start + engine_done)
+  end;
+
+-- the records counted as whole by the last write job are stored whole
+invariant "record counted whole not stored whole"
+  forall i : slot_t do
+    (i >= last_start & i < last_start + last_whole) -> stored[i] = STORED_WHOLE
+  end;
 
 liveness "everything settles"
   client = CLIENT_IDLE & engine = ENGINE_IDLE & down_count = 0 & up_count = 0;
@@ -546,3 +641,10 @@ cover "capture done while its abort waits"
 
 cover "host write aborted behind its words"
   client = CLIENT_ABORT & job = HOST_WRITE & abort_sent & down_count = DOWN_DEPTH;
+
+cover "record finished after a processing reset"
+  down_waiting & engine_half = 0;
+
+cover "processing reset can cut a record in the client"
+  !proc_reset & !down_waiting & resets_left > 0 & tail_pending & engine_half = 0 &
+  down_count > 0;
