@@ -5,7 +5,8 @@
 module async_fifo #(
     parameter WIDTH      = 32,
     parameter DEPTH_LOG2 = 9,
-    parameter STAGES     = 2
+    parameter STAGES     = 2,
+    parameter READ_BUSY  = 0
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -17,6 +18,7 @@ module async_fifo #(
 
     input  wire                  rd_clk,
     input  wire                  rd_rst,
+    input  wire                  rd_busy,
     output wire                  rd_valid,
     input  wire                  rd_ready,
     output wire [WIDTH-1:0]      rd_data,
@@ -46,6 +48,19 @@ module async_fifo #(
     wire rd_hold;
     wire rd_clear;
 
+    // With READ_BUSY, a reader in the middle of a record keeps reading through
+    // a write-side reset and answers it once rd_busy is low. It answers only
+    // in a cycle after the one in which rd_in_reset rose, so a reader that
+    // judges rd_in_reset through a register cannot start a record in the
+    // cycle of the answer.
+    reg  rd_hold_seen;
+    wire rd_waiting = READ_BUSY != 0 && (rd_busy || !rd_hold_seen);
+    wire rd_serving = READ_BUSY != 0 && rd_busy && !rd_rst && !rd_clear;
+    wire rd_stop    = rd_hold & ~rd_serving;
+
+    always @(posedge rd_clk)
+        rd_hold_seen <= rd_hold;
+
     reset_handshake #(.STAGES(STAGES)) u_reset (
         .a_clk   (wr_clk),
         .a_rst   (wr_rst),
@@ -53,6 +68,7 @@ module async_fifo #(
         .a_clear (wr_clear),
         .b_clk   (rd_clk),
         .b_rst   (rd_rst),
+        .b_busy  (rd_waiting),
         .b_hold  (rd_hold),
         .b_clear (rd_clear)
     );
@@ -127,8 +143,8 @@ module async_fifo #(
     wire [PW-1:0] rd_binary_next = rd_clear ? {PW{1'b0}} :
                                    rd_pop   ? rd_binary + 1'b1 : rd_binary;
 
-    assign rd_valid = ~rd_hold & (rd_gray != wr_gray_sync);
-    assign rd_fill  = rd_hold ? {PW{1'b0}} : wr_binary_seen - rd_binary;
+    assign rd_valid = ~rd_stop & (rd_gray != wr_gray_sync);
+    assign rd_fill  = rd_stop ? {PW{1'b0}} : wr_binary_seen - rd_binary;
     assign rd_data  = read_word;
 
     always @(posedge rd_clk) begin
@@ -137,7 +153,7 @@ module async_fifo #(
     end
 
     always @(posedge rd_clk) begin
-        if (rd_hold) begin
+        if (rd_stop) begin
             wr_gray_meta   <= {PW{1'b0}};
             wr_gray_sync   <= {PW{1'b0}};
             wr_binary_seen <= {PW{1'b0}};

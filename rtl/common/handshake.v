@@ -36,6 +36,7 @@ module handshake #(
         .a_clear (src_clear),
         .b_clk   (dst_clk),
         .b_rst   (dst_rst),
+        .b_busy  (1'b0),
         .b_hold  (dst_hold),
         .b_clear (dst_clear)
     );

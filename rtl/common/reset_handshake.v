@@ -11,6 +11,7 @@ module reset_handshake #(
     output wire a_clear,
     input  wire b_clk,
     input  wire b_rst,
+    input  wire b_busy,
     output wire b_hold,
     output wire b_clear
 );
@@ -19,6 +20,8 @@ module reset_handshake #(
     // side has acknowledged. A side may clear its crossing state only while the
     // other side is known to hold, because a cleared pointer jumps by more than
     // one Gray step. Both sides hold until the four-phase exchange has ended.
+    // Side B answers a reset of side A only while b_busy is low, so a B side
+    // in the middle of a transfer keeps its state until it has finished.
 
     reg a_request;
     reg a_acknowledge;
@@ -84,10 +87,10 @@ module reset_handshake #(
         if (b_rst)
             b_acknowledge <= 1'b0;
         else
-            b_acknowledge <= b_peer_request;
+            b_acknowledge <= b_peer_request & (b_acknowledge | ~b_busy);
     end
 
     assign b_hold  = b_rst | b_request | b_acknowledge_seen | b_peer_request | b_acknowledge;
-    assign b_clear = b_hold & (b_acknowledge_seen | b_peer_request | b_acknowledge);
+    assign b_clear = b_hold & (b_acknowledge_seen | (b_peer_request & ~b_busy) | b_acknowledge);
 
 endmodule

@@ -83,6 +83,7 @@ module output_buffer #(
         .a_clear (proc_clear),
         .b_clk   (clk_eth_tx),
         .b_rst   (eth_reset),
+        .b_busy  (1'b0),
         .b_hold  (eth_hold_early),
         .b_clear (eth_clear_early)
     );

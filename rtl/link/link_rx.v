@@ -182,6 +182,7 @@ module link_rx (
         .wr_in_reset (fifo_wr_in_reset),
         .rd_clk      (clk_proc),
         .rd_rst      (rst_proc),
+        .rd_busy     (1'b0),
         .rd_valid    (fifo_rd_valid),
         .rd_ready    (fifo_rd_ready),
         .rd_data     (fifo_rd_data),

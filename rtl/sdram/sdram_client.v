@@ -59,7 +59,11 @@ module sdram_client (
     input  wire        return_valid,
     output wire        return_ready,
     input  wire [33:0] return_data,
-    input  wire [9:0]  return_fill
+    input  wire [9:0]  return_fill,
+
+    // whole records from the job engine
+    input  wire        whole_valid,
+    input  wire [17:0] whole_value
 );
 
     // -------------------------------------------------------------------------
@@ -154,6 +158,30 @@ module sdram_client (
         end
     end
 
+    // Last whole record. These registers have no reset, so that the value
+    // can be read after the rst_proc that cut a record. The job bits differ
+    // from a write job start until the engine has taken it.
+    reg        whole_job_started;
+    reg        whole_job_seen;
+    reg [16:0] whole_count_seen;
+
+    initial begin
+        whole_job_started = 1'b0;
+        whole_job_seen    = 1'b0;
+        whole_count_seen  = 17'd0;
+    end
+
+    always @(posedge clk) begin
+        if (whole_valid)
+            {whole_job_seen, whole_count_seen} <= whole_value;
+        if (start_accepted && (command_code == JOB_CAPTURE || command_code == JOB_HOST_WRITE))
+            whole_job_started <= ~whole_job_started;
+    end
+
+    wire [16:0] whole_last = whole_count_seen - 17'd1;
+    wire [31:0] last_whole = whole_job_seen != whole_job_started || whole_count_seen == 17'd0 ?
+                             32'hFFFFFFFF : {15'd0, whole_last};
+
     // register answers
     reg [1:0]  answer;
     reg [31:0] read_value;
@@ -178,6 +206,10 @@ module sdram_client (
                 answer     = sdram_write ? BUS_REJECTED : BUS_DONE;
             end
             4'h6: read_value = {16'd0, readout_port};
+            4'h7: begin
+                read_value = last_whole;
+                answer     = sdram_write ? BUS_REJECTED : BUS_DONE;
+            end
             default: answer = BUS_BAD;
         endcase
         if (sdram_read && sdram_addr == 4'h0)
@@ -477,7 +509,10 @@ module sdram_client (
     reg        capture_flush;
     reg [31:0] capture_held;
 
-    wire capture_open = job == JOB_CAPTURE && !aborting && start_words == 2'd0;
+    // A record that has started is finished through an abort, because the
+    // engine writes a record only once it has all of its words.
+    wire capture_job  = job == JOB_CAPTURE && start_words == 2'd0;
+    wire capture_open = capture_job && !aborting;
     wire capture_take = capture_open && !capture_in_record && !capture_flush &&
                         link_header && records < job_count;
     wire capture_room = command_room;
@@ -516,6 +551,7 @@ module sdram_client (
 
     wire host_job      = job == JOB_HOST_WRITE && !aborting;
     wire host_open     = host_job && start_words == 2'd0;
+    wire host_running  = job == JOB_HOST_WRITE && start_words == 2'd0;
     wire host_starting = host_job && start_words != 2'd0;
     wire [16:0] host_after = records + (host_two ? 17'd2 : 17'd1);
     wire        host_fits  = host_count_ok && host_after <= job_count;
@@ -602,7 +638,7 @@ module sdram_client (
                 end
 
             HOST_STREAM:
-                if (!host_open) begin
+                if (!host_running) begin
                     host_state <= HOST_RELEASE;
                 end else begin
                     if (fetch_offset != fetch_last) begin
@@ -631,7 +667,7 @@ module sdram_client (
         end
     end
 
-    wire host_word    = host_state == HOST_STREAM && host_open && word_valid &&
+    wire host_word    = host_state == HOST_STREAM && host_running && word_valid &&
                         word_offset >= 9'd3;
     wire host_written = host_word && word_offset == fetch_last;
     wire host_dropped = host_state == HOST_DECIDE && host_open && !host_accept;
@@ -676,7 +712,7 @@ module sdram_client (
             push_data <= hostwrite_data;
         end
 
-        if (!capture_open) begin
+        if (!capture_job) begin
             capture_in_record <= 1'b0;
             capture_flush     <= 1'b0;
         end
@@ -684,8 +720,9 @@ module sdram_client (
             word_push <= 1'b0;
     end
 
-    wire capture_written = capture_flush && capture_open;
-    wire abort_push      = abort_waiting && start_words == 2'd0 && !word_push;
+    wire capture_written = capture_flush && capture_job;
+    wire record_pushing  = capture_in_record || capture_flush || host_state == HOST_STREAM;
+    wire abort_push      = abort_waiting && start_words == 2'd0 && !word_push && !record_pushing;
 
     assign command_valid = word_push | (start_words != 2'd0) | abort_push;
     assign command_data  = word_push           ? {KIND_WORD, push_data} :

@@ -10,7 +10,9 @@ module sdram_engine (
     input  wire        down_valid,
     output wire        down_ready,
     input  wire [33:0] down_data,
+    input  wire [9:0]  down_fill,
     input  wire        down_in_reset,
+    output wire        down_busy,
 
     // return FIFO, write side (clk_sdram to clk_proc)
     output reg         up_valid,
@@ -30,7 +32,11 @@ module sdram_engine (
     output reg         return_ready,
     input  wire [31:0] return_data,
 
-    input  wire        initialized
+    input  wire        initialized,
+
+    // whole records of the running or last write job
+    output reg         whole_job,
+    output reg  [16:0] whole_count
 );
 
     // -------------------------------------------------------------------------
@@ -53,7 +59,8 @@ module sdram_engine (
     localparam [3:0] STATUS_DONE    = 4'd2;
     localparam [3:0] STATUS_ABORTED = 4'd3;
 
-    localparam [7:0] RECORD_LAST = 8'd129;
+    localparam [7:0] RECORD_LAST  = 8'd129;
+    localparam [9:0] RECORD_WORDS = 10'd130;
 
     localparam [1:0] STATE_IDLE  = 2'd0;
     localparam [1:0] STATE_WRITE = 2'd1;
@@ -80,8 +87,11 @@ module sdram_engine (
 
     assign down_ready = initialized & ~spare_valid;
 
+    // A record in progress keeps its words through a reset from clk_proc.
+    wire record_open;
+
     always @(posedge clk_sdram) begin
-        if (rst_sdram || down_in_reset) begin
+        if (rst_sdram || (down_in_reset && !record_open)) begin
             command_valid <= 1'b0;
             spare_valid   <= 1'b0;
         end else if (command_load) begin
@@ -136,6 +146,31 @@ module sdram_engine (
     wire last_word  = (record_word == RECORD_LAST) && (records_left == 17'd1);
     wire can_start  = initialized & ~crossing_reset & (reads_in_flight == 10'd0);
 
+    // -------------------------------------------------------------------------
+    // Whole records
+    // -------------------------------------------------------------------------
+    // A write record starts only when all of its words are in the command
+    // FIFO and the two prefetch registers, and the FIFO then holds back a
+    // reset from clk_proc until the record is written, so rst_proc never
+    // leaves part of a record in the SDRAM. The count is two cycles old and
+    // only grows while a record waits. The wait after each record and job
+    // start lets it pass the words that were taken before.
+    assign record_open = state == STATE_WRITE && record_word != 8'd0;
+    assign down_busy   = record_open;
+
+    reg [9:0] fill_seen;
+    reg [1:0] prefetch_seen;
+    reg       record_whole;
+    reg [1:0] settle;
+
+    always @(posedge clk_sdram) begin
+        fill_seen     <= down_fill;
+        prefetch_seen <= {1'b0, command_valid} + {1'b0, spare_valid};
+        record_whole  <= fill_seen + {8'd0, prefetch_seen} >= RECORD_WORDS;
+    end
+
+    wire record_ready = record_open || (record_whole && settle == 2'd0 && !crossing_reset);
+
     wire request_taken = request_valid & request_ready;
     wire return_taken  = return_valid & return_ready;
 
@@ -159,10 +194,10 @@ module sdram_engine (
                 command_ready = can_start;
 
             STATE_WRITE:
-                if (!crossing_reset) begin
+                if (!crossing_reset || record_open) begin
                     if (command_kind == KIND_WORD) begin
-                        request_valid = command_valid;
-                        command_ready = request_ready;
+                        request_valid = command_valid & record_ready;
+                        command_ready = request_ready & record_ready;
                     end else begin
                         command_ready = 1'b1;
                     end
@@ -195,7 +230,7 @@ module sdram_engine (
             records_left <= 17'd0;
             stopping     <= 1'b0;
             end_status   <= STATUS_DONE;
-        end else if (crossing_reset) begin
+        end else if (crossing_reset && !record_open) begin
             state    <= STATE_IDLE;
             stopping <= 1'b0;
         end else begin
@@ -254,6 +289,34 @@ module sdram_engine (
                     record_word <= record_word + 8'd1;
                 end
             end
+        end
+    end
+
+    // The count of whole records has no reset, so that clk_proc can read it
+    // after rst_proc and after rst_sdram. The job bit changes at every start
+    // of a write job.
+    wire write_start  = command_taken && state == STATE_IDLE && command_kind == KIND_JOB &&
+                        (job_code == JOB_CAPTURE || job_code == JOB_HOST_WRITE);
+    wire record_taken = request_taken && state == STATE_WRITE && record_word == RECORD_LAST;
+
+    initial begin
+        whole_job   = 1'b0;
+        whole_count = 17'd0;
+    end
+
+    always @(posedge clk_sdram) begin
+        if (reset)
+            settle <= 2'd0;
+        else if (write_start || record_taken)
+            settle <= 2'd2;
+        else if (settle != 2'd0)
+            settle <= settle - 2'd1;
+
+        if (write_start) begin
+            whole_job   <= ~whole_job;
+            whole_count <= 17'd0;
+        end else if (record_taken) begin
+            whole_count <= whole_count + 17'd1;
         end
     end
 

@@ -79,10 +79,14 @@ module sdram_store #(
     wire        engine_command_valid;
     wire        engine_command_ready;
     wire [33:0] engine_command_data;
+    wire [9:0]  engine_command_fill;
     wire        engine_command_hold;
+    wire        engine_busy;
 
+    // The engine finishes a record that it has started before the FIFO takes
+    // a reset from clk_proc.
     /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) u_command_fifo (
+    async_fifo #(.WIDTH(34), .DEPTH_LOG2(9), .READ_BUSY(1)) u_command_fifo (
         .wr_clk      (clk_proc),
         .wr_rst      (rst_proc),
         .wr_valid    (command_valid),
@@ -92,10 +96,11 @@ module sdram_store #(
         .wr_in_reset (command_hold),
         .rd_clk      (clk_sdram),
         .rd_rst      (rst_sdram),
+        .rd_busy     (engine_busy),
         .rd_valid    (engine_command_valid),
         .rd_ready    (engine_command_ready),
         .rd_data     (engine_command_data),
-        .rd_fill     (),
+        .rd_fill     (engine_command_fill),
         .rd_in_reset (engine_command_hold)
     );
 
@@ -125,6 +130,7 @@ module sdram_store #(
         .wr_in_reset (engine_reply_hold),
         .rd_clk      (clk_proc),
         .rd_rst      (rst_proc),
+        .rd_busy     (1'b0),
         .rd_valid    (return_valid),
         .rd_ready    (return_ready),
         .rd_data     (return_data),
@@ -148,6 +154,45 @@ module sdram_store #(
     );
 
     assign sdram_ready = initialized_seen & ~command_hold & ~return_hold;
+
+    // -------------------------------------------------------------------------
+    // Whole records, clk_sdram to clk_proc
+    // -------------------------------------------------------------------------
+    // The count is repeated without pause. Its clk_proc side is reset only at
+    // configuration, so SDRAM_LAST_WHOLE keeps its value through rst_proc and
+    // follows a record that the engine finishes after it.
+
+    reg whole_configured;
+
+    initial whole_configured = 1'b0;
+
+    always @(posedge clk_proc)
+        whole_configured <= 1'b1;
+
+    wire        whole_job;
+    wire [16:0] whole_count;
+    wire        whole_valid;
+    wire [17:0] whole_value;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        whole_ready;
+    wire        whole_src_in_reset;
+    wire        whole_dst_in_reset;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    handshake #(.WIDTH(18)) u_whole (
+        .src_clk      (clk_sdram),
+        .src_rst      (rst_sdram),
+        .src_valid    (1'b1),
+        .src_ready    (whole_ready),
+        .src_data     ({whole_job, whole_count}),
+        .src_in_reset (whole_src_in_reset),
+        .dst_clk      (clk_proc),
+        .dst_rst      (~whole_configured),
+        .dst_valid    (whole_valid),
+        .dst_data     (whole_value),
+        .dst_in_reset (whole_dst_in_reset)
+    );
 
     // -------------------------------------------------------------------------
     // Client
@@ -196,7 +241,9 @@ module sdram_store #(
         .return_valid        (return_valid),
         .return_ready        (return_ready),
         .return_data         (return_data),
-        .return_fill         (return_fill)
+        .return_fill         (return_fill),
+        .whole_valid         (whole_valid),
+        .whole_value         (whole_value)
     );
 
     // -------------------------------------------------------------------------
@@ -218,7 +265,9 @@ module sdram_store #(
         .down_valid      (engine_command_valid),
         .down_ready      (engine_command_ready),
         .down_data       (engine_command_data),
+        .down_fill       (engine_command_fill),
         .down_in_reset   (engine_command_hold),
+        .down_busy       (engine_busy),
         .up_valid        (engine_reply_valid),
         .up_ready        (engine_reply_ready),
         .up_data         (engine_reply_data),
@@ -232,7 +281,9 @@ module sdram_store #(
         .return_valid    (read_valid),
         .return_ready    (read_ready),
         .return_data     (read_data),
-        .initialized     (initialized)
+        .initialized     (initialized),
+        .whole_job       (whole_job),
+        .whole_count     (whole_count)
     );
 
     wire        pin_cke;

@@ -88,6 +88,9 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
         int wr_ready = probe(scope, "wr_ready", fifo.writer);
         int rd_valid = probe(scope, "rd_valid", fifo.reader);
         int rd_ready = probe(scope, "rd_ready", fifo.reader);
+        // The job engine finishes a write record through a reset of the
+        // writer, and those reads are not transfers of the crossing
+        int rd_serving = probe(scope, "rd_serving", fifo.reader);
         Test offer = [=](const Values& b, const Values&) { return b[wr_valid] != 0; };
         // The link frame assembly drops its words while the FIFO holds, so
         // its own write strobes are the offer
@@ -100,7 +103,7 @@ bool PortMonitor::attach(VerilatedContext* context, const uint8_t* rx_ctl, std::
             [=](const Values& b, const Values&) { return b[wr_valid] && b[wr_ready]; });
         add(fifo.read, fifo.reader, fifo.writer, rd_hold,
             [=](const Values& b, const Values&) { return b[rd_ready] != 0; },
-            [=](const Values& b, const Values&) { return b[rd_valid] && b[rd_ready]; });
+            [=](const Values& b, const Values&) { return b[rd_valid] && b[rd_ready] && !b[rd_serving]; });
     }
 
     // toggle handshakes

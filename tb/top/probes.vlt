@@ -23,6 +23,7 @@ public_flat_rd -module "async_fifo" -var "wr_valid"
 public_flat_rd -module "async_fifo" -var "wr_ready"
 public_flat_rd -module "async_fifo" -var "rd_valid"
 public_flat_rd -module "async_fifo" -var "rd_ready"
+public_flat_rd -module "async_fifo" -var "rd_serving"
 public_flat_rd -module "link_assembly" -var "header_write"
 public_flat_rd -module "link_assembly" -var "data_write"
 public_flat_rd -module "handshake" -var "src_valid"

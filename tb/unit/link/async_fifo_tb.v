@@ -41,6 +41,7 @@ module async_fifo_tb;
         .wr_in_reset (wr_in_reset),
         .rd_clk      (rd_clk),
         .rd_rst      (rd_rst),
+        .rd_busy     (1'b0),
         .rd_valid    (rd_valid),
         .rd_ready    (rd_ready),
         .rd_data     (rd_data),

@@ -4,6 +4,8 @@
 
 `timescale 1ps / 1ps
 
+`ifndef REAL_ENGINE
+
 // Runs the jobs of the command FIFO on an array of 16,384 words and answers
 // through the return FIFO. Reads can be slowed to one word per `period`
 // cycles. Requests never reach the controller port.
@@ -13,7 +15,9 @@ module sdram_engine (
     input  wire        down_valid,
     output wire        down_ready,
     input  wire [33:0] down_data,
+    input  wire [9:0]  down_fill,
     input  wire        down_in_reset,
+    output wire        down_busy,
     output wire        up_valid,
     input  wire        up_ready,
     output wire [33:0] up_data,
@@ -27,7 +31,9 @@ module sdram_engine (
     input  wire        return_valid,
     output wire        return_ready,
     input  wire [31:0] return_data,
-    input  wire        initialized
+    input  wire        initialized,
+    output reg         whole_job,
+    output reg  [16:0] whole_count
 );
 
     reg [31:0] memory [0:16383];
@@ -66,7 +72,15 @@ module sdram_engine (
     assign request_wdata   = 32'd0;
     assign return_ready    = 1'b1;
 
-    wire unused = &{request_ready, return_valid, return_data, 1'b0};
+    wire unused = &{request_ready, return_valid, return_data, down_fill, 1'b0};
+
+    // Words are written as they arrive, so the model never holds a record.
+    assign down_busy = 1'b0;
+
+    initial begin
+        whole_job   = 1'b0;
+        whole_count = 17'd0;
+    end
 
     task push_reply;
         input [33:0] message;
@@ -105,6 +119,10 @@ module sdram_engine (
                         address    = start_address;
                         words_left = down_data[16:0] * 130;
                         wait_count = 0;
+                        if (job == 3'd1 || job == 3'd4) begin
+                            whole_job   <= ~whole_job;
+                            whole_count <= 17'd0;
+                        end
                     end
                     2'b11:
                         if (running) begin
@@ -119,6 +137,8 @@ module sdram_engine (
                             memory[address[13:0]] = down_data[31:0];
                             address    = address + 24'd1;
                             words_left = words_left - 1;
+                            if (words_left % 130 == 0)
+                                whole_count <= whole_count + 17'd1;
                             if (words_left == 0) begin
                                 running = 1'b0;
                                 push_reply({2'b01, 32'd2});
@@ -150,6 +170,12 @@ module sdram_engine (
 
 endmodule
 
+`endif
+
+// Stands in for the controller. Behind the engine stand-in it never takes a
+// request. With REAL_ENGINE it serves the design's job engine: every request
+// is taken at once, or one cycle in `stall` + 1, writes go to an array of
+// 16,384 words and reads return in order.
 module sdram_controller #(
     parameter SDRAM_CAS_LATENCY = 3
 ) (
@@ -177,6 +203,8 @@ module sdram_controller #(
     input  wire [31:0] pin_dq_in
 );
 
+`ifndef REAL_ENGINE
+
     integer count = 0;
 
     always @(posedge clk_sdram) begin
@@ -193,6 +221,65 @@ module sdram_controller #(
     assign request_ready = 1'b0;
     assign return_valid  = 1'b0;
     assign return_data   = 32'd0;
+
+`else
+
+    reg [31:0] memory [0:16383];
+    integer    stall = 0;
+    integer    phase = 0;
+    integer    count = 0;
+    integer    writes = 0;
+
+    reg [13:0] reads [0:15];
+    integer    read_head = 0;
+    integer    read_count = 0;
+
+    // The state changes at once, the outputs only in the nonblocking region,
+    // as in the engine stand-in.
+    reg        ready_out = 1'b0;
+    reg        valid_out = 1'b0;
+    reg [31:0] data_out  = 32'd0;
+
+    integer i;
+    initial for (i = 0; i < 16384; i = i + 1) memory[i] = 32'd0;
+
+    assign request_ready = ready_out;
+    assign return_valid  = valid_out;
+    assign return_data   = data_out;
+
+    always @(posedge clk_sdram) begin
+        if (rst_sdram) begin
+            count       = 0;
+            initialized <= 1'b0;
+            read_count  = 0;
+        end else begin
+            if (count < 200)
+                count = count + 1;
+            initialized <= count >= 200;
+
+            if (valid_out && return_ready) begin
+                read_head  = (read_head + 1) % 16;
+                read_count = read_count - 1;
+            end
+            if (request_valid && ready_out) begin
+                if (request_write) begin
+                    memory[request_address[13:0]] = request_wdata;
+                    writes = writes + 1;
+                end else begin
+                    reads[(read_head + read_count) % 16] = request_address[13:0];
+                    read_count = read_count + 1;
+                end
+            end
+        end
+        phase = phase >= stall ? 0 : phase + 1;
+
+        ready_out <= !rst_sdram && count >= 200 && phase == 0 && read_count < 15;
+        valid_out <= !rst_sdram && read_count > 0;
+        data_out  <= memory[reads[read_head]];
+    end
+
+`endif
+
     assign pin_cke       = 1'b0;
     assign pin_cs_n      = 1'b1;
     assign pin_ras_n     = 1'b1;
@@ -204,7 +291,12 @@ module sdram_controller #(
     assign pin_dq_out    = 32'd0;
     assign pin_dq_enable = 1'b0;
 
+`ifdef REAL_ENGINE
+    wire unused = &{pin_dq_in, SDRAM_CAS_LATENCY[0], 1'b0};
+`else
     wire unused = &{request_valid, request_write, request_address, request_wdata,
                     return_ready, pin_dq_in, SDRAM_CAS_LATENCY[0], 1'b0};
+`endif
+
 
 endmodule

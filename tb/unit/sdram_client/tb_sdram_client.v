@@ -4,6 +4,14 @@
 
 `timescale 1ps / 1ps
 
+// With REAL_ENGINE the job engine is the design's own, behind a controller
+// stand-in that holds the array.
+`ifdef REAL_ENGINE
+`define STORE dut.u_controller.memory
+`else
+`define STORE dut.u_engine.memory
+`endif
+
 module tb_sdram_client;
 
     parameter PROC_HALF  = 6782;      // 73.728 MHz
@@ -17,6 +25,7 @@ module tb_sdram_client;
     localparam [3:0] ADDR_RECORDS = 4'h4;
     localparam [3:0] ADDR_MISSED  = 4'h5;
     localparam [3:0] ADDR_PORT    = 4'h6;
+    localparam [3:0] ADDR_WHOLE   = 4'h7;
 
     // -------------------------------------------------------------------------
     // Clocks and resets
@@ -441,6 +450,16 @@ module tb_sdram_client;
         end
     endtask
 
+    task expect_whole;
+        input [31:0] value;
+        begin
+            register_read(ADDR_WHOLE);
+            check(read_data == value && answer == 2'd0, "SDRAM_LAST_WHOLE");
+            if (read_data != value)
+                $display("  SDRAM_LAST_WHOLE %h, expected %h", read_data, value);
+        end
+    endtask
+
     task wait_frames;
         input integer count;
         integer target;
@@ -498,14 +517,182 @@ module tb_sdram_client;
         integer w;
         reg bad;
         begin
-            bad = dut.u_engine.memory[address[13:0]] != n ||
-                  dut.u_engine.memory[address[13:0] + 1] != link_word(n, 8'd0);
+            bad = `STORE[address[13:0]] != n ||
+                  `STORE[address[13:0] + 1] != link_word(n, 8'd0);
             for (w = 1; w <= 128; w = w + 1)
-                if (dut.u_engine.memory[address[13:0] + 1 + w] != link_word(n, w))
+                if (`STORE[address[13:0] + 1 + w] != link_word(n, w))
                     bad = 1'b1;
             check(!bad, "captured record");
         end
     endtask
+
+`ifdef REAL_ENGINE
+    // -------------------------------------------------------------------------
+    // Records cut by rst_proc, real job engine
+    // -------------------------------------------------------------------------
+
+    localparam [2:0] HOST_STREAM = 3'd5;
+
+    task fill_store;
+        input integer from;
+        input integer to;
+        begin
+            for (k = from; k < to; k = k + 1)
+                `STORE[k] = 32'hDEAD_0000 | k;
+        end
+    endtask
+
+    function untouched;
+        input integer from;
+        input integer to;
+        integer a;
+        begin
+            untouched = 1'b1;
+            for (a = from; a < to; a = a + 1)
+                if (`STORE[a] != (32'hDEAD_0000 | a))
+                    untouched = 1'b0;
+        end
+    endfunction
+
+    function host_whole;
+        input integer address;
+        input [31:0]  record;
+        integer a;
+        begin
+            host_whole = 1'b1;
+            for (a = 0; a < 130; a = a + 1)
+                if (`STORE[address + a] != host_word(record, a))
+                    host_whole = 1'b0;
+        end
+    endfunction
+
+    // RESET bit 0 holds rst_proc for 64 cycles
+    task reset_proc;
+        begin
+            @(posedge clk_proc) rst_proc <= 1'b1;
+            repeat (64) @(posedge clk_proc);
+            rst_proc <= 1'b0;
+        end
+    endtask
+
+    task wait_stream;
+        input integer record;
+        input integer word;
+        integer waited;
+        begin
+            waited = 0;
+            while (!(dut.u_client.host_state == HOST_STREAM && dut.u_client.word_valid &&
+                     dut.u_client.word_offset == 3 + 130 * record + word) && waited < 20000) begin
+                @(posedge clk_proc);
+                waited = waited + 1;
+            end
+            check(waited < 20000, "host write stream reached");
+        end
+    endtask
+
+    task wait_records;
+        input [31:0] value;
+        integer waited;
+        begin
+            waited = 0;
+            read_data = 32'd0;
+            while (read_data != value && waited < 20000) begin
+                repeat (50) @(posedge clk_proc);
+                waited = waited + 50;
+                register_read(ADDR_RECORDS);
+            end
+            check(read_data == value, "SDRAM_RECORDS reached");
+        end
+    endtask
+
+    task cut_sequence;
+        reg [31:0] first_frame;
+        begin
+            $fdisplay(log_file, "capture, real engine");
+            start_job(3'd1, 24'd0, 17'd2, 2'd0);
+            wait_idle(20000);
+            expect_status(4'd2, 3'd0);
+            first_frame = `STORE[0];
+            check_record(24'd0, first_frame);
+            check_record(24'd130, first_frame + 1);
+            expect_whole(32'd1);
+
+            // The engine has not started the record when the reset comes,
+            // so none of it is written.
+            $fdisplay(log_file, "host write record cut in the client");
+            fill_store(1560, 2080);
+            start_job(3'd4, 24'd1560, 17'd4, 2'd0);
+            host_packet(32'd0, 32'd1560, 2'd2);
+            wait_records(32'd2);
+            repeat (400) @(posedge clk_proc);
+            expect_whole(32'd1);
+            host_packet(32'd2, 32'd1820, 2'd2);
+            wait_stream(0, 60);
+            reset_proc;
+            expect_whole(32'd1);
+            expect_status(4'd0, 3'd0);
+            wait_ready;
+            repeat (100) @(posedge clk_proc);
+            expect_whole(32'd1);
+            check(host_whole(1560, 0) && host_whole(1690, 1), "records before the cut whole");
+            check(untouched(1820, 2080), "records cut in the client not written");
+
+            // The engine is in the middle of record 0, slowed by the
+            // controller, and finishes it before the FIFO takes the reset.
+            $fdisplay(log_file, "host write record finished by the engine after rst_proc");
+            fill_store(2600, 2860);
+            dut.u_controller.stall = 4;
+            start_job(3'd4, 24'd2600, 17'd2, 2'd0);
+            host_packet(32'd0, 32'd2600, 2'd2);
+            wait_stream(1, 60);
+            check(dut.u_engine.record_open, "engine inside a record at the reset");
+            reset_proc;
+            expect_whole(32'hFFFF_FFFF);
+            check(!sdram_ready, "store not ready while the engine finishes a record");
+            wait_ready;
+            check(host_whole(2600, 0), "record finished after rst_proc is whole");
+            repeat (100) @(posedge clk_proc);
+            expect_whole(32'd0);
+            check(untouched(2730, 2860), "record cut in the client not written");
+            dut.u_controller.stall = 0;
+
+            // An abort waits for the record that is being sent.
+            $fdisplay(log_file, "abort in the middle of a host write record");
+            fill_store(3000, 3260);
+            start_job(3'd4, 24'd3000, 17'd2, 2'd0);
+            host_packet(32'd0, 32'd3000, 2'd1);
+            wait_stream(0, 40);
+            register_write(ADDR_COMMAND, 32'd7, 2'd0);
+            wait_idle(20000);
+            expect_status(4'd3, 3'd0);
+            register_read(ADDR_RECORDS);
+            check(read_data == 32'd1, "aborted host write SDRAM_RECORDS");
+            check(host_whole(3000, 0), "record under an abort is whole");
+            check(untouched(3130, 3260), "no record after the abort");
+            expect_whole(32'd0);
+
+            $fdisplay(log_file, "capture record cut in the client");
+            fill_store(3400, 3790);
+            start_job(3'd1, 24'd3400, 17'd3, 2'd0);
+            while (!(dut.u_client.capture_in_record && dut.u_client.records == 17'd1))
+                @(posedge clk_proc);
+            repeat (60) @(posedge clk_proc);
+            reset_proc;
+            wait_ready;
+            repeat (100) @(posedge clk_proc);
+            expect_whole(32'd0);
+            check_record(24'd3400, `STORE[3400]);
+            check(untouched(3530, 3790), "capture record cut in the client not written");
+
+            $fdisplay(log_file, "capture after the cuts");
+            start_job(3'd1, 24'd3400, 17'd1, 2'd0);
+            wait_idle(20000);
+            expect_status(4'd2, 3'd0);
+            expect_whole(32'd0);
+            check_record(24'd3400, `STORE[3400]);
+        end
+    endtask
+`endif
 
     // -------------------------------------------------------------------------
     // Sequence
@@ -536,8 +723,11 @@ module tb_sdram_client;
         check(read_data == 32'd0, "SDRAM_STATUS after reset");
         register_write(ADDR_STATUS, 32'd1, 2'd1);
         register_write(ADDR_RECORDS, 32'd1, 2'd1);
-        register_read(4'h7);
-        check(answer == 2'd2, "0x0037 answers status 2");
+        register_read(ADDR_WHOLE);
+        check(read_data == 32'hFFFF_FFFF && answer == 2'd0, "SDRAM_LAST_WHOLE after configuration");
+        register_write(ADDR_WHOLE, 32'd1, 2'd1);
+        register_read(4'h8);
+        check(answer == 2'd2, "0x0038 answers status 2");
         register_read(4'hF);
         check(answer == 2'd2, "0x003F answers status 2");
         register_write(ADDR_COMMAND, 32'd5, 2'd1);
@@ -560,6 +750,10 @@ module tb_sdram_client;
         register_write(ADDR_COMMAND, 32'd7, 2'd0);
         expect_status(4'd6, 3'd0);
 
+`ifdef REAL_ENGINE
+        cut_sequence;
+`else
+
         // ---------------------------------------------------------------- capture
         $fdisplay(log_file, "capture 6 records at 0");
         before = frames;
@@ -573,7 +767,8 @@ module tb_sdram_client;
         check(read_data == 32'd6, "capture SDRAM_RECORDS");
         register_read(ADDR_MISSED);
         check(read_data == 32'd0, "capture SDRAM_MISSED");
-        capture_first = dut.u_engine.memory[0];
+        expect_whole(32'd5);
+        capture_first = `STORE[0];
         for (k = 0; k < 6; k = k + 1)
             check_record(k * 130, capture_first + k);
         for (k = before; k < frames; k = k + 1)
@@ -634,7 +829,7 @@ module tb_sdram_client;
         wait_frames(3);
         start_job(3'd1, 24'd780, 17'd2, 2'd0);
         wait_idle(20000);
-        second_first = dut.u_engine.memory[780];
+        second_first = `STORE[780];
         check(second_first > capture_first + 6, "second capture later");
         before = frames;
         start_job(3'd2, 24'd520, 17'd4, 2'd0);
@@ -722,10 +917,11 @@ module tb_sdram_client;
         check(read_data == 32'd3, "host write SDRAM_RECORDS");
         register_read(ADDR_MISSED);
         check(read_data == 32'd1, "host write SDRAM_MISSED");
+        expect_whole(32'd2);
         bad = 1'b0;
         for (k = 0; k < 3; k = k + 1)
             for (w = 0; w < 130; w = w + 1)
-                if (dut.u_engine.memory[1560 + k * 130 + w] != host_word(k, w))
+                if (`STORE[1560 + k * 130 + w] != host_word(k, w))
                     bad = 1'b1;
         check(!bad, "host records written");
         host_packet(32'd3, 32'd1950, 2'd1);
@@ -802,8 +998,8 @@ module tb_sdram_client;
         start_job(3'd1, 24'd2600, 17'd1, 2'd0);
         wait_idle(20000);
         expect_status(4'd2, 3'd0);
-        check_record(24'd2600, dut.u_engine.memory[2600]);
-        check(dut.u_engine.memory[2600] > second_first, "new capture holds a new frame");
+        check_record(24'd2600, `STORE[2600]);
+        check(`STORE[2600] > second_first, "new capture holds a new frame");
 
         $fdisplay(log_file, "rst_proc during readout");
         start_job(3'd3, 24'd0, 17'd6, 2'd0);
@@ -815,12 +1011,14 @@ module tb_sdram_client;
         expect_status(4'd0, 3'd0);
         register_read(ADDR_PORT);
         check(read_data == 32'd30002, "READOUT_PORT reset by rst_proc");
+        expect_whole(32'd0);
         wait_ready;
         start_job(3'd3, 24'd0, 17'd1, 2'd0);
         wait_idle(20000);
         expect_status(4'd2, 3'd0);
 
         check(dut.u_engine.errors == 0, "engine saw no unexpected message");
+`endif
 
         $display("sdram_client: %0d checks, %0d failed", checks, errors);
         $fdisplay(log_file, "sdram_client: %0d checks, %0d failed", checks, errors);

@@ -21,6 +21,8 @@ module sdram_fifo_ooc #(
     output wire [9:0]  return_fill,
 
     output wire        initialized,
+    output wire        whole_job,
+    output wire [16:0] whole_count,
 
     output wire [56:0] pins_out,
     input  wire [31:0] pins_in
@@ -33,10 +35,12 @@ module sdram_fifo_ooc #(
     wire        down_valid;
     wire        down_ready;
     wire [33:0] down_data;
+    wire [9:0]  down_fill;
     wire        down_in_reset;
+    wire        down_busy;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) u_command_fifo (
+    async_fifo #(.WIDTH(34), .DEPTH_LOG2(9), .READ_BUSY(1)) u_command_fifo (
         .wr_clk      (clk_proc),
         .wr_rst      (rst_proc),
         .wr_valid    (command_valid),
@@ -46,10 +50,11 @@ module sdram_fifo_ooc #(
         .wr_in_reset (),
         .rd_clk      (clk_sdram),
         .rd_rst      (rst_sdram),
+        .rd_busy     (down_busy),
         .rd_valid    (down_valid),
         .rd_ready    (down_ready),
         .rd_data     (down_data),
-        .rd_fill     (),
+        .rd_fill     (down_fill),
         .rd_in_reset (down_in_reset)
     );
 
@@ -73,6 +78,7 @@ module sdram_fifo_ooc #(
         .wr_in_reset (up_in_reset),
         .rd_clk      (clk_proc),
         .rd_rst      (rst_proc),
+        .rd_busy     (1'b0),
         .rd_valid    (return_valid),
         .rd_ready    (return_ready),
         .rd_data     (return_data),
@@ -91,13 +97,17 @@ module sdram_fifo_ooc #(
         .down_valid    (down_valid),
         .down_ready    (down_ready),
         .down_data     (down_data),
+        .down_fill     (down_fill),
         .down_in_reset (down_in_reset),
+        .down_busy     (down_busy),
         .up_valid      (up_valid),
         .up_ready      (up_ready),
         .up_data       (up_data),
         .up_free       (up_free),
         .up_in_reset   (up_in_reset),
         .initialized   (initialized),
+        .whole_job     (whole_job),
+        .whole_count   (whole_count),
         .pins_out      (pins_out),
         .pins_in       (pins_in)
     );

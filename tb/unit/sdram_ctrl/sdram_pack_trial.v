@@ -11,7 +11,9 @@ module sdram_pack_trial #(
     input  wire        down_valid,
     output wire        down_ready,
     input  wire [33:0] down_data,
+    input  wire [9:0]  down_fill,
     input  wire        down_in_reset,
+    output wire        down_busy,
 
     output wire        up_valid,
     input  wire        up_ready,
@@ -20,6 +22,8 @@ module sdram_pack_trial #(
     input  wire        up_in_reset,
 
     output wire        initialized,
+    output wire        whole_job,
+    output wire [16:0] whole_count,
 
     inout  wire [31:0] sdram_dq,
     output wire [3:0]  sdram_dqm,
@@ -54,7 +58,9 @@ module sdram_pack_trial #(
         .down_valid      (down_valid),
         .down_ready      (down_ready),
         .down_data       (down_data),
+        .down_fill       (down_fill),
         .down_in_reset   (down_in_reset),
+        .down_busy       (down_busy),
         .up_valid        (up_valid),
         .up_ready        (up_ready),
         .up_data         (up_data),
@@ -68,7 +74,9 @@ module sdram_pack_trial #(
         .return_valid    (return_valid),
         .return_ready    (return_ready),
         .return_data     (return_data),
-        .initialized     (initialized)
+        .initialized     (initialized),
+        .whole_job       (whole_job),
+        .whole_count     (whole_count)
     );
 
     sdram_controller #(

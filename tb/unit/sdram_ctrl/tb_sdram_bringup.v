@@ -48,7 +48,9 @@ module tb_sdram_bringup;
     wire        down_valid;
     wire        down_ready;
     wire [33:0] down_data;
+    wire [9:0]  down_fill;
     wire        down_in_reset;
+    wire        down_busy;
 
     wire        up_valid;
     wire        up_ready;
@@ -59,7 +61,7 @@ module tb_sdram_bringup;
     reg         up_rd_ready = 1'b0;
     wire [33:0] up_rd_data;
 
-    async_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) u_down (
+    async_fifo #(.WIDTH(34), .DEPTH_LOG2(9), .READ_BUSY(1)) u_down (
         .wr_clk      (clk_proc),
         .wr_rst      (rst_proc),
         .wr_valid    (down_wr_valid),
@@ -69,10 +71,11 @@ module tb_sdram_bringup;
         .wr_in_reset (),
         .rd_clk      (clk_sdram),
         .rd_rst      (rst_sdram),
+        .rd_busy     (down_busy),
         .rd_valid    (down_valid),
         .rd_ready    (down_ready),
         .rd_data     (down_data),
-        .rd_fill     (),
+        .rd_fill     (down_fill),
         .rd_in_reset (down_in_reset)
     );
 
@@ -87,6 +90,7 @@ module tb_sdram_bringup;
         .wr_in_reset (up_in_reset),
         .rd_clk      (clk_proc),
         .rd_rst      (rst_proc),
+        .rd_busy     (1'b0),
         .rd_valid    (up_rd_valid),
         .rd_ready    (up_rd_ready),
         .rd_data     (up_rd_data),
@@ -139,7 +143,9 @@ module tb_sdram_bringup;
         .down_valid      (down_valid),
         .down_ready      (down_ready),
         .down_data       (down_data),
+        .down_fill       (down_fill),
         .down_in_reset   (down_in_reset),
+        .down_busy       (down_busy),
         .up_valid        (up_valid),
         .up_ready        (up_ready),
         .up_data         (up_data),
@@ -153,7 +159,9 @@ module tb_sdram_bringup;
         .return_valid    (return_valid & ~direct),
         .return_ready    (engine_return_ready),
         .return_data     (return_data),
-        .initialized     (initialized & ~direct)
+        .initialized     (initialized & ~direct),
+        .whole_job       (),
+        .whole_count     ()
     );
 
     wire        pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_dq_enable;
@@ -193,7 +201,9 @@ module tb_sdram_bringup;
 
     // The engine takes the FIFO holds and rst_sdram through a register. One
     // cycle after any of them, it must offer no request, take no word and
-    // write no message, and its reset copy must lie inside its hold.
+    // write no message, and its reset copy must lie inside its hold. Inside
+    // a write record it goes on with the requests and words of that record,
+    // and the command FIFO must not clear under it.
     reg hold_seen = 1'b1;
 
     always @(posedge clk_sdram)
@@ -202,12 +212,14 @@ module tb_sdram_bringup;
     always @(posedge clk_sdram) begin
         if (u_engine.reset && !u_engine.crossing_reset)
             fail("engine reset copy outside its hold");
-        if (hold_seen && !direct && engine_request_valid && request_ready)
+        if (hold_seen && !u_engine.record_open && !direct && engine_request_valid && request_ready)
             fail("request accepted while the engine holds");
-        if (hold_seen && u_engine.command_taken)
+        if (hold_seen && !u_engine.record_open && u_engine.command_taken)
             fail("command word taken while the engine holds");
         if (hold_seen && up_valid)
             fail("return message offered while the engine holds");
+        if (u_engine.record_open && u_down.rd_clear && !rst_sdram && !u_engine.reset)
+            fail("command FIFO cleared inside a record");
     end
 
     wire [31:0] sdram_dq;
@@ -275,6 +287,7 @@ module tb_sdram_bringup;
     reg        known     [0:65535];
 
     integer k;
+    reg [31:0] cut_value;
     initial begin
         for (k = 0; k < 65536; k = k + 1) begin
             reference[k] = 32'hDEAD0000 | k;
@@ -544,8 +557,8 @@ module tb_sdram_bringup;
         read_job(3'd2, 24'h0003F0, 17'd3, 150);
         read_job(3'd3, 24'h0027F0, 17'd1, -1);
 
-        $display("tb: capture aborted after 77 words, then readout");
-        write_job(3'd1, 24'h004000, 17'd2, 77);
+        $display("tb: capture aborted after its first record, then readout");
+        write_job(3'd1, 24'h004000, 17'd2, 130);
         read_job(3'd3, 24'h004000, 17'd1, -1);
 
         $display("tb: abort to an idle engine, then capture");
@@ -598,6 +611,25 @@ module tb_sdram_bringup;
         $display("tb: capture and replay after direct traffic");
         write_job(3'd1, 24'h00A000, 17'd4, -1);
         read_job(3'd2, 24'h00A000, 17'd4, -1);
+
+        // The first record is whole in the FIFO and is written, the second
+        // is cut and keeps the words of the capture before.
+        $display("tb: processing reset inside the second record of a host write");
+        listening = 1'b1;
+        start_job(3'd4, 24'h00A000, 17'd2);
+        for (k = 0; k < 180; k = k + 1) begin
+            cut_value = $random(seed);
+            if (k < 130)
+                reference[24'h00A000 + k] = cut_value;
+            push(2'b00, cut_value);
+        end
+        rst_proc = 1'b1;
+        listening = 1'b0;
+        repeat (64) @(posedge clk_proc);
+        rst_proc = 1'b0;
+        wait_ready;
+        repeat (40) @(posedge clk_proc);
+        read_job(3'd3, 24'h00A000, 17'd2, -1);
 
         repeat (20) @(posedge clk_sdram);
         if (device_refreshes < 10)
