@@ -162,6 +162,7 @@ module sdram_engine (
     reg [1:0] prefetch_seen;
     reg       record_whole;
     reg [1:0] settle;
+    reg       was_writing;
 
     always @(posedge clk_sdram) begin
         fill_seen     <= down_fill;
@@ -169,7 +170,7 @@ module sdram_engine (
         record_whole  <= fill_seen + {8'd0, prefetch_seen} >= RECORD_WORDS;
     end
 
-    wire record_ready = record_open || (record_whole && settle == 2'd0 && !crossing_reset);
+    wire record_ready = record_open || (record_whole && settle == 2'd2 && !crossing_reset);
 
     wire request_taken = request_valid & request_ready;
     wire return_taken  = return_valid & return_ready;
@@ -293,11 +294,10 @@ module sdram_engine (
     end
 
     // The count of whole records has no reset, so that clk_proc can read it
-    // after rst_proc and after rst_sdram. The job bit changes at every start
-    // of a write job.
-    wire write_start  = command_taken && state == STATE_IDLE && command_kind == KIND_JOB &&
-                        (job_code == JOB_CAPTURE || job_code == JOB_HOST_WRITE);
-    wire record_taken = request_taken && state == STATE_WRITE && record_word == RECORD_LAST;
+    // after rst_proc and after rst_sdram. The job bit changes in the cycle
+    // after a write job has started, before its first record can end.
+    wire at_record_start = state == STATE_WRITE && record_word == 8'd0;
+    wire record_taken    = request_taken && state == STATE_WRITE && record_word == RECORD_LAST;
 
     initial begin
         whole_job   = 1'b0;
@@ -305,14 +305,13 @@ module sdram_engine (
     end
 
     always @(posedge clk_sdram) begin
-        if (reset)
+        if (!at_record_start)
             settle <= 2'd0;
-        else if (write_start || record_taken)
-            settle <= 2'd2;
-        else if (settle != 2'd0)
-            settle <= settle - 2'd1;
+        else if (settle != 2'd2)
+            settle <= settle + 2'd1;
 
-        if (write_start) begin
+        was_writing <= state == STATE_WRITE;
+        if (state == STATE_WRITE && !was_writing) begin
             whole_job   <= ~whole_job;
             whole_count <= 17'd0;
         end else if (record_taken) begin
