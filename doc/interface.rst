@@ -628,20 +628,23 @@ or to BANK_CONTROL with bit 8 clear, has no effect and answers status 0.
 -------------------
 
 The SDRAM registers are listed below. They lie in the SDRAM store, and
-0x0037 to 0x003F answer status 2.
+0x0038 to 0x003F answer status 2.
 
-======  ==============  ======  =====  ==================================================
-Addr.   Name            Access  Reset  Fields
-======  ==============  ======  =====  ==================================================
-0x0030  SDRAM_COMMAND   WO      -      [2:0] job code to start, or 7 to abort
-0x0031  SDRAM_START     RW      0      [23:0] start word address
-0x0032  SDRAM_COUNT     RW      0      [16:0] records
-0x0033  SDRAM_STATUS    RO      0      [2:0] running job code, [3] ready, [11:8] status
-0x0034  SDRAM_RECORDS   RO      0      records moved by the running or last job
-0x0035  SDRAM_MISSED    RO      0      frames skipped (capture), underruns (replay),
-                                       packets dropped (host write) in that job
-0x0036  READOUT_PORT    RW      30002  [15:0] UDP port for readout and host write
-======  ==============  ======  =====  ==================================================
+======  ================  ======  =====  ==================================================
+Addr.   Name              Access  Reset  Fields
+======  ================  ======  =====  ==================================================
+0x0030  SDRAM_COMMAND     WO      -      [2:0] job code to start, or 7 to abort
+0x0031  SDRAM_START       RW      0      [23:0] start word address
+0x0032  SDRAM_COUNT       RW      0      [16:0] records
+0x0033  SDRAM_STATUS      RO      0      [2:0] running job code, [3] ready, [11:8] status
+0x0034  SDRAM_RECORDS     RO      0      records moved by the running or last job
+0x0035  SDRAM_MISSED      RO      0      frames skipped (capture), underruns (replay),
+                                         packets dropped (host write) in that job
+0x0036  READOUT_PORT      RW      30002  [15:0] UDP port for readout and host write
+0x0037  SDRAM_LAST_WHOLE  RO      see    record number of the last record written whole by
+                                  below  the running or last capture or host write job,
+                                         0xFFFFFFFF before its first
+======  ================  ======  =====  ==================================================
 
 The job codes are 1 capture, 2 replay, 3 readout and 4 host write. The jobs
 are specified in the SDRAM Capture and Replay specification, section 4.
@@ -651,6 +654,19 @@ SDRAM_RECORDS counts the records written by capture and host write, the
 frames delivered by replay and the packets sent by readout, each when its
 last word has moved. A write of SDRAM_COMMAND with code 0, 5 or 6 has no
 effect and answers status 1, and a read of it returns zero with status 0.
+
+SDRAM_LAST_WHOLE counts a record when the SDRAM controller has taken its last
+write, so it follows SDRAM_RECORDS of a capture or host write by about one
+record. It reads 0xFFFFFFFF from the start command of a capture or host write
+until the first record of that job is written, and it is 0xFFFFFFFF at
+configuration. It has no other reset, so it keeps its value through
+``rst_proc`` and names a record that the SDRAM side finishes after that reset
+(section 6.7) about 0.2 us after it. A host that needs that value reads it in
+a request after the one that found SDRAM_STATUS bit 3 set again. Writes still
+held in the controller when ``rst_sdram`` resets it are lost, so after a job
+that ended with code 4 the last record that it names may lack its last words
+(SDRAM Capture and Replay specification, section 4.5). A write of it answers
+status 1.
 
 6. Shared Resources and Ordering
 ================================
@@ -791,7 +807,8 @@ start with a bad count or range        rejected, code 6
 start while ``rst_sdram`` is asserted  rejected, code 7
 or the SDRAM is initializing
 abort while a job runs                 the job ends, code 3, a replay returns to live frames, the
-                                       frame or readout packet in progress is completed first
+                                       frame, readout packet, capture record or host write packet
+                                       in progress is completed first
 abort while no job runs                ignored, the status is unchanged
 abort after every record of the job    too late, code 2
 has moved, before its end arrives
@@ -799,7 +816,10 @@ has moved, before its end arrives
                                        frame or readout packet in progress is completed with
                                        zero words and not counted in SDRAM_RECORDS
 ``rst_proc`` during a job              the job stops, the status returns to 0, captured records
-                                       survive
+                                       survive, and a capture or host write record is written
+                                       whole or not at all: one that the SDRAM side had started is
+                                       finished, and SDRAM_LAST_WHOLE names the last one written
+                                       whole
 capture start                          records begin with the first frame whose header the link
                                        receiver delivers after the start message has entered the
                                        FIFO, three cycles after the command
@@ -933,7 +953,12 @@ packet arriving after ``rst_eth_rx``    lost and counted as a dropped frame whil
                                         still reads a packet started before the reset, otherwise
                                         taken normally, the first cycle after the reset included
 ``rst_proc`` with packets queued or     the ring is emptied, every packet in it is lost, and a
-being read                              packet arriving meanwhile is lost
+being read                              packet arriving meanwhile is lost. Of the packet being read,
+                                        a record that the store client had handed whole to the SDRAM
+                                        side is written whole, and the others are not written at
+                                        all. SDRAM_LAST_WHOLE names the last record written whole,
+                                        and SDRAM_STATUS bit 3 stays clear until the SDRAM side has
+                                        finished a record that it had started
 packet in the first cycle after         taken normally
 ``rst_proc``
 ``READOUT_PORT`` written while packets  a packet is judged against one port value, taken between

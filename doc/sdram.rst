@@ -179,6 +179,41 @@ packet and sends them without a break. Any other packet is released from the
 ring and counted in SDRAM_MISSED, and a packet that arrives while no host
 write job runs is released without being counted.
 
+4.5 Whole Records
+-----------------
+
+A capture or host write record that ``rst_proc`` cuts is written to the SDRAM
+whole or not at all. The job engine starts the writes of a record only when
+all 130 of its words are in the command FIFO and the engine's two prefetch
+registers, and the command FIFO takes a reset from ``clk_proc`` only when the
+engine has no record in progress (section 5.3). A record that the client had
+sent whole before the reset is therefore written whole, also when the reset
+comes while the engine writes it, and the words of a record that the client
+was still sending are cleared with the FIFO. The client finishes a capture
+record or host write packet that it has started also when the host aborts
+the job, and sends the abort after it. Otherwise the engine would wait for
+words that never come (section 7.5, M-8).
+
+SDRAM_LAST_WHOLE (Interface Specification, section 5.5) gives the record
+number of the last record written whole by the running or last capture or
+host write job. The engine counts a record when the controller has taken its
+last write request, and the count crosses to ``clk_proc`` by a toggle
+handshake repeated without pause, within about 0.2 us. The ``clk_proc`` side
+of that handshake and the register have no reset but configuration, so the
+value is kept through ``rst_proc``, and a record that the engine finishes
+after the reset shows in it once it has crossed. ``rst_sdram`` loses the
+writes still held in the controller (section 5.2), at most seven (request
+register, four queue entries, lookup and issue stages), so after a job that
+ended with status 4 the last record counted can lack its last words.
+
+This is the cheapest of the designs that were considered. A client that
+finishes its record through ``rst_proc`` needs ``clk_proc``, which a PLL
+unlock stops, and an engine that holds a record until its last word needs a
+block RAM. The rule chosen keeps the records streaming through the FIFO and
+costs the engine a wait of two cycles before each record (section 5.3). The
+FIFO holds back the reset in the way that the host write ring already does
+for a record that its reader has started.
+
 5. Clock Crossing and Resets
 ============================
 
@@ -216,8 +251,10 @@ client aborting a read job   record              discard it
 client running or aborting   end                 job over, status 2 or 3
 ===========================  ==================  =============================================
 
-To abort, the client stops sending words and sends abort as soon as the FIFO
-has room. It then discards records until the end message arrives. The engine
+To abort, the client finishes the capture record or host write packet that
+it is sending, then sends abort as soon as the FIFO has room, so an abort
+never lies inside a record. It then discards records until the end message
+arrives. The engine
 sends end only when the ``clk_sdram`` to ``clk_proc`` FIFO has room for it, and
 before that it accepts nothing more.
 
@@ -237,8 +274,9 @@ Reset          Outcome
                in progress is completed with zero words and cancelled, so it is never
                sent, and the controller initializes the SDRAM again without writing the
                array
-``rst_proc``   the client resets with status 0, the job engine stops through the
-               handshake, the controller keeps refreshing, so captured records survive
+``rst_proc``   the client resets with status 0, the job engine finishes a write record that
+               it has started and then stops through the handshake, the controller keeps
+               refreshing, so captured records survive (section 4.5)
 =============  ===========================================================================
 
 The requests already in the controller queue complete after a reset of the
@@ -282,6 +320,9 @@ State                 Word            Action
 idle                  start address   keep the address for the next start job
 idle                  start job       count 0: send end (done) at once. Codes 1 and 4: write job.
                                       Codes 2 and 3: read job. Other codes: dropped
+write job, first      word            wait until the whole record is in the FIFO and the prefetch
+word of a record                      registers and two cycles have passed since the previous record
+                                      or the start, and no hold is seen, then as below
 write job             word            offer a write request at the next address, take the word
                                       when the controller takes the request
 write job, last word  word            as above, then send end (done)
@@ -316,7 +357,19 @@ read port in the reset handshake, so the rules of section 5.1 treat them as
 two more FIFO words.
 
 While either FIFO holds its ports in the reset handshake, the engine returns
-to idle and discards read data as they leave the controller. The engine runs
+to idle and discards read data as they leave the controller. Inside a write
+record it goes on instead. It keeps its prefetch registers, offers the
+requests of the record and takes its words, and it returns to idle in the
+cycle after the last word, without an end message. The command FIFO, built
+with ``READ_BUSY``, serves those words through a reset of its write side.
+It answers the reset only while ``down_busy`` is low, and only in a cycle
+after the one in which its hold rose. The engine starts a record only when
+its hold register, loaded a cycle later than the FIFO hold, is low, so the
+FIFO cannot clear in the cycle in which a record starts. The record count
+that judges a whole record is the FIFO fill and the prefetch registers of two
+cycles before, so it counts a word taken in between twice. The engine
+therefore ignores it for two cycles after each record and each start, in
+which it takes no word. The engine runs
 on a copy of ``rst_sdram`` one cycle late and sees the FIFO holds through a
 hold register, which is loaded with ``rst_sdram`` or either hold, so it is
 high in every cycle in which the reset copy is. Without the register,
@@ -342,11 +395,15 @@ Port                                   Dir  Meaning
 ``rst_sdram``                          in   synchronous reset
 ``down_valid, down_ready``             -    read side of the ``clk_proc`` to ``clk_sdram`` FIFO
 ``down_data[33:0], down_in_reset``     in   head word, reset handshake of that FIFO
+``down_fill[9:0]``                     in   words in that FIFO (``rd_fill``)
+``down_busy``                          out  inside a write record, the FIFO keeps serving it
 ``up_valid, up_ready``                 -    write side of the ``clk_sdram`` to ``clk_proc`` FIFO
 ``up_data[33:0]``                      out  record or end
 ``up_free[9:0], up_in_reset``          in   free words (``wr_free``), reset handshake of that FIFO
 ``request_*``, ``return_*``            -    controller request port (section 6.5)
 ``initialized``                        in   from the controller
+``whole_job``                          out  toggles at every start of a capture or host write
+``whole_count[16:0]``                  out  records of that job written whole
 =====================================  ===  ======================================================
 
 5.4 Store Ports
@@ -565,7 +622,13 @@ flags the next, and a check on every frame that reaches conditioning. It runs
 at the smallest size at which jobs collide: two record slots, counts of 1 and
 2, FIFOs of two messages, and frame index and time modulo 2. The command and
 spare registers of the engine (section 5.3) count as words of the FIFO in
-front of them, because they keep its order and are emptied with it. The start
+front of them, because they keep its order and are emptied with it. A
+capture or host write record travels as two word messages, a head with its
+index, loss bit and time and a tail. The client sends the head only when the
+FIFO has room for both, and the engine writes the head only when the tail is
+behind it. ``rst_proc`` clears the return FIFO and the client at once, and it
+leaves the command FIFO to the engine until the engine has written the tail
+of a record whose head it has written. The start
 states give budgets of zero or one host abort and zero to two resets. Once a run has
 spent its budget, no abort or reset can rescue it, so the deadlock check
 covers every state reached with up to one abort and two resets. The checks
@@ -580,10 +643,13 @@ order        words reach the engine and records reach the client in job order
 data         a frame reaching conditioning without the loss bit comes from the same source
              as the frame before it and follows it in time
 deadlock     from every state, client, engine and both FIFOs can all become idle
+whole        no record is stored in part, except the one that the engine is writing and
+             one that ``rst_sdram`` cut, and the records that the last write job counted
+             as whole are stored whole
 ===========  ================================================================================
 
-The model leaves out the words of a record (one message stands for a record),
-the content of readout records (only their order is checked), the replay
+The model leaves out the words of a record beyond head and tail, the content
+of readout records (only their order is checked), the replay
 timer and underruns, readout packet loss, status codes, the range check, SDRAM
 initialization, and the cycles of the reset handshake. A rejected command
 changes no state and is not modelled.
@@ -621,10 +687,13 @@ results below.
 ==============  =========  =====  ======
 Model           States     Time   Result
 ==============  =========  =====  ======
-messages        1,076,192  20 s   pass
-pipeline, CL 2  1,757,848  162 s  pass
-pipeline, CL 3  1,866,212  148 s  pass
+messages        4,943,261  92 s   pass
+pipeline, CL 2  1,757,848  135 s  pass
+pipeline, CL 3  1,866,212  128 s  pass
 ==============  =========  =====  ======
+
+The messages model held 1,076,192 states (20 s) before records were split
+into head and tail.
 
 7.4 Planted Faults
 ------------------
@@ -639,6 +708,9 @@ Fault  Model      Change                                                Error
 2      messages   start, abort and end beside the FIFOs, as a           end before every record arrived
                   handshake, so they can overtake data
 3      messages   frame index restarted at each capture                 frame gap without loss
+4      messages   engine writes the head without the tail behind it     everything settles (liveness)
+5      messages   ``rst_proc`` clears the command FIFO under a record   record written in part
+6      messages   client sends an abort between head and tail           record written in part
 1      pipeline   no refresh priority (S1)                              refresh late
 2      pipeline   no lookup bypass (B1)                                 access to an idle bank
 3      pipeline   no transfer stall on a table write (S2)               access to an idle bank
@@ -648,7 +720,8 @@ Fault  Model      Change                                                Error
 --------------------------
 
 The models found the failing cases below, in an earlier form of the rules
-(M-1, M-2 and M-7) or in the alternative kept as a planted fault (M-3 to M-6).
+(M-1, M-2 and M-7) or in the alternative kept as a planted fault (M-3 to M-6
+and M-8 to M-10).
 Each led to the rule now stated.
 
 ====  =====================================================================  ===================
@@ -675,11 +748,23 @@ M-6   With request commands ahead of refresh, an ACTIVE issued while the     S1
 M-7   A refresh due right after each ACTIVE closes the row before its        refresh interval
       access, so with refreshes back to back a request never completes.      of 780 cycles
                                                                              (6.4)
+M-8   The host aborts a capture while the client sends a record. The head    client finishes
+      and the abort fill the FIFO, the engine writes the head and ends the   the record before
+      job on the abort, and the slot holds part of a record.                 the abort (5.1)
+M-9   ``rst_proc`` comes while the engine writes a host write record. Both   FIFO serves a
+      FIFOs and the engine are cleared, and the slot holds the head alone.   started record
+                                                                             (4.5)
+M-10  With M-9 fixed, an engine that writes the head before the tail is in   whole record
+      the FIFO waits for a tail that the reset took from the client, so      before the first
+      the FIFO never leaves its reset handshake.                             write (4.5)
 ====  =====================================================================  ===================
 
 Case M-7 cannot occur at a 780-cycle interval, and the pipeline model keeps
 12 cycles between a REFRESH and the next due time. Cases M-3 to M-6 are kept
-as the planted faults of section 7.4, and M-2 as message fault 3.
+as the planted faults of section 7.4, M-2 as message fault 3, and M-8, M-9
+and M-10 as message faults 6, 5 and 4. In the RTL an abort inside a record
+either leaves part of it in the SDRAM, as in M-8, or stops the engine before
+the record, whose 130 words never arrive.
 
 The models were cut down to stay under five minutes. The first pipeline model
 (request queue of two entries, all four locations with data, read latency
@@ -713,6 +798,11 @@ T-8    two captures, the second overwriting the first record of the     second r
 T-9    replay started, ``rst_sdram`` before the first replayed frame    next live frame carries a loss event
        (M-1)
 T-10   capture through a 300 us link loss, then its replay              every ping that spans the loss is flagged
+T-11   host write abort in the middle of a record (M-8)                 record whole, status 3, SDRAM_RECORDS 1
+T-12   ``rst_proc`` while the engine, slowed, writes a host write       record finished after the reset, store not ready
+       record, the client sending the next (M-9)                        until then, SDRAM_LAST_WHOLE names it
+T-13   ``rst_proc`` while the client sends a host write or capture      record not written, SDRAM_LAST_WHOLE names the
+       record that the engine has not started (M-10)                    one before, the store ready again
 =====  ===============================================================  =================================================
 
 Where each case runs is listed below.
@@ -730,6 +820,10 @@ T-7    case ``sdram_reset``, reset in mid-capture, then a capture at the same ad
 T-8    case ``sdram_gap``, a second capture overwriting record 100 of the first
 T-9    case ``sdram_reset``, reset right after a replay start
 T-10   case ``sdram_outage``, capture through a 300 us stop of the link clock
+T-11   ``make sdram-client-unit``, cut run, abort in the middle of a host write record
+T-12   ``make sdram-client-unit``, cut run, record finished by the engine after ``rst_proc``
+T-13   ``make sdram-client-unit``, cut run, records cut in the client, and the bring-up
+       bench (section 9), ``rst_proc`` inside the second record of a host write
 =====  ================================================================================
 
 Case T-8 overwrites record 100 instead of record 0, so that the index gap
@@ -920,6 +1014,45 @@ the variant. The run at commit 7a6076c passed. It simulated 2.019 s in
 all 129,055 records and 1,000 replayed packets over ten pings (500 of type 0
 and 500 of type 1) matched the model.
 
+8.6 Store Client Testbench
+--------------------------
+
+``make sdram-client-unit`` runs the store client bench ``tb/unit/sdram_client``
+in Icarus twice. The first run puts a stand-in for the job engine behind both
+FIFOs and checks the jobs, the frame source and the registers of the client.
+The second (cut run, ``make sdram-client-cut``) puts the design's job engine
+behind both FIFOs, with a stand-in for the controller that takes every
+request, or one in five, and holds the array. It runs the cases below, the
+counterexamples of section 7.5 among them, and checks every word of the areas
+that they write, which are filled with a marker first. The results are those
+of commit aea0b3e.
+
+=============================================  ===========================================================
+Case                                           Result
+=============================================  ===========================================================
+capture of two records                         both whole, SDRAM_LAST_WHOLE 1
+host write packet of two records, then a       records 0 and 1 whole, records 2 and 3 untouched,
+second cut by ``rst_proc`` 60 words into its   SDRAM_LAST_WHOLE 1 in the first cycle after the reset and
+first record (T-13)                            after the store is ready again, SDRAM_STATUS 0
+host write of two records with the controller  the engine inside record 0 at the reset, the store not
+taking one request in five, ``rst_proc`` 60    ready until it has finished it, SDRAM_LAST_WHOLE 0xFFFFFFFF
+words into record 1 (T-12)                     after the reset and 0 later, record 1 untouched
+abort 40 words into a host write record        status 3, SDRAM_RECORDS 1, the record whole,
+(T-11)                                         SDRAM_LAST_WHOLE 0
+capture of three records cut by ``rst_proc``   record 0 whole, records 1 and 2 untouched,
+60 cycles into record 1 (T-13)                 SDRAM_LAST_WHOLE 0
+capture after the cuts                         done, SDRAM_LAST_WHOLE 0
+=============================================  ===========================================================
+
+The cut run was seen to fail on three faults planted by hand in copies of
+the design. An engine that starts a record without waiting for all of its
+words writes part of the record cut in the client and never leaves the reset
+handshake. A command FIFO without ``READ_BUSY`` leaves part of the record that
+the engine was writing, and the engine then waits inside that record for
+words that the cleared FIFO no longer holds. A client that stops sending at
+an abort leaves the engine waiting for the rest of the record, so the job
+never ends.
+
 9. Bring-up Bench
 =================
 
@@ -940,20 +1073,29 @@ compares every record word and read with a reference image.
 
 * a capture across a bank boundary and a host write across a row change,
 * a readout with the return path held for long stretches, and a replay,
-* a replay aborted after 150 words and a capture aborted after 77 words,
-  each followed by a job that reads the same area,
+* a replay aborted after 150 words and a capture aborted after its first
+  record, each followed by a job that reads the same area,
 * an abort sent to the idle engine,
 * ``rst_proc`` during a held readout, and ``rst_sdram`` during a capture,
-  each followed by jobs that read the records written before.
+  each followed by jobs that read the records written before,
+* ``rst_proc`` 50 words into the second record of a host write, after which
+  a readout finds the first record written and the second as it was.
+
+A capture was aborted after 77 words until the records were made whole
+(section 4.5). The engine then waits for the rest of that record, behind
+which the abort lies, and the job never ends, so the bench now aborts
+between records as the client does.
 
 It also fails if the engine ever waits on a full return FIFO, or if the
 issue stage takes a request in a cycle that writes the bank table. In every
 cycle it also checks the engine's hold register against its own copy of
 ``rst_sdram`` and both FIFO holds taken one cycle late. The engine's reset
 copy must lie inside the hold register, and while the bench's copy is high
-no request of the engine may be accepted, no command word taken and no
-message offered to the return FIFO. The power-up wait is shortened to 100
-cycles. The runs of commit 4d9edb1 gave the results below.
+no message may be offered to the return FIFO, and outside a write record no
+request of the engine may be accepted and no command word taken. The command
+FIFO must not clear its read side while the engine is inside a record. The
+power-up wait is shortened to 100 cycles. The runs of commit 4d9edb1 gave the
+results below.
 
 ========  ================  =====  ======  =========  ======  ======
 CL        Refresh interval  READs  WRITEs  REFRESHes  Errors  Result
@@ -973,6 +1115,17 @@ CL        Refresh interval  READs  WRITEs  REFRESHes  Errors  Result
 2         780               4,581  3,702   28         0       pass
 3         780               4,640  3,642   28         0       pass
 3         37                4,521  3,737   757        0       pass
+========  ================  =====  ======  =========  ======  ======
+
+With the whole records of section 4.5 and the cases above (commit aea0b3e),
+the runs gave the results below.
+
+========  ================  =====  ======  =========  ======  ======
+CL        Refresh interval  READs  WRITEs  REFRESHes  Errors  Result
+========  ================  =====  ======  =========  ======  ======
+2         780               4,846  3,825   30         0       pass
+3         780               4,879  3,790   31         0       pass
+3         37                4,801  3,855   815        0       pass
 ========  ================  =====  ======  =========  ======  ======
 
 The 37-cycle interval makes refreshes meet requests in every state of the

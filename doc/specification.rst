@@ -1238,10 +1238,12 @@ rises, both FIFOs already refuse every transfer on their own ports, and the
 engine's command registers are emptied by ``rst_sdram`` and the command FIFO
 hold directly. The engine may hand one request of the ending job to the
 controller in that cycle, and the controller accepts it only while it is
-initialized. The SDRAM bring-up bench asserts in every cycle that the reset
-copy lies inside the hold and that no request is accepted, no command word
-taken and no message offered while the hold is high (SDRAM Capture and
-Replay specification, section 5.3).
+initialized. Inside a write record the engine goes on through the holds,
+and the command FIFO serves the record through a reset of ``clk_proc``
+until it is written. The SDRAM bring-up bench asserts in every cycle that the
+reset copy lies inside the hold, that no message is offered while the hold is
+high, and that outside a write record no request is accepted and no command
+word taken (SDRAM Capture and Replay specification, section 5.3).
 
 The outcome of each reset alone is listed below as built. The outcome is the
 same whichever source asserts the reset.
@@ -1281,8 +1283,10 @@ rst_sdram       A running job ends with SDRAM_STATUS code 4, and a replay return
                 is never sent. The
                 controller initializes the SDRAM again without writing the array (SDRAM
                 Capture and Replay specification, section 5.2).
-rst_proc        Every register except the weight, gain and zone-edge tables takes its reset
-                value, so bank 0 becomes active and a pending commit is cleared. The trim store
+rst_proc        Every register except the weight, gain and zone-edge tables and
+                SDRAM_LAST_WHOLE takes its reset value, so bank 0 becomes active and a pending
+                commit is cleared. A capture or host write record that the SDRAM side has
+                started is written whole before its FIFO is reset. The trim store
                 is rewritten and no frame is taken for 512 cycles. Ping timing restarts with
                 ping number 0 at the next marker, and the first frame delivered carries the
                 loss bit. The link FIFO and the output buffer are emptied, the frame on the wire
@@ -1460,10 +1464,12 @@ A host write record that the store client is streaming when ``rst_proc``
 asserts stays in the host write ring, because the read side clears only
 once the handshake runs, and it is offered in the first cycle after the
 release. Case ``reset_proc_hostwrite`` places it with a record of two sent
-right ahead of the RESET request. The words that reached the SDRAM side
-before the reset are written (the SDRAM device model counts 57 write
-commands in that case, both variants, at 4d532ad), so the record is not stored whole
-and the host must send it again.
+right ahead of the RESET request. A record that the client had sent whole to
+the SDRAM side is written whole, and the others are not written at all
+(SDRAM Capture and Replay specification, section 4.5). In that case the reset
+comes inside the first record, and the SDRAM device model counts no write
+command in both variants at aea0b3e, where it counted 57 at 4d532ad. The host
+must send the packet again from the record after SDRAM_LAST_WHOLE.
 
 An ARP or echo answer that has not left whole when ``rst_eth_tx`` asserts
 is lost, and its record stays in the answer ring until the handshake clears

@@ -253,9 +253,10 @@ of 8150a4f, against those of 3aa5820, whose core RTL is that of 29d3fd0).
    Capture and Replay specification, section 5.3. A replayed frame cut by
    `rst_sdram` reaches conditioning completed with zero words and flagged.
    Readout packets lost to a reset are not counted, so the host finds them by
-   record number. A host write record cut by `rst_proc` is partly written to
-   the SDRAM (57 write commands in case `reset_proc_hostwrite` at 4d532ad), and the
-   checker accepts it because the record is not stored whole.
+   record number. A host write record cut by `rst_proc` is written whole or
+   not at all (SDRAM Capture and Replay specification, section 4.5), and case
+   `reset_proc_hostwrite` gives no write command at aea0b3e, where it gave 57
+   at 4d532ad, but the checker does not yet hold the design to the rule.
 6. The link receiver with training takes about 2,760 LUT4, over the 1,800 of
    its resource budget. The other units lie below their estimates (section
    Resources per unit).

@@ -145,7 +145,51 @@ say (case R-2). The unit testbench case `model.json` shows the same outcome
 in the RTL: the request sent in the first cycle after the reset was refused
 and counted as dropped, and only its later retry was executed.
 
-## 4. Not Checked
+## 4. Whole Records
+
+The message model was revised for the rule that a capture or host write
+record cut by `rst_proc` is written whole or not at all (SDRAM Capture and
+Replay specification, section 4.5), before its RTL, and `make model` was run
+again on the same tools at 7df42c7. Every run passed or caught its fault, and
+every cover point was hit. The SDRAM and register-access lines are listed
+below.
+
+| Run          | Constants       | States    | Rules fired | Time  | Result                                   |
+|--------------|-----------------|-----------|-------------|-------|------------------------------------------|
+| messages     | `FAULT=0`       | 4,943,261 | 22,952,118  | 92 s  | pass                                     |
+| pipeline_cl2 | `CAS_LATENCY=2` | 1,757,848 | 43,914,600  | 135 s | pass                                     |
+| pipeline_cl3 | `CAS_LATENCY=3` | 1,866,212 | 46,629,200  | 128 s | pass                                     |
+| access       | `FAULT=0`       | 202,225   | 699,956     | 2 s   | pass                                     |
+| messages     | `FAULT=1`       | 4,746     | 12,605      | 0 s   | caught: unexpected word                  |
+| messages     | `FAULT=2`       | 2,058     | 5,296       | 0 s   | caught: end before every record arrived  |
+| messages     | `FAULT=3`       | 1,759,327 | 5,731,642   | 24 s  | caught: frame gap without loss           |
+| messages     | `FAULT=4`       | 4,974,189 | 23,067,222  | 136 s | caught: everything settles (liveness)    |
+| messages     | `FAULT=5`       | 3,470     | 10,549      | 0 s   | caught: record written in part           |
+| messages     | `FAULT=6`       | 6,451     | 20,156      | 0 s   | caught: record written in part           |
+
+The pipeline and register-access faults were caught as in sections 1 and 3.
+A record now travels as a head and a tail, which took the passing run from
+1,076,192 to 4,943,261 states (20 s to 92 s, two threads).
+
+**Engine as it was.** With `rst_proc` clearing the command FIFO and the
+engine at once (fault 5), the model fails after 3,470 states: the engine has
+written the head of a host write record when the reset comes, and the slot
+keeps it alone (M-9). With the FIFO left to the engine until its record is
+done, but the head written before the tail is in the FIFO (fault 4), a reset
+that takes the tail from the client leaves the engine waiting for ever, and
+"everything settles" fails (M-10). Both rules are needed together.
+
+**Abort.** With the client free to abort between head and tail (fault 6),
+the model fails "record written in part" after 6,451 states: head and abort
+fill the FIFO, the engine counts two words and writes the head, then ends the
+job on the abort (M-8). The client finishes its record first.
+
+**First run.** The first run of the revised model failed "engine runs only
+the client's job" after 7 rules, because the engine finishes a record for a
+client that the reset has already cleared. That invariant now leaves out the
+time in which the reset waits for the engine.
+
+## 5. Not Checked
 
 The register-access model leaves out what the specification, section 10.3,
 lists, among them the operations' data, the ring space in words and the

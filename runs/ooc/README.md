@@ -41,6 +41,7 @@ of the same unit were not re-timed alone unless a row says so.
 | register_access | 6615d0e | clk_proc | 98 MHz | 139.0 (1) | 481 | 0 | 0 |
 | register_file | ee5d006 | clk_proc | 98 MHz | 190.6 (1) | 701 | 0 | 0 |
 | sdram_client | d46bfa4 | clk_proc | 98 MHz | 119.95, 128.50 (1, 2) | 1,212 | 0 | 0 |
+| sdram_client, whole records and SDRAM_LAST_WHOLE | 4f142db | clk_proc | 98 MHz | 132.33, 129.80 (1, 2) | 1,248 | 0 | 0 |
 | sdram_controller and sdram_engine, CL 3 | f630c7e | clk_sdram | 133 MHz | 142.73, 142.37, 142.45 (1, 2, 3) | 915 | 0 | 0 |
 | sdram_controller and sdram_engine, CL 2 | f630c7e | clk_sdram | 133 MHz | 134.14, 141.52, 145.26 (1, 2, 3) | 917 | 0 | 0 |
 | sdram_engine, sdram_controller and both FIFOs, CL 3 | 5294887 | clk_sdram / clk_proc | 133 / 133 MHz | 93.41 / 153.40 (1) | 1,202 | 2 | 0 |
@@ -49,6 +50,8 @@ of the same unit were not re-timed alone unless a row says so.
 | the same, CL 2 | 4d9edb1 | clk_sdram / clk_proc | 133 / 133 MHz | 140.67 / 161.89 (1) | 1,235 | 2 | 0 |
 | the same, before the engine hold register | 2b2ecd1 | clk_sdram / clk_proc | 133 / 133 MHz | 138.89 / 172.09 (1); 135.87 / 153.61 (2) | 1,242 | 2 | 0 |
 | the same, engine hold register and controller request register | d8931bb | clk_sdram / clk_proc | 133 / 133 MHz | 139.12 / 156.08 (1); 136.26 / 134.08 (2) | 1,225 | 2 | 0 |
+| the same, whole records (wait from the request handshake) | 4f142db | clk_sdram / clk_proc | 133 / 133 MHz | 116.82 / 147.91 (1); 123.14 / 151.01 (2) | 1,316 | 2 | 0 |
+| the same, whole records (wait from registers) | aea0b3e | clk_sdram / clk_proc | 133 / 133 MHz | 142.17 / 162.97 (1); 139.30 / 159.44 (2) | 1,318 | 2 | 0 |
 
 ## What changed on the way
 
@@ -191,6 +194,44 @@ stopped at flip-flops and memories) holds `rst_sdram`, both FIFO holds and
 the engine's crossing reset at 2b2ecd1, and none of them at d8931bb. The
 clk_proc figure of seed 2 fell to 134.08 MHz on the return FIFO read side,
 which neither change touched. The full-device lock run was not repeated.
+
+## Whole records
+
+A write record cut by `rst_proc` is now written whole or not at all (SDRAM
+Capture and Replay specification, section 4.5). The engine waits before each
+record until all of its words are in the command FIFO, holds the FIFO's reset
+while a record is open, and counts whole records. Both seeds were run with
+`make ooc UNIT=sdram_fifo_ooc FREQ=133 TIMING_ALLOW_FAIL=1 SEED=<1, 2>` and
+the seven files of the wrapper, and the client with `make ooc
+UNIT=sdram_client FREQ=98 SEED=<1, 2>` and its own file.
+
+The first version (4f142db) missed 133 MHz on clk_sdram on both seeds. Its
+worst path ran from the record word count through the request handshake, the
+job decode of the command register and the start of a write job into the
+set and reset input of the wait register (seed 1, 2.69 ns of logic and
+5.87 ns of routing).
+
+```
+Info:    routing  0.89  6.41 Net u_sdram.u_engine.read_room_LUT4_C_D_LUT4_D_Z_LUT4_D_Z[1] (65,42) -> (67,45)
+Info:      logic  0.21  6.61 Source u_sdram.u_engine.write_start_LUT4_Z.F
+Info:    routing  0.79  8.20 Net u_sdram.u_engine.settle_TRELLIS_FF_Q_1_LSR (67,45) -> (70,43)
+Info: 2.69 ns logic, 5.87 ns routing
+```
+
+The wait now counts the cycles in which the engine stands at the start of a
+record, and the job bit follows the entry into a write job one cycle late,
+both from registers (aea0b3e). The results are listed below.
+
+| Run | clk_sdram, seed 1 | clk_sdram, seed 2 | clk_proc, seeds 1, 2 | LUT4 |
+|---|---|---|---|---|
+| before (d8931bb) | 139.12 MHz | 136.26 MHz | 156.08, 134.08 MHz | 1,225 |
+| first version (4f142db) | 116.82 MHz | 123.14 MHz | 147.91, 151.01 MHz | 1,316 |
+| wait from registers (aea0b3e) | 142.17 MHz | 139.30 MHz | 162.97, 159.44 MHz | 1,318 |
+
+The client grew by 36 LUT4 to 1,248 and reaches 132.33 and 129.80 MHz
+against 98 MHz. The whole-record count crossing of `sdram_store` lies in
+neither wrapper and was not timed alone. The full device was not placed and
+routed with the change.
 
 ## Split-aperture bearing
 
