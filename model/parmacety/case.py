@@ -20,7 +20,11 @@ EVENT_FIELDS = {
     "trigger_open": ("frames",),
     "pll_unlock": ("domain", "us"),
     "rxc_stop": ("us",),
+    "lane_stuck": ("lane", "level", "frames"),
+    "lane_noise": ("lane", "frames"),
+    "lane_offset": ("lane", "ps"),
 }
+LANE_FAULTS = ("lane_stuck", "lane_noise")
 DOMAINS = ("proc", "eth", "link")
 RESET_DOMAINS = ("proc", "link", "eth_tx", "eth_rx", "sdram")
 
@@ -97,6 +101,14 @@ def load(path):
                      "pll_unlock can wait only for settings_acknowledged, on the eth domain")
         if kind == "rxc_stop":
             _require(float(event["us"]) > 0, "rxc_stop must last a positive time")
+        if kind == "lane_stuck":
+            _require(int(event["level"]) in (0, 1), "lane_stuck level must be 0 or 1")
+        if kind in LANE_FAULTS:
+            _require(int(event["frames"]) > 0, "%s must last a positive number of frames" % kind)
+        _require("in_scan" not in event or (kind in LANE_FAULTS and isinstance(event["in_scan"], bool)),
+                 "in_scan is true or false, on a lane fault only")
+        if kind == "lane_offset":
+            _require(0 <= int(event["ps"]) < BIT_PS, "lane_offset ps must be 0..%d" % (BIT_PS - 1))
     case["allow_ambiguous"] = bool(case.get("allow_ambiguous", False))
 
     # crossing ports offered a transfer in the first cycle after a release

@@ -23,6 +23,7 @@ constexpr uint8_t kCrcErrorMark = 1;
 constexpr uint8_t kSyncErrorMark = 2;
 constexpr uint8_t kCounterSkipMark = 4;
 constexpr uint8_t kClockStopMark = 8;
+constexpr uint8_t kLaneFaultMark = 16;
 
 void put_u64(uint8_t* out, uint64_t value) {
     for (int i = 0; i < 8; ++i)
@@ -70,6 +71,26 @@ FrontEnd::FrontEnd(const Plan& plan, Vparmacety_top* top, Timer* timer, PllBank*
         last_bit = std::max<int64_t>(last_bit, kLastBit[lane] + plan.lane_skew[lane]);
     int64_t bit = (plan.run_frames - 1) * kFrameBits + last_bit;
     end_time_ = std::llround(quarter_time(2 * bit + 1)) + time_from_us(plan.drain_us);
+
+    // Lane faults, in bits on the wire whatever the lane skew
+    for (int lane = 0; lane < kLanes; ++lane)
+        lane_offset_ps_[lane] = plan.lane_offset_ps[lane];
+    for (const PlanEvent& event : plan.events) {
+        if (event.kind == EventKind::LaneOffset)
+            offsets_moved_ = true;
+        if (event.kind != EventKind::LaneStuck && event.kind != EventKind::LaneNoise)
+            continue;
+        LaneFault fault;
+        fault.lane = event.lane;
+        fault.from_bit = event.frame * kFrameBits;
+        fault.to_bit = (event.frame + event.frames) * kFrameBits;
+        fault.level = event.kind == EventKind::LaneStuck ? event.level : -1;
+        faults_.push_back(fault);
+        returns_.push_back({std::llround(quarter_time(2 * fault.to_bit + 1)), event.lane,
+                            event.frame + event.frames, event.in_scan});
+    }
+    std::sort(returns_.begin(), returns_.end(),
+              [](const LaneReturn& a, const LaneReturn& b) { return a.at < b.at; });
 }
 
 bool FrontEnd::open_log(const std::string& path) {
@@ -107,12 +128,12 @@ void FrontEnd::fire(Time now) {
         uint8_t data = 0;
         if (!stopped)
             for (int lane = 0; lane < kLanes; ++lane)
-                data |= static_cast<uint8_t>(lane_bit(lane, bit) << lane);
+                data |= static_cast<uint8_t>(fault_bit(lane, bit, lane_bit(lane, bit)) << lane);
         for (int lane = 0; lane < kLanes; ++lane) {
             uint8_t mask = static_cast<uint8_t>(1u << lane);
             if (((data ^ lane_levels_) & mask) == 0)
                 continue;
-            double at = quarter_time(quarter + 2) + plan_.lane_offset_ps[lane] * 1000.0 +
+            double at = quarter_time(quarter + 2) + lane_offset_ps_[lane] * 1000.0 +
                         g_delays->lane_taps(lane) * kTapFs;
             lanes_.change(std::llround(at), now, mask, data);
         }
@@ -189,7 +210,14 @@ void FrontEnd::slot_start(int64_t slot, Time now) {
             }
             break;
         }
+        case EventKind::LaneOffset:
+            lane_offset_ps_[event.lane] = event.ps;
+            tb_note("front end: lane %d data at %d ps from frame %lld", event.lane, event.ps,
+                    static_cast<long long>(slot));
+            break;
         case EventKind::RxcStop:
+        case EventKind::LaneStuck:
+        case EventKind::LaneNoise:
             break;
         }
     }
@@ -271,7 +299,8 @@ void FrontEnd::build_frame(int64_t slot, Time, uint8_t crc_lanes, uint8_t sync_l
     record[11] = static_cast<uint8_t>((crc_lanes ? kCrcErrorMark : 0) |
                                       (sync_lanes ? kSyncErrorMark : 0) |
                                       (skip ? kCounterSkipMark : 0) |
-                                      (stop_mark_ ? kClockStopMark : 0));
+                                      (stop_mark_ ? kClockStopMark : 0) |
+                                      (frame_faulted(slot) ? kLaneFaultMark : 0));
     for (int e = 0; e < 256; ++e) {
         record[16 + 2 * e] = static_cast<uint8_t>(samples[e]);
         record[17 + 2 * e] = static_cast<uint8_t>(static_cast<uint16_t>(samples[e]) >> 8);
@@ -295,4 +324,41 @@ int FrontEnd::lane_bit(int lane, int64_t bit) const {
         return 0;
     int offset = static_cast<int>(position % kFrameBits);
     return (frame.words[lane][offset >> 4] >> (15 - (offset & 15))) & 1;
+}
+
+// ---------------------------------------------------------------------------
+// Lane faults and eye position
+// ---------------------------------------------------------------------------
+
+int FrontEnd::fault_bit(int lane, int64_t bit, int value) {
+    for (const LaneFault& fault : faults_) {
+        if (fault.lane != lane || bit < fault.from_bit || bit >= fault.to_bit)
+            continue;
+        if (fault.level >= 0)
+            return fault.level;
+        noise_state_ ^= noise_state_ << 13;
+        noise_state_ ^= noise_state_ >> 17;
+        noise_state_ ^= noise_state_ << 5;
+        return static_cast<int>(noise_state_ >> 31);
+    }
+    return value;
+}
+
+// A frame is marked when a fault meets the content bits of any lane
+bool FrontEnd::frame_faulted(int64_t slot) const {
+    for (const LaneFault& fault : faults_) {
+        int64_t first = slot * kFrameBits + plan_.lane_skew[fault.lane];
+        int64_t last = first + kLastBit[fault.lane];
+        if (fault.from_bit <= last && first < fault.to_bit)
+            return true;
+    }
+    return false;
+}
+
+// Data change at odd quarters plus the lane delay, so the eye centre lies at
+// even quarters plus that delay. Positive when the edge samples late.
+double FrontEnd::centre_error(int lane, double edge) const {
+    double delay = lane_offset_ps_[lane] * 1000.0 + g_delays->lane_taps(lane) * kTapFs;
+    double position = (edge - origin_ - delay) / (2.0 * quarter_);
+    return (position - std::round(position)) * 2.0 * quarter_;
 }

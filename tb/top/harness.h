@@ -47,7 +47,10 @@ int tb_error_count();
 // Plan
 // ---------------------------------------------------------------------------
 
-enum class EventKind { CrcError, SyncError, CounterSkip, ClockStop, TriggerOpen, PllUnlock, RxcStop };
+enum class EventKind {
+    CrcError, SyncError, CounterSkip, ClockStop, TriggerOpen, PllUnlock, RxcStop,
+    LaneStuck, LaneNoise, LaneOffset
+};
 
 // Domain resets the harness watches, in the order of the RESET register bits
 enum Domain { kDomainProc = 0, kDomainLink, kDomainEthTx, kDomainEthRx, kDomainSdram, kDomains };
@@ -63,6 +66,9 @@ struct PlanEvent {
     int64_t     frames = 0;
     std::string domain;
     std::string on;  // a PLL unlock waits for this design state
+    int         level   = 0;      // stuck lane level
+    int         ps      = 0;      // new lane offset at the pins
+    bool        in_scan = false;  // the lane must return during a training scan
 };
 
 // One frame the host sends on the RGMII receive pins, from destination MAC
@@ -280,6 +286,7 @@ class PllBank : public Source {
     void fire(Time now) override;
     bool all_locked() const;
     bool grid(const std::string& scope_end, double& origin, double& period) const;
+    bool output_grid(const std::string& scope_end, int index, double& origin, double& period) const;
     bool relock(const std::string& scope_end, Time at, Time now);
     Time last_lock_time() const { return last_lock_; }
     size_t count() const { return plls_.size(); }
@@ -312,6 +319,7 @@ class FrontEnd : public Source {
     void fire(Time now) override;
     void trigger_rose(Time now);
     Time end_time() const { return end_time_; }
+    Time last_frame_time() const { return end_time_ - time_from_us(plan_.drain_us); }
     int64_t frames_sent() const { return frames_sent_; }
     int64_t markers_sent() const { return markers_sent_; }
     int64_t triggers_seen() const { return triggers_seen_; }
@@ -320,6 +328,17 @@ class FrontEnd : public Source {
 
     // Design states that a PLL unlock can wait for, by name
     std::function<bool(const std::string&)> state;
+
+    // Lane faults with the clock running, and the eye of each lane
+    struct LaneReturn {
+        Time    at;
+        int     lane;
+        int64_t frame;
+        bool    in_scan;
+    };
+    const std::vector<LaneReturn>& lane_returns() const { return returns_; }
+    bool lane_faults() const { return !faults_.empty() || offsets_moved_; }
+    double centre_error(int lane, double edge) const;
 
   private:
     static constexpr int kLanes = 5;
@@ -336,6 +355,15 @@ class FrontEnd : public Source {
     void slot_start(int64_t slot, Time now);
     void build_frame(int64_t slot, Time now, uint8_t crc_lanes, uint8_t sync_lanes, bool skip);
     int  lane_bit(int lane, int64_t bit) const;
+    int  fault_bit(int lane, int64_t bit, int value);
+    bool frame_faulted(int64_t slot) const;
+
+    struct LaneFault {
+        int     lane;
+        int64_t from_bit;
+        int64_t to_bit;
+        int     level;  // -1 toggles at random
+    };
 
     const Plan&      plan_;
     Vparmacety_top*  top_;
@@ -365,9 +393,46 @@ class FrontEnd : public Source {
     uint8_t          lane_levels_ = 0;
     PinLine          lanes_;
     FILE*            log_ = nullptr;
+    std::vector<LaneFault>  faults_;
+    std::vector<LaneReturn> returns_;
+    int              lane_offset_ps_[kLanes] = {};
+    bool             offsets_moved_ = false;
+    uint32_t         noise_state_ = 0x2545F491u;
 };
 
 uint16_t crc16_ccitt_false(const uint16_t* words, int count);
+
+// ---------------------------------------------------------------------------
+// Link training watch
+// ---------------------------------------------------------------------------
+
+// Follows the eye training of the link receiver through the public signals
+// of probes.vlt. It reports every training, the scan point at each lane
+// return, and the eye centre error of every lane when the front end stops.
+class LinkWatch {
+  public:
+    bool attach(VerilatedContext* context, const FrontEnd* front_end, const PllBank* plls,
+                std::string& error);
+    void sample(Time now);
+    void finish(Time now);
+
+  private:
+    bool centre_errors(double errors[5]) const;
+    std::string describe(const double errors[5]) const;
+
+    const FrontEnd* front_end_ = nullptr;
+    const PllBank*  plls_ = nullptr;
+    const uint8_t*  training_ = nullptr;
+    const uint8_t*  trained_ = nullptr;
+    const uint8_t*  trainings_ = nullptr;
+    const uint8_t*  point_ = nullptr;
+    bool            required_ = false;
+    bool            was_training_ = false;
+    Time            started_ = 0;
+    size_t          next_return_ = 0;
+    bool            stopped_ = false;
+    double          worst_ = 0.0;
+};
 
 // ---------------------------------------------------------------------------
 // RGMII PHY transmit model

@@ -472,6 +472,12 @@ int main(int argc, char** argv) {
                (*settings_acknowledge & 1) && (*settings_request & 2);
     };
 
+    LinkWatch link_watch;
+    if (!link_watch.attach(context.get(), &front_end, &plls, error)) {
+        fprintf(stderr, "ERROR: %s\n", error.c_str());
+        return 2;
+    }
+
     for (const FirstCycle& demand : plan.first_cycle) {
         if (!ports.attached() || !ports.knows(demand.port)) {
             fprintf(stderr, "ERROR: the plan names port %s, which the design does not show\n",
@@ -543,6 +549,7 @@ int main(int argc, char** argv) {
         top->eval();
         sdram.observe(now);
         ports.sample(now);
+        link_watch.sample(now);
 
         // Observers. Outputs before the reset release are unknown, so the
         // trigger and the PHY are ignored until the window opens.
@@ -614,6 +621,8 @@ int main(int argc, char** argv) {
     if (!compare && !timed_out && options.stop_us < 0.0 &&
         !ports.finish(now, plan, options.directory + "/firstcycle.txt"))
         tb_error(kNever, "cannot write firstcycle.txt");
+    if (!compare && !timed_out && options.stop_us < 0.0)
+        link_watch.finish(now);
     if (reset_log)
         fclose(reset_log);
     plls.report();

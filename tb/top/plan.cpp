@@ -105,6 +105,20 @@ bool Plan::load(const std::string& directory, std::string& error) {
             } else if (kind == "trigger_open") {
                 event.kind = EventKind::TriggerOpen;
                 ok = static_cast<bool>(words >> event.frames) && event.frames > 0;
+            } else if (kind == "lane_stuck" || kind == "lane_noise") {
+                event.kind = kind == "lane_stuck" ? EventKind::LaneStuck : EventKind::LaneNoise;
+                ok = static_cast<bool>(words >> event.lane) && event.lane >= 0 && event.lane < 5;
+                if (ok && event.kind == EventKind::LaneStuck)
+                    ok = static_cast<bool>(words >> event.level) && (event.level == 0 || event.level == 1);
+                ok = ok && static_cast<bool>(words >> event.frames) && event.frames > 0;
+                std::string option;
+                if (ok && words >> option)
+                    ok = option == "in_scan";
+                event.in_scan = ok && option == "in_scan";
+            } else if (kind == "lane_offset") {
+                event.kind = EventKind::LaneOffset;
+                ok = static_cast<bool>(words >> event.lane >> event.ps) && event.lane >= 0 &&
+                     event.lane < 5 && event.ps >= 0 && event.ps < 6782;
             } else if (kind == "rxc_stop") {
                 event.kind = EventKind::RxcStop;
                 ok = static_cast<bool>(words >> event.us) && event.us > 0.0;

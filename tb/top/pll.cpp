@@ -298,6 +298,21 @@ bool PllBank::grid(const std::string& scope_end, double& origin, double& period)
     return false;
 }
 
+// Edges of one output, origin + n * period / 2, rising at even n
+bool PllBank::output_grid(const std::string& scope_end, int index, double& origin,
+                          double& period) const {
+    for (const auto& pll : plls_) {
+        const std::string& scope = pll->scope;
+        if (pll->reference < 0 || !(pll->enables & (1 << index)) || scope.size() < scope_end.size() ||
+            scope.compare(scope.size() - scope_end.size(), scope_end.size(), scope_end) != 0)
+            continue;
+        origin = pll->outputs[index].origin;
+        period = pll->outputs[index].period;
+        return true;
+    }
+    return false;
+}
+
 // Ends an unlock event early, so that lock returns at a chosen time. The
 // PLL must be running and held by an unlock that lasts beyond it.
 bool PllBank::relock(const std::string& scope_end, Time at, Time now) {

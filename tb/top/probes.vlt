@@ -81,3 +81,9 @@ public_flat_rd -module "sdram_engine" -var "initialized"
 public_flat_rd -module "sdram_engine" -var "reads_in_flight"
 public_flat_rd -module "receive_parser" -var "in_frame"
 public_flat_rd -module "eth_transmit" -var "active"
+
+// link training, for the scan point at a lane return and the eye centres
+public_flat_rd -module "link_training" -var "training"
+public_flat_rd -module "link_training" -var "trained"
+public_flat_rd -module "link_training" -var "trainings"
+public_flat_rd -module "link_training" -var "point"
