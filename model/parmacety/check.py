@@ -47,6 +47,15 @@ PROC_HZ = 73.728e6
 OUTAGE_CYCLES = 36_864
 TRIGGER_CYCLES = 3
 
+# A lane fault with the forwarded clock running. No frame is delivered while
+# a lane is faulty, and after it returns the link may lose the frames of
+# another 96 frame times, the checker's allowance: 16 frame periods unlocked,
+# the rest of one training and its repeat at two frame periods a scan point
+# (33 each), and three frames to lock, rounded up.
+LANE_FAULT = 0x10
+LANE_RECOVERY_FRAMES = 96
+END_SILENCE = "link silent after the last frame"
+
 # clk_proc and clk_eth_tx resets
 RESET_GUARD_PS = 1_000_000
 RESET_LEAD_FRAMES = 3
@@ -100,6 +109,120 @@ def load_packets(path):
         result.append((time, flags, data[offset:offset + length]))
         offset += length
     return result
+
+
+# ---------------------------------------------------------------- lane faults
+class LaneFault:
+    """Sent frames [first, last] that a lane fault corrupted, the frame after
+    them (index in the delivered view) and the return of the lane."""
+
+    def __init__(self, first, last, index, slot, time):
+        self.first, self.last = first, last
+        self.index = index
+        self.slot, self.time = slot, time
+
+
+def lane_view(frames, case):
+    """The sent frames without those that lane faults corrupted, which the
+    link never delivers, with LANE_FAULT set on the frame after each run of
+    them, the faults in order, and the sent index of every frame kept."""
+    faulty = (frames["errors"] & LANE_FAULT) != 0
+    events = [e for e in case["events"] if e["kind"] in case_file.LANE_FAULTS]
+    if not faulty.any():
+        if events:
+            raise CheckError("the case has lane faults and sent.bin marks no frame")
+        return frames, [], np.arange(len(frames))
+    if case.get("host"):
+        raise CheckError("lane fault cases send no host frame, so the link recovers without a register write")
+    slots = frame_slots(frames)
+    view = frames[~faulty].copy()
+    sent = np.flatnonzero(~faulty)
+    view["errors"] &= np.uint8(0xFF ^ LANE_FAULT)
+    kept = np.cumsum(~faulty)
+    edges = np.flatnonzero(np.diff(np.concatenate([[0], faulty.astype(np.int8), [0]])))
+    faults = []
+    for first, end in zip(edges[::2], edges[1::2]):
+        last = int(end) - 1
+        index = int(kept[last])
+        returns = [int(e["frame"]) + int(e["frames"]) for e in events
+                   if int(e["frame"]) <= slots[last] + 1 and int(e["frame"]) + int(e["frames"]) >= slots[first]]
+        if not returns or index >= len(view):
+            raise CheckError("no lane returns after the faulty frames %d to %d" % (first, last))
+        view["errors"][index] |= LANE_FAULT
+        faults.append(LaneFault(int(first), last, index, max(returns), 0))
+
+    view_slots = frame_slots(view)
+    for fault in faults:
+        fault.time = slot_start(view, view_slots, fault.slot, case)
+    for event in case["events"]:
+        if event["kind"] == "lane_offset" and int(event["frame"]) not in {f.slot for f in faults}:
+            raise CheckError("the lane_offset at frame %d does not come with the return of a lane"
+                             % int(event["frame"]))
+    return view, faults, sent
+
+
+def check_recovery_ping(ping, status, beam, frames, beams, per_sample, memory, loose, settings):
+    """A ping that meets the frames lost after a lane fault. One that is
+    recovering sends one ping status packet at range 0 and nothing else, once
+    its marker wait has ended. One that is resuming is either that or clean."""
+    times = frames["time"].astype(np.int64)
+    if ping.state == "resuming" and not status:
+        ping.state = "clean"
+        result = check_ping(ping, status, beam, frames, beams, per_sample, memory, (), loose, settings)
+        ping.state = "resuming"
+        ping.outcome = "clean"
+        result.note = "clean"
+        return result
+    result = PingResult()
+    errors = result.errors
+    ping.outcome = "flagged"
+    result.note = "flagged at range 0"
+    if beam:
+        errors.append("%d beam packets for a ping that a lane fault flags" % len(beam))
+    if len(status) != 1:
+        errors.append("%d status packets for a ping that a lane fault flags" % len(status))
+    latest = frame_time(frames, ping.start + timing.MARKER_TIMEOUT + LANE_RECOVERY_FRAMES) + LATENCY_LIMIT_PS
+    for fields in status:
+        if fields["first"] != 0:
+            errors.append("status range %d, expected 0" % fields["first"])
+        errors += check_status(fields, ping, beams, loose, settings)
+        if ping.state == "resuming":
+            errors += status_latency_errors(fields, ping, times)
+        elif fields["time"] > latest:
+            errors.append("status packet leaves %.1f us after the latest end of the marker wait"
+                          % ((fields["time"] - latest + LATENCY_LIMIT_PS) / 1e6))
+        result.checked += 1
+    return result
+
+
+def lane_recovery_lines(faults, pings, frames):
+    """From the ping after a lane returns, once a ping is clean every later
+    ping must be clean. Returns (passed, text) lines, one per fault, with the
+    time from the return to the marker of the first clean ping."""
+    times = frames["time"].astype(np.int64)
+    lines = []
+    for position, fault in enumerate(faults):
+        # pings that the next fault flags are left to it
+        until = faults[position + 1].index - 1 if position + 1 < len(faults) else len(frames) + 4
+        after = [p for p in pings if fault.index <= p.start
+                 and (p.end if p.end is not None else p.start) < until - 3]
+        label = "lane fault in frames %d to %d, lane back at %.3f us (slot %d)" % (
+            fault.first, fault.last, fault.time / 1e6, fault.slot)
+        clean = [p for p in after if getattr(p, "outcome", None) == "clean"]
+        after = [p for p in after if p.reason != END_SILENCE]
+        if not clean:
+            lines.append((False, "lane recovery: FAIL %s, no clean ping after it" % label))
+            continue
+        first = clean[0]
+        late = [p for p in after[after.index(first) + 1:] if getattr(p, "outcome", None) != "clean"]
+        text = "%s, first clean ping %d (marker frame %d) %.1f us after it" % (
+            label, first.number, getattr(first, "shown", first.start),
+            (int(times[first.start]) - fault.time) / 1e6)
+        if late:
+            lines.append((False, "lane recovery: FAIL %s, then %s not clean" % (text, late[0].label())))
+        else:
+            lines.append((True, "lane recovery: %s, %d later pings clean" % (text, len(after) - after.index(first) - 1)))
+    return lines
 
 
 # ---------------------------------------------------------------- expectations
@@ -239,6 +362,11 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
     for index in np.nonzero(errors & 0x08)[0]:
         sources.append(Loss(index - 1, index + CLOCK_RELOCK_FRAMES, index,
                             index + CLOCK_RELOCK_FRAMES, "clock stop before frame %d" % index))
+    for index in np.nonzero(errors & LANE_FAULT)[0]:
+        loss = Loss(index - 1, index + CLOCK_RELOCK_FRAMES, index, index + LANE_RECOVERY_FRAMES - 1,
+                    "lane fault before frame %d" % index)
+        loss.lane = int(index)
+        sources.append(loss)
     slots = frame_slots(frames) if slots is None else slots
     for event in case["events"]:
         if event["kind"] != "pll_unlock" or event["domain"] != "link":
@@ -266,23 +394,36 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
     markers = np.nonzero(frames["marker"])[0]
     missing = []
     uncertain = []
-    for sync in case["sync_frames"]:
-        triggered = sync_trigger(frames, slots, int(sync), case, control)
-        if triggered == "none":
-            continue
-        slot = int(sync)
-        sync = int(np.searchsorted(slots, int(sync)))
+    lanes = {s.lane for s in sources if getattr(s, "lane", None) is not None}
+    triggers = [(int(sync), sync_trigger(frames, slots, int(sync), case, control))
+                for sync in case["sync_frames"]]
+    triggers = [(slot, triggered) for slot, triggered in triggers if triggered != "none"]
+    for position, (slot, triggered) in enumerate(triggers):
+        sync = int(np.searchsorted(slots, slot))
+        following = triggers[position + 1][0] if position + 1 < len(triggers) else None
         if sync + 4 >= count or np.any((markers >= sync - 1) & (markers <= sync + 4)):
             continue
         if triggered == "uncertain" or any(r.index - timing.MARKER_TIMEOUT - 6 <= sync <= r.after + 2
                                            for r in proc):
             uncertain.append(sync)
             continue
-        outage = outage_wait(frames, slots, slot, case)
+        outage = outage_wait(frames, slots, slot, case, lanes)
         if outage is not None:
+            restart = restarted_by_time(frames, slots, outage, following, case)
+            if restart == "restarted":
+                continue
+            if restart == "near" and outage.problem is None:
+                outage.problem = "sync %d comes near the end of the wait after sync %d" % (following, slot)
             sources.append(outage_loss(outage, sources))
             continue
         low = sync + timing.MARKER_TIMEOUT - 2
+        if following is not None:
+            next_sync = int(np.searchsorted(slots, following))
+            if next_sync < low:
+                continue
+            if next_sync <= low + 4:
+                uncertain.append(sync)
+                continue
         sources.append(Loss(low, low + 6, -1, -2, "marker missing after sync %d" % sync))
         missing.append(low + 2)
 
@@ -306,10 +447,14 @@ class Outage:
         self.problem = problem
 
 
-def outage_wait(frames, slots, slot, case):
+def outage_wait(frames, slots, slot, case, lanes=()):
     """The wait for a marker after the sync at a frame slot, when 36,864
     cycles of clk_proc pass in it without a frame header. Returns an Outage,
-    or None when a marker, the 64th header or the end of the run ends it."""
+    or None when a marker, the 64th header or the end of the run ends it.
+
+    lanes holds the first frames after lane faults, whose headers arrive at
+    a time that is not known. A wait that such a header may reach ends in an
+    empty ping at a time that is not known either (Outage.lane)."""
     times = frames["time"].astype(np.int64)
     cycle = 1e12 / (PROC_HZ * (1 + case["clocks_ppm"]["osc24"] * 1e-6))
     wait = int(round(OUTAGE_CYCLES * cycle))
@@ -323,6 +468,11 @@ def outage_wait(frames, slots, slot, case):
         sent = int(times[index])
         if sent > high + wait:
             break
+        if index in lanes:
+            outage = Outage(slot, low + wait, high + wait, index,
+                            "a lane returns during the marker wait after sync %d" % slot)
+            outage.lane = index
+            return outage
         if sent + (CLOCK_RELOCK_FRAMES + 1) * FRAME_PS >= low + wait:
             return Outage(slot, low + wait, high + wait, index,
                           "the link returns near the marker time-out after sync %d" % slot)
@@ -338,6 +488,22 @@ def outage_wait(frames, slots, slot, case):
     return Outage(slot, low + wait, high + wait, index)
 
 
+def restarted_by_time(frames, slots, outage, following, case):
+    """Whether the trigger of the next sync comes during a wait that ends by
+    time, which starts the wait again (specification, section 5.2), so the
+    earlier trigger gets no ping: 'restarted', 'after' or 'near'."""
+    if following is None:
+        return "after"
+    cycle = 1e12 / (PROC_HZ * (1 + case["clocks_ppm"]["osc24"] * 1e-6))
+    low = slot_start(frames, slots, following, case)
+    high = low + int(round(TRIGGER_CYCLES * cycle))
+    if high < outage.low:
+        return "restarted"
+    if low > outage.high:
+        return "after"
+    return "near"
+
+
 def outage_loss(outage, sources):
     """The marker-missing event of an empty ping started by time, which
     counts against the next frame delivered."""
@@ -345,6 +511,10 @@ def outage_loss(outage, sources):
                                  if s.lost_low <= outage.frame <= s.lost_high])
     loss = Loss(outage.frame, last, -1, -2, "marker wait ended by time after sync %d" % outage.slot)
     loss.outage = outage
+    lanes = [s.lane for s in sources if getattr(s, "lane", None) is not None
+             and s.lost_low <= outage.frame <= s.lost_high + 1]
+    if lanes:
+        loss.lane = lanes[0]
     return loss
 
 
@@ -419,7 +589,7 @@ class Ping:
         self.tail_low = None
 
     def label(self):
-        text = "ping %d %s %d" % (self.number, self.kind, self.start)
+        text = "ping %d %s %d" % (self.number, self.kind, getattr(self, "shown", self.start))
         return text + (" epoch %d" % self.epoch if self.epoch else "")
 
 
@@ -463,6 +633,10 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
             ping.state = "flagged" if finished(ping.start + 6) else "open"
             continue
         if ping.kind == "outage":
+            if getattr(ping.outage, "lane", None) is not None:
+                ping.state = "recovering"
+                ping.reason = ping.outage.problem
+                continue
             if ping.outage.problem:
                 ping.state = "ambiguous"
                 ping.reason = ping.outage.problem
@@ -474,7 +648,15 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
         # restarts of later epochs do not reach back into this ping
         applicable = [s for s in sources if s.restart is None or s.low <= ping.start]
         lost = [s for s in applicable if s.lost_low <= ping.start <= s.lost_high]
-        if lost:
+        lanes = [s.lane for s in lost if getattr(s, "lane", None) is not None]
+        resuming = False
+        if lost and len(lanes) == len(lost):
+            if ping.start < max(lanes) + timing.MARKER_TIMEOUT:
+                ping.state = "recovering"
+                ping.reason = "marker frame after a lane fault"
+                continue
+            resuming = True
+        elif lost:
             ping.state = "ambiguous"
             ping.reason = "marker frame may be lost (%s)" % lost[0].cause
             ambiguous_from = ping.label()
@@ -500,6 +682,15 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
             high = max(source.high, source.lost_high)
             if high < marker - 70 or source.low > ping.end + 3:
                 continue
+
+            # After a lane fault the loss event counts against the first
+            # frame delivered, which only flags output 0. Before it, the
+            # frames that the fault loses lie after the flag.
+            if getattr(source, "lane", None) is not None:
+                if marker >= source.lane:
+                    resuming = True
+                    continue
+                high = source.high
             if ping.cut is not None and high >= ping.end - 3 and source.low >= marker - 62:
                 if source.low <= ping.end:
                     low_c = max(0, int(math.ceil((source.low - 2 - marker) / 2)))
@@ -519,6 +710,10 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
             ping.reason = "%s near the ping edges (%s)" % (
                 "loss" if source.certain else "possible loss", source.cause)
             break
+
+        if resuming and ping.state == "clean":
+            ping.state = "resuming"
+            ping.reason = "65 frames may meet the frames lost after a lane fault"
 
         # An open ping is checked as far as its packets must have left, and
         # only while nothing can have flagged it.
@@ -552,7 +747,7 @@ def model_records(frames, ping, outputs, beams, memory, bank=0):
 def check(case, beams, directory, out=None, memory=None):
     """Returns (passed, failed); raises CheckError on unusable input."""
     out = out or sys.stdout
-    frames = load_sent(os.path.join(directory, "sent.bin"))
+    frames, lane_faults, sent_index = lane_view(load_sent(os.path.join(directory, "sent.bin")), case)
     received = load_packets(os.path.join(directory, "packets.bin"))
     if len(frames) > int(case["run_frames"]):
         raise CheckError("sent.bin holds %d frames, more than run_frames" % len(frames))
@@ -658,6 +853,9 @@ def check(case, beams, directory, out=None, memory=None):
                                                link_windows(intervals))
     pings = plan_pings(frames, case, sources, missing, uncertain)
     by_key = {(p.epoch, p.number): p for p in pings}
+    if lane_faults:
+        for ping in pings:
+            ping.shown = int(sent_index[min(ping.start, len(frames) - 1)])
 
     # sequence numbers and IP identification restart at 0 after every reset
     positions = {}
@@ -758,7 +956,10 @@ def check(case, beams, directory, out=None, memory=None):
                 if ping_meets_reset(ping, reset, frames):
                     unchecked_windows.add(reset)
             continue
-        if ping.kind == "outage":
+        if ping.state in ("recovering", "resuming"):
+            result = check_recovery_ping(ping, status, beam, frames, beams, per_sample, memory, loose,
+                                         settings)
+        elif ping.kind == "outage":
             cut = [f for p in pings if p.cut is ping.outage
                    for f in grouped.get((p.epoch, p.number), []) if f["type"] == packets.TYPE_STATUS]
             result = check_outage_ping(ping, status, beam, cut, beams, loose, settings)
@@ -769,7 +970,10 @@ def check(case, beams, directory, out=None, memory=None):
         for kind, count in result.types.items():
             checked_types[kind] += count
         worst = max(worst, result.latency)
+        if not hasattr(ping, "outcome"):
+            ping.outcome = "clean" if ping.state == "clean" and not status else "flagged"
         if result.errors:
+            ping.outcome = "failed"
             failed += 1
             print("%s: FAIL %s" % (label, "; ".join(result.errors[:4])), file=out)
         elif result.lost or ping.interrupted is not None:
@@ -786,6 +990,8 @@ def check(case, beams, directory, out=None, memory=None):
                 summary += " at range %s" % (status[0]["first"] if status else "-")
             if ping.kind == "outage":
                 summary = "empty, started by time after sync %d, %s" % (ping.outage.slot, result.note)
+            if ping.state in ("recovering", "resuming"):
+                summary = "%s, %s" % (ping.state, result.note)
             if ping.open:
                 summary += ", open" + (", checked to range %d" % result.reach if beam else "")
             if result.windows:
@@ -794,6 +1000,11 @@ def check(case, beams, directory, out=None, memory=None):
                 summary += ", bank %d" % ping.bank
             print("%s: ok, %s, %d outputs, %d packets" % (label, summary, ping.outputs, len(found)),
                   file=out)
+
+    for ok, line in lane_recovery_lines(lane_faults, pings, frames):
+        print(line, file=out)
+        passed += ok
+        failed += not ok
 
     for reset in resets:
         if reset.domain != "eth" or reset.first_packet is None:
@@ -1212,7 +1423,7 @@ def apply_end_silence(pings, frames, case):
         return
     ping.state = "flagged"
     ping.flag_window = (ping.outputs, ping.outputs)
-    ping.reason = "link silent after the last frame"
+    ping.reason = END_SILENCE
     ping.open = False
 
 
