@@ -47,13 +47,12 @@ PROC_HZ = 73.728e6
 OUTAGE_CYCLES = 36_864
 TRIGGER_CYCLES = 3
 
-# A lane fault with the forwarded clock running. No frame is delivered while
-# a lane is faulty, and after it returns the link may lose the frames of
-# another 96 frame times, the checker's allowance: 16 frame periods unlocked,
-# the rest of one training and its repeat at two frame periods a scan point
-# (33 each), and three frames to lock, rounded up.
+# A lane fault with the forwarded clock running. No frame is delivered from
+# the first frame that it corrupts until the link has trained again, which
+# the header log of the testbench shows. A header reaches ping timing after
+# the last bit of its frame and less than four frame times after it.
 LANE_FAULT = 0x10
-LANE_RECOVERY_FRAMES = 96
+HEADER_LATE_PS = 4 * 7_812_500
 END_SILENCE = "link silent after the last frame"
 
 # clk_proc and clk_eth_tx resets
@@ -122,83 +121,107 @@ class LaneFault:
         self.slot, self.time = slot, time
 
 
-def lane_view(frames, case):
-    """The sent frames without those that lane faults corrupted, which the
-    link never delivers, with LANE_FAULT set on the frame after each run of
-    them, the faults in order, and the sent index of every frame kept."""
+def load_headers(path):
+    """Frame headers that reached ping timing: time in ps, counter, marker
+    and loss bit."""
+    if not os.path.isfile(path):
+        raise CheckError("%s: missing" % path)
+    rows = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if len(words) != 4 or not all(w.isdigit() for w in words):
+            raise CheckError("%s line %d: cannot parse '%s'" % (path, number, line.strip()))
+        rows.append(tuple(int(w) for w in words))
+    if not rows:
+        raise CheckError("%s: empty" % path)
+    return rows
+
+
+def delivered_frames(frames, headers):
+    """Which sent frames reached ping timing, each matched to the header
+    with its counter that arrives from its send time to HEADER_LATE_PS
+    after it, and whether that header carries the loss bit."""
+    times = frames["time"].astype(np.int64)
+    delivered = np.zeros(len(frames), dtype=bool)
+    loss = np.zeros(len(frames), dtype=bool)
+    index = 0
+    for time, counter, marker, lost in headers:
+        while index < len(frames) and times[index] + HEADER_LATE_PS < time:
+            index += 1
+        match = index
+        while match < len(frames) and times[match] <= time and frames["counter"][match] != counter:
+            match += 1
+        if match >= len(frames) or times[match] > time or bool(frames["marker"][match]) != bool(marker):
+            raise CheckError("header of counter %d at %.3f us matches no frame sent" % (counter, time / 1e6))
+        delivered[match] = True
+        loss[match] = bool(lost)
+        index = match + 1
+    return delivered, loss
+
+
+def lane_view(frames, case, directory):
+    """The sent frames without those that the link did not deliver around
+    lane faults, from the first frame that a fault corrupts to the first one
+    delivered after it, with LANE_FAULT set on that one. Returns the view,
+    the faults in order, the sent index of every frame kept, and what the
+    header log shows wrong."""
     faulty = (frames["errors"] & LANE_FAULT) != 0
     events = [e for e in case["events"] if e["kind"] in case_file.LANE_FAULTS]
     if not faulty.any():
         if events:
             raise CheckError("the case has lane faults and sent.bin marks no frame")
-        return frames, [], np.arange(len(frames))
+        return frames, [], np.arange(len(frames)), []
     if case.get("host"):
         raise CheckError("lane fault cases send no host frame, so the link recovers without a register write")
+    delivered, loss = delivered_frames(frames, load_headers(os.path.join(directory, "headers.txt")))
     slots = frame_slots(frames)
-    view = frames[~faulty].copy()
-    sent = np.flatnonzero(~faulty)
-    view["errors"] &= np.uint8(0xFF ^ LANE_FAULT)
-    kept = np.cumsum(~faulty)
     edges = np.flatnonzero(np.diff(np.concatenate([[0], faulty.astype(np.int8), [0]])))
+    runs = [(int(first), int(end) - 1) for first, end in zip(edges[::2], edges[1::2])]
+    problems = []
     faults = []
-    for first, end in zip(edges[::2], edges[1::2]):
-        last = int(end) - 1
-        index = int(kept[last])
+    kept = np.ones(len(frames), dtype=bool)
+    for position, (first, last) in enumerate(runs):
+        until = runs[position + 1][0] if position + 1 < len(runs) else len(frames)
         returns = [int(e["frame"]) + int(e["frames"]) for e in events
                    if int(e["frame"]) <= slots[last] + 1 and int(e["frame"]) + int(e["frames"]) >= slots[first]]
-        if not returns or index >= len(view):
-            raise CheckError("no lane returns after the faulty frames %d to %d" % (first, last))
-        view["errors"][index] |= LANE_FAULT
-        faults.append(LaneFault(int(first), last, index, max(returns), 0))
+        if not returns:
+            raise CheckError("no lane fault of the case covers frames %d to %d" % (first, last))
+        if delivered[first:last + 1].any():
+            problems.append("frame %d delivered during the lane fault"
+                            % (first + int(np.argmax(delivered[first:last + 1]))))
+        following = np.flatnonzero(delivered[last + 1:until])
+        if not len(following):
+            problems.append("no frame delivered after the lane fault in frames %d to %d" % (first, last))
+            continue
+        back = last + 1 + int(following[0])
+        if not loss[back]:
+            problems.append("frame %d, the first delivered after a lane fault, has no loss bit" % back)
+        gaps = np.flatnonzero(~delivered[back:until])
+        if len(gaps):
+            problems.append("frame %d lost after the link recovered from a lane fault" % (back + int(gaps[0])))
+        kept[first:back] = False
+        faults.append(LaneFault(first, last, back, max(returns), 0))
 
+    view = frames[kept].copy()
+    sent = np.flatnonzero(kept)
     view_slots = frame_slots(view)
     for fault in faults:
+        fault.delivered = fault.index
+        fault.index = int(np.searchsorted(sent, fault.index))
+        view["errors"][fault.index] |= LANE_FAULT
         fault.time = slot_start(view, view_slots, fault.slot, case)
     for event in case["events"]:
         if event["kind"] == "lane_offset" and int(event["frame"]) not in {f.slot for f in faults}:
             raise CheckError("the lane_offset at frame %d does not come with the return of a lane"
                              % int(event["frame"]))
-    return view, faults, sent
-
-
-def check_recovery_ping(ping, status, beam, frames, beams, per_sample, memory, loose, settings):
-    """A ping that meets the frames lost after a lane fault. One that is
-    recovering sends one ping status packet at range 0 and nothing else, once
-    its marker wait has ended. One that is resuming is either that or clean."""
-    times = frames["time"].astype(np.int64)
-    if ping.state == "resuming" and not status:
-        ping.state = "clean"
-        result = check_ping(ping, status, beam, frames, beams, per_sample, memory, (), loose, settings)
-        ping.state = "resuming"
-        ping.outcome = "clean"
-        result.note = "clean"
-        return result
-    result = PingResult()
-    errors = result.errors
-    ping.outcome = "flagged"
-    result.note = "flagged at range 0"
-    if beam:
-        errors.append("%d beam packets for a ping that a lane fault flags" % len(beam))
-    if len(status) != 1:
-        errors.append("%d status packets for a ping that a lane fault flags" % len(status))
-    latest = frame_time(frames, ping.start + timing.MARKER_TIMEOUT + LANE_RECOVERY_FRAMES) + LATENCY_LIMIT_PS
-    for fields in status:
-        if fields["first"] != 0:
-            errors.append("status range %d, expected 0" % fields["first"])
-        errors += check_status(fields, ping, beams, loose, settings)
-        if ping.state == "resuming":
-            errors += status_latency_errors(fields, ping, times)
-        elif fields["time"] > latest:
-            errors.append("status packet leaves %.1f us after the latest end of the marker wait"
-                          % ((fields["time"] - latest + LATENCY_LIMIT_PS) / 1e6))
-        result.checked += 1
-    return result
+    return view, faults, sent, problems
 
 
 def lane_recovery_lines(faults, pings, frames):
-    """From the ping after a lane returns, once a ping is clean every later
-    ping must be clean. Returns (passed, text) lines, one per fault, with the
-    time from the return to the marker of the first clean ping."""
+    """From the ping after a lane returns, once a ping is clean no later ping
+    may fail or be flagged by the fault. Returns (passed, text) lines, one per
+    fault, with the time from the return to the marker of the first clean
+    ping."""
     times = frames["time"].astype(np.int64)
     lines = []
     for position, fault in enumerate(faults):
@@ -206,22 +229,25 @@ def lane_recovery_lines(faults, pings, frames):
         until = faults[position + 1].index - 1 if position + 1 < len(faults) else len(frames) + 4
         after = [p for p in pings if fault.index <= p.start
                  and (p.end if p.end is not None else p.start) < until - 3]
-        label = "lane fault in frames %d to %d, lane back at %.3f us (slot %d)" % (
-            fault.first, fault.last, fault.time / 1e6, fault.slot)
-        clean = [p for p in after if getattr(p, "outcome", None) == "clean"]
-        after = [p for p in after if p.reason != END_SILENCE]
+        label = "lane fault in frames %d to %d, lane back at %.3f us (slot %d), first frame " \
+                "delivered %d frames later" % (fault.first, fault.last, fault.time / 1e6, fault.slot,
+                                               fault.delivered - fault.last - 1)
+        after = [p for p in after if p.reason != END_SILENCE and getattr(p, "outcome", None)]
+        clean = [p for p in after if p.outcome == "clean"]
         if not clean:
             lines.append((False, "lane recovery: FAIL %s, no clean ping after it" % label))
             continue
         first = clean[0]
-        late = [p for p in after[after.index(first) + 1:] if getattr(p, "outcome", None) != "clean"]
+        late = [p for p in after[after.index(first) + 1:]
+                if p.outcome == "failed" or (p.outcome == "flagged" and p.reason.startswith("lane fault"))]
         text = "%s, first clean ping %d (marker frame %d) %.1f us after it" % (
             label, first.number, getattr(first, "shown", first.start),
             (int(times[first.start]) - fault.time) / 1e6)
         if late:
             lines.append((False, "lane recovery: FAIL %s, then %s not clean" % (text, late[0].label())))
         else:
-            lines.append((True, "lane recovery: %s, %d later pings clean" % (text, len(after) - after.index(first) - 1)))
+            lines.append((True, "lane recovery: %s, none of the %d pings after it flagged by the fault"
+                          % (text, len(after) - after.index(first) - 1)))
     return lines
 
 
@@ -363,9 +389,8 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
         sources.append(Loss(index - 1, index + CLOCK_RELOCK_FRAMES, index,
                             index + CLOCK_RELOCK_FRAMES, "clock stop before frame %d" % index))
     for index in np.nonzero(errors & LANE_FAULT)[0]:
-        loss = Loss(index - 1, index + CLOCK_RELOCK_FRAMES, index, index + LANE_RECOVERY_FRAMES - 1,
-                    "lane fault before frame %d" % index)
-        loss.lane = int(index)
+        loss = Loss(index - 1, index, -1, -2, "lane fault before frame %d" % index)
+        loss.exact = True
         sources.append(loss)
     slots = frame_slots(frames) if slots is None else slots
     for event in case["events"]:
@@ -394,7 +419,6 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
     markers = np.nonzero(frames["marker"])[0]
     missing = []
     uncertain = []
-    lanes = {s.lane for s in sources if getattr(s, "lane", None) is not None}
     triggers = [(int(sync), sync_trigger(frames, slots, int(sync), case, control))
                 for sync in case["sync_frames"]]
     triggers = [(slot, triggered) for slot, triggered in triggers if triggered != "none"]
@@ -407,7 +431,7 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
                                            for r in proc):
             uncertain.append(sync)
             continue
-        outage = outage_wait(frames, slots, slot, case, lanes)
+        outage = outage_wait(frames, slots, slot, case)
         if outage is not None:
             restart = restarted_by_time(frames, slots, outage, following, case)
             if restart == "restarted":
@@ -415,6 +439,10 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
             if restart == "near" and outage.problem is None:
                 outage.problem = "sync %d comes near the end of the wait after sync %d" % (following, slot)
             sources.append(outage_loss(outage, sources))
+            # the header log places the next frame delivered after a lane fault
+            if outage.frame < count and errors[outage.frame] & LANE_FAULT:
+                sources[-1].high = outage.frame
+                sources[-1].exact = True
             continue
         low = sync + timing.MARKER_TIMEOUT - 2
         if following is not None:
@@ -447,14 +475,10 @@ class Outage:
         self.problem = problem
 
 
-def outage_wait(frames, slots, slot, case, lanes=()):
+def outage_wait(frames, slots, slot, case):
     """The wait for a marker after the sync at a frame slot, when 36,864
     cycles of clk_proc pass in it without a frame header. Returns an Outage,
-    or None when a marker, the 64th header or the end of the run ends it.
-
-    lanes holds the first frames after lane faults, whose headers arrive at
-    a time that is not known. A wait that such a header may reach ends in an
-    empty ping at a time that is not known either (Outage.lane)."""
+    or None when a marker, the 64th header or the end of the run ends it."""
     times = frames["time"].astype(np.int64)
     cycle = 1e12 / (PROC_HZ * (1 + case["clocks_ppm"]["osc24"] * 1e-6))
     wait = int(round(OUTAGE_CYCLES * cycle))
@@ -468,11 +492,6 @@ def outage_wait(frames, slots, slot, case, lanes=()):
         sent = int(times[index])
         if sent > high + wait:
             break
-        if index in lanes:
-            outage = Outage(slot, low + wait, high + wait, index,
-                            "a lane returns during the marker wait after sync %d" % slot)
-            outage.lane = index
-            return outage
         if sent + (CLOCK_RELOCK_FRAMES + 1) * FRAME_PS >= low + wait:
             return Outage(slot, low + wait, high + wait, index,
                           "the link returns near the marker time-out after sync %d" % slot)
@@ -511,10 +530,6 @@ def outage_loss(outage, sources):
                                  if s.lost_low <= outage.frame <= s.lost_high])
     loss = Loss(outage.frame, last, -1, -2, "marker wait ended by time after sync %d" % outage.slot)
     loss.outage = outage
-    lanes = [s.lane for s in sources if getattr(s, "lane", None) is not None
-             and s.lost_low <= outage.frame <= s.lost_high + 1]
-    if lanes:
-        loss.lane = lanes[0]
     return loss
 
 
@@ -633,10 +648,6 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
             ping.state = "flagged" if finished(ping.start + 6) else "open"
             continue
         if ping.kind == "outage":
-            if getattr(ping.outage, "lane", None) is not None:
-                ping.state = "recovering"
-                ping.reason = ping.outage.problem
-                continue
             if ping.outage.problem:
                 ping.state = "ambiguous"
                 ping.reason = ping.outage.problem
@@ -648,15 +659,7 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
         # restarts of later epochs do not reach back into this ping
         applicable = [s for s in sources if s.restart is None or s.low <= ping.start]
         lost = [s for s in applicable if s.lost_low <= ping.start <= s.lost_high]
-        lanes = [s.lane for s in lost if getattr(s, "lane", None) is not None]
-        resuming = False
-        if lost and len(lanes) == len(lost):
-            if ping.start < max(lanes) + timing.MARKER_TIMEOUT:
-                ping.state = "recovering"
-                ping.reason = "marker frame after a lane fault"
-                continue
-            resuming = True
-        elif lost:
+        if lost:
             ping.state = "ambiguous"
             ping.reason = "marker frame may be lost (%s)" % lost[0].cause
             ambiguous_from = ping.label()
@@ -680,23 +683,16 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
         marker = ping.start
         for source in applicable:
             high = max(source.high, source.lost_high)
-            if high < marker - 70 or source.low > ping.end + 3:
+            exact = getattr(source, "exact", False)
+            if high < marker - (timing.GOOD_FRAMES if exact else 70) or source.low > ping.end + 3:
                 continue
-
-            # After a lane fault the loss event counts against the first
-            # frame delivered, which only flags output 0. Before it, the
-            # frames that the fault loses lie after the flag.
-            if getattr(source, "lane", None) is not None:
-                if marker >= source.lane:
-                    resuming = True
-                    continue
-                high = source.high
             if ping.cut is not None and high >= ping.end - 3 and source.low >= marker - 62:
                 if source.low <= ping.end:
                     low_c = max(0, int(math.ceil((source.low - 2 - marker) / 2)))
                     ping.tail_low = min(low_c, ping.tail_low if ping.tail_low is not None else low_c)
                 continue
-            if source.certain and source.low >= marker - 62 and high <= ping.end - 3:
+            within = high >= marker - timing.GOOD_FRAMES if exact else source.low >= marker - 62
+            if source.certain and within and high <= ping.end - 3:
                 low_c = max(0, int(math.ceil((source.low - 2 - marker) / 2)))
                 high_c = max(0, (high + 2 - marker) // 2)
                 window = (low_c, high_c)
@@ -710,10 +706,6 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
             ping.reason = "%s near the ping edges (%s)" % (
                 "loss" if source.certain else "possible loss", source.cause)
             break
-
-        if resuming and ping.state == "clean":
-            ping.state = "resuming"
-            ping.reason = "65 frames may meet the frames lost after a lane fault"
 
         # An open ping is checked as far as its packets must have left, and
         # only while nothing can have flagged it.
@@ -747,7 +739,8 @@ def model_records(frames, ping, outputs, beams, memory, bank=0):
 def check(case, beams, directory, out=None, memory=None):
     """Returns (passed, failed); raises CheckError on unusable input."""
     out = out or sys.stdout
-    frames, lane_faults, sent_index = lane_view(load_sent(os.path.join(directory, "sent.bin")), case)
+    frames, lane_faults, sent_index, lane_problems = lane_view(load_sent(os.path.join(directory, "sent.bin")),
+                                                               case, directory)
     received = load_packets(os.path.join(directory, "packets.bin"))
     if len(frames) > int(case["run_frames"]):
         raise CheckError("sent.bin holds %d frames, more than run_frames" % len(frames))
@@ -787,6 +780,7 @@ def check(case, beams, directory, out=None, memory=None):
     # A reset cuts the frame on the wire short with an error symbol, so one
     # such frame is accepted per reset within the guard time after it starts.
     problems = ["%s not sent by the testbench" % item.label for item in unsent] + reset_problems
+    problems += lane_problems
     parsed = []
     answers = {"register": [], "arp": [], "icmp": []}
     readout = []
@@ -956,10 +950,7 @@ def check(case, beams, directory, out=None, memory=None):
                 if ping_meets_reset(ping, reset, frames):
                     unchecked_windows.add(reset)
             continue
-        if ping.state in ("recovering", "resuming"):
-            result = check_recovery_ping(ping, status, beam, frames, beams, per_sample, memory, loose,
-                                         settings)
-        elif ping.kind == "outage":
+        if ping.kind == "outage":
             cut = [f for p in pings if p.cut is ping.outage
                    for f in grouped.get((p.epoch, p.number), []) if f["type"] == packets.TYPE_STATUS]
             result = check_outage_ping(ping, status, beam, cut, beams, loose, settings)
@@ -971,7 +962,8 @@ def check(case, beams, directory, out=None, memory=None):
             checked_types[kind] += count
         worst = max(worst, result.latency)
         if not hasattr(ping, "outcome"):
-            ping.outcome = "clean" if ping.state == "clean" and not status else "flagged"
+            unflagged = ping.state == "clean" or (ping.state == "flagged" and ping.end_window is not None)
+            ping.outcome = "clean" if unflagged and not status else "flagged"
         if result.errors:
             ping.outcome = "failed"
             failed += 1
@@ -982,6 +974,7 @@ def check(case, beams, directory, out=None, memory=None):
                   % (label, ", ".join(r.label for r in result.windows), result.checked,
                      result.lost), file=out)
         elif ping.open and result.required == 0 and not status:
+            ping.outcome = None
             print("%s: not checked (open), %d packets" % (label, len(found)), file=out)
         else:
             passed += 1
@@ -990,8 +983,6 @@ def check(case, beams, directory, out=None, memory=None):
                 summary += " at range %s" % (status[0]["first"] if status else "-")
             if ping.kind == "outage":
                 summary = "empty, started by time after sync %d, %s" % (ping.outage.slot, result.note)
-            if ping.state in ("recovering", "resuming"):
-                summary = "%s, %s" % (ping.state, result.note)
             if ping.open:
                 summary += ", open" + (", checked to range %d" % result.reach if beam else "")
             if result.windows:

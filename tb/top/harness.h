@@ -409,12 +409,14 @@ uint16_t crc16_ccitt_false(const uint16_t* words, int count);
 // Follows the eye training of the link receiver through the public signals
 // of probes.vlt. It reports every training, the scan point at each lane
 // return, and the eye centre error of every lane when the front end stops.
+// With lane faults it logs every frame header that reaches ping timing.
 class LinkWatch {
   public:
     bool attach(VerilatedContext* context, const FrontEnd* front_end, const PllBank* plls,
                 std::string& error);
+    bool open_log(const std::string& path);
     void sample(Time now);
-    void finish(Time now);
+    void finish(Time now, bool complete);
 
   private:
     bool centre_errors(double errors[5]) const;
@@ -426,6 +428,11 @@ class LinkWatch {
     const uint8_t*  trained_ = nullptr;
     const uint8_t*  trainings_ = nullptr;
     const uint8_t*  point_ = nullptr;
+    const uint8_t*  clk_proc_ = nullptr;
+    const uint8_t*  header_valid_ = nullptr;
+    const uint32_t* header_ = nullptr;
+    uint8_t         clk_proc_level_ = 1;
+    FILE*           log_ = nullptr;
     bool            required_ = false;
     bool            was_training_ = false;
     Time            started_ = 0;

@@ -10,6 +10,8 @@
 namespace {
 
 const char* const kTrainingScope = "TOP.parmacety_top.u_shell.u_link_rx.u_training";
+const char* const kPingScope = "TOP.parmacety_top.u_shell.u_ping_timing";
+const char* const kClockScope = "TOP.parmacety_top.u_shell.u_clock_reset";
 const char* const kLinkPll = "u_link_pll";
 constexpr int kClkos = 1;
 
@@ -34,12 +36,33 @@ bool LinkWatch::attach(VerilatedContext* context, const FrontEnd* front_end, con
         VerilatedVar* variable = scope ? scope->varFind(names[i]) : nullptr;
         *slots[i] = variable ? static_cast<const uint8_t*>(variable->datap()) : nullptr;
         if (!variable)
-            missing += std::string(" ") + names[i];
+            missing += std::string(" ") + kTrainingScope + "." + names[i];
+    }
+
+    // Frame headers at ping timing, sampled at the edges of clk_proc
+    const VerilatedScope* ping = context->scopeFind(kPingScope);
+    const VerilatedScope* clocks = context->scopeFind(kClockScope);
+    VerilatedVar* valid = ping ? ping->varFind("header_valid") : nullptr;
+    VerilatedVar* header = ping ? ping->varFind("header") : nullptr;
+    VerilatedVar* clock = clocks ? clocks->varFind("clk_proc") : nullptr;
+    if (valid && header && clock) {
+        header_valid_ = static_cast<const uint8_t*>(valid->datap());
+        header_ = static_cast<const uint32_t*>(header->datap());
+        clk_proc_ = static_cast<const uint8_t*>(clock->datap());
+    } else {
+        missing += std::string(" ") + kPingScope + ".header_valid and header";
     }
     if (missing.empty() || !required_)
         return true;
-    error = std::string("lane faults need the training signals of ") + kTrainingScope + ":" + missing;
+    error = "lane faults need" + missing;
     return false;
+}
+
+bool LinkWatch::open_log(const std::string& path) {
+    if (!required_)
+        return true;
+    log_ = fopen(path.c_str(), "w");
+    return log_ != nullptr;
 }
 
 bool LinkWatch::centre_errors(double errors[5]) const {
@@ -64,6 +87,14 @@ std::string LinkWatch::describe(const double errors[5]) const {
 }
 
 void LinkWatch::sample(Time now) {
+    // Headers: the valid launched at a rising edge is read right after it
+    if (log_ && clk_proc_) {
+        uint8_t level = *clk_proc_ & 1;
+        if (level && !clk_proc_level_ && (*header_valid_ & 1))
+            fprintf(log_, "%llu %u %u %u\n", static_cast<unsigned long long>(time_to_ps(now)),
+                    *header_ >> 24, (*header_ >> 23) & 1, (*header_ >> 15) & 1);
+        clk_proc_level_ = level;
+    }
     if (!training_)
         return;
 
@@ -73,8 +104,8 @@ void LinkWatch::sample(Time now) {
         was_training_ = training;
         double errors[5];
         if (training) {
-            started_ = now;
-        } else if (centre_errors(errors)) {
+            started_ = centre_errors(errors) ? now : 0;
+        } else if (started_ > 0 && centre_errors(errors)) {
             tb_note("link: training %d from %.3f to %.3f us, %s, centre errors %s", *trainings_,
                     time_to_us(started_), time_to_us(now), (*trained_ & 1) ? "trained" : "failed",
                     describe(errors).c_str());
@@ -119,7 +150,12 @@ void LinkWatch::sample(Time now) {
     }
 }
 
-void LinkWatch::finish(Time now) {
+void LinkWatch::finish(Time now, bool complete) {
+    if (log_)
+        fclose(log_);
+    log_ = nullptr;
+    if (!complete)
+        return;
     if (required_ && !stopped_)
         tb_error(now, "the run ended before the lane eye centres were judged");
     if (required_ && next_return_ < front_end_->lane_returns().size())

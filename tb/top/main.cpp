@@ -477,6 +477,10 @@ int main(int argc, char** argv) {
         fprintf(stderr, "ERROR: %s\n", error.c_str());
         return 2;
     }
+    if (!compare && !link_watch.open_log(options.directory + "/headers.txt")) {
+        fprintf(stderr, "ERROR: cannot open headers.txt in %s\n", options.directory.c_str());
+        return 2;
+    }
 
     for (const FirstCycle& demand : plan.first_cycle) {
         if (!ports.attached() || !ports.knows(demand.port)) {
@@ -621,8 +625,7 @@ int main(int argc, char** argv) {
     if (!compare && !timed_out && options.stop_us < 0.0 &&
         !ports.finish(now, plan, options.directory + "/firstcycle.txt"))
         tb_error(kNever, "cannot write firstcycle.txt");
-    if (!compare && !timed_out && options.stop_us < 0.0)
-        link_watch.finish(now);
+    link_watch.finish(now, !compare && !timed_out && options.stop_us < 0.0);
     if (reset_log)
         fclose(reset_log);
     plls.report();

@@ -87,3 +87,7 @@ public_flat_rd -module "link_training" -var "training"
 public_flat_rd -module "link_training" -var "trained"
 public_flat_rd -module "link_training" -var "trainings"
 public_flat_rd -module "link_training" -var "point"
+
+// frame headers at ping timing, logged in lane fault runs
+public_flat_rd -module "ping_timing" -var "header_valid"
+public_flat_rd -module "ping_timing" -var "header"
