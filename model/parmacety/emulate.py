@@ -25,6 +25,9 @@ PROC_HZ = 73.728e6
 HEADER_PS = 300_000
 OUTAGE_STATUS_PS = 20_000_000
 
+# frames lost after a lane fault while the link trains again
+LANE_RECOVERY_FRAMES = 20
+
 # host exchange: execution after arrival, answers after execution
 EXECUTE_PS = 12_000_000
 ANSWER_PS = 20_000_000
@@ -51,8 +54,9 @@ def front_end(case):
     skipped = 0
     trigger = False
     last_marker = None
+    faulty = lane_fault_slots(case)
     for slot in range(count):
-        errors = 0
+        errors = checker.LANE_FAULT if slot in faulty else 0
         for event in events.get(slot, []):
             kind = event["kind"]
             if kind == "clock_stop":
@@ -84,6 +88,69 @@ def front_end(case):
             entry["samples"] = echo[slot - last_marker]
         frames.append(entry)
     return np.array(frames, dtype=record)
+
+
+def lane_fault_slots(case):
+    """Frame slots whose content bits a lane fault meets on its lane, as the
+    testbench marks them."""
+    result = set()
+    for event in case["events"]:
+        if event["kind"] not in case_file.LANE_FAULTS:
+            continue
+        lane = int(event["lane"])
+        skew = int(case["lane_skew_bits"][lane])
+        first = int(event["frame"]) * checker.FRAME_BITS
+        end = first + int(event["frames"]) * checker.FRAME_BITS
+        for slot in range(int(event["frame"]) - 1, int(event["frame"]) + int(event["frames"])):
+            start = slot * checker.FRAME_BITS + skew
+            if first <= start + checker.LAST_BIT[lane] and start < end:
+                result.add(slot)
+    return result
+
+
+def lane_lost(frames):
+    """Sent frames that a lane fault loses: its own and LANE_RECOVERY_FRAMES
+    after them, while the link trains again."""
+    faulty = (frames["errors"] & checker.LANE_FAULT) != 0
+    lost = faulty.copy()
+    for index in np.flatnonzero(faulty):
+        lost[index:index + LANE_RECOVERY_FRAMES + 1] = True
+    return lost
+
+
+def delivery(frames, resumes, bounds):
+    """Delivered frames of every epoch and the loss bit of their headers,
+    with the delivered sent indices, their loss bits and the epochs as
+    (first, end) positions."""
+    errors = frames["errors"]
+    faulted = lane_lost(frames)
+    delivered = []
+    loss = []
+    epochs = []
+    for epoch in range(len(resumes)):
+        first = len(delivered)
+        pending = True
+        for index in range(resumes[epoch], bounds[epoch + 1]):
+            lost = index < STARTUP_LOST or errors[index] & 0x03
+            if errors[index] & 0x08:
+                lost = True
+            if lost or faulted[index]:
+                pending = True
+                continue
+            delivered.append(index)
+            loss.append(pending or bool(errors[index] & 0x04))
+            pending = False
+        epochs.append((first, len(delivered)))
+    return np.array(delivered, dtype=np.int64), np.array(loss, dtype=bool), epochs
+
+
+def header_log(frames, case):
+    """Lines of headers.txt: every delivered header with its time, counter,
+    marker and loss bit."""
+    delivered, loss, _ = delivery(frames, [0], [0, len(frames)])
+    return ["%d %d %d %d" % (int(frames["time"][index]) + HEADER_PS, frames["counter"][index],
+                             frames["marker"][index], lost)
+            for index, lost in zip(delivered, loss)]
 
 
 def interval_losses(times, loss, ppm):
@@ -128,8 +195,10 @@ def outage_starts(case, times, markers):
     end_time = int(times[-1]) + int(case["drain_us"]) * 1_000_000
     headers = np.asarray(times, dtype=np.int64) + HEADER_PS
     result = []
-    for sync in sorted(int(s) for s in case["sync_frames"]):
+    syncs = sorted(int(s) for s in case["sync_frames"])
+    for sync, following in zip(syncs, syncs[1:] + [None]):
         start = slot_start(case, sync) + 3 * cycle
+        restart = slot_start(case, following) + 3 * cycle if following is not None else math.inf
         position = int(np.searchsorted(headers, start))
         for _ in range(timing.MARKER_TIMEOUT):
             if position < len(headers) and headers[position] <= start + wait:
@@ -138,7 +207,8 @@ def outage_starts(case, times, markers):
                 start = headers[position]
                 position += 1
                 continue
-            if position < len(headers) or start + wait <= end_time:
+            # a trigger during the wait starts it again
+            if (position < len(headers) or start + wait <= end_time) and restart > start + wait:
                 result.append((position, int(round(start + wait)), sync))
             break
     return sorted(result, key=lambda outage: outage[1])
@@ -251,26 +321,9 @@ def image(frames, case, beams, memory=None):
     # delivered frames, in one epoch per clk_proc reset
     bounds = [0] + [r.index - 1 for r in proc] + [len(frames)]
     resumes = [0] + [r.after + STARTUP_LOST for r in proc]
-    delivered = []
-    loss = []
-    epochs = []
-    for epoch in range(len(proc) + 1):
-        first = len(delivered)
-        pending = True
-        for index in range(resumes[epoch], bounds[epoch + 1]):
-            lost = index < STARTUP_LOST or errors[index] & 0x03
-            if errors[index] & 0x08:
-                lost = True
-            if lost:
-                pending = True
-                continue
-            delivered.append(index)
-            loss.append(pending or bool(errors[index] & 0x04))
-            pending = False
-        epochs.append((first, len(delivered)))
-    delivered = np.array(delivered, dtype=np.int64)
-    loss = np.array(loss, dtype=bool)
+    delivered, loss, epochs = delivery(frames, resumes, bounds)
     markers = frames["marker"][delivered].astype(bool)
+    marked = set(np.flatnonzero(frames["marker"] & ~lane_lost(frames)).tolist())
     subset = frames[delivered]
 
     # loss events and period descriptors of every epoch
@@ -279,13 +332,19 @@ def image(frames, case, beams, memory=None):
     for epoch, (first, last) in enumerate(epochs):
         local = loss[first:last]
         missing = []
-        for sync in case["sync_frames"]:
+        syncs = [int(s) for s in case["sync_frames"]]
+        for sync, following in zip(syncs, syncs[1:] + [None]):
             if any(sync == outage[2] for outage in outages):
                 continue
-            sync = int(np.searchsorted(slots, int(sync)))
+            sync = int(np.searchsorted(slots, sync))
             if not resumes[epoch] <= sync < bounds[epoch + 1]:
                 continue
-            if sync + 4 < len(frames) and not frames["marker"][max(0, sync - 1):sync + 5].any():
+            # a trigger before the 64th header starts the wait again
+            position = np.searchsorted(delivered[first:last], sync)
+            if following is not None and np.searchsorted(slots, following) <= delivered[
+                    min(last - 1, first + position + timing.MARKER_TIMEOUT - 1)]:
+                continue
+            if sync + 4 < len(frames) and not marked & set(range(sync - 1, sync + 5)):
                 position = np.searchsorted(delivered[first:last], sync + timing.MARKER_TIMEOUT + 1)
                 if position < last - first:
                     missing.append(int(position))
@@ -477,10 +536,13 @@ def write_records(path, records):
             handle.write(frame)
 
 
-def write_run(directory, frames, sent_packets, host_frames=None):
+def write_run(directory, frames, sent_packets, host_frames=None, headers=None):
     os.makedirs(directory, exist_ok=True)
     frames.tofile(os.path.join(directory, "sent.bin"))
     write_records(os.path.join(directory, "packets.bin"), sent_packets)
+    if headers is not None:
+        with open(os.path.join(directory, "headers.txt"), "w") as handle:
+            handle.write("".join(line + "\n" for line in headers))
     if host_frames is not None:
         write_records(os.path.join(directory, "host.bin"),
                       [(time, frame, flags) for time, flags, frame in host_frames])
@@ -494,7 +556,8 @@ def main(argv=None):
     args = parser.parse_args(argv)
     case = case_file.load(args.case)
     frames = front_end(case)
-    write_run(args.out, frames, image(frames, case, args.beams), host_log(case))
+    headers = header_log(frames, case) if lane_fault_slots(case) else None
+    write_run(args.out, frames, image(frames, case, args.beams), host_log(case), headers)
     return 0
 
 

@@ -107,7 +107,7 @@ void LinkWatch::sample(Time now) {
             started_ = centre_errors(errors) ? now : 0;
         } else if (started_ > 0 && centre_errors(errors)) {
             tb_note("link: training %d from %.3f to %.3f us, %s, centre errors %s", *trainings_,
-                    time_to_us(started_), time_to_us(now), (*trained_ & 1) ? "trained" : "failed",
+                    time_to_us(started_), time_to_us(now), (*trained_ & 1) ? "trained" : "not trained",
                     describe(errors).c_str());
         }
     }
