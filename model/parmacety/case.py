@@ -34,8 +34,32 @@ SKEW_LIMIT = 575
 BIT_PS = 6782
 
 
+# Front-end lane frame: last content bit of each lane
+FRAME_BITS = 1152
+LAST_BIT = (879, 879, 879, 879, 815)
+
+
 class CaseError(Exception):
     pass
+
+
+def lane_fault_slots(case):
+    """Frame slots whose content bits a lane fault meets on its own lane,
+    with the fault counted in bit times on the wire and the lane skew added
+    to the frame."""
+    result = set()
+    for event in case["events"]:
+        if event["kind"] not in LANE_FAULTS:
+            continue
+        lane = int(event["lane"])
+        skew = int(case["lane_skew_bits"][lane])
+        first = int(event["frame"]) * FRAME_BITS
+        end = first + int(event["frames"]) * FRAME_BITS
+        for slot in range(int(event["frame"]) - 1, int(event["frame"]) + int(event["frames"])):
+            start = slot * FRAME_BITS + skew
+            if first <= start + LAST_BIT[lane] and start < end:
+                result.add(slot)
+    return result
 
 
 def _require(condition, message):

@@ -173,8 +173,12 @@ def lane_view(frames, case, directory):
         return frames, [], np.arange(len(frames)), []
     if case.get("host"):
         raise CheckError("lane fault cases send no host frame, so the link recovers without a register write")
-    delivered, loss = delivered_frames(frames, load_headers(os.path.join(directory, "headers.txt")))
     slots = frame_slots(frames)
+    marked = set(slots[faulty].tolist())
+    if marked != case_file.lane_fault_slots(case):
+        raise CheckError("sent.bin marks lane faults in slots %s, the case in slots %s"
+                         % (compact(marked), compact(case_file.lane_fault_slots(case))))
+    delivered, loss = delivered_frames(frames, load_headers(os.path.join(directory, "headers.txt")))
     edges = np.flatnonzero(np.diff(np.concatenate([[0], faulty.astype(np.int8), [0]])))
     runs = [(int(first), int(end) - 1) for first, end in zip(edges[::2], edges[1::2])]
     problems = []
@@ -215,6 +219,17 @@ def lane_view(frames, case, directory):
             raise CheckError("the lane_offset at frame %d does not come with the return of a lane"
                              % int(event["frame"]))
     return view, faults, sent, problems
+
+
+def compact(numbers):
+    """Sorted numbers as runs, 'a-b c'."""
+    runs = []
+    for number in sorted(numbers):
+        if runs and runs[-1][1] == number - 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    return " ".join("%d-%d" % (a, b) if a != b else "%d" % a for a, b in runs) or "none"
 
 
 def lane_recovery_lines(faults, pings, frames):

@@ -54,7 +54,7 @@ def front_end(case):
     skipped = 0
     trigger = False
     last_marker = None
-    faulty = lane_fault_slots(case)
+    faulty = case_file.lane_fault_slots(case)
     for slot in range(count):
         errors = checker.LANE_FAULT if slot in faulty else 0
         for event in events.get(slot, []):
@@ -88,24 +88,6 @@ def front_end(case):
             entry["samples"] = echo[slot - last_marker]
         frames.append(entry)
     return np.array(frames, dtype=record)
-
-
-def lane_fault_slots(case):
-    """Frame slots whose content bits a lane fault meets on its lane, as the
-    testbench marks them."""
-    result = set()
-    for event in case["events"]:
-        if event["kind"] not in case_file.LANE_FAULTS:
-            continue
-        lane = int(event["lane"])
-        skew = int(case["lane_skew_bits"][lane])
-        first = int(event["frame"]) * checker.FRAME_BITS
-        end = first + int(event["frames"]) * checker.FRAME_BITS
-        for slot in range(int(event["frame"]) - 1, int(event["frame"]) + int(event["frames"])):
-            start = slot * checker.FRAME_BITS + skew
-            if first <= start + checker.LAST_BIT[lane] and start < end:
-                result.add(slot)
-    return result
 
 
 def lane_lost(frames):
@@ -556,7 +538,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     case = case_file.load(args.case)
     frames = front_end(case)
-    headers = header_log(frames, case) if lane_fault_slots(case) else None
+    headers = header_log(frames, case) if case_file.lane_fault_slots(case) else None
     write_run(args.out, frames, image(frames, case, args.beams), host_log(case), headers)
     return 0
 

@@ -144,6 +144,17 @@ def test_first_frame_after_the_fault_without_loss_bit_fails(run, capsys):
     assert code == 1 and "frame 340, the first delivered after a lane fault, has no loss bit" in out
 
 
+def test_fault_marks_that_differ_from_the_case_fail(run, capsys):
+    path = os.path.join(run, "sent.bin")
+    frames = check.load_sent(path)
+    frames = frames.copy()
+    frames["errors"][149] |= check.LANE_FAULT
+    frames.tofile(path)
+    code, out = run_check(run, capsys)
+    assert code == 1
+    assert "sent.bin marks lane faults in slots 149-319, the case in slots 150-319" in out
+
+
 # ---------------------------------------------------------------- restarted waits
 def test_restarted_waits_pass(tmp_path, capsys):
     directory = emulated(RETRIGGER, str(tmp_path))

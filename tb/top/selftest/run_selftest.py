@@ -276,6 +276,12 @@ def main():
     record("unknown plan item fails", [] if code != 0 and "unknown event" in output
            else [f"exit {code}"])
 
+    # The loopback top has no link training to judge a lane fault by
+    (directory / "plan.txt").write_text(PLAN + "event 20 lane_stuck 2 0 3\n")
+    code, output = run(binary, 0, directory, "--seed", "1")
+    record("lane fault without training signals fails", [] if code != 0 and "lane faults need" in output
+           else [f"exit {code}"])
+
     passed = sum(1 for _, problems in results if not problems)
     print(f"{passed} passed, {len(results) - passed} failed")
     return 0 if passed == len(results) else 1
