@@ -411,6 +411,37 @@ starts within one RXC byte of the release. A frame that misses that byte, or
 a release that never comes, is an error. A ``rxc_stop`` event stops RXC low
 for its time between two host frames, from the first gap after its frame.
 
+Three events act on a single data lane while the forwarded clock keeps
+running. They are listed below. A fault is counted in bit times on the wire
+from the start of its frame slot, whatever the skew of the lane, and every
+frame whose content bits it meets on that lane carries error bit 4 (value
+0x10) in ``sent.bin``.
+
+===============  ==================================  =========================================
+Event            Fields                              Lane
+===============  ==================================  =========================================
+``lane_stuck``   ``lane``, ``level``, ``frames``     held at ``level`` for ``frames`` frame
+                                                     times
+``lane_noise``   ``lane``, ``frames``                a random bit in every bit time for
+                                                     ``frames`` frame times
+``lane_offset``  ``lane``, ``ps``                    its data lag at the pins set to ``ps``
+                                                     from the frame slot on
+===============  ==================================  =========================================
+
+A lane fault may set ``in_scan``, and the lane must then return while a
+training scans, or the testbench fails. Every lane of all five faulty at
+once is a loss of all lanes with the clock running.
+
+The testbench follows the eye training through the public signals of
+``link_training`` and prints every training with its end and its result, the
+scan point at which each faulty lane returns, and the distance of every lane's
+sampling edge from the centre of its eye at the capture cell. In a case with
+lane faults it fails a run in which a lane samples more than 0.5 ns from its
+eye centre when the front end sends its last frame, the centre error of the
+scan in the Timing Budgets, section 3.2, or in which a training is then still
+running. It also logs every frame header that reaches ping timing in
+``headers.txt`` (time in ps, frame counter, marker bit, loss bit).
+
 7.2 Checker
 -----------
 
@@ -468,11 +499,15 @@ Clock stop before E     frame ``E - 1`` to ``E + 8``     ``E`` to ``E + 8``
 Link PLL unlock         from ``E - 1`` for the unlock    same
                         plus 8 frames
 Marker missing          sync frame + 62 to + 68          none
+Lane fault before E     frame ``E - 1`` to ``E``         none, from ``headers.txt``
 ======================  ===============================  ===========================
 
 A ping with marker ``M`` and last frame ``L`` is clean when every window ends
 before ``M - 70``. It is flagged when a window lies within ``M - 62`` to
 ``L - 3``, and the first flagged range index must then follow from the window.
+For a lane fault, whose first frame delivered ``E`` is known, the bounds are
+exact: the ping is clean when ``E`` lies before ``M - 64`` and flagged when it
+lies within ``M - 64`` to ``L - 3``.
 Any other overlap, and a marker frame that may be lost, makes the ping
 ambiguous, which fails the run unless the case sets ``allow_ambiguous``.
 Every ping after an ambiguous one is ambiguous too, because its ping number is
@@ -525,7 +560,48 @@ may lose that frame, any frame up to the end of its loss window. A ping
 after the outage is therefore clean only when its 65 frames lie beyond that
 window. A trigger after the first empty ping has started begins a new
 wait, so it gives a second empty ping. A trigger during a wait starts that
-wait again (specification, section 5.2), which no case has.
+wait again (specification, section 5.2), so the earlier trigger gets no
+ping. The checker applies this to a wait that ends by time when the next
+trigger comes three cycles of ``clk_proc`` or more before its earliest end,
+and to a wait that ends at the 64th header when the next trigger comes more
+than two frames before it. A trigger between these and the end of the wait
+makes the ping ambiguous.
+
+A lane fault with the forwarded clock running stops every frame, because a
+frame is delivered only when all five lanes hold it, and the link then trains
+until the lane returns. When the link delivers again is not known from the
+case, so the checker takes it from ``headers.txt``. It matches every header to
+the sent frame with its counter and marker sent before it and less than four
+frame times earlier, and removes from the frames it plans with each run of
+frames marked 0x10 and the frames after it up to the first one delivered. The
+run then looks like a clock stop whose end is known. The first frame delivered
+must carry the loss bit, and the loss event counts against it exactly, so a
+ping with marker ``M`` is flagged from range 0 when that frame lies within
+``M - 64`` to ``M``, and clean when it lies before. No marked frame may be
+delivered, every frame after the first one delivered must be, and the marks
+must be exactly those that the case events give. A case with lane faults must
+send no host frame, so that the link is seen to recover without a register
+write. The pings around the fault are then checked by the rules above: the
+ping in progress is flagged and its ping status packet leaves within 1 ms of
+the newest frame of its last output before the flag, and every trigger whose
+marker frame the fault loses gets its empty ping.
+
+For each fault the checker prints a line ``lane recovery: ...`` with the
+frames that it corrupted, the time at which the lane returns, how many frames
+later the first frame is delivered, and the first clean ping after the return
+with the time from the return to its marker frame. The run fails when no ping
+after the return is clean, or when a later ping fails or is flagged by the
+fault.
+
+The tests of ``model/tests/test_lane_faults.py`` run the checker on emulated
+runs of cases ``lane_stuck_low`` and ``marker_retrigger``, in which the link
+delivers again 20 frames after a lane returns, and fail them with the status
+packet of the ping in progress removed or 800 us late, a ping after the first
+clean one flagged, ``headers.txt`` missing, no header after the fault, a
+header during the fault, a header missing after the recovery, the first header
+after the fault without its loss bit, a fault mark that the case does not
+give, and an empty ping for the first of two triggers, in the outage and with
+the trigger line open.
 
 The tests of ``model/tests/test_outage_trigger.py`` run the checker on an
 emulated run of case ``outage_trigger`` and fail it with the status packet
@@ -713,6 +789,19 @@ Case                   Content
 ``hostwrite``          RESET write, the job ended and the record not stored whole
 ``eye_training``       every lane sampling within 0.4 ns of a data edge at zero taps, lane
                        skews up to 575 bits, centred by training before the first ping
+``lane_stuck_low``     lane 1 stuck low for 170 frames with the clock running, across two
+                       syncs that each get an empty ping by time
+``lane_stuck_high``    lane 3, skewed by 310 bits, stuck high for 160 frames across two syncs
+``lane_noise``         lane 2 at random for 70 frames, the length of a ping, inside a ping
+``lane_eye_moved``     lane 3 dead for 10 frames and back with its data half a bit later,
+                       from 1.7 ns ahead of the other lanes to 1.7 ns behind
+``lane_mid_scan``      lane 2 dead for 164 frames, so that every training fails, and back in
+                       the middle of a scan, so that the training must be repeated
+``lane_all_lost``      all five lanes stuck low for 150 frames with the clock running and a
+                       trigger waiting
+``marker_retrigger``   two syncs 40 frames apart while all lanes are lost, and two syncs 30
+                       frames apart while the trigger line is open, each pair giving one
+                       empty ping
 =====================  =======================================================================
 
 8. Limits
@@ -740,6 +829,9 @@ Imaging enabled again within a ping         the ping is ambiguous
 ``RANGE_SAMPLES`` raised again in a ping    the ping is ambiguous
 A link that returns within nine frame       the ping is ambiguous
 times of the end of a marker wait
+A trigger near the end of a marker wait     the ping is ambiguous
+Frames lost after a lane fault              taken from the header log of the design
+A lane fault case with host frames          the run fails
 A domain reset during a full outage with    not modelled, the status packet of the empty
 a trigger waiting                           ping is required
 RX_FRAMES_DROPPED after a ``clk_proc`` or   taken from the reply

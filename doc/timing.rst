@@ -479,7 +479,10 @@ pins and the taps of its delay cell, makes a sample within the setup and hold
 window of a change random, and shifts ``clk_link`` by every phase step. Its
 eye training case, with lanes lagging 3.0 to 3.6 ns, so that every lane
 samples within 0.4 ns of a data edge before training, passes in both
-variants. The same case with training turned off by its override fails.
+variants. The same case with training turned off by its override fails. In
+the cases with lane faults the testbench fails a lane that samples more than
+the centre error above from the middle of its eye (Bit-Exact Model, section
+7.1).
 
 Lane skew at the pins does not need to be budgeted beyond this, because every
 lane finds its own bit and word alignment (specification, section 3.2) and
