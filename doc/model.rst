@@ -797,6 +797,10 @@ Case                   Content
                        from 1.7 ns ahead of the other lanes to 1.7 ns behind
 ``lane_mid_scan``      lane 2 dead for 164 frames, so that every training fails, and back in
                        the middle of a scan, so that the training must be repeated
+``lane_first_scan``    lane 2 dead for 36 frames and back in the middle of the first training
+                       after the loss of lock, before any training has failed. At 23e5c37
+                       it fails in both variants, with lane 2 left 2,439 ps from its eye
+                       centre, because only a training after a failed one is repeated
 ``lane_all_lost``      all five lanes stuck low for 150 frames with the clock running and a
                        trigger waiting
 ``marker_retrigger``   two syncs 40 frames apart while all lanes are lost, and two syncs 30
