@@ -112,13 +112,16 @@ def load_packets(path):
 
 # ---------------------------------------------------------------- lane faults
 class LaneFault:
-    """Sent frames [first, last] that a lane fault corrupted, the frame after
-    them (index in the delivered view) and the return of the lane."""
+    """Sent frames [first, last] that a lane fault corrupted, the first frame
+    delivered after them, and the frame slot at which the lane returns. The
+    view index of that frame and the return time follow from the view."""
 
-    def __init__(self, first, last, index, slot, time):
+    def __init__(self, first, last, delivered, slot):
         self.first, self.last = first, last
-        self.index = index
-        self.slot, self.time = slot, time
+        self.delivered = delivered
+        self.slot = slot
+        self.index = None
+        self.time = None
 
 
 def load_headers(path):
@@ -204,14 +207,13 @@ def lane_view(frames, case, directory):
         if len(gaps):
             problems.append("frame %d lost after the link recovered from a lane fault" % (back + int(gaps[0])))
         kept[first:back] = False
-        faults.append(LaneFault(first, last, back, max(returns), 0))
+        faults.append(LaneFault(first, last, back, max(returns)))
 
     view = frames[kept].copy()
     sent = np.flatnonzero(kept)
     view_slots = frame_slots(view)
     for fault in faults:
-        fault.delivered = fault.index
-        fault.index = int(np.searchsorted(sent, fault.index))
+        fault.index = int(np.searchsorted(sent, fault.delivered))
         view["errors"][fault.index] |= LANE_FAULT
         fault.time = slot_start(view, view_slots, fault.slot, case)
     for event in case["events"]:
@@ -456,7 +458,6 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
             sources.append(outage_loss(outage, sources))
             # the header log places the next frame delivered after a lane fault
             if outage.frame < count and errors[outage.frame] & LANE_FAULT:
-                sources[-1].high = outage.frame
                 sources[-1].exact = True
             continue
         low = sync + timing.MARKER_TIMEOUT - 2
