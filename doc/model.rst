@@ -429,8 +429,9 @@ Event            Fields                              Lane
 ===============  ==================================  =========================================
 
 A lane fault may set ``in_scan``, and the lane must then return while a
-training scans, or the testbench fails. Every lane of all five faulty at
-once is a loss of all lanes with the clock running.
+training scans, or the testbench fails. A ``lane_offset`` must come in the
+frame slot in which a lane fault ends, or the checker refuses the case. All
+five lanes faulty at once are a loss of all lanes with the clock running.
 
 The testbench follows the eye training through the public signals of
 ``link_training`` and prints every training with its end and its result, the
