@@ -20,7 +20,11 @@ EVENT_FIELDS = {
     "trigger_open": ("frames",),
     "pll_unlock": ("domain", "us"),
     "rxc_stop": ("us",),
+    "lane_stuck": ("lane", "level", "frames"),
+    "lane_noise": ("lane", "frames"),
+    "lane_offset": ("lane", "ps"),
 }
+LANE_FAULTS = ("lane_stuck", "lane_noise")
 DOMAINS = ("proc", "eth", "link")
 RESET_DOMAINS = ("proc", "link", "eth_tx", "eth_rx", "sdram")
 
@@ -30,8 +34,32 @@ SKEW_LIMIT = 575
 BIT_PS = 6782
 
 
+# Front-end lane frame: last content bit of each lane
+FRAME_BITS = 1152
+LAST_BIT = (879, 879, 879, 879, 815)
+
+
 class CaseError(Exception):
     pass
+
+
+def lane_fault_slots(case):
+    """Frame slots whose content bits a lane fault meets on its own lane,
+    with the fault counted in bit times on the wire and the lane skew added
+    to the frame."""
+    result = set()
+    for event in case["events"]:
+        if event["kind"] not in LANE_FAULTS:
+            continue
+        lane = int(event["lane"])
+        skew = int(case["lane_skew_bits"][lane])
+        first = int(event["frame"]) * FRAME_BITS
+        end = first + int(event["frames"]) * FRAME_BITS
+        for slot in range(int(event["frame"]) - 1, int(event["frame"]) + int(event["frames"])):
+            start = slot * FRAME_BITS + skew
+            if first <= start + LAST_BIT[lane] and start < end:
+                result.add(slot)
+    return result
 
 
 def _require(condition, message):
@@ -97,6 +125,14 @@ def load(path):
                      "pll_unlock can wait only for settings_acknowledged, on the eth domain")
         if kind == "rxc_stop":
             _require(float(event["us"]) > 0, "rxc_stop must last a positive time")
+        if kind == "lane_stuck":
+            _require(int(event["level"]) in (0, 1), "lane_stuck level must be 0 or 1")
+        if kind in LANE_FAULTS:
+            _require(int(event["frames"]) > 0, "%s must last a positive number of frames" % kind)
+        _require("in_scan" not in event or (kind in LANE_FAULTS and isinstance(event["in_scan"], bool)),
+                 "in_scan is true or false, on a lane fault only")
+        if kind == "lane_offset":
+            _require(0 <= int(event["ps"]) < BIT_PS, "lane_offset ps must be 0..%d" % (BIT_PS - 1))
     case["allow_ambiguous"] = bool(case.get("allow_ambiguous", False))
 
     # crossing ports offered a transfer in the first cycle after a release

@@ -47,6 +47,14 @@ PROC_HZ = 73.728e6
 OUTAGE_CYCLES = 36_864
 TRIGGER_CYCLES = 3
 
+# A lane fault with the forwarded clock running. No frame is delivered from
+# the first frame that it corrupts until the link has trained again, which
+# the header log of the testbench shows. A header reaches ping timing after
+# the last bit of its frame and less than four frame times after it.
+LANE_FAULT = 0x10
+HEADER_LATE_PS = 4 * 7_812_500
+END_SILENCE = "link silent after the last frame"
+
 # clk_proc and clk_eth_tx resets
 RESET_GUARD_PS = 1_000_000
 RESET_LEAD_FRAMES = 3
@@ -100,6 +108,164 @@ def load_packets(path):
         result.append((time, flags, data[offset:offset + length]))
         offset += length
     return result
+
+
+# ---------------------------------------------------------------- lane faults
+class LaneFault:
+    """Sent frames [first, last] that a lane fault corrupted, the first frame
+    delivered after them, and the frame slot at which the lane returns. The
+    view index of that frame and the return time follow from the view."""
+
+    def __init__(self, first, last, delivered, slot):
+        self.first, self.last = first, last
+        self.delivered = delivered
+        self.slot = slot
+        self.index = None
+        self.time = None
+
+
+def load_headers(path):
+    """Frame headers that reached ping timing: time in ps, counter, marker
+    and loss bit."""
+    if not os.path.isfile(path):
+        raise CheckError("%s: missing" % path)
+    rows = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if len(words) != 4 or not all(w.isdigit() for w in words):
+            raise CheckError("%s line %d: cannot parse '%s'" % (path, number, line.strip()))
+        rows.append(tuple(int(w) for w in words))
+    if not rows:
+        raise CheckError("%s: empty" % path)
+    return rows
+
+
+def delivered_frames(frames, headers):
+    """Which sent frames reached ping timing, each matched to the header
+    with its counter that arrives from its send time to HEADER_LATE_PS
+    after it, and whether that header carries the loss bit."""
+    times = frames["time"].astype(np.int64)
+    delivered = np.zeros(len(frames), dtype=bool)
+    loss = np.zeros(len(frames), dtype=bool)
+    index = 0
+    for time, counter, marker, lost in headers:
+        while index < len(frames) and times[index] + HEADER_LATE_PS < time:
+            index += 1
+        match = index
+        while match < len(frames) and times[match] <= time and frames["counter"][match] != counter:
+            match += 1
+        if match >= len(frames) or times[match] > time or bool(frames["marker"][match]) != bool(marker):
+            raise CheckError("header of counter %d at %.3f us matches no frame sent" % (counter, time / 1e6))
+        delivered[match] = True
+        loss[match] = bool(lost)
+        index = match + 1
+    return delivered, loss
+
+
+def lane_view(frames, case, directory):
+    """The sent frames without those that the link did not deliver around
+    lane faults, from the first frame that a fault corrupts to the first one
+    delivered after it, with LANE_FAULT set on that one. Returns the view,
+    the faults in order, the sent index of every frame kept, and what the
+    header log shows wrong."""
+    faulty = (frames["errors"] & LANE_FAULT) != 0
+    events = [e for e in case["events"] if e["kind"] in case_file.LANE_FAULTS]
+    if not faulty.any():
+        if events:
+            raise CheckError("the case has lane faults and sent.bin marks no frame")
+        return frames, [], np.arange(len(frames)), []
+    if case.get("host"):
+        raise CheckError("lane fault cases send no host frame, so the link recovers without a register write")
+    slots = frame_slots(frames)
+    marked = set(slots[faulty].tolist())
+    if marked != case_file.lane_fault_slots(case):
+        raise CheckError("sent.bin marks lane faults in slots %s, the case in slots %s"
+                         % (compact(marked), compact(case_file.lane_fault_slots(case))))
+    delivered, loss = delivered_frames(frames, load_headers(os.path.join(directory, "headers.txt")))
+    edges = np.flatnonzero(np.diff(np.concatenate([[0], faulty.astype(np.int8), [0]])))
+    runs = [(int(first), int(end) - 1) for first, end in zip(edges[::2], edges[1::2])]
+    problems = []
+    faults = []
+    kept = np.ones(len(frames), dtype=bool)
+    for position, (first, last) in enumerate(runs):
+        until = runs[position + 1][0] if position + 1 < len(runs) else len(frames)
+        returns = [int(e["frame"]) + int(e["frames"]) for e in events
+                   if int(e["frame"]) <= slots[last] + 1 and int(e["frame"]) + int(e["frames"]) >= slots[first]]
+        if not returns:
+            raise CheckError("no lane fault of the case covers frames %d to %d" % (first, last))
+        if delivered[first:last + 1].any():
+            problems.append("frame %d delivered during the lane fault"
+                            % (first + int(np.argmax(delivered[first:last + 1]))))
+        following = np.flatnonzero(delivered[last + 1:until])
+        if not len(following):
+            problems.append("no frame delivered after the lane fault in frames %d to %d" % (first, last))
+            continue
+        back = last + 1 + int(following[0])
+        if not loss[back]:
+            problems.append("frame %d, the first delivered after a lane fault, has no loss bit" % back)
+        gaps = np.flatnonzero(~delivered[back:until])
+        if len(gaps):
+            problems.append("frame %d lost after the link recovered from a lane fault" % (back + int(gaps[0])))
+        kept[first:back] = False
+        faults.append(LaneFault(first, last, back, max(returns)))
+
+    view = frames[kept].copy()
+    sent = np.flatnonzero(kept)
+    view_slots = frame_slots(view)
+    for fault in faults:
+        fault.index = int(np.searchsorted(sent, fault.delivered))
+        view["errors"][fault.index] |= LANE_FAULT
+        fault.time = slot_start(view, view_slots, fault.slot, case)
+    for event in case["events"]:
+        if event["kind"] == "lane_offset" and int(event["frame"]) not in {f.slot for f in faults}:
+            raise CheckError("the lane_offset at frame %d does not come with the return of a lane"
+                             % int(event["frame"]))
+    return view, faults, sent, problems
+
+
+def compact(numbers):
+    """Sorted numbers as runs, 'a-b c'."""
+    runs = []
+    for number in sorted(numbers):
+        if runs and runs[-1][1] == number - 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    return " ".join("%d-%d" % (a, b) if a != b else "%d" % a for a, b in runs) or "none"
+
+
+def lane_recovery_lines(faults, pings, frames):
+    """From the ping after a lane returns, once a ping is clean no later ping
+    may fail or be flagged by the fault. Returns (passed, text) lines, one per
+    fault, with the time from the return to the marker of the first clean
+    ping."""
+    times = frames["time"].astype(np.int64)
+    lines = []
+    for position, fault in enumerate(faults):
+        # pings that the next fault flags are left to it
+        until = faults[position + 1].index - 1 if position + 1 < len(faults) else len(frames) + 4
+        after = [p for p in pings if fault.index <= p.start
+                 and (p.end if p.end is not None else p.start) < until - 3]
+        label = "lane fault in frames %d to %d, lane back at %.3f us (slot %d), first frame " \
+                "delivered %d frames later" % (fault.first, fault.last, fault.time / 1e6, fault.slot,
+                                               fault.delivered - fault.last - 1)
+        after = [p for p in after if p.reason != END_SILENCE and getattr(p, "outcome", None)]
+        clean = [p for p in after if p.outcome == "clean"]
+        if not clean:
+            lines.append((False, "lane recovery: FAIL %s, no clean ping after it" % label))
+            continue
+        first = clean[0]
+        late = [p for p in after[after.index(first) + 1:]
+                if p.outcome == "failed" or (p.outcome == "flagged" and p.reason.startswith("lane fault"))]
+        text = "%s, first clean ping %d (marker frame %d) %.1f us after it" % (
+            label, first.number, getattr(first, "shown", first.start),
+            (int(times[first.start]) - fault.time) / 1e6)
+        if late:
+            lines.append((False, "lane recovery: FAIL %s, then %s not clean" % (text, late[0].label())))
+        else:
+            lines.append((True, "lane recovery: %s, none of the %d pings after it flagged by the fault"
+                          % (text, len(after) - after.index(first) - 1)))
+    return lines
 
 
 # ---------------------------------------------------------------- expectations
@@ -239,6 +405,10 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
     for index in np.nonzero(errors & 0x08)[0]:
         sources.append(Loss(index - 1, index + CLOCK_RELOCK_FRAMES, index,
                             index + CLOCK_RELOCK_FRAMES, "clock stop before frame %d" % index))
+    for index in np.nonzero(errors & LANE_FAULT)[0]:
+        loss = Loss(index - 1, index, -1, -2, "lane fault before frame %d" % index)
+        loss.exact = True
+        sources.append(loss)
     slots = frame_slots(frames) if slots is None else slots
     for event in case["events"]:
         if event["kind"] != "pll_unlock" or event["domain"] != "link":
@@ -266,12 +436,12 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
     markers = np.nonzero(frames["marker"])[0]
     missing = []
     uncertain = []
-    for sync in case["sync_frames"]:
-        triggered = sync_trigger(frames, slots, int(sync), case, control)
-        if triggered == "none":
-            continue
-        slot = int(sync)
-        sync = int(np.searchsorted(slots, int(sync)))
+    triggers = [(int(sync), sync_trigger(frames, slots, int(sync), case, control))
+                for sync in case["sync_frames"]]
+    triggers = [(slot, triggered) for slot, triggered in triggers if triggered != "none"]
+    for position, (slot, triggered) in enumerate(triggers):
+        sync = int(np.searchsorted(slots, slot))
+        following = triggers[position + 1][0] if position + 1 < len(triggers) else None
         if sync + 4 >= count or np.any((markers >= sync - 1) & (markers <= sync + 4)):
             continue
         if triggered == "uncertain" or any(r.index - timing.MARKER_TIMEOUT - 6 <= sync <= r.after + 2
@@ -280,9 +450,24 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
             continue
         outage = outage_wait(frames, slots, slot, case)
         if outage is not None:
+            restart = restarted_by_time(frames, slots, outage, following, case)
+            if restart == "restarted":
+                continue
+            if restart == "near" and outage.problem is None:
+                outage.problem = "sync %d comes near the end of the wait after sync %d" % (following, slot)
             sources.append(outage_loss(outage, sources))
+            # the header log places the next frame delivered after a lane fault
+            if outage.frame < count and errors[outage.frame] & LANE_FAULT:
+                sources[-1].exact = True
             continue
         low = sync + timing.MARKER_TIMEOUT - 2
+        if following is not None:
+            next_sync = int(np.searchsorted(slots, following))
+            if next_sync < low:
+                continue
+            if next_sync <= low + 4:
+                uncertain.append(sync)
+                continue
         sources.append(Loss(low, low + 6, -1, -2, "marker missing after sync %d" % sync))
         missing.append(low + 2)
 
@@ -336,6 +521,22 @@ def outage_wait(frames, slots, slot, case):
         if headers >= timing.MARKER_TIMEOUT or low + wait > end_time:
             return None
     return Outage(slot, low + wait, high + wait, index)
+
+
+def restarted_by_time(frames, slots, outage, following, case):
+    """Whether the trigger of the next sync comes during a wait that ends by
+    time, which starts the wait again (specification, section 5.2), so the
+    earlier trigger gets no ping: 'restarted', 'after' or 'near'."""
+    if following is None:
+        return "after"
+    cycle = 1e12 / (PROC_HZ * (1 + case["clocks_ppm"]["osc24"] * 1e-6))
+    low = slot_start(frames, slots, following, case)
+    high = low + int(round(TRIGGER_CYCLES * cycle))
+    if high < outage.low:
+        return "restarted"
+    if low > outage.high:
+        return "after"
+    return "near"
 
 
 def outage_loss(outage, sources):
@@ -419,7 +620,7 @@ class Ping:
         self.tail_low = None
 
     def label(self):
-        text = "ping %d %s %d" % (self.number, self.kind, self.start)
+        text = "ping %d %s %d" % (self.number, self.kind, getattr(self, "shown", self.start))
         return text + (" epoch %d" % self.epoch if self.epoch else "")
 
 
@@ -498,14 +699,16 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
         marker = ping.start
         for source in applicable:
             high = max(source.high, source.lost_high)
-            if high < marker - 70 or source.low > ping.end + 3:
+            exact = getattr(source, "exact", False)
+            if high < marker - (timing.GOOD_FRAMES if exact else 70) or source.low > ping.end + 3:
                 continue
             if ping.cut is not None and high >= ping.end - 3 and source.low >= marker - 62:
                 if source.low <= ping.end:
                     low_c = max(0, int(math.ceil((source.low - 2 - marker) / 2)))
                     ping.tail_low = min(low_c, ping.tail_low if ping.tail_low is not None else low_c)
                 continue
-            if source.certain and source.low >= marker - 62 and high <= ping.end - 3:
+            within = high >= marker - timing.GOOD_FRAMES if exact else source.low >= marker - 62
+            if source.certain and within and high <= ping.end - 3:
                 low_c = max(0, int(math.ceil((source.low - 2 - marker) / 2)))
                 high_c = max(0, (high + 2 - marker) // 2)
                 window = (low_c, high_c)
@@ -552,7 +755,8 @@ def model_records(frames, ping, outputs, beams, memory, bank=0):
 def check(case, beams, directory, out=None, memory=None):
     """Returns (passed, failed); raises CheckError on unusable input."""
     out = out or sys.stdout
-    frames = load_sent(os.path.join(directory, "sent.bin"))
+    frames, lane_faults, sent_index, lane_problems = lane_view(load_sent(os.path.join(directory, "sent.bin")),
+                                                               case, directory)
     received = load_packets(os.path.join(directory, "packets.bin"))
     if len(frames) > int(case["run_frames"]):
         raise CheckError("sent.bin holds %d frames, more than run_frames" % len(frames))
@@ -592,6 +796,7 @@ def check(case, beams, directory, out=None, memory=None):
     # A reset cuts the frame on the wire short with an error symbol, so one
     # such frame is accepted per reset within the guard time after it starts.
     problems = ["%s not sent by the testbench" % item.label for item in unsent] + reset_problems
+    problems += lane_problems
     parsed = []
     answers = {"register": [], "arp": [], "icmp": []}
     readout = []
@@ -658,6 +863,9 @@ def check(case, beams, directory, out=None, memory=None):
                                                link_windows(intervals))
     pings = plan_pings(frames, case, sources, missing, uncertain)
     by_key = {(p.epoch, p.number): p for p in pings}
+    if lane_faults:
+        for ping in pings:
+            ping.shown = int(sent_index[min(ping.start, len(frames) - 1)])
 
     # sequence numbers and IP identification restart at 0 after every reset
     positions = {}
@@ -772,7 +980,11 @@ def check(case, beams, directory, out=None, memory=None):
         for kind, count in result.types.items():
             checked_types[kind] += count
         worst = max(worst, result.latency)
+        if not hasattr(ping, "outcome"):
+            unflagged = ping.state == "clean" or (ping.state == "flagged" and ping.end_window is not None)
+            ping.outcome = "clean" if unflagged and not status else "flagged"
         if result.errors:
+            ping.outcome = "failed"
             failed += 1
             print("%s: FAIL %s" % (label, "; ".join(result.errors[:4])), file=out)
         elif result.lost or ping.interrupted is not None:
@@ -781,6 +993,7 @@ def check(case, beams, directory, out=None, memory=None):
                   % (label, ", ".join(r.label for r in result.windows), result.checked,
                      result.lost), file=out)
         elif ping.open and result.required == 0 and not status:
+            ping.outcome = None
             print("%s: not checked (open), %d packets" % (label, len(found)), file=out)
         else:
             passed += 1
@@ -797,6 +1010,11 @@ def check(case, beams, directory, out=None, memory=None):
                 summary += ", bank %d" % ping.bank
             print("%s: ok, %s, %d outputs, %d packets" % (label, summary, ping.outputs, len(found)),
                   file=out)
+
+    for ok, line in lane_recovery_lines(lane_faults, pings, frames):
+        print(line, file=out)
+        passed += ok
+        failed += not ok
 
     for reset in resets:
         if reset.domain != "eth" or reset.first_packet is None:
@@ -1262,7 +1480,7 @@ def apply_end_silence(pings, frames, case):
         return
     ping.state = "flagged"
     ping.flag_window = (ping.outputs, ping.outputs)
-    ping.reason = "link silent after the last frame"
+    ping.reason = END_SILENCE
     ping.open = False
 
 
