@@ -147,6 +147,13 @@ exactly 576 cycles. A tick that finds no whole record is an underrun. It is
 counted in SDRAM_MISSED, no frame is sent at that tick, and the next frame
 carries the loss event.
 
+The 1 ms limit of the specification, section 8, holds for replayed pings as
+well. Their frames do not come from the link, so the latency of a replayed
+beam sample counts from the end of the delivery of its newest frame, the
+cycle in which conditioning takes the last word of that frame. The ping
+status packet of a flagged replayed ping counts from the delivery of the
+newest frame of the last output before the flag.
+
 The frame source changes only between frames. A frame in progress when replay
 starts or ends finishes from its own source, and a new link frame is held
 back while the change waits, so the link framing is kept while link frames
@@ -863,7 +870,8 @@ capture        every record found among the frames sent, in order, with header, 
 replay         the replayed records give a frame stream with a loss event at the first frame,
                at each index gap and at each stored loss bit. The model forms its pings and
                packets, flagged by the rule of the specification, section 5.3, and every
-               replay packet must equal them apart from the ping number
+               replay packet must equal them apart from the ping number and leave within
+               1 ms of the delivery of its frame (section 4.3)
 readout        one packet per record, record numbers from 0, the address of each record,
                and the record words equal to the stored ones and to a host write
 host write     the records of every packet accepted stored as sent, a dropped one not stored
@@ -891,9 +899,11 @@ Case                  Variants    Content
                                   code 7, a host write record at another release dropped
 ====================  ==========  ===============================================================
 
-The checker leaves some rules out. It does not apply the 1 ms latency rule
-to replay packets, and it accepts the replay flag on the status packet of a
-live ping, whose first flagged output may be formed from a replayed frame.
+The testbench writes the time at which conditioning takes the last word of
+each replayed frame to ``sdram_trace.txt``, and the checker times every
+replay packet from it. The checker leaves some rules out. It accepts the
+replay flag on the status packet of a live ping, whose first flagged output
+may be formed from a replayed frame.
 It cannot see frames reaching conditioning, so T-6 is judged by the job
 status and by the flag of the next live ping. The wait of a beam packet behind
 a readout frame is judged only by the 1 ms latency rule.

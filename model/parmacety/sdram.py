@@ -26,6 +26,12 @@ SDRAM_START = 0x0031
 SDRAM_COUNT = 0x0032
 READOUT_PORT_ADDRESS = 0x0036
 
+# A replayed beam sample leaves within 1 ms of the end of the delivery of its
+# newest frame to conditioning (SDRAM Capture and Replay, section 4.3)
+LATENCY_LIMIT_PS = 1_000_000_000
+TRACE_FILE = "sdram_trace.txt"
+START_REPLAY = 2
+
 # The first record of a capture is the first frame delivered after the
 # command executes, which is at most this many frame slots after the slot in
 # which the host starts sending it
@@ -351,7 +357,12 @@ class Replay:
         return result
 
     def expected(self, beams, memory, limit):
-        """Expected packets (kind, ping, first, count, flags, records), pings relative."""
+        """Expected packets (kind, ping, first, count, flags, records, frame), pings relative.
+
+        The frame is the record whose delivery starts the latency of the
+        packet: the newest of its first sample, or for a status packet the
+        newest of the output before the flag.
+        """
         count = len(self.markers)
         periods = self.descriptors(limit)
         sent = [d for d in periods if d["in_ping"] and not d["flagged"]]
@@ -371,7 +382,8 @@ class Replay:
             if current is not None and current["samples"]:
                 for kind in packets.BEAM_TYPES:
                     result.append((kind, current["ping"], current["first"], len(current["samples"]),
-                                   packets.FLAG_REPLAY, np.array(current["samples"])[:, kind]))
+                                   packets.FLAG_REPLAY, np.array(current["samples"])[:, kind],
+                                   current["frame"]))
 
         for d in periods:
             if current is not None and (d["ping"] != current["ping"] or d["ping_start"]
@@ -383,12 +395,13 @@ class Replay:
             if d["flagged"]:
                 if d["ping"] not in flagged:
                     flagged.add(d["ping"])
+                    before = d["frame"] - 2 if d["range"] > 0 else d["frame"]
                     result.append((packets.TYPE_STATUS, d["ping"], d["range"], 0,
-                                   packets.FLAG_FLAGGED | packets.FLAG_REPLAY, None))
+                                   packets.FLAG_FLAGGED | packets.FLAG_REPLAY, None, before))
                 current = None
                 continue
             if current is None:
-                current = dict(ping=d["ping"], first=d["range"], samples=[])
+                current = dict(ping=d["ping"], first=d["range"], samples=[], frame=d["frame"])
             current["samples"].append(records[d["frame"]])
             if len(current["samples"]) == per_sample:
                 close()
@@ -398,14 +411,16 @@ class Replay:
         return result
 
 
-def check_replay(job, replay, received, beams, memory, limit):
+def check_replay(job, replay, received, beams, memory, limit, delivered):
     """Replay packets of one job against the replayed frame stream.
 
     Every packet the model forms must arrive, in order and exact, apart from
     the ping numbers, which continue from the live pings. The first live
     frame after the job flags the replayed ping in progress, so one status
     packet of the last ping may follow, with its replay flag either way. A
-    job cut by an abort or a reset sends a prefix of the packets.
+    job cut by an abort or a reset sends a prefix of the packets. Every
+    packet, the trailing status packet included, is timed against the
+    delivery of its frame (delivered[n], the end of record n in ps).
     """
     errors = []
     expected = replay.expected(beams, memory, limit)
@@ -416,6 +431,7 @@ def check_replay(job, replay, received, beams, memory, limit):
         return errors + (["no replay packet"] if expected and job.records is None else []), "0 packets"
     base = received[0]["ping"] - expected[0][1] if expected else received[0]["ping"]
     compared = 0
+    worst = 0
     for position, fields in enumerate(received):
         relative = (fields["ping"] - base) & 0xFFFF
         if position >= len(expected) or (job.records is not None and
@@ -428,8 +444,13 @@ def check_replay(job, replay, received, beams, memory, limit):
             if not trailing:
                 errors.append("packet %d: ping %d range %d beyond the %d packets expected"
                               % (fields["index"], relative, fields["first"], len(expected)))
+                break
+            frame = trailing_frame(replay, limit, relative, fields["first"], len(delivered))
+            delay, error = replay_latency(fields, frame, delivered)
+            worst = max(worst, delay)
+            errors += error
             break
-        kind, ping, first, count, flags, records = expected[position]
+        kind, ping, first, count, flags, records, frame = expected[position]
         got = (fields["type"], relative, fields["first"], fields["count"], fields["flags"])
         want = (kind, ping, first, count, flags)
         if got != want:
@@ -442,13 +463,80 @@ def check_replay(job, replay, received, beams, memory, limit):
             if values.shape != (count * beams,) or not np.array_equal(values, records.reshape(-1)):
                 errors.append("packet %d: records differ from the model" % fields["index"])
                 break
+        delay, error = replay_latency(fields, frame, delivered)
+        worst = max(worst, delay)
+        if error:
+            errors += error
+            break
         compared += 1
     if not errors and job.records is None and compared < len(expected):
         errors.append("%d expected packets missing from ping %d range %d on"
                       % (len(expected) - compared, expected[compared][1], expected[compared][2]))
     pings = sorted({e[1] for e in expected[:compared]})
-    return errors, "%d packets exact over %d replayed pings from ping %d, flagged %s" % (
-        compared, len(pings), base, flagged or "none")
+    return errors, "%d packets exact over %d replayed pings from ping %d, flagged %s, " \
+        "worst latency %.1f us after delivery" % (compared, len(pings), base, flagged or "none",
+                                                  worst / 1e6)
+
+
+def replay_latency(fields, frame, delivered):
+    """Delay in ps from the delivery of record `frame` to the end of the packet."""
+    if frame >= len(delivered):
+        return 0, ["packet %d: record %d, which starts its latency, was not seen delivered "
+                   "(%d records delivered)" % (fields["index"], frame, len(delivered))]
+    delay = int(fields["time"]) - int(delivered[frame])
+    if delay > LATENCY_LIMIT_PS or delay <= 0:
+        return delay, ["packet %d of type %d at range %d leaves %.1f us after record %d was "
+                       "delivered" % (fields["index"], fields["type"], fields["first"], delay / 1e6,
+                                      frame)]
+    return delay, []
+
+
+def trailing_frame(replay, limit, ping, first, delivered):
+    """Record that times the status packet of the ping that the return to live frames cuts.
+
+    It is the newest record of the output before the flagged one. That
+    output may be left undecided by the end of the records, and then the
+    last record delivered stands in, which can only shorten the time
+    allowed.
+    """
+    for d in replay.descriptors(limit):
+        if d["in_ping"] and d["ping"] == ping and d["range"] == max(first - 1, 0):
+            return d["frame"]
+    return max(delivered - 1, 0)
+
+
+class Trace:
+    """Replayed frames, start messages and rst_proc of the testbench's sdram_trace.txt."""
+
+    def __init__(self, path):
+        if not os.path.isfile(path):
+            raise SdramError("%s: missing" % path)
+        self.replays, self.starts, self.resets = [], [], []
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                parts = line.split()
+                try:
+                    if len(parts) != 3:
+                        raise ValueError
+                    time = int(parts[1])
+                    if parts[0] == "replay":
+                        self.replays.append((time, int(parts[2], 16)))
+                    elif parts[0] == "start":
+                        self.starts.append((time, int(parts[2], 16)))
+                    elif parts[0] == "reset":
+                        self.resets.append((time, int(parts[2])))
+                    else:
+                        raise ValueError
+                except ValueError:
+                    raise SdramError("%s line %d: cannot read %r" % (path, number, line.strip()))
+
+    def delivered(self, after):
+        """End times of the replayed frames of the first replay started after `after` (ps)."""
+        starts = [(time, word) for time, word in self.starts if time > after]
+        if not starts or starts[0][1] >> 29 != START_REPLAY:
+            return None
+        until = starts[1][0] if len(starts) > 1 else 1 << 62
+        return [time for time, _ in self.replays if starts[0][0] < time < until]
 
 
 # ---------------------------------------------------------------- live model
@@ -625,6 +713,7 @@ def check_jobs(case, beams, directory, frames, items, log, answers, readout, rep
         groups[owners[-1].index].append(fields)
 
     frames_sent = frames
+    trace = None
     for job in all_jobs:
         if job.item is None or job.item.index not in times:
             print("%s: FAIL command not sent" % job.label, file=out)
@@ -666,7 +755,13 @@ def check_jobs(case, beams, directory, frames, items, log, answers, readout, rep
                 more, detail = check_host_write(job, mine, dump)
             elif job.kind == "replay":
                 replay = Replay(job, dump)
-                more, detail = check_replay(job, replay, groups[job.index], beams, memory, limit)
+                if trace is None:
+                    trace = Trace(os.path.join(directory, TRACE_FILE))
+                delivered = trace.delivered(times[job.item.index])
+                if delivered is None:
+                    raise SdramError("no replay start message after the command")
+                more, detail = check_replay(job, replay, groups[job.index], beams, memory, limit,
+                                            delivered)
             else:
                 more = []
         except SdramError as error:

@@ -62,12 +62,22 @@ def replace(pairs, address, value):
     return [(a, value if a == address else w) for a, w in pairs]
 
 
-def received_from(expected, beams, base=5):
+# replayed records delivered every 7.8125 us, packets 100 us after their record
+DELIVERY_PS = 7_812_500
+LATENCY_PS = 100_000_000
+
+
+def delivered(count, start=1_000_000_000):
+    return [start + DELIVERY_PS * n for n in range(count)]
+
+
+def received_from(expected, beams, base=5, times=None):
     result = []
-    for index, (kind, ping, first, count, flags, records) in enumerate(expected):
+    for index, (kind, ping, first, count, flags, records, frame) in enumerate(expected):
         payload = packets.beam_payload(kind, beams, ping + base, first, count, flags, index, records)
+        time = times[frame] + LATENCY_PS if times is not None else 0
         result.append(dict(type=kind, ping=ping + base, first=first, count=count, flags=flags,
-                           payload=payload, index=index))
+                           payload=payload, index=index, time=time))
     return result
 
 
@@ -122,6 +132,14 @@ def replay_setup(tmp_path, frames, count=260):
     return job, sdram.Replay(job, dump)
 
 
+def replay_received(tmp_path, frames, memory):
+    """Replay job, its stream, delivery times, expected and received packets."""
+    job, replay = replay_setup(tmp_path, frames)
+    times = delivered(len(replay.records))
+    expected = replay.expected(BEAMS, memory, LIMIT)
+    return job, replay, times, expected, received_from(expected, BEAMS, times=times)
+
+
 def test_replay_flags_follow_the_specification(tmp_path, frames):
     _, replay = replay_setup(tmp_path, frames)
     assert replay.loss[0] and not replay.loss[1:].any()
@@ -132,29 +150,36 @@ def test_replay_flags_follow_the_specification(tmp_path, frames):
 
 
 def test_replay_accepts_the_model_packets(tmp_path, frames, memory):
-    job, replay = replay_setup(tmp_path, frames)
-    expected = replay.expected(BEAMS, memory, LIMIT)
+    job, replay, times, expected, received = replay_received(tmp_path, frames, memory)
     assert len(expected) == 40 and all(e[4] == packets.FLAG_REPLAY for e in expected)
     assert [e[0] for e in expected[:4]] == [packets.TYPE_MAGNITUDE, packets.TYPE_PHASE] * 2
     assert all(a[1:4] == b[1:4] for a, b in zip(expected[0::2], expected[1::2]))
-    received = received_from(expected, BEAMS)
-    errors, detail = sdram.check_replay(job, replay, received, BEAMS, memory, LIMIT)
+    errors, detail = sdram.check_replay(job, replay, received, BEAMS, memory, LIMIT, times)
     assert errors == [], errors
+    assert "worst latency 100.0 us" in detail
     status = dict(type=packets.TYPE_STATUS, ping=6, first=LIMIT, count=0, flags=packets.FLAG_FLAGGED,
-                  payload=b"", index=99)
-    errors, _ = sdram.check_replay(job, replay, received + [status], BEAMS, memory, LIMIT)
+                  payload=b"", index=99, time=times[-1] + LATENCY_PS)
+    errors, _ = sdram.check_replay(job, replay, received + [status], BEAMS, memory, LIMIT, times)
     assert errors == [], errors
 
 
+# The 1 ms rule counts from the delivery of the newest record of the first
+# sample, so a packet late by one delivery interval past the limit, one that
+# leaves before its record, one whose record was never delivered and a late
+# trailing status packet fail as well
 @pytest.mark.parametrize("damage,message", [
     ("record", "records differ"),
     ("flag", "flags"),
     ("missing", "missing"),
     ("range", "range"),
+    ("late", "leaves 1007.8 us after record"),
+    ("early", "leaves -7.8 us after record"),
+    ("undelivered", "was not seen delivered"),
+    ("trailing", "leaves 1178.1 us after record 249"),
 ])
 def test_replay_rejects_damage(tmp_path, frames, memory, damage, message):
-    job, replay = replay_setup(tmp_path, frames)
-    received = received_from(replay.expected(BEAMS, memory, LIMIT), BEAMS)
+    job, replay, times, expected, received = replay_received(tmp_path, frames, memory)
+    frame = expected[6][6]
     if damage == "record":
         payload = bytearray(received[3]["payload"])
         payload[packets.HEADER_BYTES + 11] ^= 1
@@ -165,8 +190,42 @@ def test_replay_rejects_damage(tmp_path, frames, memory, damage, message):
         del received[-1]
     elif damage == "range":
         received[4]["first"] += 4
-    errors, _ = sdram.check_replay(job, replay, received, BEAMS, memory, LIMIT)
+    elif damage == "late":
+        received[6]["time"] = times[frame] + sdram.LATENCY_LIMIT_PS + DELIVERY_PS
+    elif damage == "early":
+        received[6]["time"] = times[frame] - DELIVERY_PS
+    elif damage == "undelivered":
+        times = times[:frame]
+    else:
+        received.append(dict(type=packets.TYPE_STATUS, ping=6, first=LIMIT, count=0,
+                             flags=packets.FLAG_FLAGGED, payload=b"", index=99,
+                             time=times[-1] + sdram.LATENCY_LIMIT_PS + LATENCY_PS))
+    errors, _ = sdram.check_replay(job, replay, received, BEAMS, memory, LIMIT, times)
     assert any(message in error for error in errors), errors
+
+
+def test_replay_latency_holds_at_the_limit(tmp_path, frames, memory):
+    job, replay, times, expected, received = replay_received(tmp_path, frames, memory)
+    received[6]["time"] = times[expected[6][6]] + sdram.LATENCY_LIMIT_PS
+    errors, detail = sdram.check_replay(job, replay, received, BEAMS, memory, LIMIT, times)
+    assert errors == [] and "worst latency 1000.0 us" in detail
+
+
+def test_trace_gives_the_frames_of_each_replay(tmp_path):
+    path = os.path.join(str(tmp_path), "sdram_trace.txt")
+    with open(path, "w") as handle:
+        handle.write("start 100 40000104\nreplay 200 2800c000\nreplay 300 29004000\n"
+                     "start 400 80000002\nreplay 500 2a004000\nreset 600 0\n")
+    trace = sdram.Trace(path)
+    assert trace.delivered(50) == [200, 300]
+    assert trace.delivered(350) is None
+    assert trace.resets == [(600, 0)]
+    with open(path, "a") as handle:
+        handle.write("replay 700\n")
+    with pytest.raises(sdram.SdramError, match="line 7"):
+        sdram.Trace(path)
+    with pytest.raises(sdram.SdramError, match="missing"):
+        sdram.Trace(path + ".none")
 
 
 def test_replay_of_unwritten_records_fails(tmp_path, frames):

@@ -602,3 +602,34 @@ class SdramModel : public Source {
     Vparmacety_top*              top_;
     std::unique_ptr<SdramDevice> device_;
 };
+
+// Replayed frames delivered to conditioning, start messages and the record
+// words sent to clk_sdram before each rst_proc, from the public signals of
+// probes.vlt, written to sdram_trace.txt
+class SdramTrace {
+  public:
+    bool attach(VerilatedContext* context);
+    bool open(const std::string& path);
+    void sample(Time now);
+    bool close();
+
+  private:
+    struct Probe {
+        const void* data = nullptr;
+        uint32_t    bytes = 0;
+    };
+    static uint64_t read(const Probe& probe);
+    bool find(VerilatedContext* context, const char* scope, const char* name, Probe& probe);
+
+    Probe    clock_, reset_;
+    Probe    frame_valid_, frame_ready_, frame_last_, frame_data_;
+    Probe    push_valid_, push_ready_, push_data_;
+    bool     attached_ = false;
+    bool     clock_level_ = true;
+    bool     reset_level_ = true;
+    uint64_t before_[7] = {};
+    bool     in_frame_ = false;
+    uint32_t header_ = 0;
+    int64_t  words_ = 0;
+    FILE*    file_ = nullptr;
+};

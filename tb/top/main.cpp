@@ -480,6 +480,12 @@ int main(int argc, char** argv) {
         }
         ports.follow(demand.port);
     }
+    SdramTrace sdram_trace;
+    if (sdram_trace.attach(context.get()) && !compare &&
+        !sdram_trace.open(options.directory + "/sdram_trace.txt")) {
+        fprintf(stderr, "ERROR: cannot open sdram_trace.txt in %s\n", options.directory.c_str());
+        return 2;
+    }
     FILE* reset_log = nullptr;
     uint8_t reset_state[kDomains] = {1, 1, 1, 1, 1};
     if (complete && !compare) {
@@ -543,6 +549,7 @@ int main(int argc, char** argv) {
         top->eval();
         sdram.observe(now);
         ports.sample(now);
+        sdram_trace.sample(now);
 
         // Observers. Outputs before the reset release are unknown, so the
         // trigger and the PHY are ignored until the window opens.
@@ -608,6 +615,8 @@ int main(int argc, char** argv) {
 #endif
     sdram.finish(now, compare ? std::string() : options.directory);
     front_end.close_log();
+    if (!sdram_trace.close())
+        tb_error(kNever, "cannot write sdram_trace.txt");
     phy.close_log();
     phy_rx.close_log(!compare && !timed_out && options.stop_us < 0.0);
     recorder.finish(now);

@@ -76,6 +76,13 @@ public_flat_rd -module "sdram_client" -var "readout_state"
 public_flat_rd -module "sdram_client" -var "replay_state"
 public_flat_rd -module "sdram_client" -var "replay_pad"
 public_flat_rd -module "sdram_client" -var "readout_pad"
+
+// replayed frames and record words, for sdram_trace.txt
+public_flat_rd -module "sdram_client" -var "frame_valid"
+public_flat_rd -module "sdram_client" -var "frame_ready"
+public_flat_rd -module "sdram_client" -var "frame_last"
+public_flat_rd -module "sdram_client" -var "frame_data"
+public_flat_rd -module "async_fifo" -var "wr_data"
 public_flat_rd -module "sdram_engine" -var "state"
 public_flat_rd -module "sdram_engine" -var "initialized"
 public_flat_rd -module "sdram_engine" -var "reads_in_flight"

@@ -2,11 +2,14 @@
 // sdram.cpp : SDRAM device model on the design's SDRAM pins
 // =============================================================================
 
+#include <algorithm>
 #include <cstdio>
+#include <cstring>
 
 #include "Vparmacety_top.h"
 #include "harness.h"
 #include "sdram_device.h"
+#include "verilated_syms.h"
 
 SdramModel::SdramModel(Vparmacety_top* top, int cas_latency) : top_(top) {
     SdramFigures figures;
@@ -70,5 +73,106 @@ bool SdramModel::finish(Time now, const std::string& directory) {
     ok = fclose(file) == 0 && ok;
     if (!ok)
         tb_error(now, "cannot write %s", path.c_str());
+    return ok;
+}
+
+// ---------------------------------------------------------------------------
+// Replay and record word trace
+// ---------------------------------------------------------------------------
+
+namespace {
+
+const char kStore[] = "TOP.parmacety_top.u_shell.u_sdram_store";
+constexpr uint32_t kReplayBit = 1u << 14;
+constexpr uint64_t kKindWord = 0;
+constexpr uint64_t kKindStart = 2;
+
+}  // namespace
+
+bool SdramTrace::find(VerilatedContext* context, const char* scope, const char* name, Probe& probe) {
+    const VerilatedScope* found = context->scopeFind(scope);
+    VerilatedVar* variable = found ? found->varFind(name) : nullptr;
+    if (!variable)
+        return false;
+    probe.data = variable->datap();
+    probe.bytes = variable->entSize();
+    return true;
+}
+
+uint64_t SdramTrace::read(const Probe& probe) {
+    uint64_t value = 0;
+    std::memcpy(&value, probe.data, std::min<uint32_t>(probe.bytes, sizeof value));
+    return value;
+}
+
+// A design without the SDRAM store, such as the self-test top, has no trace
+bool SdramTrace::attach(VerilatedContext* context) {
+    std::string store = kStore;
+    std::string client = store + ".u_client";
+    std::string fifo = store + ".u_command_fifo";
+    attached_ = find(context, "TOP.parmacety_top.u_shell.u_clock_reset", "clk_proc", clock_) &&
+                find(context, "TOP.parmacety_top.u_shell.u_clock_reset", "rst_proc", reset_) &&
+                find(context, client.c_str(), "frame_valid", frame_valid_) &&
+                find(context, client.c_str(), "frame_ready", frame_ready_) &&
+                find(context, client.c_str(), "frame_last", frame_last_) &&
+                find(context, client.c_str(), "frame_data", frame_data_) &&
+                find(context, fifo.c_str(), "wr_valid", push_valid_) &&
+                find(context, fifo.c_str(), "wr_ready", push_ready_) &&
+                find(context, fifo.c_str(), "wr_data", push_data_);
+    return attached_;
+}
+
+bool SdramTrace::open(const std::string& path) {
+    file_ = fopen(path.c_str(), "w");
+    return file_ != nullptr;
+}
+
+// Transfers are taken at a rising edge of clk_proc from the values of the
+// evaluation before it
+void SdramTrace::sample(Time now) {
+    if (!attached_ || !file_)
+        return;
+    bool clock = read(clock_) & 1;
+    bool reset = read(reset_) & 1;
+    unsigned long long ps = time_to_ps(now);
+
+    if (clock && !clock_level_ && !reset_level_) {
+        bool take = (before_[0] & 1) && (before_[1] & 1);
+        bool last = before_[2] & 1;
+        if (take && !in_frame_)
+            header_ = static_cast<uint32_t>(before_[3]);
+        if (take && last && (header_ & kReplayBit))
+            fprintf(file_, "replay %llu %08x\n", ps, header_);
+        if (take)
+            in_frame_ = !last;
+
+        if ((before_[4] & 1) && (before_[5] & 1)) {
+            uint64_t kind = before_[6] >> 32 & 3;
+            if (kind == kKindWord)
+                ++words_;
+            if (kind == kKindStart) {
+                fprintf(file_, "start %llu %08x\n", ps, static_cast<uint32_t>(before_[6]));
+                words_ = 0;
+            }
+        }
+    }
+    if (reset && !reset_level_) {
+        fprintf(file_, "reset %llu %lld\n", ps, static_cast<long long>(words_));
+        in_frame_ = false;
+    }
+    clock_level_ = clock;
+    reset_level_ = reset;
+
+    const Probe* probes[7] = {&frame_valid_, &frame_ready_, &frame_last_, &frame_data_,
+                              &push_valid_,  &push_ready_,  &push_data_};
+    for (int i = 0; i < 7; ++i)
+        before_[i] = read(*probes[i]);
+}
+
+bool SdramTrace::close() {
+    if (!file_)
+        return true;
+    bool ok = fclose(file_) == 0;
+    file_ = nullptr;
     return ok;
 }
