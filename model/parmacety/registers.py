@@ -59,6 +59,7 @@ SHELL = {
     0x0034: ("SDRAM_RECORDS", "ro", None, 0xFFFFFFFF),
     0x0035: ("SDRAM_MISSED", "ro", None, 0xFFFFFFFF),
     0x0036: ("READOUT_PORT", "rw", 30002, 0xFFFF),
+    0x0037: ("SDRAM_LAST_WHOLE", "ro", None, 0xFFFFFFFF),
 }
 
 # SDRAM command codes: 1 to 4 start a job, 7 aborts, others are refused

@@ -30,6 +30,8 @@ READOUT_PORT_ADDRESS = 0x0036
 # newest frame to conditioning (SDRAM Capture and Replay, section 4.3)
 LATENCY_LIMIT_PS = 1_000_000_000
 TRACE_FILE = "sdram_trace.txt"
+LAST_NONE = 0xFFFFFFFF
+LAST_WHOLE = 0x0037
 START_REPLAY = 2
 
 # The first record of a capture is the first frame delivered after the
@@ -95,6 +97,7 @@ class Job:
         self.gaps = bool(expect.get("gaps"))        # readout: packets lost to a reset
         self.command_status = registers.REJECTED if expect.get("rejected") else registers.DONE
         self.label = "sdram job %d %s" % (index, self.kind)
+        self.last_whole = None                      # host write: last record stored whole
 
 
 def jobs(case, items):
@@ -159,6 +162,14 @@ class Dump:
     def record(self, address):
         words, stored = self.read(address, RECORD_WORDS)
         return words if stored == RECORD_WORDS else None
+
+    def matches(self, start, words):
+        """Which of the words are stored at their addresses from start."""
+        addresses = np.arange(start, start + len(words))
+        position = np.minimum(np.searchsorted(self.address, addresses), len(self.address) - 1)
+        if not len(self.address):
+            return np.zeros(len(words), dtype=bool)
+        return (self.address[position] == addresses) & (self.value[position] == words)
 
 
 def frame_header(record):
@@ -295,18 +306,77 @@ def check_readout(job, received, dump, written):
 
 
 def check_host_write(job, writes, dump):
-    """Records a host write job must have stored."""
+    """Records a host write job must have stored.
+
+    writes holds (record, address, words, outcome) for each packet, the
+    outcome "accepted", "dropped" or "cut". An accepted packet is stored
+    whole and a dropped one not at all. Each record of a packet cut by
+    rst_proc is stored whole or not at all, and the whole ones come first
+    (Interface Specification, section 6.5). A word counts as stored by a
+    dropped or cut packet only where no accepted packet wrote the same word.
+    Returns the errors, a summary and the record number of the last record
+    stored whole (LAST_NONE when there is none).
+    """
     errors = []
     count = 0
-    for record, address, words, accepted in writes:
-        stored, present = dump.read(address, len(words))
-        if accepted and (present != len(words) or not np.array_equal(stored, words)):
-            errors.append("record %d at 0x%06x not stored as sent" % (record, address))
-        elif not accepted and present == len(words) and np.array_equal(stored, words):
-            errors.append("record %d at 0x%06x stored, but the packet must be dropped"
-                          % (record, address))
-        count += accepted * (len(words) // RECORD_WORDS)
-    return errors, "%d records" % count
+    last = LAST_NONE
+    kept = {}
+    for record, address, words, outcome in writes:
+        if outcome == "accepted":
+            kept.update(zip(range(address, address + len(words)), words.tolist()))
+    for record, address, words, outcome in writes:
+        records = len(words) // RECORD_WORDS
+        stored = dump.matches(address, words)
+        if outcome == "accepted":
+            if not stored.all():
+                errors.append("record %d at 0x%06x not stored as sent" % (record, address))
+            count += records
+            last = record + records - 1
+            continue
+        shared = np.array([kept.get(address + n) == int(w) for n, w in enumerate(words)])
+        stored &= ~shared
+        if outcome == "dropped":
+            if stored.any():
+                errors.append("record %d at 0x%06x: %d words stored, but the packet must be dropped"
+                              % (record, address, int(stored.sum())))
+            continue
+        gap = None
+        for n in range(records):
+            written = int(stored[RECORD_WORDS * n:RECORD_WORDS * (n + 1)].sum())
+            where = "record %d at 0x%06x" % (record + n, address + RECORD_WORDS * n)
+            if 0 < written < RECORD_WORDS:
+                errors.append("%s cut by rst_proc is partly written, %d of %d words"
+                              % (where, written, RECORD_WORDS))
+            elif written == RECORD_WORDS and gap is not None:
+                errors.append("%s cut by rst_proc is written whole, but record %d before it is not"
+                              % (where, gap))
+            elif written == RECORD_WORDS:
+                count += 1
+                last = record + n
+            elif gap is None:
+                gap = record + n
+    detail = "%d records" % count
+    if any(outcome == "cut" for *_, outcome in writes):
+        detail += ", last whole %s" % ("none" if last == LAST_NONE else last)
+    return errors, detail, last
+
+
+def cut_position(trace, start_after, packet_time, words_before, words):
+    """Record words of a cut packet sent to clk_sdram when rst_proc asserts.
+
+    The trace counts the record words pushed since the last start message.
+    Returns the count for the packet, or an error.
+    """
+    starts = [time for time, word in trace.starts if time > start_after]
+    resets = [(time, count) for time, count in trace.resets if time > packet_time]
+    if not starts or not resets:
+        return None, "no start message or no rst_proc after the packet in the trace"
+    if any(starts[0] < time < resets[0][0] for time in starts[1:]):
+        return None, "another job started before rst_proc"
+    pushed = resets[0][1] - words_before
+    if not 0 < pushed < words or pushed % RECORD_WORDS == 0:
+        return pushed, "rst_proc asserted after %d of its %d words, not inside a record" % (pushed, words)
+    return pushed, None
 
 
 # ---------------------------------------------------------------- replay
@@ -678,8 +748,10 @@ def check_jobs(case, beams, directory, frames, items, log, answers, readout, rep
     for item in items:
         if item.kind == "host_write":
             record, address, words, accepted = item.write
-            writes.append((item, (record, address, words, accepted)))
-            if accepted:
+            cut = bool(case["host"][item.entry].get("cut"))
+            outcome = "cut" if cut else "accepted" if accepted else "dropped"
+            writes.append((item, (record, address, words, outcome)))
+            if outcome == "accepted":
                 for n in range(len(words) // RECORD_WORDS):
                     written[address + RECORD_WORDS * n] = words[RECORD_WORDS * n:RECORD_WORDS * (n + 1)]
 
@@ -749,10 +821,24 @@ def check_jobs(case, beams, directory, frames, items, log, answers, readout, rep
             elif job.kind == "readout":
                 more, detail = check_readout(job, groups[job.index], dump, written)
             elif job.kind == "host_write":
-                mine = [w for item, w in writes if item.index > job.item.index and
+                mine = [(item, w) for item, w in writes if item.index > job.item.index and
                         not any(other.item is not None and job.item.index < other.item.index < item.index
                                 for other in all_jobs if other.kind != "abort")]
-                more, detail = check_host_write(job, mine, dump)
+                more, detail, job.last_whole = check_host_write(job, [w for _, w in mine], dump)
+                before = 0
+                for item, (_, _, words, outcome) in mine:
+                    if outcome == "cut" and not item.fcs_bad:
+                        if trace is None:
+                            trace = Trace(os.path.join(directory, TRACE_FILE))
+                        pushed, error = cut_position(trace, times[job.item.index], times[item.index],
+                                                     before, len(words))
+                        if error:
+                            more.append("%s: %s" % (item.label, error))
+                        else:
+                            detail += ", rst_proc after %d of the %d words of %s" % (
+                                pushed, len(words), item.label)
+                    if outcome == "accepted":
+                        before += len(words)
             elif job.kind == "replay":
                 replay = Replay(job, dump)
                 if trace is None:
@@ -769,8 +855,45 @@ def check_jobs(case, beams, directory, frames, items, log, answers, readout, rep
         errors += more
         if errors:
             failed += 1
-            print("%s: FAIL %s" % (job.label, "; ".join(errors[:4])), file=out)
+            print("%s: FAIL %s (%s)" % (job.label, "; ".join(errors[:4]), detail), file=out)
         else:
             passed += 1
             print("%s: ok, %s" % (job.label, detail), file=out)
+
+    more_passed, more_failed = check_last_whole(case, items, answers, all_jobs, times, out)
+    return passed + more_passed, failed + more_failed
+
+
+def check_last_whole(case, items, answers, all_jobs, times, out):
+    """SDRAM_LAST_WHOLE reads marked "last_whole" against the last host write job before them."""
+    passed = failed = 0
+    for item in items:
+        if item.kind != "register" or not case["host"][item.entry].get("last_whole"):
+            continue
+        positions = [n for n, (op, address, _) in enumerate(item.request["ops"])
+                     if op == registers.READ and address == LAST_WHOLE]
+        if not positions:
+            raise SdramError("%s: last_whole without a read of 0x%04x" % (item.label, LAST_WHOLE))
+        earlier = [job for job in all_jobs if job.item is not None and job.command_status == registers.DONE
+                   and times.get(job.item.index, 1 << 62) < times.get(item.index, -1)
+                   and job.kind in ("capture", "host_write")]
+        payload = reply_of(item, answers)
+        offset = host.REQUEST_HEADER + host.OPERATION_BYTES * positions[-1]
+        if not earlier or earlier[-1].last_whole is None:
+            error = "no host write job checked before it"
+        elif payload is None or len(payload) < offset + 8:
+            error = "no reply"
+        else:
+            status = payload[offset + 1]
+            data = struct.unpack(">I", payload[offset + 4:offset + 8])[0]
+            expected = earlier[-1].last_whole
+            error = None if status == registers.DONE and data == expected else \
+                "0x%04x reads 0x%x with status %d, the SDRAM holds records whole up to 0x%x (%s)" % (
+                    LAST_WHOLE, data, status, expected, earlier[-1].label)
+        if error:
+            failed += 1
+            print("%s: FAIL last whole record, %s" % (item.label, error), file=out)
+        else:
+            passed += 1
+            print("%s: ok, last whole record 0x%x as the SDRAM holds" % (item.label, data), file=out)
     return passed, failed

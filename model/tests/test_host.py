@@ -119,7 +119,9 @@ def test_shell_outcomes():
     assert (reset.status, reset.data, reset.effect) == (registers.DONE, 0x22, ("reset", 0x02))
     assert registers.reset_domains([(registers.WRITE, 0x0006, 0x19)]) == ["proc", "eth_rx", "sdram"]
     assert outcome(file, registers.WRITE, 0x0100, 9).data == 9
-    assert outcome(file, registers.READ, 0x0037).status == registers.BAD
+    assert outcome(file, registers.READ, 0x0038).status == registers.BAD
+    assert outcome(file, registers.READ, 0x0037).data is None
+    assert outcome(file, registers.WRITE, 0x0037, 3).status == registers.REJECTED
     assert outcome(file, registers.READ, 0x0031).data == 0
     assert outcome(file, registers.READ, 0x0036).data == 30002
     command = outcome(file, registers.WRITE, 0x0030, 1)

@@ -2,6 +2,7 @@
 # test_sdram.py : checker rules for capture, replay and readout
 # =============================================================================
 
+import io
 import os
 import struct
 
@@ -9,7 +10,7 @@ import numpy as np
 import pytest
 
 from parmacety import case as case_file
-from parmacety import datapath, emulate, host, packets, sdram
+from parmacety import datapath, emulate, host, packets, registers, sdram
 
 CASES = os.path.join(os.path.dirname(datapath.MEMORY), "..", "tests", "cases")
 BEAMS = 128
@@ -283,3 +284,122 @@ def test_readout_parser_rejects_another_port(frames):
     frame = readout_frame(0, 0, [0] * 130, settings, 30003)
     _, error = sdram.parse_readout(frame, settings, sdram.READOUT_PORT)
     assert error is not None and "port" in error
+
+
+# ---------------------------------------------------------------- host write
+HOST_START = 0x20000
+
+
+def host_writes(outcome="cut"):
+    """An accepted record 0, then a packet of records 1 and 2."""
+    first = sdram.record_words(5, 1)
+    second = sdram.record_words(6, 2)
+    return [(0, HOST_START, first, "accepted"), (1, HOST_START + 130, second, outcome)]
+
+
+def host_stored(writes, words_of_second):
+    pairs = [(HOST_START + n, int(w)) for n, w in enumerate(writes[0][2])]
+    pairs += [(HOST_START + 130 + n, int(w)) for n, w in enumerate(writes[1][2][:words_of_second])]
+    return pairs
+
+
+def host_job():
+    entry = dict(kind="sdram_job", job="host_write", at_frame=0, start=HOST_START, count=3)
+    return sdram.Job(3, entry, None)
+
+
+# A cut packet leaves each record whole or absent, whole ones first, and the
+# last whole record follows what the SDRAM holds
+@pytest.mark.parametrize("words,last", [(0, 0), (130, 1), (260, 2)])
+def test_host_write_cut_records_whole_or_none(tmp_path, words, last):
+    writes = host_writes()
+    dump = dump_of(tmp_path, host_stored(writes, words))
+    errors, detail, found = sdram.check_host_write(host_job(), writes, dump)
+    assert errors == [] and found == last, (errors, found)
+    assert detail.endswith("last whole %d" % last)
+
+
+@pytest.mark.parametrize("damage,message", [
+    ("first", "record 1 at 0x020082 cut by rst_proc is partly written, 57 of 130 words"),
+    ("second", "record 2 at 0x020104 cut by rst_proc is partly written, 73 of 130 words"),
+    ("order", "record 2 at 0x020104 cut by rst_proc is written whole, but record 1 before it is not"),
+    ("dropped", "record 1 at 0x020082: 57 words stored, but the packet must be dropped"),
+    ("accepted", "record 0 at 0x020000 not stored as sent"),
+])
+def test_host_write_rejects_partial_records(tmp_path, damage, message):
+    writes = host_writes("dropped" if damage == "dropped" else "cut")
+    pairs = host_stored(writes, {"first": 57, "second": 203, "dropped": 57}.get(damage, 0))
+    if damage == "order":
+        pairs += [(HOST_START + 260 + n, int(w)) for n, w in enumerate(writes[1][2][130:])]
+    elif damage == "accepted":
+        pairs = pairs[:129]
+    errors, _, _ = sdram.check_host_write(host_job(), writes, dump_of(tmp_path, pairs))
+    assert message in errors, errors
+
+
+def test_host_write_dropped_copy_of_an_accepted_record(tmp_path):
+    writes = host_writes()
+    writes[1] = (0, HOST_START, writes[0][2], "dropped")
+    errors, _, last = sdram.check_host_write(host_job(), writes, dump_of(tmp_path, host_stored(writes, 0)))
+    assert errors == [] and last == 0
+
+
+def trace_file(tmp_path, resets):
+    path = os.path.join(str(tmp_path), "sdram_trace.txt")
+    with open(path, "w") as handle:
+        handle.write("start 1000 80000003\n")
+        for time, words in resets:
+            handle.write("reset %d %d\n" % (time, words))
+    return sdram.Trace(path)
+
+
+# rst_proc must assert while the cut packet's record words are sent
+@pytest.mark.parametrize("words,error", [
+    (130 + 57, None),
+    (130 + 200, None),
+    (130, "after 0 of its 260 words"),
+    (130 + 130, "after 130 of its 260 words"),
+    (130 + 260, "after 260 of its 260 words"),
+])
+def test_cut_position(tmp_path, words, error):
+    trace = trace_file(tmp_path, [(500, 0), (3000, words)])
+    pushed, found = sdram.cut_position(trace, 900, 2000, 130, 260)
+    assert pushed == words - 130
+    assert (found is None) if error is None else error in found, found
+
+
+def test_cut_position_needs_a_reset_of_the_job(tmp_path):
+    trace = trace_file(tmp_path, [(500, 0)])
+    assert sdram.cut_position(trace, 900, 2000, 0, 130)[1].startswith("no start message")
+
+
+class Request:
+    def __init__(self, index, entry, ops, kind="register"):
+        self.index, self.entry, self.kind, self.fcs_bad = index, entry, kind, False
+        self.request = dict(session=7701, sequence=index, ops=ops, client_ip=host.CLIENT_IP,
+                            client_port=host.CLIENT_PORT, client_mac=host.CLIENT_MAC,
+                            server_port=30001)
+        self.label = "host %d %s" % (index, kind)
+
+
+def last_whole_reply(item, status, value):
+    payload = struct.pack(">IIHH", 7701, item.index, 2, 0)
+    payload += struct.pack(">BBHI", registers.READ, 0, 0x0033, 0)
+    payload += struct.pack(">BBHI", registers.READ, status, sdram.LAST_WHOLE, value)
+    return (0, 0, host.register_reply(item.request, host.reset_settings(), payload, 0))
+
+
+# SDRAM_LAST_WHOLE read after the reset must name the last record the SDRAM
+# holds whole, with status 0
+@pytest.mark.parametrize("status,value,ok", [
+    (0, 1, True), (0, 0, False), (0, 0xFFFFFFFF, False), (2, 1, False)])
+def test_last_whole_read(status, value, ok):
+    case = dict(host=[dict(kind="sdram_job"), dict(kind="register", last_whole=True)])
+    job = host_job()
+    job.item = Request(0, 0, [], kind="sdram_job")
+    job.last_whole = 1
+    item = Request(1, 1, [(registers.READ, 0x0033, 0), (registers.READ, sdram.LAST_WHOLE, 0)])
+    answers = [last_whole_reply(item, status, value)]
+    out = io.StringIO()
+    passed, failed = sdram.check_last_whole(case, [item], answers, [job], {0: 10, 1: 20}, out)
+    assert (passed, failed) == ((1, 0) if ok else (0, 1)), out.getvalue()
