@@ -874,7 +874,12 @@ replay         the replayed records give a frame stream with a loss event at the
                1 ms of the delivery of its frame (section 4.3)
 readout        one packet per record, record numbers from 0, the address of each record,
                and the record words equal to the stored ones and to a host write
-host write     the records of every packet accepted stored as sent, a dropped one not stored
+host write     the records of every packet accepted stored as sent, no word of a dropped one
+               stored, each record of a packet cut by ``rst_proc`` stored whole or not at all
+               with the whole ones first, and SDRAM_LAST_WHOLE read after the reset equal to
+               the number of the last record stored whole. The testbench trace gives the
+               record words sent before each ``rst_proc``, and the case fails when the reset
+               falls between records
 commands       the command status in the reply, and status reads given in the case
 =============  ==============================================================================
 
