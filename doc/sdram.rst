@@ -898,6 +898,9 @@ Case                  Variants    Content
 ``sdram_switch``      128, 256    live to replay in mid-ping and back, T-6
 ``sdram_end``         128, 256    capture ending at 2^24, rejections with codes 5 and 6
 ``sdram_flood``       256         readout during imaging with eight 128-read requests
+``sdram_traffic``     256         replay between a readout and a host write job, with 128-read
+                                  requests three ahead of their replies and host write packets at
+                                  the line rate throughout, SDRAM_MISSED 0 after the replay
 ``sdram_reset``       128, 256    ``clk_sdram`` reset alone in mid-capture, mid-replay and
                                   mid-readout, T-7, T-9
 ``sdram_release``     128, 256    a readout start at a ``rst_sdram`` release rejected with

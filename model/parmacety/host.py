@@ -227,7 +227,7 @@ def build(case):
                 if "read_block" in entry:
                     first, count = (number(value, what) for value in entry["read_block"])
                     group += [(registers.READ, first + i, 0) for i in range(count)]
-                groups = [group]
+                groups = [group] * number(entry.get("requests", 1), what + " requests")
             else:
                 writes = weightset.load_writes(entry.get("set", "alternate"),
                                                number(entry.get("bank", 1), what))
@@ -275,15 +275,18 @@ def build(case):
             new.append(item)
         elif kind == "host_write":
             from . import sdram
-            try:
-                payload, record, address, words = sdram.host_write_payload(entry, what)
-                port = sdram.readout_port(case)
-            except sdram.SdramError as error:
-                raise HostError(str(error))
-            frame = sdram.host_write_frame(payload, device, port, client_mac, client_ip, len(items), bad)
-            item = Item(len(items), kind, at_frame, frame, bad, False)
-            item.write = (record, address, words, bool(entry.get("accepted", True)) and not bad)
-            new.append(item)
+            # a run of packets carries the records that follow each other
+            for packet in range(number(entry.get("packets", 1), what + " packets")):
+                try:
+                    payload, record, address, words = sdram.host_write_payload(entry, what, packet)
+                    port = sdram.readout_port(case)
+                except sdram.SdramError as error:
+                    raise HostError(str(error))
+                frame = sdram.host_write_frame(payload, device, port, client_mac, client_ip,
+                                               len(items) + len(new), bad)
+                item = Item(len(items) + len(new), kind, at_frame, frame, bad, False)
+                item.write = (record, address, words, bool(entry.get("accepted", True)) and not bad)
+                new.append(item)
         elif kind == "arp":
             target = address_ip(entry["target_ip"], what) if "target_ip" in entry else device["SOURCE_IP"]
             new.append(Item(len(items), kind, at_frame, arp_frame(target, client_mac, client_ip, bad),
@@ -306,12 +309,14 @@ def build(case):
                 raise HostError("%s: only a single frame can commit at a reset release" % what)
             new[0].commit = commit
 
-        # Every frame waits for the last answer due, unless told not to
+        # Every frame waits for the last answer due, unless told not to, or
+        # for the answer that many requests back when it runs ahead
+        ahead = number(entry.get("ahead", 1), what + " ahead")
         for item in new:
             item.entry = position
             if wait:
                 due = [earlier for earlier in items if earlier.reply]
-                item.after = due[-1].index if due else -1
+                item.after = due[-ahead].index if len(due) >= ahead else -1
             items.append(item)
             wait = True if kind == "weight_load" else wait
     for first, second in zip(items, items[1:]):

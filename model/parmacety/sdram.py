@@ -64,13 +64,14 @@ def record_words(seed, count):
     return generator.integers(0, 1 << 32, size=count * RECORD_WORDS, dtype=np.uint64).astype(np.uint32)
 
 
-def host_write_payload(entry, what):
-    record = host.number(entry.get("record"), what + " record")
-    address = host.number(entry.get("address"), what + " address")
+def host_write_payload(entry, what, packet=0):
+    """Payload of one host write packet, the packet-th of a run of packets."""
     count = host.number(entry.get("records", 1), what + " records")
     if count not in (1, 2):
         raise SdramError("%s: records must be 1 or 2" % what)
-    words = record_words(host.number(entry.get("seed"), what + " seed"), count)
+    record = host.number(entry.get("record"), what + " record") + count * packet
+    address = host.number(entry.get("address"), what + " address") + RECORD_WORDS * count * packet
+    words = record_words(host.number(entry.get("seed"), what + " seed") + packet, count)
     return (struct.pack(">IIHH", record, address, count, 0) + words.astype(">u4").tobytes(),
             record, address, words)
 

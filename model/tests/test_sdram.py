@@ -403,3 +403,22 @@ def test_last_whole_read(status, value, ok):
     out = io.StringIO()
     passed, failed = sdram.check_last_whole(case, [item], answers, [job], {0: 10, 1: 20}, out)
     assert (passed, failed) == ((1, 0) if ok else (0, 1)), out.getvalue()
+
+
+# A run of requests three ahead waits for the answer three back, and a run of
+# host write packets carries the records that follow each other
+def test_request_and_packet_runs():
+    case = dict(host=[
+        dict(at_frame=1, kind="register", session=1, sequence=5, requests=5, ahead=3,
+             read_block=["0x0400", 4]),
+        dict(at_frame=2, kind="host_write", record=2, address="0x40104", records=2, packets=3, seed=9,
+             wait=False)])
+    items = host.build(case)
+    assert [item.after for item in items[:5]] == [-1, -1, -1, 0, 1]
+    assert [item.request["sequence"] for item in items[:5]] == [5, 6, 7, 8, 9]
+    writes = [item.write for item in items[5:]]
+    assert [(record, address) for record, address, _, _ in writes] == [
+        (2, 0x40104), (4, 0x40208), (6, 0x4030C)]
+    assert np.array_equal(writes[2][2], sdram.record_words(11, 2))
+    assert all(item.after == -1 for item in items[5:])
+    assert len({item.frame for item in items}) == len(items)
