@@ -1,0 +1,463 @@
+// =============================================================================
+// sdram_engine_unit.cpp : SDRAM job engine against its port rules
+// =============================================================================
+
+#include <algorithm>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <memory>
+#include <random>
+#include <unordered_map>
+
+#include "Vsdram_engine.h"
+#include "verilated.h"
+
+namespace {
+
+constexpr int kDepth = 512;         // words in each crossing FIFO
+constexpr int kFreeLag = 3;         // cycles before a pop shows in the free count
+constexpr int kReleaseQuiet = 2;    // cycles after a hold in which the command FIFO offers nothing
+constexpr int kReadLatency = 9;     // request to read data, linear stream in an open row
+constexpr int kRecordWords = 130;
+constexpr int kEndLimit = 20000;
+
+constexpr uint64_t kKindWord = 0;
+constexpr uint64_t kKindAddress = 1;
+constexpr uint64_t kKindStart = 2;
+constexpr uint64_t kKindAbort = 3;
+constexpr uint64_t kKindEnd = 1;
+
+constexpr int kCapture = 1;
+constexpr int kReplay = 2;
+constexpr int kReadout = 3;
+constexpr int kHostWrite = 4;
+constexpr uint32_t kDone = 2;
+constexpr uint32_t kAborted = 3;
+
+bool writes(int code) { return code == kCapture || code == kHostWrite; }
+
+uint32_t unwritten(uint32_t address) { return 0xC0DE0000u ^ (address * 2654435761u); }
+
+// Job as the client sees it, from its start words to its end message
+struct Job {
+    bool     active = false;
+    int      code = 0;
+    uint32_t start = 0;
+    int      count = 0;
+    int64_t  sent = 0;       // record words handed to the command FIFO
+    int64_t  requested = 0;  // requests the controller took
+    int64_t  received = 0;   // record words in the return FIFO
+    bool     aborted = false;
+    uint32_t seed = 0;
+    int64_t words() const { return static_cast<int64_t>(count) * kRecordWords; }
+    uint32_t word(int64_t n) const { return seed * 2246822519u ^ static_cast<uint32_t>(n) * 3266489917u; }
+};
+
+// ---------------------------------------------------------------------------
+// Bench
+// ---------------------------------------------------------------------------
+// The bench plays both crossing FIFOs and the controller's request port in
+// clk_sdram. Each FIFO clears and holds its engine port combinationally while
+// its hold is high, as the reset handshake does, and the holds of the two
+// FIFOs may rise and fall in different cycles, because each has its own
+// synchronizers.
+
+class Bench {
+  public:
+    explicit Bench(VerilatedContext* context, uint32_t seed)
+        : top_(new Vsdram_engine(context, "TOP")), random_(seed) {}
+
+    void error(const char* format, ...) __attribute__((format(printf, 2, 3))) {
+        char text[400];
+        va_list arguments;
+        va_start(arguments, format);
+        vsnprintf(text, sizeof text, format, arguments);
+        va_end(arguments);
+        ++errors_;
+        if (errors_ <= 30)
+            printf("ERROR: cycle %lld: %s\n", static_cast<long long>(cycle_), text);
+    }
+
+    int errors() const { return errors_; }
+    int64_t cycle() const { return cycle_; }
+    const Job& job() const { return job_; }
+    int64_t reads_in_flight() const { return in_flight_; }
+    int64_t tightest() const { return tightest_; }
+
+    // Controls, taken from the next cycle
+    bool initialized = false;
+    bool reset = false;
+    bool down_hold = false;
+    bool up_hold = false;
+    bool reader_held = false;
+    int  request_gaps = 0;   // percent of cycles in which the controller refuses a request
+
+    void run(int cycles) {
+        for (int i = 0; i < cycles; ++i)
+            step();
+    }
+
+    // Start words of a job, then its record words as room allows
+    void start(int code, uint32_t start, int count) {
+        job_ = Job();
+        job_.active = true;
+        job_.code = code;
+        job_.start = start;
+        job_.count = count;
+        job_.seed = ++seeds_;
+        down_.push_back(kKindAddress << 32 | start);
+        down_.push_back(kKindStart << 32 | static_cast<uint64_t>(code) << 29 | static_cast<uint32_t>(count));
+    }
+
+    void abort() {
+        job_.aborted = true;
+        down_.push_back(kKindAbort << 32);
+    }
+
+    // Runs until the end message of the job, feeding record words
+    bool finish(const char* what) {
+        int64_t limit = cycle_ + kEndLimit;
+        while (job_.active && cycle_ < limit)
+            step();
+        if (job_.active) {
+            error("%s: no end message within %d cycles", what, kEndLimit);
+            job_.active = false;
+            return false;
+        }
+        return true;
+    }
+
+    // A crossing reset with the holds rising and falling at the cycles given,
+    // counted from now
+    void crossing_reset(int up_rise, int down_rise, int length) {
+        int first = std::min(up_rise, down_rise);
+        int last = std::max(up_rise, down_rise) + length;
+        for (int i = 0; i <= last; ++i) {
+            up_hold = i >= up_rise && i < up_rise + length;
+            down_hold = i >= down_rise && i < down_rise + length;
+            if (i == first + 1)
+                job_.active = false;
+            step();
+        }
+        up_hold = down_hold = false;
+    }
+
+    uint32_t memory(uint32_t address) const {
+        auto found = memory_.find(address);
+        return found == memory_.end() ? unwritten(address) : found->second;
+    }
+
+  private:
+    void step() {
+        bool rst = reset;
+        bool down_held = rst || down_hold;
+        bool up_held = rst || up_hold;
+
+        // A held FIFO empties, and the command FIFO stays quiet after its hold
+        if (down_held) {
+            down_.clear();
+            down_quiet_ = kReleaseQuiet;
+        }
+        if (up_held) {
+            up_.clear();
+            std::fill(std::begin(pops_), std::end(pops_), 0);
+        }
+        if (rst) {
+            returns_.clear();
+            in_flight_ = 0;
+            job_.active = false;
+        }
+
+        // Record words of a write job enter the command FIFO as room allows
+        if (job_.active && writes(job_.code) && !job_.aborted && !down_held &&
+            job_.sent < job_.words() && down_.size() < kDepth && random_() % 4 != 0) {
+            down_.push_back(kKindWord << 32 | job_.word(job_.sent));
+            ++job_.sent;
+        }
+
+        int unseen = 0;
+        for (int pops : pops_)
+            unseen += pops;
+        int free = up_held ? 0 : kDepth - static_cast<int>(up_.size()) - unseen;
+        bool down_valid = !down_held && down_quiet_ == 0 && !down_.empty();
+        bool returning = !returns_.empty() && returns_.front().first <= cycle_;
+        bool request_ready = initialized && !rst && static_cast<int>(random_() % 100) >= request_gaps;
+
+        top_->rst_sdram = rst;
+        top_->initialized = initialized;
+        top_->down_valid = down_valid;
+        top_->down_data = down_valid ? down_.front() : 0;
+        top_->down_in_reset = down_held;
+        top_->up_ready = !up_held && static_cast<int>(up_.size()) < kDepth;
+        top_->up_free = static_cast<uint32_t>(free);
+        top_->up_in_reset = up_held;
+        top_->request_ready = request_ready;
+        top_->return_valid = returning;
+        top_->return_data = returning ? returns_.front().second : 0;
+        top_->clk_sdram = 0;
+        top_->eval();
+
+        bool pop = down_valid && top_->down_ready;
+        bool request = top_->request_valid && request_ready;
+        bool push = top_->up_valid && top_->up_ready;
+        bool taken = returning && top_->return_ready;
+        // The engine sees a hold one cycle late, so its rules apply from the
+        // third cycle after one
+        held_recent_ = (held_recent_ << 1 | (down_held || up_held)) & 7;
+        bool quiet = held_recent_ == 0;
+
+        // A command word leaves the FIFO only once the controller is initialized
+        if (pop && !initialized)
+            error("command word 0x%09llx taken before the controller is initialized",
+                  static_cast<unsigned long long>(down_.front()));
+
+        // The engine never holds a record or an end for a full FIFO
+        if (quiet && top_->up_valid && !top_->up_ready)
+            error("engine waits with a %s for the return FIFO (free count %d)",
+                  top_->up_data >> 32 == kKindEnd ? "end" : "record", free);
+
+        // Room for every read in flight and the end
+        if (quiet && job_.active && !writes(job_.code)) {
+            int64_t slack = free - in_flight_;
+            if (slack < tightest_)
+                tightest_ = slack;
+            if (slack < 1)
+                error("free count %d leaves no room for %lld reads in flight and the end", free,
+                      static_cast<long long>(in_flight_));
+        }
+
+        if (request)
+            requested(static_cast<bool>(top_->request_write), top_->request_address, top_->request_wdata);
+        if (push)
+            pushed(top_->up_data);
+
+        top_->clk_sdram = 1;
+        top_->eval();
+        ++cycle_;
+
+        if (pop)
+            down_.pop_front();
+        if (!down_held && down_quiet_ > 0)
+            --down_quiet_;
+        if (taken) {
+            returns_.pop_front();
+            --in_flight_;
+        }
+        if (push)
+            up_.push_back(top_->up_data);
+        for (int i = kFreeLag - 1; i > 0; --i)
+            pops_[i] = pops_[i - 1];
+        pops_[0] = 0;
+        if (!up_held && !reader_held && !up_.empty() && random_() % 2 == 0) {
+            up_.pop_front();
+            pops_[0] = 1;
+        }
+    }
+
+    // Requests of the running job only, in order from its start address
+    void requested(bool write, uint32_t address, uint32_t data) {
+        if (!write) {
+            returns_.push_back({cycle_ + kReadLatency, memory(address)});
+            ++in_flight_;
+        } else {
+            memory_[address] = data;
+        }
+        if (!job_.active) {
+            error("%s of 0x%06x with no job running", write ? "write" : "read", address);
+            return;
+        }
+        uint32_t expected = job_.start + static_cast<uint32_t>(job_.requested);
+        if (write != writes(job_.code) || address != expected || job_.requested >= job_.words())
+            error("%s of 0x%06x, job %d expects its word %lld at 0x%06x", write ? "write" : "read",
+                  address, job_.code, static_cast<long long>(job_.requested), expected);
+        else if (write && data != job_.word(job_.requested))
+            error("write of 0x%06x carries 0x%08x, word %lld of the job is 0x%08x", address, data,
+                  static_cast<long long>(job_.requested), job_.word(job_.requested));
+        ++job_.requested;
+    }
+
+    // Records in order from the start address, then the end with its status
+    void pushed(uint64_t message) {
+        uint64_t kind = message >> 32;
+        uint32_t value = static_cast<uint32_t>(message);
+        if (!job_.active) {
+            error("message 0x%09llx with no job running", static_cast<unsigned long long>(message));
+            return;
+        }
+        if (kind != kKindEnd) {
+            uint32_t address = job_.start + static_cast<uint32_t>(job_.received);
+            if (writes(job_.code) || job_.received >= job_.words() || value != memory(address))
+                error("record word %lld is 0x%08x, job %d expects 0x%08x",
+                      static_cast<long long>(job_.received), value, job_.code, memory(address));
+            ++job_.received;
+            return;
+        }
+        int64_t moved = writes(job_.code) ? job_.requested : job_.received;
+        bool whole = moved == job_.words();
+        if (value != (whole ? kDone : kAborted) && !(job_.aborted && value == kAborted))
+            error("end with status %u after %lld of %lld words", value, static_cast<long long>(moved),
+                  static_cast<long long>(job_.words()));
+        if (!writes(job_.code) && moved != job_.requested)
+            error("end after %lld of the %lld words read", static_cast<long long>(moved),
+                  static_cast<long long>(job_.requested));
+        job_.active = false;
+    }
+
+    std::unique_ptr<Vsdram_engine> top_;
+    std::mt19937 random_;
+    int64_t cycle_ = 0;
+    int errors_ = 0;
+    Job job_;
+    uint32_t seeds_ = 0;
+    std::deque<uint64_t> down_;
+    std::deque<uint64_t> up_;
+    int pops_[kFreeLag] = {};
+    int down_quiet_ = 0;
+    std::deque<std::pair<int64_t, uint32_t>> returns_;
+    int64_t in_flight_ = 0;
+    int64_t tightest_ = kDepth;
+    std::unordered_map<uint32_t, uint32_t> memory_;
+    unsigned held_recent_ = 7;
+};
+
+// ---------------------------------------------------------------------------
+// Cases
+// ---------------------------------------------------------------------------
+
+struct Result {
+    int passed = 0;
+    int failed = 0;
+    int errors_before = 0;
+    void record(const Bench& bench, const char* format, ...) __attribute__((format(printf, 3, 4))) {
+        char text[400];
+        va_list arguments;
+        va_start(arguments, format);
+        vsnprintf(text, sizeof text, format, arguments);
+        va_end(arguments);
+        bool ok = bench.errors() == errors_before;
+        errors_before = bench.errors();
+        printf("%s %s\n", ok ? "PASS" : "FAIL", text);
+        passed += ok;
+        failed += !ok;
+    }
+};
+
+// Words offered before initialization stay in the FIFO
+void power_up(Bench& bench, Result& result) {
+    bench.reset = true;
+    bench.run(4);
+    bench.reset = false;
+    bench.start(kCapture, 0x1000, 2);
+    bench.run(200);
+    bench.initialized = true;
+    bench.finish("capture after initialization");
+    result.record(bench, "capture offered 200 cycles before initialization, taken after it");
+}
+
+void jobs(Bench& bench, Result& result) {
+    bench.start(kHostWrite, 0x3F0, 3);
+    bench.finish("host write");
+    bench.start(kReadout, 0x3F0, 3);
+    bench.finish("readout");
+    result.record(bench, "host write of 3 records across a row, read back by readout");
+
+    bench.request_gaps = 30;
+    bench.start(kCapture, 0x20000, 4);
+    bench.finish("capture with request gaps");
+    bench.start(kReplay, 0x20000, 4);
+    bench.finish("replay with request gaps");
+    bench.request_gaps = 0;
+    result.record(bench, "capture and replay of 4 records with the controller refusing 30 %% of "
+                  "requests");
+}
+
+// The return path held until no read is offered, then a release or an abort.
+// The last reads before the stop meet one new request and one record in each
+// cycle, the case in which the room compare has no margin beyond the end.
+void held_reads(Bench& bench, Result& result) {
+    for (int abort = 0; abort < 2; ++abort) {
+        bench.reader_held = true;
+        bench.start(kReadout, 0x40000, 6);
+        bench.run(1500);
+        int64_t stopped_at = bench.job().requested;
+        if (abort)
+            bench.abort();
+        else
+            bench.reader_held = false;
+        bench.run(400);
+        bench.reader_held = false;
+        bench.finish(abort ? "aborted held readout" : "held readout");
+        bench.run(1200);
+        result.record(bench, "readout of 6 records with the return path held, reads stopped after "
+                      "%lld words, then %s", static_cast<long long>(stopped_at),
+                      abort ? "aborted" : "released");
+    }
+    printf("sdram-engine-unit: tightest room %lld words beyond the reads in flight\n",
+           static_cast<long long>(bench.tightest()));
+}
+
+// A crossing reset at every offset from the start words of a job, with the
+// hold of either FIFO up to two cycles ahead of the other. After the reset
+// the engine must stay idle until the next start, whatever word it held.
+void crossing_sweep(Bench& bench, Result& result) {
+    int runs = 0;
+    for (int code : {kReadout, kCapture}) {
+        for (int skew = -2; skew <= 2; ++skew) {
+            for (int offset = 0; offset <= 10; ++offset) {
+                uint32_t address = 0x80000 + 0x400 * static_cast<uint32_t>(runs++);
+                bench.start(code, address, 2);
+                bench.run(offset);
+                bench.crossing_reset(std::max(0, -skew), std::max(0, skew), 12);
+                bench.run(80);
+                bench.start(kHostWrite, address + 0x200, 1);
+                bench.finish("host write after a crossing reset");
+            }
+        }
+    }
+    result.record(bench, "crossing reset at 11 offsets from a start, holds up to 2 cycles apart, "
+                  "%d runs, idle after each", runs);
+}
+
+void sdram_reset(Bench& bench, Result& result) {
+    bench.start(kCapture, 0x90000, 3);
+    bench.run(150);
+    bench.reset = true;
+    bench.initialized = false;
+    bench.run(3);
+    bench.reset = false;
+    bench.run(1);
+    bench.start(kReadout, 0x90000, 1);
+    bench.run(100);
+    bench.initialized = true;
+    bench.finish("readout after rst_sdram");
+    result.record(bench, "rst_sdram in mid-capture, readout offered before initialization");
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    uint32_t seed = 1;
+    for (int i = 1; i + 1 < argc; ++i)
+        if (std::strcmp(argv[i], "--seed") == 0)
+            seed = static_cast<uint32_t>(std::strtoul(argv[i + 1], nullptr, 0));
+    auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs(argc, argv);
+    context->randReset(2);
+    context->randSeed(static_cast<int>(seed));
+    printf("sdram-engine-unit: seed %u\n", seed);
+
+    Bench bench(context.get(), seed);
+    Result result;
+    power_up(bench, result);
+    jobs(bench, result);
+    held_reads(bench, result);
+    crossing_sweep(bench, result);
+    sdram_reset(bench, result);
+    printf("sdram-engine-unit: %lld cycles, %d errors\n", static_cast<long long>(bench.cycle()),
+           bench.errors());
+    printf("%d passed, %d failed\n", result.passed, result.failed);
+    return result.failed ? 1 : 0;
+}
