@@ -31,7 +31,7 @@ sdram-device-selftest: $(SDRAM_UNIT_DIR)/device_selftest
 # Controller testbench, one build per CAS latency
 # -----------------------------------------------------------------------------
 
-$(SDRAM_UNIT_DIR)/cl%/Vsdram_unit_top: $(SDRAM_UNIT_RTL) $(SDRAM_UNIT_TB) $(SDRAM_DEVICE)
+$(SDRAM_UNIT_DIR)/cl%/Vsdram_unit_top: $(SDRAM_UNIT_RTL) $(SDRAM_UNIT_TB) $(SDRAM_DEVICE) tb/unit/sdram/bench_common.h
 	@mkdir -p $(@D)
 	verilator --cc --exe --build -j 2 -O3 --pins-inout-enables --x-assign unique \
 		--x-initial unique -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
@@ -54,7 +54,7 @@ sdram-unit-2 sdram-unit-3: sdram-unit-%: $(SDRAM_UNIT_DIR)/cl%/Vsdram_unit_top
 SDRAM_ENGINE_RTL ?= rtl/sdram/sdram_engine.v
 SDRAM_ENGINE_TB  := tb/unit/sdram/sdram_engine_unit.cpp
 
-$(SDRAM_UNIT_DIR)/engine/Vsdram_engine: $(SDRAM_ENGINE_RTL) $(SDRAM_ENGINE_TB)
+$(SDRAM_UNIT_DIR)/engine/Vsdram_engine: $(SDRAM_ENGINE_RTL) $(SDRAM_ENGINE_TB) tb/unit/sdram/bench_common.h
 	@mkdir -p $(@D)
 	verilator --cc --exe --build -j 2 -O3 --x-assign unique --x-initial unique -Wno-fatal \
 		-Wno-lint -Wno-style --top-module sdram_engine -CFLAGS "-std=c++17" \

@@ -13,6 +13,7 @@
 #include <unordered_map>
 
 #include "Vsdram_engine.h"
+#include "bench_common.h"
 #include "verilated.h"
 
 namespace {
@@ -65,24 +66,11 @@ struct Job {
 // FIFOs may rise and fall in different cycles, because each has its own
 // synchronizers.
 
-class Bench {
+class Bench : public CycleBench {
   public:
     explicit Bench(VerilatedContext* context, uint32_t seed)
         : top_(new Vsdram_engine(context, "TOP")), random_(seed) {}
 
-    void error(const char* format, ...) __attribute__((format(printf, 2, 3))) {
-        char text[400];
-        va_list arguments;
-        va_start(arguments, format);
-        vsnprintf(text, sizeof text, format, arguments);
-        va_end(arguments);
-        ++errors_;
-        if (errors_ <= 30)
-            printf("ERROR: cycle %lld: %s\n", static_cast<long long>(cycle_), text);
-    }
-
-    int errors() const { return errors_; }
-    int64_t cycle() const { return cycle_; }
     const Job& job() const { return job_; }
     int64_t reads_in_flight() const { return in_flight_; }
     int64_t tightest() const { return tightest_; }
@@ -308,8 +296,6 @@ class Bench {
 
     std::unique_ptr<Vsdram_engine> top_;
     std::mt19937 random_;
-    int64_t cycle_ = 0;
-    int errors_ = 0;
     Job job_;
     uint32_t seeds_ = 0;
     std::deque<uint64_t> down_;
@@ -327,42 +313,34 @@ class Bench {
 // Cases
 // ---------------------------------------------------------------------------
 
-struct Result {
-    int passed = 0;
-    int failed = 0;
-    int errors_before = 0;
-    void record(const Bench& bench, const char* format, ...) __attribute__((format(printf, 3, 4))) {
-        char text[400];
-        va_list arguments;
-        va_start(arguments, format);
-        vsnprintf(text, sizeof text, format, arguments);
-        va_end(arguments);
-        bool ok = bench.errors() == errors_before;
-        errors_before = bench.errors();
-        printf("%s %s\n", ok ? "PASS" : "FAIL", text);
-        passed += ok;
-        failed += !ok;
-    }
-};
-
-// Words offered before initialization stay in the FIFO
-void power_up(Bench& bench, Result& result) {
+// rst_sdram, then a job offered while the controller initializes. Its words
+// stay in the FIFO until initialized rises.
+void offer_at_power_up(Bench& bench, int code, uint32_t address, int count, int wait) {
     bench.reset = true;
+    bench.initialized = false;
     bench.run(4);
     bench.reset = false;
-    bench.start(kCapture, 0x1000, 2);
-    bench.run(200);
+    bench.start(code, address, count);
+    bench.run(wait);
     bench.initialized = true;
-    bench.finish("capture after initialization");
-    result.record(bench, "capture offered 200 cycles before initialization, taken after it");
+    bench.finish("job offered before initialization");
+}
+
+void power_up(Bench& bench, Result& result) {
+    int mark = bench.errors();
+    offer_at_power_up(bench, kCapture, 0x1000, 2, 200);
+    result.record(bench.errors() == mark,
+                  "capture offered 200 cycles before initialization, taken after it");
 }
 
 void jobs(Bench& bench, Result& result) {
+    int mark = bench.errors();
     bench.start(kHostWrite, 0x3F0, 3);
     bench.finish("host write");
     bench.start(kReadout, 0x3F0, 3);
     bench.finish("readout");
-    result.record(bench, "host write of 3 records across a row, read back by readout");
+    result.record(bench.errors() == mark, "host write of 3 records across a row, read back by readout");
+    mark = bench.errors();
 
     bench.request_gaps = 30;
     bench.start(kCapture, 0x20000, 4);
@@ -370,8 +348,8 @@ void jobs(Bench& bench, Result& result) {
     bench.start(kReplay, 0x20000, 4);
     bench.finish("replay with request gaps");
     bench.request_gaps = 0;
-    result.record(bench, "capture and replay of 4 records with the controller refusing 30 %% of "
-                  "requests");
+    result.record(bench.errors() == mark,
+                  "capture and replay of 4 records with the controller refusing 30 %% of requests");
 }
 
 // The return path held until no read is offered, then a release or an abort.
@@ -379,6 +357,7 @@ void jobs(Bench& bench, Result& result) {
 // cycle, the case in which the room compare has no margin beyond the end.
 void held_reads(Bench& bench, Result& result) {
     for (int abort = 0; abort < 2; ++abort) {
+        int mark = bench.errors();
         bench.reader_held = true;
         bench.start(kReadout, 0x40000, 6);
         bench.run(1500);
@@ -391,8 +370,9 @@ void held_reads(Bench& bench, Result& result) {
         bench.reader_held = false;
         bench.finish(abort ? "aborted held readout" : "held readout");
         bench.run(1200);
-        result.record(bench, "readout of 6 records with the return path held, reads stopped after "
-                      "%lld words, then %s", static_cast<long long>(stopped_at),
+        result.record(bench.errors() == mark,
+                      "readout of 6 records with the return path held, reads stopped after %lld "
+                      "words, then %s", static_cast<long long>(stopped_at),
                       abort ? "aborted" : "released");
     }
     printf("sdram-engine-unit: tightest room %lld words beyond the reads in flight\n",
@@ -403,6 +383,7 @@ void held_reads(Bench& bench, Result& result) {
 // hold of either FIFO up to two cycles ahead of the other. After the reset
 // the engine must stay idle until the next start, whatever word it held.
 void crossing_sweep(Bench& bench, Result& result) {
+    int mark = bench.errors();
     int runs = 0;
     for (int code : {kReadout, kCapture}) {
         for (int skew = -2; skew <= 2; ++skew) {
@@ -417,36 +398,25 @@ void crossing_sweep(Bench& bench, Result& result) {
             }
         }
     }
-    result.record(bench, "crossing reset at 11 offsets from a start, holds up to 2 cycles apart, "
-                  "%d runs, idle after each", runs);
+    result.record(bench.errors() == mark,
+                  "crossing reset at 11 offsets from a start, holds up to 2 cycles apart, %d runs, "
+                  "idle after each", runs);
 }
 
 void sdram_reset(Bench& bench, Result& result) {
+    int mark = bench.errors();
     bench.start(kCapture, 0x90000, 3);
     bench.run(150);
-    bench.reset = true;
-    bench.initialized = false;
-    bench.run(3);
-    bench.reset = false;
-    bench.run(1);
-    bench.start(kReadout, 0x90000, 1);
-    bench.run(100);
-    bench.initialized = true;
-    bench.finish("readout after rst_sdram");
-    result.record(bench, "rst_sdram in mid-capture, readout offered before initialization");
+    offer_at_power_up(bench, kReadout, 0x90000, 1, 100);
+    result.record(bench.errors() == mark,
+                  "rst_sdram in mid-capture, readout offered before initialization");
 }
 
 }  // namespace
 
 int main(int argc, char** argv) {
-    uint32_t seed = 1;
-    for (int i = 1; i + 1 < argc; ++i)
-        if (std::strcmp(argv[i], "--seed") == 0)
-            seed = static_cast<uint32_t>(std::strtoul(argv[i + 1], nullptr, 0));
-    auto context = std::make_unique<VerilatedContext>();
-    context->commandArgs(argc, argv);
-    context->randReset(2);
-    context->randSeed(static_cast<int>(seed));
+    uint32_t seed = seed_argument(argc, argv);
+    auto context = bench_context(argc, argv, seed);
     printf("sdram-engine-unit: seed %u\n", seed);
 
     Bench bench(context.get(), seed);
@@ -458,6 +428,5 @@ int main(int argc, char** argv) {
     sdram_reset(bench, result);
     printf("sdram-engine-unit: %lld cycles, %d errors\n", static_cast<long long>(bench.cycle()),
            bench.errors());
-    printf("%d passed, %d failed\n", result.passed, result.failed);
-    return result.failed ? 1 : 0;
+    return result.summary();
 }

@@ -16,6 +16,7 @@
 
 #include "Vsdram_unit_top.h"
 #include "sdram_device.h"
+#include "bench_common.h"
 #include "verilated.h"
 
 #ifndef CAS_LATENCY
@@ -63,7 +64,7 @@ int row_of(uint32_t address) { return address >> 11; }
 // Bench
 // ---------------------------------------------------------------------------
 
-class Bench {
+class Bench : public CycleBench {
   public:
     Bench(VerilatedContext* context, uint32_t seed)
         : top_(new Vsdram_unit_top(context, "TOP")), device_(figures()), random_(seed) {
@@ -87,19 +88,6 @@ class Bench {
         return f;
     }
 
-    void error(const char* format, ...) __attribute__((format(printf, 2, 3))) {
-        char text[600];
-        va_list arguments;
-        va_start(arguments, format);
-        vsnprintf(text, sizeof text, format, arguments);
-        va_end(arguments);
-        ++errors_;
-        if (errors_ <= 30)
-            printf("ERROR: cycle %lld: %s\n", static_cast<long long>(cycle_), text);
-    }
-
-    int errors() const { return errors_; }
-    int64_t cycle() const { return cycle_; }
     const std::vector<Issued>& issued() const { return issued_; }
     const std::vector<Access>& accesses() const { return accesses_; }
     bool idle() const { return pending_.empty() && expected_.empty() && returns_.empty(); }
@@ -329,12 +317,10 @@ class Bench {
     SdramDevice device_;
     std::mt19937 random_;
     bool    pin_clock_ = false;
-    int64_t cycle_ = 0;
     int64_t time_ = 0;
     int64_t init_cycle_ = -1;
     int64_t refresh_origin_ = -1;
     int64_t reads_on_pins_ = 0;
-    int     errors_ = 0;
     std::deque<Request> pending_;
     std::deque<Request> expected_;
     std::deque<uint32_t> returns_;
@@ -350,21 +336,6 @@ uint32_t address_of(int bank, int row, int column) {
 // ---------------------------------------------------------------------------
 // Cases
 // ---------------------------------------------------------------------------
-
-struct Result {
-    int passed = 0;
-    int failed = 0;
-    void record(bool ok, const char* format, ...) __attribute__((format(printf, 3, 4))) {
-        char text[400];
-        va_list arguments;
-        va_start(arguments, format);
-        vsnprintf(text, sizeof text, format, arguments);
-        va_end(arguments);
-        printf("%s %s\n", ok ? "PASS" : "FAIL", text);
-        passed += ok;
-        failed += !ok;
-    }
-};
 
 // Commands of the window, as one line for the log
 std::string trace(const Bench& bench, int64_t from, int64_t to) {
@@ -599,14 +570,8 @@ void bandwidth(Bench& bench, Result& result) {
 }  // namespace
 
 int main(int argc, char** argv) {
-    uint32_t seed = 1;
-    for (int i = 1; i + 1 < argc; ++i)
-        if (std::strcmp(argv[i], "--seed") == 0)
-            seed = static_cast<uint32_t>(std::strtoul(argv[i + 1], nullptr, 0));
-    auto context = std::make_unique<VerilatedContext>();
-    context->commandArgs(argc, argv);
-    context->randReset(2);
-    context->randSeed(static_cast<int>(seed));
+    uint32_t seed = seed_argument(argc, argv);
+    auto context = bench_context(argc, argv, seed);
     std::mt19937 random(seed);
     Result result;
     printf("sdram-unit: CAS latency %d, seed %u\n", CAS_LATENCY, seed);
@@ -625,6 +590,5 @@ int main(int argc, char** argv) {
     result.record(bench.errors() == 0, "whole run: %d errors, %lld refreshes checked, %lld requests",
                   bench.errors(), static_cast<long long>(bench.refreshes_checked_),
                   static_cast<long long>(bench.accepted_));
-    printf("%d passed, %d failed\n", result.passed, result.failed);
-    return result.failed ? 1 : 0;
+    return result.summary();
 }
