@@ -145,7 +145,9 @@ leaves as soon as its record is complete, and the timer starts when
 conditioning takes its header. Every later header follows the one before by
 exactly 576 cycles. A tick that finds no whole record is an underrun. It is
 counted in SDRAM_MISSED, no frame is sent at that tick, and the next frame
-carries the loss event.
+carries the loss event. An underrun needs the SDRAM side to stall for more
+than two ticks without a reset, which the controller never does, so it
+cannot occur in a working device (section 8.4).
 
 The 1 ms limit of the specification, section 8, holds for replayed pings as
 well. Their frames do not come from the link, so the latency of a replayed
@@ -839,9 +841,11 @@ linear read bandwidth at CAS latency 3 was 98.19 Mword/s. The other results
 were unchanged.
 
 ``make sdram-unit-faults`` plants the faults of ``tb/unit/sdram/faults.tsv``
-in a copy of the controller, one at a time, and the testbench must fail on
-each. All five were caught with the controller of commit 2b0e275, as listed
-below.
+in a copy of the controller or the job engine, one at a time, and the
+testbench of that unit must fail on each. The five controller faults were
+caught with the controller of commit 2b0e275, as listed below, and again at
+2f04e46 with the same first errors. The job engine faults are listed in
+section 8.6.
 
 ==========================================  ==============================================
 Fault                                       First error
@@ -926,6 +930,24 @@ needs at most 27.17 Mword/s. The controller testbench measures more than
 98 Mword/s on a linear stream at both CAS latencies (section 8.2), which
 covers capture or replay together with readout more than twice over.
 
+A replay cannot underrun. It runs alone, because one job runs at a time, so
+its reads meet only refreshes. The engine stops reading when the room check
+of section 5.3 fails, with at most four of the 512 words of the
+``clk_sdram`` to ``clk_proc`` FIFO free, so after the client takes the 130
+words of a frame at least 378 words, two whole records and more, are left
+for the next two ticks. The
+engine reads the 130 words of a record in 1.33 us at 98 Mword/s, against a
+tick interval of 7.8125 us. The longest wait of the controller is a REFRESH
+up to 7 cycles after it falls due, tRFC of 7 cycles and the 10-cycle request
+bound (section 6.4), 0.24 us in all. An underrun would therefore need the
+SDRAM side to deliver nothing for more than two ticks (15.6 us, 1,560 cycles
+of ``clk_sdram``) while the job runs. A stop of ``clk_sdram`` that long comes
+only with an unlock of the Ethernet and SDRAM PLL, which asserts
+``rst_sdram`` and ends the job with status 4. The top-level cases that replay whole jobs read SDRAM_MISSED as 0
+afterwards (``sdram_replay``, ``sdram_traffic``), and the checker's replay
+model has no underrun, so an underrun in those cases would also change the
+flags of the replayed packets.
+
 8.5 Release Run
 ---------------
 
@@ -937,6 +959,88 @@ the variant. The run at commit 7a6076c passed. It simulated 2.019 s in
 4,363 s of wall time, with 258,873 REFRESH commands and no device error, and
 all 129,055 records and 1,000 replayed packets over ten pings (500 of type 0
 and 500 of type 1) matched the model.
+
+8.6 Job Engine Testbench
+------------------------
+
+``make sdram-engine-unit``, part of ``make sdram-unit``, runs ``sdram_engine``
+alone in Verilator, with both crossing FIFOs and the controller's request
+port played by the testbench in ``clk_sdram``. Each FIFO empties and holds
+its engine port while its hold is high, and the command FIFO offers no word
+in the two cycles after its hold. The two holds can rise and fall up to two
+cycles apart, because each FIFO synchronizes the same ``clk_proc`` request
+through its own registers. A pop of the return FIFO shows in its free count
+three cycles later. The controller returns read data in order nine cycles
+after the request, as on a linear stream in an open row, and can refuse
+requests at random. The rules below are checked in every cycle.
+
+==============  ================================================================================
+Rule            Check
+==============  ================================================================================
+Initialization  no command word leaves the FIFO while ``initialized`` is low
+Room            during a read job, from the third cycle after a hold, the free count covers
+                every read in flight and the end message
+Full FIFO       from the third cycle after a hold, the engine never offers a record or an end
+                to a full return FIFO
+Jobs            every request and record belongs to the job whose start words the testbench
+                sent, in address order, with the job's words, and the end carries status 2
+                for a whole job or 3 after an abort. A request or message while no job runs
+                is an error
+==============  ================================================================================
+
+The cases are listed below.
+
+===============  ==================================================================================
+Case             Stimulus
+===============  ==================================================================================
+power-up         a capture offered 200 cycles before ``initialized`` rises
+jobs             host write and readout of 3 records across a row, capture and replay of 4
+                 records with 30 % of the requests refused
+held reads       readout of 6 records with the return path held until no read is offered, then
+                 released, and again with an abort
+crossing sweep   a readout and a capture, each cut by a crossing reset 0 to 10 cycles after its
+                 start words, with either hold up to 2 cycles ahead (110 runs), then 80 idle
+                 cycles and a host write
+``rst_sdram``    reset in mid-capture, then a readout offered before initialization
+===============  ==================================================================================
+
+The run at commit 2f04e46 passed all seven checks in 40,101 cycles. The
+tightest room seen was one word beyond the reads in flight, the word of the
+end message, in the held reads, where one record word and one new read each
+take a word in the last cycles before the reads stop. ``make
+sdram-unit-faults`` plants the three job engine faults that the bring-up
+bench missed (section 9) with the faults of section 8.2, and at 2f04e46
+each made the testbench fail, as listed below.
+
+====================  ==================================================  ====================================
+Fault                 Change                                              First error
+====================  ==================================================  ====================================
+``command-kept``      command and spare registers emptied by              a read with no job running
+                      ``rst_sdram`` only, not in the reset handshake
+``read-room-short``   read room one word less (reads in flight plus 3)    no room for the reads in flight and
+                                                                          the end
+``early-pop``         FIFO popped before the controller is initialized    a command word taken before
+                                                                          ``initialized``
+====================  ==================================================  ====================================
+
+The kept command registers matter only when the return FIFO's hold rises
+before the command FIFO's. A start job word popped in the cycle before the
+command FIFO holds then stays in the command register through the reset and
+starts a job after the release that the client never sent. The sweep first
+meets it with the holds one cycle apart, one cycle after the start words.
+The bring-up bench and the top-level testbench resolve both synchronizers in
+the same cycle, so they cannot show it. The early pop has no effect in the
+store, because the client sends no word before ``sdram_ready``, which
+follows ``initialized``, and the testbench holds the engine to its own rule
+of section 5.3. With the room one word short, the engine waits with the end
+message for the client to pop. No word is lost, because the controller holds
+its read data.
+
+The idle engine's start condition taken from the reset copy instead of the
+hold register (section 9) passes this testbench as well (tried at 2f04e46).
+A word that the idle engine takes while the hold register is high does not
+change its state, so it is lost in the same way as the words that the hold
+empties, and that term rests on the argument of section 5.3.
 
 9. Bring-up Bench
 =================
@@ -1023,12 +1127,11 @@ The bench is a bring-up aid. It does not replace the controller testbench of
 section 7.6, and it does not model the retention of the array, the read
 data of a READ cut by a reset or any board or device timing beyond the
 figures above. DQM is only checked to be low on every access. Three faults
-of the job engine were tried once at 4d9edb1 and were not caught: the
-command and spare registers not emptied in the reset handshake, the read
-room with one word less (reads in flight plus three) and a FIFO pop before
-the controller is initialized. The first two therefore rest on the argument
-of section 5.3, not on a failing run. At d8931bb the idle engine's start
-condition was tried once on the reset copy instead of the hold register,
-and the bench passed. The command registers are emptied by the FIFO hold
-itself, so the idle engine has no word to take, and that term rests on the
-same argument.
+of the job engine were tried once at 4d9edb1 and were not caught by this
+bench: the command and spare registers not emptied in the reset handshake,
+the read room with one word less (reads in flight plus three) and a FIFO pop
+before the controller is initialized. The job engine testbench of section
+8.6 catches all three. At d8931bb the idle engine's start condition was
+tried once on the reset copy instead of the hold register, and the bench
+passed. The command registers are emptied by the FIFO hold itself, so the
+idle engine has no word to take, and that term rests on the same argument.
