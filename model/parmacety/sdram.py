@@ -312,11 +312,10 @@ def check_host_write(job, writes, dump):
     writes holds (record, address, words, outcome) for each packet, the
     outcome "accepted", "dropped" or "cut". An accepted packet is stored
     whole and a dropped one not at all. Each record of a packet cut by
-    rst_proc is stored whole or not at all, and the whole ones come first
-    (Interface Specification, section 6.5). A word counts as stored by a
-    dropped or cut packet only where no accepted packet wrote the same word.
-    Returns the errors, a summary and the record number of the last record
-    stored whole (LAST_NONE when there is none).
+    rst_proc is stored whole or not at all, and the whole ones come first. A
+    word counts as stored by a dropped or cut packet only where no accepted
+    packet wrote the same word. Returns the errors, a summary and the record
+    number of the last record stored whole (LAST_NONE when there is none).
     """
     errors = []
     count = 0
