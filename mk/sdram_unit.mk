@@ -74,11 +74,17 @@ sdram-unit: sdram-device-selftest sdram-unit-2 sdram-unit-3 sdram-engine-unit
 # -----------------------------------------------------------------------------
 # Each fault of tb/unit/sdram/faults.tsv (name, file, then a sed edit) is
 # planted in a copy of the controller or the job engine, and the testbench of
-# that unit must fail on it.
+# that unit must fail on it. Both testbenches must pass on the unchanged units
+# first, or no fault is judged.
 
 .PHONY: sdram-unit-faults
 
 sdram-unit-faults: tb/unit/sdram/faults.tsv
+	@for run in sdram-unit-3 sdram-engine-unit; do \
+		$(MAKE) --no-print-directory $$run > $(SDRAM_UNIT_DIR)/$$run-unchanged.log 2>&1 < /dev/null || { \
+			echo "sdram-unit-faults: $$run fails on the unchanged design, no fault judged"; \
+			grep -m3 '^ERROR\|^FAIL' $(SDRAM_UNIT_DIR)/$$run-unchanged.log; exit 1; }; \
+	done
 	@caught=0; missed=0; \
 	while IFS='	' read -r name file edit; do \
 		case "$$name" in ''|'#'*) continue ;; esac; \

@@ -21,6 +21,8 @@ namespace {
 constexpr int kDepth = 512;         // words in each crossing FIFO
 constexpr int kFreeLag = 3;         // cycles before a pop shows in the free count
 constexpr int kReleaseQuiet = 2;    // cycles after a hold in which the command FIFO offers nothing
+constexpr int kWriteLag = 3;        // cycles before a word written shows at the read side
+constexpr int kHoldLimit = 2000;
 constexpr int kReadLatency = 9;     // request to read data, linear stream in an open row
 constexpr int kRecordWords = 130;
 constexpr int kEndLimit = 20000;
@@ -52,6 +54,7 @@ struct Job {
     int64_t  requested = 0;  // requests the controller took
     int64_t  received = 0;   // record words in the return FIFO
     bool     aborted = false;
+    int64_t  finish = 0;     // after a crossing reset, the end of the record in progress
     uint32_t seed = 0;
     int64_t words() const { return static_cast<int64_t>(count) * kRecordWords; }
     uint32_t word(int64_t n) const { return seed * 2246822519u ^ static_cast<uint32_t>(n) * 3266489917u; }
@@ -61,10 +64,11 @@ struct Job {
 // Bench
 // ---------------------------------------------------------------------------
 // The bench plays both crossing FIFOs and the controller's request port in
-// clk_sdram. Each FIFO clears and holds its engine port combinationally while
-// its hold is high, as the reset handshake does, and the holds of the two
-// FIFOs may rise and fall in different cycles, because each has its own
-// synchronizers.
+// clk_sdram. The holds of the two FIFOs may rise and fall in different
+// cycles, because each has its own synchronizers. The return FIFO clears and
+// holds its port at once. The command FIFO keeps serving an engine that is
+// busy with a record and answers the reset, clearing and holding its port,
+// only in a later cycle in which the engine is not busy.
 
 class Bench : public CycleBench {
   public:
@@ -78,10 +82,10 @@ class Bench : public CycleBench {
     // Controls, taken from the next cycle
     bool initialized = false;
     bool reset = false;
-    bool down_hold = false;
     bool up_hold = false;
     bool reader_held = false;
     int  request_gaps = 0;   // percent of cycles in which the controller refuses a request
+    int  feed = 75;          // percent of cycles in which a record word is offered
 
     void run(int cycles) {
         for (int i = 0; i < cycles; ++i)
@@ -96,13 +100,14 @@ class Bench : public CycleBench {
         job_.start = start;
         job_.count = count;
         job_.seed = ++seeds_;
-        down_.push_back(kKindAddress << 32 | start);
-        down_.push_back(kKindStart << 32 | static_cast<uint64_t>(code) << 29 | static_cast<uint32_t>(count));
+        down_.push_back({kKindAddress << 32 | start, cycle_ + kWriteLag});
+        down_.push_back({kKindStart << 32 | static_cast<uint64_t>(code) << 29 | static_cast<uint32_t>(count),
+                         cycle_ + kWriteLag});
     }
 
     void abort() {
         job_.aborted = true;
-        down_.push_back(kKindAbort << 32);
+        down_.push_back({kKindAbort << 32, cycle_ + kWriteLag});
     }
 
     // Runs until the end message of the job, feeding record words
@@ -118,19 +123,47 @@ class Bench : public CycleBench {
         return true;
     }
 
-    // A crossing reset with the holds rising and falling at the cycles given,
-    // counted from now
+    // A crossing reset with the holds rising at the cycles given, counted from
+    // now. The return FIFO holds for `length` cycles, the command FIFO for
+    // `length` cycles after it answers. A write job may finish the record in
+    // progress when the first hold is seen, and no more.
     void crossing_reset(int up_rise, int down_rise, int length) {
         int first = std::min(up_rise, down_rise);
-        int last = std::max(up_rise, down_rise) + length;
-        for (int i = 0; i <= last; ++i) {
+        int64_t answered = -1;
+        for (int i = 0; i < kHoldLimit; ++i) {
             up_hold = i >= up_rise && i < up_rise + length;
-            down_hold = i >= down_rise && i < down_rise + length;
-            if (i == first + 1)
+            if (i == down_rise)
+                down_request_ = true;
+            if (down_answered_ && answered < 0)
+                answered = i;
+            if (answered >= 0 && i >= answered + length && i >= down_rise + length)
+                down_request_ = down_answered_ = false;
+            if (i == first + 1) {
                 job_.active = false;
+                job_.finish = writes(job_.code) ? (job_.requested + kRecordWords - 1) /
+                                                      kRecordWords * kRecordWords : 0;
+            }
+            if (i > first && i > down_rise && !up_hold && !down_request_)
+                break;
             step();
         }
-        up_hold = down_hold = false;
+        if (down_request_)
+            error("command FIFO not answered within %d cycles", kHoldLimit);
+        up_hold = down_request_ = down_answered_ = false;
+        if (writes(job_.code) && job_.requested != job_.finish)
+            error("record cut by the crossing reset: %lld words written, the record ends at %lld",
+                  static_cast<long long>(job_.requested), static_cast<long long>(job_.finish));
+        job_.finish = 0;
+    }
+
+    // Runs until the job has requested `words` words
+    void run_to(int64_t words) {
+        int64_t limit = cycle_ + kEndLimit;
+        while (job_.active && job_.requested < words && cycle_ < limit)
+            step();
+        if (job_.requested < words)
+            error("job stopped at word %lld before word %lld", static_cast<long long>(job_.requested),
+                  static_cast<long long>(words));
     }
 
     uint32_t memory(uint32_t address) const {
@@ -141,14 +174,17 @@ class Bench : public CycleBench {
   private:
     void step() {
         bool rst = reset;
-        bool down_held = rst || down_hold;
+        bool down_held = rst || down_request_ || down_answered_;
         bool up_held = rst || up_hold;
 
-        // A held FIFO empties, and the command FIFO stays quiet after its hold
-        if (down_held) {
+        // The command FIFO serves a busy engine through its hold, and stays
+        // quiet for two cycles after the hold
+        bool serving = busy_ && !rst && !down_answered_;
+        bool down_stop = down_held && !serving;
+        if (rst)
             down_.clear();
+        if (down_held)
             down_quiet_ = kReleaseQuiet;
-        }
         if (up_held) {
             up_.clear();
             std::fill(std::begin(pops_), std::end(pops_), 0);
@@ -161,23 +197,28 @@ class Bench : public CycleBench {
 
         // Record words of a write job enter the command FIFO as room allows
         if (job_.active && writes(job_.code) && !job_.aborted && !down_held &&
-            job_.sent < job_.words() && down_.size() < kDepth && random_() % 4 != 0) {
-            down_.push_back(kKindWord << 32 | job_.word(job_.sent));
+            job_.sent < job_.words() && down_.size() < kDepth &&
+            static_cast<int>(random_() % 100) < feed) {
+            down_.push_back({kKindWord << 32 | job_.word(job_.sent), cycle_ + kWriteLag});
             ++job_.sent;
         }
+        int visible = 0;
+        while (visible < static_cast<int>(down_.size()) && down_[visible].second <= cycle_)
+            ++visible;
 
         int unseen = 0;
         for (int pops : pops_)
             unseen += pops;
         int free = up_held ? 0 : kDepth - static_cast<int>(up_.size()) - unseen;
-        bool down_valid = !down_held && down_quiet_ == 0 && !down_.empty();
+        bool down_valid = !down_stop && (serving || down_quiet_ == 0) && visible > 0;
         bool returning = !returns_.empty() && returns_.front().first <= cycle_;
         bool request_ready = initialized && !rst && static_cast<int>(random_() % 100) >= request_gaps;
 
         top_->rst_sdram = rst;
         top_->initialized = initialized;
         top_->down_valid = down_valid;
-        top_->down_data = down_valid ? down_.front() : 0;
+        top_->down_data = down_valid ? down_.front().first : 0;
+        top_->down_fill = down_stop ? 0 : static_cast<uint32_t>(visible);
         top_->down_in_reset = down_held;
         top_->up_ready = !up_held && static_cast<int>(up_.size()) < kDepth;
         top_->up_free = static_cast<uint32_t>(free);
@@ -200,7 +241,7 @@ class Bench : public CycleBench {
         // A command word leaves the FIFO only once the controller is initialized
         if (pop && !initialized)
             error("command word 0x%09llx taken before the controller is initialized",
-                  static_cast<unsigned long long>(down_.front()));
+                  static_cast<unsigned long long>(down_.front().first));
 
         // The engine never holds a record or an end for a full FIFO
         if (quiet && top_->up_valid && !top_->up_ready)
@@ -226,10 +267,25 @@ class Bench : public CycleBench {
         top_->eval();
         ++cycle_;
 
+        // Every record taken whole is counted
+        if (request && top_->request_write &&
+            top_->whole_count != static_cast<uint32_t>(job_.requested / kRecordWords))
+            error("whole record count %u after %lld words of the job", top_->whole_count,
+                  static_cast<long long>(job_.requested));
+
         if (pop)
             down_.pop_front();
         if (!down_held && down_quiet_ > 0)
             --down_quiet_;
+
+        // The command FIFO answers in a cycle after its hold rose in which the
+        // engine is not busy, and then empties
+        if (down_held && down_hold_seen_ && !busy_ && !rst)
+            down_answered_ = true;
+        if (down_answered_)
+            down_.clear();
+        down_hold_seen_ = down_held;
+        busy_ = top_->down_busy;
         if (taken) {
             returns_.pop_front();
             --in_flight_;
@@ -253,7 +309,7 @@ class Bench : public CycleBench {
         } else {
             memory_[address] = data;
         }
-        if (!job_.active) {
+        if (!job_.active && !(write && job_.requested < job_.finish)) {
             error("%s of 0x%06x with no job running", write ? "write" : "read", address);
             return;
         }
@@ -298,8 +354,12 @@ class Bench : public CycleBench {
     std::mt19937 random_;
     Job job_;
     uint32_t seeds_ = 0;
-    std::deque<uint64_t> down_;
+    std::deque<std::pair<uint64_t, int64_t>> down_;   // word, first cycle it shows
     std::deque<uint64_t> up_;
+    bool down_request_ = false;
+    bool down_answered_ = false;
+    bool down_hold_seen_ = false;
+    bool busy_ = false;
     int pops_[kFreeLag] = {};
     int down_quiet_ = 0;
     std::deque<std::pair<int64_t, uint32_t>> returns_;
@@ -403,6 +463,33 @@ void crossing_sweep(Bench& bench, Result& result) {
                   "idle after each", runs);
 }
 
+// A crossing reset inside a record and around the start of the next, with
+// the record words all in the FIFO and either hold a cycle ahead. The record
+// in progress must be written whole and no other started.
+void record_cuts(Bench& bench, Result& result) {
+    int mark = bench.errors();
+    int runs = 0;
+    bench.feed = 100;
+    const int cuts[][2] = {{131, 0}, {195, 0}, {259, 0}, {260, 0}, {260, 1}, {260, 2}, {260, 3},
+                           {261, 0}};
+    for (int skew = -1; skew <= 1; ++skew) {
+        for (const auto& cut : cuts) {
+            uint32_t address = 0xA0000 + 0x400 * static_cast<uint32_t>(runs++);
+            bench.start(kCapture, address, 3);
+            bench.run_to(cut[0]);
+            bench.run(cut[1]);
+            bench.crossing_reset(std::max(0, -skew), std::max(0, skew), 12);
+            bench.run(80);
+            bench.start(kHostWrite, address + 0x200, 1);
+            bench.finish("host write after a cut record");
+        }
+    }
+    bench.feed = 75;
+    result.record(bench.errors() == mark,
+                  "crossing reset inside a record and 0 to 3 cycles after one, %d runs, the record "
+                  "in progress written whole", runs);
+}
+
 void sdram_reset(Bench& bench, Result& result) {
     int mark = bench.errors();
     bench.start(kCapture, 0x90000, 3);
@@ -425,6 +512,7 @@ int main(int argc, char** argv) {
     jobs(bench, result);
     held_reads(bench, result);
     crossing_sweep(bench, result);
+    record_cuts(bench, result);
     sdram_reset(bench, result);
     printf("sdram-engine-unit: %lld cycles, %d errors\n", static_cast<long long>(bench.cycle()),
            bench.errors());
