@@ -943,10 +943,11 @@ bound (section 6.4), 0.24 us in all. An underrun would therefore need the
 SDRAM side to deliver nothing for more than two ticks (15.6 us, 1,560 cycles
 of ``clk_sdram``) while the job runs. A stop of ``clk_sdram`` that long comes
 only with an unlock of the Ethernet and SDRAM PLL, which asserts
-``rst_sdram`` and ends the job with status 4. The top-level cases that replay whole jobs read SDRAM_MISSED as 0
-afterwards (``sdram_replay``, ``sdram_traffic``), and the checker's replay
-model has no underrun, so an underrun in those cases would also change the
-flags of the replayed packets.
+``rst_sdram`` and ends the job with status 4. The top-level cases that
+replay whole jobs read SDRAM_MISSED as 0 afterwards (``sdram_replay``,
+``sdram_traffic``), and the checker's replay model has no underrun, so an
+underrun in those cases would also change the flags of the replayed
+packets.
 
 8.5 Release Run
 ---------------
@@ -965,11 +966,15 @@ and 500 of type 1) matched the model.
 
 ``make sdram-engine-unit``, part of ``make sdram-unit``, runs ``sdram_engine``
 alone in Verilator, with both crossing FIFOs and the controller's request
-port played by the testbench in ``clk_sdram``. Each FIFO empties and holds
-its engine port while its hold is high, and the command FIFO offers no word
-in the two cycles after its hold. The two holds can rise and fall up to two
-cycles apart, because each FIFO synchronizes the same ``clk_proc`` request
-through its own registers. A pop of the return FIFO shows in its free count
+port played by the testbench in ``clk_sdram``. The return FIFO empties and
+holds its engine port while its hold is high. The command FIFO keeps
+serving an engine that is busy with a record through a reset from
+``clk_proc``, and answers the reset, emptying and holding its port, in a
+later cycle in which the engine is not busy. It offers no word in the two
+cycles after its hold, and its words and fill count show three cycles after
+they are written. The two holds can rise and fall up to two cycles apart,
+because each FIFO synchronizes the same ``clk_proc`` request through its own
+registers. A pop of the return FIFO shows in its free count
 three cycles later. The controller returns read data in order nine cycles
 after the request, as on a linear stream in an open row, and can refuse
 requests at random. The rules below are checked in every cycle.
@@ -986,6 +991,10 @@ Jobs            every request and record belongs to the job whose start words th
                 sent, in address order, with the job's words, and the end carries status 2
                 for a whole job or 3 after an abort. A request or message while no job runs
                 is an error
+Whole records   after a crossing reset a write job finishes the record in progress whole,
+                with its own words, and starts no other, and the command FIFO answers
+                within 2,000 cycles. The engine's count of whole records equals the records
+                written by the job
 ==============  ================================================================================
 
 The cases are listed below.
@@ -1001,10 +1010,14 @@ held reads       readout of 6 records with the return path held until no read is
 crossing sweep   a readout and a capture, each cut by a crossing reset 0 to 10 cycles after its
                  start words, with either hold up to 2 cycles ahead (110 runs), then 80 idle
                  cycles and a host write
+record cuts      a capture of 3 records, its words all offered at once, cut by a crossing reset
+                 inside the first or second record, or 0 to 3 cycles after the second ends,
+                 with either hold up to a cycle ahead (24 runs), then a host write
 ``rst_sdram``    reset in mid-capture, then a readout offered before initialization
 ===============  ==================================================================================
 
-The run at commit 2f04e46 passed all seven checks in 40,101 cycles. The
+The run at commit 2f04e46, before the record cuts were added, passed all
+seven checks in 40,101 cycles. The
 tightest room seen was one word beyond the reads in flight, the word of the
 end message, in the held reads, where one record word and one new read each
 take a word in the last cycles before the reads stop. ``make
@@ -1035,6 +1048,21 @@ follows ``initialized``, and the testbench holds the engine to its own rule
 of section 5.3. With the room one word short, the engine waits with the end
 message for the client to pop. No word is lost, because the controller holds
 its read data.
+
+At commit 756b897 the engine finishes a record through a reset from
+``clk_proc``, and the record cuts fail in 2 of their 24 runs. The command
+FIFO's hold rises, a cycle ahead of the return FIFO's or with it, in the
+cycle in which
+the engine takes the first word of the third record, whose words are all in
+the FIFO. The record is not yet open in that cycle, so the hold empties the
+command and spare registers, and the spare held the record's second word.
+The record then goes on with the FIFO's next word, writes every later word
+one address early (first error: the write of 0x0A1505 carries the word for
+0x0A1506) and waits for a 130th word that never comes. The engine stays
+busy, so the command FIFO never answers the reset, and the first word of the
+next job is written as the last word of the cut record. At that commit the
+other seven checks pass, and ``make sdram-unit-faults`` judges no fault,
+because it requires both testbenches to pass on the unchanged design first.
 
 The idle engine's start condition taken from the reset copy instead of the
 hold register (section 9) passes this testbench as well (tried at 2f04e46).
