@@ -3,10 +3,7 @@
 // =============================================================================
 
 #include <algorithm>
-#include <cstdarg>
 #include <cstdio>
-#include <cstdlib>
-#include <cstring>
 #include <deque>
 #include <memory>
 #include <random>
@@ -76,7 +73,6 @@ class Bench : public CycleBench {
         : top_(new Vsdram_engine(context, "TOP")), random_(seed) {}
 
     const Job& job() const { return job_; }
-    int64_t reads_in_flight() const { return in_flight_; }
     int64_t tightest() const { return tightest_; }
 
     // Controls, taken from the next cycle
