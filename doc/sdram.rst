@@ -1050,7 +1050,8 @@ message for the client to pop. No word is lost, because the controller holds
 its read data.
 
 At commit 756b897 the engine finishes a record through a reset from
-``clk_proc``, and the record cuts fail in 2 of their 24 runs. The command
+``clk_proc``, and the record cuts fail in 2 of their 24 runs, in the same
+way again at 42075fe. The command
 FIFO's hold rises, a cycle ahead of the return FIFO's or with it, in the
 cycle in which
 the engine takes the first word of the third record, whose words are all in
