@@ -26,6 +26,14 @@ SDRAM_START = 0x0031
 SDRAM_COUNT = 0x0032
 READOUT_PORT_ADDRESS = 0x0036
 
+# A replayed beam sample leaves within 1 ms of the end of the delivery of its
+# newest frame to conditioning (SDRAM Capture and Replay, section 4.3)
+LATENCY_LIMIT_PS = 1_000_000_000
+TRACE_FILE = "sdram_trace.txt"
+LAST_NONE = 0xFFFFFFFF
+LAST_WHOLE = 0x0037
+START_REPLAY = 2
+
 # The first record of a capture is the first frame delivered after the
 # command executes, which is at most this many frame slots after the slot in
 # which the host starts sending it
@@ -56,13 +64,14 @@ def record_words(seed, count):
     return generator.integers(0, 1 << 32, size=count * RECORD_WORDS, dtype=np.uint64).astype(np.uint32)
 
 
-def host_write_payload(entry, what):
-    record = host.number(entry.get("record"), what + " record")
-    address = host.number(entry.get("address"), what + " address")
+def host_write_payload(entry, what, packet=0):
+    """Payload of one host write packet, the packet-th of a run of packets."""
     count = host.number(entry.get("records", 1), what + " records")
     if count not in (1, 2):
         raise SdramError("%s: records must be 1 or 2" % what)
-    words = record_words(host.number(entry.get("seed"), what + " seed"), count)
+    record = host.number(entry.get("record"), what + " record") + count * packet
+    address = host.number(entry.get("address"), what + " address") + RECORD_WORDS * count * packet
+    words = record_words(host.number(entry.get("seed"), what + " seed") + packet, count)
     return (struct.pack(">IIHH", record, address, count, 0) + words.astype(">u4").tobytes(),
             record, address, words)
 
@@ -89,6 +98,7 @@ class Job:
         self.gaps = bool(expect.get("gaps"))        # readout: packets lost to a reset
         self.command_status = registers.REJECTED if expect.get("rejected") else registers.DONE
         self.label = "sdram job %d %s" % (index, self.kind)
+        self.last_whole = None                      # host write: last record stored whole
 
 
 def jobs(case, items):
@@ -153,6 +163,14 @@ class Dump:
     def record(self, address):
         words, stored = self.read(address, RECORD_WORDS)
         return words if stored == RECORD_WORDS else None
+
+    def matches(self, start, words):
+        """Which of the words are stored at their addresses from start."""
+        addresses = np.arange(start, start + len(words))
+        position = np.minimum(np.searchsorted(self.address, addresses), len(self.address) - 1)
+        if not len(self.address):
+            return np.zeros(len(words), dtype=bool)
+        return (self.address[position] == addresses) & (self.value[position] == words)
 
 
 def frame_header(record):
@@ -289,18 +307,76 @@ def check_readout(job, received, dump, written):
 
 
 def check_host_write(job, writes, dump):
-    """Records a host write job must have stored."""
+    """Records a host write job must have stored.
+
+    writes holds (record, address, words, outcome) for each packet, the
+    outcome "accepted", "dropped" or "cut". An accepted packet is stored
+    whole and a dropped one not at all. Each record of a packet cut by
+    rst_proc is stored whole or not at all, and the whole ones come first. A
+    word counts as stored by a dropped or cut packet only where no accepted
+    packet wrote the same word. Returns the errors, a summary and the record
+    number of the last record stored whole (LAST_NONE when there is none).
+    """
     errors = []
     count = 0
-    for record, address, words, accepted in writes:
-        stored, present = dump.read(address, len(words))
-        if accepted and (present != len(words) or not np.array_equal(stored, words)):
-            errors.append("record %d at 0x%06x not stored as sent" % (record, address))
-        elif not accepted and present == len(words) and np.array_equal(stored, words):
-            errors.append("record %d at 0x%06x stored, but the packet must be dropped"
-                          % (record, address))
-        count += accepted * (len(words) // RECORD_WORDS)
-    return errors, "%d records" % count
+    last = LAST_NONE
+    kept = {}
+    for record, address, words, outcome in writes:
+        if outcome == "accepted":
+            kept.update(zip(range(address, address + len(words)), words.tolist()))
+    for record, address, words, outcome in writes:
+        records = len(words) // RECORD_WORDS
+        stored = dump.matches(address, words)
+        if outcome == "accepted":
+            if not stored.all():
+                errors.append("record %d at 0x%06x not stored as sent" % (record, address))
+            count += records
+            last = record + records - 1
+            continue
+        shared = np.array([kept.get(address + n) == int(w) for n, w in enumerate(words)])
+        stored &= ~shared
+        if outcome == "dropped":
+            if stored.any():
+                errors.append("record %d at 0x%06x: %d words stored, but the packet must be dropped"
+                              % (record, address, int(stored.sum())))
+            continue
+        gap = None
+        for n in range(records):
+            written = int(stored[RECORD_WORDS * n:RECORD_WORDS * (n + 1)].sum())
+            where = "record %d at 0x%06x" % (record + n, address + RECORD_WORDS * n)
+            if 0 < written < RECORD_WORDS:
+                errors.append("%s cut by rst_proc is partly written, %d of %d words"
+                              % (where, written, RECORD_WORDS))
+            elif written == RECORD_WORDS and gap is not None:
+                errors.append("%s cut by rst_proc is written whole, but record %d before it is not"
+                              % (where, gap))
+            elif written == RECORD_WORDS:
+                count += 1
+                last = record + n
+            elif gap is None:
+                gap = record + n
+    detail = "%d records" % count
+    if any(outcome == "cut" for *_, outcome in writes):
+        detail += ", last whole %s" % ("none" if last == LAST_NONE else last)
+    return errors, detail, last
+
+
+def cut_position(trace, start_after, packet_time, words_before, words):
+    """Record words of a cut packet sent to clk_sdram when rst_proc asserts.
+
+    The trace counts the record words pushed since the last start message.
+    Returns the count for the packet, or an error.
+    """
+    starts = [time for time, word in trace.starts if time > start_after]
+    resets = [(time, count) for time, count in trace.resets if time > packet_time]
+    if not starts or not resets:
+        return None, "no start message or no rst_proc after the packet in the trace"
+    if any(starts[0] < time < resets[0][0] for time in starts[1:]):
+        return None, "another job started before rst_proc"
+    pushed = resets[0][1] - words_before
+    if not 0 < pushed < words or pushed % RECORD_WORDS == 0:
+        return pushed, "rst_proc asserted after %d of its %d words, not inside a record" % (pushed, words)
+    return pushed, None
 
 
 # ---------------------------------------------------------------- replay
@@ -351,7 +427,12 @@ class Replay:
         return result
 
     def expected(self, beams, memory, limit):
-        """Expected packets (kind, ping, first, count, flags, records), pings relative."""
+        """Expected packets (kind, ping, first, count, flags, records, frame), pings relative.
+
+        The frame is the record whose delivery starts the latency of the
+        packet: the newest of its first sample, or for a status packet the
+        newest of the output before the flag.
+        """
         count = len(self.markers)
         periods = self.descriptors(limit)
         sent = [d for d in periods if d["in_ping"] and not d["flagged"]]
@@ -371,7 +452,8 @@ class Replay:
             if current is not None and current["samples"]:
                 for kind in packets.BEAM_TYPES:
                     result.append((kind, current["ping"], current["first"], len(current["samples"]),
-                                   packets.FLAG_REPLAY, np.array(current["samples"])[:, kind]))
+                                   packets.FLAG_REPLAY, np.array(current["samples"])[:, kind],
+                                   current["frame"]))
 
         for d in periods:
             if current is not None and (d["ping"] != current["ping"] or d["ping_start"]
@@ -383,12 +465,13 @@ class Replay:
             if d["flagged"]:
                 if d["ping"] not in flagged:
                     flagged.add(d["ping"])
+                    before = d["frame"] - 2 if d["range"] > 0 else d["frame"]
                     result.append((packets.TYPE_STATUS, d["ping"], d["range"], 0,
-                                   packets.FLAG_FLAGGED | packets.FLAG_REPLAY, None))
+                                   packets.FLAG_FLAGGED | packets.FLAG_REPLAY, None, before))
                 current = None
                 continue
             if current is None:
-                current = dict(ping=d["ping"], first=d["range"], samples=[])
+                current = dict(ping=d["ping"], first=d["range"], samples=[], frame=d["frame"])
             current["samples"].append(records[d["frame"]])
             if len(current["samples"]) == per_sample:
                 close()
@@ -398,14 +481,16 @@ class Replay:
         return result
 
 
-def check_replay(job, replay, received, beams, memory, limit):
+def check_replay(job, replay, received, beams, memory, limit, delivered):
     """Replay packets of one job against the replayed frame stream.
 
     Every packet the model forms must arrive, in order and exact, apart from
     the ping numbers, which continue from the live pings. The first live
     frame after the job flags the replayed ping in progress, so one status
     packet of the last ping may follow, with its replay flag either way. A
-    job cut by an abort or a reset sends a prefix of the packets.
+    job cut by an abort or a reset sends a prefix of the packets. Every
+    packet, the trailing status packet included, is timed against the
+    delivery of its frame (delivered[n], the end of record n in ps).
     """
     errors = []
     expected = replay.expected(beams, memory, limit)
@@ -416,6 +501,7 @@ def check_replay(job, replay, received, beams, memory, limit):
         return errors + (["no replay packet"] if expected and job.records is None else []), "0 packets"
     base = received[0]["ping"] - expected[0][1] if expected else received[0]["ping"]
     compared = 0
+    worst = 0
     for position, fields in enumerate(received):
         relative = (fields["ping"] - base) & 0xFFFF
         if position >= len(expected) or (job.records is not None and
@@ -428,8 +514,13 @@ def check_replay(job, replay, received, beams, memory, limit):
             if not trailing:
                 errors.append("packet %d: ping %d range %d beyond the %d packets expected"
                               % (fields["index"], relative, fields["first"], len(expected)))
+                break
+            frame = trailing_frame(replay, limit, relative, fields["first"], len(delivered))
+            delay, error = replay_latency(fields, frame, delivered)
+            worst = max(worst, delay)
+            errors += error
             break
-        kind, ping, first, count, flags, records = expected[position]
+        kind, ping, first, count, flags, records, frame = expected[position]
         got = (fields["type"], relative, fields["first"], fields["count"], fields["flags"])
         want = (kind, ping, first, count, flags)
         if got != want:
@@ -442,13 +533,80 @@ def check_replay(job, replay, received, beams, memory, limit):
             if values.shape != (count * beams,) or not np.array_equal(values, records.reshape(-1)):
                 errors.append("packet %d: records differ from the model" % fields["index"])
                 break
+        delay, error = replay_latency(fields, frame, delivered)
+        worst = max(worst, delay)
+        if error:
+            errors += error
+            break
         compared += 1
     if not errors and job.records is None and compared < len(expected):
         errors.append("%d expected packets missing from ping %d range %d on"
                       % (len(expected) - compared, expected[compared][1], expected[compared][2]))
     pings = sorted({e[1] for e in expected[:compared]})
-    return errors, "%d packets exact over %d replayed pings from ping %d, flagged %s" % (
-        compared, len(pings), base, flagged or "none")
+    return errors, "%d packets exact over %d replayed pings from ping %d, flagged %s, " \
+        "worst latency %.1f us after delivery" % (compared, len(pings), base, flagged or "none",
+                                                  worst / 1e6)
+
+
+def replay_latency(fields, frame, delivered):
+    """Delay in ps from the delivery of record `frame` to the end of the packet."""
+    if frame >= len(delivered):
+        return 0, ["packet %d: record %d, which starts its latency, was not seen delivered "
+                   "(%d records delivered)" % (fields["index"], frame, len(delivered))]
+    delay = int(fields["time"]) - int(delivered[frame])
+    if delay > LATENCY_LIMIT_PS or delay <= 0:
+        return delay, ["packet %d of type %d at range %d leaves %.1f us after record %d was "
+                       "delivered" % (fields["index"], fields["type"], fields["first"], delay / 1e6,
+                                      frame)]
+    return delay, []
+
+
+def trailing_frame(replay, limit, ping, first, delivered):
+    """Record that times the status packet of the ping that the return to live frames cuts.
+
+    It is the newest record of the output before the flagged one. That
+    output may be left undecided by the end of the records, and then the
+    last record delivered stands in, which can only shorten the time
+    allowed.
+    """
+    for d in replay.descriptors(limit):
+        if d["in_ping"] and d["ping"] == ping and d["range"] == max(first - 1, 0):
+            return d["frame"]
+    return max(delivered - 1, 0)
+
+
+class Trace:
+    """Replayed frames, start messages and rst_proc of the testbench's sdram_trace.txt."""
+
+    def __init__(self, path):
+        if not os.path.isfile(path):
+            raise SdramError("%s: missing" % path)
+        self.replays, self.starts, self.resets = [], [], []
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                parts = line.split()
+                try:
+                    if len(parts) != 3:
+                        raise ValueError
+                    time = int(parts[1])
+                    if parts[0] == "replay":
+                        self.replays.append((time, int(parts[2], 16)))
+                    elif parts[0] == "start":
+                        self.starts.append((time, int(parts[2], 16)))
+                    elif parts[0] == "reset":
+                        self.resets.append((time, int(parts[2])))
+                    else:
+                        raise ValueError
+                except ValueError:
+                    raise SdramError("%s line %d: cannot read %r" % (path, number, line.strip()))
+
+    def delivered(self, after):
+        """End times of the replayed frames of the first replay started after `after` (ps)."""
+        starts = [(time, word) for time, word in self.starts if time > after]
+        if not starts or starts[0][1] >> 29 != START_REPLAY:
+            return None
+        until = starts[1][0] if len(starts) > 1 else 1 << 62
+        return [time for time, _ in self.replays if starts[0][0] < time < until]
 
 
 # ---------------------------------------------------------------- live model
@@ -590,8 +748,10 @@ def check_jobs(case, beams, directory, frames, items, log, answers, readout, rep
     for item in items:
         if item.kind == "host_write":
             record, address, words, accepted = item.write
-            writes.append((item, (record, address, words, accepted)))
-            if accepted:
+            cut = bool(case["host"][item.entry].get("cut"))
+            outcome = "cut" if cut else "accepted" if accepted else "dropped"
+            writes.append((item, (record, address, words, outcome)))
+            if outcome == "accepted":
                 for n in range(len(words) // RECORD_WORDS):
                     written[address + RECORD_WORDS * n] = words[RECORD_WORDS * n:RECORD_WORDS * (n + 1)]
 
@@ -625,6 +785,7 @@ def check_jobs(case, beams, directory, frames, items, log, answers, readout, rep
         groups[owners[-1].index].append(fields)
 
     frames_sent = frames
+    trace = None
     for job in all_jobs:
         if job.item is None or job.item.index not in times:
             print("%s: FAIL command not sent" % job.label, file=out)
@@ -660,13 +821,33 @@ def check_jobs(case, beams, directory, frames, items, log, answers, readout, rep
             elif job.kind == "readout":
                 more, detail = check_readout(job, groups[job.index], dump, written)
             elif job.kind == "host_write":
-                mine = [w for item, w in writes if item.index > job.item.index and
+                mine = [(item, w) for item, w in writes if item.index > job.item.index and
                         not any(other.item is not None and job.item.index < other.item.index < item.index
                                 for other in all_jobs if other.kind != "abort")]
-                more, detail = check_host_write(job, mine, dump)
+                more, detail, job.last_whole = check_host_write(job, [w for _, w in mine], dump)
+                before = 0
+                for item, (_, _, words, outcome) in mine:
+                    if outcome == "cut" and not item.fcs_bad:
+                        if trace is None:
+                            trace = Trace(os.path.join(directory, TRACE_FILE))
+                        pushed, error = cut_position(trace, times[job.item.index], times[item.index],
+                                                     before, len(words))
+                        if error:
+                            more.append("%s: %s" % (item.label, error))
+                        else:
+                            detail += ", rst_proc after %d of the %d words of %s" % (
+                                pushed, len(words), item.label)
+                    if outcome == "accepted":
+                        before += len(words)
             elif job.kind == "replay":
                 replay = Replay(job, dump)
-                more, detail = check_replay(job, replay, groups[job.index], beams, memory, limit)
+                if trace is None:
+                    trace = Trace(os.path.join(directory, TRACE_FILE))
+                delivered = trace.delivered(times[job.item.index])
+                if delivered is None:
+                    raise SdramError("no replay start message after the command")
+                more, detail = check_replay(job, replay, groups[job.index], beams, memory, limit,
+                                            delivered)
             else:
                 more = []
         except SdramError as error:
@@ -674,8 +855,45 @@ def check_jobs(case, beams, directory, frames, items, log, answers, readout, rep
         errors += more
         if errors:
             failed += 1
-            print("%s: FAIL %s" % (job.label, "; ".join(errors[:4])), file=out)
+            print("%s: FAIL %s (%s)" % (job.label, "; ".join(errors[:4]), detail), file=out)
         else:
             passed += 1
             print("%s: ok, %s" % (job.label, detail), file=out)
+
+    more_passed, more_failed = check_last_whole(case, items, answers, all_jobs, times, out)
+    return passed + more_passed, failed + more_failed
+
+
+def check_last_whole(case, items, answers, all_jobs, times, out):
+    """SDRAM_LAST_WHOLE reads marked "last_whole" against the last host write job before them."""
+    passed = failed = 0
+    for item in items:
+        if item.kind != "register" or not case["host"][item.entry].get("last_whole"):
+            continue
+        positions = [n for n, (op, address, _) in enumerate(item.request["ops"])
+                     if op == registers.READ and address == LAST_WHOLE]
+        if not positions:
+            raise SdramError("%s: last_whole without a read of 0x%04x" % (item.label, LAST_WHOLE))
+        earlier = [job for job in all_jobs if job.item is not None and job.command_status == registers.DONE
+                   and times.get(job.item.index, 1 << 62) < times.get(item.index, -1)
+                   and job.kind in ("capture", "host_write")]
+        payload = reply_of(item, answers)
+        offset = host.REQUEST_HEADER + host.OPERATION_BYTES * positions[-1]
+        if not earlier or earlier[-1].last_whole is None:
+            error = "no host write job checked before it"
+        elif payload is None or len(payload) < offset + 8:
+            error = "no reply"
+        else:
+            status = payload[offset + 1]
+            data = struct.unpack(">I", payload[offset + 4:offset + 8])[0]
+            expected = earlier[-1].last_whole
+            error = None if status == registers.DONE and data == expected else \
+                "0x%04x reads 0x%x with status %d, the SDRAM holds records whole up to 0x%x (%s)" % (
+                    LAST_WHOLE, data, status, expected, earlier[-1].label)
+        if error:
+            failed += 1
+            print("%s: FAIL last whole record, %s" % (item.label, error), file=out)
+        else:
+            passed += 1
+            print("%s: ok, last whole record 0x%x as the SDRAM holds" % (item.label, data), file=out)
     return passed, failed
