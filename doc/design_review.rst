@@ -19,7 +19,12 @@ specification, section 7.7, was reviewed the same way from the requirements
 and the first text of that section alone while its RTL was being written,
 and gave BR-01 to BR-07.
 The specification was amended for each, and the RTL, which had followed the
-first text, was changed to the amended one. Cases found later by the SDRAM protocol
+first text, was changed to the amended one. The completion of the shell
+before its final lock (PHY management, register replies, packet counting,
+cut host write records and link faults with the forwarded clock running) was
+reviewed from the requirements, the plan and the built design's
+specification and interface documents before its RTL was written, and gave
+SC-01 to SC-05. Cases found later by the SDRAM protocol
 models are listed in the SDRAM Capture and Replay specification, section 7.5.
 
 2. Findings
@@ -356,3 +361,70 @@ testbench in ``make bearing-unit`` and the store client unit testbench in
      - The region use is given for the built core (floorplan, section 3.2),
        and the region check of every run holds it to the region.
      - Region check of every locked place and route.
+   * - SC-01
+     - high
+     - A host write of BMCR = 0x1340 is cut by a RESET write of bit 0 after
+       four data bits. The next preamble supplies twelve ones, so BMCR
+       becomes 0x1FFF and the PHY powers down and isolates itself. Polls
+       that take 8 % of the time make cut reads common too.
+     - The management unit takes ``rst_proc`` only between frames and
+       finishes a frame in progress (at most 27.8 us). A ``clk_proc`` PLL
+       unlock restarts the PHY reset, and the start-up table runs again.
+       A PHY reset abandons a frame at once (Interface Specification,
+       sections 6.7 and 6.8).
+     - Cases ``mdio_reset_write`` and ``mdio_reset_poll`` (RESET bit 0 in a
+       host write and in a poll frame), ``mdio_unlock`` (``clk_proc`` PLL
+       unlock in a frame, start-up table checked register by register) and
+       ``mdio_eth_unlock``. The PHY model fails a run on a cut frame and on
+       a register value not written by a whole frame. ``make mdio-unit``.
+   * - SC-02
+     - medium
+     - A request that writes RESET = 0x04 hands its reply to the
+       transmitter, and ``rst_eth_tx`` asserts a few cycles later behind
+       queued beam packets, so the reply is lost every time.
+     - The requested reset is applied only when the transmitter returns the
+       reply slot after the reply's FCS, and register access takes no
+       request meanwhile (Interface Specification, section 5.3).
+     - Case ``reset_bits``, a RESET write of every bit behind full 256-beam
+       traffic, each answered, and each retry answered from the store with
+       no second reset.
+   * - SC-03
+     - medium
+     - With one stored reply per session, a request of session 505, then
+       one of 506, then a retry of 505 is answered from the store, which the
+       register-access model did not allow, and keeping the store through a
+       requested ``rst_proc`` tripped the model's own assertion. The rule
+       that only the last request is remembered no longer held.
+     - The register-access model was revised before the RTL, at three
+       clients and two store entries, with the requested reset and the PLL
+       unlock as separate events and a RESET write among the operations.
+       The specification, section 10.3, records what it decided.
+     - ``make model`` with its planted faults. Case ``register_sessions``
+       (five sessions interleaving retries, an eviction and a PLL unlock)
+       and the directed cases of the model's traces in ``reset_bits`` and
+       the receive unit testbench.
+   * - SC-04
+     - medium
+     - Lane 2 is dead, every training times out and restarts, and the lane
+       returns at point 9 of a scan whose eye is points 0 to 10. It is
+       centred at 9.5, 424 ps from its edge, its CRC errors re-hunt it
+       within three frames, so the 16-period retraining never fires and one
+       error in 65 frames flags every ping until a register write.
+     - A training that follows a failed one, or that the link's loss of
+       lock started, is repeated once it succeeds, and only the repeat is
+       applied (specification, section 3.2).
+     - Cases ``lane_mid_scan`` and ``lane_first_scan``, with every lane
+       checked within 0.5 ns of its eye centre, and the other ``lane_``
+       cases. Link unit case ``rx-lane-fault`` (``make link-unit``).
+   * - SC-05
+     - low
+     - A beam frame's last FCS byte leaves and ``rst_eth_tx`` asserts 5 ns
+       later. The hold clears the returned-slot toggle and the flush adds
+       the slot to PACKETS_DROPPED, though the frame left whole.
+     - A frame is handed back when the output cell takes its last FCS byte,
+       and counts as sent then. A frame cut before that counts as dropped,
+       and one that ends within three ``clk_proc`` cycles of the reset may
+       count either way (Interface Specification, section 6.7).
+     - Case ``reset_eth_tx_fcs``, ``clk_eth_tx`` resets aimed before, in and
+       after the end of a frame's FCS, every packet counted once. Ethernet
+       unit case ``fcs_end``.
