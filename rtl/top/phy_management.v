@@ -101,7 +101,7 @@ module phy_management #(
     reg [4:0]              table_index;
     reg                    startup_done;
 
-    wire        phy_ready   = ready_count[PHY_READY_LOG2];
+    wire        phy_ready   = phy_running & ready_count[PHY_READY_LOG2];
     wire [26:0] entry       = startup_table[table_index];
     wire        entry_valid = ~table_index[4] & entry[26];
 
@@ -115,6 +115,7 @@ module phy_management #(
     reg [4:0]  host_register;
     reg [15:0] host_data;
     reg        host_done;
+    reg        host_cut;
     reg [15:0] host_result;
 
     reg [MDIO_POLL_LOG2-1:0] poll_timer;
@@ -146,10 +147,12 @@ module phy_management #(
     reg        frame_startup;
     reg        frame_host;
     reg        frame_poll;
-    reg        frame_current;
     reg [15:0] read_data;
 
-    wire frame_end = frame_active & (phase == PHASE_LAST) & (slot == SLOT_LAST);
+    // A PHY in reset has lost its registers, so a frame that meets the reset
+    // is abandoned as soon as the synchronizer shows it
+    wire frame_end     = frame_active & phy_running & (phase == PHASE_LAST) & (slot == SLOT_LAST);
+    wire frame_abandon = frame_active & ~phy_running;
 
     always @(posedge clk) begin
         if (unit_reset) begin
@@ -161,8 +164,11 @@ module phy_management #(
             frame_startup <= 1'b0;
             frame_host    <= 1'b0;
             frame_poll    <= 1'b0;
-            frame_current <= 1'b0;
             read_data     <= 16'd0;
+        end else if (frame_abandon) begin
+            frame_active  <= 1'b0;
+            phase         <= 5'd0;
+            slot          <= 6'd0;
         end else if (frame_start) begin
             frame_active  <= 1'b1;
             phase         <= 5'd0;
@@ -170,7 +176,6 @@ module phy_management #(
             frame_startup <= start_startup;
             frame_host    <= ~start_startup & start_host;
             frame_poll    <= ~start_startup & ~start_host;
-            frame_current <= 1'b1;
             if (start_startup) begin
                 frame_read <= 1'b0;
                 frame_bits <= {4'b0101, entry[25:16], 2'b10, entry[15:0]};
@@ -195,17 +200,16 @@ module phy_management #(
             // the bit that the PHY drove after the previous rising edge
             if (phase == PHASE_SAMPLE && slot >= SLOT_DATA)
                 read_data <= {read_data[14:0], mdio_in};
-
-            // a frame that meets a PHY reset neither advances the table nor
-            // gives a poll result
-            if (~phy_running)
-                frame_current <= 1'b0;
         end
     end
 
-    assign mdc         = frame_active & (phase >= PHASE_RISE) & (phase < PHASE_FALL);
+    // The pins follow the synchronizer directly, so MDC and MDIO are idle
+    // one output register after the PHY reset has been seen
+    wire pins_active = frame_active & phy_running;
+
+    assign mdc         = pins_active & (phase >= PHASE_RISE) & (phase < PHASE_FALL);
     assign mdio_out    = ~slot[5] | frame_bits[31];
-    assign mdio_enable = frame_active & (~frame_read | slot < SLOT_TURNAROUND);
+    assign mdio_enable = pins_active & (~frame_read | slot < SLOT_TURNAROUND);
 
     // -------------------------------------------------------------------------
     // Start-up sequence
@@ -220,7 +224,7 @@ module phy_management #(
         end else begin
             if (~phy_ready)
                 ready_count <= ready_count + 1'b1;
-            if (frame_end & frame_startup & frame_current)
+            if (frame_end & frame_startup)
                 table_index <= table_index + 5'd1;
             if (phy_ready & ~entry_valid & ~frame_active)
                 startup_done <= 1'b1;
@@ -239,6 +243,7 @@ module phy_management #(
             host_register <= 5'd0;
             host_data     <= 16'd0;
             host_done     <= 1'b0;
+            host_cut      <= 1'b0;
             host_result   <= 16'd0;
         end else if (accept) begin
             host_pending  <= 1'b1;
@@ -247,15 +252,20 @@ module phy_management #(
             host_register <= command[20:16];
             host_data     <= command[15:0];
             host_done     <= 1'b0;
+            host_cut      <= 1'b0;
         end else if (frame_end & frame_host) begin
             host_pending <= 1'b0;
             host_done    <= 1'b1;
             if (frame_read)
                 host_result <= read_data;
+        end else if (frame_abandon & frame_host) begin
+            host_pending <= 1'b0;
+            host_done    <= 1'b1;
+            host_cut     <= 1'b1;
         end
     end
 
-    assign result = {busy, host_done, startup_done, 13'd0, host_result};
+    assign result = {busy, host_done, startup_done, host_cut, 12'd0, host_result};
 
     // -------------------------------------------------------------------------
     // Poll
@@ -265,6 +275,10 @@ module phy_management #(
     reg autonegotiation_done;
     reg advertise_1000_full;
     reg partner_1000_full;
+
+    // An address with no PHY reads all ones, which would show a good link
+    wire phy_absent = &read_data;
+    wire poll_link  = read_data[2] & ~phy_absent;
 
     always @(posedge clk) begin
         if (unit_reset) begin
@@ -281,7 +295,7 @@ module phy_management #(
                 poll_step <= poll_step == 2'd2 ? 2'd0 : poll_step + 2'd1;
                 if (poll_step == 2'd2)
                     poll_due <= 1'b0;
-                if (frame_current & poll_step == 2'd0 & read_data[2] != link_up)
+                if (poll_step == 2'd0 & poll_link != link_up)
                     link_changes <= link_changes + 32'd1;
             end
         end
@@ -294,11 +308,11 @@ module phy_management #(
             autonegotiation_done <= 1'b0;
             advertise_1000_full  <= 1'b0;
             partner_1000_full    <= 1'b0;
-        end else if (frame_end & frame_poll & frame_current) begin
+        end else if (frame_end & frame_poll) begin
             case (poll_step)
                 2'd0: begin
-                    link_up              <= read_data[2];
-                    autonegotiation_done <= read_data[5];
+                    link_up              <= poll_link;
+                    autonegotiation_done <= read_data[5] & ~phy_absent;
                 end
                 2'd1:    advertise_1000_full <= read_data[9];
                 default: partner_1000_full   <= read_data[11];
