@@ -21,6 +21,7 @@ module mdio_responder #(
     localparam real PERIOD_NS     = 400.0;
     localparam real OUTPUT_MAX_NS = 300.0;
     localparam real STALL_NS      = 2000.0;
+    localparam real RESET_IDLE_NS = 40.7;        // three clk_proc cycles
     localparam integer PREAMBLE   = 32;
 
     integer errors = 0;
@@ -71,14 +72,32 @@ module mdio_responder #(
 
     assign mdio = drive_enable ? drive_value : 1'bz;
 
+    // A PHY reset drops the changes still on their way to the pin
+    integer drive_generation = 0;
+
+    task automatic settle;
+        input integer generation;
+        input real    delay;
+        input         enable;
+        input         value;
+        begin
+            #(delay);
+            if (generation == drive_generation) begin
+                drive_enable = enable;
+                drive_value  = value;
+            end
+        end
+    endtask
+
     task drive_after;
         input enable;
         input value;
         begin
             drive_enable = 1'b1;
             drive_value  = 1'bx;
-            drive_enable <= #(output_delay) enable;
-            drive_value  <= #(output_delay) value;
+            fork
+                settle(drive_generation, output_delay, enable, value);
+            join_none
         end
     endtask
 
@@ -108,6 +127,32 @@ module mdio_responder #(
     always @(mdio)
         last_change = $realtime;
 
+    // Once phy_reset_n has been low for three clk_proc cycles, the station
+    // must have left MDC and MDIO alone. The bench clears the check while it
+    // stops the clock, because stopped output registers cannot let go.
+    reg  check_reset_idle = 1'b1;
+    reg  reset_seen_high  = 1'b0;
+    real reset_fall       = 1.0e18;
+
+    always @(posedge reset_n)
+        reset_seen_high = 1'b1;
+
+    always @(negedge reset_n)
+        if (reset_seen_high)
+            reset_fall = $realtime;
+
+    // pins leaving the unknown state at power-up are not activity
+    reg mdc_before  = 1'bx;
+    reg mdio_before = 1'bx;
+
+    always @(mdc or mdio) begin
+        if (check_reset_idle && reset_n === 1'b0 && $realtime - reset_fall > RESET_IDLE_NS &&
+                (mdc_before !== 1'bx && mdc !== mdc_before || mdio_before !== 1'bx && mdio !== mdio_before))
+            fail("MDC or MDIO activity after the PHY reset bound");
+        mdc_before  = mdc;
+        mdio_before = mdio;
+    end
+
     // -------------------------------------------------------------------------
     // Frames
     // -------------------------------------------------------------------------
@@ -129,6 +174,7 @@ module mdio_responder #(
     reg        station_bit;
 
     always @(negedge reset_n) begin
+        drive_generation = drive_generation + 1;
         clear_registers;
         state         = STATE_RESYNC;
         ones          = 0;

@@ -15,6 +15,7 @@ module tb_phy_management;
     localparam integer FRAME_CYCLES  = 2048;
     localparam integer RESET_CYCLES  = 66;          // request stretch and synchronizer
     localparam [4:0]   ABSENT_PHY    = 5'd7;
+    localparam real    RESET_IDLE_NS = 40.7;        // three cycles
 
     // -------------------------------------------------------------------------
     // Clock, PLL lock and resets
@@ -297,6 +298,32 @@ module tb_phy_management;
         end
     endtask
 
+    // Drops phy_reset_n at a point of a frame, checks that the unit lets go
+    // of the pins within three cycles, and releases the PHY after 300 cycles
+    task phy_reset_in_frame;
+        input [1:0]   kind;              // 0 start-up, 1 host, 2 poll
+        input integer at_slot;
+        begin
+            while (!(u_dut.frame_active && u_dut.slot == at_slot &&
+                     (kind == 2'd0 ? u_dut.frame_startup : kind == 2'd1 ? u_dut.frame_host :
+                      u_dut.frame_poll)))
+                @(posedge clk);
+            @(negedge clk);
+            phy_reset_n = 1'b0;
+            #(RESET_IDLE_NS);
+            check(phy_mdc === 1'b0 && u_io.mdio_released === 1'b1, "pins idle within the reset bound");
+            check(!u_dut.frame_active, "frame abandoned at the PHY reset");
+        end
+    endtask
+
+    task phy_release;
+        begin
+            wait_cycles(300);
+            @(negedge clk);
+            phy_reset_n = 1'b1;
+        end
+    endtask
+
     // -------------------------------------------------------------------------
     // Sequence
     // -------------------------------------------------------------------------
@@ -396,14 +423,18 @@ module tb_phy_management;
         wait_cycles(3 * FRAME_CYCLES);
         check(u_phy.registers[6] == 16'h2222, "refused command had no effect");
 
-        // polled address
-        phy_address = ABSENT_PHY;
-        first = u_phy.log_count;
+        // polled address, first with no PHY there
+        phy_address  = ABSENT_PHY;
+        count_before = link_changes;
+        first        = u_phy.log_count;
         wait_poll_round;
         check(u_phy.log_phy[first] === ABSENT_PHY, "poll follows PHY_ADDRESS");
+        check(phy_status == 4'b1000, "no link, auto-negotiation or 1000 Mb/s from an absent PHY");
+        check(link_changes == count_before + 1, "link loss to an absent PHY counted");
         phy_address = 5'd1;
         wait_poll_round;
         check(phy_status == 4'b1111, "STATUS again at PHY address 1");
+        check(link_changes == count_before + 2, "link return counted");
 
         // ------------------------------------------------ rst_proc in frames
         // A host write of register 0 cut after four data bits must end whole
@@ -462,11 +493,92 @@ module tb_phy_management;
         check_table_from(first);
         check(u_phy.registers[9] == table_words[0][15:0], "register 9 after the repeated table");
 
+        // ------------------------------------------------ PHY reset in frames
+        // A host write of register 0 cut after four data bits ends at once,
+        // done and marked as cut, and the read data stay
+        host(1'b0, 5'd1, 5'd9, 16'd0);
+        check(result[15:0] == table_words[0][15:0], "read of register 9 before the cuts");
+        offer(1'b1, 5'd1, 5'd0, 16'h1340, accepted);
+        check(accepted, "register 0 write accepted");
+        phy_reset_in_frame(2'd1, 52);
+        wait_cycles(2);
+        check(!busy && result[30] && result[28] && !result[29], "cut host write done and marked as cut");
+        check(result[15:0] == table_words[0][15:0], "read data kept by a cut write");
+
+        // a command in the PHY reset clears the mark and waits for the table
+        offer(1'b0, 5'd1, 5'd4, 16'd0, accepted);
+        check(accepted && !result[30] && !result[28], "command accepted in the reset clears done and cut");
+        first = u_phy.log_count;
+        phy_release;
+        wait_startup;
+        check_table_from(first);
+        wait_idle;
+        check(result[30] && !result[28], "command after the cut done and not cut");
+        check(frame_is(1'b0, 5'd1, 5'd4, 16'd0), "host read after the repeated table");
+
+        // host reads cut in the data bits and in the preamble
+        host(1'b0, 5'd1, 5'd9, 16'd0);
+        for (step = 0; step < 2; step = step + 1) begin
+            offer(1'b0, 5'd1, 5'd2, 16'd0, accepted);
+            check(accepted, "read accepted");
+            phy_reset_in_frame(2'd1, step == 0 ? 50 : 10);
+            wait_cycles(2);
+            check(!busy && result[30] && result[28], "cut host read done and marked as cut");
+            check(result[15:0] == table_words[0][15:0], "read data kept by a cut read");
+            first = u_phy.log_count;
+            phy_release;
+            wait_startup;
+            check_table_from(first);
+            check(result[30] && result[28], "cut mark kept until the next command");
+        end
+
+        // a poll read cut in its data bits is read again after the table
+        u_phy.registers[1]  = 16'h796D;
+        u_phy.registers[10] = 16'h3800;
+        wait_poll_round;
+        check(phy_status == 4'b1111, "STATUS before a cut poll");
+        count_before = link_changes;
+        phy_reset_in_frame(2'd2, 55);
+        step  = u_dut.poll_step;
+        first = u_phy.log_count;
+        phy_release;
+        wait_startup;
+        check_table_from(first);
+        u_phy.registers[1]  = 16'h796D;
+        u_phy.registers[10] = 16'h3800;
+        wait_cycles(2 * FRAME_CYCLES);
+        check(u_phy.log_count > first + table_length &&
+              u_phy.log_register[first + table_length] === (step == 0 ? 5'd1 : step == 1 ? 5'd9 : 5'd10),
+              "cut poll read made again after the table");
+        wait_poll_round;
+        check(phy_status == 4'b1111 && link_changes == count_before, "STATUS and link count after a cut poll");
+
+        // rst_proc held back by a frame is taken once the PHY reset ends it
+        offer(1'b1, 5'd1, 5'd4, 16'h0DE1, accepted);
+        while (!(u_dut.frame_active && u_dut.frame_host && u_dut.slot == 45))
+            @(posedge clk);
+        @(negedge clk);
+        reset_hold = 1'b1;
+        wait_cycles(4);
+        check(u_dut.frame_active && busy, "rst_proc held back by the host frame");
+        phy_reset_in_frame(2'd1, 45);
+        wait_cycles(4);
+        check(result == 32'h8000_0000, "rst_proc taken after the abandoned frame");
+        @(negedge clk);
+        reset_hold = 1'b0;
+        wait_cycles(4);
+        check(result == 32'h0000_0000, "MDIO_RESULT cleared by rst_proc in the PHY reset");
+        first = u_phy.log_count;
+        phy_release;
+        wait_startup;
+        check_table_from(first);
+
         // ------------------------------------------------ PLL unlock in a frame
         wait_cycles(1 << MDIO_POLL_LOG2);
         while (!(u_dut.frame_active && u_dut.slot == 40))
             @(posedge clk);
         @(negedge clk);
+        u_phy.check_reset_idle = 1'b0;
         clock_run  = 1'b0;
         pll_locked = 1'b0;
         #20;
@@ -474,6 +586,7 @@ module tb_phy_management;
         #5000;
         clock_run = 1'b1;
         wait_cycles(3);
+        u_phy.check_reset_idle = 1'b1;
         check(phy_mdc === 1'b0 && u_io.mdio_released === 1'b1, "pins idle after the clock returns");
         check(busy && !u_dut.frame_active, "unit reset by the unlock");
         wait_cycles(50);
