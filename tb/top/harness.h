@@ -578,6 +578,8 @@ class MdioPhy : public Source {
     bool             phy_enable_target_ = false;
     uint8_t          phy_value_target_ = 1;
     bool             phy_busy_ = false;
+    Time             reset_fall_ = 0;
+    bool             idle_reported_ = false;
     std::vector<Change> changes_;
 
     // Frame decoder

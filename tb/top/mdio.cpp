@@ -23,6 +23,10 @@ constexpr Time kHoldMin      = 10 * kNs;
 // A frame whose MDC has no rising edge for this long has stopped
 constexpr Time kStall = 1000 * kNs;
 
+// MDC and MDIO are idle this long after phy_reset_n falls: the synchronizer
+// and the output register, three cycles of clk_proc
+constexpr Time kResetIdle = 40700 * kNs / 1000;
+
 // Auto-negotiation is shortened to keep runs short
 constexpr Time kAutoneg = 40000 * kNs;
 
@@ -295,6 +299,8 @@ void MdioPhy::observe(Time now, bool settled) {
         if (log_)
             fprintf(log_, "%llu reset %d\n", static_cast<unsigned long long>(time_to_ps(now)), reset_n);
         if (!reset_n) {
+            reset_fall_ = now;
+            idle_reported_ = false;
             if (in_frame_) {
                 if (settled)
                     tb_note("mdio: frame cut by the PHY reset at %.4f us, bit %d, MDC %s", time_to_us(now),
@@ -350,6 +356,33 @@ void MdioPhy::observe(Time now, bool settled) {
         last_rise_ = last_fall_ = kNever;
     }
 
+    // A PHY in reset ignores the pins, and the unit must have let them go
+    // within the bound. Power-up counts as a fall at time 0.
+    if (!reset_n_) {
+        if ((mdc || enable) && now - reset_fall_ > kResetIdle && !idle_reported_) {
+            idle_reported_ = true;
+            fail(now, "MDC %s and MDIO %s while phy_reset_n is low, %.1f ns after it fell, idle after "
+                      "%.1f ns required", mdc ? "high" : "low", enable ? "driven" : "released",
+                 (now - reset_fall_) * 1e-6, kResetIdle * 1e-6);
+        }
+        if (value != fpga_value_)
+            fpga_changed_ = now;
+        fpga_enable_ = enable;
+        fpga_value_ = value;
+        if (mdc != mdc_) {
+            mdc_ = mdc;
+            if (mdc)
+                last_rise_ = now;
+            else
+                last_fall_ = now;
+        }
+        hold_armed_ = false;
+        ones_ = 0;
+        top_->phy_mdio = line();
+        schedule();
+        return;
+    }
+
     // FPGA drive: hold after the last rising edge, then contention
     bool driven = fpga_enable_;
     bool changed = value != fpga_value_;
@@ -403,8 +436,8 @@ void MdioPhy::rise(Time now, uint8_t sampled, bool changed_now, bool driven) {
     Time previous = last_rise_;
     last_rise_ = now;
 
-    // Access during reset: the FPGA drives the line or a zero is seen
-    if (in_reset_ || !reset_n_) {
+    // Access before the PHY has seen its first reset
+    if (in_reset_) {
         if (driven || !sampled)
             fail(now, "MDIO access while phy_reset_n is low");
         ones_ = 0;
