@@ -44,6 +44,9 @@ COMMAND_WRITE = 1 << 28
 STATUS_LINK = 7
 STATUS_TABLE = 10
 
+# What a read of an address with no PHY returns
+ABSENT = 0xFFFF
+
 DEFAULT_TABLE = ((1, 9, 0x0200), (1, 0, 0x1340))
 
 
@@ -259,8 +262,9 @@ class Poller:
                 next_states = set()
                 for count, link, autoneg, advertised, partner, epoch in states:
                     if frame.reg == 1:
-                        up = frame.data >> 2 & 1
-                        next_states.add((count + (up != link), up, frame.data >> 5 & 1, advertised,
+                        present = frame.data != ABSENT
+                        up = frame.data >> 2 & present
+                        next_states.add((count + (up != link), up, frame.data >> 5 & present, advertised,
                                          partner, epoch))
                     elif frame.reg == 9:
                         next_states.add((count, link, autoneg, frame.data >> 9 & 1, partner, epoch))
@@ -374,7 +378,8 @@ class Tracker:
         """Earliest and latest end of a host operation.
 
         A clk_proc reset ends one that has no frame or whose frame it cut. A
-        frame cut by a PHY reset alone may be abandoned at once or completed.
+        frame cut by a PHY reset ends at the reset, which the log gives as its
+        end.
         """
         frame = command.frame
         for start, _, finish in self.proc_resets:
@@ -382,8 +387,6 @@ class Tracker:
                 return finish, finish
         if frame is None:
             return float("inf"), float("inf")
-        if frame.state == "cut":
-            return frame.end, frame.start + FRAME_PS
         return frame.end, frame.end
 
     # ------------------------------------------------------------ commands
@@ -458,38 +461,39 @@ class Tracker:
         if not certain and self.not_ready(low, high):
             busy = {0, 1}
         done = Track(0)
+        cut = Track(0)
         data = Track(0)
         for command in self.commands:
             done.add(command.low, command.high, 0)
+            cut.add(command.low, command.high, 0)
             frame = command.frame
             if frame is None or self.cut(frame):
                 continue
-            first, last = self.ends(command)
-            if frame.state == "cut":
-                done.add(first, float("inf"), 1)
-                if command.op == "read":
-                    data.add(first, last + MARGIN_PS, None)
-                continue
             done.add(frame.end, frame.end + MARGIN_PS, 1)
-            if command.op == "read":
+            # a frame cut by a PHY reset is marked and keeps the read data
+            if frame.state == "cut":
+                cut.add(frame.end, frame.end + MARGIN_PS, 1)
+            elif command.op == "read":
                 data.add(frame.end, frame.end + MARGIN_PS, frame.data)
         for start, _, finish in self.proc_resets:
-            done.add(start, finish + MARGIN_PS, 0)
-            data.add(start, finish + MARGIN_PS, 0)
+            for track in (done, cut, data):
+                track.add(start, finish + MARGIN_PS, 0)
         done_values = done.values(low - MARGIN_PS, high)
+        cut_values = cut.values(low - MARGIN_PS, high)
         data_values = data.values(low - MARGIN_PS, high)
         table = self.table_written.values(low - MARGIN_PS, high + MARGIN_PS)
 
         def verify(value):
             fields = ((value >> 31 & 1, busy, "busy"), (value >> 30 & 1, done_values, "done"),
                       (value >> 29 & 1, table, "start-up table written"),
+                      (value >> 28 & 1, cut_values, "cut by a PHY reset"),
                       (value & 0xFFFF, data_values, "read data"))
             for found, allowed, what in fields:
                 if found not in allowed and None not in allowed:
                     return "MDIO_RESULT 0x%08x, %s expected %s" % (
                         value, what, " or ".join("0x%x" % v for v in sorted(allowed, key=str)))
-            if value & 0x1FFF0000:
-                return "MDIO_RESULT 0x%08x, bits 28:16 expected 0" % value
+            if value & 0x0FFF0000:
+                return "MDIO_RESULT 0x%08x, bits 27:16 expected 0" % value
             return None
         return verify
 

@@ -45,7 +45,7 @@ SHELL = {
     0x0016: ("RX_DELAY", "rw", 68, 0x7F),
     0x0017: ("LINK_TRAINING", "rw", 0, 0x1),
     0x0018: ("MDIO_COMMAND", "rw", 0, 0x13FFFFFF),
-    0x0019: ("MDIO_RESULT", "ro", None, 0xE000FFFF),
+    0x0019: ("MDIO_RESULT", "ro", None, 0xF000FFFF),
     0x001A: ("PHY_ADDRESS", "rw", 1, 0x1F),
     0x001B: ("PHY_LINK_CHANGES", "ro", None, 0xFFFFFFFF),
     0x0020: ("SOURCE_MAC_HIGH", "rw", 0x00000200, 0xFFFF),

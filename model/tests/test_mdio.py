@@ -238,6 +238,22 @@ def test_status_and_link_changes_follow_the_polls(tmp_path):
     assert changes(1) is None and changes(0) is not None
 
 
+def test_absent_phy_shows_no_link(tmp_path):
+    frames = clean_frames(polls=1)
+    later = frames[-3][0] + mdio.POLL_PS
+    frames += [(later + index * (FRAME + int(mdio.MDC_PS)), "read", 1, reg, mdio.ABSENT, "absent")
+               for index, reg in enumerate(mdio.POLLED)]
+    tracker, lines = run(tmp_path, frames)
+    assert not failures(lines)
+    after = frames[-1][0] + 2 * FRAME
+    status = tracker.predict("STATUS", after, after + US)
+    assert status(1 << 10) is None
+    assert "bits 9:7" in status(0x7 << 7 | 1 << 10)
+    assert "bits 9:7" in status(0x1 << 8 | 1 << 10)
+    changes = tracker.predict("PHY_LINK_CHANGES", after, after + US)
+    assert changes(2) is None and changes(1) is not None
+
+
 def test_processing_reset_clears_the_link_count(tmp_path):
     frames = clean_frames(polls=2)
     between = frames[5][0] + FRAME * 4
@@ -274,19 +290,25 @@ def test_host_result_cut_by_rst_proc_is_lost(tmp_path):
     assert verify(0x60000D5E) is not None
 
 
-def test_host_frame_cut_by_a_phy_reset_ends_by_its_nominal_end(tmp_path):
+def test_host_frame_cut_by_a_phy_reset_ends_at_the_reset(tmp_path):
     frames = clean_frames(polls=0)
     start = frames[-1][0] + 100 * US
     fall = start + FRAME // 2
-    frames.append((start + US, "write", 1, 4, 0x0DE1, "whole"))
-    write_log(tmp_path, frames[:-1], resets=((0, 0), (RISE, 1), (fall, 0)),
-              extra=[(fall, "frame %d write 1 4 0x0000 cut" % (start + US))])
+    frames.append((start - 50 * US, "read", 1, 2, 0x0D5E, "whole"))
+    write_log(tmp_path, frames, resets=((0, 0), (RISE, 1), (fall, 0)),
+              extra=[(fall, "frame %d write 1 0 0x0013 cut" % (start + US))])
     tracker = mdio.Tracker(mdio.load(str(tmp_path)), {"mdio": {}}, [])
-    tracker.command(command(4, write=True, data=0x0DE1), start, start + US, None, "host 0")
-    assert tracker.commands[0].frame.state == "cut"
-    assert tracker.command(command(2), fall + US, fall + 2 * US, (1, 0), "host 1") is None
-    late = start + 2 * FRAME
-    assert tracker.command(command(2), late, late + US, None, "host 2") == registers.DONE
+    tracker.command(command(2), start - 51 * US, start - 50 * US, None, "host 0")
+    tracker.command(command(0, write=True, data=0x1340), start, start + US, None, "host 1")
+    assert tracker.commands[1].frame.state == "cut"
+    verify = tracker.predict("MDIO_RESULT", fall + 3 * US, fall + 4 * US)
+    assert verify(0x50000D5E) is None
+    assert "cut by a PHY reset" in verify(0x40000D5E)
+    assert "read data" in verify(0x50000000)
+    assert tracker.command(command(2), fall + 5 * US, fall + 6 * US, None, "host 2") == registers.DONE
+    verify = tracker.predict("MDIO_RESULT", fall + 8 * US, fall + 9 * US)
+    assert verify(0x80000D5E) is None
+    assert "cut by a PHY reset" in verify(0x90000D5E)
 
 
 def test_host_command_in_the_ready_time_runs_after_the_table(tmp_path):
