@@ -165,7 +165,8 @@ rising edge, when the PHY has released it. Between frames MDIO is released.
 The Timing Budgets, section 9, derive the margins at the PHY.
 
 The unit works in the three ways listed below, in order of priority. A frame
-in progress is always completed, and the next frame is chosen when it ends.
+in progress is completed unless the PHY is reset, and the next frame is
+chosen when it ends.
 
 ==========  =====================================================================
 Use         Frames
@@ -195,8 +196,17 @@ Entry  PHY address  Register  Data    Meaning
 poll   1            -         -       reset value of PHY_ADDRESS
 =====  ===========  ========  ======  ===============================================
 
-No frame is sent while ``phy_reset_n`` is low or the ready time runs. The
-PHY ready time and the poll interval are parameters of ``parmacety_top``
+No frame is sent while ``phy_reset_n`` is low or the ready time runs. A PHY
+in reset has lost its registers and ignores MDC, so a frame in progress when
+``phy_reset_n`` falls is abandoned. MDC is low and MDIO released no later than
+three cycles of ``clk_proc`` (40.7 ns) after ``phy_reset_n`` falls. The
+synchronizer shows the fall within two cycles, counted from the fall, and the
+output registers follow at the next rising edge. Until then MDC and MDIO may
+still change, which the PHY in reset ignores. The bound holds while
+``clk_proc`` runs, and the difference between the pin delays of
+``phy_reset_n`` and of MDC and MDIO adds to it at the pins.
+
+The PHY ready time and the poll interval are parameters of ``parmacety_top``
 (``PHY_READY_LOG2`` and ``MDIO_POLL_LOG2``), as is the reset time
 (``PHY_RESET_LOG2``). The top-level testbench builds with 2^10, 2^10 and 2^16.
 
@@ -597,15 +607,17 @@ Bit  Name                     Meaning
 4    Ethernet PLL locked      lock output of the Ethernet and SDRAM PLL
 5    RXC present              an edge of RXC divided by 8 seen within the last 512 cycles
 6    SDRAM ready              SDRAM side out of reset and initialized, 0 in this release
-7    PHY link up              register 1 bit 2 of the last poll
-8    auto-negotiation done    register 1 bit 5 of the last poll
+7    PHY link up              register 1 bit 2 of the last poll, 0 if it read 0xFFFF
+8    auto-negotiation done    register 1 bit 5 of the last poll, 0 if it read 0xFFFF
 9    1000 Mb/s full duplex    link up, register 9 bit 9 (advertised) and register 10 bit 11
                               (link partner 1000BASE-T full duplex) of the last polls
 10   PHY set up               start-up table written since the last PHY reset
 ===  =======================  ====================================================================
 
 STATUS bit 3 is taken from the beam core, so it is set in the cycle after the
-commit write is accepted and cleared in the cycle of the swap.
+commit write is accepted and cleared in the cycle of the swap. A poll of
+register 1 that reads 0xFFFF is taken as no PHY at PHY_ADDRESS, because MDIO
+is pulled up where no PHY answers, so bits 7 to 9 then read 0.
 
 The bits of RESET are listed below. Writing 1 to a bit resets that domain
 alone, and writing 0 has no effect. Several bits may be written at once.
@@ -685,7 +697,9 @@ MDIO_COMMAND      [15:0]   RW      data to write
 MDIO_COMMAND      [20:16]  RW      PHY register
 MDIO_COMMAND      [25:21]  RW      PHY address
 MDIO_COMMAND      [28]     RW      1 write, 0 read
-MDIO_RESULT       [15:0]   RO      data of the last host read
+MDIO_RESULT       [15:0]   RO      data of the last host read that was not cut
+MDIO_RESULT       [28]     RO      cut: the last host operation was abandoned at a PHY reset
+                                   and had no effect, cleared when the next is accepted
 MDIO_RESULT       [29]     RO      start-up table written since the last PHY reset (STATUS
                                    bit 10)
 MDIO_RESULT       [30]     RO      done: set when a host operation ends, cleared when the next
@@ -695,11 +709,12 @@ MDIO_RESULT       [31]     RO      busy: a host operation is pending or the unit
 
 A write of MDIO_COMMAND starts one host operation and answers status 0, and a
 read returns the last command accepted. While MDIO_RESULT bit 31 is set, a
-write of MDIO_COMMAND has no effect and answers status 1. A write keeps the
-read data of MDIO_RESULT. The unit is not ready while ``rst_proc`` is
-asserted and until the frame in progress at ``rst_proc`` has ended (section
-6.7). PHY_LINK_CHANGES counts every poll of register 1 whose link bit differs
-from the one before, and it wraps at 2^32. A write of PHY_ADDRESS takes
+write of MDIO_COMMAND has no effect and answers status 1. A host write and a
+cut host operation keep the read data of MDIO_RESULT. The unit is not ready
+while ``rst_proc`` is asserted and until the frame in progress at
+``rst_proc`` has ended (section 6.7). PHY_LINK_CHANGES counts every poll of
+register 1 whose link state (STATUS bit 7) differs from the one before, and
+it wraps at 2^32. A write of PHY_ADDRESS takes
 effect from the next poll frame.
 
 5.4 Core Window
@@ -1029,10 +1044,11 @@ Event                                   Outcome
 progress                                (27.8 us), and the unit then takes the reset. MDIO_RESULT
                                         bit 31 stays set and MDIO_COMMAND writes answer status 1
                                         until then. The result of a host operation cut in this way
-                                        is lost
+                                        is lost. A PHY reset in the meantime abandons the frame,
+                                        and the unit takes the reset at once
 ``rst_proc`` with no frame in progress  taken at once, and a host operation not yet started is lost
 ``rst_proc``, registers                 MDIO_COMMAND, PHY_ADDRESS, PHY_LINK_CHANGES and MDIO_RESULT
-                                        bits 31, 30 and 15:0 take their reset values, the poll
+                                        bits 31, 30, 28 and 15:0 take their reset values, the poll
                                         starts again with register 1 after a full interval.
                                         STATUS bits 7 to 10 and MDIO_RESULT bit 29 are kept, because
                                         the PHY is not reset, and the start-up table does not run
@@ -1046,8 +1062,8 @@ processing PLL unlock                   MDC stops, possibly in mid-frame. The un
                                         table and the next polls
 Ethernet PLL unlock                     ``phy_reset_n`` falls, STATUS bit 10 is cleared, and the
                                         table runs again after the reset and the ready time. A
-                                        frame in progress is completed, and a start-up or poll frame
-                                        that meets the PHY reset is not counted
+                                        frame in progress is abandoned within 40.7 ns (section 2.4)
+                                        with the outcome of section 6.8
 ``rst_eth_tx``, ``rst_eth_rx``,         no effect on PHY management
 ``rst_link``, ``rst_sdram``
 ======================================  ==============================================================
@@ -1077,7 +1093,8 @@ arrive                                  frames
 ------------------
 
 The outcomes where the three uses of the PHY management unit meet are listed
-below. The PHY sees only whole frames, one at a time.
+below. The PHY sees only whole frames, one at a time, apart from a frame that
+its own reset cuts.
 
 ======================================  ==============================================================
 Requests                                Outcome
@@ -1093,11 +1110,15 @@ operation runs                          operation goes between two poll reads
 poll interval ends during a poll        the interval is not counted again
 PHY_ADDRESS written during a poll       the frame in progress keeps its address, the next uses the
                                         new one
-PHY reset during a start-up frame       the frame is completed, and the table starts again from its
+PHY reset during a start-up frame       the frame is abandoned, and the table starts again from its
                                         first entry after the reset and the ready time
-PHY reset during a host frame           the frame is completed and reported as done, with whatever
-                                        MDIO showed as read data
-PHY reset during a poll frame           the frame is completed, and its result is not used
+PHY reset during a host frame,          the frame is abandoned, and the operation ends with
+its preamble included                   MDIO_RESULT bits 30 and 28 set and bits 15:0 kept. A write
+                                        has no effect, because the PHY in reset returns to its
+                                        defaults
+PHY reset during a poll frame           the frame is abandoned, the same register is read first
+                                        after the start-up table, and STATUS keeps the results of
+                                        the polls before
 host write of register 0 or 9 after     executed in order, so the host can set its own
 the start-up table                      advertisement and restart auto-negotiation, until the next
                                         PHY reset brings the table back

@@ -678,7 +678,8 @@ Case                   Content
                        another address or with a bad FCS ignored
 ``mdio_host``          host reads and writes of PHY registers after the start-up table, a
                        command refused while one is pending, an absent PHY read, PHY_ADDRESS
-                       written and read back, and STATUS after the first poll
+                       written and read back, STATUS after the first poll, and the second
+                       poll made at an address with no PHY, which STATUS shows as no link
 ``mdio_meet``          host commands aimed at the first start-up write and at the first
                        poll, each run after the frame it met, with a command refused
 ``mdio_link``          the link partner lost between the second and third poll, seen in
@@ -688,8 +689,8 @@ Case                   Content
 ``mdio_reset_poll``    a RESET write of bit 0 aimed at data bit 48 of the first poll frame
 ``mdio_unlock``        the ``clk_proc`` PLL unlocked for 10 us during a host MDIO write,
                        then the PHY reset and the start-up table again
-``mdio_eth_unlock``    the Ethernet PLL unlocked for 10 us during a host MDIO write, with no
-                       bit driven while ``phy_reset_n`` is low, then the start-up table again
+``mdio_eth_unlock``    the Ethernet PLL unlocked for 10 us during a host MDIO write, which is
+                       abandoned and read back as cut, then the start-up table again
 ``outage_silent``      the forwarded clock stopped for 1.5 ms in a ping while no trigger
                        waits, so the ping is flagged by the silent link and its status
                        packet must leave within 1 ms of its last frame, then clean pings
@@ -777,8 +778,10 @@ Contention                   the FPGA drives while the PHY may, from the first t
                              bit of a read to 300 ns after its last rising edge
 Cut frame                    no MDC rise for 1 us inside a frame, unless ``phy_reset_n``
                              falls first
-Reset                        a driven bit or a 0 at an MDC rise while ``phy_reset_n`` is
-                             low
+Reset                        MDC high or MDIO driven while ``phy_reset_n`` is low, from
+                             power-up or from 40.7 ns after it fell (Interface
+                             Specification, section 2.4). Edges within that time are
+                             part of the cut frame and ignored
 ===========================  ===========================================================
 
 ``mdio.txt`` logs every change of ``phy_reset_n`` and of the link, every frame
@@ -805,8 +808,10 @@ and ready time, polls every 2^16 cycles). Times are allowed 1 us either way.
   the end of the frame in progress, or of the end of a start-up table that
   runs or waits for the PHY. A command is refused while one
   is pending or while a frame finishes across ``rst_proc``. A host frame cut by
-  a PHY reset alone may end at the reset or at its nominal end, and its
-  result is not predicted.
+  a PHY reset ends at the reset with MDIO_RESULT bits 30 and 28 set and the
+  read data kept. The PHY model logs no frame for a preamble that its reset
+  cuts, so the checker fails a host command cut there as a command without a
+  frame. No case aims a PHY reset at a preamble.
 * Polls read registers 1, 9 and 10 in turn, 2^16 cycles apart within four
   frame times, and the first follows the table or a ``clk_proc`` reset within
   that time. A group cut short by a reset is not judged.
@@ -814,7 +819,8 @@ and ready time, polls every 2^16 cycles). Times are allowed 1 us either way.
 
 STATUS bits 7 to 10, MDIO_RESULT and PHY_LINK_CHANGES are predicted from the
 logged poll, host and table frames, and MDIO_COMMAND writes from the pending
-state. A host read of register 1, 9 or 10 at the polled address cannot be told
+state. A poll of register 1 that reads 0xFFFF gives no link and no
+auto-negotiation. A host read of register 1, 9 or 10 at the polled address cannot be told
 from a poll and is refused by the checker. The ``mdio`` key of a case sets the
 PHY model and what the checker expects, as listed below.
 
@@ -844,7 +850,8 @@ failing on a missing, reordered or early table write, an unplanned frame, a
 poll out of order or time, a PHY reset without a cause or too short, a
 missing table after an unlock, a reset that lands between frames, wrong
 final registers or host reads, a bad log, and wrong STATUS, MDIO_RESULT and
-PHY_LINK_CHANGES reads. Case ``fail/mdio_late_read`` must fail the check,
+PHY_LINK_CHANGES reads, among them a host write cut by a PHY reset without
+bit 28 or with its read data changed and an absent PHY shown with a link. Case ``fail/mdio_late_read`` must fail the check,
 because read data 425 ns after the MDC rise come after the unit samples them.
 
 8. Limits

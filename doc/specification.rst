@@ -1165,8 +1165,11 @@ then, so MDIO_COMMAND writes answer status 1. Its second reset,
 once, because an unlock may stop MDC in mid-frame. It also asserts the reset
 of the PHY reset timer, so the PHY drops the cut frame in its own reset and the
 start-up table runs again after ``phy_reset_n`` rises and the ready time has
-passed. The end of the PHY reset reaches ``clk_proc`` through a two-stage
-synchronizer. The start-up sequence and the poll results describe the PHY,
+passed. The fall and the end of the PHY reset reach ``clk_proc`` through a
+two-stage synchronizer. A PHY in reset has lost its registers and ignores
+MDC, so when the synchronizer shows ``phy_reset_n`` low the unit abandons the
+frame in progress, whatever its cause, and the start-up table runs again
+after the reset. The start-up sequence and the poll results describe the PHY,
 so ``rst_proc`` leaves them, and they are cleared by ``rst_proc_pll`` and,
 for the sequence, by the PHY reset.
 
@@ -1273,9 +1276,9 @@ rst_proc        Every register except the weight, gain and zone-edge tables take
                 reset. ``fe_trigger`` and the status outputs are low while ``rst_proc`` is
                 asserted. A trained link keeps its taps and phase, a link that followed the
                 override trains again because the override is cleared, and the RGMII receive
-                delay cells return to 68 taps. An MDIO frame in progress is completed
-                before the PHY management unit takes the reset (Interface Specification,
-                section 6.7).
+                delay cells return to 68 taps. An MDIO frame in progress is completed,
+                or abandoned at a PHY reset, before the PHY management unit takes the reset
+                (Interface Specification, section 6.7).
 rst_proc,       The readout slots are emptied, and a readout packet on the wire ends with an
 readout         error symbol. The readout stream is not ready until the reset handshake of the
                 output buffer has ended, and no part of a packet handed over before the reset
