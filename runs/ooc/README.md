@@ -40,6 +40,7 @@ of the same unit were not re-timed alone unless a row says so.
 | register_access | 6615d0e | clk_proc | 98 MHz | 139.0 (1) | 481 | 0 | 0 |
 | register_file | ee5d006 | clk_proc | 98 MHz | 190.6 (1) | 701 | 0 | 0 |
 | phy_management | db405eb | clk_proc | 98 MHz | 179.50, 166.92 (1, 2) | 249 | 0 | 0 |
+| phy_management, frame abandoned at a PHY reset, absent PHY | 916f004 | clk_proc | 98 MHz | 179.53, 183.52 (1, 2) | 258 | 0 | 0 |
 | sdram_client | d46bfa4 | clk_proc | 98 MHz | 119.95, 128.50 (1, 2) | 1,212 | 0 | 0 |
 | sdram_controller and sdram_engine, CL 3 | f630c7e | clk_sdram | 133 MHz | 142.73, 142.37, 142.45 (1, 2, 3) | 915 | 0 | 0 |
 | sdram_controller and sdram_engine, CL 2 | f630c7e | clk_sdram | 133 MHz | 134.14, 141.52, 145.26 (1, 2, 3) | 917 | 0 | 0 |
@@ -394,3 +395,12 @@ quarters routing and start at the bit phase counter, which decodes the frame
 end: on seed 1 into the reset of the start-up table index (5.57 ns), and on
 seed 2 into the enable of PHY_LINK_CHANGES (5.99 ns). The pin
 registers in `io_cells` are not part of this run.
+
+The same command timed 916f004, in which a PHY reset abandons the frame in
+progress and a poll of register 1 reading 0xFFFF counts as no PHY. The unit
+grew by 9 LUT4 to 258, and 202 flip-flops, and met 179.53 and 183.52 MHz on
+seeds 1 and 2, hold included (0 violations). Both limiting paths now run
+from the bit phase counter through the frame end decode, which includes the
+synchronized PHY reset, into the enable of PHY_LINK_CHANGES, 5.57 ns with 9
+LUT levels on seed 1 and 5.45 ns on seed 2. The absent-PHY compare of the
+read data enters that enable beside the path.
