@@ -844,8 +844,8 @@ The self-test of the testbench drives a start-up table, host reads and writes
 and polls from its loopback top, and checks that the model catches MDC at
 ``clk_proc`` / 16, a write cut after four data bits, MDIO moved on the MDC rise,
 a driven read turnaround, an access during the PHY reset, MDC stopped in a
-frame and a 31-bit preamble, and that read data driven 425 ns late are read
-wrong. The model tests in ``model/tests/test_mdio.py`` show the checker
+frame, a 31-bit preamble and a frame held one cycle past the PHY reset bound,
+and that read data driven 425 ns late are read wrong. The model tests in ``model/tests/test_mdio.py`` show the checker
 failing on a missing, reordered or early table write, an unplanned frame, a
 poll out of order or time, a PHY reset without a cause or too short, a
 missing table after an unlock, a reset that lands between frames, wrong

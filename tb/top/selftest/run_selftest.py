@@ -219,7 +219,8 @@ MDIO_FAULTS = [(6, "MDC at clk_proc / 16 fails", "MDC period"),
                (9, "read turnaround driven fails", "first turnaround bit of a read"),
                (10, "access during the PHY reset fails", "while phy_reset_n is low"),
                (11, "MDC stopped in a frame fails", "MDC stopped"),
-               (12, "31-bit preamble fails", "preamble of 31 ones")]
+               (12, "31-bit preamble fails", "preamble of 31 ones"),
+               (13, "frame one cycle past the PHY reset bound fails", "idle after 40.7 ns required")]
 
 
 def mdio_reads(output):

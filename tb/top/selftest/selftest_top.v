@@ -13,7 +13,7 @@
 //   6  MDC at clk_proc / 16    7  write cut after four data bits
 //   8  MDIO moved at MDC rise   9  turnaround of a read driven
 //  10  access during PHY reset 11  MDC stopped in a frame
-//  12  31-bit preamble
+//  12  31-bit preamble         13  frame one cycle past the PHY reset bound
 // A testbench fixture, so initialized registers, blocking counters, unused
 // pins and a second module in the file are intended
 /* verilator lint_off PINCONNECTEMPTY */
@@ -400,7 +400,9 @@ module selftest_top #(
 
     always @(posedge clk_proc) begin
         phy_ready_sync <= {phy_ready_sync[1:0], phy_reset_n | fault == 10};
-        if (!proc_locked || !phy_ready_sync[2]) begin
+        // Two stages, as in the design, leave the pins idle within the
+        // bound of the PHY model, and fault 13 takes a third
+        if (!proc_locked || !(fault == 13 ? phy_ready_sync[2] : phy_ready_sync[1])) begin
             wait_count <= 13'd0;
             running <= 1'b0;
             mdc <= 1'b0;
