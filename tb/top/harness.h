@@ -601,4 +601,12 @@ class SdramModel : public Source {
   private:
     Vparmacety_top*              top_;
     std::unique_ptr<SdramDevice> device_;
+
+    // first and last READ and WRITE seen, for the release rate record
+    int64_t reads_  = 0;
+    int64_t writes_ = 0;
+    Time    read_first_  = -1;
+    Time    read_last_   = -1;
+    Time    write_first_ = -1;
+    Time    write_last_  = -1;
 };

@@ -41,6 +41,17 @@ void SdramModel::observe(Time now) {
     pins.dq_drive = top_->sdram_dq__en;
     device_->observe(now, pins);
     next = device_->next_event();
+
+    if (device_->count(SdramCommand::Read) != reads_) {
+        reads_ = device_->count(SdramCommand::Read);
+        read_first_ = read_first_ < 0 ? now : read_first_;
+        read_last_ = now;
+    }
+    if (device_->count(SdramCommand::Write) != writes_) {
+        writes_ = device_->count(SdramCommand::Write);
+        write_first_ = write_first_ < 0 ? now : write_first_;
+        write_last_ = now;
+    }
 }
 
 bool SdramModel::finish(Time now, const std::string& directory) {
@@ -54,6 +65,10 @@ bool SdramModel::finish(Time now, const std::string& directory) {
             static_cast<long long>(d.count(SdramCommand::Write)),
             static_cast<long long>(d.count(SdramCommand::Precharge)),
             static_cast<long long>(d.count(SdramCommand::Refresh)));
+    if (writes_)
+        tb_note("sdram WRITE from %.3f to %.3f us", time_to_us(write_first_), time_to_us(write_last_));
+    if (reads_)
+        tb_note("sdram READ from %.3f to %.3f us", time_to_us(read_first_), time_to_us(read_last_));
     if (directory.empty())
         return true;
     std::string path = directory + "/sdram.bin";
