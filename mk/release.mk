@@ -4,9 +4,10 @@
 
 RELEASE := $(BUILD)/release
 
-.PHONY: release release-pnr release-crossings coverage fourstate netlist-smoke long-drift
+.PHONY: release release-pnr release-crossings coverage fourstate netlist-smoke long-drift rates
 
-release: synth release-pnr release-crossings coverage fourstate netlist-smoke long-drift sdram-long
+release: synth release-pnr release-crossings coverage fourstate netlist-smoke long-drift \
+	sdram-long rates
 
 # -----------------------------------------------------------------------------
 # Place and route around the locked shell, four seeds per variant
@@ -251,6 +252,8 @@ $(NETLIST_RUNS): netlist-smoke-%: $(NETLIST)/%/obj/Vparmacety_top
 # The whole SDRAM is captured at the frame rate and replayed, and the model
 # checks every record and every replayed packet. 128 beams only, because the
 # replay model is the same for both variants and the run takes about an hour.
+# The capture and replay rates are measured from the first to the last WRITE
+# and READ at the device.
 
 SDRAM_LONG       := $(RELEASE)/sdram-long
 SDRAM_LONG_CASE  := tests/cases/release/sdram_full.json
@@ -269,3 +272,37 @@ sdram-long: $(SDRAM_LONG_CASE) $(RELEASE_SIM)/128/obj/Vparmacety_top
 	$(SIM_PYTHON) -m parmacety.check --beams 128 --case $< --dir $(SDRAM_LONG) \
 		> $(SDRAM_LONG)/check.log 2>&1; status=$$?; tail -30 $(SDRAM_LONG)/check.log; \
 		test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SDRAM_LONG)/check.log
+	$(PYTHON) tools/release_rates.py sdram --case $< --beams 128 --dir $(SDRAM_LONG) \
+		> $(SDRAM_LONG)/rates.txt; status=$$?; cat $(SDRAM_LONG)/rates.txt; exit $$status
+
+# -----------------------------------------------------------------------------
+# Rate runs
+# -----------------------------------------------------------------------------
+# Half a second at the full range and the shortest ping period that forms
+# every output period, in each variant. Every ping is checked against the
+# model, and tools/release_rates.py measures the link, beam, multiply and
+# output rates over the clean pings and fails on any figure it cannot make.
+
+RATES       := $(RELEASE)/rates
+RATES_CASE  := tests/cases/release/rates.json
+RATES_RUNS  := $(addprefix rates-,128 256)
+RATES_LIMIT := 3600
+
+.PHONY: $(RATES_RUNS)
+
+rates: $(RATES_RUNS)
+
+$(RATES_RUNS): rates-%: $(RATES_CASE) $(RELEASE_SIM)/%/obj/Vparmacety_top tools/release_rates.py
+	@mkdir -p $(RATES)/$*
+	rm -f $(RATES)/$*/*.log $(RATES)/$*/*.bin $(RATES)/$*/rates.txt
+	$(SIM_PYTHON) -m parmacety.stimulus $< --beams $* --out $(RATES)/$*
+	$(RELEASE_SIM)/$*/obj/Vparmacety_top --dir $(RATES)/$* --seed $(SIM_SEED) \
+		--timeout-s $(RATES_LIMIT) > $(RATES)/$*/tb.log 2>&1 \
+		|| { tail -20 $(RATES)/$*/tb.log; exit 1; }
+	@sed -n 's/^tb: //p' $(RATES)/$*/tb.log
+	$(SIM_PYTHON) -m parmacety.check --beams $* --case $< --dir $(RATES)/$* \
+		> $(RATES)/$*/check.log 2>&1; status=$$?; grep -v ': ok, clean, \|^internal trigger: ' \
+		$(RATES)/$*/check.log | tail -20; \
+		test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(RATES)/$*/check.log
+	$(PYTHON) tools/release_rates.py live --case $< --beams $* --dir $(RATES)/$* --self-test \
+		> $(RATES)/$*/rates.txt; status=$$?; cat $(RATES)/$*/rates.txt; exit $$status
