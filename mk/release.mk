@@ -4,10 +4,11 @@
 
 RELEASE := $(BUILD)/release
 
-.PHONY: release release-pnr release-crossings coverage fourstate netlist-smoke long-drift rates
+.PHONY: release release-pnr release-crossings release-io-paths io-paths coverage fourstate \
+	netlist-smoke long-drift rates
 
-release: synth release-pnr release-crossings coverage fourstate netlist-smoke long-drift \
-	sdram-long rates
+release: synth release-pnr release-crossings release-io-paths coverage fourstate netlist-smoke \
+	long-drift sdram-long rates
 
 # -----------------------------------------------------------------------------
 # Place and route around the locked shell, four seeds per variant
@@ -50,6 +51,35 @@ release-pnr: $(RELEASE_SEEDS)
 # whatever their outcome.
 release-crossings: | $(RELEASE_SEEDS)
 	$(MAKE) --no-print-directory crossings
+
+# -----------------------------------------------------------------------------
+# Pin paths of the external interfaces
+# -----------------------------------------------------------------------------
+# tools/io_paths.py reports the routed pin paths of every interface of each
+# run and then tabulates the worst of each over the runs. A missing run or
+# report section, a pin of an interface without its path and a log that
+# disagrees with the SDF all fail. IO_PATHS_RUNS can name other runs, for
+# example the free runs of build/flow.
+
+IO_PATHS      := $(RELEASE)/io-paths
+IO_PATHS_RUNS ?= $(foreach beams,128 256,$(foreach seed,$(SEEDS),$(FLOORPLAN)/$(beams)/seed$(seed)))
+IO_PATHS_NAME  = $(subst /,-,$(patsubst $(BUILD)/%,%,$(1)))
+
+release-io-paths: | $(RELEASE_SEEDS)
+	$(MAKE) --no-print-directory io-paths
+
+io-paths: tools/io_paths.py tools/crossings.py $(LPF)
+	@rm -rf $(IO_PATHS); mkdir -p $(IO_PATHS); status=0; \
+	for run in $(IO_PATHS_RUNS); do \
+		name=$$(echo $$run | sed 's|^$(BUILD)/||; s|/|-|g'); \
+		$(PYTHON) tools/io_paths.py --routed $$run/routed.json --sdf $$run/routed.sdf \
+			--report $$run/report.json --log $$run/pnr.log --lpf $(LPF) --self-test \
+			--label $$name --json $(IO_PATHS)/$$name.json > $(IO_PATHS)/$$name.txt 2>&1 || status=1; \
+		echo "io-paths: $$name: $$(tail -n 1 $(IO_PATHS)/$$name.txt)"; \
+	done; \
+	$(PYTHON) tools/io_paths.py --summary $(foreach run,$(IO_PATHS_RUNS),$(IO_PATHS)/$(call IO_PATHS_NAME,$(run)).json) \
+		> $(IO_PATHS)/summary.txt; summary=$$?; cat $(IO_PATHS)/summary.txt; \
+	test $$status -eq 0 -a $$summary -eq 0
 
 # -----------------------------------------------------------------------------
 # Release simulators

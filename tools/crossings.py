@@ -661,7 +661,8 @@ def pin_paths(netlist, graph, periods):
 
 
 def longest_from(graph, node, memo=None, stack=None):
-    """Longest delay from a launch pin to any endpoint, with the launch delay."""
+    """Longest delay from a launch pin to any endpoint, with the launch delay,
+    and the endpoint that it reaches."""
     memo = memo if memo is not None else {}
     stack = stack if stack is not None else set()
 
@@ -671,17 +672,17 @@ def longest_from(graph, node, memo=None, stack=None):
         if current in stack:
             raise CrossingError("combinational loop through %s.%s" % current)
         stack.add(current)
-        best = graph.endpoint[current][1] if current in graph.endpoint else None
+        best = (graph.endpoint[current][1], current) if current in graph.endpoint else None
         for following, delay, _ in graph.fanout(current):
             tail = walk(following)
-            if tail is not None and (best is None or delay + tail > best):
-                best = delay + tail
+            if tail is not None and (best is None or delay + tail[0] > best[0]):
+                best = (delay + tail[0], tail[1])
         stack.discard(current)
         memo[current] = best
         return best
 
     tail = walk(node)
-    return None if tail is None else (graph.launch[node][1] + tail,)
+    return None if tail is None else (graph.launch[node][1] + tail[0], tail[1])
 
 
 def slack_text(delay, period):
