@@ -9,6 +9,7 @@ import json
 import os
 import re
 import sys
+import textwrap
 
 import numpy as np
 
@@ -231,6 +232,9 @@ def live_record(case, beams, run, checked, rates):
     lines = [
         "Rate run, %d beams: %d frames, PING_PERIOD %s, RANGE_SAMPLES %s, internal trigger"
         % (beams, int(case["run_frames"]), registers.get(0x0004, "-"), registers.get(0x0005, "-")),
+        "",
+        textwrap.fill(case["description"], 100),
+        "",
         "Testbench: %.1f us simulated in %.1f s (%.1f min), %.1f frames/s, %.3f ms of simulated time per second"
         % (run["simulated_us"], run["wall_s"], run["wall_s"] / 60.0, run["frames_per_s"], run["ms_per_s"]),
         "Model check: %d passed, 0 failed" % checked["passed"],
