@@ -21,10 +21,11 @@ pins.
 
 Every measured figure comes from the place-and-route runs of both variants.
 The crossing table of section 2.3 gives seed 1 of the locked runs at commit
-3aa5820, and section 2.4 the check of all eight of those runs. The figures of
-sections 3 to 8 come from the runs at commit cbf4ccc, as the worst of seeds 1
-to 4 unless a single value is given for all of them. Three kinds of figure are used and are
-marked in every table.
+3aa5820, and section 2.4 the check of all eight of those runs. The pin paths
+of sections 3 to 8 come from ``make io-paths`` (section 1.2) on one free place
+and route of each variant at commit a9837f5, seed 1, made with ``make pnr``
+and not around the locked shell. The locked runs of the next release will
+replace them. Three kinds of figure are used and are marked in every table.
 
 =========  ===================================================================
 Kind       Meaning
@@ -58,6 +59,57 @@ Clock               Frequency   Period      Use at the pins
 SDRAM pin clock     100 MHz     10.000 ns   ``sdram_clk``, 7.500 ns after ``clk_sdram``
 ``clk_ref``         16.384 MHz  61.035 ns   ``fe_ref``
 ==================  ==========  ==========  ===================================
+
+1.2 Pin Paths
+-------------
+
+``tools/io_paths.py`` reads the routed netlist, the SDF, the JSON report and
+the log of a run, as the crossing check does (section 2.1), and reports the
+routed paths between the pins and the fabric. Every pin of the LPF belongs to
+one external interface, and every pin of an interface must have a path in each
+direction that it uses. The path kinds are listed below. A delay includes the
+clock-to-output delay of the register that launches it and the setup time of
+the register or I/O cell that captures it, where there is one.
+
+=============================  =========================================  ==============================
+Path                           From, to                                   Slack against
+=============================  =========================================  ==============================
+pad to input cell              pad to its DDR cell or input register      none, a dedicated route
+input cell to first register   DDR cell or input register to the fabric   one period of its clock
+pad to first register          pad to a fabric register                   one period of the register's
+                                                                          clock
+register to output cell        fabric register to a DDR cell or output    one period of its clock
+                               register
+register to enable cell        fabric register to a tristate register     one period of its clock
+register to pad                fabric register to a pad without an I/O    one period of the launching
+                               register                                   clock
+register to enable pin         fabric register to the tristate control    one period of the launching
+                               of a pad without an I/O register           clock
+output cell, constant data     DDR cell or output register with fixed     none, a forwarded clock or a
+                               data                                       held level
+pad to PLL or clock buffer     clock pin to its PLL or global buffer      none, a dedicated route
+=============================  =========================================  ==============================
+
+Both data inputs of an output DDR cell are taken on the rising edge, and both
+outputs of an input DDR cell leave on it, so every fabric path has a full
+period. A path between a register and a pad without an I/O register is not
+constrained by nextpnr, and one period of its clock is a bound chosen here. The
+tool fails on a run that lacks a file, an LPF pin outside every interface, a
+pin without a required path, an SDF line that it does not read, a report
+without its clock constraints and a path that misses its bound. nextpnr prints
+the worst path between each clock and the pins without an I/O register, and
+these must agree with the tool to within 0.02 ns. A self-test plants four
+faults in copies of the run (output cell data inputs without a driver, a pin
+outside every interface, a log path 0.5 ns longer and a report without clocks)
+and requires each to be caught. ``make io-paths`` runs the tool on every locked
+run and writes ``build/release/io-paths/``, one report per run and a summary of
+the worst path of each interface and kind over the runs. ``make release`` runs
+it after the locked runs, and ``IO_PATHS_RUNS`` can name other runs, as for the
+free runs below.
+
+.. code-block:: sh
+
+   make io-paths IO_PATHS_RUNS="build/flow/128/seed1 build/flow/256/seed1"
 
 2. Clock Crossings
 ==================
@@ -423,7 +475,8 @@ writes its report to ``build/timing/<flow|floorplan>/<BEAMS>/seed<SEED>/crossing
        --report build/flow/256/seed1/report.json \
        --log build/flow/256/seed1/pnr.log --pins --self-test
 
-``--pins`` adds the routed pin paths used in sections 3 to 8.
+``--pins`` also lists the routed pin paths. Sections 3 to 8 take theirs
+from ``make io-paths`` (section 1.2).
 
 3. Front-End Link
 =================
@@ -489,15 +542,21 @@ the lanes are aligned by frame counter.
 ----------------
 
 The first registers behind the capture cells are timed by nextpnr in
-``clk_link``. Both bits of a cell leave on the rising edge, so each path has a
-full period. Their worst routed delays are listed below.
+``clk_link``. The worst pin paths of the free runs at a9837f5 (section 1.2)
+are listed below, with the slack against 13.563 ns.
 
-======  ========================================  =========  =========  ========
-BEAMS   Worst path                                Delay      Slack      Kind
-======  ========================================  =========  =========  ========
-128     ``fe_data_p[0]`` Q0 to first register     4.17 ns    9.39 ns    measured
-256     ``fe_data_p[1]`` Q1 to first register     3.77 ns    9.80 ns    measured
-======  ========================================  =========  =========  ========
+==================================  ==========  =============  =============  ========
+Path                                Clock       128 beams      256 beams      Kind
+==================================  ==========  =============  =============  ========
+Pad to capture cell, each lane      -           0.05 ns        0.05 ns        device
+Capture cell to first register      clk_link    4.64 ns        3.52 ns        measured
+Slack of that path                  clk_link    8.92 ns        10.04 ns       measured
+``fe_clk_p`` pad to the link PLL    -           0.25 ns        0.25 ns        device
+==================================  ==========  =============  =============  ========
+
+The worst lane is ``fe_data_p[4]`` in both variants. The DELAYF cell shares
+the site of its capture cell, and nextpnr gives it no delay, so the delay of
+its taps (section 3.1) is not in the pad route.
 
 4. RGMII Transmit
 =================
@@ -542,16 +601,21 @@ samples at the next data transition and every frame is corrupted.
 ----------------
 
 The registers that feed the output cells are timed by nextpnr in
-``clk_eth_tx``. Both data inputs of an ODDRX1F cell are taken on the rising
-edge, so each path has a full period. Their worst routed delays are listed
-below.
+``clk_eth_tx``. The worst pin paths of the free runs at a9837f5 (section 1.2)
+are listed below, with the slack against 8.000 ns.
 
-======  ========================================  =========  =========  ========
-BEAMS   Worst path                                Delay      Slack      Kind
-======  ========================================  =========  =========  ========
-128     register to ``rgmii_tx_ctl`` D0           3.14 ns    4.87 ns    measured
-256     register to ``rgmii_tx_ctl`` D0           3.65 ns    4.35 ns    measured
-======  ========================================  =========  =========  ========
+==================================  ==============  =============  =============  ========
+Path                                Clock           128 beams      256 beams      Kind
+==================================  ==============  =============  =============  ========
+Register to TXD or TX_CTL cell      clk_eth_tx      3.85 ns        2.88 ns        measured
+Slack of that path                  clk_eth_tx      4.15 ns        5.12 ns        measured
+``rgmii_txc`` cell, constant data   clk_eth_tx90    no data path   no data path   measured
+``osc_25m`` pad to the PLL          -               0.25 ns        0.25 ns        device
+==================================  ==============  =============  =============  ========
+
+The worst pin is ``rgmii_tx_ctl`` in both variants. Only the clock of the TXC
+cell matters to the budget of section 4.2, and its insertion delay is assumed
+there.
 
 5. RGMII Receive
 ================
@@ -606,6 +670,25 @@ table) is random. The receive path then works at 41 to 95 taps, 1.0 to
 passes at the default of 68 taps. With the taps forced to zero (harness
 option ``--rx-taps 0``) no host frame is received whole, and the testbench
 self-test and any case with register access fail.
+
+5.3 Fabric Paths
+----------------
+
+The first registers behind the capture cells are timed by nextpnr in the RXC
+domain. The worst pin paths of the free runs at a9837f5 (section 1.2) are
+listed below, with the slack against 8.000 ns.
+
+==================================  ==============  =============  =============  ========
+Path                                Clock           128 beams      256 beams      Kind
+==================================  ==============  =============  =============  ========
+Pad to capture cell, data           -               0.05 ns        0.05 ns        device
+Capture cell to first register      rgmii_rxc       3.71 ns        3.88 ns        measured
+Slack of that path                  rgmii_rxc       4.29 ns        4.12 ns        measured
+``rgmii_rxc`` pad to global buffer  -               0.25 ns        0.25 ns        device
+==================================  ==============  =============  =============  ========
+
+The worst pins are ``rgmii_rxd[3]`` with 128 beams and ``rgmii_rxd[1]`` with
+256 beams. The two device figures are those of the budget in section 5.2.
 
 6. SDRAM
 ========
@@ -698,8 +781,31 @@ later, at 31.7 ns for CL 2.
 ----------------
 
 The paths from the controller to the output registers and from the input
-registers to the return FIFO are timed by nextpnr in ``clk_sdram``. Out of
-context, with fabric registers standing in for the I/O registers, the
+registers to the return FIFO are timed by nextpnr in ``clk_sdram``. The worst
+pin paths of the free runs at a9837f5 (section 1.2) are listed below, with the
+slack against 10.000 ns.
+
+===================================  ===============  =============  =============  ========
+Path                                 Clock            128 beams      256 beams      Kind
+===================================  ===============  =============  =============  ========
+Register to output register          clk_sdram        8.02 ns        8.69 ns        measured
+Slack of that path                   clk_sdram        1.98 ns        1.31 ns        measured
+Register to DQ tristate register     clk_sdram        6.96 ns        7.82 ns        measured
+Slack of that path                   clk_sdram        3.04 ns        2.18 ns        measured
+Pad to DQ input register             -                0.05 ns        0.05 ns        device
+DQ input register to return FIFO     clk_sdram        3.32 ns        3.81 ns        measured
+Slack of that path                   clk_sdram        6.68 ns        6.19 ns        measured
+``sdram_clk`` cell, constant data    SDRAM pin clock  no data path   no data path   measured
+``sdram_cs_n`` cell, constant data   clk_sdram        no data path   no data path   measured
+===================================  ===============  =============  =============  ========
+
+All 55 output registers and 32 tristate registers are in the I/O logic of
+their pins. The worst output register is that of ``sdram_a[10]`` with 128
+beams and of ``sdram_we_n`` with 256 beams, which also limits ``clk_sdram``
+in that run. ``sdram_cs_n`` is held low by the controller and leaves a
+register of the set type, so it is high until ``clk_sdram`` runs.
+
+Out of context, with fabric registers standing in for the I/O registers, the
 controller and the job engine of commit f630c7e reach 134.1 to 145.3 MHz at
 CAS latency 2 and 3 on seeds 1 to 3 (``runs/ooc/``).
 
@@ -734,6 +840,9 @@ handshake and the lookup.
 7. Sample Reference
 ===================
 
+7.1 Clock Quality
+-----------------
+
 ``fe_ref`` is ``clk_ref`` driven through an ODDRX1F cell with constant data, so
 it carries no data timing. The front end locks its own PLL to it and derives
 ``fe_clk`` from it, so ``clk_link`` has exactly the frequency of ``clk_proc``.
@@ -748,6 +857,18 @@ Duty cycle             50 % from the even output divider                  assume
 Jitter                 below the front-end PLL's input tolerance          assumed
 Loss of the reference  frame interval check, +/-150 cycles in 256 frames  -
 =====================  =================================================  =======
+
+7.2 Fabric Paths
+----------------
+
+The pin paths of the free runs at a9837f5 (section 1.2) are listed below.
+
+==================================  ==============  =============  =============  ========
+Path                                Clock           128 beams      256 beams      Kind
+==================================  ==============  =============  =============  ========
+``fe_ref_p`` cell, constant data    clk_ref         no data path   no data path   measured
+``osc_24m`` pad to the PLL          -               0.25 ns        0.25 ns        device
+==================================  ==============  =============  =============  ========
 
 8. Trigger and External Sync
 ============================
@@ -765,7 +886,7 @@ listed below.
 ========================================  ================  ========
 Item                                      Value             Kind
 ========================================  ================  ========
-Register to pin, 128 and 256 beams        3.61 ns, 3.77 ns  measured
+Register to pin, 128 and 256 beams        4.13 ns, 3.43 ns  measured
 Pulse width, 74 cycles                    1,003.7 ns        -
 Front-end sampling period of the trigger  at most 122 ns    assumed
 Samples per pulse, at least               8                 -
@@ -782,7 +903,7 @@ the synchronizer are listed below.
 =======================================  ==================  ========
 Item                                     Value               Kind
 =======================================  ==================  ========
-Pin to first stage, 128 and 256 beams    2.87 ns, 2.78 ns    measured
+Pin to first stage, 128 and 256 beams    2.36 ns, 1.01 ns    measured
 Low time before a rising edge, at least  27.2 ns (2 cycles)  -
 High time after a rising edge, at least  27.2 ns (2 cycles)  -
 Pin edge to ``fe_trigger`` high          2 to 3 cycles       -
@@ -792,6 +913,23 @@ Two cycles at each level make sure that at least one clean sample of each
 level reaches the edge detector. A first stage that resolves to the old level
 adds one cycle to the delay. This uncertainty does not shift the range,
 because range counts from the transmit marker.
+
+8.3 Fabric Paths
+----------------
+
+Neither pin has an I/O register, so nextpnr reports both paths against the
+pins without a constraint. The pin paths of the free runs at a9837f5
+(section 1.2) are listed below, with the slack against one ``clk_proc``
+period.
+
+==================================  ==============  =============  =============  ========
+Path                                Clock           128 beams      256 beams      Kind
+==================================  ==============  =============  =============  ========
+Register to ``fe_trigger`` pad      clk_proc        4.13 ns        3.43 ns        measured
+Slack of that path                  clk_proc        9.43 ns        10.14 ns       measured
+``ext_sync`` pad to first stage     clk_proc        2.36 ns        1.01 ns        measured
+Slack of that path                  clk_proc        11.20 ns       12.55 ns       measured
+==================================  ==============  =============  =============  ========
 
 9. What Is Not Analysed
 =======================
@@ -814,8 +952,16 @@ marked as assumed above.
 * Metastability failure rates of the synchronizers.
 * The crossings of the parts not built, and the three crossings removed or
   merged by synthesis in this build (section 2.3).
-* The pin paths of sections 3 to 8 at commits after cbf4ccc, including the
-  RGMII receive capture now in use.
+* The pin paths of the locked runs. Sections 3 to 8 give those of one free
+  place and route per variant at a9837f5, in which the shell is placed
+  without its lock. The 256-beam run met every clock but ``clk_proc``
+  (68.64 MHz against 73.73 MHz), which no pin path limits. The release runs
+  of ``make io-paths`` will replace these figures.
+* The MDIO pins, which have no path at a9837f5 because the PHY management
+  unit is not built, so ``make io-paths`` fails on both runs with four
+  faults (``phy_mdc`` out, ``phy_mdio`` out, enable and in) until it is.
+* ``phy_reset_n`` and the status outputs, which ``make io-paths`` reports
+  (register to pad, at most 7.08 ns) but which have no budget.
 * Commits after the release at 7a6076c, whose eight locked runs passed the
   crossing check with 142 groups, 1,047 endpoints and 0 faults. The crossing
   table must be checked again on the routed netlists of each release, and

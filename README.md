@@ -59,7 +59,7 @@ Full-size runs are outside CI:
 
 | Target | Result |
 |---|---|
-| `make release` | from a clean checkout: synthesis, the lock check, four locked place-and-route seeds per variant, the crossing check, coverage, four-state run, netlist smoke test, long drift runs and the full-memory SDRAM capture and replay |
+| `make release` | from a clean checkout: synthesis, the lock check, four locked place-and-route seeds per variant, the crossing check, the pin paths of every interface (`make io-paths`), coverage, four-state run, netlist smoke test, long drift runs, the full-memory SDRAM capture and replay with its rates, and the rate runs of both variants (`make rates`) |
 | `make shell-lock` | places 256 beams with the shell free in its region and writes `constraints/shell_lock.tsv` when every clock is met |
 | `make floorplan-pnr BEAMS=256 SEED=1` | one place and route around the locked shell in `build/floorplan/256/seed1/` |
 | `make pnr BEAMS=256 SEED=1` | one free place and route in `build/flow/256/seed1/` |
