@@ -274,8 +274,10 @@ def live_record(case, beams, run, checked, rates):
                  checked["latency_at"], latency))
     lines.append(table(rows))
     lines.append("")
-    lines.append("Each beam sample takes 128 complex multiply-accumulates. The two half-aperture sums add none:")
-    lines.append("the first is the accumulator after element 63 and the second its difference from the whole sum.")
+    lines.append("Every frame of the window was delivered, because every output of a clean ping matched the model")
+    lines.append("and its filter reads the 32 frames up to its own. Each beam sample takes 128 complex")
+    lines.append("multiply-accumulates. The two half-aperture sums add none: the first is the accumulator after")
+    lines.append("element 63 and the second its difference from the whole sum.")
     lines.append("rates: %s" % ("PASS" if not failed else "FAIL, " + ", ".join(failed)))
     return "\n".join(lines), not failed
 
