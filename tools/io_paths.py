@@ -87,9 +87,12 @@ def read_lpf_sites(path):
     with open(path) as handle:
         for line in handle:
             line = line.split("#")[0].strip()
+            if not line.upper().startswith("LOCATE"):
+                continue
             match = re.match(r'^LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"\s*;$', line)
-            if match:
-                sites[match.group(1)] = match.group(2)
+            if not match:
+                raise PathError("%s: LOCATE line not understood: %s" % (path, line))
+            sites[match.group(1)] = match.group(2)
     if not sites:
         raise PathError("%s locates no pin" % path)
     return sites
