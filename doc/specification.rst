@@ -919,73 +919,107 @@ register port, and the parser takes a new value only between frames.
 10.3 Register Access Model
 --------------------------
 
-The ordering and repeat rules of register access (Interface Specification,
-sections 6.4 and 6.7) are checked in the Murphi model
+The ordering, repeat and reset rules of register access (Interface
+Specification, sections 5.3, 6.4 and 6.7) are checked in the Murphi model
 ``verif/murphi/register_access.m``, which ``make model`` runs with the SDRAM
-models and the same runner. The model contains two clients, each sending two
-sequence numbers and retrying at any time with at most two frames in the
-device, the receive path with a frame arriving, the request ring of two
-records, register access with two operations per request, the stored reply
-and the two reply slots, one reply in flight in the transmitter, and
-``rst_proc``, ``rst_eth_rx`` and ``rst_eth_tx`` with a budget of up to two
-resets fixed by the start state. A message that a state does not expect
-fails an assertion. The checks are listed below.
+models and the same runner. The model is built at the smallest size at which
+a store entry is evicted: three clients and a repeat store of two entries
+with three reply slots, where the RTL has four entries and five slots. Client
+0 sends two sequence numbers and retries at any time with at most two frames
+in the device. Clients 1 and 2 send one sequence number each with one frame
+in the device. The first request of client 0 writes RESET in its first
+operation, and the start state chooses whether it resets ``clk_proc``,
+``clk_eth_tx``, ``clk_eth_rx`` or nothing. The model also contains the
+receive path with a frame arriving, the request ring of two records,
+register access with two operations per request, one reply in flight in the
+transmitter, and the PLL unlock of ``clk_proc``, ``rst_eth_rx`` and
+``rst_eth_tx`` with a budget of up to two resets fixed by the start state.
+The requested reset and the PLL unlock are separate events. A message that a
+state does not expect fails an assertion. The checks are listed below.
 
 ===========  ================================================================================
 Check        Statement
 ===========  ================================================================================
 ownership    every operation and the release read the ring record that the request was
              taken from, so the operations of two requests are never interleaved
-order        the repeat of the last request executed is never executed, and a stored
-             reply is sent only for a request executed since the last ``rst_proc``
-data         every reply sent carries the entries of the request named in its header, and
-             the stored reply is that of the last request executed
-deadlock     no state without a rule, and from every state both clients can receive a
+order        a request whose reply is stored for its session is never executed again, a
+             stored reply is sent only for a request executed since the last PLL unlock,
+             the session evicted is the least recently used one, and a requested reset is
+             applied only after the reply of its request has left or was lost, with no
+             request taken meanwhile
+data         every reply sent carries the entries of the request named in its header, every
+             stored entry is the last request executed in its session, and no two entries
+             share a reply slot
+deadlock     no state without a rule, and from every state every client can receive a
              reply to every sequence number
 ===========  ================================================================================
 
 The model leaves out the operations' addresses and data (a reply slot holds
 the request that wrote it), the request fields other than client and
 sequence, request length and the ring's space in words, the bus latency,
-reply pacing, ARP and echo, and the cycles of the reset handshakes. A reset
+reply pacing, ARP and echo, the RESET bits other than one domain per request,
+the length of the reset pulse and the cycles of the reset handshakes. A reset
 is one atomic step, so the window in which a request arrives while the
 handshake runs is represented by the rule that the arriving frame is lost.
+Recency is kept for every client as a reference beside the ages of the store
+entries, and the eviction is checked against it.
 
 Each planted fault is selected by the constant ``FAULT`` and must make the
 run fail with the error below.
 
-=====  ============================================================  ================================================
-Fault  Change                                                        Error
-=====  ============================================================  ================================================
-1      the reply slot changes for a repeat too                       reply data of another request
-2      the repeat check compares the sequence number only            repeat answered without an execution
-3      ``rst_eth_rx`` empties the ring under a request being read    operations of two requests interleaved
-4      ``rst_proc`` keeps the stored reply                           stored reply is that of the last request executed
-=====  ============================================================  ================================================
+=====  ==============================================================  ================================================
+Fault  Change                                                          Error
+=====  ==============================================================  ================================================
+1      a repeat also moves its entry to the spare reply slot           reply data of another request
+2      the store is searched by sequence number only                   repeat answered without an execution
+3      ``rst_eth_rx`` empties the ring under a request being read      operations of two requests interleaved
+4      the PLL unlock of ``clk_proc`` keeps the store                  stored reply is that of the last request executed
+5      the requested ``rst_proc`` clears the store                     stored request executed again
+6      the requested reset is applied when the reply is queued         requested reset before its reply left
+7      the most recently used entry is replaced                        evicted session is not the least recently used
+8      register access takes requests while the requested reset waits  requested reset applied while a request executes
+=====  ==============================================================  ================================================
 
-The model settled the cases below. Each is a directed case of the receive
-unit testbench (``tests/cases/ethrx/model.json``).
+The model settled the cases below. The decisions are stated in the Interface
+Specification, sections 5.3, 6.4 and 6.7.
 
 ====  ========================================================================  ===========================
 ID    Case                                                                      Decision
 ====  ========================================================================  ===========================
-R-1   Client A sends request 1, client B its request 1, and A's retry arrives   allowed by the rule that
-      while A's request executes. B's request is executed and stored, so the    only the last request is
-      retry is executed a second time. The check "no request executed twice"    remembered, stated in the
-      fails on this trace (11,440 states).                                      Interface Specification,
-                                                                                section 6.4 (case m5)
+R-1   Client A sends request 1, client B its request 1, and A's retry arrives   answered from the store,
+      while A's request executes. B's request takes a second entry, so A's      because each session keeps
+      entry is kept.                                                            its own entry
 R-2   ``rst_eth_rx`` while register access executes a request, then a           the request is lost and
-      request in the first cycle after the reset. The ring writer stays held    counted, stated in
-      until the started request is released, so the new one is refused.         section 6.7 (case m3)
-R-3   A repeat taken while the reply of its original is still in flight (the    the slot changes only for
-      trace of fault 1).                                                        an executed request (m1)
-R-4   Two sessions with the same sequence number back to back (fault 2).        both executed (m2)
-R-5   A request replied, ``rst_proc``, then its retry in the first cycle        executed afresh (m4)
-      after the reset (fault 4).
+      request in the first cycle after the reset. The ring writer stays held    counted
+      until the started request is released, so the new one is refused.
+R-3   A repeat taken while the reply of its original is still in flight (the    only an executed request
+      trace of fault 1).                                                        takes the spare slot
+R-4   Two sessions with the same sequence number back to back (fault 2).        both executed
+R-5   A request replied, a PLL unlock of ``clk_proc``, then its retry           executed afresh
+      (fault 4).
+R-6   A request writes RESET bit 0. Its reply is lost to ``rst_eth_tx``, the    answered from the store,
+      requested ``rst_proc`` follows, and the retry arrives (fault 5, 9,092     no second reset
+      states).
+R-7   A request writes RESET, and the reset is applied as its reply is          the reset waits until the
+      queued (fault 6, 1,427 states).                                           transmitter returns the
+                                                                                reply slot
+R-8   Two sessions while an entry is still free, the second replacing the       the oldest entry is
+      first (fault 7, 22,363 states).                                           replaced, and a free entry
+                                                                                is always older than every
+                                                                                used one
+R-9   A request writes RESET bit 0 and its retry follows at once. The retry     no request is taken until
+      is taken from the ring while the reset waits, and the reset cuts it       the reset is applied, and
+      (fault 8, 8,467 states).                                                  the reset empties the ring
+R-10  Client A's request, then one request each of B and C, then A's retry.     executed again, also for a
+      A's entry was the least recently used and was replaced by C's.            RESET write, which then
+                                                                                resets a second time
 ====  ========================================================================  ===========================
 
-The trace of fault 3 is covered by case m3, whose request executing across
-``rst_eth_rx`` must return the data of its own operations.
+Recency counts every request taken, whether it is executed or answered from
+the store. The store changes only when a reply is queued, which is when no
+reply is in flight, because the transmitter reads the header and the slot of
+the reply that it sends. A request of a stored session with another sequence
+number replaces the entry of that session and not the oldest one.
 
 11. Clocks and Resets
 =====================

@@ -102,55 +102,77 @@ start state, were added. The same fault then failed "everything settles"
 
 ## 3. Register Access Model
 
-The register-access model `verif/murphi/register_access.m` and its four
-planted faults were run with `make murphi-access` and the `access_fault`
-lines of `make murphi-faults`, on the same tools, at a6ec616. The SDRAM runs
-above were not repeated. The check took 4.6 s of wall
-time and at most 78 MB of memory.
+The register-access model `verif/murphi/register_access.m` was revised to
+the repeat store of one entry per session, least recently used replaced, and
+to RESET writes that are answered before their reset is applied. It was run
+with its eight planted faults by `make murphi-access murphi-access-faults`,
+and again within a whole `make model`, on the same tools and on the model
+as committed with this section. The
+register-access part took 1 min 40 s of wall time, compilation included,
+and at most 225 MB of memory. The whole `make model` took 10 min 38 s and
+passed, with the SDRAM figures of section 1 unchanged.
 
-| Run           | Constants | States  | Rules fired | Time | Result                                             |
-|---------------|-----------|---------|-------------|------|----------------------------------------------------|
-| access        | `FAULT=0` | 202,225 | 699,956     | 1 s  | pass                                               |
-| access        | `FAULT=1` | 1,435   | 3,576       | 0 s  | caught: reply data of another request              |
-| access        | `FAULT=2` | 501     | 1,285       | 0 s  | caught: repeat answered without an execution       |
-| access        | `FAULT=3` | 95      | 164         | 0 s  | caught: operations of two requests interleaved     |
-| access        | `FAULT=4` | 291     | 765         | 0 s  | caught: stored reply is that of the last request executed |
+| Run    | Constants | States    | Rules fired | Time | Result                                                    |
+|--------|-----------|-----------|-------------|------|-----------------------------------------------------------|
+| access | `FAULT=0` | 3,573,035 | 10,497,447  | 45 s | pass                                                      |
+| access | `FAULT=1` | 11,584    | 30,442      | 0 s  | caught: reply data of another request                     |
+| access | `FAULT=2` | 3,819     | 9,825       | 0 s  | caught: repeat answered without an execution              |
+| access | `FAULT=3` | 566       | 960         | 0 s  | caught: operations of two requests interleaved            |
+| access | `FAULT=4` | 2,053     | 5,336       | 0 s  | caught: stored reply is that of the last request executed |
+| access | `FAULT=5` | 9,092     | 22,821      | 0 s  | caught: stored request executed again                     |
+| access | `FAULT=6` | 1,427     | 3,379       | 0 s  | caught: requested reset before its reply left             |
+| access | `FAULT=7` | 22,363    | 62,890      | 1 s  | caught: evicted session is not the least recently used    |
+| access | `FAULT=8` | 8,467     | 21,128      | 0 s  | caught: requested reset applied while a request executes  |
 
 Every cover point was hit in the passing run, among them "repeat arrives
-while its original executes" (15,136 times) and "request kept through
-rst_eth_rx with the writer held" (2,808 times).
+while its original executes" (107,000 times), "session evicted and its retry
+executed again" (408,010), "retry of the RESET write answered from the store
+after its processing reset" (19,787) and "reply of the RESET write lost to
+rst_eth_tx before its reset" (2,906).
 
-**Deadlock check.** The first run failed with "deadlock" after more than
-20,000 states: both clients had every reply and no rule was left, which rumur reports
-as a deadlock. The model now has a rule that only ticks once both clients are
-done and the device is idle, so any other state without a rule still fails.
-A copy in which client 1 never receives its replies failed "every host gets
-every reply" (49,456 states), which shows that the liveness property is
-checked.
+**Model size.** The first revised model let all three clients send two
+sequence numbers with one frame each in the device. It passed its checks
+with 31,069,741 states in 205 s on two threads, close to the five-minute
+limit, and it could never reach "repeat arrives while its original
+executes", because no client had a second frame in the device. Client 0 now
+sends two sequence numbers with up to two frames in the device, and clients
+1 and 2 one sequence number each with one frame, which still evicts an
+entry.
 
-**Repeat rule.** With the check "no request executed twice" in place of
-"repeat of the last request executed", the model failed at 11,440 states:
-client 0 sends request 1, client 1 its request 1, and the retry of client 0
-arrives while its original executes. The request of client 1 is executed and
-stored between them, so the retry is executed again. This is the rule of the
-Interface Specification, section 6.4, that only the last request is
-remembered, and it is now stated there (case R-1 of the specification,
-section 10.3). The model keeps the narrower check.
+| Register-access model form                                  | States     | Time  | Result            |
+|-------------------------------------------------------------|------------|-------|-------------------|
+| one entry, two clients, two frames each (before)            | 202,225    | 1 s   | pass              |
+| two entries, three clients, two sequences and one frame each | 31,069,741 | 205 s | one cover not hit |
+| two entries, client 0 two sequences and two frames (now)    | 3,573,035  | 45 s  | pass              |
 
-**Reset of the receive domain.** The model's `rst_eth_rx` keeps a request
-that register access has started and holds the ring writer until it is
-released, as `frame_ring` does. Requests arriving meanwhile are therefore
-lost, which the table of the Interface Specification, section 6.7, did not
-say (case R-2). The unit testbench case `model.json` shows the same outcome
-in the RTL: the request sent in the first cycle after the reset was refused
-and counted as dropped, and only its later retry was executed.
+**Planted faults.** The first form of fault 8 applied the reset in any
+state but the queueing of a reply, and failed on reading the undefined reply
+state of a RESET write still executing. The fault now lets register access
+go idle after queueing the reply, and the check was widened from "waiting"
+to "waiting or idle", so that its error names a request that the reset
+cuts. Its trace is a retry of the RESET write taken and answered from the
+store while the reset waits.
+
+**Deadlock check.** Two copies were changed by hand. In one, client 2 never
+receives its replies, and it failed "every host gets every reply" (4,359,082
+states, 84 s). In the other, only a requested reset of `clk_eth_rx` is ever
+applied, and it failed with a deadlock (336,217 states, 3 s).
+
+**Findings.** The earlier case R-1 (a retry behind another session's request
+executed a second time) is answered from the store now, because that session
+keeps its own entry. The retry of a RESET write whose session was evicted is
+executed again and resets its domain a second time (case R-10), so the
+Interface Specification, section 6.4, bounds the retries. Requests that
+arrive while a requested reset waits stay in the ring, and a requested reset
+of `clk_proc` or `clk_eth_rx` then empties it. The traces of faults 5 to 8
+are cases R-6 to R-9 of the specification, section 10.3.
 
 ## 4. Not Checked
 
 The register-access model leaves out what the specification, section 10.3,
-lists, among them the operations' data, the ring space in words and the
-cycles of the reset handshakes. The SDRAM models leave out what the SDRAM
-Capture and Replay specification, section 7, lists, among them the request
+lists, among them the operations' data, the ring space in words, the length
+of the reset pulse and the cycles of the reset handshakes. The SDRAM models
+leave out what the SDRAM Capture and Replay specification, section 7, lists, among them the request
 queue, the read latency, the record words, the replay timer and the cycles of
 the reset handshake. The
 controller RTL and its testbench (cases T-1 to T-10) are not built yet, so
