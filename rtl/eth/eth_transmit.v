@@ -470,9 +470,6 @@ module eth_transmit #(
     end
 
     always @(posedge clk) begin
-        slot_done      <= 1'b0;
-        reply_done     <= 1'b0;
-        readout_done   <= 1'b0;
         answer_release <= 1'b0;
 
         if (rst || hold) begin
@@ -494,9 +491,6 @@ module eth_transmit #(
             if (at_last) begin
                 active         <= 1'b0;
                 gap            <= 4'd0;
-                slot_done      <= frame_beam;
-                reply_done     <= frame_reply;
-                readout_done   <= frame_readout;
                 answer_release <= frame_answer;
             end
         end else if (gap != GAP_LAST) begin
@@ -728,17 +722,37 @@ module eth_transmit #(
 
     // A frame cut by a reset ends with one error cycle, so the PHY sends an
     // error symbol instead of a runt that the host has to find by its FCS.
+    //
+    // The last FCS byte is followed down the pipeline, and the frame is
+    // handed back in the cycle in which the output cell takes that byte. A
+    // reset up to that cycle cuts the frame, and the output buffer takes no
+    // return while it holds, so a frame is returned and counted as sent
+    // exactly when it leaves whole. The return reaches clk_proc after the
+    // byte has left the output cell.
+    reg b_end;
+    reg c_end;
+
     always @(posedge clk) begin
         if (rst || hold) begin
-            b_valid  <= 1'b0;
-            c_valid  <= 1'b0;
-            d_enable <= 1'b0;
-            d_cut    <= d_enable;
+            b_valid      <= 1'b0;
+            c_valid      <= 1'b0;
+            d_enable     <= 1'b0;
+            d_cut        <= d_enable;
+            b_end        <= 1'b0;
+            c_end        <= 1'b0;
+            slot_done    <= 1'b0;
+            reply_done   <= 1'b0;
+            readout_done <= 1'b0;
         end else begin
-            b_valid  <= active;
-            c_valid  <= b_valid;
-            d_enable <= c_valid;
-            d_cut    <= 1'b0;
+            b_valid      <= active;
+            c_valid      <= b_valid;
+            d_enable     <= c_valid;
+            d_cut        <= 1'b0;
+            b_end        <= active && at_last;
+            c_end        <= b_end;
+            slot_done    <= c_end && frame_beam;
+            reply_done   <= c_end && frame_reply;
+            readout_done <= c_end && frame_readout;
         end
     end
 

@@ -433,9 +433,13 @@ module packet_builder #(
             drop_pending <= (drop_pending & ~committed) | (drops_now != 2'd0) |
                             (buffer_flush && queued_count != {(SLOT_BITS+1){1'b0}});
 
+            // A slot returned in the cycle in which the hold rises is counted
+            // in the flush cycle, before queued_count has followed it, so it
+            // is taken out of the packets that the flush drops.
             packets_sent    <= packets_sent + {31'd0, returned_registered};
             packets_dropped <= packets_dropped + {30'd0, drops_registered} +
-                               (buffer_flush ? {{(31-SLOT_BITS){1'b0}}, queued_count} : 32'd0);
+                               (buffer_flush ? {{(31-SLOT_BITS){1'b0}}, queued_count} -
+                                               {31'd0, returned_registered} : 32'd0);
         end
     end
 

@@ -28,6 +28,12 @@ MINIMUM_GAP = 12
 ABORT_WINDOW_PS = 2_000_000
 EPOCH_SLACK_PS = 200_000
 QUEUE_SLACK_PS = 1_000_000
+
+# A frame that leaves whole is counted as sent unless rst_eth_tx asserts
+# between two clk_eth_tx cycles before and three clk_proc cycles after its
+# last byte left, when its return can be lost in the reset handshake.
+RETURN_BEFORE_CYCLES = 2
+RETURN_AFTER_CYCLES = 3
 PACE_SLACK_CYCLES = 8
 READOUT_WORDS = 133
 
@@ -534,6 +540,12 @@ def check(case, stimulus_path, capture_path):
     proc_period, eth_period = periods
     reset_times = [time for _, time in resets]
     proc_reset_times = [time for kind, time in resets if kind == "P"]
+    eth_reset_times = [time for kind, time in resets if kind == "E"]
+
+    def return_at_risk(frame):
+        left = frame["time"] - eth_period // 2
+        return any(-RETURN_BEFORE_CYCLES * eth_period <= time - left <= RETURN_AFTER_CYCLES * proc_period
+                   for time in eth_reset_times)
 
     # frame checks and numbering
     aborted = sum(1 for frame in frames if frame["error"])
@@ -578,12 +590,14 @@ def check(case, stimulus_path, capture_path):
             raise CheckError("sequence %d where %d was due at %d ps" % (header["sequence"], beam_count, frame["time"]))
         beam_count += 1
         header["epoch"] = sum(1 for time in proc_reset_times if time + EPOCH_SLACK_PS < frame["time"])
+        header["at_risk"] = return_at_risk(frame)
         received.append(header)
 
     # packets against the reference, in order, with whole packets left out
     position = 0
     gaps = []
     previous_epoch = 0
+    previous_at_risk = False
     for header in received:
         if header["epoch"] != previous_epoch:
             while position < len(reference) and reference[position].epoch < header["epoch"]:
@@ -601,9 +615,11 @@ def check(case, stimulus_path, capture_path):
         if position == len(reference):
             raise CheckError("packet type %d ping %d range %d at %d ps matches no expected packet"
                              % (header["type"], header["ping"], header["range"], header["time"]))
-        if bool(header["flags"] & 4) != bool(skipped):
+        flag_allowed = bool(skipped) or previous_at_risk
+        if bool(header["flags"] & 4) != bool(skipped) and not (header["flags"] & 4 and flag_allowed):
             raise CheckError("dropped flag %d after %d missing packets at %d ps"
                              % (header["flags"] >> 2 & 1, len(skipped), header["time"]))
+        previous_at_risk = header["at_risk"]
         header["queued_time"] = reference[position].close_cycle * proc_period
         gaps.extend(skipped)
         position += 1
@@ -612,8 +628,10 @@ def check(case, stimulus_path, capture_path):
 
     final = [p for p in reference if p.epoch == last_epoch]
     final_received = [h for h in received if h["epoch"] == last_epoch]
-    if sent != len(final_received):
-        raise CheckError("packets_sent %d, frames seen %d" % (sent, len(final_received)))
+    at_risk = sum(1 for header in final_received if header["at_risk"])
+    if not len(final_received) - at_risk <= sent <= len(final_received):
+        raise CheckError("packets_sent %d, frames seen %d, %d of them at the end of a reset window"
+                         % (sent, len(final_received), at_risk))
     if sent + dropped != len(final):
         raise CheckError("packets_sent %d + packets_dropped %d, expected packets %d" % (sent, dropped, len(final)))
 
