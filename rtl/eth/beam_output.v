@@ -29,11 +29,11 @@ module beam_output (
     // register replies
     input  wire [15:0] register_port,
     input  wire        reply_write_enable,
-    input  wire [9:0]  reply_write_address,
+    input  wire [11:0] reply_write_address,
     input  wire [15:0] reply_write_data,
     input  wire        reply_send,
     output wire        reply_ready,
-    input  wire        reply_slot,
+    input  wire [2:0]  reply_slot,
     input  wire [47:0] reply_mac,
     input  wire [31:0] reply_ip,
     input  wire [15:0] reply_port,
@@ -96,7 +96,7 @@ module beam_output (
     wire [CONFIG_BITS-1:0]   config_eth;
     wire                     reply_pending;
     wire                     reply_done;
-    wire [9:0]               reply_read_address;
+    wire [11:0]              reply_read_address;
     wire [15:0]              reply_read_data;
 
     wire                     readout_pending;

@@ -17,11 +17,11 @@ module block_memory #(
 
     // The read takes two cycles, the array and its output register, as in the
     // slot memory. Synthesis gets DP16KD cells with REGMODE_B = OUTREG, in
-    // x18 lanes for 1,024 words or x9 lanes for 2,048 words.
+    // x18 lanes for 1,024 words, x9 lanes for 2,048 or x4 lanes for 4,096.
 
 `ifdef SYNTHESIS
 
-    localparam LANE_BITS  = (ADDRESS_BITS == 11) ? 9 : 18;
+    localparam LANE_BITS  = (ADDRESS_BITS == 12) ? 4 : (ADDRESS_BITS == 11) ? 9 : 18;
     localparam LANES      = (WIDTH + LANE_BITS - 1) / LANE_BITS;
     localparam PAD_WIDTH  = LANES * LANE_BITS;
 
@@ -31,9 +31,12 @@ module block_memory #(
     wire [13:0]          address_b;
 
     // x18 ports take their word address on bits 13:4, with both byte write
-    // enables on bits 1:0. x9 ports take it on bits 13:3.
+    // enables on bits 1:0. x9 ports take it on bits 13:3, x4 on bits 13:2.
     generate
-        if (ADDRESS_BITS == 11) begin : g_x9
+        if (ADDRESS_BITS == 12) begin : g_x4
+            assign address_a = {write_address, 2'b00};
+            assign address_b = {read_address, 2'b00};
+        end else if (ADDRESS_BITS == 11) begin : g_x9
             assign address_a = {write_address, 3'b000};
             assign address_b = {read_address, 3'b000};
         end else begin : g_x18

@@ -25,9 +25,9 @@ module eth_transmit #(
     // register replies, header held in clk_proc while the reply is pending
     input  wire                               reply_pending,
     output reg                                reply_done,
-    output wire [9:0]                         reply_read_address,
+    output wire [11:0]                        reply_read_address,
     input  wire [15:0]                        reply_read_data,
-    input  wire                               reply_slot,
+    input  wire [2:0]                         reply_slot,
     input  wire [47:0]                        reply_mac,
     input  wire [31:0]                        reply_ip,
     input  wire [15:0]                        reply_port,
@@ -371,7 +371,7 @@ module eth_transmit #(
     reg                  at_last;
     reg [15:0]           ip_length;
     reg [15:0]           udp_length;
-    reg                  frame_reply_slot;
+    reg  [2:0]           frame_reply_slot;
     reg [47:0]           frame_dest_mac;
     reg [31:0]           frame_dest_ip;
     reg [15:0]           frame_source_port;

@@ -19,7 +19,7 @@ module output_buffer #(
     output reg  [(1<<SLOT_BITS)-1:0]          slot_returned,
     input  wire [CONFIG_BITS-1:0]             config_proc,
     input  wire                               reply_write_enable,
-    input  wire [9:0]                         reply_write_address,
+    input  wire [11:0]                        reply_write_address,
     input  wire [15:0]                        reply_write_data,
     input  wire                               reply_send,
     output wire                               reply_ready,
@@ -45,7 +45,7 @@ module output_buffer #(
     output reg  [CONFIG_BITS-1:0]             config_eth,
     output wire                               reply_pending,
     input  wire                               reply_done,
-    input  wire [9:0]                         reply_read_address,
+    input  wire [11:0]                        reply_read_address,
     output wire [15:0]                        reply_read_data,
     output wire                               readout_pending,
     input  wire                               readout_done,
@@ -221,14 +221,15 @@ module output_buffer #(
     // Register replies
     // -------------------------------------------------------------------------
 
-    // Two reply slots of their own, 512 words each, so replies never take a
-    // beam slot. One reply is in flight at a time. Its header is held in
-    // clk_proc until the transmitter hands the reply back, and a reply lost
-    // to a reset is simply no longer in flight.
+    // Reply slots of their own, 512 words each, so replies never take a beam
+    // slot. Register access uses five of the eight for its repeat store. One
+    // reply is in flight at a time. Its header is held in clk_proc until the
+    // transmitter hands the reply back, and a reply lost to a reset is simply
+    // no longer in flight.
 
     block_memory #(
         .WIDTH        (16),
-        .ADDRESS_BITS (10)
+        .ADDRESS_BITS (12)
     ) u_reply_slots (
         .clk_write     (clk_proc),
         .write_enable  (reply_write_enable),

@@ -5,6 +5,7 @@
 module register_access (
     input  wire        clk,
     input  wire        rst,
+    input  wire        store_reset,
 
     // request ring, read latency two cycles
     output reg         request_busy,
@@ -26,13 +27,17 @@ module register_access (
 
     output reg  [15:0] register_port,
 
-    // reply slots and the stored reply
+    // RESET writes, applied after their reply has left
+    input  wire        reset_pending,
+    output reg         reset_apply,
+
+    // reply slots and the repeat store
     output reg         reply_write_enable,
-    output reg  [9:0]  reply_write_address,
+    output reg  [11:0] reply_write_address,
     output reg  [15:0] reply_write_data,
     input  wire        reply_ready,
     output reg         reply_send,
-    output reg         reply_slot,
+    output reg  [2:0]  reply_slot,
     output reg  [47:0] reply_mac,
     output reg  [31:0] reply_ip,
     output reg  [15:0] reply_port,
@@ -57,15 +62,21 @@ module register_access (
     localparam [2:0] WORD_COUNT    = 3'd6;
     localparam [3:0] HEADER_WORDS  = 4'd7;
 
-    localparam [3:0] STATE_IDLE    = 4'd0;
-    localparam [3:0] STATE_HEADER  = 4'd1;
-    localparam [3:0] STATE_DECIDE  = 4'd2;
-    localparam [3:0] STATE_FETCH   = 4'd3;
-    localparam [3:0] STATE_ISSUE   = 4'd4;
-    localparam [3:0] STATE_WAIT    = 4'd5;
-    localparam [3:0] STATE_ENTRY   = 4'd6;
-    localparam [3:0] STATE_RELEASE = 4'd7;
-    localparam [3:0] STATE_QUEUE   = 4'd8;
+    localparam [3:0] STATE_IDLE         = 4'd0;
+    localparam [3:0] STATE_HEADER       = 4'd1;
+    localparam [3:0] STATE_DECIDE       = 4'd2;
+    localparam [3:0] STATE_FETCH        = 4'd3;
+    localparam [3:0] STATE_ISSUE        = 4'd4;
+    localparam [3:0] STATE_WAIT         = 4'd5;
+    localparam [3:0] STATE_ENTRY        = 4'd6;
+    localparam [3:0] STATE_RELEASE      = 4'd7;
+    localparam [3:0] STATE_QUEUE        = 4'd8;
+    localparam [3:0] STATE_MATCH        = 4'd9;
+    localparam [3:0] STATE_RESET_SENT   = 4'd10;
+    localparam [3:0] STATE_RESET_WAIT   = 4'd11;
+    localparam [3:0] STATE_RESET_SETTLE = 4'd12;
+
+    localparam ENTRIES = 4;
 
     reg [3:0] state;
 
@@ -129,13 +140,83 @@ module register_access (
 
     assign request_length = {2'b00, request_count, 1'b0} + {7'd0, HEADER_WORDS};
 
-    // The stored reply answers a request with the same source address, port,
-    // session and sequence as the last one executed.
-    reg stored_valid;
+    // -------------------------------------------------------------------------
+    // Repeat store
+    // -------------------------------------------------------------------------
 
-    wire repeat_request = stored_valid &&
-                          request_ip == reply_ip && request_port == reply_port &&
-                          request_session == reply_session && request_sequence == reply_sequence;
+    // One entry per session (source address, port and session number) holds
+    // the last request executed and the reply slot that its reply stays in.
+    // Five slots serve four entries, and the request being executed writes
+    // into the spare one. Age 0 is the entry used last, and age 3 is replaced
+    // by a new session. A free entry is never used, so it is always older
+    // than every entry in use. The store has a reset of its own, so it is
+    // kept through the resets that a RESET write requests.
+    reg [ENTRIES-1:0]    entry_valid;
+    reg [32*ENTRIES-1:0] entry_ip;
+    reg [16*ENTRIES-1:0] entry_port;
+    reg [32*ENTRIES-1:0] entry_session;
+    reg [32*ENTRIES-1:0] entry_sequence;
+    reg [8*ENTRIES-1:0]  entry_count;
+    reg [3*ENTRIES-1:0]  entry_slot;
+    reg [2*ENTRIES-1:0]  entry_age;
+    reg [2:0]            spare_slot;
+
+    reg [ENTRIES-1:0] session_match;
+    reg [ENTRIES-1:0] sequence_match;
+    reg [1:0]         target;
+    reg               executed;
+
+    wire [1:0] target_age = entry_age[2*target +: 2];
+
+    reg [1:0] hit_index;
+    reg [1:0] oldest_index;
+    integer   entry;
+
+    always @(*) begin
+        hit_index    = 2'd0;
+        oldest_index = 2'd0;
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+            if (session_match[entry])
+                hit_index = entry[1:0];
+            if (entry_age[2*entry +: 2] == 2'd3)
+                oldest_index = entry[1:0];
+        end
+    end
+
+    wire store_update = !rst && state == STATE_QUEUE && reply_ready;
+
+    always @(posedge clk) begin
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+            session_match[entry]  <= entry_valid[entry] &&
+                                     entry_ip[32*entry +: 32] == request_ip &&
+                                     entry_port[16*entry +: 16] == request_port &&
+                                     entry_session[32*entry +: 32] == request_session;
+            sequence_match[entry] <= entry_sequence[32*entry +: 32] == request_sequence;
+        end
+
+        if (store_reset) begin
+            entry_valid <= {ENTRIES{1'b0}};
+            entry_slot  <= {3'd3, 3'd2, 3'd1, 3'd0};
+            entry_age   <= {2'd0, 2'd1, 2'd2, 2'd3};
+            spare_slot  <= 3'd4;
+        end else if (store_update) begin
+            for (entry = 0; entry < ENTRIES; entry = entry + 1)
+                if (entry_age[2*entry +: 2] < target_age)
+                    entry_age[2*entry +: 2] <= entry_age[2*entry +: 2] + 2'd1;
+            entry_age[2*target +: 2] <= 2'd0;
+
+            if (executed) begin
+                entry_valid[target]             <= 1'b1;
+                entry_ip[32*target +: 32]       <= request_ip;
+                entry_port[16*target +: 16]     <= request_port;
+                entry_session[32*target +: 32]  <= request_session;
+                entry_sequence[32*target +: 32] <= request_sequence;
+                entry_count[8*target +: 8]      <= request_count;
+                entry_slot[3*target +: 3]       <= spare_slot;
+                spare_slot                      <= entry_slot[3*target +: 3];
+            end
+        end
+    end
 
     // -------------------------------------------------------------------------
     // Sequencer
@@ -147,7 +228,7 @@ module register_access (
     reg [31:0] result;
     reg [1:0]  result_status;
     reg [1:0]  entry_word;
-    reg        executed;
+    reg [1:0]  settle_count;
 
     wire last_operation = {1'b0, operation_index} == request_count - 8'd1;
 
@@ -158,12 +239,12 @@ module register_access (
         bus_read           <= 1'b0;
         reply_write_enable <= 1'b0;
         fetch_valid        <= 1'b0;
+        reset_apply        <= 1'b0;
 
         if (rst) begin
             state         <= STATE_IDLE;
             request_busy  <= 1'b0;
-            stored_valid  <= 1'b0;
-            reply_slot    <= 1'b1;
+            reply_slot    <= 3'd0;
             register_port <= PORT_RESET;
         end else begin
             case (state)
@@ -182,13 +263,20 @@ module register_access (
                         fetch_valid  <= 1'b1;
                     end
                     if (word_valid && word_offset == {6'd0, WORD_COUNT})
-                        state <= STATE_DECIDE;
+                        state <= STATE_MATCH;
                 end
 
+                STATE_MATCH:
+                    state <= STATE_DECIDE;
+
+                // A request of a stored session with the stored sequence is
+                // a repeat. Any other request of that session replaces its
+                // entry, and a new session replaces the oldest one.
                 STATE_DECIDE: begin
                     operation_index <= 7'd0;
-                    executed        <= !repeat_request;
-                    if (repeat_request) begin
+                    executed        <= !(|(session_match & sequence_match));
+                    target          <= (|session_match) ? hit_index : oldest_index;
+                    if (|(session_match & sequence_match)) begin
                         state <= STATE_RELEASE;
                     end else begin
                         fetch_offset <= {5'd0, HEADER_WORDS};
@@ -243,7 +331,7 @@ module register_access (
                 // entry words: {operation, status}, address, data high, data low
                 STATE_ENTRY: begin
                     reply_write_enable  <= 1'b1;
-                    reply_write_address <= {~reply_slot, operation_index, entry_word};
+                    reply_write_address <= {spare_slot, operation_index, entry_word};
                     case (entry_word)
                         2'd0:    reply_write_data <= {operation, 6'd0, result_status};
                         2'd1:    reply_write_data <= operation_address;
@@ -269,23 +357,44 @@ module register_access (
                     state           <= STATE_QUEUE;
                 end
 
-                // The reply header and slot change only while no reply is in
-                // flight, because the transmitter reads them during the frame.
-                default:
+                // The reply header, its slot and the store change only while
+                // no reply is in flight, because the transmitter reads them
+                // during the frame. A repeat takes the address and ports of
+                // its own frame, which match those stored.
+                STATE_QUEUE:
                     if (reply_ready) begin
-                        if (executed) begin
-                            reply_slot     <= ~reply_slot;
-                            reply_mac      <= request_mac;
-                            reply_ip       <= request_ip;
-                            reply_port     <= request_port;
-                            reply_session  <= request_session;
-                            reply_sequence <= request_sequence;
-                            reply_count    <= request_count;
-                            stored_valid   <= 1'b1;
-                        end
-                        reply_send <= 1'b1;
-                        state      <= STATE_IDLE;
+                        reply_slot     <= executed ? spare_slot : entry_slot[3*target +: 3];
+                        reply_count    <= executed ? request_count : entry_count[8*target +: 8];
+                        reply_mac      <= request_mac;
+                        reply_ip       <= request_ip;
+                        reply_port     <= request_port;
+                        reply_session  <= request_session;
+                        reply_sequence <= request_sequence;
+                        reply_send     <= 1'b1;
+                        state          <= (executed && reset_pending) ? STATE_RESET_SENT : STATE_IDLE;
                     end
+
+                // The reply of a RESET write is in flight. Its reset is applied
+                // once the transmitter returns the slot after the last FCS
+                // byte, or after a clk_eth_tx reset has cut the reply, and no
+                // request is taken meanwhile. reply_ready falls in the cycle
+                // after reply_send, so it is looked at from the next one.
+                STATE_RESET_SENT:
+                    state <= STATE_RESET_WAIT;
+
+                STATE_RESET_WAIT:
+                    if (reply_ready) begin
+                        reset_apply  <= 1'b1;
+                        settle_count <= 2'd3;
+                        state        <= STATE_RESET_SETTLE;
+                    end
+
+                // A processing reset asserts two cycles after reset_apply
+                default: begin
+                    settle_count <= settle_count - 2'd1;
+                    if (settle_count == 2'd0)
+                        state <= STATE_IDLE;
+                end
             endcase
         end
     end

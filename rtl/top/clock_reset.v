@@ -25,6 +25,7 @@ module clock_reset (
     output wire link_pll_locked,
 
     output wire rst_proc,
+    output wire rst_store,
     output wire rst_link,
     output wire rst_eth_tx,
     output wire rst_eth_rx,
@@ -283,6 +284,14 @@ module clock_reset (
         .clk  (clk_proc),
         .arst (~proc_pll_locked | reset_hold[0]),
         .rst  (rst_proc)
+    );
+
+    // The repeat store of register access is reset by the PLL lock alone, so
+    // that it keeps its replies through a RESET write of bit 0.
+    reset_sync u_rst_store (
+        .clk  (clk_proc),
+        .arst (~proc_pll_locked),
+        .rst  (rst_store)
     );
 
     // A missing forwarded clock holds the link domain in reset. No clk_link

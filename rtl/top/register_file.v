@@ -59,6 +59,8 @@ module register_file (
     output wire [15:0] beam_source_port,
     output wire [15:0] beam_dest_port,
     output reg  [4:0]  reset_request,
+    output wire        reset_pending,
+    input  wire        reset_apply,
 
     // status
     input  wire [9:0]  layout_records,
@@ -249,12 +251,24 @@ module register_file (
         end
     end
 
-    // domain resets, one pulse per bit written as 1
+    // Domain resets, one pulse per bit written as 1. The bits of every RESET
+    // write are collected and pulsed only when register access has seen the
+    // reply of the request leave.
+    reg [4:0] reset_held;
+
+    assign reset_pending = reset_held != 5'd0;
+
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
+            reset_held    <= 5'd0;
             reset_request <= 5'd0;
-        else
-            reset_request <= (local_write && bus_addr == ADDR_RESET) ? bus_wdata[4:0] : 5'd0;
+        end else begin
+            reset_request <= reset_apply ? reset_held : 5'd0;
+            if (reset_apply)
+                reset_held <= 5'd0;
+            else if (local_write && bus_addr == ADDR_RESET)
+                reset_held <= reset_held | bus_wdata[4:0];
+        end
     end
 
     // -------------------------------------------------------------------------
@@ -300,21 +314,14 @@ module register_file (
     // -------------------------------------------------------------------------
     // One request is in flight at a time. Core and trim requests wait for the
     // unit's acknowledge, local ones complete in the next cycle.
-    // A RESET write is acknowledged RESET_ACK_CYCLES later. By then the output
-    // buffer holds its reply port for a clk_eth_tx reset, so the reply of the
-    // request leaves after that reset rather than being cut by it.
 
     localparam [2:0] STATE_IDLE       = 3'd0;
     localparam [2:0] STATE_WAIT_CORE  = 3'd1;
     localparam [2:0] STATE_WAIT_TRIM  = 3'd2;
-    localparam [2:0] STATE_WAIT_RESET = 3'd3;
-    localparam [2:0] STATE_WAIT_SDRAM = 3'd4;
-
-    localparam [3:0] RESET_ACK_CYCLES = 4'd15;
+    localparam [2:0] STATE_WAIT_SDRAM = 3'd3;
 
     reg [2:0] state;
     reg       write_pending;
-    reg [3:0] reset_wait;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -335,7 +342,6 @@ module register_file (
             sdram_addr    <= 4'd0;
             sdram_wdata   <= 32'd0;
             write_pending <= 1'b0;
-            reset_wait    <= 4'd0;
         end else begin
             bus_ack    <= 1'b0;
             core_write <= 1'b0;
@@ -361,11 +367,6 @@ module register_file (
                             trim_addr  <= bus_addr[8:0];
                             trim_wdata <= bus_wdata;
                             state      <= STATE_WAIT_TRIM;
-                        end else if (bus_write && bus_addr == ADDR_RESET) begin
-                            bus_rdata  <= bus_wdata;
-                            bus_status <= STATUS_DONE;
-                            reset_wait <= RESET_ACK_CYCLES;
-                            state      <= STATE_WAIT_RESET;
                         end else if (in_sdram) begin
                             sdram_write <= bus_write;
                             sdram_read  <= bus_read;
@@ -396,14 +397,6 @@ module register_file (
                         bus_rdata  <= write_pending ? trim_wdata : trim_rdata;
                         state      <= STATE_IDLE;
                     end
-
-                STATE_WAIT_RESET: begin
-                    reset_wait <= reset_wait - 4'd1;
-                    if (reset_wait == 4'd0) begin
-                        bus_ack <= 1'b1;
-                        state   <= STATE_IDLE;
-                    end
-                end
 
                 STATE_WAIT_SDRAM:
                     if (sdram_ack) begin

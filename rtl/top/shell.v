@@ -86,8 +86,11 @@ module shell (
     wire link_clock_present;
     wire rst_eth_rx;
     wire rst_phy;
+    wire rst_store;
     wire rxc_present;
     wire [4:0] reset_request;
+    wire       reset_pending;
+    wire       reset_apply;
     wire link_phase_load;
     wire link_phase_step;
     wire link_phase_direction;
@@ -115,6 +118,7 @@ module shell (
         .eth_pll_locked     (eth_pll_locked),
         .link_pll_locked    (link_pll_locked),
         .rst_proc           (rst_proc),
+        .rst_store          (rst_store),
         .rst_link           (rst_link),
         .rst_eth_tx         (rst_eth_tx),
         .rst_eth_rx         (rst_eth_rx),
@@ -403,11 +407,11 @@ module shell (
     // register replies and ARP and echo answers
     wire [15:0] register_port;
     wire        reply_write_enable;
-    wire [9:0]  reply_write_address;
+    wire [11:0] reply_write_address;
     wire [15:0] reply_write_data;
     wire        reply_ready;
     wire        reply_send;
-    wire        reply_slot;
+    wire [2:0]  reply_slot;
     wire [47:0] reply_mac;
     wire [31:0] reply_ip;
     wire [15:0] reply_port;
@@ -547,6 +551,7 @@ module shell (
     register_access u_register_access (
         .clk                 (clk_proc),
         .rst                 (rst_proc),
+        .store_reset         (rst_store),
         .request_busy        (request_busy),
         .request_available   (request_available),
         .request_base        (request_base),
@@ -562,6 +567,8 @@ module shell (
         .bus_status          (bus_status),
         .bus_rdata           (bus_rdata),
         .register_port       (register_port),
+        .reset_pending       (reset_pending),
+        .reset_apply         (reset_apply),
         .reply_write_enable  (reply_write_enable),
         .reply_write_address (reply_write_address),
         .reply_write_data    (reply_write_data),
@@ -625,6 +632,8 @@ module shell (
         .beam_source_port   (beam_source_port),
         .beam_dest_port     (beam_dest_port),
         .reset_request      (reset_request),
+        .reset_pending      (reset_pending),
+        .reset_apply        (reset_apply),
         .layout_records     (layout_records),
         .layout_samples     (layout_samples),
         .layout_types       (layout_types),

@@ -52,11 +52,11 @@ module tb_beam_output;
     wire        readout_ready;
 
     reg         reply_write_enable  = 1'b0;
-    reg  [9:0]  reply_write_address = 10'd0;
+    reg  [11:0] reply_write_address = 12'd0;
     reg  [15:0] reply_write_data    = 16'd0;
     reg         reply_send          = 1'b0;
     wire        reply_ready;
-    reg         reply_slot     = 1'b0;
+    reg  [2:0]  reply_slot     = 3'd0;
     reg  [47:0] reply_mac      = 48'd0;
     reg  [31:0] reply_ip       = 32'd0;
     reg  [15:0] reply_port     = 16'd0;
@@ -203,14 +203,14 @@ module tb_beam_output;
             end
             1: begin
                 reply_write_enable  <= 1'b1;
-                reply_write_address <= {reply_next_slot, reply_index[8:0]};
+                reply_write_address <= {2'b00, reply_next_slot, reply_index[8:0]};
                 reply_write_data    <= reply_queue_entry[(reply_head % REPLIES) * 512 + reply_index];
                 reply_index = reply_index + 1;
                 if (reply_index == 4 * reply_queue_count[reply_head % REPLIES])
                     reply_state = 2;
             end
             default: if (reply_ready) begin
-                reply_slot     <= reply_next_slot;
+                reply_slot     <= {2'b00, reply_next_slot};
                 reply_count    <= reply_queue_count[reply_head % REPLIES];
                 reply_session  <= reply_queue_session[reply_head % REPLIES];
                 reply_sequence <= reply_queue_sequence[reply_head % REPLIES];

@@ -9,6 +9,7 @@ import random
 import struct
 import sys
 import zlib
+from collections import OrderedDict
 
 RX_PERIOD_PS = 7998
 PROC_PERIOD_PS = 13564
@@ -24,7 +25,10 @@ CONFIG = {"host_mac": 0x0A1B2C3D4E5F, "host_ip": 0xC0A80A01, "beam_source_port":
           "beam_dest_port": 30010}
 
 READ, WRITE = 1, 2
+ADDR_RESET = 0x0006
 ADDR_MAC_HIGH, ADDR_MAC_LOW, ADDR_IP, ADDR_PORT = 0x0020, 0x0021, 0x0022, 0x0027
+STORE_ENTRIES = 4
+DOMAIN_LETTERS = {"proc": "p", "unlock": "p", "tx": "t", "rx": "x"}
 ADDR_READOUT_PORT = 0x0036
 RECORD_WORDS = 130
 
@@ -169,6 +173,15 @@ def reply_frame(item, settings, payload, identification):
     return frame + ipv4(settings["ip"], client_ip, 17, identification, datagram)
 
 
+def reset_bits(ops):
+    """Bits of every RESET write of a request, as the register file collects them."""
+    bits = 0
+    for op, address, data in ops:
+        if op == WRITE and address == ADDR_RESET:
+            bits |= data & 0x1F
+    return bits
+
+
 def formed(item):
     count = item.get("count", len(item["ops"]))
     return (count == len(item["ops"]) and 1 <= count <= 128
@@ -233,6 +246,8 @@ def expand(case):
                         settings["mac"] = (settings["mac"] & 0xFFFF00000000) | data
                     elif op == WRITE and address == ADDR_READOUT_PORT:
                         settings["readout_port"] = data & 0xFFFF
+                if reset_bits(item["ops"]) & 1:
+                    settings = dict(RESET_SETTINGS)
                 item["settings_after"] = dict(settings)
         elif kind == "repeat":
             original = next(i for i in items if i["label"] == item["of"])
@@ -256,7 +271,7 @@ def expand(case):
             if item["expect"] not in HOSTWRITE_EXPECT:
                 raise CheckError("%s: unknown expectation %r" % (item["label"], item["expect"]))
         elif kind == "reset":
-            if item["domain"] == "proc":
+            if item["domain"] in ("proc", "unlock"):
                 settings = dict(RESET_SETTINGS)
         elif kind not in ("beams", "checkpoint", "reader"):
             raise CheckError("%s: unknown kind %r" % (item["label"], kind))
@@ -280,9 +295,10 @@ def generate(case, path):
         cursor += us_cycles(item.get("gap_us", DEFAULT_GAP_US))
         kind = item["kind"]
         if kind == "reset":
-            letter = {"proc": "P", "tx": "T", "rx": "X"}[item["domain"]]
+            letter = {"proc": "P", "unlock": "U", "tx": "T", "rx": "X"}[item["domain"]]
             lines.append("%s %d %d" % (letter, cursor, item["cycles"]))
-            period = {"proc": PROC_PERIOD_PS, "tx": TX_PERIOD_PS, "rx": RX_PERIOD_PS}[item["domain"]]
+            period = {"proc": PROC_PERIOD_PS, "unlock": PROC_PERIOD_PS, "tx": TX_PERIOD_PS,
+                      "rx": RX_PERIOD_PS}[item["domain"]]
             item["reset_end"] = cursor + (item["cycles"] * period) // RX_PERIOD_PS + 8
         elif kind == "beams":
             lines.append("M %d %d" % (cursor, item["periods"]))
@@ -296,11 +312,11 @@ def generate(case, path):
             body = " ".join("%02x" % b for b in data)
             if "reset_during" in item:
                 cut = item["reset_during"]
-                lines.append("Z %s %d %d" % ({"proc": "p", "tx": "t", "rx": "x"}[cut["domain"]],
+                lines.append("Z %s %d %d" % (DOMAIN_LETTERS[cut["domain"]],
                                              cut["at_byte"], cut["cycles"]))
             if "after_reset" in item:
                 reset = [i for i in items[:item["position"]] if i["kind"] == "reset"][-1]
-                domain = {"proc": "p", "tx": "t", "rx": "x"}[item["after_reset"]]
+                domain = DOMAIN_LETTERS[item["after_reset"]]
                 lines.append("A %s %d %d %s" % (domain, error, len(data), body))
                 cursor = max(cursor, reset["reset_end"]) + len(data) + IFG_BYTES
             else:
@@ -326,6 +342,7 @@ class Capture:
         self.checkpoints = []
         self.hostwrites = []
         self.arrivals = []
+        self.applied = []
         self.failures = None
         with open(path) as handle:
             for number_, line in enumerate(handle, 1):
@@ -370,6 +387,8 @@ class Capture:
             self.checkpoints.append(tuple(int(x) for x in parts[1:6]))
         elif kind == "W":
             self.arrivals.append(int(parts[1]))
+        elif kind == "G":
+            self.applied.append((int(parts[1]), int(parts[2])))
         elif kind == "D":
             self.failures = int(parts[1])
         else:
@@ -531,10 +550,14 @@ class Checker:
 
     # ------------------------------------------------------------ register requests
     def _requests(self, frames):
+        """Requests against the repeat store: the last request and reply of
+        each of four sessions, the least recently used replaced, cleared by a
+        PLL unlock of clk_proc only."""
         bus = list(self.capture.bus)
         replies = [e for e in self.sent if e["kind"] == "reply"]
-        proc_resets = [s for s, _ in self.capture.windows(("p",))]
-        stored = None
+        unlocks = [s for s, _ in self.capture.windows(("u",))]
+        store = OrderedDict()
+        resets_due = []
         last_time = 0
         requests = [i for i in frames if i["kind"] == "request"]
         for item in requests:
@@ -545,13 +568,22 @@ class Checker:
         for position, item in enumerate(requests):
             repeats = [r["end"] for r in requests[position + 1:] if r["key"] == item["key"]]
             item["reply_by"] = repeats[0] if repeats else 10 ** 18
+
+        def keep(session, sequence, payload):
+            if session not in store and len(store) == STORE_ENTRIES:
+                store.popitem(last=False)
+            store[session] = (sequence, payload)
+            store.move_to_end(session)
+
         for item in requests:
-            if any(last_time <= r <= item["start"] for r in proc_resets):
-                stored = None
+            if any(last_time <= r <= item["start"] for r in unlocks):
+                store.clear()
             last_time = item["start"]
             expect = item["expect"]
             label = item["label"]
-            key = item["key"]
+            session = item["key"][:3]
+            entry = store.get(session)
+            held = entry is not None and entry[0] == item["sequence"]
             ops = item["ops"]
             bus_ops = [(op, address, data) for op, address, data in ops if op in (READ, WRITE)]
 
@@ -575,14 +607,15 @@ class Checker:
                 else:
                     self._no_reply(replies, item, label)
                 continue
-            if expect == "stored" or (expect == "any" and stored and stored[0] == key and prefix() == 0):
-                if stored is None or stored[0] != key:
-                    self.fail("%s: expected a stored reply, but the model holds none for it" % label)
+            if expect == "stored" or (expect == "any" and held and prefix() == 0):
+                if not held:
+                    self.fail("%s: expected a stored reply, but the store holds none for it" % label)
                     continue
                 if bus_ops and prefix() == len(bus_ops) and bus[0][0] > item["end"]:
                     self.fail("%s: repeat executed again" % label)
                     continue
-                self._reply(replies, item, stored[1], label + " (stored reply)", expect == "stored")
+                if self._reply(replies, item, entry[1], label + " (stored reply)", expect == "stored"):
+                    store.move_to_end(session)
                 continue
             executed = takes(len(bus_ops)) and (not bus_ops or bus[0][0] > item["end"])
             partial = prefix()
@@ -596,9 +629,10 @@ class Checker:
             if expect == "cut":
                 taken = bus[:partial]
                 del bus[:partial]
-                stored = None
                 if partial == len(bus_ops) and partial:
-                    self._reply(replies, item, self._payload(item, taken), label, False)
+                    payload = self._payload(item, taken)
+                    if self._reply(replies, item, payload, label, False):
+                        keep(session, item["sequence"], payload)
                 self.ok("%s cut after %d of %d operations" % (label, partial, len(bus_ops)))
                 continue
             if expect == "lost" or (expect == "any" and not executed):
@@ -607,12 +641,39 @@ class Checker:
             taken = bus[:len(bus_ops)]
             del bus[:len(bus_ops)]
             payload = self._payload(item, taken)
-            stored = (key, payload)
-            self._reply(replies, item, payload, label, expect == "executed")
+            keep(session, item["sequence"], payload)
+            reply = replies[0] if replies else None
+            replied = self._reply(replies, item, payload, label, expect == "executed")
+            if reset_bits(ops):
+                resets_due.append((item, reply if replied else None))
         for entry in bus:
             self.fail("bus operation %s that no request asked for" % (entry,))
         for entry in replies:
             self.fail("reply at %d ps that no request asked for" % entry["start"])
+        self._requested_resets(resets_due)
+
+    def _requested_resets(self, due):
+        """Every execution of a RESET write applies its reset once, after its
+        reply has left, and a repeat answered from the store applies none."""
+        applied = list(self.capture.applied)
+        for item, reply in due:
+            label = item["label"]
+            if not applied:
+                self.fail("%s: its reset was never applied" % label)
+                continue
+            time, bits = applied.pop(0)
+            if bits != reset_bits(item["ops"]):
+                self.fail("%s: reset bits %#x applied, %#x written" % (label, bits, reset_bits(item["ops"])))
+            elif time <= item["end"]:
+                self.fail("%s: reset applied before the request ended" % label)
+            elif reply is not None and time <= reply["end"]:
+                self.fail("%s: reset applied at %d ps, before its reply left at %d ps"
+                          % (label, time, reply["end"]))
+            else:
+                self.ok("%s: reset %#x applied %.2f us after its reply left"
+                        % (label, bits, (time - reply["end"]) / 1e6 if reply else 0.0))
+        for time, bits in applied:
+            self.fail("reset %#x applied at %d ps that no executed RESET write asked for" % (bits, time))
 
     def _payload(self, item, taken):
         payload = struct.pack(">IIHH", item["session"], item["sequence"], len(item["ops"]), 0)
@@ -636,11 +697,12 @@ class Checker:
                     self.fail("%s: reply starts before the request ended" % label)
                 replies.pop(0)
                 self.ok("%s replied, %d operations" % (label, len(item["ops"])))
-                return
+                return True
         if required:
             got = replies[0]["frame"][42:].hex() if replies else "nothing"
             self.fail("%s: no matching reply (expected payload %s, next reply payload %s)"
                       % (label, payload.hex(), got))
+        return False
 
     def _no_reply(self, replies, item, label):
         if replies:

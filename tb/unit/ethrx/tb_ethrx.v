@@ -23,6 +23,7 @@ module tb_ethrx;
     always #(rx_half)   clk_eth_rx = ~clk_eth_rx;
 
     reg rst_proc   = 1'b1;
+    reg rst_store  = 1'b1;
     reg rst_eth_tx = 1'b1;
     reg rst_eth_rx = 1'b1;
 
@@ -30,12 +31,15 @@ module tb_ethrx;
     // Register bus model
     // -------------------------------------------------------------------------
 
-    // Shell-like map: ID (read-only), CONTROL, the source MAC and address,
-    // REGISTER_PORT, READOUT_PORT, a fast block at 0x0100-0x01FF and a slow block at
-    // 0x0400-0x05FF that answers after hundreds of cycles, as the trims do
-    // during their rewrite. Every other address answers status 2.
+    // Shell-like map: ID (read-only), CONTROL, RESET, the source MAC and
+    // address, REGISTER_PORT, READOUT_PORT, a fast block at 0x0100-0x01FF and
+    // a slow block at 0x0400-0x05FF that answers after hundreds of cycles, as
+    // the trims do during their rewrite. Every other address answers status 2.
+    // RESET collects its bits, as the register file does, until register
+    // access applies them.
     localparam [15:0] ADDR_ID       = 16'h0000;
     localparam [15:0] ADDR_CONTROL  = 16'h0003;
+    localparam [15:0] ADDR_RESET    = 16'h0006;
     localparam [15:0] ADDR_MAC_HIGH = 16'h0020;
     localparam [15:0] ADDR_MAC_LOW  = 16'h0021;
     localparam [15:0] ADDR_IP       = 16'h0022;
@@ -56,6 +60,8 @@ module tb_ethrx;
     reg  [31:0] source_ip;
     reg  [15:0] port_register;
     reg  [15:0] readout_port;
+    reg  [4:0]  reset_held;
+    wire        reset_apply;
     reg  [31:0] fast_block [0:255];
     reg  [31:0] slow_block [0:511];
 
@@ -82,6 +88,7 @@ module tb_ethrx;
             source_ip     <= 32'hC0A80A02;
             port_register <= 16'd30001;
             readout_port  <= 16'd30002;
+            reset_held    <= 5'd0;
             if (bus_write || bus_read) begin
                 $display("ERROR: register request during rst_proc");
                 failures = failures + 1;
@@ -125,6 +132,9 @@ module tb_ethrx;
                         ADDR_CONTROL:
                             if (bus_is_write) control   <= bus_latched_data;
                             else              bus_rdata <= control;
+                        ADDR_RESET:
+                            if (bus_is_write) reset_held <= reset_held | bus_latched_data[4:0];
+                            else              bus_rdata  <= 32'd0;
                         ADDR_MAC_HIGH:
                             if (bus_is_write) mac_high  <= bus_latched_data[15:0];
                             else              bus_rdata <= {16'd0, mac_high};
@@ -146,6 +156,8 @@ module tb_ethrx;
                 end
             end
         end
+        if (reset_apply)
+            reset_held <= 5'd0;
     end
 
     integer block_index;
@@ -209,11 +221,11 @@ module tb_ethrx;
     reg  [10:0] hostwrite_length  = 11'd0;
 
     wire        reply_write_enable;
-    wire [9:0]  reply_write_address;
+    wire [11:0] reply_write_address;
     wire [15:0] reply_write_data;
     wire        reply_ready;
     wire        reply_send;
-    wire        reply_slot;
+    wire [2:0]  reply_slot;
     wire [47:0] reply_mac;
     wire [31:0] reply_ip;
     wire [15:0] reply_port;
@@ -269,6 +281,7 @@ module tb_ethrx;
     register_access u_access (
         .clk                 (clk_proc),
         .rst                 (rst_proc),
+        .store_reset         (rst_store),
         .request_busy        (request_busy),
         .request_available   (request_available),
         .request_base        (request_base),
@@ -284,6 +297,8 @@ module tb_ethrx;
         .bus_status          (bus_status),
         .bus_rdata           (bus_rdata),
         .register_port       (register_port),
+        .reset_pending       (reset_held != 5'd0),
+        .reset_apply         (reset_apply),
         .reply_write_enable  (reply_write_enable),
         .reply_write_address (reply_write_address),
         .reply_write_data    (reply_write_data),
@@ -364,6 +379,7 @@ module tb_ethrx;
     //   F cycle error_byte length byte...    frame from its first preamble byte
     //   A domain error_byte length byte...   frame in the first cycle after a reset
     //   P|T|X cycle length                   reset of clk_proc, clk_eth_tx, clk_eth_rx
+    //   U cycle length                       PLL unlock: clk_proc and the repeat store
     //   Z domain byte length                 reset of a domain while the next frame sends byte
     //   M cycle periods                      beam records, 256 per 1,152 clk_proc cycles
     //   S cycle stop                         host write reader stopped (1) or running (0),
@@ -399,6 +415,8 @@ module tb_ethrx;
     integer frame_start_time;
 
     integer proc_reset_left = 24;
+    reg     store_unlocked      = 1'b1;
+    reg     store_reset_request = 1'b0;
     integer tx_reset_left   = 24;
     integer rx_reset_left   = 24;
     reg     proc_reset_request = 1'b0;
@@ -447,7 +465,7 @@ module tb_ethrx;
                     event_cycle = rx_cycle;
                     if (scanned == 3) read_frame_bytes;
                 end
-                "P", "T", "X", "M", "S": scanned = $fscanf(stimulus, "%d %d", event_cycle, field) + 1;
+                "P", "T", "X", "U", "M", "S": scanned = $fscanf(stimulus, "%d %d", event_cycle, field) + 1;
                 "Z": begin
                     scanned = $fscanf(stimulus, " %c %d %d", cut_domain, cut_byte, cut_length);
                     event_cycle = rx_cycle;
@@ -565,6 +583,12 @@ module tb_ethrx;
                     proc_reset_request = 1'b1;
                     read_event;
                 end
+                "U": begin
+                    proc_reset_length  = field;
+                    proc_reset_request = 1'b1;
+                    store_reset_request = 1'b1;
+                    read_event;
+                end
                 "T": begin
                     tx_reset_length  = field;
                     tx_reset_request = 1'b1;
@@ -604,15 +628,42 @@ module tb_ethrx;
 
     always @(posedge clk_proc) begin
         if (proc_reset_request) begin
-            proc_reset_request = 1'b0;
-            proc_reset_left    = proc_reset_length;
+            proc_reset_request  = 1'b0;
+            proc_reset_left     = proc_reset_length;
+            store_unlocked      = store_reset_request;
+            store_reset_request = 1'b0;
             $fwrite(capture, "R %0d p\n", $time);
+            if (store_unlocked)
+                $fwrite(capture, "R %0d u\n", $time);
         end
         if (proc_reset_left > 0) begin
             rst_proc        <= 1'b1;
+            rst_store       <= store_unlocked;
             proc_reset_left = proc_reset_left - 1;
         end else begin
-            rst_proc <= 1'b0;
+            rst_proc  <= 1'b0;
+            rst_store <= 1'b0;
+        end
+    end
+
+    // RESET writes applied by register access, with the reset pulse of the
+    // clock and reset unit: 64 clk_proc cycles, or that long in the other
+    // domains
+    always @(posedge clk_proc) begin
+        if (reset_apply && !rst_proc) begin
+            $fwrite(capture, "G %0d %0d\n", $time, reset_held);
+            if (reset_held[0]) begin
+                proc_reset_length  = 64;
+                proc_reset_request = 1'b1;
+            end
+            if (reset_held[2]) begin
+                tx_reset_length  = 109;
+                tx_reset_request = 1'b1;
+            end
+            if (reset_held[3]) begin
+                $fwrite(capture, "R %0d x\n", $time);
+                rx_reset_left = 109;
+            end
         end
     end
 
