@@ -359,11 +359,6 @@ module eth_transmit #(
     reg [WORD_BITS-1:0]  word;
 
     reg [SLOT_BITS-1:0]  frame_slot;
-    reg [1:0]            frame_type;
-    reg [15:0]           frame_ping;
-    reg [15:0]           frame_range;
-    reg [3:0]            frame_samples;
-    reg [3:0]            frame_flags;
     reg [10:0]           header_end;
     reg [10:0]           payload_end;
     reg [10:0]           frame_end;
@@ -372,6 +367,7 @@ module eth_transmit #(
     reg [15:0]           ip_length;
     reg [15:0]           udp_length;
     reg  [2:0]           frame_reply_slot;
+    reg  [79:0]          frame_fields;
     reg [47:0]           frame_dest_mac;
     reg [31:0]           frame_dest_ip;
     reg [15:0]           frame_source_port;
@@ -438,11 +434,6 @@ module eth_transmit #(
             frame_readout   <= go_readout;
             if (go_beam) begin
                 frame_slot        <= head_slot;
-                frame_type        <= head_type;
-                frame_ping        <= head_ping;
-                frame_range       <= head_range;
-                frame_samples     <= head_samples;
-                frame_flags       <= head_flags;
                 header_end        <= HEADER_END;
                 payload_end       <= head_payload_end;
                 frame_end         <= head_frame_end;
@@ -466,6 +457,9 @@ module eth_transmit #(
                 frame_dest_port   <= other_dest_port;
             end
             frame_reply_slot <= reply_slot;
+            frame_fields     <= go_reply ? {reply_session, reply_sequence, 8'h00, reply_count} :
+                                           {8'h01, 6'd0, head_type, 16'h0000, head_ping, head_range,
+                                            4'd0, head_samples, 4'd0, head_flags};
         end
     end
 
@@ -599,18 +593,19 @@ module eth_transmit #(
                 7'd45:             header_byte = frame_dest_port[7:0];
                 7'd46:             header_byte = udp_length[15:8];
                 7'd47:             header_byte = udp_length[7:0];
-                // beam packet header, or the reply header up to position 61
-                7'd50:             header_byte = frame_reply ? reply_session[31:24]  : 8'h01;
-                7'd51:             header_byte = frame_reply ? reply_session[23:16]  : {6'd0, frame_type};
-                7'd52:             header_byte = frame_reply ? reply_session[15:8]   : {6'd0, records[9:8]};
-                7'd53:             header_byte = frame_reply ? reply_session[7:0]    : records[7:0];
-                7'd54:             header_byte = frame_reply ? reply_sequence[31:24] : frame_ping[15:8];
-                7'd55:             header_byte = frame_reply ? reply_sequence[23:16] : frame_ping[7:0];
-                7'd56:             header_byte = frame_reply ? reply_sequence[15:8]  : frame_range[15:8];
-                7'd57:             header_byte = frame_reply ? reply_sequence[7:0]   : frame_range[7:0];
-                7'd58:             header_byte = frame_reply ? 8'h00                 : {4'd0, frame_samples};
-                7'd59:             header_byte = frame_reply ? reply_count           : {4'd0, frame_flags};
-                7'd61:             header_byte = frame_reply ? 8'h00                 : 8'h10;
+                // beam packet header, or the reply header up to position 61,
+                // with the record count taken from the settings in use
+                7'd50:             header_byte = frame_fields[79:72];
+                7'd51:             header_byte = frame_fields[71:64];
+                7'd52:             header_byte = frame_reply ? frame_fields[63:56] : {6'd0, records[9:8]};
+                7'd53:             header_byte = frame_reply ? frame_fields[55:48] : records[7:0];
+                7'd54:             header_byte = frame_fields[47:40];
+                7'd55:             header_byte = frame_fields[39:32];
+                7'd56:             header_byte = frame_fields[31:24];
+                7'd57:             header_byte = frame_fields[23:16];
+                7'd58:             header_byte = frame_fields[15:8];
+                7'd59:             header_byte = frame_fields[7:0];
+                7'd61:             header_byte = {3'd0, !frame_reply, 4'd0};
                 7'd62:             header_byte = sequence_number[31:24];
                 7'd63:             header_byte = sequence_number[23:16];
                 7'd64:             header_byte = sequence_number[15:8];
@@ -640,7 +635,25 @@ module eth_transmit #(
             candidate[8*group +: 8] <= header_byte({group[3:0], ahead});
     end
 
-    wire [7:0] group_byte = (index[6:3] < 4'd9) ? candidate[8*index[6:3] +: 8] : 8'h00;
+    // The group of index is also kept one-hot, so the group choice is an
+    // AND-OR of the candidates rather than a multiplexer on the counter. It
+    // differs from index[6:3] only past the header, where the byte is unused.
+    reg [8:0] group_hot;
+    reg [7:0] group_byte;
+
+    always @(posedge clk)
+        if (!(rst || hold)) begin
+            if (start)
+                group_hot <= 9'd1;
+            else if (active && index[2:0] == 3'd7)
+                group_hot <= {group_hot[7:0], 1'b0};
+        end
+
+    always @(*) begin
+        group_byte = 8'h00;
+        for (group = 0; group < 9; group = group + 1)
+            group_byte = group_byte | (candidate[8*group +: 8] & {8{group_hot[group]}});
+    end
 
     // -------------------------------------------------------------------------
     // Byte pipeline

@@ -200,21 +200,24 @@ module register_access (
             entry_age   <= {2'd0, 2'd1, 2'd2, 2'd3};
             spare_slot  <= 3'd4;
         end else if (store_update) begin
-            for (entry = 0; entry < ENTRIES; entry = entry + 1)
-                if (entry_age[2*entry +: 2] < target_age)
+            for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+                if (entry[1:0] == target)
+                    entry_age[2*entry +: 2] <= 2'd0;
+                else if (entry_age[2*entry +: 2] < target_age)
                     entry_age[2*entry +: 2] <= entry_age[2*entry +: 2] + 2'd1;
-            entry_age[2*target +: 2] <= 2'd0;
 
-            if (executed) begin
-                entry_valid[target]             <= 1'b1;
-                entry_ip[32*target +: 32]       <= request_ip;
-                entry_port[16*target +: 16]     <= request_port;
-                entry_session[32*target +: 32]  <= request_session;
-                entry_sequence[32*target +: 32] <= request_sequence;
-                entry_count[8*target +: 8]      <= request_count;
-                entry_slot[3*target +: 3]       <= spare_slot;
-                spare_slot                      <= entry_slot[3*target +: 3];
+                if (executed && entry[1:0] == target) begin
+                    entry_valid[entry]             <= 1'b1;
+                    entry_ip[32*entry +: 32]       <= request_ip;
+                    entry_port[16*entry +: 16]     <= request_port;
+                    entry_session[32*entry +: 32]  <= request_session;
+                    entry_sequence[32*entry +: 32] <= request_sequence;
+                    entry_count[8*entry +: 8]      <= request_count;
+                    entry_slot[3*entry +: 3]       <= spare_slot;
+                end
             end
+            if (executed)
+                spare_slot <= entry_slot[3*target +: 3];
         end
     end
 
