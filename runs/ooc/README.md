@@ -28,6 +28,8 @@ of the same unit were not re-timed alone unless a row says so.
 | beam_output | 7525c36 | clk_proc / clk_eth_tx | 98 / 166 MHz | 109.95 / 190.48 (1); 112.52 / 177.78 (2); 114.71 / 187.13 (3) | 1,738 | 8 | 0 |
 | beam_output, with replies | 6615d0e | clk_proc / clk_eth_tx | 98 / 166 MHz | 113.0 / 166.83 (1) | 2,301 | 9 | 0 |
 | beam_output, readout share | b11bba9 | clk_proc / clk_eth_tx | 98 / 166 MHz | 100.76 / 169.72 (1); 110.68 / 171.79 (2); 112.26 / 162.42 (3) | 2,542 | 10 | 0 |
+| beam_output, eight reply slots and returns after the FCS | 0a01e8f | clk_proc / clk_eth_tx | 98 / 166 MHz | 108.50 / 161.06 (1); 114.42 / 167.00 (2); 110.85 / 163.00 (3) | 2,635 | 13 | 0 |
+| beam_output, the same with the header fields loaded with the frame and a one-hot header group | 88dc6fb | clk_proc / clk_eth_tx | 98 / 166 MHz | 112.52 / 176.65 (1); 114.35 / 183.15 (2); 106.35 / 182.45 (3) | 2,647 | 13 | 0 |
 | eth_receive | 6615d0e | rx / proc / tx | 166 / 98 / 166 MHz | 171.5 / 209.2 / 212.2 (1) | 1,247 | 3 | 0 |
 | eth_receive, host write ring | 3680e01 | rx / proc / tx | 166 / 166 / 166 MHz | 179.08 / 200.76 / 226.24 (1) | 1,477 | 5 | 0 |
 | eth_receive, before the ring read hold | 94d4f10 | rx / proc / tx | 166 / 166 / 166 MHz | 179.08 / 200.76 / 226.24 (1); 175.69 / 216.97 / 216.17 (2); 176.58 / 227.01 / 240.91 (3) | 1,477 | 5 | 0 |
@@ -38,7 +40,10 @@ of the same unit were not re-timed alone unless a row says so.
 | receive_parser, parser enables | e95891c | clk_eth_rx | 166 MHz | 186.88, 185.84, 195.85 (1, 2, 3) | 950 | 0 | 0 |
 | receive_parser, frame kinds and sum word | 4b5ae0e | clk_eth_rx | 166 MHz | 190.48, 195.31, 202.27 (1, 2, 3) | 964 | 0 | 0 |
 | register_access | 6615d0e | clk_proc | 98 MHz | 139.0 (1) | 481 | 0 | 0 |
+| register_access, four-session repeat store, entries by variable index | 0a01e8f | clk_proc | 98 MHz | 120.09 (1) | 1,314 | 0 | 0 |
+| register_access, four-session repeat store and RESET wait | 88dc6fb | clk_proc | 98 MHz | 161.52, 145.14 (1, 2) | 806 | 0 | 0 |
 | register_file | ee5d006 | clk_proc | 98 MHz | 190.6 (1) | 701 | 0 | 0 |
+| register_file, RESET bits held until applied | 88dc6fb | clk_proc | 98 MHz | 196.16, 194.17 (1, 2) | 837 | 0 | 0 |
 | sdram_client | d46bfa4 | clk_proc | 98 MHz | 119.95, 128.50 (1, 2) | 1,212 | 0 | 0 |
 | sdram_controller and sdram_engine, CL 3 | f630c7e | clk_sdram | 133 MHz | 142.73, 142.37, 142.45 (1, 2, 3) | 915 | 0 | 0 |
 | sdram_controller and sdram_engine, CL 2 | f630c7e | clk_sdram | 133 MHz | 134.14, 141.52, 145.26 (1, 2, 3) | 917 | 0 | 0 |
@@ -68,6 +73,25 @@ SDRAM_MISSED enable. Registering the host write verdict and the FIFO room
 and fill checks gave 107.3 MHz (seed 1), and registering the range check of
 SDRAM_START and SDRAM_COUNT gave 128.1 MHz (af18e1c). Taking the pop of the
 cycle into the registered record check cost 8 MHz on seed 1 (119.95 MHz).
+
+The repeat store of four sessions first wrote its entries through part
+selects indexed by the target entry. Yosys built a multiplexer in front of
+every entry bit, and register_access took 1,314 LUT4 at 120.09 MHz (seed 1).
+Writing each entry under its own enable left the entry registers on their
+clock enables, 806 LUT4 at 161.52 MHz. The units of the Ethernet transmit
+side were placed with `--freq 166` for both clocks, and clk_proc is judged
+against 98 MHz.
+
+The eight reply slots and the later frame returns moved the placement of
+beam_output, and clk_eth_tx fell to 161.06 and 163.00 MHz on seeds 1 and 3,
+limited by the header byte choice, 1.7 ns of logic and 4.5 ns of routing
+from the index counter or the lookahead to the header byte register. Bytes
+50 to 59 of the header are now loaded with the frame, so the beam and reply
+fields no longer meet in the header function, and the group of the index is
+kept one-hot beside the counter, so the group choice is an AND-OR of the
+nine candidates. A register holding index[6:3] in binary was merged with the
+counter by Yosys and changed nothing. With both changes clk_eth_tx reaches
+176.65 to 183.15 MHz on all three seeds.
 
 Eye training, the delay and phase registers and their two handshakes took
 the link receiver from 1,434 to 3,212 LUT4, and clk_link fell to 100.45 MHz
