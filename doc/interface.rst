@@ -254,7 +254,20 @@ of the next packet queued in each of these cases:
 
 * no slot of the output buffer is free at its first sample,
 * it opens or closes while the reset handshake of the output buffer holds, or
-* it is still queued when ``rst_eth_tx`` empties the output buffer.
+* it is still queued, or cut on the wire, when ``rst_eth_tx`` empties the
+  output buffer.
+
+Every beam and ping status packet queued is counted once, in
+``PACKETS_SENT`` or in ``PACKETS_DROPPED``. A frame counts as sent when it
+leaves whole. The transmitter hands the frame back in the cycle in which the
+output cell takes its last FCS byte, after which no reset can cut the frame,
+and ``PACKETS_SENT`` follows in ``clk_proc`` after that byte has left the
+output cell. A frame cut by ``rst_eth_tx`` ends with an error symbol and
+counts as dropped. When ``rst_eth_tx`` asserts between two ``clk_eth_tx``
+cycles before and three ``clk_proc`` cycles after the last FCS byte of a
+frame has left, the return of the frame can be lost in the reset handshake.
+Such a frame leaves whole but may be counted as dropped, and the next packet
+then carries flag bit 2.
 
 Packet sequence numbers count the beam and ping status packets actually sent.
 The IP identification counts every IPv4 frame actually sent, register and echo
@@ -479,7 +492,7 @@ Address        Name               Access  Reset          Fields
 0x0008         STATUS             RO      -              section 5.3
 0x0009         LOSS_CAUSE         RW1C    0              section 5.3
 0x000A         LOSS_COUNT         RO      0              loss events reported
-0x000B         PACKETS_SENT       RO      0              frames fully sent
+0x000B         PACKETS_SENT       RO      0              frames sent whole (section 3.4)
 0x000C         PACKETS_DROPPED    RO      0              packets dropped (section 3.4)
 0x000D         PING_COUNT         RO      0              pings started, empty pings included
 0x000E         RX_FRAMES_BAD      RO      0              frames received with a bad FCS, a receive error
@@ -532,24 +545,32 @@ STATUS bit 3 is taken from the beam core, so it is set in the cycle after the
 commit write is accepted and cleared in the cycle of the swap.
 
 The bits of RESET are listed below. Writing 1 to a bit resets that domain
-alone, and writing 0 has no effect. Several bits may be written at once.
+alone, and writing 0 has no effect. Several bits may be written at once, and
+the bits of several RESET writes in one request are collected.
 
-===  ==============  ================================================================
-Bit  Domain          Reply of the request that writes it
-===  ==============  ================================================================
-0    ``clk_proc``    none, the request ends with the reset
-1    ``clk_link``    normal
-2    ``clk_eth_tx``  sent after the reset ends
-3    ``clk_eth_rx``  normal
-4    ``clk_sdram``   normal
-===  ==============  ================================================================
+===  ==============
+Bit  Domain
+===  ==============
+0    ``clk_proc``
+1    ``clk_link``
+2    ``clk_eth_tx``
+3    ``clk_eth_rx``
+4    ``clk_sdram``
+===  ==============
 
-The write is answered 16 cycles after it, so the output buffer already holds
-the reply port when bit 2 is set. A request that sets bit 0 gets no reply and
-its stored reply is cleared, so a retry is executed again and resets
-``clk_proc`` once more. The host must therefore confirm a processing reset from
-PING_COUNT or LOSS_CAUSE rather than by retrying. The pulse length and the
-outcome of each reset are given in the specification, section 11.3.
+A RESET write answers status 0 at once, and the operations after it in the
+same request are executed before the reset, so they see the state before
+it. Every request that writes RESET is answered. Its reset is applied when
+the transmitter hands the reply slot back after the last FCS byte of the
+reply, or after a reset of ``clk_eth_tx`` has cut the reply. The reply waits
+behind the beam packets queued and the pause of section 6.6, so the reset
+follows the request by the time that the reply takes to leave. Register
+access takes no request meanwhile. Requests that arrive then wait in the request ring, and a reset
+of ``clk_proc`` or ``clk_eth_rx`` empties the ring, so those are lost and must
+be retried. The reply stays in the repeat store through every reset that a
+RESET write requests, so a retry gets it and resets nothing (section 6.4).
+The pulse length and the outcome of each reset are given in the
+specification, section 11.3.
 
 LOSS_CAUSE holds one sticky bit per loss event of the specification, section
 3.3, listed below. Writing 1 to a bit clears it.
@@ -741,20 +762,36 @@ one request are never interleaved with those of another. A request is
 executed only once it has been received whole with a good FCS, so a reset or
 an error in mid-request never executes part of it.
 
-A request is a repeat only when its source address, source port, session
-number and sequence number all match the last request executed. A repeat gets
-the stored reply and is not executed again, even when it arrives while the
-original is still executing. Any other request is executed, so a restarted
-client with a new session number is never mistaken for a repeat. Only the
-last request is remembered.
+A session is the source address, source port and session number of a
+request. The repeat store keeps the last request executed and its reply for
+each of four sessions. A request is a repeat when the store holds its
+session with the same sequence number. A repeat gets the stored reply and is
+not executed again, even when it arrives while the original is still
+executing or behind requests of other sessions. Any other request is
+executed, and its reply replaces the entry of its session. A restarted
+client with a new session number is therefore never mistaken for a repeat,
+and a request of a stored session with an older sequence number is executed
+again.
 
-Because only the last request is remembered, a retry is executed again when
-the request of another session was executed between the original and the
-retry. A retry that arrives while its original executes, behind a request of
-another session, is executed a second time in this way. Clients that share
-the device must therefore send requests whose repetition does no harm, or
-take turns. The rules of this section were checked in a Murphi model of the
-messages, described in the specification, section 10.3.
+The rules where sessions and resets meet the store are listed below.
+
+=========================================  ==============================================================
+Requests                                   Outcome
+=========================================  ==============================================================
+request of a fifth session                 executed, and it replaces the session used least recently,
+                                           where every request taken, executed or answered from the
+                                           store, counts as a use
+retry of a session replaced in this way    executed again, so a session must retry before four other
+                                           sessions have been used, or send requests whose repetition
+                                           does no harm
+retry of a request that wrote RESET        answered from the store and resets nothing, while its session
+                                           is kept, also across the reset that it requested
+PLL unlock of ``clk_proc``, configuration  the store is cleared, and every retry is executed afresh
+other resets, RESET writes included        the store is kept
+=========================================  ==============================================================
+
+The rules of this section were checked in a Murphi model of the messages,
+described in the specification, section 10.3.
 
 6.5 Capture, Replay and Readout
 -------------------------------
@@ -817,9 +854,9 @@ replayed frames, are given in the specification, section 3.4.
 The output buffer holds 16 slots of 1,024 bytes and a queue of 16 packet
 descriptors for beam and ping status packets, and it sends them in the order
 in which they were queued. A ping status packet takes a slot with no records.
-Register replies have two slots of their own, readout packets two readout
-slots of their own, and ARP and echo answers wait in an answer ring of 2,048
-bytes. The rules below hold between these shares:
+Register replies have eight slots of their own, of which the repeat store
+uses five, readout packets two readout slots of their own, and ARP and echo
+answers wait in an answer ring of 2,048 bytes. The rules below hold between these shares:
 
 * a beam or ping status packet is never dropped because of a reply, answer or
   readout packet,
@@ -829,7 +866,7 @@ bytes. The rules below hold between these shares:
 * replies, answers and readout packets take turns in a fixed rotation, and
   after each of them none of the three starts for as many byte times as it
   lasted, so together they use at most half of the link,
-* one reply is in flight at a time and the next waits in the other reply
+* one reply is in flight at a time and the next waits in the spare reply
   slot, and register access takes no further request until that reply can
   be queued, so no reply is dropped inside the device, and
 * the readout stream is held while both readout slots are full, so no
@@ -881,9 +918,9 @@ packets are listed below.
 ======================================  ==============================================================
 Event                                   Outcome
 ======================================  ==============================================================
-``rst_proc`` with a request executing   every register takes its reset value, the request gets no
-                                        reply, the stored reply is cleared and a retry is executed
-                                        afresh
+``rst_proc`` with a request executing   every register takes its reset value and the request gets no
+                                        reply. Such a reset comes from a PLL unlock, which also
+                                        clears the repeat store, so a retry is executed afresh
 ``rst_proc`` with requests queued       the reset handshake empties the request ring, none is executed
 request committed in the first cycle    refused by the request ring while its handshake holds, so it
 after ``rst_proc``                      gets no reply and the host must retry it (case
@@ -914,9 +951,16 @@ while a request started before it       the ring takes no record until register 
 still executes                          released the started one
 ``rst_link`` or ``rst_sdram``           requests are executed and answered normally, also in the
                                         first cycle after release
-RESET write                             the operations before it and, unless bit 0 is set, after
-                                        it are executed in order, see section 5.3
+RESET write                             every operation of the request is executed and the request is
+                                        answered, and the reset follows the reply (section 5.3)
+request arriving while the reset of a   waits in the request ring, and is lost when the reset is of
+RESET write waits for its reply         ``clk_proc`` or ``clk_eth_rx``
+retry of a request that wrote RESET     answered from the repeat store, no second reset
 ======================================  ==============================================================
+
+A beam or ping status packet cut on the wire by ``rst_eth_tx`` is counted as
+dropped, and one whose last FCS byte left within the window of section 3.4
+may be counted either way.
 
 The rules for host write packets are listed below. The SDRAM side reads the
 host write ring with the same handshake as register access reads the request

@@ -748,15 +748,24 @@ sample latency of each run.
 
 The transmitter forms the Ethernet, IPv4 and UDP headers and the 16-byte
 packet header from the packet descriptor, so a slot of the output buffer holds
-records only. Register replies are formed the same way. They have two reply
-slots of their own (one block RAM of 1,024 x 16 bits), separate from the 16
-beam slots. The transmitter builds the 12-byte reply header from the request
-fields held by register access, and the slot holds only the 8-byte operation
-entries. A reply of 128 operations is 1,036 bytes, more than a 1,024-byte
-slot, but its entries fill exactly one slot. One reply is in flight at a time.
-Register access executes the next request into the other slot meanwhile, and
-it queues that reply and takes a further request only when the transmitter
-has returned the first.
+records only. Register replies are formed the same way. They have eight
+reply slots of their own (four block RAMs of 4,096 x 4 bits), separate from
+the 16 beam slots, and register access uses five of them: one for each entry
+of its repeat store and a spare one (section 10.1). The transmitter builds
+the 12-byte reply header from the request fields held by register access,
+and the slot holds only the 8-byte operation entries. A reply of 128
+operations is 1,036 bytes, more than a 1,024-byte slot, but its entries fill
+exactly one slot. One reply is in flight at a time. Register access executes
+the next request into the spare slot meanwhile, and it queues that reply and
+takes a further request only when the transmitter has returned the first.
+
+The transmitter returns a beam slot, the reply slot or a readout slot in the
+cycle in which the output cell takes the last FCS byte of its frame. A reset
+up to that cycle cuts the frame with an error symbol, and a return is not
+taken while the output buffer holds, so a frame is returned exactly when it
+leaves whole. The return crosses to ``clk_proc`` in two to three cycles,
+after the byte has left the output cell, and ``PACKETS_SENT`` counts it there
+(Interface Specification, section 3.4).
 
 ARP and echo answers are built in ``clk_eth_rx`` as whole frames without
 their FCS and cross to ``clk_eth_tx`` through the answer ring of 2,048 bytes,
@@ -861,11 +870,26 @@ dropped without a reply and counted.
 Register access (``register_access``) reads the records in ``clk_proc`` and
 executes the operations of one request in order on the register bus. It
 writes the reply entries into the free reply slot and hands the reply to the
-transmitter with its header fields. A request whose source address, source
-port, session and sequence match those of the last request executed is a
-repeat. It is not executed, and the stored reply is sent again. The request
-and reply formats are given in the Interface Specification, section 3.5, and
-the repeat rule in section 6.4.
+transmitter with its header fields. The repeat store keeps, for each of four
+sessions (source address, source port and session number), the sequence
+number and operation count of the last request executed and the reply slot
+that holds its reply. The sessions held are compared with the request in the
+cycle after its header has been read. A request of a held session with the
+held sequence number is a repeat, which is not executed, and the stored reply
+is sent again. Any other request is executed into the spare reply slot and,
+when its reply is queued, takes the entry of its session, or that of the
+session used least recently, and the slot of that entry becomes the spare
+one. The store changes only when a reply is queued, which is when no reply
+is in flight. It has a reset of its own, asserted while the processing PLL
+is unlocked, so the resets that a RESET write requests leave it in place.
+The request and reply formats are given in the Interface Specification,
+section 3.5, and the repeat rules in section 6.4.
+
+The register file collects the bits of the RESET writes of a request. When
+register access has queued the reply of a request that wrote RESET, it waits
+until the transmitter returns the reply slot, then tells the register file
+to apply the collected bits and takes no request for the four cycles in
+which a reset of ``clk_proc`` reaches it.
 
 The register file does not bring ``REGISTER_PORT`` out, so register access
 keeps its own copy. The copy takes the data of every write to 0x0027 that is
@@ -981,7 +1005,14 @@ Fault  Change                                                          Error
 =====  ==============================================================  ================================================
 
 The model settled the cases below. The decisions are stated in the Interface
-Specification, sections 5.3, 6.4 and 6.7.
+Specification, sections 5.3, 6.4 and 6.7. Each case is a directed case of the
+receive unit testbench: R-1 to R-5 are cases m5, m3, m1, m2 and m4 of
+``tests/cases/ethrx/model.json``, and R-6 to R-10 are cases r6, r7, r9, r8 and
+r10 of ``tests/cases/ethrx/store.json``, where the reply of the RESET write
+of r6 leaves before its reset rather than being cut. The unit checker keeps
+its own store of four sessions, and it fails a run in which a reset is
+applied before the reply of its RESET write has left or without an executed
+RESET write.
 
 ====  ========================================================================  ===========================
 ID    Case                                                                      Decision
@@ -1169,9 +1200,13 @@ rst_sdram       the Ethernet and SDRAM PLL is unlocked                          
 ==============  ====================================================================  ==========
 
 A RESET write holds each domain whose bit is 1 in reset for 64 cycles of
-``clk_proc`` (868 ns), counted from the cycle after the write. Release then
-takes two cycles of the domain clock, so the assertion lasts 0.87 to 0.93 us.
-The stretch counters have no reset, because bit 0 resets ``clk_proc`` itself.
+``clk_proc`` (868 ns), counted from the cycle after the register file applies
+it, which is after the reply of its request has left (section 10.1). Release
+then takes two cycles of the domain clock, so the assertion lasts 0.87 to
+0.93 us. The stretch counters have no reset, because bit 0 resets
+``clk_proc`` itself. The repeat store of register access has a reset of its
+own, ``rst_store``, asserted while the processing PLL is unlocked and
+released by its own two-stage synchronizer.
 
 RXC is divided by 8 in its own domain and the beat is sampled in
 ``clk_proc``. RXC is missing when the beat has not changed for 512 cycles
@@ -1247,8 +1282,11 @@ rst_link        The link FIFO is emptied and a frame being read is completed wit
                 with the trained taps and phase, which are kept, and the next ping with 65
                 clean frames is sent with no register write. A training in progress is
                 abandoned and starts again after release (section 3.2).
-rst_eth_tx      The frame on the wire ends with an error symbol. Queued packets are dropped and
-                counted in PACKETS_DROPPED, and the next packet queued carries flag bit 2.
+rst_eth_tx      The frame on the wire ends with an error symbol. Queued packets and the cut frame
+                are dropped and counted in PACKETS_DROPPED, and the next packet queued carries
+                flag bit 2. A frame whose last FCS byte the output cell has taken leaves whole,
+                and it may be counted as dropped when the reset falls within the window of the
+                Interface Specification, section 3.4.
                 Packet sequence numbers and the IP identification restart at 0. A register
                 reply queued or on the wire is lost, but the stored reply is kept, so a retry
                 gets it without a second execution. A reply ready while ``rst_eth_tx`` holds
@@ -1279,8 +1317,10 @@ rst_proc        Every register except the weight, gain and zone-edge tables take
                 loss bit. The link FIFO and the output buffer are emptied, the frame on the wire
                 ends with an error symbol, and the counters, packet sequence numbers and IP
                 identification restart at 0. The request ring and the host write ring are
-                emptied, a request being executed gets no reply, and the stored reply is
-                cleared. ``clk_link`` is not
+                emptied. A reset requested by a RESET write comes after the reply of its
+                request has left, with register access idle, and keeps the repeat store. A
+                PLL unlock can cut a request being executed, which then gets no reply, and it
+                clears the repeat store. ``clk_link`` is not
                 reset. ``fe_trigger`` and the status outputs are low while ``rst_proc`` is
                 asserted. A trained link keeps its taps and phase, a link that followed the
                 override trains again because the override is cleared, and the RGMII receive

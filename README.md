@@ -271,24 +271,27 @@ of 8150a4f, against those of 3aa5820, whose core RTL is that of 29d3fd0).
    checker.
 8. MDIO is not built. It belongs to the locked shell, so adding it needs a
    new shell lock and a new closure of both variants.
-9. A RESET write of bit 0 gets no reply and clears the stored reply, so a
-   host that retries it resets `clk_proc` again. Every crossing port end is
-   offered a transfer in the first cycle after each release that can reach
-   it, or held to a condition that the testbench asserts there
-   (specification, section 11.3). The ring writes after `rst_proc` and
+9. Every crossing port end is offered a transfer in the first cycle after
+   each release that can reach it, or held to a condition that the testbench
+   asserts there (specification, section 11.3), except the transmit end of
+   the reply crossing after `rst_eth_tx`: a RESET write lets its reply
+   leave before the reset, and no case has a PLL unlock meet a reply handed
+   over and not yet started. The ring writes after `rst_proc` and
    `rst_eth_tx` are placed only by a PLL unlock that the testbench ends at a
    chosen time, from a commit delay of 11 RXC cycles that it takes as fixed.
-   The network settings destination after `rst_eth_tx` is placed by an
-   unlock that waits for its acknowledge in `reset_eth`, and by chance in
-   `reset_eth_tx_readout`. The condition that bars the packet queue push
+   The network settings destination after `rst_eth_tx` is placed only by an
+   unlock that waits for its acknowledge in `reset_eth`. The condition that bars the packet queue push
    after `rst_eth_tx` has not been seen to fail on a faulty design. A frame
    ring reader that starts a record in the cycle in which a writer reset
    arrives is reached only by the receive unit case `ring_arrival`.
-10. The register-access ordering and repeat rules were model-checked only
-    after their RTL was written (`runs/model/`). The model remembers only the
-    last request, as the RTL does, so a retry is executed again when another
-    session's request was executed in between (Interface Specification,
-    section 6.4).
+10. The repeat store holds four sessions, so a retry that comes after four
+    other sessions have been used is executed again, and a retried RESET
+    write then resets its domain a second time (Interface Specification,
+    section 6.4). The register-access model checks the rules with three
+    clients and two entries, and the top-level checker still expects the old
+    RESET rules: cases `reset_proc_register`, `reset_proc_hostwrite` and
+    `reset_eth_tx_readout` fail on them (no reply for bit 0, a reset within a
+    fixed time of the RESET write).
 11. The conditioning filter and the beam schedule have no interlock against a
     period that starts early. They rely on the 564-cycle frame pacing, which
     every simulation checks at the beam core. A filter tap of -131072 is
@@ -307,8 +310,10 @@ of 8150a4f, against those of 3aa5820, whose core RTL is that of 29d3fd0).
     across which an answer not yet sent is taken as lost, even for a request
     up to 1 ms before the reset. Packets lost to a `clk_eth_tx` reset must
     form one run per record type.
-14. A beam frame counts as sent about three bytes before its FCS leaves, so a
-    `clk_eth_tx` reset in that window cuts a frame counted as sent.
+14. A beam frame that leaves whole may be counted as dropped when `clk_eth_tx`
+    is reset between two `clk_eth_tx` cycles before and three `clk_proc`
+    cycles after its last FCS byte has left, because its return can be lost
+    in the reset handshake (Interface Specification, section 3.4).
 15. The bearing phase wraps at the first null of each beam, 1.18 to 1.19
     degrees off its axis, so a target in the first sidelobe (about -20 dB
     near 1.55 degrees) gives the sign of the other side of the axis
