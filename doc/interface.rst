@@ -559,17 +559,17 @@ Bit  Domain
 ===  ==============
 
 A RESET write answers status 0 at once, and the operations after it in the
-same request are executed before the reset, so they see the state before
-it. Every request that writes RESET is answered. Its reset is applied when
-the transmitter hands the reply slot back after the last FCS byte of the
-reply, or after a reset of ``clk_eth_tx`` has cut the reply. The reply waits
-behind the beam packets queued and the pause of section 6.6, so the reset
-follows the request by the time that the reply takes to leave. Register
-access takes no request meanwhile. Requests that arrive then wait in the request ring, and a reset
-of ``clk_proc`` or ``clk_eth_rx`` empties the ring, so those are lost and must
-be retried. The reply stays in the repeat store through every reset that a
-RESET write requests, so a retry gets it and resets nothing (section 6.4).
-The pulse length and the outcome of each reset are given in the
+same request are executed before the reset, so they see the state before it.
+Every request that writes RESET is answered. Its reset is applied when the
+transmitter hands the reply slot back after the last FCS byte of the reply, or
+after a reset of ``clk_eth_tx`` has cut the reply. The reply waits behind the
+beam packets queued and the pause of section 6.6, so the reset follows the
+request by the time that the reply takes to leave. Register access takes no
+request meanwhile. Requests that arrive then wait in the request ring, and a
+reset of ``clk_proc`` or ``clk_eth_rx`` empties the ring, so those are lost
+and must be retried. The reply stays in the repeat store through every reset
+that a RESET write requests, so a retry gets it and resets nothing (section
+6.4). The pulse length and the outcome of each reset are given in the
 specification, section 11.3.
 
 LOSS_CAUSE holds one sticky bit per loss event of the specification, section
