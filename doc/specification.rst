@@ -791,15 +791,24 @@ sample latency of each run.
 
 The transmitter forms the Ethernet, IPv4 and UDP headers and the 16-byte
 packet header from the packet descriptor, so a slot of the output buffer holds
-records only. Register replies are formed the same way. They have two reply
-slots of their own (one block RAM of 1,024 x 16 bits), separate from the 16
-beam slots. The transmitter builds the 12-byte reply header from the request
-fields held by register access, and the slot holds only the 8-byte operation
-entries. A reply of 128 operations is 1,036 bytes, more than a 1,024-byte
-slot, but its entries fill exactly one slot. One reply is in flight at a time.
-Register access executes the next request into the other slot meanwhile, and
-it queues that reply and takes a further request only when the transmitter
-has returned the first.
+records only. Register replies are formed the same way. They have eight
+reply slots of their own (four block RAMs of 4,096 x 4 bits), separate from
+the 16 beam slots, and register access uses five of them: one for each entry
+of its repeat store and a spare one (section 10.1). The transmitter builds
+the 12-byte reply header from the request fields held by register access,
+and the slot holds only the 8-byte operation entries. A reply of 128
+operations is 1,036 bytes, more than a 1,024-byte slot, but its entries fill
+exactly one slot. One reply is in flight at a time. Register access executes
+the next request into the spare slot meanwhile, and it queues that reply and
+takes a further request only when the transmitter has returned the first.
+
+The transmitter returns a beam slot, the reply slot or a readout slot in the
+cycle in which the output cell takes the last FCS byte of its frame. A reset
+up to that cycle cuts the frame with an error symbol, and a return is not
+taken while the output buffer holds, so a frame is returned exactly when it
+leaves whole. The return crosses to ``clk_proc`` in two to three cycles,
+after the byte has left the output cell, and ``PACKETS_SENT`` counts it there
+(Interface Specification, section 3.4).
 
 ARP and echo answers are built in ``clk_eth_rx`` as whole frames without
 their FCS and cross to ``clk_eth_tx`` through the answer ring of 2,048 bytes,
@@ -904,11 +913,26 @@ dropped without a reply and counted.
 Register access (``register_access``) reads the records in ``clk_proc`` and
 executes the operations of one request in order on the register bus. It
 writes the reply entries into the free reply slot and hands the reply to the
-transmitter with its header fields. A request whose source address, source
-port, session and sequence match those of the last request executed is a
-repeat. It is not executed, and the stored reply is sent again. The request
-and reply formats are given in the Interface Specification, section 3.5, and
-the repeat rule in section 6.4.
+transmitter with its header fields. The repeat store keeps, for each of four
+sessions (source address, source port and session number), the sequence
+number and operation count of the last request executed and the reply slot
+that holds its reply. The sessions held are compared with the request in the
+cycle after its header has been read. A request of a held session with the
+held sequence number is a repeat, which is not executed, and the stored reply
+is sent again. Any other request is executed into the spare reply slot and,
+when its reply is queued, takes the entry of its session, or that of the
+session used least recently, and the slot of that entry becomes the spare
+one. The store changes only when a reply is queued, which is when no reply
+is in flight. It has a reset of its own, asserted while the processing PLL
+is unlocked, so the resets that a RESET write requests leave it in place.
+The request and reply formats are given in the Interface Specification,
+section 3.5, and the repeat rules in section 6.4.
+
+The register file collects the bits of the RESET writes of a request. When
+register access has queued the reply of a request that wrote RESET, it waits
+until the transmitter returns the reply slot, then tells the register file
+to apply the collected bits and takes no request for the four cycles in
+which a reset of ``clk_proc`` reaches it.
 
 The register file does not bring ``REGISTER_PORT`` out, so register access
 keeps its own copy. The copy takes the data of every write to 0x0027 that is
@@ -962,73 +986,114 @@ register port, and the parser takes a new value only between frames.
 10.3 Register Access Model
 --------------------------
 
-The ordering and repeat rules of register access (Interface Specification,
-sections 6.4 and 6.7) are checked in the Murphi model
+The ordering, repeat and reset rules of register access (Interface
+Specification, sections 5.3, 6.4 and 6.7) are checked in the Murphi model
 ``verif/murphi/register_access.m``, which ``make model`` runs with the SDRAM
-models and the same runner. The model contains two clients, each sending two
-sequence numbers and retrying at any time with at most two frames in the
-device, the receive path with a frame arriving, the request ring of two
-records, register access with two operations per request, the stored reply
-and the two reply slots, one reply in flight in the transmitter, and
-``rst_proc``, ``rst_eth_rx`` and ``rst_eth_tx`` with a budget of up to two
-resets fixed by the start state. A message that a state does not expect
-fails an assertion. The checks are listed below.
+models and the same runner. The model is built at the smallest size at which
+a store entry is evicted: three clients and a repeat store of two entries
+with three reply slots, where the RTL has four entries and five slots. Client
+0 sends two sequence numbers and retries at any time with at most two frames
+in the device. Clients 1 and 2 send one sequence number each with one frame
+in the device. The first request of client 0 writes RESET in its first
+operation, and the start state chooses whether it resets ``clk_proc``,
+``clk_eth_tx``, ``clk_eth_rx`` or nothing. The model also contains the
+receive path with a frame arriving, the request ring of two records,
+register access with two operations per request, one reply in flight in the
+transmitter, and the PLL unlock of ``clk_proc``, ``rst_eth_rx`` and
+``rst_eth_tx`` with a budget of up to two resets fixed by the start state.
+The requested reset and the PLL unlock are separate events. A message that a
+state does not expect fails an assertion. The checks are listed below.
 
 ===========  ================================================================================
 Check        Statement
 ===========  ================================================================================
 ownership    every operation and the release read the ring record that the request was
              taken from, so the operations of two requests are never interleaved
-order        the repeat of the last request executed is never executed, and a stored
-             reply is sent only for a request executed since the last ``rst_proc``
-data         every reply sent carries the entries of the request named in its header, and
-             the stored reply is that of the last request executed
-deadlock     no state without a rule, and from every state both clients can receive a
+order        a request whose reply is stored for its session is never executed again, a
+             stored reply is sent only for a request executed since the last PLL unlock,
+             the session evicted is the least recently used one, and a requested reset is
+             applied only after the reply of its request has left or was lost, with no
+             request taken meanwhile
+data         every reply sent carries the entries of the request named in its header, every
+             stored entry is the last request executed in its session, and no two entries
+             share a reply slot
+deadlock     no state without a rule, and from every state every client can receive a
              reply to every sequence number
 ===========  ================================================================================
 
 The model leaves out the operations' addresses and data (a reply slot holds
 the request that wrote it), the request fields other than client and
 sequence, request length and the ring's space in words, the bus latency,
-reply pacing, ARP and echo, and the cycles of the reset handshakes. A reset
+reply pacing, ARP and echo, the RESET bits other than one domain per request,
+the length of the reset pulse and the cycles of the reset handshakes. A reset
 is one atomic step, so the window in which a request arrives while the
 handshake runs is represented by the rule that the arriving frame is lost.
+Recency is kept for every client as a reference beside the ages of the store
+entries, and the eviction is checked against it.
 
 Each planted fault is selected by the constant ``FAULT`` and must make the
 run fail with the error below.
 
-=====  ============================================================  ================================================
-Fault  Change                                                        Error
-=====  ============================================================  ================================================
-1      the reply slot changes for a repeat too                       reply data of another request
-2      the repeat check compares the sequence number only            repeat answered without an execution
-3      ``rst_eth_rx`` empties the ring under a request being read    operations of two requests interleaved
-4      ``rst_proc`` keeps the stored reply                           stored reply is that of the last request executed
-=====  ============================================================  ================================================
+=====  ==============================================================  ================================================
+Fault  Change                                                          Error
+=====  ==============================================================  ================================================
+1      a repeat also moves its entry to the spare reply slot           reply data of another request
+2      the store is searched by sequence number only                   repeat answered without an execution
+3      ``rst_eth_rx`` empties the ring under a request being read      operations of two requests interleaved
+4      the PLL unlock of ``clk_proc`` keeps the store                  stored reply is that of the last request executed
+5      the requested ``rst_proc`` clears the store                     stored request executed again
+6      the requested reset is applied when the reply is queued         requested reset before its reply left
+7      the most recently used entry is replaced                        evicted session is not the least recently used
+8      register access takes requests while the requested reset waits  requested reset applied while a request executes
+=====  ==============================================================  ================================================
 
-The model settled the cases below. Each is a directed case of the receive
-unit testbench (``tests/cases/ethrx/model.json``).
+The model settled the cases below. The decisions are stated in the Interface
+Specification, sections 5.3, 6.4 and 6.7. Each case is a directed case of the
+receive unit testbench: R-1 to R-5 are cases m5, m3, m1, m2 and m4 of
+``tests/cases/ethrx/model.json``, and R-6 to R-10 are cases r6, r7, r9, r8 and
+r10 of ``tests/cases/ethrx/store.json``, where the reply of the RESET write
+of r6 leaves before its reset rather than being cut. The unit checker keeps
+its own store of four sessions, and it fails a run in which a reset is
+applied before the reply of its RESET write has left or without an executed
+RESET write.
 
 ====  ========================================================================  ===========================
 ID    Case                                                                      Decision
 ====  ========================================================================  ===========================
-R-1   Client A sends request 1, client B its request 1, and A's retry arrives   allowed by the rule that
-      while A's request executes. B's request is executed and stored, so the    only the last request is
-      retry is executed a second time. The check "no request executed twice"    remembered, stated in the
-      fails on this trace (11,440 states).                                      Interface Specification,
-                                                                                section 6.4 (case m5)
+R-1   Client A sends request 1, client B its request 1, and A's retry arrives   answered from the store,
+      while A's request executes. B's request takes a second entry, so A's      because each session keeps
+      entry is kept.                                                            its own entry
 R-2   ``rst_eth_rx`` while register access executes a request, then a           the request is lost and
-      request in the first cycle after the reset. The ring writer stays held    counted, stated in
-      until the started request is released, so the new one is refused.         section 6.7 (case m3)
-R-3   A repeat taken while the reply of its original is still in flight (the    the slot changes only for
-      trace of fault 1).                                                        an executed request (m1)
-R-4   Two sessions with the same sequence number back to back (fault 2).        both executed (m2)
-R-5   A request replied, ``rst_proc``, then its retry in the first cycle        executed afresh (m4)
-      after the reset (fault 4).
+      request in the first cycle after the reset. The ring writer stays held    counted
+      until the started request is released, so the new one is refused.
+R-3   A repeat taken while the reply of its original is still in flight (the    only an executed request
+      trace of fault 1).                                                        takes the spare slot
+R-4   Two sessions with the same sequence number back to back (fault 2).        both executed
+R-5   A request replied, a PLL unlock of ``clk_proc``, then its retry           executed afresh
+      (fault 4).
+R-6   A request writes RESET bit 0. Its reply is lost to ``rst_eth_tx``, the    answered from the store,
+      requested ``rst_proc`` follows, and the retry arrives (fault 5, 9,092     no second reset
+      states).
+R-7   A request writes RESET, and the reset is applied as its reply is          the reset waits until the
+      queued (fault 6, 1,427 states).                                           transmitter returns the
+                                                                                reply slot
+R-8   Two sessions while an entry is still free, the second replacing the       the oldest entry is
+      first (fault 7, 22,363 states).                                           replaced, and a free entry
+                                                                                is always older than every
+                                                                                used one
+R-9   A request writes RESET bit 0 and its retry follows at once. The retry     no request is taken until
+      is taken from the ring while the reset waits, and the reset cuts it       the reset is applied, and
+      (fault 8, 8,467 states).                                                  the reset empties the ring
+R-10  Client A's request, then one request each of B and C, then A's retry.     executed again, also for a
+      A's entry was the least recently used and was replaced by C's.            RESET write, which then
+                                                                                resets a second time
 ====  ========================================================================  ===========================
 
-The trace of fault 3 is covered by case m3, whose request executing across
-``rst_eth_rx`` must return the data of its own operations.
+Recency counts every request taken, whether it is executed or answered from
+the store. The store changes only when a reply is queued, which is when no
+reply is in flight, because the transmitter reads the header and the slot of
+the reply that it sends. A request of a stored session with another sequence
+number replaces the entry of that session and not the oldest one.
 
 11. Clocks and Resets
 =====================
@@ -1184,9 +1249,13 @@ rst_sdram       the Ethernet and SDRAM PLL is unlocked                          
 ==============  ====================================================================  ==========
 
 A RESET write holds each domain whose bit is 1 in reset for 64 cycles of
-``clk_proc`` (868 ns), counted from the cycle after the write. Release then
-takes two cycles of the domain clock, so the assertion lasts 0.87 to 0.93 us.
-The stretch counters have no reset, because bit 0 resets ``clk_proc`` itself.
+``clk_proc`` (868 ns), counted from the cycle after the register file applies
+it, which is after the reply of its request has left (section 10.1). Release
+then takes two cycles of the domain clock, so the assertion lasts 0.87 to
+0.93 us. The stretch counters have no reset, because bit 0 resets
+``clk_proc`` itself. The repeat store of register access takes ``rst_proc_pll``,
+the reset of the PHY management unit, which is asserted while the
+processing PLL is unlocked and released by its own two-stage synchronizer.
 
 RXC is divided by 8 in its own domain and the beat is sampled in
 ``clk_proc``. RXC is missing when the beat has not changed for 512 cycles
@@ -1283,8 +1352,11 @@ rst_link        The link FIFO is emptied and a frame being read is completed wit
                 with the trained taps and phase, which are kept, and the next ping with 65
                 clean frames is sent with no register write. A training in progress is
                 abandoned and starts again after release (section 3.2).
-rst_eth_tx      The frame on the wire ends with an error symbol. Queued packets are dropped and
-                counted in PACKETS_DROPPED, and the next packet queued carries flag bit 2.
+rst_eth_tx      The frame on the wire ends with an error symbol. Queued packets and the cut frame
+                are dropped and counted in PACKETS_DROPPED, and the next packet queued carries
+                flag bit 2. A frame whose last FCS byte the output cell has taken leaves whole,
+                and it may be counted as dropped when the reset falls within the window of the
+                Interface Specification, section 3.4.
                 Packet sequence numbers and the IP identification restart at 0. A register
                 reply queued or on the wire is lost, but the stored reply is kept, so a retry
                 gets it without a second execution. A reply ready while ``rst_eth_tx`` holds
@@ -1318,8 +1390,10 @@ rst_proc        Every register except the weight, gain and zone-edge tables and
                 loss bit. The link FIFO and the output buffer are emptied, the frame on the wire
                 ends with an error symbol, and the counters, packet sequence numbers and IP
                 identification restart at 0. The request ring and the host write ring are
-                emptied, a request being executed gets no reply, and the stored reply is
-                cleared. ``clk_link`` is not
+                emptied. A reset requested by a RESET write comes after the reply of its
+                request has left, with register access idle, and keeps the repeat store. A
+                PLL unlock can cut a request being executed, which then gets no reply, and it
+                clears the repeat store. ``clk_link`` is not
                 reset. ``fe_trigger`` and the status outputs are low while ``rst_proc`` is
                 asserted. A trained link keeps its taps and phase, a link that followed the
                 override trains again because the override is cleared, and the RGMII receive

@@ -322,7 +322,9 @@ module clock_reset (
         .rst  (rst_sdram)
     );
 
-    // PHY management reset, asserted by the processing PLL lock alone
+    // Reset of the PHY management unit and the repeat store of register
+    // access, asserted by the processing PLL lock alone. The store keeps its
+    // replies through a RESET write of bit 0.
     reset_sync u_rst_proc_pll (
         .clk  (clk_proc),
         .arst (~proc_pll_locked),

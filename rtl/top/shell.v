@@ -93,6 +93,8 @@ module shell #(
     wire rst_proc_pll;
     wire rxc_present;
     wire [4:0] reset_request;
+    wire       reset_pending;
+    wire       reset_apply;
     wire link_phase_load;
     wire link_phase_step;
     wire link_phase_direction;
@@ -420,11 +422,11 @@ module shell #(
     // register replies and ARP and echo answers
     wire [15:0] register_port;
     wire        reply_write_enable;
-    wire [9:0]  reply_write_address;
+    wire [11:0] reply_write_address;
     wire [15:0] reply_write_data;
     wire        reply_ready;
     wire        reply_send;
-    wire        reply_slot;
+    wire [2:0]  reply_slot;
     wire [47:0] reply_mac;
     wire [31:0] reply_ip;
     wire [15:0] reply_port;
@@ -564,6 +566,7 @@ module shell #(
     register_access u_register_access (
         .clk                 (clk_proc),
         .rst                 (rst_proc),
+        .store_reset         (rst_proc_pll),
         .request_busy        (request_busy),
         .request_available   (request_available),
         .request_base        (request_base),
@@ -579,6 +582,8 @@ module shell #(
         .bus_status          (bus_status),
         .bus_rdata           (bus_rdata),
         .register_port       (register_port),
+        .reset_pending       (reset_pending),
+        .reset_apply         (reset_apply),
         .reply_write_enable  (reply_write_enable),
         .reply_write_address (reply_write_address),
         .reply_write_data    (reply_write_data),
@@ -657,6 +662,8 @@ module shell #(
         .mdio_result        (mdio_result),
         .phy_link_changes   (phy_link_changes),
         .phy_status         (phy_status),
+        .reset_pending      (reset_pending),
+        .reset_apply        (reset_apply),
         .layout_records     (layout_records),
         .layout_samples     (layout_samples),
         .layout_types       (layout_types),
