@@ -11,8 +11,10 @@ from . import registers
 PULSE_LOW_PS = 860_000
 PULSE_HIGH_PS = 930_000
 
-# From the end of a request frame to the reset, with register access idle
-REQUEST_TO_RESET_PS = 4_000_000
+# From the end of a request frame to the reset that it requests, which
+# follows its reply. The reply waits behind beam packets and the reply pause
+# (under 40 us), and the exchange check holds the reset to the reply itself.
+REQUEST_TO_RESET_PS = 100_000_000
 
 # A PLL or clock event resets its domains within this time of its start
 EVENT_MARGIN_PS = 20_000_000

@@ -22,6 +22,17 @@ ANSWER_LIMIT_PS = 1_000_000_000
 # request ending that soon after may be refused.
 RING_HOLD_PS = 250_000
 
+# The PHY model logs a frame in the middle of the first idle byte, and TXC
+# follows the output cells by a quarter cycle, so the last FCS byte has left
+# the output cell at most one byte time before the logged end.
+FCS_LOG_LAG_PS = 8_000
+
+# A requested reset follows the return of its reply slot across to clk_proc
+RESET_AFTER_REPLY_PS = 1_000_000
+
+# Resets that empty the request ring, and so every request waiting in it
+RING_RESETS = ("proc", "eth_rx")
+
 # A receive counter may lag a frame by its handshake
 COUNTER_LAG_PS = 2_000_000
 
@@ -117,6 +128,9 @@ class Answer:
         self.payload = None
         self.outcomes = None
         self.repeat_of = None
+        self.resets = []
+        self.window = None
+        self.note = ""
         self.frame = None
         self.received = None
         self.errors = []
@@ -139,7 +153,8 @@ class Exchange:
         self.timeline = Timeline()
         self.problems = []
         self.ambiguous_swap = None
-        self.last = None
+        self.store = registers.RepeatStore()
+        self.executed = []
         self.counters = None
         self.status_fixed = False
         self.sdram_waits = [(0, SDRAM_POWER_UP_PS)]
@@ -174,14 +189,16 @@ class Exchange:
             return False
         return swap.low <= high
 
-    def processing_reset(self, low, high):
-        """rst_proc: registers to reset values, tables kept, stored reply cleared."""
+    def processing_reset(self, low, high, keep_store=False):
+        """rst_proc: registers to reset values, tables kept. The repeat store is
+        kept through a reset that a RESET write requests and cleared otherwise."""
         if self.state.active or self.state.pending or self.due is not None:
             self.problems.append("a clk_proc reset with bank %d active or a commit pending is not "
                                  "modelled" % self.state.active)
         self.file.reset()
         self.state = registers.BankState()
-        self.last = None
+        if not keep_store:
+            self.store.clear()
         for name in registers.TIMED:
             value = self.timeline.reset[name]
             if self.timeline.values(name, low) != [value]:
@@ -226,10 +243,12 @@ class Exchange:
     def request(self, answer, low, high, observed=None):
         """Execute a register request within [low, high]; observed is its reply payload."""
         request = answer.request
-        key = (request["client_ip"], request["client_port"], request["session"], request["sequence"])
-        if self.last is not None and self.last[0] == key:
-            answer.repeat_of = self.last[1]
-            answer.payload = self.last[1].payload
+        session = registers.session_key(request)
+        answer.window = (low, high)
+        stored = self.store.lookup(session, request["sequence"])
+        if stored is not None:
+            answer.repeat_of = stored
+            answer.payload = stored.payload
             return
         overlap = self._advance(low, high)
         outcomes = []
@@ -253,10 +272,6 @@ class Exchange:
                 error = outcome.verify(seen[1])
                 if error:
                     answer.errors.append("operation %d at 0x%04x: %s" % (position, address, error))
-            if effect is not None and effect[0] == "reset" and effect[1] & registers.RESET_PROC:
-                self.processing_reset(low, high)
-                outcomes.append(outcome)
-                break
             if effect is not None and effect[0] == "commit":
                 if overlap:
                     self.problems.append("%s commits while the bank swap may be in progress"
@@ -280,8 +295,9 @@ class Exchange:
             outcomes.append(outcome)
         answer.outcomes = outcomes
         answer.payload = host.reply_payload(request, outcomes, observed)
-        if len(outcomes) == len(request["ops"]):
-            self.last = (key, answer)
+        answer.resets = registers.reset_domains(request["ops"])
+        self.store.store(session, request["sequence"], answer)
+        self.executed.append(answer)
 
     def _predict(self, outcome, address, low, high, overlap):
         """Read data known only within bounds: receive counters and STATUS."""
@@ -387,6 +403,7 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
         return set(range(certain, certain + possible + 1))
     exchange.counters = counters
 
+    pending = []
     for item, (time, flags, frame) in zip(items, log):
         # clk_proc resets before this frame, unless its own request applied it
         for reset in processing:
@@ -415,6 +432,19 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
         if found is not None and found:
             problems.append("%s: answered after a later request" % item.label)
         answer.received = queue.pop(found) if found is not None else None
+
+        # A request that arrives before the reset of an earlier RESET write
+        # waits for it in the request ring
+        behind = [r for r in pending if time <= r.start]
+        emptied = [r for r in behind if r.domain in RING_RESETS]
+        if emptied:
+            cause = emptied[0].cause.item.label
+            if answer.received is not None:
+                problems.append("%s: answered, but it waited for the %s of the RESET write of %s, "
+                                "which empties the request ring" % (item.label, emptied[0].label(), cause))
+            lines.append((item.index, None, "%s: no answer, lost to %s of the RESET write of %s"
+                          % (item.label, emptied[0].label(), cause)))
+            continue
         reset = lost_to(item, time, frame, answer.received[1] if answer.received else None, resets)
         if reset is not None and answer.received is None:
             # A clk_eth_tx reset loses the reply of a request already executed
@@ -422,18 +452,31 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
                 exchange.request(answer, time, reset.end)
             lines.append((item.index, None, "%s: no answer, lost to %s" % (item.label, reset.label())))
             continue
-        if "proc" in item.resets:
-            if answer.received is not None:
-                problems.append("%s: answered although it resets clk_proc" % item.label)
-            own = [r for r in processing if getattr(r.cause, "item", None) is item]
-            applied.update(own)
-            low = own[0].start if own else time
-            exchange.request(answer, low, own[0].end if own and own[0].end else low)
-            lines.append((item.index, None, "%s: no answer due (resets clk_proc)" % item.label))
-            continue
+        low = max([time] + [r.start for r in behind])
+        if behind and answer.received is not None and answer.received[1] <= low:
+            problems.append("%s: answered at %.3f us, before the %s of the RESET write of %s that it "
+                            "waited for" % (item.label, answer.received[1] / 1e6, behind[0].label(),
+                                            behind[0].cause.item.label))
         high = answer.received[1] if answer.received else float("inf")
-        exchange.request(answer, time, high, host.udp_payload(answer.received[2][:-4])
+        exchange.request(answer, low, high, host.udp_payload(answer.received[2][:-4])
                          if answer.received else None)
+        if (answer.repeat_of is None) != item.executed:
+            problems.append("%s: %s by the checker, but the host plan takes it as %s, so its resets "
+                            "are not known" % (item.label, "executed" if answer.repeat_of is None
+                                               else "answered from the repeat store",
+                                               "a repeat" if answer.repeat_of is None else "executed"))
+
+        # The resets of a RESET write follow its reply, and the repeat store
+        # is kept through them
+        if answer.resets:
+            own = [r for r in resets if getattr(r.cause, "item", None) is item]
+            problems += reset_timing(answer, own)
+            for interval in own:
+                if interval.domain == "proc":
+                    applied.add(interval)
+                    exchange.processing_reset(interval.start, interval.end or interval.start,
+                                              keep_store=True)
+            pending = own
         answers.append(answer)
     exchange.finish()
 
@@ -503,11 +546,35 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
             what = answer.kind
             if answer.repeat_of is not None:
                 what = "repeat answered from the reply to %s" % answer.repeat_of.item.label
+                if answer.repeat_of.resets:
+                    what += ", no second reset"
             elif answer.outcomes is not None:
                 statuses = [o.status for o in answer.outcomes]
-                what = "%d operations, status %s" % (len(statuses), summary(statuses))
+                what = "%d operations, status %s%s" % (len(statuses), summary(statuses), answer.note)
             lines.append((answer.item.index, True, "%s: ok, %s" % (label, what)))
     return exchange, problems, [line[1:] for line in sorted(lines, key=lambda line: line[0])]
+
+
+def reset_timing(answer, own):
+    """Problems of the resets that a RESET write requests: each starts once
+    the last FCS byte of its reply has left, and soon after."""
+    if answer.received is None:
+        return []
+    problems = []
+    end = answer.received[1]
+    notes = []
+    for interval in own:
+        delay = interval.start - end
+        if delay < -FCS_LOG_LAG_PS:
+            problems.append("%s: %s starts %.3f us before its reply has left"
+                            % (answer.item.label, interval.label(), -delay / 1e6))
+        elif delay > RESET_AFTER_REPLY_PS:
+            problems.append("%s: %s starts %.3f us after its reply, more than %.1f us"
+                            % (answer.item.label, interval.label(), delay / 1e6,
+                               RESET_AFTER_REPLY_PS / 1e6))
+        notes.append("rst_%s %.3f us after the reply" % (interval.domain, delay / 1e6))
+    answer.note = "".join(", " + note for note in notes)
+    return problems
 
 
 def summary(statuses):

@@ -132,6 +132,8 @@ class Item:
         self.release = None
         self.commit = None
         self.resets = []
+        self.executed = False
+        self.original = None
         self.label = "host %d %s" % (index, kind)
 
 
@@ -191,12 +193,20 @@ def build(case):
     items = []
     device = reset_settings()
     last_request = None
+    store = registers.RepeatStore()
+    unlocks = sorted(int(event["frame"]) for event in case.get("events", [])
+                     if event.get("kind") == "pll_unlock" and event.get("domain") == "proc")
     for position, entry in enumerate(case.get("host", [])):
         what = "host entry %d" % position
         kind = entry.get("kind")
         if kind not in KINDS:
             raise HostError("%s: kind must be one of %s" % (what, ", ".join(KINDS)))
         at_frame = number(entry.get("at_frame"), what + " at_frame")
+
+        # A clk_proc PLL unlock clears the repeat store
+        while unlocks and unlocks[0] < at_frame:
+            unlocks.pop(0)
+            store.clear()
         bad = bool(entry.get("fcs_bad", False))
         wait = bool(entry.get("wait", True))
         client_mac = number(entry.get("from_mac", CLIENT_MAC), what)
@@ -250,29 +260,19 @@ def build(case):
                             formed and addressed and not bad)
                 item.request = request
                 item.formed = formed and addressed
-                # A processing reset ends the request without a reply
-                if item.reply:
-                    item.resets = registers.reset_domains(group)
-                    item.reply = "proc" not in item.resets
                 new.append(item)
                 last_request = item
-                if item.reply:
-                    for operation, address, data in group:
-                        if operation == registers.WRITE and address in registers.SHELL:
-                            name, access, _, mask = registers.SHELL[address]
-                            if access == "rw" and name in device:
-                                device[name] = data & mask
-                if "proc" in item.resets:
-                    device = reset_settings()
+                device = execute(item, store, device)
                 sequence += 1
         elif kind == "repeat":
-            if last_request is None:
-                raise HostError("%s: repeat without an earlier register request" % what)
-            frame = with_fcs(last_request.frame[:-4], bad)
-            item = Item(len(items), kind, at_frame, frame, bad, not bad and last_request.formed)
-            item.request = last_request.request
-            item.formed = last_request.formed
+            original = retried(entry, items, last_request, what)
+            frame = with_fcs(original.frame[:-4], bad)
+            item = Item(len(items), kind, at_frame, frame, bad, not bad and original.formed)
+            item.request = original.request
+            item.formed = original.formed
+            item.original = original
             new.append(item)
+            device = execute(item, store, device)
         elif kind == "host_write":
             from . import sdram
             try:
@@ -318,6 +318,51 @@ def build(case):
         if second.at_frame < first.at_frame:
             raise HostError("host items must not go back in at_frame (%s)" % second.label)
     return items
+
+
+def retried(entry, items, last_request, what):
+    """The earlier request that a repeat sends again: the last one, or the
+    last one of the session, sequence and port that the entry names."""
+    wanted = {name: number(entry[name], what) for name in ("session", "sequence", "port")
+              if name in entry}
+    if not wanted:
+        if last_request is None:
+            raise HostError("%s: repeat without an earlier register request" % what)
+        return last_request
+    for item in reversed(items):
+        request = item.request
+        if request is not None and item.kind != "repeat" and all(
+                request["client_port" if name == "port" else name] == value
+                for name, value in wanted.items()):
+            return item
+    raise HostError("%s: repeat of a request that was not sent" % what)
+
+
+def execute(item, store, device):
+    """Follows the repeat store and the device address through one request.
+
+    An executed request gets the domain resets of its RESET writes and may
+    change the address to which later frames are sent. A repeat answered
+    from the store changes neither. Requests lost to a reset are not known
+    here, so they count as executed.
+    """
+    if not item.reply:
+        return device
+    request = item.request
+    session = registers.session_key(request)
+    item.executed = store.lookup(session, request["sequence"]) is None
+    if not item.executed:
+        return device
+    store.store(session, request["sequence"], item.index)
+    item.resets = registers.reset_domains(request["ops"])
+    for operation, address, data in request["ops"]:
+        if operation == registers.WRITE and address in registers.SHELL:
+            name, access, _, mask = registers.SHELL[address]
+            if access == "rw" and name in device:
+                device[name] = data & mask
+    if "proc" in item.resets:
+        device = reset_settings()
+    return device
 
 
 # ---------------------------------------------------------------- device answers

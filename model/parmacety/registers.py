@@ -79,6 +79,47 @@ def reset_domains(ops):
             bits |= data & SHELL[address][3]
     return [name for bit, name in enumerate(DOMAINS) if bits >> bit & 1]
 
+# ---------------------------------------------------------------- repeat store
+STORE_SESSIONS = 4
+
+
+class RepeatStore:
+    """Last request and its reply per session, least recently used replaced.
+
+    A session is (source address, source port, session number). Every request
+    of a session uses its entry, a repeat answered from the store included.
+    """
+
+    def __init__(self, sessions=None):
+        self.sessions = STORE_SESSIONS if sessions is None else sessions
+        self.entries = []
+
+    def lookup(self, session, sequence):
+        """The stored reply of a repeat, or None when the request is executed."""
+        for position, (key, stored_sequence, reply) in enumerate(self.entries):
+            if key == session:
+                if stored_sequence != sequence:
+                    return None
+                self.entries.append(self.entries.pop(position))
+                return reply
+        return None
+
+    def store(self, session, sequence, reply):
+        """Keeps an executed request; returns the session it replaced, if any."""
+        self.entries = [entry for entry in self.entries if entry[0] != session]
+        self.entries.append((session, sequence, reply))
+        if self.sessions is not None and len(self.entries) > self.sessions:
+            return self.entries.pop(0)[0]
+        return None
+
+    def clear(self):
+        self.entries = []
+
+
+def session_key(request):
+    return request["client_ip"], request["client_port"], request["session"]
+
+
 # Registers that read back the written field beside link state, which is
 # not predicted
 STATUS_BESIDE = {address: SHELL[address][3] for address in range(0x0010, 0x0018)}

@@ -91,7 +91,7 @@ def test_missing_log_fails(tmp_path):
 
 # ---------------------------------------------------------------- predicted reads
 def read_outcome(traffic, address, low=10_000_000, high=11_000_000):
-    traffic.last = None
+    traffic.store.clear()
     answer = exchange.Answer(host.Item(0, "register", 0, b"", False, True), low, "register")
     request = dict(session=1, sequence=1, ops=[(registers.READ, address, 0)], count=None,
                    client_ip=1, client_port=2, server_port=3)
@@ -134,6 +134,9 @@ def test_status_sdram_ready_after_initialization():
 def test_processing_reset_restores_registers():
     traffic = exchange.Exchange(256, None, [])
     traffic.file.values[registers.ADDRESSES["LANE_DELAY_0"]] = 5
-    traffic.processing_reset(1, 2)
-    assert traffic.file.value("LANE_DELAY_0") == 0 and traffic.last is None
+    traffic.store.store((1, 2, 3), 4, "reply")
+    traffic.processing_reset(1, 2, keep_store=True)
+    assert traffic.file.value("LANE_DELAY_0") == 0 and traffic.store.lookup((1, 2, 3), 4) == "reply"
+    traffic.processing_reset(3, 4)
+    assert traffic.store.lookup((1, 2, 3), 4) is None
     assert traffic.problems == []
