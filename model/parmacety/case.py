@@ -22,6 +22,13 @@ EVENT_FIELDS = {
     "rxc_stop": ("us",),
 }
 DOMAINS = ("proc", "eth", "link")
+
+# What an unlock of the Ethernet PLL can wait for, and for how many frames at
+# most: a design state, or a time after the FCS end of the next frame on the
+# pins, with the count that the frame must get
+UNLOCK_WAITS = {"settings_acknowledged": 2, "fcs_end": 10}
+FCS_OUTCOMES = ("cut", "either", "sent")
+FCS_OFFSET_LIMIT_NS = 1000
 RESET_DOMAINS = ("proc", "link", "eth_tx", "eth_rx", "sdram")
 
 # Lane skew up to half a frame less one bit, and a data lag at the pins of
@@ -92,9 +99,15 @@ def load(path):
         if kind == "pll_unlock":
             _require(event["domain"] in DOMAINS, "pll_unlock domain must be one of %s" % (DOMAINS,))
             _require(float(event["us"]) > 0, "pll_unlock must last a positive time")
-            _require(event.get("on", "settings_acknowledged") == "settings_acknowledged"
+            _require(event.get("on", "settings_acknowledged") in UNLOCK_WAITS
                      and ("on" not in event or event["domain"] == "eth"),
-                     "pll_unlock can wait only for settings_acknowledged, on the eth domain")
+                     "pll_unlock can wait only for %s, on the eth domain" % " or ".join(UNLOCK_WAITS))
+            if event.get("on") == "fcs_end":
+                _require(isinstance(event.get("offset_ns"), (int, float))
+                         and abs(event["offset_ns"]) <= FCS_OFFSET_LIMIT_NS,
+                         "an unlock on fcs_end needs offset_ns within %d ns" % FCS_OFFSET_LIMIT_NS)
+                _require(event.get("outcome") in FCS_OUTCOMES,
+                         "an unlock on fcs_end needs outcome %s" % " or ".join(FCS_OUTCOMES))
         if kind == "rxc_stop":
             _require(float(event["us"]) > 0, "rxc_stop must last a positive time")
     case["allow_ambiguous"] = bool(case.get("allow_ambiguous", False))

@@ -49,6 +49,17 @@ TRIGGER_CYCLES = 3
 
 # clk_proc and clk_eth_tx resets
 RESET_GUARD_PS = 1_000_000
+
+# Packet counts. The PHY model logs a frame half a byte time after its last
+# FCS byte has left the pins. A frame whose last FCS byte leaves within three
+# clk_proc cycles before rst_eth_tx asserts may count as sent or dropped, and
+# so may one that still leaves whole after it, because the transmitter sees
+# the reset a cycle late. One byte time is added for the skew of TXC against
+# the output cells. The sent count follows the FCS end by its crossing.
+COUNTED = ("PACKETS_SENT", "PACKETS_DROPPED")
+PHY_LOG_AFTER_FCS_PS = 4_000
+EITHER_PS = int(3 * 1e12 / 73.728e6) + 8_000
+COUNT_LAG_PS = 250_000
 RESET_LEAD_FRAMES = 3
 PHY_TX_ERROR = 0x08
 
@@ -140,6 +151,8 @@ class Reset:
         self.cut = None
         self.lost = 0
         self.first_packet = None
+        self.event = None
+        self.either = []
 
 
 def reset_events(frames, case, slots=None, intervals=None):
@@ -147,8 +160,8 @@ def reset_events(frames, case, slots=None, intervals=None):
 
     index is the first frame sent in or after the unlock slot, after the first
     frame sent once the PLL has locked again. An unlock that waits for a
-    design state starts within two frames of its slot, at the clk_eth_tx reset
-    of intervals, the reset log (an emulated run has none).
+    design state or an FCS end starts within its wait after its slot, at the
+    clk_eth_tx reset of intervals, the reset log (an emulated run has none).
     """
     slots = frame_slots(frames) if slots is None else slots
     times = frames["time"].astype(np.int64)
@@ -159,14 +172,17 @@ def reset_events(frames, case, slots=None, intervals=None):
         slot = int(event["frame"])
         start = slot_start(frames, slots, slot, case)
         if "on" in event and intervals is not None:
+            wait = case_file.UNLOCK_WAITS[event["on"]]
             logged = [i.start for i in intervals if i.domain == "eth_tx"
-                      and start <= i.start <= start + 2 * FRAME_PS + domains.EVENT_MARGIN_PS]
+                      and start <= i.start <= start + wait * FRAME_PS + domains.EVENT_MARGIN_PS]
             if not logged:
-                raise CheckError("no clk_eth_tx reset logged within two frames of the unlock at frame %d" % slot)
+                raise CheckError("no clk_eth_tx reset logged within %d frames of the unlock at frame %d"
+                                 % (wait, slot))
             start = logged[0]
         end = start + int(round(float(event["us"]) * 1e6))
         resets.append(Reset(event["domain"], int(np.searchsorted(slots, slot)),
                             int(np.searchsorted(times, end, side="right")), start, end))
+        resets[-1].event = event
     resets.sort(key=lambda reset: reset.start)
     for first, second in zip(resets, resets[1:]):
         if second.start <= first.end + LATENCY_LIMIT_PS:
@@ -649,6 +665,13 @@ def check(case, beams, directory, out=None, memory=None):
         fields["epoch"] = sum(1 for r in resets if r.domain == "proc" and time > r.start + RESET_GUARD_PS)
         parsed.append(fields)
 
+    # Beam frames that end so close to a clk_eth_tx reset that they may be
+    # counted as sent or dropped
+    for reset in resets:
+        if reset.domain == "eth":
+            reset.either = [f for f in parsed if reset.start - EITHER_PS <= fcs_end(f["time"])
+                            <= reset.start + RESET_GUARD_PS]
+
     # pings, with the triggers that CONTROL allowed
     end_time = int(frames["time"][-1]) + int(case["drain_us"]) * 1_000_000
     fixed = not any(e["kind"] == "rxc_stop" or (e["kind"] == "pll_unlock" and e["domain"] == "eth")
@@ -804,10 +827,19 @@ def check(case, beams, directory, out=None, memory=None):
             continue
         dropped = reset.lost > 0 or (reset.cut is not None and not getattr(reset, "cut_readout", False))
         flag = bool(reset.first_packet["flags"] & packets.FLAG_DROPPED)
-        if flag != dropped:
+        if flag != dropped and not reset.either:
             problems.append("packet %d: dropped flag %d after the %s, expected %d (%d packets lost%s)"
                             % (reset.first_packet["index"], flag, reset.label, dropped, reset.lost,
                                ", one cut" if reset.cut is not None else ""))
+
+    # Packet counts read by the host, and the frames that the aimed resets met
+    count_lines, judged = packet_count_lines(traffic if items else None, parsed, resets,
+                                             unchecked_windows)
+    for ok, line in count_lines + aim_lines(resets, received, judged):
+        print(line, file=out)
+        if ok is not None:
+            passed += ok
+            failed += not ok
 
     try:
         more_passed, more_failed = sdram.check_jobs(case, beams, directory, frames, items, log,
@@ -833,6 +865,120 @@ def check(case, beams, directory, out=None, memory=None):
         print("stream: FAIL no packet was checked", file=out)
         failed += 1
     return passed, failed
+
+
+# ---------------------------------------------------------------- packet counts
+def fcs_end(logged):
+    """When the last FCS byte of a frame left the pins, from its logged end."""
+    return logged - PHY_LOG_AFTER_FCS_PS
+
+
+def packet_count_lines(traffic, parsed, resets, unchecked):
+    """PACKETS_SENT and PACKETS_DROPPED of every register reply against the
+    beam and ping status frames seen and the packets lost to resets.
+
+    Both count from the last clk_proc reset. A frame counts as sent once its
+    last FCS byte has left, so frames that end in the window of a request
+    may or may not be counted, and a frame in the either-way window of a
+    clk_eth_tx reset may be counted as dropped instead. Every packet counts
+    once, so where both are read, their sum is the frames seen and lost.
+    Returns the lines and the clk_eth_tx resets that a judged read follows.
+    """
+    lines = []
+    judged = set()
+    if traffic is None:
+        return lines, judged
+    ends = np.array(sorted(fcs_end(f["time"]) for f in parsed), dtype=np.int64)
+    proc = [r for r in resets if r.domain == "proc"]
+    eth = [r for r in resets if r.domain == "eth"]
+    names = {registers.ADDRESSES[name]: name for name in COUNTED}
+    for answer in traffic.executed:
+        if answer.received is None:
+            continue
+        reply = host.udp_payload(answer.received[2][:-4])
+        read = {}
+        for position, (operation, address, _) in enumerate(answer.request["ops"]):
+            offset = host.REQUEST_HEADER + 8 * position
+            if operation == registers.READ and address in names and len(reply) >= offset + 8:
+                read[names[address]] = struct.unpack(">I", reply[offset + 4:offset + 8])[0]
+        if not read:
+            continue
+        label = answer.item.label
+        low, high = answer.window
+        if any(low < r.start <= high or r.start <= low <= r.end for r in proc):
+            lines.append((None, "counts: %s not checked (read across a clk_proc reset)" % label))
+            continue
+        epoch = max([r.end for r in proc if r.end < low] + [0])
+        within = [r for r in eth if epoch < r.start <= high]
+        open_windows = [r for r in within if r in unchecked]
+        if open_windows:
+            lines.append((None, "counts: %s not checked (unchecked ping in the window of the %s)"
+                          % (label, open_windows[0].label)))
+            continue
+        either = sum(len(r.either) for r in within)
+        sent_low = int(np.count_nonzero((ends > epoch) & (ends <= low - COUNT_LAG_PS)))
+        sent_high = int(np.count_nonzero((ends > epoch) & (ends <= high)))
+        lost_low = sum(r.lost for r in within if r.end < low)
+        lost_high = sum(r.lost for r in within)
+        bounds = {"PACKETS_SENT": (sent_low - either, sent_high),
+                  "PACKETS_DROPPED": (lost_low, lost_high + either)}
+        errors = ["%s %d, expected %s" % (name, value, span(*bounds[name]))
+                  for name, value in sorted(read.items())
+                  if not bounds[name][0] <= value <= bounds[name][1]]
+        if len(read) == 2 and not errors:
+            total = read["PACKETS_SENT"] + read["PACKETS_DROPPED"]
+            if not sent_low + lost_low <= total <= sent_high + lost_high:
+                errors.append("sent and dropped add up to %d, expected %s (every packet counts "
+                              "once)" % (total, span(sent_low + lost_low, sent_high + lost_high)))
+        text = ", ".join("%s %d" % item for item in sorted(read.items()))
+        judged.update(r for r in within if r.end < low)
+        if errors:
+            lines.append((False, "counts: %s: FAIL %s" % (label, "; ".join(errors))))
+            continue
+        lines.append((True, "counts: %s: ok, %s, frames seen %s, lost %s" % (
+            label, text, span(sent_low, sent_high), span(lost_low, lost_high))))
+    return lines, judged
+
+
+def span(low, high):
+    return "%d" % low if low == high else "%d to %d" % (low, high)
+
+
+def aim_lines(resets, received, judged):
+    """Each clk_eth_tx reset aimed at an FCS end meets the frame as the case
+    says (cut, counted either way, or sent), and a count read follows that
+    is judged."""
+    lines = []
+    for reset in resets:
+        event = reset.event
+        if event is None or event.get("on") != "fcs_end":
+            continue
+        # A frame that the transmitter starts as the reset arrives is cut as
+        # well, but the aim was at the frame before it
+        whole = [(time, index) for index, (time, flags, _) in enumerate(received)
+                 if not flags and time <= reset.start + RESET_GUARD_PS]
+        cut_start = None
+        if reset.cut is not None:
+            time, _, frame = received[reset.cut]
+            cut_start = time - host.wire_ps(frame)
+        if cut_start is not None and cut_start < reset.start:
+            outcome, text = "cut", "packet %d cut short" % reset.cut
+        elif whole:
+            before = reset.start - fcs_end(whole[-1][0])
+            outcome = "either" if before <= EITHER_PS else "sent"
+            text = "packet %d ends %.1f ns before it" % (whole[-1][1], before / 1e3)
+        else:
+            outcome, text = "none", "no frame before it"
+        problems = []
+        if outcome != event["outcome"]:
+            problems.append("%s, which makes it %s, not %s" % (text, outcome, event["outcome"]))
+        if reset not in judged:
+            problems.append("no packet count read judged after it")
+        if problems:
+            lines.append((False, "aim: %s: FAIL %s" % (reset.label, "; ".join(problems))))
+        else:
+            lines.append((True, "aim: %s: ok, %s, %s" % (reset.label, text, outcome)))
+    return lines
 
 
 def cut_readout(frame, port):

@@ -4,6 +4,7 @@
 
 import os
 
+from . import case as case_file
 from . import registers
 
 # A RESET write holds a domain in reset for 64 clk_proc cycles (868 ns), and
@@ -94,6 +95,8 @@ def causes(case, items, log, slot_time, frame_ps):
             continue
         start = slot_time(int(event["frame"]))
         length = int(round(float(event["us"]) * 1e6))
+        if "on" in event:
+            length += case_file.UNLOCK_WAITS[event["on"]] * frame_ps
         for domain in EVENT_DOMAINS[key]:
             result.append(Cause(domain, start - frame_ps, start + frame_ps + length + EVENT_MARGIN_PS,
                                 "%s at frame %d" % (event["kind"], int(event["frame"]))))

@@ -5,13 +5,14 @@
 import argparse
 import math
 import os
+import struct
 import sys
 
 import numpy as np
 
 from . import case as case_file
 from . import check as checker
-from . import datapath, exchange, host, packets, stimulus, timing
+from . import datapath, exchange, host, packets, registers, stimulus, timing
 
 FRAME_PS = 7_812_500
 START_PS = 40_000_000
@@ -427,8 +428,15 @@ def transmit(planned, resets, beams, timeline=None):
     identification = 0
     last_time = 0
     drops = {}
+    restarts = sorted(r.start for r in resets if r.domain == "proc")
+    sent = dropped = 0
     for item in planned:
         kind, args, time = item["kind"], item["args"], item["time"]
+        while restarts and restarts[0] <= time:
+            restarts.pop(0)
+            sent = dropped = 0
+        if kind == "register":
+            counted(args, sent, dropped)
         if kind in ("arp", "icmp", "register"):
             # an answer, which counts in the IP identification unless it is ARP
             settings = timeline.settings(time)[0]
@@ -450,6 +458,7 @@ def transmit(planned, resets, beams, timeline=None):
                 kept = max(14, (reset.start - begin) // BYTE_PS - 8)
                 result.append((reset.start + 100_000, frame[:kept], checker.PHY_TX_ERROR | 0x01))
             drops[reset] = True
+            dropped += reset.domain == "eth"
             continue
         since = [r for r in resets if last_time < r.start <= time]
         flags = args[3]
@@ -465,8 +474,23 @@ def transmit(planned, resets, beams, timeline=None):
         result.append((time, frame, 0))
         sequence += 1
         identification += 1
+        sent += 1
         last_time = time
     return result
+
+
+def counted(answer, sent, dropped):
+    """A reply with the packet counts of the image when it is sent."""
+    if answer.repeat_of is not None:
+        answer.payload = answer.repeat_of.payload
+        return
+    payload = bytearray(answer.payload)
+    for position, (operation, address, _) in enumerate(answer.request["ops"]):
+        name = registers.SHELL.get(address, ("",))[0]
+        if operation == registers.READ and name in checker.COUNTED:
+            offset = host.REQUEST_HEADER + 8 * position + 4
+            payload[offset:offset + 4] = struct.pack(">I", sent if name == "PACKETS_SENT" else dropped)
+    answer.payload = bytes(payload)
 
 
 def write_records(path, records):

@@ -51,6 +51,8 @@ def plan_text(case, beams):
         fields = [str(event[f]) for f in case_file.EVENT_FIELDS[kind]]
         if "on" in event:
             fields += ["on", event["on"]]
+        if event.get("on") == "fcs_end":
+            fields.append("%g" % float(event["offset_ns"]))
         lines.append(" ".join(["event", str(int(event["frame"])), kind] + fields))
     for item in host.build(case):
         release = " release %s" % item.release if item.release else ""

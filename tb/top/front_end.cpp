@@ -86,15 +86,21 @@ void FrontEnd::close_log() {
 void FrontEnd::fire(Time now) {
     int64_t quarter = quarter_index_;
 
-    // A PLL unlock that waits for a design state, for two frames at most
-    if (waiting_unlock_ && ((state && state(waiting_unlock_->on)) || now >= unlock_deadline_)) {
+    // A PLL unlock that waits for a design state or an FCS end
+    if (waiting_unlock_ && (unlock_due(now) || now >= unlock_deadline_)) {
         if (now >= unlock_deadline_)
-            tb_error(now, "front end: no %s within two frames of slot %lld, PLL unlocked anyway",
+            tb_error(now, "front end: no %s within the wait after slot %lld, PLL unlocked anyway",
                      waiting_unlock_->on.c_str(), static_cast<long long>(waiting_unlock_->frame));
         plls_->unlock(kReferenceOsc25, now, waiting_unlock_->us);
-        tb_note("front end: Ethernet PLL unlocked at %.4f us on %s", time_to_us(now),
-                waiting_unlock_->on.c_str());
+        if (unlock_target_ != kNever)
+            tb_note("front end: Ethernet PLL unlocked at %.4f us, %.3f ns after the FCS end of the "
+                    "next frame", time_to_us(now),
+                    static_cast<double>(now - unlock_target_) * 1e-6 + waiting_unlock_->offset_ns);
+        else
+            tb_note("front end: Ethernet PLL unlocked at %.4f us on %s", time_to_us(now),
+                    waiting_unlock_->on.c_str());
         waiting_unlock_ = nullptr;
+        unlock_target_ = kNever;
     }
     bool stopped = quarter >= stop_from_quarter_ && quarter < stop_until_quarter_ - 1;
 
@@ -181,11 +187,17 @@ void FrontEnd::slot_start(int64_t slot, Time now) {
             int reference = event.domain == "proc"  ? kReferenceOsc24
                             : event.domain == "eth" ? kReferenceOsc25
                                                     : kReferenceLink;
+            // An FCS end is waited for ten frames at most, because the
+            // packets of 128 beams leave in pairs eight frames apart
             if (event.on.empty()) {
                 plls_->unlock(reference, now, event.us);
             } else {
                 waiting_unlock_ = &event;
-                unlock_deadline_ = now + std::llround(2 * kFrameBits * 4 * quarter_);
+                unlock_since_ = now;
+                unlock_target_ = kNever;
+                unlock_deadline_ = now + std::llround(event.on == "fcs_end"
+                                                          ? 10 * kFrameBits * 2 * quarter_
+                                                          : 2 * kFrameBits * 4 * quarter_);
             }
             break;
         }
@@ -203,6 +215,19 @@ void FrontEnd::slot_start(int64_t slot, Time now) {
     }
 
     build_frame(slot, now, crc_lanes, sync_lanes, skip);
+}
+
+// The FCS end is taken from the first frame that starts after the wait
+// begins, once its length is known, and the unlock follows it by the offset
+bool FrontEnd::unlock_due(Time now) {
+    if (waiting_unlock_->on != "fcs_end")
+        return state && state(waiting_unlock_->on);
+    if (unlock_target_ == kNever && frame_end) {
+        Time end = frame_end(unlock_since_);
+        if (end != kNever)
+            unlock_target_ = end + std::llround(waiting_unlock_->offset_ns * 1e6);
+    }
+    return now >= unlock_target_;
 }
 
 void FrontEnd::trigger_rose(Time now) {

@@ -63,6 +63,7 @@ struct PlanEvent {
     int64_t     frames = 0;
     std::string domain;
     std::string on;  // a PLL unlock waits for this design state
+    double      offset_ns = 0.0;  // or this long after the FCS end of the next frame (fcs_end)
 };
 
 // One frame the host sends on the RGMII receive pins, from destination MAC
@@ -318,8 +319,11 @@ class FrontEnd : public Source {
     int64_t triggers_ignored() const { return triggers_ignored_; }
     int64_t current_slot() const { return current_slot_; }
 
-    // Design states that a PLL unlock can wait for, by name
+    // Design states that a PLL unlock can wait for, by name, and the
+    // predicted FCS end of the first frame on the RGMII pins that starts at
+    // or after a time (kNever while not known)
     std::function<bool(const std::string&)> state;
+    std::function<Time(Time)> frame_end;
 
   private:
     static constexpr int kLanes = 5;
@@ -335,6 +339,7 @@ class FrontEnd : public Source {
     double quarter_time(int64_t quarter) const { return origin_ + quarter * quarter_; }
     void slot_start(int64_t slot, Time now);
     void build_frame(int64_t slot, Time now, uint8_t crc_lanes, uint8_t sync_lanes, bool skip);
+    bool unlock_due(Time now);
     int  lane_bit(int lane, int64_t bit) const;
 
     const Plan&      plan_;
@@ -354,6 +359,8 @@ class FrontEnd : public Source {
     int64_t          trigger_open_until_ = -1;
     const PlanEvent* waiting_unlock_ = nullptr;
     Time             unlock_deadline_ = 0;
+    Time             unlock_since_ = 0;
+    Time             unlock_target_ = kNever;
     int64_t          stop_from_quarter_ = INT64_MAX;
     int64_t          stop_until_quarter_ = INT64_MAX;
     bool             stop_mark_ = false;
@@ -384,17 +391,23 @@ class Phy {
     int64_t frames() const { return frames_; }
     int64_t bad_frames() const { return bad_frames_; }
     int64_t violations() const { return violations_; }
+    Time frame_end_after(Time since) const;
     double  min_setup_ns() const { return min_setup_ == kNever ? -1.0 : min_setup_ * 1e-6; }
     double  min_hold_ns() const { return min_hold_ == kNever ? -1.0 : min_hold_ * 1e-6; }
 
   private:
     void byte_done(Time now, bool enable, bool error, uint8_t value);
+    void predict_end();
     void frame_done(Time now);
 
     static constexpr Time kSetup = 1000000;  // 1.0 ns
     static constexpr Time kHold  = 1000000;
 
     bool     txc_ = false;
+    Time     last_rise_ = 0;
+    Time     txc_period_ = 0;
+    Time     frame_start_ = kNever;
+    Time     frame_end_ = kNever;
     uint8_t  txd_ = 0;
     bool     tx_ctl_ = false;
     Time     data_changed_ = 0;

@@ -471,6 +471,7 @@ int main(int argc, char** argv) {
         return name == "settings_acknowledged" && settings_acknowledge && settings_request &&
                (*settings_acknowledge & 1) && (*settings_request & 2);
     };
+    front_end.frame_end = [&phy](Time since) { return phy.frame_end_after(since); };
 
     for (const FirstCycle& demand : plan.first_cycle) {
         if (!ports.attached() || !ports.knows(demand.port)) {

@@ -2,6 +2,7 @@
 // phy.cpp : RGMII transmit decoder and timing checker
 // =============================================================================
 
+#include <algorithm>
 #include <cstring>
 
 #include "harness.h"
@@ -76,6 +77,11 @@ void Phy::observe(Time now, bool txc, uint8_t txd, bool tx_ctl) {
             }
         }
         ++clock_edges_;
+        if (txc) {
+            if (last_rise_ > 0)
+                txc_period_ = now - last_rise_;
+            last_rise_ = now;
+        }
 
         // Sample the values held before this step
         if (txc) {
@@ -114,6 +120,8 @@ void Phy::byte_done(Time now, bool enable, bool error, uint8_t value) {
     if (enable) {
         if (!in_frame_) {
             in_frame_ = true;
+            frame_start_ = now;
+            frame_end_ = kNever;
             bytes_.clear();
             flags_ = 0;
             frame_violations_ = violations_;
@@ -124,6 +132,7 @@ void Phy::byte_done(Time now, bool enable, bool error, uint8_t value) {
         bytes_.push_back(value);
         if (error)
             flags_ |= kTxError;
+        predict_end();
         return;
     }
 
@@ -134,6 +143,27 @@ void Phy::byte_done(Time now, bool enable, bool error, uint8_t value) {
         idle_error_seen_ = true;
         tb_error(now, "rgmii: TX_ER asserted outside a frame");
     }
+}
+
+// FCS end of the frame on the pins, the TXC rise that starts the first idle
+// byte, once its length is known from the IPv4 header or the ARP type
+void Phy::predict_end() {
+    constexpr size_t kKnown = 8 + 18;
+    if (bytes_.size() != kKnown || bytes_[7] != 0xD5 || txc_period_ <= 0)
+        return;
+    const uint8_t* frame = bytes_.data() + 8;
+    size_t length = 0;
+    if (frame[12] == 0x08 && frame[13] == 0x00)
+        length = std::max<size_t>(14 + (frame[16] << 8 | frame[17]), 60) + 4;
+    else if (frame[12] == 0x08 && frame[13] == 0x06)
+        length = 64;
+    if (length == 0)
+        return;
+    frame_end_ = last_rise_ + static_cast<Time>(8 + length - (kKnown - 1)) * txc_period_;
+}
+
+Time Phy::frame_end_after(Time since) const {
+    return frame_start_ != kNever && frame_start_ >= since ? frame_end_ : kNever;
 }
 
 void Phy::frame_done(Time now) {

@@ -2,6 +2,7 @@
 // plan.cpp : stimulus plan and echo file reader
 // =============================================================================
 
+#include <cmath>
 #include <cstring>
 #include <fstream>
 #include <sstream>
@@ -115,7 +116,10 @@ bool Plan::load(const std::string& directory, std::string& error) {
                 std::string option;
                 if (ok && words >> option)
                     ok = option == "on" && static_cast<bool>(words >> event.on) &&
-                         event.on == "settings_acknowledged" && event.domain == "eth";
+                         (event.on == "settings_acknowledged" ||
+                          (event.on == "fcs_end" && static_cast<bool>(words >> event.offset_ns) &&
+                           std::fabs(event.offset_ns) <= 1000.0)) &&
+                         event.domain == "eth";
             } else {
                 return fail(error, line, "unknown event '" + kind + "'");
             }
