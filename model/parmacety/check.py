@@ -669,8 +669,7 @@ def check(case, beams, directory, out=None, memory=None):
     # counted as sent or dropped
     for reset in resets:
         if reset.domain == "eth":
-            reset.either = [f for f in parsed if reset.start - EITHER_PS <= fcs_end(f["time"])
-                            <= reset.start + RESET_GUARD_PS]
+            reset.either = either_frames(reset, parsed)
 
     # pings, with the triggers that CONTROL allowed
     end_time = int(frames["time"][-1]) + int(case["drain_us"]) * 1_000_000
@@ -871,6 +870,13 @@ def check(case, beams, directory, out=None, memory=None):
 def fcs_end(logged):
     """When the last FCS byte of a frame left the pins, from its logged end."""
     return logged - PHY_LOG_AFTER_FCS_PS
+
+
+def either_frames(reset, parsed):
+    """Whole frames that end so close to a clk_eth_tx reset that they may
+    count as sent or dropped."""
+    return [f for f in parsed if reset.start - EITHER_PS <= fcs_end(f["time"])
+            <= reset.start + RESET_GUARD_PS]
 
 
 def packet_count_lines(traffic, parsed, resets, unchecked):
