@@ -121,8 +121,10 @@ def match(intervals, expected):
         if not found:
             problems.append("%s has no cause in the case" % interval.label())
             continue
-        interval.cause = found[0]
-        found[0].intervals.append(interval)
+        # Requests that reset one domain close together take their resets in order
+        cause = next((c for c in found if not c.intervals), found[0])
+        interval.cause = cause
+        cause.intervals.append(interval)
     for cause in expected:
         if not cause.intervals:
             problems.append("rst_%s not asserted for the %s" % (cause.domain, cause.label))

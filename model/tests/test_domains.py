@@ -70,6 +70,14 @@ def test_missing_and_extra_resets_fail(tmp_path):
     assert problems == ["rst_eth_rx not asserted for the RESET write of host 0 register"]
 
 
+def test_requests_take_their_resets_in_order(tmp_path):
+    first, second = REQUEST_END + 1_000_000, REQUEST_END + 20_000_000
+    _, problems = matched(tmp_path, ["%d sdram 1" % first, "%d sdram 0" % (first + 880_000),
+                                     "%d sdram 1" % second, "%d sdram 0" % (second + 880_000)],
+                          [Item(["sdram"]), Item(["sdram"])], case={"events": []})
+    assert problems == []
+
+
 def test_pulse_length_is_checked(tmp_path):
     request = REQUEST_END + 1_000_000
     _, problems = matched(tmp_path, ["%d sdram 1" % request, "%d sdram 0" % (request + 500_000)],
