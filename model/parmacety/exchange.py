@@ -447,9 +447,12 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
             continue
         reset = lost_to(item, time, frame, answer.received[1] if answer.received else None, resets)
         if reset is not None and answer.received is None:
-            # A clk_eth_tx reset loses the reply of a request already executed
+            # A clk_eth_tx reset loses the reply of a request already executed,
+            # and the resets that the request asks for follow the loss
             if reset.domain == "eth_tx":
                 exchange.request(answer, time, reset.end)
+                if answer.resets:
+                    pending = requested(exchange, answer, resets, applied, reset.start, problems)
             lines.append((item.index, None, "%s: no answer, lost to %s" % (item.label, reset.label())))
             continue
         low = max([time] + [r.start for r in behind])
@@ -466,17 +469,8 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
                                                else "answered from the repeat store",
                                                "a repeat" if answer.repeat_of is None else "executed"))
 
-        # The resets of a RESET write follow its reply, and the repeat store
-        # is kept through them
-        if answer.resets:
-            own = [r for r in resets if getattr(r.cause, "item", None) is item]
-            problems += reset_timing(answer, own)
-            for interval in own:
-                if interval.domain == "proc":
-                    applied.add(interval)
-                    exchange.processing_reset(interval.start, interval.end or interval.start,
-                                              keep_store=True)
-            pending = own
+        if answer.resets and answer.received is not None:
+            pending = requested(exchange, answer, resets, applied, answer.received[1], problems)
         answers.append(answer)
     exchange.finish()
 
@@ -555,13 +549,11 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
     return exchange, problems, [line[1:] for line in sorted(lines, key=lambda line: line[0])]
 
 
-def reset_timing(answer, own):
-    """Problems of the resets that a RESET write requests: each starts once
-    the last FCS byte of its reply has left, and soon after."""
-    if answer.received is None:
-        return []
-    problems = []
-    end = answer.received[1]
+def requested(exchange, answer, resets, applied, end, problems):
+    """The resets of an executed RESET write, which start once its reply has
+    left or was lost at end, and soon after. A requested rst_proc keeps the
+    repeat store. Returns the resets, for which later requests wait."""
+    own = [r for r in resets if getattr(r.cause, "item", None) is answer.item]
     notes = []
     for interval in own:
         delay = interval.start - end
@@ -573,8 +565,11 @@ def reset_timing(answer, own):
                             % (answer.item.label, interval.label(), delay / 1e6,
                                RESET_AFTER_REPLY_PS / 1e6))
         notes.append("rst_%s %.3f us after the reply" % (interval.domain, delay / 1e6))
+        if interval.domain == "proc":
+            applied.add(interval)
+            exchange.processing_reset(interval.start, interval.end or interval.start, keep_store=True)
     answer.note = "".join(", " + note for note in notes)
-    return problems
+    return own
 
 
 def summary(statuses):
