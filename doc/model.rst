@@ -372,7 +372,8 @@ Kind             Frames
 ``register``     one register request with ``session``, ``sequence`` and ``ops`` (or a
                  ``read_block``), optionally with a wrong ``count``, a client ``port``
                  or another destination port (``to_port``)
-``repeat``       the previous register request sent again unchanged
+``repeat``       an earlier register request sent again unchanged, the previous one or
+                 the last one with the ``session``, ``sequence`` and ``port`` given
 ``weight_load``  every write that loads a named weight set into one bank, split into
                  requests of up to 128 operations with rising sequence numbers
 ``arp``          an ARP request, by default for ``SOURCE_IP``
@@ -410,6 +411,16 @@ the frame is sampled in its first cycle. For the other domains the frame
 starts within one RXC byte of the release. A frame that misses that byte, or
 a release that never comes, is an error. A ``rxc_stop`` event stops RXC low
 for its time between two host frames, from the first gap after its frame.
+
+A ``pll_unlock`` event of the ``eth`` domain may wait, with ``on``, for the
+network settings acknowledge (``settings_acknowledged``) or for the end of a
+frame's FCS (``fcs_end``). With ``fcs_end`` the PHY model predicts, from the
+IPv4 total length or the ARP type, when the last FCS byte of the first frame
+that starts after the event slot will have left the pins, and the unlock
+follows that time by ``offset_ns`` (negative before it). The testbench waits
+ten frames at most, because the packets of 128 beams leave in pairs eight
+frames apart, and prints the offset that it reached. The event names the
+``outcome`` that the frame must get: ``cut``, ``either`` or ``sent``.
 
 7.2 Checker
 -----------
@@ -539,9 +550,13 @@ packet removed.
 Each reset in ``resets.txt`` after power-up must have a cause in the case,
 and each cause its reset: a ``pll_unlock`` event resets its domain (``eth``
 resets ``clk_eth_tx`` and ``clk_sdram``), a ``clock_stop`` resets ``clk_link``,
-a ``rxc_stop`` resets ``clk_eth_rx``, each within 20 us of its frame, and a
-RESET write resets exactly the domains of its bits within 4 us of the end of
-its request, for 0.86 to 0.93 us. The log is required when a case sends a
+a ``rxc_stop`` resets ``clk_eth_rx``, each within 20 us of its frame, and an
+executed RESET write resets exactly the domains of its bits within 100 us of
+the end of its request, for 0.86 to 0.93 us, each once. Resets of one domain
+that requests close together ask for are matched to them in order. The
+exchange check then holds each reset to the reply (section 7.3), and a retry
+answered from the repeat store has no cause, so a reset that it causes fails
+the run. The log is required when a case sends a
 RESET write or stops RXC, and it is checked whenever it is present. A RESET
 write to ``clk_link`` is treated as a link PLL unlock for its length, and a
 RESET write to ``clk_proc`` or ``clk_eth_tx`` as a PLL unlock of that domain
@@ -555,14 +570,28 @@ requires flag bit 2 on the first packet after an Ethernet reset exactly when a
 packet was lost or cut. Outside a window around each reset every packet must
 match the model.
 
+A beam or ping status frame that leaves whole may still end so close to a
+``clk_eth_tx`` reset that the interface rule lets it count as sent or as
+dropped: its last FCS byte leaves within three ``clk_proc`` cycles before the
+reset asserts, or it leaves whole after it because the transmitter sees the
+reset a cycle late. The checker takes the end of a frame half a byte time
+before the time that the PHY model logs, and widens the three cycles by one
+byte time (48.7 ns in all) for the skew of TXC against the output cells. For
+such a frame flag bit 2 may be set or clear. An unlock aimed with ``fcs_end``
+is judged by what it met. The frame is ``cut`` when the cut frame of the
+reset started before it, ``either`` when the last whole frame ends within
+48.7 ns before it, and ``sent`` otherwise. The outcome must be the one that
+the case names, and a packet count read after the reset must be judged
+(section 7.3). The checker prints one line ``aim: ...`` per aimed reset.
+
 7.3 Host Traffic
 ----------------
 
 The checker first compares ``host.bin`` with the planned frames. It then
 executes the register requests in order of arrival against the register model,
 with the bank state of the beam core, and expects every answer bit-exactly:
-register replies with their status and data, repeats answered from the stored
-reply, ARP replies and echo replies. Read data that the model cannot predict,
+register replies with their status and data, repeats answered from the repeat
+store, ARP replies and echo replies. Read data that the model cannot predict,
 such as STATUS and the counters, are taken from the reply. A frame with a bad
 FCS, another destination or a malformed request must get no answer, and an
 answer that no host frame asked for fails the run. While a case sends host
@@ -570,10 +599,36 @@ frames, the IP identification must count every IPv4 frame sent, beam and ping
 status packets, register replies and echo replies together, and the sequence
 number only the beam and ping status packets.
 
-Across domain resets the checker applies the rules of the Interface
-Specification, section 6.7. A request that resets ``clk_proc`` must get no
-reply, and every register but the tables then takes its reset value in the
-model, with the stored reply cleared. A request whose reply has not left when
+The repeat store of the model keeps the last request and its reply of each
+of four sessions, a session being the client address, client port and
+session number. A request whose session and sequence number match an entry
+is a repeat. It is answered with the stored reply and not executed. Every
+request of a session, executed or answered from the store, makes its entry
+the most recently used. An executed request replaces the entry of its
+session, or when its session has none and four are kept, the entry used
+least recently, so a retry of a replaced session is executed again. The host
+model of the stimulus follows the same store in sending order, which decides
+which frames are executed and so which resets a retry causes. A request that
+the two take differently fails the run.
+
+Every RESET write that is executed is answered, and every operation of its
+request is executed before the domains reset. Each requested reset must
+start after the last FCS byte of the reply has left, which is taken as one
+byte time before the logged end of the reply, or after the ``clk_eth_tx``
+reset that lost the reply, and within 1 us of it. The reply line of the
+request names each delay (``rst_sdram 0.112 us after the reply``). The
+repeat store is kept through the requested resets, ``clk_proc`` included, so
+the retry of a RESET write gets the stored reply and resets nothing (``no
+second reset``). A PLL unlock of ``clk_proc`` clears the store. Register
+access takes no request between the RESET write and its reset, so a request
+that ends before the reset starts waits for it in the request ring. When the
+reset is of ``clk_proc`` or ``clk_eth_rx``, which empty the ring, that request
+must get no answer. Otherwise it is executed after the reset has started and
+its reply must end after that. After a requested ``clk_proc`` reset every
+register but the tables takes its reset value in the model.
+
+Across other domain resets the checker applies the rules of the Interface
+Specification, section 6.7. A request whose reply has not left when
 ``clk_proc``, ``clk_eth_tx`` or ``clk_eth_rx`` is reset, a frame on the wire
 when ``clk_eth_rx`` is reset, and a request ending in a ``clk_proc`` reset or
 0.25 us after it may go unanswered. It then has no effect in the model,
@@ -582,7 +637,19 @@ other request must be answered. Replies are matched to requests by client
 port, session and sequence, and a reply that overtakes an earlier one fails
 the run.
 
-Three reads are predicted in part. RX_FRAMES_BAD must lie between the number
+Five reads are predicted in part. PACKETS_SENT and PACKETS_DROPPED count
+the beam and ping status packets of the current ``clk_proc`` epoch. A read
+executed between the end of its request and its reply must find PACKETS_SENT
+between the number of frames whose FCS ended 0.25 us before the request and
+the number that ended before the reply, less the frames that may count
+either way, and PACKETS_DROPPED between the packets lost to the
+``clk_eth_tx`` resets ended before the request and those lost to the resets
+begun before the reply, plus those frames. A packet cut on the wire counts as
+lost. Where one request reads both, their sum must lie between the frames
+and losses so counted, because every packet handed to the transmitter counts
+exactly once. A read across a ``clk_proc`` reset, or after a reset whose
+window holds a ping that is not checked, is reported as not checked
+(``counts: ...``). RX_FRAMES_BAD must lie between the number
 of bad-FCS frames that ended 2 us before the request and the number that
 ended before its reply, counted from the last ``clk_proc`` or ``clk_eth_rx``
 reset. RX_FRAMES_DROPPED must read 0 before the first such reset. STATUS bit 3
@@ -636,14 +703,25 @@ fails the run, and the second makes the ping ambiguous. The model tests in
 ``model/tests/test_host.py`` damage emulated runs and show the checker failing
 on a repeat executed again, a missing, extra, late or altered answer, a wrong
 status, a skipped IP identification, an ignored setting, range limit or bank
-swap, a partly loaded bank and a wrong bank bit. The emulator keeps the reset
+swap, a partly loaded bank and a wrong bank bit. Those in
+``model/tests/test_replies.py`` show it failing on an image with a store of
+one entry (a kept session's retry executed again), with a store that never
+replaces an entry (a replaced session's retry answered from the store), and
+with one where a repeat is no use, on a RESET write unanswered, reset 0.3 us
+before its reply has left or 2 us after it, on a retry that resets again, on
+a request behind a ``clk_eth_rx`` reset that is answered and one behind a
+``clk_sdram`` reset answered before it, on PACKETS_SENT one high, PACKETS_DROPPED
+one low or high, a cut frame counted as sent, a frame 60 ns before a reset
+counted as dropped and both counts taken for one frame, and on an aimed reset
+that meets another outcome than its case names or has no count read after it. The emulator keeps the reset
 trims and ignores ``CONTROL``, and the checker fails its run of case
 ``trim_control`` in the pings that the writes change.
 
 7.4 Cases
 ---------
 
-The committed cases are listed below. Each runs in both variants.
+The committed cases are listed below. Each runs in both variants unless the
+table says otherwise.
 
 =====================  =======================================================================
 Case                   Content
@@ -692,13 +770,25 @@ Case                   Content
 ``reset_eth_rx``       ``clk_eth_rx`` reset by a RESET write and by a 20 us RXC stop, with a
                        register request and an echo request in the first RXC cycle after
                        each release, and RX_FRAMES_BAD read before and after the resets
-``reset_proc_``        ``clk_proc`` reset by a RESET write in mid-ping, with no reply, a
-``register``           written LANE_DELAY read back as 0 and a request at the release
+``reset_proc_``        ``clk_proc`` reset by a RESET write in mid-ping once its reply has
+``register``           left, a written LANE_DELAY read back as 0 and a request at the
+                       release
 ``reset_link_``        ``clk_sdram`` and then ``clk_link`` reset by RESET writes, with a
 ``register``           request at each release and the ping in progress flagged
-``reset_eth_tx_``      ``clk_eth_tx`` reset by a RESET write whose reply leaves after it,
-``register``           a request at the release, and a request sent at an Ethernet PLL
-                       unlock
+``reset_eth_tx_``      ``clk_eth_tx`` reset by a RESET write whose reply leaves before it,
+``register``           a request behind it whose reply waits across the release, a request
+                       at the release, and a request sent at an Ethernet PLL unlock
+``reset_eth_tx_fcs``   the Ethernet PLL unlocked 24 ns before, 14 ns after and 60 ns after
+                       the FCS end of a beam frame (cut, either way, sent), with
+                       PACKETS_SENT and PACKETS_DROPPED read between pings
+``reset_bits``         256 beams only: a RESET write of each bit behind full beam traffic,
+                       each answered before its reset and retried without a second reset,
+                       requests behind the writes, the immediate retry of bit 0 lost with
+                       the ring (trace R-9), and a RESET write retried after four other
+                       sessions, executed again (trace R-10)
+``register_``          five sessions sharing the store of four, retries of kept sessions
+``sessions``           answered from it, retries of replaced ones executed again, and a
+                       retry behind another session's request (trace R-1)
 ``reset_proc_``        ``clk_proc`` reset twice by a PLL unlock released on the commit of a
 ``commit``             register request and of a host write record, both refused
 ``reset_eth_tx_``      ``clk_eth_tx`` reset by a PLL unlock released on the commit of an
@@ -744,4 +834,7 @@ A domain reset during a full outage with    not modelled, the status packet of t
 a trigger waiting                           ping is required
 RX_FRAMES_DROPPED after a ``clk_proc`` or   taken from the reply
 ``clk_eth_rx`` reset
+Two ``clk_proc`` or ``clk_eth_tx`` resets   the run fails, so a RESET write of bit 0 whose
+less than 1 ms apart                        reply a ``clk_eth_tx`` reset loses (trace R-6)
+                                            has no case
 ==========================================  ==============================================
