@@ -787,8 +787,9 @@ Case                   Content
                        the ring (trace R-9), and a RESET write retried after four other
                        sessions, executed again (trace R-10)
 ``register_``          five sessions sharing the store of four, retries of kept sessions
-``sessions``           answered from it, retries of replaced ones executed again, and a
-                       retry behind another session's request (trace R-1)
+``sessions``           answered from it, retries of replaced ones executed again, a retry
+                       behind another session's request (trace R-1), and a retry executed
+                       afresh after a ``clk_proc`` PLL unlock (trace R-5)
 ``reset_proc_``        ``clk_proc`` reset twice by a PLL unlock released on the commit of a
 ``commit``             register request and of a host write record, both refused
 ``reset_eth_tx_``      ``clk_eth_tx`` reset by a PLL unlock released on the commit of an

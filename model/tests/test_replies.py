@@ -11,7 +11,7 @@ import pytest
 from parmacety import case as case_file
 from parmacety import check, datapath, emulate, exchange, host, registers
 
-from test_host import CASES, committed_run, emulated, read, replies, run_check, set_operation, write
+from test_host import CASES, emulated, read, replies, run_check, set_operation, write
 from test_resets import BASE, ETH, edit
 
 STARTUP = ["96700 eth_rx 0", "2010900 eth_tx 0", "2012900 sdram 0", "2022042 proc 0",
@@ -153,8 +153,16 @@ def test_store_replaces_the_session_used_least_recently():
     assert store.lookup(0, 1) is None and store.lookup(0, 2) == "reply 0 again"
 
 
+def sessions_run(directory, memory):
+    """Case register_sessions emulated up to its clk_proc unlock, because the
+    emulator does not restart the IP identification of answers at a reset."""
+    content = json.load(open(os.path.join(CASES, "register_sessions.json")))
+    content.update(events=[], host=content["host"][:-1])
+    return emulated(directory, content, 128, memory)
+
+
 def test_sessions_case_passes(tmp_path, memory, capsys):
-    path = committed_run(str(tmp_path), "register_sessions", 128, memory)
+    path = sessions_run(str(tmp_path), memory)
     code, out = run_check(path, 128, str(tmp_path), capsys)
     assert code == 0, out
     for index, original in ((4, 0), (7, 0), (8, 3), (13, 11)):
@@ -168,7 +176,7 @@ def emulated_with_store(directory, memory, monkeypatch, **changes):
     for name, value in changes.items():
         monkeypatch.setattr(*((registers, name, value) if name == "STORE_SESSIONS"
                               else (registers.RepeatStore, name, value)))
-    path = committed_run(directory, "register_sessions", 128, memory)
+    path = sessions_run(directory, memory)
     monkeypatch.undo()
     return path
 
