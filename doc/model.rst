@@ -622,9 +622,13 @@ the retry of a RESET write gets the stored reply and resets nothing (``no
 second reset``). A PLL unlock of ``clk_proc`` clears the store. Register
 access takes no request between the RESET write and its reset, so a request
 that ends before the reset starts waits for it in the request ring. When the
-reset is of ``clk_proc`` or ``clk_eth_rx``, which empty the ring, that request
-must get no answer. Otherwise it is executed after the reset has started and
-its reply must end after that. After a requested ``clk_proc`` reset every
+reset is of ``clk_proc``, which empties the ring before register access can
+take it, that request must get no answer. Otherwise it is executed after the
+reset has started and its reply must end after that, or, after a
+``clk_eth_rx`` reset, it may be lost, because register access may start it
+before the handshake of the ring clears it. The replies to a request and its
+retries are alike, so a reply that ends after a retry is taken as the
+retry's whenever the request may be lost. After a requested ``clk_proc`` reset every
 register but the tables takes its reset value in the model.
 
 Across other domain resets the checker applies the rules of the Interface
@@ -709,8 +713,8 @@ one entry (a kept session's retry executed again), with a store that never
 replaces an entry (a replaced session's retry answered from the store), and
 with one where a repeat is no use, on a RESET write unanswered, reset 0.3 us
 before its reply has left or 2 us after it, on a retry that resets again, on
-a request behind a ``clk_eth_rx`` reset that is answered and one behind a
-``clk_sdram`` reset answered before it, on PACKETS_SENT one high, PACKETS_DROPPED
+a request behind a requested ``clk_proc`` reset that is answered and one
+behind a ``clk_sdram`` reset answered before it, on PACKETS_SENT one high, PACKETS_DROPPED
 one low or high, a cut frame counted as sent, a frame 60 ns before a reset
 counted as dropped and both counts taken for one frame, and on an aimed reset
 that meets another outcome than its case names or has no count read after it. The emulator keeps the reset

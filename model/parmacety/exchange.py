@@ -30,8 +30,11 @@ FCS_LOG_LAG_PS = 8_000
 # A requested reset follows the return of its reply slot across to clk_proc
 RESET_AFTER_REPLY_PS = 1_000_000
 
-# Resets that empty the request ring, and so every request waiting in it
-RING_RESETS = ("proc", "eth_rx")
+# A requested rst_proc empties the request ring before register access can
+# take the next request. After a requested rst_eth_rx register access may
+# start a waiting request before the ring's handshake clears it, and a
+# started request is completed.
+RING_RESETS = ("proc",)
 
 # A receive counter may lag a frame by its handshake
 COUNTER_LAG_PS = 2_000_000
@@ -404,7 +407,7 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
     exchange.counters = counters
 
     pending = []
-    for item, (time, flags, frame) in zip(items, log):
+    for position, (item, (time, flags, frame)) in enumerate(zip(items, log)):
         # clk_proc resets before this frame, unless its own request applied it
         for reset in processing:
             if reset not in applied and reset.start <= time:
@@ -427,16 +430,21 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
             continue
         answer = Answer(item, time, "register")
         queue = queues["register"]
-        found = next((position for position, (_, _, reply) in enumerate(queue)
+        found = next((index for index, (_, _, reply) in enumerate(queue)
                       if replies_to(item.request, reply)), None)
+
+        # A request that arrives before the reset of an earlier RESET write
+        # waits for it in the request ring. A reply that ends after a retry
+        # of a request that may be lost is the retry's, because the two
+        # replies are the same.
+        behind = [r for r in pending if time <= r.start]
+        emptied = [r for r in behind if r.domain in RING_RESETS]
+        if found is not None and (emptied or lost_to(item, time, frame, None, resets)) \
+                and queue[found][1] > retried_at(items, log, position):
+            found = None
         if found is not None and found:
             problems.append("%s: answered after a later request" % item.label)
         answer.received = queue.pop(found) if found is not None else None
-
-        # A request that arrives before the reset of an earlier RESET write
-        # waits for it in the request ring
-        behind = [r for r in pending if time <= r.start]
-        emptied = [r for r in behind if r.domain in RING_RESETS]
         if emptied:
             cause = emptied[0].cause.item.label
             if answer.received is not None:
@@ -547,6 +555,18 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
                 what = "%d operations, status %s%s" % (len(statuses), summary(statuses), answer.note)
             lines.append((answer.item.index, True, "%s: ok, %s" % (label, what)))
     return exchange, problems, [line[1:] for line in sorted(lines, key=lambda line: line[0])]
+
+
+def retried_at(items, log, position):
+    """When the next frame of the same request as items[position] ended."""
+    key = request_key(items[position].request)
+    return next((log[later][0] for later in range(position + 1, len(items))
+                 if items[later].request is not None and request_key(items[later].request) == key),
+                float("inf"))
+
+
+def request_key(request):
+    return registers.session_key(request) + (request["sequence"],)
 
 
 def requested(exchange, answer, resets, applied, end, problems):

@@ -46,10 +46,10 @@ def without(records, position):
     return kept
 
 
-def reset_write(directory, bit, memory):
+def reset_write(directory, bit, memory, syncs=(100, 250)):
     """A RESET write of one bit at frame 150 with a request of another session
     right behind it, a retry of the write and a later request, emulated."""
-    content = dict(BASE, sync_frames=[100, 250], host=[
+    content = dict(BASE, sync_frames=list(syncs), host=[
         {"at_frame": 150, "kind": "register", "session": 11, "sequence": 1,
          "ops": [["write", "0x0006", bit], ["read", "0x0000"]]},
         {"at_frame": 150, "kind": "register", "session": 12, "sequence": 1, "wait": False,
@@ -102,19 +102,42 @@ def test_retry_that_resets_again_fails(tmp_path, memory, capsys):
     assert "rst_sdram asserted 2 times for the RESET write of host 0 register" in out
 
 
-def test_request_behind_a_ring_reset_must_be_lost(tmp_path, memory, capsys):
-    # The emulated image answers the request of session 12, which arrived
-    # before the rst_eth_rx that empties the request ring
-    code, out = reset_checked(tmp_path, memory, capsys, 0x08, "eth_rx")
+def restarted(records, start):
+    """The records with the IP identification counted from 0 after start."""
+    identification = 0
+    for index, (time, flags, frame) in enumerate(records):
+        if time > start and not flags and host.classify(frame) in ("udp", "icmp"):
+            records[index] = (time, flags, edit(frame, identification=identification))
+            identification += 1
+    return records
+
+
+def test_request_behind_a_requested_proc_reset_must_be_lost(tmp_path, memory, capsys):
+    # No ping runs, so the emulated image differs from one that resets
+    # clk_proc only in the IP identification, which is restarted here. It
+    # answers the request of session 12, which arrived before the rst_proc
+    # that empties the request ring.
+    path, records, answered = reset_write(str(tmp_path), 0x01, memory, syncs=())
+    start = answered[0] + 100_000
+    reset_log(str(tmp_path), [("proc", start)])
+    write(str(tmp_path), restarted(records, start))
+    code, out = run_check(path, 256, str(tmp_path), capsys)
     assert code != 0
-    assert "host 1 register: answered, but it waited for the rst_eth_rx at 1246.476 us of the RESET " \
+    assert "host 1 register: answered, but it waited for the rst_proc at 1246.476 us of the RESET " \
            "write of host 0 register, which empties the request ring" in out
 
-    records = read(str(tmp_path))
-    write(str(tmp_path), without(records, replies(records)[1]))
-    code, out = run_check(os.path.join(str(tmp_path), "case.json"), 256, str(tmp_path), capsys)
+    write(str(tmp_path), restarted(without(records, replies(records)[1]), start))
+    code, out = run_check(path, 256, str(tmp_path), capsys)
     assert code == 0, out
-    assert "host 1 register: no answer, lost to rst_eth_rx at 1246.476 us of the RESET write" in out
+    assert "host 1 register: no answer, lost to rst_proc at 1246.476 us of the RESET write" in out
+    assert "host 2 repeat: ok, repeat answered from the reply to host 0 register, no second reset" in out
+
+
+def test_request_behind_a_requested_eth_rx_reset_may_be_executed(tmp_path, memory, capsys):
+    # Register access may start it before the ring's handshake clears it
+    code, out = reset_checked(tmp_path, memory, capsys, 0x08, "eth_rx")
+    assert code == 0, out
+    assert "host 1 register: ok, 1 operations" in out
 
 
 def test_request_behind_a_reset_is_executed_after_it(tmp_path, memory, capsys):
