@@ -439,8 +439,8 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
         # replies are the same.
         behind = [r for r in pending if time <= r.start]
         emptied = [r for r in behind if r.domain in RING_RESETS]
-        if found is not None and (emptied or lost_to(item, time, frame, None, resets)) \
-                and queue[found][1] > retried_at(items, log, position):
+        if found is not None and queue[found][1] > retried_at(items, log, position) \
+                and (emptied or lost_to(item, time, frame, queue[found][1], resets)):
             found = None
         if found is not None and found:
             problems.append("%s: answered after a later request" % item.label)
