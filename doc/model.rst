@@ -616,7 +616,7 @@ request is executed before the domains reset. Each requested reset must
 start after the last FCS byte of the reply has left, which is taken as one
 byte time before the logged end of the reply, or after the ``clk_eth_tx``
 reset that lost the reply, and within 1 us of it. The reply line of the
-request names each delay (``rst_sdram 0.112 us after the reply``). The
+request names each delay (``rst_sdram ... us after the reply``). The
 repeat store is kept through the requested resets, ``clk_proc`` included, so
 the retry of a RESET write gets the stored reply and resets nothing (``no
 second reset``). A PLL unlock of ``clk_proc`` clears the store. Register
