@@ -4,6 +4,7 @@
 
 import os
 
+from . import case as case_file
 from . import registers
 
 # A RESET write holds a domain in reset for 64 clk_proc cycles (868 ns), and
@@ -11,8 +12,10 @@ from . import registers
 PULSE_LOW_PS = 860_000
 PULSE_HIGH_PS = 930_000
 
-# From the end of a request frame to the reset, with register access idle
-REQUEST_TO_RESET_PS = 4_000_000
+# From the end of a request frame to the reset that it requests, which
+# follows its reply. The reply waits behind beam packets and the reply pause
+# (under 40 us), and the exchange check holds the reset to the reply itself.
+REQUEST_TO_RESET_PS = 100_000_000
 
 # A PLL or clock event resets its domains within this time of its start
 EVENT_MARGIN_PS = 20_000_000
@@ -92,6 +95,8 @@ def causes(case, items, log, slot_time, frame_ps):
             continue
         start = slot_time(int(event["frame"]))
         length = int(round(float(event["us"]) * 1e6))
+        if "on" in event:
+            length += case_file.UNLOCK_WAITS[event["on"]] * frame_ps
         for domain in EVENT_DOMAINS[key]:
             result.append(Cause(domain, start - frame_ps, start + frame_ps + length + EVENT_MARGIN_PS,
                                 "%s at frame %d" % (event["kind"], int(event["frame"]))))
@@ -116,8 +121,10 @@ def match(intervals, expected):
         if not found:
             problems.append("%s has no cause in the case" % interval.label())
             continue
-        interval.cause = found[0]
-        found[0].intervals.append(interval)
+        # Requests that reset one domain close together take their resets in order
+        cause = next((c for c in found if not c.intervals), found[0])
+        interval.cause = cause
+        cause.intervals.append(interval)
     for cause in expected:
         if not cause.intervals:
             problems.append("rst_%s not asserted for the %s" % (cause.domain, cause.label))

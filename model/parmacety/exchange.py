@@ -22,6 +22,20 @@ ANSWER_LIMIT_PS = 1_000_000_000
 # request ending that soon after may be refused.
 RING_HOLD_PS = 250_000
 
+# The PHY model logs a frame in the middle of the first idle byte, and TXC
+# follows the output cells by a quarter cycle, so the last FCS byte has left
+# the output cell at most one byte time before the logged end.
+FCS_LOG_LAG_PS = 8_000
+
+# A requested reset follows the return of its reply slot across to clk_proc
+RESET_AFTER_REPLY_PS = 1_000_000
+
+# A requested rst_proc empties the request ring before register access can
+# take the next request. After a requested rst_eth_rx register access may
+# start a waiting request before the ring's handshake clears it, and a
+# started request is completed.
+RING_RESETS = ("proc",)
+
 # A receive counter may lag a frame by its handshake
 COUNTER_LAG_PS = 2_000_000
 
@@ -117,6 +131,9 @@ class Answer:
         self.payload = None
         self.outcomes = None
         self.repeat_of = None
+        self.resets = []
+        self.window = None
+        self.note = ""
         self.frame = None
         self.received = None
         self.errors = []
@@ -139,7 +156,8 @@ class Exchange:
         self.timeline = Timeline()
         self.problems = []
         self.ambiguous_swap = None
-        self.last = None
+        self.store = registers.RepeatStore()
+        self.executed = []
         self.counters = None
         self.status_fixed = False
         self.sdram_waits = [(0, SDRAM_POWER_UP_PS)]
@@ -175,14 +193,16 @@ class Exchange:
             return False
         return swap.low <= high
 
-    def processing_reset(self, low, high):
-        """rst_proc: registers to reset values, tables kept, stored reply cleared."""
+    def processing_reset(self, low, high, keep_store=False):
+        """rst_proc: registers to reset values, tables kept. The repeat store is
+        kept through a reset that a RESET write requests and cleared otherwise."""
         if self.state.active or self.state.pending or self.due is not None:
             self.problems.append("a clk_proc reset with bank %d active or a commit pending is not "
                                  "modelled" % self.state.active)
         self.file.reset()
         self.state = registers.BankState()
-        self.last = None
+        if not keep_store:
+            self.store.clear()
         for name in registers.TIMED:
             value = self.timeline.reset[name]
             if self.timeline.values(name, low) != [value]:
@@ -227,10 +247,12 @@ class Exchange:
     def request(self, answer, low, high, observed=None):
         """Execute a register request within [low, high]; observed is its reply payload."""
         request = answer.request
-        key = (request["client_ip"], request["client_port"], request["session"], request["sequence"])
-        if self.last is not None and self.last[0] == key:
-            answer.repeat_of = self.last[1]
-            answer.payload = self.last[1].payload
+        session = registers.session_key(request)
+        answer.window = (low, high)
+        stored = self.store.lookup(session, request["sequence"])
+        if stored is not None:
+            answer.repeat_of = stored
+            answer.payload = stored.payload
             return
         overlap = self._advance(low, high)
         outcomes = []
@@ -256,10 +278,6 @@ class Exchange:
                 error = outcome.verify(seen[1])
                 if error:
                     answer.errors.append("operation %d at 0x%04x: %s" % (position, address, error))
-            if effect is not None and effect[0] == "reset" and effect[1] & registers.RESET_PROC:
-                self.processing_reset(low, high)
-                outcomes.append(outcome)
-                break
             if effect is not None and effect[0] == "commit":
                 if overlap:
                     self.problems.append("%s commits while the bank swap may be in progress"
@@ -283,8 +301,9 @@ class Exchange:
             outcomes.append(outcome)
         answer.outcomes = outcomes
         answer.payload = host.reply_payload(request, outcomes, observed)
-        if len(outcomes) == len(request["ops"]):
-            self.last = (key, answer)
+        answer.resets = registers.reset_domains(request["ops"])
+        self.store.store(session, request["sequence"], answer)
+        self.executed.append(answer)
 
     def _mdio_command(self, outcome, data, low, high, seen, label):
         """An MDIO_COMMAND write is refused while a host operation is pending."""
@@ -408,7 +427,8 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
         return set(range(certain, certain + possible + 1))
     exchange.counters = counters
 
-    for item, (time, flags, frame) in zip(items, log):
+    pending = []
+    for position, (item, (time, flags, frame)) in enumerate(zip(items, log)):
         # clk_proc resets before this frame, unless its own request applied it
         for reset in processing:
             if reset not in applied and reset.start <= time:
@@ -431,30 +451,55 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
             continue
         answer = Answer(item, time, "register")
         queue = queues["register"]
-        found = next((position for position, (_, _, reply) in enumerate(queue)
+        found = next((index for index, (_, _, reply) in enumerate(queue)
                       if replies_to(item.request, reply)), None)
+
+        # A request that arrives before the reset of an earlier RESET write
+        # waits for it in the request ring. A reply that ends after a retry
+        # of a request that may be lost is the retry's, because the two
+        # replies are the same.
+        behind = [r for r in pending if time <= r.start]
+        emptied = [r for r in behind if r.domain in RING_RESETS]
+        if found is not None and queue[found][1] > retried_at(items, log, position) \
+                and (emptied or lost_to(item, time, frame, queue[found][1], resets)):
+            found = None
         if found is not None and found:
             problems.append("%s: answered after a later request" % item.label)
         answer.received = queue.pop(found) if found is not None else None
+        if emptied:
+            cause = emptied[0].cause.item.label
+            if answer.received is not None:
+                problems.append("%s: answered, but it waited for the %s of the RESET write of %s, "
+                                "which empties the request ring" % (item.label, emptied[0].label(), cause))
+            lines.append((item.index, None, "%s: no answer, lost to %s of the RESET write of %s"
+                          % (item.label, emptied[0].label(), cause)))
+            continue
         reset = lost_to(item, time, frame, answer.received[1] if answer.received else None, resets)
         if reset is not None and answer.received is None:
-            # A clk_eth_tx reset loses the reply of a request already executed
+            # A clk_eth_tx reset loses the reply of a request already executed,
+            # and the resets that the request asks for follow the loss
             if reset.domain == "eth_tx":
                 exchange.request(answer, time, reset.end)
+                if answer.resets:
+                    pending = requested(exchange, answer, resets, applied, reset.start, problems)
             lines.append((item.index, None, "%s: no answer, lost to %s" % (item.label, reset.label())))
             continue
-        if "proc" in item.resets:
-            if answer.received is not None:
-                problems.append("%s: answered although it resets clk_proc" % item.label)
-            own = [r for r in processing if getattr(r.cause, "item", None) is item]
-            applied.update(own)
-            low = own[0].start if own else time
-            exchange.request(answer, low, own[0].end if own and own[0].end else low)
-            lines.append((item.index, None, "%s: no answer due (resets clk_proc)" % item.label))
-            continue
+        low = max([time] + [r.start for r in behind])
+        if behind and answer.received is not None and answer.received[1] <= low:
+            problems.append("%s: answered at %.3f us, before the %s of the RESET write of %s that it "
+                            "waited for" % (item.label, answer.received[1] / 1e6, behind[0].label(),
+                                            behind[0].cause.item.label))
         high = answer.received[1] if answer.received else float("inf")
-        exchange.request(answer, time, high, host.udp_payload(answer.received[2][:-4])
+        exchange.request(answer, low, high, host.udp_payload(answer.received[2][:-4])
                          if answer.received else None)
+        if (answer.repeat_of is None) != item.executed:
+            problems.append("%s: %s by the checker, but the host plan takes it as %s, so its resets "
+                            "are not known" % (item.label, "executed" if answer.repeat_of is None
+                                               else "answered from the repeat store",
+                                               "a repeat" if answer.repeat_of is None else "executed"))
+
+        if answer.resets and answer.received is not None:
+            pending = requested(exchange, answer, resets, applied, answer.received[1], problems)
         answers.append(answer)
     exchange.finish()
 
@@ -524,11 +569,48 @@ def check(items, log, received, swaps, beams, memory, end_time, out, resets=(), 
             what = answer.kind
             if answer.repeat_of is not None:
                 what = "repeat answered from the reply to %s" % answer.repeat_of.item.label
+                if answer.repeat_of.resets:
+                    what += ", no second reset"
             elif answer.outcomes is not None:
                 statuses = [o.status for o in answer.outcomes]
-                what = "%d operations, status %s" % (len(statuses), summary(statuses))
+                what = "%d operations, status %s%s" % (len(statuses), summary(statuses), answer.note)
             lines.append((answer.item.index, True, "%s: ok, %s" % (label, what)))
     return exchange, problems, [line[1:] for line in sorted(lines, key=lambda line: line[0])]
+
+
+def retried_at(items, log, position):
+    """When the next frame of the same request as items[position] ended."""
+    key = request_key(items[position].request)
+    return next((log[later][0] for later in range(position + 1, len(items))
+                 if items[later].request is not None and request_key(items[later].request) == key),
+                float("inf"))
+
+
+def request_key(request):
+    return registers.session_key(request) + (request["sequence"],)
+
+
+def requested(exchange, answer, resets, applied, end, problems):
+    """The resets of an executed RESET write, which start once its reply has
+    left or was lost at end, and soon after. A requested rst_proc keeps the
+    repeat store. Returns the resets, for which later requests wait."""
+    own = [r for r in resets if getattr(r.cause, "item", None) is answer.item]
+    notes = []
+    for interval in own:
+        delay = interval.start - end
+        if delay < -FCS_LOG_LAG_PS:
+            problems.append("%s: %s starts %.3f us before its reply has left"
+                            % (answer.item.label, interval.label(), -delay / 1e6))
+        elif delay > RESET_AFTER_REPLY_PS:
+            problems.append("%s: %s starts %.3f us after its reply, more than %.1f us"
+                            % (answer.item.label, interval.label(), delay / 1e6,
+                               RESET_AFTER_REPLY_PS / 1e6))
+        notes.append("rst_%s %.3f us after the reply" % (interval.domain, delay / 1e6))
+        if interval.domain == "proc":
+            applied.add(interval)
+            exchange.processing_reset(interval.start, interval.end or interval.start, keep_store=True)
+    answer.note = "".join(", " + note for note in notes)
+    return own
 
 
 def summary(statuses):

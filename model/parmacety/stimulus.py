@@ -53,6 +53,8 @@ def plan_text(case, beams):
             fields += ["on", event["on"]]
         if event.get("in_scan"):
             fields.append("in_scan")
+        if event.get("on") == "fcs_end":
+            fields.append("%g" % float(event["offset_ns"]))
         lines.append(" ".join(["event", str(int(event["frame"])), kind] + fields))
     for item in host.build(case):
         release = " release %s" % item.release if item.release else ""

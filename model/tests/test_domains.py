@@ -70,6 +70,14 @@ def test_missing_and_extra_resets_fail(tmp_path):
     assert problems == ["rst_eth_rx not asserted for the RESET write of host 0 register"]
 
 
+def test_requests_take_their_resets_in_order(tmp_path):
+    first, second = REQUEST_END + 1_000_000, REQUEST_END + 20_000_000
+    _, problems = matched(tmp_path, ["%d sdram 1" % first, "%d sdram 0" % (first + 880_000),
+                                     "%d sdram 1" % second, "%d sdram 0" % (second + 880_000)],
+                          [Item(["sdram"]), Item(["sdram"])], case={"events": []})
+    assert problems == []
+
+
 def test_pulse_length_is_checked(tmp_path):
     request = REQUEST_END + 1_000_000
     _, problems = matched(tmp_path, ["%d sdram 1" % request, "%d sdram 0" % (request + 500_000)],
@@ -91,7 +99,7 @@ def test_missing_log_fails(tmp_path):
 
 # ---------------------------------------------------------------- predicted reads
 def read_outcome(traffic, address, low=10_000_000, high=11_000_000):
-    traffic.last = None
+    traffic.store.clear()
     answer = exchange.Answer(host.Item(0, "register", 0, b"", False, True), low, "register")
     request = dict(session=1, sequence=1, ops=[(registers.READ, address, 0)], count=None,
                    client_ip=1, client_port=2, server_port=3)
@@ -134,6 +142,9 @@ def test_status_sdram_ready_after_initialization():
 def test_processing_reset_restores_registers():
     traffic = exchange.Exchange(256, None, [])
     traffic.file.values[registers.ADDRESSES["LANE_DELAY_0"]] = 5
-    traffic.processing_reset(1, 2)
-    assert traffic.file.value("LANE_DELAY_0") == 0 and traffic.last is None
+    traffic.store.store((1, 2, 3), 4, "reply")
+    traffic.processing_reset(1, 2, keep_store=True)
+    assert traffic.file.value("LANE_DELAY_0") == 0 and traffic.store.lookup((1, 2, 3), 4) == "reply"
+    traffic.processing_reset(3, 4)
+    assert traffic.store.lookup((1, 2, 3), 4) is None
     assert traffic.problems == []
