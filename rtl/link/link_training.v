@@ -35,8 +35,9 @@ module link_training (
 );
 
     localparam [6:0]  DELAY_LOAD     = 7'd64;
-    localparam [10:0] MEASURE_GUARD  = 11'd24;
-    localparam [10:0] MEASURE_LIMIT  = 11'd1152;
+    localparam [11:0] MEASURE_GUARD  = 12'd24;
+    localparam [11:0] MEASURE_LIMIT  = 12'd1152;
+    localparam [11:0] FIRST_LIMIT    = 12'd2304;
     localparam [13:0] UNLOCKED_LIMIT = 14'd9216;
     localparam [3:0]  LAST_POINT     = 4'd15;
 
@@ -220,7 +221,7 @@ module link_training (
     // -------------------------------------------------------------------------
 
     reg [3:0]  point;
-    reg [10:0] timer;
+    reg [11:0] timer;
     reg [4:0]  verdict;
     reg [13:0] unlocked_time;
     reg [1:0]  step;
@@ -230,6 +231,12 @@ module link_training (
     reg [4:0]  offset_high;
     reg [5:0]  chosen;
     reg [6:0]  difference;
+
+    // Every lane hunts afresh at the first point after the load, where a
+    // false match costs a frame period before the true sync word is tried.
+    // That point has twice the time-out, because marked bad it would split
+    // an eye that spans it.
+    wire [11:0] measure_limit = point == 4'd0 ? FIRST_LIMIT : MEASURE_LIMIT;
 
     wire [2:0] next_lane   = scan_lane == 3'd4 ? 3'd4 : scan_lane + 3'd1;
     wire [4:0] offset_lane = centre[scan_lane] - reference;
@@ -284,7 +291,7 @@ module link_training (
 
             SETTLE:
                 if (stepper_idle) begin
-                    timer   <= 11'd0;
+                    timer   <= 12'd0;
                     verdict <= 5'd0;
                     state   <= MEASURE;
                 end
@@ -292,7 +299,7 @@ module link_training (
             // A lane in the hunt gives no verdict on a false sync word, so
             // a good point is never marked bad by a match in the samples.
             MEASURE: begin
-                timer <= timer + 11'd1;
+                timer <= timer + 12'd1;
                 for (lane = 0; lane < 5; lane = lane + 1) begin
                     if (timer >= MEASURE_GUARD && !verdict[lane] &&
                         (lane_good[lane] || lane_bad[lane])) begin
@@ -301,7 +308,7 @@ module link_training (
                     end
                 end
 
-                if (verdict == 5'h1F || timer == MEASURE_LIMIT) begin
+                if (verdict == 5'h1F || timer == measure_limit) begin
                     if (point == LAST_POINT) begin
                         scan_lane <= 3'd0;
                         index     <= 5'd0;
