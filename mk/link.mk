@@ -17,7 +17,8 @@ LINK_CASES = \
 	rx-slow-proc:link_rx_tb:-Plink_rx_tb.SEED=3,-Plink_rx_tb.SKEW0=96,-Plink_rx_tb.SKEW1=33,-Plink_rx_tb.SKEW2=0,-Plink_rx_tb.SKEW3=251,-Plink_rx_tb.SKEW4=5,-Plink_rx_tb.PROC_HALF=6784 \
 	rx-eye:link_rx_tb:-Plink_rx_tb.SEED=4,-Plink_rx_tb.EYE=1,-Plink_rx_tb.SKEW0=575,-Plink_rx_tb.SKEW1=0,-Plink_rx_tb.SKEW2=300,-Plink_rx_tb.SKEW3=17,-Plink_rx_tb.SKEW4=575 \
 	rx-eye-early:link_rx_tb:-Plink_rx_tb.SEED=5,-Plink_rx_tb.EYE=1,-Plink_rx_tb.OFFSET0=200,-Plink_rx_tb.OFFSET1=900,-Plink_rx_tb.OFFSET2=0,-Plink_rx_tb.OFFSET3=6500,-Plink_rx_tb.OFFSET4=400 \
-	rx-lane-fault:link_rx_tb:-Plink_rx_tb.SEED=6,-Plink_rx_tb.EYE=1,-Plink_rx_tb.LANE_FAULT=1,-Plink_rx_tb.OFFSET2=1191,-Plink_rx_tb.SKEW2=410
+	rx-lane-fault:link_rx_tb:-Plink_rx_tb.SEED=6,-Plink_rx_tb.EYE=1,-Plink_rx_tb.LANE_FAULT=1,-Plink_rx_tb.OFFSET2=1191,-Plink_rx_tb.SKEW2=410 \
+	rx-first-scan:link_rx_tb:-Plink_rx_tb.SEED=7,-Plink_rx_tb.EYE=1,-Plink_rx_tb.LANE_FAULT=2,-Plink_rx_tb.OFFSET2=1191,-Plink_rx_tb.SKEW2=410
 
 LINK_CASE_NAMES = $(foreach case,$(LINK_CASES),$(word 1,$(subst :, ,$(case))))
 

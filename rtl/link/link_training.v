@@ -62,12 +62,14 @@ module link_training (
         trainings = 8'd0;
     end
 
-    // A lane that returns in mid-scan is seen only from that point on, so a
-    // training that succeeds after a failed one is run again and only the
-    // repeat is applied. The flag is kept through a link reset like the rest.
-    reg after_failure;
+    // A lane that returns in mid-scan is seen only from that point on. A
+    // training that can have started with a lane dead (the first after
+    // configuration, after a failed training or after the link lost lock) is
+    // therefore run again once it succeeds, and only the repeat is applied.
+    // The flag is kept through a link reset like the rest.
+    reg repeat_wanted;
 
-    initial after_failure = 1'b0;
+    initial repeat_wanted = 1'b1;
 
     // -------------------------------------------------------------------------
     // Settings
@@ -283,6 +285,8 @@ module link_training (
 
                 if ((!override && unlocked_time == UNLOCKED_LIMIT) || retrain)
                     trained <= 1'b0;
+                if (!override && unlocked_time == UNLOCKED_LIMIT)
+                    repeat_wanted <= 1'b1;
             end
 
             LOAD:
@@ -350,8 +354,8 @@ module link_training (
                 run      <= 6'd0;
                 best     <= 6'd0;
                 best_end <= 4'd0;
-                if (scan_lane == 3'd4 && after_failure && !failed && best != 6'd0) begin
-                    after_failure <= 1'b0;
+                if (scan_lane == 3'd4 && repeat_wanted && !failed && best != 6'd0) begin
+                    repeat_wanted <= 1'b0;
                     lane_restart  <= 1'b1;
                     state         <= RELEASE;
                 end else if (scan_lane == 3'd4) begin
@@ -417,7 +421,7 @@ module link_training (
                 if (phase_target == chosen && stepper_idle) begin
                     lane_restart  <= 1'b1;
                     trained       <= !failed;
-                    after_failure <= failed;
+                    repeat_wanted <= failed;
                     state         <= RELEASE;
                 end
             end

@@ -355,7 +355,8 @@ module link_rx_tb;
     integer errors = 0;
     integer delivered = 0;
     integer last_frame = -1;
-    integer disturbance_time = -WINDOW;
+    // Times in ps pass 2^31 after 2.1 ms, so they are kept in 64 bits
+    reg signed [63:0] disturbance_time = -WINDOW;
     integer resets = 0;
     integer resets_at_last = 0;
     integer word = 0;
@@ -387,9 +388,9 @@ module link_rx_tb;
     always @(negedge dut.training)
         disturb;
 
-    integer written_time [0:255];
-    integer wr_hold_start = 0;
-    integer rd_hold_end = 0;
+    time    written_time [0:255];
+    time    wr_hold_start = 0;
+    time    rd_hold_end = 0;
     reg     wr_hold_previous = 1'b0;
     reg     rd_hold_previous = 1'b0;
 
@@ -603,12 +604,14 @@ module link_rx_tb;
     endfunction
 
     // The lane fails while the link is trained and comes back at a chosen
-    // point of the second training after the fault. The first training must
-    // fail, the second must be discarded, and the third applied with the
+    // point of the first or second training after the fault. The training
+    // started by the lost lock, or the one after it that a dead lane fails,
+    // must be discarded when it succeeds, and the repeat applied with the
     // whole eye of the lane. No register is written.
     task lane_fault;
         input integer mode;
         input integer return_point;
+        input integer return_training;
         integer first_training;
         integer unlocked_at;
         integer started_at;
@@ -634,19 +637,22 @@ module link_rx_tb;
                 fail("training not started 16 frame periods after the lane lost lock");
 
             // the dead lane fails the training, and a new one starts
-            @(negedge dut.training);
-            disturb;
-            map = dut.u_training.eye_map[16*FAULT_LANE +: 16];
-            repeat (4) @(posedge clk_link);
-            if (dut.u_training.trained || map != 16'd0)
-                fail("training with a dead lane not failed");
-            wait (dut.training);
-            if (dut.u_training.trainings != first_training + 2)
-                fail("failed training not repeated at once");
+            if (return_training == 2) begin
+                @(negedge dut.training);
+                disturb;
+                map = dut.u_training.eye_map[16*FAULT_LANE +: 16];
+                repeat (4) @(posedge clk_link);
+                if (dut.u_training.trained || map != 16'd0)
+                    fail("training with a dead lane not failed");
+                wait (dut.training);
+                if (dut.u_training.trainings != first_training + 2)
+                    fail("failed training not repeated at once");
+            end
 
             // lane returns in mid-scan
             wait (dut.u_training.state == MEASURE_STATE && dut.u_training.point == return_point);
-            $display("        %0t ns: lane %0d returns at point %0d", $time / 1000, FAULT_LANE, return_point);
+            $display("        %0t ns: lane %0d returns at point %0d of training %0d after the fault",
+                     $time / 1000, FAULT_LANE, return_point, return_training);
             lane_state[FAULT_LANE] = LANE_GOOD;
             @(negedge dut.training);
             disturb;
@@ -655,14 +661,14 @@ module link_rx_tb;
             $display("        %0t ns: training with the returning lane ends, eye map %b, trained %0d",
                      $time / 1000, map, dut.u_training.trained);
             if (dut.u_training.trained)
-                fail("training after a failed one applied");
+                fail("training with the returning lane applied");
 
             // the repeat sees the whole eye and is applied
             wait (dut.u_training.trained);
             map = dut.u_training.eye_map[16*FAULT_LANE +: 16];
             $display("        %0t ns: repeat applied, eye map %b, %0d trainings since the fault",
                      $time / 1000, map, dut.u_training.trainings - first_training);
-            if (dut.u_training.trainings != first_training + 3)
+            if (dut.u_training.trainings != first_training + return_training + 1)
                 fail("not exactly one repeat");
             if (good_points(map) < 12)
                 fail("repeat did not see the whole eye");
@@ -676,6 +682,8 @@ module link_rx_tb;
     // Sequence
     // -------------------------------------------------------------------------
 
+    integer startup_frames;
+
     initial begin
         if ($test$plusargs("vcd")) begin
             $dumpfile("link_rx_tb.vcd");
@@ -687,17 +695,34 @@ module link_rx_tb;
         disturb;
         @(posedge clk_proc) rst_proc <= 1'b0;
         @(posedge clk_link) tb_link_reset <= 1'b0;
-        wait_frames(24);
+        startup_frames = 0;
+        while (startup_frames < 48 && !(link_locked && dut.u_training.trained)) begin
+            wait_frames(1);
+            startup_frames = startup_frames + 1;
+        end
+        $display("        %0t ns: locked %0d frame periods after start-up, %0d trainings",
+                 $time / 1000, startup_frames, dut.u_training.trainings);
         if (!link_locked || !dut.u_training.trained) begin
             errors = errors + 1;
             $display("ERROR: no lock after start-up and training");
         end
+        if (dut.u_training.trainings != 8'd2) begin
+            errors = errors + 1;
+            $display("ERROR: start-up training not repeated exactly once");
+        end
+        wait_frames(2);
         check_centred;
         expect_running("start-up");
 
-        if (LANE_FAULT) begin
-            lane_fault(LANE_STUCK, STUCK_RETURN);
-            lane_fault(LANE_RANDOM, RANDOM_RETURN);
+        if (LANE_FAULT == 1) begin
+            lane_fault(LANE_STUCK, STUCK_RETURN, 2);
+            lane_fault(LANE_RANDOM, RANDOM_RETURN, 2);
+            finish_run;
+        end
+
+        if (LANE_FAULT == 2) begin
+            lane_fault(LANE_STUCK, STUCK_RETURN, 1);
+            lane_fault(LANE_RANDOM, RANDOM_RETURN, 1);
             finish_run;
         end
 
