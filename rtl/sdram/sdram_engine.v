@@ -88,7 +88,7 @@ module sdram_engine (
     assign down_ready = initialized & ~spare_valid;
 
     // A record in progress keeps its words through a reset from clk_proc.
-    wire record_open;
+    reg record_open;
 
     always @(posedge clk_sdram) begin
         if (rst_sdram || (down_in_reset && !record_open)) begin
@@ -155,8 +155,12 @@ module sdram_engine (
     // leaves part of a record in the SDRAM. The count is two cycles old and
     // only grows while a record waits. The wait after each record and job
     // start lets it pass the words that were taken before.
-    assign record_open = state == STATE_WRITE && record_word != 8'd0;
-    assign down_busy   = record_open;
+    //
+    // The record is opened a cycle before its first word is offered, and only
+    // in a cycle in which neither FIFO holds. The command FIFO hold therefore
+    // either empties the prefetch registers before any word of the record is
+    // taken, or rises while down_busy is high and the FIFO goes on serving.
+    assign down_busy = record_open;
 
     reg [9:0] fill_seen;
     reg [1:0] prefetch_seen;
@@ -170,7 +174,9 @@ module sdram_engine (
         record_whole  <= fill_seen + {8'd0, prefetch_seen} >= RECORD_WORDS;
     end
 
-    wire record_ready = record_open || (record_whole && settle == 2'd2 && !crossing_reset);
+    wire record_start = state == STATE_WRITE && record_word == 8'd0 && command_valid &&
+                        command_kind == KIND_WORD && record_whole && settle == 2'd2 &&
+                        !crossing_reset && !down_in_reset && !up_in_reset;
 
     wire request_taken = request_valid & request_ready;
     wire return_taken  = return_valid & return_ready;
@@ -197,8 +203,8 @@ module sdram_engine (
             STATE_WRITE:
                 if (!crossing_reset || record_open) begin
                     if (command_kind == KIND_WORD) begin
-                        request_valid = command_valid & record_ready;
-                        command_ready = request_ready & record_ready;
+                        request_valid = command_valid & record_open;
+                        command_ready = request_ready & record_open;
                     end else begin
                         command_ready = 1'b1;
                     end
@@ -302,6 +308,13 @@ module sdram_engine (
     initial begin
         whole_job   = 1'b0;
         whole_count = 17'd0;
+    end
+
+    always @(posedge clk_sdram) begin
+        if (rst_sdram || state != STATE_WRITE || record_taken)
+            record_open <= 1'b0;
+        else if (record_start)
+            record_open <= 1'b1;
     end
 
     always @(posedge clk_sdram) begin

@@ -138,6 +138,10 @@ class Bench : public CycleBench {
                 job_.active = false;
                 job_.finish = writes(job_.code) ? (job_.requested + kRecordWords - 1) /
                                                       kRecordWords * kRecordWords : 0;
+                // A record opened before the hold and not ended in its first
+                // cycle is served whole, also before its first word is taken
+                if (writes(job_.code) && job_.requested % kRecordWords == 0 && busy_before_ && busy_)
+                    job_.finish += kRecordWords;
             }
             if (i > first && i > down_rise && !up_hold && !down_request_)
                 break;
@@ -169,6 +173,7 @@ class Bench : public CycleBench {
 
   private:
     void step() {
+        busy_before_ = busy_;
         bool rst = reset;
         bool down_held = rst || down_request_ || down_answered_;
         bool up_held = rst || up_hold;
@@ -356,6 +361,7 @@ class Bench : public CycleBench {
     bool down_answered_ = false;
     bool down_hold_seen_ = false;
     bool busy_ = false;
+    bool busy_before_ = false;
     int pops_[kFreeLag] = {};
     int down_quiet_ = 0;
     std::deque<std::pair<int64_t, uint32_t>> returns_;
@@ -460,30 +466,35 @@ void crossing_sweep(Bench& bench, Result& result) {
 }
 
 // A crossing reset inside a record and around the start of the next, with
-// the record words all in the FIFO and either hold a cycle ahead. The record
-// in progress must be written whole and no other started.
+// the record words all in the FIFO and either hold a cycle ahead, once with
+// the controller taking every request and once refusing 30 % of them. The
+// record in progress must be written whole and no other started.
 void record_cuts(Bench& bench, Result& result) {
     int mark = bench.errors();
     int runs = 0;
     bench.feed = 100;
     const int cuts[][2] = {{131, 0}, {195, 0}, {259, 0}, {260, 0}, {260, 1}, {260, 2}, {260, 3},
-                           {261, 0}};
-    for (int skew = -1; skew <= 1; ++skew) {
-        for (const auto& cut : cuts) {
-            uint32_t address = 0xA0000 + 0x400 * static_cast<uint32_t>(runs++);
-            bench.start(kCapture, address, 3);
-            bench.run_to(cut[0]);
-            bench.run(cut[1]);
-            bench.crossing_reset(std::max(0, -skew), std::max(0, skew), 12);
-            bench.run(80);
-            bench.start(kHostWrite, address + 0x200, 1);
-            bench.finish("host write after a cut record");
+                           {260, 4}, {261, 0}};
+    for (int gaps : {0, 30}) {
+        bench.request_gaps = gaps;
+        for (int skew = -1; skew <= 1; ++skew) {
+            for (const auto& cut : cuts) {
+                uint32_t address = 0xA0000 + 0x400 * static_cast<uint32_t>(runs++);
+                bench.start(kCapture, address, 3);
+                bench.run_to(cut[0]);
+                bench.run(cut[1]);
+                bench.crossing_reset(std::max(0, -skew), std::max(0, skew), 12);
+                bench.run(80);
+                bench.start(kHostWrite, address + 0x200, 1);
+                bench.finish("host write after a cut record");
+            }
         }
     }
+    bench.request_gaps = 0;
     bench.feed = 75;
     result.record(bench.errors() == mark,
-                  "crossing reset inside a record and 0 to 3 cycles after one, %d runs, the record "
-                  "in progress written whole", runs);
+                  "crossing reset inside a record and 0 to 4 cycles after one, %d runs with 0 and "
+                  "30 %% of the requests refused, the record in progress written whole", runs);
 }
 
 void sdram_reset(Bench& bench, Result& result) {
