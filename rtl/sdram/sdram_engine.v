@@ -88,7 +88,7 @@ module sdram_engine (
     assign down_ready = initialized & ~spare_valid;
 
     // A record in progress keeps its words through a reset from clk_proc.
-    reg record_open;
+    wire record_open;
 
     always @(posedge clk_sdram) begin
         if (rst_sdram || (down_in_reset && !record_open)) begin
@@ -160,7 +160,10 @@ module sdram_engine (
     // in a cycle in which neither FIFO holds. The command FIFO hold therefore
     // either empties the prefetch registers before any word of the record is
     // taken, or rises while down_busy is high and the FIFO goes on serving.
-    assign down_busy = record_open;
+    reg record_opening;
+
+    assign record_open = record_opening || (state == STATE_WRITE && record_word != 8'd0);
+    assign down_busy   = record_open;
 
     reg [9:0] fill_seen;
     reg [1:0] prefetch_seen;
@@ -311,10 +314,10 @@ module sdram_engine (
     end
 
     always @(posedge clk_sdram) begin
-        if (rst_sdram || state != STATE_WRITE || record_taken)
-            record_open <= 1'b0;
+        if (rst_sdram || state != STATE_WRITE || record_word != 8'd0)
+            record_opening <= 1'b0;
         else if (record_start)
-            record_open <= 1'b1;
+            record_opening <= 1'b1;
     end
 
     always @(posedge clk_sdram) begin
