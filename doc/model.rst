@@ -816,9 +816,10 @@ Case                   Content
 ``lane_mid_scan``      lane 2 dead for 164 frames, so that every training fails, and back in
                        the middle of a scan, so that the training must be repeated
 ``lane_first_scan``    lane 2 dead for 36 frames and back in the middle of the first training
-                       after the loss of lock, before any training has failed. At 23e5c37
-                       it fails in both variants, with lane 2 left 2,439 ps from its eye
-                       centre, because only a training after a failed one is repeated
+                       after the loss of lock, before any training has failed, so that
+                       this training must be repeated too. At 23e5c37 it failed in both
+                       variants, with lane 2 left 2,439 ps from its eye centre, and it
+                       passes at 14c7e1c
 ``lane_all_lost``      all five lanes stuck low for 150 frames with the clock running and a
                        trigger waiting
 ``marker_retrigger``   two syncs 40 frames apart while all lanes are lost, and two syncs 30

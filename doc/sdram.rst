@@ -219,7 +219,7 @@ This is the cheapest of the designs that were considered. A client that
 finishes its record through ``rst_proc`` needs ``clk_proc``, which a PLL
 unlock stops, and an engine that holds a record until its last word needs a
 block RAM. The rule chosen keeps the records streaming through the FIFO and
-costs the engine a wait of two cycles before each record (section 5.3). The
+costs the engine a wait of three cycles before each record (section 5.3). The
 FIFO holds back the reset in the way that the host write ring already does
 for a record that its reader has started.
 
@@ -331,7 +331,8 @@ idle                  start job       count 0: send end (done) at once. Codes 1 
                                       Codes 2 and 3: read job. Other codes: dropped
 write job, first      word            wait until the whole record is in the FIFO and the prefetch
 word of a record                      registers and two cycles have passed since the previous record
-                                      or the start, and no hold is seen, then as below
+                                      or the start, and neither hold nor the hold register is high,
+                                      then open the record and go on as below from the next cycle
 write job             word            offer a write request at the next address, take the word
                                       when the controller takes the request
 write job, last word  word            as above, then send end (done)
@@ -372,13 +373,17 @@ requests of the record and takes its words, and it returns to idle in the
 cycle after the last word, without an end message. The command FIFO, built
 with ``READ_BUSY``, serves those words through a reset of its write side.
 It answers the reset only while ``down_busy`` is low, and only in a cycle
-after the one in which its hold rose. The engine starts a record only when
-its hold register, loaded a cycle later than the FIFO hold, is low, so the
-FIFO cannot clear in the cycle in which a record starts. The record count
-that judges a whole record is the FIFO fill and the prefetch registers of two
-cycles before, so it counts a word taken in between twice. The engine
-therefore ignores it for two cycles after each record and each start, in
-which it takes no word. The engine runs
+after the one in which its hold rose. A record is open, and ``down_busy``
+high, from the cycle before its first word is offered until its last word is
+taken. The engine opens it only in a cycle in which neither FIFO hold nor its
+hold register is high. A hold of the command FIFO therefore either rises
+before the record opens, and empties the prefetch registers before any word
+of the record is taken, or finds ``down_busy`` high, and the FIFO goes on
+serving the record. The record count that judges a whole record is the FIFO
+fill and the prefetch registers of two cycles before, so it counts a word
+taken in between twice. The engine therefore ignores it for two cycles after
+each record and each start and opens the record in the cycle after them, so
+three cycles pass without a word. The engine runs
 on a copy of ``rst_sdram`` one cycle late and sees the FIFO holds through a
 hold register, which is loaded with ``rst_sdram`` or either hold, so it is
 high in every cycle in which the reset copy is. Without the register,
@@ -405,7 +410,7 @@ Port                                   Dir  Meaning
 ``down_valid, down_ready``             -    read side of the ``clk_proc`` to ``clk_sdram`` FIFO
 ``down_data[33:0], down_in_reset``     in   head word, reset handshake of that FIFO
 ``down_fill[9:0]``                     in   words in that FIFO (``rd_fill``)
-``down_busy``                          out  inside a write record, the FIFO keeps serving it
+``down_busy``                          out  a write record is open, the FIFO keeps serving it
 ``up_valid, up_ready``                 -    write side of the ``clk_sdram`` to ``clk_proc`` FIFO
 ``up_data[33:0]``                      out  record or end
 ``up_free[9:0], up_in_reset``          in   free words (``wr_free``), reset handshake of that FIFO
@@ -1092,8 +1097,8 @@ handshake. A command FIFO without ``READ_BUSY`` leaves part of the record that
 the engine was writing, and the engine then waits inside that record for
 words that the cleared FIFO no longer holds. A client that stops sending at
 an abort leaves the engine waiting for the rest of the record, so the job
-never ends.
-=======
+never ends. The cut run passes with the same results at e395617.
+
 8.7 Job Engine Testbench
 ------------------------
 
@@ -1126,8 +1131,10 @@ Jobs            every request and record belongs to the job whose start words th
                 is an error
 Whole records   after a crossing reset a write job finishes the record in progress whole,
                 with its own words, and starts no other, and the command FIFO answers
-                within 2,000 cycles. The engine's count of whole records equals the records
-                written by the job
+                within 2,000 cycles. A record is in progress when a word of it was
+                requested before the first hold, or when ``down_busy`` was high in the
+                cycle of the first hold and the cycle after. The engine's count of whole
+                records equals the records written by the job
 ==============  ================================================================================
 
 The cases are listed below.
@@ -1144,8 +1151,9 @@ crossing sweep   a readout and a capture, each cut by a crossing reset 0 to 10 c
                  start words, with either hold up to 2 cycles ahead (110 runs), then 80 idle
                  cycles and a host write
 record cuts      a capture of 3 records, its words all offered at once, cut by a crossing reset
-                 inside the first or second record, or 0 to 3 cycles after the second ends,
-                 with either hold up to a cycle ahead (24 runs), then a host write
+                 inside the first or second record, or 0 to 4 cycles after the second ends,
+                 with either hold up to a cycle ahead, with the controller taking every
+                 request and refusing 30 % of them (54 runs), then a host write
 ``rst_sdram``    reset in mid-capture, then a readout offered before initialization
 ===============  ==================================================================================
 
@@ -1167,6 +1175,8 @@ Fault                 Change                                              First 
                                                                           the end
 ``early-pop``         FIFO popped before the controller is initialized    a command word taken before
                                                                           ``initialized``
+``open-in-hold``      record opened when only the hold register is low,   a write with no job running
+                      also in the cycle in which a FIFO hold rises
 ====================  ==================================================  ====================================
 
 The kept command registers matter only when the return FIFO's hold rises
@@ -1197,6 +1207,33 @@ busy, so the command FIFO never answers the reset, and the first word of the
 next job is written as the last word of the cut record. At that commit the
 other seven checks pass, and ``make sdram-unit-faults`` judges no fault,
 because it requires both testbenches to pass on the unchanged design first.
+
+The cause was that the engine judged the start of a record through its hold
+register, a cycle late, while the prefetch registers and the FIFO's read port
+followed the hold at once and took the record as not yet open. From 14c7e1c
+the engine opens a record, raising ``down_busy``, in the cycle before it
+offers the first word, and only in a cycle without a hold (section 5.3).
+Keeping the prefetch registers in any cycle in which a request is taken, the
+other fix considered, passes this testbench as well (tried at 600272c),
+because its stand-in for the command FIFO serves a busy engine again at
+once. The design's FIFO would still stop its read port under the record for
+that cycle, clear its pointer synchronizer and then compare its read pointer
+with zero for two cycles, which is harmless only because all the words of
+the record are already in it. The first version of the fix cleared the open
+record from the last word's request handshake, and ``clk_sdram`` out of
+context fell to 136.09 and 133.33 MHz on seeds 1 and 2. e395617 decodes the
+open record from the word count again, with a flag only for the cycles before
+the first word, and reaches 142.71 and 141.34 MHz (``runs/ooc/``).
+
+At e395617 all eight cases pass in 103,489 cycles. The record cuts were
+extended to the 54 runs above, with the rule for a record in progress that
+the open record needs. With requests refused, a record was open with its
+first word not yet taken when a hold rose in 1 of the 27 runs. ``make
+sdram-unit-faults`` catches the four faults of the table above and the five
+of section 8.2 at 4756048, and the design before 14c7e1c fails the record
+cuts as described. The message model of section 7.1 takes the start of a
+record and the hold as separate steps, so it does not reach this cycle, and
+it was neither changed nor run again.
 
 The idle engine's start condition taken from the reset copy instead of the
 hold register (section 9) passes this testbench as well (tried at 2f04e46).
@@ -1279,6 +1316,18 @@ CL        Refresh interval  READs  WRITEs  REFRESHes  Errors  Result
 3         37                4,801  3,855   815        0       pass
 ========  ================  =====  ======  =========  ======  ======
 
+With each write record opened a cycle before its first word (section 5.3,
+commit e395617), the runs gave the results below. Every record now starts a
+cycle later, which moves all the requests behind it.
+
+========  ================  =====  ======  =========  ======  ======
+CL        Refresh interval  READs  WRITEs  REFRESHes  Errors  Result
+========  ================  =====  ======  =========  ======  ======
+2         780               4,863  3,808   30         0       pass
+3         780               4,821  3,849   31         0       pass
+3         37                4,782  3,874   821        0       pass
+========  ================  =====  ======  =========  ======  ======
+
 The 37-cycle interval makes refreshes meet requests in every state of the
 pipeline. ``make sdram-ctrl-faults`` plants the faults of
 ``tb/unit/sdram_ctrl/bench_faults.tsv``, one at a time, and each must make a
@@ -1304,6 +1353,15 @@ prefetch-order          engine's spare register passed over when it holds a word
 engine-hold-reset-only  engine's hold register loaded with ``rst_sdram`` alone,
                         without the FIFO holds
 ======================  ==========================================================
+
+At e395617 the bench catches nine of the ten, and ``make sdram-ctrl-faults``
+fails. ``no-bypass-held`` is missed in both runs. Its requests now reach the
+controller in other cycles, and the runs no longer meet a request held in
+lookup while the issue stage changes its bank, which the fault needs. The
+fault was caught at 2876861, whose engine starts records a cycle sooner. The
+controller testbench of section 8.2 catches it at both CAS latencies (first
+error: a READ to bank 1, which is closed), tried once at e395617, but it is
+not among the planted faults of ``make sdram-unit-faults``.
 
 The bench is a bring-up aid. It does not replace the controller testbench of
 section 7.6, and it does not model the retention of the array, the read

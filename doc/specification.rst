@@ -197,7 +197,8 @@ Load value (``DEL_VALUE``)         64 taps, at configuration and at LOADN
 Step rate                          one tap and one phase step every four
                                    ``clk_link`` cycles
 Scan                               16 points, two phase steps apart, one bit
-Verdict time-out                   1,152 cycles (two frame periods)
+Verdict time-out                   1,152 cycles (two frame periods),
+                                   2,304 at the first point
 Guard after a step                 24 cycles
 =================================  ===========================================
 
@@ -211,7 +212,9 @@ A training runs in the steps below.
    sync words a frame apart are bad, and so is a lane without a verdict within
    the time-out. Checks within the guard time after a step are ignored. The
    point ends when every lane has its verdict, which takes about half a frame
-   period while the lanes stay locked.
+   period while the lanes stay locked. Every lane hunts afresh at the first
+   point, where a false match costs a frame period before the true sync word
+   is tried, so the first point has twice the time-out.
 #. Centre. The eye of each lane is its longest run of good points, taken round
    the circle of one bit. Its centre is the middle of the run. A lane without
    a good point fails the training. A lane whose points are all good has no
@@ -227,63 +230,107 @@ A training runs in the steps below.
    hunt, and the training ends. A training that has a failed lane starts again
    at once.
 
-A training that succeeds directly after a failed one is discarded after its
-centre step. It applies nothing, every lane starts a new hunt, and a new
-training starts at once. Only that repeat is applied, unless it fails in turn.
-A dead lane fails every training, and when it returns in the middle of a
-scan, the points before its return have no verdict. The training that sees
+A successful training is discarded after its centre step when a lane can
+have been dead as it started. It applies nothing, every lane starts a new
+hunt, and a new training starts at once. Only that repeat is applied, unless
+it fails in turn. The trainings concerned are the first after configuration,
+one that follows a failed training and one started because the link stayed
+unlocked for 16 frame periods. A lane that returns in the middle of a scan
+has no verdict at the points before its return, and the training that sees
 the return would centre the lane on the part of its eye that followed it,
-possibly a few hundred picoseconds from an edge, where occasional CRC errors
-make the lane hunt again without ever staying unlocked for 16 frame periods.
-The repeat scans the whole eye. It costs one more training, 16.7 frame
-periods in the case below. A lane that returns during the first training
-after it stopped is not covered, because that training follows no failed one.
-The record of a failed training is kept through a link reset.
+possibly a few hundred picoseconds from an edge. Occasional CRC errors would
+then make the lane hunt again without ever staying unlocked for 16 frame
+periods. The repeat starts after every lane was found and scans the whole
+eye. It costs one more training, 17.7 frame periods in the unit cases below.
+The first training after configuration is repeated as well, because the
+front end can start its frames after its forwarded clock, which is all that
+the release of ``rst_link`` requires, and a lane that starts during that scan
+would be left in the same way. A training started through LINK_TRAINING is
+applied at once unless a lane fails, so the host starts one only while the
+link is locked (STATUS bit 0). Whether the next successful training is to be
+repeated is kept through a link reset, as the taps are.
 
 A lane that stops or toggles at random while the forwarded clock runs raises
 one sync missing or CRC error event, which flags the ping (section 5.3). It
 then hunts, and no frame is delivered. 16 frame periods after the lane lost
 lock a training starts, and while the lane stays dead every training fails
-after 16 verdict time-outs (32 frame periods) and the next starts at once. No
+after 16 verdict time-outs (34 frame periods) and the next starts at once. No
 register write is needed at any step. The link unit testbench checks this in
-case ``rx-lane-fault`` (commit 9d32b30), in which lane 2, whose eye spans
-points 0 to 13, is first stuck at zero and then toggles at random. Each time
-it returns at a chosen point of the second training after the fault. The
-results are listed below, with the sampling point that the training before
-the change gave in brackets.
+cases ``rx-lane-fault`` and ``rx-first-scan`` (commit 600272c). In both, lane
+2, whose eye spans points 0 to 13, is first stuck at zero and then toggles at
+random. It returns at a chosen point of the second training after the fault,
+when the first has failed, or of the first. The results are listed below,
+with the sampling point in brackets for the training that saw the return
+applied, as before the repeat (rx-lane-fault at 9d32b30's parent,
+rx-first-scan at 2876861).
 
-===================  =========  ============  ======  ===========  ==============
-Fault                Event      Training      Return  Points seen  Lane 2 sampled
-                                after lock    point   by the       after the data
-                                lost                  discarded    edge
-                                                      training
-===================  =========  ============  ======  ===========  ==============
-stuck at zero        CRC error  9,218 cycles  9       9 to 13      3,366 ps
-                                                                   (5,276 ps)
-toggling at random   CRC error  9,218 cycles  11      11 to 13     3,366 ps
-                                                                   (5,689 ps)
-===================  =========  ============  ======  ===========  ==============
+=============  ===================  =========  ============  ===========  ===========  ==============
+Case           Fault                Event      Training      Return       Points seen  Lane 2 sampled
+                                               after lock    point        by the       after the data
+                                               lost                       discarded    edge
+                                                                          training
+=============  ===================  =========  ============  ===========  ===========  ==============
+rx-lane-fault  stuck at zero        CRC error  9,218 cycles  9, second    9 to 13      3,366 ps
+                                                             training                  (5,276 ps)
+rx-lane-fault  toggling at random   CRC error  9,218 cycles  11, second   11 to 13     3,366 ps
+                                                             training                  (5,689 ps)
+rx-first-scan  stuck at zero        CRC error  9,218 cycles  9, first     9 to 13      3,366 ps
+                                                             training                  (5,277 ps)
+rx-first-scan  toggling at random   CRC error  9,218 cycles  11, first    11 to 13     3,366 ps
+                                                             training                  (5,689 ps)
+=============  ===================  =========  ============  ===========  ===========  ==============
 
 The bit is 6,782 ps long, so its middle lies at 3,391 ps, and the testbench
-samples at random within 500 ps of a data edge. Before the change the
-training that saw the return was applied, and the lane sampled 1.0 and 0.6 ns
-from that window.
+samples at random within 500 ps of a data edge. Applied, the training that
+saw the return left the lane 1.0 and 0.6 ns from that window.
+
+Both cases and the other link unit cases also check that the start-up
+training is discarded and its repeat applied. With two frame periods at the
+first point, a good first point was sometimes timed out and marked bad,
+which split an eye that spans point 0. Lane 1 of case ``rx-eye`` sampled
+449 ps from its eye centre after the start-up training at 2876861 and 201 ps
+at 9fba895, with the longer time-out, and the worst lane of ``rx-eye-early``
+moved from 260 to 115 ps.
+
+The top-level lane fault cases (128 beams) deliver their first frame after
+the return as listed below, at 2876861 and at 14c7e1c. In every case the
+first clean ping follows the same marker frame in both, because its marker
+must follow 64 good frames and the markers come from the case. In
+``lane_eye_moved`` the lane is back before the training starts, so the whole
+repeat is added. Elsewhere the count depends on the point of the scan at
+which the lane returns, which the longer failed trainings move, and
+``lane_all_lost`` now recovers sooner.
+
+====================  ======================  ======================  ==================
+Case                  First frame after the   First frame after the   First clean ping
+                      return, 2876861         return, 14c7e1c         after the return
+====================  ======================  ======================  ==================
+``lane_stuck_low``    20 frames               22 frames               951.3 us
+``lane_stuck_high``   22 frames               24 frames               953.4 us
+``lane_noise``        21 frames               21 frames               951.3 us
+``lane_eye_moved``    23 frames               38 frames               1,029.4 us
+``lane_mid_scan``     21 frames               24 frames               951.3 us
+``lane_first_scan``   fails, lane 2 2,439 ps  20 frames               1,060.7 us
+                      from its eye centre
+``lane_all_lost``     24 frames               17 frames               951.3 us
+``marker_retrigger``  17 frames               20 frames               1,107.6 us
+====================  ======================  ======================  ==================
 
 While a training runs, the frames and errors of the lanes stay inside the
 receiver. No frame is delivered, the lanes raise no loss event and STATUS bit
 0 (link locked) is low. The first frame delivered afterwards carries the loss
 bit, as the first frame after a reset does, or starts with a counter gap. In
-the top-level testbench (128 beams, commit a46e781) a training
-ends 11.9 frame periods after the link PLL locks in the clean case and 16.4
-in the eye training case, whose lanes start near their data edges. The first
-frame is delivered 2.6 frame periods later in both. Each point in which the
-lanes must hunt again adds up to two frame periods.
+the top-level testbench (128 beams, commit 14c7e1c) the start-up training and
+its repeat end 23.9 frame periods after the first starts in the clean case and
+33.4 in the eye training case, whose lanes start near their data edges,
+against 11.9 and 16.4 for the single training at 2876861. Each point in which
+the lanes must hunt again adds up to two frame periods.
 
 A training starts in each of the cases below.
 
 * ``rst_link`` ends and no training has succeeded since configuration.
-* The previous training had a failed lane, or it was discarded because it
-  followed a failed one.
+* The previous training had a failed lane, or it was discarded to be
+  repeated.
 * A trained link has not had all five lanes locked for 9,216 cycles (16 frame
   periods).
 * LINK_TRAINING bit 0 (override) is cleared, or 1 is written to LINK_TRAINING

@@ -26,6 +26,7 @@ of the same unit were not re-timed alone unless a row says so.
 | link_rx | ce1f866 | clk_link / clk_proc | 98 MHz | 129.55 / 159.16 (1); 129.37 / 155.59 (2) | 1,434 | 2 | 0 |
 | link_rx, eye training | b2cfe96 | clk_link / clk_proc | 98 MHz | 114.31 / 142.51 (1); 111.28 / 145.50 (2) | 2,870 | 2 | 0 |
 | link_rx, training repeated after a failed one | 9d32b30 | clk_link / clk_proc | 98 MHz | 112.85 / 145.90 (1); 117.88 / 144.65 (2) | 2,880 | 2 | 0 |
+| link_rx, repeat after the lost lock and at start-up, first point time-out | 600272c | clk_link / clk_proc | 98 MHz | 118.74 / 145.86 (1); 111.93 / 160.13 (2) | 2,885 | 2 | 0 |
 | beam_output | 7525c36 | clk_proc / clk_eth_tx | 98 / 166 MHz | 109.95 / 190.48 (1); 112.52 / 177.78 (2); 114.71 / 187.13 (3) | 1,738 | 8 | 0 |
 | beam_output, with replies | 6615d0e | clk_proc / clk_eth_tx | 98 / 166 MHz | 113.0 / 166.83 (1) | 2,301 | 9 | 0 |
 | beam_output, readout share | b11bba9 | clk_proc / clk_eth_tx | 98 / 166 MHz | 100.76 / 169.72 (1); 110.68 / 171.79 (2); 112.26 / 162.42 (3) | 2,542 | 10 | 0 |
@@ -53,6 +54,7 @@ of the same unit were not re-timed alone unless a row says so.
 | the same, engine hold register and controller request register | d8931bb | clk_sdram / clk_proc | 133 / 133 MHz | 139.12 / 156.08 (1); 136.26 / 134.08 (2) | 1,225 | 2 | 0 |
 | the same, whole records (wait from the request handshake) | 4f142db | clk_sdram / clk_proc | 133 / 133 MHz | 116.82 / 147.91 (1); 123.14 / 151.01 (2) | 1,316 | 2 | 0 |
 | the same, whole records (wait from registers) | aea0b3e | clk_sdram / clk_proc | 133 / 133 MHz | 142.17 / 162.97 (1); 139.30 / 159.44 (2) | 1,318 | 2 | 0 |
+| the same, record opened a cycle before its first word | e395617 | clk_sdram / clk_proc | 133 / 133 MHz | 142.71 / 154.85 (1); 141.34 / 169.12 (2) | 1,318 | 2 | 0 |
 
 ## What changed on the way
 
@@ -233,6 +235,52 @@ The client grew by 36 LUT4 to 1,248 and reaches 132.33 and 129.80 MHz
 against 98 MHz. The whole-record count crossing of `sdram_store` lies in
 neither wrapper and was not timed alone. The full device was not placed and
 routed with the change.
+
+## Link training repeat and record opening
+
+Link training now also repeats the first training after configuration and
+one started by the lost-lock timer, and the first point of a scan waits four
+frame periods for its verdicts (600272c). The link receiver was timed with
+`make ooc UNIT=link_rx FREQ=98 SEED=<1, 2>` and the files of `rtl/common` and
+`rtl/link`, on 600272c and on an exported copy of 2876861.
+
+| Run | clk_link, seed 1 | clk_link, seed 2 | clk_proc, seeds 1, 2 | LUT4 |
+|---|---|---|---|---|
+| before (2876861) | 120.09 MHz | 110.57 MHz | 159.67, 154.68 MHz | 2,882 |
+| after (600272c) | 118.74 MHz | 111.93 MHz | 145.86, 160.13 MHz | 2,885 |
+
+The moves lie within the spread between seeds.
+
+The job engine now opens a write record in the cycle before its first word,
+and only in a cycle without a FIFO hold (SDRAM Capture and Replay
+specification, section 5.3). It was timed with `make ooc UNIT=sdram_fifo_ooc
+FREQ=133 TIMING_ALLOW_FAIL=1 SEED=<1, 2>` and the seven files of the wrapper.
+The engine files of 2876861 equal those of aea0b3e, so the row of aea0b3e is
+the figure before. The first version (14c7e1c) kept the open record in a
+register that the last word's request handshake cleared. Its worst path ran
+from the command register's kind bits through the engine's request, the
+controller's request and the handshake into the reset input of that
+register (seed 2, 2.27 ns of logic and 5.23 ns of routing).
+
+```
+Info:      logic  0.21  5.69 Source u_sdram.u_engine.record_taken_LUT4_Z.F
+Info:    routing  0.73  6.43 Net down_busy_TRELLIS_FF_Q_LSR_LUT4_Z_C[1] (55,45) -> (55,49)
+Info:      logic  0.21  6.63 Source down_busy_TRELLIS_FF_Q_LSR_LUT4_Z.F
+Info:    routing  0.51  7.14 Net down_busy_TRELLIS_FF_Q_LSR (55,49) -> (55,50)
+Info: 2.27 ns logic, 5.23 ns routing
+```
+
+In e395617 the open record is decoded from the word count again, and a flag
+holds it open only from the cycle before the first word until the count
+leaves zero. The results are listed below.
+
+| Run | clk_sdram, seed 1 | clk_sdram, seed 2 | clk_proc, seeds 1, 2 | LUT4 |
+|---|---|---|---|---|
+| before (aea0b3e) | 142.17 MHz | 139.30 MHz | 162.97, 159.44 MHz | 1,318 |
+| first version (14c7e1c) | 136.09 MHz | 133.33 MHz | 157.53, 157.26 MHz | 1,314 |
+| flag before the first word (e395617) | 142.71 MHz | 141.34 MHz | 154.85, 169.12 MHz | 1,318 |
+
+The full device was not placed and routed with either change.
 
 ## Split-aperture bearing
 
