@@ -35,8 +35,9 @@ module link_training (
 );
 
     localparam [6:0]  DELAY_LOAD     = 7'd64;
-    localparam [10:0] MEASURE_GUARD  = 11'd24;
-    localparam [10:0] MEASURE_LIMIT  = 11'd1152;
+    localparam [11:0] MEASURE_GUARD  = 12'd24;
+    localparam [11:0] MEASURE_LIMIT  = 12'd1152;
+    localparam [11:0] FIRST_LIMIT    = 12'd2304;
     localparam [13:0] UNLOCKED_LIMIT = 14'd9216;
     localparam [3:0]  LAST_POINT     = 4'd15;
 
@@ -61,12 +62,14 @@ module link_training (
         trainings = 8'd0;
     end
 
-    // A lane that returns in mid-scan is seen only from that point on, so a
-    // training that succeeds after a failed one is run again and only the
-    // repeat is applied. The flag is kept through a link reset like the rest.
-    reg after_failure;
+    // A lane that returns in mid-scan is seen only from that point on. A
+    // training that can have started with a lane dead (the first after
+    // configuration, after a failed training or after the link lost lock) is
+    // therefore run again once it succeeds, and only the repeat is applied.
+    // The flag is kept through a link reset like the rest.
+    reg repeat_wanted;
 
-    initial after_failure = 1'b0;
+    initial repeat_wanted = 1'b1;
 
     // -------------------------------------------------------------------------
     // Settings
@@ -220,7 +223,7 @@ module link_training (
     // -------------------------------------------------------------------------
 
     reg [3:0]  point;
-    reg [10:0] timer;
+    reg [11:0] timer;
     reg [4:0]  verdict;
     reg [13:0] unlocked_time;
     reg [1:0]  step;
@@ -230,6 +233,12 @@ module link_training (
     reg [4:0]  offset_high;
     reg [5:0]  chosen;
     reg [6:0]  difference;
+
+    // Every lane hunts afresh at the first point after the load, where a
+    // false match costs a frame period before the true sync word is tried.
+    // That point has twice the time-out, because marked bad it would split
+    // an eye that spans it.
+    wire [11:0] measure_limit = point == 4'd0 ? FIRST_LIMIT : MEASURE_LIMIT;
 
     wire [2:0] next_lane   = scan_lane == 3'd4 ? 3'd4 : scan_lane + 3'd1;
     wire [4:0] offset_lane = centre[scan_lane] - reference;
@@ -276,6 +285,8 @@ module link_training (
 
                 if ((!override && unlocked_time == UNLOCKED_LIMIT) || retrain)
                     trained <= 1'b0;
+                if (!override && unlocked_time == UNLOCKED_LIMIT)
+                    repeat_wanted <= 1'b1;
             end
 
             LOAD:
@@ -284,7 +295,7 @@ module link_training (
 
             SETTLE:
                 if (stepper_idle) begin
-                    timer   <= 11'd0;
+                    timer   <= 12'd0;
                     verdict <= 5'd0;
                     state   <= MEASURE;
                 end
@@ -292,7 +303,7 @@ module link_training (
             // A lane in the hunt gives no verdict on a false sync word, so
             // a good point is never marked bad by a match in the samples.
             MEASURE: begin
-                timer <= timer + 11'd1;
+                timer <= timer + 12'd1;
                 for (lane = 0; lane < 5; lane = lane + 1) begin
                     if (timer >= MEASURE_GUARD && !verdict[lane] &&
                         (lane_good[lane] || lane_bad[lane])) begin
@@ -301,7 +312,7 @@ module link_training (
                     end
                 end
 
-                if (verdict == 5'h1F || timer == MEASURE_LIMIT) begin
+                if (verdict == 5'h1F || timer == measure_limit) begin
                     if (point == LAST_POINT) begin
                         scan_lane <= 3'd0;
                         index     <= 5'd0;
@@ -343,8 +354,8 @@ module link_training (
                 run      <= 6'd0;
                 best     <= 6'd0;
                 best_end <= 4'd0;
-                if (scan_lane == 3'd4 && after_failure && !failed && best != 6'd0) begin
-                    after_failure <= 1'b0;
+                if (scan_lane == 3'd4 && repeat_wanted && !failed && best != 6'd0) begin
+                    repeat_wanted <= 1'b0;
                     lane_restart  <= 1'b1;
                     state         <= RELEASE;
                 end else if (scan_lane == 3'd4) begin
@@ -410,7 +421,7 @@ module link_training (
                 if (phase_target == chosen && stepper_idle) begin
                     lane_restart  <= 1'b1;
                     trained       <= !failed;
-                    after_failure <= failed;
+                    repeat_wanted <= failed;
                     state         <= RELEASE;
                 end
             end
