@@ -110,7 +110,9 @@ and again within a whole `make model`, on the same tools and on the model
 as committed with this section. The
 register-access part took 1 min 40 s of wall time, compilation included,
 and at most 225 MB of memory. The whole `make model` took 10 min 38 s and
-passed, with the SDRAM figures of section 1 unchanged.
+passed, with the SDRAM figures of section 1 unchanged. It ran before the
+start state and the PLL unlock were made to share their procedures, and the
+register-access runs repeated after that gave the same figures.
 
 | Run    | Constants | States    | Rules fired | Time | Result                                                    |
 |--------|-----------|-----------|-------------|------|-----------------------------------------------------------|
