@@ -1360,7 +1360,7 @@ controller in other cycles, and the runs no longer meet a request held in
 lookup while the issue stage changes its bank, which the fault needs. The
 fault was caught at 2876861, whose engine starts records a cycle sooner. The
 controller testbench of section 8.2 catches it at both CAS latencies (first
-error: a READ to bank 1, which is closed), tried once at e395617, but it is
+error: a READ to bank 1, which is closed), tried once at 14c7e1c, but it is
 not among the planted faults of ``make sdram-unit-faults``.
 
 The bench is a bring-up aid. It does not replace the controller testbench of

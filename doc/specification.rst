@@ -246,7 +246,7 @@ The first training after configuration is repeated as well, because the
 front end can start its frames after its forwarded clock, which is all that
 the release of ``rst_link`` requires, and a lane that starts during that scan
 would be left in the same way. A training started through LINK_TRAINING is
-applied at once unless a lane fails, so the host starts one only while the
+applied at once unless a lane fails, so it should be started only while the
 link is locked (STATUS bit 0). Whether the next successful training is to be
 repeated is kept through a link reset, as the taps are.
 
