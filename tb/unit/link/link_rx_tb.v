@@ -851,8 +851,10 @@ module link_rx_tb;
         finish_run;
     end
 
+    // About twice the longest case, so that a run which waits forever for a
+    // frame ends within minutes of wall time
     initial begin
-        #(64'd60000000000);
+        #(64'd4000000000);
         $display("FAIL link_rx_tb time-out");
         $finish;
     end
