@@ -10,6 +10,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 
@@ -187,11 +188,17 @@ def run(args):
         command = (args.rtl_check if row["check"] == "rtl" else args.lpf_check).format(unit=unit)
         log = os.path.join(args.work, row["id"] + ".log")
         with open(log, "w") as handle:
+            # The check runs in a session of its own, so a time-out stops every
+            # process that it started and none holds the make job server
+            process = subprocess.Popen(command, shell=True, cwd=root, stdout=handle,
+                                       stderr=subprocess.STDOUT, start_new_session=True)
             try:
-                result = subprocess.run(command, shell=True, cwd=root, stdout=handle,
-                                        stderr=subprocess.STDOUT, timeout=args.timeout)
+                process.wait(timeout=args.timeout)
             except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
                 return "broken", f"{row['id']}: check timed out after {args.timeout} s (log {log})"
+            result = process
         if result.returncode == 0:
             return "survived", f"{row['id']}: SURVIVED {row['operator']} at {row['file']}:{index + 1} (log {log})"
         return "killed", f"{row['id']}: caught {row['operator']} at {row['file']}:{index + 1}"
