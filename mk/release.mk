@@ -183,12 +183,14 @@ coverage: $(COVERAGE)/128/obj/Vparmacety_top $(COVERAGE)/256/obj/Vparmacety_top
 # -----------------------------------------------------------------------------
 # Icarus with the Verilog branch of the PLL model. The front end sends frames
 # and one sync pulse late enough for a clean ping, so beam packets of both
-# record types leave.
+# record types leave. The start-up training runs twice and the marker then
+# waits for 64 good frames, so the first clean ping starts about 0.75 ms
+# after reset.
 
 FOURSTATE      := $(RELEASE)/fourstate
 FOURSTATE_RUNS := $(addprefix fourstate-,128 256)
-FOURSTATE_US   := 900
-FOURSTATE_SYNC := 600
+FOURSTATE_US   := 1300
+FOURSTATE_SYNC := 1000
 
 .PHONY: $(FOURSTATE_RUNS)
 
