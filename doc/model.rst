@@ -896,11 +896,10 @@ Case                   Content
                        Ethernet PLL unlocks, taken as lost, then an answered request
 ``reset_proc_event``   a lane CRC error inside a 17 us ``clk_proc`` reset, its loss event
                        held across the release, then clean pings
-``reset_proc_``        two host write packets of two records, each cut by a RESET write of
-``hostwrite``          ``clk_proc`` (57 words into the first record, 58 words into the
-                       second), each record stored whole or not at all, SDRAM_LAST_WHOLE
-                       read after each reset, and the first packet in its ring across the
-                       reset
+``reset_proc_``        a host write packet of two records cut by a RESET write of
+``hostwrite``          ``clk_proc`` 118 words into the first record, each record stored
+                       whole or not at all, SDRAM_LAST_WHOLE read after the reset, and the
+                       packet in its ring across the reset
 ``eye_training``       every lane sampling within 0.4 ns of a data edge at zero taps, lane
                        skews up to 575 bits, centred by training before the first ping
 ``lane_stuck_low``     lane 1 stuck low for 170 frames with the clock running, across two

@@ -1237,7 +1237,10 @@ def pll_windows(case, frames, slots):
         if event["kind"] != "pll_unlock" or event["domain"] == "link":
             continue
         start = slot_start(frames, slots, int(event["frame"]), case)
-        window = (start - FRAME_PS, start + 3 * FRAME_PS + int(round(float(event["us"]) * 1e6)))
+        # An unlock that waits for an acknowledge or a frame end comes up to
+        # ten frames after its slot
+        wait = 10 * FRAME_PS if "on" in event else 0
+        window = (start - FRAME_PS, start + 3 * FRAME_PS + wait + int(round(float(event["us"]) * 1e6)))
         (unlocks if event["domain"] == "proc" else ethernet).append(window)
     return unlocks, ethernet
 

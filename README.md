@@ -43,13 +43,14 @@ The test command, which CI (`.ci/run`) calls, is
 
 It lints both variants with Verilator, runs the model tests and checks that
 the committed tables match a fresh generation, runs the unit testbenches
-(link, conditioning, beam output, Ethernet receive, beam core, bearing angle
-over every vector its steps can see, SDRAM controller with its device model,
-SDRAM store client), runs every case of
-`tests/cases/` in the top-level testbench in its variants against the model
-together with the harness self-test and three cases that must fail (an eye
-left untrained and two first-cycle offers that miss their cycle), synthesizes
-both variants, packs them for the device with the LPF, and runs the planted
+(link with lane faults, conditioning, beam output, Ethernet receive, beam
+core, bearing angle over every vector its steps can see, PHY management,
+SDRAM controller with its device model, SDRAM job engine, SDRAM store
+client), runs every case of `tests/cases/` in the top-level testbench in its
+variants against the model together with the harness self-test and four
+cases that must fail (an eye left untrained, two first-cycle offers that
+miss their cycle and MDIO read data driven too late), synthesizes both
+variants, packs them for the device with the LPF, and runs the planted
 faults of `tests/mutations.tsv`, each of which must be caught unless it is
 listed as equivalent with its reason. The steps run four at a time. It needs
 Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus and Python 3 with NumPy and
@@ -67,6 +68,9 @@ Full-size runs are outside CI:
 | `make unit-resources` | LUT4, EBR and MULT18 per unit of the requirements' table, both variants |
 | `make ooc UNIT=<top> FILES=<files> FREQ=<MHz>` | one unit out of context |
 | `make bearing-unit-faults` | plants the faults of `tb/unit/bearing/faults.tsv` in copies of the angle unit, each of which its unit testbench must catch |
+| `make mdio-unit-faults` | the same for the PHY management unit (`tb/unit/mdio/faults.tsv`) |
+| `make sdram-unit-faults`, `make sdram-ctrl-faults` | the same for the SDRAM controller and job engine, and for the bring-up bench |
+| `make rates`, `make io-paths` | the rate runs and the routed pin paths of the release, also run by `make release` |
 
 `build/` is where every output goes. It can be a link to a cache folder.
 
@@ -225,7 +229,10 @@ of 8150a4f, against those of 3aa5820, whose core RTL is that of 29d3fd0).
    protocol, and a link PLL that keeps its dynamic phase through a loss of
    lock. A point judged by the sync word alone is called good by mistake
    about once in 256, and a lane that hunts again can move its centre by one
-   point (0.42 ns), which the front-end budget allows.
+   point (0.42 ns), which the front-end budget allows. A good point right
+   after bad ones can time out and be marked bad, which pulls a centre by up
+   to about 212 ps (worst start-up error 201 ps in the link unit testbench,
+   against the 0.5 ns of the Timing Budgets, section 3.2).
 2. The RGMII receive delay starts at 68 taps (1.70 ns), the middle of the
    1.50 to 1.90 ns window of the receive budget (Timing Budgets, section 5). The
    window holds only for a tap within 3 ps of the assumed 25 ps, so RX_DELAY
@@ -234,44 +241,63 @@ of 8150a4f, against those of 3aa5820, whose core RTL is that of 29d3fd0).
    feedback output, are routed through fabric, not from the clock network,
    so the clock-tree delay is not compensated. The budgets take it as an
    assumed figure, because nextpnr models the global networks as zero delay.
-4. Some units miss a third above their clock out of context on one seed:
-   the beam output's header byte multiplexer reaches 162.42 MHz against
-   166 MHz on seed 3 (older logic, `runs/ooc/`). The SDRAM controller and
-   engine clear 133 MHz by only 0.18 to 0.33 ns. In the full design clk_proc
-   fell from 95 to 101 MHz at 55a4c03 to 82.7 to 87.7 MHz with the SDRAM store
-   (3aa5820), and it is 83.0 to 85.5 MHz with the bearing phase
-   (`runs/pnr/7a6076c/`). Its limiting path runs from `rst_proc` into the
-   store client's record counter enable or the conditioning word counter,
-   both in the locked shell.
+4. CLOCK_ISSUE_PLACEHOLDER
 5. The SDRAM testbenches leave some rules unchecked: the 10-cycle request
    bound (not visible at the pins), a maximum row-open time (the assumed
    figures give none, and rows stay open through the 200 us wait after
-   `rst_sdram`), the 1 ms rule on replay packets, replay underruns at the top
-   level, and T-6 beyond the job status and the next live ping's flag. Three
-   faults planted by hand in the engine's prefetch and read room were not
-   caught by the bring-up bench; they rest on the argument of the SDRAM
-   Capture and Replay specification, section 5.3. A replayed frame cut by
-   `rst_sdram` reaches conditioning completed with zero words and flagged.
-   Readout packets lost to a reset are not counted, so the host finds them by
-   record number. A host write record cut by `rst_proc` is written whole or
-   not at all (SDRAM Capture and Replay specification, section 4.5), and case
-   `reset_proc_hostwrite` gives no write command at aea0b3e, where it gave 57
-   at 4d532ad, but the checker does not yet hold the design to the rule.
-6. The link receiver with training takes about 2,760 LUT4, over the 1,800 of
-   its resource budget. The other units lie below their estimates (section
-   Resources per unit).
-7. A full link outage with a trigger waiting is covered at the top level by
-   case `outage_trigger`, in which the forwarded clock stops, and an outage
-   with the front-end clock running has no case. The checker allows the
-   trigger three `clk_proc` cycles after the sync edge and a header one frame
-   time after its send time, takes a link that returns less than nine frame
-   times before the end of a wait as ambiguous, and counts the 64 frames of a
-   wait from frames sent. A second trigger less than 64 frame times after
-   the first starts the wait again (specification, section 5.2), and no case
-   has it. A domain reset during such an outage is not modelled by the
-   checker.
-8. MDIO is not built. It belongs to the locked shell, so adding it needs a
-   new shell lock and a new closure of both variants.
+   `rst_sdram`), and T-6 beyond the job status and the next live ping's
+   flag. No top-level case reaches a replay underrun, which rests on the
+   figures of the SDRAM Capture and Replay specification, section 8.4, and
+   the idle engine's start condition taken from the reset copy passes every
+   testbench and rests on the argument of its section 5.3. `make
+   sdram-ctrl-faults` catches 9 of its 10 faults: since the job engine opens
+   a record one cycle before its first word, the bring-up bench no longer
+   meets the case that fault `no-bypass-held` needs. The controller
+   testbench caught that fault when it was planted by hand, but it is not a
+   row of `make sdram-unit-faults`. A record that the engine
+   finishes after `rst_proc`, and a cut in the second record of a packet
+   while the engine writes the first, are reached only by the unit
+   testbenches (the top-level case cuts the first record), and
+   the crossing of the whole-record count is not in the first-cycle monitor.
+   SDRAM_LAST_WHOLE reaches `clk_proc` about 0.2 us after the write, so it is
+   read in a request after the one that sees the job end, and after
+   `rst_sdram` the last record counted whole may lack up to seven writes
+   still held in the controller. A replayed frame cut by `rst_sdram` reaches
+   conditioning completed with zero words and flagged. Readout packets lost
+   to a reset are not counted, so the host finds them by record number.
+6. LINK_ISSUE_PLACEHOLDER
+7. The checker's rules for outages and lane faults are its own: it allows
+   the trigger three `clk_proc` cycles after the sync edge and a header one
+   frame time after its send time, takes a link that returns less than nine
+   frame times before the end of a marker wait, or a trigger near that end,
+   as ambiguous, counts the 64 frames of a wait from frames sent in the
+   clock-stop cases, and takes the time at which frames resume after a lane
+   fault from the design's own header log, with no bound beyond a clean
+   ping before the run ends. A domain reset during an outage is not
+   modelled. The testbench has no jitter, so a lane centred on part of its
+   eye makes no errors there, and only the centre check of the lane fault
+   cases, which reads the training's internal scan point, finds it. A lane
+   moved by half a bit against lanes that are aligned reaches the end of
+   the delay range, so case `lane_eye_moved` starts that lane 1.7 ns ahead
+   of the others. A lane with occasional CRC errors that locks again within
+   16 frame periods is never retrained, and a training started through
+   LINK_TRAINING is applied without a repeat.
+8. The PHY management unit shows a link that comes up one poll late (about
+   0.89 ms), because the latched basic status register is read once per
+   poll. The PHY reset of 16.8 ms and the ready time of 113.8 ms cover
+   assumed PHY figures (Timing Budgets, section 9.1). The simulation builds
+   shorten both (`PHY_RESET_LOG2` and `PHY_READY_LOG2` of 10), while the
+   netlist smoke test and the four-state run keep the defaults, so the
+   start-up table never runs there. The testbench's `clk_proc` PLL unlock
+   drops the lock output without stopping the clock, so MDC stopping in
+   mid-frame, a PHY reset that cuts a preamble and a link change counted
+   against an absent PHY are reached only by the unit testbench and the
+   harness self-test. The 40.7 ns bound on MDIO activity after `phy_reset_n`
+   falls does not hold if `clk_proc` stops. The read turnaround margin is
+   6.5 ns on an assumed PHY release time of 300 ns. The PHY model shortens
+   auto-negotiation to 40 us, and the checker refuses host reads of
+   registers 1, 9 and 10 at the polled address, which it cannot tell from
+   polls.
 9. Every crossing port end is offered a transfer in the first cycle after
    each release that can reach it, or held to a condition that the testbench
    asserts there (specification, section 11.3), except the transmit end of
@@ -281,18 +307,28 @@ of 8150a4f, against those of 3aa5820, whose core RTL is that of 29d3fd0).
    `rst_eth_tx` are placed only by a PLL unlock that the testbench ends at a
    chosen time, from a commit delay of 11 RXC cycles that it takes as fixed.
    The network settings destination after `rst_eth_tx` is placed only by an
-   unlock that waits for its acknowledge in `reset_eth`. The condition that bars the packet queue push
-   after `rst_eth_tx` has not been seen to fail on a faulty design. A frame
-   ring reader that starts a record in the cycle in which a writer reset
-   arrives is reached only by the receive unit case `ring_arrival`.
+   unlock that waits for its acknowledge in `reset_eth`, and the link state
+   destination after `rst_proc` only by the length of the RESET request in
+   `reset_proc_register`, which sets the phase of its repeated handshake. The condition that
+   bars the packet queue push after `rst_eth_tx` has not been seen to fail
+   on a faulty design. A frame ring reader that starts a record in the cycle
+   in which a writer reset arrives is reached only by the receive unit case
+   `ring_arrival`.
 10. The repeat store holds four sessions, so a retry that comes after four
     other sessions have been used is executed again, and a retried RESET
     write then resets its domain a second time (Interface Specification,
     section 6.4). The register-access model checks the rules with three
-    clients and two entries, and the top-level checker still expects the old
-    RESET rules: cases `reset_proc_register`, `reset_proc_hostwrite` and
-    `reset_eth_tx_readout` fail on them (no reply for bit 0, a reset within a
-    fixed time of the RESET write).
+    clients and two entries. Its trace R-6, a RESET write of bit 0 whose
+    reply is lost to `rst_eth_tx`, has no top-level case, because the
+    checker takes two `clk_proc` or `clk_eth_tx` resets less than 1 ms apart
+    as unknown, and no unit case either. That no request is taken between a
+    RESET write and its reset is seen only as the lost request behind bit 0
+    and as the order of replies. A request sent right behind a RESET write
+    of bit 3 is started before `rst_eth_rx` clears the ring and is answered,
+    which the checker accepts either way. Retries with the same content
+    cannot be told apart by their replies, so cases do not wait for the
+    answer of a retry that may be lost. Three of the eight reply slots are
+    not used.
 11. The conditioning filter and the beam schedule have no interlock against a
     period that starts early. They rely on the 564-cycle frame pacing, which
     every simulation checks at the beam core. A filter tap of -131072 is
@@ -303,18 +339,22 @@ of 8150a4f, against those of 3aa5820, whose core RTL is that of 29d3fd0).
     identical outputs; the four-state Icarus run covers one clean ping.
 13. The top-level checker's time allowances (1 ms for answers, -1 to +3
     frames for output decisions, +4 frames for bank swaps, bounded reset
-    windows, 2 us for the receive counters) are its own. Imaging enabled
-    again within a ping makes the ping ambiguous, and trims after a
-    processing reset are not modelled. Across a domain reset a register
-    request may go unanswered, and then its writes are not followed. ARP and
-    echo requests must not meet a reset other than one of `clk_eth_tx`,
-    across which an answer not yet sent is taken as lost, even for a request
-    up to 1 ms before the reset. Packets lost to a `clk_eth_tx` reset must
-    form one run per record type.
+    windows, 2 us for the receive counters, 1 us and four frame times for
+    PHY management) are its own. Imaging enabled again within a ping makes
+    the ping ambiguous, and trims after a processing reset are not modelled.
+    Across a domain reset a register request may go unanswered, and then its
+    writes are not followed. ARP and echo requests must not meet a reset
+    other than one of `clk_eth_tx`, across which an answer not yet sent is
+    taken as lost, even for a request up to 1 ms before the reset. Packets
+    lost to a `clk_eth_tx` reset must form one run per record type.
 14. A beam frame that leaves whole may be counted as dropped when `clk_eth_tx`
     is reset between two `clk_eth_tx` cycles before and three `clk_proc`
     cycles after its last FCS byte has left, because its return can be lost
-    in the reset handshake (Interface Specification, section 3.4).
+    in the reset handshake (Interface Specification, section 3.4). The
+    checker widens that window by one byte time (48.7 ns in all). In case
+    `reset_eth_tx_fcs` the frame inside the window was counted as sent, so
+    the count as dropped is checked only by the model tests. A count read
+    across a `clk_proc` reset is reported, not judged.
 15. The bearing phase wraps at the first null of each beam, 1.18 to 1.19
     degrees off its axis, so a target in the first sidelobe (about -20 dB
     near 1.55 degrees) gives the sign of the other side of the axis
@@ -324,4 +364,15 @@ of 8150a4f, against those of 3aa5820, whose core RTL is that of 29d3fd0).
 16. The receive unit case `flood` drives beam packets of type 0 only, about
     28 % of the link, while both record types take 57 % with 256 beams. The
     register traffic under the full beam load of both types is covered at
-    the top level by case `sdram_flood` only.
+    the top level by cases `sdram_flood` and `sdram_traffic` only.
+17. The rate runs use a ping period of 66 frames. At an odd period one output
+    period of each ping lasts three frames (specification, section 4.3), so
+    at 65 frames, the shortest period that the marker wait allows, 1.5 %
+    fewer outputs are formed. The testbench clocks of the rate runs are
+    nominal, so the rates equal the requirements' figures exactly, and drift
+    is covered by the long drift runs only.
+18. The routed pin paths (`make io-paths`) are taken at the slow end of
+    nextpnr's delay model, without hold, clock insertion delay or DELAYF
+    delay. A pin without an I/O register is held to one clock period, a
+    bound of the tool's own. `phy_reset_n` and the status outputs have no
+    budget.

@@ -1,5 +1,53 @@
 # Locked shell placement in both variants
 
+## Lock regenerated for release 1.0 at e214650
+
+The shell completion (PHY management on MDIO, register replies with a
+four-session repeat store and RESET writes answered before their reset,
+frames counted after their FCS, host write records written whole, the
+training repeat) changed the shell, so the lock of 3aa5820 no longer matched
+it. The first lock run, at e2038e8, stopped in synthesis of the joined
+netlist, because the top passed the new PHY management parameters to a
+shell netlist that is built without them. The join now unsets them on the
+shell instance (`flow/combine.ys`), since the shell is built once with their
+defaults. The second run, on the RTL of 7a6184a (unchanged at e214650),
+met every clock on seed 1, and its placement was written as the lock
+(`make shell-lock`, 26,176 shell cells, 1,870 more than at 3aa5820). It is
+also the free place and route of 256 beams on seed 1 that was run before
+the lock was made. Fmax in MHz:
+
+| Run | clk_proc | rgmii_rxc | clk_eth_tx | clk_link | clk_sdram | Hold |
+|---|---|---|---|---|---|---|
+| lock source, 256 beams, seed 1 | 79.23 | 155.35 | 150.78 | 109.78 | 109.90 | 0 violations reported |
+
+clk_proc lost 7 MHz against the lock of 3aa5820 (86.21 MHz). Its limiting
+path is again the fan-out of `rst_proc`, now to the link receiver's padding
+flag across the band, with 7 LUT levels. The limiting paths of the run, from
+`tools/critical_paths.py`:
+
+```
+$glbnet$clk_proc                    12.62 ns  7 LUT levels
+    from u_shell.rst_proc_TRELLIS_FF_Q.Q
+    to   u_shell.u_link_rx.padding_TRELLIS_FF_Q.DI
+$glbnet$rgmii_rxc$TRELLIS_IO_IN      6.44 ns  5 LUT levels
+    from u_shell.u_eth_receive.u_answers.wr_end_TRELLIS_FF_Q.Q
+    to   u_shell.u_eth_receive.u_answers.wr_toggle_TRELLIS_FF_Q.CE
+$glbnet$u_shell.clk_eth_tx           6.63 ns  6 LUT levels
+    from u_shell.u_beam_output.u_buffer.read_gray_TRELLIS_FF_Q_4.Q
+    to   u_shell.u_beam_output.u_transmit.head_stage_TRELLIS_FF_Q_1.CE
+$glbnet$u_shell.clk_link             9.11 ns  11 LUT levels
+    from u_shell.u_link_rx.u_training.scan_lane_TRELLIS_FF_Q_DI_LUT4_C_Z_TRELLIS_FF_DI_1.Q
+    to   u_shell.u_link_rx.u_training.offset_low_TRELLIS_FF_Q_4.CE
+$glbnet$u_shell.clk_sdram            9.10 ns  9 LUT levels
+    from u_shell.u_sdram_store.u_controller.entry_valid_TRELLIS_FF_Q.Q
+    to   u_shell.u_sdram_store.request_write_TRELLIS_FF_Q.DI
+```
+
+The summary and the placement picture are
+`summary_lock_256_seed1_e214650.txt` and
+`placement_lock_256_seed1_e214650.png`. The locked place and route of both
+variants on four seeds each is recorded in `runs/pnr/c45d598/`.
+
 ## Lock regenerated at 3aa5820
 
 The SDRAM store, eye training, the readout share and the domain resets
