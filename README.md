@@ -241,7 +241,14 @@ of 8150a4f, against those of 3aa5820, whose core RTL is that of 29d3fd0).
    feedback output, are routed through fabric, not from the clock network,
    so the clock-tree delay is not compensated. The budgets take it as an
    assumed figure, because nextpnr models the global networks as zero delay.
-4. CLOCK_ISSUE_PLACEHOLDER
+4. clk_proc has less margin in the full design than out of context. Every
+   unit meets a third above its clock out of context on at least two seeds
+   (`runs/ooc/`), but in the full design clk_proc fell from 95 to 101 MHz
+   at 55a4c03 to 82.7 to 87.7 MHz with the SDRAM store (3aa5820), 83.0 to
+   85.5 MHz with the bearing phase (7a6076c), and 79.23 MHz in the lock run
+   of the completed shell (`runs/floorplan/`). Its limiting path runs from
+   the register of `rst_proc` across the shell band, 7 LUT levels deep, in
+   the locked shell.
 5. The SDRAM testbenches leave some rules unchecked: the 10-cycle request
    bound (not visible at the pins), a maximum row-open time (the assumed
    figures give none, and rows stay open through the 200 us wait after
@@ -265,7 +272,9 @@ of 8150a4f, against those of 3aa5820, whose core RTL is that of 29d3fd0).
    still held in the controller. A replayed frame cut by `rst_sdram` reaches
    conditioning completed with zero words and flagged. Readout packets lost
    to a reset are not counted, so the host finds them by record number.
-6. LINK_ISSUE_PLACEHOLDER
+6. The link receiver with training takes about 2,885 LUT4 out of context
+   (`runs/ooc/`), over the 1,800 of its resource budget. The other units lie
+   below their estimates (section Resources per unit).
 7. The checker's rules for outages and lane faults are its own: it allows
    the trigger three `clk_proc` cycles after the sync edge and a header one
    frame time after its send time, takes a link that returns less than nine
