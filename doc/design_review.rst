@@ -399,10 +399,11 @@ testbench in ``make bearing-unit`` and the store client unit testbench in
        clients and two store entries, with the requested reset and the PLL
        unlock as separate events and a RESET write among the operations.
        The specification, section 10.3, records what it decided.
-     - ``make model`` with its planted faults. Case ``register_sessions``
-       (five sessions interleaving retries, an eviction and a PLL unlock)
-       and the directed cases of the model's traces in ``reset_bits`` and
-       the receive unit testbench.
+     - ``make model`` with its planted faults (specification, section
+       10.3). Case ``register_sessions``, five sessions interleaving retries
+       with an eviction and a PLL unlock (traces R-1, R-5 and R-8), case
+       ``reset_bits`` (traces R-7, R-9 and R-10) and the receive unit case
+       ``store`` (traces R-6 to R-10).
    * - SC-04
      - medium
      - Lane 2 is dead, every training times out and restarts, and the lane
@@ -410,12 +411,13 @@ testbench in ``make bearing-unit`` and the store client unit testbench in
        centred at 9.5, 424 ps from its edge, its CRC errors re-hunt it
        within three frames, so the 16-period retraining never fires and one
        error in 65 frames flags every ping until a register write.
-     - A training that follows a failed one, or that the link's loss of
-       lock started, is repeated once it succeeds, and only the repeat is
-       applied (specification, section 3.2).
+     - A training that follows a failed one, that the link's loss of lock
+       started or that follows configuration is repeated once it succeeds,
+       and only the repeat is applied (specification, section 3.2).
      - Cases ``lane_mid_scan`` and ``lane_first_scan``, with every lane
        checked within 0.5 ns of its eye centre, and the other ``lane_``
-       cases. Link unit case ``rx-lane-fault`` (``make link-unit``).
+       cases. Link unit cases ``rx-lane-fault`` and ``rx-first-scan``
+       (``make link-unit``).
    * - SC-05
      - low
      - A beam frame's last FCS byte leaves and ``rst_eth_tx`` asserts 5 ns
