@@ -95,17 +95,17 @@ cells outside the shell region.
 3.2 Resources
 -------------
 
-The capacity of each region and its use in the locked runs of 7a6076c (seed 1)
-are listed below. LUT4 counts every TRELLIS_COMB, carry cells included. The
-shell rows are the same in both variants, and the core rows include the
-split-aperture bearing phase.
+The capacity of each region and its use in the locked release runs of
+83213c4 (seed 1) are listed below. LUT4 counts every TRELLIS_COMB, carry cells
+included. The shell rows are the same in both variants, and the core rows
+include the split-aperture bearing phase.
 
 ======  ========  ========  ========  ========
 Region  Resource  Capacity  Use, 128  Use, 256
 ======  ========  ========  ========  ========
-shell   LUT4      29,088    12,907    12,907
-shell   FF        29,088    11,145    11,145
-shell   EBR       52        35        35
+shell   LUT4      29,088    13,839    13,839
+shell   FF        29,088    12,078    12,078
+shell   EBR       52        38        38
 shell   MULT18    52        12        12
 core    LUT4      54,552    6,553     11,250
 core    FF        54,552    14,269    26,274
@@ -113,16 +113,18 @@ core    EBR       156       34        50
 core    MULT18    104       50        98
 ======  ========  ========  ========  ========
 
-The bearing phase grew the 256-beam core from 8,502 to 11,250 LUT4s and from
-21,965 to 26,274 flip-flops in this region, more than the tenth that the
-region was sized for, because each unit gained two 48-bit registers for the
-half-aperture sum. The core still fills only a fifth of the region's logic
-and under half of its flip-flops. The multiplier rows are the tight
-resource, with 6 spare sites, and the bearing phase uses none. The built
-shell, with the SDRAM store, eye training and the readout share, fills 44 %
-of the shell region's logic and 35 of the 52 block RAMs of row 22. If
-the shell outgrows row 22, its region takes the left end of EBR row 46 and the
-lock is written again.
+The completed shell, with PHY management, the repeat store of register
+access, the reply slots and the whole host write records, fills 48 % of the
+shell region's logic and 38 of the 52 block RAMs of row 22. It grew by 932
+LUT4 and 3 block RAMs against the shell of 3aa5820, and the lock holds 26,176
+shell cells. The core is unchanged since 7a6076c. The bearing phase grew the
+256-beam core from 8,502 to 11,250 LUT4s and from 21,965 to 26,274
+flip-flops in this region, more than the tenth that the region was sized
+for, because each unit gained two 48-bit registers for the half-aperture
+sum. The core still fills only a fifth of the region's logic and under half
+of its flip-flops. The multiplier rows are the tight resource, with 6 spare
+sites, and the bearing phase uses none. If the shell outgrows row 22, its
+region takes the left end of EBR row 46 and the lock is written again.
 
 4. Netlists
 ===========

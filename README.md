@@ -176,25 +176,26 @@ Open: see the known issues.
 `make unit-resources` synthesizes both variants with the hierarchy kept and
 sums each unit of the requirements' resource table. LUT4 counts one per LUT4
 and two per CCU2C and distributed RAM cell, so the totals lie a few percent
-below the packed counts. The 256-beam figures at 7a6076c, with the bearing
-phase, are listed below beside the requirements' estimates.
+below the packed counts. The 256-beam figures of release 1.0 (run at
+83213c4) are listed below beside the requirements' estimates. The PHY
+management unit counts with the Ethernet unit.
 
 | Unit | LUT4 | Estimate | EBR | Estimate | MULT18 | Estimate |
 |---|---|---|---|---|---|---|
-| Front-end link receiver, deskew, framing, loss detection | 2,760 | 1,800 | 2 | 4 | 0 | 0 |
+| Front-end link receiver, deskew, framing, loss detection | 2,793 | 1,800 | 2 | 4 | 0 | 0 |
 | Element demodulation, decimating filter, trims | 1,641 | 4,200 | 16 | 14 | 12 | 12 |
 | Weight store and range-zone sequencer | 331 | 1,200 | 17 | 16 | 0 | 0 |
 | Beam multiply-accumulate units with snapshot buffers | 8,576 | 28,800 | 32 | 32 | 96 | 96 |
 | Magnitude, gain, beam reorder | 1,393 | 2,500 | 1 | 6 | 2 | 1 |
-| Gigabit Ethernet, UDP framing, output buffer, register access | 4,088 | 5,000 | 15 | 34 | 0 | 0 |
-| SDRAM controller, capture and replay | 2,245 | 3,800 | 2 | 8 | 0 | 0 |
-| Ping timing, trigger, register file, clock and reset | 1,389 | 2,500 | 0 | 2 | 0 | 0 |
-| Glue (top, shell and core ports, I/O cells) | 111 | - | 0 | - | 0 | - |
-| Total | 22,534 | 49,800 | 85 | 116 | 110 | 109 |
+| Gigabit Ethernet, UDP framing, output buffer, register access, PHY management | 4,813 | 5,000 | 18 | 34 | 0 | 0 |
+| SDRAM controller, capture and replay | 2,379 | 3,800 | 2 | 8 | 0 | 0 |
+| Ping timing, trigger, register file, clock and reset | 1,587 | 2,500 | 0 | 2 | 0 | 0 |
+| Glue (top, shell and core ports, I/O cells) | 112 | - | 0 | - | 0 | - |
+| Total | 23,625 | 49,800 | 88 | 116 | 110 | 109 |
 
-Eight units differ from their estimate by more than half:
+Seven units differ from their estimate by more than half:
 
-- The link receiver takes 2,760 LUT4 against 1,800, because eye training and
+- The link receiver takes 2,793 LUT4 against 1,800, because eye training and
   its two handshakes were added to it (known issue 6).
 - Conditioning (39 %), the weight store (28 %) and the multiply-accumulate
   units (30 %, with the bearing phase) synthesize well below their LUT4
@@ -205,22 +206,26 @@ Eight units differ from their estimate by more than half:
   16-bit gain is formed as two products, and 1 EBR against 6, which holds the
   beam reorder of the magnitudes and phases of two periods. The gain table is
   kept with the weights in the weight store.
-- The Ethernet unit uses 15 EBR against 34: sixteen slots of 1,024 bytes,
-  the reply and readout slots and the three receive rings (Interface
-  Specification, section 6.6).
 - The SDRAM store uses 2 EBR against 8, one for each crossing FIFO, because
   capture, replay and readout stream through the FIFOs without record
   buffers.
 - Ping timing, the register file and clock and reset use no EBR of their 2.
 
-The 128-beam figures differ in the MAC units (4,272 LUT4, 16 EBR, 48 MULT18)
-and detection (1,386 LUT4) and total 18,223 LUT4, 69 EBR and 62 MULT18. The
-shell units are synthesized with the hierarchy kept for this table, so they
-differ by a few LUT4 between runs. The split-aperture bearing grew the beam
-and detection units by 2,608 LUT4 with 256 beams and by 1,839 with 128 beams
-against the 3,130 of the specification, section 2.3, and took no block RAM or
-multiplier (`make unit-resources`: the units at 7a6076c, whose RTL is that
-of 8150a4f, against those of 3aa5820, whose core RTL is that of 29d3fd0).
+The Ethernet unit uses 18 EBR against 34: sixteen beam slots of 1,024 bytes,
+eight reply slots, the readout slots and the three receive rings (Interface
+Specification, section 6.6). The shell completion added 725 LUT4 and 3 EBR
+to it (repeat store, reply slots, frame returns after the FCS and the PHY
+management unit), 134 LUT4 to the SDRAM store and 198 LUT4 to the register
+file, clock and reset, against the table at 7a6076c.
+
+The 128-beam figures differ in the link receiver (2,779 LUT4), the MAC units
+(4,272 LUT4, 16 EBR, 48 MULT18) and detection (1,386 LUT4) and total 19,297
+LUT4, 72 EBR and 62 MULT18. The shell units are synthesized with the
+hierarchy kept for this table, so they differ by a few LUT4 between runs and
+variants. The split-aperture bearing grew the beam and detection units by
+2,608 LUT4 with 256 beams and by 1,839 with 128 beams against the 3,130 of
+the specification, section 2.3, and took no block RAM or multiplier
+(`make unit-resources` at 7a6076c against 3aa5820).
 
 ## Known issues
 
