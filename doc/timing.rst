@@ -20,12 +20,14 @@ the routed delays with the figures of the board and of the devices at the
 pins.
 
 Every measured figure comes from the place-and-route runs of both variants.
-The crossing table of section 2.3 gives seed 1 of the locked runs at commit
-3aa5820, and section 2.4 the check of all eight of those runs. The pin paths
-of sections 3 to 8 come from ``make io-paths`` (section 1.2) on one free place
-and route of each variant at commit a9837f5, seed 1, made with ``make pnr``
-and not around the locked shell. The locked runs of the next release will
-replace them. Three kinds of figure are used and are marked in every table.
+The crossing check of section 2.4 and the pin paths of sections 3 to 9 come
+from the locked release runs of commit 83213c4, made by ``make release`` on a
+clean checkout, four seeds (1 to 4) per variant around the shell lock
+(``runs/pnr/83213c4/``). Each pin path table gives, for each variant, the
+worst delay and the least slack over the four seeds, with the pin and the
+seed. The crossing table of section 2.3 gives seed 1 of the earlier locked
+runs at commit 3aa5820. Three kinds of figure are used and are marked in
+every table.
 
 =========  ===================================================================
 Kind       Meaning
@@ -104,8 +106,8 @@ outside every interface, a log path 0.5 ns longer and a report without clocks)
 and requires each to be caught. ``make io-paths`` runs the tool on every locked
 run and writes ``build/release/io-paths/``, one report per run and a summary of
 the worst path of each interface and kind over the runs. ``make release`` runs
-it after the locked runs, and ``IO_PATHS_RUNS`` can name other runs, as for the
-free runs below.
+it after the locked runs, and ``IO_PATHS_RUNS`` can name other runs, such as the
+free runs of ``make pnr``.
 
 .. code-block:: sh
 
@@ -323,10 +325,11 @@ presence flags ``link_clock_missing`` and ``rxc_missing``, which the report
 gives as one path. The link, transmit and SDRAM synchronizers are asserted both
 by a PLL lock and from ``clk_proc``, so their endpoints appear in two rows. The
 bits of the table therefore add up to 1,053, against the 1,047 endpoints of
-section 2.4.
+the runs of 3aa5820.
 
-The PHY management unit added the last three rows after the locked runs of
-3aa5820, so the locked runs have no figures for them yet. ``rst_proc_pll``
+The PHY management unit added the last three rows after the runs of 3aa5820,
+which have no figures for them. Their routed delays in the release runs are
+given in section 2.4. ``rst_proc_pll``
 is a reset synchronizer of its own, asserted by the processing PLL lock
 alone, and its output also asserts the PHY reset synchronizer in
 ``clk_eth_tx``. The end of the PHY reset leaves the ``clk_eth_tx`` register
@@ -336,10 +339,7 @@ crossing check needs no new entry for them. In a first free place and route
 of 128 beams the PHY reset synchronizer was asserted by both PLL lock outputs
 through one logic level, and the path from the processing PLL, which sits in
 the opposite corner, took 7.77 ns against the 8.000 ns limit. It now comes
-from ``rst_proc_pll``, and the free run of commit 0f62e0b (128 beams, seed 1,
-``runs/pnr/0f62e0b/``) gives 3.10 ns for it, 5.15 ns from the Ethernet PLL,
-7.11 ns for ``rst_proc_pll`` and 1.32 ns for the end of the PHY reset. That
-run passed the crossing check with 147 groups, 1,040 endpoints and 0 faults.
+from ``rst_proc_pll``, at most 3.66 ns in the release runs.
 
 The receive reset is no longer asserted by the Ethernet PLL lock. It is
 asserted from ``clk_proc`` when RXC is missing or a reset is requested, so the
@@ -400,28 +400,81 @@ cells with constant data, so none of them has a crossing.
 2.4 Results
 -----------
 
-The locked runs of commit 3aa5820 (``runs/pnr/3aa5820/``) are listed below.
-Every run passes, and each was checked with the command of section 2.5. The
-eight locked runs of the release at 7a6076c, with the bearing phase in the
-core and the same shell, gave the same figures on every run
-(``runs/pnr/7a6076c/``), because the core runs on ``clk_proc`` alone.
+The eight locked release runs of commit 83213c4 (``runs/pnr/83213c4/``) are
+listed below. ``make release`` checked each with the command of section 2.5
+and wrote its report to
+``build/timing/floorplan/<BEAMS>/seed<SEED>/crossings.txt``. Every run passes.
+The last column is the tightest crossing of the run, which in every run is
+the assertion of the PHY reset synchronizer in ``clk_eth_tx`` by the Ethernet
+PLL lock, against its limit of 8.000 ns.
 
-=====  ====  ======  =========  ======  =================  =========
-BEAMS  Seed  Groups  Endpoints  Faults  Log paths matched  Self-test
-=====  ====  ======  =========  ======  =================  =========
-128    1     142     1,047      0       11 of 11           4 of 4
-128    2     142     1,047      0       11 of 11           4 of 4
-128    3     142     1,047      0       11 of 11           4 of 4
-128    4     142     1,047      0       11 of 11           4 of 4
-256    1     142     1,047      0       11 of 11           4 of 4
-256    2     142     1,047      0       11 of 11           4 of 4
-256    3     142     1,047      0       11 of 11           4 of 4
-256    4     142     1,047      0       11 of 11           4 of 4
-=====  ====  ======  =========  ======  =================  =========
+=====  ====  ======  =========  ======  =================  =========  =================
+BEAMS  Seed  Groups  Endpoints  Faults  Log paths matched  Self-test  Tightest crossing
+=====  ====  ======  =========  ======  =================  =========  =================
+128    1     154     1,132      0       11                 4 of 4     6.01 ns
+128    2     154     1,132      0       11                 4 of 4     6.19 ns
+128    3     154     1,132      0       11                 4 of 4     5.85 ns
+128    4     154     1,132      0       11                 4 of 4     5.83 ns
+256    1     154     1,132      0       11                 4 of 4     6.01 ns
+256    2     154     1,132      0       11                 4 of 4     5.85 ns
+256    3     154     1,132      0       11                 4 of 4     5.85 ns
+256    4     154     1,132      0       11                 4 of 4     5.83 ns
+=====  ====  ======  =========  ======  =================  =========  =================
 
-The SDRAM store, the readout share, the host write ring, the training
-handshakes and the domain reset requests took the check from 82 groups and
-651 endpoints at 55a4c03 to 142 groups and 1,047 endpoints. On its first run
+The tightest crossing of each method over the eight runs is listed below with
+its margin against the limit of section 2.2.
+
+==================  ====================================================  =======  ==========================  =========  ========
+Method              Destination register                                  Delay    Runs                        Limit      Margin
+==================  ====================================================  =======  ==========================  =========  ========
+reset assertion     ``u_clock_reset.u_rst_phy.chain``, from the           6.19 ns  128 beams, seed 2           8.000 ns   1.81 ns
+                    Ethernet PLL lock
+delay control       ``rgmii_rx_ctl$tr_io``, ``rgmii_rxd[1]$tr_io``        4.41 ns  every run                   8.000 ns   3.59 ns
+synchronizer        ``u_beam_output.u_buffer.u_reset.u_b_request.chain``  2.71 ns  256 beams, seed 4           8.000 ns   5.29 ns
+Gray pointer        ``u_beam_output.u_buffer.readout_written_gray_meta``  2.42 ns  128 beams, seed 2           8.000 ns   5.58 ns
+queue entry         ``u_beam_output.u_transmit.head_bytes``               1.86 ns  128 beams, seed 4           8.000 ns   6.14 ns
+reply header        ``u_beam_output.u_transmit.reply_before_last``        6.29 ns  128 beams, seeds 1, 3, 4,   16.000 ns  9.71 ns
+                                                                                   256 beams, seeds 2, 4
+configuration data  ``u_beam_output.config_eth``                          2.63 ns  128 beams, seed 3           16.000 ns  13.37 ns
+handshake data      ``u_eth_receive.settings``                            2.20 ns  128 beams, seed 4           16.000 ns  13.80 ns
+held ring pointer   ``u_eth_receive.u_answers.rd_seen``                   1.92 ns  every run                   16.000 ns  14.08 ns
+==================  ====================================================  =======  ==========================  =========  ========
+
+The spread of the routed delays between the bits of a Gray pointer is at most
+0.64 ns against 8.000 ns (packet queue pointer) and 0.56 ns against
+10.000 ns (SDRAM command read pointer). The bit skew of the slot returns is
+at most 1.15 ns.
+
+The crossings of the PHY management unit, which the runs of 3aa5820 lack,
+are listed below with the worst delay over the four seeds of each variant.
+The first row repeats the PHY reset row of section 2.3 for the release runs.
+
+============================  ============  ========================================  =========  ======================  ======================
+Crossing                      From, to      Destination register                      Limit      128 beams               256 beams
+============================  ============  ========================================  =========  ======================  ======================
+PHY reset                     PLL, eth_tx   ``u_clock_reset.u_rst_phy.chain``         8.000 ns   6.19 ns, seed 2         6.01 ns, seed 1
+PHY reset, processing unlock  proc, eth_tx  ``u_clock_reset.u_rst_phy.chain``         8.000 ns   3.66 ns, seeds 1, 2, 3  3.66 ns, seeds 1, 2, 3
+PHY management reset          PLL, proc     ``u_clock_reset.u_rst_proc_pll.chain``    13.563 ns  6.17 ns, seed 3         5.96 ns, seed 1
+PHY out of reset              eth_tx, proc  ``u_phy_management.u_phy_reset.chain``    13.563 ns  1.59 ns, every seed     1.59 ns, every seed
+============================  ============  ========================================  =========  ======================  ======================
+
+Against the eight locked runs of 7a6076c (142 groups, 1,047 endpoints and 0
+faults in every run, ``runs/pnr/7a6076c/``) the completed shell adds 12 groups
+and 85 endpoints. The whole record count of the SDRAM store crosses from
+``clk_sdram`` to ``clk_proc`` in a handshake of its own
+(``u_sdram_store.u_whole``), which adds 7 groups and 24 endpoints: the
+request, the acknowledge, 18 data bits and the four synchronizers of its
+reset handshake. The PHY management unit adds 5 groups and 3 endpoints, and
+the reply header now enters 205 registers against the 147 of section 2.3,
+with the session, sequence and count of a reply held in
+``u_beam_output.u_transmit.frame_fields`` (72 registers). All of them pass
+under the rules of section 2.1 and the lists of the tool as they stood. The
+table of section 2.3 has no rows yet for the whole record handshake.
+
+Earlier, the SDRAM store, the readout share, the host write ring, the
+training handshakes and the domain reset requests took the check from 82
+groups and 651 endpoints at 55a4c03 to 142 groups and 1,047 endpoints at
+3aa5820. On its first run
 over these netlists the release target failed every run with 12 faults, as
 listed below, and two rules were added before the runs above were checked.
 
@@ -564,19 +617,20 @@ the lanes are aligned by frame counter.
 ----------------
 
 The first registers behind the capture cells are timed by nextpnr in
-``clk_link``. The worst pin paths of the free runs at a9837f5 (section 1.2)
-are listed below, with the slack against 13.563 ns.
+``clk_link``. The worst pin paths of the locked release runs of 83213c4,
+seeds 1 to 4 (section 1.2), are listed below, with the slack against
+13.563 ns.
 
-==================================  ==========  =============  =============  ========
-Path                                Clock       128 beams      256 beams      Kind
-==================================  ==========  =============  =============  ========
-Pad to capture cell, each lane      -           0.05 ns        0.05 ns        device
-Capture cell to first register      clk_link    4.64 ns        3.52 ns        measured
-Slack of that path                  clk_link    8.92 ns        10.04 ns       measured
-``fe_clk_p`` pad to the link PLL    -           0.25 ns        0.25 ns        device
-==================================  ==========  =============  =============  ========
+==================================  ==========  ============================================  ============================================  ========
+Path                                Clock       128 beams                                     256 beams                                     Kind
+==================================  ==========  ============================================  ============================================  ========
+Pad to capture cell, each lane      -           0.050 ns, every lane and seed                 0.050 ns, every lane and seed                 device
+Capture cell to first register      clk_link    3.397 ns, ``fe_data_p[4]``, seeds 1, 2        3.397 ns, ``fe_data_p[4]``, seeds 1, 2, 4     measured
+Least slack of that path            clk_link    10.166 ns, ``fe_data_p[4]``, seeds 1, 2       10.166 ns, ``fe_data_p[4]``, seeds 1, 2, 4    measured
+``fe_clk_p`` pad to the link PLL    -           0.250 ns, every seed                          0.250 ns, every seed                          device
+==================================  ==========  ============================================  ============================================  ========
 
-The worst lane is ``fe_data_p[4]`` in both variants. The DELAYF cell shares
+The worst lane is ``fe_data_p[4]`` in every run. The DELAYF cell shares
 the site of its capture cell, and nextpnr gives it no delay, so the delay of
 its taps (section 3.1) is not in the pad route.
 
@@ -623,19 +677,20 @@ samples at the next data transition and every frame is corrupted.
 ----------------
 
 The registers that feed the output cells are timed by nextpnr in
-``clk_eth_tx``. The worst pin paths of the free runs at a9837f5 (section 1.2)
-are listed below, with the slack against 8.000 ns.
+``clk_eth_tx``. The worst pin paths of the locked release runs of 83213c4,
+seeds 1 to 4 (section 1.2), are listed below, with the slack against
+8.000 ns.
 
-==================================  ==============  =============  =============  ========
-Path                                Clock           128 beams      256 beams      Kind
-==================================  ==============  =============  =============  ========
-Register to TXD or TX_CTL cell      clk_eth_tx      3.85 ns        2.88 ns        measured
-Slack of that path                  clk_eth_tx      4.15 ns        5.12 ns        measured
-``rgmii_txc`` cell, constant data   clk_eth_tx90    no data path   no data path   measured
-``osc_25m`` pad to the PLL          -               0.25 ns        0.25 ns        device
-==================================  ==============  =============  =============  ========
+==================================  ==============  ========================================  ========================================  ========
+Path                                Clock           128 beams                                 256 beams                                 Kind
+==================================  ==============  ========================================  ========================================  ========
+Register to TXD or TX_CTL cell      clk_eth_tx      2.929 ns, ``rgmii_tx_ctl``, every seed    2.929 ns, ``rgmii_tx_ctl``, every seed    measured
+Least slack of that path            clk_eth_tx      5.071 ns, ``rgmii_tx_ctl``, every seed    5.071 ns, ``rgmii_tx_ctl``, every seed    measured
+``rgmii_txc`` cell, constant data   clk_eth_tx90    no data path                              no data path                              measured
+``osc_25m`` pad to the PLL          -               0.250 ns, every seed                      0.250 ns, every seed                      device
+==================================  ==============  ========================================  ========================================  ========
 
-The worst pin is ``rgmii_tx_ctl`` in both variants. Only the clock of the TXC
+The worst pin is ``rgmii_tx_ctl`` in every run. Only the clock of the TXC
 cell matters to the budget of section 4.2, and its insertion delay is assumed
 there.
 
@@ -697,20 +752,21 @@ self-test and any case with register access fail.
 ----------------
 
 The first registers behind the capture cells are timed by nextpnr in the RXC
-domain. The worst pin paths of the free runs at a9837f5 (section 1.2) are
-listed below, with the slack against 8.000 ns.
+domain. The worst pin paths of the locked release runs of 83213c4, seeds 1
+to 4 (section 1.2), are listed below, with the slack against 8.000 ns.
 
-==================================  ==============  =============  =============  ========
-Path                                Clock           128 beams      256 beams      Kind
-==================================  ==============  =============  =============  ========
-Pad to capture cell, data           -               0.05 ns        0.05 ns        device
-Capture cell to first register      rgmii_rxc       3.71 ns        3.88 ns        measured
-Slack of that path                  rgmii_rxc       4.29 ns        4.12 ns        measured
-``rgmii_rxc`` pad to global buffer  -               0.25 ns        0.25 ns        device
-==================================  ==============  =============  =============  ========
+==================================  ==============  ========================================  ========================================  ========
+Path                                Clock           128 beams                                 256 beams                                 Kind
+==================================  ==============  ========================================  ========================================  ========
+Pad to capture cell, data           -               0.050 ns, every pin and seed              0.050 ns, every pin and seed              device
+Capture cell to first register      rgmii_rxc       3.943 ns, ``rgmii_rxd[3]``, seed 2        3.931 ns, ``rgmii_rxd[2]``, seed 1        measured
+Least slack of that path            rgmii_rxc       4.057 ns, ``rgmii_rxd[3]``, seed 2        4.069 ns, ``rgmii_rxd[2]``, seed 1        measured
+``rgmii_rxc`` pad to global buffer  -               0.250 ns, every seed                      0.250 ns, every seed                      device
+==================================  ==============  ========================================  ========================================  ========
 
-The worst pins are ``rgmii_rxd[3]`` with 128 beams and ``rgmii_rxd[1]`` with
-256 beams. The two device figures are those of the budget in section 5.2.
+The worst pin is ``rgmii_rxd[3]`` in every 128-beam run. With 256 beams it is
+``rgmii_rxd[2]``, ``rgmii_rxd[3]``, ``rgmii_rxd[0]`` and ``rgmii_rxd[3]`` on
+seeds 1 to 4. The two device figures are those of the budget in section 5.2.
 
 6. SDRAM
 ========
@@ -804,28 +860,30 @@ later, at 31.7 ns for CL 2.
 
 The paths from the controller to the output registers and from the input
 registers to the return FIFO are timed by nextpnr in ``clk_sdram``. The worst
-pin paths of the free runs at a9837f5 (section 1.2) are listed below, with the
-slack against 10.000 ns.
+pin paths of the locked release runs of 83213c4, seeds 1 to 4 (section 1.2),
+are listed below, with the slack against 10.000 ns.
 
-===================================  ===============  =============  =============  ========
-Path                                 Clock            128 beams      256 beams      Kind
-===================================  ===============  =============  =============  ========
-Register to output register          clk_sdram        8.02 ns        8.69 ns        measured
-Slack of that path                   clk_sdram        1.98 ns        1.31 ns        measured
-Register to DQ tristate register     clk_sdram        6.96 ns        7.82 ns        measured
-Slack of that path                   clk_sdram        3.04 ns        2.18 ns        measured
-Pad to DQ input register             -                0.05 ns        0.05 ns        device
-DQ input register to return FIFO     clk_sdram        3.32 ns        3.81 ns        measured
-Slack of that path                   clk_sdram        6.68 ns        6.19 ns        measured
-``sdram_clk`` cell, constant data    SDRAM pin clock  no data path   no data path   measured
-``sdram_cs_n`` cell, constant data   clk_sdram        no data path   no data path   measured
-===================================  ===============  =============  =============  ========
+===================================  ===============  ======================================  ======================================  ========
+Path                                 Clock            128 beams                               256 beams                               Kind
+===================================  ===============  ======================================  ======================================  ========
+Register to output register          clk_sdram        9.198 ns, ``sdram_we_n``, seed 3        8.855 ns, ``sdram_we_n``, seeds 1, 3    measured
+Least slack of that path             clk_sdram        0.802 ns, ``sdram_we_n``, seed 3        1.145 ns, ``sdram_we_n``, seeds 1, 3    measured
+Register to DQ tristate register     clk_sdram        8.287 ns, ``sdram_dq[0]``, seed 3       8.125 ns, ``sdram_dq[0]``, seeds 1, 3   measured
+Least slack of that path             clk_sdram        1.713 ns, ``sdram_dq[0]``, seed 3       1.875 ns, ``sdram_dq[0]``, seeds 1, 3   measured
+Pad to DQ input register             -                0.050 ns, every pin and seed            0.050 ns, every pin and seed            device
+DQ input register to return FIFO     clk_sdram        3.605 ns, ``sdram_dq[0]``, seeds 1, 2   3.605 ns, ``sdram_dq[0]``, seed 3       measured
+Least slack of that path             clk_sdram        6.395 ns, ``sdram_dq[0]``, seeds 1, 2   6.395 ns, ``sdram_dq[0]``, seed 3       measured
+``sdram_clk`` cell, constant data    SDRAM pin clock  no data path                            no data path                            measured
+``sdram_cs_n`` cell, constant data   clk_sdram        no data path                            no data path                            measured
+===================================  ===============  ======================================  ======================================  ========
 
 All 55 output registers and 32 tristate registers are in the I/O logic of
-their pins. The worst output register is that of ``sdram_a[10]`` with 128
-beams and of ``sdram_we_n`` with 256 beams, which also limits ``clk_sdram``
-in that run. ``sdram_cs_n`` is held low by the controller and leaves a
-register of the set type, so it is high until ``clk_sdram`` runs.
+their pins. The worst output register is that of ``sdram_we_n`` in every run,
+and it also limits ``clk_sdram`` in the 128-beam runs of seeds 1 and 3. The
+tristate register of ``sdram_dq[1]`` has the same delay as that of
+``sdram_dq[0]`` in each run named in the table. ``sdram_cs_n`` is held low by
+the controller and leaves a register of the set type, so it is high until
+``clk_sdram`` runs.
 
 Out of context, with fabric registers standing in for the I/O registers, the
 controller and the job engine of commit f630c7e reach 134.1 to 145.3 MHz at
@@ -883,14 +941,15 @@ Loss of the reference  frame interval check, +/-150 cycles in 256 frames  -
 7.2 Fabric Paths
 ----------------
 
-The pin paths of the free runs at a9837f5 (section 1.2) are listed below.
+The pin paths of the locked release runs of 83213c4, seeds 1 to 4
+(section 1.2), are listed below.
 
-==================================  ==============  =============  =============  ========
-Path                                Clock           128 beams      256 beams      Kind
-==================================  ==============  =============  =============  ========
-``fe_ref_p`` cell, constant data    clk_ref         no data path   no data path   measured
-``osc_24m`` pad to the PLL          -               0.25 ns        0.25 ns        device
-==================================  ==============  =============  =============  ========
+==================================  ==============  ====================  ====================  ========
+Path                                Clock           128 beams             256 beams             Kind
+==================================  ==============  ====================  ====================  ========
+``fe_ref_p`` cell, constant data    clk_ref         no data path          no data path          measured
+``osc_24m`` pad to the PLL          -               0.250 ns, every seed  0.250 ns, every seed  device
+==================================  ==============  ====================  ====================  ========
 
 8. Trigger and External Sync
 ============================
@@ -903,16 +962,16 @@ for 74 cycles (1.004 us). The front end samples it in its own clock domain and
 sets the transmit marker in the frame that it samples then. Range counting
 starts from the marker, so neither the routed delay nor the front end's
 sampling delay shifts the range. The budget is that of the pulse width,
-listed below.
+listed below. The routed delay is the worst of the release runs (section 8.3).
 
-========================================  ================  ========
-Item                                      Value             Kind
-========================================  ================  ========
-Register to pin, 128 and 256 beams        4.13 ns, 3.43 ns  measured
-Pulse width, 74 cycles                    1,003.7 ns        -
-Front-end sampling period of the trigger  at most 122 ns    assumed
-Samples per pulse, at least               8                 -
-========================================  ================  ========
+========================================  ==================  ========
+Item                                      Value               Kind
+========================================  ==================  ========
+Register to pin, 128 and 256 beams        3.946 ns, 3.904 ns  measured
+Pulse width, 74 cycles                    1,003.7 ns          -
+Front-end sampling period of the trigger  at most 122 ns      assumed
+Samples per pulse, at least               8                   -
+========================================  ==================  ========
 
 8.2 External Sync
 -----------------
@@ -925,7 +984,7 @@ the synchronizer are listed below.
 =======================================  ==================  ========
 Item                                     Value               Kind
 =======================================  ==================  ========
-Pin to first stage, 128 and 256 beams    2.36 ns, 1.01 ns    measured
+Pin to first stage, 128 and 256 beams    1.262 ns, 1.262 ns  measured
 Low time before a rising edge, at least  27.2 ns (2 cycles)  -
 High time after a rising edge, at least  27.2 ns (2 cycles)  -
 Pin edge to ``fe_trigger`` high          2 to 3 cycles       -
@@ -940,18 +999,18 @@ because range counts from the transmit marker.
 ----------------
 
 Neither pin has an I/O register, so nextpnr reports both paths against the
-pins without a constraint. The pin paths of the free runs at a9837f5
-(section 1.2) are listed below, with the slack against one ``clk_proc``
-period.
+pins without a constraint. The pin paths of the locked release runs of
+83213c4, seeds 1 to 4 (section 1.2), are listed below, with the slack against
+one ``clk_proc`` period.
 
-==================================  ==============  =============  =============  ========
-Path                                Clock           128 beams      256 beams      Kind
-==================================  ==============  =============  =============  ========
-Register to ``fe_trigger`` pad      clk_proc        4.13 ns        3.43 ns        measured
-Slack of that path                  clk_proc        9.43 ns        10.14 ns       measured
-``ext_sync`` pad to first stage     clk_proc        2.36 ns        1.01 ns        measured
-Slack of that path                  clk_proc        11.20 ns       12.55 ns       measured
-==================================  ==============  =============  =============  ========
+==================================  ==========  ==================================  ==================================  ========
+Path                                Clock       128 beams                           256 beams                           Kind
+==================================  ==========  ==================================  ==================================  ========
+Register to ``fe_trigger`` pad      clk_proc    3.946 ns, seed 2                    3.904 ns, seed 3                    measured
+Least slack of that path            clk_proc    9.617 ns, seed 2                    9.659 ns, seed 3                    measured
+``ext_sync`` pad to first stage     clk_proc    1.262 ns, seeds 1, 3                1.262 ns, seeds 1, 3, 4             measured
+Least slack of that path            clk_proc    12.301 ns, seeds 1, 3               12.301 ns, seeds 1, 3, 4            measured
+==================================  ==========  ==================================  ==================================  ========
 
 9. PHY Management
 =================
@@ -984,7 +1043,7 @@ FPGA clock-to-pin delay of an I/O register, drive 4, slow slew  3.0 to 10.0 ns  
 Mismatch of that delay between MDC and MDIO                     +/-2.0 ns        assumed
 MDC rise or fall time at the PHY, slow slew and board load      10.0 ns          assumed
 Board flight time, each way                                     0.2 to 1.0 ns    assumed
-Pin to input register, MDIO                                     1.0 ns           assumed
+Pin to input register, MDIO                                     0.0 to 1.0 ns    assumed
 Input register setup and hold, each                             0.5 ns           assumed
 PHY reset pulse needed, at most                                 10 ms            assumed
 PHY ready for management after its reset, at most               100 ms           assumed
@@ -1013,8 +1072,8 @@ MDIO setup at the PHY                       108.5 - 2.0 - 0.8 - 10.0 - 10.0   85
 MDIO hold at the PHY                        325.5 - 2.0 - 0.8 - 10.0          312.7 ns
 Read bit, latest arrival against sampling   420.5 - (10.0 + 10.0 + 1.0 +      97.0 ns
                                             300.0 + 1.0 + 1.0 + 0.5)
-Read bit, earliest change against sampling  13.6 + 3.0 + 0.2 + 0.0 + 0.2 +    17.5 ns
-                                            1.0 - 0.5
+Read bit, earliest change against sampling  13.6 + 3.0 + 0.2 + 0.0 + 0.2 +    16.5 ns
+                                            0.0 - 0.5
 PHY release before the device drives        325.5 + 3.0 - (10.0 + 10.0 +      6.5 ns
 again after a read                          1.0 + 300.0 + 1.0)
 Device release before the PHY drives the    108.5 + 3.0 + 0.2 - 10.0          101.7 ns
@@ -1025,7 +1084,7 @@ The latest read bit leaves the PHY 300 ns after MDC reaches it, which is at
 most 21 ns after the launching edge with the whole rise time, and it reaches the input register with
 the flight back and the pin delay. The earliest change of the next bit
 follows the next MDC rising edge, one ``clk_proc`` cycle after the sampling
-edge, with the shortest delays and a PHY that answers at once. After a read,
+edge, with the shortest delays, no pin delay and a PHY that answers at once. After a read,
 the device drives MDIO again 24 cycles (325.5 ns) after the last rising edge,
 so a PHY that holds its last bit for the whole 300 ns has released it before
 the device drives, with no overlap. The unit testbench (``make mdio-unit``)
@@ -1037,30 +1096,35 @@ time below the clause 22 limit.
 9.3 Routed Pin Paths
 --------------------
 
-The routed delays of the MDIO pin paths are taken from the routed netlists of
-the release runs with the command of section 2.5 (``--pins``), as for the
-other interfaces. No release run with the PHY management unit has been made
-yet, so the 256-beam column is empty. The 128-beam column comes from the free
-place and route of commit 0f62e0b, seed 1 (``runs/pnr/0f62e0b/``), and is
-not a run around the locked shell. The output registers sit in the IOLOGIC,
-so the fabric paths end at the register and the clock-to-pin delay is the
-assumed figure of section 9.1. The budget above holds for any such delay
-within its assumed range.
+The pin paths of the locked release runs of 83213c4, seeds 1 to 4
+(section 1.2), are listed below, with the slack against one period of the
+clock. The output registers sit in the IOLOGIC, so the fabric paths end at
+the register and the clock-to-pin delay is the assumed figure of section 9.1.
+The budget above holds for any such delay within its assumed range. The
+routed pad to input register delay lies within the assumed pin delay of
+section 9.1.
 
-===================================  =========  =========  ========
-Path                                 128 beams  256 beams  Kind
-===================================  =========  =========  ========
-``phy_mdc`` fabric to register       2.445 ns   -          measured
-``phy_mdio`` fabric to register      2.611 ns   -          measured
-``phy_mdio`` pad to input register   0.050 ns   -          measured
-``phy_reset_n`` register to pad      1.776 ns   -          measured
-===================================  =========  =========  ========
+=========================================  ==========  ========================  ========================  ========
+Path                                       Clock       128 beams                 256 beams                 Kind
+=========================================  ==========  ========================  ========================  ========
+``phy_mdc`` fabric to output register      clk_proc    5.053 ns, seed 3          5.058 ns, seed 3          measured
+Least slack of that path                   clk_proc    8.510 ns, seed 3          8.505 ns, seed 3          measured
+``phy_mdio`` fabric to output register     clk_proc    4.130 ns, seed 2          4.364 ns, seed 3          measured
+Least slack of that path                   clk_proc    9.433 ns, seed 2          9.199 ns, seed 3          measured
+``phy_mdio`` fabric to tristate register   clk_proc    6.128 ns, seed 1          6.125 ns, seed 3          measured
+Least slack of that path                   clk_proc    7.435 ns, seed 1          7.438 ns, seed 3          measured
+``phy_mdio`` pad to input register         -           0.050 ns, every seed      0.050 ns, every seed      device
+``phy_mdio`` input register to fabric      clk_proc    2.755 ns, seed 2          2.755 ns, seed 4          measured
+Least slack of that path                   clk_proc    10.808 ns, seed 2         10.808 ns, seed 4         measured
+``phy_reset_n`` register to pad            clk_eth_tx  2.324 ns, seeds 1, 2, 4   2.324 ns, seeds 1, 3      measured
+Least slack of that path                   clk_eth_tx  5.676 ns, seeds 1, 2, 4   5.676 ns, seeds 1, 3      measured
+=========================================  ==========  ========================  ========================  ========
 
 10. What Is Not Analysed
 ========================
 
-The following are not analysed, and each figure that depends on them is
-marked as assumed above.
+The following are not analysed or not recorded here. Every figure that
+depends on them is marked as assumed above.
 
 * The insertion delay and skew of the global clock networks, which nextpnr
   models with no delay.
@@ -1075,19 +1139,16 @@ marked as assumed above.
   flight times and the timing of the front end, the PHY and the SDRAM.
 * Hold at the pins, and any corner but the slow end of nextpnr's delay model.
 * Metastability failure rates of the synchronizers.
-* The three crossings removed or merged by synthesis in this build (section
-  2.3), and the routed delays of the PHY management crossings, which wait
-  for the next release runs.
-* The pin paths of the locked runs. Sections 3 to 8 give those of one free
-  place and route per variant at a9837f5, in which the shell is placed
-  without its lock, and section 9.3 those of the free 128-beam run at
-  0f62e0b. The 256-beam run at a9837f5 met every clock but ``clk_proc``
-  (68.64 MHz against 73.73 MHz), which no pin path limits. The release runs
-  of ``make io-paths`` will replace these figures.
+* The register file's link PLL lock synchronizer, which synthesis merges
+  into that of ``link_rx`` in this build (section 2.3).
+* The crossing table of section 2.3 as a record of the release. It gives
+  seed 1 of 3aa5820 and has no rows for the whole record handshake of the
+  SDRAM store. The tool checks every crossing of the release runs
+  (section 2.4), but the table was not redrawn from them.
 * ``phy_reset_n`` and the status outputs, which ``make io-paths`` reports
-  (register to pad, at most 7.08 ns at a9837f5) but which have no budget.
-* Commits after the release at 7a6076c, whose eight locked runs passed the
-  crossing check with 142 groups, 1,047 endpoints and 0 faults. The crossing
-  table must be checked again on the routed netlists of each release, and
-  every new protocol-held path or dual-clock block RAM must be added to the
-  lists of ``tools/crossings.py`` with its limit.
+  (register to pad, at most 2.324 ns and 7.618 ns, the latter ``status[1]``
+  with 256 beams on seed 4) but which have no budget.
+* Commits after the release at 83213c4. The crossing check and the pin paths
+  must be run again on the routed netlists of each release, and every new
+  protocol-held path or dual-clock block RAM must be added to the lists of
+  ``tools/crossings.py`` with its limit.
