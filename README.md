@@ -74,102 +74,121 @@ Full-size runs are outside CI:
 
 `build/` is where every output goes. It can be a link to a cache folder.
 
-## Status
+## Release 1.0
 
-The implementation figures below come from commit 7a6076c, the first with
-the split-aperture bearing phase: the release runs of `make release` on a
-clean checkout (`runs/release/7a6076c/`) and the locked place and route of
-both variants on four seeds (`runs/pnr/7a6076c/`), around the shell lock of
-3aa5820 (`runs/floorplan/`). The commits after it change the testbench, the
-checker, test cases and documents, not the RTL, the constraints or the flow.
-The test figures come from CI at a03ca13. Unit timing out of context is
-in `runs/ooc/`, the protocol models in `runs/model/`.
+Release 1.0 is commit 83213c4, and VERSION reads 0x00010000 there. It is
+the receive image of both variants with the split-aperture bearing phase,
+around the completed shell (PHY management on MDIO, answered RESET writes
+and a four-session repeat store, frames counted after their FCS, whole host
+write records, the repeated link training), which is locked once more. Every
+figure below comes from `make -j12 release` on a clean checkout of 83213c4
+(`runs/release/83213c4/`, `runs/pnr/83213c4/`) around the shell lock made
+from the RTL of e214650 (`runs/floorplan/`), unless it names another run.
+CI passed on a clean checkout of the same commit. The commits after it add
+run records and documents only. Unit timing out of context is in
+`runs/ooc/`, the protocol models in `runs/model/`.
 
 Met:
 
-- Both variants place and route at full size with real I/O around the
-  unchanged locked shell, with the bearing phase, and meet every clock on
-  all four seeds, hold included (0 violations reported), each with its
-  bitstream packed (`runs/pnr/7a6076c/`). All 24,306 locked shell cells sit
-  at their BELs and every other cell in its region. Over the seeds, 256
-  beams reach clk_proc 83.84 to 85.53 MHz and clk_link 111.09 to 113.35 MHz
-  against 73.73 MHz, rgmii_rxc 148.88 to 156.76 MHz and clk_eth_tx 154.61 to
-  162.31 MHz against 125 MHz, and clk_sdram 114.56 to 118.86 MHz against
-  100 MHz. 128 beams reach 83.04 to 85.33, 108.66 to 111.12, 147.60 to
-  157.63, 165.43 to 169.23 and 116.36 to 118.86 MHz.
-- 256 beams use 24,159 LUT4, 85 EBR and 110 MULT18X18D, and 128 beams 19,462
-  LUT4, 69 EBR and 62 MULT18X18D, against the 50,000 limit. The bearing
-  phase added 2,748 and 1,982 LUT4 and no block RAM or multiplier, and the
-  beam and detection units grew by 2,608 LUT4 against the 3,130 allowed
-  (specification, section 2.3).
-- Every clock crossing of the eight locked runs ends in a synchronizer,
+- Both variants place and route at full size with real I/O around the one
+  lock and meet every clock on all four seeds, hold included (0 violations
+  reported), each with its bitstream packed. The committed seed is 1. All
+  26,176 locked shell cells sit at their BELs and every other cell in its
+  region. Over the seeds, 256 beams reach clk_proc 75.33 to 76.95 MHz and
+  clk_link 108.79 to 109.78 MHz against 73.73 MHz, rgmii_rxc 152.09 to
+  163.13 MHz and clk_eth_tx 150.78 to 155.01 MHz against 125 MHz, and
+  clk_sdram 107.84 to 111.01 MHz against 100 MHz. 128 beams reach 76.42 to
+  77.07, 109.37 to 109.82, 147.47 to 156.27, 150.78 to 155.01 and 107.71 to
+  111.99 MHz. The limiting path of every clock is named in
+  `runs/pnr/83213c4/`; that of clk_proc runs from `rst_proc` across the
+  shell band (known issue 4).
+- 256 beams use 25,091 LUT4, 88 EBR and 110 MULT18X18D, and 128 beams 20,394
+  LUT4, 72 EBR and 62 MULT18X18D, against the 50,000 limit and the 46,500
+  budget of the 256-beam base (DR-05). The bearing phase grew the beam and
+  detection units by 2,608 LUT4 against the 3,130 allowed (specification,
+  section 2.3; `make unit-resources` at 7a6076c against 3aa5820).
+- Every clock crossing of the eight runs ends in a synchronizer,
   protocol-held data or a registered delay control within its routed-delay
-  limit: 142 groups and 1,047 endpoints per run, 0 faults
-  (`runs/pnr/7a6076c/`, method in the Timing Budgets document, section 2.4).
-- Every unit meets a third above its clock out of context on at least two
-  seeds (`runs/ooc/`), among them the 256-beam core with the bearing phase
-  at 124.88 and 129.12 MHz against 98 MHz, the SDRAM controller and job
-  engine with both crossing FIFOs at 139.12 and 136.26 MHz against 133 MHz,
-  the store client at 119.95 MHz, the link receiver with training at
-  114.31 MHz, and the Ethernet receive unit at 172.59 MHz or more on every
-  clock against 166 MHz. The beam output misses on one seed (known issue 4).
-- Every beam is formed at 64 kS/s: the unit schedule takes 1,052 of at least
-  1,128 cycles per output period, every simulation stops if two snapshot
-  commits come closer than 1,128 cycles, and the top-level testbench checks
-  every range sample of every clean ping against the model in both variants,
-  magnitude and bearing phase.
+  limit: 154 groups and 1,132 endpoints per run, 0 faults (Timing Budgets,
+  section 2.4). Every external interface has its budget with the routed
+  pin paths of the eight runs and its assumed figures marked (Timing
+  Budgets, sections 3 to 9, `make io-paths`: 10 interfaces, 0 faults in
+  every run).
+- Every beam is formed at the full 64 kS/s. The rate runs of half a second
+  at the full range and a 66-frame ping period (known issue 17) deliver
+  524.288 Mb/s of link frames and, with 256 beams, form 16.384 M beam
+  samples and 2.097 G complex multiply-accumulates a second and send
+  262.144 Mb/s of records of each type (567.5 Mb/s on the wire with both),
+  every packet checked against the model. 128 beams form 8.192 M samples
+  and 1.049 G multiply-accumulates a second and send 131.072 Mb/s of each
+  type. The worst beam sample latency there is 75.3 us (256) and 104.3 us
+  (128), and over every case 137.8 us (256, `crc_clock_stop`) and 120.0 us
+  (128, `reset_link_register`), against 1 ms.
+- Every shell unit changed for the release meets a third above its clock
+  out of context on two seeds (`runs/ooc/`): PHY management 179.53 and
+  183.52 MHz and register access 161.52 and 145.14 MHz against 98 MHz, the
+  beam output 176.65 and 183.15 MHz in clk_eth_tx against 166 MHz, the
+  store client 132.33 and 129.80 MHz against 98 MHz, the job engine 142.71
+  and 141.34 MHz against 133 MHz, and the link receiver with the training
+  repeat 118.74 and 111.93 MHz against 98 MHz.
 - The zone edges lose at most 0.54 dB of peak response against exact focus
   beyond 0.5 m at both step phases, with weight quantization (Bit-Exact
-  Model, section 4).
-- The bearing phase of every beam is sent as type 1 records beside the
-  magnitudes. It lies within 65.6 angle units (0.36 degrees) of the exact
-  phase of the two half sums, and follows a target's offset from the beam
-  axis at -2.78 rad per degree (Bit-Exact Model, section 6). The angle unit
-  matches the model on all 52,093,399 vectors of its unit testbench, among
-  them every vector its steps can see.
-- 37 top-level cases pass against the model (73 runs, both variants except
-  `sdram_flood`, 256 beams only): drifted clocks, lane skew up to the full
-  575 bits, eye training from sampling points within 0.4 ns of a data edge,
-  CRC, sync and counter errors, clock stops, link outages with and without a
-  trigger waiting, PLL unlocks, a reset of each of the five domains alone in
-  mid-traffic, with every crossing port end offered a transfer in the first
-  cycle after its release or held to an asserted condition, an open trigger
-  line, a lost sample reference, register access with repeats, trim and
-  CONTROL writes, ARP and echo, weight-bank loads across ping starts, and
-  SDRAM capture, replay, readout and host write with outages, index gaps,
-  mid-ping source changes, the end of the memory, a register flood and
-  `clk_sdram` resets in mid-job. Each is checked packet by packet, both
-  record types, including the 1 ms latency rule and the 1,500-byte MTU.
-  Three cases that must fail do.
-- The worst beam sample latency of those runs is 120.0 us with 128 beams
-  and 137.8 us with 256 beams, against 1 ms (DR-13).
-- The SDRAM controller sustains 98.1 Mword/s writing and 98.2 Mword/s
-  reading on a linear stream in its testbench, against 16.64 Mword/s for
-  capture or replay and at most 27.17 Mword/s for readout at the full link
-  (SDRAM Capture and Replay specification, section 8.4).
-- The whole SDRAM (129,055 records, 1.008 s) was captured at the frame rate
-  during ten pings and replayed in a 2.019 s Verilator run. Every record
-  matched the frames sent and all 1,000 replayed packets of both record
-  types the model, with no device timing error (`runs/release/7a6076c/`).
-- At 98f6fd7, run again after the release on the clean checkout of CI:
-  98.65 % RTL line coverage (3,206 of 3,250 lines) over all 73 case runs,
-  no unknown control output in the four-state run of either variant with
-  both record types sent, and the synthesized netlist passes the clean case
-  in both variants (5 of 5 pings each). The release at 7a6076c gave 98.40 %
-  over its 59 runs (`runs/release/7a6076c/`).
+  Model, section 4). The bearing phase lies within 65.6 angle units (0.36
+  degrees) of the exact phase of the two half sums and follows a target's
+  offset at -2.78 rad per degree (Bit-Exact Model, section 6); the angle
+  unit matches the model on all 52,093,399 vectors of its unit testbench.
+- 56 top-level cases pass against the model in 109 runs (both variants
+  except a few 256-beam cases), with four cases that must fail. They cover
+  drifted clocks, lane skew up to 575 bits, eye training, CRC, sync and
+  counter errors, clock stops, link outages with and without a trigger
+  waiting, single lanes stuck low or high, toggling at random, returning
+  with a moved eye, in mid-scan or in the first scan of a training, all
+  lanes lost with the clock running, a second trigger in the marker wait,
+  PLL unlocks, a reset of each domain alone in mid-traffic with every
+  crossing port end offered a transfer in the first cycle after its release
+  or held to an asserted condition, RESET writes of every bit behind full
+  traffic answered and retried from the store, five sessions with an
+  eviction, resets aimed at a frame's FCS end, PHY management (start-up
+  table, host operations, polls, link loss, an absent PHY, RESET and PLL
+  unlocks in mid-frame against a clause 22 PHY model with pin timing
+  checks), register access, ARP and echo, weight-bank loads, and SDRAM
+  capture, replay, readout and host write with outages, cuts and a full
+  register link. Each is checked packet by packet, both record types,
+  including the 1 ms rule (replay included) and the 1,500-byte MTU.
+- 98.71 % RTL line coverage (3,437 of 3,482 lines) over all 109 runs, no
+  unknown control output in the four-state run of either variant with both
+  record types sent (1,300 us each), and the synthesized netlist passes the
+  clean case in both variants (5 of 5 pings each).
 - 2 s runs with the link 100 ppm fast and slow against the processing clock
   (link at +50 and -50 ppm, processing oscillator at -50 and +50 ppm), the
   Ethernet and SDRAM oscillator at +100 and -100 ppm and RXC at -100 and
-  +100 ppm, match the model on all 63 pings each with no packet gap
-  (`runs/release/7a6076c/`).
-- The SDRAM message and pipeline models pass at CAS latency 2 and 3, and the
-  register-access model passes at 202,225 states, each with its planted faults
-  caught (`runs/model/`).
-- CI (`make test`) passed on a clean checkout of a03ca13 in 840 s,
-  with 9 planted faults caught and 2 listed as equivalent with their reasons
-  (`tests/mutations.tsv`).
+  +100 ppm, match the model on all 63 pings each with no packet gap.
+- The whole SDRAM (129,055 records, 1.008 s) was captured at 65.536 MB/s of
+  samples (66.560 MB/s at the device) during ten pings and replayed at
+  65.538 MB/s in a 2.019 s Verilator run, against 65.5 MB/s. Every record
+  matched the frames sent and all 1,000 replayed packets of both record
+  types the model, with no device timing error. The SDRAM controller
+  sustains 98.1 Mword/s writing and 98.2 Mword/s reading on a linear stream
+  in its testbench (SDRAM Capture and Replay specification, section 8.4).
+- The SDRAM message and pipeline models and the register-access model,
+  revised to the four-session store and answered RESET writes before its
+  RTL, pass with every planted fault caught (`runs/model/`).
+- CI (`make test`) passed on a clean checkout of 83213c4 in 1,875 s while
+  the release ran beside it on the same machine, with 16 planted faults
+  caught and 2 listed as equivalent with their reasons
+  (`tests/mutations.tsv`), and again in 1,524 s with the release's three
+  long simulations beside it (known issue 20).
 
-Open: see the known issues.
+Open: see the known issues. The hand-off documents are listed below.
+
+| Item | Document and section |
+|---|---|
+| Pin and bank plan | Pin Plan (`doc/pins.rst`), sections 1 to 6, with the LPF `constraints/parmacety.lpf` |
+| Clock and reset plan | Specification (`doc/specification.rst`), section 11, and Timing Budgets (`doc/timing.rst`), sections 1 and 2 |
+| Floorplan | Floorplan (`doc/floorplan.rst`), sections 3 to 5, with `constraints/regions.txt` and `constraints/shell_lock.tsv` |
+| Ports, registers, packets and outcomes | Interface Specification (`doc/interface.rst`), sections 2 to 6 |
+| I/O timing budgets | Timing Budgets (`doc/timing.rst`), sections 3 to 10 |
+| Design review | Design Review Findings (`doc/design_review.rst`), section 2 |
 
 ## Resources per unit
 
@@ -246,14 +265,18 @@ the specification, section 2.3, and took no block RAM or multiplier
    feedback output, are routed through fabric, not from the clock network,
    so the clock-tree delay is not compensated. The budgets take it as an
    assumed figure, because nextpnr models the global networks as zero delay.
-4. clk_proc has less margin in the full design than out of context. Every
-   unit meets a third above its clock out of context on at least two seeds
-   (`runs/ooc/`), but in the full design clk_proc fell from 95 to 101 MHz
-   at 55a4c03 to 82.7 to 87.7 MHz with the SDRAM store (3aa5820), 83.0 to
-   85.5 MHz with the bearing phase (7a6076c), and 79.23 MHz in the lock run
-   of the completed shell (`runs/floorplan/`). Its limiting path runs from
-   the register of `rst_proc` across the shell band, 7 LUT levels deep, in
-   the locked shell.
+4. clk_proc is met in every release run, but with 0.29 to 0.59 ns of slack
+   (75.33 to 77.07 MHz against 73.73 MHz, `runs/pnr/83213c4/`), the least
+   of the project's runs. Every unit meets a third above its clock out of
+   context (`runs/ooc/`), but in the full design clk_proc fell from 95 to
+   101 MHz at 55a4c03 to 82.7 to 87.7 MHz with the SDRAM store (3aa5820),
+   83.0 to 85.5 MHz with the bearing phase (7a6076c), and 79.23 MHz in the
+   lock run of the completed shell. In all eight release runs its limiting
+   path runs from the register of `rst_proc` across the shell band to the
+   link receiver's padding flag, 13.0 to 13.3 ns with 7 LUT levels, mostly
+   routing. It lies in the locked shell, so a local copy of the reset
+   there needs a new lock and closure of both variants, which this release
+   did not make.
 5. The SDRAM testbenches leave some rules unchecked: the 10-cycle request
    bound (not visible at the pins), a maximum row-open time (the assumed
    figures give none, and rows stay open through the 200 us wait after
@@ -277,8 +300,9 @@ the specification, section 2.3, and took no block RAM or multiplier
    still held in the controller. A replayed frame cut by `rst_sdram` reaches
    conditioning completed with zero words and flagged. Readout packets lost
    to a reset are not counted, so the host finds them by record number.
-6. The link receiver with training takes about 2,885 LUT4 out of context
-   (`runs/ooc/`), over the 1,800 of its resource budget. The other units lie
+6. The link receiver with training takes 2,793 LUT4 with 256 beams
+   (`make unit-resources` at 83213c4), over the 1,800 of its resource
+   budget. The other units lie
    below their estimates (section Resources per unit).
 7. The checker's rules for outages and lane faults are its own: it allows
    the trigger three `clk_proc` cycles after the sync edge and a header one
@@ -390,3 +414,15 @@ the specification, section 2.3, and took no block RAM or multiplier
     delay. A pin without an I/O register is held to one clock period, a
     bound of the tool's own. `phy_reset_n` and the status outputs have no
     budget.
+19. The crossing table of the Timing Budgets, section 2.3, still shows the
+    routed figures of seed 1 at 3aa5820, without rows for the whole-record
+    handshake of the SDRAM store, while the check of every release run
+    (section 2.4) covers all 1,132 endpoints. The tightest crossing of the
+    release runs is the assertion of the PHY reset from the Ethernet PLL
+    lock, 6.19 ns against its 8.000 ns limit.
+20. CI (`make test`) took 1,875 s and 1,524 s on a clean checkout of the
+    release commit, each time beside release runs on the same machine, over
+    the twenty minutes that it aims at. It was 840 s before the shell
+    completion, which added 36 top-level case runs, the PHY
+    management and job engine testbenches and seven planted faults. No run
+    on an idle machine was made.
