@@ -92,3 +92,11 @@ case runs that the merge of the shell completion had broken: the PHY reset
 cause window of the checker did not cover Ethernet PLL unlocks that wait for
 a frame end, and two cases had lost the placement of their resets. They were
 fixed in f05a08f, and the release was run again at 83213c4 from the start.
+
+## Protocol models
+
+`make model`, which is outside `make release`, was run after the release on
+the checkout of edae8c3, whose models and their inputs are those of 83213c4.
+It passed in 14 minutes: the SDRAM message model, the pipeline model at CAS
+latency 2 and 3 and the revised register-access model (3,573,035 states in
+47 s) all pass, and all 17 planted faults of the three models are caught.
