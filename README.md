@@ -172,7 +172,8 @@ Met:
   in its testbench (SDRAM Capture and Replay specification, section 8.4).
 - The SDRAM message and pipeline models and the register-access model,
   revised to the four-session store and answered RESET writes before its
-  RTL, pass with every planted fault caught (`runs/model/`).
+  RTL, pass with all 17 planted faults caught (`make model` after the
+  release on the unchanged models, `runs/release/83213c4/`).
 - CI (`make test`) passed on a clean checkout of 83213c4 in 1,875 s while
   the release ran beside it on the same machine, with 16 planted faults
   caught and 2 listed as equivalent with their reasons
