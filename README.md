@@ -177,8 +177,8 @@ Met:
 - CI (`make test`) passed on a clean checkout of 83213c4 in 1,875 s while
   the release ran beside it on the same machine, with 16 planted faults
   caught and 2 listed as equivalent with their reasons
-  (`tests/mutations.tsv`), and again in 1,524 s with the release's three
-  long simulations beside it (known issue 20).
+  (`tests/mutations.tsv`), and again in 1,548 s on the idle machine after
+  the release (known issue 20).
 
 Open: see the known issues. The hand-off documents are listed below.
 
@@ -421,9 +421,10 @@ the specification, section 2.3, and took no block RAM or multiplier
     (section 2.4) covers all 1,132 endpoints. The tightest crossing of the
     release runs is the assertion of the PHY reset from the Ethernet PLL
     lock, 6.19 ns against its 8.000 ns limit.
-20. CI (`make test`) took 1,875 s and 1,524 s on a clean checkout of the
-    release commit, each time beside release runs on the same machine, over
-    the twenty minutes that it aims at. It was 840 s before the shell
-    completion, which added 36 top-level case runs, the PHY
-    management and job engine testbenches and seven planted faults. No run
-    on an idle machine was made.
+20. CI (`make test`) took 1,548 s on a clean checkout of the release
+    commit on an otherwise idle machine of 15 cores, and 1,875 s and
+    1,524 s beside release runs, over the twenty minutes that it aims at.
+    It was 840 s before the shell completion, which added 36 top-level case
+    runs, the PHY management and job engine testbenches and seven planted
+    faults. The top-level cases, which run four at a time, are the longest
+    step.

@@ -76,10 +76,10 @@ sample latency was 104.3 and 104.4 us.
 
 ## CI
 
-CI passed on a clean checkout of 83213c4 twice: in 1,875 s while this
-release ran beside it with twelve jobs, and in 1,524 s with the release's
-three long simulations beside it. Both are over the twenty minutes that CI
-aims at; no run on an idle machine was made.
+CI passed on a clean checkout of 83213c4 three times: in 1,875 s while this
+release ran beside it with twelve jobs, in 1,524 s with the release's three
+long simulations beside it, and in 1,548 s on the idle machine after the
+release. All are over the twenty minutes that CI aims at.
 
 ## Four-state run
 
