@@ -426,5 +426,5 @@ the specification, section 2.3, and took no block RAM or multiplier
     1,524 s beside release runs, over the twenty minutes that it aims at.
     It was 840 s before the shell completion, which added 36 top-level case
     runs, the PHY management and job engine testbenches and seven planted
-    faults. The top-level cases, which run four at a time, are the longest
-    step.
+    faults. The top-level case runs, half as many at a time as the machine
+    has cores, are the longest step.
