@@ -105,7 +105,14 @@ module receive_parser (
 
     // Settings change only between frames, so one frame is judged against
     // one set. They are not reset, because a reset of this domain alone
-    // leaves the registers in clk_proc as they were.
+    // leaves the registers in clk_proc as they were. Until the first set
+    // arrives after configuration the copy is unknown, so no frame is
+    // taken. The flag ignores the transfer while the reset holds, when the
+    // transfer and framing state may not yet be known.
+    reg settings_held;
+
+    initial settings_held = 1'b0;
+
     always @(posedge clk) begin
         if (settings_valid && !in_frame && ended) begin
             own_mac          <= settings_mac;
@@ -113,6 +120,9 @@ module receive_parser (
             own_port         <= settings_port;
             own_readout_port <= settings_readout_port;
         end
+
+        if (settings_valid && !in_frame && ended && !rst)
+            settings_held <= 1'b1;
     end
 
     // -------------------------------------------------------------------------
@@ -137,7 +147,7 @@ module receive_parser (
             in_frame <= 1'b0;
         end else begin
             if (!rx_dv)
-                hunting <= 1'b1;
+                hunting <= settings_held;
             else if (hunting && !rx_preamble)
                 hunting <= 1'b0;
 

@@ -182,7 +182,10 @@ module ping_timing (
 
     // At the header of frame n the period of frame n-1 is decided from the
     // state of frame n-1, and the state then moves on to frame n. Events
-    // between two headers count against the later frame.
+    // between two headers count against the later frame. The loss bit of
+    // header n also counts against frame n-1, because a reset that empties
+    // the link FIFO or the replay FIFO completes frame n-1 with zero words
+    // and sets the bit in the next header only.
     reg        have_frame;
     reg        frame_odd;
     reg        frame_replay;
@@ -198,11 +201,12 @@ module ping_timing (
     wire [6:0] good_after = frame_bad ? 7'd0
                           : (good_frames == CLEAN_FRAMES) ? CLEAN_FRAMES : good_frames + 7'd1;
     wire       form       = have_frame & ~marker & ~frame_odd;
+    wire       form_flag  = flagged | header_loss;
     wire       ping_begin = header_valid ? (marker | marker_missing) : outage;
 
     // status of an empty ping, and a flagged output sent to the builder
     wire outage_status  = outage & imaging_enable & (range_samples != 16'd0);
-    wire flagged_output = form & started & flagged & imaging_enable & (range_next < range_samples);
+    wire flagged_output = form & started & form_flag & imaging_enable & (range_next < range_samples);
 
     // ---------------------------------------------------------------- silence
     // No header for 32 frame times flags the ping in progress from its next
@@ -252,7 +256,7 @@ module ping_timing (
             if (header_valid) begin
                 period_desc <= {12'd0,
                                 frame_replay,
-                                started & flagged,
+                                started & form_flag,
                                 started & (range_next == 16'd0),
                                 started & imaging_enable & (range_next < range_samples),
                                 ping_number,
