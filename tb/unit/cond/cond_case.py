@@ -455,13 +455,15 @@ class PingModel:
             good_after = 0 if bad else min(self.good_frames + 1, CLEAN_FRAMES)
             form = self.have_frame and not marker and not self.frame_odd
             in_ping = self.started and self.enable and self.range_next < self.range_samples
-            flag_carried = form and in_ping and self.flagged
+            # the loss bit of this header also counts against the frame before it
+            form_flag = self.flagged or header_loss
+            flag_carried = form and in_ping and form_flag
             if form:
                 desc = (self.range_next
                         | self.ping_number << 16
                         | int(self.started and self.enable and self.range_next < self.range_samples) << 32
                         | int(self.started and self.range_next == 0) << 33
-                        | int(self.started and self.flagged) << 34
+                        | int(self.started and form_flag) << 34
                         | self.frame_replay << 35)
                 out["form"] = (self.frame, desc)
             if marker or missing:
