@@ -295,7 +295,7 @@ A ping cut by a silent link carries the range index of the output that it
 would have formed next, flag bit 0 of its latest output that reached the
 packet builder, and flag bit 3 clear. When no output of it reached the
 packet builder, range index 0 and flag bit 0 clear are sent, as for an empty
-ping.
+ping. A ping that is flagged only after its last sent output gets none.
 Its UDP payload is 16 bytes, and its Ethernet frame is padded to the minimum
 length.
 
@@ -511,13 +511,14 @@ words are stored in a capture record. The frame words are listed below.
 Word     Content
 =======  ===================================================================================
 0        [31:24] frame counter, [23] transmit marker, [22:16] front-end status, [15] loss
-         event since the previous frame delivered, [14] replay, [13:0] zero
+         event since the previous header delivered, [14] replay, [13:0] zero
 1-128    ``{x[2i+1], x[2i]}`` for word ``i + 1``, element ``2i`` in bits [15:0]
 =======  ===================================================================================
 
 The link receiver always sends bit 14 as 0. A frame cut by a reset of the
-link FIFO is completed with zero words, and its bit 15 may be 0 (the
-specification, section 9.1).
+link FIFO is completed with zero words, and its bit 15 may be 0. The next
+frame delivered then carries bit 15, which flags the cut frame as well
+(specification, sections 5.3 and 9.1).
 
 4.2 Capture Record
 ------------------
@@ -619,7 +620,7 @@ Bit  Name                     Meaning
 3    commit pending           BANK_CONTROL bit 1, the state that the beam core uses
 4    Ethernet PLL locked      lock output of the Ethernet and SDRAM PLL
 5    RXC present              an edge of RXC divided by 8 seen within the last 512 cycles
-6    SDRAM ready              SDRAM side out of reset and initialized, 0 in this release
+6    SDRAM ready              SDRAM_STATUS bit 3 (SDRAM side ready)
 7    PHY link up              register 1 bit 2 of the last poll, 0 if it read 0xFFFF
 8    auto-negotiation done    register 1 bit 5 of the last poll, 0 if it read 0xFFFF
 9    1000 Mb/s full duplex    link up, register 9 bit 9 (advertised) and register 10 bit 11
@@ -949,7 +950,8 @@ Code  Meaning
 ====  ===============================================================
 
 The outcomes where commands meet a running job or a reset are listed below.
-A command rejected with code 5, 6 or 7 answers register status 1. A start is
+A command rejected with code 5, 6 or 7 answers register status 1, and an
+abort answers status 0, also when no job runs. A start is
 judged against codes 5, 7 and 6 in that order. A job runs from the command
 write that starts it until its end message reaches ``clk_proc``.
 

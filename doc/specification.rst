@@ -495,14 +495,15 @@ samples. The one-frame hold adds 7.8 us to the latency.
 5.1 Trigger and Marker
 ----------------------
 
-Ping timing issues the transmit trigger (``fe_trigger``, high for 74 cycles
-of ``clk_proc``) either from the external sync input or from an internal
-period. The external input is the reset default and triggers on a rising
-edge. Its synchronizer starts high after reset, so an input held high through
-a reset gives no trigger until it has fallen and risen again. The internal
-period counts delivered frames and issues a trigger at the header of every
-PING_PERIOD-th frame. Triggers are issued only while imaging is enabled, and a
-trigger that falls due while ``fe_trigger`` is still high is ignored.
+Ping timing issues the transmit trigger (``fe_trigger``, high for 74 cycles of
+``clk_proc``) either from the external sync input or from an internal period.
+The external input is the reset default and triggers on a rising edge. Its
+synchronizer starts high after reset, so an input held high through a reset
+gives no trigger until it has fallen and risen again. The internal period
+counts delivered frames and issues a trigger at the header of every
+PING_PERIOD-th frame, and PING_PERIOD 0 acts as 1. Triggers are issued only
+while imaging is enabled, and a trigger that falls due while ``fe_trigger`` is
+still high is ignored.
 
 The front end sets the transmit marker in the frame sampled at transmission.
 Range counting starts from that marker, so link latency never shifts the
@@ -567,7 +568,9 @@ end of a test run makes the link silent in the same way.
 
 Every loss event counts against one frame, as follows:
 
-* bit 15 of a frame header counts against its own frame,
+* bit 15 of a frame header counts against its own frame and the frame
+  delivered before it, which a reset of the link FIFO or of the replay FIFO
+  may have completed with zero words (section 9.1),
 * a link loss event raised between two headers counts against the later frame,
 * a marker-missing event counts against the frame at which it is raised,
 * a frame-interval event counts against the next frame, and
@@ -661,9 +664,10 @@ the last beam at about 135 degrees. The largest element read is 254.
 A weight ``w[bank][zone][phase][k]`` is complex, 16 bits signed per part, with
 ``|w| <= 32,767``. All beams of one step phase share their weights, because
 the arc slides around a circle. The range zone of output ``c`` is the largest
-``z`` with ``edge[bank][z] <= c``. ``edge[bank][0]`` is 0, the edges rise, and
-unused edges are 0xFFFF. The highest zone in use holds the far-field set. The
-zone is chosen once per period, so every beam sum uses one weight set.
+``z`` with ``edge[bank][z] <= c``, or zone 0 when every edge is above ``c``.
+``edge[bank][0]`` is 0, the edges rise, and unused edges are 0xFFFF. The
+highest zone in use holds the far-field set. The zone is chosen once per
+period, so every beam sum uses one weight set.
 
 The committed tables use five zones, four focused sets and the far-field set,
 whose first outputs are 0, 61, 80, 124 and 344. The worst focus loss beyond
@@ -898,9 +902,11 @@ trim store is rewritten.
 
 When the link FIFO is reset in the middle of a frame, the link receiver
 completes the frame with zero words and ``frame_last`` on word 128, so the
-stream keeps its framing. The loss event raised with the reset flags the
-ping. The header of that frame may have bit 15 clear, so consumers must rely
-on the loss event rather than the header bit.
+stream keeps its framing. The header of the cut frame may have bit 15 clear,
+but the next frame delivered carries it, and ping timing counts it against
+both frames (section 5.3). The output formed from the cut frame is therefore
+flagged. Replay completes a frame cut by ``rst_sdram`` in the same way, and
+the next frame, which is live, carries bit 15 for the source change.
 
 9.2 Beam Core Ports
 -------------------
@@ -1395,7 +1401,9 @@ Reset           Outcome
 rst_link        The link FIFO is emptied and a frame being read is completed with zero words
                 (section 9.1). A loss event reports clock missing or link PLL unlocked, and
                 then FIFO overflow or reset. A RESET write reports FIFO overflow or reset
-                only. The ping in progress is flagged. The lanes hunt again after release
+                only. The ping in progress is flagged from the output that holds the frame
+                being read, or the last frame delivered when the reset falls between frames
+                (section 5.3). The lanes hunt again after release
                 with the trained taps and phase, which are kept, and the next ping with 65
                 clean frames is sent with no register write. A training in progress is
                 abandoned and starts again after release (section 3.2).
@@ -1407,7 +1415,9 @@ rst_eth_tx      The frame on the wire ends with an error symbol. Queued packets 
                 Packet sequence numbers and the IP identification restart at 0. A register
                 reply queued or on the wire is lost, but the stored reply is kept, so a retry
                 gets it without a second execution. A reply ready while ``rst_eth_tx`` holds
-                waits and is sent after it. ARP and echo answers not yet sent are lost.
+                waits and is sent after it. ARP and echo answers not yet sent are lost. The
+                pause after a reply, answer or readout frame (Interface Specification, section
+                6.6) ends.
                 ``phy_reset_n`` is driven low again for 16.8 ms only after a PLL unlock, of
                 the Ethernet or of the processing PLL.
 rst_eth_tx,     The readout packet on the wire ends with an error symbol, and the packets in both
@@ -1423,7 +1433,8 @@ rst_eth_rx      A frame being received is lost. The requests, host write records
                 MAC, IP and register port.
 rst_sdram       A running job ends with SDRAM_STATUS code 4, and a replay returns the frame
                 source to live, the next live frame carrying a loss event. A replayed frame
-                that the reset cuts is completed with zero words. A readout packet that it
+                that the reset cuts is completed with zero words, and that loss event flags
+                the output formed from it (section 9.1). A readout packet that it
                 cuts is completed with zero words and cancelled in the output buffer, so it
                 is never sent. The
                 controller initializes the SDRAM again without writing the array (SDRAM
@@ -1436,8 +1447,9 @@ rst_proc        Every register except the weight, gain and zone-edge tables and
                 ping number 0 at the next marker, and the first frame delivered carries the
                 loss bit. The link FIFO and the output buffer are emptied, the frame on the wire
                 ends with an error symbol, and the counters, packet sequence numbers and IP
-                identification restart at 0. The request ring and the host write ring are
-                emptied. A reset requested by a RESET write comes after the reply of its
+                identification restart at 0. The pause after a reply, answer or readout frame
+                keeps running. The request ring and the host write ring are emptied. A reset
+                requested by a RESET write comes after the reply of its
                 request has left, with register access idle, and keeps the repeat store. A
                 PLL unlock can cut a request being executed, which then gets no reply, and it
                 clears the repeat store. ``clk_link`` is not
