@@ -560,7 +560,7 @@ Addresses not listed answer status 2.
 Address        Name               Access  Reset          Fields
 =============  =================  ======  =============  ====================================================
 0x0000         ID                 RO      0x504D4253     "PMBS"
-0x0001         VERSION            RO      0x00010000     release 1.0, [31:16] major and [15:0] minor number
+0x0001         VERSION            RO      0x00010001     release 1.1, [31:16] major and [15:0] minor number
 0x0002         LAYOUT             RO      0x8900 (256),  [9:0] records per sample, [13:10] samples per
                                           0x9080 (128)   packet ``K``, [15:14] record types in use
 0x0003         CONTROL            RW      0x00000001     [0] imaging enable, [1] internal trigger
