@@ -35,6 +35,11 @@ FCS_OUTCOMES = ("cut", "either", "sent")
 FCS_OFFSET_LIMIT_NS = 1000
 RESET_DOMAINS = ("proc", "link", "eth_tx", "eth_rx", "sdram")
 
+# A frame that a reset cuts under conditioning: its source, the output whose
+# newest frame it must be, and the first zero word allowed
+CUT_SOURCES = ("link", "replay")
+FRAME_LAST_WORD = 128
+
 # Lane skew up to half a frame less one bit, and a data lag at the pins of
 # less than one bit
 SKEW_LIMIT = 575
@@ -74,13 +79,14 @@ def _require(condition, message):
         raise CaseError(message)
 
 
-def load(path):
+def load(path, beams=None):
+    """A case file, with the host entry fields of one variant when beams is given."""
     with open(path) as handle:
         case = json.load(handle)
     _require(isinstance(case, dict), "%s: not a JSON object" % path)
     known = {"description", "variants", "run_frames", "drain_us", "clocks_ppm",
              "lane_skew_bits", "lane_offset_ps", "sync_frames", "echo", "events", "allow_ambiguous",
-             "host", "first_cycle", "mdio"}
+             "host", "first_cycle", "mdio", "cut"}
     unknown = set(case) - known
     _require(not unknown, "%s: unknown keys %s" % (path, sorted(unknown)))
     for key in ("description", "variants", "run_frames", "drain_us", "echo"):
@@ -160,10 +166,24 @@ def load(path):
 
     if "mdio" in case:
         _check_mdio(case["mdio"], int(case["run_frames"]))
+    if "cut" in case:
+        _check_cut(case["cut"])
 
     entries = case.setdefault("host", [])
     _require(isinstance(entries, list) and all(isinstance(e, dict) for e in entries),
              "host must be a list of objects")
+
+    # Fields that differ between the variants, such as the length of a
+    # request that aims a reset behind beam packets of either size
+    for entry in entries:
+        variant = entry.pop("variant", None)
+        if variant is None:
+            continue
+        _require(isinstance(variant, dict) and set(variant) <= {"128", "256"}
+                 and all(isinstance(v, dict) and "variant" not in v for v in variant.values()),
+                 "%s: variant maps 128 and 256 to host entry fields" % path)
+        if beams is not None:
+            entry.update(variant.get(str(beams), {}))
     try:
         items = host.build(case)
     except (host.HostError, KeyError, TypeError) as error:
@@ -177,6 +197,18 @@ def load(path):
         _require(item.mdio_bit is None or (item.release is None and item.commit is None),
                  "%s: a frame aimed at an MDIO bit cannot wait for a reset" % item.label)
     return case
+
+
+def _check_cut(entry):
+    _require(isinstance(entry, dict) and set(entry) == {"source", "output", "words"},
+             "cut holds source, output and words")
+    _require(entry["source"] in CUT_SOURCES, "cut source must be one of %s" % (CUT_SOURCES,))
+    _require(isinstance(entry["output"], int) and entry["output"] >= 0, "cut output must be a range index")
+    words = entry["words"]
+    _require(isinstance(words, list) and len(words) == 2 and all(isinstance(w, int) for w in words)
+             and 1 <= words[0] <= words[1] <= FRAME_LAST_WORD,
+             "cut words are the first and last word 1 to %d at which the zero words may start"
+             % FRAME_LAST_WORD)
 
 
 MDIO_KEYS = {"phy_address", "partner", "link", "read_delay_ns", "startup", "registers", "host_reads",

@@ -388,10 +388,120 @@ def register_resets(frames, intervals):
     return resets
 
 
-def link_windows(intervals):
-    """(start, end, cause) of the link resets of RESET writes."""
-    return [(i.start, i.end, i.cause.label) for i in intervals
-            if i.domain == "link" and isinstance(i.cause, domains.Cause) and i.cause.item is not None]
+def link_windows(intervals, cuts=()):
+    """(start, end, cause, cut) of the link resets of RESET writes, cut being
+    the sent frame that the reset completed with zero words, or None."""
+    result = []
+    for i in intervals:
+        if i.domain != "link" or not isinstance(i.cause, domains.Cause) or i.cause.item is None:
+            continue
+        frame = next((cut.frame for cut in cuts if cut.interval is i), None)
+        result.append((i.start, i.end, i.cause.label, frame))
+    return result
+
+
+# ---------------------------------------------------------------- cut frames
+CUTS_FILE = "cuts.txt"
+
+# A reset empties the link FIFO under the reader a few clk_proc cycles after
+# rst_link asserts (specification, section 9.1)
+CUT_LAG_PS = 1_000_000
+
+
+class Cut:
+    """A frame that the link receiver or replay completed with zero words from
+    `word` on, at `time` ps, after the header logged before it."""
+
+    def __init__(self, source, time, word, header):
+        self.source, self.time, self.word = source, time, word
+        self.header = header
+        self.frame = None
+        self.interval = None
+
+
+def load_cuts(directory):
+    """Headers and cut frames of cuts.txt, or None when the run has no log."""
+    path = os.path.join(directory, CUTS_FILE)
+    if not os.path.isfile(path):
+        return None
+    cuts = []
+    header = None
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        try:
+            if len(words) != 3 or words[0] not in ("header",) + case_file.CUT_SOURCES:
+                raise ValueError
+            time = int(words[1])
+            if words[0] == "header":
+                header = (time, int(words[2], 16))
+            else:
+                cuts.append(Cut(words[0], time, int(words[2]), header))
+        except ValueError:
+            raise CheckError("%s line %d: cannot parse '%s'" % (path, number, line.strip()))
+    return cuts
+
+
+def place_link_cuts(cuts, frames, intervals):
+    """The sent frame of every link cut, found by the counter of the header
+    before it, and the rst_link assertion that made it."""
+    times = frames["time"].astype(np.int64)
+    counters = frames["counter"].astype(np.int64)
+    for cut in cuts:
+        if cut.source != "link":
+            continue
+        if cut.header is None:
+            raise CheckError("frame cut at %.3f us before any header" % (cut.time / 1e6))
+        time, header = cut.header
+        candidates = np.flatnonzero((counters == header >> 24) & (times <= time) &
+                                    (times + HEADER_LATE_PS >= time))
+        if len(candidates) != 1:
+            raise CheckError("the header of counter %d at %.3f us before the cut matches %d frames sent"
+                             % (header >> 24, time / 1e6, len(candidates)))
+        cut.frame = int(candidates[0])
+        cut.interval = next((i for i in intervals if i.domain == "link" and i.start <= cut.time
+                             and (i.end is None or cut.time <= i.end + CUT_LAG_PS)), None)
+
+
+def cut_aim_lines(case, beams, cuts, frames):
+    """The frame that the case aims a reset at is cut in the last words of
+    conditioning's read, and it is the newest frame of the output named, which
+    closes a packet. Returns (passed, text) lines."""
+    aim = case.get("cut")
+    if aim is None:
+        return []
+    if cuts is None:
+        raise CheckError("the case aims a reset at a frame, and the run has no %s" % CUTS_FILE)
+    per_packet = datapath.packet_samples(beams)
+    if (aim["output"] + 1) % per_packet:
+        raise CheckError("cut output %d does not close a packet of %d outputs" % (aim["output"], per_packet))
+    mine = [cut for cut in cuts if cut.source == aim["source"]]
+    label = "aim: %s cut" % aim["source"]
+    if len(mine) != 1:
+        return [(False, "%s: FAIL %d frames cut, expected one" % (label, len(mine)))]
+    cut = mine[0]
+    problems = []
+    if not aim["words"][0] <= cut.word <= aim["words"][1]:
+        problems.append("zero words from word %d, outside %d..%d" % ((cut.word,) + tuple(aim["words"])))
+    if aim["source"] == "link":
+        if cut.interval is None:
+            problems.append("no rst_link assertion before it")
+        markers = np.flatnonzero(frames["marker"][:cut.frame + 1])
+        if not len(markers):
+            return [(False, "%s: FAIL frame %d before any marker" % (label, cut.frame))]
+        marker = int(markers[-1])
+        where = "frame %d" % cut.frame
+    else:
+        marker, where = getattr(cut, "marker", None), "replayed record %s" % getattr(cut, "record", None)
+        if marker is None:
+            return [(False, "%s: FAIL the cut lies in no replayed ping" % label)]
+        cut.frame = cut.record
+    if cut.frame != marker + 2 * aim["output"]:
+        problems.append("%s is not the newest frame of output %d of the ping of marker %d"
+                        % (where, aim["output"], marker))
+    text = "%s at %.3f us from word %d, %s, marker %d" % (label, cut.time / 1e6, cut.word, where, marker)
+    if problems:
+        return [(False, "%s: FAIL %s" % (text, "; ".join(problems)))]
+    return [(True, "%s: ok, newest frame of output %d, the last of its packet" % (text, aim["output"]))]
 
 
 def inside_proc_reset(frames, index, resets, case):
@@ -434,10 +544,11 @@ def loss_sources(frames, case, resets=(), slots=None, control=None, windows=()):
         sources.append(Loss(frame - 1, frame + length, frame, frame + length,
                             "link PLL unlock at frame %d" % frame))
     times = frames["time"].astype(np.int64)
-    for start, end, cause in windows:
+    for start, end, cause, cut in windows:
         frame = int(np.searchsorted(times, start))
         length = int(math.ceil((end - start) / 1e6 / FRAME_TIME_US)) + CLOCK_RELOCK_FRAMES
         sources.append(Loss(frame - 1, frame + length, frame, frame + length, cause))
+        sources[-1].cut = cut
 
     # A clk_proc reset restarts ping timing, which then counts its good
     # frames from zero, and the link FIFO refills.
@@ -713,6 +824,7 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
             ping.end, ping.cut, ping.ended, open_ping = cut.frame - 1, cut, False, False
         ping.outputs = min((ping.end + 1 - ping.start) // 2, range_samples)
         marker = ping.start
+        cuts = []
         for source in applicable:
             high = max(source.high, source.lost_high)
             exact = getattr(source, "exact", False)
@@ -727,6 +839,14 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
             if source.certain and within and high <= ping.end - 3:
                 low_c = max(0, int(math.ceil((source.low - 2 - marker) / 2)))
                 high_c = max(0, (high + 2 - marker) // 2)
+                # The first output holding a frame cut by the reset is the
+                # one flagged, because the reset comes after that frame's
+                # header and bit 15 of the next header counts against it
+                # (specification, sections 5.3 and 9.1).
+                cut = getattr(source, "cut", None)
+                if cut is not None and marker <= cut <= ping.end:
+                    low_c = high_c = (cut - marker + 1) // 2
+                    cuts.append(low_c)
                 window = (low_c, high_c)
                 if ping.flag_window is None or window[0] < ping.flag_window[0]:
                     ping.flag_window = window
@@ -738,6 +858,8 @@ def plan_pings(frames, case, sources, missing, uncertain=()):
             ping.reason = "%s near the ping edges (%s)" % (
                 "loss" if source.certain else "possible loss", source.cause)
             break
+        if ping.state == "flagged" and cuts:
+            ping.flag_window = tuple(min(bound, min(cuts)) for bound in ping.flag_window)
 
         # An open ping is checked as far as its packets must have left, and
         # only while nothing can have flagged it.
@@ -881,8 +1003,11 @@ def check(case, beams, directory, out=None, memory=None):
     fixed = not any(e["kind"] == "rxc_stop" or (e["kind"] == "pll_unlock" and e["domain"] == "eth")
                     for e in case["events"])
     control = host_settings(items, log, answers, beams, memory, end_time, intervals, fixed)
+    cuts = load_cuts(directory)
+    if cuts is not None:
+        place_link_cuts(cuts, frames, intervals)
     sources, missing, uncertain = loss_sources(frames, case, resets, slots, control,
-                                               link_windows(intervals))
+                                               link_windows(intervals, cuts or ()))
     pings = plan_pings(frames, case, sources, missing, uncertain)
     by_key = {(p.epoch, p.number): p for p in pings}
     if lane_faults:
@@ -1064,11 +1189,15 @@ def check(case, beams, directory, out=None, memory=None):
     try:
         more_passed, more_failed = sdram.check_jobs(case, beams, directory, frames, items, log,
                                                     answers["register"], readout, replayed,
-                                                    memory, out)
+                                                    memory, out, cuts)
     except sdram.SdramError as error:
         raise CheckError(str(error))
     passed += more_passed
     failed += more_failed
+    for ok, line in cut_aim_lines(case, beams, cuts, frames):
+        print(line, file=out)
+        passed += ok
+        failed += not ok
     checked_packets += len(readout) + len(replayed)
     if management is not None:
         more_passed, more_failed = management_lines(management, case, frames, slots, intervals, out)
@@ -1858,7 +1987,7 @@ def main(argv=None):
     parser.add_argument("--dir", required=True)
     args = parser.parse_args(argv)
     try:
-        case = case_file.load(args.case)
+        case = case_file.load(args.case, args.beams)
         if args.beams not in case["variants"]:
             raise CheckError("case does not run with %d beams" % args.beams)
         passed, failed = check(case, args.beams, args.dir)

@@ -64,6 +64,27 @@ def record_words(seed, count):
     return generator.integers(0, 1 << 32, size=count * RECORD_WORDS, dtype=np.uint64).astype(np.uint32)
 
 
+def frame_words(seed, first, count, frames, what):
+    """Words of host-written records that replay as frames: consecutive frame
+    indexes from frames["index"], the counter in the header, a transmit
+    marker in the records listed in frames["markers"] and element samples of
+    Gaussian noise of frames["noise_rms"]."""
+    if not isinstance(frames, dict) or set(frames) != {"index", "markers", "noise_rms"}:
+        raise SdramError("%s: frames holds index, markers and noise_rms" % what)
+    base = host.number(frames["index"], what + " frames index")
+    markers = {host.number(m, what + " frames markers") for m in frames["markers"]}
+    generator = np.random.default_rng(int(seed))
+    samples = np.clip(np.round(generator.normal(0.0, float(frames["noise_rms"]), (count, 256))),
+                      -32768, 32767).astype(np.int64) & 0xFFFF
+    words = np.zeros((count, RECORD_WORDS), dtype=np.uint64)
+    for n in range(count):
+        index = (base + first + n) & 0xFFFFFFFF
+        words[n, 0] = index
+        words[n, 1] = (index & 0xFF) << 24 | (first + n in markers) << 23
+        words[n, 2:] = samples[n, 1::2] << 16 | samples[n, 0::2]
+    return words.reshape(-1).astype(np.uint32)
+
+
 def host_write_payload(entry, what, packet=0):
     """Payload of one host write packet, the packet-th of a run of packets."""
     count = host.number(entry.get("records", 1), what + " records")
@@ -71,7 +92,11 @@ def host_write_payload(entry, what, packet=0):
         raise SdramError("%s: records must be 1 or 2" % what)
     record = host.number(entry.get("record"), what + " record") + count * packet
     address = host.number(entry.get("address"), what + " address") + RECORD_WORDS * count * packet
-    words = record_words(host.number(entry.get("seed"), what + " seed") + packet, count)
+    seed = host.number(entry.get("seed"), what + " seed") + packet
+    if "frames" in entry:
+        words = frame_words(seed, record, count, entry["frames"], what)
+    else:
+        words = record_words(seed, count)
     return (struct.pack(">IIHH", record, address, count, 0) + words.astype(">u4").tobytes(),
             record, address, words)
 
@@ -481,7 +506,38 @@ class Replay:
         return result
 
 
-def check_replay(job, replay, received, beams, memory, limit, delivered):
+def replay_cut(cuts, replay, delivered, start, end):
+    """The replayed frame that a reset completed with zero words between the
+    command of a job and the next one, with its record and the marker record
+    of its ping (None before the first marker), or None."""
+    if cuts is None:
+        return None
+    mine = [cut for cut in cuts if cut.source == "replay" and start < cut.time < end]
+    if len(mine) > 1:
+        raise SdramError("%d replayed frames cut by one job" % len(mine))
+    if not mine:
+        return None
+    cut = mine[0]
+    cut.record = sum(1 for time in delivered if time < cut.time)
+    if cut.record >= len(replay.markers):
+        raise SdramError("replayed frame cut after the last record of the job")
+    markers = np.flatnonzero(replay.markers[:cut.record + 1])
+    cut.marker = int(markers[-1]) if len(markers) else None
+    return cut
+
+
+def cut_status(replay, limit, cut):
+    """(ping, range) of the status packet that flags the first output holding
+    a cut record, or None when that output is not sent or already flagged."""
+    for d in replay.descriptors(limit):
+        if d["frame"] >= cut.record:
+            if d["in_ping"] and not d["flagged"] and d["frame"] - 2 * d["range"] == cut.marker:
+                return d["ping"], d["range"]
+            return None
+    return None
+
+
+def check_replay(job, replay, received, beams, memory, limit, delivered, cut=None):
     """Replay packets of one job against the replayed frame stream.
 
     Every packet the model forms must arrive, in order and exact, apart from
@@ -495,6 +551,21 @@ def check_replay(job, replay, received, beams, memory, limit, delivered):
     errors = []
     expected = replay.expected(beams, memory, limit)
     flagged = sorted({e[1] for e in expected if e[0] == packets.TYPE_STATUS})
+
+    # A record cut by a reset flags the first output that holds it, and the
+    # job ends there with that ping's status packet (specification, sections
+    # 3.4, 5.3 and 11.3)
+    wanted = cut_status(replay, limit, cut) if cut is not None and cut.marker is not None else None
+    if wanted is not None:
+        last = received[-1] if received else None
+        base_ping = received[0]["ping"] - expected[0][1] if received and expected else 0
+        if (last is None or last["type"] != packets.TYPE_STATUS
+                or (last["ping"] - base_ping) & 0xFFFF != wanted[0] or last["first"] != wanted[1]):
+            errors.append("record %d cut from word %d: the job must end with the status packet of "
+                          "ping %d at range %d, %s" % (
+                              cut.record, cut.word, wanted[0], wanted[1],
+                              "no packet came" if last is None else "the last is of type %d at range %d"
+                              % (last["type"], last["first"])))
     if job.flagged is not None and flagged != sorted(job.flagged):
         errors.append("model flags replayed pings %s, the case expects %s" % (flagged, job.flagged))
     if not received:
@@ -543,9 +614,11 @@ def check_replay(job, replay, received, beams, memory, limit, delivered):
         errors.append("%d expected packets missing from ping %d range %d on"
                       % (len(expected) - compared, expected[compared][1], expected[compared][2]))
     pings = sorted({e[1] for e in expected[:compared]})
-    return errors, "%d packets exact over %d replayed pings from ping %d, flagged %s, " \
-        "worst latency %.1f us after delivery" % (compared, len(pings), base, flagged or "none",
-                                                  worst / 1e6)
+    detail = "%d packets exact over %d replayed pings from ping %d, flagged %s, worst latency " \
+        "%.1f us after delivery" % (compared, len(pings), base, flagged or "none", worst / 1e6)
+    if wanted is not None:
+        detail += ", record %d cut, status at range %d" % (cut.record, wanted[1])
+    return errors, detail
 
 
 def replay_latency(fields, frame, delivered):
@@ -728,8 +801,10 @@ def check_reads(case, items, answers, out):
     return passed, failed
 
 
-def check_jobs(case, beams, directory, frames, items, log, answers, readout, replayed, memory, out):
-    """Every SDRAM job of the case; returns (passed, failed)."""
+def check_jobs(case, beams, directory, frames, items, log, answers, readout, replayed, memory, out,
+               cuts=None):
+    """Every SDRAM job of the case; returns (passed, failed). cuts are the
+    frames completed with zero words of the run, None without a log."""
     all_jobs = jobs(case, items)
     passed, failed = check_reads(case, items, answers, out)
     if not all_jobs:
@@ -846,8 +921,12 @@ def check_jobs(case, beams, directory, frames, items, log, answers, readout, rep
                 delivered = trace.delivered(times[job.item.index])
                 if delivered is None:
                     raise SdramError("no replay start message after the command")
+                later = [times[other.item.index] for other in all_jobs
+                         if other.item is not None and other.item.index in times
+                         and times[other.item.index] > times[job.item.index]]
+                cut = replay_cut(cuts, replay, delivered, times[job.item.index], min(later, default=1 << 62))
                 more, detail = check_replay(job, replay, groups[job.index], beams, memory, limit,
-                                            delivered)
+                                            delivered, cut)
             else:
                 more = []
         except SdramError as error:

@@ -83,7 +83,7 @@ def main(argv=None):
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
     try:
-        case = case_file.load(args.case)
+        case = case_file.load(args.case, args.beams)
     except (OSError, ValueError, case_file.CaseError) as error:
         print("stimulus: %s" % error, file=sys.stderr)
         return 1

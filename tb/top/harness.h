@@ -457,6 +457,39 @@ class LinkWatch {
 };
 
 // ---------------------------------------------------------------------------
+// Frames cut by a reset
+// ---------------------------------------------------------------------------
+
+// Logs every frame header that reaches ping timing and the first zero word
+// of each frame that the link receiver or replay completes after a reset
+// emptied its FIFO, to cuts.txt. A design without those signals gets no log.
+class CutWatch {
+  public:
+    bool attach(VerilatedContext* context);
+    bool open(const std::string& path);
+    void sample(Time now);
+    bool close();
+
+  private:
+    struct Probe {
+        const void* data = nullptr;
+        uint32_t    bytes = 0;
+    };
+    static uint32_t read(const Probe& probe);
+    static bool find(VerilatedContext* context, const std::string& scope, const char* name,
+                     Probe& probe);
+
+    Probe clock_, header_valid_, header_;
+    Probe link_padding_, link_word_;
+    Probe replay_pad_, replay_word_, replay_state_;
+    bool  attached_ = false;
+    bool  clock_level_ = true;
+    bool  link_padding_level_ = false;
+    bool  replay_pad_level_ = false;
+    FILE* file_ = nullptr;
+};
+
+// ---------------------------------------------------------------------------
 // RGMII PHY transmit model
 // ---------------------------------------------------------------------------
 

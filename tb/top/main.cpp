@@ -502,6 +502,11 @@ int main(int argc, char** argv) {
         fprintf(stderr, "ERROR: cannot open sdram_trace.txt in %s\n", options.directory.c_str());
         return 2;
     }
+    CutWatch cut_watch;
+    if (cut_watch.attach(context.get()) && !compare && !cut_watch.open(options.directory + "/cuts.txt")) {
+        fprintf(stderr, "ERROR: cannot open cuts.txt in %s\n", options.directory.c_str());
+        return 2;
+    }
     FILE* reset_log = nullptr;
     uint8_t reset_state[kDomains] = {1, 1, 1, 1, 1};
     if (complete && !compare) {
@@ -567,6 +572,7 @@ int main(int argc, char** argv) {
         ports.sample(now);
         link_watch.sample(now);
         sdram_trace.sample(now);
+        cut_watch.sample(now);
 
         // Observers. Outputs before the reset release are unknown, so the
         // trigger and the PHY are ignored until the window opens.
@@ -634,6 +640,8 @@ int main(int argc, char** argv) {
     front_end.close_log();
     if (!sdram_trace.close())
         tb_error(kNever, "cannot write sdram_trace.txt");
+    if (!cut_watch.close())
+        tb_error(kNever, "cannot write cuts.txt");
     phy.close_log();
     phy_rx.close_log(!compare && !timed_out && options.stop_us < 0.0);
     mdio.close_log(now, !compare && !timed_out && options.stop_us < 0.0);

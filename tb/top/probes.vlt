@@ -90,6 +90,11 @@ public_flat_rd -module "sdram_engine" -var "reads_in_flight"
 public_flat_rd -module "receive_parser" -var "in_frame"
 public_flat_rd -module "eth_transmit" -var "active"
 
+// frames completed with zero words after a reset, for cuts.txt
+public_flat_rd -module "link_rx" -var "padding"
+public_flat_rd -module "link_rx" -var "word"
+public_flat_rd -module "sdram_client" -var "replay_word"
+
 // link training, for the scan point at a lane return and the eye centres
 public_flat_rd -module "link_training" -var "training"
 public_flat_rd -module "link_training" -var "trained"
