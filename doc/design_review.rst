@@ -94,8 +94,12 @@ testbench in ``make bearing-unit`` and the store client unit testbench in
        frame and in mid-capture, and ``rst_proc`` in mid-readout, each
        followed by a new job. Case ``sdram_reset``, ``clk_sdram`` reset alone
        in mid-capture, mid-replay and mid-readout, with a start right after
-       each. In every case the testbench fails a port of a crossing that
-       takes a transfer while its hold is high. Cases ``reset_proc``,
+       each. Cases ``reset_link_cut`` and ``sdram_reset_cut``, a RESET write
+       of ``clk_link`` and of ``clk_sdram`` aimed at the last quarter of the
+       newest frame of an output that closes a packet, live and in replay,
+       with the aim checked and that output flagged. In every case the
+       testbench fails a port of a crossing that takes a transfer while its
+       hold is high. Cases ``reset_proc``,
        ``reset_proc_register``, ``reset_link_register``, ``reset_eth``,
        ``reset_eth_tx_register``, ``reset_eth_tx_readout`` and
        ``reset_eth_rx`` name the ports offered a transfer in the first cycle

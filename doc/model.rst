@@ -444,6 +444,18 @@ scan in the Timing Budgets, section 3.2, or in which a training is then still
 running. It also logs every frame header that reaches ping timing in
 ``headers.txt`` (time in ps, frame counter, marker bit, loss bit).
 
+A host entry may hold ``variant``, which maps ``128`` and ``256`` to fields
+that replace its own in that variant. Cases use it for the length of a
+request whose reply must leave at a chosen time behind the beam packets,
+which differ between the variants.
+
+The testbench writes ``cuts.txt`` in every run of the design. It holds a line
+``header <ps> <header>`` for every frame header that reaches ping timing and
+a line ``link <ps> <word>`` or ``replay <ps> <word>`` for every frame that the
+link receiver or replay completes with zero words after a reset emptied its
+FIFO, with the first zero word (1 to 128). The lines come from the public
+signals of ``link_rx`` and ``sdram_client``.
+
 A ``pll_unlock`` event of the ``eth`` domain may wait, with ``on``, for the
 network settings acknowledge (``settings_acknowledged``) or for the end of a
 frame's FCS (``fcs_end``). With ``fcs_end`` the PHY model predicts, from the
@@ -623,6 +635,24 @@ flag bit 0 set, 3 us before the end of a wait counted from the latest header
 end of a wait counted from the trigger, more than 1 ms late, and ahead of
 the status packet of the ping that the outage cut, and with that status
 packet removed.
+
+A frame cut by a reset is placed by the header logged before its first zero
+word in ``cuts.txt``, matched to the sent frame with its counter as for lane
+faults. The reset comes after that header, and bit 15 of the next header
+counts against the cut frame as well as its own (specification, section
+5.3), so the first output that holds the cut frame is flagged and none
+before it. For a link reset of a RESET write that cut frame ``F`` of a ping
+with marker ``M``, the first flagged range index must therefore be exactly
+``ceil((F - M) / 2)``, and an earlier window of another source is cut off
+there. A replay job cut by a reset must end with the status packet at that
+range index of its ping. A case may set ``cut`` (``source``, ``output`` and
+``words``), and it then fails unless exactly one frame of that source is cut,
+its first zero word lies within ``words``, and it is the newest frame of the
+output named, which must close a packet in the variant. This keeps a reset
+aimed at a frame by a fixed request time from drifting out of its frame
+unseen. The tests of ``model/tests/test_cut_rules.py`` fail the aim with the
+first zero word one word early, the cut in another frame, no cut, two cuts
+and no log, and check the exact flag window.
 
 Each reset in ``resets.txt`` after power-up must have a cause in the case,
 and each cause its reset: a ``pll_unlock`` event resets its domain (``eth``

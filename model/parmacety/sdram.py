@@ -431,8 +431,9 @@ class Replay:
         """Outputs of the replayed stream, flagged by the rule of the specification.
 
         Output c of a ping with marker frame M is flagged by a loss event at
-        any frame from M - 64 to M + 2c, so a loss at the frame that decides
-        the output does not flag it.
+        any frame from M - 64 to M + 2c. Every replay loss event is carried in
+        bit 15 of a header, which also counts against the frame before it, so
+        a loss at the frame that decides the output flags it too.
         """
         newest, latest, ranges = timing.output_periods(self.markers)
         result = []
@@ -442,10 +443,10 @@ class Replay:
         for n, m, c in zip(newest.tolist(), latest.tolist(), ranges.tolist()):
             if c == 0 and m >= 0:
                 ping += 1
-                flagged = bool(self.loss[max(0, m - timing.GOOD_FRAMES):n + 1].any())
+                flagged = bool(self.loss[max(0, m - timing.GOOD_FRAMES):n + 2].any())
             else:
-                flagged = flagged or bool(self.loss[checked:n + 1].any())
-            checked = n + 1
+                flagged = flagged or bool(self.loss[checked:n + 2].any())
+            checked = n + 2
             in_ping = m >= 0 and c < limit
             result.append(dict(frame=n, range=c, ping=max(ping, 0) & 0xFFFF, in_ping=in_ping,
                                ping_start=in_ping and c == 0, flagged=flagged))
