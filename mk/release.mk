@@ -185,7 +185,10 @@ coverage: $(COVERAGE)/128/obj/Vparmacety_top $(COVERAGE)/256/obj/Vparmacety_top
 # and one sync pulse late enough for a clean ping, so beam packets of both
 # record types leave. The start-up training runs twice and the marker then
 # waits for 64 good frames, so the first clean ping starts about 0.75 ms
-# after reset.
+# after reset. Three register requests arrive over RGMII receive: one as soon
+# as status[0] rises, one that writes RESET bit 3, and one in the first RXC
+# cycle after rst_eth_rx is released. The last two must be answered, and the
+# first either answered or dropped whole.
 
 FOURSTATE      := $(RELEASE)/fourstate
 FOURSTATE_RUNS := $(addprefix fourstate-,128 256)
