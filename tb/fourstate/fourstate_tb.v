@@ -798,7 +798,8 @@ module fourstate_tb;
         $display("fourstate: %0d transmitted bytes, %0d fe_ref edges", tx_bytes, ref_edges);
         $display("fourstate: %0d frames of type 0, %0d of type 1, %0d of type 2, %0d of another type",
                  type_frames[0], type_frames[1], type_frames[2], type_frames[3]);
-        $display("fourstate: %0d frames ended with an error symbol", cut_frames);
+        $display("fourstate: %0d frames ended with an error symbol, %0d bytes of a frame still on the wire",
+                 cut_frames, tx_length);
         if (txc_edges == 0 || ref_edges == 0 || triggers == 0 || tx_bytes == 0) begin
             errors = errors + 1;
             $display("fourstate: ERROR an output clock, the trigger or the transmitter stayed idle");
