@@ -411,13 +411,13 @@ module fourstate_tb;
 
         // VERSION 0x0001, ID 0x0000, RESET 0x0006
         request_name[0] = "read VERSION and ID after power-up";
-        define_operation(0, 0, READ, 16'h0001, 32'd0, 32'h00010000);
+        define_operation(0, 0, READ, 16'h0001, 32'd0, 32'h00010001);
         define_operation(0, 1, READ, 16'h0000, 32'd0, 32'h504D4253);
         request_name[1] = "write RESET bit 3, read VERSION";
         define_operation(1, 0, WRITE, 16'h0006, 32'h00000008, 32'h00000008);
-        define_operation(1, 1, READ,  16'h0001, 32'd0,        32'h00010000);
+        define_operation(1, 1, READ,  16'h0001, 32'd0,        32'h00010001);
         request_name[2] = "read VERSION and ID after rst_eth_rx";
-        define_operation(2, 0, READ, 16'h0001, 32'd0, 32'h00010000);
+        define_operation(2, 0, READ, 16'h0001, 32'd0, 32'h00010001);
         define_operation(2, 1, READ, 16'h0000, 32'd0, 32'h504D4253);
     end
 
