@@ -578,6 +578,7 @@ module fourstate_tb;
     // Called at a falling RXC edge
     task send_request;
         input integer request;
+        integer reset_index;
         begin
             put_payload(HOST_FRAME, request, 1'b0);
             put_udp_frame(HOST_FRAME, DEVICE_MAC, CLIENT_MAC, CLIENT_IP, DEVICE_IP, CLIENT_PORT,
@@ -590,12 +591,14 @@ module fourstate_tb;
                 #(RX_LAG);
                 if (host_index == 0)
                     first_byte_edge[request] = rxc_edges;
+                // SFD time, the edge that samples its low nibble
                 if (host_index == PREAMBLE - 1) begin
                     request_sfd[request]   = $realtime - RX_LAG;
                     request_state[request] = WAITING;
-                    for (domain = 0; domain < DOMAINS; domain = domain + 1)
-                        sfd_after_release[DOMAINS * request + domain] =
-                            domain_resets[domain] === 1'b0 ? $realtime - RX_LAG - release_time[domain] : -1.0e9;
+                    for (reset_index = 0; reset_index < DOMAINS; reset_index = reset_index + 1)
+                        sfd_after_release[DOMAINS * request + reset_index] =
+                            domain_resets[reset_index] === 1'b0 ? request_sfd[request] - release_time[reset_index]
+                                                                : -1.0e9;
                 end
                 rgmii_rxd = packet[HOST_FRAME][host_index][7:4];
                 @(negedge rgmii_rxc);
