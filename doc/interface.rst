@@ -114,8 +114,17 @@ RXD and RX_CTL pass delay cells set by RX_DELAY, 68 taps (1.70 ns) at
 configuration and reset, which move the data against the RXC delay of the PHY and of the clock network
 (Timing Budgets, section 5).
 
-The receive path takes a frame after any number of preamble bytes 0x55 and
-the start byte 0xD5. A frame is good when its FCS is correct, no cycle of it
+The receive path takes a frame, whatever the level of ``phy_reset_n``, after
+any number of preamble bytes 0x55 and the start byte 0xD5. It judges every
+frame against its copy of the MAC, the IP address and the ports, which it
+takes from ``clk_proc`` between frames. Until the first copy after
+configuration has arrived no frame is taken, and a frame whose preamble
+starts earlier is ignored whole, without a count, and must be retried. The
+copy arrives once ``rst_proc`` and ``rst_eth_rx`` are both released, in the
+four-state run 0.14 us after ``rst_proc`` and 0.10 us after ``status[0]``
+rose, and it is kept through every later reset. A PHY held in reset by
+``phy_reset_n`` for 16.8 ms after the Ethernet PLL locks sends no frame
+before it. A frame is good when its FCS is correct, no cycle of it
 carries RX_ER and it holds at least 64 bytes from the destination MAC to the
 FCS. Its destination MAC must be ``SOURCE_MAC_HIGH`` and ``SOURCE_MAC_LOW`` or
 the broadcast address. Good frames addressed to the device are answered as

@@ -1014,20 +1014,20 @@ Case                  Variants    Content
 ====================  ==========  ===============================================================
 
 The testbench writes the time at which conditioning takes the last word of
-each replayed frame to ``sdram_trace.txt``, and the checker times every
-replay packet from it. It also writes the first zero word of every replayed
-frame that a reset completes to ``cuts.txt`` (Bit-Exact Model, section 7.2).
-The first output that holds such a record must then be flagged, so the job
-must end with the status packet of its ping at that range index. A
-``host_write`` entry with ``frames`` (``index``, ``markers`` and
-``noise_rms``) writes records that replay as frames, with consecutive frame
-indexes from ``index``, the counter in the header, a transmit marker in the
-records listed and Gaussian element samples. The checker leaves some rules out. It accepts the
+each replayed frame to ``sdram_trace.txt``, and the checker times every replay
+packet from it. It also writes the first zero word of every replayed frame
+that a reset completes to ``cuts.txt`` (Bit-Exact Model, section 7.2). The
+first output that holds such a record must then be flagged, so the job must
+end with the status packet of its ping at that range index. A ``host_write``
+entry with ``frames`` (``index``, ``markers`` and ``noise_rms``) writes
+records that replay as frames, with consecutive frame indexes from ``index``,
+the counter in the header, a transmit marker in the records listed and
+Gaussian element samples. The checker leaves some rules out. It accepts the
 replay flag on the status packet of a live ping, whose first flagged output
-may be formed from a replayed frame.
-It cannot see frames reaching conditioning, so T-6 is judged by the job
-status and by the flag of the next live ping. The wait of a beam packet behind
-a readout frame is judged only by the 1 ms latency rule.
+may be formed from a replayed frame. It cannot see frames reaching
+conditioning, so T-6 is judged by the job status and by the flag of the next
+live ping. The wait of a beam packet behind a readout frame is judged only by
+the 1 ms latency rule.
 
 8.4 Rates
 ---------
