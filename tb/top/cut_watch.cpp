@@ -2,11 +2,7 @@
 // cut_watch.cpp : frames completed with zero words after a reset
 // =============================================================================
 
-#include <algorithm>
-#include <cstring>
-
 #include "harness.h"
-#include "verilated_syms.h"
 
 namespace {
 
@@ -15,34 +11,17 @@ constexpr uint32_t kReplayFrame = 2;
 
 }  // namespace
 
-bool CutWatch::find(VerilatedContext* context, const std::string& scope, const char* name,
-                    Probe& probe) {
-    const VerilatedScope* found = context->scopeFind(scope.c_str());
-    VerilatedVar* variable = found ? found->varFind(name) : nullptr;
-    if (!variable)
-        return false;
-    probe.data = variable->datap();
-    probe.bytes = variable->entSize();
-    return true;
-}
-
-uint32_t CutWatch::read(const Probe& probe) {
-    uint32_t value = 0;
-    std::memcpy(&value, probe.data, std::min<uint32_t>(probe.bytes, sizeof value));
-    return value;
-}
-
 bool CutWatch::attach(VerilatedContext* context) {
     std::string shell = kShell;
     std::string client = shell + ".u_sdram_store.u_client";
-    attached_ = find(context, shell + ".u_clock_reset", "clk_proc", clock_) &&
-                find(context, shell + ".u_ping_timing", "header_valid", header_valid_) &&
-                find(context, shell + ".u_ping_timing", "header", header_) &&
-                find(context, shell + ".u_link_rx", "padding", link_padding_) &&
-                find(context, shell + ".u_link_rx", "word", link_word_) &&
-                find(context, client, "replay_pad", replay_pad_) &&
-                find(context, client, "replay_word", replay_word_) &&
-                find(context, client, "replay_state", replay_state_);
+    attached_ = clock_.find(context, shell + ".u_clock_reset", "clk_proc") &&
+                header_valid_.find(context, shell + ".u_ping_timing", "header_valid") &&
+                header_.find(context, shell + ".u_ping_timing", "header") &&
+                link_padding_.find(context, shell + ".u_link_rx", "padding") &&
+                link_word_.find(context, shell + ".u_link_rx", "word") &&
+                replay_pad_.find(context, client, "replay_pad") &&
+                replay_word_.find(context, client, "replay_word") &&
+                replay_state_.find(context, client, "replay_state");
     return attached_;
 }
 
@@ -56,24 +35,24 @@ bool CutWatch::open(const std::string& path) {
 void CutWatch::sample(Time now) {
     if (!attached_ || !file_)
         return;
-    bool clock = read(clock_) & 1;
+    bool clock = clock_.read() & 1;
     bool rose = clock && !clock_level_;
     clock_level_ = clock;
     if (!rose)
         return;
     unsigned long long ps = time_to_ps(now);
 
-    if (read(header_valid_) & 1)
-        fprintf(file_, "header %llu %08x\n", ps, read(header_));
+    if (header_valid_.read() & 1)
+        fprintf(file_, "header %llu %08x\n", ps, static_cast<uint32_t>(header_.read()));
 
-    bool padding = read(link_padding_) & 1;
+    bool padding = link_padding_.read() & 1;
     if (padding && !link_padding_level_)
-        fprintf(file_, "link %llu %u\n", ps, read(link_word_) & 0xFF);
+        fprintf(file_, "link %llu %u\n", ps, static_cast<unsigned>(link_word_.read() & 0xFF));
     link_padding_level_ = padding;
 
-    bool pad = (read(replay_pad_) & 1) && (read(replay_state_) & 3) == kReplayFrame;
+    bool pad = (replay_pad_.read() & 1) && (replay_state_.read() & 3) == kReplayFrame;
     if (pad && !replay_pad_level_)
-        fprintf(file_, "replay %llu %u\n", ps, read(replay_word_) & 0xFF);
+        fprintf(file_, "replay %llu %u\n", ps, static_cast<unsigned>(replay_word_.read() & 0xFF));
     replay_pad_level_ = pad;
 }
 

@@ -418,6 +418,19 @@ class FrontEnd : public Source {
 uint16_t crc16_ccitt_false(const uint16_t* words, int count);
 
 // ---------------------------------------------------------------------------
+// Public signals
+// ---------------------------------------------------------------------------
+
+// A signal made public by probes.vlt, read in place
+struct SignalProbe {
+    const void* data  = nullptr;
+    uint32_t    bytes = 0;
+
+    bool     find(VerilatedContext* context, const std::string& scope, const char* name);
+    uint64_t read() const;
+};
+
+// ---------------------------------------------------------------------------
 // Link training watch
 // ---------------------------------------------------------------------------
 
@@ -471,17 +484,9 @@ class CutWatch {
     bool close();
 
   private:
-    struct Probe {
-        const void* data = nullptr;
-        uint32_t    bytes = 0;
-    };
-    static uint32_t read(const Probe& probe);
-    static bool find(VerilatedContext* context, const std::string& scope, const char* name,
-                     Probe& probe);
-
-    Probe clock_, header_valid_, header_;
-    Probe link_padding_, link_word_;
-    Probe replay_pad_, replay_word_, replay_state_;
+    SignalProbe clock_, header_valid_, header_;
+    SignalProbe link_padding_, link_word_;
+    SignalProbe replay_pad_, replay_word_, replay_state_;
     bool  attached_ = false;
     bool  clock_level_ = true;
     bool  link_padding_level_ = false;
@@ -856,16 +861,9 @@ class SdramTrace {
     bool close();
 
   private:
-    struct Probe {
-        const void* data = nullptr;
-        uint32_t    bytes = 0;
-    };
-    static uint64_t read(const Probe& probe);
-    bool find(VerilatedContext* context, const char* scope, const char* name, Probe& probe);
-
-    Probe    clock_, reset_;
-    Probe    frame_valid_, frame_ready_, frame_last_, frame_data_;
-    Probe    push_valid_, push_ready_, push_data_;
+    SignalProbe clock_, reset_;
+    SignalProbe frame_valid_, frame_ready_, frame_last_, frame_data_;
+    SignalProbe push_valid_, push_ready_, push_data_;
     bool     attached_ = false;
     bool     clock_level_ = true;
     bool     reset_level_ = true;

@@ -104,36 +104,20 @@ constexpr uint64_t kKindStart = 2;
 
 }  // namespace
 
-bool SdramTrace::find(VerilatedContext* context, const char* scope, const char* name, Probe& probe) {
-    const VerilatedScope* found = context->scopeFind(scope);
-    VerilatedVar* variable = found ? found->varFind(name) : nullptr;
-    if (!variable)
-        return false;
-    probe.data = variable->datap();
-    probe.bytes = variable->entSize();
-    return true;
-}
-
-uint64_t SdramTrace::read(const Probe& probe) {
-    uint64_t value = 0;
-    std::memcpy(&value, probe.data, std::min<uint32_t>(probe.bytes, sizeof value));
-    return value;
-}
-
 // A design without the SDRAM store, such as the self-test top, has no trace
 bool SdramTrace::attach(VerilatedContext* context) {
     std::string store = kStore;
     std::string client = store + ".u_client";
     std::string fifo = store + ".u_command_fifo";
-    attached_ = find(context, "TOP.parmacety_top.u_shell.u_clock_reset", "clk_proc", clock_) &&
-                find(context, "TOP.parmacety_top.u_shell.u_clock_reset", "rst_proc", reset_) &&
-                find(context, client.c_str(), "frame_valid", frame_valid_) &&
-                find(context, client.c_str(), "frame_ready", frame_ready_) &&
-                find(context, client.c_str(), "frame_last", frame_last_) &&
-                find(context, client.c_str(), "frame_data", frame_data_) &&
-                find(context, fifo.c_str(), "wr_valid", push_valid_) &&
-                find(context, fifo.c_str(), "wr_ready", push_ready_) &&
-                find(context, fifo.c_str(), "wr_data", push_data_);
+    attached_ = clock_.find(context, "TOP.parmacety_top.u_shell.u_clock_reset", "clk_proc") &&
+                reset_.find(context, "TOP.parmacety_top.u_shell.u_clock_reset", "rst_proc") &&
+                frame_valid_.find(context, client.c_str(), "frame_valid") &&
+                frame_ready_.find(context, client.c_str(), "frame_ready") &&
+                frame_last_.find(context, client.c_str(), "frame_last") &&
+                frame_data_.find(context, client.c_str(), "frame_data") &&
+                push_valid_.find(context, fifo.c_str(), "wr_valid") &&
+                push_ready_.find(context, fifo.c_str(), "wr_ready") &&
+                push_data_.find(context, fifo.c_str(), "wr_data");
     return attached_;
 }
 
@@ -147,8 +131,8 @@ bool SdramTrace::open(const std::string& path) {
 void SdramTrace::sample(Time now) {
     if (!attached_ || !file_)
         return;
-    bool clock = read(clock_) & 1;
-    bool reset = read(reset_) & 1;
+    bool clock = clock_.read() & 1;
+    bool reset = reset_.read() & 1;
     unsigned long long ps = time_to_ps(now);
 
     if (clock && !clock_level_ && !reset_level_) {
@@ -178,10 +162,10 @@ void SdramTrace::sample(Time now) {
     clock_level_ = clock;
     reset_level_ = reset;
 
-    const Probe* probes[7] = {&frame_valid_, &frame_ready_, &frame_last_, &frame_data_,
+    const SignalProbe* probes[7] = {&frame_valid_, &frame_ready_, &frame_last_, &frame_data_,
                               &push_valid_,  &push_ready_,  &push_data_};
     for (int i = 0; i < 7; ++i)
-        before_[i] = read(*probes[i]);
+        before_[i] = probes[i]->read();
 }
 
 bool SdramTrace::close() {
