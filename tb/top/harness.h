@@ -418,6 +418,19 @@ class FrontEnd : public Source {
 uint16_t crc16_ccitt_false(const uint16_t* words, int count);
 
 // ---------------------------------------------------------------------------
+// Public signals
+// ---------------------------------------------------------------------------
+
+// A signal made public by probes.vlt, read in place
+struct SignalProbe {
+    const void* data  = nullptr;
+    uint32_t    bytes = 0;
+
+    bool     find(VerilatedContext* context, const std::string& scope, const char* name);
+    uint64_t read() const;
+};
+
+// ---------------------------------------------------------------------------
 // Link training watch
 // ---------------------------------------------------------------------------
 
@@ -454,6 +467,31 @@ class LinkWatch {
     size_t          next_return_ = 0;
     bool            stopped_ = false;
     double          worst_ = 0.0;
+};
+
+// ---------------------------------------------------------------------------
+// Frames cut by a reset
+// ---------------------------------------------------------------------------
+
+// Logs every frame header that reaches ping timing and the first zero word
+// of each frame that the link receiver or replay completes after a reset
+// emptied its FIFO, to cuts.txt. A design without those signals gets no log.
+class CutWatch {
+  public:
+    bool attach(VerilatedContext* context);
+    bool open(const std::string& path);
+    void sample(Time now);
+    bool close();
+
+  private:
+    SignalProbe clock_, header_valid_, header_;
+    SignalProbe link_padding_, link_word_;
+    SignalProbe replay_pad_, replay_word_, replay_state_;
+    bool  attached_ = false;
+    bool  clock_level_ = true;
+    bool  link_padding_level_ = false;
+    bool  replay_pad_level_ = false;
+    FILE* file_ = nullptr;
 };
 
 // ---------------------------------------------------------------------------
@@ -823,16 +861,9 @@ class SdramTrace {
     bool close();
 
   private:
-    struct Probe {
-        const void* data = nullptr;
-        uint32_t    bytes = 0;
-    };
-    static uint64_t read(const Probe& probe);
-    bool find(VerilatedContext* context, const char* scope, const char* name, Probe& probe);
-
-    Probe    clock_, reset_;
-    Probe    frame_valid_, frame_ready_, frame_last_, frame_data_;
-    Probe    push_valid_, push_ready_, push_data_;
+    SignalProbe clock_, reset_;
+    SignalProbe frame_valid_, frame_ready_, frame_last_, frame_data_;
+    SignalProbe push_valid_, push_ready_, push_data_;
     bool     attached_ = false;
     bool     clock_level_ = true;
     bool     reset_level_ = true;
