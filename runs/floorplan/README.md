@@ -1,5 +1,53 @@
 # Locked shell placement in both variants
 
+## Lock regenerated for release 1.1 at 5fc698b
+
+Release 1.1 changes two shell units. Ping timing takes the loss bit of a
+header against the frame before it, so an output formed from a frame that a
+reset completed with zero words is flagged, and the receive parser hunts for
+a start byte only once it has taken its first settings transfer. VERSION
+reads 0x00010001. The shell netlist no longer matched the lock of e214650,
+so `make shell-lock` ran again. A first lock, from the RTL of c5bdb5e, was
+replaced before use because the VERSION constant of 5fc698b changed the
+register file after it. The lock of 5fc698b met every clock on seed 1 and
+holds 26,189 shell cells. Fmax in MHz:
+
+| Run | clk_proc | rgmii_rxc | clk_eth_tx | clk_link | clk_sdram | Hold |
+|---|---|---|---|---|---|---|
+| lock source, 256 beams, seed 1, 5fc698b | 85.68 | 148.30 | 145.03 | 103.81 | 106.78 | 0 violations reported |
+| lock of e214650, same run | 79.23 | 155.35 | 150.78 | 109.78 | 109.90 | 0 violations reported |
+
+The two changes add one term each, and the shell grew by 13 cells. The gain
+of clk_proc comes from the new placement, not from the RTL. The limiting
+path of clk_proc no longer runs from `rst_proc` to the link receiver's
+padding flag but from the SDRAM return FIFO to the store client, with 5
+LUT levels. The limiting paths of the run, from `tools/critical_paths.py`:
+
+```
+$glbnet$clk_proc                    11.67 ns  5 LUT levels
+    from u_shell.u_sdram_store.u_return_fifo.memory.0.0.DOB15
+    to   u_shell.u_sdram_store.u_client.start_words_TRELLIS_FF_Q_1.LSR
+$glbnet$rgmii_rxc$TRELLIS_IO_IN      6.74 ns  10 LUT levels
+    from u_shell.u_eth_receive.u_requests.wr_free_TRELLIS_FF_Q_10.Q
+    to   u_shell.u_eth_receive.u_requests.u_memory.g_lane[0].u_ram.WEA
+$glbnet$u_shell.clk_eth_tx           6.89 ns  6 LUT levels
+    from u_shell.u_beam_output.u_buffer.write_gray_sync_TRELLIS_FF_Q_4.Q
+    to   u_shell.u_beam_output.u_transmit.head_stage_TRELLIS_FF_Q_1.CE
+$glbnet$u_shell.clk_link             9.63 ns  12 LUT levels
+    from u_shell.u_link_rx.u_training.centre[3]_TRELLIS_FF_Q.Q
+    to   u_shell.u_link_rx.u_training.offset_low_TRELLIS_FF_Q_4.CE
+$glbnet$u_shell.clk_sdram            9.36 ns  8 LUT levels
+    from u_shell.u_sdram_store.u_engine.record_word_TRELLIS_FF_Q_3.Q
+    to   u_shell.u_sdram_store.u_command_fifo.memory.0.0.ADB9
+```
+
+The first locked runs around it, seed 1 of each variant with
+`make floorplan-pnr`, met every clock with 0 hold violations: clk_proc
+83.90 MHz (256 beams) and 84.55 MHz (128 beams). The summary and the
+placement picture of the lock run are `summary_lock_256_seed1_5fc698b.txt`
+and `placement_lock_256_seed1_5fc698b.png`. The locked place and route of
+both variants on four seeds each is recorded in `runs/pnr/e9e7708/`.
+
 ## Lock regenerated for release 1.0 at e214650
 
 The shell completion (PHY management on MDIO, register replies with a
