@@ -64,7 +64,7 @@ Full-size runs are outside CI:
 | `make shell-lock` | places 256 beams with the shell free in its region and writes `constraints/shell_lock.tsv` when every clock is met |
 | `make floorplan-pnr BEAMS=256 SEED=1` | one place and route around the locked shell in `build/floorplan/256/seed1/` |
 | `make pnr BEAMS=256 SEED=1` | one free place and route in `build/flow/256/seed1/` |
-| `make model` | Murphi runs of the SDRAM and register-access models and their planted faults |
+| `make model` | Murphi runs of the SDRAM and register-access models and their planted faults (needs rumur, the Debian package `rumur`) |
 | `make unit-resources` | LUT4, EBR and MULT18 per unit of the requirements' table, both variants |
 | `make ooc UNIT=<top> FILES=<files> FREQ=<MHz>` | one unit out of context |
 | `make bearing-unit-faults` | plants the faults of `tb/unit/bearing/faults.tsv` in copies of the angle unit, each of which its unit testbench must catch |
@@ -74,35 +74,36 @@ Full-size runs are outside CI:
 
 `build/` is where every output goes. It can be a link to a cache folder.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 83213c4, and VERSION reads 0x00010000 there. It is
-the receive image of both variants with the split-aperture bearing phase,
-around the completed shell (PHY management on MDIO, answered RESET writes
-and a four-session repeat store, frames counted after their FCS, whole host
-write records, the repeated link training), which is locked once more. Every
-figure below comes from `make -j12 release` on a clean checkout of 83213c4
-(`runs/release/83213c4/`, `runs/pnr/83213c4/`) around the shell lock made
-from the RTL of e214650 (`runs/floorplan/`), unless it names another run.
-CI passed on a clean checkout of the same commit. The commits after it add
-run records and documents only. Unit timing out of context is in
-`runs/ooc/`, the protocol models in `runs/model/`.
+Release 1.1 is commit e9e7708, and VERSION reads 0x00010001 there. It is
+release 1.0 (83213c4) with two shell faults mended: an output formed from a
+frame that a reset of its source completed with zero words is now flagged,
+because the loss bit of a header also counts against the frame before it
+(specification, section 5.3), and the receive path takes frames only once it
+holds its first copy of the network settings (Interface Specification,
+section 2.3). The shell is locked once more. Every figure below comes from
+`make -j12 release` on a clean checkout of e9e7708 (`runs/release/e9e7708/`,
+`runs/pnr/e9e7708/`) around the shell lock made from the RTL of 5fc698b
+(`runs/floorplan/`), unless it names another run. CI passed on a clean
+checkout of the same commit. The commits after it add run records and
+documents only. Unit timing out of context is in `runs/ooc/`, the protocol
+models in `runs/model/`.
 
 Met:
 
 - Both variants place and route at full size with real I/O around the one
   lock and meet every clock on all four seeds, hold included (0 violations
   reported), each with its bitstream packed. The committed seed is 1. All
-  26,176 locked shell cells sit at their BELs and every other cell in its
-  region. Over the seeds, 256 beams reach clk_proc 75.33 to 76.95 MHz and
-  clk_link 108.79 to 109.78 MHz against 73.73 MHz, rgmii_rxc 152.09 to
-  163.13 MHz and clk_eth_tx 150.78 to 155.01 MHz against 125 MHz, and
-  clk_sdram 107.84 to 111.01 MHz against 100 MHz. 128 beams reach 76.42 to
-  77.07, 109.37 to 109.82, 147.47 to 156.27, 150.78 to 155.01 and 107.71 to
-  111.99 MHz. The limiting path of every clock is named in
-  `runs/pnr/83213c4/`; that of clk_proc runs from `rst_proc` across the
-  shell band (known issue 4).
-- 256 beams use 25,091 LUT4, 88 EBR and 110 MULT18X18D, and 128 beams 20,394
+  26,189 locked shell cells sit at their BELs and every other cell in its
+  region. Over the seeds, 256 beams reach clk_proc 81.02 to 84.32 MHz and
+  clk_link 103.81 to 103.98 MHz against 73.73 MHz, rgmii_rxc 142.39 to
+  147.21 MHz and clk_eth_tx 140.73 to 144.40 MHz against 125 MHz, and
+  clk_sdram 105.71 to 108.27 MHz against 100 MHz. 128 beams reach 84.29 to
+  85.59, 103.54 to 104.22, 141.28 to 146.58, 144.40 to 145.12 and 106.77 to
+  107.43 MHz. The limiting path of every clock is named in
+  `runs/pnr/e9e7708/`; all lie in the locked shell.
+- 256 beams use 25,103 LUT4, 88 EBR and 110 MULT18X18D, and 128 beams 20,406
   LUT4, 72 EBR and 62 MULT18X18D, against the 50,000 limit and the 46,500
   budget of the 256-beam base (DR-05). The bearing phase grew the beam and
   detection units by 2,608 LUT4 against the 3,130 allowed (specification,
@@ -110,8 +111,8 @@ Met:
 - Every clock crossing of the eight runs ends in a synchronizer,
   protocol-held data or a registered delay control within its routed-delay
   limit: 154 groups and 1,132 endpoints per run, 0 faults (Timing Budgets,
-  section 2.4). Every external interface has its budget with the routed
-  pin paths of the eight runs and its assumed figures marked (Timing
+  sections 2.3 and 2.4). Every external interface has its budget with the
+  routed pin paths of the eight runs and its assumed figures marked (Timing
   Budgets, sections 3 to 9, `make io-paths`: 10 interfaces, 0 faults in
   every run).
 - Every beam is formed at the full 64 kS/s. The rate runs of half a second
@@ -122,22 +123,25 @@ Met:
   every packet checked against the model. 128 beams form 8.192 M samples
   and 1.049 G multiply-accumulates a second and send 131.072 Mb/s of each
   type. The worst beam sample latency there is 75.3 us (256) and 104.3 us
-  (128), and over every case 137.8 us (256, `crc_clock_stop`) and 120.0 us
-  (128, `reset_link_register`), against 1 ms.
-- Every shell unit changed for the release meets a third above its clock
-  out of context on two seeds (`runs/ooc/`): PHY management 179.53 and
-  183.52 MHz and register access 161.52 and 145.14 MHz against 98 MHz, the
-  beam output 176.65 and 183.15 MHz in clk_eth_tx against 166 MHz, the
-  store client 132.33 and 129.80 MHz against 98 MHz, the job engine 142.71
-  and 141.34 MHz against 133 MHz, and the link receiver with the training
-  repeat 118.74 and 111.93 MHz against 98 MHz.
+  (128), and over the 113 case runs of the release 83.5 us (256,
+  `arp_ping`) and 112.8 us (128, `register_status`), against 1 ms.
+- Every shell unit changed for release 1.0 meets a third above its clock
+  out of context on two seeds (`runs/ooc/`, runs of release 1.0): PHY
+  management 179.53 and 183.52 MHz and register access 161.52 and 145.14
+  MHz against 98 MHz, the beam output 176.65 and 183.15 MHz in clk_eth_tx
+  against 166 MHz, the store client 132.33 and 129.80 MHz against 98 MHz,
+  the job engine 142.71 and 141.34 MHz against 133 MHz, and the link
+  receiver with the training repeat 118.74 and 111.93 MHz against 98 MHz.
+  The two units changed for release 1.1 were timed again at e9e7708: ping
+  timing reaches 130.31 and 134.01 MHz against 98 MHz and the receive
+  parser 189.65 and 191.61 MHz against 166 MHz.
 - The zone edges lose at most 0.54 dB of peak response against exact focus
   beyond 0.5 m at both step phases, with weight quantization (Bit-Exact
   Model, section 4). The bearing phase lies within 65.6 angle units (0.36
   degrees) of the exact phase of the two half sums and follows a target's
   offset at -2.78 rad per degree (Bit-Exact Model, section 6); the angle
   unit matches the model on all 52,093,399 vectors of its unit testbench.
-- 56 top-level cases pass against the model in 109 runs (both variants
+- 58 top-level cases pass against the model in 113 runs (both variants
   except a few 256-beam cases), with four cases that must fail. They cover
   drifted clocks, lane skew up to 575 bits, eye training, CRC, sync and
   counter errors, clock stops, link outages with and without a trigger
@@ -148,17 +152,24 @@ Met:
   crossing port end offered a transfer in the first cycle after its release
   or held to an asserted condition, RESET writes of every bit behind full
   traffic answered and retried from the store, five sessions with an
-  eviction, resets aimed at a frame's FCS end, PHY management (start-up
-  table, host operations, polls, link loss, an absent PHY, RESET and PLL
-  unlocks in mid-frame against a clause 22 PHY model with pin timing
-  checks), register access, ARP and echo, weight-bank loads, and SDRAM
-  capture, replay, readout and host write with outages, cuts and a full
-  register link. Each is checked packet by packet, both record types,
-  including the 1 ms rule (replay included) and the 1,500-byte MTU.
-- 98.71 % RTL line coverage (3,437 of 3,482 lines) over all 109 runs, no
-  unknown control output in the four-state run of either variant with both
-  record types sent (1,300 us each), and the synthesized netlist passes the
-  clean case in both variants (5 of 5 pings each).
+  eviction, resets aimed at a frame's FCS end, resets of `clk_link` and of
+  `clk_sdram` aimed at the last quarter of the newest frame of an output
+  that closes a packet, live and in replay (`reset_link_cut`,
+  `sdram_reset_cut`), PHY management (start-up table, host operations,
+  polls, link loss, an absent PHY, RESET and PLL unlocks in mid-frame
+  against a clause 22 PHY model with pin timing checks), register access,
+  ARP and echo, weight-bank loads, and SDRAM capture, replay, readout and
+  host write with outages, cuts and a full register link. Each is checked
+  packet by packet, both record types, including the 1 ms rule (replay
+  included) and the 1,500-byte MTU. Both cut cases failed on the RTL of
+  release 1.0 in both variants (`runs/release/e9e7708/`).
+- 98.71 % RTL line coverage (3,440 of 3,485 lines) over all 113 runs. The
+  four-state run of either variant (1,300 us each) shows no unknown control
+  output, sends both record types, drops whole a register request sent as
+  `status[0]` rises and answers a RESET write of `clk_eth_rx` and a request
+  in the first RXC cycle after its release; on the RTL of release 1.0 it
+  fails. The synthesized netlist passes the clean case in both variants (5
+  of 5 pings each).
 - 2 s runs with the link 100 ppm fast and slow against the processing clock
   (link at +50 and -50 ppm, processing oscillator at -50 and +50 ppm), the
   Ethernet and SDRAM oscillator at +100 and -100 ppm and RXC at -100 and
@@ -170,15 +181,12 @@ Met:
   types the model, with no device timing error. The SDRAM controller
   sustains 98.1 Mword/s writing and 98.2 Mword/s reading on a linear stream
   in its testbench (SDRAM Capture and Replay specification, section 8.4).
-- The SDRAM message and pipeline models and the register-access model,
-  revised to the four-session store and answered RESET writes before its
-  RTL, pass with all 17 planted faults caught (`make model` after the
-  release on the unchanged models, `runs/release/83213c4/`).
-- CI (`make test`) passed on a clean checkout of 83213c4 in 1,875 s while
-  the release ran beside it on the same machine, with 16 planted faults
-  caught and 2 listed as equivalent with their reasons
-  (`tests/mutations.tsv`), and again in 1,548 s on the idle machine after
-  the release (known issue 20).
+- The SDRAM message and pipeline models and the register-access model pass
+  with all 17 planted faults caught (`make model` on a clean checkout of
+  e9e7708, `runs/release/e9e7708/`).
+- CI (`make test`) passed on a clean checkout of e9e7708 in 831 s while the
+  release ran beside it on the same machine, with 16 planted faults caught
+  and 2 listed as equivalent with their reasons (`tests/mutations.tsv`).
 
 Open: see the known issues. The hand-off documents are listed below.
 
@@ -196,9 +204,10 @@ Open: see the known issues. The hand-off documents are listed below.
 `make unit-resources` synthesizes both variants with the hierarchy kept and
 sums each unit of the requirements' resource table. LUT4 counts one per LUT4
 and two per CCU2C and distributed RAM cell, so the totals lie a few percent
-below the packed counts. The 256-beam figures of release 1.0 (run at
-83213c4) are listed below beside the requirements' estimates. The PHY
-management unit counts with the Ethernet unit.
+below the packed counts. The 256-beam figures of release 1.1 (run at
+c878fb2, whose RTL is that of e9e7708) are listed below beside the
+requirements' estimates. The PHY management unit counts with the Ethernet
+unit.
 
 | Unit | LUT4 | Estimate | EBR | Estimate | MULT18 | Estimate |
 |---|---|---|---|---|---|---|
@@ -207,11 +216,11 @@ management unit counts with the Ethernet unit.
 | Weight store and range-zone sequencer | 331 | 1,200 | 17 | 16 | 0 | 0 |
 | Beam multiply-accumulate units with snapshot buffers | 8,576 | 28,800 | 32 | 32 | 96 | 96 |
 | Magnitude, gain, beam reorder | 1,393 | 2,500 | 1 | 6 | 2 | 1 |
-| Gigabit Ethernet, UDP framing, output buffer, register access, PHY management | 4,813 | 5,000 | 18 | 34 | 0 | 0 |
+| Gigabit Ethernet, UDP framing, output buffer, register access, PHY management | 4,815 | 5,000 | 18 | 34 | 0 | 0 |
 | SDRAM controller, capture and replay | 2,379 | 3,800 | 2 | 8 | 0 | 0 |
-| Ping timing, trigger, register file, clock and reset | 1,587 | 2,500 | 0 | 2 | 0 | 0 |
+| Ping timing, trigger, register file, clock and reset | 1,521 | 2,500 | 0 | 2 | 0 | 0 |
 | Glue (top, shell and core ports, I/O cells) | 112 | - | 0 | - | 0 | - |
-| Total | 23,625 | 49,800 | 88 | 116 | 110 | 109 |
+| Total | 23,561 | 49,800 | 88 | 116 | 110 | 109 |
 
 Seven units differ from their estimate by more than half:
 
@@ -239,10 +248,12 @@ management unit), 134 LUT4 to the SDRAM store and 198 LUT4 to the register
 file, clock and reset, against the table at 7a6076c.
 
 The 128-beam figures differ in the link receiver (2,779 LUT4), the MAC units
-(4,272 LUT4, 16 EBR, 48 MULT18) and detection (1,386 LUT4) and total 19,297
+(4,272 LUT4, 16 EBR, 48 MULT18) and detection (1,386 LUT4) and total 19,233
 LUT4, 72 EBR and 62 MULT18. The shell units are synthesized with the
 hierarchy kept for this table, so they differ by a few LUT4 between runs and
-variants. The split-aperture bearing grew the beam and detection units by
+variants. Against release 1.0 the ping timing group reads 66 LUT4 fewer with
+256 beams, although ping timing gained a term, while the packed design grew
+by 12 LUT4 (`runs/pnr/e9e7708/`). The split-aperture bearing grew the beam and detection units by
 2,608 LUT4 with 256 beams and by 1,839 with 128 beams against the 3,130 of
 the specification, section 2.3, and took no block RAM or multiplier
 (`make unit-resources` at 7a6076c against 3aa5820).
@@ -266,18 +277,16 @@ the specification, section 2.3, and took no block RAM or multiplier
    feedback output, are routed through fabric, not from the clock network,
    so the clock-tree delay is not compensated. The budgets take it as an
    assumed figure, because nextpnr models the global networks as zero delay.
-4. clk_proc is met in every release run, but with 0.29 to 0.59 ns of slack
-   (75.33 to 77.07 MHz against 73.73 MHz, `runs/pnr/83213c4/`), the least
-   of the project's runs. Every unit meets a third above its clock out of
-   context (`runs/ooc/`), but in the full design clk_proc fell from 95 to
-   101 MHz at 55a4c03 to 82.7 to 87.7 MHz with the SDRAM store (3aa5820),
-   83.0 to 85.5 MHz with the bearing phase (7a6076c), and 79.23 MHz in the
-   lock run of the completed shell. In all eight release runs its limiting
-   path runs from the register of `rst_proc` across the shell band to the
-   link receiver's padding flag, 13.0 to 13.3 ns with 7 LUT levels, mostly
-   routing. It lies in the locked shell, so a local copy of the reset
-   there needs a new lock and closure of both variants, which this release
-   did not make.
+4. clk_proc is met in every release run with 1.22 to 1.88 ns of slack
+   (81.02 to 85.59 MHz against 73.73 MHz, `runs/pnr/e9e7708/`), against 0.29
+   to 0.59 ns in release 1.0. The gain comes from the placement of the new
+   lock, not from shorter paths: the limiting paths are still long fan-outs
+   in the locked shell, from `rst_proc` to the store client's record count
+   (8 LUT levels), from the register bus address to the register file's read
+   data (9 or 10 LUT levels) and from the SDRAM return FIFO to its read
+   pointer (6 LUT levels). Another lock can therefore take the margin back.
+   Every unit meets a third above its clock out of context (`runs/ooc/`),
+   but the full design does not.
 5. The SDRAM testbenches leave some rules unchecked: the 10-cycle request
    bound (not visible at the pins), a maximum row-open time (the assumed
    figures give none, and rows stay open through the 200 us wait after
@@ -299,10 +308,15 @@ the specification, section 2.3, and took no block RAM or multiplier
    read in a request after the one that sees the job end, and after
    `rst_sdram` the last record counted whole may lack up to seven writes
    still held in the controller. A replayed frame cut by `rst_sdram` reaches
-   conditioning completed with zero words and flagged. Readout packets lost
+   conditioning completed with zero words, and the output formed from it is
+   flagged by the loss bit of the next frame, which case `sdram_reset_cut`
+   checks for a cut in the last quarter of the frame. A captured frame that
+   the link receiver completed with zero words is replayed the same way and
+   is flagged by the stored loss bit of the next record, but no case replays
+   one. Readout packets lost
    to a reset are not counted, so the host finds them by record number.
 6. The link receiver with training takes 2,793 LUT4 with 256 beams
-   (`make unit-resources` at 83213c4), over the 1,800 of its resource
+   (`make unit-resources` at c878fb2), over the 1,800 of its resource
    budget. The other units lie
    below their estimates (section Resources per unit).
 7. The checker's rules for outages and lane faults are its own: it allows
@@ -375,7 +389,13 @@ the specification, section 2.3, and took no block RAM or multiplier
     simulation, but synthesis does not check it.
 12. The top-level testbench is two-state. Unknown outputs after reset are
     approximated by two runs from different random states that must drive
-    identical outputs; the four-state Icarus run covers one clean ping.
+    identical outputs. The four-state Icarus run covers one clean ping and
+    three register requests on the RTL, where an `if` on an unknown value
+    takes the false branch. On the RTL of release 1.0 its request at
+    power-up therefore left every output known and failed only the check
+    of the receive parser's record strobes, although the same request makes
+    control outputs unknown on a gate-level netlist. No four-state run of a
+    netlist is part of the release.
 13. The top-level checker's time allowances (1 ms for answers, -1 to +3
     frames for output decisions, +4 frames for bank swaps, bounded reset
     windows, 2 us for the receive counters, 1 us and four frame times for
@@ -415,16 +435,47 @@ the specification, section 2.3, and took no block RAM or multiplier
     delay. A pin without an I/O register is held to one clock period, a
     bound of the tool's own. `phy_reset_n` and the status outputs have no
     budget.
-19. The crossing table of the Timing Budgets, section 2.3, still shows the
-    routed figures of seed 1 at 3aa5820, without rows for the whole-record
-    handshake of the SDRAM store, while the check of every release run
-    (section 2.4) covers all 1,132 endpoints. The tightest crossing of the
-    release runs is the assertion of the PHY reset from the Ethernet PLL
-    lock, 6.19 ns against its 8.000 ns limit.
-20. CI (`make test`) took 1,548 s on a clean checkout of the release
-    commit on an otherwise idle machine of 15 cores, and 1,875 s and
-    1,524 s beside release runs, over the twenty minutes that it aims at.
-    It was 840 s before the shell completion, which added 36 top-level case
-    runs, the PHY management and job engine testbenches and seven planted
-    faults. The top-level case runs, half as many at a time as the machine
-    has cores, are the longest step.
+19. The tightest crossing of the release runs is the assertion of the
+    `clk_eth_tx` reset from the Ethernet PLL lock, 6.58 ns against its
+    8.000 ns limit (128 beams, seed 3), and the tightest pin path the SDRAM
+    output registers, 0.741 ns of slack against 10 ns (Timing Budgets,
+    sections 2.4 and 8). Both margins shrank with the new lock, from 1.81 ns
+    and 0.802 ns in release 1.0, and they are held by this placement only.
+    The crossing table of section 2.3 gives seed 1 of each variant, and the
+    other seeds only the worst figure of each method.
+20. CI (`make test`) took 831 s on a clean checkout of e9e7708 beside the
+    release run, on a machine of 15 cores. At release 1.0 it took 1,548 s on
+    an idle machine of the same size, over the twenty minutes that it aims
+    at, so its time depends on the machine more than on its load. The
+    top-level case runs, half as many at a time as the machine has cores,
+    are the longest step.
+21. The cases `reset_link_cut` and `sdram_reset_cut` place their reset by the
+    length of the register request whose reply precedes it (61 and 58 reads
+    in the two variants of `reset_link_cut`), so a change of the reply path's
+    timing can move the reset out of its window. Each case then fails on its
+    aim check instead of passing. The checker holds the first flagged output
+    to the output of the cut frame only for a cut by a RESET write and in
+    replay; a cut by a link PLL unlock or a stopped link clock keeps the
+    wider reset window, and no case cuts a frame that way. With the element
+    noise of the other cases a frame zeroed from word 100 still gave
+    bit-exact records, so the record comparison alone did not catch the
+    fault, and the cut cases use 800 and 3,000 rms.
+22. The loss bit of a header counts against the frame before it whatever
+    raised it, so a reset between two frames, a source change, an index gap
+    or an underrun also flags the output of the last whole frame delivered
+    before it. Such a ping loses at most one output more than the loss
+    requires.
+23. The top-level model counts every loss event that it places at a frame
+    against the frame before it as well, which in the RTL holds for the loss
+    bit of a header only. A frame-interval or marker-missing event is
+    therefore modelled up to one output earlier than ping timing flags it,
+    and the checker's flag windows (known issue 13) accept both, so that
+    output is not checked exactly. The conditioning unit testbench and the
+    replay model follow the RTL rule exactly.
+24. The receive path takes no frame until its first settings copy after
+    configuration, which in the four-state run arrives 0.10 us after
+    `status[0]` rises and 0.14 us after `rst_proc` is released. Those times
+    follow the PLL lock times of the testbench models. On the board the
+    copy arrives once `rst_proc` and `rst_eth_rx` are both released, and
+    only a PHY that obeys `phy_reset_n` is kept from sending earlier, by its
+    reset of 16.8 ms.

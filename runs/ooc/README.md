@@ -23,6 +23,7 @@ of the same unit were not re-timed alone unless a row says so.
 | conditioning | 6600ac5 | clk_proc | 98 MHz | 123.21 (1) | 1,743 | 16 | 12 |
 | ping_timing | 6600ac5 | clk_proc | 98 MHz | 129.77 (1) | 443 | 0 | 0 |
 | ping_timing, outage timeout | 09a9770 | clk_proc | 98 MHz | 132.03 (1) | 507 | 0 | 0 |
+| ping_timing, header loss against the frame before it (release 1.1) | e9e7708 | clk_proc | 98 MHz | 130.31, 134.01 (1, 2) | 562 | 0 | 0 |
 | link_rx | ce1f866 | clk_link / clk_proc | 98 MHz | 129.55 / 159.16 (1); 129.37 / 155.59 (2) | 1,434 | 2 | 0 |
 | link_rx, eye training | b2cfe96 | clk_link / clk_proc | 98 MHz | 114.31 / 142.51 (1); 111.28 / 145.50 (2) | 2,870 | 2 | 0 |
 | link_rx, training repeated after a failed one | 9d32b30 | clk_link / clk_proc | 98 MHz | 112.85 / 145.90 (1); 117.88 / 144.65 (2) | 2,880 | 2 | 0 |
@@ -41,6 +42,7 @@ of the same unit were not re-timed alone unless a row says so.
 | receive_parser, before | 94d4f10 | clk_eth_rx | 166 MHz | 164.34, 177.53, 171.35 (1, 2, 3) | 954 | 0 | 0 |
 | receive_parser, parser enables | e95891c | clk_eth_rx | 166 MHz | 186.88, 185.84, 195.85 (1, 2, 3) | 950 | 0 | 0 |
 | receive_parser, frame kinds and sum word | 4b5ae0e | clk_eth_rx | 166 MHz | 190.48, 195.31, 202.27 (1, 2, 3) | 964 | 0 | 0 |
+| receive_parser, frames only after the first settings copy (release 1.1) | e9e7708 | clk_eth_rx | 166 MHz | 189.65, 191.61 (1, 2) | 966 | 0 | 0 |
 | register_access | 6615d0e | clk_proc | 98 MHz | 139.0 (1) | 481 | 0 | 0 |
 | register_access, four-session repeat store, entries by variable index | 0a01e8f | clk_proc | 98 MHz | 120.09 (1) | 1,314 | 0 | 0 |
 | register_access, four-session repeat store and RESET wait | 88dc6fb | clk_proc | 98 MHz | 161.52, 145.14 (1, 2) | 806 | 0 | 0 |
