@@ -478,4 +478,7 @@ the specification, section 2.3, and took no block RAM or multiplier
     follow the PLL lock times of the testbench models. On the board the
     copy arrives once `rst_proc` and `rst_eth_rx` are both released, and
     only a PHY that obeys `phy_reset_n` is kept from sending earlier, by its
-    reset of 16.8 ms.
+    reset of 16.8 ms. The gate is checked by the four-state run only, which
+    is outside CI, so no planted fault of `tests/mutations.tsv` covers it.
+    Row M19, added after the release, plants the flag rule of release 1.0
+    in ping timing, and the conditioning unit testbench catches it.
