@@ -5,7 +5,7 @@
 RELEASE := $(BUILD)/release
 
 .PHONY: release release-pnr release-crossings release-io-paths io-paths coverage fourstate \
-	netlist-smoke long-drift rates
+	netlist-smoke long-drift rates FORCE
 
 release: synth release-pnr release-crossings release-io-paths coverage fourstate netlist-smoke \
 	long-drift sdram-long rates
@@ -209,6 +209,99 @@ $(FOURSTATE_RUNS): fourstate-%: tb/fourstate/fourstate_tb.v $(RTL) $(MEM) $(RELE
 	timeout 1800 vvp -n $(FOURSTATE)/$*/sim.vvp > $(FOURSTATE)/$*/sim.log 2>&1; \
 		status=$$?; grep '^fourstate:' $(FOURSTATE)/$*/sim.log; \
 		test $$status -eq 0 && grep -q '^fourstate: PASS' $(FOURSTATE)/$*/sim.log
+
+# -----------------------------------------------------------------------------
+# Four-state run on a generic netlist
+# -----------------------------------------------------------------------------
+# The four-state testbench also runs on a gate-level netlist from the generic
+# Yosys flow. The RTL takes an if on an unknown condition as false, while the
+# gates of the netlist carry the unknown on towards the pins. dffunmap turns
+# clock enables and synchronous resets back into logic ahead of plain
+# flip-flops, because the if of an enable flip-flop in the written netlist
+# would hold the old value on an unknown enable. The hierarchy is kept, so the
+# probes of the clock and reset block and of the receive parser resolve, and
+# the testbench leaves out the BEAMS override. memory_map is not run, so the
+# inferred RAMs (38 arrays and about 0.9 Mbit in the 128-beam variant) stay
+# arrays and the netlist stays small enough for Icarus.
+#
+# write_verilog gives each flip-flop with an init value a reg initializer, as
+# the device loads it at configuration, and the rule checks that every init
+# attribute has one. With -noexpr the flip-flops would be instances of the
+# simulation library cells, which drop the init values. A flip-flop or RAM
+# without an init value starts unknown here and at 0 on the device.
+#
+# The run is 200 us from the release of the resets. That holds the three
+# register requests, the last of which is answered about 108 us after
+# power-up, and the sync pulse, but it ends before the first clean ping, so
+# no beam packet is expected. It takes about 5 minutes for 128 beams and 8
+# for 256. The 1,300 us of the RTL run (FOURSTATE_NETLIST_US=1300
+# FOURSTATE_NETLIST_SYNC=1000 FOURSTATE_NETLIST_PACKETS=1) runs slower once
+# the link trains. Runs stopped near 400 us put it at about 1.5 and 2.7 hours.
+# FOURSTATE_NETLIST_RTL runs another copy of the source, such as an older
+# release checked out elsewhere.
+
+FOURSTATE_NETLIST         ?= $(RELEASE)/fourstate-netlist
+FOURSTATE_NETLIST_RTL     ?= $(RTL)
+FOURSTATE_NETLIST_RUNS    := $(addprefix fourstate-netlist-,128 256)
+FOURSTATE_NETLIST_US      ?= 200
+FOURSTATE_NETLIST_SYNC    ?= 150
+FOURSTATE_NETLIST_PACKETS ?= 0
+FOURSTATE_NETLIST_LIMIT   ?= 5400
+GENERIC_CELLS              = $(addprefix $(shell yosys-config --datdir)/,simcells.v simlib.v)
+
+.PHONY: fourstate-netlist $(FOURSTATE_NETLIST_RUNS)
+.PRECIOUS: $(FOURSTATE_NETLIST)/%/sources.txt $(FOURSTATE_NETLIST)/%/netlist.v
+
+fourstate-netlist: $(FOURSTATE_NETLIST_RUNS)
+
+# The list of sources is rewritten only when it changes, so a run on another
+# copy rebuilds the netlist, whatever the age of its files.
+$(FOURSTATE_NETLIST)/%/sources.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(abspath $(FOURSTATE_NETLIST_RTL)) | tr ' ' '\n' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FOURSTATE_NETLIST)/%/netlist.v: $(FOURSTATE_NETLIST)/%/sources.txt $(FOURSTATE_NETLIST_RTL) $(MEM) mk/release.mk
+	yosys -q -l $(@D)/synth.log -p " \
+		read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+		read_verilog -sv $(FOURSTATE_NETLIST_RTL); \
+		chparam -set BEAMS $* parmacety_top; \
+		synth -top parmacety_top -run :fine; \
+		opt -fast -full; \
+		opt -full; \
+		techmap; \
+		opt -fast; \
+		abc; \
+		opt -fast; \
+		dffunmap; \
+		hierarchy -check; \
+		check -assert; \
+		tee -q -o $(@D)/cells.txt stat; \
+		tee -q -o $(@D)/init.txt select -count a:init; \
+		write_verilog -noattr $@.partial"
+	@inits=$$(sed -n 's/^\([0-9][0-9]*\) objects\.$$/\1/p' $(@D)/init.txt); \
+	regs=$$(grep -cE '^ +reg .* = ' $@.partial); \
+	echo "fourstate-netlist: BEAMS=$* $${inits:-no count of} init attributes, $$regs reg initializers"; \
+	test -n "$$inits" && test "$$inits" -eq "$$regs"
+	mv $@.partial $@
+
+# The run settings are not prerequisites, so the testbench is compiled at
+# every run.
+$(FOURSTATE_NETLIST_RUNS): fourstate-netlist-%: $(FOURSTATE_NETLIST)/%/netlist.v tb/fourstate/fourstate_tb.v \
+		tb/netlist/DP16KD.v $(RELEASE_MODELS)
+	@for file in $(GENERIC_CELLS); do test -f $$file || { echo "fourstate-netlist: $$file missing"; exit 1; }; done
+	iverilog -g2005 -Wall -Wno-timescale -DNETLIST -o $(FOURSTATE_NETLIST)/$*/sim.vvp \
+		-P fourstate_tb.BEAMS=$* -P fourstate_tb.CHECK_US=$(FOURSTATE_NETLIST_US) \
+		-P fourstate_tb.SYNC_US=$(FOURSTATE_NETLIST_SYNC) \
+		-P fourstate_tb.EXPECT_PACKETS=$(FOURSTATE_NETLIST_PACKETS) \
+		-y tb/models -Y .v $(addprefix -l ,$(GENERIC_CELLS)) \
+		tb/fourstate/fourstate_tb.v $< tb/netlist/DP16KD.v > $(FOURSTATE_NETLIST)/$*/build.log 2>&1 \
+		|| { cat $(FOURSTATE_NETLIST)/$*/build.log; exit 1; }
+	@start=$$(date +%s); timeout $(FOURSTATE_NETLIST_LIMIT) vvp -n $(FOURSTATE_NETLIST)/$*/sim.vvp \
+		> $(FOURSTATE_NETLIST)/$*/sim.log 2>&1; \
+		status=$$?; grep '^fourstate:' $(FOURSTATE_NETLIST)/$*/sim.log; \
+		echo "fourstate-netlist: BEAMS=$* $$(( $$(date +%s) - start )) s wall time, vvp exit status $$status"; \
+		test $$status -eq 0 && grep -q '^fourstate: PASS' $(FOURSTATE_NETLIST)/$*/sim.log
 
 # -----------------------------------------------------------------------------
 # Netlist smoke test

@@ -11,6 +11,7 @@ module fourstate_tb;
     parameter CHECK_US       = 900;
     parameter SYNC_US        = 600;
     parameter REPLY_US       = 100;
+    parameter EXPECT_PACKETS = 1;
 
     localparam real    OSC24_HALF = 1000.0 / 24.576 / 2.0;
     localparam real    OSC25_HALF = 1000.0 / 25.0 / 2.0;
@@ -55,9 +56,14 @@ module fourstate_tb;
     wire        sdram_clk;
     wire [3:0]  status;
 
+    // A synthesized netlist has its variant fixed and no BEAMS parameter
+`ifdef NETLIST
+    parmacety_top u_top (
+`else
     parmacety_top #(
         .BEAMS (BEAMS)
     ) u_top (
+`endif
         .osc_24m      (osc_24m),
         .osc_25m      (osc_25m),
         .fe_clk_p     (fe_clk_p),
@@ -194,11 +200,30 @@ module fourstate_tb;
     integer txc_edges = 0;
     integer ref_edges = 0;
 
+    // first and last check at which each output or strobe group was unknown
+    localparam integer WATCHED = 23;
+
+    reg [8*16-1:0] watched_name   [0:WATCHED-1];
+    integer        unknown_checks [0:WATCHED-1];
+    real           unknown_first  [0:WATCHED-1];
+    real           unknown_last   [0:WATCHED-1];
+    integer        watched;
+
+    initial
+        for (watched = 0; watched < WATCHED; watched = watched + 1)
+            unknown_checks[watched] = 0;
+
     task complain;
+        input integer    index;
         input [8*16-1:0] name;
         input            unknown;
         begin
             if (unknown) begin
+                if (unknown_checks[index] == 0)
+                    unknown_first[index] = $realtime;
+                unknown_last[index]   = $realtime;
+                unknown_checks[index] = unknown_checks[index] + 1;
+                watched_name[index]   = name;
                 errors = errors + 1;
                 if (errors <= 20)
                     $display("fourstate: ERROR %0.3f us: %0s is unknown", $realtime / 1000.0, name);
@@ -208,26 +233,26 @@ module fourstate_tb;
 
     task check_outputs;
         begin
-            complain("fe_ref_p",     ^fe_ref_p === 1'bx);
-            complain("fe_ref_n",     ^fe_ref_n === 1'bx);
-            complain("fe_trigger",   ^fe_trigger === 1'bx);
-            complain("rgmii_txc",    ^rgmii_txc === 1'bx);
-            complain("rgmii_txd",    ^rgmii_txd === 1'bx);
-            complain("rgmii_tx_ctl", ^rgmii_tx_ctl === 1'bx);
-            complain("phy_mdc",      ^phy_mdc === 1'bx);
-            complain("phy_mdio",     ^phy_mdio === 1'bx);
-            complain("phy_reset_n",  ^phy_reset_n === 1'bx);
-            complain("sdram_dq",     ^sdram_dq === 1'bx);
-            complain("sdram_dqm",    ^sdram_dqm === 1'bx);
-            complain("sdram_a",      ^sdram_a === 1'bx);
-            complain("sdram_ba",     ^sdram_ba === 1'bx);
-            complain("sdram_cs_n",   ^sdram_cs_n === 1'bx);
-            complain("sdram_ras_n",  ^sdram_ras_n === 1'bx);
-            complain("sdram_cas_n",  ^sdram_cas_n === 1'bx);
-            complain("sdram_we_n",   ^sdram_we_n === 1'bx);
-            complain("sdram_cke",    ^sdram_cke === 1'bx);
-            complain("sdram_clk",    ^sdram_clk === 1'bx);
-            complain("status",       ^status === 1'bx);
+            complain( 0, "fe_ref_p",     ^fe_ref_p === 1'bx);
+            complain( 1, "fe_ref_n",     ^fe_ref_n === 1'bx);
+            complain( 2, "fe_trigger",   ^fe_trigger === 1'bx);
+            complain( 3, "rgmii_txc",    ^rgmii_txc === 1'bx);
+            complain( 4, "rgmii_txd",    ^rgmii_txd === 1'bx);
+            complain( 5, "rgmii_tx_ctl", ^rgmii_tx_ctl === 1'bx);
+            complain( 6, "phy_mdc",      ^phy_mdc === 1'bx);
+            complain( 7, "phy_mdio",     ^phy_mdio === 1'bx);
+            complain( 8, "phy_reset_n",  ^phy_reset_n === 1'bx);
+            complain( 9, "sdram_dq",     ^sdram_dq === 1'bx);
+            complain(10, "sdram_dqm",    ^sdram_dqm === 1'bx);
+            complain(11, "sdram_a",      ^sdram_a === 1'bx);
+            complain(12, "sdram_ba",     ^sdram_ba === 1'bx);
+            complain(13, "sdram_cs_n",   ^sdram_cs_n === 1'bx);
+            complain(14, "sdram_ras_n",  ^sdram_ras_n === 1'bx);
+            complain(15, "sdram_cas_n",  ^sdram_cas_n === 1'bx);
+            complain(16, "sdram_we_n",   ^sdram_we_n === 1'bx);
+            complain(17, "sdram_cke",    ^sdram_cke === 1'bx);
+            complain(18, "sdram_clk",    ^sdram_clk === 1'bx);
+            complain(19, "status",       ^status === 1'bx);
         end
     endtask
 
@@ -558,9 +583,9 @@ module fourstate_tb;
 
     always @(posedge rgmii_rxc)
         if (u_top.u_shell.u_eth_receive.u_parser.rst === 1'b0) begin
-            complain("request strobes", ^request_strobes === 1'bx);
-            complain("host strobes",    ^host_strobes === 1'bx);
-            complain("answer strobes",  ^answer_strobes === 1'bx);
+            complain(20, "request strobes", ^request_strobes === 1'bx);
+            complain(21, "host strobes",    ^host_strobes === 1'bx);
+            complain(22, "answer strobes",  ^answer_strobes === 1'bx);
         end
 
     // -------------------------------------------------------------------------
@@ -796,6 +821,11 @@ module fourstate_tb;
             errors = errors + 1;
             $display("fourstate: ERROR resets %b at the end of the run", resets);
         end
+        $display("fourstate: run ended at %0.3f us", $realtime / 1000.0);
+        for (watched = 0; watched < WATCHED; watched = watched + 1)
+            if (unknown_checks[watched] != 0)
+                $display("fourstate: %0s unknown at %0d checks, from %0.3f us to %0.3f us", watched_name[watched],
+                         unknown_checks[watched], unknown_first[watched] / 1000.0, unknown_last[watched] / 1000.0);
         $display("fourstate: %0d frames sent, %0d output changes, %0d trigger pulses, %0d TXC edges,",
                  frame, changes, triggers, txc_edges);
         $display("fourstate: %0d transmitted bytes, %0d fe_ref edges", tx_bytes, ref_edges);
@@ -807,7 +837,11 @@ module fourstate_tb;
             errors = errors + 1;
             $display("fourstate: ERROR an output clock, the trigger or the transmitter stayed idle");
         end
-        if (type_frames[0] == 0 || type_frames[1] == 0 || type_frames[3] != 0) begin
+        // A run that ends before the first clean ping sends no beam packet
+        if (!EXPECT_PACKETS)
+            $display("fourstate: beam packets not expected in a run of %0d us, only the absence of another type checked",
+                     CHECK_US);
+        if ((EXPECT_PACKETS && (type_frames[0] == 0 || type_frames[1] == 0)) || type_frames[3] != 0) begin
             errors = errors + 1;
             $display("fourstate: ERROR beam packets of type 0 and type 1 expected, and no other type");
         end
