@@ -71,6 +71,7 @@ Full-size runs are outside CI:
 | `make mdio-unit-faults` | the same for the PHY management unit (`tb/unit/mdio/faults.tsv`) |
 | `make sdram-unit-faults`, `make sdram-ctrl-faults` | the same for the SDRAM controller and job engine, and for the bring-up bench |
 | `make rates`, `make io-paths` | the rate runs and the routed pin paths of the release, also run by `make release` |
+| `make fourstate-netlist` | the four-state testbench on a generic gate-level netlist of each variant for 200 us, outside the release (known issue 12) |
 
 `build/` is where every output goes. It can be a link to a cache folder.
 
@@ -188,7 +189,11 @@ Met:
   release ran beside it on the same machine, with 16 planted faults caught
   and 2 listed as equivalent with their reasons (`tests/mutations.tsv`).
 
-Open: see the known issues. The hand-off documents are listed below.
+Open: see the known issues. The four-state testbench on a generic
+gate-level netlist fails in both variants from a link-training flip-flop
+without reset (known issue 12), and the clk_proc margin comes from the
+placement of the new lock (known issue 4). The hand-off documents are listed
+below.
 
 | Item | Document and section |
 |---|---|
@@ -389,13 +394,21 @@ the specification, section 2.3, and took no block RAM or multiplier
     simulation, but synthesis does not check it.
 12. The top-level testbench is two-state. Unknown outputs after reset are
     approximated by two runs from different random states that must drive
-    identical outputs. The four-state Icarus run covers one clean ping and
-    three register requests on the RTL, where an `if` on an unknown value
-    takes the false branch. On the RTL of release 1.0 its request at
-    power-up therefore left every output known and failed only the check
-    of the receive parser's record strobes, although the same request makes
-    control outputs unknown on a gate-level netlist. No four-state run of a
-    netlist is part of the release.
+    identical outputs. The four-state Icarus run of the release covers one
+    clean ping and three register requests on the RTL, where an `if` on an
+    unknown value takes the false branch, so on the RTL of release 1.0 it
+    failed only the check of the receive parser's record strobes. The same
+    testbench on a generic gate-level netlist (`make fourstate-netlist`,
+    200 us, outside the release and CI) showed release 1.0's unknown pins
+    from 3.34 us, and it fails on release 1.1 as well, from 14.86 us, in
+    both variants: `trained` in the link training has an init value and no
+    reset, and the training sequencer, whose state is unknown at the first
+    edge of `rst_link` in that run, can set it then. On the device the
+    state starts at 0 from configuration, so the fault needs unknown
+    flip-flops, but it is of the same class as the receive parser's. It was
+    not mended in this release, because a mend needs another shell lock
+    (`runs/fourstate_netlist/`). No netlist run of the full 1,300 us was
+    made, because it would take 1.5 to 2.7 hours.
 13. The top-level checker's time allowances (1 ms for answers, -1 to +3
     frames for output decisions, +4 frames for bank swaps, bounded reset
     windows, 2 us for the receive counters, 1 us and four frame times for
