@@ -87,8 +87,9 @@ section 2.3). The shell is locked once more. Every figure below comes from
 `make -j12 release` on a clean checkout of e9e7708 (`runs/release/e9e7708/`,
 `runs/pnr/e9e7708/`) around the shell lock made from the RTL of 5fc698b
 (`runs/floorplan/`), unless it names another run. CI passed on a clean
-checkout of the same commit. The commits after it add run records and
-documents only. Unit timing out of context is in `runs/ooc/`, the protocol
+checkout of the same commit. The commits after it change no RTL: they add
+run records and documents, the planted fault M19 and the four-state run on
+a netlist (`make fourstate-netlist`). Unit timing out of context is in `runs/ooc/`, the protocol
 models in `runs/model/`.
 
 Met:
@@ -187,7 +188,9 @@ Met:
   e9e7708, `runs/release/e9e7708/`).
 - CI (`make test`) passed on a clean checkout of e9e7708 in 831 s while the
   release ran beside it on the same machine, with 16 planted faults caught
-  and 2 listed as equivalent with their reasons (`tests/mutations.tsv`).
+  and 2 listed as equivalent with their reasons (`tests/mutations.tsv`),
+  and again on a clean checkout of c44666d in 729 s with M19 caught as
+  well.
 
 Open: see the known issues. The four-state testbench on a generic
 gate-level netlist fails in both variants from a link-training flip-flop
@@ -457,7 +460,7 @@ the specification, section 2.3, and took no block RAM or multiplier
     The crossing table of section 2.3 gives seed 1 of each variant, and the
     other seeds only the worst figure of each method.
 20. CI (`make test`) took 831 s on a clean checkout of e9e7708 beside the
-    release run, on a machine of 15 cores. At release 1.0 it took 1,548 s on
+    release run and 729 s at c44666d, on a machine of 15 cores. At release 1.0 it took 1,548 s on
     an idle machine of the same size, over the twenty minutes that it aims
     at, so its time depends on the machine more than on its load. The
     top-level case runs, half as many at a time as the machine has cores,
