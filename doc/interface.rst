@@ -569,7 +569,7 @@ Addresses not listed answer status 2.
 Address        Name               Access  Reset          Fields
 =============  =================  ======  =============  ====================================================
 0x0000         ID                 RO      0x504D4253     "PMBS"
-0x0001         VERSION            RO      0x00010001     release 1.1, [31:16] major and [15:0] minor number
+0x0001         VERSION            RO      0x00010002     release 1.2, [31:16] major and [15:0] minor number
 0x0002         LAYOUT             RO      0x8900 (256),  [9:0] records per sample, [13:10] samples per
                                           0x9080 (128)   packet ``K``, [15:14] record types in use
 0x0003         CONTROL            RW      0x00000001     [0] imaging enable, [1] internal trigger
@@ -813,8 +813,9 @@ configuration. It has no other reset, so it keeps its value through
 a request after the one that found SDRAM_STATUS bit 3 set again. Writes still
 held in the controller when ``rst_sdram`` resets it are lost, so after a job
 that ended with code 4 the last record that it names may lack its last words
-(SDRAM Capture and Replay specification, section 4.5). A write of it answers
-status 1.
+(SDRAM Capture and Replay specification, section 4.5). A record whose last
+write the controller takes in the first cycle of ``rst_sdram`` is not counted.
+A write of it answers status 1.
 
 6. Shared Resources and Ordering
 ================================

@@ -22,7 +22,7 @@ MAX_OPERATIONS = 128
 # not predicted
 SHELL = {
     0x0000: ("ID", "ro", 0x504D4253, 0xFFFFFFFF),
-    0x0001: ("VERSION", "ro", 0x00010001, 0xFFFFFFFF),
+    0x0001: ("VERSION", "ro", 0x00010002, 0xFFFFFFFF),
     0x0002: ("LAYOUT", "ro", None, 0xFFFF),
     0x0003: ("CONTROL", "rw", 0x00000001, 0x3),
     0x0004: ("PING_PERIOD", "rw", 12800, 0xFFFFFFFF),

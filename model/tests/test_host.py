@@ -100,7 +100,7 @@ def test_identification_and_layout():
     for beams, layout in ((256, 0x8900), (128, 0x9080)):
         file = registers.RegisterFile(beams)
         assert outcome(file, registers.READ, 0x0000).data == 0x504D4253
-        assert outcome(file, registers.READ, 0x0001).data == 0x00010001
+        assert outcome(file, registers.READ, 0x0001).data == 0x00010002
         assert outcome(file, registers.READ, 0x0002).data == layout
     # records per sample, samples per packet and record types of the layout
     assert (0x8900 & 0x3FF, 0x8900 >> 10 & 0xF, 0x8900 >> 14) == (256, 2, 2)

@@ -93,7 +93,9 @@ module link_control (
     // -------------------------------------------------------------------------
 
     // The cells take DEL_VALUE at configuration, and the count mirrors them,
-    // so it has no reset. A step moves every receive cell by one tap.
+    // so it has no reset. A step moves every receive cell by one tap. The
+    // steps are held while rst is asserted, because a step counted in its
+    // first cycle would have its move pulse cleared by the reset.
     reg [6:0] rx_taps;
     reg [1:0] slot;
     reg       rx_pending;
@@ -103,7 +105,7 @@ module link_control (
     always @(posedge clk) begin
         slot <= slot + 2'd1;
 
-        case (slot)
+        if (!rst) case (slot)
             2'd0: begin
                 rx_pending         <= rx_taps != rx_delay;
                 rx_delay_direction <= rx_delay < rx_taps;

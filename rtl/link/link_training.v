@@ -53,7 +53,10 @@ module link_training (
 
     // Configuration state. The PLL keeps its phase and the delay cells their
     // taps through a link reset, so the counters that mirror them are never
-    // reset. Every training reloads both before it uses them.
+    // reset. Every training reloads both before it uses them. The stepper and
+    // the sequencer are held while rst is asserted, because in its first
+    // cycle their own state is not yet cleared and a step or result taken
+    // there would be kept.
     initial begin
         taps      = {5{DELAY_LOAD}};
         phase     = 6'd0;
@@ -133,7 +136,7 @@ module link_training (
 
         slot <= slot + 2'd1;
 
-        case (slot)
+        if (!rst) case (slot)
             2'd0: begin
                 if (load_request) begin
                     loading      <= 1'b1;
@@ -260,7 +263,7 @@ module link_training (
 
         lane_restart <= 1'b0;
 
-        case (state)
+        if (!rst) case (state)
             FOLLOW: begin
                 training <= 1'b0;
 

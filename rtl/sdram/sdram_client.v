@@ -159,8 +159,9 @@ module sdram_client (
     end
 
     // Last whole record. These registers have no reset, so that the value
-    // can be read after the rst_proc that cut a record. The job bits differ
-    // from a write job start until the engine has taken it.
+    // can be read after the rst_proc that cut a record, and they are held
+    // while rst is asserted. The job bits differ from a write job start until
+    // the engine has taken it.
     reg        whole_job_started;
     reg        whole_job_seen;
     reg [16:0] whole_count_seen;
@@ -172,9 +173,9 @@ module sdram_client (
     end
 
     always @(posedge clk) begin
-        if (whole_valid)
+        if (whole_valid && !rst)
             {whole_job_seen, whole_count_seen} <= whole_value;
-        if (start_accepted && (command_code == JOB_CAPTURE || command_code == JOB_HOST_WRITE))
+        if (start_accepted && !rst && (command_code == JOB_CAPTURE || command_code == JOB_HOST_WRITE))
             whole_job_started <= ~whole_job_started;
     end
 

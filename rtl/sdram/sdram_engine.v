@@ -304,7 +304,9 @@ module sdram_engine (
 
     // The count of whole records has no reset, so that clk_proc can read it
     // after rst_proc and after rst_sdram. The job bit changes in the cycle
-    // after a write job has started, before its first record can end.
+    // after a write job has started, before its first record can end. Both
+    // are held while rst_sdram is asserted, because the job state that they
+    // follow is cleared only at the first edge of the reset.
     wire at_record_start = state == STATE_WRITE && record_word == 8'd0;
     wire record_taken    = request_taken && state == STATE_WRITE && record_word == RECORD_LAST;
 
@@ -327,7 +329,9 @@ module sdram_engine (
             settle <= settle + 2'd1;
 
         was_writing <= state == STATE_WRITE;
-        if (state == STATE_WRITE && !was_writing) begin
+        if (rst_sdram) begin
+            was_writing <= 1'b0;
+        end else if (state == STATE_WRITE && !was_writing) begin
             whole_job   <= ~whole_job;
             whole_count <= 17'd0;
         end else if (record_taken) begin

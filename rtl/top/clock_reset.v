@@ -213,7 +213,8 @@ module clock_reset (
     // -------------------------------------------------------------------------
     // Each request pulse is stretched to RESET_CYCLES of clk_proc and drives
     // the asynchronous assertion of one domain. The stretch registers have no
-    // reset, because bit 0 resets clk_proc itself.
+    // reset, because bit 0 resets clk_proc itself. A request is taken only
+    // outside rst_proc, which clears the request register at its first edge.
 
     localparam RESET_CYCLES = 64;
 
@@ -230,11 +231,11 @@ module clock_reset (
 
     always @(posedge clk_proc) begin
         for (domain = 0; domain < 5; domain = domain + 1) begin
-            if (reset_request[domain])
+            if (reset_request[domain] && !rst_proc)
                 reset_count[domain] <= RESET_CYCLES[6:0];
             else if (reset_count[domain] != 7'd0)
                 reset_count[domain] <= reset_count[domain] - 7'd1;
-            reset_hold[domain] <= reset_request[domain] || reset_count[domain] > 7'd1;
+            reset_hold[domain] <= (reset_request[domain] && !rst_proc) || reset_count[domain] > 7'd1;
         end
     end
 

@@ -314,7 +314,7 @@ module register_file (
     always @(*) begin
         case (bus_addr)
             ADDR_ID:              local_rdata = 32'h504D4253;
-            ADDR_VERSION:         local_rdata = 32'h00010001;
+            ADDR_VERSION:         local_rdata = 32'h00010002;
             ADDR_LAYOUT:          local_rdata = {16'd0, layout_types, layout_samples, layout_records};
             ADDR_CONTROL:         local_rdata = {30'd0, control};
             ADDR_PING_PERIOD:     local_rdata = ping_period;
