@@ -7,8 +7,8 @@ RELEASE := $(BUILD)/release
 .PHONY: release release-pnr release-crossings release-io-paths io-paths coverage fourstate \
 	netlist-smoke long-drift rates FORCE
 
-release: synth release-pnr release-crossings release-io-paths coverage fourstate netlist-smoke \
-	long-drift sdram-long rates
+release: synth release-pnr release-crossings release-io-paths coverage fourstate fourstate-netlist \
+	netlist-smoke long-drift sdram-long rates
 
 # -----------------------------------------------------------------------------
 # Place and route around the locked shell, four seeds per variant
@@ -188,7 +188,10 @@ coverage: $(COVERAGE)/128/obj/Vparmacety_top $(COVERAGE)/256/obj/Vparmacety_top
 # after reset. Three register requests arrive over RGMII receive: one as soon
 # as status[0] rises, one that writes RESET bit 3, and one in the first RXC
 # cycle after rst_eth_rx is released. The last two must be answered, and the
-# first either answered or dropped whole.
+# first either answered or dropped whole. Each also reads SDRAM_LAST_WHOLE,
+# which must be 0xFFFFFFFF, and LINK_TRAINING or SDRAM_STATUS, which must be
+# known. The RTL takes an if on an unknown condition as false, so a register
+# kept through a reset shows its unknowns only in the netlist run below.
 
 FOURSTATE      := $(RELEASE)/fourstate
 FOURSTATE_RUNS := $(addprefix fourstate-,128 256)
@@ -215,7 +218,9 @@ $(FOURSTATE_RUNS): fourstate-%: tb/fourstate/fourstate_tb.v $(RTL) $(MEM) $(RELE
 # -----------------------------------------------------------------------------
 # The four-state testbench also runs on a gate-level netlist from the generic
 # Yosys flow. The RTL takes an if on an unknown condition as false, while the
-# gates of the netlist carry the unknown on towards the pins. dffunmap turns
+# gates of the netlist carry the unknown on towards the pins. The flip-flops
+# of the netlist take an unknown asynchronous reset as inactive, so the
+# testbench also checks the inputs of the reset synchronizers. dffunmap turns
 # clock enables and synchronous resets back into logic ahead of plain
 # flip-flops, because the if of an enable flip-flop in the written netlist
 # would hold the old value on an unknown enable. The hierarchy is kept, so the
@@ -238,7 +243,8 @@ $(FOURSTATE_RUNS): fourstate-%: tb/fourstate/fourstate_tb.v $(RTL) $(MEM) $(RELE
 # FOURSTATE_NETLIST_SYNC=1000 FOURSTATE_NETLIST_PACKETS=1) runs slower once
 # the link trains. Runs stopped near 400 us put it at about 1.5 and 2.7 hours.
 # FOURSTATE_NETLIST_RTL runs another copy of the source, such as an older
-# release checked out elsewhere.
+# release checked out elsewhere, and FOURSTATE_VERSION gives the VERSION that
+# it reads.
 
 FOURSTATE_NETLIST         ?= $(RELEASE)/fourstate-netlist
 FOURSTATE_NETLIST_RTL     ?= $(RTL)
@@ -294,6 +300,7 @@ $(FOURSTATE_NETLIST_RUNS): fourstate-netlist-%: $(FOURSTATE_NETLIST)/%/netlist.v
 		-P fourstate_tb.BEAMS=$* -P fourstate_tb.CHECK_US=$(FOURSTATE_NETLIST_US) \
 		-P fourstate_tb.SYNC_US=$(FOURSTATE_NETLIST_SYNC) \
 		-P fourstate_tb.EXPECT_PACKETS=$(FOURSTATE_NETLIST_PACKETS) \
+		$(if $(FOURSTATE_VERSION),-P fourstate_tb.VERSION=$(FOURSTATE_VERSION)) \
 		-y tb/models -Y .v $(addprefix -l ,$(GENERIC_CELLS)) \
 		tb/fourstate/fourstate_tb.v $< tb/netlist/DP16KD.v > $(FOURSTATE_NETLIST)/$*/build.log 2>&1 \
 		|| { cat $(FOURSTATE_NETLIST)/$*/build.log; exit 1; }

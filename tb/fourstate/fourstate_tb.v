@@ -12,6 +12,7 @@ module fourstate_tb;
     parameter SYNC_US        = 600;
     parameter REPLY_US       = 100;
     parameter EXPECT_PACKETS = 1;
+    parameter VERSION        = 32'h00010002;
 
     localparam real    OSC24_HALF = 1000.0 / 24.576 / 2.0;
     localparam real    OSC25_HALF = 1000.0 / 25.0 / 2.0;
@@ -96,6 +97,16 @@ module fourstate_tb;
         .status       (status)
     );
 
+`ifdef NETLIST
+    // The asynchronous resets of rst_link and rst_eth_rx are high from the
+    // init values of the clock presence flags, so a netlist simulation gives
+    // them no edge at time 0. The device presets both synchronizers there.
+    initial begin
+        u_top.u_shell.u_clock_reset.u_rst_link.chain   = 2'b11;
+        u_top.u_shell.u_clock_reset.u_rst_eth_rx.chain = 2'b11;
+    end
+
+`endif
     // -------------------------------------------------------------------------
     // Oscillators
     // -------------------------------------------------------------------------
@@ -201,7 +212,7 @@ module fourstate_tb;
     integer ref_edges = 0;
 
     // first and last check at which each output or strobe group was unknown
-    localparam integer WATCHED = 23;
+    localparam integer WATCHED = 24;
 
     reg [8*16-1:0] watched_name   [0:WATCHED-1];
     integer        unknown_checks [0:WATCHED-1];
@@ -261,6 +272,20 @@ module fourstate_tb;
             changes = changes + 1;
             check_outputs;
         end
+
+    // An unknown asynchronous reset is taken as inactive by the flip-flops
+    // of a netlist, so the inputs of the reset synchronizers are checked too
+    wire [6:0] reset_inputs = {u_top.u_shell.u_clock_reset.u_rst_proc.arst,
+                               u_top.u_shell.u_clock_reset.u_rst_link.arst,
+                               u_top.u_shell.u_clock_reset.u_rst_eth_tx.arst,
+                               u_top.u_shell.u_clock_reset.u_rst_eth_rx.arst,
+                               u_top.u_shell.u_clock_reset.u_rst_sdram.arst,
+                               u_top.u_shell.u_clock_reset.u_rst_proc_pll.arst,
+                               u_top.u_shell.u_clock_reset.u_rst_phy.arst};
+
+    always @(reset_inputs or posedge checking)
+        if (checking)
+            complain(23, "reset inputs", ^reset_inputs === 1'bx);
 
     always @(posedge fe_trigger)
         if (checking)
@@ -384,10 +409,12 @@ module fourstate_tb;
     // -------------------------------------------------------------------------
     // Request 0 starts as soon as status[0] rises after power-up, request 1
     // writes RESET bit 3 (clk_eth_rx), and request 2 starts in the first RXC
-    // cycle after that reset is released.
+    // cycle after that reset is released. Each also reads registers that are
+    // kept through domain resets. A value whose mask bit is clear is taken as
+    // read, but it must be known.
 
     localparam integer REQUESTS   = 3;
-    localparam integer OPERATIONS = 2;
+    localparam integer OPERATIONS = 4;
     localparam integer DOMAINS    = 5;
     localparam [31:0]  SESSION    = 32'h46535431;
     localparam [7:0]   READ       = 8'd1;
@@ -404,10 +431,12 @@ module fourstate_tb;
     reg [15:0] request_address   [0:REQUESTS*OPERATIONS-1];
     reg [31:0] request_data      [0:REQUESTS*OPERATIONS-1];
     reg [31:0] request_result    [0:REQUESTS*OPERATIONS-1];
+    reg [31:0] request_mask      [0:REQUESTS*OPERATIONS-1];
+    reg [31:0] request_read      [0:REQUESTS*OPERATIONS-1];
     integer    request_state     [0:REQUESTS-1];
     real       request_sfd       [0:REQUESTS-1];
     real       request_reply     [0:REQUESTS-1];
-    reg [8*40-1:0] request_name  [0:REQUESTS-1];
+    reg [8*72-1:0] request_name  [0:REQUESTS-1];
 
     task define_operation;
         input integer request;
@@ -416,11 +445,13 @@ module fourstate_tb;
         input [15:0]  address;
         input [31:0]  data;
         input [31:0]  result;
+        input [31:0]  mask;
         begin
             request_operation[OPERATIONS * request + index] = operation;
             request_address[OPERATIONS * request + index]   = address;
             request_data[OPERATIONS * request + index]      = data;
             request_result[OPERATIONS * request + index]    = result;
+            request_mask[OPERATIONS * request + index]      = mask;
         end
     endtask
 
@@ -434,16 +465,23 @@ module fourstate_tb;
             request_reply[request_index]    = -1.0;
         end
 
-        // VERSION 0x0001, ID 0x0000, RESET 0x0006
-        request_name[0] = "read VERSION and ID after power-up";
-        define_operation(0, 0, READ, 16'h0001, 32'd0, 32'h00010001);
-        define_operation(0, 1, READ, 16'h0000, 32'd0, 32'h504D4253);
-        request_name[1] = "write RESET bit 3, read VERSION";
-        define_operation(1, 0, WRITE, 16'h0006, 32'h00000008, 32'h00000008);
-        define_operation(1, 1, READ,  16'h0001, 32'd0,        32'h00010001);
-        request_name[2] = "read VERSION and ID after rst_eth_rx";
-        define_operation(2, 0, READ, 16'h0001, 32'd0, 32'h00010001);
-        define_operation(2, 1, READ, 16'h0000, 32'd0, 32'h504D4253);
+        // ID 0x0000, VERSION 0x0001, RESET 0x0006, LINK_TRAINING 0x0017,
+        // SDRAM_STATUS 0x0033, SDRAM_LAST_WHOLE 0x0037
+        request_name[0] = "read VERSION, ID, SDRAM_LAST_WHOLE, LINK_TRAINING after power-up";
+        define_operation(0, 0, READ, 16'h0001, 32'd0, VERSION,      32'hFFFFFFFF);
+        define_operation(0, 1, READ, 16'h0000, 32'd0, 32'h504D4253, 32'hFFFFFFFF);
+        define_operation(0, 2, READ, 16'h0037, 32'd0, 32'hFFFFFFFF, 32'hFFFFFFFF);
+        define_operation(0, 3, READ, 16'h0017, 32'd0, 32'h00000000, 32'h00000000);
+        request_name[1] = "write RESET bit 3, read VERSION, SDRAM_LAST_WHOLE, LINK_TRAINING";
+        define_operation(1, 0, WRITE, 16'h0006, 32'h00000008, 32'h00000008, 32'hFFFFFFFF);
+        define_operation(1, 1, READ,  16'h0001, 32'd0,        VERSION,      32'hFFFFFFFF);
+        define_operation(1, 2, READ,  16'h0037, 32'd0,        32'hFFFFFFFF, 32'hFFFFFFFF);
+        define_operation(1, 3, READ,  16'h0017, 32'd0,        32'h00000000, 32'h00000000);
+        request_name[2] = "read VERSION, ID, SDRAM_LAST_WHOLE, SDRAM_STATUS after rst_eth_rx";
+        define_operation(2, 0, READ, 16'h0001, 32'd0, VERSION,      32'hFFFFFFFF);
+        define_operation(2, 1, READ, 16'h0000, 32'd0, 32'h504D4253, 32'hFFFFFFFF);
+        define_operation(2, 2, READ, 16'h0037, 32'd0, 32'hFFFFFFFF, 32'hFFFFFFFF);
+        define_operation(2, 3, READ, 16'h0033, 32'd0, 32'h00000000, 32'h00000000);
     end
 
     // Request payload, or the reply that the request must get
@@ -463,7 +501,7 @@ module fourstate_tb;
                 put_bytes(target, offset,     1, request_operation[OPERATIONS * request + index]);
                 put_bytes(target, offset + 1, 1, 8'h00);
                 put_bytes(target, offset + 2, 2, request_address[OPERATIONS * request + index]);
-                put_bytes(target, offset + 4, 4, reply ? request_result[OPERATIONS * request + index]
+                put_bytes(target, offset + 4, 4, reply ? request_read[OPERATIONS * request + index]
                                                        : request_data[OPERATIONS * request + index]);
             end
         end
@@ -713,10 +751,15 @@ module fourstate_tb;
         end
     endtask
 
-    integer byte_index;
-    integer reply_request;
-    integer mismatch;
-    reg     unknown_byte;
+    integer    byte_index;
+    integer    reply_request;
+    integer    mismatch;
+    reg        unknown_byte;
+    reg        unknown_header;
+    reg        unknown_value;
+    integer    operation_index;
+    integer    operation_offset;
+    reg [31:0] read_value;
 
     task check_reply;
         begin
@@ -732,6 +775,19 @@ module fourstate_tb;
                 reply_error(request_state[reply_request] == DROPPED ? "after its request was taken as dropped"
                                                                     : "answers a request twice");
             end else begin
+                // Bits outside the mask are taken from the reply
+                unknown_value = 1'b0;
+                for (operation_index = 0; operation_index < OPERATIONS; operation_index = operation_index + 1) begin
+                    operation_offset = PREAMBLE + 54 + 8 * operation_index + 4;
+                    read_value = {tx_frame[operation_offset], tx_frame[operation_offset + 1],
+                                  tx_frame[operation_offset + 2], tx_frame[operation_offset + 3]};
+                    if (^read_value === 1'bx)
+                        unknown_value = 1'b1;
+                    request_read[OPERATIONS * reply_request + operation_index] =
+                        (request_result[OPERATIONS * reply_request + operation_index] &
+                         request_mask[OPERATIONS * reply_request + operation_index]) |
+                        (read_value & ~request_mask[OPERATIONS * reply_request + operation_index]);
+                end
                 put_payload(EXPECTED, reply_request, 1'b1);
                 put_udp_frame(EXPECTED, CLIENT_MAC, DEVICE_MAC, DEVICE_IP, CLIENT_IP, REGISTER_PORT,
                               CLIENT_PORT, {tx_frame[PREAMBLE + 18], tx_frame[PREAMBLE + 19]},
@@ -740,7 +796,10 @@ module fourstate_tb;
                 for (byte_index = packet_length[EXPECTED] - 1; byte_index >= 0; byte_index = byte_index - 1)
                     if (tx_frame[byte_index] !== packet[EXPECTED][byte_index])
                         mismatch = byte_index;
-                if (tx_length != packet_length[EXPECTED] || tx_error || mismatch >= 0) begin
+                if (unknown_value) begin
+                    request_state[reply_request] = WRONG;
+                    reply_error("holds an unknown register value");
+                end else if (tx_length != packet_length[EXPECTED] || tx_error || mismatch >= 0) begin
                     request_state[reply_request] = WRONG;
                     reply_error("is malformed");
                     $display("fourstate: request %0d: %0d bytes, %0d expected, error symbol %b, first wrong byte %0d",
@@ -755,14 +814,20 @@ module fourstate_tb;
 
     task frame_done;
         begin
-            unknown_byte = 1'b0;
+            // A register reply is recognized by its headers up to the
+            // sequence number, so that an unknown value in it is reported
+            unknown_byte   = 1'b0;
+            unknown_header = 1'b0;
             for (byte_index = 0; byte_index < tx_length && byte_index < WIRE_MAX; byte_index = byte_index + 1)
-                if (^tx_frame[byte_index] === 1'bx)
+                if (^tx_frame[byte_index] === 1'bx) begin
                     unknown_byte = 1'b1;
+                    if (byte_index <= PREAMBLE + 49)
+                        unknown_header = 1'b1;
+                end
             if (tx_error)
                 cut_frames = cut_frames + 1;
 
-            if (!unknown_byte && tx_length > 57 && tx_frame[PREAMBLE + 12] == 8'h08 &&
+            if (!unknown_header && tx_length > 57 && tx_frame[PREAMBLE + 12] == 8'h08 &&
                     tx_frame[PREAMBLE + 13] == 8'h00 && tx_frame[PREAMBLE + 23] == 8'd17 &&
                     {tx_frame[PREAMBLE + 34], tx_frame[PREAMBLE + 35]} == REGISTER_PORT) begin
                 check_reply;
@@ -888,6 +953,10 @@ module fourstate_tb;
                 WAITING:  $display("fourstate:   no outcome, the run ended within %0d us of its SFD", REPLY_US);
                 default:  $display("fourstate:   not sent");
             endcase
+            if (request_state[request_index] == ANSWERED || request_state[request_index] == WRONG)
+                for (operation_index = 0; operation_index < OPERATIONS; operation_index = operation_index + 1)
+                    $display("fourstate:   address 0x%04h reads 0x%08h", request_address[OPERATIONS * request_index + operation_index],
+                             request_read[OPERATIONS * request_index + operation_index]);
         end
         $display("fourstate: request 2 first byte at RXC edge %0d, rst_eth_rx released at edge %0d, %0d releases and %0d assertions seen",
                  first_byte_edge[2], eth_rx_release_edge, eth_rx_releases, eth_rx_asserts);
