@@ -211,9 +211,9 @@ handshake repeated without pause, within about 0.2 us. The ``clk_proc`` side
 of that handshake and the register have no reset but configuration, so the
 value is kept through ``rst_proc``, and a record that the engine finishes
 after the reset shows in it once it has crossed. The register takes a value
-only outside ``rst_proc``, and the engine holds its count while ``rst_sdram``
-is asserted, so a record whose last write request is taken in the first
-cycle of that reset is not counted. ``rst_sdram`` loses the
+only outside ``rst_proc``, and the engine takes no record into its count
+while ``rst_sdram`` is asserted, so a record whose last write request is
+taken in the first cycle of that reset is not counted. ``rst_sdram`` loses the
 writes still held in the controller (section 5.2), at most seven (request
 register, four queue entries, lookup and issue stages), so after a job that
 ended with status 4 the last record counted can lack its last words.

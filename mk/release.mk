@@ -300,7 +300,7 @@ $(FOURSTATE_NETLIST_RUNS): fourstate-netlist-%: $(FOURSTATE_NETLIST)/%/netlist.v
 		-P fourstate_tb.BEAMS=$* -P fourstate_tb.CHECK_US=$(FOURSTATE_NETLIST_US) \
 		-P fourstate_tb.SYNC_US=$(FOURSTATE_NETLIST_SYNC) \
 		-P fourstate_tb.EXPECT_PACKETS=$(FOURSTATE_NETLIST_PACKETS) \
-		$(if $(FOURSTATE_VERSION),-P fourstate_tb.VERSION=$(FOURSTATE_VERSION)) \
+		$(if $(FOURSTATE_VERSION),-P "fourstate_tb.VERSION=$(FOURSTATE_VERSION)") \
 		-y tb/models -Y .v $(addprefix -l ,$(GENERIC_CELLS)) \
 		tb/fourstate/fourstate_tb.v $< tb/netlist/DP16KD.v > $(FOURSTATE_NETLIST)/$*/build.log 2>&1 \
 		|| { cat $(FOURSTATE_NETLIST)/$*/build.log; exit 1; }

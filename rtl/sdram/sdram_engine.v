@@ -303,16 +303,22 @@ module sdram_engine (
     end
 
     // The count of whole records has no reset, so that clk_proc can read it
-    // after rst_proc and after rst_sdram. The job bit changes in the cycle
-    // after a write job has started, before its first record can end. Both
-    // are held while rst_sdram is asserted, because the job state that they
-    // follow is cleared only at the first edge of the reset.
+    // after rst_proc and after rst_sdram. It follows two event registers,
+    // which start at 0 and take no event while rst_sdram is asserted, because
+    // the job state behind them is cleared only at the first edge of that
+    // reset. The job bit changes two cycles after a write job has started,
+    // before its first record can end.
     wire at_record_start = state == STATE_WRITE && record_word == 8'd0;
     wire record_taken    = request_taken && state == STATE_WRITE && record_word == RECORD_LAST;
 
+    reg job_entered;
+    reg record_ended;
+
     initial begin
-        whole_job   = 1'b0;
-        whole_count = 17'd0;
+        whole_job    = 1'b0;
+        whole_count  = 17'd0;
+        job_entered  = 1'b0;
+        record_ended = 1'b0;
     end
 
     always @(posedge clk_sdram) begin
@@ -328,13 +334,14 @@ module sdram_engine (
         else if (settle != 2'd2)
             settle <= settle + 2'd1;
 
-        was_writing <= state == STATE_WRITE;
-        if (rst_sdram) begin
-            was_writing <= 1'b0;
-        end else if (state == STATE_WRITE && !was_writing) begin
+        was_writing  <= state == STATE_WRITE;
+        job_entered  <= state == STATE_WRITE && !was_writing && !rst_sdram;
+        record_ended <= record_taken && !rst_sdram;
+
+        if (job_entered) begin
             whole_job   <= ~whole_job;
             whole_count <= 17'd0;
-        end else if (record_taken) begin
+        end else if (record_ended) begin
             whole_count <= whole_count + 17'd1;
         end
     end

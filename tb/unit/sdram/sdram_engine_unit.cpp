@@ -232,6 +232,7 @@ class Bench : public CycleBench {
 
         bool pop = down_valid && top_->down_ready;
         bool request = top_->request_valid && request_ready;
+        bool write_taken = request && top_->request_write;
         bool push = top_->up_valid && top_->up_ready;
         bool taken = returning && top_->return_ready;
         // The engine sees a hold one cycle late, so its rules apply from the
@@ -268,11 +269,11 @@ class Bench : public CycleBench {
         top_->eval();
         ++cycle_;
 
-        // Every record taken whole is counted
-        if (request && top_->request_write &&
-            top_->whole_count != static_cast<uint32_t>(job_.requested / kRecordWords))
-            error("whole record count %u after %lld words of the job", top_->whole_count,
-                  static_cast<long long>(job_.requested));
+        // Every record taken whole is counted one cycle after its last write
+        if (whole_due_ >= 0 && top_->whole_count != static_cast<uint32_t>(whole_due_ / kRecordWords))
+            error("whole record count %u one cycle after %lld words of the job", top_->whole_count,
+                  static_cast<long long>(whole_due_));
+        whole_due_ = write_taken ? job_.requested : -1;
 
         if (pop)
             down_.pop_front();
@@ -367,6 +368,7 @@ class Bench : public CycleBench {
     std::deque<std::pair<int64_t, uint32_t>> returns_;
     int64_t in_flight_ = 0;
     int64_t tightest_ = kDepth;
+    int64_t whole_due_ = -1;   // words requested by the last cycle's write
     std::unordered_map<uint32_t, uint32_t> memory_;
     unsigned held_recent_ = 7;
 };
