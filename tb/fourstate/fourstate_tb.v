@@ -433,6 +433,7 @@ module fourstate_tb;
     reg [31:0] request_result    [0:REQUESTS*OPERATIONS-1];
     reg [31:0] request_mask      [0:REQUESTS*OPERATIONS-1];
     reg [31:0] request_read      [0:REQUESTS*OPERATIONS-1];
+    reg [31:0] request_value     [0:REQUESTS*OPERATIONS-1];
     integer    request_state     [0:REQUESTS-1];
     real       request_sfd       [0:REQUESTS-1];
     real       request_reply     [0:REQUESTS-1];
@@ -783,6 +784,7 @@ module fourstate_tb;
                                   tx_frame[operation_offset + 2], tx_frame[operation_offset + 3]};
                     if (^read_value === 1'bx)
                         unknown_value = 1'b1;
+                    request_value[OPERATIONS * reply_request + operation_index] = read_value;
                     request_read[OPERATIONS * reply_request + operation_index] =
                         (request_result[OPERATIONS * reply_request + operation_index] &
                          request_mask[OPERATIONS * reply_request + operation_index]) |
@@ -956,7 +958,7 @@ module fourstate_tb;
             if (request_state[request_index] == ANSWERED || request_state[request_index] == WRONG)
                 for (operation_index = 0; operation_index < OPERATIONS; operation_index = operation_index + 1)
                     $display("fourstate:   address 0x%04h reads 0x%08h", request_address[OPERATIONS * request_index + operation_index],
-                             request_read[OPERATIONS * request_index + operation_index]);
+                             request_value[OPERATIONS * request_index + operation_index]);
         end
         $display("fourstate: request 2 first byte at RXC edge %0d, rst_eth_rx released at edge %0d, %0d releases and %0d assertions seen",
                  first_byte_edge[2], eth_rx_release_edge, eth_rx_releases, eth_rx_asserts);
