@@ -28,6 +28,7 @@ of the same unit were not re-timed alone unless a row says so.
 | link_rx, eye training | b2cfe96 | clk_link / clk_proc | 98 MHz | 114.31 / 142.51 (1); 111.28 / 145.50 (2) | 2,870 | 2 | 0 |
 | link_rx, training repeated after a failed one | 9d32b30 | clk_link / clk_proc | 98 MHz | 112.85 / 145.90 (1); 117.88 / 144.65 (2) | 2,880 | 2 | 0 |
 | link_rx, repeat after the lost lock and at start-up, first point time-out | 600272c | clk_link / clk_proc | 98 MHz | 118.74 / 145.86 (1); 111.93 / 160.13 (2) | 2,885 | 2 | 0 |
+| link_rx, training and receive delay steps held under reset (release 1.2) | e6e6030 | clk_link / clk_proc | 98 MHz | 115.27 / 154.73 (1); 115.34 / 147.75 (2) | 2,844 | 2 | 0 |
 | beam_output | 7525c36 | clk_proc / clk_eth_tx | 98 / 166 MHz | 109.95 / 190.48 (1); 112.52 / 177.78 (2); 114.71 / 187.13 (3) | 1,738 | 8 | 0 |
 | beam_output, with replies | 6615d0e | clk_proc / clk_eth_tx | 98 / 166 MHz | 113.0 / 166.83 (1) | 2,301 | 9 | 0 |
 | beam_output, readout share | b11bba9 | clk_proc / clk_eth_tx | 98 / 166 MHz | 100.76 / 169.72 (1); 110.68 / 171.79 (2); 112.26 / 162.42 (3) | 2,542 | 10 | 0 |
@@ -52,12 +53,14 @@ of the same unit were not re-timed alone unless a row says so.
 | register_file, RESET bits held until applied | 88dc6fb | clk_proc | 98 MHz | 196.16, 194.17 (1, 2) | 837 | 0 | 0 |
 | sdram_client | d46bfa4 | clk_proc | 98 MHz | 119.95, 128.50 (1, 2) | 1,212 | 0 | 0 |
 | sdram_client, whole records and SDRAM_LAST_WHOLE | 4f142db | clk_proc | 98 MHz | 132.33, 129.80 (1, 2) | 1,248 | 0 | 0 |
+| sdram_client, last whole record taken outside rst_proc (release 1.2) | e6e6030 | clk_proc | 98 MHz | 126.73, 128.85 (1, 2) | 1,250 | 0 | 0 |
 | sdram_controller and sdram_engine, CL 3 | f630c7e | clk_sdram | 133 MHz | 142.73, 142.37, 142.45 (1, 2, 3) | 915 | 0 | 0 |
 | sdram_controller and sdram_engine, CL 2 | f630c7e | clk_sdram | 133 MHz | 134.14, 141.52, 145.26 (1, 2, 3) | 917 | 0 | 0 |
 | sdram_engine, sdram_controller and both FIFOs, CL 3 | 5294887 | clk_sdram / clk_proc | 133 / 133 MHz | 93.41 / 153.40 (1) | 1,202 | 2 | 0 |
 | the same, command prefetch | 7c02327 | clk_sdram / clk_proc | 133 / 133 MHz | 129.00 / 161.73 (1); 128.62 / 141.90 (2) | 1,261 | 2 | 0 |
 | the same, free count registered | 4d9edb1 | clk_sdram / clk_proc | 133 / 133 MHz | 130.26 / 148.94 (1); 128.44 / 147.89 (2) | 1,224 | 2 | 0 |
 | the same, CL 2 | 4d9edb1 | clk_sdram / clk_proc | 133 / 133 MHz | 140.67 / 161.89 (1) | 1,235 | 2 | 0 |
+| sdram_engine, sdram_controller and both FIFOs, whole-record count from event registers (release 1.2) | 05364e1 | clk_sdram / clk_proc | 133 / 133 MHz | 142.25 / 144.15 (1); 138.35 / 171.41 (2) | 1,319 | 2 | 0 |
 | the same, before the engine hold register | 2b2ecd1 | clk_sdram / clk_proc | 133 / 133 MHz | 138.89 / 172.09 (1); 135.87 / 153.61 (2) | 1,242 | 2 | 0 |
 | the same, engine hold register and controller request register | d8931bb | clk_sdram / clk_proc | 133 / 133 MHz | 139.12 / 156.08 (1); 136.26 / 134.08 (2) | 1,225 | 2 | 0 |
 | the same, whole records (wait from the request handshake) | 4f142db | clk_sdram / clk_proc | 133 / 133 MHz | 116.82 / 147.91 (1); 123.14 / 151.01 (2) | 1,316 | 2 | 0 |
@@ -533,3 +536,34 @@ from the bit phase counter through the frame end decode, which includes the
 synchronized PHY reset, into the enable of PHY_LINK_CHANGES, 5.57 ns with 9
 LUT levels on seed 1 and 5.45 ns on seed 2. The absent-PHY compare of the
 read data enters that enable beside the path.
+
+## Registers held through resets
+
+Release 1.2 holds every update of a register that is kept through a domain
+reset while that reset is asserted (`runs/fourstate_netlist/`). The link
+receiver was timed with `make ooc UNIT=link_rx FREQ=98 SEED=<1, 2>` and the
+files of `rtl/common` and `rtl/link`, the client with `make ooc
+UNIT=sdram_client FREQ=98 SEED=<1, 2>` and its own file, and the job engine
+with `make ooc UNIT=sdram_fifo_ooc FREQ=133 TIMING_ALLOW_FAIL=1 SEED=<1, 2>`,
+the two wrapper files, `rtl/common` and the three SDRAM files below the
+store. The clock and reset block holds PLLs and was not timed alone.
+
+The first version (e6e6030) held the whole-record job bit and count while
+`rst_sdram` was asserted. That put the reset into the enables of the count
+and missed 133 MHz on clk_sdram on both seeds, with 37 LUT4 more. The worst
+path ran from the record word count through the FIFO pop into the command
+FIFO's read address (seed 1, 8.49 ns, 7 LUT levels), a path whose logic
+the change does not alter. The loss therefore comes from the mapping and
+the placement, which were not analysed further. In 05364e1 the count follows two event registers, which
+start at 0 and take no event while `rst_sdram` is asserted.
+
+| Run | clk_sdram, seed 1 | clk_sdram, seed 2 | clk_proc, seeds 1, 2 | LUT4 |
+|---|---|---|---|---|
+| before (2810d7e) | 142.71 MHz | 141.34 MHz | 154.85, 169.12 MHz | 1,318 |
+| update held under `rst_sdram` (e6e6030) | 117.83 MHz | 125.98 MHz | 148.65, 157.18 MHz | 1,355 |
+| count from event registers (05364e1) | 142.25 MHz | 138.35 MHz | 144.15, 171.41 MHz | 1,319 |
+
+The link receiver reaches 115.27 and 115.34 MHz on `clk_link` (118.74 and
+111.93 MHz at 600272c, the last run of that unit alone) and the client
+126.73 and 128.85 MHz (132.33 and 129.80 MHz at 4f142db). Neither was run
+alone on 2810d7e.
