@@ -187,7 +187,7 @@ the clock sites are checked with the rest.
 -------------
 
 ``make shell-lock`` places and routes the 256-beam variant with
-``LOCK_SEED`` (1 unless given) and ``flow/pre_place.py`` holding the shell
+``LOCK_SEED`` (2 unless given, the seed of the committed lock) and ``flow/pre_place.py`` holding the shell
 cells in the shell region and the core cells in the core region. It then
 checks that every placed cell lies in its region and that every clock is met,
 and only then writes the lock with ``tools/shell_lock.py write``. The first

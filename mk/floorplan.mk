@@ -112,10 +112,11 @@ floorplan-pnr-seeds:
 # -----------------------------------------------------------------------------
 # Places the 256-beam variant in the regions with the shell free, and locks
 # the shell where it landed once every clock is met. Any change to the shell
-# RTL or its synthesis needs a new lock.
+# RTL or its synthesis needs a new lock. LOCK_SEED defaults to the seed of
+# the committed lock.
 
 LOCK_BEAMS := 256
-LOCK_SEED  ?= 1
+LOCK_SEED  ?= 2
 LOCK_RUN   := $(FLOORPLAN)/lock/seed$(LOCK_SEED)
 
 shell-lock: pins $(FLOORPLAN)/$(LOCK_BEAMS)/parmacety_top.json $(FLOORPLAN_TOOLS)

@@ -1,5 +1,67 @@
 # Locked shell placement in both variants
 
+## Lock regenerated for release 1.2 at 05364e1
+
+Release 1.2 holds every register that is kept through a domain reset while
+that reset is asserted (link training, the RGMII receive delay stepper, the
+whole-record count and its `clk_proc` copy, and the RESET stretch counters),
+and VERSION reads 0x00010002. The shell netlist no longer matched the lock of
+5fc698b.
+
+A first lock, from the RTL of e6e6030 (seed 1, 26,217 shell cells, clk_proc
+80.42 MHz), was replaced before use: its job engine missed 133 MHz out of
+context (`runs/ooc/`), and 05364e1 changed the engine. On the RTL of 05364e1
+lock seeds 1 to 3 were run side by side. Fmax in MHz of the lock runs (256
+beams, shell free in its region, 0 hold violations reported in each):
+
+| Lock run | clk_proc | rgmii_rxc | clk_eth_tx | clk_link | clk_sdram | Least margin |
+|---|---|---|---|---|---|---|
+| seed 1 | 75.05 | 138.35 | 162.71 | 105.97 | 111.11 | clk_proc, 1.8 % |
+| seed 2 | 86.90 | 148.35 | 155.88 | 106.97 | 106.18 | clk_sdram, 6.2 % |
+| seed 3 | 81.59 | 140.57 | 160.49 | 106.93 | 107.77 | clk_sdram, 7.8 % |
+| lock of 5fc698b, seed 1 | 85.68 | 148.30 | 145.03 | 103.81 | 106.78 | clk_sdram, 6.8 % |
+
+All eight locked runs around the seed-1 lock met every clock (`make -j8
+release-pnr` in the working tree), but with clk_proc at 75.09 to 77.48 MHz,
+0.24 to 0.56 ns of slack. clk_proc is the clock of the core, which every
+locked run places anew, and it set the least slack of releases 1.0 and 1.1
+(README, known issue 4). Seed 2 leaves it the most margin (17.9 %) and keeps
+clk_sdram at 6.2 %, near the 6.8 % of the lock of release 1.1, so it is the
+committed lock (26,178 shell cells). `LOCK_SEED` now defaults to 2.
+
+| Locked run around the seed-1 lock | clk_proc | rgmii_rxc | clk_eth_tx | clk_link | clk_sdram |
+|---|---|---|---|---|---|
+| 128 beams, seeds 1 to 4 | 75.09 to 76.51 | 137.85 to 141.32 | 163.00 to 171.03 | 104.91 to 106.83 | 111.11 to 114.73 |
+| 256 beams, seeds 1 to 4 | 76.51 to 77.48 | 134.61 to 142.29 | 162.65 to 171.17 | 106.47 to 107.03 | 111.58 to 114.34 |
+
+The limiting paths of the committed lock run, from `tools/critical_paths.py`:
+
+```
+$glbnet$clk_proc                    11.51 ns  7 LUT levels
+    from u_shell.u_beam_output.u_buffer.u_reset.a_peer_request_TRELLIS_FF_Q.Q
+    to   u_shell.u_register_access.entry_sequence_TRELLIS_FF_Q_34.CE
+$glbnet$rgmii_rxc$TRELLIS_IO_IN      6.74 ns  7 LUT levels
+    from u_shell.u_eth_receive.u_parser.type_arp_TRELLIS_FF_Q.Q
+    to   u_shell.u_eth_receive.u_parser.answer_data_TRELLIS_FF_Q_7.DI
+$glbnet$u_shell.clk_eth_tx           6.41 ns  5 LUT levels
+    from u_shell.u_beam_output.u_transmit.ahead_TRELLIS_FF_Q.Q
+    to   u_shell.u_beam_output.u_transmit.candidate_TRELLIS_FF_Q_22.DI
+$glbnet$u_shell.clk_link             9.35 ns  11 LUT levels
+    from u_shell.u_link_rx.u_training.scan_lane_TRELLIS_FF_Q_DI_LUT4_C_Z_TRELLIS_FF_DI_1.Q
+    to   u_shell.u_link_rx.u_training.offset_low_TRELLIS_FF_Q_4.CE
+$glbnet$u_shell.clk_sdram            9.42 ns  6 LUT levels
+    from u_shell.u_sdram_store.u_controller.refresh_due_TRELLIS_FF_Q.Q
+    to   sdram_we_n$tr_io$IOL.TXDATA0
+```
+
+The seed-1 lock run was limited on clk_proc by the ready path from
+conditioning into the link receiver's padding flag (13.32 ns, 10 LUT levels,
+10.78 ns of it routing across the shell region). The summaries and placement
+pictures of the first lock and of the committed one are
+`summary_lock_256_seed1_e6e6030.txt`, `placement_lock_256_seed1_e6e6030.png`,
+`summary_lock_256_seed2_05364e1.txt` and
+`placement_lock_256_seed2_05364e1.png`.
+
 ## Lock regenerated for release 1.1 at 5fc698b
 
 Release 1.1 changes two shell units. Ping timing takes the loss bit of a
