@@ -96,15 +96,17 @@ cells outside the shell region.
 -------------
 
 The capacity of each region and its use in the locked release runs of commit
-e9e7708 (release 1.1, seed 1, ``runs/pnr/e9e7708/``) are listed below. LUT4
-counts every TRELLIS_COMB, carry cells included. The shell rows are the same
-in both variants, and the core rows include the split-aperture bearing phase.
+543420b (release 1.2, seed 1, ``runs/pnr/543420b/``) are listed below, as the
+region check of ``tools/shell_lock.py check`` reports them after routing. The
+other three seeds give the same figures. LUT4 counts every TRELLIS_COMB, carry
+cells included. The shell rows are the same in both variants, and the core
+rows include the split-aperture bearing phase.
 
 ======  ========  ========  ========  ========
 Region  Resource  Capacity  Use, 128  Use, 256
 ======  ========  ========  ========  ========
-shell   LUT4      29,088    13,851    13,851
-shell   FF        29,088    12,079    12,079
+shell   LUT4      29,088    13,838    13,838
+shell   FF        29,088    12,081    12,081
 shell   EBR       52        38        38
 shell   MULT18    52        12        12
 core    LUT4      54,552    6,553     11,250
@@ -115,12 +117,18 @@ core    MULT18    104       50        98
 
 The completed shell, with PHY management, the repeat store of register access,
 the reply slots and the whole host write records, fills 48 % of the shell
-region's logic and 38 of the 52 block RAMs of row 22. It grew by 944 LUT4 and
-3 block RAMs against the shell of 3aa5820. Release 1.1 added 12 of these LUT4s
-and one flip-flop for its two shell changes (the flag of a frame cut by a
-reset and the start of the receive parser), and the lock of 5fc698b holds
-26,189 shell cells, 13 more than that of release 1.0. The core is unchanged
-since 7a6076c. The bearing phase grew the 256-beam core from 8,502 to 11,250
+region's logic and 38 of the 52 block RAMs of row 22. It holds 931 LUT4 and
+3 block RAMs more than the shell of 3aa5820. Release 1.1 added 12 LUT4s and
+one flip-flop for its two shell changes (the flag of a frame cut by a reset
+and the start of the receive parser), and its lock of 5fc698b held 26,189
+shell cells. In release 1.2 every register that is kept through a domain
+reset is also held while that reset is asserted (link training, the RGMII
+receive delay stepper, the whole-record count and its ``clk_proc`` copy, and
+the RESET stretch counters). Its shell has 13 LUT4s fewer than that of
+release 1.1 and two flip-flops more, the event registers that now feed the
+whole-record count. The lock of 05364e1 (lock seed 2) holds 26,178 shell
+cells, 11 fewer than that of release 1.1. The core is unchanged since
+7a6076c. The bearing phase grew the 256-beam core from 8,502 to 11,250
 LUT4s and from 21,965 to 26,274 flip-flops in this region, more than the tenth
 that the region was sized for, because each unit gained two 48-bit registers
 for the half-aperture sum. The core still fills only a fifth of the region's

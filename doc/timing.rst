@@ -21,9 +21,9 @@ pins.
 
 Every measured figure comes from the place-and-route runs of both variants.
 The crossing check of section 2.4 and the pin paths of sections 3 to 9 come
-from the locked release runs of commit e9e7708 (release 1.1), made by
+from the locked release runs of commit 543420b (release 1.2), made by
 ``make release`` on a clean checkout, four seeds (1 to 4) per variant around
-the shell lock (``runs/pnr/e9e7708/``). Each pin path table gives, for each
+the shell lock (``runs/pnr/543420b/``). Each pin path table gives, for each
 variant, the worst delay and the least slack over the four seeds, with the
 pin and the seed. The crossing table of section 2.3 gives seed 1 of the same
 runs. Three kinds of figure are used and are marked in every table.
@@ -211,7 +211,7 @@ its 8.000 ns limit.
 Every crossing of the routed design is listed below with the register that it
 enters (the first synchronizer stage where there is one) and its limit. The
 figures come from the crossing reports of the locked release runs of commit
-e9e7708, seed 1, for 128 and for 256 beams. The delay is the worst routed
+543420b, seed 1, for 128 and for 256 beams. The delay is the worst routed
 delay of the crossing from the launching clock edge to the register input
 including setup, and the bits are its endpoints. Register names are those of
 the routed netlist under ``u_shell``, where logic mapping may name a register
@@ -221,102 +221,102 @@ after the net that it drives (``u_link_rx.events_seen_cause`` is
 ============================  ==============  ========================  =====================================================  ====  =========  =========  =========
 Crossing                      From, to        Method                    Destination register                                   Bits  Limit      128 beams  256 beams
 ============================  ==============  ========================  =====================================================  ====  =========  =========  =========
-link FIFO write pointer       link, proc      Gray pointer              ``u_link_rx.u_fifo.wr_gray_meta``                      10    13.563 ns  1.61 ns    1.61 ns
-link FIFO read pointer        proc, link      Gray pointer              ``u_link_rx.u_fifo.rd_gray_meta``                      10    13.563 ns  1.52 ns    1.53 ns
+link FIFO write pointer       link, proc      Gray pointer              ``u_link_rx.u_fifo.wr_gray_meta``                      10    13.563 ns  1.59 ns    1.60 ns
+link FIFO read pointer        proc, link      Gray pointer              ``u_link_rx.u_fifo.rd_gray_meta``                      10    13.563 ns  1.51 ns    1.55 ns
 link FIFO array               link, proc      dual-clock block RAM      ``u_link_rx.u_fifo.memory``                            -     -          -          -
-link events request           link, proc      toggle handshake          ``u_link_rx.u_events.request_chain``                   1     13.563 ns  1.29 ns    1.16 ns
-link events acknowledge       proc, link      toggle handshake          ``u_link_rx.u_events.acknowledge_chain``               1     13.563 ns  1.80 ns    1.80 ns
-link events data              link, proc      handshake data            ``u_link_rx.events_seen_cause``                        4     27.126 ns  1.31 ns    1.37 ns
-link settings request         proc, link      toggle handshake          ``u_link_rx.u_settings.request_chain``                 1     13.563 ns  1.09 ns    1.32 ns
-link settings acknowledge     link, proc      toggle handshake          ``u_link_rx.u_settings.acknowledge_chain``             1     13.563 ns  1.60 ns    1.59 ns
-link settings data            proc, link      handshake data            ``u_link_rx.settings``                                 43    27.126 ns  1.52 ns    1.52 ns
-link state request            link, proc      toggle handshake          ``u_link_rx.u_state.request_chain``                    1     13.563 ns  1.21 ns    1.21 ns
-link state acknowledge        proc, link      toggle handshake          ``u_link_rx.u_state.acknowledge_chain``                1     13.563 ns  0.89 ns    0.89 ns
-link state data               link, proc      handshake data            ``u_link_rx.state_proc``                               131   27.126 ns  1.59 ns    1.59 ns
-lane lock                     link, proc      two-stage synchronizer    ``u_link_rx.u_locked.chain``                           1     13.563 ns  1.06 ns    1.06 ns
-clock beat                    link, proc      three-stage synchronizer  ``u_link_rx.u_beat.chain``                             1     13.563 ns  1.08 ns    1.08 ns
-link PLL lock                 PLL, proc       two-stage synchronizer    ``u_link_rx.u_pll.chain``                              1     13.563 ns  2.08 ns    1.83 ns
+link events request           link, proc      toggle handshake          ``u_link_rx.u_events.request_chain``                   1     13.563 ns  1.09 ns    1.11 ns
+link events acknowledge       proc, link      toggle handshake          ``u_link_rx.u_events.acknowledge_chain``               1     13.563 ns  1.47 ns    1.47 ns
+link events data              link, proc      handshake data            ``u_link_rx.events_seen_cause``                        4     27.126 ns  1.63 ns    1.63 ns
+link settings request         proc, link      toggle handshake          ``u_link_rx.u_settings.request_chain``                 1     13.563 ns  1.06 ns    1.06 ns
+link settings acknowledge     link, proc      toggle handshake          ``u_link_rx.u_settings.acknowledge_chain``             1     13.563 ns  1.41 ns    1.41 ns
+link settings data            proc, link      handshake data            ``u_link_rx.settings``                                 43    27.126 ns  1.36 ns    1.34 ns
+link state request            link, proc      toggle handshake          ``u_link_rx.u_state.request_chain``                    1     13.563 ns  1.12 ns    1.12 ns
+link state acknowledge        proc, link      toggle handshake          ``u_link_rx.u_state.acknowledge_chain``                1     13.563 ns  0.90 ns    0.90 ns
+link state data               link, proc      handshake data            ``u_link_rx.state_proc``                               131   27.126 ns  1.60 ns    1.59 ns
+lane lock                     link, proc      two-stage synchronizer    ``u_link_rx.u_locked.chain``                           1     13.563 ns  1.33 ns    1.33 ns
+clock beat                    link, proc      three-stage synchronizer  ``u_link_rx.u_beat.chain``                             1     13.563 ns  1.20 ns    1.15 ns
+link PLL lock                 PLL, proc       two-stage synchronizer    ``u_link_rx.u_pll.chain``                              1     13.563 ns  3.09 ns    3.10 ns
 link PLL lock, registers      PLL, proc       two-stage synchronizer    ``u_register_file.u_link_pll_locked.chain``            -     13.563 ns  merged     merged
-Ethernet PLL lock             PLL, proc       two-stage synchronizer    ``u_eth_pll_locked.chain``                             1     13.563 ns  5.81 ns    6.08 ns
-processing reset              PLL, proc       reset assertion           ``u_clock_reset.u_rst_proc.chain``                     2     13.563 ns  5.16 ns    5.18 ns
-link reset                    PLL, link       reset assertion           ``u_clock_reset.u_rst_link.chain``                     2     13.563 ns  2.62 ns    2.61 ns
+Ethernet PLL lock             PLL, proc       two-stage synchronizer    ``u_eth_pll_locked.chain``                             1     13.563 ns  5.76 ns    5.51 ns
+processing reset              PLL, proc       reset assertion           ``u_clock_reset.u_rst_proc.chain``                     2     13.563 ns  6.54 ns    6.70 ns
+link reset                    PLL, link       reset assertion           ``u_clock_reset.u_rst_link.chain``                     2     13.563 ns  3.25 ns    3.25 ns
 link clock missing            proc, link      reset assertion           ``u_clock_reset.u_rst_link.chain``                     2     13.563 ns  1.92 ns    1.92 ns
-transmit reset                PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``                   2     8.000 ns   6.28 ns    6.43 ns
-transmit reset request        proc, eth_tx    reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``                   2     8.000 ns   3.14 ns    3.31 ns
-PHY reset                     PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_phy.chain``                      2     8.000 ns   5.86 ns    6.14 ns
-PHY reset, processing unlock  proc, eth_tx    reset assertion           ``u_clock_reset.u_rst_phy.chain``                      2     8.000 ns   3.33 ns    3.33 ns
-PHY management reset          PLL, proc       reset assertion           ``u_clock_reset.u_rst_proc_pll.chain``                 2     13.563 ns  6.67 ns    6.71 ns
-PHY out of reset              eth_tx, proc    two-stage synchronizer    ``u_phy_management.u_phy_reset.chain``                 1     13.563 ns  1.06 ns    1.06 ns
-RXC missing                   proc, eth_rx    reset assertion           ``u_clock_reset.u_rst_eth_rx.chain``                   2     8.000 ns   4.33 ns    4.11 ns
-SDRAM reset                   PLL, sdram      reset assertion           ``u_clock_reset.u_rst_sdram.chain``                    2     10.000 ns  4.74 ns    4.72 ns
-SDRAM reset request           proc, sdram     reset assertion           ``u_clock_reset.u_rst_sdram.chain``                    2     10.000 ns  1.93 ns    1.93 ns
+transmit reset                PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``                   2     8.000 ns   4.69 ns    4.69 ns
+transmit reset request        proc, eth_tx    reset assertion           ``u_clock_reset.u_rst_eth_tx.chain``                   2     8.000 ns   3.09 ns    3.09 ns
+PHY reset                     PLL, eth_tx     reset assertion           ``u_clock_reset.u_rst_phy.chain``                      2     8.000 ns   5.48 ns    5.48 ns
+PHY reset, processing unlock  proc, eth_tx    reset assertion           ``u_clock_reset.u_rst_phy.chain``                      2     8.000 ns   3.66 ns    3.66 ns
+PHY management reset          PLL, proc       reset assertion           ``u_clock_reset.u_rst_proc_pll.chain``                 2     13.563 ns  5.84 ns    5.88 ns
+PHY out of reset              eth_tx, proc    two-stage synchronizer    ``u_phy_management.u_phy_reset.chain``                 1     13.563 ns  1.47 ns    1.47 ns
+RXC missing                   proc, eth_rx    reset assertion           ``u_clock_reset.u_rst_eth_rx.chain``                   2     8.000 ns   3.58 ns    3.58 ns
+SDRAM reset                   PLL, sdram      reset assertion           ``u_clock_reset.u_rst_sdram.chain``                    2     10.000 ns  5.55 ns    5.10 ns
+SDRAM reset request           proc, sdram     reset assertion           ``u_clock_reset.u_rst_sdram.chain``                    2     10.000 ns  2.21 ns    2.21 ns
 packet slots                  proc, eth_tx    dual-clock block RAM      ``u_beam_output.u_buffer.u_slots``                     -     -          -          -
-packet queue pointer          proc, eth_tx    Gray pointer              ``u_beam_output.u_buffer.write_gray_meta``             5     8.000 ns   2.98 ns    2.97 ns
-packet queue entries          proc, eth_tx    queue entry (LUT RAM)     ``u_beam_output.u_transmit.head_*``                    56    8.000 ns   1.79 ns    1.95 ns
-slot returns                  eth_tx, proc    one toggle per slot       ``u_beam_output.u_buffer.returned_meta``               16    13.563 ns  1.58 ns    1.61 ns
-settings request              proc, eth_tx    request and acknowledge   ``u_beam_output.u_buffer.request_chain``               1     8.000 ns   1.56 ns    1.56 ns
-settings acknowledge          eth_tx, proc    request and acknowledge   ``u_beam_output.u_buffer.acknowledge_chain``           1     13.563 ns  1.57 ns    1.59 ns
-settings data                 proc, eth_tx    handshake data            ``u_beam_output.config_eth``                           234   16.000 ns  2.82 ns    2.74 ns
+packet queue pointer          proc, eth_tx    Gray pointer              ``u_beam_output.u_buffer.write_gray_meta``             5     8.000 ns   1.60 ns    1.77 ns
+packet queue entries          proc, eth_tx    queue entry (LUT RAM)     ``u_beam_output.u_transmit.head_*``                    56    8.000 ns   1.80 ns    1.94 ns
+slot returns                  eth_tx, proc    one toggle per slot       ``u_beam_output.u_buffer.returned_meta``               16    13.563 ns  1.77 ns    1.70 ns
+settings request              proc, eth_tx    request and acknowledge   ``u_beam_output.u_buffer.request_chain``               1     8.000 ns   2.04 ns    1.91 ns
+settings acknowledge          eth_tx, proc    request and acknowledge   ``u_beam_output.u_buffer.acknowledge_chain``           1     13.563 ns  1.73 ns    1.73 ns
+settings data                 proc, eth_tx    handshake data            ``u_beam_output.config_eth``                           234   16.000 ns  2.50 ns    2.37 ns
 reply slots                   proc, eth_tx    dual-clock block RAM      ``u_beam_output.u_buffer.u_reply_slots``               -     -          -          -
-reply request                 proc, eth_tx    toggle handshake          ``u_beam_output.u_buffer.reply_request_chain``         1     8.000 ns   1.92 ns    1.92 ns
-reply return                  eth_tx, proc    toggle handshake          ``u_beam_output.u_buffer.reply_return_chain``          1     13.563 ns  1.58 ns    1.43 ns
-reply header                  proc, eth_tx    reply header              ``u_beam_output.u_transmit.*``                         205   16.000 ns  5.08 ns    5.08 ns
+reply request                 proc, eth_tx    toggle handshake          ``u_beam_output.u_buffer.reply_request_chain``         1     8.000 ns   2.00 ns    2.00 ns
+reply return                  eth_tx, proc    toggle handshake          ``u_beam_output.u_buffer.reply_return_chain``          1     13.563 ns  1.68 ns    1.68 ns
+reply header                  proc, eth_tx    reply header              ``u_beam_output.u_transmit.*``                         205   16.000 ns  5.71 ns    5.70 ns
 readout slots                 proc, eth_tx    dual-clock block RAM      ``u_beam_output.u_buffer.u_readout_slots``             -     -          -          -
-readout write count           proc, eth_tx    Gray pointer              ``u_beam_output.u_buffer.readout_written_gray_meta``   2     8.000 ns   1.55 ns    1.69 ns
-readout return count          eth_tx, proc    Gray pointer              ``u_beam_output.u_buffer.readout_returned_gray_meta``  2     8.000 ns   1.55 ns    1.64 ns
+readout write count           proc, eth_tx    Gray pointer              ``u_beam_output.u_buffer.readout_written_gray_meta``   2     8.000 ns   2.02 ns    2.02 ns
+readout return count          eth_tx, proc    Gray pointer              ``u_beam_output.u_buffer.readout_returned_gray_meta``  2     8.000 ns   2.22 ns    2.19 ns
 request ring array            eth_rx, proc    dual-clock block RAM      ``u_eth_receive.u_requests.u_memory``                  -     -          -          -
-request ring end              eth_rx, proc    toggle handshake          ``u_eth_receive.u_requests.wr_toggle_chain``           1     13.563 ns  1.09 ns    1.09 ns
-request ring end echo         proc, eth_rx    toggle handshake          ``u_eth_receive.u_requests.wr_echo_chain``             1     8.000 ns   1.34 ns    1.34 ns
-request ring end value        eth_rx, proc    held ring pointer         ``u_eth_receive.u_requests.wr_seen``                   11    27.126 ns  1.36 ns    1.52 ns
-request ring release          proc, eth_rx    toggle handshake          ``u_eth_receive.u_requests.rd_toggle_chain``           1     8.000 ns   0.99 ns    1.06 ns
-request release echo          eth_rx, proc    toggle handshake          ``u_eth_receive.u_requests.rd_echo_chain``             1     13.563 ns  1.35 ns    1.35 ns
-request release value         proc, eth_rx    held ring pointer         ``u_eth_receive.u_requests.rd_seen``                   11    16.000 ns  1.61 ns    1.54 ns
+request ring end              eth_rx, proc    toggle handshake          ``u_eth_receive.u_requests.wr_toggle_chain``           1     13.563 ns  1.15 ns    1.15 ns
+request ring end echo         proc, eth_rx    toggle handshake          ``u_eth_receive.u_requests.wr_echo_chain``             1     8.000 ns   1.30 ns    1.28 ns
+request ring end value        eth_rx, proc    held ring pointer         ``u_eth_receive.u_requests.wr_seen``                   11    27.126 ns  1.53 ns    1.53 ns
+request ring release          proc, eth_rx    toggle handshake          ``u_eth_receive.u_requests.rd_toggle_chain``           1     8.000 ns   1.37 ns    1.37 ns
+request release echo          eth_rx, proc    toggle handshake          ``u_eth_receive.u_requests.rd_echo_chain``             1     13.563 ns  1.34 ns    1.34 ns
+request release value         proc, eth_rx    held ring pointer         ``u_eth_receive.u_requests.rd_seen``                   11    16.000 ns  1.63 ns    1.90 ns
 answer ring array             eth_rx, eth_tx  dual-clock block RAM      ``u_eth_receive.u_answers.u_memory``                   -     -          -          -
-answer ring end               eth_rx, eth_tx  toggle handshake          ``u_eth_receive.u_answers.wr_toggle_chain``            1     8.000 ns   1.33 ns    1.33 ns
-answer ring end echo          eth_tx, eth_rx  toggle handshake          ``u_eth_receive.u_answers.wr_echo_chain``              1     8.000 ns   1.33 ns    1.33 ns
-answer ring end value         eth_rx, eth_tx  held ring pointer         ``u_eth_receive.u_answers.wr_seen``                    12    16.000 ns  1.42 ns    1.42 ns
-answer ring release           eth_tx, eth_rx  toggle handshake          ``u_eth_receive.u_answers.rd_toggle_chain``            1     8.000 ns   1.43 ns    1.43 ns
-answer release echo           eth_rx, eth_tx  toggle handshake          ``u_eth_receive.u_answers.rd_echo_chain``              1     8.000 ns   1.33 ns    1.34 ns
-answer release value          eth_tx, eth_rx  held ring pointer         ``u_eth_receive.u_answers.rd_seen``                    12    16.000 ns  1.47 ns    1.47 ns
+answer ring end               eth_rx, eth_tx  toggle handshake          ``u_eth_receive.u_answers.wr_toggle_chain``            1     8.000 ns   1.29 ns    1.29 ns
+answer ring end echo          eth_tx, eth_rx  toggle handshake          ``u_eth_receive.u_answers.wr_echo_chain``              1     8.000 ns   1.33 ns    1.32 ns
+answer ring end value         eth_rx, eth_tx  held ring pointer         ``u_eth_receive.u_answers.wr_seen``                    12    16.000 ns  1.41 ns    1.30 ns
+answer ring release           eth_tx, eth_rx  toggle handshake          ``u_eth_receive.u_answers.rd_toggle_chain``            1     8.000 ns   1.33 ns    1.31 ns
+answer release echo           eth_rx, eth_tx  toggle handshake          ``u_eth_receive.u_answers.rd_echo_chain``              1     8.000 ns   1.16 ns    1.16 ns
+answer release value          eth_tx, eth_rx  held ring pointer         ``u_eth_receive.u_answers.rd_seen``                    12    16.000 ns  1.42 ns    1.42 ns
 host write ring array         eth_rx, proc    dual-clock block RAM      ``u_eth_receive.u_hostwrites.u_memory``                -     -          -          -
-host write ring end           eth_rx, proc    toggle handshake          ``u_eth_receive.u_hostwrites.wr_toggle_chain``         1     13.563 ns  1.06 ns    1.06 ns
-host write ring end echo      proc, eth_rx    toggle handshake          ``u_eth_receive.u_hostwrites.wr_echo_chain``           1     8.000 ns   1.53 ns    1.53 ns
-host write ring end value     eth_rx, proc    held ring pointer         ``u_eth_receive.u_hostwrites.wr_seen``                 11    27.126 ns  1.29 ns    1.62 ns
-host write ring release       proc, eth_rx    toggle handshake          ``u_eth_receive.u_hostwrites.rd_toggle_chain``         1     8.000 ns   1.34 ns    1.36 ns
-host write release echo       eth_rx, proc    toggle handshake          ``u_eth_receive.u_hostwrites.rd_echo_chain``           1     13.563 ns  1.06 ns    1.06 ns
-host write release value      proc, eth_rx    held ring pointer         ``u_eth_receive.u_hostwrites.rd_seen``                 11    16.000 ns  1.35 ns    1.52 ns
-receive settings request      proc, eth_rx    toggle handshake          ``u_eth_receive.u_settings.request_chain``             1     8.000 ns   1.30 ns    1.30 ns
-receive settings acknowledge  eth_rx, proc    toggle handshake          ``u_eth_receive.u_settings.acknowledge_chain``         1     13.563 ns  1.15 ns    1.15 ns
-receive settings data         proc, eth_rx    handshake data            ``u_eth_receive.settings``                             112   16.000 ns  1.63 ns    1.76 ns
-receive counters request      eth_rx, proc    toggle handshake          ``u_eth_receive.u_counters.request_chain``             1     13.563 ns  1.13 ns    1.13 ns
-receive counters acknowledge  proc, eth_rx    toggle handshake          ``u_eth_receive.u_counters.acknowledge_chain``         1     8.000 ns   1.86 ns    1.86 ns
-receive counters data         eth_rx, proc    handshake data            ``u_eth_receive.counters``                             64    27.126 ns  1.63 ns    1.63 ns
-SDRAM command write pointer   proc, sdram     Gray pointer              ``u_sdram_store.u_command_fifo.wr_gray_meta``          10    10.000 ns  1.44 ns    1.30 ns
-SDRAM command read pointer    sdram, proc     Gray pointer              ``u_sdram_store.u_command_fifo.rd_gray_meta``          10    10.000 ns  1.38 ns    1.34 ns
+host write ring end           eth_rx, proc    toggle handshake          ``u_eth_receive.u_hostwrites.wr_toggle_chain``         1     13.563 ns  1.08 ns    1.08 ns
+host write ring end echo      proc, eth_rx    toggle handshake          ``u_eth_receive.u_hostwrites.wr_echo_chain``           1     8.000 ns   1.05 ns    1.05 ns
+host write ring end value     eth_rx, proc    held ring pointer         ``u_eth_receive.u_hostwrites.wr_seen``                 11    27.126 ns  1.33 ns    1.33 ns
+host write ring release       proc, eth_rx    toggle handshake          ``u_eth_receive.u_hostwrites.rd_toggle_chain``         1     8.000 ns   1.34 ns    1.34 ns
+host write release echo       eth_rx, proc    toggle handshake          ``u_eth_receive.u_hostwrites.rd_echo_chain``           1     13.563 ns  1.23 ns    1.22 ns
+host write release value      proc, eth_rx    held ring pointer         ``u_eth_receive.u_hostwrites.rd_seen``                 11    16.000 ns  1.34 ns    1.57 ns
+receive settings request      proc, eth_rx    toggle handshake          ``u_eth_receive.u_settings.request_chain``             1     8.000 ns   1.14 ns    1.28 ns
+receive settings acknowledge  eth_rx, proc    toggle handshake          ``u_eth_receive.u_settings.acknowledge_chain``         1     13.563 ns  1.70 ns    1.82 ns
+receive settings data         proc, eth_rx    handshake data            ``u_eth_receive.settings``                             112   16.000 ns  1.86 ns    1.88 ns
+receive counters request      eth_rx, proc    toggle handshake          ``u_eth_receive.u_counters.request_chain``             1     13.563 ns  1.59 ns    1.59 ns
+receive counters acknowledge  proc, eth_rx    toggle handshake          ``u_eth_receive.u_counters.acknowledge_chain``         1     8.000 ns   1.84 ns    1.84 ns
+receive counters data         eth_rx, proc    handshake data            ``u_eth_receive.counters``                             64    27.126 ns  1.62 ns    1.62 ns
+SDRAM command write pointer   proc, sdram     Gray pointer              ``u_sdram_store.u_command_fifo.wr_gray_meta``          10    10.000 ns  1.56 ns    1.56 ns
+SDRAM command read pointer    sdram, proc     Gray pointer              ``u_sdram_store.u_command_fifo.rd_gray_meta``          10    10.000 ns  1.30 ns    1.41 ns
 SDRAM command array           proc, sdram     dual-clock block RAM      ``u_sdram_store.u_command_fifo.memory``                -     -          -          -
-SDRAM return write pointer    sdram, proc     Gray pointer              ``u_sdram_store.u_return_fifo.wr_gray_meta``           10    10.000 ns  1.41 ns    1.36 ns
-SDRAM return read pointer     proc, sdram     Gray pointer              ``u_sdram_store.u_return_fifo.rd_gray_meta``           10    10.000 ns  1.51 ns    1.52 ns
+SDRAM return write pointer    sdram, proc     Gray pointer              ``u_sdram_store.u_return_fifo.wr_gray_meta``           10    10.000 ns  1.11 ns    1.11 ns
+SDRAM return read pointer     proc, sdram     Gray pointer              ``u_sdram_store.u_return_fifo.rd_gray_meta``           10    10.000 ns  1.61 ns    1.61 ns
 SDRAM return array            sdram, proc     dual-clock block RAM      ``u_sdram_store.u_return_fifo.memory``                 -     -          -          -
-SDRAM ready                   sdram, proc     two-stage synchronizer    ``u_sdram_store.u_initialized.chain``                  1     13.563 ns  1.31 ns    1.31 ns
-SDRAM last whole request      sdram, proc     toggle handshake          ``u_sdram_store.u_whole.request_chain``                1     13.563 ns  0.89 ns    0.89 ns
-SDRAM last whole acknowledge  proc, sdram     toggle handshake          ``u_sdram_store.u_whole.acknowledge_chain``            1     10.000 ns  1.53 ns    1.47 ns
-SDRAM last whole data         sdram, proc     handshake data            ``u_sdram_store.whole_value``                          18    27.126 ns  1.50 ns    1.59 ns
-RXC beat                      eth_rx, proc    three-stage synchronizer  ``u_clock_reset.rxc_beat_chain``                       1     13.563 ns  1.33 ns    1.33 ns
-receive delay controls        proc, eth_rx    delay control             ``rgmii_{rx_ctl,rxd[*]}$tr_io``                        10    8.000 ns   4.95 ns    4.95 ns
-external sync                 pin, proc       two-stage synchronizer    ``u_ping_timing.ext_sync_sync.chain``                  1     13.563 ns  1.74 ns    1.74 ns
-link FIFO reset               link, proc      reset handshake           ``u_link_rx.u_fifo.u_reset``                           4     13.563 ns  1.56 ns    1.57 ns
-link events reset             link, proc      reset handshake           ``u_link_rx.u_events.u_reset``                         4     13.563 ns  1.38 ns    1.38 ns
-link settings reset           proc, link      reset handshake           ``u_link_rx.u_settings.u_reset``                       4     13.563 ns  1.51 ns    1.35 ns
-link state reset              link, proc      reset handshake           ``u_link_rx.u_state.u_reset``                          4     13.563 ns  1.30 ns    1.30 ns
-output buffer reset           proc, eth_tx    reset handshake           ``u_beam_output.u_buffer.u_reset``                     4     8.000 ns   1.44 ns    1.73 ns
-request ring reset            eth_rx, proc    reset handshake           ``u_eth_receive.u_requests.u_{wr,rd}_*``               4     8.000 ns   1.56 ns    1.56 ns
-answer ring reset             eth_rx, eth_tx  reset handshake           ``u_eth_receive.u_answers.u_{wr,rd}_*``                4     8.000 ns   1.47 ns    1.47 ns
-host write ring reset         eth_rx, proc    reset handshake           ``u_eth_receive.u_hostwrites.u_{wr,rd}_*``             4     8.000 ns   1.13 ns    1.13 ns
-receive settings reset        proc, eth_rx    reset handshake           ``u_eth_receive.u_settings.u_reset``                   4     8.000 ns   1.34 ns    1.33 ns
-receive counters reset        eth_rx, proc    reset handshake           ``u_eth_receive.u_counters.u_reset``                   4     8.000 ns   1.59 ns    1.61 ns
-SDRAM command reset           proc, sdram     reset handshake           ``u_sdram_store.u_command_fifo.u_reset``               4     10.000 ns  1.11 ns    1.05 ns
-SDRAM return reset            sdram, proc     reset handshake           ``u_sdram_store.u_return_fifo.u_reset``                4     10.000 ns  1.68 ns    1.68 ns
-SDRAM last whole reset        sdram, proc     reset handshake           ``u_sdram_store.u_whole.u_reset``                      4     10.000 ns  1.34 ns    1.34 ns
+SDRAM ready                   sdram, proc     two-stage synchronizer    ``u_sdram_store.u_initialized.chain``                  1     13.563 ns  1.28 ns    1.29 ns
+SDRAM last whole request      sdram, proc     toggle handshake          ``u_sdram_store.u_whole.request_chain``                1     13.563 ns  1.06 ns    1.07 ns
+SDRAM last whole acknowledge  proc, sdram     toggle handshake          ``u_sdram_store.u_whole.acknowledge_chain``            1     10.000 ns  1.33 ns    1.33 ns
+SDRAM last whole data         sdram, proc     handshake data            ``u_sdram_store.whole_value``                          18    27.126 ns  1.29 ns    1.30 ns
+RXC beat                      eth_rx, proc    three-stage synchronizer  ``u_clock_reset.rxc_beat_chain``                       1     13.563 ns  1.06 ns    1.06 ns
+receive delay controls        proc, eth_rx    delay control             ``rgmii_{rx_ctl,rxd[*]}$tr_io``                        10    8.000 ns   4.48 ns    4.49 ns
+external sync                 pin, proc       two-stage synchronizer    ``u_ping_timing.ext_sync_sync.chain``                  1     13.563 ns  1.15 ns    1.00 ns
+link FIFO reset               link, proc      reset handshake           ``u_link_rx.u_fifo.u_reset``                           4     13.563 ns  1.45 ns    1.45 ns
+link events reset             link, proc      reset handshake           ``u_link_rx.u_events.u_reset``                         4     13.563 ns  1.33 ns    1.53 ns
+link settings reset           proc, link      reset handshake           ``u_link_rx.u_settings.u_reset``                       4     13.563 ns  1.62 ns    1.62 ns
+link state reset              link, proc      reset handshake           ``u_link_rx.u_state.u_reset``                          4     13.563 ns  1.17 ns    1.05 ns
+output buffer reset           proc, eth_tx    reset handshake           ``u_beam_output.u_buffer.u_reset``                     4     8.000 ns   1.85 ns    1.85 ns
+request ring reset            eth_rx, proc    reset handshake           ``u_eth_receive.u_requests.u_{wr,rd}_*``               4     8.000 ns   1.31 ns    1.13 ns
+answer ring reset             eth_rx, eth_tx  reset handshake           ``u_eth_receive.u_answers.u_{wr,rd}_*``                4     8.000 ns   1.16 ns    1.29 ns
+host write ring reset         eth_rx, proc    reset handshake           ``u_eth_receive.u_hostwrites.u_{wr,rd}_*``             4     8.000 ns   1.36 ns    1.32 ns
+receive settings reset        proc, eth_rx    reset handshake           ``u_eth_receive.u_settings.u_reset``                   4     8.000 ns   1.14 ns    1.14 ns
+receive counters reset        eth_rx, proc    reset handshake           ``u_eth_receive.u_counters.u_reset``                   4     8.000 ns   1.29 ns    1.29 ns
+SDRAM command reset           proc, sdram     reset handshake           ``u_sdram_store.u_command_fifo.u_reset``               4     10.000 ns  1.06 ns    1.05 ns
+SDRAM return reset            sdram, proc     reset handshake           ``u_sdram_store.u_return_fifo.u_reset``                4     10.000 ns  1.30 ns    1.22 ns
+SDRAM last whole reset        sdram, proc     reset handshake           ``u_sdram_store.u_whole.u_reset``                      4     10.000 ns  1.35 ns    1.35 ns
 ============================  ==============  ========================  =====================================================  ====  =========  =========  =========
 
 A reset assertion reaches both stages of its synchronizer. The second stage is
@@ -341,7 +341,7 @@ rules of section 2.1, so the crossing check needs no new entry for them. In a
 first free place and route of 128 beams the PHY reset synchronizer was
 asserted by both PLL lock outputs through one logic level, and the path from
 the processing PLL, which sits in the opposite corner, took 7.77 ns against
-the 8.000 ns limit. It now comes from ``rst_proc_pll``, at most 3.51 ns in the
+the 8.000 ns limit. It now comes from ``rst_proc_pll``, at most 3.67 ns in the
 release runs.
 
 The receive reset is no longer asserted by the Ethernet PLL lock. It is
@@ -360,10 +360,10 @@ checked in every run. The slots are read after their Gray count, and each
 count is a Gray pointer of two bits.
 
 The spread of the routed delays between the bits of a Gray pointer is at most
-0.48 ns against 13.563 ns (link FIFO write pointer, both variants), 0.54 ns
-against 10.000 ns (SDRAM command write pointer, 128 beams) and 0.55 ns against
-8.000 ns (packet queue pointer, 128 beams). The bit skew of the slot returns is
-at most 0.56 ns, which does not matter because each slot toggles alone.
+0.49 ns against 13.563 ns (link FIFO read pointer, 256 beams), 0.72 ns
+against 10.000 ns (SDRAM return read pointer, both variants) and 0.54 ns against
+8.000 ns (readout return count, 128 beams). The bit skew of the slot returns is
+at most 0.58 ns, which does not matter because each slot toggles alone.
 
 The handshake data, the settings of the output buffer and the ring pointer
 values are sampled straight from their holding registers (``held_data``,
@@ -410,57 +410,60 @@ cells with constant data, so none of them has a crossing.
 2.4 Results
 -----------
 
-The eight locked release runs of commit e9e7708 (``runs/pnr/e9e7708/``) are
+The eight locked release runs of commit 543420b (``runs/pnr/543420b/``) are
 listed below. ``make release`` checked each with the command of section 2.5
 and wrote its report to
 ``build/timing/floorplan/<BEAMS>/seed<SEED>/crossings.txt``. Every run passes.
 The last column is the tightest crossing of the run, which in every run is the
-assertion of the transmit reset synchronizer in ``clk_eth_tx`` by the Ethernet
-PLL lock, against its limit of 8.000 ns. The figure is that of its second
-stage (``rst_eth_tx``), which the lock reaches 0.45 ns after the first.
+assertion of the PHY reset synchronizer in ``clk_eth_tx`` by the Ethernet PLL
+lock, against its limit of 8.000 ns. The lock reaches both stages (the second
+is ``rst_phy``) with the same delay.
 
 =====  ====  ======  =========  ======  =================  =========  =================
 BEAMS  Seed  Groups  Endpoints  Faults  Log paths matched  Self-test  Tightest crossing
 =====  ====  ======  =========  ======  =================  =========  =================
-128    1     154     1,132      0       11                 4 of 4     6.28 ns
-128    2     154     1,132      0       11                 4 of 4     6.28 ns
-128    3     154     1,132      0       11                 4 of 4     6.58 ns
-128    4     154     1,132      0       11                 4 of 4     6.10 ns
-256    1     154     1,132      0       11                 4 of 4     6.43 ns
-256    2     154     1,132      0       11                 4 of 4     6.43 ns
-256    3     154     1,132      0       11                 4 of 4     6.10 ns
-256    4     154     1,132      0       11                 4 of 4     6.28 ns
+128    1     154     1,132      0       11                 4 of 4     5.48 ns
+128    2     154     1,132      0       11                 4 of 4     5.27 ns
+128    3     154     1,132      0       11                 4 of 4     5.94 ns
+128    4     154     1,132      0       11                 4 of 4     5.48 ns
+256    1     154     1,132      0       11                 4 of 4     5.48 ns
+256    2     154     1,132      0       11                 4 of 4     5.48 ns
+256    3     154     1,132      0       11                 4 of 4     5.90 ns
+256    4     154     1,132      0       11                 4 of 4     5.27 ns
 =====  ====  ======  =========  ======  =================  =========  =================
 
 The tightest crossing of each method over the eight runs is listed below with
 its margin against the limit of section 2.2.
 
-==================  ====================================================  =======  ==========================  =========  ========
-Method              Destination register                                  Delay    Runs                        Limit      Margin
-==================  ====================================================  =======  ==========================  =========  ========
-reset assertion     ``u_clock_reset.u_rst_eth_tx.chain``, second stage    6.58 ns  128 beams, seed 3           8.000 ns   1.42 ns
-                    ``rst_eth_tx``, from the Ethernet PLL lock
-delay control       ``rgmii_rx_ctl$tr_io``                                4.95 ns  every run                   8.000 ns   3.05 ns
-Gray pointer        ``u_beam_output.u_buffer.write_gray_meta``            2.98 ns  128 beams, seed 1           8.000 ns   5.02 ns
-queue entry         ``u_beam_output.u_transmit.head_bytes``               2.18 ns  256 beams, seed 3           8.000 ns   5.82 ns
-synchronizer        ``u_eth_receive.u_counters.acknowledge_chain``        1.93 ns  128 beams, seed 4           8.000 ns   6.07 ns
-reply header        ``u_beam_output.u_transmit.reply_before_last``        5.08 ns  128 beams, seed 1,          16.000 ns  10.92 ns
-                                                                                   256 beams, seeds 1, 4
-configuration data  ``u_beam_output.config_eth``                          2.90 ns  128 beams, seed 4           16.000 ns  13.10 ns
-handshake data      ``u_eth_receive.settings``                            1.91 ns  256 beams, seed 2           16.000 ns  14.09 ns
-held ring pointer   ``u_eth_receive.u_requests.rd_seen``                  1.67 ns  128 beams, seed 2           16.000 ns  14.33 ns
-==================  ====================================================  =======  ==========================  =========  ========
+==================  ======================================================  =======  ==========================  =========  ========
+Method              Destination register                                    Delay    Runs                        Limit      Margin
+==================  ======================================================  =======  ==========================  =========  ========
+reset assertion     ``u_clock_reset.u_rst_phy.chain``, both stages,         5.94 ns  128 beams, seed 3           8.000 ns   2.06 ns
+                    from the Ethernet PLL lock
+delay control       ``rgmii_rx_ctl$tr_io``                                  4.49 ns  128 beams, seeds 2, 3, 4,   8.000 ns   3.51 ns
+                                                                                     256 beams, seeds 1, 2, 4
+Gray pointer        ``u_beam_output.u_buffer.readout_returned_gray_meta``   2.22 ns  128 beams, seeds 1, 4       8.000 ns   5.78 ns
+synchronizer        ``u_beam_output.u_buffer.request_chain``                2.06 ns  256 beams, seed 3           8.000 ns   5.94 ns
+queue entry         ``u_beam_output.u_transmit.head_bytes``                 2.05 ns  256 beams, seed 2           8.000 ns   5.95 ns
+reply header        ``u_beam_output.u_transmit.reply_before_last``          5.73 ns  128 beams, seeds 3, 4       16.000 ns  10.27 ns
+configuration data  ``u_beam_output.config_eth``                            2.78 ns  256 beams, seed 2           16.000 ns  13.22 ns
+held ring pointer   ``u_eth_receive.u_requests.rd_seen``                    2.06 ns  256 beams, seed 3           16.000 ns  13.94 ns
+handshake data      ``u_eth_receive.settings``                              1.92 ns  128 beams, seed 3           16.000 ns  14.08 ns
+==================  ======================================================  =======  ==========================  =========  ========
 
-In the release runs of 83213c4 (``runs/pnr/83213c4/``) the tightest crossing
-was the PHY reset synchronizer at 6.19 ns. With the shell lock of release 1.1
-the path from the Ethernet PLL lock into the transmit reset synchronizer
-takes its place, and the least margin of a reset assertion falls from
-1.81 ns to 1.42 ns. The delay controls lose 0.54 ns of their margin.
+In the release runs of e9e7708 (``runs/pnr/e9e7708/``) the tightest crossing
+was the assertion of the transmit reset synchronizer by the Ethernet PLL lock,
+at 6.58 ns. With the shell lock of release 1.2 that path takes at most
+4.71 ns, and the PHY reset synchronizer, asserted by the same lock, is the
+tightest again, as in release 1.0. The least margin of a reset assertion grows
+from 1.42 ns to 2.06 ns, and the delay controls gain 0.46 ns of margin. The
+margins of the other methods change by at most 0.76 ns. All of these figures
+follow the placement of the locked shell, so another lock can move them again.
 
 The spread of the routed delays between the bits of a Gray pointer is at most
-0.58 ns against 13.563 ns (link FIFO read pointer), 0.62 ns against
-10.000 ns (SDRAM command write pointer) and 0.60 ns against 8.000 ns
-(readout write count). The bit skew of the slot returns is at most 0.56 ns.
+0.49 ns against 13.563 ns (link FIFO read pointer), 0.78 ns against
+10.000 ns (SDRAM return read pointer) and 0.54 ns against 8.000 ns
+(readout return count). The bit skew of the slot returns is at most 0.60 ns.
 
 The crossings of the PHY management unit are listed below with the worst
 delay over the four seeds of each variant. The first row repeats the PHY
@@ -469,10 +472,10 @@ reset row of section 2.3 over all four seeds.
 ============================  ============  ========================================  =========  ======================  ======================
 Crossing                      From, to      Destination register                      Limit      128 beams               256 beams
 ============================  ============  ========================================  =========  ======================  ======================
-PHY reset                     PLL, eth_tx   ``u_clock_reset.u_rst_phy.chain``         8.000 ns   6.16 ns, seed 3         6.14 ns, seed 1
-PHY reset, processing unlock  proc, eth_tx  ``u_clock_reset.u_rst_phy.chain``         8.000 ns   3.33 ns, every seed     3.51 ns, seed 2
-PHY management reset          PLL, proc     ``u_clock_reset.u_rst_proc_pll.chain``    13.563 ns  7.34 ns, seed 4         6.71 ns, seeds 1, 4
-PHY out of reset              eth_tx, proc  ``u_phy_management.u_phy_reset.chain``    13.563 ns  1.17 ns, seeds 3, 4     1.17 ns, seed 4
+PHY reset                     PLL, eth_tx   ``u_clock_reset.u_rst_phy.chain``         8.000 ns   5.94 ns, seed 3         5.90 ns, seed 3
+PHY reset, processing unlock  proc, eth_tx  ``u_clock_reset.u_rst_phy.chain``         8.000 ns   3.67 ns, seed 4         3.66 ns, every seed
+PHY management reset          PLL, proc     ``u_clock_reset.u_rst_proc_pll.chain``    13.563 ns  5.87 ns, seeds 2, 4     6.25 ns, seed 3
+PHY out of reset              eth_tx, proc  ``u_phy_management.u_phy_reset.chain``    13.563 ns  1.47 ns, seeds 1, 3, 4  1.47 ns, seeds 1, 2, 4
 ============================  ============  ========================================  =========  ======================  ======================
 
 Against the eight locked runs of 7a6076c (142 groups, 1,047 endpoints and 0
@@ -486,8 +489,8 @@ reply header now enters 205 registers against the 147 of 3aa5820, with the
 session, sequence and count of a reply held in
 ``u_beam_output.u_transmit.frame_fields`` (72 registers). All of them pass
 under the rules of section 2.1 and the lists of the tool as they stood. The
-shell changes of release 1.1 add no crossing, and the release runs of 83213c4
-gave the same counts.
+shell changes of releases 1.1 and 1.2 add no crossing and remove none, and the
+release runs of 83213c4 and e9e7708 gave the same counts.
 
 Earlier, the SDRAM store, the readout share, the host write ring, the
 training handshakes and the domain reset requests took the check from 82
@@ -635,7 +638,7 @@ the lanes are aligned by frame counter.
 ----------------
 
 The first registers behind the capture cells are timed by nextpnr in
-``clk_link``. The worst pin paths of the locked release runs of e9e7708,
+``clk_link``. The worst pin paths of the locked release runs of 543420b,
 seeds 1 to 4 (section 1.2), are listed below, with the slack against
 13.563 ns.
 
@@ -643,8 +646,8 @@ seeds 1 to 4 (section 1.2), are listed below, with the slack against
 Path                                Clock       128 beams                                     256 beams                                     Kind
 ==================================  ==========  ============================================  ============================================  ========
 Pad to capture cell, each lane      -           0.050 ns, every lane and seed                 0.050 ns, every lane and seed                 device
-Capture cell to first register      clk_link    3.211 ns, ``fe_data_p[4]``, every seed        3.564 ns, ``fe_data_p[4]``, seed 4            measured
-Least slack of that path            clk_link    10.352 ns, ``fe_data_p[4]``, every seed       9.999 ns, ``fe_data_p[4]``, seed 4            measured
+Capture cell to first register      clk_link    3.377 ns, ``fe_data_p[4]``, seed 3            3.377 ns, ``fe_data_p[4]``, seeds 1, 2        measured
+Least slack of that path            clk_link    10.186 ns, ``fe_data_p[4]``, seed 3           10.186 ns, ``fe_data_p[4]``, seeds 1, 2       measured
 ``fe_clk_p`` pad to the link PLL    -           0.250 ns, every seed                          0.250 ns, every seed                          device
 ==================================  ==========  ============================================  ============================================  ========
 
@@ -695,15 +698,15 @@ samples at the next data transition and every frame is corrupted.
 ----------------
 
 The registers that feed the output cells are timed by nextpnr in
-``clk_eth_tx``. The worst pin paths of the locked release runs of e9e7708,
+``clk_eth_tx``. The worst pin paths of the locked release runs of 543420b,
 seeds 1 to 4 (section 1.2), are listed below, with the slack against
 8.000 ns.
 
 ==================================  ==============  ========================================  ========================================  ========
 Path                                Clock           128 beams                                 256 beams                                 Kind
 ==================================  ==============  ========================================  ========================================  ========
-Register to TXD or TX_CTL cell      clk_eth_tx      3.049 ns, ``rgmii_tx_ctl``, every seed    3.049 ns, ``rgmii_tx_ctl``, every seed    measured
-Least slack of that path            clk_eth_tx      4.951 ns, ``rgmii_tx_ctl``, every seed    4.951 ns, ``rgmii_tx_ctl``, every seed    measured
+Register to TXD or TX_CTL cell      clk_eth_tx      2.925 ns, ``rgmii_tx_ctl``, every seed    2.925 ns, ``rgmii_tx_ctl``, every seed    measured
+Least slack of that path            clk_eth_tx      5.075 ns, ``rgmii_tx_ctl``, every seed    5.075 ns, ``rgmii_tx_ctl``, every seed    measured
 ``rgmii_txc`` cell, constant data   clk_eth_tx90    no data path                              no data path                              measured
 ``osc_25m`` pad to the PLL          -               0.250 ns, every seed                      0.250 ns, every seed                      device
 ==================================  ==============  ========================================  ========================================  ========
@@ -770,22 +773,20 @@ self-test and any case with register access fail.
 ----------------
 
 The first registers behind the capture cells are timed by nextpnr in the RXC
-domain. The worst pin paths of the locked release runs of e9e7708, seeds 1
+domain. The worst pin paths of the locked release runs of 543420b, seeds 1
 to 4 (section 1.2), are listed below, with the slack against 8.000 ns.
 
 ==================================  ==============  ========================================  ========================================  ========
 Path                                Clock           128 beams                                 256 beams                                 Kind
 ==================================  ==============  ========================================  ========================================  ========
 Pad to capture cell, data           -               0.050 ns, every pin and seed              0.050 ns, every pin and seed              device
-Capture cell to first register      rgmii_rxc       4.070 ns, ``rgmii_rxd[2]``, seed 1        4.014 ns, ``rgmii_rxd[2]``, seed 3        measured
-Least slack of that path            rgmii_rxc       3.930 ns, ``rgmii_rxd[2]``, seed 1        3.986 ns, ``rgmii_rxd[2]``, seed 3        measured
+Capture cell to first register      rgmii_rxc       4.529 ns, ``rgmii_rxd[3]``, seed 1        4.203 ns, ``rgmii_rxd[3]``, seed 4        measured
+Least slack of that path            rgmii_rxc       3.471 ns, ``rgmii_rxd[3]``, seed 1        3.797 ns, ``rgmii_rxd[3]``, seed 4        measured
 ``rgmii_rxc`` pad to global buffer  -               0.250 ns, every seed                      0.250 ns, every seed                      device
 ==================================  ==============  ========================================  ========================================  ========
 
-The worst pin with 128 beams is ``rgmii_rxd[2]``, ``rgmii_rxd[1]``,
-``rgmii_rxd[1]`` and ``rgmii_rxd[3]`` on seeds 1 to 4. With 256 beams it is
-``rgmii_rxd[1]`` on every seed but 3, where it is ``rgmii_rxd[2]``. The two
-device figures are those of the budget in section 5.2.
+The worst pin is ``rgmii_rxd[3]`` in every run, at 4.018 to 4.529 ns. The
+two device figures are those of the budget in section 5.2.
 
 6. SDRAM
 ========
@@ -879,31 +880,33 @@ later, at 31.7 ns for CL 2.
 
 The paths from the controller to the output registers and from the input
 registers to the return FIFO are timed by nextpnr in ``clk_sdram``. The worst
-pin paths of the locked release runs of e9e7708, seeds 1 to 4 (section 1.2),
+pin paths of the locked release runs of 543420b, seeds 1 to 4 (section 1.2),
 are listed below, with the slack against 10.000 ns.
 
 ===================================  ===============  ======================================  ======================================  ========
 Path                                 Clock            128 beams                               256 beams                               Kind
 ===================================  ===============  ======================================  ======================================  ========
-Register to output register          clk_sdram        9.259 ns, ``sdram_we_n``, seed 3        9.259 ns, ``sdram_we_n``, seed 1        measured
-Least slack of that path             clk_sdram        0.741 ns, ``sdram_we_n``, seed 3        0.741 ns, ``sdram_we_n``, seed 1        measured
-Register to DQ tristate register     clk_sdram        8.249 ns, ``sdram_dq[2]``, seeds 2, 4   8.467 ns, ``sdram_dq[1]``, seed 4       measured
-Least slack of that path             clk_sdram        1.751 ns, ``sdram_dq[2]``, seeds 2, 4   1.533 ns, ``sdram_dq[1]``, seed 4       measured
+Register to output register          clk_sdram        9.593 ns, ``sdram_we_n``, seed 1        9.745 ns, ``sdram_we_n``, seed 1        measured
+Least slack of that path             clk_sdram        0.407 ns, ``sdram_we_n``, seed 1        0.255 ns, ``sdram_we_n``, seed 1        measured
+Register to DQ tristate register     clk_sdram        8.682 ns, ``sdram_dq[0]``, seed 1       8.834 ns, ``sdram_dq[1:0]``, seed 1     measured
+Least slack of that path             clk_sdram        1.318 ns, ``sdram_dq[0]``, seed 1       1.166 ns, ``sdram_dq[1:0]``, seed 1     measured
 Pad to DQ input register             -                0.050 ns, every pin and seed            0.050 ns, every pin and seed            device
-DQ input register to return FIFO     clk_sdram        3.823 ns, ``sdram_dq[27]``, seed 3      3.831 ns, ``sdram_dq[24]``, seed 2      measured
-Least slack of that path             clk_sdram        6.177 ns, ``sdram_dq[27]``, seed 3      6.169 ns, ``sdram_dq[24]``, seed 2      measured
+DQ input register to return FIFO     clk_sdram        4.099 ns, ``sdram_dq[1]``, every seed   4.102 ns, ``sdram_dq[1]``, seeds 1, 3   measured
+Least slack of that path             clk_sdram        5.901 ns, ``sdram_dq[1]``, every seed   5.898 ns, ``sdram_dq[1]``, seeds 1, 3   measured
 ``sdram_clk`` cell, constant data    SDRAM pin clock  no data path                            no data path                            measured
 ``sdram_cs_n`` cell, constant data   clk_sdram        no data path                            no data path                            measured
 ===================================  ===============  ======================================  ======================================  ========
 
 All 55 output registers and 32 tristate registers are in the I/O logic of
-their pins. The worst output register is that of ``sdram_we_n`` in every run,
-and it also limits ``clk_sdram`` in the 256-beam runs of seeds 1 and 2. The
-worst tristate register is that of ``sdram_dq[0]`` or ``sdram_dq[2]``, at
-8.248 or 8.249 ns, in every run but 256 beams on seed 4, where that of
-``sdram_dq[1]`` takes 8.467 ns. ``sdram_dq[0]`` also reaches 8.249 ns with 128
-beams on seed 3. ``sdram_cs_n`` is held low by the controller and leaves a
-register of the set type, so it is high until ``clk_sdram`` runs.
+their pins. The worst output register is that of ``sdram_we_n`` in every run.
+Its path from the controller's ``refresh_due`` register, through six LUT
+levels, also limits ``clk_sdram`` in every run, and its least slack fell from
+0.741 ns in the release runs of e9e7708 to 0.255 ns. The worst tristate
+register is that of ``sdram_dq[0]`` in every run but seed 3 of both variants
+and seed 4 with 256 beams, where that of ``sdram_dq[5]`` takes 8.310 to
+8.333 ns. ``sdram_dq[1]`` equals ``sdram_dq[0]`` with 128 beams on seed 4 and
+with 256 beams on seed 1. ``sdram_cs_n`` is held low by the controller and
+leaves a register of the set type, so it is high until ``clk_sdram`` runs.
 
 Out of context, with fabric registers standing in for the I/O registers, the
 controller and the job engine of commit f630c7e reach 134.1 to 145.3 MHz at
@@ -961,7 +964,7 @@ Loss of the reference  frame interval check, +/-150 cycles in 256 frames  -
 7.2 Fabric Paths
 ----------------
 
-The pin paths of the locked release runs of e9e7708, seeds 1 to 4
+The pin paths of the locked release runs of 543420b, seeds 1 to 4
 (section 1.2), are listed below.
 
 ==================================  ==============  ====================  ====================  ========
@@ -987,7 +990,7 @@ listed below. The routed delay is the worst of the release runs (section 8.3).
 ========================================  ==================  ========
 Item                                      Value               Kind
 ========================================  ==================  ========
-Register to pin, 128 and 256 beams        3.232 ns, 3.232 ns  measured
+Register to pin, 128 and 256 beams        3.611 ns, 3.698 ns  measured
 Pulse width, 74 cycles                    1,003.7 ns          -
 Front-end sampling period of the trigger  at most 122 ns      assumed
 Samples per pulse, at least               8                   -
@@ -1004,7 +1007,7 @@ the synchronizer are listed below.
 =======================================  ==================  ========
 Item                                     Value               Kind
 =======================================  ==================  ========
-Pin to first stage, 128 and 256 beams    1.742 ns, 1.742 ns  measured
+Pin to first stage, 128 and 256 beams    1.180 ns, 1.147 ns  measured
 Low time before a rising edge, at least  27.2 ns (2 cycles)  -
 High time after a rising edge, at least  27.2 ns (2 cycles)  -
 Pin edge to ``fe_trigger`` high          2 to 3 cycles       -
@@ -1020,16 +1023,16 @@ because range counts from the transmit marker.
 
 Neither pin has an I/O register, so nextpnr reports both paths against the
 pins without a constraint. The pin paths of the locked release runs of
-e9e7708, seeds 1 to 4 (section 1.2), are listed below, with the slack against
+543420b, seeds 1 to 4 (section 1.2), are listed below, with the slack against
 one ``clk_proc`` period.
 
 ==================================  ==========  ==================================  ==================================  ========
 Path                                Clock       128 beams                           256 beams                           Kind
 ==================================  ==========  ==================================  ==================================  ========
-Register to ``fe_trigger`` pad      clk_proc    3.232 ns, every seed                3.232 ns, every seed                measured
-Least slack of that path            clk_proc    10.331 ns, every seed               10.331 ns, every seed               measured
-``ext_sync`` pad to first stage     clk_proc    1.742 ns, seed 4                    1.742 ns, seeds 1, 2, 3             measured
-Least slack of that path            clk_proc    11.821 ns, seed 4                   11.821 ns, seeds 1, 2, 3            measured
+Register to ``fe_trigger`` pad      clk_proc    3.611 ns, seed 2                    3.698 ns, seed 4                    measured
+Least slack of that path            clk_proc    9.952 ns, seed 2                    9.865 ns, seed 4                    measured
+``ext_sync`` pad to first stage     clk_proc    1.180 ns, seeds 3, 4                1.147 ns, seed 3                    measured
+Least slack of that path            clk_proc    12.383 ns, seeds 3, 4               12.416 ns, seed 3                   measured
 ==================================  ==========  ==================================  ==================================  ========
 
 9. PHY Management
@@ -1116,7 +1119,7 @@ time below the clause 22 limit.
 9.3 Routed Pin Paths
 --------------------
 
-The pin paths of the locked release runs of e9e7708, seeds 1 to 4
+The pin paths of the locked release runs of 543420b, seeds 1 to 4
 (section 1.2), are listed below, with the slack against one period of the
 clock. The output registers sit in the IOLOGIC, so the fabric paths end at
 the register and the clock-to-pin delay is the assumed figure of section 9.1.
@@ -1127,17 +1130,17 @@ section 9.1.
 =========================================  ==========  ========================  ========================  ========
 Path                                       Clock       128 beams                 256 beams                 Kind
 =========================================  ==========  ========================  ========================  ========
-``phy_mdc`` fabric to output register      clk_proc    6.184 ns, seed 4          6.053 ns, seed 4          measured
-Least slack of that path                   clk_proc    7.379 ns, seed 4          7.510 ns, seed 4          measured
-``phy_mdio`` fabric to output register     clk_proc    5.595 ns, seed 2          5.514 ns, seed 4          measured
-Least slack of that path                   clk_proc    7.968 ns, seed 2          8.049 ns, seed 4          measured
-``phy_mdio`` fabric to tristate register   clk_proc    7.223 ns, seed 1          7.525 ns, seed 2          measured
-Least slack of that path                   clk_proc    6.340 ns, seed 1          6.038 ns, seed 2          measured
+``phy_mdc`` fabric to output register      clk_proc    5.967 ns, seed 4          6.007 ns, seed 4          measured
+Least slack of that path                   clk_proc    7.596 ns, seed 4          7.556 ns, seed 4          measured
+``phy_mdio`` fabric to output register     clk_proc    4.928 ns, seed 3          4.648 ns, seed 2          measured
+Least slack of that path                   clk_proc    8.635 ns, seed 3          8.915 ns, seed 2          measured
+``phy_mdio`` fabric to tristate register   clk_proc    5.877 ns, seed 2          6.132 ns, seed 3          measured
+Least slack of that path                   clk_proc    7.686 ns, seed 2          7.431 ns, seed 3          measured
 ``phy_mdio`` pad to input register         -           0.050 ns, every seed      0.050 ns, every seed      device
-``phy_mdio`` input register to fabric      clk_proc    2.850 ns, seed 2          3.155 ns, seed 4          measured
-Least slack of that path                   clk_proc    10.713 ns, seed 2         10.408 ns, seed 4         measured
-``phy_reset_n`` register to pad            clk_eth_tx  2.739 ns, seeds 1, 2      2.739 ns, seeds 2, 3, 4   measured
-Least slack of that path                   clk_eth_tx  5.261 ns, seeds 1, 2      5.261 ns, seeds 2, 3, 4   measured
+``phy_mdio`` input register to fabric      clk_proc    2.972 ns, seed 3          2.722 ns, seed 3          measured
+Least slack of that path                   clk_proc    10.591 ns, seed 3         10.841 ns, seed 3         measured
+``phy_reset_n`` register to pad            clk_eth_tx  2.347 ns, seed 2          2.046 ns, every seed      measured
+Least slack of that path                   clk_eth_tx  5.653 ns, seed 2          5.954 ns, every seed      measured
 =========================================  ==========  ========================  ========================  ========
 
 10. What Is Not Analysed
@@ -1162,9 +1165,9 @@ depends on them is marked as assumed above.
 * The register file's link PLL lock synchronizer, which synthesis merges
   into that of ``link_rx`` in this build (section 2.3).
 * ``phy_reset_n`` and the status outputs, which ``make io-paths`` reports
-  (register to pad, at most 2.739 ns and 9.065 ns, the latter ``status[1]``
-  with 256 beams on seed 2) but which have no budget.
-* Commits after the release at e9e7708. The crossing check and the pin paths
+  (register to pad, at most 2.347 ns and 7.715 ns, the latter ``status[1]``
+  with 256 beams on seed 3) but which have no budget.
+* Commits after the release at 543420b. The crossing check and the pin paths
   must be run again on the routed netlists of each release, and every new
   protocol-held path or dual-clock block RAM must be added to the lists of
   ``tools/crossings.py`` with its limit.
