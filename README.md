@@ -60,7 +60,7 @@ Full-size runs are outside CI:
 
 | Target | Result |
 |---|---|
-| `make release` | from a clean checkout: synthesis, the lock check, four locked place-and-route seeds per variant, the crossing check, the pin paths of every interface (`make io-paths`), coverage, four-state run, netlist smoke test, long drift runs, the full-memory SDRAM capture and replay with its rates, and the rate runs of both variants (`make rates`) |
+| `make release` | from a clean checkout: synthesis, the lock check, four locked place-and-route seeds per variant, the crossing check, the pin paths of every interface (`make io-paths`), coverage, the four-state runs on the RTL and on a generic netlist, netlist smoke test, long drift runs, the full-memory SDRAM capture and replay with its rates, and the rate runs of both variants (`make rates`) |
 | `make shell-lock` | places 256 beams with the shell free in its region and writes `constraints/shell_lock.tsv` when every clock is met |
 | `make floorplan-pnr BEAMS=256 SEED=1` | one place and route around the locked shell in `build/floorplan/256/seed1/` |
 | `make pnr BEAMS=256 SEED=1` | one free place and route in `build/flow/256/seed1/` |
@@ -71,41 +71,38 @@ Full-size runs are outside CI:
 | `make mdio-unit-faults` | the same for the PHY management unit (`tb/unit/mdio/faults.tsv`) |
 | `make sdram-unit-faults`, `make sdram-ctrl-faults` | the same for the SDRAM controller and job engine, and for the bring-up bench |
 | `make rates`, `make io-paths` | the rate runs and the routed pin paths of the release, also run by `make release` |
-| `make fourstate-netlist` | the four-state testbench on a generic gate-level netlist of each variant for 200 us, outside the release (known issue 12) |
+| `make fourstate-netlist` | the four-state testbench on a generic gate-level netlist of each variant for 200 us, also run by `make release` |
 
 `build/` is where every output goes. It can be a link to a cache folder.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit e9e7708, and VERSION reads 0x00010001 there. It is
-release 1.0 (83213c4) with two shell faults mended: an output formed from a
-frame that a reset of its source completed with zero words is now flagged,
-because the loss bit of a header also counts against the frame before it
-(specification, section 5.3), and the receive path takes frames only once it
-holds its first copy of the network settings (Interface Specification,
-section 2.3). The shell is locked once more. Every figure below comes from
-`make -j12 release` on a clean checkout of e9e7708 (`runs/release/e9e7708/`,
-`runs/pnr/e9e7708/`) around the shell lock made from the RTL of 5fc698b
-(`runs/floorplan/`), unless it names another run. CI passed on a clean
-checkout of the same commit. The commits after it change no RTL: they add
-run records and documents, the planted fault M19 and the four-state run on
-a netlist (`make fourstate-netlist`). Unit timing out of context is in `runs/ooc/`, the protocol
-models in `runs/model/`.
+Release 1.2 is commit 543420b, and VERSION reads 0x00010002 there. It is
+release 1.1 (e9e7708) with every update of a register that is kept through
+a domain reset held while that reset is asserted (link training, the RGMII
+receive delay steps, the whole-record count behind SDRAM_LAST_WHOLE and its
+`clk_proc` copy, the RESET stretch), and with the four-state run on a
+generic netlist as part of the release. The shell is locked once more. Every figure below comes from `make -j12 release` on a clean
+checkout of 543420b (`runs/release/543420b/`, `runs/pnr/543420b/`) around
+the shell lock made from the RTL of 05364e1 (`runs/floorplan/`), unless it
+names another run. CI passed on a clean checkout of 3182d2e, whose files
+differ from 543420b only by a run record. Unit timing out of context is in
+`runs/ooc/`, the protocol models in `runs/model/`.
 
 Met:
 
 - Both variants place and route at full size with real I/O around the one
   lock and meet every clock on all four seeds, hold included (0 violations
   reported), each with its bitstream packed. The committed seed is 1. All
-  26,189 locked shell cells sit at their BELs and every other cell in its
-  region. Over the seeds, 256 beams reach clk_proc 81.02 to 84.32 MHz and
-  clk_link 103.81 to 103.98 MHz against 73.73 MHz, rgmii_rxc 142.39 to
-  147.21 MHz and clk_eth_tx 140.73 to 144.40 MHz against 125 MHz, and
-  clk_sdram 105.71 to 108.27 MHz against 100 MHz. 128 beams reach 84.29 to
-  85.59, 103.54 to 104.22, 141.28 to 146.58, 144.40 to 145.12 and 106.77 to
-  107.43 MHz. The limiting path of every clock is named in
-  `runs/pnr/e9e7708/`; all lie in the locked shell.
-- 256 beams use 25,103 LUT4, 88 EBR and 110 MULT18X18D, and 128 beams 20,406
+  26,178 locked shell cells sit at their BELs and every other cell in its
+  region. Over the seeds, 256 beams reach clk_proc 87.02 to 88.15 MHz and
+  clk_link 105.27 to 107.99 MHz against 73.73 MHz, rgmii_rxc 147.36 to
+  152.46 MHz and clk_eth_tx 152.70 to 160.72 MHz against 125 MHz, and
+  clk_sdram 102.62 to 108.53 MHz against 100 MHz. 128 beams reach 84.00 to
+  86.63, 105.02 to 105.88, 148.21 to 152.46, 153.56 to 158.43 and 104.24 to
+  108.26 MHz. The limiting path of every clock is named in
+  `runs/pnr/543420b/`; all lie in the locked shell.
+- 256 beams use 25,090 LUT4, 88 EBR and 110 MULT18X18D, and 128 beams 20,393
   LUT4, 72 EBR and 62 MULT18X18D, against the 50,000 limit and the 46,500
   budget of the 256-beam base (DR-05). The bearing phase grew the beam and
   detection units by 2,608 LUT4 against the 3,130 allowed (specification,
@@ -118,7 +115,7 @@ Met:
   Budgets, sections 3 to 9, `make io-paths`: 10 interfaces, 0 faults in
   every run).
 - Every beam is formed at the full 64 kS/s. The rate runs of half a second
-  at the full range and a 66-frame ping period (known issue 17) deliver
+  at the full range and a 66-frame ping period (known issue 16) deliver
   524.288 Mb/s of link frames and, with 256 beams, form 16.384 M beam
   samples and 2.097 G complex multiply-accumulates a second and send
   262.144 Mb/s of records of each type (567.5 Mb/s on the wire with both),
@@ -136,7 +133,11 @@ Met:
   receiver with the training repeat 118.74 and 111.93 MHz against 98 MHz.
   The two units changed for release 1.1 were timed again at e9e7708: ping
   timing reaches 130.31 and 134.01 MHz against 98 MHz and the receive
-  parser 189.65 and 191.61 MHz against 166 MHz.
+  parser 189.65 and 191.61 MHz against 166 MHz. The units changed for
+  release 1.2 were timed again: the link receiver reaches 115.27 and 115.34
+  MHz and the store client 126.73 and 128.85 MHz against 98 MHz (e6e6030),
+  and the job engine with the controller and both FIFOs 142.25 and 138.35
+  MHz against 133 MHz (05364e1).
 - The zone edges lose at most 0.54 dB of peak response against exact focus
   beyond 0.5 m at both step phases, with weight quantization (Bit-Exact
   Model, section 4). The bearing phase lies within 65.6 angle units (0.36
@@ -165,13 +166,17 @@ Met:
   packet by packet, both record types, including the 1 ms rule (replay
   included) and the 1,500-byte MTU. Both cut cases failed on the RTL of
   release 1.0 in both variants (`runs/release/e9e7708/`).
-- 98.71 % RTL line coverage (3,440 of 3,485 lines) over all 113 runs. The
-  four-state run of either variant (1,300 us each) shows no unknown control
-  output, sends both record types, drops whole a register request sent as
+- 98.71 % RTL line coverage (3,444 of 3,489 lines) over all 113 runs. The
+  four-state run of either variant shows no unknown control output or
+  reset synchronizer input, drops whole a register request sent as
   `status[0]` rises and answers a RESET write of `clk_eth_rx` and a request
-  in the first RXC cycle after its release; on the RTL of release 1.0 it
-  fails. The synthesized netlist passes the clean case in both variants (5
-  of 5 pings each).
+  in the first RXC cycle after its release, each reading SDRAM_LAST_WHOLE
+  as 0xFFFFFFFF and LINK_TRAINING and SDRAM_STATUS as known values. It runs
+  for 1,300 us on the RTL, sending both record types, and for 200 us on a
+  generic gate-level netlist, where an unknown enable carries its unknown
+  on. The netlist run fails on the RTL of release 1.1 in both variants
+  (`runs/fourstate_netlist/`). The synthesized netlist passes the clean
+  case in both variants (5 of 5 pings each).
 - 2 s runs with the link 100 ppm fast and slow against the processing clock
   (link at +50 and -50 ppm, processing oscillator at -50 and +50 ppm), the
   Ethernet and SDRAM oscillator at +100 and -100 ppm and RXC at -100 and
@@ -185,18 +190,14 @@ Met:
   in its testbench (SDRAM Capture and Replay specification, section 8.4).
 - The SDRAM message and pipeline models and the register-access model pass
   with all 17 planted faults caught (`make model` on a clean checkout of
-  e9e7708, `runs/release/e9e7708/`).
-- CI (`make test`) passed on a clean checkout of e9e7708 in 831 s while the
-  release ran beside it on the same machine, with 16 planted faults caught
-  and 2 listed as equivalent with their reasons (`tests/mutations.tsv`),
-  and again on a clean checkout of c44666d in 729 s with M19 caught as
-  well.
+  543420b, `runs/release/543420b/`).
+- CI (`make test`) passed on a clean checkout of 3182d2e in 808 s while the
+  release ran beside it on the same machine, with 17 planted faults caught
+  and 2 listed as equivalent with their reasons (`tests/mutations.tsv`).
 
-Open: see the known issues. The four-state testbench on a generic
-gate-level netlist fails in both variants from a link-training flip-flop
-without reset (known issue 12), and the clk_proc margin comes from the
-placement of the new lock (known issue 4). The hand-off documents are listed
-below.
+Open: see the known issues. The clock margins come from the placement of
+the new lock, and clk_sdram keeps the least, 2.6 % on the committed seed
+(known issue 4). The hand-off documents are listed below.
 
 | Item | Document and section |
 |---|---|
@@ -212,27 +213,26 @@ below.
 `make unit-resources` synthesizes both variants with the hierarchy kept and
 sums each unit of the requirements' resource table. LUT4 counts one per LUT4
 and two per CCU2C and distributed RAM cell, so the totals lie a few percent
-below the packed counts. The 256-beam figures of release 1.1 (run at
-c878fb2, whose RTL is that of e9e7708) are listed below beside the
-requirements' estimates. The PHY management unit counts with the Ethernet
+below the packed counts. The 256-beam figures of release 1.2 (run on the
+RTL of 543420b) are listed below beside the requirements' estimates. The PHY management unit counts with the Ethernet
 unit.
 
 | Unit | LUT4 | Estimate | EBR | Estimate | MULT18 | Estimate |
 |---|---|---|---|---|---|---|
-| Front-end link receiver, deskew, framing, loss detection | 2,793 | 1,800 | 2 | 4 | 0 | 0 |
+| Front-end link receiver, deskew, framing, loss detection | 2,804 | 1,800 | 2 | 4 | 0 | 0 |
 | Element demodulation, decimating filter, trims | 1,641 | 4,200 | 16 | 14 | 12 | 12 |
 | Weight store and range-zone sequencer | 331 | 1,200 | 17 | 16 | 0 | 0 |
 | Beam multiply-accumulate units with snapshot buffers | 8,576 | 28,800 | 32 | 32 | 96 | 96 |
 | Magnitude, gain, beam reorder | 1,393 | 2,500 | 1 | 6 | 2 | 1 |
 | Gigabit Ethernet, UDP framing, output buffer, register access, PHY management | 4,815 | 5,000 | 18 | 34 | 0 | 0 |
-| SDRAM controller, capture and replay | 2,379 | 3,800 | 2 | 8 | 0 | 0 |
-| Ping timing, trigger, register file, clock and reset | 1,521 | 2,500 | 0 | 2 | 0 | 0 |
+| SDRAM controller, capture and replay | 2,382 | 3,800 | 2 | 8 | 0 | 0 |
+| Ping timing, trigger, register file, clock and reset | 1,496 | 2,500 | 0 | 2 | 0 | 0 |
 | Glue (top, shell and core ports, I/O cells) | 112 | - | 0 | - | 0 | - |
-| Total | 23,561 | 49,800 | 88 | 116 | 110 | 109 |
+| Total | 23,550 | 49,800 | 88 | 116 | 110 | 109 |
 
 Seven units differ from their estimate by more than half:
 
-- The link receiver takes 2,793 LUT4 against 1,800, because eye training and
+- The link receiver takes 2,804 LUT4 against 1,800, because eye training and
   its two handshakes were added to it (known issue 6).
 - Conditioning (39 %), the weight store (28 %) and the multiply-accumulate
   units (30 %, with the bearing phase) synthesize well below their LUT4
@@ -255,13 +255,14 @@ to it (repeat store, reply slots, frame returns after the FCS and the PHY
 management unit), 134 LUT4 to the SDRAM store and 198 LUT4 to the register
 file, clock and reset, against the table at 7a6076c.
 
-The 128-beam figures differ in the link receiver (2,779 LUT4), the MAC units
-(4,272 LUT4, 16 EBR, 48 MULT18) and detection (1,386 LUT4) and total 19,233
+The 128-beam figures differ in the link receiver (2,797 LUT4), the MAC units
+(4,272 LUT4, 16 EBR, 48 MULT18) and detection (1,386 LUT4) and total 19,229
 LUT4, 72 EBR and 62 MULT18. The shell units are synthesized with the
 hierarchy kept for this table, so they differ by a few LUT4 between runs and
-variants. Against release 1.0 the ping timing group reads 66 LUT4 fewer with
-256 beams, although ping timing gained a term, while the packed design grew
-by 12 LUT4 (`runs/pnr/e9e7708/`). The split-aperture bearing grew the beam and detection units by
+variants. Against release 1.1 (c878fb2) the link receiver reads 11 LUT4
+more, the SDRAM store 3 more and the ping timing group 25 fewer with 256
+beams, while the packed design shrank by 13 LUT4 (`runs/pnr/543420b/`). The
+split-aperture bearing grew the beam and detection units by
 2,608 LUT4 with 256 beams and by 1,839 with 128 beams against the 3,130 of
 the specification, section 2.3, and took no block RAM or multiplier
 (`make unit-resources` at 7a6076c against 3aa5820).
@@ -285,16 +286,19 @@ the specification, section 2.3, and took no block RAM or multiplier
    feedback output, are routed through fabric, not from the clock network,
    so the clock-tree delay is not compensated. The budgets take it as an
    assumed figure, because nextpnr models the global networks as zero delay.
-4. clk_proc is met in every release run with 1.22 to 1.88 ns of slack
-   (81.02 to 85.59 MHz against 73.73 MHz, `runs/pnr/e9e7708/`), against 0.29
-   to 0.59 ns in release 1.0. The gain comes from the placement of the new
-   lock, not from shorter paths: the limiting paths are still long fan-outs
-   in the locked shell, from `rst_proc` to the store client's record count
-   (8 LUT levels), from the register bus address to the register file's read
-   data (9 or 10 LUT levels) and from the SDRAM return FIFO to its read
-   pointer (6 LUT levels). Another lock can therefore take the margin back.
-   Every unit meets a third above its clock out of context (`runs/ooc/`),
-   but the full design does not.
+4. The clock margins of the locked runs come from the placement of the
+   lock, not from shorter paths, so another lock can take them back.
+   clk_sdram keeps the least, 0.26 to 0.79 ns of slack (102.62 to 108.53 MHz
+   against 100 MHz, `runs/pnr/543420b/`), against 0.54 ns or more in release
+   1.1. Its limiting path runs in every run from the SDRAM controller's
+   refresh flag through six LUT levels into the output register of
+   `sdram_we_n`. clk_proc is met with 1.66 to 2.22 ns of slack (84.00 to
+   88.15 MHz against 73.73 MHz), limited by the register bus address into
+   the register file's read data (10 LUT levels) or by the beam output's
+   reset handshake into the repeat store's enables (7 LUT levels). The
+   committed lock was taken from three lock seeds for its clk_proc margin
+   (`runs/floorplan/`). Every unit meets a third above its clock out of
+   context (`runs/ooc/`), but the full design does not.
 5. The SDRAM testbenches leave some rules unchecked: the 10-cycle request
    bound (not visible at the pins), a maximum row-open time (the assumed
    figures give none, and rows stay open through the 200 us wait after
@@ -348,7 +352,7 @@ the specification, section 2.3, and took no block RAM or multiplier
    poll. The PHY reset of 16.8 ms and the ready time of 113.8 ms cover
    assumed PHY figures (Timing Budgets, section 9.1). The simulation builds
    shorten both (`PHY_RESET_LOG2` and `PHY_READY_LOG2` of 10), while the
-   netlist smoke test and the four-state run keep the defaults, so the
+   netlist smoke test and the four-state runs keep the defaults, so the
    start-up table never runs there. The testbench's `clk_proc` PLL unlock
    drops the lock output without stopping the clock, so MDC stopping in
    mid-frame, a PHY reset that cuts a preamble and a link change counted
@@ -395,24 +399,7 @@ the specification, section 2.3, and took no block RAM or multiplier
     every simulation checks at the beam core. A filter tap of -131072 is
     refused by the table generator, the model and conditioning in
     simulation, but synthesis does not check it.
-12. The top-level testbench is two-state. Unknown outputs after reset are
-    approximated by two runs from different random states that must drive
-    identical outputs. The four-state Icarus run of the release covers one
-    clean ping and three register requests on the RTL, where an `if` on an
-    unknown value takes the false branch, so on the RTL of release 1.0 it
-    failed only the check of the receive parser's record strobes. The same
-    testbench on a generic gate-level netlist (`make fourstate-netlist`,
-    200 us, outside the release and CI) showed release 1.0's unknown pins
-    from 3.34 us, and it fails on release 1.1 as well, from 14.86 us, in
-    both variants: `trained` in the link training has an init value and no
-    reset, and the training sequencer, whose state is unknown at the first
-    edge of `rst_link` in that run, can set it then. On the device the
-    state starts at 0 from configuration, so the fault needs unknown
-    flip-flops, but it is of the same class as the receive parser's. It was
-    not mended in this release, because a mend needs another shell lock
-    (`runs/fourstate_netlist/`). No netlist run of the full 1,300 us was
-    made, because it would take 1.5 to 2.7 hours.
-13. The top-level checker's time allowances (1 ms for answers, -1 to +3
+12. The top-level checker's time allowances (1 ms for answers, -1 to +3
     frames for output decisions, +4 frames for bank swaps, bounded reset
     windows, 2 us for the receive counters, 1 us and four frame times for
     PHY management) are its own. Imaging enabled again within a ping makes
@@ -422,7 +409,7 @@ the specification, section 2.3, and took no block RAM or multiplier
     other than one of `clk_eth_tx`, across which an answer not yet sent is
     taken as lost, even for a request up to 1 ms before the reset. Packets
     lost to a `clk_eth_tx` reset must form one run per record type.
-14. A beam frame that leaves whole may be counted as dropped when `clk_eth_tx`
+13. A beam frame that leaves whole may be counted as dropped when `clk_eth_tx`
     is reset between two `clk_eth_tx` cycles before and three `clk_proc`
     cycles after its last FCS byte has left, because its return can be lost
     in the reset handshake (Interface Specification, section 3.4). The
@@ -430,42 +417,43 @@ the specification, section 2.3, and took no block RAM or multiplier
     `reset_eth_tx_fcs` the frame inside the window was counted as sent, so
     the count as dropped is checked only by the model tests. A count read
     across a `clk_proc` reset is reported, not judged.
-15. The bearing phase wraps at the first null of each beam, 1.18 to 1.19
+14. The bearing phase wraps at the first null of each beam, 1.18 to 1.19
     degrees off its axis, so a target in the first sidelobe (about -20 dB
     near 1.55 degrees) gives the sign of the other side of the axis
     (Bit-Exact Model, section 6.3). The host must judge such a target by the
     magnitudes of the neighbouring beams. Within half a beam step the phase
     follows the offset at -2.78 rad per degree.
-16. The receive unit case `flood` drives beam packets of type 0 only, about
+15. The receive unit case `flood` drives beam packets of type 0 only, about
     28 % of the link, while both record types take 57 % with 256 beams. The
     register traffic under the full beam load of both types is covered at
     the top level by cases `sdram_flood` and `sdram_traffic` only.
-17. The rate runs use a ping period of 66 frames. At an odd period one output
+16. The rate runs use a ping period of 66 frames. At an odd period one output
     period of each ping lasts three frames (specification, section 4.3), so
     at 65 frames, the shortest period that the marker wait allows, 1.5 %
     fewer outputs are formed. The testbench clocks of the rate runs are
     nominal, so the rates equal the requirements' figures exactly, and drift
     is covered by the long drift runs only.
-18. The routed pin paths (`make io-paths`) are taken at the slow end of
+17. The routed pin paths (`make io-paths`) are taken at the slow end of
     nextpnr's delay model, without hold, clock insertion delay or DELAYF
     delay. A pin without an I/O register is held to one clock period, a
     bound of the tool's own. `phy_reset_n` and the status outputs have no
     budget.
-19. The tightest crossing of the release runs is the assertion of the
-    `clk_eth_tx` reset from the Ethernet PLL lock, 6.58 ns against its
-    8.000 ns limit (128 beams, seed 3), and the tightest pin path the SDRAM
-    output registers, 0.741 ns of slack against 10 ns (Timing Budgets,
-    sections 2.4 and 8). Both margins shrank with the new lock, from 1.81 ns
-    and 0.802 ns in release 1.0, and they are held by this placement only.
+18. The tightest crossing of the release runs is the assertion of the PHY
+    reset synchronizer in `clk_eth_tx` from the Ethernet PLL lock, 5.94 ns
+    against its 8.000 ns limit (128 beams, seed 3), and the tightest pin path
+    the output register of `sdram_we_n`, 0.255 ns of slack against 10 ns
+    (256 beams, seed 1; Timing Budgets, sections 2.4 and 6.3). Against
+    release 1.1 the crossing margin grew from 1.42 ns to 2.06 ns and the pin
+    margin shrank from 0.741 ns, and both are held by this placement only.
     The crossing table of section 2.3 gives seed 1 of each variant, and the
     other seeds only the worst figure of each method.
-20. CI (`make test`) took 831 s on a clean checkout of e9e7708 beside the
-    release run and 729 s at c44666d, on a machine of 15 cores. At release 1.0 it took 1,548 s on
-    an idle machine of the same size, over the twenty minutes that it aims
-    at, so its time depends on the machine more than on its load. The
+19. CI (`make test`) took 808 s on a clean checkout of 3182d2e beside the
+    release run, on a machine of 15 cores. At release 1.0 it took 1,548 s
+    on an idle machine of the same size, over the twenty minutes that it
+    aims at, so its time depends on the machine more than on its load. The
     top-level case runs, half as many at a time as the machine has cores,
     are the longest step.
-21. The cases `reset_link_cut` and `sdram_reset_cut` place their reset by the
+20. The cases `reset_link_cut` and `sdram_reset_cut` place their reset by the
     length of the register request whose reply precedes it (61 and 58 reads
     in the two variants of `reset_link_cut`), so a change of the reply path's
     timing can move the reset out of its window. Each case then fails on its
@@ -476,25 +464,29 @@ the specification, section 2.3, and took no block RAM or multiplier
     noise of the other cases a frame zeroed from word 100 still gave
     bit-exact records, so the record comparison alone did not catch the
     fault, and the cut cases use 800 and 3,000 rms.
-22. The loss bit of a header counts against the frame before it whatever
+21. The loss bit of a header counts against the frame before it whatever
     raised it, so a reset between two frames, a source change, an index gap
     or an underrun also flags the output of the last whole frame delivered
     before it. Such a ping loses at most one output more than the loss
     requires.
-23. The top-level model counts every loss event that it places at a frame
+22. The top-level model counts every loss event that it places at a frame
     against the frame before it as well, which in the RTL holds for the loss
     bit of a header only. A frame-interval or marker-missing event is
     therefore modelled up to one output earlier than ping timing flags it,
-    and the checker's flag windows (known issue 13) accept both, so that
+    and the checker's flag windows (known issue 12) accept both, so that
     output is not checked exactly. The conditioning unit testbench and the
     replay model follow the RTL rule exactly.
-24. The receive path takes no frame until its first settings copy after
+23. The receive path takes no frame until its first settings copy after
     configuration, which in the four-state run arrives 0.10 us after
     `status[0]` rises and 0.14 us after `rst_proc` is released. Those times
     follow the PLL lock times of the testbench models. On the board the
     copy arrives once `rst_proc` and `rst_eth_rx` are both released, and
     only a PHY that obeys `phy_reset_n` is kept from sending earlier, by its
-    reset of 16.8 ms. The gate is checked by the four-state run only, which
-    is outside CI, so no planted fault of `tests/mutations.tsv` covers it.
-    Row M19, added after the release, plants the flag rule of release 1.0
-    in ping timing, and the conditioning unit testbench catches it.
+    reset of 16.8 ms. That gate, and the hold of every register kept through
+    a domain reset while that reset is asserted (link training, the RGMII
+    receive delay steps, the whole-record count and its copy, the RESET
+    stretch), are checked by the four-state runs of the release only, which
+    are outside CI, so no planted fault of `tests/mutations.tsv` covers
+    them. The netlist run ends before the first clean ping, so the beam path
+    after reset is checked for unknowns by the RTL run only, where an `if`
+    on an unknown condition takes the false branch.
