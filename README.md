@@ -487,6 +487,10 @@ the specification, section 2.3, and took no block RAM or multiplier
     receive delay steps, the whole-record count and its copy, the RESET
     stretch), are checked by the four-state runs of the release only, which
     are outside CI, so no planted fault of `tests/mutations.tsv` covers
-    them. The netlist run ends before the first clean ping, so the beam path
-    after reset is checked for unknowns by the RTL run only, where an `if`
-    on an unknown condition takes the false branch.
+    them. No testbench aims a reset at the cycle in which the hold changes
+    two-state behaviour: an update that falls in the first cycle of its
+    reset (a delay or phase step, a training result, a record end, a RESET
+    request) is now dropped. The netlist run ends
+    before the first clean ping, so the beam path after reset is checked for
+    unknowns by the RTL run only, where an `if` on an unknown condition
+    takes the false branch.
