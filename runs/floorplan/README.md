@@ -27,7 +27,11 @@ release-pnr` in the working tree), but with clk_proc at 75.09 to 77.48 MHz,
 locked run places anew, and it set the least slack of releases 1.0 and 1.1
 (README, known issue 4). Seed 2 leaves it the most margin (17.9 %) and keeps
 clk_sdram at 6.2 %, near the 6.8 % of the lock of release 1.1, so it is the
-committed lock (26,178 shell cells). `LOCK_SEED` now defaults to 2.
+committed lock (26,178 shell cells). `LOCK_SEED` now defaults to 2. In the
+eight release runs around it clk_proc reached 84.00 to 88.15 MHz, and
+clk_sdram fell to 102.62 to 108.53 MHz, below its 106.18 MHz in the lock run
+on three of them (`runs/pnr/543420b/`), so the choice moved the least
+margin from clk_proc to clk_sdram.
 
 | Locked run around the seed-1 lock | clk_proc | rgmii_rxc | clk_eth_tx | clk_link | clk_sdram |
 |---|---|---|---|---|---|
