@@ -193,7 +193,9 @@ Met:
   543420b, `runs/release/543420b/`).
 - CI (`make test`) passed on a clean checkout of 3182d2e in 808 s while the
   release ran beside it on the same machine, with 17 planted faults caught
-  and 2 listed as equivalent with their reasons (`tests/mutations.tsv`).
+  and 2 listed as equivalent with their reasons (`tests/mutations.tsv`),
+  and again on a clean checkout of d0253ef, which adds only documents and
+  run records, in 722 s.
 
 Open: see the known issues. The clock margins come from the placement of
 the new lock, and clk_sdram keeps the least, 2.6 % on the committed seed
@@ -448,7 +450,7 @@ the specification, section 2.3, and took no block RAM or multiplier
     The crossing table of section 2.3 gives seed 1 of each variant, and the
     other seeds only the worst figure of each method.
 19. CI (`make test`) took 808 s on a clean checkout of 3182d2e beside the
-    release run, on a machine of 15 cores. At release 1.0 it took 1,548 s
+    release run and 722 s at d0253ef, on a machine of 15 cores. At release 1.0 it took 1,548 s
     on an idle machine of the same size, over the twenty minutes that it
     aims at, so its time depends on the machine more than on its load. The
     top-level case runs, half as many at a time as the machine has cores,
