@@ -90,7 +90,8 @@ was 104.3 and 104.4 us, as in release 1.1.
 CI (`.ci/run` with an empty HOME) passed on a clean checkout of 3182d2e,
 whose files differ from 543420b only by the run record of
 `runs/fourstate_netlist/`, in 808 s while this release ran beside it, with
-17 planted faults caught and 2 listed as equivalent.
+17 planted faults caught and 2 listed as equivalent. It passed again on a
+clean checkout of d0253ef, which adds documents and run records, in 722 s.
 
 ## Protocol models
 
